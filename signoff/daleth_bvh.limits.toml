@@ -1,0 +1,68 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram_256x128 = 2.0
+fakeram_256x64 = 1.0
+fakeram7_256x32 = 1.0
+fakeregfile_64x64 = 1.0
+
+[timing]
+max_delay_ns = 1.0
+
+[[timing.clock]]
+name = ["clk", "hclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.120]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.120]
+
+[[timing.port]]
+name = ["update_*", "node_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hready", "hwdata", "hreadyout", "hresp", "hrdata"]
+modes = ["func"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_max_refit_cycles"
+max = 1100
+
+[[goal]]
+figure = "bench_max_rebuild64_cycles"
+max = 4000
