@@ -1,0 +1,235 @@
+======================
+Daleth-BVH interface
+======================
+
+Daleth-BVH has two clock domains. The box update port and the node-out port
+run on ``clk`` at 1.0 GHz on the north edge, and the AHB-Lite slave runs on
+``hclk`` at 250 MHz on the west edge. The two clocks are asynchronous. This
+document gives what you see at the ports and registers. The algorithm behind
+the records and the word formats are in *Daleth-BVH specification*, sections
+Word formats, Node-out records and Operations.
+
+Ports
+=====
+
+.. table:: Ports
+
+   ==================  ===  =====  =======  ===============  ====================================================
+   Port                Dir  Width  Clock    Budget (func)    Meaning
+   ==================  ===  =====  =======  ===============  ====================================================
+   ``clk``             in   1      \        1.0 ns period    engine clock
+   ``rst_n``           in   1      async    16 ns minimum    clk-domain reset, active low
+   ``hclk``            in   1      \        4.0 ns period    AHB clock
+   ``hresetn``         in   1      async    16 ns minimum    hclk-domain reset, active low
+   ``update_valid``    in   1      clk      0.4 ns           an update is offered
+   ``update_ready``    out  1      clk      0.4 ns           the port takes an update on this edge, from a flop
+   ``update_box``      in   96     clk      0.4 ns           instance box
+   ``update_index``    in   9      clk      0.4 ns           instance index, 0 to 511
+   ``node_valid``      out  1      clk      0.4 ns           a record is presented, from a flop
+   ``node_ready``      in   1      clk      0.4 ns           the traversal unit takes the record
+   ``node_box``        out  96     clk      0.4 ns           record box or leaf word, from a flop
+   ``node_links``      out  23     clk      0.4 ns           {kind, right link, left link}, from a flop
+   ``node_index``      out  9      clk      0.4 ns           slot or leaf word address, from a flop
+   ``hsel``            in   1      hclk     2.2 ns           slave select
+   ``haddr``           in   8      hclk     2.2 ns           byte address, [1:0] ignored
+   ``htrans``          in   2      hclk     2.2 ns           NONSEQ and SEQ start a transfer
+   ``hwrite``          in   1      hclk     2.2 ns           write when high
+   ``hsize``           in   3      hclk     2.2 ns           ignored, every transfer is a word
+   ``hready``          in   1      hclk     2.2 ns           bus ready
+   ``hwdata``          in   32     hclk     2.2 ns           write data
+   ``hreadyout``       out  1      hclk     2.2 ns           slave ready, from a flop
+   ``hresp``           out  1      hclk     2.2 ns           always 0 (OKAY)
+   ``hrdata``          out  32     hclk     2.2 ns           read data, from a flop
+   ``scan_en``         in   1      \        40 % of period   shift enable, opens every clock gate
+   ``scan_mode``       in   1      \        40 % of period   holds both internal resets inactive
+   ``scan_in``         in   8      \        40 % of period   chain inputs, connected in the layout
+   ``scan_out``        out  8      \        40 % of period   chain outputs, 0 before stitching
+   ==================  ===  =====  =======  ===============  ====================================================
+
+The budgets are input and output delays outside the block. Every input of the
+update and node ports is registered in the first flop after the pin.
+
+Update port
+-----------
+
+An update is taken on a clk edge with ``update_valid`` and ``update_ready``
+both high. The box and index of that edge are written to the instance store.
+One update can be taken every cycle. ``update_ready`` is high while the engine
+is idle, out of reset and has no command arriving. It falls on the clk edge
+after a command reaches the clk domain and rises again after the operation's
+last record has been taken. You may hold ``update_valid`` high with the same
+data for as long as you like, and you may change the data in any cycle in
+which it is not taken.
+
+Node-out port
+-------------
+
+A record is taken on a clk edge with ``node_valid`` and ``node_ready`` both
+high. While ``node_valid`` is high and ``node_ready`` low, the record and
+``node_valid`` stay unchanged. ``node_ready`` may fall or rise in any cycle,
+including the first and last record of an operation, and the stream only
+pauses. The records of one operation leave in the order given in *Daleth-BVH
+specification*, section Record order, each exactly once.
+
+The record fields of each kind are in *Daleth-BVH specification*, section
+Node-out records.
+
+AHB-Lite slave
+--------------
+
+A transfer starts on an hclk edge with ``hsel``, ``hready`` and ``htrans[1]``
+high. Writes take no wait state and take effect at the end of their data
+phase. Reads take one wait state (``hreadyout`` low for the first data-phase
+cycle) and return the register as it stands after every earlier write.
+``hresp`` is always OKAY, and a refused write completes like any other.
+
+Registers
+=========
+
+Addresses are byte addresses of 32-bit words. Bits outside a field read 0 and
+are ignored on writes. Other addresses read 0 and ignore writes.
+
+.. table:: Registers
+
+   =======  =======  ======  ==========  ===========================================================
+   Address  Name     Access  Reset       Fields
+   =======  =======  ======  ==========  ===========================================================
+   0x00     COMMAND  W, R    0           [1:0] 1 = BUILD, 2 = REFIT. Reads the last command that the
+                                         registers accepted, also one that the engine then refused
+   0x04     RATIO    RW      24          [7:0] degrade ratio in sixteenths, any value
+   0x08     COUNT    RW      512         [9:0] instance count N, 3 to 512
+   0x0C     STATUS   R, W1C  see below   see the next table
+   0x10     ID       R       \           0xDB7E_0100 ORed with EVALUATOR_COUNT
+   =======  =======  ======  ==========  ===========================================================
+
+.. table:: STATUS fields
+
+   =======  ============  ==========  ============================================================
+   Bits     Field         Access      Meaning
+   =======  ============  ==========  ============================================================
+   [0]      busy          R           pending OR NOT engine idle, see below
+   [1]      refused       R, W1C      a write or command was refused, sticky
+   [2]      done          R, W1C      an accepted command completed, sticky
+   [3]      tree_valid    R           the tree is built and valid, from the last completion
+   [4]      engine_reset  R, W1C      the clk domain was reset while hclk ran, sticky
+   [24:16]  rebuilt       R           subtrees rebuilt by the last operation, 1 for a BUILD
+   =======  ============  ==========  ============================================================
+
+After reset STATUS reads 0x1 (busy) until the engine has been seen idle, and
+0 after that. Writing 1 to busy, tree_valid or the rebuilt count has no effect.
+When a sticky flag is set and cleared in one cycle, it stays set.
+
+busy = pending OR NOT engine_idle_sync. Pending sets on an accepted command
+write and clears when the completion returns. engine_idle_sync is the engine's
+idle level after a two-flop synchronizer whose flops reset to 0. Busy
+therefore reads 1 after either reset until the clk domain has been seen idle.
+tree_valid and the rebuilt count change only with a completion and are
+cleared by either reset.
+
+Refusals
+--------
+
+A refused write sets STATUS.refused and changes nothing else. The writes
+refused are:
+
+* a COMMAND, RATIO or COUNT write while busy,
+* a COMMAND write with [1:0] other than 1 or 2,
+* a COUNT write with [9:0] outside 3 to 512,
+* a COMMAND write while the hclk copy of ``rst_n`` is asserted, which also
+  sets engine_reset.
+
+The engine refuses a REFIT while tree_valid is 0 or while COUNT differs from
+the N of the last completed BUILD. The command is accepted by the registers
+(pending sets), the engine changes nothing and completes at once, and STATUS
+then shows done and refused, tree_valid unchanged and a rebuilt count of 0.
+
+Normal sequence
+---------------
+
+1. After reset, poll STATUS until busy reads 0.
+2. Write COUNT and RATIO.
+3. Send the instance boxes on the update port. Before the first BUILD every
+   instance below N must have been written, because the SRAM contents are
+   unknown at power-up.
+4. Write COMMAND (BUILD first, then REFIT each frame).
+5. Take the records on the node-out port, and poll STATUS until busy reads 0.
+6. Check done, refused, tree_valid and the rebuilt count, then write 0x6 to
+   STATUS to clear done and refused.
+
+Requests that meet
+==================
+
+.. table:: Outcomes
+
+   ================================================  ================================================================
+   Case                                              Outcome
+   ================================================  ================================================================
+   update offered during a command                   waits with ``update_ready`` low until the operation's last
+                                                     record is taken. An update taken on the edge before
+                                                     ``update_ready`` falls is written before the engine's first
+                                                     read
+   two updates to one index                          the later one is stored, also on consecutive edges
+   update to an index at or above N                  stored, and used once a BUILD covers it
+   COMMAND write while busy                          refused. The running operation goes on unchanged
+   RATIO or COUNT write while busy                   refused. The register keeps its value, which the running
+                                                     operation uses
+   COMMAND write in the cycle the completion         refused, because busy is still 1 in that cycle
+   returns
+   STATUS W1C while busy                             clears the named flags. A flag set in the same cycle stays set
+   STATUS read in the cycle a flag sets              either value, the order is free
+   ``node_ready`` low in any cycle                   the record is held and the engine stalls behind the FIFO.
+                                                     Order and content are unchanged, and the operation ends when
+                                                     its last record is taken. The testbench prints no figure in
+                                                     such a run
+   instances one, two or three apart in one bin      the bin holds exactly the count and union that the same
+                                                     instances give one after another
+   read and write of one SRAM word in one cycle      the read returns the old word. The design does this only to
+                                                     the bin macros during a sweep, where the merge forwards the
+                                                     result in flight. No other store word is read and written on
+                                                     one edge
+   leaf-order exchange of two positions in one word  the word holds both entries exchanged
+   ================================================  ================================================================
+
+Resets
+======
+
+Both resets are asynchronous at the pins and active low, with a minimum low
+time of 16 ns each. Clocks must run during reset. ``scan_mode`` high holds
+both internal resets inactive. In shift mode both clocks run at 10 ns, in
+phase, and ``scan_en`` high shifts the eight chains.
+
+.. table:: Resets
+
+   ============  ===========================================  ===================================================
+   Reset         Alone                                        First access after it ends
+   ============  ===========================================  ===================================================
+   ``rst_n``     Two clk edges after it falls,                ``update_ready`` rises on the first edge after the
+                 ``update_ready`` is cleared on the next      clk domain is out of reset and idle, and an update
+                 edge, and two edges later the whole clk      offered earlier waits. In hclk, command writes are
+                 domain is in reset. An operation in          refused with engine_reset until the hclk copy of
+                 progress is abandoned without a              ``rst_n`` is released, and busy reads 1, so RATIO
+                 completion, and ``node_valid`` falls         and COUNT writes are refused too, until idle is seen
+                 whether or not the record was taken. The
+                 SRAM contents are kept. In hclk, pending,
+                 tree_valid and the rebuilt count clear and
+                 engine_reset sets
+   ``hresetn``   The registers take their reset values and    A transfer whose address phase falls in reset or in
+                 busy reads 1 until engine idle is seen. An   the release tail is held with ``hreadyout`` low and
+                 operation in progress runs to its end and    completes once the slave is out of reset. Writes to
+                 its records leave as usual, but its          COMMAND, RATIO and COUNT are refused while busy
+                 completion is ignored                        still reads 1. A STATUS read completes normally
+   both          Both of the above. STATUS reads 0 once       as for each reset alone
+                 busy has cleared, with engine_reset 0
+                 when both were asserted together
+   ============  ===========================================  ===================================================
+
+After ``rst_n`` alone, a REFIT is refused until the next BUILD, because
+tree_valid is 0. After ``hresetn`` alone, STATUS.tree_valid reads 0 until the
+next completion although the engine keeps its tree, and COUNT reads 512. A
+REFIT is accepted once COUNT has been written back to the N of the last
+BUILD. A traversal unit that sees ``node_valid`` fall without a completion
+must discard the records of that operation.
+
+Neither reset alone can start, replay or complete a command. Each reset is
+synchronized into the other domain and clears both ends of the command and
+completion handshakes.

@@ -1,0 +1,662 @@
+=========================
+Daleth-BVH specification
+=========================
+
+Design
+======
+
+Daleth-BVH keeps the top-level bounding volume hierarchy of one ray-tracing
+cluster over up to 512 moving instances. Instance boxes stream in on the north
+edge, one per cycle, and are stored as they arrive. On a command from the
+AHB-Lite slave the block either builds the whole tree (BUILD) or refits it
+(REFIT). A refit walks the tree bottom-up, unions the child boxes, computes
+each node's exact half surface area and flags the nodes whose area has grown
+past a programmable ratio. Every topmost flagged subtree is then rebuilt in
+place with a binned surface-area heuristic (SAH). Every node written leaves on
+the north edge as a 128-bit record toward the traversal unit's top-node store.
+
+The block is hardened flat on ASAP7 at 1.0 GHz in the SS corner (0.63 V,
+100 C) as one level, ``daleth_bvh``. It holds ten SRAM macros and about 50,000
+cells before scan. The parameter ``EVALUATOR_COUNT`` (1 to 3, default 3) sets
+the number of cost evaluators.
+
+Data flow
+---------
+
+The figure below shows the main paths. Box updates go to the instance store
+only. The refit engine reads the link, leaf-order and instance stores, writes
+the node store and sets the degraded vector. The rebuild scheduler reads the
+vector and rebuilds. Its SAH core sweeps instances into the bins and picks the
+split, and its partitioner reorders the leaf order and writes nodes, links and
+holes. Records from both engines leave through one FIFO, the node stream.
+Engine control sequences the phases and talks to the AHB slave through the
+two crossings.
+
+::
+
+   update port --> instance store ----------+----------------------+
+                                            |                      |
+                                            v                      v
+   link store, leaf-order store -----> refit engine --------> rebuild scheduler
+                                            |     degraded         |  SAH core, bins,
+                                            |     vector           |  partitioner
+                                            v                      v
+                                  node store, node stream <--------+
+                                            |
+                                            v
+                                         node-out
+
+   AHB slave <--> command and completion crossings <--> engine control
+
+Tree storage
+============
+
+The tree lives in node slots 0 to 510, one internal node a slot, with slot 0
+the root. Leaves are not slots. A leaf is a run of one or two consecutive
+entries of the leaf order, a permutation of the instance indices in positions
+0 to N-1.
+
+Slots are reserved in pre-order. A subtree over n instances owns exactly n-1
+consecutive slots starting at its root and exactly the leaf-order positions
+[first, first + n). Its left child, if internal, sits at root + 1 and its right
+child, if internal, at root + n_left. A leaf of two instances keeps its one
+reserved slot as a hole, which holds an invalid node word and an invalid link
+word. A subtree therefore covers the same slots and positions whatever shape a
+rebuild gives it, and a rebuild reuses them without an allocator. Every child
+has a higher slot than its parent, so a walk from the highest slot down is
+bottom-up.
+
+As an example, take N = 4 with a root split of 3 and 1. Slot 0 is the root,
+slot 1 is its left child over positions 0 to 2, slot 2 is the hole of the pair
+at positions 0 and 1 under slot 1, and the root's right link names the single
+leaf at position 3.
+
+Word formats
+============
+
+The package ``daleth_pkg`` holds the normative SystemVerilog types of these words.
+Unused bits are written 0.
+
+.. table:: Box (96 bits), six unsigned 16-bit scene-grid coordinates
+
+   ========  =====  ========  =====
+   Bits      Field  Bits      Field
+   ========  =====  ========  =====
+   [15:0]    xmin   [63:48]   xmax
+   [31:16]   ymin   [79:64]   ymax
+   [47:32]   zmin   [95:80]   zmax
+   ========  =====  ========  =====
+
+The half surface area of a box is hsa = dx*dy + dy*dz + dz*dx with
+d = max - min on each axis, exact in 34 bits. Boxes are expected to have
+min <= max on every axis. The results for any other box are not specified.
+
+.. table:: Child link (11 bits)
+
+   ======  =====  ==========================================================
+   Bits    Field  Meaning
+   ======  =====  ==========================================================
+   [8:0]   index  leaf = 0: slot of the internal child. leaf = 1: leaf-order
+                  position of the leaf's first entry
+   [9]     pair   leaf = 1: the leaf holds positions index and index + 1
+   [10]    leaf   the child is a leaf
+   ======  =====  ==========================================================
+
+.. table:: Store words
+
+   ===============  =========  ======================================================
+   Word             Bits       Fields
+   ===============  =========  ======================================================
+   instance         [95:0]     box, [127:96] zero
+   node (128)       [95:0]     box
+   \                [104:96]   first leaf-order position
+   \                [114:105]  instance count, 1 to 512
+   \                [115]      valid, [127:116] zero
+   link (64)        [33:0]     build-time area
+   \                [44:34]    left link
+   \                [55:45]    right link
+   \                [56]       valid, [63:57] zero
+   leaf order (32)  [8:0]      entry at position 2w, [15:9] zero
+   \                [24:16]    entry at position 2w+1, [31:25] zero
+   bin (64)         [47:0]     quantized box, six 8-bit values in box order
+   \                [57:48]    instance count, [63:58] zero
+   ===============  =========  ======================================================
+
+.. table:: Stores
+
+   ==============  =========================  =========================================
+   Store           Macros                     Word placement
+   ==============  =========================  =========================================
+   instance        2 x fakeram_256x128        instance i in bank i[0], address i[8:1]
+   node            2 x fakeram_256x128        slot s in bank s[0], address s[8:1]
+   link            2 x fakeram_256x64         slot s in bank s[0], address s[8:1]
+   leaf order      1 x fakeram7_256x32        word w at address w
+   bins            3 x fakeregfile_64x64      one macro an axis (0 x, 1 y, 2 z),
+                                              address {set[1:0], bin[3:0]}
+   ==============  =========================  =========================================
+
+Each bin macro holds four bin sets of 16 bins. A bin's valid bit lives in
+flops, 16 per set per axis. A set's valid bits are cleared when the set is
+taken for a node, and sets are taken round robin, one for each swept node, so
+bins are never cleared by writes.
+
+Node-out records
+================
+
+A record is ``node_box[95:0]``, ``node_links[22:0]`` and ``node_index[8:0]``,
+with ``node_links`` = {kind, right link, left link}.
+
+.. table:: Record kinds
+
+   ====  ================  =====================  ========================  ==========================
+   kind  Meaning           node_index             node_links[21:0]          node_box
+   ====  ================  =====================  ========================  ==========================
+   0     node record       slot                   {right link, left link}   the node's box
+   1     leaf-order words  leaf word address w,   zero                      [31:0] leaf word w,
+                           bit 8 is 0                                       [95:32] zero
+   ====  ================  =====================  ========================  ==========================
+
+Registers
+=========
+
+The AHB-Lite slave in the hclk domain holds five word registers. The
+document *Daleth-BVH interface*, section Registers, gives their fields and
+access rules.
+
+.. table:: Register map
+
+   =======  =======  ===========================================================
+   Address  Name     Purpose
+   =======  =======  ===========================================================
+   0x00     COMMAND  starts BUILD (1) or REFIT (2), reads the last accepted one
+   0x04     RATIO    degrade ratio in sixteenths, reset 24
+   0x08     COUNT    instance count N, 3 to 512, reset 512
+   0x0C     STATUS   busy, sticky flags, tree_valid, subtrees rebuilt
+   0x10     ID       0xDB7E_0100 ORed with EVALUATOR_COUNT
+   =======  =======  ===========================================================
+
+Operations
+==========
+
+Update
+------
+
+While the engine is idle and out of reset, ``update_ready`` is high and one
+update a cycle is written to the instance store. Two updates to one index
+leave the later one. From the clk edge after a command reaches the clk domain
+until the operation ends, ``update_ready`` is low. An update accepted in the
+cycle before it falls is written before the engine's first read.
+
+BUILD
+-----
+
+BUILD captures N from COUNT, clears tree_valid and the degraded vector, and
+writes the identity leaf order over N. Word w, for w in 0 to ceil(N/2)-1,
+holds entry 2w and entry 2w+1, with the second entry 0 when 2w+1 is not below
+N. The root box is the union of instance boxes 0 to N-1. Slot 0 is then
+rebuilt as a subtree with first position 0, count N and depth 0. At the end
+tree_valid is set and built_count takes N. A BUILD reports one rebuilt
+subtree.
+
+REFIT
+-----
+
+The engine refuses a REFIT while tree_valid is 0 (no BUILD since ``rst_n``) or
+while COUNT differs from built_count. A refused REFIT changes no store and
+completes at once with the refused bit set and a rebuilt count of 0.
+
+An accepted REFIT clears the degraded vector and walks slots N-2 down to 0.
+A slot whose link word is invalid is a hole and is skipped: nothing is
+written, no record leaves and no flag is set. For every other slot the child
+boxes come from the link word's two links:
+
+* An internal child gives the box, first position and count of its node word,
+  which the walk has already refit because the child has a higher slot.
+* A single leaf gives the instance box of its leaf-order entry, its position
+  and a count of 1.
+* A pair gives the union of the instance boxes of its two entries, its
+  position and a count of 2.
+
+The node box is the union of the two child boxes, its first position is the
+left child's and its count is the sum of both. The walk writes the node word
+{valid 1, count, first, box}, sends a kind-0 record {box, links, slot} and
+sets ``degraded[s]`` exactly when 16 * hsa(box) > ratio * area, with the
+build-time area of the link word.
+
+Leaves are not met in position order, because a node takes its right leaf only
+after its whole left subtree. A link reader therefore runs about five slots
+ahead of the walk, which is safe because links are never written during the
+walk, and issues each slot's leaf-order and instance reads in walk order. A
+pair's reads are issued at its hole's visit. The child at s+1 is still in the
+pipeline when slot s is visited, so its box is forwarded, not read.
+
+Rebuild phase
+-------------
+
+After the walk a cursor starts at slot 0. The scheduler finds the lowest slot
+r at or above the cursor, and at most N-2, with ``degraded[r]`` set. It reads
+node word r for its first position p, count n and box B, rebuilds the subtree
+(r, p, n, depth 0, B), adds 1 to the rebuilt count and moves the cursor to
+r + n - 1, past the subtree's reserved slots. The phase ends when no flagged
+slot is left. Only topmost degraded subtrees are rebuilt, because a flagged
+slot inside a rebuilt subtree is skipped with it.
+
+Subtree rebuild
+---------------
+
+A subtree rebuild processes one node at a time. It starts with the root. When
+a node finishes with two internal children it continues with the one of fewer
+instances (the left one on a tie) and pushes the other onto a stack. With one
+internal child it continues with that child, and with none it pops the stack.
+The subtree is done when the stack is empty. Because the smaller child is
+taken first, nine entries suffice for 512 instances, and the stack has 10
+(``STACK_DEPTH``). An entry holds a slot and a depth. The first position,
+count and box of a pushed child come from its node word, which is written
+when its parent finishes.
+
+When the last node is done, the subtree sends kind-1 records for leaf words
+p >> 1 to (p+n-1) >> 1 in ascending order, read back from the leaf store. The
+first and last words can hold an entry of a neighbouring subtree.
+
+Every node of a subtree rebuild, the root included, writes its build-time area
+from its own box. An unchanged subtree is therefore never flagged again, and a
+root rebuilt by BUILD has its area as well.
+
+Split choice
+------------
+
+A node at slot s with first position p, count n (at least 3), box B and depth
+d chooses its split by SAH binning when d < ``SAH_DEPTH`` (4) and by the
+middle split otherwise.
+
+*Reciprocal.* E is the largest of dx, dy and dz of B, and
+R = min(65535, floor(2^24 / (E + 1))). One reciprocal serves all three axes,
+so the quantized boxes keep the true aspect ratio and the areas that the
+evaluator compares are true areas in one scale.
+
+*Quantizer.* The sweep visits positions p to p+n-1 in ascending order. For
+instance i = leaf[q] with box b, and for each coordinate v of b with the node
+minimum m on its axis, d = v - m. A minimum gives qlo = (d * R) >> 16 and a
+maximum gives qhi = min(255, (d * R + 65535) >> 16). The minimum rounds down
+and the maximum up, so the quantized box contains the instance. Because
+d <= E, qlo never exceeds 255. The clamp on qhi acts when d * R exceeds
+255 * 65536, as for the maximum of a full-range box (E = 65535, R = 256).
+
+*Bins.* The centroid bin on axis a is (qlo_a + qhi_a) >> 5, from 0 to 15. On
+each axis, the bin of that axis in the node's set adds 1 to its count and
+takes the union of the instance's whole quantized box (the minimum of the
+minima and the maximum of the maxima of all three axes). The bin merge reads
+the bin, merges and writes it back, one instance a cycle. Its result reaches
+the macro two or three edges after the read, so the merge forwards from every
+result still between read and write, youngest first, matched on set and bin
+with the valid bits included. Instances one, two or three apart that hit one
+bin accumulate exactly as they would one after another.
+
+*Costs.* For each axis a and split k from 1 to 15, the left side is bins 0 to
+k-1 and the right side bins k to 15 of that axis. Empty bins contribute
+nothing. A split is valid when both sides hold at least one instance. With
+area8 = dx*dy + dy*dz + dz*dx of the 8-bit quantized union of a side,
+cost = area8(left) * count(left) + area8(right) * count(right), exact in 29
+bits.
+
+*Tie rules.* The lowest cost wins. A tie goes to the lowest axis, then to the
+lowest k.
+
+*Middle split.* With no valid split on any axis, or at depth 4 and below, the
+node takes the middle split. It sets n_left = n >> 1 and moves no entry. At
+depth 4 and below it runs no sweep and no evaluation.
+
+Partition
+---------
+
+An SAH split on axis a at k has n_left = count(left). Instance i belongs left
+exactly when its centroid bin on axis a, recomputed with the same quantizer,
+is below k. The partition is a Hoare exchange: the j-th position in ascending
+order in [p, p+n_left) whose instance belongs right exchanges its entry with
+the j-th position in descending order in [p+n_left, p+n) whose instance
+belongs left. No other entry moves. Both lists have the same length because
+the bins counted the same instances.
+
+The child boxes are exact 16-bit unions of the instance boxes in [p, p+n_left)
+and [p+n_left, p+n) after the exchange.
+
+Finish
+------
+
+The left child has slot s+1, first p and count n_left. The right child has
+slot s+n_left, first p+n_left and count n-n_left. A child of count 1 gets link
+{leaf 1, pair 0, first}. A child of count 2 gets link {1, 1, first}, and its
+slot becomes a hole, with node word 0 and link word 0 written. A child of 3 or
+more gets link {0, 0, slot}, its node word {1, count, first, box} is written,
+and it is processed later at depth d+1.
+
+The node then writes its node word {1, n, p, B} and its link word
+{1, right, left, hsa(B)} and sends the kind-0 record {B, {0, right, left}, s}.
+A hole never sends a record.
+
+Record order
+------------
+
+A REFIT sends its walk records in walk order (descending slot, holes
+skipped). Then, for each rebuilt subtree in ascending root slot, it sends the
+subtree's node records in processing order followed by its kind-1 records.
+BUILD sends the node records of the subtree at slot 0 and then kind-1 records
+for words 0 to ceil(N/2)-1.
+
+An operation ends when its last record has been taken at the port. Only then
+does ``update_ready`` rise and the completion cross to hclk.
+
+Cycle budgets
+=============
+
+Both figures are measured by the testbench with ``node_ready`` held high. A run
+that stalls ``node_ready`` prints neither.
+
+.. table:: Throughput figures
+
+   ====================  ===========================================================  =====================
+   Figure                Interval                                                     Bound
+   ====================  ===========================================================  =====================
+   ``refit_cycles``      clk cycles from the hclk edge that ends the REFIT write's    1,100
+                         data phase to the first clk edge on which ``update_ready``
+                         is sampled high again, in a frame where no node is
+                         degraded
+   ``rebuild64_cycles``  clk cycles from the edge on which the root's (slot 0)        4,000 (7,000 at
+                         refit record is taken at the port to the first edge with     EVALUATOR_COUNT = 1)
+                         ``update_ready`` high, in a frame where exactly one
+                         64-instance subtree is degraded
+   ====================  ===========================================================  =====================
+
+Refit walk
+----------
+
+The walk takes two cycles a slot, holes included, and node box reads and
+writes use fixed alternate cycles. For N = 512 the walk is 1,022 cycles. The
+pipeline adds at most 30, the command crossing and start about 6, and the
+search of an empty degraded vector and the drain of the last record about 10.
+The estimate is about 1,070 cycles against 1,100.
+
+Subtree rebuild and SAH_DEPTH
+-----------------------------
+
+The per-node costs below are estimates, to be replaced by the testbench's
+measurement of ``rebuild64_cycles``.
+
+.. table:: Per-node cycle estimates
+
+   =========================  ====================================================================
+   Node                       Estimate
+   =========================  ====================================================================
+   SAH node over n            90 + 2n: reciprocal 20, sweep n + 12, evaluation 40, partition
+                              n + 18. At EVALUATOR_COUNT = 1 the evaluation takes 120, so 170 + 2n
+   middle-split node over n   20 + n: one box pass over the range for the child boxes
+   per subtree                about 60: vector search, root read, ceil(n/2) + 1 leaf records
+                              for n = 64 (33), and the drain
+   =========================  ====================================================================
+
+For a 64-instance subtree and depth limit D, a worst-case bound follows from
+the shape of the tree. There are at most 2^D - 1 SAH nodes, and the nodes at
+one depth share at most 64 instances, so the SAH nodes sweep at most 64 x D
+instances in all. The middle-split nodes below them span at most six more
+levels (64, 32, 16, 8, 4, then pairs), so they pass at most 6 x 64 instances.
+There are at most 63 nodes in all.
+
+.. table:: Bound for a 64-instance subtree
+
+   ==  ==========  ======================  ======================  ============  ======
+   D   SAH fixed   SAH per instance        middle fixed            middle pass   total
+   ==  ==========  ======================  ======================  ============  ======
+   3   7 x 90      2 x 64 x 3 = 384        56 x 20 = 1,120         384           2,578
+   4   15 x 90     2 x 64 x 4 = 512        48 x 20 = 960           384           3,266
+   5   31 x 90     2 x 64 x 5 = 640        32 x 20 = 640           384           4,514
+   ==  ==========  ======================  ======================  ============  ======
+
+Each total includes the 60 cycles a subtree. D = 4 is the deepest limit under
+4,000, which fixes ``SAH_DEPTH`` = 4. At EVALUATOR_COUNT = 1 the bound at
+D = 4 is 4,466 against 7,000. Without a limit, the geometric row of 63 points
+and one point off the row gives 62 SAH nodes over 2,077 instances in all,
+about 9,800 cycles.
+
+Each bin macro has one read and one write port. During a sweep the merge owns
+both ports of the set in use. A node's evaluation reads its set only after the
+sweep's last write, and nodes are processed one at a time, so merge and
+evaluator never meet on a port.
+
+Clocks, resets and modes
+========================
+
+.. table:: Clocks
+
+   ======  ===========================  =========================  =======================
+   Clock   Period (func)                Period (shift)             Domain
+   ======  ===========================  =========================  =======================
+   clk     1.0 ns                       10 ns                      everything but the AHB
+                                                                   slave
+   hclk    4.0 ns, asynchronous to clk  10 ns, in phase with clk   ``ahb_registers`` and
+                                                                   the hclk ends of the
+                                                                   crossings
+   ======  ===========================  =========================  =======================
+
+Setup uncertainty is 30 ps on clk and 120 ps on hclk, and hold uncertainty is
+8 ps. Setup is checked at SS with OCV and hold at SS and FF.
+
+Crossings
+---------
+
+Four kinds of signal cross between the domains. Control bits pass two-flop
+synchronizers behind ``sync_bit`` or ``reset_sync``, and data is held stable
+while its toggle crosses. Every crossing path, the held data included, is
+bounded by ``set_max_delay`` of 1.0 ns.
+
+* Command: a toggle from hclk to clk. COMMAND, RATIO and COUNT stay stable in
+  hclk while pending is set, because writes to them are refused while busy.
+* Completion: a toggle from clk to hclk with {refused, tree_valid, rebuilt
+  count}, held stable until the next command.
+* Engine idle: the clk-domain idle level to hclk. Its synchronizer flops reset
+  to 0, so busy reads 1 after ``hresetn`` until idle is seen anew.
+* Resets: each reset is also synchronized into the other domain. Either reset
+  clears both ends of both handshakes.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``hresetn`` the hclk domain. Both are
+active low and asynchronous at the pins. Clocks run during reset. Every flop
+has a synchronous reset or none, because the ASAP7 scan flop has no
+asynchronous reset.
+
+``rst_n`` passes through a synchronizer whose assertion is synchronous as
+well. After ``rst_n`` falls, two clk edges pass, the ``update_ready`` flop is
+cleared on the next edge, and two edges later every clk-domain flop is in
+reset. An update accepted on the last edge with ``update_ready`` high is still
+written. ``hresetn`` asserts asynchronously and releases through
+``reset_sync`` in hclk, and ``hreadyout`` is low while the hclk logic is in
+reset and through its release tail.
+
+The minimum low time of each reset is 16 ns, four hclk cycles. For ``rst_n``
+the clk domain needs five edges to reach reset, and the hclk copy needs two
+hclk edges plus up to one hclk period of phase to clear pending and the hclk
+ends of the handshakes, 12 ns in all. For ``hresetn`` the synchronous-reset
+flops of hclk need at least one hclk edge inside the pulse, and the clk copy
+needs three clk edges to clear the clk ends. 16 ns covers both with margin.
+
+*rst_n alone* resets the engine, the stores' control, the node stream and the
+update port, and abandons an operation in progress without a completion. The
+SRAM contents are kept, but tree_valid is cleared, so a REFIT is refused
+until the next BUILD. In hclk, pending, tree_valid and the rebuilt count are
+cleared and STATUS.engine_reset is set. Command writes are refused until the
+clk domain is out of reset and seen idle.
+
+*hresetn alone* resets the registers (RATIO 24, COUNT 512, COMMAND 0, flags
+and pending 0). Busy reads 1 until engine idle is seen. An operation in
+progress in clk runs to its end and its records leave as usual, but its
+completion is ignored because pending is 0.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In shift, clk and hclk both run at
+100 MHz from the tester, in phase. Eight balanced chains are stitched by
+location across both domains, with a lockup latch wherever a chain passes from
+one clock to the other. ``scan_en`` selects shift and opens every clock gate
+through the ICG test enable. ``scan_mode`` holds both synchronized resets
+inactive. ``scan_in`` is unused in the RTL and ``scan_out`` is driven 0. Both
+are connected when the chains are stitched in the layout.
+
+RTL structure
+=============
+
+One module a file. SRAMs, clock gates and synchronizers sit behind wrappers.
+In the clk domain every unit takes the synchronized, active-low ``rst_n`` as a
+synchronous reset, and in hclk it takes ``hrst_n``.
+
+.. table:: Units
+
+   ===========================================  ================================================
+   Files                                        Contents
+   ===========================================  ================================================
+   ``daleth_pkg``                               types, constants, pure functions
+   ``daleth_bvh``                               top, instances, phase multiplexers
+   ``reset_sync``, ``sync_bit``,                synchronizer, clock gate and macro wrappers
+   ``clock_gate``, ``sram_*``
+   ``ahb_registers``, ``command_crossing``,     hclk side and the crossings
+   ``completion_crossing``
+   ``engine_control``                           operation sequencer, tree_valid, built_count,
+                                                idle
+   ``update_port``                              update registers, instance writes
+   ``instance_store``, ``node_store``,          bank select, client OR, registered reads
+   ``link_store``, ``leaf_store``
+   ``node_stream``                              record FIFO and node-out port
+   ``refit_engine``, ``refit_link_reader``,     the walk
+   ``refit_leaf_fetch``, ``area_unit``
+   ``rebuild_scheduler``, ``partitioner``,      rebuild control, BUILD set-up, partition,
+   ``box_pass``                                 middle-split and root box passes, leaf
+                                                records, degraded vector
+   ``reciprocal``, ``sah_core``,                split choice
+   ``bin_sweep``, ``quantizer``,
+   ``bin_merge``, ``cost_evaluator``
+   ===========================================  ================================================
+
+Every store port has a read latency of three cycles (``READ_LATENCY``). A
+request is valid in cycle t, registered beside the macro and presented to it
+in cycle t+1, and the data leaves the macro after edge t+2 and is registered
+at edge t+3. Store clients are exclusive by phase. Each store ORs its client
+ports and asserts that no two are active in one cycle.
+
+The node stream is a FIFO of eight records. Its ``record_ready`` is a
+registered "room for two more", so a producer may send in the cycle it sees it
+high, and a producer in mid-pipeline stalls its pipeline on it.
+
+The refit engine and the rebuild side each run on a gated clock. The gate's
+enable is its phase, and its test enable is ``scan_en``. Each gate stays open
+for a short tail after its phase and while ``rst_n`` is asserted, so the gated
+flops see clock edges for their synchronous reset.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The outline is a 3:2 rectangle with the long edge north, sized for 54 %
+starting utilization measured after the scan flop swap, with tap cells and
+the planned hold buffers counted. The first synthesis sets the cell area, and
+the outline is frozen at RTL freeze. Until then the estimate below holds.
+
+.. table:: Area estimate
+
+   =================================================  ==========
+   Item                                               um2
+   =================================================  ==========
+   macros (4 x 16.72 x 84, 2 x 16.72 x 42,            8,076
+   1 x 8.36 x 42, 3 x 8.36 x 28)
+   cells after synthesis, about 50,000                6,500
+   scan flop swap, about 10,000 flops x 0.073         730
+   hold buffers, 976 SRAM inputs x 4 buffers          230
+   tap cells                                          190
+   total                                              15,726
+   =================================================  ==========
+
+At 54 % the core is 15,726 / 0.54 = 29,120 um2, which at 3:2 gives
+209 x 139 um. The 976 registered SRAM inputs are the inputs of the ten macros
+without the bin write masks, which are tied high. Sizing from the cell area
+before the swap and the buffers (6,500 um2) would give 201 x 134 um and start
+near 58 % once they are added.
+
+Macros
+------
+
+Seven macros stand in one row along the south core edge, R0 or MY only,
+flush with the edge, in pin-facing pairs around logic channels. From the west
+they are the two instance banks, the leaf-order macro, the two node banks, and
+the two link banks stacked in one 84 um column. The row is 92 um wide and
+84 um tall, which leaves 117 um of channels and a 55 um band above it.
+
+The three bin macros (8.36 x 28 um) stand in that band under the update pins,
+at the north end of six bit-sliced columns (xmin to zmax in pin order) that
+carry instance data north from the instance banks through the quantizer to the
+bin merge. Script-placed slice registers sit within 2 um of their slots after
+detailed placement. The port registers fill the top of the band under their
+pins. The refit datapath, evaluators and node stream sit under the node-out
+pins. A trial placement decides the final arrangement.
+
+The fakeram views ask 50 ps of hold on every input. Every SRAM input is
+registered beside its macro and budgeted four hold buffers, or the macros are
+clocked early where read setup allows.
+
+Pins
+----
+
+The north edge carries 237 pins, west to east: ``update_valid``,
+``update_ready``, ``update_box[0]`` to ``[95]``, ``update_index[0]`` to
+``[8]``, ``node_box[0]`` to ``[95]``, ``node_links[0]`` to ``[22]``,
+``node_index[0]`` to ``[8]``, ``node_valid``, ``node_ready``. Across 209 um
+that is a pitch of 0.88 um. The west edge carries the 82 AHB-Lite pins, the
+two clocks and two resets, and the 18 scan pins, 104 in all across 139 um.
+
+.. table:: Port budgets (func)
+
+   ================================  ===================================  ========================
+   Ports                             Budget                               Note
+   ================================  ===================================  ========================
+   ``update_*``, ``node_*``          0.4 ns input and output delay        registered at the pin
+   AHB-Lite                          2.2 ns input and output delay        of 4.0 ns
+   scan, resets, other               40 % of the clock period             resets enter
+                                                                          synchronizers only
+   ================================  ===================================  ========================
+
+Every input of the update and node ports goes straight into a flop, and every
+output comes straight from a flop. With 0.4 ns outside, each side has 0.6 ns
+less the 30 ps uncertainty for the wire and the flop.
+
+Clock trees
+-----------
+
+``clk`` and ``hclk`` enter on the west edge. The ``clk`` tree drives about
+10,000 flops and the ten macros, and branches to the refit engine and the
+rebuild side through their clock gates, which are placed at the root of each
+region so that a gated branch costs no extra levels. The port registers under
+the north pins form one group, because their 0.4 ns budgets leave no room for
+skew between neighbours, and the tree builder's skew is bounded rather than
+spent on timing. The macro clocks may be taken early where read setup allows,
+which eases their hold. The ``hclk`` tree is small and stays near the west
+edge with ``ahb_registers``. In shift both trees carry the tester's 10 ns
+clock, and the lockup latches absorb the skew between them.
+
+Power and layers
+----------------
+
+Signals route on M1 to M7. M8 and M9 carry only power, and the block's supply
+pins are its M9 straps. The static IR drop must stay within 2 % per rail, 12.6
+mV at 0.63 V, for VDD and VSS each. The block is flat, so the whole budget is
+its own. The macros draw 2 mW for each 256x128 and 1 mW for each other macro,
+14 mW in all. The logic's power is set by the first power analysis with the
+workload's activity. Until then the grid is sized for an assumed 25 mW, about
+62 mA in all. The grid starts with straps on M8 and M9 at a 20 um pitch with
+via stacks to the M1 and M2 rails and to the macros' power pins, and is
+tightened when the first static analysis exceeds 10 mV, to leave margin for
+the typical-only SRAM views.
+
+SLVT cells are at most 32 % of all cells, and LVT is free. The fakeram Liberty
+views are typical only, so every figure that depends on them (macro timing,
+macro power, the IR drop) is an estimate and carries a 10 % derate.
