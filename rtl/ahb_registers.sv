@@ -1,0 +1,218 @@
+// AHB-Lite register slave
+
+module ahb_registers
+  import daleth_pkg::*;
+#(
+  parameter int EVALUATOR_COUNT = 3
+) (
+  input  logic        hclk,
+  input  logic        hrst_n,
+  input  logic        engine_reset_n,
+  input  logic        hsel,
+  input  logic        hwrite,
+  input  logic        hready,
+  // Every transfer is taken as a word, so the size, the byte address and the
+  // sequential bit are not decoded.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  haddr,
+  input  logic [1:0]  htrans,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+  output logic        command_request,
+  output logic [1:0]  command,
+  output logic [7:0]  ratio,
+  output logic [9:0]  count,
+  input  logic        engine_idle,
+  input  logic        completion_valid,
+  input  logic        completion_refused,
+  input  logic        completion_tree_valid,
+  input  logic [8:0]  completion_rebuilt_count
+);
+
+  localparam logic [5:0] ADDRESS_COMMAND = 6'h00;
+  localparam logic [5:0] ADDRESS_RATIO = 6'h01;
+  localparam logic [5:0] ADDRESS_COUNT = 6'h02;
+  localparam logic [5:0] ADDRESS_STATUS = 6'h03;
+  localparam logic [5:0] ADDRESS_ID = 6'h04;
+  localparam logic [31:0] IDENTITY = 32'hDB7E_0100 | 32'(EVALUATOR_COUNT);
+
+  localparam logic [7:0] RATIO_RESET = 8'd24;
+  localparam logic [9:0] COUNT_RESET = 10'd512;
+  localparam logic [9:0] COUNT_LOWEST = 10'd3;
+  localparam logic [9:0] COUNT_HIGHEST = 10'd512;
+
+  logic        transfer;
+  logic        write_phase;
+  logic        read_phase;
+  logic [5:0]  word_address;
+
+  logic        write_command;
+  logic        write_ratio;
+  logic        write_count;
+  logic        write_status;
+  logic        command_known;
+  logic        count_in_range;
+  logic        refuse;
+  logic        completion_taken;
+
+  logic        pending;
+  logic        idle_seen;
+  logic        busy;
+  logic        refused;
+  logic        done;
+  logic        tree_valid;
+  logic        engine_reset;
+  logic        engine_in_reset;
+  logic        engine_was_in_reset;
+  logic [8:0]  rebuilt_count;
+  logic [31:0] read_value;
+
+  // Sample the address phase
+  assign transfer = hsel && hready && htrans[1];
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      write_phase <= 1'b0;
+      read_phase <= 1'b0;
+    end else begin
+      write_phase <= transfer && hwrite;
+      read_phase <= transfer && !hwrite;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (transfer) begin
+      word_address <= haddr[7:2];
+    end
+  end
+
+  // Insert one wait state on every read so that it sees the previous write.
+  // Hold hreadyout low in reset and through the release tail, so that a
+  // master waits with its transfer instead of losing it.
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      hreadyout <= 1'b0;
+    end else begin
+      hreadyout <= !(transfer && !hwrite);
+    end
+  end
+
+  assign hresp = 1'b0;
+
+  // Decode the write data phase
+  assign write_command = write_phase && (word_address == ADDRESS_COMMAND);
+  assign write_ratio = write_phase && (word_address == ADDRESS_RATIO);
+  assign write_count = write_phase && (word_address == ADDRESS_COUNT);
+  assign write_status = write_phase && (word_address == ADDRESS_STATUS);
+
+  assign command_known = (hwdata[1:0] == COMMAND_BUILD) || (hwdata[1:0] == COMMAND_REFIT);
+  assign count_in_range = (hwdata[9:0] >= COUNT_LOWEST) && (hwdata[9:0] <= COUNT_HIGHEST);
+
+  // Accept a command only while idle and with the engine out of reset
+  assign busy = pending || !idle_seen;
+  assign command_request = write_command && command_known && !busy && engine_reset_n;
+  assign refuse = (write_command && !command_request)
+               || ((write_ratio || write_count) && busy)
+               || (write_count && !count_in_range);
+
+  // Hold the command fields while it runs
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      command <= 2'd0;
+      ratio <= RATIO_RESET;
+      count <= COUNT_RESET;
+    end else begin
+      if (command_request) begin
+        command <= hwdata[1:0];
+      end
+      if (write_ratio && !busy) begin
+        ratio <= hwdata[7:0];
+      end
+      if (write_count && !busy && count_in_range) begin
+        count <= hwdata[9:0];
+      end
+    end
+  end
+
+  // Track the command until its completion returns
+  assign completion_taken = completion_valid && pending;
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n || !engine_reset_n) begin
+      pending <= 1'b0;
+      idle_seen <= 1'b0;
+      tree_valid <= 1'b0;
+      rebuilt_count <= 9'd0;
+    end else begin
+      idle_seen <= engine_idle;
+      if (command_request) begin
+        pending <= 1'b1;
+      end else if (completion_taken) begin
+        pending <= 1'b0;
+      end
+      if (completion_taken) begin
+        tree_valid <= completion_tree_valid;
+        rebuilt_count <= completion_rebuilt_count;
+      end
+    end
+  end
+
+  // Flag an engine reset that starts while this side runs
+  assign engine_in_reset = !engine_reset_n;
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      engine_was_in_reset <= 1'b1;
+    end else begin
+      engine_was_in_reset <= engine_in_reset;
+    end
+  end
+
+  // Keep the sticky flags, with a new event winning over its clear
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      refused <= 1'b0;
+      done <= 1'b0;
+      engine_reset <= 1'b0;
+    end else begin
+      if (refuse || (completion_taken && completion_refused)) begin
+        refused <= 1'b1;
+      end else if (write_status && hwdata[1]) begin
+        refused <= 1'b0;
+      end
+      if (completion_taken) begin
+        done <= 1'b1;
+      end else if (write_status && hwdata[2]) begin
+        done <= 1'b0;
+      end
+      if ((engine_in_reset && !engine_was_in_reset) || (write_command && engine_in_reset)) begin
+        engine_reset <= 1'b1;
+      end else if (write_status && hwdata[4]) begin
+        engine_reset <= 1'b0;
+      end
+    end
+  end
+
+  // Read the addressed register
+  always_comb begin
+    case (word_address)
+      ADDRESS_COMMAND: read_value = {30'd0, command};
+      ADDRESS_RATIO: read_value = {24'd0, ratio};
+      ADDRESS_COUNT: read_value = {22'd0, count};
+      ADDRESS_STATUS: read_value = {7'd0, rebuilt_count, 11'd0, engine_reset, tree_valid, done, refused, busy};
+      ADDRESS_ID: read_value = IDENTITY;
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge hclk) begin
+    if (read_phase) begin
+      hrdata <= read_value;
+    end
+  end
+
+endmodule

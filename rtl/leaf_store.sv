@@ -1,0 +1,83 @@
+// Leaf order store
+
+module leaf_store (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        refit_valid,
+  input  logic [7:0]  refit_word,
+  input  logic        rebuild_valid,
+  input  logic        rebuild_write,
+  input  logic [7:0]  rebuild_word,
+  input  logic [31:0] rebuild_wdata,
+  output logic [31:0] read_data
+);
+
+  logic        request_valid;
+  logic        request_write;
+  logic [7:0]  request_word;
+
+  logic        macro_enable;
+  logic        macro_write;
+  logic [7:0]  macro_address;
+  logic [31:0] macro_wdata;
+  logic [31:0] macro_read_data;
+
+  logic        read_pending;
+
+  // Merge the clients
+  assign request_valid = refit_valid | rebuild_valid;
+  assign request_write = rebuild_valid & rebuild_write;
+  assign request_word = ({8{refit_valid}} & refit_word) | ({8{rebuild_valid}} & rebuild_word);
+
+  // Register the request beside the macro
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      macro_enable <= 1'b0;
+    end else begin
+      macro_enable <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      macro_write <= request_write;
+      macro_address <= request_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_write) begin
+      macro_wdata <= rebuild_wdata;
+    end
+  end
+
+  sram_256x32 u_sram (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .write_enable(macro_write),
+    .address     (macro_address),
+    .write_data  (macro_wdata),
+    .read_data   (macro_read_data)
+  );
+
+  // Track the read through the macro
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= macro_enable & !macro_write;
+    end
+  end
+
+  // Register the word that was read
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_read_data;
+    end
+  end
+
+  // Clients are exclusive by phase
+  client_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(refit_valid === 1'b1 && rebuild_valid === 1'b1));
+
+endmodule
