@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""Bench runs in Verilator"""
+
+import json
+import pathlib
+import subprocess
+import sys
+import time
+
+BUILD = pathlib.Path("build/bench")
+
+
+def main():
+    design = json.loads(pathlib.Path("design.json").read_text())
+    bench = design["bench"]
+    period = design["clocks"][0]["period_ns"]
+
+    # Build the bench once, with the project's own cell and macro models
+    models = sorted(str(path) for path in pathlib.Path("sim").glob("*.sv"))
+    includes = [f"-I{folder}" for folder in design["inc"] + bench["inc"]]
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
+               "--top-module", bench["top"], "--timescale", bench.get("timescale", "1ns/1ps"),
+               "-Mdir", str(BUILD), "-o", "bench", *includes, *models, *design["files"], *bench["files"]]
+    print(f"bench: building {bench['top']} in {BUILD}", flush=True)
+    BUILD.mkdir(parents=True, exist_ok=True)
+    with open(BUILD / "build.log", "w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            print((BUILD / "build.log").read_text()[-3000:])
+            sys.exit("bench: the build failed")
+
+    # Run each entry, with the clock period last
+    failed = []
+    for entry in bench["plusargs"]:
+        name = ",".join(word.lstrip("+") for word in entry.split())
+        started = time.monotonic()
+        run = subprocess.run([str(BUILD / "bench"), *entry.split(), f"+period_ns={period}"],
+                             capture_output=True, text=True, timeout=10 * bench["seconds"])
+        output = run.stdout + run.stderr
+        (BUILD / f"{name}.log").write_text(output)
+        lines = [line for line in output.splitlines() if line.strip()]
+        passed = run.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output
+        seconds = time.monotonic() - started
+        print(f"bench: {name} {'passed' if passed else 'FAILED'} in {seconds:.1f} s", flush=True)
+        if not passed:
+            failed.append(name)
+            print("\n".join("  " + line for line in lines[-10:]))
+
+    print(f"bench: {len(bench['plusargs']) - len(failed)} of {len(bench['plusargs'])} runs passed")
+    if failed:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
