@@ -1,0 +1,58 @@
+# Each check on its bad input
+
+import argparse
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+WORK = ROOT / "build" / "checks" / "selftest"
+
+
+# Each check, its command on the bad input, and what its verdict must say
+def cases(simulate):
+    return [
+        ("slvt_share", ["checks/slvt_share.py", f"{CASES}/slvt_heavy.v"], "40.0% of 10 cells"),
+        ("utilization", ["checks/utilization.py", f"{CASES}/utilization_crowded.def"], "73.00% of"),
+        ("reset_x", ["checks/reset_x.py", "--simulate", simulate, "--rtl", f"{CASES}/reset_x_unreset.sv",
+                     "--work", f"{WORK}/reset_x"], "rtl bench FAIL"),
+        ("scan_shift", ["checks/scan_shift.py", "--simulate", simulate, "--netlist", f"{CASES}/scan_shift_broken.v",
+                        "--report", f"{CASES}/scan_shift_broken_chains.txt", "--work", f"{WORK}/scan_shift"],
+         "7 of 8 chains"),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run each check on its bad input, which it must fail.")
+    parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
+    arguments = parser.parse_args()
+    if not arguments.simulate:
+        sys.exit("selftest: no simulator command: give --simulate or set SIMULATE")
+
+    passed = failed = 0
+    for name, command, expected in cases(arguments.simulate):
+        print(f"selftest: {name} on its bad input", flush=True)
+        result = subprocess.run([sys.executable] + command, cwd=ROOT, capture_output=True, text=True,
+                                stdin=subprocess.DEVNULL, timeout=900)
+        lines = (result.stdout + result.stderr).strip().splitlines()
+        for line in lines:
+            print(f"  {line}")
+
+        # Take only the expected verdict with a non-zero exit, so that a crash or a check that can't run counts
+        # against it
+        verdict = [line for line in lines
+                   if line.startswith(f"{name}: ") and expected in line and line.endswith(" FAIL")]
+        if result.returncode != 0 and verdict:
+            print(f"selftest: {name} failed its bad input as it must", flush=True)
+            passed += 1
+        else:
+            print(f"selftest: {name} did not fail its bad input properly (exit {result.returncode})", flush=True)
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
