@@ -16,9 +16,12 @@ def main():
     period = design["clocks"][0]["period_ns"]
 
     # Build the bench once, with the project's own cell and macro models
+    # Split the C++ into small files and compile it without optimization: that build takes half a minute against
+    # seven, and the runs stay under a second.
     models = sorted(str(path) for path in pathlib.Path("sim").glob("*.sv"))
     includes = [f"-I{folder}" for folder in design["inc"] + bench["inc"]]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
+               "--output-split", "5000", "--output-split-cfuncs", "500", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0",
                "--top-module", bench["top"], "--timescale", bench.get("timescale", "1ns/1ps"),
                "-Mdir", str(BUILD), "-o", "bench", *includes, *models, *design["files"], *bench["files"]]
     print(f"bench: building {bench['top']} in {BUILD}", flush=True)
@@ -37,7 +40,8 @@ def main():
                              capture_output=True, text=True, timeout=10 * bench["seconds"])
         output = run.stdout + run.stderr
         (BUILD / f"{name}.log").write_text(output)
-        lines = [line for line in output.splitlines() if line.strip()]
+        # Leave out the simulator's own closing report
+        lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
         passed = run.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output
         seconds = time.monotonic() - started
         print(f"bench: {name} {'passed' if passed else 'FAILED'} in {seconds:.1f} s", flush=True)

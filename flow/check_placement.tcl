@@ -11,7 +11,7 @@ read_db $results/3_place.odb
 set block [ord::get_db_block]
 puts "placement check: $results/3_place.odb, [llength [$block getInsts]] instances"
 
-# Read the constraints; any message means a name that matches nothing
+# Read the constraints, which print nothing unless a name matches nothing
 with_output_to_variable messages { read_sdc $::env(FUNC_SDC) }
 if {[string trim $messages] ne ""} {
     puts $messages
