@@ -63,6 +63,7 @@
   "bench": {
     "top": "daleth_bvh_tb",
     "files": [
+      "tb/bvh_reference.sv",
       "tb/daleth_bvh_tb.sv"
     ],
     "inc": [],

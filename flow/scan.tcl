@@ -256,7 +256,7 @@ proc scan_stitch_chains {block report_file} {
                 $latch setPlacementStatus PLACED
                 [$latch findITerm CLK] connect $previous_clock_net
                 [$latch findITerm D] connect $net
-                set net [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+                set net [odb::dbNet_create $block "scan_lockup_net_${chain}_$lockups"]
                 [$latch findITerm Q] connect $net
                 puts $report "chain $chain: lockup latch [$latch getName] from $previous_domain to $domain"
                 incr lockups

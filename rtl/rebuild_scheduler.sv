@@ -695,11 +695,11 @@ module rebuild_scheduler
   assign inst_index = pass_inst_index | partition_inst_index | (sah_inst_request ? sah_inst_index : 9'd0);
 
   // check one client a port and the stack bound
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({own_leaf_valid, pass_leaf_valid, partition_leaf_valid, sah_leaf_request}));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({pass_inst_valid, partition_inst_valid, sah_inst_request}));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(own_fire && push && stack_valid[STACK_DEPTH-1]));
 
   node_area u_node_area (

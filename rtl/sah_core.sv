@@ -85,7 +85,7 @@ module sah_core
   end
 
   // one node at a time
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !busy);
 
   reciprocal u_reciprocal (
     .clk   (clk),
