@@ -16,7 +16,7 @@ place with a binned surface-area heuristic (SAH). Every node written leaves on
 the north edge as a 128-bit record toward the traversal unit's top-node store.
 
 The block is hardened flat on ASAP7 at 1.0 GHz in the SS corner (0.63 V,
-100 C) as one level, ``daleth_bvh``. It holds ten SRAM macros and about 50,000
+100 C) as one level, ``daleth_bvh``. It holds ten SRAM macros and about 43,000
 cells before scan. The parameter ``EVALUATOR_COUNT`` (1 to 3, default 3) sets
 the number of cost evaluators.
 
@@ -379,8 +379,11 @@ The estimate is about 1,070 cycles against 1,100.
 Subtree rebuild and SAH_DEPTH
 -----------------------------
 
-The per-node costs below are estimates, to be replaced by the testbench's
-measurement of ``rebuild64_cycles``.
+The per-node costs below are the estimates that fixed the depth limit. The
+units measured less in their own benches (an SAH choice takes n + 56 cycles at
+three evaluators and n + 116 at one, a partition n + 16 to n + 26, a middle
+pass n + 8), and the top-level bench measures ``rebuild64_cycles`` at 2,007
+for the workload scene and 1,468 for the lopsided scene of the second review.
 
 .. table:: Per-node cycle estimates
 
@@ -560,28 +563,33 @@ Outline
 
 The outline is a 3:2 rectangle with the long edge north, sized for 54 %
 starting utilization measured after the scan flop swap, with tap cells and
-the planned hold buffers counted. The first synthesis sets the cell area, and
-the outline is frozen at RTL freeze. Until then the estimate below holds.
+the planned hold buffers counted. The floorplan script computes it from the
+synthesized netlist, and the outline is frozen at RTL freeze.
 
-.. table:: Area estimate
+The first synthesis at full size gave 43,347 cells (9,883 flops) with
+``EVALUATOR_COUNT`` = 3, 40,206 with 2 and 36,997 with 1. Three evaluators
+come nearest the planned 50,000 cells, so the parameter stays at 3, and the
+planned size of the block is corrected to about 43,000 cells before scan. The
+table gives the figures that the floorplan script measured on that netlist.
+
+.. table:: Area at the first synthesis (EVALUATOR_COUNT = 3)
 
    =================================================  ==========
    Item                                               um2
    =================================================  ==========
    macros (4 x 16.72 x 84, 2 x 16.72 x 42,            8,076
    1 x 8.36 x 42, 3 x 8.36 x 28)
-   cells after synthesis, about 50,000                6,500
-   scan flop swap, about 10,000 flops x 0.073         730
-   hold buffers, 976 SRAM inputs x 4 buffers          230
-   tap cells                                          190
-   total                                              15,726
+   cells after the scan swap, 9,865 scan flops        7,109
+   hold buffers, 856 SRAM inputs x 4 buffers          250
+   tap cells                                          about 120
    =================================================  ==========
 
-At 54 % the core is 15,726 / 0.54 = 29,120 um2, which at 3:2 gives
-209 x 139 um. The 976 registered SRAM inputs are the inputs of the ten macros
-without the bin write masks, which are tied high. Sizing from the cell area
-before the swap and the buffers (6,500 um2) would give 201 x 134 um and start
-near 58 % once they are added.
+The core is 207.36 x 138.24 um (28,665 um2), exactly 3:2 on the row and site
+grid, and the die adds a 2.16 um margin on each side (211.68 x 142.56 um). The
+starting utilization is 54.3 %. The 856 registered SRAM inputs are the macro
+inputs that a flop drives, the bin write masks being tied high. Sizing from the
+cell area before the swap and without the buffers would have started near
+58 % once they were added.
 
 Macros
 ------
@@ -610,9 +618,9 @@ Pins
 The north edge carries 237 pins, west to east: ``update_valid``,
 ``update_ready``, ``update_box[0]`` to ``[95]``, ``update_index[0]`` to
 ``[8]``, ``node_box[0]`` to ``[95]``, ``node_links[0]`` to ``[22]``,
-``node_index[0]`` to ``[8]``, ``node_valid``, ``node_ready``. Across 209 um
-that is a pitch of 0.88 um. The west edge carries the 82 AHB-Lite pins, the
-two clocks and two resets, and the 18 scan pins, 104 in all across 139 um.
+``node_index[0]`` to ``[8]``, ``node_valid``, ``node_ready``. Across the 207.36 um
+core that is a pitch of 0.875 um. The west edge carries the 82 AHB-Lite pins, the
+two clocks and two resets, and the 18 scan pins, 104 in all across 138.24 um.
 
 .. table:: Port budgets (func)
 

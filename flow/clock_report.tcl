@@ -30,7 +30,8 @@ proc clock_tree_leaves {net} {
     foreach candidate [lindex [clock_tree_walk $net 0] 1] {
         foreach iterm [$candidate getITerms] {
             set master [[$iterm getInst] getMaster]
-            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
                 lappend leaves $candidate
                 break
             }
@@ -84,8 +85,9 @@ proc clock_report {stage} {
     set report_file $::env(REPORTS_DIR)/${stage}_clocks.txt
     set report [open $report_file w]
     set block [ord::get_db_block]
-    puts $report "Register clock pins, rising edge, functional mode; each pin's arrival is the middle of early and late."
-    puts $report [format "%-6s %-6s %9s %8s %8s %8s %8s %8s" clock corner registers mean_ps min_ps max_ps skew_ps buffers]
+    puts $report "Register clock pins, rising edge, functional mode; a pin's arrival is the middle of early and late."
+    puts $report [format "%-6s %-6s %9s %8s %8s %8s %8s %8s" \
+                      clock corner registers mean_ps min_ps max_ps skew_ps buffers]
     set means {}
     foreach clock {clk hclk} {
         set root [$block findNet $clock]
@@ -119,6 +121,19 @@ proc clock_report {stage} {
             }
         }
     }
+
+    # Find the slowest edge at any register or macro clock pin
+    set slowest 0.0
+    set slowest_pin ""
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $slowest} {
+            set slowest $slew
+            set slowest_pin [get_full_name $pin]
+        }
+    }
+    puts $report [format "\nSlowest clock-pin edge over both corners: %.1f ps at %s" $slowest $slowest_pin]
+    puts [format "%s: slowest clock-pin edge %.1f ps at %s" $stage $slowest $slowest_pin]
 
     puts $report "\nThe timer's skew between registers joined by a path, uncertainty and CRPR included:"
     foreach corner $::layout_corners {

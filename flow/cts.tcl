@@ -14,7 +14,8 @@ layout_open $results_dir/3_place.odb
 set block [ord::get_db_block]
 
 # Estimate clock wires on M5
-# The platform's clock estimate is for thin lower metal, about 51 ohm/um; the trunks route on M5 and above at 19.
+# The platform's clock estimate, about 51 ohm/um, is a thin lower layer's; the trunks route on M4 to M7, at 12 to
+# 20 ohm/um.
 set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off the clock nets
@@ -29,8 +30,8 @@ puts "cts: took [llength $macro_clocks] SRAM clock pins off the tree"
 
 # Build the trees
 # The skew bound stops the builder from spending skew on timing, which would move the port registers off the mean
-# clock arrival that the port budgets count from. The gated branches behind the two clock gates are balanced
-# against the free ones.
+# clock arrival that the port budgets count from. The two clock gates stay where synthesis put them, at the root of
+# clk, and the builder balances the branches behind them against the free ones.
 set step_time [clock seconds]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
     -max_skew 30
@@ -46,7 +47,7 @@ puts "cts: trees built in [expr {[clock seconds] - $step_time}] s"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sram_clock_advance 40
-set sram_clock_reach 70
+set sram_clock_reach 80
 set dbu [$block getDbUnitsPerMicron]
 set register_times [clock_register_arrivals clk slow]
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
@@ -86,29 +87,31 @@ dict for {macro pairs} $sram_clocks {
         [lindex $pair 0] connect $feed
         lappend pins [get_pins "[$macro getName]/[[[lindex $pair 0] getMTerm] getName]"]
     }
+    set location [list [expr {double($place_x) / $dbu}] [expr {double($place_y) / $dbu}]]
     set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -buffer_name clkbuf_sram_$name \
-                    -net_name clknet_sram_$name -location [list [expr {double($place_x) / $dbu}] [expr {double($place_y) / $dbu}]]]
+                    -net_name clknet_sram_$name -location $location]
     set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
 
     # Climb the feed until the macro leads by the advance
     while {1} {
         estimate_parasitics -placement
         lassign [clock_arrival [lindex $pins 0] clk func_slow] early late
-        set lead [expr {$register_mean - ($early + $late) / 2.0}]
-        set parent_driver [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
-        set parent_driver [$parent_driver getFirstOutput]
-        if {$lead >= $sram_clock_advance || $parent_driver eq "NULL"} break
-        set parent [$parent_driver getInst]
-        lassign [$parent getLocation] x y
-        if {![string match BUF* [[$parent getMaster] getName]]} break
+        set ahead [expr {$register_mean - ($early + $late) / 2.0}]
+        set driver [$feed getFirstOutput]
+        if {$ahead >= $sram_clock_advance || $driver eq "NULL"} break
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set parent_driver [$parent getFirstOutput]
+        if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} break
+        lassign [[$parent_driver getInst] getLocation] x y
         if {abs($x - $pin_x) + abs($y - $pin_y) > $sram_clock_reach * $dbu} break
-        set feed [$parent_driver getNet]
+        set feed $parent
         $buffer_input disconnect
         $buffer_input connect $feed
     }
     set_dont_touch $buffer
     puts [format "cts: %s clocked from %s, %.1f ps ahead of the registers at the slow corner" [$macro getName] \
-              [$feed getName] $lead]
+              [$feed getName] $ahead]
 }
 
 # Read the constraints again behind the tree
@@ -121,14 +124,10 @@ layout_report_slack 4_cts_before_repair
 # Repair slew and load on the new nets
 repair_design
 
-# Repair setup, then hold at both corners
-# The setup margin is kept for routing. The hold margin covers the few picoseconds by which flat timing of a
-# partition at the top reads worse; every SRAM input needs 50 ps of hold.
+# Repair setup, then hold, in both modes at both corners
 set step_time [clock seconds]
 repair_timing -setup
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5
-set_dont_use $layout_dont_use
+layout_repair_hold
 puts "cts: timing repaired in [expr {[clock seconds] - $step_time}] s"
 
 # Legalize

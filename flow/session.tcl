@@ -1,8 +1,16 @@
 # Layout sessions after placement
 
+# Time both modes at both corners
 set layout_modes {func shift}
 set layout_corners {slow fast}
+
+# Bar the cells that synthesis bars, but free the delay cells for hold repair
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* SDF* ICG*}
+set layout_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Fill with plain fillers, in both flavours that the rows hold
+# Decap cells bring M1 shapes that can break spacing to wires already routed.
+set layout_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Read both modes' constraints, with port budgets behind the tree once it stands
 proc layout_read_constraints {} {
@@ -42,29 +50,68 @@ proc layout_open {database} {
     set_dont_use $::layout_dont_use
 }
 
-# Print setup and hold WNS and TNS of each clock in each scene
+# Repair hold in every scene, with the kit's delay cells freed
+# The delay cells are barred with the other narrow cells, but a hold pad needs delay, not drive: at the fast corner
+# an HB4xp67 gives nearly three times the delay of a BUFx2 for 40% more width. The 5 ps margin covers the gap
+# between these estimates and the sign-off extraction, and the few picoseconds by which flat timing at the top
+# reads worse than the block alone.
+proc layout_repair_hold {} {
+    unset_dont_use $::layout_hold_cells
+    repair_timing -hold -hold_margin 5
+    set_dont_use $::layout_dont_use
+}
+
+# Count the markers in a router's report; a report that was not written has none
+proc layout_count_markers {report_file} {
+    set count 0
+    if {[file exists $report_file]} {
+        set report [open $report_file]
+        while {[gets $report line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr count
+            }
+        }
+        close $report
+    }
+    return $count
+}
+
+# Read the slack of each ending path from a report in end format
+proc layout_end_slacks {arguments} {
+    with_output_to_variable ends [concat report_checks $arguments -endpoint_path_count 1 -format end]
+    set slacks {}
+    foreach line [split $ends \n] {
+        if {[regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)\s*$} $line -> slack]} {
+            lappend slacks $slack
+        }
+    }
+    return $slacks
+}
+
+# Write the worst setup and hold slack, failing endpoints and TNS of each clock in each scene
 proc layout_report_slack {stage} {
     set report [open $::env(REPORTS_DIR)/${stage}_slack.txt w]
-    puts $report [format "%-12s %-6s %10s %12s %10s %12s" scene clock setup_wns setup_tns hold_wns hold_tns]
+    set header [format "%-11s %-5s %9s %7s %10s %9s %7s %10s" \
+                    scene clock setup_ws fails setup_tns hold_ws fails hold_tns]
+    puts $report $header
+    puts "$stage: $header"
     foreach mode $::layout_modes {
         foreach corner $::layout_corners {
             set scene ${mode}_$corner
             foreach clock {clk hclk} {
                 set figures {}
                 foreach side {max min} {
-                    set worst 0.0
-                    set total 0.0
-                    with_output_to_variable ends [list report_checks -scenes $scene -path_delay $side -path_group $clock \
-                        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end]
-                    foreach line [split $ends \n] {
-                        if {[regexp {\s(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
-                            set worst [expr {min($worst, $slack)}]
-                            set total [expr {$total + $slack}]
-                        }
+                    set worst [lindex [layout_end_slacks [list -scenes $scene -path_delay $side -path_group $clock \
+                                                              -group_path_count 1]] 0]
+                    set failing {}
+                    if {$worst ne "" && $worst < 0} {
+                        set failing [layout_end_slacks [list -scenes $scene -path_delay $side -path_group $clock \
+                                                            -group_path_count 100000 -slack_max 0]]
                     }
-                    lappend figures $worst $total
+                    set total [expr {[llength $failing] ? [tcl::mathop::+ {*}$failing] : 0.0}]
+                    lappend figures [expr {$worst eq "" ? "-" : $worst}] [llength $failing] $total
                 }
-                set line [format "%-12s %-6s %10.1f %12.1f %10.1f %12.1f" $scene $clock {*}$figures]
+                set line [format "%-11s %-5s %9s %7d %10.1f %9s %7d %10.1f" $scene $clock {*}$figures]
                 puts $report $line
                 puts "$stage: $line"
             }
