@@ -56,6 +56,14 @@ LAYOUT_SOURCES = $(foreach corner,SS FF TT,$(call corner_sources,$(corner))) $(M
 # Layout scripts of each stage
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/pdn.tcl flow/libraries.tcl flow/scan.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/libraries.tcl flow/scan.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl
+FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
+
+# Hand-off views of the final stage
+FINAL_VIEWS := $(addprefix $(RESULTS)/6_final,.odb .def .v .lef _slow.spef _fast.spef _func.sdc _shift.sdc _model.sdc)
+CELL_GDS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PYTHON_EXE ?= python3
 
 # What the layout scripts read
 export DESIGN_TOP EVALUATOR_COUNT THREADS PLATFORM_DIR FUNC_SDC SHIFT_SDC
@@ -71,8 +79,11 @@ include tools/tools.mk
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.png
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route final
 
 # Content stamps
 # A stamp is rewritten only when its inputs' content changes, so a kept build/ under a fresh checkout, whose files
@@ -89,7 +100,27 @@ $(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.v FORCE
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $< $(PLACE_SCRIPTS) $(FUNC_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(ROUTE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
 FORCE:
+
+# GDS merge and pictures
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
+	@echo "GDS merge: log in $(LOGS)/6_gds.log"
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+		--gds $(CELL_GDS) --top $(DESIGN_TOP) --allow-empty 'fake*' --output $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+$(RESULTS)/6_final.png $(RESULTS)/6_final_congestion.png &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl | $(LOGS)
+	@echo "pictures: log in $(LOGS)/6_pictures.log"
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
+		2>&1 | tee $(LOGS)/6_pictures.log | grep --line-buffered '^pictures:'
 
 # Liberty copies
 $(LIBRARIES)/%.lib: $(KIT_LIBRARIES)/%.lib.gz
@@ -112,6 +143,40 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 .PHONY: early check-floorplan
 
+# Project checks
+CHECKS := $(BUILD)/checks
+SCAN_NETLIST := $(CHECKS)/scan_shift/3_place.v
+
+$(SCAN_NETLIST): $(RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) $(PNR_FLAGS) -log $(@D)/netlist.log flow/write_netlist.tcl
+
+check-scan: $(SCAN_NETLIST)
+	python3 checks/scan_shift.py --netlist $< --report $(REPORTS)/scan_chains.txt --simulate "$(SIMULATE)"
+
+check-reset: $(RESULTS)/1_synth.v
+	python3 checks/reset_x.py --netlist $< --simulate "$(SIMULATE)"
+
+check-slvt: $(RESULTS)/6_final.def
+	python3 checks/slvt_share.py $<
+
+check-utilization: $(RESULTS)/2_floorplan.odb
+	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
+
+check-selftest:
+	python3 checks/selftest.py --simulate "$(SIMULATE)"
+
+checks: check-scan check-reset check-slvt check-utilization check-floorplan
+
+.PHONY: check-scan check-reset check-slvt check-utilization check-selftest checks
+
+# Whole sign-off on the final layout, then the project checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)
+	$(MAKE) checks
+
+.PHONY: signoff
+
 # Bench and test cases
 bench:
 	python3 flow/bench.py
@@ -122,8 +187,7 @@ cases:
 .PHONY: bench cases
 
 # Continuous integration
-# Add mutants to the sign-off checks once the bench passes.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 ci: check-tools
 	python3 flow/ci.py --signoff-checks $(CI_SIGNOFF_CHECKS)
