@@ -46,6 +46,26 @@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(STAMPS)/place.sha | $(LAYOUT_
 	@echo "placement: log in $(LOGS)/3_place.log"
 	$(call layout,place,3_place)
 
+$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def &: $(STAMPS)/cts.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
+	@echo "clock trees: log in $(LOGS)/4_cts.log"
+	$(call layout,cts,4_cts)
+
+$(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(STAMPS)/route.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
+	@echo "routing: log in $(LOGS)/5_route.log"
+	$(call layout,route,5_route)
+
+$(FINAL_VIEWS) &: $(STAMPS)/final.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
+	@echo "final views: log in $(LOGS)/6_final.log"
+	$(call layout,final,6_final)
+
+# Timing models, one corner a session
+$(RESULTS)/6_final_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final_%.spef $(RESULTS)/6_final_model.sdc flow/timing_model.tcl | $(LOGS)
+	@echo "timing model, $* corner: log in $(LOGS)/6_model_$*.log"
+	MODEL_CORNER=$* $(call layout,timing_model,6_model_$*)
+
+# Simulator for the project checks
+SIMULATE := bash tools/simulate.sh
+
 # Placement checks, on the saved database
 check-place: $(RESULTS)/3_place.odb $(LAYOUT_LIBRARIES)
 	@echo "placement checks: log in $(LOGS)/3_place_check.log"
