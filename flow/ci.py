@@ -16,6 +16,8 @@ def main():
     # Steps, each with the step whose result it needs
     steps = [
         ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks], None),
+        ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"], None),
+        ("check self-test", ["make", "--no-print-directory", "check-selftest"], None),
         ("layout to global placement", ["make", "--no-print-directory", "place"], None),
         ("placement checks", ["make", "--no-print-directory", "check-place"], "layout to global placement"),
         ("equivalence", ["make", "--no-print-directory", "equiv"], "layout to global placement"),
