@@ -66,8 +66,10 @@ of *Daleth-BVH specification*. Bench runs are named by their ``test=`` plusarg.
        reset ratio and N. ``rst_n`` alone after an odd number of commands
        replays the last one and reports a false completion.
      - high
-     - Each reset is synchronized into the other domain and clears both ends
-       of both handshakes. Each reset lasts at least 16 ns.
+     - Each reset is synchronized into the other domain, and each receiver
+       ignores its toggle while either reset is asserted, so neither reset
+       alone starts, replays or completes a command. Each reset lasts at
+       least 16 ns.
      - ``test=reset_clk``, ``test=reset_ahb``, ``test=reset_both``
    * - R7
      - BUILD then REFIT 4 ns apart: busy reaches hclk late, so the REFIT is
@@ -91,8 +93,8 @@ of *Daleth-BVH specification*. Bench runs are named by their ``test=`` plusarg.
        starts near 57.6 %.
      - medium
      - The outline is sized from the scan-swapped cell area with tap cells
-       and the planned hold buffers, about 209 x 139 um, and set by the first
-       synthesis.
+       and the planned hold buffers. The first synthesis set it at
+       207.36 x 138.24 um, which starts at 54.3 %.
      - ``runs/`` record ``trial_placement``
    * - 1
      - 63 points on an x row at 65535 (1 - 0.92^k) and one point off the row.
@@ -100,7 +102,8 @@ of *Daleth-BVH specification*. Bench runs are named by their ``test=`` plusarg.
        instances, about 9,800 cycles against 4,000.
      - high
      - SAH only at depths below ``SAH_DEPTH`` = 4, the middle split at and
-       below it. The estimated bound is 3,266 cycles.
+       below it. The estimated bound is 3,266 cycles, and the bench
+       measures 1,468 on this scene.
      - ``test=lopsided``
    * - 2
      - Each axis scaled by its own reciprocal stretches a node 60,000 long and

@@ -231,5 +231,7 @@ BUILD. A traversal unit that sees ``node_valid`` fall without a completion
 must discard the records of that operation.
 
 Neither reset alone can start, replay or complete a command. Each reset is
-synchronized into the other domain and clears both ends of the command and
-completion handshakes.
+synchronized into the other domain. Each toggle is reset in its own domain,
+and a receiver ignores its toggle while either reset, or its copy, is asserted
+in the receiver's domain. A command that meets a reset therefore either never
+arrives, is abandoned, or runs to its end, and it never runs twice.

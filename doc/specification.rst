@@ -457,8 +457,11 @@ bounded by ``set_max_delay`` of 1.0 ns.
   count}, held stable until the next command.
 * Engine idle: the clk-domain idle level to hclk. Its synchronizer flops reset
   to 0, so busy reads 1 after ``hresetn`` until idle is seen anew.
-* Resets: each reset is also synchronized into the other domain. Either reset
-  clears both ends of both handshakes.
+* Resets: each reset is also synchronized into the other domain. Each toggle
+  is reset in its own domain only, and the receiver ignores its toggle while
+  either reset, or its copy, is asserted there. Clearing the hclk toggle on
+  the copy of ``rst_n`` instead would race the clk domain's synchronous
+  reset chain and could replay a command.
 
 Resets
 ------
