@@ -22,9 +22,9 @@ of *Daleth-BVH specification*. Bench runs are named by their ``test=`` plusarg.
        positions 3, 2 and 1. Every node with an internal left child and a leaf
        right child is wrong.
      - high
-     - A link reader runs about five slots ahead of the walk and issues each
-       slot's leaf-order and instance reads in walk order, a pair's at its
-       hole's visit.
+     - A link reader runs up to eight link words ahead of the walk and issues
+       the leaf-order and instance reads of each slot's leaf children, pairs
+       included, in walk order. Holes issue none.
      - ``test=refit_order``
    * - R2
      - BUILD of 512 leaves 256 holes whose words were never written, and a
@@ -85,7 +85,9 @@ of *Daleth-BVH specification*. Bench runs are named by their ``test=`` plusarg.
        ``hresetn`` is released completes OKAY and is lost.
      - medium
      - ``update_ready`` is cleared first by the synchronized reset (case 6).
-       ``hreadyout`` is low in reset and through the release tail.
+       ``hreadyout`` is low in reset and through the release tail, which holds
+       the address phase only where the bus's ``hready`` follows
+       ``hreadyout``.
      - ``test=reset_clk``, ``test=reset_ahb``
    * - R9
      - 8,076 um2 of macros and 6,500 um2 of cells give 201 x 134 um at 54 %,
@@ -102,8 +104,8 @@ of *Daleth-BVH specification*. Bench runs are named by their ``test=`` plusarg.
        instances, about 9,800 cycles against 4,000.
      - high
      - SAH only at depths below ``SAH_DEPTH`` = 4, the middle split at and
-       below it. The estimated bound is 3,266 cycles, and the bench
-       measures 1,468 on this scene.
+       below it. The estimated bound is 3,266 cycles, and the run
+       ``test=lopsided`` measures 1,468 on this scene.
      - ``test=lopsided``
    * - 2
      - Each axis scaled by its own reciprocal stretches a node 60,000 long and
@@ -117,8 +119,8 @@ of *Daleth-BVH specification*. Bench runs are named by their ``test=`` plusarg.
        runs. A new command is accepted, and the old completion clears its
        pending and reports it done.
      - high
-     - The idle synchronizer resets to 0, so busy reads 1 until the engine is
-       seen idle by a fresh synchronization.
+     - The flop behind the idle synchronizer is cleared by either reset, so
+       busy reads 1 until the engine is seen idle by a fresh synchronization.
      - ``test=reset_ahb``
    * - 4
      - A REFIT after a BUILD cut short by ``rst_n``, or after COUNT changed,

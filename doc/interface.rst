@@ -4,10 +4,9 @@ Daleth-BVH interface
 
 Daleth-BVH has two clock domains. The box update port and the node-out port
 run on ``clk`` at 1.0 GHz on the north edge, and the AHB-Lite slave runs on
-``hclk`` at 250 MHz on the west edge. The two clocks are asynchronous. This
-document gives what you see at the ports and registers. The algorithm behind
-the records and the word formats are in *Daleth-BVH specification*, sections
-Word formats, Node-out records and Operations.
+``hclk`` at 250 MHz on the west edge. The two clocks are asynchronous. The
+algorithm behind the records and the word formats are in *Daleth-BVH
+specification*, sections Word formats, Node-out records and Operations.
 
 Ports
 =====
@@ -18,9 +17,9 @@ Ports
    Port                Dir  Width  Clock    Budget (func)    Meaning
    ==================  ===  =====  =======  ===============  ====================================================
    ``clk``             in   1      \        1.0 ns period    engine clock
-   ``rst_n``           in   1      async    16 ns minimum    clk-domain reset, active low
+   ``rst_n``           in   1      async    asynchronous     clk-domain reset, active low
    ``hclk``            in   1      \        4.0 ns period    AHB clock
-   ``hresetn``         in   1      async    16 ns minimum    hclk-domain reset, active low
+   ``hresetn``         in   1      async    asynchronous     hclk-domain reset, active low
    ``update_valid``    in   1      clk      0.4 ns           an update is offered
    ``update_ready``    out  1      clk      0.4 ns           the port takes an update on this edge, from a flop
    ``update_box``      in   96     clk      0.4 ns           instance box
@@ -55,18 +54,26 @@ Update port
 An update is taken on a clk edge with ``update_valid`` and ``update_ready``
 both high. The box and index of that edge are written to the instance store.
 One update can be taken every cycle. ``update_ready`` is high while the engine
-is idle, out of reset and has no command arriving. It falls on the clk edge
-after a command reaches the clk domain and rises again after the operation's
-last record has been taken. You may hold ``update_valid`` high with the same
+is idle and out of reset. You may hold ``update_valid`` high with the same
 data for as long as you like, and you may change the data in any cycle in
 which it is not taken.
+
+``update_ready`` falls on the fourth clk edge after the hclk edge that ends the
+COMMAND write's data phase, or on the fifth when the first synchronizer flop
+resolves late. Every update taken up to and including that edge is written
+before the operation reads the instance store. ``update_ready`` rises again at
+most eight clk edges after the edge on which the operation's last record is
+taken, so the next update can be taken on the ninth edge at the latest. A REFIT
+that the engine refuses sends no record and holds ``update_ready`` low for two
+clk cycles. ``update_ready`` and ``node_valid`` are never high together.
 
 Node-out port
 -------------
 
 A record is taken on a clk edge with ``node_valid`` and ``node_ready`` both
 high. While ``node_valid`` is high and ``node_ready`` low, the record and
-``node_valid`` stay unchanged. ``node_ready`` may fall or rise in any cycle,
+``node_valid`` stay unchanged until the record is taken or ``rst_n`` clears
+``node_valid`` (section Resets). ``node_ready`` may fall or rise in any cycle,
 including the first and last record of an operation, and the stream only
 pauses. The records of one operation leave in the order given in *Daleth-BVH
 specification*, section Record order, each exactly once.
@@ -115,13 +122,15 @@ are ignored on writes. Other addresses read 0 and ignore writes.
    [24:16]  rebuilt       R           subtrees rebuilt by the last operation, 1 for a BUILD
    =======  ============  ==========  ============================================================
 
-After reset STATUS reads 0x1 (busy) until the engine has been seen idle, and
-0 after that. Writing 1 to busy, tree_valid or the rebuilt count has no effect.
-When a sticky flag is set and cleared in one cycle, it stays set.
+After both resets together STATUS reads 0x1 (busy) until the engine has been
+seen idle, and 0 after that. Writing 1 to busy, tree_valid or the rebuilt
+count has no effect. When a sticky flag is set and cleared in one cycle, it
+stays set.
 
-busy = pending OR NOT engine_idle_sync. Pending sets on an accepted command
-write and clears when the completion returns. engine_idle_sync is the engine's
-idle level after a two-flop synchronizer whose flops reset to 0. Busy
+busy = pending OR NOT idle_seen. Pending sets on an accepted command write
+and clears when the completion returns. idle_seen is the engine's idle level,
+taken through a two-flop synchronizer into a flop that either reset clears,
+and the idle level itself is 0 while the clk domain is in reset. Busy
 therefore reads 1 after either reset until the clk domain has been seen idle.
 tree_valid and the rebuilt count change only with a completion and are
 cleared by either reset.
@@ -164,10 +173,10 @@ Requests that meet
    ================================================  ================================================================
    Case                                              Outcome
    ================================================  ================================================================
-   update offered during a command                   waits with ``update_ready`` low until the operation's last
-                                                     record is taken. An update taken on the edge before
-                                                     ``update_ready`` falls is written before the engine's first
-                                                     read
+   update offered during a command                   taken up to the edge on which ``update_ready`` falls, and
+                                                     after that it waits until the operation ends (section
+                                                     Update port). Every update taken is written before the
+                                                     operation reads the instance store
    two updates to one index                          the later one is stored, also on consecutive edges
    update to an index at or above N                  stored, and used once a BUILD covers it
    COMMAND write while busy                          refused. The running operation goes on unchanged
@@ -179,8 +188,7 @@ Requests that meet
    STATUS read in the cycle a flag sets              either value, the order is free
    ``node_ready`` low in any cycle                   the record is held and the engine stalls behind the FIFO.
                                                      Order and content are unchanged, and the operation ends when
-                                                     its last record is taken. The testbench prints no figure in
-                                                     such a run
+                                                     its last record is taken
    instances one, two or three apart in one bin      the bin holds exactly the count and union that the same
                                                      instances give one after another
    read and write of one SRAM word in one cycle      the read returns the old word. The design does this only to
@@ -193,35 +201,53 @@ Requests that meet
 Resets
 ======
 
-Both resets are asynchronous at the pins and active low, with a minimum low
-time of 16 ns each. Clocks must run during reset. ``scan_mode`` high holds
-both internal resets inactive. In shift mode both clocks run at 10 ns, in
-phase, and ``scan_en`` high shifts the eight chains.
+Both resets are asynchronous at the pins and active low. Each must stay low
+for at least 16 ns, with both clocks running. ``scan_mode`` high holds both
+internal resets inactive. In shift mode both clocks run at 10 ns, in phase,
+and ``scan_en`` high shifts the eight chains.
 
-.. table:: Resets
+.. table:: Reset edges at the ports
+
+   ==============  =============================================================================
+   Event           Ports
+   ==============  =============================================================================
+   rst_n falls     ``update_ready`` falls on the third clk edge after, and an update taken up to
+                   that edge is still written. ``node_valid`` falls on the fifth, whether or not
+                   its record was taken, and the whole clk domain is then in reset
+   rst_n rises     ``update_ready`` rises on the fifth clk edge after
+   hresetn falls   ``hreadyout`` falls on the first hclk edge after
+   hresetn rises   ``hreadyout`` rises on the third hclk edge after
+   ==============  =============================================================================
+
+.. table:: One reset alone
 
    ============  ===========================================  ===================================================
-   Reset         Alone                                        First access after it ends
+   Reset         Effect                                       Accesses after it ends
    ============  ===========================================  ===================================================
-   ``rst_n``     Two clk edges after it falls,                ``update_ready`` rises on the first edge after the
-                 ``update_ready`` is cleared on the next      clk domain is out of reset and idle, and an update
-                 edge, and two edges later the whole clk      offered earlier waits. In hclk, command writes are
-                 domain is in reset. An operation in          refused with engine_reset until the hclk copy of
-                 progress is abandoned without a              ``rst_n`` is released, and busy reads 1, so RATIO
-                 completion, and ``node_valid`` falls         and COUNT writes are refused too, until idle is seen
-                 whether or not the record was taken. The
-                 SRAM contents are kept. In hclk, pending,
-                 tree_valid and the rebuilt count clear and
-                 engine_reset sets
-   ``hresetn``   The registers take their reset values and    A transfer whose address phase falls in reset or in
-                 busy reads 1 until engine idle is seen. An   the release tail is held with ``hreadyout`` low and
-                 operation in progress runs to its end and    completes once the slave is out of reset. Writes to
-                 its records leave as usual, but its          COMMAND, RATIO and COUNT are refused while busy
-                 completion is ignored                        still reads 1. A STATUS read completes normally
+   ``rst_n``     An operation in progress is abandoned        An update offered earlier waits for
+                 without a completion. The SRAM contents      ``update_ready``. In hclk, COMMAND writes are
+                 are kept. In hclk, pending, tree_valid and   refused with engine_reset until the hclk copy of
+                 the rebuilt count clear and engine_reset     ``rst_n`` is released, two hclk edges after
+                 sets                                         ``rst_n`` rises. Busy reads 1 until idle is seen,
+                                                              so RATIO and COUNT writes are refused until then
+   ``hresetn``   The registers take their reset values and    Writes to COMMAND, RATIO and COUNT are refused
+                 busy reads 1 until engine idle is seen. An   while busy still reads 1. A STATUS read completes
+                 operation in progress runs to its end and    normally
+                 its records leave as usual, but its
+                 completion is ignored
    both          Both of the above. STATUS reads 0 once       as for each reset alone
                  busy has cleared, with engine_reset 0
                  when both were asserted together
    ============  ===========================================  ===================================================
+
+While ``hreadyout`` is low in reset, the slave registers no address phase. On
+a bus whose ``hready`` follows this slave's ``hreadyout`` (a data phase of this
+slave, IDLE included), an address phase presented in that time is held and is
+taken once ``hreadyout`` is high. An address phase that the bus takes in that
+time with ``hready`` high from another slave is not registered, and its data
+phase ends OKAY without effect once ``hreadyout`` is high (a write is lost and
+a read returns the previous ``hrdata``). The testbench presents transfers in
+reset only on a bus of the first kind.
 
 After ``rst_n`` alone, a REFIT is refused until the next BUILD, because
 tree_valid is 0. After ``hresetn`` alone, STATUS.tree_valid reads 0 until the

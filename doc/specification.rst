@@ -183,9 +183,10 @@ Update
 
 While the engine is idle and out of reset, ``update_ready`` is high and one
 update a cycle is written to the instance store. Two updates to one index
-leave the later one. From the clk edge after a command reaches the clk domain
-until the operation ends, ``update_ready`` is low. An update accepted in the
-cycle before it falls is written before the engine's first read.
+leave the later one. ``update_ready`` is low from shortly after a command
+write until the operation ends, and every update taken while it is still
+high is written before the operation's first instance read. *Daleth-BVH interface*,
+section Update port, gives the cycle counts.
 
 BUILD
 -----
@@ -224,11 +225,16 @@ sets ``degraded[s]`` exactly when 16 * hsa(box) > ratio * area, with the
 build-time area of the link word.
 
 Leaves are not met in position order, because a node takes its right leaf only
-after its whole left subtree. A link reader therefore runs about five slots
-ahead of the walk, which is safe because links are never written during the
-walk, and issues each slot's leaf-order and instance reads in walk order. A
-pair's reads are issued at its hole's visit. The child at s+1 is still in the
-pipeline when slot s is visited, so its box is forwarded, not read.
+after its whole left subtree. A link reader therefore reads up to eight link
+words ahead of the walk, which is safe because links are never written during
+the walk. For each slot that is not a hole it issues the leaf-order and
+instance reads of all the slot's leaf children, pairs included, in walk order,
+and unites those instances into one box for the slot. A hole issues no reads.
+
+The walk keeps the last node it wrote. An internal child of slot s at s+1, or
+at s+2 behind the hole of a left pair, is always that node, and because its
+write is still in flight its box is forwarded, not read. Every other internal
+child is read from the node store.
 
 Rebuild phase
 -------------
@@ -286,11 +292,12 @@ d <= E, qlo never exceeds 255. The clamp on qhi acts when d * R exceeds
 each axis, the bin of that axis in the node's set adds 1 to its count and
 takes the union of the instance's whole quantized box (the minimum of the
 minima and the maximum of the maxima of all three axes). The bin merge reads
-the bin, merges and writes it back, one instance a cycle. Its result reaches
-the macro two or three edges after the read, so the merge forwards from every
-result still between read and write, youngest first, matched on set and bin
-with the valid bits included. Instances one, two or three apart that hit one
-bin accumulate exactly as they would one after another.
+the bin, merges and writes it back, one instance a cycle. The macro is written
+two edges after it was read for the same instance, so a read misses the
+results of the two instances before it. The merge forwards those two results,
+youngest first, matched on set and bin, in place of the macro word. Instances
+one, two or three apart that hit one bin accumulate exactly as they would one
+after another.
 
 *Costs.* For each axis a and split k from 1 to 15, the left side is bins 0 to
 k-1 and the right side bins k to 15 of that axis. Empty bins contribute
@@ -374,16 +381,16 @@ The walk takes two cycles a slot, holes included, and node box reads and
 writes use fixed alternate cycles. For N = 512 the walk is 1,022 cycles. The
 pipeline adds at most 30, the command crossing and start about 6, and the
 search of an empty degraded vector and the drain of the last record about 10.
-The estimate is about 1,070 cycles against 1,100.
+The estimate is about 1,070 cycles against 1,100, and the bench run
+``test=workload`` measures ``refit_cycles`` at 1,056.
 
 Subtree rebuild and SAH_DEPTH
 -----------------------------
 
 The per-node costs below are the estimates that fixed the depth limit. The
-units measured less in their own benches (an SAH choice takes n + 56 cycles at
-three evaluators and n + 116 at one, a partition n + 16 to n + 26, a middle
-pass n + 8), and the top-level bench measures ``rebuild64_cycles`` at 2,007
-for the workload scene and 1,468 for the lopsided scene of the second review.
+bench measures ``rebuild64_cycles`` at 2,007 in the run ``test=workload`` and
+at 1,468 in the run ``test=lopsided``, which holds the lopsided scene of the
+second review.
 
 .. table:: Per-node cycle estimates
 
@@ -420,10 +427,12 @@ D = 4 is 4,466 against 7,000. Without a limit, the geometric row of 63 points
 and one point off the row gives 62 SAH nodes over 2,077 instances in all,
 about 9,800 cycles.
 
-Each bin macro has one read and one write port. During a sweep the merge owns
-both ports of the set in use. A node's evaluation reads its set only after the
-sweep's last write, and nodes are processed one at a time, so merge and
-evaluator never meet on a port.
+Each bin macro has one read and one write port. Only the merge writes. The
+read port serves the sweep and then the evaluators, whose reads start in the
+cycle after the sweep's last read. They pass through the merge with an empty
+box and no count, so they see the sweep's last results by forwarding while
+those are still on their way to the macro. Nodes are processed one at a time,
+so no two requests ever meet on a port.
 
 Clocks, resets and modes
 ========================
@@ -455,8 +464,10 @@ bounded by ``set_max_delay`` of 1.0 ns.
   hclk while pending is set, because writes to them are refused while busy.
 * Completion: a toggle from clk to hclk with {refused, tree_valid, rebuilt
   count}, held stable until the next command.
-* Engine idle: the clk-domain idle level to hclk. Its synchronizer flops reset
-  to 0, so busy reads 1 after ``hresetn`` until idle is seen anew.
+* Engine idle: the clk-domain idle level to hclk. The idle flop in clk is
+  cleared by ``rst_n``, and the flop that takes the synchronized level in hclk
+  is cleared by either reset, so busy reads 1 after either reset until idle is
+  seen anew.
 * Resets: each reset is also synchronized into the other domain. Each toggle
   is reset in its own domain only, and the receiver ignores its toggle while
   either reset, or its copy, is asserted there. Clearing the hclk toggle on
@@ -467,24 +478,29 @@ Resets
 ------
 
 ``rst_n`` resets the clk domain and ``hresetn`` the hclk domain. Both are
-active low and asynchronous at the pins. Clocks run during reset. Every flop
-has a synchronous reset or none, because the ASAP7 scan flop has no
-asynchronous reset.
+active low and asynchronous at the pins, and clocks run during reset. Apart
+from the three synchronizers that assert asynchronously (``hresetn`` in hclk
+and each reset's copy in the other domain), every flop has a synchronous
+reset or none, because the ASAP7 scan flop has no asynchronous reset.
 
-``rst_n`` passes through a synchronizer whose assertion is synchronous as
-well. After ``rst_n`` falls, two clk edges pass, the ``update_ready`` flop is
-cleared on the next edge, and two edges later every clk-domain flop is in
-reset. An update accepted on the last edge with ``update_ready`` high is still
-written. ``hresetn`` asserts asynchronously and releases through
-``reset_sync`` in hclk, and ``hreadyout`` is low while the hclk logic is in
-reset and through its release tail.
+``rst_n`` passes through two synchronizers in series whose assertion is
+synchronous as well. The first resets the ``update_ready`` flop and the second,
+two clk edges later, the rest of the clk domain, so an update taken on the last
+edge with ``update_ready`` high is still written. ``hresetn`` asserts
+asynchronously and releases through ``reset_sync`` in hclk. *Daleth-BVH
+interface*, section Resets, gives the edges at the ports and the minimum
+length.
 
-The minimum low time of each reset is 16 ns, four hclk cycles. For ``rst_n``
-the clk domain needs five edges to reach reset, and the hclk copy needs two
-hclk edges plus up to one hclk period of phase to clear pending and the hclk
-ends of the handshakes, 12 ns in all. For ``hresetn`` the synchronous-reset
-flops of hclk need at least one hclk edge inside the pulse, and the clk copy
-needs three clk edges to clear the clk ends. 16 ns covers both with margin.
+The minimum length comes from the toggles. ``rst_n`` clears the completion
+toggle on the fifth clk edge after it falls, and hclk must still hold its copy
+of ``rst_n`` when that change leaves the synchronizer. The copy is released
+two hclk edges after ``rst_n`` rises, so ``rst_n`` must outlast the hclk edge
+that first samples the change, which comes at most 13 ns after ``rst_n`` falls
+when the first synchronizer flop resolves late. ``hresetn`` clears the command
+toggle on the first hclk edge after it falls, and the clk copy of
+``hresetn`` is released two clk edges after ``hresetn`` rises, so ``hresetn``
+must outlast the clk edge that first samples that change, at most 6 ns after
+``hresetn`` falls. The minimum of 16 ns covers both with margin.
 
 *rst_n alone* resets the engine, the stores' control, the node stream and the
 update port, and abandons an operation in progress without a completion. The
@@ -549,8 +565,9 @@ in cycle t+1, and the data leaves the macro after edge t+2 and is registered
 at edge t+3. Store clients are exclusive by phase. Each store ORs its client
 ports and asserts that no two are active in one cycle.
 
-The node stream is a FIFO of eight records. Its ``record_ready`` is a
-registered "room for two more", so a producer may send in the cycle it sees it
+The node stream is a FIFO of four records (``DEPTH`` = 4 at the top level)
+in front of the port register. Its ``record_ready`` is a registered "room for
+two more", so a producer may send in the cycle it sees it
 high, and a producer in mid-pipeline stalls its pipeline on it.
 
 The refit engine and the rebuild side each run on a gated clock. The gate's
