@@ -5,7 +5,9 @@ Daleth-BVH design review
 The plan was reviewed twice. The first review (R1 to R9) came before any
 design work, and the second (cases 1 to 6) came after the plan had been
 changed for the first. Every finding was fixed in the plan, and the fix is part
-of *Daleth-BVH specification*. Bench runs are named by their ``test=`` plusarg.
+of *Daleth-BVH specification*. A1 was found in the AHB slave after the RTL was
+written, and its fix is part of the specification as well. Bench runs are named
+by their ``test=`` plusarg.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -85,9 +87,8 @@ of *Daleth-BVH specification*. Bench runs are named by their ``test=`` plusarg.
        ``hresetn`` is released completes OKAY and is lost.
      - medium
      - ``update_ready`` is cleared first by the synchronized reset (case 6).
-       ``hreadyout`` is low in reset and through the release tail, which holds
-       the address phase only where the bus's ``hready`` follows
-       ``hreadyout``.
+       An AHB transfer in the release tail of ``hresetn`` is held until the
+       registers are out of reset (A1).
      - ``test=reset_clk``, ``test=reset_ahb``
    * - R9
      - 8,076 um2 of macros and 6,500 um2 of cells give 201 x 134 um at 54 %,
@@ -147,6 +148,18 @@ of *Daleth-BVH specification*. Bench runs are named by their ``test=`` plusarg.
        first, accepted updates are written, and the logic enters reset two
        edges later.
      - ``test=reset_clk``, ``test=reset_both``
+   * - A1
+     - An address phase in the release tail of ``hresetn`` while ``hready`` is
+       high from another slave is never recorded, and the data phase ends OKAY
+       with no effect.
+     - medium
+     - A second synchronizer of ``hresetn`` gives the slave a bus reset that
+       releases two hclk edges before the registers' reset. The slave records
+       address phases under the bus reset and holds the data phase with
+       ``hreadyout`` low until the registers are out of reset, then completes
+       it as usual. ``hreadyout`` is high in reset while no data phase is
+       pending.
+     - ``test=reset_ahb``
 
 The platform's fakeram simulation models OR a write into the old word, and the
 fakeregfile model's pins match neither its LEF nor its Liberty. This is no

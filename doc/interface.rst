@@ -89,6 +89,8 @@ high. Writes take no wait state and take effect at the end of their data
 phase. Reads take one wait state (``hreadyout`` low for the first data-phase
 cycle) and return the register as it stands after every earlier write.
 ``hresp`` is always OKAY, and a refused write completes like any other.
+``hreadyout`` is high whenever no data phase of this slave is pending, in
+reset too. A transfer that meets ``hresetn`` is described in section Resets.
 
 Registers
 =========
@@ -129,8 +131,9 @@ stays set.
 
 busy = pending OR NOT idle_seen. Pending sets on an accepted command write
 and clears when the completion returns. idle_seen is the engine's idle level,
-taken through a two-flop synchronizer into a flop that either reset clears,
-and the idle level itself is 0 while the clk domain is in reset. Busy
+taken through a two-flop synchronizer into a flop that either reset clears.
+That flop takes the level again on the edge on which the registers leave
+reset, and the idle level itself is 0 while the clk domain is in reset. Busy
 therefore reads 1 after either reset until the clk domain has been seen idle.
 tree_valid and the rebuilt count change only with a completion and are
 cleared by either reset.
@@ -215,8 +218,11 @@ and ``scan_en`` high shifts the eight chains.
                    that edge is still written. ``node_valid`` falls on the fifth, whether or not
                    its record was taken, and the whole clk domain is then in reset
    rst_n rises     ``update_ready`` rises on the fifth clk edge after
-   hresetn falls   ``hreadyout`` falls on the first hclk edge after
-   hresetn rises   ``hreadyout`` rises on the third hclk edge after
+   hresetn falls   ``hreadyout`` is high from the first hclk edge after, which drops a data phase
+                   of this slave in progress. The registers are in reset from that edge
+   hresetn rises   The bus side of the slave leaves reset on the second hclk edge after and the
+                   registers on the fourth, so the fifth is the first edge on which a write takes
+                   effect. ``hreadyout`` stays high on an idle bus
    ==============  =============================================================================
 
 .. table:: One reset alone
@@ -240,14 +246,34 @@ and ``scan_en`` high shifts the eight chains.
                  when both were asserted together
    ============  ===========================================  ===================================================
 
-While ``hreadyout`` is low in reset, the slave registers no address phase. On
-a bus whose ``hready`` follows this slave's ``hreadyout`` (a data phase of this
-slave, IDLE included), an address phase presented in that time is held and is
-taken once ``hreadyout`` is high. An address phase that the bus takes in that
-time with ``hready`` high from another slave is not registered, and its data
-phase ends OKAY without effect once ``hreadyout`` is high (a write is lost and
-a read returns the previous ``hrdata``). The testbench presents transfers in
-reset only on a bus of the first kind.
+An address phase that the bus takes after ``hresetn`` rises is never lost,
+whether ``hready`` comes from this slave, another slave or the default slave.
+The table counts hclk edges from the rise of ``hresetn``, the first edge after
+it being edge 1. Edges 1 to 4 are the release tail, in which the registers are
+still in reset. When ``hresetn`` rises just before an hclk edge, the first
+synchronizer flop can resolve late, and every edge then comes one later.
+
+.. table:: Address phases around hresetn
+
+   ===============================================  ===========================================================
+   Address phase sampled                            Outcome
+   ===============================================  ===========================================================
+   on the first hclk edge after ``hresetn`` falls   dropped, and ``hreadyout`` is high from that edge
+   on a later edge while ``hresetn`` is low         ends OKAY after at most two wait states, without effect. A
+                                                    write is lost and a read returns the previous ``hrdata``
+   on edge 1, 2 or 3 after ``hresetn`` rises        held with ``hreadyout`` low, then ends as if it had been
+                                                    sampled on edge 4. A write ends on edge 5 and takes effect
+                                                    there, and a read ends on edge 6 with the register as it
+                                                    stands then. The refusal rules apply as usual
+   on edge 4 and later                              the usual timing
+   ===============================================  ===========================================================
+
+AHB-Lite asks every master to drive IDLE while ``hresetn`` is low, so only a
+master outside that reset can present a transfer there. A data phase of this
+slave that is pending when ``hresetn`` falls is dropped on the first hclk edge
+after, and ``hreadyout`` is high from that edge. The one exception is a phase
+sampled on edge 1 or 2 with ``hresetn`` falling again in the next cycle, which
+is dropped one edge later.
 
 After ``rst_n`` alone, a REFIT is refused until the next BUILD, because
 tree_valid is 0. After ``hresetn`` alone, STATUS.tree_valid reads 0 until the

@@ -486,10 +486,26 @@ reset or none, because the ASAP7 scan flop has no asynchronous reset.
 ``rst_n`` passes through two synchronizers in series whose assertion is
 synchronous as well. The first resets the ``update_ready`` flop and the second,
 two clk edges later, the rest of the clk domain, so an update taken on the last
-edge with ``update_ready`` high is still written. ``hresetn`` asserts
-asynchronously and releases through ``reset_sync`` in hclk. *Daleth-BVH
-interface*, section Resets, gives the edges at the ports and the minimum
-length.
+edge with ``update_ready`` high is still written.
+
+``hresetn`` asserts asynchronously and releases through a two-stage
+``reset_sync`` in hclk, which gives the AHB slave's bus reset. It releases on
+the second hclk edge after ``hresetn`` rises. A second two-stage
+``reset_sync``, which asserts and releases on hclk edges, delays the bus reset
+by two more edges. ``hrst_n``, which the registers and the hclk ends of the
+crossings take, is the AND of the two, so it asserts at once with ``hresetn``
+and releases on the fourth edge.
+
+The slave records address phases under the bus reset and holds a data phase
+sampled in the release tail with ``hreadyout`` low until the registers are out
+of reset, so the transfer is stalled, not lost. It keeps a transfer sampled
+under the bus reset for one more edge, which covers the first edge after
+``hresetn`` rises. A transfer offered while ``hresetn`` is low, where a master
+reset by it drives IDLE, is dropped within two edges. Because ``hrst_n``
+follows the bus reset at a fixed distance, the slave knows one edge ahead
+which edge releases the registers, so a held write ends on the first edge out
+of reset and a held read one edge later. *Daleth-BVH interface*, section
+Resets, gives the edges at the ports and the minimum length.
 
 The minimum length comes from the toggles. ``rst_n`` clears the completion
 toggle on the fifth clk edge after it falls, and hclk must still hold its copy
@@ -500,7 +516,10 @@ when the first synchronizer flop resolves late. ``hresetn`` clears the command
 toggle on the first hclk edge after it falls, and the clk copy of
 ``hresetn`` is released two clk edges after ``hresetn`` rises, so ``hresetn``
 must outlast the clk edge that first samples that change, at most 6 ns after
-``hresetn`` falls. The minimum of 16 ns covers both with margin.
+``hresetn`` falls. The slave's address phase and the delay stages of
+``hrst_n`` are cleared on hclk edges alone, so each needs two hclk edges with
+``hresetn`` low, and the address phase an idle bus as well. The minimum of
+16 ns covers all three with margin, and gives four hclk edges.
 
 *rst_n alone* resets the engine, the stores' control, the node stream and the
 update port, and abandons an operation in progress without a completion. The
@@ -530,7 +549,9 @@ RTL structure
 
 One module a file. SRAMs, clock gates and synchronizers sit behind wrappers.
 In the clk domain every unit takes the synchronized, active-low ``rst_n`` as a
-synchronous reset, and in hclk it takes ``hrst_n``.
+synchronous reset, and in hclk it takes ``hrst_n``. Only the AHB slave's
+address phase and ``hreadyout`` take the bus reset, which releases two hclk
+edges earlier.
 
 .. table:: Units
 

@@ -6,6 +6,7 @@ module ahb_registers
   parameter int EVALUATOR_COUNT = 3
 ) (
   input  logic        hclk,
+  input  logic        bus_reset_n,
   input  logic        hrst_n,
   input  logic        engine_reset_n,
   input  logic        hsel,
@@ -46,9 +47,16 @@ module ahb_registers
   localparam logic [9:0] COUNT_HIGHEST = 10'd512;
 
   logic        transfer;
+  logic        bus_reset_seen;
+  logic        recorded_in_reset;
+  logic        phase_kept;
+  logic        phase_valid;
+  logic        phase_write;
+  logic [5:0]  word_address;
+  logic        phase_held;
+  logic        registers_ready;
   logic        write_phase;
   logic        read_phase;
-  logic [5:0]  word_address;
 
   logic        write_command;
   logic        write_ratio;
@@ -74,32 +82,57 @@ module ahb_registers
   // Sample the address phase
   assign transfer = hsel && hready && htrans[1];
 
+  // Keep a transfer through the bus reset once that reset is older than one
+  // edge, and hold it for one more edge, so that one taken on the first hclk
+  // edge after hresetn rises is not lost. A transfer offered while hresetn is
+  // low is then dropped within two edges.
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      write_phase <= 1'b0;
-      read_phase <= 1'b0;
+    bus_reset_seen <= !bus_reset_n;
+    recorded_in_reset <= transfer && !bus_reset_n;
+  end
+
+  assign phase_held = phase_valid && !hreadyout;
+  assign phase_kept = bus_reset_seen && (transfer || (phase_held && recorded_in_reset));
+
+  // Record the address phase
+  always_ff @(posedge hclk) begin
+    if (!bus_reset_n && !phase_kept) begin
+      phase_valid <= 1'b0;
+      phase_write <= 1'b0;
+      word_address <= 6'd0;
     end else begin
-      write_phase <= transfer && hwrite;
-      read_phase <= transfer && !hwrite;
+      if (!phase_held) begin
+        phase_valid <= transfer;
+      end
+      if (transfer) begin
+        phase_write <= hwrite;
+        word_address <= haddr[7:2];
+      end
     end
   end
 
+  // Find the edge that releases hrst_n. The register reset follows the bus
+  // reset through two stages, so the registers are out of reset from the next
+  // edge once the bus reset has read high on two edges in a row.
+  assign registers_ready = hrst_n || (bus_reset_n && !bus_reset_seen);
+
+  // Hold a data phase until the registers are out of reset. Give every read one
+  // wait state, so that it sees the write of the data phase before it.
   always_ff @(posedge hclk) begin
-    if (transfer) begin
-      word_address <= haddr[7:2];
+    if (!bus_reset_n && !phase_kept) begin
+      hreadyout <= 1'b1;
+    end else if (transfer) begin
+      hreadyout <= hwrite && registers_ready;
+    end else if (phase_held) begin
+      hreadyout <= phase_write ? registers_ready : hrst_n;
+    end else begin
+      hreadyout <= 1'b1;
     end
   end
 
-  // Insert one wait state on every read so that it sees the previous write.
-  // Hold hreadyout low in reset and through the release tail, so that a
-  // master waits with its transfer instead of losing it.
-  always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      hreadyout <= 1'b0;
-    end else begin
-      hreadyout <= !(transfer && !hwrite);
-    end
-  end
+  // End the data phase
+  assign write_phase = phase_valid && phase_write && hreadyout;
+  assign read_phase = phase_held && !phase_write && hrst_n;
 
   assign hresp = 1'b0;
 
@@ -138,17 +171,25 @@ module ahb_registers
     end
   end
 
+  // Take the engine's idle level on the edge that releases hrst_n, so that a
+  // write held through the release tail sees it when it lands on the next edge.
+  always_ff @(posedge hclk) begin
+    if (!registers_ready || !engine_reset_n) begin
+      idle_seen <= 1'b0;
+    end else begin
+      idle_seen <= engine_idle;
+    end
+  end
+
   // Track the command until its completion returns
   assign completion_taken = completion_valid && pending;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n || !engine_reset_n) begin
       pending <= 1'b0;
-      idle_seen <= 1'b0;
       tree_valid <= 1'b0;
       rebuilt_count <= 9'd0;
     end else begin
-      idle_seen <= engine_idle;
       if (command_request) begin
         pending <= 1'b1;
       end else if (completion_taken) begin
@@ -214,5 +255,9 @@ module ahb_registers
       hrdata <= read_value;
     end
   end
+
+  // Check that hrst_n releases on the edge that registers_ready foresees
+  release_foreseen: assert property (@(posedge hclk) disable iff (bus_reset_n !== 1'b1)
+    registers_ready |=> hrst_n);
 
 endmodule

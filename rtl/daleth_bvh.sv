@@ -48,6 +48,8 @@ module daleth_bvh
   logic update_reset_n;
   logic clk_reset_n;
   logic clk_bus_reset_n;
+  logic hclk_bus_reset_n;
+  logic hclk_reset_delayed_n;
   logic hclk_reset_n;
   logic hclk_engine_reset_n;
 
@@ -159,14 +161,30 @@ module daleth_bvh
     .reset_out_n(clk_reset_n)
   );
 
-  // Synchronize hresetn, and each reset into the other domain
-  reset_sync u_hclk_reset (
+  // Synchronize hresetn for the bus side of the AHB slave. The register reset
+  // asserts with it and releases two hclk edges later, so that an address
+  // phase in the release tail is held, not lost, and the slave knows the
+  // release edge ahead. Delay the release by clocked stages rather than a
+  // clear driven from a flop, which would race the clock edge.
+  reset_sync u_hclk_bus_reset (
     .clk        (hclk),
     .reset_in_n (hresetn),
     .scan_mode  (scan_mode),
-    .reset_out_n(hclk_reset_n)
+    .reset_out_n(hclk_bus_reset_n)
   );
 
+  reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_hclk_reset (
+    .clk        (hclk),
+    .reset_in_n (hclk_bus_reset_n),
+    .scan_mode  (scan_mode),
+    .reset_out_n(hclk_reset_delayed_n)
+  );
+
+  assign hclk_reset_n = hclk_bus_reset_n && hclk_reset_delayed_n;
+
+  // Synchronize each reset into the other domain
   reset_sync u_hclk_engine_reset (
     .clk        (hclk),
     .reset_in_n (rst_n),
@@ -186,6 +204,7 @@ module daleth_bvh
     .EVALUATOR_COUNT(EVALUATOR_COUNT)
   ) u_ahb_registers (
     .hclk                    (hclk),
+    .bus_reset_n             (hclk_bus_reset_n),
     .hrst_n                  (hclk_reset_n),
     .engine_reset_n          (hclk_engine_reset_n),
     .hsel                    (hsel),

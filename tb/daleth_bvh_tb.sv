@@ -32,10 +32,11 @@ module daleth_bvh_tb;
   localparam int RESET_READY_EDGES = 4;
   localparam int RESET_NODE_EDGES = 7;
   localparam int RESET_ACTED_EDGES = 8;
-  // Allow one hclk edge more than the synchronizer needs, because a simulator
-  // may apply its asynchronous clear only at the next edge when logic drives it.
-  localparam int HRESET_READY_EDGES = 3;
-  localparam int HRELEASE_TAIL = 4;
+  // A data phase that hresetn drops may hold hreadyout low up to the first
+  // hclk edge into the reset, which a master in that reset ignores.
+  localparam int HRESET_ACTED_EDGES = 2;
+  localparam int BUS_RELEASE_EDGES = 2;
+  localparam int REGISTER_RELEASE_EDGES = 4;
   localparam int WAIT_STATE_BOUND = 8;
   localparam int MINIMUM_RESET_NS = 16;
   localparam int ERROR_LIMIT = 5;
@@ -424,6 +425,7 @@ module daleth_bvh_tb;
     logic [31:0] data;
     logic [2:0]  size;
     bit          back_to_back;
+    int          waits;
     int          id;
   } ahb_transfer_t;
 
@@ -435,11 +437,14 @@ module daleth_bvh_tb;
   bit ahb_lost [int];
   logic [31:0] ahb_read_data [int];
   realtime ahb_end_time [int];
+  int ahb_sample_edge [int];
+  int ahb_end_edge [int];
   int ahb_completions = 0;
   int data_wait_states = 0;
   bit data_phase_timed = 0;
+  int data_phase_edge = 0;
   bit master_follows_reset = 1;
-  bit idle_select = 0;
+  bit idle_deselect = 0;
   bit other_data_phase = 0;
   bit other_ready = 1'b1;
   int other_waits = 0;
@@ -455,6 +460,7 @@ module daleth_bvh_tb;
     ahb_lost[transfer.id] = lost;
     ahb_read_data[transfer.id] = data;
     ahb_end_time[transfer.id] = $realtime;
+    ahb_end_edge[transfer.id] = hrst_high_edges;
 
     // start the refit figure
     if (!lost && transfer.write && transfer.select && transfer.address[7:2] == COMMAND_ADDRESS[7:2]) begin
@@ -479,13 +485,23 @@ module daleth_bvh_tb;
     transfer.data = $urandom;
     transfer.size = 3'd2;
     transfer.back_to_back = 0;
+    transfer.waits = -1;
     transfer.id = -1;
     return transfer;
+  endfunction
+
+  // A data phase held in the release tail ends as if its address phase had
+  // come on the edge that releases the registers.
+  function automatic int expected_wait_states(bit write, int sample_edge);
+    int held;
+    held = (sample_edge < REGISTER_RELEASE_EDGES) ? REGISTER_RELEASE_EDGES - sample_edge : 0;
+    return held + (write ? 0 : 1);
   endfunction
 
   always @(posedge hclk) begin : ahb_master
     bit bus_ready;
     bit load;
+    bit slave_phase;
 
     // count reset edges
     if (hresetn === 1'b0) begin
@@ -495,20 +511,25 @@ module daleth_bvh_tb;
       hrst_high_edges++;
       hrst_low_edges = 0;
     end
-    if (hresetn === 1'b0 && hrst_low_edges >= HRESET_READY_EDGES)
+    if (hresetn === 1'b0 && hrst_low_edges >= HRESET_ACTED_EDGES)
       hclk_checks = 1;
 
     // slave outputs
+    slave_phase = data_phase.active && data_phase.select;
     if (hclk_checks) begin
       if (hresp !== 1'b0)
         fail($sformatf("hresp %b, expected OKAY", hresp));
       if ($isunknown(hreadyout))
         fail("hreadyout unknown after reset");
-      if (hresetn === 1'b0 && hrst_low_edges >= HRESET_READY_EDGES && hreadyout !== 1'b0)
-        fail($sformatf("hreadyout high %0d hclk edges into hresetn", hrst_low_edges));
+      if (hresetn === 1'b0 && hreadyout !== 1'b1 && (hrst_low_edges >= HRESET_ACTED_EDGES || !slave_phase))
+        fail($sformatf("hreadyout low on hclk edge %0d into hresetn%s", hrst_low_edges, slave_phase ? ", with a data phase dropped" : ""));
+      if (hresetn === 1'b1 && hreadyout !== 1'b1 && !slave_phase)
+        fail($sformatf("hreadyout low on hclk edge %0d after hresetn rose, with no data phase pending", hrst_high_edges));
     end
 
-    if (hresetn !== 1'b1 && master_follows_reset) begin
+    // The master leaves reset through its own two-flop synchronizer, so its
+    // first address phase is sampled on the third hclk edge after hresetn rises.
+    if (master_follows_reset && (hresetn !== 1'b1 || hrst_high_edges < BUS_RELEASE_EDGES)) begin
       // drop the transfers on the bus
       if (address_phase.active)
         finish_transfer(address_phase, 1, '0);
@@ -525,15 +546,11 @@ module daleth_bvh_tb;
     end else begin
       bus_ready = (hready === 1'b1);
 
-      // IDLE data phases and stalls
-      if (!bus_ready) begin
-        if (data_phase.active && data_phase.select) begin
-          data_wait_states++;
-          if (hclk_checks && data_wait_states > WAIT_STATE_BOUND + (hrst_high_edges < HRELEASE_TAIL + WAIT_STATE_BOUND ? HRELEASE_TAIL : 0))
-            stop($sformatf("data phase of the transfer to %02h (write %0d) not completed after %0d wait states", data_phase.address, data_phase.write, data_wait_states));
-        end else if (!data_phase.active && hclk_checks && hrst_high_edges > HRELEASE_TAIL) begin
-          fail("hreadyout low in the data phase of an IDLE transfer");
-        end
+      // count wait states
+      if (!bus_ready && slave_phase) begin
+        data_wait_states++;
+        if (hclk_checks && data_wait_states > WAIT_STATE_BOUND)
+          stop($sformatf("data phase of the transfer to %02h (write %0d) not completed after %0d wait states", data_phase.address, data_phase.write, data_wait_states));
       end
 
       if (bus_ready) begin
@@ -541,21 +558,27 @@ module daleth_bvh_tb;
         if (data_phase.active && data_phase.select) begin
           if (!data_phase.write && $isunknown(hrdata))
             fail($sformatf("hrdata %h unknown on a read of %02h", hrdata, data_phase.address));
-          if (data_phase_timed && data_wait_states != (data_phase.write ? 0 : 1))
-            fail($sformatf("transfer to %02h (write %0d) took %0d wait states", data_phase.address, data_phase.write, data_wait_states));
+          if (data_phase_timed && data_wait_states != expected_wait_states(data_phase.write, data_phase_edge))
+            fail($sformatf("transfer to %02h (write %0d) sampled on hclk edge %0d after hresetn rose took %0d wait states, expected %0d", data_phase.address, data_phase.write, data_phase_edge, data_wait_states, expected_wait_states(data_phase.write, data_phase_edge)));
           finish_transfer(data_phase, 0, hrdata);
         end
 
         // move the address phase on
         data_phase = address_phase;
         data_wait_states = 0;
-        data_phase_timed = hclk_checks && hresetn === 1'b1 && hrst_high_edges > HRELEASE_TAIL + 1;
+        data_phase_timed = hclk_checks && hresetn === 1'b1 && hrst_high_edges > BUS_RELEASE_EDGES;
+        data_phase_edge = hrst_high_edges;
+        if (data_phase.active && data_phase.id >= 0)
+          ahb_sample_edge[data_phase.id] = hrst_high_edges;
         address_phase.active = 0;
         hwdata <= (data_phase.active && data_phase.write) ? data_phase.data : $urandom;
         other_data_phase <= data_phase.active && !data_phase.select;
         default_data_phase <= !data_phase.active && !hsel;
         if (data_phase.active && !data_phase.select) begin
-          other_waits = $urandom_range(3) == 0 ? $urandom_range(1, 2) : 0;
+          if (data_phase.waits >= 0)
+            other_waits = data_phase.waits;
+          else
+            other_waits = $urandom_range(3) == 0 ? $urandom_range(1, 2) : 0;
           other_ready <= (other_waits == 0);
         end else begin
           other_ready <= 1'b1;
@@ -581,7 +604,7 @@ module daleth_bvh_tb;
         hwrite <= address_phase.write;
         hsize <= address_phase.size;
       end else if (bus_ready) begin
-        hsel <= idle_select ? 1'b1 : 1'($urandom_range(1));
+        hsel <= idle_deselect ? 1'b0 : 1'($urandom_range(1));
         haddr <= 8'($urandom);
         htrans <= 2'b00;
         hwrite <= $urandom_range(1);
@@ -604,6 +627,7 @@ module daleth_bvh_tb;
       transfer.data = data;
       transfer.size = 3'd2;
       transfer.back_to_back = back_to_back;
+      transfer.waits = -1;
 
       // vary hsize and haddr[1:0]
       if (random_hsize && $urandom_range(3) == 0) begin
@@ -615,6 +639,14 @@ module daleth_bvh_tb;
       ahb_queue.push_back(transfer);
       id = transfer.id;
     endtask
+
+    // a transfer to another slave with set wait states
+    function void ahb_issue_other(input int waits);
+      ahb_transfer_t transfer;
+      transfer = noise_transfer();
+      transfer.waits = waits;
+      ahb_queue.push_back(transfer);
+    endfunction
 
     // drop queued requests
     function void ahb_flush();
@@ -809,8 +841,9 @@ module daleth_bvh_tb;
       hresetn = 1'b1;
     endtask
 
+    // Keep clear of the edges that start and end the span.
     task random_delay(input realtime span);
-      #(span * real'($urandom_range(1000)) / 1000.0);
+      #(span * real'($urandom_range(1, 999)) / 1000.0);
     endtask
 
     function bit operation_complete();
@@ -1319,10 +1352,72 @@ module daleth_bvh_tb;
       configure(count, 24);
     endtask
 
+    // Present an access behind another slave's data phase, so that the bus
+    // takes its address phase on hclk edge sample_edge after hresetn rises
+    // whatever hreadyout shows. The master and the other slaves are outside
+    // hresetn, and a default slave answers the idle cycles.
+    task release_tail_access(input bit write, input int sample_edge, input logic [31:0] id_value);
+      int waits;
+      int release_edge;
+      int id;
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [31:0] status;
+      bit lost;
+
+      // reset with the bus idle
+      waits = $urandom_range(1, 2);
+      release_edge = 6 + waits - sample_edge;
+      data = 32'(100 + 10 * sample_edge + waits);
+      idle_deselect = 1;
+      master_follows_reset = 0;
+      repeat (2) @(negedge hclk);
+      assert_ahb_reset();
+      #(MINIMUM_RESET_NS - hclk_period / 2.0);
+
+      // Count hclk edges from here. The other slave's address phase is taken
+      // on edge 4 and ours on edge 5 + waits. Release hresetn just before edge
+      // release_edge, the first edge after the pin.
+      @(negedge hclk);
+      fork
+        begin
+          repeat (release_edge - 1) @(negedge hclk);
+          #(hclk_period / 2.0 * real'($urandom_range(50, 950)) / 1000.0);
+          release_ahb_reset();
+        end
+        begin
+          repeat (2) @(negedge hclk);
+          ahb_issue_other(waits);
+          ahb_issue(write, write ? RATIO_ADDRESS : ID_ADDRESS, data, 1, id);
+        end
+      join
+      ahb_wait(id, value, lost);
+      master_follows_reset = 1;
+      idle_deselect = 0;
+      if (ahb_sample_edge[id] != sample_edge)
+        fail($sformatf("address phase taken on hclk edge %0d after hresetn rose, planned for edge %0d", ahb_sample_edge[id], sample_edge));
+
+      // check the outcome
+      if (write) begin
+        read_status(status);
+        read_register(RATIO_ADDRESS, value);
+        note($sformatf("RATIO write taken on edge %0d ended on edge %0d, RATIO %0d, STATUS %08h", ahb_sample_edge[id], ahb_end_edge[id], value, status));
+        if (lost || !((value == data && !status[REFUSED]) || (value == 32'd24 && status[REFUSED])))
+          fail($sformatf("RATIO write of %0d taken on hclk edge %0d after hresetn rose: RATIO reads %0d with STATUS %08h", data, sample_edge, value, status));
+      end else begin
+        note($sformatf("ID read taken on edge %0d ended on edge %0d with %08h", ahb_sample_edge[id], ahb_end_edge[id], value));
+        if (lost || value !== id_value)
+          fail($sformatf("ID read taken on hclk edge %0d after hresetn rose returned %08h, expected %08h", sample_edge, value, id_value));
+      end
+      wait_idle(status);
+      write_register(STATUS_ADDRESS, STATUS_FLAGS);
+    endtask
+
     // hresetn alone in traffic
     task test_reset_ahb();
       int count;
       logic [31:0] status;
+      logic [31:0] id_value;
       count = $urandom_range(24, 48);
       bring_up(count, 24, 1);
       ahb_noise_percent = 15;
@@ -1369,34 +1464,12 @@ module daleth_bvh_tb;
       end
       ahb_noise_percent = 0;
 
-      // Present a transfer during hresetn, as a master outside that reset would.
-      note("transfer presented during hresetn");
-      for (int round = 0; round < 2; round++) begin
-        int id;
-        logic [31:0] value;
-        bit lost;
-        idle_select = 1;
-        repeat (3) @(posedge hclk);
-        master_follows_reset = 0;
-        random_delay(hclk_period);
-        assert_ahb_reset();
-        repeat ($urandom_range(1, 3)) @(posedge hclk);
-        ahb_issue(round, RATIO_ADDRESS, 32'd66, 1, id);
-        #(MINIMUM_RESET_NS);
-        release_ahb_reset();
-        ahb_wait(id, value, lost);
-        master_follows_reset = 1;
-        idle_select = 0;
-        read_status(status);
-        read_register(RATIO_ADDRESS, value);
-        if (lost)
-          fail("transfer presented during hresetn lost");
-        else if (round == 0 && ahb_read_data[id] != 32'd24)
-          fail($sformatf("read presented during hresetn: RATIO %0d, expected 24", ahb_read_data[id]));
-        else if (round == 1 && !(value == 32'd66 && !status[REFUSED]) && !(value == 32'd24 && status[REFUSED]))
-          fail($sformatf("write presented during hresetn: RATIO %0d with STATUS %08h", value, status));
-        wait_idle(status);
-        write_register(STATUS_ADDRESS, STATUS_FLAGS);
+      // accesses in the release tail
+      note("hreadyout on an idle bus through hresetn, and accesses in each edge of its release tail");
+      read_register(ID_ADDRESS, id_value);
+      for (int sample_edge = BUS_RELEASE_EDGES + 1; sample_edge <= REGISTER_RELEASE_EDGES + 2; sample_edge++) begin
+        release_tail_access(1, sample_edge, id_value);
+        release_tail_access(0, sample_edge, id_value);
       end
       configure(count, 24);
 
@@ -1428,10 +1501,12 @@ module daleth_bvh_tb;
       // update during hresetn
       note("updates during hresetn");
       move_instances(30, count, 4000);
+      random_delay(hclk_period);
       assert_ahb_reset();
       #(MINIMUM_RESET_NS * 2);
       release_ahb_reset();
       wait_updates();
+      wait_idle(status);
       configure(count, 24);
       run_operation(REFIT);
 
