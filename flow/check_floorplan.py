@@ -290,10 +290,11 @@ class Checker:
             self.report(orientation in allowed, "macros",
                         f"{name} is {orientation}, allowed {' and '.join(sorted(allowed))}")
 
-        # Stand the south row on the core edge, a stacked bank on the one below it
+        # Stand the south row on the core edge, a stacked bank one grid step at most above the one below it
         flush = sum(1 for box in boxes.values() if box[1] == core[1])
+        step = round(floorplan.MACRO_GRID * self.design["dbu"])
         stacked = sum(1 for box in boxes.values()
-                      if any(other[3] == box[1] and other[0] == box[0] and other[1] == core[1]
+                      if any(0 <= box[1] - other[3] <= step and other[0] == box[0] and other[1] == core[1]
                              for other in boxes.values()))
         self.report(flush + stacked == len(boxes) == 7, "macros",
                     f"{flush + stacked} of 7 south-row macros in the row, {flush} on the core's south edge "
@@ -324,6 +325,7 @@ class Checker:
                 step = [(inst, pin) for inst, pin in members
                         if (pin == "SI" and components.get(inst, ("",))[0].startswith("SDF"))
                         or (pin == "D" and components.get(inst, ("",))[0].startswith("DLL"))
+                        or (pin == "A" and inst == f"scan_in_buffer_{chain}")
                         or (pin == "A" and pin_nets.get((inst, "Y")) is not None
                             and ("PIN", f"scan_out[{chain}]") in net_members[pin_nets[(inst, "Y")]])]
                 if len(step) != 1:

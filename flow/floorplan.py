@@ -139,6 +139,13 @@ def side_depth(macros, site):
     return cell_area / (edge * CHANNEL_DENSITY)
 
 
+def stack_gap(group):
+    # A macro's obstruction counts as wide metal, so a wire on a pin near the edge that it abuts breaks the wide
+    # spacing rule. Stacked macros stand apart by that rule less the pins' distance from the edge, on MACRO_GRID.
+    shortfall = max(m["wide_spacing"] - m["edge_clearance"] for m in group)
+    return snap_up(shortfall, MACRO_GRID) if shortfall > 0 else 0.0
+
+
 def arrange(measure, core):
     macros = find_macros(measure)
     site = {
@@ -162,10 +169,11 @@ def arrange(measure, core):
     x = x0
     for k, (role, group, side) in enumerate(columns):
         width = max(m["width"] for m in group)
+        gap = stack_gap(group)
         y = y0
         for m in group:
             places.append((m["name"], x, y, orientation(m, side), role))
-            y += m["height"]
+            y += m["height"] + gap
         x += width
         if k + 1 < len(columns) and side == "east" and columns[k + 1][2] == "west":
             depth = side_depth(group, site) + side_depth(columns[k + 1][1], site)

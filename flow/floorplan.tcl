@@ -56,12 +56,23 @@ foreach inst [$block getInsts] {
     set inputs 0
     set outputs 0
     set pin_box {}
+    set edge_clearance [$master getHeight]
+    set wide_spacing 0
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] != "SIGNAL" || [string match *clk* [$mterm getName]]} {
             continue
         }
         set box [$mterm getBBox]
+
+        # Measure the pin's distance to the south or north edge, and the spacing its layer keeps from a wide shape
+        set edge_clearance [expr {min($edge_clearance, [$box yMin], [$master getHeight] - [$box yMax])}]
+        foreach mpin [$mterm getMPins] {
+            foreach pin_shape [$mpin getGeometry] {
+                set layer [$pin_shape getTechLayer]
+                set wide_spacing [expr {max($wide_spacing, [$layer getSpacing [$master getWidth] 0])}]
+            }
+        }
         if {$pin_box == ""} {
             set pin_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         } else {
@@ -95,9 +106,9 @@ foreach inst [$block getInsts] {
     } else {
         set pin_edge several
     }
-    lappend macro_records [format {{"name": "%s", "master": "%s", "width": %.3f, "height": %.3f, "inputs": %d, "outputs": %d, "pin_edge": "%s"}} \
+    lappend macro_records [format {{"name": "%s", "master": "%s", "width": %.3f, "height": %.3f, "inputs": %d, "outputs": %d, "pin_edge": "%s", "edge_clearance": %.3f, "wide_spacing": %.3f}} \
         [string map {\\ \\\\} [$inst getName]] [$master getName] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
-        $inputs $outputs $pin_edge]
+        $inputs $outputs $pin_edge [expr {double($edge_clearance) / $dbu}] [expr {double($wide_spacing) / $dbu}]]
 }
 puts "floorplan: $cell_count cells, [llength $macro_records] macros, $sram_inputs SRAM inputs from flops"
 

@@ -19,8 +19,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.8 -pitch 5.4 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 10.8 -offset 3.24
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.32 -extend_to_boundary
+
+# M8 and M9 carry nothing but power, so they are filled densely with straps of M8's widest 2 um, each rail every
+# 6.48 um with the 1 um that wide metal asks between them. With 1.6 um straps every 21.6 um, fed from bumps 50 um
+# apart, the three bin macros (about 12 mW within 40 by 30 um) saw 3.5% of drop.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 4.32 -extend_to_boundary
 
 # Vias
 # The kit's deck wants V6 and V8 cuts farther apart than the default arrays, so both get a cut pitch.

@@ -23,14 +23,65 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* SDF* ICG*
 source $flow_dir/slice_place.tcl
 slice_place_registers $block $results_dir/3_place_slots.txt
 
+# Buffer the ports
+buffer_ports -inputs -outputs
+
+# Buffer the scan controls by hand
+# buffer_ports leaves out ports under case analysis, and both modes hold scan_en and scan_mode constant.
+source $flow_dir/scan.tcl
+set scan_port_buffers {}
+foreach port {scan_en scan_mode} {
+    lappend scan_port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name ${port}_port_buffer \
+                                   -net_name ${port}_buffered]
+}
+
+# Keep every port on its own buffer
+# Repair steps, the placer's own among them, can hang logic on a port's net or take away a buffer that was put in
+# by hand, so each port net and its buffer get dont_touch. The clock ports are left to the tree builder.
+proc place_keep_port_buffers {block} {
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set buffer [[lindex $iterms 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+
+        # Leave out a buffer of a tie cell, whose port the scan stitching drives later
+        set tied 0
+        foreach driver [[[$buffer findITerm A] getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {$tied} continue
+
+        $net setDoNotTouch 1
+        $buffer setDoNotTouch 1
+        incr kept
+    }
+    return $kept
+}
+puts "place: [place_keep_port_buffers $block] ports kept on their buffers"
+
 # Place globally
 set step_time [clock seconds]
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 puts "place: global placement in [expr {[clock seconds] - $step_time}] s"
 
 # Stitch the scan chains by location
-source $flow_dir/scan.tcl
 scan_stitch_chains $block $reports_dir/scan_chains.txt
+
+# Build the scan enable tree by location
+# Keep the tree and the scan port buffers with dont_touch, since the later repair steps would otherwise remove
+# or rebuild buffers that were put in by hand.
+set scan_enable_root [[[$block findInst [get_full_name [lindex $scan_port_buffers 0]]] findITerm Y] getNet]
+set scan_enable_buffers [scan_buffer_enable $block $scan_enable_root BUFx8_ASAP7_75t_L 48]
+set_dont_touch [concat $scan_port_buffers $scan_enable_buffers]
+
+# Keep the scan ports on their buffers
+puts "place: [place_keep_port_buffers $block] ports kept on their buffers"
 
 # Connect the supplies of the lockup latches and scan output buffers
 global_connect

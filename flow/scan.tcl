@@ -237,13 +237,22 @@ proc scan_stitch_chains {block report_file} {
         }
         set order [concat [lsort -index 3 [scan_band_order $other]] [scan_band_order $main]]
 
-        # Link scan_in, the flops and any lockup latches
+        # Take scan_in through a buffer of its own, beside the pin
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
-        set net [$scan_in getNet]
-        if {$net == "NULL"} {
-            set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-            $scan_in connect $net
+        set in_net [$scan_in getNet]
+        if {$in_net == "NULL"} {
+            set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $scan_in connect $in_net
         }
+        set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+        set pin_box [$scan_in getBBox]
+        $in_buffer setLocation [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}] [$pin_box yMin]
+        $in_buffer setPlacementStatus PLACED
+        [$in_buffer findITerm A] connect $in_net
+        set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$in_buffer findITerm Y] connect $net
+
+        # Link the buffered scan_in, the flops and any lockup latches
         set previous_domain ""
         set previous_clock_net ""
         set lockups 0
@@ -299,4 +308,77 @@ proc scan_stitch_chains {block report_file} {
         puts "scan: chain $chain has [llength $order] flops and $lockups lockup latches"
     }
     close $report
+}
+
+# Build a buffer tree by location under the scan enable, one level at a time
+# Every level groups the net's loads into tiles of about group_size by rows of tiles south to north, and puts one
+# buffer at the centre of each tile, until the root drives group_size loads or fewer.
+proc scan_buffer_enable {block root_net buffer_master group_size} {
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Remove the buffers that placement's own repair hung under the net, a chain of splits
+    set found {}
+    set nets [list $root_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend found [$inst getName]
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $found]} {
+        remove_buffers [get_cells $found]
+    }
+    puts "scan: removed [llength $found] buffers under the scan enable"
+
+    # Build the levels
+    set buffers {}
+    set level 0
+    while {1} {
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] located x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        set count [llength $loads]
+        if {$count <= $group_size} {
+            break
+        }
+
+        # Cut the loads into rows of tiles
+        set tiles [expr {int(ceil(double($count) / $group_size))}]
+        set rows [expr {max(1, int(round(sqrt($tiles))))}]
+        set loads [lsort -real -index 2 $loads]
+        set per_row [expr {int(ceil(double($count) / $rows))}]
+        set index 0
+        for {set row 0} {$row < $rows} {incr row} {
+            set members [lsort -real -index 1 [lrange $loads [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]]
+            for {set first 0} {$first < [llength $members]} {incr first $group_size} {
+                set tile [lrange $members $first [expr {$first + $group_size - 1}]]
+                set pins {}
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach member $tile {
+                    lassign $member iterm x y
+                    lappend pins [sta::db_to_sta_pin $iterm]
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                }
+                set location [list [expr {$sum_x / [llength $tile] / $dbu}] [expr {$sum_y / [llength $tile] / $dbu}]]
+                set buffer [insert_buffer -buffer_cell $buffer_master -load_pins $pins -location $location \
+                                -buffer_name scan_enable_buffer_${level}_$index -net_name scan_enable_net_${level}_$index]
+                lappend buffers $buffer
+                incr index
+            }
+        }
+        puts "scan: enable tree level $level has $index buffers over $count loads"
+        incr level
+    }
+    return $buffers
 }

@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run of the layout flow, and of the sign-off command where it reached it. Setup is the worst
+slack of clk at the slow corner in functional mode, hold the worst of any clock, mode and corner. Layout figures
+come from the flow's own timing with extracted parasitics, sign-off figures from the sign-off command. A commit
+marked with an asterisk is the work tree on top of that commit, before its changes landed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Commit
+   * - `trial_placement <trial_placement.rst>`_
+     - detailed placement
+     - +40.8 ps (ideal clocks)
+     - 0
+     - not timed
+     - 18 edges over capacity in a trial global route
+     - not routed
+     - core 207.36 x 138.24 um, 54.32% at start
+     - 3370c27
+   * - `first_route <first_route.rst>`_
+     - final views, GDS
+     - +28.9 ps, sign-off +38.4 ps
+     - 0
+     - +8.0 ps FF, sign-off +2.4 ps
+     - 0
+     - 1 router marker
+     - 49,865 cells, 55%
+     - 21e90b9*
+   * - `first_signoff <first_signoff.rst>`_
+     - whole sign-off, FAIL (ir)
+     - +30.8 ps, sign-off +34.9 ps
+     - 0
+     - +7.1 ps FF, sign-off +6.7 ps
+     - 0
+     - 0 router, 0 deck
+     - 49,842 cells, 55%, cells 7,612 um2
+     - c1a4212*
+   * - `first_signoff <first_signoff.rst>`_ (grid)
+     - power and drop only, PASS
+     - +28.9 ps
+     - 0
+     - +6.9 ps FF
+     - 0
+     - 0 router
+     - 55%
+     - c1a4212*
+   * - `second_signoff <second_signoff.rst>`_
+     - whole sign-off, FAIL (crossings entry named the RTL of 3614b0b)
+     - +31.0 ps, sign-off +39.1 ps
+     - 0
+     - +5.2 ps FF, sign-off +7.5 ps
+     - 0
+     - 0 router, 0 deck
+     - 50,283 cells, 55.3%, cells 7,645 um2
+     - 1ca2655*
+   * - `second_signoff <second_signoff.rst>`_ (again)
+     - whole sign-off, PASS
+     - sign-off +39.1 ps
+     - 0
+     - sign-off +7.5 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout
+     - 1ca2655*
+   * - `third_signoff <third_signoff.rst>`_
+     - whole sign-off, FAIL (gatesim, pending)
+     - +29.3 ps, sign-off +34.3 ps
+     - 0
+     - +8.1 ps FF, sign-off +7.9 ps
+     - 0
+     - 0 router, 0 deck
+     - 49,929 cells, 55.0%, cells 7,662 um2
+     - 3614b0b*
