@@ -187,7 +187,7 @@ cases:
 .PHONY: bench cases
 
 # Continuous integration
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: check-tools
 	python3 flow/ci.py --signoff-checks $(CI_SIGNOFF_CHECKS)

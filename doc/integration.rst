@@ -43,12 +43,12 @@ at both corners, so every figure that rests on them is an estimate.
 Outline and pins
 ================
 
-The die is 211.68 x 142.56 um and the core 207.36 x 138.24 um, with the long
+The die is 212.49 x 143.10 um and the core 208.17 x 138.78 um, with the long
 edge north. The outline is frozen, so you can plan the cluster's floorplan on
 it.
 
 The north edge abuts the instance-transform and traversal units. Its 237 pins
-are on M5 at a 0.875 um pitch, in this order from west to east:
+are on M5 at a pitch of about 0.88 um, in this order from west to east:
 ``update_valid``, ``update_ready``, ``update_box[0]`` to ``[95]``,
 ``update_index[0]`` to ``[8]``, ``node_box[0]`` to ``[95]``,
 ``node_links[0]`` to ``[22]``, ``node_index[0]`` to ``[8]``, ``node_valid``,
@@ -57,7 +57,8 @@ buses cross the abutment without a turn. The west edge carries AHB-Lite, the
 two clocks, the two resets and the scan pins on M4.
 
 Signals use M1 to M7. M8 and M9 carry only power, and the block's supply
-pins are its M9 straps (VDD and VSS, 1.6 um wide at a 21.6 um pitch). Connect
+pins are its M9 straps (VDD and VSS, 2.0 um wide, every 6.48 um for each
+rail). Connect
 the cluster's grid to those straps. No signal of the top may route over the
 block on M1 to M7.
 

@@ -625,9 +625,12 @@ table gives the figures that the floorplan script measured on that netlist.
    tap cells                                          about 120
    =================================================  ==========
 
-The core is 207.36 x 138.24 um (28,665 um2), exactly 3:2 on the row and site
-grid, and the die adds a 2.16 um margin on each side (211.68 x 142.56 um). The
-starting utilization is 54.3 %. The 856 registered SRAM inputs are the macro
+On that netlist the core came to 207.36 x 138.24 um at 54.3 %. The RTL
+changes up to the freeze (port buffers, a scan enable tree and the AHB reset
+fix) moved it to its frozen size, 208.17 x 138.78 um (28,890 um2), exactly
+3:2 on the row and site grid, with a 2.16 um margin on each side for a die of
+212.49 x 143.10 um. The starting utilization of the frozen layout is 54.0 %.
+The 856 registered SRAM inputs are the macro
 inputs that a flop drives, the bin write masks being tied high. Sizing from the
 cell area before the swap and without the buffers would have started near
 58 % once they were added.
@@ -638,8 +641,10 @@ Macros
 Seven macros stand in one row along the south core edge, R0 or MY only,
 flush with the edge, in pin-facing pairs around logic channels. From the west
 they are the two instance banks, the leaf-order macro, the two node banks, and
-the two link banks stacked in one 84 um column. The row is 92 um wide and
-84 um tall, which leaves 117 um of channels and a 55 um band above it.
+the two link banks stacked in one column. The link banks stand 2.16 um apart,
+because the lowest pin of the upper bank sits 0.048 um above its edge and M4
+needs 0.072 um beside the lower bank's wide shapes. The row is 92 um wide and
+86 um tall, which leaves about 116 um of channels and a 52 um band above it.
 
 The three bin macros (8.36 x 28 um) stand in that band under the update pins,
 at the north end of six bit-sliced columns (xmin to zmax in pin order) that
@@ -659,9 +664,9 @@ Pins
 The north edge carries 237 pins, west to east: ``update_valid``,
 ``update_ready``, ``update_box[0]`` to ``[95]``, ``update_index[0]`` to
 ``[8]``, ``node_box[0]`` to ``[95]``, ``node_links[0]`` to ``[22]``,
-``node_index[0]`` to ``[8]``, ``node_valid``, ``node_ready``. Across the 207.36 um
-core that is a pitch of 0.875 um. The west edge carries the 82 AHB-Lite pins, the
-two clocks and two resets, and the 18 scan pins, 104 in all across 138.24 um.
+``node_index[0]`` to ``[8]``, ``node_valid``, ``node_ready``. Across the 208.17 um
+core that is a pitch of about 0.88 um on the M5 track grid. The west edge carries the 82 AHB-Lite pins, the
+two clocks and two resets, and the 18 scan pins, 104 in all across 138.78 um.
 
 .. table:: Port budgets (func)
 
@@ -699,13 +704,21 @@ Signals route on M1 to M7. M8 and M9 carry only power, and the block's supply
 pins are its M9 straps. The static IR drop must stay within 2 % per rail, 12.6
 mV at 0.63 V, for VDD and VSS each. The block is flat, so the whole budget is
 its own. The macros draw 2 mW for each 256x128 and 1 mW for each other macro,
-14 mW in all. The logic's power is set by the first power analysis with the
-workload's activity. Until then the grid is sized for an assumed 25 mW, about
-62 mA in all. The grid starts with straps on M8 and M9 at a 20 um pitch with
-via stacks to the M1 and M2 rails and to the macros' power pins, and is
-tightened when the first static analysis exceeds 10 mV, to leave margin for
-the typical-only SRAM views.
+14 mW in all. The sign-off power analysis of the bench run ``test=workload``
+in the layout run ``third_signoff`` gave 61.4 mW at the typical corner, 46.2 mW of it in the
+macros, an estimate because their views are typical only. The first grid,
+with 1.6 um straps every 21.6 um on M8 and M9, dropped 3.5 % at the three bin
+macros, which draw about 12 mW within 40 x 30 um. M8 and M9 therefore carry
+2 um straps every 6.48 um for each rail, fed from bumps on a 50 um grid for
+each rail, and the drop is 1.36 % on VDD and 1.54 % on VSS.
 
 SLVT cells are at most 32 % of all cells, and LVT is free. The fakeram Liberty
 views are typical only, so every figure that depends on them (macro timing,
 macro power, the IR drop) is an estimate and carries a 10 % derate.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 3614b0b, together with the outline above. A
+later change to the RTL needs a reason from a sign-off report, a review or a
+failing test, and its commit names that reason.

@@ -13,7 +13,7 @@ ASPECT_RATIO = 1.5
 CORE_MARGIN = 2.16
 
 # Core held at RTL freeze, width and height in um; None sizes it from the netlist
-FROZEN_CORE = None
+FROZEN_CORE = (208.17, 138.78)
 
 # Two rows high by three sites wide keeps the core exactly 3:2 on whole rows and sites.
 HEIGHT_GRID = 0.54

@@ -35,6 +35,10 @@ module daleth_bvh_tb;
   // A data phase that hresetn drops may hold hreadyout low up to the first
   // hclk edge into the reset, which a master in that reset ignores.
   localparam int HRESET_ACTED_EDGES = 2;
+  // The slave's address-phase flops follow the bus reset one edge late, so a
+  // start state that no reset has cleared yet can hold hreadyout low for one
+  // more edge. Judge hclk outputs from the third edge of the first reset on.
+  localparam int HRESET_FIRST_ACTED_EDGES = 3;
   localparam int BUS_RELEASE_EDGES = 2;
   localparam int REGISTER_RELEASE_EDGES = 4;
   localparam int WAIT_STATE_BOUND = 8;
@@ -511,7 +515,7 @@ module daleth_bvh_tb;
       hrst_high_edges++;
       hrst_low_edges = 0;
     end
-    if (hresetn === 1'b0 && hrst_low_edges >= HRESET_ACTED_EDGES)
+    if (hresetn === 1'b0 && hrst_low_edges >= HRESET_FIRST_ACTED_EDGES)
       hclk_checks = 1;
 
     // slave outputs
