@@ -117,7 +117,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 		--gds $(CELL_GDS) --top $(DESIGN_TOP) --allow-empty 'fake*' --output $@ 2>&1 | tee $(LOGS)/6_gds.log
 
-$(RESULTS)/6_final.png $(RESULTS)/6_final_congestion.png &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl | $(LOGS)
+$(RESULTS)/6_final.png $(RESULTS)/6_final_congestion.png $(RESULTS)/6_final_small.png $(RESULTS)/6_final_congestion_small.png &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl | $(LOGS)
 	@echo "pictures: log in $(LOGS)/6_pictures.log"
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
 		2>&1 | tee $(LOGS)/6_pictures.log | grep --line-buffered '^pictures:'

@@ -27,6 +27,7 @@ set layout_picture {
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     save_image -width $width $results_dir/6_final.png
+    save_image -width 600 $results_dir/6_final_small.png
 }
 gui::show $layout_picture false
 puts "pictures: wrote $results_dir/6_final.png"
@@ -51,6 +52,7 @@ set congestion_picture {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing ShowLegend 1
     save_image -width $width $results_dir/6_final_congestion.png
+    save_image -width 600 $results_dir/6_final_congestion_small.png
 }
 gui::show $congestion_picture false
 puts "pictures: wrote $results_dir/6_final_congestion.png"

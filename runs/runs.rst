@@ -81,3 +81,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - 49,929 cells, 55.0%, cells 7,662 um2
      - 3614b0b*
+   * - `final_signoff <final_signoff.rst>`_
+     - whole sign-off, PASS
+     - +29.3 ps, sign-off +34.3 ps
+     - 0
+     - +8.1 ps FF, sign-off +7.9 ps
+     - 0
+     - 0 router, 0 deck
+     - 49,929 cells, 55.0%, cells 7,662 um2
+     - 8444174
