@@ -67,8 +67,9 @@ Clocks and resets
 
 ``clk`` is the 1.0 GHz L2 fabric clock and ``hclk`` the 250 MHz AHB fabric
 clock, asynchronous to it. Both enter on the west edge and each drives its own
-tree inside the block. The timing models give each clock pin's insertion
-delay, so you can balance the cluster's tree against it.
+tree inside the block. In the run ``final_signoff`` the mean insertion delay at
+SS was 277 ps for ``clk`` and 136 ps for ``hclk`` (161 ps and 81 ps at FF).
+Balance the cluster's tree against those figures.
 
 ``rst_n`` and ``hresetn`` are asynchronous, active low, and are synchronized
 inside the block. Hold each one low for at least 16 ns with both clocks
