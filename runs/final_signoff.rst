@@ -54,6 +54,14 @@ Power (TT, workload)               61.4 mW, of it 46.2 mW in the SRAMs
 IR drop VDD, VSS                   1.36 %, 1.54 %
 =================================  ==========================================
 
+Clean checkout
+--------------
+
+A fresh clone of commit d6f1a3f, whose build folder held only what CI makes (synthesis to placement), then ran
+``make signoff``. It rebuilt the clock trees, routing and final views, and the whole sign-off run ended
+``SIGNOFF PASS daleth_bvh: 29 passed``, the record check included, so its figures lay within 2 % of
+``runs/signoff.csv``. The project checks passed with the same figures. The rebuild and run took 11.5 minutes.
+
 Left unchecked
 --------------
 
