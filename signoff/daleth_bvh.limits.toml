@@ -66,3 +66,8 @@ max = 1100
 [[goal]]
 figure = "bench_max_rebuild64_cycles"
 max = 4000
+
+[[goal]]
+figure = "die_area_um2"
+min = 30400
+max = 30415
