@@ -272,8 +272,29 @@ Split choice
 ------------
 
 A node at slot s with first position p, count n (at least 3), box B and depth
-d chooses its split by SAH binning when d < ``SAH_DEPTH`` (4) and by the
-middle split otherwise.
+d chooses its split by SAH binning when d < L and by the middle split
+otherwise. L is the SAH depth limit of the subtree, fixed from the count n0
+of its root when the subtree starts and kept for every node of it:
+
+  L = ``SAH_DEPTH`` + max(0, ceil(log2 n0) - 6), with ``SAH_DEPTH`` = 4
+
+.. table:: SAH depth limit
+
+   ================  ===
+   Root count n0     L
+   ================  ===
+   3 to 64           4
+   65 to 128         5
+   129 to 256        6
+   257 to 512        7
+   ================  ===
+
+A subtree of 64 instances or fewer keeps the limit that sets its cycle bound,
+while a balanced BUILD of 512 splits by SAH down to ranges of about four
+instances. The depth is counted in 3 bits and stops at L, so it never wraps.
+``SAH_DEPTH`` is fixed at 4, so L is at most 7, and a larger value would
+need a wider depth in the scheduler and its stack entries. Note that
+ceil(log2 n0) is the bit length of n0 - 1, so n0 = 64 gives L = 4.
 
 *Reciprocal.* E is the largest of dx, dy and dz of B, and
 R = min(65535, floor(2^24 / (E + 1))). One reciprocal serves all three axes,
@@ -309,9 +330,9 @@ bits.
 *Tie rules.* The lowest cost wins. A tie goes to the lowest axis, then to the
 lowest k.
 
-*Middle split.* With no valid split on any axis, or at depth 4 and below, the
+*Middle split.* With no valid split on any axis, or at depth L and below, the
 node takes the middle split. It sets n_left = n >> 1 and moves no entry. At
-depth 4 and below it runs no sweep and no evaluation.
+depth L and below it runs no sweep and no evaluation.
 
 Partition
 ---------
@@ -426,6 +447,72 @@ Each total includes the 60 cycles a subtree. D = 4 is the deepest limit under
 D = 4 is 4,466 against 7,000. Without a limit, the geometric row of 63 points
 and one point off the row gives 62 SAH nodes over 2,077 instances in all,
 about 9,800 cycles.
+
+Larger subtrees and BUILD
+-------------------------
+
+A fixed limit of 4 would leave the lower levels of a large subtree to the
+middle split, which groups instances by leaf position. After a BUILD, whose
+leaf order is the index order, those levels group instances by index and not
+by place. The limit L therefore grows by one level for each doubling of the
+root count past 64 (see Split choice). A subtree of 64 instances or fewer
+keeps L = 4, so the bound above holds unchanged. The sheet sets no cycle bound
+for BUILD or for a rebuild of more than 64 instances.
+
+The tree cost is the sum of the half areas of all internal nodes and of every
+leaf's half area times its instance count, divided by the root's half area.
+The reference model gives it with ``model/tree_cost.py`` for the BUILD of the
+workload's 512 instances (eight clusters) and of three scenes of 512 boxes of
+200 to 3,000 units drawn around 12 random centres (sigma 6,000) in random
+index order. The cycle column is the estimate from the per-node figures above.
+
+.. table:: Tree cost of a BUILD of 512 instances (reference model)
+
+   ===========  ========================  ========================  ========================
+   Scene        L = 4 at every root       L from the root count     SAH at every level
+   ===========  ========================  ========================  ========================
+   workload     3.16 (12,823 cycles)      2.53 (22,620 cycles)      2.48 (36,038 cycles)
+   clustered 1  26.92 (13,422 cycles)     14.26 (22,090 cycles)     12.73 (36,480 cycles)
+   clustered 2  27.16 (13,138 cycles)     14.34 (22,262 cycles)     12.87 (36,624 cycles)
+   clustered 3  21.84 (13,346 cycles)     12.03 (22,621 cycles)     10.96 (36,714 cycles)
+   ===========  ========================  ========================  ========================
+
+The derived limit brings the clustered scenes to at most 12.1% above a tree
+split by SAH at every level, for about 1.7 times the BUILD time of the fixed
+limit and 0.6 times that of SAH at every level.
+
+A lopsided scene reaches the limit early. With a geometric row of 511 points
+and one point off the row, SAH peels about one instance a level at depths 0
+to 6, and the middle split then orders the remaining 505 instances by leaf
+position. Small nodes gain little from the deeper levels as well. With a node
+extent below 256 the reciprocal stops at 65,535, the quantized coordinates
+equal the offsets from the node minimum, and a node whose extent is 16 or less
+puts every centroid in bin 0. Such a node spends its sweep and evaluation and
+then takes the middle split.
+
+The worst case of a larger rebuild follows from the per-node estimates, taking
+at every SAH node the split that costs most and 27 cycles plus the leaf
+records for each subtree. ``model/rebuild_bound.py`` computes it. The sheet
+bounds only the 64-instance rebuild, and ``update_ready`` stays low for the
+whole of a larger one, so the chip must allow for these stalls.
+
+.. table:: Worst-case rebuild cycles by root count (estimate)
+
+   ==========  =  ============  ===========  ===================
+   Root count  L  3 evaluators  1 evaluator  L = 4, 3 evaluators
+   ==========  =  ============  ===========  ===================
+   64          4  2,604         3,804        2,604
+   65          5  3,827         6,307        2,633
+   128         5  5,586         8,066        4,392
+   129         6  7,957         12,997       4,407
+   256         6  11,850        16,890       7,962
+   257         7  16,471        26,631       7,995
+   512         7  25,034        35,194       15,470
+   ==========  =  ============  ===========  ===================
+
+The exact worst case of a 64-instance rebuild, 2,604 cycles, lies under the
+bound of 3,266 derived above, which counts six middle levels where five are
+enough.
 
 Each bin macro has one read and one write port. Only the merge writes. The
 read port serves the sweep and then the evaluators, whose reads start in the

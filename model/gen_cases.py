@@ -10,7 +10,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bvh_model import CaseWriter, make_box                       # noqa: E402
 from bvh_model.device import ADDRESS_COUNT, ADDRESS_RATIO, ADDRESS_STATUS   # noqa: E402
-from bvh_model.formats import COMMAND_BUILD, COMMAND_REFIT, box_fields, link_fields, link_word_fields, node_word_fields   # noqa: E402
+from bvh_model.formats import (                                 # noqa: E402
+    COMMAND_BUILD, COMMAND_REFIT, box_fields, link_fields, link_word_fields, node_word_fields, sah_limit,
+)
+from tree_cost import clustered_scene                             # noqa: E402
 
 BUILD = COMMAND_BUILD
 REFIT = COMMAND_REFIT
@@ -73,6 +76,35 @@ def expect(condition, message):
         raise SystemExit(f"gen_cases: {message}")
 
 
+def sah_depth(outcome):
+    """Deepest node of the operation's rebuilds whose split is not the middle one, or -1."""
+    nodes = [node for trace in outcome.traces for node in trace]
+    return max((node.depth for node in nodes if node.left_count != node.count >> 1), default=-1)
+
+
+def tree_depth(outcome):
+    return max(node.depth for trace in outcome.traces for node in trace)
+
+
+# list the shape of the last operation for the bench to check
+def shape_figures(case, outcome):
+    case.figure(f"stack_peak {outcome.stack_peak}")
+    case.figure(f"sah_depth {sah_depth(outcome)}")
+    case.figure(f"tree_depth {tree_depth(outcome)}")
+
+
+def spread_subtree(case, rng, boxes, count, slot, first, size):
+    """Scatter a subtree's instances over its parent's box, which keeps every box above the subtree."""
+    spread = box_fields(parent_box(case.device, count, slot))
+    members = instances_under(case.device, first, size)
+    for index in members:
+        edge = rng.randint(50, 600)
+        high = [spread[axis + 3] - edge for axis in range(3)]
+        boxes[index] = random_box(rng, spread[:3], high, edge, edge)
+        case.update(index, boxes[index])
+    return members
+
+
 # workload
 def workload():
     rng = random.Random(1001)
@@ -91,6 +123,7 @@ def workload():
     case.write(ADDRESS_RATIO, 24)
     load(case, boxes)
     case.command(BUILD)
+    case.figure("build512_cycles")
 
     # frame 1: jitter, nothing degraded
     case.comment("frame 1: jitter 160 instances, REFIT with nothing degraded")
@@ -106,14 +139,7 @@ def workload():
     clusters = [(slot, node) for slot, node, _ in node_slots(case.device, count) if node[1] == 64]
     expect(len(clusters) == 8, "workload build did not give eight 64-instance subtrees")
     slot, node = clusters[5]
-    spread = box_fields(parent_box(case.device, count, slot))
-    members = instances_under(case.device, node[2], 64)
-    for index in members:
-        size = rng.randint(50, 600)
-        low = spread[:3]
-        high = [spread[axis + 3] - size for axis in range(3)]
-        boxes[index] = random_box(rng, low, high, size, size)
-        case.update(index, boxes[index])
+    members = spread_subtree(case, rng, boxes, count, slot, node[2], 64)
     outcome = case.command(REFIT)
     expect(outcome.rebuilt_roots == [(slot, 64)], f"workload frame 2 rebuilt {outcome.rebuilt_roots}")
     case.figure("rebuild64_cycles")
@@ -488,7 +514,7 @@ def edges():
 # lopsided splits under the depth limit
 def lopsided():
     rng = random.Random(7007)
-    case = CaseWriter("lopsided", "a geometric row of 63 points and one point off the row, as a 64-instance subtree")
+    case = CaseWriter("lopsided", "a geometric row and one point off the row, as a 64-instance subtree and as a BUILD of 512")
     case.reset()
     count = 128
 
@@ -514,10 +540,72 @@ def lopsided():
     outcome = case.command(REFIT)
     expect(outcome.rebuilt_roots == [(1, 64)], f"lopsided rebuilt {outcome.rebuilt_roots}")
     case.figure("rebuild64_cycles")
+
+    # Each SAH level splits a few sparse points off the row, down to the limit
+    # of 7. The middle splits below then halve about 500 instances, which
+    # fills the stack to 7, the most that 512 instances allow when the smaller
+    # child goes first.
+    case.comment("BUILD of 512: a geometric row of 511 points and one point off the row")
+    count = 512
+    boxes = [box_at(round(65535 * (1 - 0.99 ** k)), 500, 500) for k in range(count - 1)]
+    expect(len(set(boxes)) == count - 1, "lopsided row points coincide")
+    boxes.append(box_at(32768, 20000, 20000))
+    case.write(ADDRESS_COUNT, count)
+    load(case, boxes)
+    outcome = case.command(BUILD)
+    trace = outcome.traces[0]
+    limit = sah_limit(count)
+    expect(limit == 7, f"lopsided limit {limit}")
+    expect(all((node.method == "sah") == (node.depth < limit) for node in trace), "lopsided 512 split methods")
+    expect(sah_depth(outcome) == limit - 1, f"lopsided 512 deepest SAH split at depth {sah_depth(outcome)}")
+    expect(outcome.stack_peak == 7, f"lopsided 512 stack peak {outcome.stack_peak}")
+    expect(tree_depth(outcome) == 14, f"lopsided 512 depth {tree_depth(outcome)}")
+    case.figure("build512_cycles")
+    shape_figures(case, outcome)
     return case
 
 
-CASES = [workload, refit_order, holes, bins, busy, edges, lopsided]
+# BUILD of a clustered scene, then REFIT rebuilds of more than 64 instances
+def clustered():
+    rng = random.Random(8008)
+    case = CaseWriter("clustered", "BUILD of 512 instances around 12 centres, then REFIT rebuilds of more than 64 instances")
+    case.reset()
+    count = 512
+
+    case.comment("BUILD: boxes of 200 to 3,000 units around 12 random centres, in random index order")
+    boxes = clustered_scene(1)
+    case.write(ADDRESS_COUNT, count)
+    load(case, boxes)
+    outcome = case.command(BUILD)
+    expect(sah_depth(outcome) == sah_limit(count) - 1, f"clustered BUILD splits by SAH down to {sah_depth(outcome)}")
+    case.figure("build512_cycles")
+    shape_figures(case, outcome)
+
+    # rebuild one subtree of each size band above 64
+    for low, high in ((129, 255), (65, 128)):
+        sizes = [(slot, node) for slot, node, _ in node_slots(case.device, count) if low <= node[1] <= high]
+
+        # take the first subtree whose scatter degrades it and no other
+        for slot, node in sizes:
+            trial = copy.deepcopy((case, rng, boxes))
+            trial[0].comment(f"REFIT: scatter the {node[1]} instances of slot {slot} over its parent, "
+                             f"the rebuild splits by SAH at depths 0 to {sah_limit(node[1]) - 1}")
+            spread_subtree(trial[0], trial[1], trial[2], count, slot, node[2], node[1])
+            outcome = trial[0].command(REFIT)
+            if outcome.rebuilt_roots == [(slot, node[1])]:
+                case, rng, boxes = trial
+                break
+        else:
+            expect(False, f"clustered tree has no subtree of {low} to {high} instances to degrade alone")
+        limit = sah_limit(node[1])
+        methods = {(trace.depth, trace.method) for trace in outcome.traces[0]}
+        expect((limit - 1, "sah") in methods and all(depth < limit for depth, method in methods if method != "middle"),
+               f"clustered rebuild of {node[1]} split methods")
+        shape_figures(case, outcome)
+    return case
+
+
+CASES = [workload, refit_order, holes, bins, busy, edges, lopsided, clustered]
 
 
 def main():

@@ -9,10 +9,11 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases                                                   # noqa: E402
+from tree_cost import clustered_scene                              # noqa: E402
 from bvh_model import Device, Engine, ModelError, box_contains, box_union, half_area, make_box, replay   # noqa: E402
 from bvh_model.device import STATUS_DONE, STATUS_REFUSED, STATUS_TREE_VALID   # noqa: E402
 from bvh_model.formats import (                                    # noqa: E402
-    SAH_DEPTH, link_fields, link_word_fields, node_word_fields,
+    SAH_DEPTH, link_fields, link_word_fields, node_word_fields, sah_limit,
 )
 from bvh_model.split import Bins, centroid_bin, evaluate, quantize, reciprocal   # noqa: E402
 
@@ -234,14 +235,70 @@ def test_no_valid_split_takes_the_middle():
 
 def test_lopsided_tree_shape():
     case = gen_cases.lopsided()
-    trace = case.operations[-1].traces[0]
-    assert case.operations[-1].rebuilt_roots == [(1, 64)]
+    rebuild = next(outcome for outcome in case.operations if outcome.rebuilt_roots == [(1, 64)])
+    trace = rebuild.traces[0]
     assert all((node.method == "middle") == (node.depth >= SAH_DEPTH) for node in trace)
     assert sum(node.method == "sah" for node in trace) <= 2 ** SAH_DEPTH - 1
     assert max(node.depth for node in trace) <= SAH_DEPTH + 6
     for node in trace:
         if node.method == "middle":
             assert node.left_count == node.count >> 1
+
+
+@pytest.mark.parametrize("count, limit", [(3, 4), (64, 4), (65, 5), (128, 5), (129, 6), (256, 6), (257, 7), (512, 7)])
+def test_sah_limit_follows_the_root_count(count, limit):
+    assert sah_limit(count) == limit
+
+
+@pytest.mark.parametrize("count", [64, 65])
+def test_limit_steps_past_64_instances(count):
+    _, outcome = built_engine(40, count)
+    trace = outcome.traces[0]
+    limit = sah_limit(count)
+    assert all((node.method == "middle") == (node.depth >= limit) for node in trace)
+    assert any(node.depth == limit - 1 and node.method == "sah" for node in trace)
+
+
+def test_rebuilds_of_64_keep_depth_4():
+    rebuilds = 0
+    for case in (gen_cases.workload(), gen_cases.lopsided()):
+        for outcome in case.operations:
+            for trace, (_, size) in zip(outcome.traces, outcome.rebuilt_roots):
+                if size == 64:
+                    rebuilds += 1
+                    assert all((node.method == "middle") == (node.depth >= SAH_DEPTH) for node in trace)
+                    assert any(node.method == "sah" and node.depth == SAH_DEPTH - 1 for node in trace)
+    assert rebuilds == 2
+
+
+# A limit taken from each node's own count would stop SAH near depth 3.
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_build_of_512_splits_by_sah_down_to_depth_6(seed):
+    engine = Engine()
+    for index, box in enumerate(clustered_scene(seed)):
+        engine.update(index, box)
+    trace = engine.build(512).traces[0]
+    assert max(node.depth for node in trace if node.method == "sah") == 6
+    assert all(node.method == "middle" for node in trace if node.depth >= 7)
+
+
+def test_every_rebuild_keeps_the_limit_of_its_root():
+    limits = set()
+    for case in (gen_cases.clustered(), gen_cases.lopsided(), gen_cases.refit_order()):
+        for outcome in case.operations:
+            for trace, (_, size) in zip(outcome.traces, outcome.rebuilt_roots):
+                limit = sah_limit(size)
+                limits.add(limit)
+                assert all((node.method == "middle") == (node.depth >= limit) for node in trace)
+    assert limits == {4, 5, 6, 7}
+
+
+def test_lopsided_build_of_512_fills_the_stack():
+    case = gen_cases.lopsided()
+    build = case.operations[-1]
+    assert build.rebuilt_roots == [(0, 512)]
+    assert build.stack_peak == 7
+    assert max(node.depth for node in build.traces[0]) == 14
 
 
 def test_register_refusals():

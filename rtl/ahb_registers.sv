@@ -190,11 +190,7 @@ module ahb_registers
       tree_valid <= 1'b0;
       rebuilt_count <= 9'd0;
     end else begin
-      if (command_request) begin
-        pending <= 1'b1;
-      end else if (completion_taken) begin
-        pending <= 1'b0;
-      end
+      pending <= command_request || (pending && !completion_taken);
       if (completion_taken) begin
         tree_valid <= completion_tree_valid;
         rebuilt_count <= completion_rebuilt_count;

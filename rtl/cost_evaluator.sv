@@ -50,7 +50,7 @@ module cost_evaluator
   logic [3:0]  stage_last;
   logic        cost_valid;
   logic        improves;
-  logic [27:0] suffix_product [1:15];
+  logic [15:1][27:0] suffix_product;
   logic [15:1] suffix_filled;
   logic [27:0] suffix_read;
   logic        suffix_read_filled;
@@ -112,9 +112,11 @@ module cost_evaluator
   // reads them in this same stage, so the next axis's descending pass, which
   // follows at once, never overwrites an entry before it is used.
   always_ff @(posedge clk) begin
-    if (stage_valid[2] && product_tag.descending) begin
-      suffix_product[product_tag.split] <= product;
-      suffix_filled[product_tag.split] <= product_count != 10'd0;
+    for (int k = 1; k < 16; k++) begin
+      if (stage_valid[2] && product_tag.descending && product_tag.split == 4'(k)) begin
+        suffix_product[k] <= product;
+        suffix_filled[k] <= product_count != 10'd0;
+      end
     end
   end
 

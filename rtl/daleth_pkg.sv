@@ -8,6 +8,7 @@ package daleth_pkg;
   localparam int BIN_COUNT = 16;
   localparam int BIN_SETS = 4;
   localparam int SAH_DEPTH = 4;
+  localparam int SAH_BASE_COUNT = 64;
   localparam int STACK_DEPTH = 10;
   localparam int READ_LATENCY = 3;
 
@@ -91,6 +92,23 @@ package daleth_pkg;
     dy = q[39:32] - q[15:8];
     dz = q[47:40] - q[23:16];
     return 18'(16'(dx) * 16'(dy)) + 18'(16'(dy) * 16'(dz)) + 18'(16'(dz) * 16'(dx));
+  endfunction
+
+  // SAH depth limit of a subtree rebuilt from a root of root_count instances
+  // The limit grows by one for each doubling of the root count past
+  // SAH_BASE_COUNT, so that a 64-instance rebuild keeps its cycle bound while
+  // BUILD splits by SAH down to ranges of about four instances.
+  function automatic logic [2:0] sah_limit(logic [9:0] root_count);
+    if (root_count > 10'(4 * SAH_BASE_COUNT)) begin
+      return 3'(SAH_DEPTH + 3);
+    end
+    if (root_count > 10'(2 * SAH_BASE_COUNT)) begin
+      return 3'(SAH_DEPTH + 2);
+    end
+    if (root_count > 10'(SAH_BASE_COUNT)) begin
+      return 3'(SAH_DEPTH + 1);
+    end
+    return 3'(SAH_DEPTH);
   endfunction
 
   // reciprocal of the largest extent: min(65535, floor(2^24 / (extent + 1)))

@@ -45,6 +45,8 @@ module engine_control
   logic       refused;
   logic       tree_valid;
   logic [9:0] built_count;
+  logic       build_accepted;
+  logic       build_ending;
   logic       refit_leaving;
   logic       rebuild_leaving;
   logic [1:0] refit_tail;
@@ -142,18 +144,19 @@ module engine_control
   end
 
   // Invalidate the tree while a build runs and validate it when the build ends
+  assign build_accepted = (state == STATE_ACCEPT) && (state_next == STATE_REBUILD);
+  assign build_ending = build && (state != STATE_IDLE) && (state_next == STATE_IDLE);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tree_valid <= 1'b0;
-    end else if ((state == STATE_ACCEPT) && (state_next == STATE_REBUILD)) begin
-      tree_valid <= 1'b0;
-    end else if (build && (state != STATE_IDLE) && (state_next == STATE_IDLE)) begin
-      tree_valid <= 1'b1;
+    end else begin
+      tree_valid <= !build_accepted && (tree_valid || build_ending);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (build && (state != STATE_IDLE) && (state_next == STATE_IDLE)) begin
+    if (build_ending) begin
       built_count <= count;
     end
   end

@@ -79,6 +79,7 @@ module rebuild_scheduler
   box_t       current_box;
   logic [2:0] current_depth;
   logic [2:0] next_depth;
+  logic [2:0] depth_limit;
   logic       reading_root;
   logic [7:0] root_first_word;
   logic [7:0] root_last_word;
@@ -227,7 +228,7 @@ module rebuild_scheduler
           end
         end
         NODE: begin
-          state <= (current_depth < 3'(SAH_DEPTH)) ? SAH : SPLIT;
+          state <= (current_depth < depth_limit) ? SAH : SPLIT;
         end
         SAH: begin
           if (sah_done) begin
@@ -352,7 +353,17 @@ module rebuild_scheduler
   end
 
   // load the current node
-  assign next_depth = (current_depth == 3'(SAH_DEPTH)) ? current_depth : current_depth + 3'd1;
+  assign next_depth = (current_depth == depth_limit) ? current_depth : current_depth + 3'd1;
+
+  // fix the SAH depth limit from the subtree root's count
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      depth_limit <= sah_limit(count);
+    end
+    if (state == READ_NODE && node_read_tag[3] && reading_root) begin
+      depth_limit <= sah_limit(node_rdata.count);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
@@ -407,7 +418,7 @@ module rebuild_scheduler
   end
 
   // choose the split
-  assign sah_start = (state == NODE) && (current_depth < 3'(SAH_DEPTH));
+  assign sah_start = (state == NODE) && (current_depth < depth_limit);
 
   always_ff @(posedge clk) begin
     if (state == NODE) begin

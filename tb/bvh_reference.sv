@@ -61,6 +61,15 @@ package bvh_reference;
     return result;
   endfunction
 
+  // SAH depth limit of a subtree, from its root's instance count
+  function automatic int sah_limit(int root_count);
+    int limit;
+    limit = 4;
+    for (int size = 64; size < root_count; size = 2 * size)
+      limit++;
+    return limit;
+  endfunction
+
   function automatic logic [10:0] child_link(int count, int first, int slot);
     if (count == 1)
       return {1'b1, 1'b0, 9'(first)};
@@ -188,7 +197,7 @@ package bvh_reference;
     endfunction
 
     // split choice and exchange, returning the left count
-    function int split_node(int first, int count, logic [95:0] node, int depth);
+    function int split_node(int first, int count, logic [95:0] node, int depth, int limit);
       longint reciprocal;
       int bin_count [3][16];
       logic [47:0] bin_qbox [3][16];
@@ -204,7 +213,7 @@ package bvh_reference;
       int left_right [$];
       int right_left [$];
 
-      if (depth >= 4)
+      if (depth >= limit)
         return count >> 1;
 
       // bin every instance
@@ -300,9 +309,12 @@ package bvh_reference;
       int node_first_position;
       int n;
       int depth;
+      int limit;
       logic [95:0] box;
       bit running;
 
+      // fix the limit once for the whole subtree
+      limit = sah_limit(count);
       slot = root;
       node_first_position = first;
       n = count;
@@ -319,7 +331,7 @@ package bvh_reference;
         logic [95:0] left_box;
         logic [95:0] right_box;
 
-        left_count = split_node(node_first_position, n, box, depth);
+        left_count = split_node(node_first_position, n, box, depth, limit);
         right_count = n - left_count;
         left_slot = slot + 1;
         right_slot = slot + left_count;

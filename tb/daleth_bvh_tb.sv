@@ -44,6 +44,7 @@ module daleth_bvh_tb;
   localparam int WAIT_STATE_BOUND = 8;
   localparam int MINIMUM_RESET_NS = 16;
   localparam int ERROR_LIMIT = 5;
+  localparam int STACK_ENTRIES = 10;
 
   typedef enum int {EXPECT_UNKNOWN, EXPECT_IDLE, EXPECT_ACTIVE, EXPECT_ENDING} engine_expect_t;
   typedef enum int {READY_HIGH, READY_LIGHT, READY_HEAVY} ready_mode_t;
@@ -160,11 +161,11 @@ module daleth_bvh_tb;
   bit stall_override = 0;
 
   // figures
-  bit refit_counting = 0;
-  realtime refit_start_time;
-  int refit_cycles_count;
-  bit refit_seen_low;
-  int refit_figure = -1;
+  bit command_counting = 0;
+  realtime command_start_time;
+  int command_cycles_count;
+  bit command_seen_low;
+  int command_figure = -1;
   bit rebuild_counting = 0;
   bit root_record_seen = 0;
   int rebuild_cycles_count;
@@ -173,6 +174,12 @@ module daleth_bvh_tb;
   // register shadow
   int shadow_ratio = 24;
   int shadow_count = 512;
+
+  // operation whose records start the next shape
+  bit shape_fresh = 1;
+  bit shape_abandoned = 0;
+  bit shape_build = 0;
+  int shape_count = 512;
 
   // failure reporting
   function automatic void fail(string message);
@@ -198,6 +205,178 @@ module daleth_bvh_tb;
   function automatic string record_text(expected_record_t record);
     return $sformatf("kind %0d index %0d links %06h box %024h", record.links[22], record.index, record.links, record.box);
   endfunction
+
+  // -------------------------------------------------------------------------
+  // shape of the rebuilds, from the records seen at the port
+
+  class shape_monitor;
+    bit build;
+    int build_count;
+    int walk_count [511];
+    bit walk_seen [511];
+    bit walk_over;
+    bit in_subtree;
+    int root_count;
+    int limit;
+    bit next_valid;
+    int next_slot;
+    int next_count;
+    int next_depth;
+    int stack_slot [$];
+    int stack_count [$];
+    int stack_depth [$];
+    int stack_peak;
+    int sah_depth;
+    int tree_depth;
+
+    function void start(bit is_build, int count);
+      build = is_build;
+      build_count = count;
+      walk_over = is_build;
+      in_subtree = 0;
+      next_valid = 0;
+      stack_slot.delete();
+      stack_count.delete();
+      stack_depth.delete();
+      stack_peak = 0;
+      sah_depth = -1;
+      tree_depth = -1;
+      foreach (walk_seen[s])
+        walk_seen[s] = 0;
+    endfunction
+
+    function void take(expected_record_t record);
+      logic [10:0] left;
+      logic [10:0] right;
+      int slot;
+      left = record.links[10:0];
+      right = record.links[21:11];
+      slot = int'(record.index);
+
+      // close the subtree on its leaf-order records
+      if (record.links[22]) begin
+        if (!walk_over || next_valid)
+          fail($sformatf("leaf-order record for word %0d before the rebuilt nodes ended", slot));
+        in_subtree = 0;
+        return;
+      end
+
+      // count every node during the walk
+      if (!walk_over) begin
+        int counts [2];
+        for (int side = 0; side < 2; side++) begin
+          logic [10:0] link;
+          link = (side == 0) ? left : right;
+          counts[side] = 0;
+          if (link[10])
+            counts[side] = link[9] ? 2 : 1;
+          else if (link[8:0] < 9'd511 && walk_seen[link[8:0]])
+            counts[side] = walk_count[link[8:0]];
+          else
+            fail($sformatf("walk record of slot %0d links slot %0d, which the walk has not sent", slot, link[8:0]));
+        end
+        if (slot < 511) begin
+          walk_count[slot] = counts[0] + counts[1];
+          walk_seen[slot] = 1;
+        end
+        walk_over = (slot == 0);
+        return;
+      end
+      take_node(slot, left, right);
+    endfunction
+
+    function void take_node(int slot, logic [10:0] left, logic [10:0] right);
+      int count;
+      int depth;
+      int left_count;
+      int right_count;
+      bit consistent;
+
+      // find the node's count and depth
+      if (!in_subtree) begin
+        if (build && slot != 0)
+          fail($sformatf("BUILD sent slot %0d as its root", slot));
+        if (!build && !(slot < 511 && walk_seen[slot])) begin
+          fail($sformatf("rebuild root %0d was not sent by the walk", slot));
+          return;
+        end
+        count = build ? build_count : walk_count[slot];
+        depth = 0;
+        root_count = count;
+        limit = sah_limit(count);
+        in_subtree = 1;
+      end else if (!next_valid) begin
+        fail($sformatf("node record for slot %0d after the last node of the subtree", slot));
+        return;
+      end else begin
+        if (slot != next_slot)
+          fail($sformatf("node record for slot %0d, slot %0d is due", slot, next_slot));
+        count = next_count;
+        depth = next_depth;
+      end
+
+      // take the split from the links
+      if (left[10])
+        left_count = left[9] ? 2 : 1;
+      else if (right[10])
+        left_count = count - (right[9] ? 2 : 1);
+      else
+        left_count = int'(right[8:0]) - slot;
+      right_count = count - left_count;
+      consistent = (left_count >= 1) && (right_count >= 1);
+      consistent &= left[10] ? (left_count == (left[9] ? 2 : 1)) : (left_count >= 3 && int'(left[8:0]) == slot + 1);
+      consistent &= right[10] ? (right_count == (right[9] ? 2 : 1)) : (right_count >= 3 && int'(right[8:0]) == slot + left_count);
+      if (!consistent) begin
+        fail($sformatf("links %03h and %03h of slot %0d do not split its %0d instances", left, right, slot, count));
+        next_valid = 0;
+        return;
+      end
+      if (depth >= limit && left_count != count >> 1)
+        fail($sformatf("slot %0d at depth %0d splits %0d instances %0d | %0d, but a subtree of %0d splits by SAH only at depths below %0d",
+                       slot, depth, count, left_count, right_count, root_count, limit));
+      if (depth > tree_depth)
+        tree_depth = depth;
+      if (left_count != count >> 1 && depth > sah_depth)
+        sah_depth = depth;
+
+      // follow the smaller child, the left one on a tie, and stack the other
+      next_valid = 1;
+      next_depth = depth + 1;
+      if (left_count >= 3 && right_count >= 3) begin
+        stack_depth.push_back(depth + 1);
+        if (right_count < left_count) begin
+          stack_slot.push_back(slot + 1);
+          stack_count.push_back(left_count);
+          next_slot = slot + left_count;
+          next_count = right_count;
+        end else begin
+          stack_slot.push_back(slot + left_count);
+          stack_count.push_back(right_count);
+          next_slot = slot + 1;
+          next_count = left_count;
+        end
+        if (stack_slot.size() > stack_peak)
+          stack_peak = stack_slot.size();
+        if (stack_slot.size() > STACK_ENTRIES)
+          fail($sformatf("slot %0d needs %0d stack entries, more than %0d", slot, stack_slot.size(), STACK_ENTRIES));
+      end else if (left_count >= 3) begin
+        next_slot = slot + 1;
+        next_count = left_count;
+      end else if (right_count >= 3) begin
+        next_slot = slot + left_count;
+        next_count = right_count;
+      end else if (stack_slot.size() > 0) begin
+        next_slot = stack_slot.pop_back();
+        next_count = stack_count.pop_back();
+        next_depth = stack_depth.pop_back();
+      end else begin
+        next_valid = 0;
+      end
+    endfunction
+
+  endclass
+
+  shape_monitor shapes;
 
   // -------------------------------------------------------------------------
   // clk side
@@ -252,6 +431,14 @@ module daleth_bvh_tb;
     if (seen !== expected)
       fail($sformatf("operation %0d record %0d: expected %s, seen %s", operation_number, operation_records, record_text(expected), record_text(seen)));
     operation_records++;
+
+    // follow the shape of the operation
+    if (shape_fresh) begin
+      shapes.start(shape_build, shape_count);
+      shape_fresh = 0;
+    end
+    if (!shape_abandoned)
+      shapes.take(seen);
 
     // start the rebuild figure
     if (!root_record_seen && seen.links[22] == 1'b0 && seen.index == 9'd0) begin
@@ -332,6 +519,15 @@ module daleth_bvh_tb;
       if (operation_armed && rst_n === 1'b1 && $realtime > armed_time + START_BOUND * clk_period)
         fail($sformatf("update_ready still high %0d clk cycles after the command write", START_BOUND));
 
+      // Drop the shape of an operation that rst_n ends, whose last records
+      // can still come out in the first edges of the reset.
+      if (rst_n === 1'b0) begin
+        shape_abandoned = 1;
+      end else if (update_ready === 1'b1) begin
+        shape_fresh = 1;
+        shape_abandoned = 0;
+      end
+
       // take and hold records
       if (stall_pending && rst_n === 1'b1 && rst_high_edges > 1) begin
         if (node_valid !== 1'b1)
@@ -382,13 +578,13 @@ module daleth_bvh_tb;
       end
 
       // count figures
-      if (refit_counting && $realtime > refit_start_time) begin
-        refit_cycles_count++;
+      if (command_counting && $realtime > command_start_time) begin
+        command_cycles_count++;
         if (update_ready === 1'b0) begin
-          refit_seen_low = 1;
-        end else if (refit_seen_low) begin
-          refit_figure = refit_cycles_count;
-          refit_counting = 0;
+          command_seen_low = 1;
+        end else if (command_seen_low) begin
+          command_figure = command_cycles_count;
+          command_counting = 0;
         end
       end
       if (rebuild_counting) begin
@@ -466,13 +662,13 @@ module daleth_bvh_tb;
     ahb_end_time[transfer.id] = $realtime;
     ahb_end_edge[transfer.id] = hrst_high_edges;
 
-    // start the refit figure
+    // start the command figure
     if (!lost && transfer.write && transfer.select && transfer.address[7:2] == COMMAND_ADDRESS[7:2]) begin
-      refit_counting = 1;
-      refit_start_time = $realtime;
-      refit_cycles_count = 0;
-      refit_seen_low = 0;
-      refit_figure = -1;
+      command_counting = 1;
+      command_start_time = $realtime;
+      command_cycles_count = 0;
+      command_seen_low = 0;
+      command_figure = -1;
       rebuild_counting = 0;
       root_record_seen = 0;
       rebuild_figure = -1;
@@ -897,6 +1093,8 @@ module daleth_bvh_tb;
       armed_count = count;
       armed_ratio = ratio;
       armed_time = end_time;
+      shape_build = (command == BUILD);
+      shape_count = count;
       engine_refused = (command == REFIT && (!model.tree_valid || count != model.built_count));
       if (engine_refused) begin
         operation_armed = 0;
@@ -1010,6 +1208,7 @@ module daleth_bvh_tb;
     // case files
 
     typedef enum int {ACTION_RESET, ACTION_UPDATE, ACTION_WRITE, ACTION_RUN, ACTION_STATUS, ACTION_FIGURE} action_kind_t;
+    typedef enum int {FIGURE_REFIT, FIGURE_REBUILD64, FIGURE_BUILD512, FIGURE_STACK_PEAK, FIGURE_SAH_DEPTH, FIGURE_TREE_DEPTH} figure_t;
 
     typedef struct {
       action_kind_t kind;
@@ -1021,11 +1220,35 @@ module daleth_bvh_tb;
       int           records_before;
       int           records_due;
       int           push_until;
+      int           expected;
     } action_t;
 
     action_t actions [$];
     expected_record_t file_records [$];
     int pushed_records = 0;
+    int records_before_file = 0;
+    logic [1:0] last_command = 2'd0;
+    int last_command_count = 0;
+
+    // Cycle figures take no value, shape figures the model's value.
+    function int figure_code(string name, int fields);
+      if (fields == 2) begin
+        if (name == "refit_cycles")
+          return FIGURE_REFIT;
+        if (name == "rebuild64_cycles")
+          return FIGURE_REBUILD64;
+        if (name == "build512_cycles")
+          return FIGURE_BUILD512;
+      end else if (fields == 3) begin
+        if (name == "stack_peak")
+          return FIGURE_STACK_PEAK;
+        if (name == "sah_depth")
+          return FIGURE_SAH_DEPTH;
+        if (name == "tree_depth")
+          return FIGURE_TREE_DEPTH;
+      end
+      return -1;
+    endfunction
 
     function bit is_command(action_t action);
       return action.kind == ACTION_WRITE && action.address[7:2] == COMMAND_ADDRESS[7:2];
@@ -1043,8 +1266,14 @@ module daleth_bvh_tb;
       logic [31:0] second;
       logic [31:0] third;
       logic [95:0] box;
+      int value;
       expected_record_t record;
 
+      // start from an empty list, since a run may read several files
+      actions.delete();
+      file_records.delete();
+      pushed_records = 0;
+      records_before_file = records_taken;
       file = $fopen(path, "r");
       if (file == 0)
         stop($sformatf("cannot open %s", path));
@@ -1061,6 +1290,7 @@ module daleth_bvh_tb;
         action.data = '0;
         action.mask = '0;
         action.box = '0;
+        action.expected = 0;
         if (keyword == "reset") begin
           action.kind = ACTION_RESET;
           actions.push_back(action);
@@ -1093,10 +1323,13 @@ module daleth_bvh_tb;
           actions.push_back(action);
         end else if (keyword == "figure") begin
           fields = $sscanf(line, "%s %s", keyword, name);
-          if (fields != 2 || (name != "refit_cycles" && name != "rebuild64_cycles"))
+          if (fields == 2 && $sscanf(line, "%s %s %d", keyword, name, value) == 3)
+            fields = 3;
+          if (figure_code(name, fields) < 0)
             stop($sformatf("%s:%0d: unknown figure", path, line_number));
           action.kind = ACTION_FIGURE;
-          action.data = (name == "refit_cycles") ? 0 : 1;
+          action.data = figure_code(name, fields);
+          action.expected = value;
           actions.push_back(action);
         end else if (keyword == "record") begin
           fields = $sscanf(line, "%s %h %h %h %h", keyword, first, second, third, box);
@@ -1136,16 +1369,51 @@ module daleth_bvh_tb;
       note($sformatf("%s: %0d actions, %0d records", path, actions.size(), file_records.size()));
     endtask
 
-    task print_figure(input int which);
+    task report_figure(input action_t action);
       string name;
       int value;
-      if (which == 0) begin
-        name = "refit_cycles";
-        value = refit_figure;
-      end else begin
-        name = "rebuild64_cycles";
-        value = rebuild_figure;
+      value = -1;
+      case (action.data)
+        FIGURE_REFIT: begin
+          name = "refit_cycles";
+          value = command_figure;
+          if (last_command != REFIT[1:0])
+            fail($sformatf("line %0d: %s follows no REFIT", action.line, name));
+        end
+        FIGURE_BUILD512: begin
+          name = "build512_cycles";
+          value = command_figure;
+          if (last_command != BUILD[1:0] || last_command_count != 512)
+            fail($sformatf("line %0d: %s follows no BUILD of 512", action.line, name));
+        end
+        FIGURE_REBUILD64: begin
+          name = "rebuild64_cycles";
+          value = rebuild_figure;
+        end
+        FIGURE_STACK_PEAK: begin
+          name = "stack_peak";
+          value = shapes.stack_peak;
+        end
+        FIGURE_SAH_DEPTH: begin
+          name = "sah_depth";
+          value = shapes.sah_depth;
+        end
+        default: begin
+          name = "tree_depth";
+          value = shapes.tree_depth;
+        end
+      endcase
+
+      // compare the shape with the model
+      if (action.data >= FIGURE_STACK_PEAK) begin
+        if (value != action.expected)
+          fail($sformatf("line %0d: operation %0d gave %s %0d, the model %0d", action.line, operation_number, name, value, action.expected));
+        else
+          note($sformatf("operation %0d: %s %0d, as in the model", operation_number, name, value));
+        return;
       end
+
+      // print the cycle count
       if (value < 0)
         fail($sformatf("figure %s was not measured in operation %0d", name, operation_number));
       else if (ready_held_high)
@@ -1181,7 +1449,13 @@ module daleth_bvh_tb;
             ahb_wait(id, unused, lost);
             if (lost)
               fail($sformatf("line %0d: write lost", actions[i].line));
+            if (actions[i].address[7:2] == COUNT_ADDRESS[7:2] && actions[i].data[9:0] >= 10'd3 && actions[i].data[9:0] <= 10'd512)
+              shadow_count = int'(actions[i].data[9:0]);
             if (is_command(actions[i])) begin
+              last_command = actions[i].data[1:0];
+              last_command_count = shadow_count;
+              shape_build = (last_command == BUILD[1:0]);
+              shape_count = shadow_count;
               operation_number++;
               operation_records = 0;
               if (actions[i].push_until > pushed_records) begin
@@ -1198,8 +1472,8 @@ module daleth_bvh_tb;
           ACTION_RUN: begin
             wait_idle(status);
             runs++;
-            if (records_taken != actions[i].records_due)
-              fail($sformatf("line %0d: %0d records seen by the end of the operation, expected %0d", actions[i].line, records_taken, actions[i].records_due));
+            if (records_taken - records_before_file != actions[i].records_due)
+              fail($sformatf("line %0d: %0d records seen by the end of the operation, expected %0d", actions[i].line, records_taken - records_before_file, actions[i].records_due));
             note($sformatf("line %0d: operation %0d ended, STATUS %08h, %0d records so far", actions[i].line, operation_number, status, records_taken));
             engine_expect = EXPECT_IDLE;
             rule_holdoff_until = $realtime;
@@ -1210,12 +1484,12 @@ module daleth_bvh_tb;
               fail($sformatf("line %0d: STATUS reads %08h, expected %08h under mask %08h", actions[i].line, status, actions[i].data, actions[i].mask));
           end
           ACTION_FIGURE:
-            print_figure(actions[i].data);
+            report_figure(actions[i]);
         endcase
       end
-      if (pushed_records != file_records.size() || records_taken != file_records.size())
-        fail($sformatf("%0d records listed, %0d expected by commands, %0d seen", file_records.size(), pushed_records, records_taken));
-      note($sformatf("%s done: %0d operations, %0d records", path, runs, records_taken));
+      if (pushed_records != file_records.size() || records_taken - records_before_file != file_records.size())
+        fail($sformatf("%0d records listed, %0d expected by commands, %0d seen", file_records.size(), pushed_records, records_taken - records_before_file));
+      note($sformatf("%s done: %0d operations, %0d records", path, runs, records_taken - records_before_file));
     endtask
 
     // -------------------------------------------------------------------------
@@ -1938,6 +2212,7 @@ module daleth_bvh_tb;
     logic [31:0] status;
     $timeformat(-9, 3, " ns", 0);
     model = new();
+    shapes = new();
     sequences = new();
     address_phase.active = 0;
     data_phase.active = 0;
@@ -2012,8 +2287,10 @@ module daleth_bvh_tb;
     case (test_name)
       "workload":
         sequences.run_case_file("tests/cases/workload.txt");
-      "figures":
+      "figures": begin
         sequences.run_case_file("tests/cases/workload.txt");
+        sequences.run_case_file("tests/cases/clustered.txt");
+      end
       "refit_order":
         sequences.run_case_file("tests/cases/refit_order.txt");
       "holes":

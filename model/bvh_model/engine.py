@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 from .formats import (
-    MAX_INSTANCES, MAX_SLOTS, SAH_DEPTH, STACK_DEPTH,
+    MAX_INSTANCES, MAX_SLOTS, STACK_DEPTH, sah_limit,
     box_union, child_link, half_area, leaf_order_record, link_fields, link_word_fields,
     make_leaf_word, make_link_word, make_node_word, node_record, node_word_fields,
 )
@@ -50,6 +50,7 @@ class Engine:
         self.degraded = [False] * MAX_SLOTS
         self.tree_valid = False
         self.built_count = 0
+        self.sah_limit = sah_limit
 
     # reset leaves the stores as they are
     def reset(self):
@@ -155,9 +156,10 @@ class Engine:
         outcome.rebuilt_roots.append((root, count))
         traces = []
         stack = []
+        limit = self.sah_limit(count)
         current = (root, first, count, box, 0)
         while current is not None:
-            children = self.rebuild_node(*current, outcome, traces)
+            children = self.rebuild_node(*current, limit, outcome, traces)
             internal = [child for child in children if child[2] >= 3]
             if len(internal) == 2:
                 left, right = internal
@@ -201,12 +203,12 @@ class Engine:
             self.set_entry(ascending, high)
             self.set_entry(descending, low)
 
-    def rebuild_node(self, slot, first, count, box, depth, outcome, traces):
+    def rebuild_node(self, slot, first, count, box, depth, limit, outcome, traces):
         trace = NodeTrace(slot, first, count, depth, "middle")
 
         # choose the split
         choice = None
-        if depth < SAH_DEPTH:
+        if depth < limit:
             scale, choice = self.choose_split(first, count, box)
             trace.reciprocal = scale
             trace.method = "fallback"

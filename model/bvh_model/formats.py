@@ -2,6 +2,7 @@
 
 COORDINATE_MASK = 0xFFFF
 SAH_DEPTH = 4
+SAH_BASE_COUNT = 64
 STACK_DEPTH = 10
 BIN_COUNT = 16
 MAX_INSTANCES = 512
@@ -12,6 +13,13 @@ COMMAND_REFIT = 2
 
 KIND_NODE = 0
 KIND_LEAF_ORDER = 1
+
+
+# split method
+def sah_limit(root_count):
+    """Depth below which a subtree rebuilt from a root of root_count instances splits by SAH."""
+    extra = max(0, (root_count - 1).bit_length() - (SAH_BASE_COUNT - 1).bit_length())
+    return SAH_DEPTH + extra
 
 
 # boxes
