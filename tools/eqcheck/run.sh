@@ -26,12 +26,11 @@ $SYNTH ref --top "$DESIGN_TOP" -G "EVALUATOR_COUNT=$EVALUATOR_COUNT" "${librarie
     --remove-port scan_out --findings "$inputs/findings.txt" -o "$inputs/ref.v" $RTL_FILES \
     > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
 
-# Let an x of the RTL match any value where the reference holds one
-golden_x=free
-if grep -qE '^ *(x|undriven|full_case|parallel_case) ' "$inputs/findings.txt"; then
-    golden_x=dont_care
-    echo "equivalence: the RTL holds x, so any value matches it:"
-    grep -E '^ *(x|undriven|full_case|parallel_case|warning) ' "$inputs/findings.txt" | sed 's/^ */  /'
+# Stop where the RTL holds an x, since the job lets no x match any value
+if grep -qE '^ *(x|z|undriven|full_case|parallel_case) ' "$inputs/findings.txt"; then
+    echo "equivalence: the reference holds x or an open case, which the strict job can't compare:"
+    grep -E '^ *(x|z|undriven|full_case|parallel_case|warning) ' "$inputs/findings.txt" | sed 's/^ */  /'
+    exit 1
 fi
 
 # Take the netlist out of the database, without cells that have no function
@@ -71,7 +70,6 @@ cp -r "$EQUIV_HINTS" "$inputs/stages"
 # Fill in the job
 sed -e "s|@TOP@|$DESIGN_TOP|" \
     -e "s|@LIBRARIES@|$(IFS=,; echo "${library_words[*]}")|" \
-    -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@THREADS@|$EQUIV_THREADS|" \
     -e "s|@BUDGET@|$EQUIV_BUDGET|" \
     "$repository/tools/eqcheck/job.yaml" > "$work/job.yaml"
