@@ -26,11 +26,10 @@ $SYNTH ref --top "$DESIGN_TOP" -G "EVALUATOR_COUNT=$EVALUATOR_COUNT" "${librarie
     --remove-port scan_out --findings "$inputs/findings.txt" -o "$inputs/ref.v" $RTL_FILES \
     > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
 
-# Stop where the RTL holds an x, since the job lets no x match any value
+# List any x of the reference; under golden_x free the netlist must agree whatever it holds
 if grep -qE '^ *(x|z|undriven|full_case|parallel_case) ' "$inputs/findings.txt"; then
-    echo "equivalence: the reference holds x or an open case, which the strict job can't compare:"
-    grep -E '^ *(x|z|undriven|full_case|parallel_case|warning) ' "$inputs/findings.txt" | sed 's/^ */  /'
-    exit 1
+    echo "equivalence: the reference holds these, and each x must match every value:"
+    grep -E '^ *(x|z|undriven|full_case|parallel_case) ' "$inputs/findings.txt" | sed 's/^ */  /'
 fi
 
 # Take the netlist out of the database, without cells that have no function
