@@ -56,8 +56,8 @@ LAYOUT_SOURCES = $(foreach corner,SS FF TT,$(call corner_sources,$(corner))) $(M
 # Layout scripts of each stage
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/pdn.tcl flow/libraries.tcl flow/scan.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/libraries.tcl flow/scan.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl
-ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
 
 # Hand-off views of the final stage
@@ -117,7 +117,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 		--gds $(CELL_GDS) --top $(DESIGN_TOP) --allow-empty 'fake*' --output $@ 2>&1 | tee $(LOGS)/6_gds.log
 
-$(RESULTS)/6_final.png $(RESULTS)/6_final_congestion.png $(RESULTS)/6_final_small.png $(RESULTS)/6_final_congestion_small.png &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl | $(LOGS)
+PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
+
+$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl | $(LOGS)
 	@echo "pictures: log in $(LOGS)/6_pictures.log"
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
 		2>&1 | tee $(LOGS)/6_pictures.log | grep --line-buffered '^pictures:'
@@ -160,15 +162,18 @@ check-reset: $(RESULTS)/1_synth.v
 check-slvt: $(RESULTS)/6_final.def
 	python3 checks/slvt_share.py $<
 
+check-slices: $(RESULTS)/6_final.def
+	python3 checks/slice_slots.py --slots $(RESULTS)/3_place_slots.txt $<
+
 check-utilization: $(RESULTS)/2_floorplan.odb
 	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
 
 check-selftest:
 	python3 checks/selftest.py --simulate "$(SIMULATE)"
 
-checks: check-scan check-reset check-slvt check-utilization check-floorplan
+checks: check-scan check-reset check-slvt check-slices check-utilization check-floorplan
 
-.PHONY: check-scan check-reset check-slvt check-utilization check-selftest checks
+.PHONY: check-scan check-reset check-slvt check-slices check-utilization check-selftest checks
 
 # Whole sign-off on the final layout, then the project checks
 signoff: final

@@ -16,6 +16,8 @@ def cases(simulate):
     return [
         ("slvt_share", ["checks/slvt_share.py", f"{CASES}/slvt_heavy.v"], "40.0% of 10 cells"),
         ("utilization", ["checks/utilization.py", f"{CASES}/utilization_crowded.def"], "73.00% of"),
+        ("slice_slots", ["checks/slice_slots.py", "--slots", f"{CASES}/slice_slots_moved.txt",
+                         f"{CASES}/slice_slots_moved.def"], "1 beyond 2.0 um"),
         ("reset_x", ["checks/reset_x.py", "--simulate", simulate, "--rtl", f"{CASES}/reset_x_unreset.sv",
                      "--work", f"{WORK}/reset_x"], "rtl bench FAIL"),
         ("scan_shift", ["checks/scan_shift.py", "--simulate", simulate, "--netlist", f"{CASES}/scan_shift_broken.v",

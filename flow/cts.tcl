@@ -8,6 +8,7 @@ set start_time [clock seconds]
 set_thread_count [expr {min(4, $::env(THREADS))}]
 source $flow_dir/session.tcl
 source $flow_dir/clock_report.tcl
+source $flow_dir/slice_place.tcl
 
 # Read the placed design
 layout_open $results_dir/3_place.odb
@@ -133,6 +134,7 @@ puts "cts: timing repaired in [expr {[clock seconds] - $step_time}] s"
 # Legalize
 detailed_placement
 check_placement -verbose
+slice_check_slots $block $results_dir/3_place_slots.txt
 
 # Report
 estimate_parasitics -placement

@@ -10,6 +10,7 @@ file mkdir $results_dir $reports_dir
 set start_time [clock seconds]
 set_thread_count [expr {min(4, $::env(THREADS))}]
 source $flow_dir/session.tcl
+source $flow_dir/slice_place.tcl
 
 # Read the routed database that the ECO starts from
 set ::clock_tree_built 1
@@ -156,6 +157,14 @@ puts "eco: detailed route in [expr {[clock seconds] - $step_time}] s,\
 filler_placement $layout_fill_cells
 global_connect
 check_placement -verbose
+
+# Check the slice registers against the slots of the source
+# A copy of the slots goes beside the patched stage, where the final check looks for it.
+set slots_file [file join [file dirname $source_database] 3_place_slots.txt]
+slice_check_slots $block $slots_file
+if {[file normalize $slots_file] ne [file normalize $results_dir/3_place_slots.txt]} {
+    file copy -force $slots_file $results_dir/3_place_slots.txt
+}
 
 # Write the patched stage before extraction, which drops the router's patches
 write_db $results_dir/5_route.odb

@@ -2,6 +2,7 @@
 
 set results_dir $::env(RESULTS_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/slice_place.tcl
 set width 1200
 set_thread_count [expr {min(4, $::env(THREADS))}]
 
@@ -56,3 +57,120 @@ set congestion_picture {
 }
 gui::show $congestion_picture false
 puts "pictures: wrote $results_dir/6_final_congestion.png"
+
+# Sort the cells for the floorplan picture
+# Slice registers are found by the placement's own name patterns, and each macro's role by its instance name.
+set dbu [$block getDbUnitsPerMicron]
+set slice_registers {}
+set other_cells {}
+set macro_labels {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [string map {\\ ""} [$inst getName]]
+    if {[$master isBlock]} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {[regexp {^u_(\w+)_store\.(?:g_bank\[(\d)\]\.)?} $name -> role bank]} {
+            lappend macro_labels [list $x $y $role store $bank]
+        } elseif {[regexp {g_axis\[(\d)\]\..*u_bins} $name -> axis]} {
+            lappend macro_labels [list $x $y bins [lindex {x y z} $axis]]
+        } else {
+            lappend macro_labels [list $x $y [$master getName]]
+        }
+        continue
+    }
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* [$master getName]]} continue
+    set slice 0
+    foreach stage $slice_stages {
+        if {[regexp [lindex $stage 1] $name]} {
+            set slice 1
+            break
+        }
+    }
+    if {$slice} {
+        lappend slice_registers [$inst getName]
+    } else {
+        lappend other_cells [$inst getName]
+    }
+}
+puts "pictures: [llength $macro_labels] macros, [llength $slice_registers] slice registers,\
+      [llength $other_cells] other cells"
+
+# Find the span of each port group along its edge
+# The west rulers stand apart, so that the short groups' labels miss each other.
+set port_groups {
+    north {update in}       {^update_}                    0
+    north {node out}        {^node_}                      0
+    west  AHB               {^h(?!clk$|resetn$)}          0
+    west  scan              {^scan_}                      9
+    west  {clocks, resets}  {^(clk|hclk|rst_n|hresetn)$}  18
+}
+set port_marks {}
+foreach {side label pattern offset} $port_groups {
+    set low 1e30
+    set high -1e30
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp $pattern $name]} continue
+        set box [$bterm getBBox]
+        if {$side eq "north"} {
+            set position [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        } else {
+            set position [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        set low [expr {min($low, $position)}]
+        set high [expr {max($high, $position)}]
+    }
+    if {$low > $high} {
+        error "pictures: no port matches the group $label"
+    }
+    lappend port_marks [list $side $label $low $high $offset]
+}
+
+# Draw the floorplan without wires
+# Macros keep their outline and get their role as a label. The viewer draws no cell that is smaller than a pixel
+# unless it is highlighted, so the other cells are highlighted too, in a colour of their own. Rulers outside the
+# die mark each port group, with its span in um.
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set floorplan_picture {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Rulers" visible true
+    gui::set_display_controls "Misc/Labels" visible true
+    foreach name $other_cells {
+        gui::highlight_inst $name 7
+    }
+    foreach name $slice_registers {
+        gui::highlight_inst $name 1
+    }
+    foreach label $macro_labels {
+        set lines [lassign $label x y]
+        set y [expr {$y + 2.0 * ([llength $lines] - 1)}]
+        foreach line $lines {
+            gui::add_label $x $y $line center white 10
+            set y [expr {$y - 4.0}]
+        }
+    }
+    foreach mark $port_marks {
+        lassign $mark side label low high offset
+        if {$side eq "north"} {
+            set y [expr {$die_height + 4 + $offset}]
+            gui::add_ruler $low $y $high $y $label
+        } else {
+            set x [expr {-4 - $offset}]
+            gui::add_ruler $x $low $x $high $label
+        }
+    }
+    gui::add_label 0 -6 "standard cells" "left center" "#5070ff" 11
+    gui::add_label 45 -6 "slice registers" "left center" yellow 11
+    gui::add_label 90 -6 "port groups, span in um" "left center" cyan 11
+    save_image -area [list -36 -11 [expr {$die_width + 4}] [expr {$die_height + 16}]] -width 800 \
+        $results_dir/6_final_floorplan.png
+}
+gui::show $floorplan_picture false
+puts "pictures: wrote $results_dir/6_final_floorplan.png"

@@ -8,6 +8,7 @@ file mkdir $reports_dir
 set start_time [clock seconds]
 set_thread_count [expr {min(4, $::env(THREADS))}]
 source $flow_dir/session.tcl
+source $flow_dir/slice_place.tcl
 
 # Read the clock tree stage
 set ::clock_tree_built 1
@@ -63,6 +64,7 @@ puts "route: detailed route in [expr {[clock seconds] - $step_time}] s,\
 filler_placement $layout_fill_cells
 global_connect
 check_placement -verbose
+slice_check_slots $block $results_dir/3_place_slots.txt
 
 # Write the routed stage before extraction, which drops the router's patches
 write_db $results_dir/5_route.odb

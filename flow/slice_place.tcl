@@ -137,6 +137,9 @@ proc slice_place_registers {block slots_file} {
                     set x $x1
                 }
             }
+            # Fix the register at its slot
+            # FIRM keeps every later legalization off it. Repair can't resize it either, since every scan flop is
+            # barred, and any flop wider than SDFHx2 would overlap the next slot.
             $inst setOrient $orient
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
@@ -149,7 +152,7 @@ proc slice_place_registers {block slots_file} {
     puts "slice: placed $placed registers, $per_row a row in each column, stages $step rows apart"
 }
 
-# Check that every slice register still lies within the tolerance of its slot
+# Check that every slice register is still fixed within the tolerance of its slot
 proc slice_check_slots {block slots_file} {
     global slice_tolerance
     set dbu [$block getDbUnitsPerMicron]
@@ -157,13 +160,19 @@ proc slice_check_slots {block slots_file} {
     set checked 0
     set worst 0.0
     set failed 0
+    set loose 0
+    set missing 0
     while {[gets $slots line] >= 0} {
         lassign $line name x y
         set inst [$block findInst $name]
         if {$inst == "NULL"} {
             puts "slice: $name is gone"
-            incr failed
+            incr missing
             continue
+        }
+        if {![$inst isFixed]} {
+            puts "slice: $name is [$inst getPlacementStatus], no longer fixed"
+            incr loose
         }
         lassign [$inst getLocation] now_x now_y
         set distance [expr {hypot($now_x - $x, $now_y - $y) / $dbu}]
@@ -175,9 +184,9 @@ proc slice_check_slots {block slots_file} {
         incr checked
     }
     close $slots
-    puts [format "slice: %d registers checked, worst %.3f um from the slot, %d beyond %.1f um" \
-              $checked $worst $failed $slice_tolerance]
-    if {$failed > 0 || $checked == 0} {
+    puts [format "slice: %d registers checked, worst %.3f um from the slot, %d beyond %.1f um, %d not fixed, %d gone" \
+              $checked $worst $failed $slice_tolerance $loose $missing]
+    if {$failed > 0 || $loose > 0 || $missing > 0 || $checked == 0} {
         error "slice: slot check failed"
     }
 }
