@@ -52,12 +52,12 @@ proc layout_open {database} {
 
 # Repair hold in every scene, with the kit's delay cells freed
 # The delay cells are barred with the other narrow cells, but a hold pad needs delay, not drive: at the fast corner
-# an HB4xp67 gives nearly three times the delay of a BUFx2 for 40% more width. The 5 ps margin covers the gap
-# between these estimates and the sign-off extraction, and the few picoseconds by which flat timing at the top
-# reads worse than the block alone.
+# an HB4xp67 gives nearly three times the delay of a BUFx2 for 40% more width. The 10 ps margin covers the gap
+# between these estimates and the sign-off extraction (1.2 ps on the hwrite input path), and the 4 to 6 ps by
+# which flat timing at the top can read hold worse than the block alone.
 proc layout_repair_hold {} {
     unset_dont_use $::layout_hold_cells
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 10
     set_dont_use $::layout_dont_use
 }
 
