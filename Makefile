@@ -165,15 +165,18 @@ check-slvt: $(RESULTS)/6_final.def
 check-slices: $(RESULTS)/6_final.def
 	python3 checks/slice_slots.py --slots $(RESULTS)/3_place_slots.txt $<
 
+check-sweep-latency:
+	python3 checks/sweep_latency.py --simulate "$(SIMULATE)"
+
 check-utilization: $(RESULTS)/2_floorplan.odb
 	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
 
 check-selftest:
 	python3 checks/selftest.py --simulate "$(SIMULATE)"
 
-checks: check-scan check-reset check-slvt check-slices check-utilization check-floorplan
+checks: check-scan check-reset check-slvt check-slices check-sweep-latency check-utilization check-floorplan
 
-.PHONY: check-scan check-reset check-slvt check-slices check-utilization check-selftest checks
+.PHONY: check-scan check-reset check-slvt check-slices check-sweep-latency check-utilization check-selftest checks
 
 # Whole sign-off on the final layout, then the project checks
 signoff: final

@@ -23,6 +23,9 @@ def cases(simulate):
         ("scan_shift", ["checks/scan_shift.py", "--simulate", simulate, "--netlist", f"{CASES}/scan_shift_broken.v",
                         "--report", f"{CASES}/scan_shift_broken_chains.txt", "--work", f"{WORK}/scan_shift"],
          "7 of 8 chains"),
+        ("sweep_latency", ["checks/sweep_latency.py", "--simulate", simulate, "--delay-sweep",
+                           "--work", f"{WORK}/sweep_latency"],
+         "worst 13 cycles against the bound of 12 with 0 other failures"),
     ]
 
 

@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bvh_model import CaseWriter, make_box                       # noqa: E402
+from bvh_model import CaseWriter, Engine, make_box               # noqa: E402
 from bvh_model.device import ADDRESS_COUNT, ADDRESS_RATIO, ADDRESS_STATUS   # noqa: E402
 from bvh_model.formats import (                                 # noqa: E402
     COMMAND_BUILD, COMMAND_REFIT, box_fields, link_fields, link_word_fields, node_word_fields, sah_limit,
@@ -508,7 +508,30 @@ def edges():
     case.write(ADDRESS_RATIO, 0)
     outcome = case.command(REFIT)
     expect(outcome.rebuilt_roots == [(0, count)], "edges ratio 0 at the grid top")
+
+    # BUILD on each side of every step of the SAH depth limit
+    case.write(ADDRESS_RATIO, 24)
+    scene = clustered_scene(2)
+    for count in (64, 65, 128, 129, 256, 257):
+        limit = sah_limit(count)
+        case.comment(f"N = {count}, clustered: SAH depth limit {limit}")
+        boxes = scene[:count]
+        for shift in (-1, 1):
+            expect(build_records(boxes, limit + shift) != build_records(boxes, limit),
+                   f"edges N = {count} builds the same tree with limit {limit + shift}")
+        case.write(ADDRESS_COUNT, count)
+        load(case, boxes)
+        case.command(BUILD)
     return case
+
+
+def build_records(boxes, limit):
+    """Records of a BUILD under a fixed SAH depth limit."""
+    engine = Engine()
+    engine.sah_limit = lambda count: limit
+    for index, box in enumerate(boxes):
+        engine.update(index, box)
+    return engine.build(len(boxes)).records
 
 
 # lopsided splits under the depth limit

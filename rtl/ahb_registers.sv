@@ -252,8 +252,20 @@ module ahb_registers
     end
   end
 
+  // Judge the check only once the bus reset has been held for three edges,
+  // which only a reset at the pins gives. From a random start the
+  // synchronizer can show a reset of up to two edges that clears only part of
+  // the slave. Only the check reads the count, so synthesis drops it.
+  bit [1:0] bus_reset_edges;
+
+  always_ff @(posedge hclk) begin
+    if (bus_reset_edges != 2'd3) begin
+      bus_reset_edges <= bus_reset_n ? 2'd0 : bus_reset_edges + 2'd1;
+    end
+  end
+
   // Check that hrst_n releases on the edge that registers_ready foresees
-  release_foreseen: assert property (@(posedge hclk) disable iff (bus_reset_n !== 1'b1)
+  release_foreseen: assert property (@(posedge hclk) disable iff (bus_reset_n !== 1'b1 || bus_reset_edges != 2'd3)
     registers_ready |=> hrst_n);
 
 endmodule

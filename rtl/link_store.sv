@@ -99,8 +99,20 @@ module link_store
     end
   end
 
+  // Judge the checks only once this block's reset has been held for five
+  // edges, which only a reset at the pins gives. From a random start the
+  // synchronizers can show a reset of up to four edges that clears only part
+  // of the block. Only the checks read the count, so synthesis drops it.
+  bit [2:0] reset_edges;
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd5) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
   // Clients are exclusive by phase
-  client_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  client_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 3'd5)
     !(refit_valid === 1'b1 && rebuild_valid === 1'b1));
 
 endmodule

@@ -705,12 +705,24 @@ module rebuild_scheduler
   assign inst_valid = pass_inst_valid || partition_inst_valid || sah_inst_request;
   assign inst_index = pass_inst_index | partition_inst_index | (sah_inst_request ? sah_inst_index : 9'd0);
 
+  // Judge the checks only once this block's reset has been held for five
+  // edges, which only a reset at the pins gives. From a random start the
+  // synchronizers can show a reset of up to four edges that clears only part
+  // of the block. Only the checks read the count, so synthesis drops it.
+  bit [2:0] reset_edges;
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd5) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
   // check one client a port and the stack bound
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 3'd5)
     $onehot0({own_leaf_valid, pass_leaf_valid, partition_leaf_valid, sah_leaf_request}));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 3'd5)
     $onehot0({pass_inst_valid, partition_inst_valid, sah_inst_request}));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 3'd5)
     !(own_fire && push && stack_valid[STACK_DEPTH-1]));
 
   node_area u_node_area (
