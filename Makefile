@@ -185,6 +185,45 @@ signoff: final
 
 .PHONY: signoff
 
+# Hand-off to chip integration
+HANDOFF := $(RESULTS)/handoff
+READBACK := $(RESULTS)/readback
+HANDOFF_COMMIT ?=
+HANDOFF_RUN ?=
+HANDOFF_SOURCES := $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds \
+	flow/slice_place.tcl flow/handoff.py
+export HANDOFF_DIR := $(HANDOFF)
+export READBACK_DIR := $(READBACK)
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_SOURCES)
+	python3 flow/handoff.py --results $(RESULTS) --output $(HANDOFF) --top $(DESIGN_TOP) \
+		$(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# Read the hand-off back as integration will: the abstract, then flat and model timing one corner a session
+$(READBACK)/lef.txt: $(HANDOFF)/MANIFEST.txt flow/readback_lef.tcl flow/pins.py
+	@mkdir -p $(@D)
+	@echo "read-back of the abstract: log in $(@D)/lef.log"
+	openroad -no_init -no_splash -exit -threads $(THREADS) flow/readback_lef.tcl \
+		2>&1 | tee $(@D)/lef.log | grep --line-buffered -E '^(readback:|Error)'
+
+$(READBACK)/flat_%.txt: $(HANDOFF)/MANIFEST.txt flow/readback_flat.tcl | $(LAYOUT_LIBRARIES)
+	@mkdir -p $(@D)
+	@echo "read-back, flat timing at the $* corner: log in $(@D)/flat_$*.log"
+	READBACK_CORNER=$* sta -no_init -no_splash -exit -threads $(THREADS) flow/readback_flat.tcl \
+		2>&1 | tee $(@D)/flat_$*.log | grep --line-buffered -E '^(readback:|Error)'
+
+$(READBACK)/model_%.txt: $(READBACK)/flat_%.txt flow/readback_model.tcl | $(LAYOUT_LIBRARIES)
+	@echo "read-back, model timing at the $* corner: log in $(@D)/model_$*.log"
+	READBACK_CORNER=$* sta -no_init -no_splash -exit -threads $(THREADS) flow/readback_model.tcl \
+		2>&1 | tee $(@D)/model_$*.log | grep --line-buffered -E '^(readback:|Error)'
+
+readback: $(READBACK)/lef.txt $(foreach corner,slow fast,$(READBACK)/flat_$(corner).txt $(READBACK)/model_$(corner).txt)
+	tclsh flow/readback_compare.tcl $(READBACK) | tee $(READBACK)/readback.txt
+
+.PHONY: handoff readback
+
 # Bench and test cases
 bench:
 	python3 flow/bench.py

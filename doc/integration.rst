@@ -4,41 +4,112 @@ Daleth-BVH integration notes
 
 Daleth-BVH is delivered as one hard macro, ``daleth_bvh``, placed four times
 on the chip, once in each ray-tracing cluster. This note tells you what the
-hand-off contains and what the top level must provide around each copy. The
-behaviour at the ports is in *Daleth-BVH interface*, and the design itself in
-*Daleth-BVH specification*.
+hand-off contains, how to read each view, and what the top level must provide
+around each copy. The behaviour at the ports is in *Daleth-BVH interface*, and
+the design itself in *Daleth-BVH specification*.
+
+Every measured figure below comes from one layout and is gathered in the table
+`Figures of the layout`_, which names the run that made it. When the layout
+is rebuilt, that table is the one to update.
 
 Hand-off views
 ==============
 
-``make final`` writes every view under ``build/daleth_bvh/``. None of them is
-committed, because each is rebuilt from the committed sources.
+``make handoff`` builds the final layout if it is out of date and gathers the
+views under ``build/daleth_bvh/handoff/``. ``MANIFEST.txt`` in that folder
+lists each file with its SHA-256 checksum, the commit and run that built it,
+and the time it was written. None of the views is committed, because each is
+rebuilt from the committed sources.
 
-.. table:: Views
+.. table:: Hand-off views
 
-   ==========================  ==================================================
-   File                        Contents
-   ==========================  ==================================================
-   ``6_final.gds``             layout, with the kit's cells as instances and the
-                               SRAM macros as empty abstracts
-   ``6_final.lef``             abstract LEF of the block
-   ``6_final_slow.lib``        timing model at SS (0.63 V, 100 C)
-   ``6_final_fast.lib``        timing model at FF
-   ``6_final.v``               final netlist, scan included, no physical cells
-   ``6_final_slow.spef``,      parasitics of the routed block
-   ``6_final_fast.spef``
-   ``6_final_func.sdc``,       constraints of the two modes as the block was
-   ``6_final_shift.sdc``       closed with them
-   ``6_final.def``             routed design
-   ==========================  ==================================================
+   =================================  ==========================================================
+   File                               Contents
+   =================================  ==========================================================
+   ``daleth_bvh.gds``                 layout, with the kit's cells as instances and the SRAM
+                                      macros as empty cells
+   ``daleth_bvh.lef``                 abstract
+   ``daleth_bvh_slow.lib``            timing model at SS (0.63 V, 100 C), library
+                                      ``daleth_bvh_slow``
+   ``daleth_bvh_fast.lib``            timing model at FF, library ``daleth_bvh_fast``
+   ``daleth_bvh.v``                   final netlist, scan included, without fill and tap cells
+   ``daleth_bvh_slow.spef``,          parasitics of the routed block
+   ``daleth_bvh_fast.spef``
+   ``daleth_bvh_func.sdc``,           constraints of the two modes, as the layout resolved them
+   ``daleth_bvh_shift.sdc``
+   ``daleth_bvh_model.sdc``           functional constraints without port drivers, from which
+                                      the timing models were written
+   ``slice/slice_place.tcl``          slice register placement and its slot check
+   ``slice/slots.txt``                slot of each slice register in this layout
+   ``slice/floorplan_pins.tcl``,      pin and macro placement that fix the slot grid
+   ``slice/floorplan_geometry.tcl``
+   =================================  ==========================================================
 
-Each timing model is written in a session of its own with only its corner
-loaded, from a copy of the functional SDC without the driving-cell lines that
-name the slow library. A model written with both corners loaded would give the
-fast view the slow clock-to-output delay and hide hold misses at the top.
+``make readback`` reads the gathered views back as described below and
+compares them with each other. It ends with a table of the model's port figures
+against the flat timing of the routed block, and fails on any disagreement
+beyond its tolerance.
 
-The SRAM views of the kit are typical only. The block derates them by 10 %
-at both corners, so every figure that rests on them is an estimate.
+Reading the views
+=================
+
+Abstract
+--------
+
+Read ``daleth_bvh.lef`` after the kit's technology LEF. The macro is of class
+``BLOCK``. It carries obstructions over the whole die on M1 to M9 and on the
+threshold-voltage layers, so a top router meets the block only at its pins.
+The signal pins are on M5 along the north edge and on M4 along the west edge.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, which run from
+the south edge to the north edge.
+
+Timing models
+-------------
+
+Load one model at a time with the kit's cells of the same corner, the SRAM
+views included. A session that holds both corners gives the fast view the slow
+clock-to-output delays and hides hold misses. Each model describes the
+functional mode only, and its times are in ps and its capacitances in fF.
+
+Time the block with propagated clocks once the chip's clock tree is built. The
+model's arcs then count from the block's clock pins. Under an ideal clock the
+timer takes the clock edge as the arrival at the block's registers, and moves
+the block's clock pin earlier by the model's clock tree latency (the least for
+setup, the greatest for hold), so an ideal-clock run of the top must set its
+clock latencies to the arrival at the registers.
+
+The model's setup and hold figures already contain the block's derates (5% on
+cells and wires, 10% on the SRAMs). Its clock-to-output delays and clock tree
+latencies are nominal, so the top's own cell derates apply to them. Do not
+exclude the model from the top's derates, and do not add a check derate to it.
+
+The paths from some inputs are bounded inside the block by
+``set_max_delay -ignore_clock_latency`` and not by a setup check. These are the
+resets ``rst_n`` and ``hresetn``, and in functional mode ``scan_in[4]`` to
+``scan_in[7]``, whose chains begin in the hclk domain. A model arc counts from
+the clock pin through the block's tree, so it reads these paths better than the
+block does by the capturing tree's latency. Bound them in the top as described
+under `Clocks and resets`_, and take no figure for them from the model.
+
+The model gives each input pin its whole net capacitance as one lumped load,
+while the block's own timing sees the resistance of the wire from the pin to
+the first buffer. A driver in the top is therefore a few ps slower into the
+model's pin than into the real net. On the north inputs with the longest pin
+wires (``update_box``), the model reads hold up to 7 ps better and setup up to
+7 ps worse than the flat block. Keep 7 ps of hold margin on the north inputs,
+or time hold across the boundary flat, with the netlist and the parasitics.
+
+Netlist, parasitics and constraints
+-----------------------------------
+
+For flat timing across the boundary, read ``daleth_bvh.v`` as the module
+``daleth_bvh`` with the kit's cells and SRAM views of one corner, and each copy's
+parasitics with ``read_spef -path``. The kit has one set of extraction rules,
+so the two SPEF files hold the same extraction. The mode constraints name the
+block's ports and leaf pins only. Their port budgets refer to one register's
+clock pin (``-reference_pin``), the register nearest the mean clock arrival,
+so they serve the block timed alone or flat in the top, but not a model. The
+driving cells name no library, so that either corner's cells serve.
 
 Outline and pins
 ================
@@ -54,26 +125,30 @@ are on M5 at a pitch of about 0.88 um, in this order from west to east:
 ``node_links[0]`` to ``[22]``, ``node_index[0]`` to ``[8]``, ``node_valid``,
 ``node_ready``. Place the neighbours' pins in the same order, so that the
 buses cross the abutment without a turn. The west edge carries AHB-Lite, the
-two clocks, the two resets and the scan pins on M4.
+two clocks, the two resets and the scan pins on M4, 104 pins in all.
 
 Signals use M1 to M7. M8 and M9 carry only power, and the block's supply
 pins are its M9 straps (VDD and VSS, 2.0 um wide, every 6.48 um for each
-rail). Connect
-the cluster's grid to those straps. No signal of the top may route over the
-block on M1 to M7.
+rail). No signal of the top may route over the block.
 
 Clocks and resets
 =================
 
 ``clk`` is the 1.0 GHz L2 fabric clock and ``hclk`` the 250 MHz AHB fabric
 clock, asynchronous to it. Both enter on the west edge and each drives its own
-tree inside the block. In the run ``final_signoff`` the mean insertion delay at
-SS was 277 ps for ``clk`` and 136 ps for ``hclk`` (161 ps and 81 ps at FF).
-Balance the cluster's tree against those figures.
+tree inside the block. Balance the cluster's tree so that the neighbours'
+registers are clocked at the block's mean register arrival, which is given
+with the spread of the registers in `Figures of the layout`_. The models carry
+the earliest and latest sink of each tree, the SRAM clock pins included, as
+their clock tree latency.
 
 ``rst_n`` and ``hresetn`` are asynchronous, active low, and are synchronized
 inside the block. Hold each one low for at least 16 ns with both clocks
-running. *Daleth-BVH interface* says what each reset alone does.
+running. *Daleth-BVH interface*, section Resets, says what each reset alone
+does. Inside the block each reset is bounded to one clk period (1,000 ps)
+from the pin's driver to the first synchronizer stage, without clock latency.
+Bound the top's path to each reset pin to the share left of it, given in
+`Figures of the layout`_.
 
 Port timing
 ===========
@@ -93,8 +168,15 @@ on the rest of the cycle.
    scan                            40 % of the period      40 % of the period
    ==============================  ======================  ======================
 
-The drivers are modelled as BUFx2 cells and the loads as 4 fF on the north
-edge and 10 fF elsewhere. Keep the neighbours' pin loads within those.
+The minimum input and output delays are 0. The drivers are modelled as BUFx2
+cells and the loads as 4 fF on the north edge and 10 fF elsewhere. Keep the
+neighbours' pin loads within those.
+
+To apply these budgets to a model in the top, where no register of the block
+can be named, move each input delay later and each output delay earlier by the
+reference register's clock arrival (late for ``-max``, early for ``-min``).
+``make readback`` does so, and its model and flat figures then agree within
+the tolerance that the run record states.
 
 Test
 ====
@@ -104,12 +186,100 @@ In the mode ``shift`` both clocks run at 100 MHz in phase from the tester.
 selects shift and opens both clock gates. The eight chains run from
 ``scan_in[k]`` to ``scan_out[k]`` and are balanced within one flop. A chain
 that crosses from one clock to the other has a lockup latch there. Hold
-``scan_mode`` and ``scan_en`` low in functional mode.
+``scan_mode`` and ``scan_en`` low in functional mode. The models do not cover
+the shift mode, so time the scan ports flat with ``daleth_bvh_shift.sdc``.
 
 Power
 =====
 
 The static IR drop of each rail is held to 2 % of the supply inside the
-block, with 2 mW for each 256x128 SRAM and 1 mW for each other macro. Drops of
-the levels add, so the cluster's grid must keep its own drop to what is left of
-the chip's budget at the block's straps.
+block, with 2 mW for each 256x128 SRAM and 1 mW for each other macro. The
+drops of the levels add, so the chip's grid must keep its own drop, up to the
+block's straps, within what the block leaves of the chip's 2 %.
+
+The block's drop was analysed with the supply fed as a flip-chip package would
+feed it, from bumps on the M9 straps. Each rail has 12 bumps on a grid of about
+50 um, staggered by about 25 um against the other rail's, and each bump's 16 um
+pad lands on every strap of its rail under it, over 12 um of the strap's
+length. Feed each copy of the block at least as well: at these places or
+closer together, with no more resistance from the chip's grid to the straps.
+
+.. table:: Bump centres of the analysed supply feed (um from the block's origin)
+
+   ======  ===================================  ===========================
+   Rail    x                                    y
+   ======  ===================================  ===========================
+   VDD     19.44, 68.04, 116.64, 168.48         8.78, 58.78, 108.78
+   VSS     42.12, 93.96, 145.80, 191.16         33.78, 83.78, 133.78
+   ======  ===================================  ===========================
+
+Slice placement
+===============
+
+The box datapath is placed in bit slices by ``slice/slice_place.tcl``, which
+runs in the router on a floorplanned database. It takes the six slice columns
+from the ``update_box`` pins (16 pins each), the free rows between the SRAM
+row on the core's south edge and the bin macros (``fakeregfile_64x64``), and
+the fixed tap cells in those rows. It finds the slice registers by name, as
+its table ``slice_stages`` lists them, and places each one at its slot with
+the status ``FIRM``.
+
+To place this block or a derivative, load the floorplanned database with its
+pins, macros and taps, then run:
+
+.. code-block:: tcl
+
+   source slice_place.tcl
+   slice_place_registers [ord::get_db_block] slots.txt
+   # global and detailed placement
+   slice_check_slots [ord::get_db_block] slots.txt
+
+Run the first command before global placement, so that the placer packs the
+slice logic around the registers. The check fails when any slice register lies
+more than 2 um from its slot after detailed placement, which is the sheet's
+limit. A derivative with the same outline gets the same slot grid from
+``slice/floorplan_pins.tcl`` and ``slice/floorplan_geometry.tcl``, and can
+compare its slots with ``slice/slots.txt``. A derivative that renames the
+slice registers or moves the ``update_box`` pins must change ``slice_stages``
+or keep the pins' order, and the script stops with a message when a stage
+matches no register or the free rows are too few.
+
+Figures of the layout
+=====================
+
+All figures come from the views of the run ``final_signoff`` (commit
+8444174): the mean register arrivals from its final stage's clock report, the
+slack and the drop from the sign-off command, and the sinks and reset bounds
+from ``make readback`` on its views. Figures that rest on the SRAMs'
+typical-only views are estimates, as marked.
+
+.. table:: Timing figures
+
+   ==============================================  ===================  ===================
+   Figure                                          SS                   FF
+   ==============================================  ===================  ===================
+   ``clk`` mean register arrival (spread)          278.5 ps             161.0 ps
+                                                   (269.2 to 313.5)     (155.1 to 180.8)
+   ``hclk`` mean register arrival (spread)         136.7 ps             81.3 ps
+                                                   (136.0 to 137.3)     (80.1 to 82.1)
+   ``clk`` earliest and latest sink, nominal       216 to 319 ps        128 to 183 ps
+   ``hclk`` earliest and latest sink, nominal      124 to 140 ps        73 to 83 ps
+   Top's path to ``rst_n``, at most                882 ps               936 ps
+   Top's path to ``hresetn``, at most              841 ps               912 ps
+   Internal setup slack, functional (estimate)     +34.3 ps             +344.3 ps
+   Internal hold slack, functional (estimate)      +22.6 ps             +7.9 ps
+   ==============================================  ===================  ===================
+
+.. table:: Power figures
+
+   ================================================  ==================
+   Figure                                            VDD, VSS
+   ================================================  ==================
+   Static IR drop in the block (estimate)            1.36 %, 1.54 %
+   Chip's share left, up to the block's straps       0.64 %, 0.46 %
+   ================================================  ==================
+
+The drop and the internal slack rest on the SRAMs' typical views, the drop
+through the sheet's SRAM power figures. No port figure of the models passes
+through an SRAM, but the earliest sink of ``clk`` is an SRAM clock pin, whose
+capacitance comes from its typical view.

@@ -31,8 +31,18 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_cells $results_dir/6_final.v
 
 # Write each mode's constraints as the layout resolves them
+# write_sdc names the slow library in every set_driving_cell, which stops a reader that has loaded only the fast
+# corner. Take the library out, so that the cell is found in whichever corner is loaded.
 foreach mode $layout_modes {
-    write_sdc -mode $mode $results_dir/6_final_$mode.sdc
+    set sdc_file $results_dir/6_final_$mode.sdc
+    write_sdc -mode $mode $sdc_file
+    set stream [open $sdc_file]
+    set text [read $stream]
+    close $stream
+    regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+    set stream [open $sdc_file w]
+    puts -nonewline $stream $text
+    close $stream
 }
 
 # Write the abstract
@@ -57,8 +67,9 @@ report_design_area
 report_cell_usage -file $reports_dir/6_final_cells.json
 
 # Write the constraints for the timing models, without the port drivers
-# A driving cell on the clock port would be counted into every arc of the models.
-set source [open $::env(FUNC_SDC)]
+# A driving cell on the clock port would be counted into every arc of the models. They are taken from the resolved
+# functional constraints, which read no file outside the hand-off.
+set source [open $results_dir/6_final_func.sdc]
 set model [open $results_dir/6_final_model.sdc w]
 while {[gets $source line] >= 0} {
     if {![string match "set_driving_cell *" [string trim $line]]} {
