@@ -2,7 +2,7 @@
 Daleth-BVH design review
 =========================
 
-The plan was reviewed twice. The first review (R1 to R9) came before any
+The plan was reviewed twice before the RTL. The first review (R1 to R9) came before any
 design work, and the second (cases 1 to 6) came after the plan had been
 changed for the first. Every finding was fixed in the plan, and the fix is part
 of *Daleth-BVH specification*. A1 was found in the AHB slave after the RTL was
@@ -160,6 +160,125 @@ by their ``test=`` plusarg.
        it as usual. ``hreadyout`` is high in reset while no data phase is
        pending.
      - ``test=reset_ahb``
+
+Review of the signed-off design
+===============================
+
+The design signed off at RTL freeze was read again as a block owner would read
+it: the specification, the interface, the constraints, the floorplan, grid and
+clock-tree scripts, the pictures and the reference model. Findings C1 to C7
+came from that reading, and C1 is the reason for the change of the RTL after
+the freeze. The changed split rule was then given, with the requirements
+alone, to a reviewer who had no part in it (D1 to D5).
+
+.. list-table:: Findings after the freeze
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A BUILD of 512 restarts the depth at the root, so ``SAH_DEPTH`` = 4
+       leaves 16 ranges of about 32 instances to the middle split, which
+       groups them by index. The model's tree cost of a clustered BUILD of
+       512 is 21.8 to 27.2 against 11.0 to 12.9 with SAH at every level. A
+       degraded subtree of more than 64 instances has the same fault.
+     - high
+     - The limit is ``SAH_DEPTH`` + max(0, ceil(log2 n0) - 6), fixed from the
+       count n0 of the subtree's root: 4 up to 64 instances, so the
+       64-instance bound holds, and 7 at 512. The tree cost falls to 12.0 to
+       14.3.
+     - ``test=figures`` (clustered BUILD of 512, REFIT rebuilds of 215 and
+       107), ``test=lopsided`` (lopsided BUILD of 512), ``test=edges``
+       (BUILDs at each step of the limit), ``test=workload``
+   * - C2
+     - The frozen outline of 212.49 x 143.10 um was held only by the
+       floorplan script.
+     - medium
+     - The locked limits hold the die area between 30,400 and 30,415 um2.
+     - sign-off goals
+   * - C3
+     - The refit clock gate's enable stuck at 1 survives the mutants, since
+       it changes only power.
+     - medium
+     - The top asserts that a gated edge comes only with its enable and that
+       both gates close after the idle tail. With the enable tied to 1, every
+       bench run fails in RTL. The sign-off mutants run without assertions
+       and the bench sees only the ports, so the mutant still survives there.
+     - ``make bench`` (assertions), sign-off mutants (survivor listed)
+   * - C4
+     - Clock-tree, repair and ECO stages could move a slice register after
+       its distance was measured at detailed placement.
+     - medium
+     - The registers stay FIRM from slice placement on. The tree, routing and
+       ECO stages fail if one is unfixed or off its slot, and the final
+       layout is measured again.
+     - ``make checks`` (``checks/slice_slots.py``)
+   * - C5
+     - The sheet bounds the sweep's latency from leaf-order read to bin write
+       at 12 cycles, and nothing measured it.
+     - medium
+     - A probe bound into a copy of the RTL pairs every leaf-order read of
+       the sweep with its bin writes in every bench run. A copy with one more
+       stage fails it at 13 cycles.
+     - ``make checks`` (``checks/sweep_latency.py``), ``checks/selftest.py``
+   * - C6
+     - The equivalence job let an unknown of the RTL match any value, and the
+       RTL's assertions fired when a simulation started from a random state.
+     - low
+     - Two set-and-clear flops and the cost evaluator's suffix products were
+       rewritten so that no module's reference holds an unknown, and the job
+       proves with no unknown allowed. Each assertion waits until its
+       domain's reset has been held five clk edges (three hclk edges), which
+       only a reset at the pins gives.
+     - ``make equiv``, random-start bench runs
+   * - C7
+     - The README's routed picture shows no macro, slice column or port edge.
+     - low
+     - ``make final`` draws a floorplan picture with the macros by role, the
+       slice registers, the cells and the port groups.
+     - ``make final``
+   * - D1
+     - The claim that the derived limit comes within 12% of SAH at every
+       level fails for one clustered scene (14.26 against 12.73, 12.02%).
+     - low
+     - The specification says at most 12.1%.
+     - ``model/tree_cost.py``
+   * - D2
+     - A REFIT rebuild of more than 64 instances takes longer than under the
+       fixed limit, and no bound for it was stated. The 65-instance rebuild's
+       bound by the sheet's method exceeds 4,000 cycles, though its exact
+       worst case does not.
+     - low
+     - The specification gives the worst case for each step of the limit,
+       computed by ``model/rebuild_bound.py``: 3,827 cycles at 65 instances
+       and 25,034 at 512. The sheet bounds only the 64-instance rebuild.
+     - ``model/rebuild_bound.py``
+   * - D3
+     - In a lopsided BUILD of 512 SAH peels one instance a level, and the
+       middle split orders the remaining 505 by leaf position.
+     - low
+     - No change. The specification states that the claim holds for a
+       balanced tree and describes the lopsided case.
+     - ``test=lopsided``
+   * - D4
+     - A node whose extent is 16 or less puts every centroid in bin 0, so it
+       spends a sweep and an evaluation and then takes the middle split. The
+       deeper limit reaches more such nodes.
+     - low
+     - No change to the RTL after the freeze. The specification states it.
+     - ``test=edges`` (zero-extent and small nodes)
+   * - D5
+     - The 3-bit depth holds L only while ``SAH_DEPTH`` is 4, and taking
+       ceil(log2 n0) as the bit length of n0 would give L = 5 at 64.
+     - low
+     - The specification fixes ``SAH_DEPTH`` and defines ceil(log2 n0) as the
+       bit length of n0 - 1. Model tests and ``test=edges`` cover 64 and 65,
+       128 and 129, 256 and 257.
+     - ``test=edges``, model tests
 
 The platform's fakeram simulation models OR a write into the old word, and the
 fakeregfile model's pins match neither its LEF nor its Liberty. This is no

@@ -411,7 +411,7 @@ Subtree rebuild and SAH_DEPTH
 The per-node costs below are the estimates that fixed the depth limit. The
 bench measures ``rebuild64_cycles`` at 2,007 in the run ``test=workload`` and
 at 1,468 in the run ``test=lopsided``, which holds the lopsided scene of the
-second review.
+second review and a lopsided BUILD of 512.
 
 .. table:: Per-node cycle estimates
 
@@ -476,6 +476,12 @@ index order. The cycle column is the estimate from the per-node figures above.
    clustered 2  27.16 (13,138 cycles)     14.34 (22,262 cycles)     12.87 (36,624 cycles)
    clustered 3  21.84 (13,346 cycles)     12.03 (22,621 cycles)     10.96 (36,714 cycles)
    ===========  ========================  ========================  ========================
+
+The bench measures a BUILD of 512 (``build512_cycles``, counted like
+``refit_cycles``) at 20,120 cycles in ``test=workload``, 19,726 for the first
+clustered scene in ``test=figures`` and 16,071 for the lopsided scene below in
+``test=lopsided``. The workload's BUILD took about 10,840 cycles under the
+fixed limit.
 
 The derived limit brings the clustered scenes to at most 12.1% above a tree
 split by SAH at every level, for about 1.7 times the BUILD time of the fixed
