@@ -522,7 +522,26 @@ def edges():
         case.write(ADDRESS_COUNT, count)
         load(case, boxes)
         case.command(BUILD)
+
+        # rebuild the same root through REFIT, whose limit comes from the root's node word
+        case.write(ADDRESS_RATIO, 0)
+        for shift in (-1, 1):
+            expect(refit_records(boxes, limit + shift) != refit_records(boxes, limit),
+                   f"edges N = {count} rebuilds the same tree in REFIT with limit {limit + shift}")
+        outcome = case.command(REFIT)
+        expect(outcome.rebuilt_roots == [(0, count)], f"edges N = {count} REFIT rebuilt {outcome.rebuilt_roots}")
+        case.write(ADDRESS_RATIO, 24)
     return case
+
+
+def refit_records(boxes, limit):
+    """Records of a REFIT at ratio 0 after a BUILD, with a fixed SAH depth limit in the REFIT alone."""
+    engine = Engine()
+    for index, box in enumerate(boxes):
+        engine.update(index, box)
+    engine.build(len(boxes))
+    engine.sah_limit = lambda count: limit
+    return engine.refit(len(boxes), 0).records
 
 
 def build_records(boxes, limit):
