@@ -90,3 +90,30 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - 49,929 cells, 55.0%, cells 7,662 um2
      - 8444174
+   * - `closure_route <closure_signoff.rst>`_
+     - timing, layout and logic groups, PASS
+     - +27.1 ps, sign-off +32.9 ps
+     - 0
+     - +4.8 ps FF, sign-off +3.6 ps
+     - 0
+     - 0 router
+     - 49,888 cells, 55%, cells 7,656 um2
+     - 2360e96*
+   * - `closure_signoff <closure_signoff.rst>`_
+     - whole sign-off, PASS (28 of 30 mutants)
+     - +26.6 ps, sign-off +32.6 ps
+     - 0
+     - +10.0 ps FF, sign-off +9.7 ps
+     - 0
+     - 0 router, 0 deck
+     - 49,833 cells, 55%, cells 7,654 um2
+     - 705d887
+   * - `closure_function <closure_signoff.rst>`_
+     - bench, coverage, mutants and gatesim, PASS (29 of 30 mutants)
+     - same layout
+     - 0
+     - same layout
+     - 0
+     - same layout
+     - same layout
+     - a00f3b4
