@@ -70,6 +70,28 @@ set step_time [clock seconds]
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 puts "place: global placement in [expr {[clock seconds] - $step_time}] s"
 
+# Move the input port buffers to their pins
+# The placer pulls a port buffer toward its loads, up to 110 um from the pin. A timing model gives that net to the
+# top as one lumped load, so the top's driver reads slower into it and hold at the pin up to 8 ps better than flat.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {![$buffer isDoNotTouch] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    set pin [$bterm getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    incr moved
+}
+puts "place: $moved input port buffers moved to their pins"
+
 # Stitch the scan chains by location
 scan_stitch_chains $block $reports_dir/scan_chains.txt
 
