@@ -93,11 +93,10 @@ under `Clocks and resets`_, and take no figure for them from the model.
 
 The model gives each input pin its whole net capacitance as one lumped load,
 while the block's own timing sees the resistance of the wire from the pin to
-the first buffer. A driver in the top is therefore a few ps slower into the
-model's pin than into the real net. On the north inputs with the longest pin
-wires (``update_box``), the model reads hold up to 7 ps better and setup up to
-7 ps worse than the flat block. Keep 7 ps of hold margin on the north inputs,
-or time hold across the boundary flat, with the netlist and the parasitics.
+the first buffer. Every input port buffer is therefore placed at its pin, so
+that no input pin net is longer than 2.7 um, and the model's input figures
+agree with the flat block within 0.3 ps for hold and 7 ps for setup, the
+setup error on the pessimistic side.
 
 Netlist, parasitics and constraints
 -----------------------------------
@@ -247,8 +246,8 @@ matches no register or the free rows are too few.
 Figures of the layout
 =====================
 
-All figures come from the views of the run ``final_signoff`` (commit
-8444174): the mean register arrivals from its final stage's clock report, the
+All figures come from the views of the run ``release_signoff`` (commit
+0e5c53a): the mean register arrivals from its final stage's clock report, the
 slack and the drop from the sign-off command, and the sinks and reset bounds
 from ``make readback`` on its views. Figures that rest on the SRAMs'
 typical-only views are estimates, as marked.
@@ -258,16 +257,16 @@ typical-only views are estimates, as marked.
    ==============================================  ===================  ===================
    Figure                                          SS                   FF
    ==============================================  ===================  ===================
-   ``clk`` mean register arrival (spread)          278.5 ps             161.0 ps
-                                                   (269.2 to 313.5)     (155.1 to 180.8)
-   ``hclk`` mean register arrival (spread)         136.7 ps             81.3 ps
-                                                   (136.0 to 137.3)     (80.1 to 82.1)
-   ``clk`` earliest and latest sink, nominal       216 to 319 ps        128 to 183 ps
-   ``hclk`` earliest and latest sink, nominal      124 to 140 ps        73 to 83 ps
-   Top's path to ``rst_n``, at most                882 ps               936 ps
-   Top's path to ``hresetn``, at most              841 ps               912 ps
-   Internal setup slack, functional (estimate)     +34.3 ps             +344.3 ps
-   Internal hold slack, functional (estimate)      +22.6 ps             +7.9 ps
+   ``clk`` mean register arrival (spread)          265.0 ps             155.4 ps
+                                                   (257.0 to 282.7)     (149.6 to 164.4)
+   ``hclk`` mean register arrival (spread)         150.0 ps             89.4 ps
+                                                   (148.4 to 151.6)     (88.1 to 90.5)
+   ``clk`` earliest and latest sink, nominal       196 to 288 ps        117 to 168 ps
+   ``hclk`` earliest and latest sink, nominal      135 to 154 ps        79 to 92 ps
+   Top's path to ``rst_n``, at most                970 ps               984 ps
+   Top's path to ``hresetn``, at most              877 ps               933 ps
+   Internal setup slack, functional (estimate)     +40.0 ps             +350.0 ps
+   Internal hold slack, functional (estimate)      +26.6 ps             +8.9 ps
    ==============================================  ===================  ===================
 
 .. table:: Power figures
@@ -275,8 +274,8 @@ typical-only views are estimates, as marked.
    ================================================  ==================
    Figure                                            VDD, VSS
    ================================================  ==================
-   Static IR drop in the block (estimate)            1.36 %, 1.54 %
-   Chip's share left, up to the block's straps       0.64 %, 0.46 %
+   Static IR drop in the block (estimate)            1.48 %, 1.66 %
+   Chip's share left, up to the block's straps       0.52 %, 0.34 %
    ================================================  ==================
 
 The drop and the internal slack rest on the SRAMs' typical views, the drop

@@ -1,10 +1,12 @@
 Hand-off read-back
 ==================
 
-This run gathered the hand-off views and read them back as chip integration will. It ran on the views of the
-previous layout, the signed-off run ``final_signoff`` of commit 8444174, in a copy of its build folder. The RTL is
-being changed, so the run has to be repeated with ``make handoff readback`` on the rebuilt layout, and its
-figures replace the ones below and those in *Daleth-BVH integration notes*, section Figures of the layout.
+The hand-off views were gathered and read back as chip integration will, three times. The first run read the
+views of the signed-off run ``final_signoff`` (commit 8444174) and found the faults in the view scripts described
+below. The second read the views of ``closure_signoff`` (commit 705d887) and found ``update_box`` hold still
+outside the tolerance. The third read the views of ``release_signoff`` (commit 0e5c53a), whose input port buffers
+sit at their pins, and found no disagreement. Its figures are the ones in *Daleth-BVH integration notes*,
+section Figures of the layout.
 
 What was run
 ------------
@@ -113,12 +115,62 @@ Each check was seen to fail once: the gathering on the models' SDC above, the fl
 cell, and the abstract checks on a copy of the LEF with ``update_box[0]`` and ``[1]`` swapped and the M3
 obstruction removed (``north edge breaks the sheet's order at position 2``, ``open: M3``).
 
+Closure and release layouts
+---------------------------
+
+On the views of ``closure_signoff`` the read-back again failed only on ``update_box`` hold, up to 7.92 ps at SS
+and 6.29 ps at FF. Its worst bits had their port buffers 80 to 110 um from the pin (``update_box[75]``: 110 um,
+16.1 fF of net, about 2.5 kOhm), and the error grew with that length: under 0.3 ps below 20 um, 5 ps at 80 to
+100 um. With the driving cells removed and an ideal ramp at the pin, model and flat hold agreed within 0.01 ps at
+0 and 42 ps of input slew, so the hold tables are right, and the error is the lumped load alone. Models written
+with a ``set_input_transition`` or a driving cell on those inputs came out byte for byte the same, so no setting
+of the writer changes it.
+
+``flow/place.tcl`` now moves every input port buffer to its pin after global placement (commit 0e5c53a). Every
+input pin net is then at most 2.7 um long, and the read-back of ``release_signoff``'s views passed::
+
+    slow  update_box    hold at input              96           31.59           31.55    -0.13     0.07  within
+    fast  update_box    hold at input              96           16.19           16.11    -0.09     0.02  within
+    slow  rst_n         setup at input              1          970.21         1113.67   143.46   143.46  bound, not modelled
+    readback: abstract checks, 0 failed
+    readback: 0 failed
+
+.. table:: Release layout, model slack less flat slack over every port of each kind (ps)
+
+   =====================================  ================  ================  ================================
+   Figure                                 SS                FF                Outside the tolerance
+   =====================================  ================  ================  ================================
+   Setup at input                         -6.90 to +0.09    -5.18 to +0.06    none
+   Hold at input                          -0.24 to +0.07    -3.43 to +0.02    none
+   Clock to output, late                  -0.60 to -0.03    -0.33 to -0.08    none
+   Clock to output, early                 -0.25 to +0.16    -0.18 to +0.08    none
+   Clock latency, earliest and latest     +0.05, +0.40      +0.04, +0.22      none
+   Bounded paths (not modelled)           +137 to +237      +82 to +135       ``rst_n``, ``hresetn``,
+                                                                              ``scan_in[4]`` to ``[7]``
+   =====================================  ================  ================  ================================
+
+.. table:: update_box before and after the port buffers moved (ps, model slack less flat slack, worst port)
+
+   ==================  ==============================  ==============================
+   Figure              ``closure_signoff``             ``release_signoff``
+   ==================  ==============================  ==============================
+   Hold at input, SS   +7.92                           +0.07
+   Hold at input, FF   +6.29                           +0.02
+   Setup at input, SS  -8.92                           -0.11
+   Flat hold, SS, FF   +59.7, +27.9                    +31.6, +16.2
+   ==================  ==============================  ==============================
+
+Flat hold on ``update_box`` fell, since the top's driver now sees under 1 fF and the data arrives earlier, and
+stays positive. The clock trees were built again with the new placement, and the models' latencies still agree
+with the flat block within 0.4 ps.
+
 Left unchecked
 --------------
 
 The GDS was checksummed but not read back (top cell, layers, pins). The shift mode is not in the models and was
-read only once, flat, at FF. The models' pulse-width, period and clock-gating arcs were not compared, nor the supply
-pins of the Liberty against the abstract. The slice script was not run on a derivative. The read-back times with
-OpenSTA, while the sign-off command times in OpenROAD. The copy's build stamps did not match its content (the
-floorplan was written again after placement), so the gathering and read-back ran with ``make -o`` on the routed
-database to keep make from rebuilding from placement.
+read only once, flat, at FF, on the first views. The models' pulse-width, period and clock-gating arcs were not
+compared, nor the supply pins of the Liberty against the abstract. The slice script was not run on a derivative.
+The read-back times with OpenSTA, while the sign-off command times in OpenROAD. The two SPEF files hold the same
+extraction, since the kit has one set of rules. In the first run the copy's build stamps did not match its
+content, so it ran with ``make -o`` on the routed database; the release read-back ran in the project's own build
+folder.

@@ -117,3 +117,21 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - same layout
      - same layout
      - a00f3b4
+   * - `release_signoff <release_signoff.rst>`_
+     - whole sign-off with ``--release``, PASS
+     - +32.2 ps, sign-off +40.0 ps
+     - 0
+     - +9.3 ps FF, sign-off +8.9 ps
+     - 0
+     - 0 router, 0 deck
+     - 49,724 cells, 55%, cells 7,640 um2
+     - 0e5c53a
+   * - `release_signoff <release_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder, PASS, 715 s
+     - sign-off +40.0 ps
+     - 0
+     - sign-off +8.9 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout, byte for byte
+     - 0e5c53a

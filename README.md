@@ -8,11 +8,12 @@ have grown past a programmed ratio, rebuilds every topmost flagged subtree in
 place with a binned surface-area heuristic, and streams every node it writes to
 the traversal unit's top-node store as a 128-bit record. The block is hardened
 flat on ASAP7 at 1.0 GHz in the SS corner (0.63 V, 100 C), with about 43,000
-cells before scan and ten SRAM macros.
+cells before scan and ten SRAM macros. This is release 1.0, made from commit
+0e5c53a.
 
 ![Floorplan](doc/images/floorplan.png)
 
-The picture is the final layout of run `closure_signoff` (commit 705d887),
+The picture is the final layout of run `release_signoff` (commit 0e5c53a),
 drawn without wires by `flow/pictures.tcl` in `make final`. The seven tall
 macros along the south edge are the instance, node, link and leaf stores,
 the three small ones are the bins of the SAH sweep, and the yellow rows above
@@ -22,22 +23,22 @@ the stores are the script-placed slice registers under the `update_box` pins.
 
 ## Targets and results
 
-Every figure comes from run `closure_signoff` on commit 705d887 (RTL last
-changed at f447cf1) unless the Source column names another: the whole sign-off
-command, which ended `SIGNOFF PASS`, and the project checks of `make checks`.
+Every figure comes from run `release_signoff` on commit 0e5c53a (RTL last
+changed at f447cf1): the whole sign-off command with `--release`, which ended
+`SIGNOFF PASS` with nothing open, and the project checks of `make checks`.
 `runs/` records it and the runs before it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | +32.6 ps | sign-off slack |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +27.2 ps SS, +9.7 ps FF | sign-off slack |
+| clk, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | +40.0 ps | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +26.6 ps SS, +8.9 ps FF | sign-off slack |
 | hclk, shift mode | 250 MHz, 100 MHz | met in every mode and corner, shift setup +970 ps | sign-off slack |
-| north-edge ports | 400 ps in and out | met, port skew 31.6 ps | sign-off sdc, clocks |
+| north-edge ports | 400 ps in and out | met, port skew 15.7 ps | sign-off sdc, clocks |
 | AHB ports | 2.2 ns | met | sign-off sdc |
 | full refit of 512 instances | 1,100 cycles | 1,056 | bench `test=workload` |
 | rebuild of a 64-instance subtree | 4,000 cycles | 2,007 (1,468 lopsided scene) | bench `test=workload`, `test=lopsided` |
 | sweep latency, leaf-order read to bin write | 12 cycles | 12 over 64,763 instances | `checks/sweep_latency.py` |
-| SLVT share | at most 32% of cells | 5.8% of 49,833 | `checks/slvt_share.py` |
+| SLVT share | at most 32% of cells | 7.8% of 49,724 | `checks/slvt_share.py` |
 | starting utilization | 54% | 53.95% | `checks/utilization.py` |
 | static IR drop per rail | 2% | 1.48% VDD, 1.66% VSS (estimate) | sign-off ir |
 | slice registers at their slots | within 2 um after detailed placement | 528 registers, 0.000 um worst, also on the final layout | `checks/slice_slots.py` |
@@ -45,17 +46,23 @@ command, which ended `SIGNOFF PASS`, and the project checks of `make checks`.
 | scan | 8 balanced chains | 1,234 flops each, all shift | `checks/scan_shift.py` |
 | outline | 3:2, long edge north, frozen | core 208.17 x 138.78 um, die 212.49 x 143.10 um (30,407 um2) | sign-off goals, placement |
 | routing | signals M1 to M7 | 0 overflow, 0 router violations, 0 DRC markers | sign-off routing, drc |
-| bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12, 99.9% lines and branches, 29 of 30 and 20 of 20 | sign-off function checks, run `closure_function` on a00f3b4 |
+| bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12, 99.9% lines and branches, 29 of 30 and 20 of 20 | sign-off function checks |
+| timing models against the routed block | 5 ps optimistic, 10 ps pessimistic (the project's tolerance) | every port group within, resets bounded apart | `make readback` |
 | BUILD of 512 | none | 20,120 cycles on the workload | bench `test=workload` |
-| power on the workload | none | 63.8 mW at TT (estimate) | sign-off power |
+| power on the workload | none | 63.7 mW at TT (estimate) | sign-off power |
 
 ## Status
 
-The block is signed off: the whole run of the sign-off command on commit
-705d887 gave `SIGNOFF PASS`, the project checks pass, and `signoff/pending` is
-empty. The design is one flat level, so flat timing across a hierarchy does
-not apply. `EVALUATOR_COUNT` is 3, the nearest of the three sizes to the
-planned 50,000 cells at the first synthesis.
+Release 1.0 is signed off: the whole run of the sign-off command with
+`--release` on commit 0e5c53a gave `SIGNOFF PASS` with nothing open, the
+project checks pass, `signoff/pending` is empty, and the read-back of the
+hand-off views agrees with the routed block. `make handoff` gathers what chip
+integration receives, and *Daleth-BVH integration notes* tell how to read it.
+`make signoff` on a fresh clone with an empty build folder rebuilt the same
+layout and passed in 12 minutes with the same figures. The design is one flat
+level, so flat timing across a hierarchy does not apply. `EVALUATOR_COUNT` is
+3, the nearest of the three sizes to the planned 50,000 cells at the first
+synthesis.
 
 The RTL changed once after the freeze, for a review finding: a BUILD of 512
 was a SAH tree only in its top four levels. The SAH depth limit now grows with
@@ -72,9 +79,15 @@ These are open or rest on estimates:
   GDS's metal to every pin and checks no devices, and the DRC deck covers a
   sample of the die's windows.
 - One mutant survives: the refit clock gate's enable stuck at 1, which
-  changes only power. The top's assertions catch it
-  in every RTL bench run, but the sign-off mutants run without assertions and
-  the bench sees only the ports, so it still survives there.
+  changes only power. The top's assertions catch it in every RTL bench run,
+  but the sign-off mutants run without assertions and the bench sees only the
+  ports, so it still survives there.
+- Hold at FF is +8.9 ps, under the layout's 10 ps repair margin, so a chip
+  top whose flat timing reads hold 4 to 6 ps worse than the block alone keeps
+  only a few picoseconds.
+- The read-back of the hand-off times the models in OpenSTA, reads the GDS
+  only by checksum, and leaves the shift mode, which the models do not hold,
+  to flat timing.
 - The sweep latency is checked by a probe bound into a copy of the RTL in
   `make checks`, not by the sign-off bench, which may not look inside the
   design.
