@@ -50,6 +50,22 @@ def checkout_commit():
     return head.stdout.strip() + ("-dirty" if changed.stdout.strip() else "")
 
 
+# Name the last commit that changed what the layout is built from, since each stage is redone only when the
+# content of its inputs changes
+LAYOUT_SOURCES = ["design.json", "rtl", "constraints", "flow", "tools/synth.tcl", "tools/tools.mk", "Makefile",
+                  ":(exclude)flow/handoff.py", ":(exclude)flow/readback_*", ":(exclude)flow/bench.py",
+                  ":(exclude)flow/ci.py", ":(exclude)flow/check_*"]
+
+
+def source_commit():
+    last = subprocess.run(["git", "log", "-1", "--format=%h", "--", *LAYOUT_SOURCES], capture_output=True, text=True)
+    if last.returncode != 0 or not last.stdout.strip():
+        return None
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", *LAYOUT_SOURCES],
+                             capture_output=True, text=True)
+    return last.stdout.strip() + ("-dirty" if changed.stdout.strip() else "")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Gather the hand-off views with a manifest.")
     parser.add_argument("--results", required=True, type=pathlib.Path, help="folder of the final views")
@@ -62,7 +78,7 @@ def main():
     here = checkout_commit() or arguments.commit
     if not here:
         sys.exit("handoff: the checkout is no git repository, so give the views' commit with --commit")
-    built = arguments.commit or here
+    built = arguments.commit or source_commit() or here
     run = arguments.run or f"make final in {arguments.results}"
 
     # Collect the sources, failing on any that is missing or empty
@@ -101,7 +117,7 @@ def main():
     width = max(len(row[0]) for row in rows)
     lines = [
         f"Hand-off of {arguments.top}",
-        f"Views built from commit {built}",
+        f"Views built from the sources of commit {built}",
         f"Run: {run}",
         f"Gathered from checkout {here} on {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC",
         "",
