@@ -686,8 +686,11 @@ high, and a producer in mid-pipeline stalls its pipeline on it.
 
 The refit engine and the rebuild side each run on a gated clock. The gate's
 enable is its phase, and its test enable is ``scan_en``. Each gate stays open
-for a short tail after its phase and while ``rst_n`` is asserted, so the gated
-flops see clock edges for their synchronous reset.
+for a tail of three clk cycles after its phase and while ``rst_n`` is
+asserted, so the gated flops see clock edges for their synchronous reset and
+the unit's last pulses settle. Both gates are closed once the engine has been
+idle for those three cycles, and the top's assertions check that a gated edge
+comes only with its enable.
 
 Floorplan and clocking
 ======================
