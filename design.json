@@ -9,6 +9,7 @@
     "rtl/sram_256x64.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_64x64.sv",
+    "rtl/tie_cell.sv",
     "rtl/ahb_registers.sv",
     "rtl/command_crossing.sv",
     "rtl/completion_crossing.sv",

@@ -142,10 +142,13 @@ the earliest and latest sink of each tree, the SRAM clock pins included, as
 their clock tree latency.
 
 ``rst_n`` and ``hresetn`` are asynchronous, active low, and are synchronized
-inside the block. Hold each one low for at least 16 ns with both clocks
-running. *Daleth-BVH interface*, section Resets, says what each reset alone
-does. Inside the block each reset is bounded to one clk period (1,000 ps)
-from the pin's driver to the first synchronizer stage, without clock latency.
+inside the block. Hold each one low with both clocks running for at least
+16 ns and over at least the clock edges given in *Daleth-BVH interface*,
+section Resets. The edges are the longer limit when the clocks run slower than
+their functional periods (both at 10 ns, for example). That section also says
+what each reset alone does. Inside the block each reset is bounded to one clk
+period (1,000 ps) from the pin's driver to the first synchronizer stage,
+without clock latency.
 Bound the top's path to each reset pin to the share left of it, given in
 `Figures of the layout`_.
 

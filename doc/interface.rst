@@ -108,8 +108,23 @@ are ignored on writes. Other addresses read 0 and ignore writes.
    0x04     RATIO    RW      24          [7:0] degrade ratio in sixteenths, any value
    0x08     COUNT    RW      512         [9:0] instance count N, 3 to 512
    0x0C     STATUS   R, W1C  see below   see the next table
-   0x10     ID       R       \           0xDB7E_0100 ORed with EVALUATOR_COUNT
+   0x10     ID       R       \           see the ID fields table
    =======  =======  ======  ==========  ===========================================================
+
+.. table:: ID fields
+
+   =======  ==============  ===============================
+   Bits     Field           Value
+   =======  ==============  ===============================
+   [31:16]  part number     0xDB7E
+   [15:12]  major revision  1
+   [11:8]   minor revision  1
+   [7:0]    evaluators      ``EVALUATOR_COUNT``, 1 to 3
+   =======  ==============  ===============================
+
+Release 1.1 reads revision 0x11, so ID reads 0xDB7E_1103 with
+``EVALUATOR_COUNT`` = 3. Note that release 1.0 read 0x01 in the revision
+field (ID 0xDB7E_0103).
 
 .. table:: STATUS fields
 
@@ -204,10 +219,23 @@ Requests that meet
 Resets
 ======
 
-Both resets are asynchronous at the pins and active low. Each must stay low
-for at least 16 ns, with both clocks running. ``scan_mode`` high holds both
-internal resets inactive. In shift mode both clocks run at 10 ns, in phase,
-and ``scan_en`` high shifts the eight chains.
+Both resets are asynchronous at the pins and active low, and both clocks must
+run while either is low. Each reset must stay low for at least 16 ns and over
+at least the clock edges in the next table, whichever takes longer. An edge
+counts when the reset is low at it. At the functional periods 16 ns is the
+longer, and with both clocks at 10 ns the edges are. ``scan_mode`` high holds
+both internal resets inactive. In shift mode both clocks run at 10 ns, in
+phase, and ``scan_en`` high shifts the eight chains.
+
+.. table:: Minimum reset length in clock edges
+
+   ===========  ==============================================  =============================
+   Reset        Edges while low                                 Both clocks at 10 ns in phase
+   ===========  ==============================================  =============================
+   ``rst_n``    five clk edges, and then two hclk edges         seven edges
+   ``hresetn``  two hclk edges, and two clk edges after the     three edges
+                first of them
+   ===========  ==============================================  =============================
 
 .. table:: Reset edges at the ports
 

@@ -324,7 +324,7 @@ def test_register_refusals():
     device.write(0x08, 6)
     device.write(0x00, 2)
     assert device.status()[0] & 0xF == STATUS_DONE | STATUS_REFUSED | STATUS_TREE_VALID
-    assert device.read(0x10) == 0xDB7E0103
+    assert device.read(0x10) == 0xDB7E1103
 
 
 def test_cases_are_deterministic_and_replay():

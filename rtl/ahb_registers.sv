@@ -39,7 +39,8 @@ module ahb_registers
   localparam logic [5:0] ADDRESS_COUNT = 6'h02;
   localparam logic [5:0] ADDRESS_STATUS = 6'h03;
   localparam logic [5:0] ADDRESS_ID = 6'h04;
-  localparam logic [31:0] IDENTITY = 32'hDB7E_0100 | 32'(EVALUATOR_COUNT);
+  localparam logic [15:0] PART_NUMBER = 16'hDB7E;
+  localparam logic [7:0] REVISION = 8'h11;
 
   localparam logic [7:0] RATIO_RESET = 8'd24;
   localparam logic [9:0] COUNT_RESET = 10'd512;
@@ -77,6 +78,7 @@ module ahb_registers
   logic        engine_in_reset;
   logic        engine_was_in_reset;
   logic [8:0]  rebuilt_count;
+  logic [7:0]  revision;
   logic [31:0] read_value;
 
   // Sample the address phase
@@ -234,6 +236,17 @@ module ahb_registers
     end
   end
 
+  // Take each revision bit from a tie cell of its own. Synthesis and layout
+  // keep these cells, so that a metal-only change can move a bit to the spare
+  // tie cell of the other value beside it.
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    tie_cell #(
+      .VALUE(REVISION[index])
+    ) u_tie (
+      .level(revision[index])
+    );
+  end
+
   // Read the addressed register
   always_comb begin
     case (word_address)
@@ -241,7 +254,7 @@ module ahb_registers
       ADDRESS_RATIO: read_value = {24'd0, ratio};
       ADDRESS_COUNT: read_value = {22'd0, count};
       ADDRESS_STATUS: read_value = {7'd0, rebuilt_count, 11'd0, engine_reset, tree_valid, done, refused, busy};
-      ADDRESS_ID: read_value = IDENTITY;
+      ADDRESS_ID: read_value = {PART_NUMBER, revision, 8'(EVALUATOR_COUNT)};
       default: read_value = 32'd0;
     endcase
   end
@@ -252,20 +265,27 @@ module ahb_registers
     end
   end
 
-  // Judge the check only once the bus reset has been held for three edges,
-  // which only a reset at the pins gives. From a random start the
+  // Judge the check only from the release of a bus reset held for three
+  // edges, which only a reset at the pins gives. From a random start the
   // synchronizer can show a reset of up to two edges that clears only part of
-  // the slave. Only the check reads the count, so synthesis drops it.
-  bit [1:0] bus_reset_edges;
+  // the slave. The count stops at 3 until that release and then stays at 4.
+  // Only the check reads it, so synthesis drops it.
+  bit [2:0] bus_reset_edges;
 
   always_ff @(posedge hclk) begin
-    if (bus_reset_edges != 2'd3) begin
-      bus_reset_edges <= bus_reset_n ? 2'd0 : bus_reset_edges + 2'd1;
+    if (!bus_reset_n && bus_reset_edges < 3'd3) begin
+      bus_reset_edges <= bus_reset_edges + 3'd1;
+    end else if (bus_reset_n && bus_reset_edges != 3'd4) begin
+      bus_reset_edges <= (bus_reset_edges == 3'd3) ? 3'd4 : 3'd0;
     end
   end
 
+  // Report each release until the check is on
+  bus_reset_guard: assert property (@(posedge hclk) bus_reset_n !== 1'b1 || bus_reset_edges == 3'd0 || bus_reset_edges == 3'd4)
+    else $info("bus reset held %0d of the %0d hclk edges that the check needs, check %0s", bus_reset_edges, 3, (bus_reset_edges == 3'd3) ? "on" : "stays off");
+
   // Check that hrst_n releases on the edge that registers_ready foresees
-  release_foreseen: assert property (@(posedge hclk) disable iff (bus_reset_n !== 1'b1 || bus_reset_edges != 2'd3)
+  release_foreseen: assert property (@(posedge hclk) disable iff (bus_reset_n !== 1'b1 || bus_reset_edges < 3'd3)
     registers_ready |=> hrst_n);
 
 endmodule

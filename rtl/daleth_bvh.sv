@@ -380,28 +380,35 @@ module daleth_bvh
     .gated_clk  (rebuild_clk)
   );
 
-  // Judge the checks only once this block's reset has been held for five
-  // edges, which only a reset at the pins gives. From a random start the
+  // Judge the checks only from the release of a reset held for five edges,
+  // which only a reset at the pins gives. From a random start the
   // synchronizers can show a reset of up to four edges that clears only part
-  // of the block. Only the checks read the count, so synthesis drops it.
+  // of the block. The count stops at 5 until that release and then stays at
+  // 6. Only the checks read it, so synthesis drops it.
   bit [2:0] clk_reset_edges;
 
   always_ff @(posedge clk) begin
-    if (clk_reset_edges != 3'd5) begin
-      clk_reset_edges <= clk_reset_n ? 3'd0 : clk_reset_edges + 3'd1;
+    if (!clk_reset_n && clk_reset_edges < 3'd5) begin
+      clk_reset_edges <= clk_reset_edges + 3'd1;
+    end else if (clk_reset_n && clk_reset_edges != 3'd6) begin
+      clk_reset_edges <= (clk_reset_edges == 3'd5) ? 3'd6 : 3'd0;
     end
   end
 
+  // Report each release until the checks are on
+  clk_reset_guard: assert property (@(posedge clk) clk_reset_n !== 1'b1 || clk_reset_edges == 3'd0 || clk_reset_edges == 3'd6)
+    else $info("reset held %0d of the %0d clk edges that the checks need, checks %0s", clk_reset_edges, 5, (clk_reset_edges == 3'd5) ? "on" : "stay off");
+
   // Pass a gated edge only with its enable high, scan aside
-  refit_clock_gated: assert property (@(posedge refit_clk) disable iff (clk_reset_n !== 1'b1 || clk_reset_edges != 3'd5)
+  refit_clock_gated: assert property (@(posedge refit_clk) disable iff (clk_reset_n !== 1'b1 || clk_reset_edges < 3'd5)
     refit_clock_enable || scan_en);
 
-  rebuild_clock_gated: assert property (@(posedge rebuild_clk) disable iff (clk_reset_n !== 1'b1 || clk_reset_edges != 3'd5)
+  rebuild_clock_gated: assert property (@(posedge rebuild_clk) disable iff (clk_reset_n !== 1'b1 || clk_reset_edges < 3'd5)
     rebuild_clock_enable || scan_en);
 
   // Close both gates once the unit has been idle for the gates' tail of
   // three cycles
-  clocks_stopped: assert property (@(posedge clk) disable iff (clk_reset_n !== 1'b1 || clk_reset_edges != 3'd5)
+  clocks_stopped: assert property (@(posedge clk) disable iff (clk_reset_n !== 1'b1 || clk_reset_edges < 3'd5)
     engine_idle && $past(engine_idle) && $past(engine_idle, 2) && $past(engine_idle, 3)
     |-> !refit_clock_enable && !rebuild_clock_enable);
 

@@ -99,20 +99,27 @@ module link_store
     end
   end
 
-  // Judge the checks only once this block's reset has been held for five
-  // edges, which only a reset at the pins gives. From a random start the
+  // Judge the checks only from the release of a reset held for five edges,
+  // which only a reset at the pins gives. From a random start the
   // synchronizers can show a reset of up to four edges that clears only part
-  // of the block. Only the checks read the count, so synthesis drops it.
+  // of the block. The count stops at 5 until that release and then stays at
+  // 6. Only the checks read it, so synthesis drops it.
   bit [2:0] reset_edges;
 
   always_ff @(posedge clk) begin
-    if (reset_edges != 3'd5) begin
-      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+    if (!rst_n && reset_edges < 3'd5) begin
+      reset_edges <= reset_edges + 3'd1;
+    end else if (rst_n && reset_edges != 3'd6) begin
+      reset_edges <= (reset_edges == 3'd5) ? 3'd6 : 3'd0;
     end
   end
 
+  // Report each release until the checks are on
+  reset_guard: assert property (@(posedge clk) rst_n !== 1'b1 || reset_edges == 3'd0 || reset_edges == 3'd6)
+    else $info("reset held %0d of the %0d clk edges that the checks need, checks %0s", reset_edges, 5, (reset_edges == 3'd5) ? "on" : "stay off");
+
   // Clients are exclusive by phase
-  client_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 3'd5)
+  client_exclusive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges < 3'd5)
     !(refit_valid === 1'b1 && rebuild_valid === 1'b1));
 
 endmodule

@@ -14,7 +14,8 @@ module daleth_bvh_tb;
   localparam logic [7:0] ID_ADDRESS = 8'h10;
   localparam logic [31:0] BUILD = 32'd1;
   localparam logic [31:0] REFIT = 32'd2;
-  localparam logic [31:0] ID_VALUE = 32'hDB7E_0100;
+  localparam int EVALUATOR_COUNT = 3;
+  localparam logic [31:0] ID_VALUE = {16'hDB7E, 8'h11, 8'(EVALUATOR_COUNT)};
 
   // status bits
   localparam int BUSY = 0;
@@ -43,6 +44,12 @@ module daleth_bvh_tb;
   localparam int REGISTER_RELEASE_EDGES = 4;
   localparam int WAIT_STATE_BOUND = 8;
   localparam int MINIMUM_RESET_NS = 16;
+  // rst_n must also span five clk edges and then two hclk edges, and hresetn
+  // two hclk edges and two clk edges after its first. With both clocks at the
+  // shift rate in phase that takes seven and three edges.
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam int MINIMUM_RST_EDGES_IN_PHASE = 7;
+  localparam int MINIMUM_HRESET_EDGES_IN_PHASE = 3;
   localparam int ERROR_LIMIT = 5;
   localparam int STACK_ENTRIES = 10;
 
@@ -53,6 +60,8 @@ module daleth_bvh_tb;
   realtime clk_period = 1.0;
   realtime hclk_period = 4.0;
   realtime hclk_phase;
+  realtime hclk_stretch = 0.0;
+  realtime functional_period;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n;
@@ -1167,13 +1176,18 @@ module daleth_bvh_tb;
       expect_status(32'h0, 32'h0000_0002, "configure");
     endtask
 
+    // compare every bit of ID
+    function void check_identity(input logic [31:0] value, input string what);
+      if (value !== ID_VALUE)
+        fail($sformatf("%s: ID reads %08h, expected %08h", what, value, ID_VALUE));
+    endfunction
+
     // check the reset values
     task check_reset_values(input bit both_together);
       logic [31:0] status;
       logic [31:0] id_value;
       read_register(ID_ADDRESS, id_value);
-      if (id_value[31:2] != ID_VALUE[31:2] || id_value[1:0] == 2'd0)
-        fail($sformatf("ID reads %08h", id_value));
+      check_identity(id_value, "after reset");
       expect_register(RATIO_ADDRESS, 32'd24, 32'hFFFF_FFFF, "RATIO after reset");
       expect_register(COUNT_ADDRESS, 32'd512, 32'hFFFF_FFFF, "COUNT after reset");
       expect_register(COMMAND_ADDRESS, 32'd0, 32'hFFFF_FFFF, "COMMAND after reset");
@@ -1634,7 +1648,7 @@ module daleth_bvh_tb;
     // takes its address phase on hclk edge sample_edge after hresetn rises
     // whatever hreadyout shows. The master and the other slaves are outside
     // hresetn, and a default slave answers the idle cycles.
-    task release_tail_access(input bit write, input int sample_edge, input logic [31:0] id_value);
+    task release_tail_access(input bit write, input int sample_edge);
       int waits;
       int release_edge;
       int id;
@@ -1684,8 +1698,8 @@ module daleth_bvh_tb;
           fail($sformatf("RATIO write of %0d taken on hclk edge %0d after hresetn rose: RATIO reads %0d with STATUS %08h", data, sample_edge, value, status));
       end else begin
         note($sformatf("ID read taken on edge %0d ended on edge %0d with %08h", ahb_sample_edge[id], ahb_end_edge[id], value));
-        if (lost || value !== id_value)
-          fail($sformatf("ID read taken on hclk edge %0d after hresetn rose returned %08h, expected %08h", sample_edge, value, id_value));
+        if (lost || value !== ID_VALUE)
+          fail($sformatf("ID read taken on hclk edge %0d after hresetn rose returned %08h, expected %08h", sample_edge, value, ID_VALUE));
       end
       wait_idle(status);
       write_register(STATUS_ADDRESS, STATUS_FLAGS);
@@ -1695,7 +1709,6 @@ module daleth_bvh_tb;
     task test_reset_ahb();
       int count;
       logic [31:0] status;
-      logic [31:0] id_value;
       count = $urandom_range(24, 48);
       bring_up(count, 24, 1);
       ahb_noise_percent = 15;
@@ -1744,10 +1757,9 @@ module daleth_bvh_tb;
 
       // accesses in the release tail
       note("hreadyout on an idle bus through hresetn, and accesses in each edge of its release tail");
-      read_register(ID_ADDRESS, id_value);
       for (int sample_edge = BUS_RELEASE_EDGES + 1; sample_edge <= REGISTER_RELEASE_EDGES + 2; sample_edge++) begin
-        release_tail_access(1, sample_edge, id_value);
-        release_tail_access(0, sample_edge, id_value);
+        release_tail_access(1, sample_edge);
+        release_tail_access(0, sample_edge);
       end
       configure(count, 24);
 
@@ -1867,7 +1879,115 @@ module daleth_bvh_tb;
       configure(count, 24);
     endtask
 
+    // -------------------------------------------------------------------------
+    // resets at the shift clock rate
+
+    // Hold the resets from a falling edge over that many rising edges, 0
+    // leaving a reset alone, and queue an ID read while hresetn is low if
+    // asked. Both clocks run in phase at this rate, so the rising edges of clk
+    // count for hclk too.
+    task pulse_resets(input int clk_edges, input int hclk_edges, input bit read_id, output int id);
+      int edges;
+      id = -1;
+      @(negedge clk);
+      if (clk_edges > 0)
+        assert_clk_reset();
+      if (hclk_edges > 0)
+        assert_ahb_reset();
+      if (read_id)
+        ahb_issue(0, ID_ADDRESS, '0, 1, id);
+      edges = 0;
+      while (edges < clk_edges || edges < hclk_edges) begin
+        @(posedge clk);
+        edges++;
+        @(negedge clk);
+        if (edges == clk_edges)
+          release_clk_reset();
+        if (edges == hclk_edges)
+          release_ahb_reset();
+      end
+    endtask
+
+    task shift_rate_resets(input int count);
+      int id;
+      logic [31:0] status;
+      logic [31:0] value;
+      bit lost;
+      bit complete;
+
+      // A reset of 16 ns spans one or two edges here, which leaves the clk
+      // domain's checks off. Nothing is judged until the next reset.
+      note($sformatf("both resets for %0d ns at the shift clock rate, fewer edges than they need", MINIMUM_RESET_NS));
+      @(negedge clk);
+      assert_clk_reset();
+      assert_ahb_reset();
+      #(MINIMUM_RESET_NS);
+      release_clk_reset();
+      release_ahb_reset();
+      repeat (20) @(posedge clk);
+
+      // both resets at their minimum in edges, with an ID read waiting
+      note($sformatf("rst_n for %0d clk edges and hresetn for %0d hclk edges", MINIMUM_RST_EDGES_IN_PHASE, MINIMUM_HRESET_EDGES_IN_PHASE));
+      pulse_resets(MINIMUM_RST_EDGES_IN_PHASE, MINIMUM_HRESET_EDGES_IN_PHASE, 1, id);
+      ahb_wait(id, value, lost);
+      if (lost)
+        fail("first read after the resets lost");
+      else
+        check_identity(value, "first read after the resets");
+      check_reset_values(1);
+      clear_flags();
+      engine_expect = EXPECT_IDLE;
+      rule_holdoff_until = $realtime;
+
+      // build and refit a small scene
+      load_instances(count, 1);
+      configure(count, 24);
+      run_operation(BUILD);
+      move_instances(count, count, 3000);
+      run_operation(REFIT);
+
+      // rst_n alone in a BUILD
+      note($sformatf("rst_n alone for %0d clk edges in a BUILD", MINIMUM_RST_EDGES_IN_PHASE));
+      move_instances(count, count, 3000);
+      start_operation(BUILD);
+      repeat ($urandom_range(2, 40)) @(posedge clk);
+      pulse_resets(MINIMUM_RST_EDGES_IN_PHASE, 0, 0, id);
+      complete = operation_complete();
+      abandon_operation();
+      wait_idle(status);
+      if (!status[ENGINE_RESET] || status[TREE_VALID] || (status[DONE] && !complete))
+        fail($sformatf("STATUS %08h after rst_n in a BUILD, operation complete %0d", status, complete));
+      clear_flags();
+      start_operation(REFIT);
+      finish_operation(REFIT, 1);
+      run_operation(BUILD);
+
+      // hresetn alone while idle
+      note($sformatf("hresetn alone for %0d hclk edges", MINIMUM_HRESET_EDGES_IN_PHASE));
+      pulse_resets(0, MINIMUM_HRESET_EDGES_IN_PHASE, 0, id);
+      check_reset_values(0);
+      clear_flags();
+      configure(count, 24);
+      move_instances(count, count, 3000);
+      run_operation(REFIT);
+    endtask
+
+    // Change the periods a quarter period after a falling edge, so that the
+    // phases under way keep their old length, and lengthen the next hclk phase
+    // to set the offset between the clocks. No reset is needed after it.
+    task switch_to_functional();
+      @(negedge clk);
+      #(clk_period / 4.0);
+      clk_period = functional_period;
+      hclk_period = 4.0 * functional_period;
+      hclk_stretch = hclk_phase;
+      repeat (2) @(posedge hclk);
+      note($sformatf("clk %0.3f ns, hclk %0.3f ns at phase %0.3f ns from here on", clk_period, hclk_period, hclk_phase));
+    endtask
+
+    // -------------------------------------------------------------------------
     // resets at minimum length
+
     task test_reset_both();
       realtime asserted_at;
       int count;
@@ -1877,12 +1997,21 @@ module daleth_bvh_tb;
       logic [31:0] value;
       bit lost;
 
-      // start from the power-up state
+      // start from the power-up state at the shift clock rate
       count = $urandom_range(12, 32);
       rst_n = 1'b1;
       hresetn = 1'b1;
-      #(20 + $urandom_range(40));
-      note("both resets from the power-up state");
+      repeat (20) @(posedge clk);
+      shift_rate_resets(count);
+      switch_to_functional();
+
+      // Only the first reset starts from the power-up state, so start this
+      // one in a REFIT, with RATIO and COUNT away from their reset values.
+      note("both resets at 16 ns in a REFIT, with RATIO and COUNT written");
+      configure(count, $urandom_range(25, 255));
+      move_instances(count, count, 8000);
+      start_operation(REFIT);
+      repeat ($urandom_range(3, 40)) @(posedge clk);
       random_delay(clk_period);
       assert_clk_reset();
       random_delay(clk_period);
@@ -1898,8 +2027,10 @@ module daleth_bvh_tb;
       release_clk_reset();
       release_ahb_reset();
       ahb_wait(id, value, lost);
-      if (lost || value[31:2] != ID_VALUE[31:2])
-        fail($sformatf("first read after reset: ID %08h", value));
+      if (lost)
+        fail("first read after reset lost");
+      else
+        check_identity(value, "first read after reset");
       check_reset_values(0);
       clear_flags();
       engine_expect = EXPECT_IDLE;
@@ -2225,7 +2356,16 @@ module daleth_bvh_tb;
     hclk_period = 4.0 * clk_period;
     void'($urandom(seed));
     hclk_phase = clk_period * (real'($urandom_range(3)) + 0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0);
-    note($sformatf("seed %0d, clk %0.3f ns, hclk %0.3f ns at phase %0.3f ns", seed, clk_period, hclk_period, hclk_phase));
+    functional_period = clk_period;
+    hclk_stretch = hclk_phase;
+
+    // start reset_both at the shift clock rate, both clocks in phase
+    if (test_name == "reset_both") begin
+      clk_period = SHIFT_PERIOD_NS;
+      hclk_period = SHIFT_PERIOD_NS;
+      hclk_stretch = 0.0;
+    end
+    note($sformatf("seed %0d, clk %0.3f ns, hclk %0.3f ns at phase %0.3f ns", seed, clk_period, hclk_period, hclk_stretch));
 
     // start the clocks
     fork
@@ -2233,12 +2373,12 @@ module daleth_bvh_tb;
         #(clk_period / 2.0);
         clk = ~clk;
       end
-      begin
-        #(hclk_phase);
-        forever begin
-          #(hclk_period / 2.0);
-          hclk = ~hclk;
-        end
+      forever begin
+        realtime half;
+        half = hclk_period / 2.0 + hclk_stretch;
+        hclk_stretch = 0.0;
+        #(half);
+        hclk = ~hclk;
       end
       begin
         #(3.0e6);
