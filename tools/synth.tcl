@@ -35,6 +35,12 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *.u_cell]
 puts "synthesis: keeping [llength $clock_gates] clock gates"
 set_dont_touch $clock_gates
 
+# Keep the revision bits' tie cells, which a metal-only ECO rewires
+# Each drives its bit of the ID read mux, so the constant must not be folded into the mux.
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ TIE*" *.u_cell]
+puts "synthesis: keeping [llength $revision_ties] revision tie cells"
+set_dont_touch $revision_ties
+
 # Read the constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -54,6 +54,10 @@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(STAMPS)/route.sha | $(LAYOUT_
 	@echo "routing: log in $(LOGS)/5_route.log"
 	$(call layout,route,5_route)
 
+$(RESULTS)/5_eco.odb $(RESULTS)/5_eco.def &: $(STAMPS)/eco.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
+	@echo "post-route ECO: log in $(LOGS)/5_eco.log"
+	ECO_SOURCE=$(RESULTS)/5_route.odb ECO_ITEMS=flow/eco_items.txt ECO_OUTPUT=5_eco $(call layout,eco,5_eco)
+
 $(FINAL_VIEWS) &: $(STAMPS)/final.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
 	@echo "final views: log in $(LOGS)/6_final.log"
 	$(call layout,final,6_final)
