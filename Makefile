@@ -54,10 +54,12 @@ LAYOUT_LIBRARIES := $(SLOW_LIBRARIES) $(FAST_LIBRARIES) $(TYPICAL_LIBRARIES) $(M
 LAYOUT_SOURCES = $(foreach corner,SS FF TT,$(call corner_sources,$(corner))) $(MACRO_SOURCES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Layout scripts of each stage
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/pdn.tcl flow/libraries.tcl flow/scan.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/libraries.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/pdn.tcl flow/libraries.tcl flow/scan.tcl \
+	flow/slice_place.tcl flow/spares.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/spares.tcl flow/libraries.tcl flow/scan.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_items.txt flow/session.tcl flow/slice_place.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
 
 # Hand-off views of the final stage
@@ -81,9 +83,11 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.png
+eco: $(RESULTS)/5_eco.odb
+final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.png \
+	$(RESULTS)/6_final_spares.csv
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route eco final
 
 # Content stamps
 # A stamp is rewritten only when its inputs' content changes, so a kept build/ under a fresh checkout, whose files
@@ -106,7 +110,10 @@ $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 $(STAMPS)/route.sha: $(RESULTS)/4_cts.odb FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $< $(ROUTE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
-$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/final.sha: $(RESULTS)/5_eco.odb FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $< $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
 FORCE:
@@ -116,6 +123,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 	@echo "GDS merge: log in $(LOGS)/6_gds.log"
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 		--gds $(CELL_GDS) --top $(DESIGN_TOP) --allow-empty 'fake*' --output $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+# Spare map for metal-only ECOs
+$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py
+	python3 flow/spare_map.py --def $< --output $@
 
 PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
 
@@ -171,12 +182,20 @@ check-sweep-latency:
 check-utilization: $(RESULTS)/2_floorplan.odb
 	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
 
+check-spares: $(RESULTS)/6_final.def
+	python3 checks/spares.py $<
+
+check-decaps: $(RESULTS)/6_final.def
+	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<
+
 check-selftest:
 	python3 checks/selftest.py --simulate "$(SIMULATE)"
 
-checks: check-scan check-reset check-slvt check-slices check-sweep-latency check-utilization check-floorplan
+checks: check-scan check-reset check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
+	check-spares check-decaps
 
-.PHONY: check-scan check-reset check-slvt check-slices check-sweep-latency check-utilization check-selftest checks
+.PHONY: check-scan check-reset check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+	check-selftest checks
 
 # Whole sign-off on the final layout, then the project checks
 signoff: final
@@ -191,7 +210,7 @@ READBACK := $(RESULTS)/readback
 HANDOFF_COMMIT ?=
 HANDOFF_RUN ?=
 HANDOFF_SOURCES := $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds \
-	flow/slice_place.tcl flow/handoff.py
+	$(RESULTS)/6_final_spares.csv flow/slice_place.tcl flow/handoff.py
 export HANDOFF_DIR := $(HANDOFF)
 export READBACK_DIR := $(READBACK)
 

@@ -6,6 +6,7 @@ set reports_dir $::env(REPORTS_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set source_database $::env(ECO_SOURCE)
 set items_file $::env(ECO_ITEMS)
+set output $::env(ECO_OUTPUT)
 file mkdir $results_dir $reports_dir
 set start_time [clock seconds]
 set_thread_count [expr {min(4, $::env(THREADS))}]
@@ -25,12 +26,13 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
 } else {
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
-layout_report_slack 7_eco_before
+layout_report_slack ${output}_before
 
 # Read the items
-# One item a line: size INSTANCE CELL, buffer CELL LOAD_PIN..., reroute NET, setup, or hold. Setup repair rebuilds
-# no logic here, so that the patched netlist stays close to the frozen one. Where detailed routing stops on a pin
-# without access (DRT-1231) on a net that no edit touched, list that net under reroute and run the ECO again.
+# One item a line: size INSTANCE CELL, buffer CELL LOAD_PIN..., reroute NET, setup with an optional margin in ps,
+# or hold. Setup repair rebuilds no logic here, so that the patched netlist stays close to the routed one. Where
+# detailed routing stops on a pin without access (DRT-1231) on a net that no edit touched, list that net under
+# reroute and run the ECO again.
 set items {}
 set source [open $items_file]
 while {[gets $source line] >= 0} {
@@ -60,6 +62,14 @@ foreach net [$block getNets] {
     }
 }
 
+# Note the decap cells, which go back where no edit needs their space
+set decaps {}
+foreach inst [$block getInsts] {
+    if {[string match DECAP* [[$inst getMaster] getName]]} {
+        lappend decaps [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+    }
+}
+
 # Make the edits
 remove_fillers
 global_route -start_incremental
@@ -85,7 +95,8 @@ foreach item $items {
             lappend reroute [lindex $words 1]
         }
         setup {
-            repair_timing -setup -skip_pin_swap
+            set margin [expr {[llength $words] > 1 ? [lindex $words 1] : 0}]
+            repair_timing -setup -skip_pin_swap -setup_margin $margin
         }
         hold {
             layout_repair_hold
@@ -114,10 +125,48 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# Put the decap cells back where no new, moved or resized cell stands
+# They were there when the routes were made, so only the edits' own routes must keep clear of them.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend changed [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach decap $decaps {
+    lassign $decap name master location orient
+    lassign $location x y
+    set x1 [expr {$x + [$master getWidth]}]
+    set clear 1
+    if {[dict exists $changed $y]} {
+        foreach interval [dict get $changed $y] {
+            lassign $interval a b
+            if {$x < $b && $x1 > $a} {
+                set clear 0
+                break
+            }
+        }
+    }
+    if {!$clear} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+puts "eco: $restored of [llength $decaps] decap cells put back"
+
+# Fill the gaps that the edits left, decap cells first, before the router runs
+filler_placement -prefix FILL_ [concat $layout_decap_cells $layout_fill_cells]
+global_connect
+
 # Take the wires off every net whose pins changed or moved, and off the nets named for rerouting
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set place [list [$inst getLocation] [[$inst getMaster] getName]]
     if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
     foreach iterm [$inst getITerms] {
@@ -148,14 +197,12 @@ puts "eco: [dict size $touched] nets to route again"
 # Route the changes
 global_route -end_incremental
 set step_time [clock seconds]
-set drc_file $reports_dir/7_eco_drc.rpt
+set drc_file $reports_dir/${output}_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
 puts "eco: detailed route in [expr {[clock seconds] - $step_time}] s,\
       [layout_count_markers $drc_file] violations left in $drc_file"
 
-# Fill the rows again
-filler_placement $layout_fill_cells
-global_connect
+# Check the placement
 check_placement -verbose
 
 # Check the slice registers against the slots of the source
@@ -167,10 +214,10 @@ if {[file normalize $slots_file] ne [file normalize $results_dir/3_place_slots.t
 }
 
 # Write the patched stage before extraction, which drops the router's patches
-write_db $results_dir/5_route.odb
-write_def $results_dir/5_route.def
+write_db $results_dir/$output.odb
+write_def $results_dir/$output.def
 
 # Time the patched routes
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-layout_report_slack 7_eco
+layout_report_slack $output
 puts "eco: done in [expr {[clock seconds] - $start_time}] s"

@@ -11,9 +11,9 @@ set_thread_count [expr {min(4, $::env(THREADS))}]
 source $flow_dir/session.tcl
 source $flow_dir/clock_report.tcl
 
-# Read the routed stage
+# Read the routed stage after its ECO
 set ::clock_tree_built 1
-layout_open $results_dir/5_route.odb
+layout_open $results_dir/5_eco.odb
 
 # Write the final database and DEF
 write_db $results_dir/6_final.odb

@@ -167,17 +167,45 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
 # Build the power grid
 source $flow_dir/pdn.tcl
 
-# Report the starting utilization
+# Keep the revision bits' tie cells
+# Synthesis keeps them as instantiated cells; the layout must not merge or remove them either.
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {[string match {*g_revision*u_cell} [string map {\\ ""} [$inst getName]]]} {
+        $inst setDoNotTouch 1
+        incr revision_ties
+    }
+}
+
+# Add the spare cells
+# The base clusters are fixed on their grid now, so that the placer packs the logic around them. The control
+# clusters and the revision spares are placed after global placement, beside the logic that they serve.
+source $flow_dir/slice_place.tcl
+source $flow_dir/spares.tcl
+spares_place_grid $block [slice_band $block]
+spares_create_control $block
+puts "floorplan: $revision_ties revision tie cells, [spares_create_revision $block] spare ties beside them"
+global_connect
+
+# Report the starting utilization, spares included
 set taps 0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] == $tap_master} {
         incr taps
+    } elseif {[string match spare_* [$inst getName]]} {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr spare_count
     }
 }
 set taps_area [expr {$taps * double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
 set core_box [$block getCoreArea]
 set core_um2 [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
-set utilization [expr {100.0 * ($cell_area + $taps_area + $macro_area + $planned_hold_area) / $core_um2}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $taps_area + $macro_area + $planned_hold_area) / $core_um2}]
+puts [format "floorplan: %d spare cells, %.1f um2 (%.2f%% of the cell area)" \
+          $spare_count $spare_area [expr {100.0 * $spare_area / $cell_area}]]
 puts [format "floorplan: %d taps and end caps, %.1f um2; starting utilization %.2f%% with planned hold buffers" \
           $taps $taps_area $utilization]
 

@@ -21,6 +21,7 @@ VIEWS = [
     ("{top}_func.sdc", "6_final_func.sdc", "functional mode constraints as the layout resolved them"),
     ("{top}_shift.sdc", "6_final_shift.sdc", "scan shift mode constraints as the layout resolved them"),
     ("{top}_model.sdc", "6_final_model.sdc", "constraints the timing models were written from"),
+    ("{top}_spares.csv", "6_final_spares.csv", "spare map: cell, master, place and nearest register"),
 ]
 
 # Slice placement, with the floorplan that fixes its slot grid

@@ -62,6 +62,7 @@ puts "pictures: wrote $results_dir/6_final_congestion.png"
 # Slice registers are found by the placement's own name patterns, and each macro's role by its instance name.
 set dbu [$block getDbUnitsPerMicron]
 set slice_registers {}
+set spare_cells {}
 set other_cells {}
 set macro_labels {}
 foreach inst [$block getInsts] {
@@ -90,12 +91,14 @@ foreach inst [$block getInsts] {
     }
     if {$slice} {
         lappend slice_registers [$inst getName]
+    } elseif {[string match spare_* $name]} {
+        lappend spare_cells [$inst getName]
     } else {
         lappend other_cells [$inst getName]
     }
 }
 puts "pictures: [llength $macro_labels] macros, [llength $slice_registers] slice registers,\
-      [llength $other_cells] other cells"
+      [llength $spare_cells] spare cells, [llength $other_cells] other cells"
 
 # Find the span of each port group along its edge
 # The west rulers stand apart, so that the short groups' labels miss each other.
@@ -148,6 +151,9 @@ set floorplan_picture {
     foreach name $slice_registers {
         gui::highlight_inst $name 1
     }
+    foreach name $spare_cells {
+        gui::highlight_inst $name 4
+    }
     foreach label $macro_labels {
         set lines [lassign $label x y]
         set y [expr {$y + 2.0 * ([llength $lines] - 1)}]
@@ -168,7 +174,8 @@ set floorplan_picture {
     }
     gui::add_label 0 -6 "standard cells" "left center" "#5070ff" 11
     gui::add_label 45 -6 "slice registers" "left center" yellow 11
-    gui::add_label 90 -6 "port groups, span in um" "left center" cyan 11
+    gui::add_label 90 -6 "spare cells" "left center" red 11
+    gui::add_label 125 -6 "port groups, span in um" "left center" cyan 11
     save_image -area [list -36 -11 [expr {$die_width + 4}] [expr {$die_height + 16}]] -width 800 \
         $results_dir/6_final_floorplan.png
 }

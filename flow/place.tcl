@@ -70,6 +70,13 @@ set step_time [clock seconds]
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 puts "place: global placement in [expr {[clock seconds] - $step_time}] s"
 
+# Place the control clusters and the revision spares
+# The control clusters go to the centers of the registers that they serve, as global placement put them, and the
+# spare revision ties beside the revision bits' own ties at the AHB read mux.
+source $flow_dir/spares.tcl
+spares_place_control $block [slice_band $block]
+puts "place: [spares_place_revision $block] spare revision ties beside their bits"
+
 # Move the input port buffers to their pins
 # The placer pulls a port buffer toward its loads, up to 110 um from the pin. A timing model gives that net to the
 # top as one lumped load, so the top's driver reads slower into it and hold at the pin up to 8 ps better than flat.
@@ -113,6 +120,9 @@ set step_time [clock seconds]
 detailed_placement
 check_placement -verbose
 puts "place: detailed placement in [expr {[clock seconds] - $step_time}] s"
+
+# Fix the revision ties and their spares where they stand
+spares_fix_revision $block
 
 # Check the slice registers
 slice_check_slots $block $results_dir/3_place_slots.txt

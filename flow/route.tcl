@@ -53,6 +53,11 @@ if {$antennas > 0} {
     repair_antennas -jumper_only
 }
 
+# Fill the free row space with decap cells, and the gaps too narrow for one with plain fillers
+# The filler placer takes the widest cell that fits first, so plain fillers go only where no decap fits.
+filler_placement -prefix FILL_ [concat $layout_decap_cells $layout_fill_cells]
+global_connect
+
 # Route in detail
 set step_time [clock seconds]
 set drc_file $reports_dir/5_route_drc.rpt
@@ -60,9 +65,7 @@ detailed_route -output_drc $drc_file -verbose 1
 puts "route: detailed route in [expr {[clock seconds] - $step_time}] s,\
       [layout_count_markers $drc_file] violations left in $drc_file"
 
-# Fill the rows
-filler_placement $layout_fill_cells
-global_connect
+# Check the placement
 check_placement -verbose
 slice_check_slots $block $results_dir/3_place_slots.txt
 

@@ -8,8 +8,14 @@ set layout_corners {slow fast}
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* SDF* ICG*}
 set layout_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Fill with plain fillers, in both flavours that the rows hold
-# Decap cells bring M1 shapes that can break spacing to wires already routed.
+# Fill the rows with decap cells before detailed routing, and the gaps left with plain fillers
+# Decap cells bring M1 shapes that can break spacing to wires already routed, so they go in while the router can
+# still see them. Both flavours that the rows hold are given. Every decap spans an even number of sites, four at
+# least, so plain fillers take what is left.
+set layout_decap_cells {}
+foreach size {10 6 4 2 1} {
+    lappend layout_decap_cells DECAPx${size}_ASAP7_75t_L DECAPx${size}_ASAP7_75t_SL
+}
 set layout_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Read both modes' constraints, with port budgets behind the tree once it stands

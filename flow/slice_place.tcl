@@ -152,6 +152,28 @@ proc slice_place_registers {block slots_file} {
     puts "slice: placed $placed registers, $per_row a row in each column, stages $step rows apart"
 }
 
+# Give the band of the slice rows: under all six columns, between the south macros and the bins
+proc slice_band {block} {
+    set core [$block getCoreArea]
+    set first [$block findBTerm "update_box\[0\]"]
+    set last [$block findBTerm "update_box\[95\]"]
+    set pitch [expr {([[$last getBBox] xMin] - [[$first getBBox] xMin]) / 95.0}]
+    set x0 [expr {round([[$first getBBox] xMin] - $pitch / 2)}]
+    set x1 [expr {round([[$last getBBox] xMax] + $pitch / 2)}]
+    set bottom [$core yMin]
+    set top [$core yMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[string match fakeregfile* [[$inst getMaster] getName]]} {
+            set top [expr {min($top, [$box yMin])}]
+        } elseif {[$box yMin] == [$core yMin] && [$box xMin] < $x1} {
+            set bottom [expr {max($bottom, [$box yMax])}]
+        }
+    }
+    return [list $x0 $bottom $x1 $top]
+}
+
 # Check that every slice register is still fixed within the tolerance of its slot
 proc slice_check_slots {block slots_file} {
     global slice_tolerance
