@@ -97,7 +97,8 @@ def def_statements(path):
 
 
 def read_def(path, nets=False):
-    design = {"name": None, "dbu": None, "die": None, "rows": [], "components": {}, "nets": {}}
+    design = {"name": None, "dbu": None, "die": None, "rows": [], "components": {}, "status": {}, "pins": {},
+              "nets": {}}
     for section, words in def_statements(path):
         if section == "HEAD":
             numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
@@ -114,13 +115,22 @@ def read_def(path, nets=False):
         elif section == "COMPONENTS":
             if len(words) < 3 or words[0] != "-":
                 raise DesignFileError(f"{path}: can't read the component '{' '.join(words[:6])}'")
-            location = None
+            location = status = None
             for k, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "COVER"):
                     location = (int(words[k + 2]), int(words[k + 3]), words[k + 5])
+                    status = word
             design["components"][unescape(words[1])] = (words[2], location)
+            design["status"][unescape(words[1])] = status
+        elif section == "PINS":
+            try:
+                design["pins"][unescape(words[1])] = read_pin(words)
+            except (ValueError, IndexError, KeyError):
+                raise DesignFileError(f"{path}: can't read the pin '{' '.join(words[:12])}'")
         elif section == "NETS" and nets:
-            members = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+            # Take the connections ahead of the first option, since routed wires also hold points in parentheses
+            head = words.index("+") if "+" in words else len(words)
+            members = re.findall(r"\( (\S+) (\S+) \)", " ".join(words[:head]))
             design["nets"][unescape(words[1])] = [(unescape(inst), pin) for inst, pin in members]
     if design["dbu"] is None or not design["components"]:
         raise DesignFileError(f"{path}: no UNITS or no COMPONENTS")
@@ -129,6 +139,40 @@ def read_def(path, nets=False):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+# Turn a point of a master or pin by a DEF orientation
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+# A pin's net, direction and shapes, placed
+def read_pin(words):
+    pin = {"net": None, "direction": None, "use": "SIGNAL", "boxes": []}
+    shapes = []
+    for k, word in enumerate(words):
+        if word != "+" or k + 1 >= len(words):
+            continue
+        option = words[k + 1]
+        if option == "NET":
+            pin["net"] = unescape(words[k + 2])
+        elif option == "DIRECTION":
+            pin["direction"] = words[k + 2]
+        elif option == "USE":
+            pin["use"] = words[k + 2]
+        elif option == "LAYER":
+            numbers = [int(number) for number in re.findall(r"-?\d+", " ".join(
+                words[words.index("(", k):words.index(")", words.index(")", k) + 1) + 1]))]
+            shapes.append(numbers[:4])
+        elif option in ("PLACED", "FIXED", "COVER"):
+            x, y, orientation = int(words[k + 3]), int(words[k + 4]), words[k + 6]
+            for x0, y0, x1, y1 in shapes:
+                (ax, ay), (bx, by) = ORIENTATIONS[orientation](x0, y0), ORIENTATIONS[orientation](x1, y1)
+                pin["boxes"].append((x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by)))
+            shapes = []
+    return pin
 
 
 # Gate netlist tokens: escaped names, names, sized constants and punctuation

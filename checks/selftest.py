@@ -26,18 +26,31 @@ def cases(simulate):
         ("sweep_latency", ["checks/sweep_latency.py", "--simulate", simulate, "--delay-sweep",
                            "--work", f"{WORK}/sweep_latency"],
          "worst 13 cycles against the bound of 12 with 0 other failures"),
+        ("spares", ["checks/spares.py", f"{CASES}/spares_loaded.def"], "1 of 13 rules broken: outputs unloaded"),
+        ("decap_fill", ["checks/decap_fill.py", "--work", f"{WORK}/decap_fill", f"{CASES}/decap_fill_gap.def"],
+         "1 plain filler run of 4 sites or more"),
     ]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Run each check on its bad input, which it must fail.")
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
+    parser.add_argument("--only", help="run only these checks, named with commas between")
     arguments = parser.parse_args()
     if not arguments.simulate:
         sys.exit("selftest: no simulator command: give --simulate or set SIMULATE")
 
+    # Take the checks asked for, refusing a name that no case has
+    chosen = cases(arguments.simulate)
+    if arguments.only:
+        names = arguments.only.split(",")
+        unknown = [name for name in names if name not in [case[0] for case in chosen]]
+        if unknown:
+            sys.exit(f"selftest: no case for {', '.join(unknown)}")
+        chosen = [case for case in chosen if case[0] in names]
+
     passed = failed = 0
-    for name, command, expected in cases(arguments.simulate):
+    for name, command, expected in chosen:
         print(f"selftest: {name} on its bad input", flush=True)
         result = subprocess.run([sys.executable] + command, cwd=ROOT, capture_output=True, text=True,
                                 stdin=subprocess.DEVNULL, timeout=900)
