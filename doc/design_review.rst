@@ -280,6 +280,58 @@ alone, to a reviewer who had no part in it (D1 to D5).
        128 and 129, 256 and 257.
      - ``test=edges``, model tests
 
+Release 1.1 came from a review of release 1.0 against what a chip needs from a
+production hard macro after tape-out (E1 to E5). Its runs are recorded in
+``runs/release11_signoff.rst``.
+
+.. list-table:: Findings of the release 1.1 review
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A later fix of even one gate needs new base layers in every copy of
+       the block, because the layout holds no spare cell.
+     - high
+     - 56 spare clusters of gates and clocked flops, on a grid and at the
+       control and AHB registers, fixed, inputs tied, outputs open, and a
+       spare map in the hand-off. The specification, section Spare cells.
+     - ``checks/spares.py``, run ``release11_signoff``
+   * - E2
+     - A metal-only revision can't change what ID reads, because synthesis
+       folds the revision into the read mux.
+     - medium
+     - Each revision bit comes from a tie cell that synthesis and layout
+       keep, with a spare tie of the other value beside it. ID reads
+       0xDB7E_1103.
+     - every bench run that reads ID, ``checks/spares.py`` (revision spares)
+   * - E3
+     - The free row space at 54 % utilization holds plain filler, the only
+       place for on-die decoupling at about 64 mW and 1.0 GHz.
+     - medium
+     - Decap cells fill the rows before detailed routing, plain fillers only
+       the gaps under four sites.
+     - ``checks/decap_fill.py``, sign-off drc, routing and ir
+   * - E4
+     - Hold repair ends at +9.3 ps at FF against its own 10 ps margin on a
+       scan stitch between two leaf-fetch registers, because it judges
+       global-route estimates.
+     - medium
+     - A post-route ECO stage repairs hold once more on the extracted routes,
+       with the same cells and margin, and recovers setup by resizing.
+     - sign-off slack, run ``release11_signoff``
+   * - E5
+     - With both clocks at 10 ns a 16 ns reset gives one or two clock edges,
+       and the RTL's checks stay off with no message.
+     - low
+     - The interface gives the reset minimum in clock edges too, and each
+       guard reports whether its checks came on.
+     - ``test=reset_both`` (10 ns phase first)
+
 The platform's fakeram simulation models OR a write into the old word, and the
 fakeregfile model's pins match neither its LEF nor its Liberty. This is no
 fault of the plan. The SRAM wrappers use the project's own models with the

@@ -172,8 +172,14 @@ access rules.
    0x04     RATIO    degrade ratio in sixteenths, reset 24
    0x08     COUNT    instance count N, 3 to 512, reset 512
    0x0C     STATUS   busy, sticky flags, tree_valid, subtrees rebuilt
-   0x10     ID       0xDB7E_0100 ORed with EVALUATOR_COUNT
+   0x10     ID       part number, revision and ``EVALUATOR_COUNT``
    =======  =======  ===========================================================
+
+The revision field of ID comes from eight tie cells in ``ahb_registers``, one
+a bit, which synthesis and layout keep. The layout places them beside the AHB
+read mux, each with a spare tie cell of the other value next to it, so that a
+metal-only ECO changes the revision by moving a bit's connection from its tie
+cell to that spare.
 
 Operations
 ==========
@@ -600,19 +606,26 @@ which edge releases the registers, so a held write ends on the first edge out
 of reset and a held read one edge later. *Daleth-BVH interface*, section
 Resets, gives the edges at the ports and the minimum length.
 
-The minimum length comes from the toggles. ``rst_n`` clears the completion
-toggle on the fifth clk edge after it falls, and hclk must still hold its copy
-of ``rst_n`` when that change leaves the synchronizer. The copy is released
-two hclk edges after ``rst_n`` rises, so ``rst_n`` must outlast the hclk edge
-that first samples the change, which comes at most 13 ns after ``rst_n`` falls
-when the first synchronizer flop resolves late. ``hresetn`` clears the command
-toggle on the first hclk edge after it falls, and the clk copy of
+The minimum length comes from the toggles, and every part of it is a count of
+clock edges, which is why the interface states it in edges as well as in
+nanoseconds. ``rst_n`` clears the completion toggle on the fifth clk edge
+after it falls, and hclk must still hold its copy of ``rst_n`` when that
+change leaves the synchronizer. The copy is released two hclk edges after
+``rst_n`` rises, so ``rst_n`` must outlast the hclk edge that first samples
+the change. When the first synchronizer flop resolves late, that is the
+second hclk edge after the fifth clk edge, which gives five clk edges and then
+two hclk edges (13 ns at the functional periods). ``hresetn`` clears the
+command toggle on the first hclk edge after it falls, and the clk copy of
 ``hresetn`` is released two clk edges after ``hresetn`` rises, so ``hresetn``
-must outlast the clk edge that first samples that change, at most 6 ns after
-``hresetn`` falls. The slave's address phase and the delay stages of
-``hrst_n`` are cleared on hclk edges alone, so each needs two hclk edges with
-``hresetn`` low, and the address phase an idle bus as well. The minimum of
-16 ns covers all three with margin, and gives four hclk edges.
+must outlast the second clk edge after that hclk edge (6 ns). The slave's
+address phase and the delay stages of ``hrst_n`` are cleared on hclk edges
+alone, so each needs two hclk edges with ``hresetn`` low, and the address
+phase an idle bus as well. At the functional periods the minimum of 16 ns
+covers all three with margin and gives four hclk edges. With both clocks at
+10 ns in phase, 16 ns gives only one or two edges, and the edges decide:
+``rst_n`` needs seven and ``hresetn`` three. The RTL's assertions are judged
+only after a reset that long, and the simulator log reports for each module
+whether its checks came on.
 
 *rst_n alone* resets the engine, the stores' control, the node stream and the
 update port, and abandons an operation in progress without a completion. The
@@ -640,11 +653,11 @@ are connected when the chains are stitched in the layout.
 RTL structure
 =============
 
-One module a file. SRAMs, clock gates and synchronizers sit behind wrappers.
-In the clk domain every unit takes the synchronized, active-low ``rst_n`` as a
-synchronous reset, and in hclk it takes ``hrst_n``. Only the AHB slave's
-address phase and ``hreadyout`` take the bus reset, which releases two hclk
-edges earlier.
+One module a file. SRAMs, clock gates, tie cells and synchronizers sit behind
+wrappers. In the clk domain every unit takes the synchronized, active-low
+``rst_n`` as a synchronous reset, and in hclk it takes ``hrst_n``. Only the AHB
+slave's address phase and ``hreadyout`` take the bus reset, which releases two
+hclk edges earlier.
 
 .. table:: Units
 
@@ -653,8 +666,8 @@ edges earlier.
    ===========================================  ================================================
    ``daleth_pkg``                               types, constants, pure functions
    ``daleth_bvh``                               top, instances, phase multiplexers
-   ``reset_sync``, ``sync_bit``,                synchronizer, clock gate and macro wrappers
-   ``clock_gate``, ``sram_*``
+   ``reset_sync``, ``sync_bit``,                synchronizer, clock gate, tie cell and macro
+   ``clock_gate``, ``tie_cell``, ``sram_*``     wrappers
    ``ahb_registers``, ``command_crossing``,     hclk side and the crossings
    ``completion_crossing``
    ``engine_control``                           operation sequencer, tree_valid, built_count,
@@ -812,9 +825,114 @@ SLVT cells are at most 32 % of all cells, and LVT is free. The fakeram Liberty
 views are typical only, so every figure that depends on them (macro timing,
 macro power, the IR drop) is an estimate and carries a 10 % derate.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a later functional change can be made
+in metal alone, without moving or adding a base cell. They are fixed in place
+and counted in the starting utilization. Every spare input is tied low by a
+tie cell of the spare's own cluster, every spare output is left unconnected,
+and every spare is named ``spare_*``, so synthesis, equivalence and sign-off
+read the spares as unused logic. The kit has no MUX2 cell, so an AO22 with one
+of the spare inverters on its select serves as the spare multiplexer.
+
+.. table:: Spare clusters
+
+   ==========  =====  ===================================================  ==========
+   Cluster     Count  Cells                                                Flop clock
+   ==========  =====  ===================================================  ==========
+   base        47     2 INVx1, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1,      clk
+                      AO22x1, XOR2x1, BUFx2, one DFFHQNx1 and the tie cell
+   control     6      twice the gates and flops of a base cluster          clk
+   AHB         3      twice the gates and flops of a base cluster          hclk
+   revision    8      one tie cell of the other value than its bit's       none
+   ==========  =====  ===================================================  ==========
+
+Every spare is LVT, the block's main flavour. The base clusters stand on a
+grid of 26 x 23 um, six rows of eight points over the core, and each point is
+moved to the nearest free spot within 13 um off the macros, their halos and
+the band of the slice rows. Open standard-cell area then lies within about
+17 um of a spare flop. The control clusters are placed after global placement
+at the centers of the narrow clk registers (buses of at most 12 bits, which
+are the states, counts, slots and flags), and the AHB clusters at the centers
+of the AHB slave's registers. A change of about ten flops and sixty gates in
+the control or AHB logic then finds enough spares within 25 um of those
+registers, and a change of a few gates anywhere in the datapath finds a base
+cluster nearby.
+
+Spare flops are clocked and stay off the scan chains. A metal-only ECO can't
+build a clock tree, so each spare flop hangs on the clk or hclk tree with its
+D tied low. A flop on a chain drives the next flop's scan input, which an
+unloaded spare must not do, so the chains keep their 8 x 1,234 flops and an
+ECO that uses a spare flop leaves that flop out of scan. The hand-off's spare map lists each spare cell with its master,
+place and nearest register.
+
+.. table:: Spares in the layout of run ``release11_signoff``
+
+   ===============================================  ==========================
+   Figure                                           Value
+   ===============================================  ==========================
+   spare cells                                      844, 90.0 um2
+   of which flops (clk, hclk)                       65 (59, 6)
+   share of the synthesized cell area               1.26 %
+   starting utilization with the spares             54.24 %
+   farthest register from a spare flop              19.6 um
+   farthest hclk register from an hclk spare flop   24.1 um
+   spare flops and gates within 25 um of the        32 and 361
+   AHB slave and engine control registers
+   ===============================================  ==========================
+
+The spares take about one point in eighty of the cell area, and the starting
+utilization stays within half a point of 54 %.
+
+Decoupling fill
+---------------
+
+After the last repair before detailed routing, the free row space is filled
+with the kit's decap cells, DECAPx10 down to DECAPx1 (22 to 4 sites), widest
+first, and the gaps narrower than four sites with plain fillers. Decap cells
+carry M1 shapes, so they go in while the router can still keep clear of them.
+The post-route ECO puts each decap cell back where its edits left room and
+fills the gaps it opened before it routes. The kit's Liberty views hold no
+decap cell, so the power analysis leaves them out and their leakage is
+estimated from the kit's extracted cell netlists (``checks/decap_fill.py``).
+In the layout of run ``release11_signoff`` 53,153 decap cells cover
+11,086 um2, 94.1 % of the free row space, and leak an estimated 0.78 uW at TT
+and 0.90 uW at SS, about 0.06 % of the block's 1.38 mW of leakage at TT.
+
+Post-route hold ECO
+-------------------
+
+Hold repair in the routing stage works on global-route estimates. Detailed
+routes move FF hold by up to a picosecond, which left release 1.0 at +9.3 ps
+against the flow's 10 ps margin on a scan stitch between two leaf-fetch
+registers, whose capture clock arrives 8 ps after the launch once the common
+path is removed. The ECO stage after routing extracts the routed block,
+repairs hold once more with the same delay cells and margin, legalizes only
+the new cells and routes their nets. Uncertainty, derates and the margin are
+those of the routing stage. The repair also lifts most of the paths that lay
+between 10 and 15 ps, which leaves the chip top more room for the 4 to 6 ps by
+which flat timing can read hold worse than the block alone. The same stage
+resizes cells on the few setup endpoints under 40 ps, since the spares moved
+the logic that the routing stage had repaired.
+
+.. table:: Hold at FF, sign-off figures
+
+   ====================================  ================  ================
+   Figure                                Release 1.0       Release 1.1
+   ====================================  ================  ================
+   worst hold, func and shift            +8.9 ps           +11.3 ps
+   endpoints under 15 ps (flow timing)   1,393             245
+   endpoints under 10 ps (flow timing)   2                 0
+   hold buffers added after routing      none              1,642
+   ====================================  ================  ================
+
 RTL freeze
 ==========
 
 The RTL was frozen at commit 3614b0b, together with the outline above. A
 later change to the RTL needs a reason from a sign-off report, a review or a
-failing test, and its commit names that reason.
+failing test, and its commit names that reason. Release 1.1 changed it for
+the findings E2 and E5 of *Daleth-BVH design review*: the revision bits come
+from tie cells, and the assertions' reset guards report whether their checks
+came on.

@@ -2,16 +2,16 @@ name,figure,value
 daleth_bvh,bench_build512_cycles,20120
 daleth_bvh,bench_rebuild64_cycles,2007
 daleth_bvh,bench_refit_cycles,1056
-daleth_bvh,cell_area_um2,7654.11
+daleth_bvh,cell_area_um2,7820.95
 daleth_bvh,core_area_um2,28889.8
 daleth_bvh,die_area_um2,30407.3
-daleth_bvh,excepted_endpoints,108
+daleth_bvh,excepted_endpoints,104
 daleth_bvh,exceptions,12
-daleth_bvh,hold_slack_ns,0.009694
+daleth_bvh,hold_slack_ns,0.011277
 daleth_bvh,max_delays_ns,1
 daleth_bvh,period_ns,1
-daleth_bvh,power_mw,63.7716
-daleth_bvh,setup_slack_ns,0.032599
-daleth_bvh,synth_cells,43316
-daleth_bvh,timed_endpoints,41555
-daleth_bvh,wire_length_um,386664
+daleth_bvh,power_mw,63.7375
+daleth_bvh,setup_slack_ns,0.044647
+daleth_bvh,synth_cells,43260
+daleth_bvh,timed_endpoints,41553
+daleth_bvh,wire_length_um,385793
