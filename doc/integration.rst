@@ -39,6 +39,8 @@ rebuilt from the committed sources.
    ``daleth_bvh_shift.sdc``
    ``daleth_bvh_model.sdc``           functional constraints without port drivers, from which
                                       the timing models were written
+   ``daleth_bvh_spares.csv``          spare map: each spare cell's master, kind, cluster, clock,
+                                      place and nearest register
    ``slice/slice_place.tcl``          slice register placement and its slot check
    ``slice/slots.txt``                slot of each slice register in this layout
    ``slice/floorplan_pins.tcl``,      pin and macro placement that fix the slot grid
@@ -246,11 +248,33 @@ slice registers or moves the ``update_box`` pins must change ``slice_stages``
 or keep the pins' order, and the script stops with a message when a stage
 matches no register or the free rows are too few.
 
+Spare cells and metal-only ECOs
+===============================
+
+Release 1.1 is a base for metal-only ECOs. ``daleth_bvh_spares.csv`` lists
+every spare cell with its master, its cluster, the clock of a spare flop, its
+center in um and the nearest register of the block. *Daleth-BVH
+specification*, section Spare cells, gives the clusters and their mix. To use
+a spare, you take its inputs off the cluster's tie net (``spare_<cluster>_tie_low``),
+connect them and its output to the logic being changed, and route the changed
+nets on M1 to M7. The base layers, every cell and every place stay as they
+are, so the sign-off command's ``[frozen]`` table can keep ``base_layers`` for
+the ECO. A spare flop already hangs on its clock tree, ``clk`` or ``hclk`` as
+the map says, and is off the scan chains, so a flop that the ECO uses is left
+out of scan. The kit has no MUX2 cell, so a multiplexer is an AO22 with one of
+the cluster's inverters on the select.
+
+ID reads 0xDB7E_1103 in release 1.1. Each bit of the revision field, ID[15:8],
+comes from a tie cell ``u_ahb_registers.g_revision[N].u_tie.g_cell.u_cell``,
+and a tie cell of the other value, ``spare_revision_N``, stands beside it. To
+change the revision in metal, you move each changed bit's net from its tie
+cell to the spare beside it.
+
 Figures of the layout
 =====================
 
-All figures come from the views of the run ``release_signoff`` (commit
-0e5c53a): the mean register arrivals from its final stage's clock report, the
+All figures come from the views of the run ``release11_signoff`` (release
+1.1, layout of commit 7e86952): the mean register arrivals from its final stage's clock report, the
 slack and the drop from the sign-off command, and the sinks and reset bounds
 from ``make readback`` on its views. Figures that rest on the SRAMs'
 typical-only views are estimates, as marked.
@@ -260,16 +284,16 @@ typical-only views are estimates, as marked.
    ==============================================  ===================  ===================
    Figure                                          SS                   FF
    ==============================================  ===================  ===================
-   ``clk`` mean register arrival (spread)          265.0 ps             155.4 ps
-                                                   (257.0 to 282.7)     (149.6 to 164.4)
-   ``hclk`` mean register arrival (spread)         150.0 ps             89.4 ps
-                                                   (148.4 to 151.6)     (88.1 to 90.5)
-   ``clk`` earliest and latest sink, nominal       196 to 288 ps        117 to 168 ps
-   ``hclk`` earliest and latest sink, nominal      135 to 154 ps        79 to 92 ps
+   ``clk`` mean register arrival (spread)          270.2 ps             156.9 ps
+                                                   (261.7 to 292.2)     (149.8 to 172.1)
+   ``hclk`` mean register arrival (spread)         141.5 ps             84.9 ps
+                                                   (140.8 to 142.4)     (84.2 to 85.5)
+   ``clk`` earliest and latest sink, nominal       208 to 298 ps        121 to 175 ps
+   ``hclk`` earliest and latest sink, nominal      134 to 145 ps        78 to 87 ps
    Top's path to ``rst_n``, at most                970 ps               984 ps
-   Top's path to ``hresetn``, at most              877 ps               933 ps
-   Internal setup slack, functional (estimate)     +40.0 ps             +350.0 ps
-   Internal hold slack, functional (estimate)      +26.6 ps             +8.9 ps
+   Top's path to ``hresetn``, at most              859 ps               922 ps
+   Internal setup slack, functional (estimate)     +44.6 ps             +309.2 ps
+   Internal hold slack, functional (estimate)      +29.6 ps             +11.3 ps
    ==============================================  ===================  ===================
 
 .. table:: Power figures

@@ -135,3 +135,48 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - same layout, byte for byte
      - 0e5c53a
+   * - `spares_trial <release11_signoff.rst>`_
+     - final views on the 1.0 RTL; sign-off placement, routing, drc, electrical, slack, clocks, PASS
+     - sign-off +36.1 ps
+     - 0
+     - +12.0 ps FF, sign-off +11.6 ps
+     - 0
+     - 0 router, 0 deck
+     - 811 spare cells, 54.25% at start
+     - 189febd*
+   * - `spares_first <release11_signoff.rst>`_
+     - final views on the 1.1 RTL, without the ECO's setup pass
+     - +21.0 ps
+     - 0
+     - +11.7 ps FF
+     - 0
+     - 0 router
+     - 844 spare cells, 54.24% at start
+     - ce968a9*
+   * - `spares_signoff <release11_signoff.rst>`_
+     - whole sign-off with ``--record``, PASS
+     - +40.0 ps, sign-off +44.6 ps
+     - 0
+     - +11.7 ps FF, sign-off +11.3 ps
+     - 0
+     - 0 router, 0 deck
+     - 52,167 cells, 56%, cells 7,821 um2
+     - 0dd4772*
+   * - `release11_signoff <release11_signoff.rst>`_
+     - whole sign-off with ``--release``, PASS
+     - +40.0 ps, sign-off +44.6 ps
+     - 0
+     - +11.7 ps FF, sign-off +11.3 ps
+     - 0
+     - 0 router, 0 deck
+     - 52,167 cells, 56%, cells 7,821 um2
+     - 0e8f3eb
+   * - `release11_signoff <release11_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder, PASS, 717 s
+     - sign-off +44.6 ps
+     - 0
+     - sign-off +11.3 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout, byte for byte
+     - 0e8f3eb
