@@ -268,7 +268,11 @@ ID reads 0xDB7E_1103 in release 1.1. Each bit of the revision field, ID[15:8],
 comes from a tie cell ``u_ahb_registers.g_revision[N].u_tie.g_cell.u_cell``,
 and a tie cell of the other value, ``spare_revision_N``, stands beside it. To
 change the revision in metal, you move each changed bit's net from its tie
-cell to the spare beside it.
+cell to the spare beside it. Every spare and revision tie is dont_touch in
+the database, so the ECO script must clear that on the cells it rewires and
+set it again. Run ``metal_trial`` of ``runs/release11_signoff.rst`` changed
+the revision to 0x12 this way and passed the sign-off command's frozen check
+with ``base_layers`` kept.
 
 Figures of the layout
 =====================

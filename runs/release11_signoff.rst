@@ -153,11 +153,31 @@ DEF is byte for byte that of ``release11_signoff``, and the project checks gave 
 and no plain filler run where a decap fits. ``bash .ci/run`` on another fresh clone of the same commit, with an
 empty ``HOME``, gave 8 passed, 0 failed in 296 s.
 
+Trial of a metal-only revision change (``metal_trial``)
+-------------------------------------------------------
+
+To see that the base serves its purpose, a throwaway script changed the revision of the release layout from 0x11 to
+0x12 in metal alone: it moved the nets of revision bits 0 and 1 from their own tie cells to ``spare_revision_0``
+(TIELO) and ``spare_revision_1`` (TIEHI), took the two nets' wires off and routed them again. The router first
+refused (``ODB-0370``), since every tie is dont_touch; the script clears that on the two cells for the edit and
+sets it again. The routes came out with 0 violations, and the sign-off command's ``frozen`` check, with
+``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` kept against the release DEF, passed with
+routing, drc, structure and placement::
+
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+
+The trial was not simulated and is not part of the release; no functional ECO with the spare gates and flops was
+tried.
+
 Left unchecked
 --------------
 
 The DRC deck covered 66 of the die's 330 windows, as the sign-off command does on a die of this size. The rtl
 check proved all but 701 of 31,097 compare points and ran 20,000 random cycles on those. The power and drop
 figures rest on the SRAMs' typical-only views and are estimates, and the decap leakage rests on ngspice runs of
-the kit's extracted cell netlists, whose per-cell figures vary by about 4 % from one deck to the next. No
-metal-only ECO was tried on this base.
+the kit's extracted cell netlists, whose per-cell figures vary by about 4 % from one deck to the next. Of
+metal-only ECOs on this base, only the revision change above was tried, and only in layout.

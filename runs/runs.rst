@@ -180,3 +180,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - same layout, byte for byte
      - 0e8f3eb
+   * - `metal_trial <release11_signoff.rst>`_
+     - revision 0x11 to 0x12 in metal; sign-off frozen, routing, drc, structure, placement, PASS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router, 0 deck
+     - no cell added or moved
+     - c484be9*

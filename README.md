@@ -9,7 +9,8 @@ place with a binned surface-area heuristic, and streams every node it writes to
 the traversal unit's top-node store as a 128-bit record. The block is hardened
 flat on ASAP7 at 1.0 GHz in the SS corner (0.63 V, 100 C), with about 43,000
 cells before scan and ten SRAM macros. This is release 1.1, made from commit
-7e86952. Release 1.0 is rebuilt from commit 0e5c53a (tag `release-1.0`).
+7e86952. Release 1.0 is rebuilt from commit 0e5c53a, or from the tag
+`release-1.0`, which adds only documents to it.
 
 ![Floorplan](doc/images/floorplan.png)
 
