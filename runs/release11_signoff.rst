@@ -5,6 +5,11 @@ Release 1.1 adds spare cells, metal-programmable revision bits, decap fill and a
 release 1.0 layout (findings E1 to E5 of *Daleth-BVH design review*). Five runs decided it. The layout of the
 release is that of commit 7e86952; the commits after it change checks and documents only.
 
+.. figure:: ../doc/images/floorplan.png
+
+   Floorplan of the release layout, drawn by ``flow/pictures.tcl``: the spare clusters in red, the slice
+   registers in yellow.
+
 Sign-off with spares, before the layout
 ---------------------------------------
 
