@@ -109,6 +109,9 @@ module link_store
   always_ff @(posedge clk) begin
     if (!rst_n && reset_edges < 3'd5) begin
       reset_edges <= reset_edges + 3'd1;
+    end else if (!rst_n && reset_edges == 3'd7) begin
+      // restart a count that a random start left
+      reset_edges <= 3'd1;
     end else if (rst_n && reset_edges != 3'd6) begin
       reset_edges <= (reset_edges == 3'd5) ? 3'd6 : 3'd0;
     end
@@ -116,6 +119,7 @@ module link_store
 
   // Report each release until the checks are on
   reset_guard: assert property (@(posedge clk) rst_n !== 1'b1 || reset_edges == 3'd0 || reset_edges == 3'd6)
+    else if (reset_edges == 3'd7) $info("reset released with no clk edge counted since a random start, checks stay off");
     else $info("reset held %0d of the %0d clk edges that the checks need, checks %0s", reset_edges, 5, (reset_edges == 3'd5) ? "on" : "stay off");
 
   // Clients are exclusive by phase
