@@ -10,18 +10,38 @@ EVALUATOR_COUNT ?= 3
 THREADS ?= 4
 
 BUILD := build
-RESULTS ?= $(BUILD)/$(DESIGN_TOP)
+LIBRARIES := $(BUILD)/lib
+
+# Releases
+# Release 1.1 is the frozen layout, built from the committed sources by every stage. Release 1.2 is that layout with
+# a metal-only ECO: its sources are the frozen ones with a patch applied to a copy, and its layout is the release 1.1
+# database with spare cells rewired.
+RELEASE ?= 1.2
+BASE := $(BUILD)/$(DESIGN_TOP)
+ECO_PATCH := eco/release12.patch
+ECO_CHANGES := eco/release12_changes.txt
+ifeq ($(RELEASE),1.1)
+RESULTS := $(BASE)
+STAMPS := $(BUILD)/stamps
+DESIGN_FILE := design.json
+else ifeq ($(RELEASE),1.2)
+RESULTS := $(BUILD)/release12
+STAMPS := $(RESULTS)/stamps
+SOURCES := $(RESULTS)/sources
+DESIGN_FILE := $(SOURCES)/design.json
+else
+$(error RELEASE must be 1.1 or 1.2)
+endif
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
-STAMPS ?= $(BUILD)/stamps
-LIBRARIES := $(BUILD)/lib
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
-# Sources, as the design file lists them
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Sources, as the design file lists them. A release's patched copy keeps the same files under its own folder.
+FROZEN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(if $(SOURCES),$(addprefix $(SOURCES)/,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
 
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -60,6 +80,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/spares.tcl flow/librar
 CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/eco_items.txt flow/session.tcl flow/slice_place.tcl
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/session.tcl flow/slice_place.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
 
 # Hand-off views of the final stage
@@ -78,14 +99,54 @@ export SLOW_LIBRARIES FAST_LIBRARIES TYPICAL_LIBRARIES MACRO_LIBRARIES
 include tools/tools.mk
 
 # Stages
+final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.png \
+	$(RESULTS)/6_final_spares.csv
+
+ifeq ($(RELEASE),1.1)
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_eco.odb
-final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.png \
-	$(RESULTS)/6_final_spares.csv
+else
+# Checksum of the release 1.1 DEF, as the run release11_signoff signed it off
+RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
+
+# Build the release 1.1 layout, and show that it is the one signed off
+BASE_MAKE := $(MAKE) --no-print-directory RELEASE=1.1 RESULTS=$(BASE) STAMPS=$(BUILD)/stamps
+
+base:
+	$(BASE_MAKE) final
+	echo "$(RELEASE11_DEF_SHA256)  $(BASE)/6_final.def" | sha256sum --check
+
+# Take the layout stages and their checks from release 1.1
+floorplan place cts route check-place equiv early check-floorplan check-scan check-utilization:
+	$(BASE_MAKE) $@
+
+# Patch a copy of the frozen sources
+sources: $(SOURCES)/design.json
+
+$(STAMPS)/sources.sha: FORCE
+	@$(stamp) $(ECO_PATCH) flow/eco_sources.py design.json $(shell find rtl tb model -type f -not -name '*.pyc' | sort)
+
+$(SOURCES)/design.json: $(STAMPS)/sources.sha
+	python3 flow/eco_sources.py --patch $(ECO_PATCH) --output $(SOURCES)
+
+# Synthesize the release's RTL, as the reference that the changed layout is proved equal to
+synth: $(RESULTS)/1_synth.v
+
+$(STAMPS)/synth.sha: $(SOURCES)/design.json
+
+# Rewire the spare cells of the release 1.1 layout
+eco: $(RESULTS)/5_eco.odb
+
+$(STAMPS)/metal_eco.sha: base FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt $(ECO_CHANGES) $(METAL_ECO_SCRIPTS) \
+		$(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+.PHONY: base sources
+endif
 
 .PHONY: synth floorplan place cts route eco final
 
@@ -96,7 +157,7 @@ stamp = python3 flow/stamp.py $@
 
 $(STAMPS)/synth.sha: FORCE
 	@$(stamp) --text "EVALUATOR_COUNT=$(EVALUATOR_COUNT)" --text "$(SYNTH_VERSION)" \
-		design.json $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(call corner_sources,SS) $(MACRO_SOURCES)
+		$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(call corner_sources,SS) $(MACRO_SOURCES)
 
 $(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.v FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
@@ -147,6 +208,7 @@ $(LIBRARIES)/%.lib: $(KIT_LIBRARIES)/%.lib
 $(LOGS) $(REPORTS):
 	mkdir -p $@
 
+ifeq ($(RELEASE),1.1)
 # Checks before routing
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -154,18 +216,23 @@ early: $(RESULTS)/3_place.def
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 flow/check_floorplan.py
 
+endif
+
 .PHONY: early check-floorplan
 
 # Project checks
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST := $(CHECKS)/scan_shift/3_place.v
 
+ifeq ($(RELEASE),1.1)
 $(SCAN_NETLIST): $(RESULTS)/3_place.odb
 	@mkdir -p $(@D)
 	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) $(PNR_FLAGS) -log $(@D)/netlist.log flow/write_netlist.tcl
 
 check-scan: $(SCAN_NETLIST)
 	python3 checks/scan_shift.py --netlist $< --report $(REPORTS)/scan_chains.txt --simulate "$(SIMULATE)"
+
+endif
 
 check-reset: $(RESULTS)/1_synth.v
 	python3 checks/reset_x.py --netlist $< --simulate "$(SIMULATE)"
@@ -179,8 +246,11 @@ check-slices: $(RESULTS)/6_final.def
 check-sweep-latency:
 	python3 checks/sweep_latency.py --simulate "$(SIMULATE)"
 
+ifeq ($(RELEASE),1.1)
 check-utilization: $(RESULTS)/2_floorplan.odb
 	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
+
+endif
 
 check-spares: $(RESULTS)/6_final.def
 	python3 checks/spares.py $<

@@ -118,30 +118,32 @@ are ignored on writes. Other addresses read 0 and ignore writes.
    =======  ==============  ===============================
    [31:16]  part number     0xDB7E
    [15:12]  major revision  1
-   [11:8]   minor revision  1
+   [11:8]   minor revision  2
    [7:0]    evaluators      ``EVALUATOR_COUNT``, 1 to 3
    =======  ==============  ===============================
 
-Release 1.1 reads revision 0x11, so ID reads 0xDB7E_1103 with
-``EVALUATOR_COUNT`` = 3. Note that release 1.0 read 0x01 in the revision
-field (ID 0xDB7E_0103).
+Release 1.2 reads revision 0x12, so ID reads 0xDB7E_1203 with
+``EVALUATOR_COUNT`` = 3. Release 1.1 read 0x11 (ID 0xDB7E_1103), and release
+1.0 read 0x01 (ID 0xDB7E_0103).
 
 .. table:: STATUS fields
 
-   =======  ============  ==========  ============================================================
-   Bits     Field         Access      Meaning
-   =======  ============  ==========  ============================================================
-   [0]      busy          R           pending OR NOT engine idle, see below
-   [1]      refused       R, W1C      a write or command was refused, sticky
-   [2]      done          R, W1C      an accepted command completed, sticky
-   [3]      tree_valid    R           the tree is built and valid, from the last completion
-   [4]      engine_reset  R, W1C      the clk domain was reset while hclk ran, sticky
-   [24:16]  rebuilt       R           subtrees rebuilt by the last operation, 1 for a BUILD
-   =======  ============  ==========  ============================================================
+   =======  =============  ==========  ============================================================
+   Bits     Field          Access      Meaning
+   =======  =============  ==========  ============================================================
+   [0]      busy           R           pending OR NOT engine idle, see below
+   [1]      refused        R, W1C      a write or command was refused, sticky
+   [2]      done           R, W1C      an accepted command completed, sticky
+   [3]      tree_valid     R           the tree is built and valid, from the last completion
+   [4]      engine_reset   R, W1C      the clk domain was reset while hclk ran, sticky
+   [5]      large_rebuild  R           the last operation rebuilt a subtree of more than 64 instances,
+                                       from the last completion (release 1.2 on)
+   [24:16]  rebuilt        R           subtrees rebuilt by the last operation, 1 for a BUILD
+   =======  =============  ==========  ============================================================
 
 After both resets together STATUS reads 0x1 (busy) until the engine has been
-seen idle, and 0 after that. Writing 1 to busy, tree_valid or the rebuilt
-count has no effect. When a sticky flag is set and cleared in one cycle, it
+seen idle, and 0 after that. Writing 1 to busy, tree_valid, large_rebuild or
+the rebuilt count has no effect. When a sticky flag is set and cleared in one cycle, it
 stays set.
 
 busy = pending OR NOT idle_seen. Pending sets on an accepted command write
@@ -150,8 +152,16 @@ taken through a two-flop synchronizer into a flop that either reset clears.
 That flop takes the level again on the edge on which the registers leave
 reset, and the idle level itself is 0 while the clk domain is in reset. Busy
 therefore reads 1 after either reset until the clk domain has been seen idle.
-tree_valid and the rebuilt count change only with a completion and are
-cleared by either reset.
+tree_valid, large_rebuild and the rebuilt count change only with a completion
+and are cleared by either reset.
+
+large_rebuild reads 1 when the last completed operation rebuilt at least one
+subtree of more than 64 instances: a BUILD with N above 64, or a REFIT whose
+rebuild phase took a topmost degraded subtree of more than 64 instances. These
+are the operations that can hold ``update_ready`` low past the 4,000 cycles
+that the specification allows a 64-instance rebuild, so software can tell
+which frames stalled the update stream. A REFIT whose topmost degraded
+subtrees all hold 64 instances or fewer reads 0, whatever N is.
 
 Refusals
 --------
@@ -168,7 +178,8 @@ refused are:
 The engine refuses a REFIT while tree_valid is 0 or while COUNT differs from
 the N of the last completed BUILD. The command is accepted by the registers
 (pending sets), the engine changes nothing and completes at once, and STATUS
-then shows done and refused, tree_valid unchanged and a rebuilt count of 0.
+then shows done and refused, tree_valid unchanged, large_rebuild 0 and a
+rebuilt count of 0.
 
 Normal sequence
 ---------------
@@ -180,8 +191,8 @@ Normal sequence
    unknown at power-up.
 4. Write COMMAND (BUILD first, then REFIT each frame).
 5. Take the records on the node-out port, and poll STATUS until busy reads 0.
-6. Check done, refused, tree_valid and the rebuilt count, then write 0x6 to
-   STATUS to clear done and refused.
+6. Check done, refused, tree_valid, large_rebuild and the rebuilt count, then
+   write 0x6 to STATUS to clear done and refused.
 
 Requests that meet
 ==================
@@ -260,9 +271,9 @@ phase, and ``scan_en`` high shifts the eight chains.
    ============  ===========================================  ===================================================
    ``rst_n``     An operation in progress is abandoned        An update offered earlier waits for
                  without a completion. The SRAM contents      ``update_ready``. In hclk, COMMAND writes are
-                 are kept. In hclk, pending, tree_valid and   refused with engine_reset until the hclk copy of
-                 the rebuilt count clear and engine_reset     ``rst_n`` is released, two hclk edges after
-                 sets                                         ``rst_n`` rises. Busy reads 1 until idle is seen,
+                 are kept. In hclk, pending, tree_valid,      refused with engine_reset until the hclk copy of
+                 large_rebuild and the rebuilt count clear    ``rst_n`` is released, two hclk edges after
+                 and engine_reset sets                        ``rst_n`` rises. Busy reads 1 until idle is seen,
                                                               so RATIO and COUNT writes are refused until then
    ``hresetn``   The registers take their reset values and    Writes to COMMAND, RATIO and COUNT are refused
                  busy reads 1 until engine idle is seen. An   while busy still reads 1. A STATUS read completes
@@ -304,8 +315,9 @@ sampled on edge 1 or 2 with ``hresetn`` falling again in the next cycle, which
 is dropped one edge later.
 
 After ``rst_n`` alone, a REFIT is refused until the next BUILD, because
-tree_valid is 0. After ``hresetn`` alone, STATUS.tree_valid reads 0 until the
-next completion although the engine keeps its tree, and COUNT reads 512. A
+tree_valid is 0. After ``hresetn`` alone, STATUS.tree_valid and
+STATUS.large_rebuild read 0 until the next completion although the engine
+keeps its tree, and COUNT reads 512. A
 REFIT is accepted once COUNT has been written back to the N of the last
 BUILD. A traversal unit that sees ``node_valid`` fall without a completion
 must discard the records of that operation.

@@ -6,6 +6,7 @@ import subprocess
 import time
 
 CONFIG = "signoff/daleth_bvh.toml"
+SOURCES = "build/release12/sources"
 
 
 def main():
@@ -14,15 +15,21 @@ def main():
     arguments = parser.parse_args()
 
     # Steps, each with the step whose result it needs
+    # The release's sources are the frozen ones with its patch applied to a copy. The layout steps up to global
+    # placement are the frozen release's, which the metal-only ECO then changes on the routed database.
     steps = [
-        ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks], None),
-        ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"], None),
+        ("release sources", ["make", "--no-print-directory", "sources"], None),
+        ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks], "release sources"),
+        ("model tests", ["python3", "-m", "pytest", "-q", f"{SOURCES}/model/test_model.py"], "release sources"),
         ("check self-test", ["make", "--no-print-directory", "check-selftest"], None),
         ("layout to global placement", ["make", "--no-print-directory", "place"], None),
         ("placement checks", ["make", "--no-print-directory", "check-place"], "layout to global placement"),
         ("equivalence", ["make", "--no-print-directory", "equiv"], "layout to global placement"),
         ("early sign-off", ["make", "--no-print-directory", "early"], "layout to global placement"),
         ("floorplan check", ["make", "--no-print-directory", "check-floorplan"], "layout to global placement"),
+        ("release layout", ["make", "--no-print-directory", "final"], "layout to global placement"),
+        ("ECO sign-off", ["signoff", "run", CONFIG, "--only", "frozen,equiv", "--out", "build/signoff/ci_eco"],
+         "release layout"),
     ]
 
     results = {}

@@ -1,10 +1,18 @@
 include = "signoff/daleth_bvh.limits.toml"
-design = "design.json"
+
+# Release 1.2: the release 1.1 layout with a metal-only ECO. Its sources are the frozen ones with the release patch
+# applied to a copy (make sources), and its reference netlist is that copy synthesized.
+design = "build/release12/sources/design.json"
 
 [files]
-synth = "build/daleth_bvh/1_synth.v"
-def = "build/daleth_bvh/6_final.def"
-gds = "build/daleth_bvh/6_final.gds"
+synth = "build/release12/1_synth.v"
+def = "build/release12/6_final.def"
+gds = "build/release12/6_final.gds"
+
+# The ECO rewires spare cells and routes their nets in metal alone, on the release 1.1 layout
+[frozen]
+start = "build/daleth_bvh/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -85,9 +93,10 @@ reason = "held in hclk while a command is pending, and taken in clk on the synch
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_completion_crossing.refused", "u_completion_crossing.tree_valid", "u_completion_crossing.rebuilt_count"]
-to = ["u_ahb_registers.refused", "u_ahb_registers.tree_valid", "u_ahb_registers.rebuilt_count"]
-reason = "held in clk until the next completion, and taken in hclk on the synchronized completion toggle"
+from = ["u_completion_crossing.refused", "u_completion_crossing.tree_valid", "u_completion_crossing.rebuilt_count",
+        "spare_g44_flop_0"]
+to = ["u_ahb_registers.refused", "u_ahb_registers.tree_valid", "u_ahb_registers.rebuilt_count", "spare_b2_flop_0"]
+reason = "held in clk until the next completion, and taken in hclk on the synchronized completion toggle; the spare flops hold the large_rebuild bit of the bundle in release 1.2"
 
 # Power and drop
 
