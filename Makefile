@@ -25,6 +25,7 @@ RESULTS := $(BASE)
 STAMPS := $(BUILD)/stamps
 DESIGN_FILE := design.json
 else ifeq ($(RELEASE),1.2)
+RELEASE_CHANGES := $(ECO_CHANGES)
 RESULTS := $(BUILD)/release12
 STAMPS := $(RESULTS)/stamps
 SOURCES := $(RESULTS)/sources
@@ -186,14 +187,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 		--gds $(CELL_GDS) --top $(DESIGN_TOP) --allow-empty 'fake*' --output $@ 2>&1 | tee $(LOGS)/6_gds.log
 
 # Spare map for metal-only ECOs
-$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py
-	python3 flow/spare_map.py --def $< --output $@
+$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py $(RELEASE_CHANGES)
+	python3 flow/spare_map.py --def $< --output $@ $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
 
 PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
 
-$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl | $(LOGS)
+$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl $(RELEASE_CHANGES) \
+		| $(LOGS)
 	@echo "pictures: log in $(LOGS)/6_pictures.log"
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
+	QT_QPA_PLATFORM=offscreen ECO_CHANGES=$(RELEASE_CHANGES) openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
 		2>&1 | tee $(LOGS)/6_pictures.log | grep --line-buffered '^pictures:'
 
 # Liberty copies
@@ -253,7 +255,7 @@ check-utilization: $(RESULTS)/2_floorplan.odb
 endif
 
 check-spares: $(RESULTS)/6_final.def
-	python3 checks/spares.py $<
+	python3 checks/spares.py $< $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
 
 check-decaps: $(RESULTS)/6_final.def
 	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<

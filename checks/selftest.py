@@ -27,6 +27,12 @@ def cases(simulate):
                            "--work", f"{WORK}/sweep_latency"],
          "worst 13 cycles against the bound of 12 with 0 other failures"),
         ("spares", ["checks/spares.py", f"{CASES}/spares_loaded.def"], "1 of 13 rules broken: outputs unloaded"),
+        ("spares_rewired", ["checks/spares.py", "--changes", f"{CASES}/spares_rewired_changes.txt",
+                            f"{CASES}/spares_rewired.def"],
+         "1 of 14 rules broken: used spares on their change-list nets"),
+        ("spare_map", ["flow/spare_map.py", "--def", f"{CASES}/spares_rewired.def", "--changes",
+                       f"{CASES}/spares_rewired_changes.txt", "--output", f"{WORK}/spare_map/spares.csv"],
+         "in 1 connection, no map written"),
         ("decap_fill", ["checks/decap_fill.py", "--work", f"{WORK}/decap_fill", f"{CASES}/decap_fill_gap.def"],
          "1 plain filler run of 4 sites or more"),
     ]
@@ -59,9 +65,10 @@ def main():
             print(f"  {line}")
 
         # Take only the expected verdict with a non-zero exit, so that a crash or a check that can't run counts
-        # against it
+        # against it. A verdict line begins with the name of the check's script, which several cases can share.
+        prefix = Path(command[0]).stem
         verdict = [line for line in lines
-                   if line.startswith(f"{name}: ") and expected in line and line.endswith(" FAIL")]
+                   if line.startswith(f"{prefix}: ") and expected in line and line.endswith(" FAIL")]
         if result.returncode != 0 and verdict:
             print(f"selftest: {name} failed its bad input as it must", flush=True)
             passed += 1

@@ -10,8 +10,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 
 from design_files import DesignFileError, kind_of, kit_lefs, read_def, read_lef
-from spare_map import (CLUSTER_TYPES, FLOP, GATES, TIE, Connections, Nearest, cell_box, center, read_spares,
-                       registers_of, revision_ties)
+from spare_map import (CLUSTER_TYPES, FLOP, GATES, TIE, TIES, USE_TYPES, Connections, Nearest, cell_box, center,
+                       change_faults, read_changes, read_spares, registers_of, revision_ties, use_type)
 
 # Bounds in um and cell counts
 FLOP_REACH = 30.0
@@ -21,13 +21,13 @@ CONTROL_GATES = 60
 CLUSTER_REACH = 20.0
 REVISION_REACH = 2.0
 CONTROL_REGISTERS = ("u_ahb_registers.", "u_engine_control.")
-TIES = ("TIEHIx1_ASAP7_75t_L", "TIELOx1_ASAP7_75t_L")
 SHOWN = 8
 
 RULES = ["spares fixed", "inputs tied", "outputs unloaded", "flop clocks", "clear of the slice band",
          "clear of macros", "clear of other cells", "clusters complete", "revision spares", "register clocks traced",
          f"spare flop within {FLOP_REACH:.0f} um of every register",
          f"hclk spare flop within {FLOP_REACH:.0f} um of every hclk register", "spares near the control registers"]
+ECO_RULE = "used spares on their change-list nets"
 
 
 def overlap(a, b):
@@ -97,6 +97,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the spare cells of a layout and measure their reach.")
     parser.add_argument("design", type=Path, help="final DEF")
     parser.add_argument("--lef", nargs="+", help="cell and macro LEFs (default: CELL_LEFS and MACRO_LEFS)")
+    parser.add_argument("--changes", type=Path, help="change list of a metal-only ECO on the layout")
     arguments = parser.parse_args()
 
     # Read the views
@@ -122,6 +123,7 @@ def main():
         rows = cells_by_row(design, masters, height)
         widest = max(x1 - x0 for cells in rows.values() for x0, x1, _ in cells)
         clocks = {name: connections.clock_source(name, "CLK") for name, _, _ in registers}
+        changes = read_changes(arguments.changes) if arguments.changes else None
     except (OSError, DesignFileError) as error:
         sys.exit(f"spares: can't check: {error} FAIL")
     faults = defaultdict(list)
@@ -150,6 +152,18 @@ def main():
     print(f"spares: {types['base']} base, {types['control']} control and {types['AHB']} AHB clusters, "
           f"{len(clusters.get('revision', []))} revision spares")
 
+    # Split the spares into those that the change list uses and the free ones
+    used = set()
+    free = "spare"
+    if changes:
+        used = set(changes["spares"]) & set(spares)
+        free = "free spare"
+        print(f"spares: {arguments.changes} uses {len(changes['spares'])} spares, {len(spares) - len(used)} "
+              f"are free", flush=True)
+        for label, names in (("free", set(spares) - used), ("used", used)):
+            count = Counter(use_type(spares[name]) for name in names)
+            print(f"spares: {label}: {', '.join(f'{kind} {count[kind]}' for kind in USE_TYPES)}")
+
     # Check that every spare is fixed
     # The database writes a FIRM cell as FIXED, because DEF has no FIRM status.
     rule = "spares fixed"
@@ -160,6 +174,8 @@ def main():
     # Check that every input but the clock is tied
     rule = "inputs tied"
     for name, spare in spares.items():
+        if name in used:
+            continue
         for pin, info in masters[spare["master"]]["pins"].items():
             if info["direction"] != "INPUT" or pin == "CLK":
                 continue
@@ -174,6 +190,8 @@ def main():
     # Check that every output drives nothing, but a cluster tie its own cluster's inputs
     rule = "outputs unloaded"
     for name, spare in spares.items():
+        if name in used:
+            continue
         for pin, info in masters[spare["master"]]["pins"].items():
             net = connections.pin_net.get((name, pin))
             if info["direction"] != "OUTPUT" or net is None:
@@ -262,8 +280,9 @@ def main():
         print(f"spares: no clock port for {name}: {clocks[name][1]}")
     if untraced:
         faults["register clocks traced"].append(f"{len(untraced)} registers")
-    flop_points = {clock: [(name, *spare["center"]) for name, spare in spares.items()
-                           if spare["kind"] == "flop" and (clock is None or spare["clock"] == clock)]
+    free_flops = [(name, spare) for name, spare in spares.items() if spare["kind"] == "flop" and name not in used]
+    flop_points = {clock: [(name, *spare["center"]) for name, spare in free_flops
+                           if clock is None or spare["clock"] == clock]
                    for clock in (None, "hclk")}
     for clock, label in ((None, "every register"), ("hclk", "every hclk register")):
         rule = f"{'hclk ' if clock else ''}spare flop within {FLOP_REACH:.0f} um of {label}"
@@ -276,7 +295,7 @@ def main():
         worst = max(((nearest.find(x, y), name) for name, x, y in served), key=lambda item: item[0][1])
         (flop, distance), register = worst
         print(f"spares: {len(served):,} registers{' on hclk' if clock else ''}, the farthest {distance / dbu:.2f} um "
-              f"from a spare flop{' on hclk' if clock else ''} ({register} to {flop}, limit {FLOP_REACH:.0f} um)")
+              f"from a {free} flop{' on hclk' if clock else ''} ({register} to {flop}, limit {FLOP_REACH:.0f} um)")
         if distance / dbu > FLOP_REACH:
             faults[rule].append(f"{register} lies {distance / dbu:.2f} um from {flop}")
 
@@ -287,10 +306,10 @@ def main():
     if control:
         nearest = Nearest(control, 10 * dbu)
         for name, spare in spares.items():
-            if spare["kind"] in GATES or spare["kind"] == "flop":
+            if name not in used and (spare["kind"] in GATES or spare["kind"] == "flop"):
                 if nearest.find(*spare["center"])[1] / dbu <= CONTROL_REACH:
                     near["flops" if spare["kind"] == "flop" else "gates"] += 1
-    print(f"spares: {near['flops']} spare flops and {near['gates']} spare gates within {CONTROL_REACH:.0f} um of the "
+    print(f"spares: {near['flops']} {free} flops and {near['gates']} {free} gates within {CONTROL_REACH:.0f} um of the "
           f"{len(control)} control and AHB registers (at least {CONTROL_FLOPS} and {CONTROL_GATES})")
     if near["flops"] < CONTROL_FLOPS or near["gates"] < CONTROL_GATES:
         faults[rule].append(f"{near['flops']} flops and {near['gates']} gates")
@@ -303,8 +322,13 @@ def main():
         print(f"spares: {cluster} at {x / dbu:.1f} {y / dbu:.1f} um has {close} control and AHB registers within "
               f"{CLUSTER_REACH:.0f} um")
 
+    # Check the used spares, moves and disconnects against the change list
+    if changes:
+        faults[ECO_RULE] = change_faults(changes, connections, spares)
+
     # Judge every rule
-    rules = RULES + [rule for rule in faults if rule not in RULES]
+    rules = RULES + ([ECO_RULE] if changes else [])
+    rules += [rule for rule in faults if rule not in rules]
     for rule in rules:
         print(f"spares: {rule}: {len(faults[rule])} fault{'' if len(faults[rule]) == 1 else 's'}")
         for fault in faults[rule][:SHOWN]:

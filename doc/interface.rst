@@ -148,10 +148,15 @@ stays set.
 
 busy = pending OR NOT idle_seen. Pending sets on an accepted command write
 and clears when the completion returns. idle_seen is the engine's idle level,
-taken through a two-flop synchronizer into a flop that either reset clears.
-That flop takes the level again on the edge on which the registers leave
-reset, and the idle level itself is 0 while the clk domain is in reset. Busy
-therefore reads 1 after either reset until the clk domain has been seen idle.
+taken through a two-flop synchronizer and one more flop into a flop that
+either reset clears. That flop takes the level again on the edge on which the
+registers leave reset, and the idle level itself is 0 while the clk domain is
+in reset. Busy therefore reads 1 after either reset until the clk domain has
+been seen idle. The idle level rises in clk on the edge that sends the
+completion, so idle is never seen before the completion of the operation that
+made the engine idle. A COMMAND accepted once busy reads 0 is therefore never
+taken as complete by an older operation's completion, also after ``hresetn``
+alone (release 1.2 on).
 tree_valid, large_rebuild and the rebuilt count change only with a completion
 and are cleared by either reset.
 

@@ -171,7 +171,7 @@ access rules.
    0x00     COMMAND  starts BUILD (1) or REFIT (2), reads the last accepted one
    0x04     RATIO    degrade ratio in sixteenths, reset 24
    0x08     COUNT    instance count N, 3 to 512, reset 512
-   0x0C     STATUS   busy, sticky flags, tree_valid, subtrees rebuilt
+   0x0C     STATUS   busy, sticky flags, tree_valid, large_rebuild, subtrees rebuilt
    0x10     ID       part number, revision and ``EVALUATOR_COUNT``
    =======  =======  ===========================================================
 
@@ -561,12 +561,18 @@ bounded by ``set_max_delay`` of 1.0 ns.
 
 * Command: a toggle from hclk to clk. COMMAND, RATIO and COUNT stay stable in
   hclk while pending is set, because writes to them are refused while busy.
-* Completion: a toggle from clk to hclk with {refused, tree_valid, rebuilt
-  count}, held stable until the next command.
+* Completion: a toggle from clk to hclk with {refused, tree_valid,
+  large_rebuild, rebuilt count}, held stable until the next command.
 * Engine idle: the clk-domain idle level to hclk. The idle flop in clk is
   cleared by ``rst_n``, and the flop that takes the synchronized level in hclk
   is cleared by either reset, so busy reads 1 after either reset until idle is
-  seen anew.
+  seen anew. From release 1.2 the idle level rises on the edge that flips the
+  completion toggle, and it passes one more hclk flop after its
+  synchronizer, so it always reaches the registers after that completion.
+  After ``hresetn`` alone, release 1.1 could see the engine idle one hclk edge
+  before the completion of the operation that was still running, and a
+  COMMAND written in that edge was accepted and then took the old completion
+  as its own (finding R2 of *Daleth-BVH design review*).
 * Resets: each reset is also synchronized into the other domain. Each toggle
   is reset in its own domain only, and the receiver ignores its toggle while
   either reset, or its copy, is asserted there. Clearing the hclk toggle on
@@ -630,8 +636,8 @@ whether its checks came on.
 *rst_n alone* resets the engine, the stores' control, the node stream and the
 update port, and abandons an operation in progress without a completion. The
 SRAM contents are kept, but tree_valid is cleared, so a REFIT is refused
-until the next BUILD. In hclk, pending, tree_valid and the rebuilt count are
-cleared and STATUS.engine_reset is set. Command writes are refused until the
+until the next BUILD. In hclk, pending, tree_valid, large_rebuild and the
+rebuilt count are cleared and STATUS.engine_reset is set. Command writes are refused until the
 clk domain is out of reset and seen idle.
 
 *hresetn alone* resets the registers (RATIO 24, COUNT 512, COMMAND 0, flags
@@ -671,7 +677,7 @@ hclk edges earlier.
    ``ahb_registers``, ``command_crossing``,     hclk side and the crossings
    ``completion_crossing``
    ``engine_control``                           operation sequencer, tree_valid, built_count,
-                                                idle
+                                                idle, large_rebuild
    ``update_port``                              update registers, instance writes
    ``instance_store``, ``node_store``,          bank select, client OR, registered reads
    ``link_store``, ``leaf_store``
@@ -838,15 +844,15 @@ of the spare inverters on its select serves as the spare multiplexer.
 
 .. table:: Spare clusters
 
-   ==========  =====  ===================================================  ==========
-   Cluster     Count  Cells                                                Flop clock
-   ==========  =====  ===================================================  ==========
-   base        47     2 INVx1, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1,      clk
+   ==========  =====  =====================================================  ==========
+   Cluster     Count  Cells                                                  Flop clock
+   ==========  =====  =====================================================  ==========
+   base        47     2 INVx1, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1,        clk
                       AO22x1, XOR2x1, BUFx2, one DFFHQNx1 and the tie cell
-   control     6      twice the gates and flops of a base cluster          clk
-   AHB         3      twice the gates and flops of a base cluster          hclk
-   revision    8      one tie cell of the other value than its bit's       none
-   ==========  =====  ===================================================  ==========
+   control     6      twice the gates and flops of a base cluster            clk
+   AHB         3      twice the gates and flops of a base cluster            hclk
+   revision    8      one tie cell of the other value than its bit's         none
+   ==========  =====  =====================================================  ==========
 
 Every spare is LVT, the block's main flavour. The base clusters stand on a
 grid of 26 x 23 um, six rows of eight points over the core, and each point is
@@ -927,6 +933,57 @@ the logic that the routing stage had repaired.
    hold buffers added after routing      none              1,642
    ====================================  ================  ================
 
+Release 1.2 metal-only ECO
+--------------------------
+
+Release 1.2 adds STATUS[5] (large_rebuild), keeps the engine's idle level in
+step with the completion (finding R2 of *Daleth-BVH design review*), and reads
+revision 0x12. The change is made in metal on the release 1.1 layout, as a
+fix after tape-out would be, so every base cell keeps its master and place.
+
+*Sources.* The frozen sources in ``rtl/``, ``tb/`` and ``model/`` stay as
+release 1.1 left them, and ``make base`` rebuilds the release 1.1 layout from
+them and checks its DEF against the checksum of run ``release11_signoff``.
+The release 1.2 changes to the RTL, the bench and the model are one patch,
+``eco/release12.patch``, which ``make sources`` applies to a copy under
+``build/release12/sources``. The ECO's change list names nets of the release
+1.1 netlist, which only the frozen sources rebuild, so those sources can't
+change in place. The patch keeps the functional change in one place that
+review, the bench and equivalence all read, and it needs nothing beyond the
+main branch of the repository. New test inputs go into ``tests/cases/``
+beside the frozen ones, since the bench reads them from there.
+
+*Logic.* The rebuild scheduler flags the subtree it builds when its depth
+limit is above ``SAH_DEPTH``, which the limit is exactly when the subtree's
+root holds more than 64 instances, in the states from SAH to LEAF_RECORDS.
+Outside those states the limit can still hold the value that a REFIT's start
+loads for N. ``engine_control`` ORs the flag into a sticky bit that the IDLE
+state clears, the completion crossing holds it with the bundle, and the AHB
+slave takes it with tree_valid and reads it as STATUS[5]. The engine's idle
+flop takes (state is IDLE) AND (next state is IDLE), so it rises on the edge
+that flips the completion toggle, and the idle level passes one more hclk
+flop after its synchronizer.
+
+*Netlist change.* ``eco/release12_changes.txt`` lists every spare that the
+change uses, with its function and the nets on its pins, and every load pin
+that moves. ``make eco`` applies it to the release 1.1 final database with
+``flow/metal_eco.tcl``. The script refuses a spare of another master, a pin
+left open and a net with two drivers, and it checks that no cell was added,
+moved, resized or replaced. It removes the wires of the nets whose pins
+changed, routes those nets again on the unchanged placement, and times the
+result. The engine flag's inverse runs about 75 um from the scheduler to the
+completion crossing, so a spare buffer halves that wire, and a second spare
+buffer pads the hold of the idle stage.
+
+*Test.* The four new state bits (the engine flag, the bundle bit, STATUS[5]
+and the idle stage) sit in spare flops, which are off the scan chains, and
+the chains keep their 8 x 1,234 flops. A scan test must treat those four
+flops as unknown. Capture through the read mux then masks ``hrdata[5]`` when
+STATUS is addressed, and the faults of the new gates are seen only through
+flops that scan can't load or unload, so they are left to the functional
+bench. The ``engine_idle`` flop is on a chain, so its new input gates are
+tested by scan.
+
 RTL freeze
 ==========
 
@@ -935,4 +992,7 @@ later change to the RTL needs a reason from a sign-off report, a review or a
 failing test, and its commit names that reason. Release 1.1 changed it for
 the findings E2 and E5 of *Daleth-BVH design review*: the revision bits come
 from tie cells, and the assertions' reset guards report whether their checks
-came on.
+came on. After release 1.1 the reset guards changed once more, in simulation
+only, so that a count left by a random start is no longer reported as edges
+held; synthesis gives the same netlist as before. Release 1.2 changes the RTL
+only through its patch, as the section above describes.

@@ -85,7 +85,13 @@
  
 --- a/rtl/daleth_bvh.sv
 +++ b/rtl/daleth_bvh.sv
-@@ -75,10 +75,12 @@
+@@ -70,15 +70,18 @@
+   logic [9:0] count;
+   logic       engine_idle;
+   logic       engine_idle_next;
++  logic       engine_idle_synchronized;
+   logic       engine_idle_hclk;
+   logic       complete;
    logic       complete_refused;
    logic       complete_tree_valid;
    logic [8:0] complete_rebuilt_count;
@@ -98,7 +104,7 @@
  
    // Sequencing
    logic       refit_start;
-@@ -89,6 +91,7 @@
+@@ -89,6 +92,7 @@
    logic       clear_degraded;
    logic       record_from_rebuild;
    logic [8:0] rebuilt_count;
@@ -106,7 +112,7 @@
    logic       degraded_valid;
    logic [8:0] degraded_slot;
  
-@@ -225,7 +228,8 @@
+@@ -225,7 +229,8 @@
      .completion_valid        (completion_valid),
      .completion_refused      (completion_refused),
      .completion_tree_valid   (completion_tree_valid),
@@ -116,7 +122,7 @@
    );
  
    // Crossings
-@@ -252,13 +256,15 @@
+@@ -252,21 +257,31 @@
      .complete_refused      (complete_refused),
      .complete_tree_valid   (complete_tree_valid),
      .complete_rebuilt_count(complete_rebuilt_count),
@@ -133,7 +139,24 @@
    );
  
    sync_bit u_idle_sync (
-@@ -283,6 +289,7 @@
+     .clk     (hclk),
+     .data_in (engine_idle),
+-    .data_out(engine_idle_hclk)
++    .data_out(engine_idle_synchronized)
+   );
+ 
++  // Delay the idle level one more hclk edge. It then reaches the registers
++  // after the completion that the engine sent with it, also when the
++  // toggle's first synchronizer flop resolves late, so a command written
++  // after hresetn alone can never take an older operation's completion.
++  always_ff @(posedge hclk) begin
++    engine_idle_hclk <= engine_idle_synchronized;
++  end
++
+   // Sequencer
+   engine_control u_engine_control (
+     .clk                   (clk),
+@@ -283,6 +298,7 @@
      .refit_done            (refit_done),
      .rebuild_done          (rebuild_done),
      .rebuilt_count         (rebuilt_count),
@@ -141,7 +164,7 @@
      .degraded_valid        (degraded_valid),
      .stream_empty          (stream_empty),
      .record_valid          (stream_record_valid),
-@@ -292,7 +299,8 @@
+@@ -292,7 +308,8 @@
      .complete              (complete),
      .complete_refused      (complete_refused),
      .complete_tree_valid   (complete_tree_valid),
@@ -151,7 +174,7 @@
    );
  
    // Update port
-@@ -456,6 +464,7 @@
+@@ -456,6 +473,7 @@
      .count         (count),
      .done          (rebuild_done),
      .rebuilt_count (rebuilt_count),
@@ -187,7 +210,17 @@
  
    // Count the stream drained once no record is stored, shown or being sent
    assign drained = stream_empty && !record_valid;
-@@ -161,10 +164,21 @@
+@@ -123,7 +126,8 @@
+       complete <= 1'b0;
+     end else begin
+       state <= state_next;
+-      engine_idle <= state_next == STATE_IDLE;
++      // Raise idle with the completion's toggle, not one edge ahead of it
++      engine_idle <= (state == STATE_IDLE) && (state_next == STATE_IDLE);
+       refit_start <= refit_starting;
+       clear_degraded <= refit_starting;
+       build_start <= (state == STATE_ACCEPT) && (state_next == STATE_REBUILD);
+@@ -161,10 +165,21 @@
      end
    end
  

@@ -1,7 +1,8 @@
 # Release 1.2 changes on the release 1.1 layout
 #
-# STATUS[5] large_rebuild and revision 0x12, in spare cells alone. Nets are named as in the release 1.1 netlist,
-# whose DEF the stage checks by its checksum before it starts. A flop's QN pin carries the inverse of its state.
+# STATUS[5] large_rebuild, the engine idle level in step with the completion, and revision 0x12, in spare cells
+# alone. Nets are named as in the release 1.1 netlist, whose DEF make base checks by its checksum first. A flop's
+# QN pin carries the inverse of its state.
 #
 # spare cell            function  pins
 
@@ -41,6 +42,20 @@ spare_b2_aoi21_0        aoi21     A1=net3506 A2=eco_status_large B=_030558_ Y=ec
 spare_b2_inv_1          inv       A=eco_read_bit5_n Y=eco_read_bit5
 move _065563_/A2 eco_read_bit5
 move _065563_/A3 eco_read_bit5
+
+# engine_control engine_idle: rises with the completion's toggle, one edge after the state enters IDLE
+# _046091_ is the release 1.1 next idle level (state_next is IDLE and no reset), _044539_ the state other than IDLE.
+spare_g36_inv_0         inv       A=_046091_ Y=eco_idle_next_n
+spare_g35_nor2_0        nor2      A=eco_idle_next_n B=_044539_ Y=eco_idle_next
+move u_engine_control.engine_idle$_DFF_P_/D eco_idle_next
+
+# One more hclk stage after the idle synchronizer, ahead of idle_seen
+# _045856_ is the synchronizer's output level, and _079210_ the gate in front of u_ahb_registers.idle_seen. The
+# spare buffer pads hold: without it the stage's D came 9.7 ps after the FF hold edge, the block's worst.
+spare_b2_buf_0          buf       A=_045856_ Y=eco_idle_level
+spare_b2_flop_1         flop      D=eco_idle_level QN=eco_idle_late_n
+spare_b2_inv_2          inv       A=eco_idle_late_n Y=eco_idle_late
+move _079210_/C eco_idle_late
 
 # Revision 0x11 to 0x12: bit 0 to 0, bit 1 to 1, each from the spare tie beside it
 # The read mux gates of ID bits 8 and 9 take the spare ties, and the release 1.1 ties keep their nets unloaded.

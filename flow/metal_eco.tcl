@@ -259,14 +259,28 @@ write_def $results_dir/$output.def
 # Time the changed routes
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 layout_report_slack $output
+# Report the worst setup and hold slack through each new gate, and across the new crossing, in every scene
+set report [open $reports_dir/${output}_new_paths.txt w]
+set header [format "%-22s %-7s %-11s %9s %9s" cell pin scene setup_ws hold_ws]
+puts $report $header
 foreach name [lsort [dict keys $used]] {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [dict get $used $name] ni {tielo tiehi}} {
-            set pin [get_pins $name/[[$iterm getMTerm] getName]]
-            report_checks -through $pin -path_delay max -format end -group_path_count 1
-            report_checks -through $pin -path_delay min -format end -group_path_count 1
+    if {[dict get $used $name] in {tielo tiehi}} continue
+    foreach iterm [[eco_inst $name] getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![$iterm isOutputSignal] && !([dict get $used $name] eq "flop" && $pin_name eq "D")} continue
+        set pin $name/$pin_name
+        foreach mode $layout_modes {
+            foreach corner $layout_corners {
+                set scene ${mode}_$corner
+                set setup [lindex [layout_end_slacks [list -scenes $scene -path_delay max -through [get_pins $pin] \
+                                                          -group_path_count 1]] 0]
+                set hold [lindex [layout_end_slacks [list -scenes $scene -path_delay min -through [get_pins $pin] \
+                                                         -group_path_count 1]] 0]
+                puts $report [format "%-22s %-7s %-11s %9s %9s" $name $pin_name $scene $setup $hold]
+            }
         }
     }
 }
+close $report
+puts "eco: slacks of the new paths in $reports_dir/${output}_new_paths.txt"
 puts "eco: done in [expr {[clock seconds] - $start_time}] s"

@@ -14,9 +14,36 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 puts "pictures: reading $results_dir/6_final.def"
 read_def $results_dir/6_final.def
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the spares that a metal-only ECO uses, from the first word of each spare line of its change list
+set used_spares {}
+set used_marks {}
+if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
+    set changes [open $::env(ECO_CHANGES)]
+    while {[gets $changes line] >= 0} {
+        set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
+        if {[llength $words] == 0 || [lindex $words 0] in {move disconnect}} continue
+        set inst [$block findInst [lindex $words 0]]
+        if {$inst eq "NULL"} {
+            error "pictures: $::env(ECO_CHANGES) uses [lindex $words 0], which the layout lacks"
+        }
+        lappend used_spares [$inst getName]
+        set box [$inst getBBox]
+        lappend used_marks [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    close $changes
+    puts "pictures: [llength $used_spares] spares used by $::env(ECO_CHANGES)"
+}
 
 # Draw the layout, without fill and tap cells and without the supply grid, which would hide the rest
-# The viewer renders only from within its own event loop.
+# The viewer renders only from within its own event loop. A used spare is a pixel or two wide at this size, so a
+# ring is drawn over each one, in white because the lower metals are green, and the picture takes in a legend below
+# the die.
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
 set layout_picture {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
@@ -27,8 +54,25 @@ set layout_picture {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width $width $results_dir/6_final.png
-    save_image -width 600 $results_dir/6_final_small.png
+    if {[llength $used_spares] == 0} {
+        save_image -width $width $results_dir/6_final.png
+        save_image -width 600 $results_dir/6_final_small.png
+    } else {
+        gui::set_display_controls "Misc/Labels" visible true
+        foreach name $used_spares {
+            gui::highlight_inst $name 0
+        }
+        foreach mark $used_marks {
+            lassign $mark x y
+            gui::add_label $x $y "O" center white 20
+        }
+        gui::add_label 0 -5 "O  [llength $used_spares] spares used by the ECO" "left center" white 14
+        set area [list -2 -10 [expr {$die_width + 2}] [expr {$die_height + 2}]]
+        save_image -area $area -width $width $results_dir/6_final.png
+        save_image -area $area -width 600 $results_dir/6_final_small.png
+        gui::clear_highlights -1
+        gui::clear_labels
+    }
 }
 gui::show $layout_picture false
 puts "pictures: wrote $results_dir/6_final.png"
@@ -60,7 +104,6 @@ puts "pictures: wrote $results_dir/6_final_congestion.png"
 
 # Sort the cells for the floorplan picture
 # Slice registers are found by the placement's own name patterns, and each macro's role by its instance name.
-set dbu [$block getDbUnitsPerMicron]
 set slice_registers {}
 set spare_cells {}
 set other_cells {}
@@ -91,6 +134,8 @@ foreach inst [$block getInsts] {
     }
     if {$slice} {
         lappend slice_registers [$inst getName]
+    } elseif {[$inst getName] in $used_spares} {
+        continue
     } elseif {[string match spare_* $name]} {
         lappend spare_cells [$inst getName]
     } else {
@@ -131,13 +176,21 @@ foreach {side label pattern offset} $port_groups {
     lappend port_marks [list $side $label $low $high $offset]
 }
 
+# Set the legend, with the used spares apart from the free ones after an ECO
+if {[llength $used_spares] == 0} {
+    set legend {
+        0 "standard cells" "#5070ff" 45 "slice registers" yellow 90 "spare cells" red
+        125 "port groups, span in um" cyan
+    }
+} else {
+    set legend [list 0 "standard cells" "#5070ff" 38 "slice registers" yellow 75 "free spares" red \
+        107 "[llength $used_spares] used by the ECO" "#00ff00" 156 "port groups, span in um" cyan]
+}
+
 # Draw the floorplan without wires
 # Macros keep their outline and get their role as a label. The viewer draws no cell that is smaller than a pixel
 # unless it is highlighted, so the other cells are highlighted too, in a colour of their own. Rulers outside the
 # die mark each port group, with its span in um.
-set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
 set floorplan_picture {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
@@ -153,6 +206,13 @@ set floorplan_picture {
     }
     foreach name $spare_cells {
         gui::highlight_inst $name 4
+    }
+    foreach name $used_spares {
+        gui::highlight_inst $name 0
+    }
+    foreach mark $used_marks {
+        lassign $mark x y
+        gui::add_label $x $y "O" center "#00ff00" 12
     }
     foreach label $macro_labels {
         set lines [lassign $label x y]
@@ -172,10 +232,9 @@ set floorplan_picture {
             gui::add_ruler $x $low $x $high $label
         }
     }
-    gui::add_label 0 -6 "standard cells" "left center" "#5070ff" 11
-    gui::add_label 45 -6 "slice registers" "left center" yellow 11
-    gui::add_label 90 -6 "spare cells" "left center" red 11
-    gui::add_label 125 -6 "port groups, span in um" "left center" cyan 11
+    foreach {x text colour} $legend {
+        gui::add_label $x -6 $text "left center" $colour 11
+    }
     save_image -area [list -36 -11 [expr {$die_width + 4}] [expr {$die_height + 16}]] -width 800 \
         $results_dir/6_final_floorplan.png
 }

@@ -5,7 +5,7 @@ import csv
 import math
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
@@ -25,6 +25,11 @@ GATES = {
 }
 FLOP = "DFFHQNx1_ASAP7_75t_L"
 TIE = "TIELOx1_ASAP7_75t_L"
+TIES = ("TIEHIx1_ASAP7_75t_L", TIE)
+
+# Master of each function that a change list may give a spare
+FUNCTIONS = {kind: master for kind, (master, _) in GATES.items()}
+FUNCTIONS.update({"flop": FLOP, "tielo": TIE, "tiehi": TIES[0]})
 
 # Cluster types by name letter, with their copies of the set and their clock port
 CLUSTER_TYPES = {"g": ("base", 1, "clk"), "c": ("control", 2, "clk"), "b": ("AHB", 2, "hclk")}
@@ -38,6 +43,8 @@ REGISTERS = ("DFF", "SDF")
 CLOCK_GATES = ("ICG",)
 CLOCK_PASS = ("BUF", "HB", "INV", "CKINV", "CKBUF")
 COLUMNS = ["instance", "master", "kind", "cluster", "clock", "x_um", "y_um", "nearest_register", "distance_um"]
+ECO_COLUMNS = ["use", "eco_function", "eco_nets"]
+USE_TYPES = list(GATES) + ["flop on clk", "flop on hclk", "tie", "revision tie"]
 
 
 # Name what a spare is, from its name alone
@@ -207,11 +214,148 @@ def revision_ties(design):
     return ties
 
 
+# Type of a spare in the free and used counts, with the flops split by clock
+def use_type(spare):
+    if spare["kind"] == "flop":
+        clock = spare["clock"] or next(port for kind, _, port in CLUSTER_TYPES.values() if kind == spare["type"])
+        return f"flop on {clock}"
+    return spare["kind"].replace("_", " ")
+
+
+def split_pin(reference):
+    inst, _, pin = reference.rpartition("/")
+    return inst, pin
+
+
+# Spare lines, moves and disconnects of a change list
+def read_changes(path):
+    changes = {"spares": {}, "moves": [], "disconnects": []}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        where = f"{path} line {number}"
+        if words[0] == "move":
+            if len(words) != 3 or "/" not in words[1]:
+                raise DesignFileError(f"{where}: a move takes INSTANCE/PIN and a net")
+            changes["moves"].append((*split_pin(words[1]), words[2]))
+        elif words[0] == "disconnect":
+            if len(words) != 2 or "/" not in words[1]:
+                raise DesignFileError(f"{where}: a disconnect takes INSTANCE/PIN")
+            changes["disconnects"].append(split_pin(words[1]))
+        else:
+            if len(words) < 3 or words[1] not in FUNCTIONS:
+                raise DesignFileError(f"{where}: a spare line takes SPARE FUNCTION PIN=NET..., with a function "
+                                      f"out of {', '.join(FUNCTIONS)}")
+            name, function, *words = words
+            if name in changes["spares"]:
+                raise DesignFileError(f"{where}: {name} is used twice")
+            pins = {}
+            for word in words:
+                pin, equals, net = word.partition("=")
+                if not (pin and equals and net) or pin in pins:
+                    raise DesignFileError(f"{where}: '{word}' is no PIN=NET of its own")
+                pins[pin] = net
+            changes["spares"][name] = {"function": function, "pins": pins}
+    if not changes["spares"]:
+        raise DesignFileError(f"{path} uses no spare cell")
+    return changes
+
+
+# Net of a change list reference: a layout net, a new eco_* net, or @INSTANCE/PIN for the net on that pin
+def named_net(reference, connections):
+    if not reference.startswith("@"):
+        if reference not in connections.design["nets"]:
+            return None, f"no net {reference} in the layout"
+        return reference, reference
+    inst, pin = split_pin(reference[1:])
+    if inst not in connections.design["components"]:
+        return None, f"no instance {inst} in the layout"
+    net = connections.pin_net.get((inst, pin))
+    if net is None:
+        return None, f"{inst}/{pin} is on no net"
+    return net, f"{net}, the net of {inst}/{pin}"
+
+
+# Compare the layout with a change list
+def change_faults(changes, connections, spares):
+    design, masters = connections.design, connections.masters
+    faults = []
+    for name, use in changes["spares"].items():
+        if name not in spares:
+            faults.append(f"{name} is not a spare cell of the layout")
+            continue
+        master = spares[name]["master"]
+        if master != FUNCTIONS[use["function"]]:
+            faults.append(f"{name} is a {master}, not a {use['function']}")
+            continue
+        pins = masters[master]["pins"]
+
+        # Check each named pin on its net
+        for pin, reference in use["pins"].items():
+            if pin not in pins:
+                faults.append(f"{name} has no pin {pin}")
+                continue
+            wanted, description = named_net(reference, connections)
+            net = connections.pin_net.get((name, pin))
+            if wanted is None:
+                faults.append(f"{name} {pin}: {description}")
+                continue
+            if net != wanted:
+                faults.append(f"{name} {pin} is on {net or 'no net'}, not on {description}")
+                continue
+            drivers = connections.drivers.get(net, [])
+            if pins[pin]["direction"] == "OUTPUT":
+                ties = [inst for inst, _ in drivers
+                        if inst not in ("PIN", name) and connections.master(inst) in TIES]
+                loads = [member for member in design["nets"][net] if member not in drivers]
+                if ties:
+                    faults.append(f"{name} {pin} is on {net}, the tie net of {ties[0]}")
+                elif drivers != [(name, pin)]:
+                    faults.append(f"{name} {pin} shares {net} with {len(drivers) - 1} other drivers")
+                elif not loads:
+                    faults.append(f"{name} {pin} drives nothing on {net}")
+            elif len(drivers) != 1:
+                faults.append(f"{name} {pin} is on {net}, which has {len(drivers)} drivers")
+
+        # Check that the other pins keep their tie or stay open
+        for pin, info in pins.items():
+            if pin in use["pins"] or pin == "CLK" or info["use"] != "SIGNAL":
+                continue
+            net = connections.pin_net.get((name, pin))
+            drivers = connections.drivers.get(net, [])
+            if info["direction"] == "INPUT":
+                if net is None or not drivers or any(inst == "PIN" or connections.master(inst) not in TIES
+                                                     for inst, _ in drivers):
+                    faults.append(f"{name} {pin} is left out of the change list but is not tied")
+            elif net is not None and len(design["nets"][net]) > 1:
+                faults.append(f"{name} {pin} is left out of the change list but drives {net}")
+
+    # Check the moves and disconnects
+    for inst, pin, reference in changes["moves"]:
+        wanted, description = named_net(reference, connections)
+        net = connections.pin_net.get((inst, pin))
+        if inst not in design["components"]:
+            faults.append(f"no instance {inst} to move {pin} of")
+        elif wanted is None:
+            faults.append(f"move of {inst} {pin}: {description}")
+        elif net != wanted:
+            faults.append(f"{inst} {pin} is on {net or 'no net'}, not on {description}")
+    for inst, pin in changes["disconnects"]:
+        net = connections.pin_net.get((inst, pin))
+        if inst not in design["components"]:
+            faults.append(f"no instance {inst} to disconnect {pin} of")
+        elif net is not None:
+            faults.append(f"{inst} {pin} is still on {net}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the spare cell map of a layout.")
     parser.add_argument("--def", dest="design", required=True, type=Path, help="final DEF")
     parser.add_argument("--output", required=True, type=Path, help="spare map to write (CSV)")
     parser.add_argument("--lef", nargs="+", help="cell and macro LEFs (default: CELL_LEFS and MACRO_LEFS)")
+    parser.add_argument("--changes", type=Path, help="change list of a metal-only ECO, to mark the spares it uses")
     arguments = parser.parse_args()
 
     # Read the views
@@ -225,6 +369,7 @@ def main():
         if not spares:
             raise DesignFileError("no spare cells")
         registers = Nearest(registers_of(design, masters, dbu), 10 * dbu)
+        changes = read_changes(arguments.changes) if arguments.changes else None
     except (OSError, DesignFileError) as error:
         sys.exit(f"spare_map: can't map the spares: {error}")
     flops = sum(1 for spare in spares.values() if spare["kind"] == "flop")
@@ -234,17 +379,49 @@ def main():
         if spare["clock_fault"]:
             print(f"spare_map: no clock port for {name}: {spare['clock_fault']}")
 
+    # Check the layout against the change list, and write no map unless they agree
+    header = [f"# generated by flow/spare_map.py from {arguments.design.name}, do not edit"]
+    used = {}
+    if changes:
+        used = changes["spares"]
+        moves, disconnects = len(changes["moves"]), len(changes["disconnects"])
+        print(f"spare_map: {arguments.changes} uses {len(used)} spares, with {moves} move{'' if moves == 1 else 's'} "
+              f"and {disconnects} disconnect{'' if disconnects == 1 else 's'}", flush=True)
+        faults = change_faults(changes, connections, spares)
+        for fault in faults:
+            print(f"spare_map:   {fault}")
+        if faults:
+            print(f"spare_map: the layout differs from {arguments.changes} in {len(faults)} "
+                  f"connection{'' if len(faults) == 1 else 's'}, no map written FAIL")
+            return 1
+
+        # Count what is left free and what is used, by type
+        free_count = Counter(use_type(spare) for name, spare in spares.items() if name not in used)
+        used_count = Counter(use_type(spares[name]) for name in used)
+        header.append(f"# change list {arguments.changes.name}: {len(used)} spares used, "
+                      f"{len(spares) - len(used)} free")
+        for label, count in (("free", free_count), ("used", used_count)):
+            line = ", ".join(f"{kind} {count[kind]}" for kind in USE_TYPES)
+            header.append(f"# {label}: {line}")
+            print(f"spare_map: {label}: {line}")
+
     # Write one row a spare, centers in um
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     with open(arguments.output, "w", newline="") as output:
-        output.write(f"# generated by flow/spare_map.py from {arguments.design.name}, do not edit\n")
+        output.write("\n".join(header) + "\n")
         writer = csv.writer(output)
-        writer.writerow(COLUMNS)
+        writer.writerow(COLUMNS + (ECO_COLUMNS if changes else []))
         for name, spare in spares.items():
             x, y = spare["center"]
             register, distance = registers.find(x, y)
-            writer.writerow([name, spare["master"], spare["kind"], spare["cluster"], spare["clock"] or "",
-                             f"{x / dbu:.3f}", f"{y / dbu:.3f}", register, f"{distance / dbu:.3f}"])
+            row = [name, spare["master"], spare["kind"], spare["cluster"], spare["clock"] or "",
+                   f"{x / dbu:.3f}", f"{y / dbu:.3f}", register, f"{distance / dbu:.3f}"]
+            if changes and name in used:
+                nets = ";".join(f"{pin}={connections.pin_net[(name, pin)]}" for pin in used[name]["pins"])
+                row += ["used", used[name]["function"], nets]
+            elif changes:
+                row += ["free", "", ""]
+            writer.writerow(row)
     print(f"spare_map: wrote {len(spares)} rows to {arguments.output}")
     return 0
 
