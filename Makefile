@@ -143,7 +143,8 @@ $(STAMPS)/synth.sha: $(SOURCES)/design.json
 eco: $(RESULTS)/5_eco.odb
 
 $(STAMPS)/metal_eco.sha: base FORCE
-	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt $(ECO_CHANGES) $(METAL_ECO_SCRIPTS) \
+	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt $(BASE)/2_floorplan_pins.tcl \
+		$(BASE)/2_floorplan_geometry.tcl $(ECO_CHANGES) $(METAL_ECO_SCRIPTS) \
 		$(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
 .PHONY: base sources
@@ -224,6 +225,7 @@ endif
 
 # Project checks
 CHECKS := $(BUILD)/checks
+
 SCAN_NETLIST := $(CHECKS)/scan_shift/3_place.v
 
 ifeq ($(RELEASE),1.1)
@@ -237,7 +239,7 @@ check-scan: $(SCAN_NETLIST)
 endif
 
 check-reset: $(RESULTS)/1_synth.v
-	python3 checks/reset_x.py --netlist $< --simulate "$(SIMULATE)"
+	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $< --simulate "$(SIMULATE)"
 
 check-slvt: $(RESULTS)/6_final.def
 	python3 checks/slvt_share.py $<
@@ -245,8 +247,8 @@ check-slvt: $(RESULTS)/6_final.def
 check-slices: $(RESULTS)/6_final.def
 	python3 checks/slice_slots.py --slots $(RESULTS)/3_place_slots.txt $<
 
-check-sweep-latency:
-	python3 checks/sweep_latency.py --simulate "$(SIMULATE)"
+check-sweep-latency: $(DESIGN_FILE)
+	python3 checks/sweep_latency.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
 ifeq ($(RELEASE),1.1)
 check-utilization: $(RESULTS)/2_floorplan.odb
@@ -282,12 +284,13 @@ READBACK := $(RESULTS)/readback
 HANDOFF_COMMIT ?=
 HANDOFF_RUN ?=
 HANDOFF_SOURCES := $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds \
-	$(RESULTS)/6_final_spares.csv flow/slice_place.tcl flow/handoff.py
+	$(RESULTS)/6_final_spares.csv flow/slice_place.tcl flow/handoff.py $(RELEASE_CHANGES)
 export HANDOFF_DIR := $(HANDOFF)
 export READBACK_DIR := $(READBACK)
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_SOURCES)
 	python3 flow/handoff.py --results $(RESULTS) --output $(HANDOFF) --top $(DESIGN_TOP) \
+		$(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES)) \
 		$(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
 
 handoff: $(HANDOFF)/MANIFEST.txt

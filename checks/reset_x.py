@@ -15,10 +15,10 @@ BENCH = CHECKS / "reset_x_tb.sv"
 TOP = "reset_x_tb"
 
 
-def rtl_files(sources):
+def rtl_files(sources, design_file):
     if sources:
         return [Path(source) for source in sources]
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / design_file).read_text())
     return [ROOT / name for name in design["files"]] + sorted((ROOT / "sim").glob("*.sv"))
 
 
@@ -68,13 +68,14 @@ def main():
     parser.add_argument("--rtl", nargs="+", help="sources instead of the design's own")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "reset_x")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each run")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json", help="design file of the release")
     arguments = parser.parse_args()
     if not arguments.simulate:
         sys.exit("reset_x: no simulator command: give --simulate or set SIMULATE FAIL")
 
     # Simulate the RTL, then the netlist
     outcomes = []
-    outcome, passed = run("rtl", rtl_files(arguments.rtl), False, arguments.simulate, arguments.work,
+    outcome, passed = run("rtl", rtl_files(arguments.rtl, arguments.design), False, arguments.simulate, arguments.work,
                           arguments.timeout)
     outcomes.append(("rtl", outcome, passed))
     if arguments.netlist:

@@ -572,7 +572,7 @@ bounded by ``set_max_delay`` of 1.0 ns.
   After ``hresetn`` alone, release 1.1 could see the engine idle one hclk edge
   before the completion of the operation that was still running, and a
   COMMAND written in that edge was accepted and then took the old completion
-  as its own (finding R2 of *Daleth-BVH design review*).
+  as its own (finding M2 of *Daleth-BVH design review*).
 * Resets: each reset is also synchronized into the other domain. Each toggle
   is reset in its own domain only, and the receiver ignores its toggle while
   either reset, or its copy, is asserted there. Clearing the hclk toggle on
@@ -937,7 +937,7 @@ Release 1.2 metal-only ECO
 --------------------------
 
 Release 1.2 adds STATUS[5] (large_rebuild), keeps the engine's idle level in
-step with the completion (finding R2 of *Daleth-BVH design review*), and reads
+step with the completion (finding M2 of *Daleth-BVH design review*), and reads
 revision 0x12. The change is made in metal on the release 1.1 layout, as a
 fix after tape-out would be, so every base cell keeps its master and place.
 

@@ -21,7 +21,7 @@ VIEWS = [
     ("{top}_func.sdc", "6_final_func.sdc", "functional mode constraints as the layout resolved them"),
     ("{top}_shift.sdc", "6_final_shift.sdc", "scan shift mode constraints as the layout resolved them"),
     ("{top}_model.sdc", "6_final_model.sdc", "constraints the timing models were written from"),
-    ("{top}_spares.csv", "6_final_spares.csv", "spare map: cell, master, place and nearest register"),
+    ("{top}_spares.csv", "6_final_spares.csv", "spare map: cell, master, place, nearest register, used or free"),
 ]
 
 # Slice placement, with the floorplan that fixes its slot grid
@@ -53,7 +53,7 @@ def checkout_commit():
 
 # Name the last commit that changed what the layout is built from, since each stage is redone only when the
 # content of its inputs changes
-LAYOUT_SOURCES = ["design.json", "rtl", "constraints", "flow", "tools/synth.tcl", "tools/tools.mk", "Makefile",
+LAYOUT_SOURCES = ["design.json", "rtl", "eco", "constraints", "flow", "tools/synth.tcl", "tools/tools.mk", "Makefile",
                   ":(exclude)flow/handoff.py", ":(exclude)flow/readback_*", ":(exclude)flow/bench.py",
                   ":(exclude)flow/ci.py", ":(exclude)flow/check_*"]
 
@@ -74,6 +74,7 @@ def main():
     parser.add_argument("--top", default="daleth_bvh")
     parser.add_argument("--commit", default="", help="commit the views were built from (default: the checkout's)")
     parser.add_argument("--run", default="", help="name of the run that built the views")
+    parser.add_argument("--changes", type=pathlib.Path, help="change list of a metal-only ECO that the views carry")
     arguments = parser.parse_args()
 
     here = checkout_commit() or arguments.commit
@@ -86,6 +87,9 @@ def main():
     entries = []
     for name, source, description in VIEWS:
         entries.append((name.format(top=arguments.top), arguments.results / source, built, description))
+    if arguments.changes:
+        entries.append((f"{arguments.top}_eco_changes.txt", arguments.changes, here,
+                        "metal-only ECO: each spare cell used, its function and the nets it takes"))
     for name, origin, source, description in SLICE:
         if origin == "checkout":
             entries.append((name, pathlib.Path(source), here, description))

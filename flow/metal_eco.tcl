@@ -252,6 +252,11 @@ set slots_file [file join [file dirname $source_database] 3_place_slots.txt]
 slice_check_slots $block $slots_file
 file copy -force $slots_file $results_dir/3_place_slots.txt
 
+# Carry the start's pin and floorplan scripts, which the hand-off gives with the slice placement
+foreach name {2_floorplan_pins.tcl 2_floorplan_geometry.tcl} {
+    file copy -force [file join [file dirname $source_database] $name] $results_dir/$name
+}
+
 # Write the changed stage
 write_db $results_dir/$output.odb
 write_def $results_dir/$output.def
