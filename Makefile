@@ -319,11 +319,11 @@ readback: $(READBACK)/lef.txt $(foreach corner,slow fast,$(READBACK)/flat_$(corn
 .PHONY: handoff readback
 
 # Bench and test cases
-bench:
-	python3 flow/bench.py
+bench: $(DESIGN_FILE)
+	python3 flow/bench.py --design $(DESIGN_FILE) --build $(RESULTS)/bench
 
-cases:
-	python3 model/gen_cases.py tests/cases
+cases: $(DESIGN_FILE)
+	python3 $(dir $(DESIGN_FILE))model/gen_cases.py $(if $(SOURCES),tests/cases/release12,tests/cases)
 
 .PHONY: bench cases
 

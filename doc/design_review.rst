@@ -332,6 +332,89 @@ production hard macro after tape-out (E1 to E5). Its runs are recorded in
        guard reports whether its checks came on.
      - ``test=reset_both`` (10 ns phase first)
 
+Release 1.2 is a metal-only ECO on the release 1.1 layout (*Daleth-BVH
+specification*, section Release 1.2 metal-only ECO). Before the ECO, its RTL
+change was read for faults at the limits, on errors and across mode changes
+(M1 to M3). The rows E6 to E9 are findings on release 1.1 that this release
+answers. Its runs are recorded in ``runs/release12_signoff.rst``.
+
+.. list-table:: Findings of the release 1.2 review
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The sign-off crossings check of the 1.2 netlist fails with an unlisted
+       crossing, the held large_rebuild bit to its hclk register, because the
+       entry of the completion bundle names only refused, tree_valid and the
+       rebuilt count.
+     - medium
+     - The bundle's entry names the spare flops that hold the bit in the
+       layout, ``spare_g44_flop_0`` to ``spare_b2_flop_0``. It covers 12
+       crossings.
+     - sign-off crossings, run ``release12_signoff``
+   * - M2
+     - ``hresetn`` alone during a BUILD of N = 65, then a COMMAND written
+       without a STATUS read. The engine's idle level leads the completion
+       toggle by one clk edge, and both cross in three hclk stages, so busy
+       can read 0 one hclk edge before the old completion arrives. The write
+       is accepted and takes that completion as its own: STATUS reads
+       0x0001002C where a refused REFIT must read 0x0000000E. Release 1.1
+       has the same race. It failed in 11 of 12 seeds.
+     - medium
+     - The idle flop rises with the toggle, on (state is IDLE) AND (next
+       state is IDLE), and the idle level passes one more hclk flop, so it
+       reaches the registers after the completion. In metal: an inverter, a
+       NOR2, a spare hclk flop, an inverter and a hold buffer.
+     - ``test=reset_ahb``: ``hresetn`` in a large BUILD, then COMMAND
+       written back to back as soon as busy can clear. It fails with both
+       parts of the fix undone. Each part alone passes it, because the bench
+       has no late-resolving synchronizer; the late case rests on the
+       crossing review.
+   * - M3
+     - The interface and specification give STATUS[5] as reserved, ID as
+       0xDB7E_1103 and the completion bundle without the new bit, so a bench
+       written from them fails every run on the 1.2 RTL.
+     - medium
+     - *Daleth-BVH interface* (Registers, Refusals, Resets) and the
+       specification (Crossings, Resets, Units, Release 1.2) give the bit,
+       its clearing and ID 0xDB7E_1203.
+     - every bench run, which checks STATUS[5] at each completion and reset
+   * - E6
+     - The README names a tag ``release-1.0``, but the repository handed
+       over carries only its main branch, so no reader gets the tag.
+     - low
+     - The README's release table names each release by the commit of its
+       layout sources, its run and its ID value.
+     - README, release table
+   * - E7
+     - The metal trial of release 1.1 changed the revision in layout alone
+       and was never simulated or proved.
+     - medium
+     - The release 1.2 ECO netlist is proved equal to the synthesized 1.2
+       RTL and runs the whole bench at gate level from random starts.
+     - sign-off equiv and gatesim, run ``release12_signoff``
+   * - E8
+     - From a random start a reset guard's two-state count can begin at 7
+       and report "held 7 of the 5 edges".
+     - low
+     - A count above the guard's on value restarts at 1 on the first reset
+       edge, and a release that counted no edge says so. The guards are
+       simulation only: the synthesized netlist is the same file as before
+       (SHA-256 ab0bf399), so the release 1.1 layout is unchanged.
+     - ``make base``, whose DEF matches the release 1.1 checksum
+   * - E9
+     - The post-route hold pass of release 1.1 added 1,642 buffers, about
+       96 um2, which also lift paths that already lay between 10 and 15 ps.
+     - low
+     - None in release 1.2, which changes no base cell. An all-layer
+       release can repair to the 10 ps margin alone.
+     - open
+
 The platform's fakeram simulation models OR a write into the old word, and the
 fakeregfile model's pins match neither its LEF nor its Liberty. This is no
 fault of the plan. The SRAM wrappers use the project's own models with the
