@@ -5,13 +5,13 @@ daleth_bvh,bench_refit_cycles,1056
 daleth_bvh,cell_area_um2,7820.95
 daleth_bvh,core_area_um2,28889.8
 daleth_bvh,die_area_um2,30407.3
-daleth_bvh,excepted_endpoints,104
+daleth_bvh,excepted_endpoints,106
 daleth_bvh,exceptions,12
 daleth_bvh,hold_slack_ns,0.011277
 daleth_bvh,max_delays_ns,1
 daleth_bvh,period_ns,1
-daleth_bvh,power_mw,63.7375
+daleth_bvh,power_mw,63.6831
 daleth_bvh,setup_slack_ns,0.044647
-daleth_bvh,synth_cells,43260
-daleth_bvh,timed_endpoints,41553
-daleth_bvh,wire_length_um,385793
+daleth_bvh,synth_cells,43361
+daleth_bvh,timed_endpoints,41561
+daleth_bvh,wire_length_um,386073
