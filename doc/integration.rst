@@ -16,7 +16,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the final layout if it is out of date and gathers the
-views under ``build/daleth_bvh/handoff/``. ``MANIFEST.txt`` in that folder
+views under ``build/release12/handoff/``. ``MANIFEST.txt`` in that folder
 lists each file with its SHA-256 checksum, the commit and run that built it,
 and the time it was written. None of the views is committed, because each is
 rebuilt from the committed sources.
@@ -40,7 +40,9 @@ rebuilt from the committed sources.
    ``daleth_bvh_model.sdc``           functional constraints without port drivers, from which
                                       the timing models were written
    ``daleth_bvh_spares.csv``          spare map: each spare cell's master, kind, cluster, clock,
-                                      place and nearest register
+                                      place and nearest register, whether the release uses it,
+                                      and the nets of a used one
+   ``daleth_bvh_eco_changes.txt``     the change list of release 1.2's metal-only ECO
    ``slice/slice_place.tcl``          slice register placement and its slot check
    ``slice/slots.txt``                slot of each slice register in this layout
    ``slice/floorplan_pins.tcl``,      pin and macro placement that fix the slot grid
@@ -251,34 +253,58 @@ matches no register or the free rows are too few.
 Spare cells and metal-only ECOs
 ===============================
 
-Release 1.1 is a base for metal-only ECOs. ``daleth_bvh_spares.csv`` lists
-every spare cell with its master, its cluster, the clock of a spare flop, its
-center in um and the nearest register of the block. *Daleth-BVH
-specification*, section Spare cells, gives the clusters and their mix. To use
-a spare, you take its inputs off the cluster's tie net (``spare_<cluster>_tie_low``),
-connect them and its output to the logic being changed, and route the changed
-nets on M1 to M7. The base layers, every cell and every place stay as they
-are, so the sign-off command's ``[frozen]`` table can keep ``base_layers`` for
-the ECO. A spare flop already hangs on its clock tree, ``clk`` or ``hclk`` as
-the map says, and is off the scan chains, so a flop that the ECO uses is left
-out of scan. The kit has no MUX2 cell, so a multiplexer is an AO22 with one of
-the cluster's inverters on the select.
+Release 1.2 is release 1.1 with a metal-only ECO, and is a base for further
+ones. ``daleth_bvh_spares.csv`` lists every spare cell with its master, its
+cluster, the clock of a spare flop, its center in um, the nearest register of
+the block, and whether release 1.2 uses it. Its header counts the spares left
+by type. *Daleth-BVH specification*, section Spare cells, gives the clusters
+and their mix. To use a spare, you take its inputs off the cluster's tie net
+(``spare_<cluster>_tie_low``), connect them and its output to the logic being
+changed, and route the changed nets on M1 to M7. The base layers, every cell
+and every place stay as they are, so the sign-off command's ``[frozen]`` table
+can keep ``base_layers`` for the ECO. A spare flop already hangs on its clock
+tree, ``clk`` or ``hclk`` as the map says, and is off the scan chains, so a
+flop that the ECO uses is left out of scan. The kit has no MUX2 cell, so a
+multiplexer is an AO22 with one of the cluster's inverters on the select.
+Every spare and its tie net is dont_touch in the database, so the ECO script
+must clear that on the cells and nets it rewires and set it again.
 
-ID reads 0xDB7E_1103 in release 1.1. Each bit of the revision field, ID[15:8],
-comes from a tie cell ``u_ahb_registers.g_revision[N].u_tie.g_cell.u_cell``,
-and a tie cell of the other value, ``spare_revision_N``, stands beside it. To
-change the revision in metal, you move each changed bit's net from its tie
-cell to the spare beside it. Every spare and revision tie is dont_touch in
-the database, so the ECO script must clear that on the cells it rewires and
-set it again. Run ``metal_trial`` of ``runs/release11_signoff.rst`` changed
-the revision to 0x12 this way and passed the sign-off command's frozen check
-with ``base_layers`` kept.
+.. table:: Spares after release 1.2, from its spare map
+
+   ==========================  ======  ====
+   Kind                        Free    Used
+   ==========================  ======  ====
+   INVx1                       125     5
+   NAND2x1                     126     4
+   NOR2x1                      125     5
+   AOI21x1                     63      2
+   OAI21x1                     65      0
+   AO22x1                      62      3
+   XOR2x1                      65      0
+   BUFx2                       63      2
+   DFFHQNx1 on ``clk``         57      2
+   DFFHQNx1 on ``hclk``        4       2
+   revision tie                6       2
+   ==========================  ======  ====
+
+Every register lies within 20.8 um of a free spare flop, and every hclk
+register within 24.1 um of a free hclk spare flop. Two of the six hclk spare
+flops are left, both in the AHB cluster beside the read mux at the west edge.
+
+ID reads 0xDB7E_1203 in release 1.2, and STATUS[5] is the new
+``large_rebuild`` bit (*Daleth-BVH interface*, section Registers). Each bit of
+the revision field, ID[15:8], comes from a tie cell
+``u_ahb_registers.g_revision[N].u_tie.g_cell.u_cell``, with a tie cell of the
+other value, ``spare_revision_N``, beside it. Release 1.2 moved bits 0 and 1
+to their spares. A later revision can move the other six the same way, and
+bits 0 and 1 back to their release 1.1 ties, whose nets stay in place
+unloaded.
 
 Figures of the layout
 =====================
 
-All figures come from the views of the run ``release11_signoff`` (release
-1.1, layout of commit 7e86952): the mean register arrivals from its final stage's clock report, the
+All figures come from the views of the run ``release12_signoff`` (release
+1.2): the mean register arrivals from its final stage's clock report, the
 slack and the drop from the sign-off command, and the sinks and reset bounds
 from ``make readback`` on its views. Figures that rest on the SRAMs'
 typical-only views are estimates, as marked.
@@ -289,14 +315,14 @@ typical-only views are estimates, as marked.
    Figure                                          SS                   FF
    ==============================================  ===================  ===================
    ``clk`` mean register arrival (spread)          270.2 ps             156.9 ps
-                                                   (261.7 to 292.2)     (149.8 to 172.1)
+                                                   (261.7 to 292.2)     (149.9 to 172.1)
    ``hclk`` mean register arrival (spread)         141.5 ps             84.9 ps
                                                    (140.8 to 142.4)     (84.2 to 85.5)
    ``clk`` earliest and latest sink, nominal       208 to 298 ps        121 to 175 ps
    ``hclk`` earliest and latest sink, nominal      134 to 145 ps        78 to 87 ps
    Top's path to ``rst_n``, at most                970 ps               984 ps
    Top's path to ``hresetn``, at most              859 ps               922 ps
-   Internal setup slack, functional (estimate)     +44.6 ps             +309.2 ps
+   Internal setup slack, functional (estimate)     +44.6 ps             +310.0 ps
    Internal hold slack, functional (estimate)      +29.6 ps             +11.3 ps
    ==============================================  ===================  ===================
 

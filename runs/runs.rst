@@ -189,3 +189,57 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - no cell added or moved
      - c484be9*
+   * - `metal_first <release12_signoff.rst>`_
+     - metal-only ECO, 22 spares; sign-off frozen, equiv, rtl, crossings, slack PASS, power ERROR (1.1 bench)
+     - +40.0 ps, sign-off +44.6 ps
+     - 0
+     - +11.7 ps FF, sign-off +11.3 ps
+     - 0
+     - 0 router, 0 deck
+     - no cell moved or resized; 2 counted added, 2 removed; 44 nets rerouted
+     - d300938*
+   * - `revision_moves <release12_signoff.rst>`_
+     - revision bits by load moves; sign-off frozen PASS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router
+     - 2 counted added, 0 removed; 46 nets rerouted
+     - d300938*
+   * - `metal_idle <release12_signoff.rst>`_
+     - idle fix, 26 spares; sign-off frozen, equiv, crossings, slack PASS
+     - +40.0 ps, sign-off +44.6 ps
+     - 0
+     - +10.3 ps FF, sign-off +9.7 ps
+     - 0
+     - 0 router
+     - 2 counted added, 0 removed; 53 nets rerouted
+     - 12067d6*
+   * - `metal_idle_pad <release12_signoff.rst>`_
+     - hold pad from a spare buffer, 27 spares; sign-off frozen, equiv, slack PASS
+     - +40.0 ps, sign-off +44.6 ps
+     - 0
+     - +11.7 ps FF, sign-off +11.3 ps
+     - 0
+     - 0 router
+     - 2 counted added, 0 removed; 56 nets rerouted
+     - 12067d6*
+   * - `release12_record <release12_signoff.rst>`_
+     - whole sign-off with ``--record``, PASS
+     - +40.0 ps, sign-off +44.6 ps
+     - 0
+     - +11.7 ps FF, sign-off +11.3 ps
+     - 0
+     - 0 router, 0 deck
+     - 52,167 cells, 56%, cells 7,821 um2
+     - b5c9950
+   * - `release12_signoff <release12_signoff.rst>`_
+     - whole sign-off with ``--release``, PASS
+     - +40.0 ps, sign-off +44.6 ps
+     - 0
+     - +11.7 ps FF, sign-off +11.3 ps
+     - 0
+     - 0 router, 0 deck
+     - 52,167 cells, 56%, cells 7,821 um2
+     - 6b507af
