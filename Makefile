@@ -142,6 +142,9 @@ $(STAMPS)/synth.sha: $(SOURCES)/design.json
 # Rewire the spare cells of the release 1.1 layout
 eco: $(RESULTS)/5_eco.odb
 
+# Give the release its sources and reference netlist with its views, which sign-off reads together
+final: $(SOURCES)/design.json $(RESULTS)/1_synth.v
+
 $(STAMPS)/metal_eco.sha: base FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt $(BASE)/2_floorplan_pins.tcl \
 		$(BASE)/2_floorplan_geometry.tcl $(ECO_CHANGES) $(METAL_ECO_SCRIPTS) \
