@@ -192,6 +192,22 @@ random start, which the sign-off runs don't use. The one mutant that survives is
 stuck at 1, as in release 1.1. By hand, 33 mutants of the new logic were killed by the bench, and 10 survive
 that change no output at the ports.
 
+Clean checkout
+--------------
+
+``make signoff`` ran on a fresh clone of commit 7642a6e with an empty build folder and an empty HOME. It built
+the release 1.1 layout, whose DEF matched the checksum of ``release11_signoff``, then the release sources, the
+reference netlist, the ECO and the final views, ran the whole sign-off command and the project checks, and
+passed in 765 s. Its final DEF and GDS are identical, byte for byte, to those of ``release12_signoff``, and the
+record check found every figure within its tolerance::
+
+    build/daleth_bvh/6_final.def: OK
+    SIGNOFF PASS daleth_bvh: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check had no locked copy to compare in that clone. A first try on commit 545e652 stopped every check,
+because ``make final`` built the views without the release sources and the reference netlist that sign-off
+reads. ``make final`` builds both since commit 7642a6e.
+
 Not run or not checked: the kit has no antenna rules and no LVS deck, and the DRC deck covers a sample of
 windows, as for release 1.1. Neither part of the idle fix alone is caught by the bench, which models no
 late-resolving synchronizer.

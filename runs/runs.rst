@@ -243,3 +243,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - 52,167 cells, 56%, cells 7,821 um2
      - 6b507af
+   * - `release12_signoff <release12_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder, PASS, 765 s
+     - sign-off +44.6 ps
+     - 0
+     - sign-off +11.3 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout, byte for byte
+     - 7642a6e
