@@ -32,9 +32,11 @@ three, on its main branch.
 |---|---|---|---|---|
 | 1.0 | commit 0e5c53a | `release_signoff` | 0xDB7E_0103 | first release |
 | 1.1 | commit 7e86952 | `release11_signoff` | 0xDB7E_1103 | all layers: spare cells, decap fill, post-route hold ECO |
-| 1.2 | commit b5c9950 | `release12_signoff` | 0xDB7E_1203 | release 1.1 with a metal-only ECO: 27 spare cells rewired, no base cell changed |
+| 1.2 | commit 7642a6e | `release12_signoff` | 0xDB7E_1203 | release 1.1 with a metal-only ECO: 27 spare cells rewired, no base cell changed |
 
-`make final` builds release 1.2, and `make base` builds release 1.1 from the
+Release 1.2's run signed off the layout built at commit 6b507af, which the
+clean clone of commit 7642a6e rebuilt byte for byte; the hand-off manifest
+names 7642a6e. `make final` builds release 1.2, and `make base` builds release 1.1 from the
 frozen sources in `rtl/`, `tb/` and `model/` and checks its DEF against the
 checksum of the signed-off layout. Release 1.0 is built by `make final` in a
 checkout of commit 0e5c53a.
