@@ -121,14 +121,11 @@ The ECO stage times every path through a new gate and into a new flop in each sc
      - +98.8 ps
      - +45.8 ps
 
-Equivalence by eqcheck (``eqcheck_eco``)
-----------------------------------------
+Equivalence by the team's checker (``equiv_eco``)
+-------------------------------------------------
 
-The team's equivalence job, run on the ECO database against the 1.2 RTL, ended without an answer after 500 s::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 497 s
-
-It found no partner for the four new registers, which carry spare names in the layout. The sign-off equiv check
+The team's equivalence job, run on the ECO database against the 1.2 RTL, ended without an answer when its
+500 s budget ran out (``tools/README.rst`` gives the details). It found no partner for the four new registers, which carry spare names in the layout. The sign-off equiv check
 pairs them and proves all 9,895 registers, so it stands for this step.
 
 Four-state reset on the ECO netlist

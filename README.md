@@ -143,7 +143,7 @@ These are open or rest on estimates:
 - The 10 mutants of the new logic that survive by hand change no output at
   the ports (states of the flag's set that no large subtree skips, and
   clears that reset or IDLE already give).
-- eqcheck gave no answer on the ECO database (exit 2 after 500 s), because the
+- The team's equivalence checker gave no answer on the ECO database (exit 2 after 500 s), because the
   new registers carry spare names. The sign-off equiv check proves it.
 - One neighbour net, `_043193_`, was rerouted by the router to clear a
   spacing conflict with the new wires, beside the nets whose pins changed.
