@@ -1,0 +1,339 @@
+# Daleth-BVH build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN_TOP := daleth_bvh
+EVALUATOR_COUNT ?= 3
+THREADS ?= 4
+
+BUILD := build
+LIBRARIES := $(BUILD)/lib
+
+# Releases
+# Release 1.1 is the frozen layout, built from the committed sources by every stage. Release 1.2 is that layout with
+# a metal-only ECO: its sources are the frozen ones with a patch applied to a copy, and its layout is the release 1.1
+# database with spare cells rewired.
+RELEASE ?= 1.2
+BASE := $(BUILD)/$(DESIGN_TOP)
+ECO_PATCH := eco/release12.patch
+ECO_CHANGES := eco/release12_changes.txt
+ifeq ($(RELEASE),1.1)
+RESULTS := $(BASE)
+STAMPS := $(BUILD)/stamps
+DESIGN_FILE := design.json
+else ifeq ($(RELEASE),1.2)
+RELEASE_CHANGES := $(ECO_CHANGES)
+RESULTS := $(BUILD)/release12
+STAMPS := $(RESULTS)/stamps
+SOURCES := $(RESULTS)/sources
+DESIGN_FILE := $(SOURCES)/design.json
+else
+$(error RELEASE must be 1.1 or 1.2)
+endif
+LOGS := $(RESULTS)/logs
+REPORTS := $(RESULTS)/reports
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+
+# Sources, as the design file lists them. A release's patched copy keeps the same files under its own folder.
+FROZEN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(if $(SOURCES),$(addprefix $(SOURCES)/,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIBRARIES := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Liberty copies under build/, unpacked, for one Vt and corner
+kit_libraries = $(filter-out %_FAKE.lib,$(wildcard $(KIT_LIBRARIES)/asap7sc7p5t_*_$(1)_$(2)_nldm_*.lib*))
+copies = $(patsubst %.gz,%,$(patsubst $(KIT_LIBRARIES)/%,$(LIBRARIES)/%,$(1)))
+
+# Corner libraries: LVT first, SLVT, then the RVT buffer that models the port drivers
+corner_sources = $(call kit_libraries,LVT,$(1)) $(call kit_libraries,SLVT,$(1)) \
+	$(wildcard $(KIT_LIBRARIES)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib.gz)
+MACRO_SOURCES := $(foreach macro,$(MACROS),$(KIT_LIBRARIES)/$(macro).lib)
+SLOW_LIBRARIES := $(call copies,$(call corner_sources,SS))
+FAST_LIBRARIES := $(call copies,$(call corner_sources,FF))
+TYPICAL_LIBRARIES := $(call copies,$(call corner_sources,TT))
+MACRO_LIBRARIES := $(call copies,$(MACRO_SOURCES))
+
+# Synthesis reads the macros last, since the first library sets the units
+SYNTH_LIBRARIES := $(SLOW_LIBRARIES) $(MACRO_LIBRARIES)
+LAYOUT_LIBRARIES := $(SLOW_LIBRARIES) $(FAST_LIBRARIES) $(TYPICAL_LIBRARIES) $(MACRO_LIBRARIES)
+
+# Kit files that the layout reads
+LAYOUT_SOURCES = $(foreach corner,SS FF TT,$(call corner_sources,$(corner))) $(MACRO_SOURCES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Layout scripts of each stage
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/pdn.tcl flow/libraries.tcl flow/scan.tcl \
+	flow/slice_place.tcl flow/spares.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/spares.tcl flow/libraries.tcl flow/scan.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_items.txt flow/session.tcl flow/slice_place.tcl
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/session.tcl flow/slice_place.tcl
+FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
+
+# Hand-off views of the final stage
+FINAL_VIEWS := $(addprefix $(RESULTS)/6_final,.odb .def .v .lef _slow.spef _fast.spef _func.sdc _shift.sdc _model.sdc)
+CELL_GDS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PYTHON_EXE ?= python3
+
+# What the layout scripts read
+export DESIGN_TOP EVALUATOR_COUNT THREADS PLATFORM_DIR FUNC_SDC SHIFT_SDC
+export RESULTS_DIR := $(RESULTS)
+export LOGS_DIR := $(LOGS)
+export REPORTS_DIR := $(REPORTS)
+export TECH_LEF CELL_LEFS MACRO_LEFS
+export SLOW_LIBRARIES FAST_LIBRARIES TYPICAL_LIBRARIES MACRO_LIBRARIES
+
+include tools/tools.mk
+
+# Stages
+final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.png \
+	$(RESULTS)/6_final_spares.csv
+
+ifeq ($(RELEASE),1.1)
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_eco.odb
+else
+# Checksum of the release 1.1 DEF, as the run release11_signoff signed it off
+RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
+
+# Build the release 1.1 layout, and show that it is the one signed off
+BASE_MAKE := $(MAKE) --no-print-directory RELEASE=1.1 RESULTS=$(BASE) STAMPS=$(BUILD)/stamps
+
+base:
+	$(BASE_MAKE) final
+	echo "$(RELEASE11_DEF_SHA256)  $(BASE)/6_final.def" | sha256sum --check
+
+# Take the layout stages and their checks from release 1.1
+floorplan place cts route check-place equiv early check-floorplan check-scan check-utilization:
+	$(BASE_MAKE) $@
+
+# Patch a copy of the frozen sources
+sources: $(SOURCES)/design.json
+
+$(STAMPS)/sources.sha: FORCE
+	@$(stamp) $(ECO_PATCH) flow/eco_sources.py design.json $(shell find rtl tb model -type f -not -name '*.pyc' | sort)
+
+$(SOURCES)/design.json: $(STAMPS)/sources.sha
+	python3 flow/eco_sources.py --patch $(ECO_PATCH) --output $(SOURCES)
+
+# Synthesize the release's RTL, as the reference that the changed layout is proved equal to
+synth: $(RESULTS)/1_synth.v
+
+$(STAMPS)/synth.sha: $(SOURCES)/design.json
+
+# Rewire the spare cells of the release 1.1 layout
+eco: $(RESULTS)/5_eco.odb
+
+# Give the release its sources and reference netlist with its views, which sign-off reads together
+final: $(SOURCES)/design.json $(RESULTS)/1_synth.v
+
+$(STAMPS)/metal_eco.sha: base FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt $(BASE)/2_floorplan_pins.tcl \
+		$(BASE)/2_floorplan_geometry.tcl $(ECO_CHANGES) $(METAL_ECO_SCRIPTS) \
+		$(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+.PHONY: base sources
+endif
+
+.PHONY: synth floorplan place cts route eco final
+
+# Content stamps
+# A stamp is rewritten only when its inputs' content changes, so a kept build/ under a fresh checkout, whose files
+# all have new dates, rebuilds nothing.
+stamp = python3 flow/stamp.py $@
+
+$(STAMPS)/synth.sha: FORCE
+	@$(stamp) --text "EVALUATOR_COUNT=$(EVALUATOR_COUNT)" --text "$(SYNTH_VERSION)" \
+		$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(call corner_sources,SS) $(MACRO_SOURCES)
+
+$(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.v FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(PLACE_SCRIPTS) $(FUNC_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(ROUTE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/final.sha: $(RESULTS)/5_eco.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+FORCE:
+
+# GDS merge and pictures
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
+	@echo "GDS merge: log in $(LOGS)/6_gds.log"
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+		--gds $(CELL_GDS) --top $(DESIGN_TOP) --allow-empty 'fake*' --output $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+# Spare map for metal-only ECOs
+$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py $(RELEASE_CHANGES)
+	python3 flow/spare_map.py --def $< --output $@ $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
+
+PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
+
+$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl $(RELEASE_CHANGES) \
+		| $(LOGS)
+	@echo "pictures: log in $(LOGS)/6_pictures.log"
+	QT_QPA_PLATFORM=offscreen ECO_CHANGES=$(RELEASE_CHANGES) openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
+		2>&1 | tee $(LOGS)/6_pictures.log | grep --line-buffered '^pictures:'
+
+# Liberty copies
+$(LIBRARIES)/%.lib: $(KIT_LIBRARIES)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIBRARIES)/%.lib: $(KIT_LIBRARIES)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(LOGS) $(REPORTS):
+	mkdir -p $@
+
+ifeq ($(RELEASE),1.1)
+# Checks before routing
+early: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+check-floorplan: $(RESULTS)/3_place.odb
+	python3 flow/check_floorplan.py
+
+endif
+
+.PHONY: early check-floorplan
+
+# Project checks
+CHECKS := $(BUILD)/checks
+
+SCAN_NETLIST := $(CHECKS)/scan_shift/3_place.v
+
+ifeq ($(RELEASE),1.1)
+$(SCAN_NETLIST): $(RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) $(PNR_FLAGS) -log $(@D)/netlist.log flow/write_netlist.tcl
+
+check-scan: $(SCAN_NETLIST)
+	python3 checks/scan_shift.py --netlist $< --report $(REPORTS)/scan_chains.txt --simulate "$(SIMULATE)"
+
+endif
+
+check-reset: $(RESULTS)/1_synth.v
+	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $< --simulate "$(SIMULATE)"
+
+check-slvt: $(RESULTS)/6_final.def
+	python3 checks/slvt_share.py $<
+
+check-slices: $(RESULTS)/6_final.def
+	python3 checks/slice_slots.py --slots $(RESULTS)/3_place_slots.txt $<
+
+check-sweep-latency: $(DESIGN_FILE)
+	python3 checks/sweep_latency.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
+
+ifeq ($(RELEASE),1.1)
+check-utilization: $(RESULTS)/2_floorplan.odb
+	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
+
+endif
+
+check-spares: $(RESULTS)/6_final.def
+	python3 checks/spares.py $< $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
+
+check-decaps: $(RESULTS)/6_final.def
+	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<
+
+check-selftest:
+	python3 checks/selftest.py --simulate "$(SIMULATE)"
+
+checks: check-scan check-reset check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
+	check-spares check-decaps
+
+.PHONY: check-scan check-reset check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+	check-selftest checks
+
+# Whole sign-off on the final layout, then the project checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)
+	$(MAKE) checks
+
+.PHONY: signoff
+
+# Hand-off to chip integration
+HANDOFF := $(RESULTS)/handoff
+READBACK := $(RESULTS)/readback
+HANDOFF_COMMIT ?=
+HANDOFF_RUN ?=
+HANDOFF_SOURCES := $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds \
+	$(RESULTS)/6_final_spares.csv flow/slice_place.tcl flow/handoff.py $(RELEASE_CHANGES)
+export HANDOFF_DIR := $(HANDOFF)
+export READBACK_DIR := $(READBACK)
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_SOURCES)
+	python3 flow/handoff.py --results $(RESULTS) --output $(HANDOFF) --top $(DESIGN_TOP) \
+		$(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES)) \
+		$(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# Read the hand-off back as integration will: the abstract, then flat and model timing one corner a session
+$(READBACK)/lef.txt: $(HANDOFF)/MANIFEST.txt flow/readback_lef.tcl flow/pins.py
+	@mkdir -p $(@D)
+	@echo "read-back of the abstract: log in $(@D)/lef.log"
+	openroad -no_init -no_splash -exit -threads $(THREADS) flow/readback_lef.tcl \
+		2>&1 | tee $(@D)/lef.log | grep --line-buffered -E '^(readback:|Error)'
+
+$(READBACK)/flat_%.txt: $(HANDOFF)/MANIFEST.txt flow/readback_flat.tcl | $(LAYOUT_LIBRARIES)
+	@mkdir -p $(@D)
+	@echo "read-back, flat timing at the $* corner: log in $(@D)/flat_$*.log"
+	READBACK_CORNER=$* sta -no_init -no_splash -exit -threads $(THREADS) flow/readback_flat.tcl \
+		2>&1 | tee $(@D)/flat_$*.log | grep --line-buffered -E '^(readback:|Error)'
+
+$(READBACK)/model_%.txt: $(READBACK)/flat_%.txt flow/readback_model.tcl | $(LAYOUT_LIBRARIES)
+	@echo "read-back, model timing at the $* corner: log in $(@D)/model_$*.log"
+	READBACK_CORNER=$* sta -no_init -no_splash -exit -threads $(THREADS) flow/readback_model.tcl \
+		2>&1 | tee $(@D)/model_$*.log | grep --line-buffered -E '^(readback:|Error)'
+
+readback: $(READBACK)/lef.txt $(foreach corner,slow fast,$(READBACK)/flat_$(corner).txt $(READBACK)/model_$(corner).txt)
+	tclsh flow/readback_compare.tcl $(READBACK) | tee $(READBACK)/readback.txt
+
+.PHONY: handoff readback
+
+# Bench and test cases
+bench: $(DESIGN_FILE)
+	python3 flow/bench.py --design $(DESIGN_FILE) --build $(RESULTS)/bench
+
+cases: $(DESIGN_FILE)
+	python3 $(dir $(DESIGN_FILE))model/gen_cases.py $(if $(SOURCES),tests/cases/release12,tests/cases)
+
+.PHONY: bench cases
+
+# Continuous integration
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+
+ci: check-tools
+	python3 flow/ci.py --signoff-checks $(CI_SIGNOFF_CHECKS)
+
+.PHONY: ci
