@@ -54,15 +54,9 @@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(STAMPS)/route.sha | $(LAYOUT_
 	@echo "routing: log in $(LOGS)/5_route.log"
 	$(call layout,route,5_route)
 
-ifeq ($(RELEASE),1.1)
 $(RESULTS)/5_eco.odb $(RESULTS)/5_eco.def &: $(STAMPS)/eco.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
 	@echo "post-route ECO: log in $(LOGS)/5_eco.log"
 	ECO_SOURCE=$(RESULTS)/5_route.odb ECO_ITEMS=flow/eco_items.txt ECO_OUTPUT=5_eco $(call layout,eco,5_eco)
-else
-$(RESULTS)/5_eco.odb $(RESULTS)/5_eco.def &: $(STAMPS)/metal_eco.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
-	@echo "metal-only ECO: log in $(LOGS)/5_eco.log"
-	ECO_SOURCE=$(BASE)/6_final.odb ECO_CHANGES=$(ECO_CHANGES) ECO_OUTPUT=5_eco $(call layout,metal_eco,5_eco)
-endif
 
 $(FINAL_VIEWS) &: $(STAMPS)/final.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
 	@echo "final views: log in $(LOGS)/6_final.log"
@@ -76,7 +70,6 @@ $(RESULTS)/6_final_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final_%.spef $(RES
 # Simulator for the project checks
 SIMULATE := bash tools/simulate.sh
 
-ifeq ($(RELEASE),1.1)
 # Placement checks, on the saved database
 check-place: $(RESULTS)/3_place.odb $(LAYOUT_LIBRARIES)
 	@echo "placement checks: log in $(LOGS)/3_place_check.log"
@@ -96,7 +89,5 @@ equiv: $(RESULTS)/3_place.odb $(RESULTS)/1_synth.v $(SYNTH_LIBRARIES)
 	EQUIV_BUDGET=$(EQUIV_BUDGET) \
 	SYNTH=$(SYNTH) PNR=$(PNR) EQUIV=$(EQUIV) \
 	bash tools/eqcheck/run.sh
-
-endif
 
 .PHONY: check-tools check-place equiv
