@@ -12,37 +12,20 @@ THREADS ?= 4
 BUILD := build
 LIBRARIES := $(BUILD)/lib
 
-# Releases
-# Release 1.1 is the frozen layout, built from the committed sources by every stage. Release 1.2 is that layout with
-# a metal-only ECO: its sources are the frozen ones with a patch applied to a copy, and its layout is the release 1.1
-# database with spare cells rewired.
-RELEASE ?= 1.2
-BASE := $(BUILD)/$(DESIGN_TOP)
-ECO_PATCH := eco/release12.patch
-ECO_CHANGES := eco/release12_changes.txt
-ifeq ($(RELEASE),1.1)
-RESULTS := $(BASE)
-STAMPS := $(BUILD)/stamps
-DESIGN_FILE := design.json
-else ifeq ($(RELEASE),1.2)
-RELEASE_CHANGES := $(ECO_CHANGES)
-RESULTS := $(BUILD)/release12
+# Release 2.0, the 1.1 GHz grade, built from the sources at the root
+RELEASE := 2.0
+DESIGN_FILE := design_1g1.json
+RESULTS := $(BUILD)/release20
 STAMPS := $(RESULTS)/stamps
-SOURCES := $(RESULTS)/sources
-DESIGN_FILE := $(SOURCES)/design.json
-else
-$(error RELEASE must be 1.1 or 1.2)
-endif
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_1g1.toml
 
-# Sources, as the design file lists them. A release's patched copy keeps the same files under its own folder.
-FROZEN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_FILES := $(if $(SOURCES),$(addprefix $(SOURCES)/,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
+# Sources, as the design file lists them
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -81,7 +64,6 @@ PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/spares.tcl flow/librar
 CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/eco_items.txt flow/session.tcl flow/slice_place.tcl
-METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/session.tcl flow/slice_place.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
 
 # Hand-off views of the final stage
@@ -103,57 +85,38 @@ include tools/tools.mk
 final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.png \
 	$(RESULTS)/6_final_spares.csv
 
-ifeq ($(RELEASE),1.1)
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_eco.odb
-else
-# Checksum of the release 1.1 DEF, as the run release11_signoff signed it off
-RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
-
-# Build the release 1.1 layout, and show that it is the one signed off
-BASE_MAKE := $(MAKE) --no-print-directory RELEASE=1.1 RESULTS=$(BASE) STAMPS=$(BUILD)/stamps
-
-base:
-	$(BASE_MAKE) final
-	echo "$(RELEASE11_DEF_SHA256)  $(BASE)/6_final.def" | sha256sum --check
-
-# Take the layout stages and their checks from release 1.1
-floorplan place cts route check-place equiv early check-floorplan check-scan check-utilization:
-	$(BASE_MAKE) $@
-
-# Patch a copy of the frozen sources
-sources: $(SOURCES)/design.json
-
-$(STAMPS)/sources.sha: FORCE
-	@$(stamp) $(ECO_PATCH) flow/eco_sources.py design.json $(shell find rtl tb model -type f -not -name '*.pyc' | sort)
-
-$(SOURCES)/design.json: $(STAMPS)/sources.sha
-	python3 flow/eco_sources.py --patch $(ECO_PATCH) --output $(SOURCES)
-
-# Synthesize the release's RTL, as the reference that the changed layout is proved equal to
-synth: $(RESULTS)/1_synth.v
-
-$(STAMPS)/synth.sha: $(SOURCES)/design.json
-
-# Rewire the spare cells of the release 1.1 layout
-eco: $(RESULTS)/5_eco.odb
-
-# Give the release its sources and reference netlist with its views, which sign-off reads together
-final: $(SOURCES)/design.json $(RESULTS)/1_synth.v
-
-$(STAMPS)/metal_eco.sha: base FORCE
-	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt $(BASE)/2_floorplan_pins.tcl \
-		$(BASE)/2_floorplan_geometry.tcl $(ECO_CHANGES) $(METAL_ECO_SCRIPTS) \
-		$(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
-
-.PHONY: base sources
-endif
 
 .PHONY: synth floorplan place cts route eco final
+
+# Older releases
+# Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, with its own make file, tool scripts and
+# constraints, into this build folder. Their results keep the folders that their sign-off read.
+OLD_RELEASES := releases/1.2
+OLD_RELEASE_MAKE := $(MAKE) --no-print-directory -C $(OLD_RELEASES) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
+
+# Checksums of the layouts that the runs release11_signoff and release12_signoff signed off
+RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
+RELEASE12_DEF_SHA256 := 84083763b6e2974ad3f8937f2462546900b9fc3f5bdce3b1d68eb4bc8bc1d05b
+RELEASE12_GDS_SHA256 := 90d7dcebbe7c7926ea969c6fdcbb0db6ddbda05ad24291d116677658042979aa
+
+# Build release 1.1, and show that it is the layout signed off
+base:
+	$(OLD_RELEASE_MAKE) base
+	echo "$(RELEASE11_DEF_SHA256)  $(BUILD)/daleth_bvh/6_final.def" | sha256sum --check
+
+# Build release 1.2, its sources and reference netlist included, and show that its layout is the one signed off
+release12: base
+	$(OLD_RELEASE_MAKE) final
+	echo "$(RELEASE12_DEF_SHA256)  $(BUILD)/release12/6_final.def" | sha256sum --check
+	echo "$(RELEASE12_GDS_SHA256)  $(BUILD)/release12/6_final.gds" | sha256sum --check
+
+.PHONY: base release12
 
 # Content stamps
 # A stamp is rewritten only when its inputs' content changes, so a kept build/ under a fresh checkout, whose files
@@ -191,15 +154,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 		--gds $(CELL_GDS) --top $(DESIGN_TOP) --allow-empty 'fake*' --output $@ 2>&1 | tee $(LOGS)/6_gds.log
 
 # Spare map for metal-only ECOs
-$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py $(RELEASE_CHANGES)
-	python3 flow/spare_map.py --def $< --output $@ $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
+$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py
+	python3 flow/spare_map.py --def $< --output $@
 
 PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
 
-$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl $(RELEASE_CHANGES) \
-		| $(LOGS)
+$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl | $(LOGS)
 	@echo "pictures: log in $(LOGS)/6_pictures.log"
-	QT_QPA_PLATFORM=offscreen ECO_CHANGES=$(RELEASE_CHANGES) openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
 		2>&1 | tee $(LOGS)/6_pictures.log | grep --line-buffered '^pictures:'
 
 # Liberty copies
@@ -214,15 +176,12 @@ $(LIBRARIES)/%.lib: $(KIT_LIBRARIES)/%.lib
 $(LOGS) $(REPORTS):
 	mkdir -p $@
 
-ifeq ($(RELEASE),1.1)
 # Checks before routing
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 flow/check_floorplan.py
-
-endif
 
 .PHONY: early check-floorplan
 
@@ -231,15 +190,12 @@ CHECKS := $(BUILD)/checks
 
 SCAN_NETLIST := $(CHECKS)/scan_shift/3_place.v
 
-ifeq ($(RELEASE),1.1)
 $(SCAN_NETLIST): $(RESULTS)/3_place.odb
 	@mkdir -p $(@D)
 	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) $(PNR_FLAGS) -log $(@D)/netlist.log flow/write_netlist.tcl
 
 check-scan: $(SCAN_NETLIST)
 	python3 checks/scan_shift.py --netlist $< --report $(REPORTS)/scan_chains.txt --simulate "$(SIMULATE)"
-
-endif
 
 check-reset: $(RESULTS)/1_synth.v
 	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $< --simulate "$(SIMULATE)"
@@ -253,14 +209,11 @@ check-slices: $(RESULTS)/6_final.def
 check-sweep-latency: $(DESIGN_FILE)
 	python3 checks/sweep_latency.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
-ifeq ($(RELEASE),1.1)
 check-utilization: $(RESULTS)/2_floorplan.odb
 	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
 
-endif
-
 check-spares: $(RESULTS)/6_final.def
-	python3 checks/spares.py $< $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
+	python3 checks/spares.py $<
 
 check-decaps: $(RESULTS)/6_final.def
 	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<
@@ -275,7 +228,7 @@ checks: check-scan check-reset check-slvt check-slices check-sweep-latency check
 	check-selftest checks
 
 # Whole sign-off on the final layout, then the project checks
-signoff: final
+signoff: final release12
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)
 	$(MAKE) checks
 
@@ -287,13 +240,12 @@ READBACK := $(RESULTS)/readback
 HANDOFF_COMMIT ?=
 HANDOFF_RUN ?=
 HANDOFF_SOURCES := $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds \
-	$(RESULTS)/6_final_spares.csv flow/slice_place.tcl flow/handoff.py $(RELEASE_CHANGES)
+	$(RESULTS)/6_final_spares.csv flow/slice_place.tcl flow/handoff.py
 export HANDOFF_DIR := $(HANDOFF)
 export READBACK_DIR := $(READBACK)
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_SOURCES)
 	python3 flow/handoff.py --results $(RESULTS) --output $(HANDOFF) --top $(DESIGN_TOP) \
-		$(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES)) \
 		$(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
 
 handoff: $(HANDOFF)/MANIFEST.txt
@@ -326,7 +278,7 @@ bench: $(DESIGN_FILE)
 	python3 flow/bench.py --design $(DESIGN_FILE) --build $(RESULTS)/bench
 
 cases: $(DESIGN_FILE)
-	python3 $(dir $(DESIGN_FILE))model/gen_cases.py $(if $(SOURCES),tests/cases/release12,tests/cases)
+	python3 model/gen_cases.py tests/cases/release12
 
 .PHONY: bench cases
 

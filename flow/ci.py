@@ -5,8 +5,7 @@ import argparse
 import subprocess
 import time
 
-CONFIG = "signoff/daleth_bvh.toml"
-SOURCES = "build/release12/sources"
+CONFIG = "signoff/daleth_bvh_1g1.toml"
 
 
 def main():
@@ -15,27 +14,27 @@ def main():
     arguments = parser.parse_args()
 
     # Steps, each with the step whose result it needs
-    # The release's sources are the frozen ones with its patch applied to a copy. The layout steps up to global
-    # placement are the frozen release's, which the metal-only ECO then changes on the routed database.
     steps = [
-        ("release sources", ["make", "--no-print-directory", "sources"], None),
-        ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks], "release sources"),
-        ("model tests", ["python3", "-m", "pytest", "-q", f"{SOURCES}/model/test_model.py"], "release sources"),
+        ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks], None),
+        ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"], None),
         ("check self-test", ["make", "--no-print-directory", "check-selftest"], None),
         ("layout to global placement", ["make", "--no-print-directory", "place"], None),
         ("placement checks", ["make", "--no-print-directory", "check-place"], "layout to global placement"),
         ("equivalence", ["make", "--no-print-directory", "equiv"], "layout to global placement"),
         ("early sign-off", ["make", "--no-print-directory", "early"], "layout to global placement"),
         ("floorplan check", ["make", "--no-print-directory", "check-floorplan"], "layout to global placement"),
+        ("older releases", ["make", "--no-print-directory", "release12"], None),
         ("release layout", ["make", "--no-print-directory", "final"], "layout to global placement"),
-        ("ECO sign-off", ["signoff", "run", CONFIG, "--only", "frozen,equiv", "--out", "build/signoff/ci_eco"],
-         "release layout"),
+        ("frozen footprint", ["signoff", "run", CONFIG, "--only", "frozen", "--out", "build/signoff/ci_frozen"],
+         ("release layout", "older releases")),
     ]
 
     results = {}
     for name, command, needs in steps:
-        if needs and not results[needs]:
-            print(f"ci: {name} FAILED, not run because {needs} failed", flush=True)
+        needs = (needs,) if isinstance(needs, str) else needs or ()
+        failed = [need for need in needs if not results[need]]
+        if failed:
+            print(f"ci: {name} FAILED, not run because {' and '.join(failed)} failed", flush=True)
             results[name] = False
             continue
         print(f"ci: {name}: {' '.join(command)}", flush=True)

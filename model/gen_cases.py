@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from bvh_model import CaseWriter, Engine, make_box               # noqa: E402
 from bvh_model.device import ADDRESS_COUNT, ADDRESS_RATIO, ADDRESS_STATUS   # noqa: E402
 from bvh_model.formats import (                                 # noqa: E402
-    COMMAND_BUILD, COMMAND_REFIT, box_fields, link_fields, link_word_fields, node_word_fields, sah_limit,
+    COMMAND_BUILD, COMMAND_REFIT, SAH_BASE_COUNT, box_fields, link_fields, link_word_fields, node_word_fields, sah_limit,
 )
 from tree_cost import clustered_scene                             # noqa: E402
 
@@ -521,7 +521,18 @@ def edges():
                    f"edges N = {count} builds the same tree with limit {limit + shift}")
         case.write(ADDRESS_COUNT, count)
         load(case, boxes)
-        case.command(BUILD)
+        outcome = case.command(BUILD)
+        expect(outcome.large_rebuild == (count > SAH_BASE_COUNT), f"edges N = {count} BUILD large_rebuild")
+
+        # A refused REFIT reports no large rebuild, and STATUS bit 5 is not W1C.
+        if count > SAH_BASE_COUNT:
+            case.comment("STATUS written with every bit set keeps large_rebuild, a refused REFIT clears it")
+            case.write(ADDRESS_STATUS, 0xFFFFFFFF)
+            case.run()
+            case.write(ADDRESS_COUNT, count - 1)
+            outcome = case.command(REFIT)
+            expect(outcome.refused, f"edges N = {count} REFIT at N - 1 was accepted")
+            case.write(ADDRESS_COUNT, count)
 
         # rebuild the same root through REFIT, whose limit comes from the root's node word
         case.write(ADDRESS_RATIO, 0)
@@ -531,6 +542,63 @@ def edges():
         outcome = case.command(REFIT)
         expect(outcome.rebuilt_roots == [(0, count)], f"edges N = {count} REFIT rebuilt {outcome.rebuilt_roots}")
         case.write(ADDRESS_RATIO, 24)
+
+    return large_subtrees(case, random.Random(6116))
+
+
+def degrade_alone(case, rng, boxes, count, slot, size):
+    """Scatter one subtree over its parent and REFIT, which must rebuild that subtree alone."""
+    _, node_count, first, _ = node_word_fields(case.device.engine.node[slot])
+    expect(node_count == size, f"slot {slot} holds {node_count} instances, not {size}")
+    spread_subtree(case, rng, boxes, count, slot, first, size)
+    outcome = case.command(REFIT)
+    expect(outcome.rebuilt_roots == [(slot, size)], f"scatter of slot {slot} rebuilt {outcome.rebuilt_roots}")
+    return outcome
+
+
+# REFIT rebuilds on each side of the large_rebuild bound, in a tree of more than 64
+def large_subtrees(case, rng):
+    count = 2 * SAH_BASE_COUNT + 1
+    case.comment(f"N = {count}: clusters of 65 instances low and 64 high, the root splits between them")
+    boxes = [random_box(rng, (1000, 1000, 1000), (6000, 6000, 6000), 20, 400) for _ in range(SAH_BASE_COUNT + 1)]
+    boxes += [random_box(rng, (55000, 55000, 55000), (60000, 60000, 60000), 20, 400) for _ in range(SAH_BASE_COUNT)]
+    gathered = list(boxes)
+    case.write(ADDRESS_COUNT, count)
+    load(case, boxes)
+    outcome = case.command(BUILD)
+    expect(outcome.traces[0][0].left_count == SAH_BASE_COUNT + 1, "large subtrees root did not split 65 | 64")
+    low_slot = 1
+    high_slot = SAH_BASE_COUNT + 1
+
+    case.comment("REFIT: only the 64-instance subtree is degraded, no large rebuild")
+    outcome = degrade_alone(case, rng, boxes, count, high_slot, SAH_BASE_COUNT)
+    expect(not outcome.large_rebuild, "large subtrees 64-instance REFIT reports a large rebuild")
+
+    case.comment("REFIT: only the 65-instance subtree is degraded, a large rebuild")
+    outcome = degrade_alone(case, rng, boxes, count, low_slot, SAH_BASE_COUNT + 1)
+    expect(outcome.large_rebuild, "large subtrees 65-instance REFIT reports no large rebuild")
+
+    case.comment("still frame: nothing rebuilt, no large rebuild")
+    outcome = case.command(REFIT)
+    expect(outcome.rebuilt_count == 0 and not outcome.large_rebuild, "large subtrees still frame")
+
+    # the large subtree comes first in slot order, smaller ones follow it
+    case.comment("BUILD over the clusters gathered again")
+    for index, box in enumerate(gathered):
+        boxes[index] = box
+        case.update(index, box)
+    case.command(BUILD)
+    case.comment("REFIT: the 65-instance subtree and then smaller ones, a large rebuild")
+    first = node_word_fields(case.device.engine.node[low_slot])[2]
+    spread_subtree(case, rng, boxes, count, low_slot, first, SAH_BASE_COUNT + 1)
+    for index in rng.sample(range(SAH_BASE_COUNT + 1, count), 3):
+        boxes[index] = random_box(rng, (30000, 30000, 30000), (60000, 60000, 60000), 20, 400)
+        case.update(index, boxes[index])
+    outcome = case.command(REFIT)
+    roots = outcome.rebuilt_roots
+    expect(len(roots) >= 2 and roots[0] == (low_slot, SAH_BASE_COUNT + 1) and all(size <= SAH_BASE_COUNT for _, size in roots[1:]),
+           f"large subtrees rebuilt {roots}, not 65 and then smaller subtrees")
+    case.comment(f"rebuilt {roots}")
     return case
 
 

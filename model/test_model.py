@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases                                                   # noqa: E402
 from tree_cost import clustered_scene                              # noqa: E402
-from bvh_model import Device, Engine, ModelError, box_contains, box_union, half_area, make_box, replay   # noqa: E402
-from bvh_model.device import STATUS_DONE, STATUS_REFUSED, STATUS_TREE_VALID   # noqa: E402
+from bvh_model import CaseWriter, Device, Engine, ModelError, box_contains, box_union, half_area, make_box, replay   # noqa: E402
+from bvh_model.device import STATUS_DONE, STATUS_LARGE_REBUILD, STATUS_REFUSED, STATUS_TREE_VALID   # noqa: E402
 from bvh_model.formats import (                                    # noqa: E402
     SAH_DEPTH, link_fields, link_word_fields, node_word_fields, sah_limit,
 )
@@ -324,7 +324,7 @@ def test_register_refusals():
     device.write(0x08, 6)
     device.write(0x00, 2)
     assert device.status()[0] & 0xF == STATUS_DONE | STATUS_REFUSED | STATUS_TREE_VALID
-    assert device.read(0x10) == 0xDB7E1103
+    assert device.read(0x10) == 0xDB7E1203
 
 
 def test_cases_are_deterministic_and_replay():
@@ -392,3 +392,62 @@ def test_one_sided_resets():
     device.write(0x0C, 0x16)
     device.write(0x00, 2)
     assert device.status()[0] & 0xF == STATUS_DONE | STATUS_REFUSED
+
+
+def large_bit(device):
+    return bool(device.status()[0] & STATUS_LARGE_REBUILD)
+
+
+def built_device(count, seed=50):
+    device = Device()
+    device.write(0x08, count)
+    for index, box in enumerate(random_scene(seed, count)):
+        device.update(index, box)
+    device.write(0x00, 1)
+    return device
+
+
+@pytest.mark.parametrize("count, large", [(3, False), (64, False), (65, True), (512, True)])
+def test_large_rebuild_after_build(count, large):
+    device = built_device(count)
+    assert large_bit(device) == large
+    assert device.last_outcome.rebuilt_roots == [(0, count)]
+
+
+def test_large_rebuild_in_refit_follows_the_topmost_subtrees():
+    case = gen_cases.large_subtrees(CaseWriter("large", ""), random.Random(6116))
+    outcomes = case.operations
+    roots = [outcome.rebuilt_roots for outcome in outcomes]
+    assert roots[1:4] == [[(65, 64)], [(1, 65)], []]
+    assert roots[5][0] == (1, 65) and all(size <= 64 for _, size in roots[5][1:]) and len(roots[5]) > 1
+    assert [outcome.large_rebuild for outcome in outcomes] == [True, False, True, False, True, True]
+
+
+def test_large_rebuild_is_read_only_and_cleared_by_refusals_and_resets():
+    device = built_device(65)
+    device.write(0x0C, 0xFFFFFFFF)
+    assert device.status()[0] & 0x3F == STATUS_TREE_VALID | STATUS_LARGE_REBUILD
+
+    # a refused REFIT completes with the bit clear
+    device.write(0x08, 64)
+    device.write(0x00, 2)
+    assert device.status()[0] & 0x3F == STATUS_DONE | STATUS_REFUSED | STATUS_TREE_VALID
+    device.write(0x08, 65)
+    device.write(0x04, 0)
+    device.write(0x00, 2)
+    assert device.last_outcome.rebuilt_roots == [(0, 65)]
+    assert large_bit(device)
+
+    # each reset clears it, and the engine keeps its tree after hresetn alone
+    device.reset_registers()
+    assert not large_bit(device)
+    device.write(0x08, 65)
+    device.write(0x04, 0)
+    device.write(0x00, 2)
+    assert large_bit(device)
+    device.reset_engine()
+    assert not large_bit(device)
+    device.write(0x00, 1)
+    assert large_bit(device)
+    device.reset()
+    assert device.status()[0] == 0

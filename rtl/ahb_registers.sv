@@ -31,7 +31,8 @@ module ahb_registers
   input  logic        completion_valid,
   input  logic        completion_refused,
   input  logic        completion_tree_valid,
-  input  logic [8:0]  completion_rebuilt_count
+  input  logic [8:0]  completion_rebuilt_count,
+  input  logic        completion_large_rebuild
 );
 
   localparam logic [5:0] ADDRESS_COMMAND = 6'h00;
@@ -40,7 +41,7 @@ module ahb_registers
   localparam logic [5:0] ADDRESS_STATUS = 6'h03;
   localparam logic [5:0] ADDRESS_ID = 6'h04;
   localparam logic [15:0] PART_NUMBER = 16'hDB7E;
-  localparam logic [7:0] REVISION = 8'h11;
+  localparam logic [7:0] REVISION = 8'h12;
 
   localparam logic [7:0] RATIO_RESET = 8'd24;
   localparam logic [9:0] COUNT_RESET = 10'd512;
@@ -78,6 +79,7 @@ module ahb_registers
   logic        engine_in_reset;
   logic        engine_was_in_reset;
   logic [8:0]  rebuilt_count;
+  logic        large_rebuild;
   logic [7:0]  revision;
   logic [31:0] read_value;
 
@@ -191,11 +193,13 @@ module ahb_registers
       pending <= 1'b0;
       tree_valid <= 1'b0;
       rebuilt_count <= 9'd0;
+      large_rebuild <= 1'b0;
     end else begin
       pending <= command_request || (pending && !completion_taken);
       if (completion_taken) begin
         tree_valid <= completion_tree_valid;
         rebuilt_count <= completion_rebuilt_count;
+        large_rebuild <= completion_large_rebuild;
       end
     end
   end
@@ -253,7 +257,7 @@ module ahb_registers
       ADDRESS_COMMAND: read_value = {30'd0, command};
       ADDRESS_RATIO: read_value = {24'd0, ratio};
       ADDRESS_COUNT: read_value = {22'd0, count};
-      ADDRESS_STATUS: read_value = {7'd0, rebuilt_count, 11'd0, engine_reset, tree_valid, done, refused, busy};
+      ADDRESS_STATUS: read_value = {7'd0, rebuilt_count, 10'd0, large_rebuild, engine_reset, tree_valid, done, refused, busy};
       ADDRESS_ID: read_value = {PART_NUMBER, revision, 8'(EVALUATOR_COUNT)};
       default: read_value = 32'd0;
     endcase

@@ -7,13 +7,15 @@ module completion_crossing (
   input  logic       complete_refused,
   input  logic       complete_tree_valid,
   input  logic [8:0] complete_rebuilt_count,
+  input  logic       complete_large_rebuild,
   input  logic       hclk,
   input  logic       hrst_n,
   input  logic       engine_reset_n,
   output logic       completion_valid,
   output logic       refused,
   output logic       tree_valid,
-  output logic [8:0] rebuilt_count
+  output logic [8:0] rebuilt_count,
+  output logic       large_rebuild
 );
 
   logic complete_toggle;
@@ -27,11 +29,13 @@ module completion_crossing (
       refused <= 1'b0;
       tree_valid <= 1'b0;
       rebuilt_count <= 9'd0;
+      large_rebuild <= 1'b0;
     end else if (complete) begin
       complete_toggle <= !complete_toggle;
       refused <= complete_refused;
       tree_valid <= complete_tree_valid;
       rebuilt_count <= complete_rebuilt_count;
+      large_rebuild <= complete_large_rebuild;
     end
   end
 

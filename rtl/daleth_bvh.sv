@@ -70,15 +70,18 @@ module daleth_bvh
   logic [9:0] count;
   logic       engine_idle;
   logic       engine_idle_next;
+  logic       engine_idle_synchronized;
   logic       engine_idle_hclk;
   logic       complete;
   logic       complete_refused;
   logic       complete_tree_valid;
   logic [8:0] complete_rebuilt_count;
+  logic       complete_large_rebuild;
   logic       completion_valid;
   logic       completion_refused;
   logic       completion_tree_valid;
   logic [8:0] completion_rebuilt_count;
+  logic       completion_large_rebuild;
 
   // Sequencing
   logic       refit_start;
@@ -89,6 +92,7 @@ module daleth_bvh
   logic       clear_degraded;
   logic       record_from_rebuild;
   logic [8:0] rebuilt_count;
+  logic       large_subtree;
   logic       degraded_valid;
   logic [8:0] degraded_slot;
 
@@ -225,7 +229,8 @@ module daleth_bvh
     .completion_valid        (completion_valid),
     .completion_refused      (completion_refused),
     .completion_tree_valid   (completion_tree_valid),
-    .completion_rebuilt_count(completion_rebuilt_count)
+    .completion_rebuilt_count(completion_rebuilt_count),
+    .completion_large_rebuild(completion_large_rebuild)
   );
 
   // Crossings
@@ -252,20 +257,30 @@ module daleth_bvh
     .complete_refused      (complete_refused),
     .complete_tree_valid   (complete_tree_valid),
     .complete_rebuilt_count(complete_rebuilt_count),
+    .complete_large_rebuild(complete_large_rebuild),
     .hclk                  (hclk),
     .hrst_n                (hclk_reset_n),
     .engine_reset_n        (hclk_engine_reset_n),
     .completion_valid      (completion_valid),
     .refused               (completion_refused),
     .tree_valid            (completion_tree_valid),
-    .rebuilt_count         (completion_rebuilt_count)
+    .rebuilt_count         (completion_rebuilt_count),
+    .large_rebuild         (completion_large_rebuild)
   );
 
   sync_bit u_idle_sync (
     .clk     (hclk),
     .data_in (engine_idle),
-    .data_out(engine_idle_hclk)
+    .data_out(engine_idle_synchronized)
   );
+
+  // Delay the idle level one more hclk edge. It then reaches the registers
+  // after the completion that the engine sent with it, also when the
+  // toggle's first synchronizer flop resolves late, so a command written
+  // after hresetn alone can never take an older operation's completion.
+  always_ff @(posedge hclk) begin
+    engine_idle_hclk <= engine_idle_synchronized;
+  end
 
   // Sequencer
   engine_control u_engine_control (
@@ -283,6 +298,7 @@ module daleth_bvh
     .refit_done            (refit_done),
     .rebuild_done          (rebuild_done),
     .rebuilt_count         (rebuilt_count),
+    .large_subtree         (large_subtree),
     .degraded_valid        (degraded_valid),
     .stream_empty          (stream_empty),
     .record_valid          (stream_record_valid),
@@ -292,7 +308,8 @@ module daleth_bvh
     .complete              (complete),
     .complete_refused      (complete_refused),
     .complete_tree_valid   (complete_tree_valid),
-    .complete_rebuilt_count(complete_rebuilt_count)
+    .complete_rebuilt_count(complete_rebuilt_count),
+    .complete_large_rebuild(complete_large_rebuild)
   );
 
   // Update port
@@ -456,6 +473,7 @@ module daleth_bvh
     .count         (count),
     .done          (rebuild_done),
     .rebuilt_count (rebuilt_count),
+    .large_subtree (large_subtree),
     .clear_degraded(clear_degraded),
     .degraded_valid(degraded_valid),
     .degraded_slot (degraded_slot),

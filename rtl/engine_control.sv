@@ -17,6 +17,7 @@ module engine_control
   input  logic       refit_done,
   input  logic       rebuild_done,
   input  logic [8:0] rebuilt_count,
+  input  logic       large_subtree,
   input  logic       degraded_valid,
   input  logic       stream_empty,
   input  logic       record_valid,
@@ -26,7 +27,8 @@ module engine_control
   output logic       complete,
   output logic       complete_refused,
   output logic       complete_tree_valid,
-  output logic [8:0] complete_rebuilt_count
+  output logic [8:0] complete_rebuilt_count,
+  output logic       complete_large_rebuild
 );
 
   typedef enum logic [2:0] {
@@ -57,6 +59,7 @@ module engine_control
   logic       build_start;
   logic       drained;
   logic       rebuild_clock_phase;
+  logic       large_rebuild;
 
   // Count the stream drained once no record is stored, shown or being sent
   assign drained = stream_empty && !record_valid;
@@ -123,7 +126,8 @@ module engine_control
       complete <= 1'b0;
     end else begin
       state <= state_next;
-      engine_idle <= state_next == STATE_IDLE;
+      // Raise idle with the completion's toggle, not one edge ahead of it
+      engine_idle <= (state == STATE_IDLE) && (state_next == STATE_IDLE);
       refit_start <= refit_starting;
       clear_degraded <= refit_starting;
       build_start <= (state == STATE_ACCEPT) && (state_next == STATE_REBUILD);
@@ -161,10 +165,21 @@ module engine_control
     end
   end
 
+  // Note a large subtree in the running operation. The flag clears in the
+  // first idle cycle, on the edge on which the completion takes it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == STATE_IDLE) begin
+      large_rebuild <= 1'b0;
+    end else if (large_subtree) begin
+      large_rebuild <= 1'b1;
+    end
+  end
+
   // Report the operation with the completion
   assign complete_refused = refused;
   assign complete_tree_valid = tree_valid;
   assign complete_rebuilt_count = refused ? 9'd0 : rebuilt_count;
+  assign complete_large_rebuild = large_rebuild;
 
   // Count a short tail after each phase so that the unit's last pulses settle
   assign refit_leaving = (state == STATE_REFIT) && (state_next != STATE_REFIT);

@@ -12,6 +12,7 @@ module rebuild_scheduler
   input  logic [9:0]  count,
   output logic        done,
   output logic [8:0]  rebuilt_count,
+  output logic        large_subtree,
   input  logic        clear_degraded,
   input  logic        degraded_valid,
   input  logic [8:0]  degraded_slot,
@@ -270,6 +271,12 @@ module rebuild_scheduler
   end
 
   assign done = (state == COMPLETE);
+
+  // Flag a subtree of more than SAH_BASE_COUNT instances while it is built.
+  // From SAH to LEAF_RECORDS the depth limit is the subtree's own, and only
+  // there, since a REFIT's start loads the limit for N before any root is read.
+  assign large_subtree = (state inside {SAH, SPLIT, PASS, FINISH, POP, LEAF_RECORDS})
+                      && (depth_limit > 3'(SAH_DEPTH));
 
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin

@@ -1,7 +1,7 @@
 include = "signoff/daleth_bvh.limits.toml"
 
-# Release 1.2: the release 1.1 layout with a metal-only ECO. Its sources are the frozen ones with the release patch
-# applied to a copy (make sources), and its reference netlist is that copy synthesized.
+# Release 1.2: the release 1.1 layout with a metal-only ECO. Its sources are the frozen ones of releases/1.2 with the
+# release patch applied to a copy (make release12), and its reference netlist is that copy synthesized.
 design = "build/release12/sources/design.json"
 
 [files]
@@ -16,27 +16,27 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["releases/1.2/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["releases/1.2/constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
+model = ["releases/1.2/sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
+model = ["releases/1.2/sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
+model = ["releases/1.2/sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.sv"]
+model = ["releases/1.2/sim/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -61,6 +61,9 @@ package bvh_reference;
     return result;
   endfunction
 
+  // A rebuilt subtree of more than this many instances sets STATUS.large_rebuild.
+  localparam int LARGE_SUBTREE_BOUND = 64;
+
   // SAH depth limit of a subtree, from its root's instance count
   function automatic int sah_limit(int root_count);
     int limit;
@@ -97,6 +100,7 @@ package bvh_reference;
     int built_count;
     bit degraded [511];
     int rebuilt_count;
+    bit large_rebuild;
 
     expected_record_t records [$];
 
@@ -112,6 +116,7 @@ package bvh_reference;
       tree_valid = 0;
       built_count = 0;
       rebuilt_count = 0;
+      large_rebuild = 0;
     endfunction
 
     function void clear_slot(int slot);
@@ -417,6 +422,7 @@ package bvh_reference;
       root_box = range_box(0, count);
       rebuild_subtree(0, 0, count, root_box);
       rebuilt_count = 1;
+      large_rebuild = (count > LARGE_SUBTREE_BOUND);
       tree_valid = 1;
       built_count = count;
     endfunction
@@ -424,11 +430,14 @@ package bvh_reference;
     // refit, returning 1 when refused
     function bit refit(int count, int ratio);
       int cursor;
-      if (!tree_valid || count != built_count)
+      if (!tree_valid || count != built_count) begin
+        large_rebuild = 0;
         return 1;
+      end
       for (int s = 0; s < 511; s++)
         degraded[s] = 0;
       rebuilt_count = 0;
+      large_rebuild = 0;
 
       // walk bottom-up
       for (int slot = count - 2; slot >= 0; slot--) begin
@@ -482,6 +491,8 @@ package bvh_reference;
           break;
         rebuild_subtree(root, node_first[root], node_count[root], node_box[root]);
         rebuilt_count++;
+        if (node_count[root] > LARGE_SUBTREE_BOUND)
+          large_rebuild = 1;
         cursor = root + node_count[root] - 1;
       end
       return 0;

@@ -15,7 +15,7 @@ module daleth_bvh_tb;
   localparam logic [31:0] BUILD = 32'd1;
   localparam logic [31:0] REFIT = 32'd2;
   localparam int EVALUATOR_COUNT = 3;
-  localparam logic [31:0] ID_VALUE = {16'hDB7E, 8'h11, 8'(EVALUATOR_COUNT)};
+  localparam logic [31:0] ID_VALUE = {16'hDB7E, 8'h12, 8'(EVALUATOR_COUNT)};
 
   // status bits
   localparam int BUSY = 0;
@@ -23,8 +23,11 @@ module daleth_bvh_tb;
   localparam int DONE = 2;
   localparam int TREE_VALID = 3;
   localparam int ENGINE_RESET = 4;
-  localparam logic [31:0] STATUS_RESERVED = 32'hFE00_FFE0;
+  localparam int LARGE_REBUILD = 5;
+  localparam logic [31:0] STATUS_RESERVED = 32'hFE00_FFC0;
   localparam logic [31:0] STATUS_FLAGS = 32'h0000_0016;
+  // Every W1C clear also writes 1 to large_rebuild, which must keep its value.
+  localparam logic [31:0] STATUS_CLEAR = STATUS_FLAGS | (32'h1 << LARGE_REBUILD);
 
   // bounds in clk cycles unless named otherwise
   localparam int START_BOUND = 12;
@@ -161,6 +164,7 @@ module daleth_bvh_tb;
   int armed_ratio;
   realtime armed_time;
   int expected_rebuilt = 0;
+  bit expected_large = 0;
   bit engine_refused = 0;
   int ending_cycles = 0;
   int longest_ending = 0;
@@ -183,6 +187,11 @@ module daleth_bvh_tb;
   // register shadow
   int shadow_ratio = 24;
   int shadow_count = 512;
+
+  // STATUS.large_rebuild changes only with a completion or a reset, so hold
+  // its value from a checked completion or reset until the next command or reset.
+  bit large_known = 0;
+  bit large_held = 0;
 
   // operation whose records start the next shape
   bit shape_fresh = 1;
@@ -209,6 +218,11 @@ module daleth_bvh_tb;
 
   function automatic void note(string message);
     $display("[%0t] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic void hold_large(bit value);
+    large_known = 1;
+    large_held = value;
   endfunction
 
   function automatic string record_text(expected_record_t record);
@@ -415,6 +429,7 @@ module daleth_bvh_tb;
       foreach (model.records[i])
         expected_records.push_back(model.records[i]);
     expected_rebuilt = model.rebuilt_count;
+    expected_large = model.large_rebuild;
     operation_armed = 0;
   endfunction
 
@@ -847,6 +862,8 @@ module daleth_bvh_tb;
       ahb_next_id++;
       ahb_queue.push_back(transfer);
       id = transfer.id;
+      if (write && address[7:2] == COMMAND_ADDRESS[7:2])
+        large_known = 0;
     endtask
 
     // a transfer to another slave with set wait states
@@ -912,6 +929,8 @@ module daleth_bvh_tb;
         fail($sformatf("STATUS.busy reads 0 with %0d records still to send", expected_records.size()));
       if (!status[BUSY] && operation_armed && rst_n === 1'b1)
         fail("STATUS.busy reads 0 before the engine took the command");
+      if (large_known && status[LARGE_REBUILD] !== large_held)
+        fail($sformatf("STATUS %08h: large_rebuild reads %0d without a completion or reset, expected %0d", status, status[LARGE_REBUILD], large_held));
     endtask
 
     task expect_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
@@ -936,9 +955,16 @@ module daleth_bvh_tb;
     endtask
 
     task clear_flags();
-      write_register(STATUS_ADDRESS, STATUS_FLAGS);
+      write_register(STATUS_ADDRESS, STATUS_CLEAR);
       expect_status(32'h0, STATUS_FLAGS, "flags after W1C");
     endtask
+
+    // large_rebuild reads 0 once a reset has acted, until the next completion
+    function void expect_large_cleared(input logic [31:0] status, input string what);
+      if (status[LARGE_REBUILD])
+        fail($sformatf("%s: STATUS %08h shows large_rebuild", what, status));
+      hold_large(0);
+    endfunction
 
     // -------------------------------------------------------------------------
     // stimulus helpers
@@ -1034,6 +1060,7 @@ module daleth_bvh_tb;
 
     task assert_clk_reset();
       rst_n = 1'b0;
+      large_known = 0;
     endtask
 
     task release_clk_reset();
@@ -1042,6 +1069,7 @@ module daleth_bvh_tb;
 
     task assert_ahb_reset();
       hresetn = 1'b0;
+      large_known = 0;
       shadow_ratio = 24;
       shadow_count = 512;
     endtask
@@ -1108,6 +1136,7 @@ module daleth_bvh_tb;
       if (engine_refused) begin
         operation_armed = 0;
         expected_rebuilt = 0;
+        expected_large = 0;
         engine_expect = EXPECT_UNKNOWN;
       end else begin
         operation_armed = 1;
@@ -1132,6 +1161,7 @@ module daleth_bvh_tb;
     task finish_operation(input logic [31:0] command, input bit clear, input bit sticky_refused = 0);
       logic [31:0] status;
       bit refused;
+      bit large_rebuilt;
       string outcome;
       refused = engine_refused || sticky_refused;
       wait_idle(status);
@@ -1143,9 +1173,15 @@ module daleth_bvh_tb;
         fail($sformatf("operation %0d: STATUS %08h, expected done 1 refused %0d tree_valid %0d", operation_number, status, refused, model.tree_valid));
       if (status[24:16] != 9'(engine_refused ? 0 : expected_rebuilt))
         fail($sformatf("operation %0d: STATUS reports %0d subtrees rebuilt, expected %0d", operation_number, status[24:16], engine_refused ? 0 : expected_rebuilt));
+      large_rebuilt = !engine_refused && expected_large;
+      if (status[LARGE_REBUILD] != large_rebuilt)
+        fail($sformatf("operation %0d: STATUS %08h shows large_rebuild %0d, expected %0d", operation_number, status, status[LARGE_REBUILD], large_rebuilt));
+      hold_large(large_rebuilt);
       outcome = $sformatf("operation %0d %s: %0d records, %0d subtrees rebuilt", operation_number, (command == BUILD) ? "BUILD" : "REFIT", operation_records, status[24:16]);
       if (engine_refused)
         outcome = {outcome, ", refused"};
+      if (status[LARGE_REBUILD])
+        outcome = {outcome, ", large rebuild"};
       note(outcome);
       engine_expect = EXPECT_IDLE;
       rule_holdoff_until = $realtime;
@@ -1194,6 +1230,7 @@ module daleth_bvh_tb;
       wait_idle(status);
       if (status[REFUSED] || status[DONE] || status[TREE_VALID] || status[24:16] != 0)
         fail($sformatf("STATUS %08h after reset", status));
+      expect_large_cleared(status, "after reset");
       if (both_together && status[ENGINE_RESET])
         fail($sformatf("STATUS %08h: engine_reset set after both resets together", status));
     endtask
@@ -1496,6 +1533,8 @@ module daleth_bvh_tb;
             read_status(status);
             if ((status & actions[i].mask) !== (actions[i].data & actions[i].mask))
               fail($sformatf("line %0d: STATUS reads %08h, expected %08h under mask %08h", actions[i].line, status, actions[i].data, actions[i].mask));
+            if (actions[i].mask[LARGE_REBUILD])
+              hold_large(actions[i].data[LARGE_REBUILD]);
           end
           ACTION_FIGURE:
             report_figure(actions[i]);
@@ -1532,6 +1571,7 @@ module daleth_bvh_tb;
         wait_idle(status);
         if (!status[ENGINE_RESET] || status[TREE_VALID] || status[DONE])
           fail($sformatf("STATUS %08h after rst_n", status));
+        expect_large_cleared(status, "after rst_n in the update stream");
         start_operation(REFIT);
         finish_operation(REFIT, 1);
         run_operation(BUILD);
@@ -1566,6 +1606,7 @@ module daleth_bvh_tb;
         wait_idle(status);
         if (!status[ENGINE_RESET] || status[TREE_VALID] || (status[DONE] && !complete))
           fail($sformatf("STATUS %08h after rst_n in a BUILD, operation complete %0d", status, complete));
+        expect_large_cleared(status, "after rst_n in a BUILD");
         watch_idle(200);
         clear_flags();
         start_operation(REFIT);
@@ -1589,6 +1630,7 @@ module daleth_bvh_tb;
       wait_idle(status);
       if (!status[ENGINE_RESET] || status[TREE_VALID] || status[DONE])
         fail($sformatf("STATUS %08h after rst_n in a REFIT", status));
+      expect_large_cleared(status, "after rst_n in a REFIT");
       clear_flags();
       run_operation(REFIT);
       run_operation(BUILD);
@@ -1598,6 +1640,10 @@ module daleth_bvh_tb;
       sweep_clk_reset(0, count);
       sweep_clk_reset(1, count);
       run_operation(BUILD);
+
+      // rst_n alone with large_rebuild set
+      reset_in_large_operation(1, 0, BUILD);
+      reset_in_large_operation(1, 0, REFIT);
     endtask
 
     // sweep rst_n in half cycles
@@ -1634,6 +1680,7 @@ module daleth_bvh_tb;
         wait_idle(status);
         if (!status[ENGINE_RESET] || status[TREE_VALID] || (status[DONE] && !complete))
           fail($sformatf("step %0d: STATUS %08h after rst_n, operation complete %0d", step, status, complete));
+        expect_large_cleared(status, "after rst_n in the sweep");
         watch_idle(40);
         clear_flags();
         if (step % 8 == 7) begin
@@ -1718,12 +1765,16 @@ module daleth_bvh_tb;
       note("hresetn in AHB traffic");
       for (int round = 0; round < 6; round++) begin
         int ids [$];
+        logic [7:0] addresses [$];
         int id;
         logic [31:0] value;
         bit lost;
         for (int i = 0; i < 12; i++) begin
-          ahb_issue(i % 3 == 0, (i % 3 == 0) ? RATIO_ADDRESS : 8'(4 * $urandom_range(5)), 32'($urandom_range(255)), $urandom_range(1), id);
+          logic [7:0] address;
+          address = (i % 3 == 0) ? RATIO_ADDRESS : 8'(4 * $urandom_range(5));
+          ahb_issue(i % 3 == 0, address, 32'($urandom_range(255)), $urandom_range(1), id);
           ids.push_back(id);
+          addresses.push_back(address);
         end
         repeat ($urandom_range(1, 12)) @(posedge hclk);
         random_delay(hclk_period);
@@ -1735,8 +1786,11 @@ module daleth_bvh_tb;
           ahb_issue(0, RATIO_ADDRESS, '0, 1, id);
         #(MINIMUM_RESET_NS + $urandom_range(8));
         release_ahb_reset();
-        foreach (ids[i])
+        foreach (ids[i]) begin
           ahb_wait(ids[i], value, lost);
+          if (!lost && addresses[i] == ID_ADDRESS)
+            check_identity(value, "ID read in AHB traffic around hresetn");
+        end
         ids.delete();
         ahb_wait(id, value, lost);
         if (lost)
@@ -1751,6 +1805,7 @@ module daleth_bvh_tb;
         wait_idle(status);
         if (status[DONE] || status[TREE_VALID])
           fail($sformatf("STATUS %08h after hresetn", status));
+        expect_large_cleared(status, "after hresetn in AHB traffic");
         write_register(STATUS_ADDRESS, STATUS_FLAGS);
       end
       ahb_noise_percent = 0;
@@ -1797,12 +1852,21 @@ module daleth_bvh_tb;
       release_ahb_reset();
       wait_updates();
       wait_idle(status);
+      expect_large_cleared(status, "after hresetn in the update stream");
       configure(count, 24);
       run_operation(REFIT);
 
       sweep_ahb_reset(0, count);
       sweep_ahb_reset(1, count);
       run_operation(BUILD);
+
+      // hresetn alone with large_rebuild set
+      reset_in_large_operation(0, 1, BUILD);
+      reset_in_large_operation(0, 1, REFIT);
+      sweep_ahb_reset_large();
+
+      // a command taken as soon as busy clears after hresetn
+      command_after_ignored_completion();
     endtask
 
     // finish unseen after hresetn
@@ -1813,6 +1877,7 @@ module daleth_bvh_tb;
         fail($sformatf("STATUS.busy cleared with %0d records missing after hresetn", expected_records.size()));
       if (status[DONE] || status[TREE_VALID] || status[REFUSED])
         fail($sformatf("STATUS %08h after hresetn, expected no completion", status));
+      expect_large_cleared(status, "after hresetn in an operation");
       engine_expect = EXPECT_IDLE;
       rule_holdoff_until = $realtime;
       configure(count, 24);
@@ -1864,6 +1929,7 @@ module daleth_bvh_tb;
         wait_idle(status);
         if (status[DONE] || status[TREE_VALID] || status[REFUSED])
           fail($sformatf("step %0d: STATUS %08h after hresetn, expected no completion", step, status));
+        expect_large_cleared(status, "after hresetn in the sweep");
         taken = operation_records;
         if (!completion && taken != 0 && taken != stream.size())
           fail($sformatf("step %0d: %0d of %0d records after hresetn", step, taken, stream.size()));
@@ -1957,6 +2023,7 @@ module daleth_bvh_tb;
       wait_idle(status);
       if (!status[ENGINE_RESET] || status[TREE_VALID] || (status[DONE] && !complete))
         fail($sformatf("STATUS %08h after rst_n in a BUILD, operation complete %0d", status, complete));
+      expect_large_cleared(status, "after rst_n at the shift rate");
       clear_flags();
       start_operation(REFIT);
       finish_operation(REFIT, 1);
@@ -2053,6 +2120,7 @@ module daleth_bvh_tb;
       wait_idle(status);
       if (!status[ENGINE_RESET] || status[TREE_VALID] || (status[DONE] && !complete))
         fail($sformatf("STATUS %08h after rst_n, operation complete %0d", status, complete));
+      expect_large_cleared(status, "after rst_n at 16 ns");
       clear_flags();
       run_operation(REFIT);
       run_operation(BUILD);
@@ -2069,6 +2137,7 @@ module daleth_bvh_tb;
       ahb_wait(id, value, lost);
       if (lost || value[REFUSED] || value[DONE] || value[TREE_VALID] || (!value[BUSY] && expected_records.size() > 0))
         fail($sformatf("first STATUS after hresetn reads %08h with %0d records to send", value, expected_records.size()));
+      expect_large_cleared(value, "first STATUS after hresetn");
       finish_after_ahb_reset(count);
 
       // both in a stalled REFIT
@@ -2107,6 +2176,7 @@ module daleth_bvh_tb;
         wait_idle(status);
         if (status[TREE_VALID] || status[DONE] || status[REFUSED])
           fail($sformatf("STATUS %08h after both resets", status));
+        expect_large_cleared(status, "after both resets in a REFIT");
         clear_flags();
         configure(count, 20);
         start_operation(REFIT);
@@ -2133,6 +2203,7 @@ module daleth_bvh_tb;
         wait_idle(status);
         if (status[TREE_VALID] || status[DONE] || status[REFUSED] || status[ENGINE_RESET])
           fail($sformatf("step %0d: STATUS %08h after both resets together", step, status));
+        expect_large_cleared(status, "after both resets in the sweep");
         watch_idle(40);
         clear_flags();
         write_register(COUNT_ADDRESS, 32'd3);
@@ -2140,6 +2211,10 @@ module daleth_bvh_tb;
       end
       configure(count, 20);
       run_operation(BUILD);
+
+      // both resets with large_rebuild set
+      reset_in_large_operation(1, 1, BUILD);
+      reset_in_large_operation(1, 1, REFIT);
     endtask
 
     // -------------------------------------------------------------------------
@@ -2329,6 +2404,249 @@ module daleth_bvh_tb;
       configure(count, 24);
       run_operation(BUILD);
       run_operation(REFIT);
+
+      test_large_bound();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // large rebuilds
+
+    // Read STATUS while the operation still has records to send, so before its
+    // completion, where large_rebuild still shows the last one.
+    task expect_large_in_operation(input bit value, input string what);
+      logic [31:0] status;
+      while (operation_armed)
+        @(posedge clk);
+      repeat ($urandom_range(20, 200)) @(posedge clk);
+      read_status(status);
+      if (expected_records.size() == 0)
+        fail($sformatf("%s: the operation ended before STATUS was read", what));
+      else if (status[LARGE_REBUILD] != value)
+        fail($sformatf("%s: STATUS %08h shows large_rebuild %0d before the completion, expected %0d", what, status, status[LARGE_REBUILD], value));
+    endtask
+
+    // BUILD and whole-tree REFIT on each side of 64 instances, and a refused
+    // REFIT right after a large rebuild
+    task test_large_bound();
+      int count;
+      count = LARGE_SUBTREE_BOUND + 1;
+      note($sformatf("BUILD of %0d and %0d instances", count - 1, count));
+      load_instances(count, 0);
+      configure(count - 1, 24);
+      run_operation(BUILD);
+      configure(count, 24);
+      start_operation(BUILD);
+      expect_large_in_operation(0, "BUILD of 65 after a BUILD of 64");
+      finish_operation(BUILD, 0);
+
+      // large_rebuild is not W1C
+      note("STATUS written with every bit set after a large BUILD");
+      write_register(STATUS_ADDRESS, 32'hFFFF_FFFF);
+      expect_status(32'h0000_0028, 32'h0000_003F, "STATUS after writing every bit");
+
+      note("REFIT refused right after a large BUILD");
+      configure(count - 1, 24);
+      start_operation(REFIT);
+      finish_operation(REFIT, 1);
+
+      // ratio 0 degrades the root, so the whole tree is the rebuilt subtree
+      note($sformatf("REFIT at ratio 0 over %0d instances, then BUILD and REFIT over %0d", count, count - 1));
+      configure(count, 0);
+      run_operation(REFIT);
+      configure(count - 1, 24);
+      start_operation(BUILD);
+      expect_large_in_operation(1, "BUILD of 64 after a large REFIT");
+      finish_operation(BUILD, 1);
+      configure(count - 1, 0);
+      run_operation(REFIT);
+      configure(count, 24);
+      run_operation(BUILD);
+    endtask
+
+    // Reset in the rebuild of a large operation that follows a large BUILD,
+    // so that large_rebuild reads 1 when the reset comes.
+    task reset_in_large_operation(input bit clk_reset, input bit ahb_reset, input logic [31:0] command);
+      logic [31:0] status;
+      string what;
+      string reset_name;
+      string command_name;
+      int count;
+      int walk_records;
+      int target;
+      bit complete;
+      count = LARGE_SUBTREE_BOUND + 1 + $urandom_range(40);
+      reset_name = "hresetn alone";
+      if (clk_reset && ahb_reset)
+        reset_name = "both resets";
+      else if (clk_reset)
+        reset_name = "rst_n alone";
+      command_name = "BUILD";
+      if (command == REFIT)
+        command_name = "REFIT at ratio 0";
+      what = $sformatf("%s in a %s of %0d instances", reset_name, command_name, count);
+      note({what, ", after a large BUILD"});
+      load_instances(count, 0);
+      configure(count, 24);
+      run_operation(BUILD);
+      if (command == REFIT)
+        configure(count, 0);
+      start_operation(command);
+
+      // reset a few records into the rebuild, past the walk
+      while (operation_armed)
+        @(posedge clk);
+      walk_records = 0;
+      if (command == REFIT) begin
+        foreach (model.records[i]) begin
+          if (model.records[i].links[22] == 1'b0 && model.records[i].index == 9'd0) begin
+            walk_records = i + 1;
+            break;
+          end
+        end
+      end
+      target = walk_records + $urandom_range(1, (model.records.size() - walk_records) / 2);
+      while (operation_records < target)
+        @(posedge clk);
+      random_delay(clk_period);
+      if (expected_records.size() == 0)
+        fail({what, ": the reset came after the last record"});
+      if (clk_reset)
+        assert_clk_reset();
+      if (ahb_reset)
+        assert_ahb_reset();
+      #(MINIMUM_RESET_NS + $urandom_range(8));
+      complete = operation_complete();
+      if (clk_reset) begin
+        abandon_operation();
+        release_clk_reset();
+      end
+      if (ahb_reset)
+        release_ahb_reset();
+
+      // hresetn alone: the engine ends the operation unseen and keeps its tree
+      if (!clk_reset) begin
+        finish_after_ahb_reset(count);
+        configure(count, 0);
+        run_operation(REFIT);
+        return;
+      end
+
+      // the tree is lost, so the next REFIT is refused
+      wait_idle(status);
+      if (status[TREE_VALID] || (status[DONE] && !complete) || status[ENGINE_RESET] == ahb_reset)
+        fail($sformatf("%s: STATUS %08h after the reset", what, status));
+      expect_large_cleared(status, what);
+      watch_idle(100);
+      clear_flags();
+      configure(count, 24);
+      start_operation(REFIT);
+      finish_operation(REFIT, 1);
+      run_operation(BUILD);
+    endtask
+
+    // hresetn across the completion crossing of a large BUILD, whose
+    // completion must be ignored
+    task sweep_ahb_reset_large();
+      logic [31:0] status;
+      int count;
+      expected_record_t stream [$];
+      count = LARGE_SUBTREE_BOUND + 1;
+      note("hresetn swept across the completion crossing of a large BUILD");
+      load_instances(count, 0);
+      configure(count, 24);
+      run_operation(BUILD);
+      stream = model.records;
+      for (int step = 0; step < 16; step++) begin
+        int id;
+        logic [31:0] unused;
+        bit lost;
+        int drained;
+        wait_updates();
+        drained = operations_drained;
+        issue_command(BUILD, id);
+        ahb_wait(id, unused, lost);
+        operation_number++;
+        operation_records = 0;
+        expected_records = stream;
+        engine_expect = EXPECT_ACTIVE;
+        rule_holdoff_until = ahb_end_time[id] + START_BOUND * clk_period;
+        wait_drained(drained);
+        #(step * clk_period * 1.25 + clk_period / 4.0);
+        assert_ahb_reset();
+        #(MINIMUM_RESET_NS);
+        release_ahb_reset();
+        wait_idle(status);
+        if (status[DONE] || status[TREE_VALID] || status[REFUSED])
+          fail($sformatf("step %0d: STATUS %08h after hresetn, expected no completion", step, status));
+        expect_large_cleared(status, $sformatf("step %0d: hresetn at the completion of a large BUILD", step));
+        engine_expect = EXPECT_IDLE;
+        rule_holdoff_until = $realtime;
+        watch_idle(40);
+        configure(count, 24);
+      end
+      run_operation(BUILD);
+    endtask
+
+    // After hresetn alone in a REFIT, write REFIT back to back from its last
+    // record on, until the engine takes one. The hidden REFIT's completion
+    // must be ignored, so the REFIT taken shows no completion until its own.
+    task command_after_ignored_completion();
+      logic [31:0] status;
+      note("REFIT written back to back after hresetn alone in a REFIT");
+      load_instances(512, 0);
+      configure(512, 24);
+      run_operation(BUILD);
+      for (int round = 0; round < 16; round++) begin
+        int ids [$];
+        int id;
+        logic [31:0] unused;
+        bit lost;
+        bit ready_rose;
+        int guard;
+
+        // hide a REFIT, and end it on a random cycle
+        start_operation(REFIT);
+        while (operation_armed)
+          @(posedge clk);
+        repeat ($urandom_range(20, 600)) @(posedge clk);
+        random_delay(clk_period);
+        assert_ahb_reset();
+        #(MINIMUM_RESET_NS);
+        release_ahb_reset();
+        while (expected_records.size() > 1)
+          @(posedge clk);
+        stall_override = 1;
+        repeat ($urandom_range(16, 40)) @(posedge clk);
+        stall_override = 0;
+        while (expected_records.size() > 0)
+          @(posedge clk);
+
+        // keep two writes queued until the engine takes one
+        engine_expect = EXPECT_UNKNOWN;
+        ready_rose = 0;
+        guard = 0;
+        while (!(ready_rose && update_ready === 1'b0)) begin
+          if (ahb_queue.size() < 2) begin
+            ahb_issue(1, COMMAND_ADDRESS, REFIT, 1, id);
+            ids.push_back(id);
+          end
+          @(posedge clk);
+          ready_rose |= (update_ready === 1'b1);
+          guard++;
+          if (guard > 4000)
+            stop("no REFIT written after hresetn was taken");
+        end
+        arm_operation(REFIT, 512, 24, $realtime);
+        ahb_flush();
+        foreach (ids[i])
+          ahb_wait(ids[i], unused, lost);
+
+        // no completion can have come while the walk still sends records
+        read_status(status);
+        if (status[DONE] && expected_records.size() > 0)
+          fail($sformatf("round %0d: STATUS %08h shows done with %0d records of the REFIT still to send", round, status, expected_records.size()));
+        finish_operation(REFIT, 1, 1);
+      end
     endtask
 
   endclass
@@ -2426,27 +2744,27 @@ module daleth_bvh_tb;
 
     case (test_name)
       "workload":
-        sequences.run_case_file("tests/cases/workload.txt");
+        sequences.run_case_file("tests/cases/release12/workload.txt");
       "figures": begin
-        sequences.run_case_file("tests/cases/workload.txt");
-        sequences.run_case_file("tests/cases/clustered.txt");
+        sequences.run_case_file("tests/cases/release12/workload.txt");
+        sequences.run_case_file("tests/cases/release12/clustered.txt");
       end
       "refit_order":
-        sequences.run_case_file("tests/cases/refit_order.txt");
+        sequences.run_case_file("tests/cases/release12/refit_order.txt");
       "holes":
-        sequences.run_case_file("tests/cases/holes.txt");
+        sequences.run_case_file("tests/cases/release12/holes.txt");
       "bins": begin
-        sequences.run_case_file("tests/cases/bins.txt");
+        sequences.run_case_file("tests/cases/release12/bins.txt");
         sequences.test_large_bins();
       end
       "edges": begin
-        sequences.run_case_file("tests/cases/edges.txt");
+        sequences.run_case_file("tests/cases/release12/edges.txt");
         sequences.test_split_corners();
       end
       "lopsided":
-        sequences.run_case_file("tests/cases/lopsided.txt");
+        sequences.run_case_file("tests/cases/release12/lopsided.txt");
       "backpressure":
-        sequences.run_case_file("tests/cases/holes.txt");
+        sequences.run_case_file("tests/cases/release12/holes.txt");
       "reset_clk":
         sequences.test_reset_clk();
       "reset_ahb":
@@ -2454,7 +2772,7 @@ module daleth_bvh_tb;
       "reset_both":
         sequences.test_reset_both();
       "busy": begin
-        sequences.run_case_file("tests/cases/busy.txt");
+        sequences.run_case_file("tests/cases/release12/busy.txt");
         sequences.test_busy();
       end
       default:
@@ -2462,6 +2780,8 @@ module daleth_bvh_tb;
     endcase
 
     // close with a register sweep
+    sequences.expect_register(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID at the end of the run");
+    sequences.expect_status(32'h0, 32'h0, "STATUS at the end of the run");
     sequences.expect_register(8'h14, 32'h0, 32'hFFFF_FFFF, "unmapped address");
     sequences.expect_register(8'hFC, 32'h0, 32'hFFFF_FFFF, "unmapped address");
     sequences.watch_idle(20);

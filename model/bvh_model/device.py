@@ -14,10 +14,11 @@ STATUS_REFUSED = 1 << 1
 STATUS_DONE = 1 << 2
 STATUS_TREE_VALID = 1 << 3
 STATUS_ENGINE_RESET = 1 << 4
+STATUS_LARGE_REBUILD = 1 << 5
 STATUS_REBUILT_SHIFT = 16
-STATUS_MASK = 0x01FF001F
+STATUS_MASK = 0x01FF003F
 
-ID_BASE = 0xDB7E1100
+ID_BASE = 0xDB7E1200
 
 
 class Device:
@@ -44,6 +45,7 @@ class Device:
         self.engine.reset()
         self.tree_valid = False
         self.rebuilt_count = 0
+        self.large_rebuild = False
         self.engine_reset = True
 
     # hresetn alone keeps the engine and its tree
@@ -55,6 +57,7 @@ class Device:
         self.done = False
         self.tree_valid = False
         self.rebuilt_count = 0
+        self.large_rebuild = False
         self.engine_reset = False
 
     def update(self, index, box):
@@ -97,8 +100,10 @@ class Device:
         if outcome.refused:
             self.refused = True
             self.rebuilt_count = 0
+            self.large_rebuild = False
         else:
             self.rebuilt_count = outcome.rebuilt_count
+            self.large_rebuild = outcome.large_rebuild
         self.tree_valid = self.engine.tree_valid
 
     def read(self, address):
@@ -127,5 +132,7 @@ class Device:
             value |= STATUS_TREE_VALID
         if self.engine_reset:
             value |= STATUS_ENGINE_RESET
+        if self.large_rebuild:
+            value |= STATUS_LARGE_REBUILD
         value |= self.rebuilt_count << STATUS_REBUILT_SHIFT
         return value, mask

@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 from .formats import (
-    MAX_INSTANCES, MAX_SLOTS, STACK_DEPTH, sah_limit,
+    MAX_INSTANCES, MAX_SLOTS, SAH_BASE_COUNT, STACK_DEPTH, sah_limit,
     box_union, child_link, half_area, leaf_order_record, link_fields, link_word_fields,
     make_leaf_word, make_link_word, make_node_word, node_record, node_word_fields,
 )
@@ -37,6 +37,11 @@ class Outcome:
     traces: list = field(default_factory=list)             # one list of NodeTrace a subtree
     degraded: list = field(default_factory=list)
     stack_peak: int = 0
+
+    # a rebuilt subtree of more than SAH_BASE_COUNT instances
+    @property
+    def large_rebuild(self):
+        return any(count > SAH_BASE_COUNT for _, count in self.rebuilt_roots)
 
 
 class Engine:

@@ -8,8 +8,10 @@ have grown past a programmed ratio, rebuilds every topmost flagged subtree in
 place with a binned surface-area heuristic, and streams every node it writes to
 the traversal unit's top-node store as a 128-bit record. The block is hardened
 flat on ASAP7 at 1.0 GHz in the SS corner (0.63 V, 100 C), with about 43,000
-cells before scan and ten SRAM macros. This is release 1.2: the release 1.1
-layout with a metal-only ECO that adds the status bit `large_rebuild`.
+cells before scan and ten SRAM macros. The root of the repository is release
+2.0, the 1.1 GHz grade, which lays release 1.2's function out anew in the same
+outline and pins. Its layout is not signed off yet: the figures and the
+picture below are release 1.2's until it is.
 
 ![Floorplan](doc/images/floorplan.png)
 
@@ -36,10 +38,29 @@ three, on its main branch.
 
 Release 1.2's run signed off the layout built at commit 6b507af, which the
 clean clone of commit 7642a6e rebuilt byte for byte; the hand-off manifest
-names 7642a6e. `make final` builds release 1.2, and `make base` builds release 1.1 from the
-frozen sources in `rtl/`, `tb/` and `model/` and checks its DEF against the
-checksum of the signed-off layout. Release 1.0 is built by `make final` in a
-checkout of commit 0e5c53a.
+names 7642a6e. Release 1.0 is built by `make final` in a checkout of commit
+0e5c53a.
+
+### How the older releases are kept
+
+Releases 1.1 and 1.2 are kept as one frozen tree under `releases/1.2/`: the
+make file, design file, RTL, bench, model, constraints, layout and check
+scripts, macro models and the release 1.2 patch and change list, exactly as
+commit 7642a6e built them, with their tool scripts in `tools/release12/`. The
+tree reads test inputs from the root's `tests/`, which keeps every old case.
+`make base` builds release 1.1 from it into `build/daleth_bvh/` and checks the
+DEF against the signed-off checksum, and `make release12` then builds release
+1.2 into `build/release12/` and checks its DEF and GDS the same way. The
+sign-off configuration `signoff/daleth_bvh.toml` reads release 1.2 there, with
+the tree's constraints and macro models.
+
+A frozen copy is kept, rather than patches or a checkout of an old commit,
+because release 2.0 changes what every old stage reads: the RTL now holds the
+release 1.2 function, and the constraints, layout scripts and synthesis script
+move to the 1.1 GHz grade. With a copy, no change at the root can move an old
+layout, each old build reads the bytes it was signed off with, and the old
+releases build from a clean clone without its history. The cost is a second
+copy of the flow scripts, which is never edited.
 
 ## Release 1.2
 
@@ -56,9 +77,9 @@ Release 1.2 metal-only ECO):
   of the operation that was still running (finding M2 of
   `doc/design_review.rst`, present in release 1.1 too).
 - ID reads 0xDB7E_1203, from the revision bits' spare tie cells.
-- The RTL, bench and model changes are the patch `eco/release12.patch`, which
-  `make sources` applies to a copy of the frozen sources. The netlist change
-  is the change list `eco/release12_changes.txt`, which `make eco` applies to
+- The RTL, bench and model changes are the patch `releases/1.2/eco/release12.patch`, which
+  release 1.2's make file applies to a copy of the frozen sources. The netlist change
+  is the change list `eco/release12_changes.txt`, which its `make eco` applies to
   the release 1.1 database with spare cells alone and routes the changed nets.
 - The sign-off configuration holds `[frozen]` against the release 1.1 DEF
   with `base_layers`, `ports`, `pins`, `pin_order` and `outline` kept, and no
@@ -186,37 +207,37 @@ flow in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: the release sources, the sign-off command's lock, design, bench, coverage and mutant checks, the model's tests, the project checks on their bad inputs, the release 1.1 flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check, then the release 1.2 layout with the sign-off frozen and equiv checks |
-| `make base` | the release 1.1 layout from the frozen sources: synthesis, floorplan with the spare grid, placement, clock trees, routing with the decap fill, the post-route hold ECO and final views, checked against the signed-off DEF checksum |
-| `make sources` | the release 1.2 sources, the frozen ones with `eco/release12.patch` applied to a copy under `build/release12/sources` |
-| `make eco` | the metal-only ECO: `eco/release12_changes.txt` applied to the release 1.1 database, the changed nets routed |
-| `make final` | all of the above, then release 1.2's final views, spare map, GDS and pictures |
-| `make bench` | every bench run of release 1.2 in Verilator (`make RELEASE=1.1 bench` for release 1.1) |
+| `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, coverage and mutant checks, the model's tests, the project checks on their bad inputs, the release 2.0 flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check, the older releases with their checksums, then the release 2.0 layout with the sign-off frozen check |
+| `make place` | release 2.0 through placement: synthesis, floorplan with the spare grid, scan, placement |
+| `make final` | the release 2.0 layout: clock trees, routing with the decap fill, the post-route ECO and final views, spare map, GDS and pictures |
+| `make base` | release 1.1 from the frozen tree under `releases/1.2/`, checked against the signed-off DEF checksum |
+| `make release12` | release 1.1, then release 1.2's sources, reference netlist and metal-only ECO from the same tree, checked against the signed-off DEF and GDS checksums |
+| `make bench` | every bench run of release 2.0 in Verilator |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, slice registers on the final layout, sweep latency, starting utilization, floorplan and scan targets, spare cells and decap fill |
-| `make handoff` | the final layout if needed, and the views for chip integration gathered under `build/release12/handoff/` with a manifest |
+| `make handoff` | the final layout if needed, and the views for chip integration gathered under `build/release20/handoff/` with a manifest |
 | `make readback` | the hand-off read back as integration will: the abstract, the ports of every view, and the models' port timing against the routed block's |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off run and the project checks |
-| `make cases` | the test cases of release 1.2, written by its reference model into `tests/cases/release12` |
-| `make equiv` | equivalence of the placed release 1.1 netlist, scan included, with the RTL |
+| `make cases` | the test cases, written by the reference model into `tests/cases/release12` |
+| `make equiv` | equivalence of the placed release 2.0 netlist, scan included, with the RTL |
 
-`RELEASE=1.1` gives every target for release 1.1 alone, in `build/daleth_bvh/`.
-Each stage keeps its database under `build/daleth_bvh/` or `build/release12/`
-and is redone only when the content of its inputs changes. `build/` may be a
-link to a cache folder.
+Each stage keeps its database under `build/release20/` (release 1.1 under
+`build/daleth_bvh/`, release 1.2 under `build/release12/`) and is redone only
+when the content of its inputs changes. `build/` may be a link to a cache
+folder.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the frozen RTL of release 1.1, one module a file; `sim/` holds the macro models |
-| `eco/` | release 1.2: the patch of the RTL, bench and model, and the change list of the metal-only ECO |
+| `rtl/` | the RTL of release 2.0, one module a file; `sim/` holds the macro models |
+| `releases/1.2/` | the frozen tree of releases 1.1 and 1.2, with the release 1.2 patch and change list in `eco/` |
 | `tb/` | the self-checking top-level bench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | test inputs written by the project, those of release 1.2 in `release12/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, pins, grid, scan, placement, slice placement, clock tree, routing, ECO and hand-off scripts |
 | `checks/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of releases 2.0 (`daleth_bvh_1g1.toml`) and 1.2 (`daleth_bvh.toml`) and their locked limits; the pending list is `tb/pending` |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes and the review table |
 | `tools/` | everything that names the team's tools |
