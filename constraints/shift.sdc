@@ -59,8 +59,9 @@ set reset_ports [get_ports {rst_n hresetn}]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]
 
-# rst_n and hresetn are asynchronous and reach only synchronizers: bound them to 1 ns, as in functional mode.
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# rst_n and hresetn are asynchronous and reach only synchronizers: bound them to one functional clk period, as in
+# functional mode.
+set_max_delay 909 -ignore_clock_latency -from $reset_ports
 
 # A synchronizer resolves a reset edge that lands near a clock edge, so reset paths have no hold check.
 set_false_path -hold -from $reset_ports

@@ -411,9 +411,99 @@ answers. Its runs are recorded in ``runs/release12_signoff.rst``.
      - The post-route hold pass of release 1.1 added 1,642 buffers, about
        96 um2, which also lift paths that already lay between 10 and 15 ps.
      - low
-     - None in release 1.2, which changes no base cell. An all-layer
-       release can repair to the 10 ps margin alone.
-     - open
+     - None in release 1.2, which changes no base cell. Release 2.0 pads
+       only the ends under the 10 ps margin.
+     - ``make report-hold``: release 2.0 has 1,822 hold cells (125 um2)
+       against release 1.1's 4,661 (289 um2), 92 of them from the post-route
+       pass against 1,642
+
+Release 2.0 is the 1.1 GHz grade, laid out anew on all layers (*Daleth-BVH
+specification*, section Release 2.0, the 1.1 GHz grade). Its constraints at
+0.909 ns and 3.636 ns were read before they landed for faults at the limits,
+on errors and across mode changes (G1 to G9), against the RTL of release 1.2,
+which it keeps.
+
+.. list-table:: Findings of the release 2.0 review
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The shift mode still bounds ``rst_n`` and ``hresetn`` to 1,000 ps.
+       The limit of 0.909 ns holds in every mode, so the early run fails
+       ``limits/shift: set_max_delay: 1 (at most 0.909)``.
+     - high
+     - The shift constraints bound the resets to 909 ps, as the functional
+       ones do. The only paths under it are port to first stage, about
+       65 ps.
+     - sign-off sdc, early run and run ``release20_signoff``
+   * - G2
+     - The specification says every north input goes straight into a flop,
+       and derives the 400 ps budget from that. ``node_ready`` passes about
+       0.35 ns of logic into ``record_ready`` and the load enables of the
+       node port's registers, and at 0.909 ns the block's share falls from
+       570 to 479 ps.
+     - medium
+     - The specification's port budgets name this path. It keeps
+       +106 ps at placement and is read in the routed runs. Should it fail,
+       ``record_ready`` can leave ``pop`` out of its fill test at the cost
+       of one record of room.
+     - sign-off slack, run ``release20_signoff``
+   * - G3
+     - ``hresetn`` falls alone in the one clk cycle in which a command
+       toggle arrives. The hclk fields clear through the bus reset's clear
+       and the clk side is gated by another asynchronous clear, so the
+       order rests on about 100 ps of clear-to-output delay that no timing
+       check covers. The engine could start the command with reset fields.
+     - low
+     - None in release 2.0, which keeps release 1.2's function. Clearing
+       the command fields on the delayed register reset would remove the
+       race. Releases 1.0 to 1.2 have it too.
+     - open, reasoning only: zero-delay RTL and gate simulation can't show
+       it
+   * - G4
+     - The integration notes give the top's budgets to ``rst_n`` and
+       ``hresetn`` against the old 1,000 ps bound, so an integrator could
+       overrun the new bound by up to 91 ps.
+     - medium
+     - The integration notes give them against 909 ps, from the read-back
+       of the 2.0 hand-off.
+     - ``make readback`` of release 2.0
+   * - G5
+     - The specification, interface and integration notes give the 1.0 GHz
+       periods and the derived port budgets.
+     - low
+     - They give the 1.1 GHz grade's figures, and the specification gives
+       the grade's sheet.
+     - reading of the documents
+   * - G6
+     - The four-state reset check clocks the block at 1.0 GHz and 250 MHz.
+     - low
+     - It runs at 0.909 ns and 3.636 ns.
+     - ``make check-reset``
+   * - G7
+     - A comment of the read-back calls 10 ps 1% of the clk period.
+     - low
+     - The comment gives 1.1%.
+     - reading
+   * - G8
+     - The bench runs hclk at exactly four clk periods with one phase, so
+       no run lets a synchronizer resolve late, and the idle fix's late case
+       rests on reasoning.
+     - low
+     - The project's own simulation of the idle fix makes the idle
+       synchronizer resolve one hclk edge late.
+     - ``make check-idle``
+   * - G9
+     - The idle fix needs the crossing bound under one hclk period, which
+       the constraint's comment did not say.
+     - none
+     - The comment says it.
+     - sign-off exceptions
 
 The platform's fakeram simulation models OR a write into the old word, and the
 fakeregfile model's pins match neither its LEF nor its Liberty. This is no
