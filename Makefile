@@ -183,7 +183,32 @@ early: $(RESULTS)/3_place.def
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 flow/check_floorplan.py
 
-.PHONY: early check-floorplan
+# Worst slack of each unit at a stage, placement unless UNIT_STAGE names another
+UNIT_STAGE ?= 3_place
+
+report-units: $(RESULTS)/$(UNIT_STAGE).odb | $(LAYOUT_LIBRARIES) $(REPORTS)
+	UNIT_STAGE=$(UNIT_STAGE) UNIT_REPORT=$(REPORTS)/$(UNIT_STAGE)_units.txt \
+		$(PNR) $(PNR_FLAGS) -log $(LOGS)/$(UNIT_STAGE)_units.log flow/unit_slack.tcl
+
+# Static IR drop estimate of the placed layout, beside release 1.1's placement, whose drop sign-off measured
+GRID_MACRO_MW := fakeram_256x128 2.2 fakeram_256x64 1.1 fakeram7_256x32 1.1 fakeregfile_64x64 1.1
+RELEASE11_MACRO_MW := fakeram_256x128 2.0 fakeram_256x64 1.0 fakeram7_256x32 1.0 fakeregfile_64x64 1.0
+
+grid-estimate: $(RESULTS)/3_place.odb base flow/grid_estimate.tcl | $(LAYOUT_LIBRARIES) $(REPORTS)
+	GRID_DATABASE=$(BUILD)/daleth_bvh/3_place.odb GRID_SDC=$(OLD_RELEASES)/constraints/func.sdc \
+		GRID_MACRO_MW="$(RELEASE11_MACRO_MW)" GRID_SOURCES=$(SIGNOFF_CONFIG) GRID_REPORT=$(REPORTS)/3_place_grid_release11.txt \
+		$(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_grid_release11.log flow/grid_estimate.tcl
+	GRID_DATABASE=$< GRID_SDC=$(FUNC_SDC) GRID_MACRO_MW="$(GRID_MACRO_MW)" GRID_SOURCES=$(SIGNOFF_CONFIG) \
+		GRID_REPORT=$(REPORTS)/3_place_grid.txt $(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_grid.log flow/grid_estimate.tcl
+
+# Placement picture, with the SAH core, the refit engine and the partitioner highlighted
+$(RESULTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl | $(LOGS)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+		PICTURE_GROUPS="u_rebuild_scheduler.u_sah_core.* u_refit_engine.* u_rebuild_scheduler.u_partitioner.*" \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
+		2>&1 | tee $(LOGS)/3_place_picture.log | grep --line-buffered '^picture:'
+
+.PHONY: early check-floorplan report-units grid-estimate
 
 # Project checks
 CHECKS := $(BUILD)/checks
@@ -197,8 +222,12 @@ $(SCAN_NETLIST): $(RESULTS)/3_place.odb
 check-scan: $(SCAN_NETLIST)
 	python3 checks/scan_shift.py --netlist $< --report $(REPORTS)/scan_chains.txt --simulate "$(SIMULATE)"
 
-check-reset: $(RESULTS)/1_synth.v
-	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $< --simulate "$(SIMULATE)"
+check-reset: $(RESULTS)/1_synth.v $(RESULTS)/6_final.v
+	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $(RESULTS)/1_synth.v --final $(RESULTS)/6_final.v \
+		--simulate "$(SIMULATE)"
+
+check-idle: $(DESIGN_FILE)
+	python3 checks/idle_late_sync.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
 check-slvt: $(RESULTS)/6_final.def
 	python3 checks/slvt_share.py $<
@@ -218,13 +247,20 @@ check-spares: $(RESULTS)/6_final.def
 check-decaps: $(RESULTS)/6_final.def
 	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<
 
+# Hold cells of each stage, beside release 1.1's
+report-hold: $(RESULTS)/6_final.def base | $(REPORTS)
+	for stage in 4_cts 5_route 6_final; do \
+		python3 flow/hold_cells.py $(RESULTS)/$$stage.def --lef $(CELL_LEFS) | tail -1; \
+		python3 flow/hold_cells.py $(BUILD)/daleth_bvh/$$stage.def --lef $(CELL_LEFS) | tail -1; \
+	done | tee $(REPORTS)/6_final_hold_cells.txt
+
 check-selftest:
 	python3 checks/selftest.py --simulate "$(SIMULATE)"
 
-checks: check-scan check-reset check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
+checks: check-scan check-reset check-idle check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
 	check-spares check-decaps
 
-.PHONY: check-scan check-reset check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+.PHONY: report-hold check-scan check-reset check-idle check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest checks
 
 # Whole sign-off on the final layout, then the project checks

@@ -4,8 +4,8 @@
 
 module reset_x_tb;
 
-  localparam realtime CLK_HALF = 0.5ns;
-  localparam realtime HCLK_HALF = 2.0ns;
+  localparam realtime CLK_HALF = 0.4545ns;
+  localparam realtime HCLK_HALF = 1.818ns;
   localparam realtime RESET_LENGTH = 16ns;
   localparam int IDLE_CYCLES = 300;
   localparam int TAIL_CYCLES = 100;
@@ -85,11 +85,29 @@ module reset_x_tb;
   int        unknown [OUTPUTS] = '{default: 0};
   realtime   first_unknown [OUTPUTS];
   int        read_failures = 0;
+  int        mode_failures = 0;
+
+  // Tell whether the settings name an output as a test output
+  function automatic bit test_output(string name);
+    string list;
+    string word;
+    list = {" ", reset_x_settings::TEST_OUTPUTS, " "};
+    word = {" ", name, " "};
+    for (int k = 0; k + word.len() <= list.len(); k++) begin
+      if (list.substr(k, k + word.len() - 1) == word) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   function automatic void sample();
     logic [OUTPUTS-1:0] known;
     known = {!$isunknown(update_ready), !$isunknown(node_valid), !$isunknown(hreadyout), !$isunknown(hresp),
              !$isunknown(scan_out)};
+    if (scan_en !== 1'b0 || scan_mode !== 1'b0) begin
+      mode_failures++;
+    end
     samples++;
     for (int k = 0; k < OUTPUTS; k++) begin
       if (!known[OUTPUTS - 1 - k]) begin
@@ -146,8 +164,15 @@ module reset_x_tb;
 
   // Reset, idle, read and idle
   initial begin
+    string left_out;
+    int    judged;
+    int    unknown_samples;
+    left_out = "";
+    judged = 0;
+    unknown_samples = 0;
     $timeformat(-9, 2, " ns", 0);
     $display("reset_x: both resets asserted from an unknown start for %0t", RESET_LENGTH);
+    $display("reset_x: scan_en %b and scan_mode %b, held there for functional mode", scan_en, scan_mode);
     #0.25ns;
     $display("reset_x: at %0t update_ready %b, node_valid %b, hreadyout %b, hresp %b, scan_out %b", $realtime,
              update_ready, node_valid, hreadyout, hresp, scan_out);
@@ -164,19 +189,33 @@ module reset_x_tb;
     ahb_read(8'h0c, "STATUS");
     repeat (TAIL_CYCLES) @(posedge clk);
 
-    // Report each output and the verdict
+    // Report each output, judging only the control outputs
     for (int k = 0; k < OUTPUTS; k++) begin
-      if (unknown[k] == 0) begin
+      if (test_output(names[k])) begin
+        left_out = {left_out, left_out == "" ? "" : " ", names[k]};
+        $display("reset_x: %s unknown at %0d of %0d samples, not judged as a test output", names[k], unknown[k],
+                 samples);
+      end else if (unknown[k] == 0) begin
+        judged++;
         $display("reset_x: %s known at all %0d samples", names[k], samples);
       end else begin
+        judged++;
+        unknown_samples += unknown[k];
         $display("reset_x: %s unknown at %0d of %0d samples, first at %0t", names[k], unknown[k], samples,
                  first_unknown[k]);
       end
     end
-    if (unknown.sum() == 0 && read_failures == 0) begin
-      $display("reset_x: RESULT PASS %0d samples of %0d outputs, all known", samples, OUTPUTS);
+    $display("reset_x: not judged: %s", left_out == "" ? "none" : left_out);
+    if (mode_failures != 0) begin
+      $display("reset_x: scan_en or scan_mode was not 0 at %0d samples", mode_failures);
+    end
+
+    // Give the verdict
+    if (unknown_samples == 0 && read_failures == 0 && mode_failures == 0) begin
+      $display("reset_x: RESULT PASS %0d samples of %0d control outputs, all known", samples, judged);
     end else begin
-      $display("reset_x: RESULT FAIL %0d unknown samples, %0d failed reads", unknown.sum(), read_failures);
+      $display("reset_x: RESULT FAIL %0d unknown samples, %0d failed reads, %0d samples out of functional mode",
+               unknown_samples, read_failures, mode_failures);
     end
     $finish;
   end

@@ -15,9 +15,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # Straps, fine to coarse
-# M5 and M6 at 5.4 um hold the rails' share of the drop to about a third of the 2% budget.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.8 -pitch 5.4 -offset 2.16
+# M5 and M6 at 2.7 um keep the rails' share of the drop low at 1.1 GHz. At 5.4 um the placed estimate put the drop
+# at the bin macros 10% to 12% above the 1.0 GHz grade's, which sign-off measured at 1.66% on VSS.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.8 -pitch 2.7 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 10.8 -offset 3.24
 
 # M8 and M9 carry nothing but power, so they are filled densely with straps of M8's widest 2 um, each rail every

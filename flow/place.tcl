@@ -70,6 +70,46 @@ set step_time [clock seconds]
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 puts "place: global placement in [expr {[clock seconds] - $step_time}] s"
 
+# Keep each synchronizer's stages together
+# The placer pulls a first stage toward its source in the other clock, up to 30 um from the second stage, which
+# takes resolution time from the synchronizer and can leave the stage beyond reach of the hclk spare flops. Each
+# first stage goes onto its second stage's spot, and detailed placement sets it beside it.
+set synchronizers [scan_synchronizers $block $scan_asynchronous_inputs $scan_static_inputs]
+set joined 0
+dict for {first stage} $synchronizers {
+    if {$stage ne "first"} continue
+
+    # Follow the first stage's output through buffers and inverters to the next synchronizer stage
+    set nets {}
+    foreach iterm [$first getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set second ""
+    for {set depth 0} {$depth < 3 && $second eq ""} {incr depth} {
+        set next_nets {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {[$load isOutputSignal] || $inst eq $first} continue
+                if {[dict exists $synchronizers $inst] && [dict get $synchronizers $inst] eq "later"} {
+                    set second $inst
+                } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    lappend next_nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    if {$second ne ""} {
+        $first setLocation {*}[$second getLocation]
+        incr joined
+    }
+}
+puts "place: $joined synchronizer first stages set onto their second stages"
+
 # Place the control clusters and the revision spares
 # The control clusters go to the centers of the registers that they serve, as global placement put them, and the
 # spare revision ties beside the revision bits' own ties at the AHB read mux.

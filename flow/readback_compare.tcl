@@ -6,8 +6,8 @@ set corners {slow fast}
 # Tolerance of a model figure against the flat timing, in ps
 # A model that reads a port better than the flat block can hide a hold miss at the top. Hold it to half of the
 # layout's 10 ps hold margin, whose other half covers the top's flat timing, which reads hold 4 to 6 ps worse than the
-# block alone. A model that reads a port worse costs the top only slack, and may do so by up to 10 ps, 1% of the clk
-# period.
+# block alone. A model that reads a port worse costs the top only slack, and may do so by up to 10 ps, 1.1% of the
+# clk period.
 set optimistic_limit 5.0
 set pessimistic_limit 10.0
 

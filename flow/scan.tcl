@@ -83,6 +83,8 @@ proc scan_cone_sources {net depth} {
 
 # Find the synchronizer flops: those fed only from another clock, an asynchronous input or an earlier
 # synchronizer stage, besides static inputs and constants
+# A data synchronizer holds two stages. A flop after its second stage, such as an edge detector or the idle
+# level's extra hclk stage, is ordinary state and goes on a chain. A reset synchronizer keeps its whole chain.
 proc scan_synchronizers {block asynchronous_inputs static_inputs} {
     set domain [dict create]
     set flops {}
@@ -93,6 +95,7 @@ proc scan_synchronizers {block asynchronous_inputs static_inputs} {
         }
     }
     set found [dict create]
+    set reset_chain [dict create]
     for {set round 0} {$round < 4} {incr round} {
         set added 0
         foreach inst $flops {
@@ -101,16 +104,21 @@ proc scan_synchronizers {block asynchronous_inputs static_inputs} {
             }
             set crossing 0
             set follows 0
+            set reset 0
             set other 0
             foreach source [scan_cone_sources [[$inst findITerm D] getNet] 3] {
                 lassign $source kind origin
                 if {$kind == "port" && $origin in $asynchronous_inputs} {
                     set crossing 1
+                    set reset 1
                 } elseif {$kind == "port" && $origin in $static_inputs} {
                 } elseif {$kind == "tie"} {
                 } elseif {$kind == "cell" && [dict get $domain $origin] != [dict get $domain $inst]} {
                     set crossing 1
-                } elseif {$kind == "cell" && [dict exists $found $origin]} {
+                } elseif {$kind == "cell" && [dict exists $reset_chain $origin]} {
+                    set follows 1
+                    set reset 1
+                } elseif {$kind == "cell" && [dict exists $found $origin] && [dict get $found $origin] == "first"} {
                     set follows 1
                 } else {
                     set other 1
@@ -118,6 +126,9 @@ proc scan_synchronizers {block asynchronous_inputs static_inputs} {
             }
             if {!$other && ($crossing || $follows)} {
                 dict set found $inst [expr {$crossing ? "first" : "later"}]
+                if {$reset} {
+                    dict set reset_chain $inst 1
+                }
                 incr added
             }
         }

@@ -60,10 +60,11 @@ proc layout_open {database} {
 # The delay cells are barred with the other narrow cells, but a hold pad needs delay, not drive: at the fast corner
 # an HB4xp67 gives nearly three times the delay of a BUFx2 for 40% more width. The 10 ps margin covers the gap
 # between these estimates and the sign-off extraction (1.2 ps on the hwrite input path), and the 4 to 6 ps by
-# which flat timing at the top can read hold worse than the block alone.
+# which flat timing at the top can read hold worse than the block alone. Only ends under the margin are padded,
+# since by default the repair also pads ends a few picoseconds above it.
 proc layout_repair_hold {} {
     unset_dont_use $::layout_hold_cells
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin 10 -hold_missed_only
     set_dont_use $::layout_dont_use
 }
 

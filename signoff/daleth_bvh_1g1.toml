@@ -4,9 +4,13 @@ name = "daleth_bvh_1g1"
 # Release 2.0, the 1.1 GHz grade: release 1.2's function laid out anew in release 1.2's outline and pins
 design = "design_1g1.json"
 
+# The layout that a run reads, the final one unless -D layout=3_place takes the placed one for an estimate
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/release20/1_synth.v"
-def = "build/release20/6_final.def"
+def = "build/release20/$layout.def"
 gds = "build/release20/6_final.gds"
 
 # The grade drops into release 1.2's place on the chip
