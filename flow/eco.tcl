@@ -160,6 +160,53 @@ puts "eco: $restored of [llength $decaps] decap cells put back"
 
 # Fill the gaps that the edits left, decap cells first, before the router runs
 filler_placement -prefix FILL_ [concat $layout_decap_cells $layout_fill_cells]
+
+# Put decap cells into plain filler runs that are wide enough for one
+# The filler placer can leave a gap of four sites or more to plain fillers, where a decap is legal.
+set filler_rows [dict create]
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        dict lappend filler_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+}
+set narrowest_decap [[[ord::get_db] findMaster DECAPx1_ASAP7_75t_L] getWidth]
+set swapped 0
+dict for {y fillers} $filler_rows {
+    set runs {}
+    set run {}
+    foreach filler [lsort -integer -index 0 $fillers] {
+        if {[llength $run] && [lindex $run end 1] != [lindex $filler 0]} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $filler
+    }
+    lappend runs $run
+    foreach run $runs {
+        set x [lindex $run 0 0]
+        set x_end [lindex $run end 1]
+        if {$x_end - $x < $narrowest_decap} continue
+        set first [lindex $run 0 2]
+        set orient [$first getOrient]
+        regexp {_ASAP7_75t_(\w+)$} [[$first getMaster] getName] -> flavour
+        foreach filler $run {
+            odb::dbInst_destroy [lindex $filler 2]
+        }
+        foreach cell [concat [lmap size {10 6 4 2 1} {string cat DECAPx$size}] FILLER FILLERxp5] {
+            set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_$flavour]
+            while {$x + [$master getWidth] <= $x_end} {
+                set inst [odb::dbInst_create $block $master FILL_ECO_[incr swapped]]
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                set x [expr {$x + [$master getWidth]}]
+            }
+        }
+    }
+}
+puts "eco: $swapped cells put into plain filler runs wide enough for a decap"
+check_placement
 global_connect
 
 # Take the wires off every net whose pins changed or moved, and off the nets named for rerouting
