@@ -374,7 +374,7 @@ answers. Its runs are recorded in ``runs/release12_signoff.rst``.
        written back to back as soon as busy can clear. It fails with both
        parts of the fix undone. Each part alone passes it, because the bench
        has no late-resolving synchronizer; the late case rests on the
-       crossing review.
+       crossing review. From release 2.0, ``make check-idle`` shows it (G8).
    * - M3
      - The interface and specification give STATUS[5] as reserved, ID as
        0xDB7E_1103 and the completion bundle without the new bit, so a bench
@@ -413,8 +413,8 @@ answers. Its runs are recorded in ``runs/release12_signoff.rst``.
      - low
      - None in release 1.2, which changes no base cell. Release 2.0 pads
        only the ends under the 10 ps margin.
-     - ``make report-hold``: release 2.0 has 1,822 hold cells (125 um2)
-       against release 1.1's 4,661 (289 um2), 92 of them from the post-route
+     - ``make report-hold``: release 2.0 has 1,718 hold cells (116 um2)
+       against release 1.1's 4,661 (289 um2), 41 of them from the post-route
        pass against 1,642
 
 Release 2.0 is the 1.1 GHz grade, laid out anew on all layers (*Daleth-BVH
@@ -495,8 +495,11 @@ which it keeps.
        no run lets a synchronizer resolve late, and the idle fix's late case
        rests on reasoning.
      - low
-     - The project's own simulation of the idle fix makes the idle
-       synchronizer resolve one hclk edge late.
+     - The project's own simulation of the idle fix lets a synchronizer
+       resolve one hclk edge late. A late idle synchronizer only delays
+       busy, which is safe, and neither half of the fix shows there. The
+       completion toggle's first stage resolving late is the order that
+       exposes the hazard, and each half removed then fails.
      - ``make check-idle``
    * - G9
      - The idle fix needs the crossing bound under one hclk period, which

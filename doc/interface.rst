@@ -3,8 +3,8 @@ Daleth-BVH interface
 ======================
 
 Daleth-BVH has two clock domains. The box update port and the node-out port
-run on ``clk`` at 1.0 GHz on the north edge, and the AHB-Lite slave runs on
-``hclk`` at 250 MHz on the west edge. The two clocks are asynchronous. The
+run on ``clk`` at 1.1 GHz on the north edge, and the AHB-Lite slave runs on
+``hclk`` at 275 MHz on the west edge. The two clocks are asynchronous. The
 algorithm behind the records and the word formats are in *Daleth-BVH
 specification*, sections Word formats, Node-out records and Operations.
 
@@ -16,9 +16,9 @@ Ports
    ==================  ===  =====  =======  ===============  ====================================================
    Port                Dir  Width  Clock    Budget (func)    Meaning
    ==================  ===  =====  =======  ===============  ====================================================
-   ``clk``             in   1      \        1.0 ns period    engine clock
+   ``clk``             in   1      \        0.909 ns period  engine clock
    ``rst_n``           in   1      async    asynchronous     clk-domain reset, active low
-   ``hclk``            in   1      \        4.0 ns period    AHB clock
+   ``hclk``            in   1      \        3.636 ns period  AHB clock
    ``hresetn``         in   1      async    asynchronous     hclk-domain reset, active low
    ``update_valid``    in   1      clk      0.4 ns           an update is offered
    ``update_ready``    out  1      clk      0.4 ns           the port takes an update on this edge, from a flop
@@ -39,14 +39,19 @@ Ports
    ``hreadyout``       out  1      hclk     2.2 ns           slave ready, from a flop
    ``hresp``           out  1      hclk     2.2 ns           always 0 (OKAY)
    ``hrdata``          out  32     hclk     2.2 ns           read data, from a flop
-   ``scan_en``         in   1      \        40 % of period   shift enable, opens every clock gate
-   ``scan_mode``       in   1      \        40 % of period   holds both internal resets inactive
-   ``scan_in``         in   8      \        40 % of period   chain inputs, connected in the layout
-   ``scan_out``        out  8      \        40 % of period   chain outputs, 0 before stitching
+   ``scan_en``         in   1      \        363.6 ps (40 %)  shift enable, opens every clock gate
+   ``scan_mode``       in   1      \        363.6 ps (40 %)  holds both internal resets inactive
+   ``scan_in``         in   8      \        363.6 ps (40 %)  chain inputs, connected in the layout
+   ``scan_out``        out  8      \        363.6 ps (40 %)  chain outputs, 0 before stitching
    ==================  ===  =====  =======  ===============  ====================================================
 
 The budgets are input and output delays outside the block. Every input of the
-update and node ports is registered in the first flop after the pin.
+update port is registered in the first flop after the pin. ``node_ready`` is
+the exception among the north inputs, because it drives the load enables of
+the node-out registers through logic inside the block (*Daleth-BVH
+specification*, section Pins). In functional mode each ``scan_out[k]`` of the
+stitched layout follows the last flop of chain k, which need not be reset, so
+``scan_out`` has no meaning there.
 
 Update port
 -----------
@@ -123,7 +128,8 @@ are ignored on writes. Other addresses read 0 and ignore writes.
    =======  ==============  ===============================
 
 Release 1.2 reads revision 0x12, so ID reads 0xDB7E_1203 with
-``EVALUATOR_COUNT`` = 3. Release 1.1 read 0x11 (ID 0xDB7E_1103), and release
+``EVALUATOR_COUNT`` = 3. Release 2.0, the 1.1 GHz grade, keeps its function
+and reads the same ID. Release 1.1 read 0x11 (ID 0xDB7E_1103), and release
 1.0 read 0x01 (ID 0xDB7E_0103).
 
 .. table:: STATUS fields

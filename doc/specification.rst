@@ -15,10 +15,12 @@ past a programmable ratio. Every topmost flagged subtree is then rebuilt in
 place with a binned surface-area heuristic (SAH). Every node written leaves on
 the north edge as a 128-bit record toward the traversal unit's top-node store.
 
-The block is hardened flat on ASAP7 at 1.0 GHz in the SS corner (0.63 V,
+The block is hardened flat on ASAP7 at 1.1 GHz in the SS corner (0.63 V,
 100 C) as one level, ``daleth_bvh``. It holds ten SRAM macros and about 43,000
 cells before scan. The parameter ``EVALUATOR_COUNT`` (1 to 3, default 3) sets
-the number of cost evaluators.
+the number of cost evaluators. Releases 1.0 to 1.2 are the 1.0 GHz grade of
+the block, and release 2.0 is the 1.1 GHz grade of release 1.2's function in
+the same outline and pins (section Release 2.0, the 1.1 GHz grade).
 
 Data flow
 ---------
@@ -538,15 +540,15 @@ Clocks, resets and modes
 
 .. table:: Clocks
 
-   ======  ===========================  =========================  =======================
-   Clock   Period (func)                Period (shift)             Domain
-   ======  ===========================  =========================  =======================
-   clk     1.0 ns                       10 ns                      everything but the AHB
-                                                                   slave
-   hclk    4.0 ns, asynchronous to clk  10 ns, in phase with clk   ``ahb_registers`` and
-                                                                   the hclk ends of the
-                                                                   crossings
-   ======  ===========================  =========================  =======================
+   ======  ===============================  =========================  =======================
+   Clock   Period (func)                    Period (shift)             Domain
+   ======  ===============================  =========================  =======================
+   clk     0.909 ns (1.1 GHz)               10 ns                      everything but the AHB
+                                                                       slave
+   hclk    3.636 ns (275 MHz), four clk     10 ns, in phase with clk   ``ahb_registers`` and
+           periods, asynchronous to clk                                the hclk ends of the
+                                                                       crossings
+   ======  ===============================  =========================  =======================
 
 Setup uncertainty is 30 ps on clk and 120 ps on hclk, and hold uncertainty is
 8 ps. Setup is checked at SS with OCV and hold at SS and FF.
@@ -557,7 +559,11 @@ Crossings
 Four kinds of signal cross between the domains. Control bits pass two-flop
 synchronizers behind ``sync_bit`` or ``reset_sync``, and data is held stable
 while its toggle crosses. Every crossing path, the held data included, is
-bounded by ``set_max_delay`` of 1.0 ns.
+bounded by ``set_max_delay`` of one clk period, 0.909 ns, in functional mode.
+The paths from the reset pins take the same bound in both modes. The bound
+stays under one hclk period, so the idle level and the completion toggle
+reach their first synchronizer stages at most one hclk edge apart, which the
+idle fix below relies on.
 
 * Command: a toggle from hclk to clk. COMMAND, RATIO and COUNT stay stable in
   hclk while pending is set, because writes to them are refused while busy.
@@ -620,15 +626,16 @@ change leaves the synchronizer. The copy is released two hclk edges after
 ``rst_n`` rises, so ``rst_n`` must outlast the hclk edge that first samples
 the change. When the first synchronizer flop resolves late, that is the
 second hclk edge after the fifth clk edge, which gives five clk edges and then
-two hclk edges (13 ns at the functional periods). ``hresetn`` clears the
+two hclk edges (11.8 ns at the functional periods). ``hresetn`` clears the
 command toggle on the first hclk edge after it falls, and the clk copy of
 ``hresetn`` is released two clk edges after ``hresetn`` rises, so ``hresetn``
-must outlast the second clk edge after that hclk edge (6 ns). The slave's
-address phase and the delay stages of ``hrst_n`` are cleared on hclk edges
-alone, so each needs two hclk edges with ``hresetn`` low, and the address
-phase an idle bus as well. At the functional periods the minimum of 16 ns
-covers all three with margin and gives four hclk edges. With both clocks at
-10 ns in phase, 16 ns gives only one or two edges, and the edges decide:
+must outlast the second clk edge after that hclk edge, one hclk and two clk
+edges (5.5 ns). The slave's address phase and the delay stages of ``hrst_n``
+are cleared on hclk edges alone, so each needs two hclk edges with
+``hresetn`` low (7.3 ns), and the address phase an idle bus as well. At the
+functional periods the minimum of 16 ns covers all three with margin and
+gives four hclk edges. With both clocks at 10 ns in phase, 16 ns gives only
+one or two edges, and the edges decide:
 ``rst_n`` needs seven and ``hresetn`` three. The RTL's assertions are judged
 only after a reset that long, and the simulator log reports for each module
 whether its checks came on.
@@ -654,7 +661,10 @@ location across both domains, with a lockup latch wherever a chain passes from
 one clock to the other. ``scan_en`` selects shift and opens every clock gate
 through the ICG test enable. ``scan_mode`` holds both synchronized resets
 inactive. ``scan_in`` is unused in the RTL and ``scan_out`` is driven 0. Both
-are connected when the chains are stitched in the layout.
+are connected when the chains are stitched in the layout. In functional mode
+(``scan_en`` and ``scan_mode`` low) each ``scan_out[k]`` of the stitched layout
+follows the last flop of chain k, which need not be reset. ``scan_out`` is
+therefore a test output and has no meaning in functional mode.
 
 RTL structure
 =============
@@ -788,15 +798,19 @@ two clocks and two resets, and the 18 scan pins, 104 in all across 138.78 um.
    ================================  ===================================  ========================
    Ports                             Budget                               Note
    ================================  ===================================  ========================
-   ``update_*``, ``node_*``          0.4 ns input and output delay        registered at the pin
-   AHB-Lite                          2.2 ns input and output delay        of 4.0 ns
-   scan, resets, other               40 % of the clock period             resets enter
+   ``update_*``, ``node_*``          0.4 ns input and output delay        of 0.909 ns
+   AHB-Lite                          2.2 ns input and output delay        of 3.636 ns
+   scan, resets, other               40 % of the clk period, 363.6 ps     resets enter
                                                                           synchronizers only
    ================================  ===================================  ========================
 
-Every input of the update and node ports goes straight into a flop, and every
-output comes straight from a flop. With 0.4 ns outside, each side has 0.6 ns
-less the 30 ps uncertainty for the wire and the flop.
+With 0.4 ns outside, each side of a north port has 0.509 ns, less the 30 ps
+uncertainty, for its wire, logic and flop. Every input of the update port goes
+straight into a flop, and every output of both north ports comes straight from
+a flop. ``node_ready`` is the one north input that does not. It passes about
+0.35 ns of logic, the FIFO's pop and fill, into the ``record_ready`` flop and
+the load enables of the node port's registers, so this path must fit in the
+block's 479 ps (finding G2 of *Daleth-BVH design review*).
 
 Clock trees
 -----------
@@ -816,16 +830,25 @@ Power and layers
 ----------------
 
 Signals route on M1 to M7. M8 and M9 carry only power, and the block's supply
-pins are its M9 straps. The static IR drop must stay within 2 % per rail, 12.6
-mV at 0.63 V, for VDD and VSS each. The block is flat, so the whole budget is
-its own. The macros draw 2 mW for each 256x128 and 1 mW for each other macro,
-14 mW in all. The sign-off power analysis of the bench run ``test=workload``
-in the layout run ``third_signoff`` gave 61.4 mW at the typical corner, 46.2 mW of it in the
-macros, an estimate because their views are typical only. The first grid,
-with 1.6 um straps every 21.6 um on M8 and M9, dropped 3.5 % at the three bin
-macros, which draw about 12 mW within 40 x 30 um. M8 and M9 therefore carry
-2 um straps every 6.48 um for each rail, fed from bumps on a 50 um grid for
-each rail, and the drop is 1.36 % on VDD and 1.54 % on VSS.
+pins are its M9 straps. The M1 and M2 rails are strapped on M5 and M6 every
+2.7 um and on M7 every 10.8 um. M8 and M9 carry 2 um straps every 6.48 um for
+each rail, fed from bumps on a 50 um grid for each rail. The static IR drop
+must stay within 2 % per rail, 12.6 mV at 0.63 V, for VDD and VSS each. The
+block is flat, so the whole budget is its own. At 1.1 GHz the macros are
+taken at 2.2 mW for each 256x128 and 1.1 mW for each other macro, 15.4 mW in
+all.
+
+The grid follows from the three bin macros, where the drop is worst. In the
+1.0 GHz grade, with the macros at 2 mW and 1 mW, the sign-off power analysis
+of the bench run ``test=workload`` in the layout run ``third_signoff`` gave
+61.4 mW at the typical corner, 46.2 mW of it in the macros, an estimate
+because their views are typical only. The bin macros drew about 12 mW within
+40 x 30 um, and the first grid, with 1.6 um straps every 21.6 um on M8 and
+M9, dropped 3.5 % there. With the M8 and M9 straps above, run
+``third_signoff`` measured 1.36 % on VDD and 1.54 % on VSS, and the released
+layouts of the 1.0 GHz grade, with M5 and M6 every 5.4 um, signed off at
+1.48 % and 1.66 % (run ``release11_signoff``). Release 2.0 halves the M5 and M6 pitch for the
+faster clock, as its section below explains.
 
 SLVT cells are at most 32 % of all cells, and LVT is free. The fakeram Liberty
 views are typical only, so every figure that depends on them (macro timing,
@@ -869,9 +892,9 @@ cluster nearby.
 Spare flops are clocked and stay off the scan chains. A metal-only ECO can't
 build a clock tree, so each spare flop hangs on the clk or hclk tree with its
 D tied low. A flop on a chain drives the next flop's scan input, which an
-unloaded spare must not do, so the chains keep their 8 x 1,234 flops and an
-ECO that uses a spare flop leaves that flop out of scan. The hand-off's spare map lists each spare cell with its master,
-place and nearest register.
+unloaded spare must not do, so the chains keep their lengths and an ECO
+that uses a spare flop leaves that flop out of scan. The hand-off's spare map
+lists each spare cell with its master, place and nearest register.
 
 .. table:: Spares in the layout of run ``release11_signoff``
 
@@ -916,11 +939,18 @@ registers, whose capture clock arrives 8 ps after the launch once the common
 path is removed. The ECO stage after routing extracts the routed block,
 repairs hold once more with the same delay cells and margin, legalizes only
 the new cells and routes their nets. Uncertainty, derates and the margin are
-those of the routing stage. The repair also lifts most of the paths that lay
-between 10 and 15 ps, which leaves the chip top more room for the 4 to 6 ps by
-which flat timing can read hold worse than the block alone. The same stage
-resizes cells on the few setup endpoints under 40 ps, since the spares moved
-the logic that the routing stage had repaired.
+those of the routing stage. The same stage resizes cells on the few setup
+endpoints under 40 ps, since the spares moved the logic that the routing
+stage had repaired.
+
+In release 1.1 every hold repair also padded endpoints a few picoseconds above
+the margin, so the post-route pass lifted most of the paths that lay between
+10 and 15 ps. From release 2.0 every hold repair, after the clock trees, at
+routing and after routing, pads only the endpoints under the 10 ps margin (the
+repair's missed-only mode) and leaves those above it alone (finding E9 of
+*Daleth-BVH design review*, which also gives the hold cell counts). The 10 ps
+margin itself covers the 4 to 6 ps by which flat timing at the chip top can
+read hold worse than the block alone.
 
 .. table:: Hold at FF, sign-off figures
 
@@ -983,6 +1013,97 @@ STATUS is addressed, and the faults of the new gates are seen only through
 flops that scan can't load or unload, so they are left to the functional
 bench. The ``engine_idle`` flop is on a chain, so its new input gates are
 tested by scan.
+
+Release 2.0, the 1.1 GHz grade
+------------------------------
+
+Release 2.0 raises the cluster's functional clocks by a tenth. It lays release
+1.2's function out anew on all layers and drops into release 1.2's outline
+and pins, so that a chip can place either grade in the same spot. Releases
+1.1 and 1.2 are built by ``make base`` and ``make release12`` from the frozen
+tree ``releases/1.2/``, which holds the sources, patch and change list that
+the section above names.
+
+.. table:: Sheet of the 1.1 GHz grade
+
+   ================================  ==============================================================
+   Item                              Figure
+   ================================  ==============================================================
+   clk                               1.1 GHz (0.909 ns)
+   hclk                              275 MHz (3.636 ns), four clk periods, asynchronous to clk
+   scan shift                        100 MHz on 8 balanced chains
+   corners                           setup at SS (0.63 V, 100 C) with 5 % OCV, hold at SS and FF
+   uncertainty                       setup 30 ps on clk and 120 ps on hclk, hold 8 ps
+   crossings, asynchronous inputs    bounded by one clk period, 0.909 ns
+   north-edge ports                  400 ps input and output delay
+   AHB-Lite ports                    2.2 ns input and output delay
+   other ports (scan)                40 % of the period (363.6 ps)
+   full refit                        within 1,100 cycles
+   64-instance rebuild               within 4,000 cycles
+   SLVT                              at most 32 % of cells
+   static IR drop                    2 % per rail, with 2.2 mW for each 256x128 macro and
+                                     1.1 mW for each other one
+   outline                           the 1.0 GHz grade's die, 212.49 x 143.10 um, with every pin
+                                     in the same place and in the sheet's order
+   free to change                    macro placement, power grid, rows
+   utilization                       given, not a target: 54.01 % of the core at the floorplan,
+                                     54.43 % with the planned hold buffers
+   layers                            signals on M1 to M7, supplies up to M9
+   test and clocking                 full scan and clock gating
+   slice registers                   within 2 um of their slots
+   ID                                0xDB7E_1203, with the revision bits from tie cells that a
+                                     metal-only ECO can rewire
+   ECO readiness                     as release 1.1: spare clusters within reach of every
+                                     register, decap fill, post-route ECO stage
+   ================================  ==============================================================
+
+*RTL.* The RTL is release 1.2's and is not changed for the grade. Refit and
+rebuild take the cycles of release 1.2, and the bench figures in section Cycle
+budgets hold for both grades.
+
+*Power grid.* The M5 and M6 straps stand every 2.7 um instead of 5.4 um. The
+pitch was decided at placement from a drop estimate
+(``flow/grid_estimate.tcl``), because the routed drop is measured only at
+sign-off. Scaled to the 1.0 GHz grade's sign-off drop, the placed estimate
+gave 1.85 % on VSS at the bin macros with the old grid, too close to the 2 %
+limit for an estimate, and 1.29 % with the new one. The denser straps cost
+about two more tracks in every 5.4 um on M5 and M6.
+
+*Hold repair.* Hold repair pads only the endpoints under the flow's 10 ps
+margin, in every stage of the flow, and adds no cells to endpoints that
+already meet it (section Post-route hold ECO).
+
+*Synchronizer placement.* After global placement each synchronizer's first
+stage is moved onto its second stage's spot, and detailed placement sets the
+two side by side. The placer had pulled first stages toward their sources in
+the other clock, which takes resolution time from the synchronizer, and it had
+placed the idle synchronizer's first stage 41 um from the nearest hclk spare
+flop.
+
+*Scan.* A data synchronizer keeps its two stages off the chains. A flop behind
+its second stage, such as the idle level's extra hclk stage and the two toggle
+edge detectors, is ordinary state and is on the chains. The four state bits
+that release 1.2 left in spare flops (the engine flag, the bundle bit,
+STATUS[5] and the idle stage) are scan flops now, so a scan test no longer
+treats them as unknown. The block has 9,878 scan flops on 8 chains of 1,234 to
+1,235.
+
+*Reset check.* The four-state reset check (``make check-reset``) runs on the
+RTL, the synthesized netlist and the final netlist. ``scan_out`` is judged on
+the RTL and the synthesized netlist, where it is driven 0. On the final
+netlist it follows the last flop of each chain (section Modes), so the check
+reports it there but does not judge it. Every other control output is judged
+on all three views.
+
+*Idle fix simulation.* ``checks/idle_late_sync.py`` (``make check-idle``)
+asserts ``hresetn`` alone during a BUILD of N = 65 and then writes one REFIT,
+timed around the end of the BUILD, over four clk phases of hclk, in 24 trials.
+In every trial the completion toggle's first synchronizer flop resolves one
+hclk edge late, because that is the order that exposes the hazard of finding
+M2 of *Daleth-BVH design review*. A late idle synchronizer only delays busy, which is safe, and with it the
+bench can't tell a copy without either half of the fix from the RTL. With the
+toggle late, the RTL passes, and a copy with either half of the fix removed
+fails, reading STATUS 0x0001002C where 0x0000000E is expected.
 
 RTL freeze
 ==========
