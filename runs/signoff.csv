@@ -15,3 +15,19 @@ daleth_bvh,setup_slack_ns,0.044647
 daleth_bvh,synth_cells,43361
 daleth_bvh,timed_endpoints,41561
 daleth_bvh,wire_length_um,386073
+daleth_bvh_1g1,bench_build512_cycles,20120
+daleth_bvh_1g1,bench_rebuild64_cycles,2007
+daleth_bvh_1g1,bench_refit_cycles,1056
+daleth_bvh_1g1,cell_area_um2,7746.22
+daleth_bvh_1g1,core_area_um2,28889.8
+daleth_bvh_1g1,die_area_um2,30407.3
+daleth_bvh_1g1,excepted_endpoints,110
+daleth_bvh_1g1,exceptions,12
+daleth_bvh_1g1,hold_slack_ns,0.008574
+daleth_bvh_1g1,max_delays_ns,0.909
+daleth_bvh_1g1,period_ns,0.909
+daleth_bvh_1g1,power_mw,69.8843
+daleth_bvh_1g1,setup_slack_ns,0.046113
+daleth_bvh_1g1,synth_cells,43973
+daleth_bvh_1g1,timed_endpoints,41575
+daleth_bvh_1g1,wire_length_um,381144
