@@ -265,7 +265,7 @@ checks: check-scan check-reset check-idle check-slvt check-slices check-sweep-la
 
 # Whole sign-off on the final layout, then the project checks
 signoff: final release12
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_1g1
 	$(MAKE) checks
 
 .PHONY: signoff

@@ -16,7 +16,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the final layout if it is out of date and gathers the
-views under ``build/release12/handoff/``. ``MANIFEST.txt`` in that folder
+views under ``build/release20/handoff/``. ``MANIFEST.txt`` in that folder
 lists each file with its SHA-256 checksum, the commit and run that built it,
 and the time it was written. None of the views is committed, because each is
 rebuilt from the committed sources.
@@ -42,7 +42,6 @@ rebuilt from the committed sources.
    ``daleth_bvh_spares.csv``          spare map: each spare cell's master, kind, cluster, clock,
                                       place and nearest register, whether the release uses it,
                                       and the nets of a used one
-   ``daleth_bvh_eco_changes.txt``     the change list of release 1.2's metal-only ECO
    ``slice/slice_place.tcl``          slice register placement and its slot check
    ``slice/slots.txt``                slot of each slice register in this layout
    ``slice/floorplan_pins.tcl``,      pin and macro placement that fix the slot grid
@@ -137,8 +136,9 @@ rail). No signal of the top may route over the block.
 Clocks and resets
 =================
 
-``clk`` is the 1.0 GHz L2 fabric clock and ``hclk`` the 250 MHz AHB fabric
-clock, asynchronous to it. Both enter on the west edge and each drives its own
+``clk`` is the 1.1 GHz L2 fabric clock (0.909 ns) and ``hclk`` the 275 MHz AHB
+fabric clock (3.636 ns), asynchronous to it. Release 1.2, the 1.0 GHz grade,
+ran them at 1.0 GHz and 250 MHz. Both enter on the west edge and each drives its own
 tree inside the block. Balance the cluster's tree so that the neighbours'
 registers are clocked at the block's mean register arrival, which is given
 with the spread of the registers in `Figures of the layout`_. The models carry
@@ -151,7 +151,7 @@ inside the block. Hold each one low with both clocks running for at least
 section Resets. The edges are the longer limit when the clocks run slower than
 their functional periods (both at 10 ns, for example). That section also says
 what each reset alone does. Inside the block each reset is bounded to one clk
-period (1,000 ps) from the pin's driver to the first synchronizer stage,
+period (909 ps) from the pin's driver to the first synchronizer stage,
 without clock latency.
 Bound the top's path to each reset pin to the share left of it, given in
 `Figures of the layout`_.
@@ -160,17 +160,19 @@ Port timing
 ===========
 
 The block was closed with these budgets, counted from the mean clock arrival
-at its registers. Every north-edge input goes straight into a register and
-every north-edge output comes straight from one, so the neighbours can count
-on the rest of the cycle.
+at its registers. Every north-edge output comes straight from a register, and
+every north-edge input goes straight into one except ``node_ready``, which
+drives the node port's load enables through about 0.35 ns of logic (finding
+G2 of *Daleth-BVH design review*), so the neighbours can count on the rest of
+the cycle.
 
 .. table:: Port budgets
 
    ==============================  ======================  ======================
    Ports                           Input delay             Output delay
    ==============================  ======================  ======================
-   ``update_*``, ``node_*``        0.4 ns of 1.0 ns        0.4 ns of 1.0 ns
-   AHB-Lite                        2.2 ns of 4.0 ns        2.2 ns of 4.0 ns
+   ``update_*``, ``node_*``        0.4 ns of 0.909 ns      0.4 ns of 0.909 ns
+   AHB-Lite                        2.2 ns of 3.636 ns      2.2 ns of 3.636 ns
    scan                            40 % of the period      40 % of the period
    ==============================  ======================  ======================
 
@@ -199,7 +201,8 @@ Power
 =====
 
 The static IR drop of each rail is held to 2 % of the supply inside the
-block, with 2 mW for each 256x128 SRAM and 1 mW for each other macro. The
+block, with 2.2 mW for each 256x128 SRAM and 1.1 mW for each other macro, the
+1.0 GHz grade's figures scaled with the clock. The
 drops of the levels add, so the chip's grid must keep its own drop, up to the
 block's straps, within what the block leaves of the chip's 2 %.
 
@@ -253,58 +256,57 @@ matches no register or the free rows are too few.
 Spare cells and metal-only ECOs
 ===============================
 
-Release 1.2 is release 1.1 with a metal-only ECO, and is a base for further
-ones. ``daleth_bvh_spares.csv`` lists every spare cell with its master, its
-cluster, the clock of a spare flop, its center in um, the nearest register of
-the block, and whether release 1.2 uses it. Its header counts the spares left
-by type. *Daleth-BVH specification*, section Spare cells, gives the clusters
-and their mix. To use a spare, you take its inputs off the cluster's tie net
-(``spare_<cluster>_tie_low``), connect them and its output to the logic being
-changed, and route the changed nets on M1 to M7. The base layers, every cell
-and every place stay as they are, so the sign-off command's ``[frozen]`` table
-can keep ``base_layers`` for the ECO. A spare flop already hangs on its clock
-tree, ``clk`` or ``hclk`` as the map says, and is off the scan chains, so a
-flop that the ECO uses is left out of scan. The kit has no MUX2 cell, so a
-multiplexer is an AO22 with one of the cluster's inverters on the select.
-Every spare and its tie net is dont_touch in the database, so the ECO script
-must clear that on the cells and nets it rewires and set it again.
+Release 2.0 is a new layout and a base for metal-only ECOs, as release 1.1
+was. ``daleth_bvh_spares.csv`` lists every spare cell with its master, its
+cluster, the clock of a spare flop, its center in um and the nearest register
+of the block. *Daleth-BVH specification*, section Spare cells, gives the
+clusters and their mix. To use a spare, you take its inputs off the cluster's
+tie net (``spare_<cluster>_tie_low``), connect them and its output to the
+logic being changed, and route the changed nets on M1 to M7. The base layers,
+every cell and every place stay as they are, so the sign-off command's
+``[frozen]`` table can keep ``base_layers`` for the ECO. A spare flop already
+hangs on its clock tree, ``clk`` or ``hclk`` as the map says, and is off the
+scan chains, so a flop that the ECO uses is left out of scan. The kit has no
+MUX2 cell, so a multiplexer is an AO22 with one of the cluster's inverters on
+the select. Every spare and its tie net is dont_touch in the database, so the
+ECO script must clear that on the cells and nets it rewires and set it again.
+``releases/1.2/flow/metal_eco.tcl`` is the script that made release 1.2's ECO
+and can serve as a start.
 
-.. table:: Spares after release 1.2, from its spare map
+.. table:: Spares of release 2.0, from its spare map, none used
 
-   ==========================  ======  ====
-   Kind                        Free    Used
-   ==========================  ======  ====
-   INVx1                       125     5
-   NAND2x1                     126     4
-   NOR2x1                      125     5
-   AOI21x1                     63      2
-   OAI21x1                     65      0
-   AO22x1                      62      3
-   XOR2x1                      65      0
-   BUFx2                       63      2
-   DFFHQNx1 on ``clk``         57      2
-   DFFHQNx1 on ``hclk``        4       2
-   revision tie                6       2
-   ==========================  ======  ====
+   ==========================  ======
+   Kind                        Free
+   ==========================  ======
+   INVx1                       130
+   NAND2x1                     130
+   NOR2x1                      130
+   AOI21x1                     65
+   OAI21x1                     65
+   AO22x1                      65
+   XOR2x1                      65
+   BUFx2                       65
+   DFFHQNx1 on ``clk``         59
+   DFFHQNx1 on ``hclk``        6
+   revision tie                8
+   ==========================  ======
 
-Every register lies within 20.8 um of a free spare flop, and every hclk
-register within 24.1 um of a free hclk spare flop. Two of the six hclk spare
-flops are left, both in the AHB cluster beside the read mux at the west edge.
+Every register lies within 19.1 um of a spare flop, and every hclk register
+within 17.2 um of an hclk spare flop.
 
-ID reads 0xDB7E_1203 in release 1.2, and STATUS[5] is the new
-``large_rebuild`` bit (*Daleth-BVH interface*, section Registers). Each bit of
-the revision field, ID[15:8], comes from a tie cell
+ID reads 0xDB7E_1203 in release 2.0, as in release 1.2, and STATUS[5] is the
+``large_rebuild`` bit (*Daleth-BVH interface*, section Registers). The block
+does not tell the grades apart, so the chip must. Each bit of the revision
+field, ID[15:8], comes from a tie cell
 ``u_ahb_registers.g_revision[N].u_tie.g_cell.u_cell``, with a tie cell of the
-other value, ``spare_revision_N``, beside it. Release 1.2 moved bits 0 and 1
-to their spares. A later revision can move the other six the same way, and
-bits 0 and 1 back to their release 1.1 ties, whose nets stay in place
-unloaded.
+other value, ``spare_revision_N``, beside it, so a later revision can move any
+bit to its spare.
 
 Figures of the layout
 =====================
 
-All figures come from the views of the run ``release12_signoff`` (release
-1.2): the mean register arrivals from its final stage's clock report, the
+All figures come from the views of the run ``release20_signoff`` (release
+2.0): the mean register arrivals from its final stage's clock report, the
 slack and the drop from the sign-off command, and the sinks and reset bounds
 from ``make readback`` on its views. Figures that rest on the SRAMs'
 typical-only views are estimates, as marked.
@@ -314,16 +316,16 @@ typical-only views are estimates, as marked.
    ==============================================  ===================  ===================
    Figure                                          SS                   FF
    ==============================================  ===================  ===================
-   ``clk`` mean register arrival (spread)          270.2 ps             156.9 ps
-                                                   (261.7 to 292.2)     (149.9 to 172.1)
-   ``hclk`` mean register arrival (spread)         141.5 ps             84.9 ps
-                                                   (140.8 to 142.4)     (84.2 to 85.5)
-   ``clk`` earliest and latest sink, nominal       208 to 298 ps        121 to 175 ps
-   ``hclk`` earliest and latest sink, nominal      134 to 145 ps        78 to 87 ps
-   Top's path to ``rst_n``, at most                970 ps               984 ps
-   Top's path to ``hresetn``, at most              859 ps               922 ps
-   Internal setup slack, functional (estimate)     +44.6 ps             +310.0 ps
-   Internal hold slack, functional (estimate)      +29.6 ps             +11.3 ps
+   ``clk`` mean register arrival (spread)          268.4 ps             156.4 ps
+                                                   (260.0 to 290.1)     (151.3 to 169.3)
+   ``hclk`` mean register arrival (spread)         135.6 ps             75.5 ps
+                                                   (133.9 to 136.8)     (74.4 to 76.7)
+   ``clk`` earliest and latest sink, nominal       201 to 296 ps        119 to 172 ps
+   ``hclk`` earliest and latest sink, nominal      130 to 139 ps        71 to 78 ps
+   Top's path to ``rst_n``, at most                831 ps               867 ps
+   Top's path to ``hresetn``, at most              833 ps               865 ps
+   Internal setup slack, functional (estimate)     +46.6 ps             +281.2 ps
+   Internal hold slack, functional (estimate)      +24.8 ps             +8.6 ps
    ==============================================  ===================  ===================
 
 .. table:: Power figures
@@ -331,11 +333,20 @@ typical-only views are estimates, as marked.
    ================================================  ==================
    Figure                                            VDD, VSS
    ================================================  ==================
-   Static IR drop in the block (estimate)            1.48 %, 1.66 %
-   Chip's share left, up to the block's straps       0.52 %, 0.34 %
+   Static IR drop in the block (estimate)            1.13 %, 1.31 %
+   Chip's share left, up to the block's straps       0.87 %, 0.69 %
+   Power at TT on the workload (estimate)            69.9 mW, 52.1 mW in the SRAMs
    ================================================  ==================
 
 The drop and the internal slack rest on the SRAMs' typical views, the drop
 through the sheet's SRAM power figures. No port figure of the models passes
 through an SRAM, but the earliest sink of ``clk`` is an SRAM clock pin, whose
 capacitance comes from its typical view.
+
+For the chip, release 2.0 changes the clocks and what follows from them: the
+periods, the bound on the reset paths (909 ps, so the top's share above), the
+insertion delay of each tree (within 2 ps of release 1.2's for clk and about
+6 ps less for hclk at SS), the port budgets' share of the shorter cycle, and
+the power (69.9 mW against release 1.2's 63.7 mW). The footprint, the pins and
+their order, the layers, the supply straps on M9 and the ID value are release
+1.2's, so a copy of release 2.0 drops into the place of a release 1.2 copy.

@@ -252,3 +252,30 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - same layout, byte for byte
      - 7642a6e
+   * - `trial_1g1_placement <trial_1g1_placement.rst>`_
+     - detailed placement at 0.909 ns, two tries
+     - +4.3 ps, then -34.6 ps (ideal clocks)
+     - 0, then -72.3 ps
+     - not timed
+     - not routed
+     - not routed
+     - 47,815 cells, 54.01% at start
+     - 3e9f773*
+   * - `release20_record <release20_signoff.rst>`_
+     - whole sign-off with ``--record``, PASS
+     - +39.3 ps, sign-off +46.1 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.6 ps
+     - 0
+     - 0 router, 0 deck
+     - 50,316 cells, 55%, cells 7,746 um2
+     - 3e9f773*
+   * - `release20_signoff <release20_signoff.rst>`_
+     - whole sign-off with ``--release``, PASS
+     - +39.9 ps, sign-off +46.6 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.6 ps
+     - 0
+     - 0 router, 0 deck
+     - 50,291 cells, 55%, cells 7,741 um2
+     - 4569a26

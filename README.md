@@ -7,34 +7,38 @@ refits the tree bottom-up with exact half surface areas, flags the nodes that
 have grown past a programmed ratio, rebuilds every topmost flagged subtree in
 place with a binned surface-area heuristic, and streams every node it writes to
 the traversal unit's top-node store as a 128-bit record. The block is hardened
-flat on ASAP7 at 1.0 GHz in the SS corner (0.63 V, 100 C), with about 43,000
-cells before scan and ten SRAM macros. The root of the repository is release
-2.0, the 1.1 GHz grade, which lays release 1.2's function out anew in the same
-outline and pins. Its layout is not signed off yet: the figures and the
-picture below are release 1.2's until it is.
+flat on ASAP7, with about 44,000 cells before scan and ten SRAM macros. The
+root of the repository is release 2.0, the 1.1 GHz grade: release 1.2's
+function laid out anew on all layers at clk 1.1 GHz and hclk 275 MHz in the SS
+corner (0.63 V, 100 C), in the outline and pins of release 1.2, so that it
+drops into the same place on the chip. Release 2.0 is signed off by run
+`release20_signoff`.
 
-![Floorplan](doc/images/floorplan.png)
+![Floorplan](doc/images/release20_floorplan.png)
 
-The picture is the final layout of run `release12_signoff`, drawn without
+The picture is the final layout of run `release20_signoff`, drawn without
 wires by `flow/pictures.tcl` in `make final`. The seven tall macros along the
 south edge are the instance, node, link and leaf stores, the three small ones
 are the bins of the SAH sweep, and the yellow rows above the stores are the
 script-placed slice registers under the `update_box` pins. The red marks are
-the free spare cells and the green rings the 27 spares that the ECO of
-release 1.2 uses. `doc/images/layout.png` shows the routed block, with the
-used spares ringed, and `doc/images/congestion.png` its congestion map.
+the spare cells, none of which is used. `doc/images/release20_layout.png`
+shows the routed block and `doc/images/release20_congestion.png` its
+congestion map. The pictures of release 1.2 are `doc/images/floorplan.png`,
+`layout.png` and `congestion.png`.
 
 ## Releases
 
 Each release is identified by the commit of its layout sources, the run that
 signed it off and the value that ID reads. The repository's history holds all
-three, on its main branch.
+three, on its main branch. Releases 1.2 and 2.0 read the same ID, because the
+chip, not the block, tells its speed bins apart.
 
 | Release | Layout sources | Sign-off run | ID | Layout |
 |---|---|---|---|---|
 | 1.0 | commit 0e5c53a | `release_signoff` | 0xDB7E_0103 | first release |
 | 1.1 | commit 7e86952 | `release11_signoff` | 0xDB7E_1103 | all layers: spare cells, decap fill, post-route hold ECO |
 | 1.2 | commit 7642a6e | `release12_signoff` | 0xDB7E_1203 | release 1.1 with a metal-only ECO: 27 spare cells rewired, no base cell changed |
+| 2.0 | commit 4569a26 | `release20_signoff` | 0xDB7E_1203 | the 1.1 GHz grade: release 1.2's function on all layers, in release 1.2's outline and pins |
 
 Release 1.2's run signed off the layout built at commit 6b507af, which the
 clean clone of commit 7642a6e rebuilt byte for byte; the hand-off manifest
@@ -62,6 +66,30 @@ layout, each old build reads the bytes it was signed off with, and the old
 releases build from a clean clone without its history. The cost is a second
 copy of the flow scripts, which is never edited.
 
+## Release 2.0
+
+Release 2.0 runs the cluster's functional clocks a tenth faster than release
+1.2, with the same function, outline and pins (*Daleth-BVH specification*,
+section Release 2.0, the 1.1 GHz grade). Every target of the requirements
+holds, with clk at 0.909 ns, hclk at 3.636 ns and the crossings bounded to
+0.909 ns. Its locked limits are `signoff/daleth_bvh_1g1.limits.toml` and its
+configuration `signoff/daleth_bvh_1g1.toml`, with the design file
+`design_1g1.json`. The constraints were read before they landed, and the
+findings are G1 to G9 of `doc/design_review.rst`.
+
+- The RTL is release 1.2's, with STATUS[5] and the idle fix, and is not
+  changed for timing, so refit and rebuild take the same cycles.
+- The trial placement (`runs/trial_1g1_placement.rst`) came within 3.8% of
+  the period at placement and decided the power grid from a drop estimate:
+  M5 and M6 straps every 2.7 um.
+- Hold repair pads only the ends under its 10 ps margin: 1,718 hold cells
+  (116 um2) against release 1.1's 4,661 (289 um2).
+- The four state bits that release 1.2 kept in spare flops are scan flops.
+- `make check-reset` runs the four-state reset check on the final netlist as
+  well, and `make check-idle` shows that each half of the idle fix is needed.
+- The sign-off configuration holds `[frozen]` against release 1.2's final
+  DEF with `ports`, `pins`, `pin_order` and `outline` kept.
+
 ## Release 1.2
 
 Release 1.2 makes a functional change in metal alone, as a fix after tape-out
@@ -87,105 +115,89 @@ Release 1.2 metal-only ECO):
 
 ## Targets and results
 
-Every figure of 1.2 comes from run `release12_signoff`: the whole sign-off
+Every figure of 2.0 comes from run `release20_signoff`: the whole sign-off
 command with `--release` on the release layout, which ended `SIGNOFF PASS`
 with nothing open and `frozen` passing, and the project checks of
-`make checks`. The 1.1 column comes from run `release11_signoff`. `runs/`
-records both.
+`make checks`. The 1.2 column comes from run `release12_signoff`, at the
+1.0 GHz grade's clocks. `runs/` records both.
 
-| Target | Limit | 1.2 | 1.1 | Source |
+| Target | Limit | 2.0 | 1.2 | Source |
 |---|---|---|---|---|
-| clk, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | +44.6 ps, new paths +292.7 ps at least | +44.6 ps | sign-off slack, `5_eco_new_paths.txt` |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +29.6 ps SS, +11.3 ps FF, new paths +20.8 ps FF at least | +29.6 ps SS, +11.3 ps FF | sign-off slack |
-| hclk, shift mode | 250 MHz, 100 MHz | met in every mode and corner, shift setup +970 ps | the same | sign-off slack |
-| north-edge ports | 400 ps in and out | met, port skew 16.9 ps | port skew 16.9 ps | sign-off sdc, clocks |
+| clk, setup at SS with 5% OCV and 30 ps uncertainty | 1.1 GHz (2.0), 1.0 GHz (1.2), slack >= 0 | +46.6 ps | +44.6 ps | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +24.8 ps SS, +8.6 ps FF | +29.6 ps SS, +11.3 ps FF | sign-off slack |
+| hclk, shift mode | 275 MHz (2.0), 250 MHz (1.2); 100 MHz | met in every mode and corner, shift setup +873 ps | met, shift setup +970 ps | sign-off slack |
+| crossings and asynchronous inputs | one clk period | 909 ps, recovery +834.6 ps | 1,000 ps | sign-off sdc, exceptions, slack |
+| north-edge ports | 400 ps in and out | met, port skew 19.9 ps | met, 16.9 ps | sign-off sdc, clocks |
 | AHB ports | 2.2 ns | met | met | sign-off sdc |
 | full refit of 512 instances | 1,100 cycles | 1,056 | 1,056 | bench `test=workload` |
 | rebuild of a 64-instance subtree | 4,000 cycles | 2,007 (1,468 lopsided scene) | the same | bench `test=workload`, `test=lopsided` |
-| sweep latency, leaf-order read to bin write | 12 cycles | 12 over 86,314 instances | 12 over 65,475 instances | `checks/sweep_latency.py` |
-| SLVT share | at most 32% of cells | 6.4% of 52,167 | 6.4% of 52,167 | `checks/slvt_share.py` |
-| starting utilization | 54% | 54.24%, the release 1.1 floorplan | 54.24% | `checks/utilization.py` |
-| static IR drop per rail | 2% | 1.48% VDD, 1.66% VSS (estimate) | 1.48%, 1.66% | sign-off ir |
-| slice registers at their slots | within 2 um after detailed placement | 528 registers, 0.000 um worst, also on the final layout | the same | `checks/slice_slots.py` |
-| north pin order | the sheet's order | unchanged, 237 pins, kept by sign-off frozen | unchanged | `flow/check_floorplan.py`, sign-off frozen |
-| scan | 8 balanced chains | 1,234 flops each, all shift; 4 new state bits off the chains | 1,234 flops each | `checks/scan_shift.py` |
-| outline | 3:2, long edge north, frozen | core 208.17 x 138.78 um, die 212.49 x 143.10 um (30,407 um2), kept by sign-off frozen | the same | sign-off goals, frozen |
-| routing | signals M1 to M7 | 0 overflow, 0 router violations, 0 DRC markers; 56 nets rerouted | 0, 0, 0 | sign-off routing, drc, frozen |
-| metal-only change | no cell added, removed, moved or resized | base layers unchanged; 0 resized, 0 moved, 0 removed; 2 counted added (see Status) | none | sign-off frozen |
-| equivalence with the release RTL | proved | ECO netlist equal to the synthesized 1.2 RTL, 9,895 registers | proved | sign-off equiv |
-| bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12 on RTL, 24 of 24 at gate level, 98.3% lines, 97.7% branches, 29 of 30 and 20 of 20 | 12 of 12, 99.9%, 29 of 30 and 20 of 20 | sign-off function checks |
-| timing models against the routed block | 5 ps optimistic, 10 ps pessimistic (the project's tolerance) | every port group within, resets bounded apart | every port group within, resets bounded apart | `make readback` |
-| spare cells | none | 817 free of 844 after the ECO, every register within 20.8 um of a free spare flop | 844, 19.6 um | `checks/spares.py` |
-| decap fill | none | 53,153 cells, unchanged, 0.78 uW leakage at TT (estimate) | the same | `checks/decap_fill.py` |
-| BUILD of 512 | none | 20,120 cycles on the workload | the same | bench `test=workload` |
-| power on the workload | none | 63.7 mW at TT (estimate, decaps not counted) | 63.7 mW | sign-off power |
+| sweep latency, leaf-order read to bin write | 12 cycles | 12 over 86,452 instances | 12 over 86,314 | `checks/sweep_latency.py` |
+| SLVT share | at most 32% of cells | 7.9% of 50,291 | 6.4% of 52,167 | `checks/slvt_share.py` |
+| utilization | given, not a target of 2.0; 54% in 1.2 | 54.01% of the core at the floorplan, 54.44% with planned hold buffers | 54.24% | `checks/utilization.py` |
+| static IR drop per rail | 2%, macros at 2.2 and 1.1 mW (2.0), 2.0 and 1.0 mW (1.2) | 1.13% VDD, 1.31% VSS (estimate) | 1.48%, 1.66% | sign-off ir |
+| slice registers at their slots | within 2 um after detailed placement | 528 registers, 0.000 um worst | the same | `checks/slice_slots.py` |
+| north pin order, outline | release 1.2's, in the sheet's order | 237 north pins, 0 changes to ports, pins, pin order and outline against release 1.2 | unchanged against 1.1 | sign-off frozen, `flow/check_floorplan.py` |
+| scan | 8 balanced chains | 1,234 to 1,235 flops, 9,878 in all, all shift | 1,234 each, 4 state bits off the chains | `checks/scan_shift.py` |
+| routing | signals M1 to M7, supplies to M9 | 0 overflow, 0 router violations, 0 DRC markers | the same | sign-off routing, drc |
+| equivalence with the RTL | proved | final netlist equal to the synthesized RTL, 9,914 registers; placed netlist equal to the RTL | proved | sign-off equiv, `make equiv` |
+| bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12 on RTL, 24 of 24 at gate level, 98.3% lines, 97.7% branches, 29 of 30 and 20 of 20 | the same | sign-off function checks |
+| control outputs after reset | none unknown | known on RTL, synthesized and final netlists; `scan_out` not judged on the final one | RTL and synthesized only | `checks/reset_x.py` |
+| idle fix, both halves | each needed | the RTL passes, either half removed fails with a late toggle | bench only | `checks/idle_late_sync.py` |
+| timing models against the routed block | 5 ps optimistic, 10 ps pessimistic (the project's tolerance) | every port group within, resets bounded apart | the same | `make readback` |
+| spare cells | none | 844 free, every register within 19.1 um of a spare flop, hclk ones within 17.2 um | 817 free after the ECO | `checks/spares.py` |
+| decap fill | none | 51,757 cells, 94.6% of the free row space, 0.79 uW leakage at TT (estimate) | 53,153 cells | `checks/decap_fill.py` |
+| hold cells | none | 1,718, 115.7 um2, 41 from the post-route pass | 4,661, 289.1 um2, 1,642 from the post-route pass | `make report-hold` |
+| clock tree | none | skew 30.5 ps, mean insertion 269 ps at SS | mean insertion 270 ps at SS | sign-off clocks, final clock report |
+| power on the workload | none | 69.9 mW at TT (estimate, decaps not counted) | 63.7 mW | sign-off power |
 
 ## Status
 
-Release 1.2 is signed off: the whole run of the sign-off command with
+Release 2.0 is signed off: the whole run of the sign-off command with
 `--release` gave `SIGNOFF PASS` with nothing open, `frozen` among the passed
-checks, the project checks pass, `signoff/pending` is empty, and the read-back
-of the hand-off views agrees with the routed block. `make handoff` gathers
-what chip integration receives, the spare map and the change list included,
-and *Daleth-BVH integration notes* tell how to read it. `make signoff` on a
-fresh clone of commit 7642a6e with an empty build folder and an empty HOME
-rebuilt the release 1.1 layout (its DEF matched the signed-off checksum), the
-ECO and the release 1.2 views, whose DEF and GDS were identical byte for byte
-to those of `release12_signoff`, and passed with the same figures in 765 s
-(13 minutes), the project checks included. `bash .ci/run` on a fresh clone
-of that commit passed its 11 steps in 540 s.
+checks, the project checks pass, `tb/pending` is empty, and the read-back of
+the hand-off views agrees with the routed block. `make handoff` gathers what
+chip integration receives under `build/release20/handoff/`, with timing models
+at 1.1 GHz, and *Daleth-BVH integration notes* tell what changes for the chip.
 The design is one flat level, so flat timing across a hierarchy does not
-apply. `EVALUATOR_COUNT` is 3, the nearest of the three sizes to the planned
-50,000 cells at the first synthesis.
+apply. `EVALUATOR_COUNT` is 3.
 
-The RTL changed twice after the freeze for review findings, for release 1.0
-(the SAH depth limit) and for release 1.1 (the revision tie cells and the
-reset guards). After release 1.1 the reset guards changed once more, in
-simulation only, and the synthesized netlist is the same file. Release 1.2
-leaves the frozen sources as they are and changes the RTL only through its
-patch. `doc/design_review.rst` lists the findings after the freeze.
-
-The sign-off command's frozen check counts two cells as added. They are the
-revision spare ties `spare_revision_0` and `spare_revision_1`, which stood in
-the same places in release 1.1 with no pin connected, so the check's netlist of
-the start left them out. The check's base layers, which compare every cell and
-place, fill included, show no change. A trial that instead moved each bit's
-net from its release 1.1 tie to the spare counted those two ties as removed as
-well (`runs/release12_signoff.rst`).
+Release 1.2 stays signed off as run `release12_signoff` recorded it. Its
+layout rebuilds from `releases/1.2/` byte for byte (`make release12`), and its
+configuration `signoff/daleth_bvh.toml` reads it there. The bench in `tb/` is
+release 1.2's, which both releases pass, and `tb/pending` is the one pending
+list of both.
 
 These are open or rest on estimates:
 
-- The four new state bits sit in spare flops, which are off the scan chains.
-  A scan test must treat them as unknown and mask `hrdata[5]` on STATUS
-  captures, and the new gates are tested only by the functional bench.
-- The idle fix has two parts. The bench kills the mutant that undoes both,
-  but each part alone passes it, since Verilator models no late-resolving
-  synchronizer. That both are needed rests on the crossing review (M2).
-- The 10 mutants of the new logic that survive by hand change no output at
-  the ports (states of the flag's set that no large subtree skips, and
-  clears that reset or IDLE already give).
-- The team's equivalence checker gave no answer on the ECO database (exit 2 after 500 s), because the
-  new registers carry spare names. The sign-off equiv check proves it.
-- One neighbour net, `_043193_`, was rerouted by the router to clear a
-  spacing conflict with the new wires, beside the nets whose pins changed.
-- Line coverage fell from 99.9% to 98.3% because the reset guards' restart
-  branches are reached only from a random start, which the sign-off runs
-  don't use.
+- A hazard of release 1.0 to 1.2 stays as it was (G3): `hresetn` falling
+  alone in the one clk cycle in which a command toggle arrives relies on about
+  100 ps of clear-to-output delay that no timing check covers. A fix changes
+  the register reset of the command fields, which release 2.0 leaves as
+  release 1.2 has it.
+- The idle-fix simulation makes the completion toggle, not the idle
+  synchronizer, resolve one hclk edge late. With the idle synchronizer late
+  the RTL and both halves removed pass alike, because a late idle level only
+  delays busy, so that order can't tell the halves apart.
+- The simulation-only reset guards print "reset held 6 of the 5 clk edges
+  that the checks need, checks stay off" where the checks are on; the message
+  reads the count after its update. The RTL is release 1.2's and is left so.
+- Line coverage is 98.3% because the reset guards' restart branches are
+  reached only from a random start, which the sign-off runs don't use.
+- One mutant of the sign-off draw survives: the refit clock gate's enable
+  stuck at 1, which changes only power. The top's assertions catch it in every
+  RTL bench run, but the sign-off mutants run without assertions.
+- The power grid was decided at placement from an estimate with a flat
+  activity, scaled against release 1.1's sign-off drop; the sign-off run
+  measured 1.13% and 1.31% against the estimate's 1.03% and 1.29%.
 - The SRAM macros have typical-only timing and power views, so every figure
-  that depends on them carries a 10% derate and is an estimate.
+  that depends on them carries a 10% derate and is an estimate. The worst hold
+  path at FF is an SRAM input at +8.6 ps.
 - The kit has no LVS deck or antenna rules. The sign-off command traces the
   GDS's metal to every pin and checks no devices, and the DRC deck covers a
   sample of the die's windows.
 - The kit's Liberty views hold no decap cell, so the sign-off power leaves the
   decaps out. Their leakage comes from `checks/decap_fill.py`, which runs the
-  kit's extracted cell netlists in ngspice; its per-cell figures vary by about
-  4% from one deck to the next.
-- One mutant of the sign-off draw survives: the refit clock gate's enable
-  stuck at 1, which changes only power. The top's assertions catch it in every
-  RTL bench run, but the sign-off mutants run without assertions.
-- The release 1.1 post-route hold pass added 1,642 buffers, about 96 um2,
-  which also lift paths already between 10 and 15 ps (E9). A metal-only
-  release can't remove them.
+  kit's extracted cell netlists in ngspice.
 - The read-back of the hand-off times the models in OpenSTA, reads the GDS
   only by checksum, and leaves the shift mode, which the models do not hold,
   to flat timing.
@@ -194,7 +206,7 @@ These are open or rest on estimates:
   design.
 - The sheet bounds only the 64-instance rebuild. A BUILD of 512 or a REFIT
   rebuild of more than 64 instances holds `update_ready` low for longer; the
-  specification gives the worst case by root count, and STATUS[5] now tells
+  specification gives the worst case by root count, and STATUS[5] tells
   software which operations did.
 
 ## Building and testing
