@@ -144,6 +144,16 @@ decaps, 94.6% of the free row space). The self-test saw every check fail on its 
 the placed netlist, scan included, equal to the RTL in 16 s. ``make readback`` found every port group of the
 timing models within the project's tolerance of the flat block, and 0 failures.
 
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit 18219d6, with an empty build folder and an empty HOME, rebuilt
+releases 1.1 and 1.2 from ``releases/1.2/`` (DEF and GDS checksums OK) and release 2.0, whose DEF (SHA-256
+974c1f37) and GDS (35065701) equal this run's byte for byte. Its sign-off gave ``SIGNOFF PASS`` with all 102
+figures equal but the simulator's own time, and the project checks passed, in 971 s. The lock check stood N/A
+there, since the clone lay away from the lock. CI (``bash .ci/run``) on another fresh clone passed its 11 steps in
+775 s at the same time.
+
 Not checked
 -----------
 

@@ -279,3 +279,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - 50,291 cells, 55%, cells 7,741 um2
      - 4569a26
+   * - `release20_signoff <release20_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder, PASS, 971 s
+     - sign-off +46.6 ps
+     - 0
+     - sign-off +8.6 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout, byte for byte
+     - 18219d6

@@ -158,6 +158,15 @@ checks, the project checks pass, `tb/pending` is empty, and the read-back of
 the hand-off views agrees with the routed block. `make handoff` gathers what
 chip integration receives under `build/release20/handoff/`, with timing models
 at 1.1 GHz, and *Daleth-BVH integration notes* tell what changes for the chip.
+`make signoff` on a fresh clone of commit 18219d6 with an empty build folder
+and an empty HOME rebuilt releases 1.1 and 1.2 (their DEF and GDS matched the
+signed-off checksums) and release 2.0, whose DEF and GDS were identical byte
+for byte to those of `release20_signoff`, and passed with the same figures in
+971 s (16 minutes), the project checks included. Away from the lock, the
+sign-off command's lock check had nothing to compare and stood N/A there; it
+passes in the working checkout. `bash .ci/run` on a fresh clone of the same
+commit passed its 11 steps in 775 s, run side by side with that `make
+signoff`.
 The design is one flat level, so flat timing across a hierarchy does not
 apply. `EVALUATOR_COUNT` is 3.
 
