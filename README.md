@@ -234,7 +234,8 @@ flow in `$FLOW_HOME`.
 | `make base` | release 1.1 from the frozen tree under `releases/1.2/`, checked against the signed-off DEF checksum |
 | `make release12` | release 1.1, then release 1.2's sources, reference netlist and metal-only ECO from the same tree, checked against the signed-off DEF and GDS checksums |
 | `make bench` | every bench run of release 2.0 in Verilator |
-| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, slice registers on the final layout, sweep latency, starting utilization, floorplan and scan targets, spare cells and decap fill |
+| `make checks` | the project's own checks: scan shift, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, SLVT share, slice registers on the final layout, sweep latency, starting utilization, floorplan and scan targets, spare cells and decap fill |
+| `make report-units`, `make grid-estimate`, `make report-hold` | worst slack by unit at placement, the placed drop estimate beside release 1.1's, and the hold cells of each stage beside release 1.1's |
 | `make handoff` | the final layout if needed, and the views for chip integration gathered under `build/release20/handoff/` with a manifest |
 | `make readback` | the hand-off read back as integration will: the abstract, the ports of every view, and the models' port timing against the routed block's |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off run and the project checks |
