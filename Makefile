@@ -12,17 +12,17 @@ THREADS ?= 4
 BUILD := build
 LIBRARIES := $(BUILD)/lib
 
-# Release 2.0, the 1.1 GHz grade, built from the sources at the root
-RELEASE := 2.0
-DESIGN_FILE := design_1g1.json
-RESULTS := $(BUILD)/release20
+# Release 2.1, the 1.1 GHz grade at lower power, built from the sources at the root
+RELEASE := 2.1
+DESIGN_FILE := design_1g1_lp.json
+RESULTS := $(BUILD)/release21
 STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_1g1.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_1g1_lp.toml
 
 # Sources, as the design file lists them
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -95,15 +95,21 @@ eco: $(RESULTS)/5_eco.odb
 .PHONY: synth floorplan place cts route eco final
 
 # Older releases
-# Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, with its own make file, tool scripts and
-# constraints, into this build folder. Their results keep the folders that their sign-off read.
+# Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, and release 2.0 from its own under
+# releases/2.0, each with its own make file, tool scripts and constraints, into this build folder. Their results keep
+# the folders that their sign-off read.
 OLD_RELEASES := releases/1.2
 OLD_RELEASE_MAKE := $(MAKE) --no-print-directory -C $(OLD_RELEASES) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
+RELEASE20_TREE := releases/2.0
+RELEASE20_MAKE := $(MAKE) --no-print-directory -C $(RELEASE20_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
+RELEASE20 := $(BUILD)/release20
 
-# Checksums of the layouts that the runs release11_signoff and release12_signoff signed off
+# Checksums of the layouts that the runs release11_signoff, release12_signoff and release20_signoff signed off
 RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
 RELEASE12_DEF_SHA256 := 84083763b6e2974ad3f8937f2462546900b9fc3f5bdce3b1d68eb4bc8bc1d05b
 RELEASE12_GDS_SHA256 := 90d7dcebbe7c7926ea969c6fdcbb0db6ddbda05ad24291d116677658042979aa
+RELEASE20_DEF_SHA256 := 974c1f378a102dbf47c3483793f70d6db4fa68c4b6b8fe522f5d3cabed327f5f
+RELEASE20_GDS_SHA256 := 3506570198c8e2d8594f98f4a2fbb6143f7bb1a56d6a9857b82e698f2772e13a
 
 # Build release 1.1, and show that it is the layout signed off
 base:
@@ -116,7 +122,15 @@ release12: base
 	echo "$(RELEASE12_DEF_SHA256)  $(BUILD)/release12/6_final.def" | sha256sum --check
 	echo "$(RELEASE12_GDS_SHA256)  $(BUILD)/release12/6_final.gds" | sha256sum --check
 
-.PHONY: base release12
+# Build release 2.0 and show that its layout is the one signed off. Its sign-off configuration reads the frozen
+# sources through a design file whose paths lead into the tree.
+release20:
+	$(RELEASE20_MAKE) final
+	echo "$(RELEASE20_DEF_SHA256)  $(RELEASE20)/6_final.def" | sha256sum --check
+	echo "$(RELEASE20_GDS_SHA256)  $(RELEASE20)/6_final.gds" | sha256sum --check
+	python3 flow/tree_design.py --tree $(RELEASE20_TREE) --design design_1g1.json --output $(RELEASE20)/design.json
+
+.PHONY: base release12 release20
 
 # Content stamps
 # A stamp is rewritten only when its inputs' content changes, so a kept build/ under a fresh checkout, whose files
@@ -264,8 +278,8 @@ checks: check-scan check-reset check-idle check-slvt check-slices check-sweep-la
 	check-selftest checks
 
 # Whole sign-off on the final layout, then the project checks
-signoff: final release12
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_1g1
+signoff: final release12 release20
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_1g1_lp
 	$(MAKE) checks
 
 .PHONY: signoff

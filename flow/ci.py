@@ -5,7 +5,7 @@ import argparse
 import subprocess
 import time
 
-CONFIG = "signoff/daleth_bvh_1g1.toml"
+CONFIG = "signoff/daleth_bvh_1g1_lp.toml"
 
 
 def main():
@@ -23,10 +23,10 @@ def main():
         ("equivalence", ["make", "--no-print-directory", "equiv"], "layout to global placement"),
         ("early sign-off", ["make", "--no-print-directory", "early"], "layout to global placement"),
         ("floorplan check", ["make", "--no-print-directory", "check-floorplan"], "layout to global placement"),
-        ("older releases", ["make", "--no-print-directory", "release12"], None),
+        ("release 2.0 layout", ["make", "--no-print-directory", "release20"], None),
         ("release layout", ["make", "--no-print-directory", "final"], "layout to global placement"),
         ("frozen footprint", ["signoff", "run", CONFIG, "--only", "frozen", "--out", "build/signoff/ci_frozen"],
-         ("release layout", "older releases")),
+         ("release layout", "release 2.0 layout")),
     ]
 
     results = {}

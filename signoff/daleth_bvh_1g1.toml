@@ -1,8 +1,9 @@
 include = "signoff/daleth_bvh_1g1.limits.toml"
 name = "daleth_bvh_1g1"
 
-# Release 2.0, the 1.1 GHz grade: release 1.2's function laid out anew in release 1.2's outline and pins
-design = "design_1g1.json"
+# Release 2.0, the 1.1 GHz grade: release 1.2's function laid out anew in release 1.2's outline and pins. Its
+# sources are the frozen ones of releases/2.0 (make release20).
+design = "build/release20/design.json"
 
 # The layout that a run reads, the final one unless -D layout=3_place takes the placed one for an estimate
 [vars]
@@ -20,27 +21,27 @@ keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["releases/2.0/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["releases/2.0/constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
+model = ["releases/2.0/sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
+model = ["releases/2.0/sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
+model = ["releases/2.0/sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.sv"]
+model = ["releases/2.0/sim/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

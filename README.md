@@ -8,11 +8,11 @@ have grown past a programmed ratio, rebuilds every topmost flagged subtree in
 place with a binned surface-area heuristic, and streams every node it writes to
 the traversal unit's top-node store as a 128-bit record. The block is hardened
 flat on ASAP7, with about 44,000 cells before scan and ten SRAM macros. The
-root of the repository is release 2.0, the 1.1 GHz grade: release 1.2's
-function laid out anew on all layers at clk 1.1 GHz and hclk 275 MHz in the SS
-corner (0.63 V, 100 C), in the outline and pins of release 1.2, so that it
-drops into the same place on the chip. Release 2.0 is signed off by run
-`release20_signoff`.
+root of the repository is release 2.1, the 1.1 GHz grade at lower power: the
+function, clocks, outline and pins of release 2.0, with the power on the
+sustained workload taken to at most 56 mW at the typical corner. Release 2.1
+is in work. Release 2.0, the 1.1 GHz grade at clk 1.1 GHz and hclk 275 MHz in
+the SS corner (0.63 V, 100 C), is signed off by run `release20_signoff`.
 
 ![Floorplan](doc/images/release20_floorplan.png)
 
@@ -47,7 +47,15 @@ names 7642a6e. Release 1.0 is built by `make final` in a checkout of commit
 
 ### How the older releases are kept
 
-Releases 1.1 and 1.2 are kept as one frozen tree under `releases/1.2/`: the
+| Release | Tree | Built by | Results |
+|---|---|---|---|
+| 1.1 | `releases/1.2/` | `make base` | `build/daleth_bvh/` |
+| 1.2 | `releases/1.2/`, with its patch and change list | `make release12` | `build/release12/` |
+| 2.0 | `releases/2.0/` | `make release20` | `build/release20/` |
+| 2.1 | the root | `make final` | `build/release21/` |
+
+Each target checks the layout against the checksums of the DEF (and GDS) that
+its release signed off. Releases 1.1 and 1.2 are kept as one frozen tree under `releases/1.2/`: the
 make file, design file, RTL, bench, model, constraints, layout and check
 scripts, macro models and the release 1.2 patch and change list, exactly as
 commit 7642a6e built them, with their tool scripts in `tools/release12/`. The
@@ -58,8 +66,14 @@ DEF against the signed-off checksum, and `make release12` then builds release
 sign-off configuration `signoff/daleth_bvh.toml` reads release 1.2 there, with
 the tree's constraints and macro models.
 
+Release 2.0 is kept the same way, as the frozen tree `releases/2.0/` with its
+tool scripts in `tools/release20/`, because release 2.1 changes the RTL and the
+clock-tree stage that every later stage reads. `make release20` builds it into
+`build/release20/` and writes the design file through which its sign-off
+configuration `signoff/daleth_bvh_1g1.toml` reads the frozen sources.
+
 A frozen copy is kept, rather than patches or a checkout of an old commit,
-because release 2.0 changes what every old stage reads: the RTL now holds the
+because release 2.0 changed what every old stage reads: the RTL now holds the
 release 1.2 function, and the constraints, layout scripts and synthesis script
 move to the 1.1 GHz grade. With a copy, no change at the root can move an old
 layout, each old build reads the bytes it was signed off with, and the old
@@ -228,22 +242,23 @@ flow in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, coverage and mutant checks, the model's tests, the project checks on their bad inputs, the release 2.0 flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check, the older releases with their checksums, then the release 2.0 layout with the sign-off frozen check |
-| `make place` | release 2.0 through placement: synthesis, floorplan with the spare grid, scan, placement |
-| `make final` | the release 2.0 layout: clock trees, routing with the decap fill, the post-route ECO and final views, spare map, GDS and pictures |
+| `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, coverage and mutant checks, the model's tests, the project checks on their bad inputs, the release 2.1 flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check, release 2.0 from its frozen tree with its checksums, then the release 2.1 layout with the sign-off frozen check against release 2.0 |
+| `make place` | release 2.1 through placement: synthesis, floorplan with the spare grid, scan, placement |
+| `make final` | the release 2.1 layout: clock trees, routing with the decap fill, the post-route ECO and final views, spare map, GDS and pictures |
 | `make base` | release 1.1 from the frozen tree under `releases/1.2/`, checked against the signed-off DEF checksum |
 | `make release12` | release 1.1, then release 1.2's sources, reference netlist and metal-only ECO from the same tree, checked against the signed-off DEF and GDS checksums |
-| `make bench` | every bench run of release 2.0 in Verilator |
+| `make release20` | release 2.0 from the frozen tree under `releases/2.0/`, checked against the signed-off DEF and GDS checksums |
+| `make bench` | every bench run of release 2.1 in Verilator |
 | `make checks` | the project's own checks: scan shift, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, SLVT share, slice registers on the final layout, sweep latency, starting utilization, floorplan and scan targets, spare cells and decap fill |
 | `make report-units`, `make grid-estimate`, `make report-hold` | worst slack by unit at placement, the placed drop estimate beside release 1.1's, and the hold cells of each stage beside release 1.1's |
-| `make handoff` | the final layout if needed, and the views for chip integration gathered under `build/release20/handoff/` with a manifest |
+| `make handoff` | the final layout if needed, and the views for chip integration gathered under `build/release21/handoff/` with a manifest |
 | `make readback` | the hand-off read back as integration will: the abstract, the ports of every view, and the models' port timing against the routed block's |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off run and the project checks |
 | `make cases` | the test cases, written by the reference model into `tests/cases/release12` |
-| `make equiv` | equivalence of the placed release 2.0 netlist, scan included, with the RTL |
+| `make equiv` | equivalence of the placed release 2.1 netlist, scan included, with the RTL |
 
-Each stage keeps its database under `build/release20/` (release 1.1 under
-`build/daleth_bvh/`, release 1.2 under `build/release12/`) and is redone only
+Each stage keeps its database under `build/release21/` (the older releases
+where the table above gives) and is redone only
 when the content of its inputs changes. `build/` may be a link to a cache
 folder.
 
@@ -251,15 +266,16 @@ folder.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 2.0, one module a file; `sim/` holds the macro models |
+| `rtl/` | the RTL of release 2.1, one module a file; `sim/` holds the macro models |
 | `releases/1.2/` | the frozen tree of releases 1.1 and 1.2, with the release 1.2 patch and change list in `eco/` |
+| `releases/2.0/` | the frozen tree of release 2.0 |
 | `tb/` | the self-checking top-level bench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | test inputs written by the project, those of release 1.2 in `release12/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, pins, grid, scan, placement, slice placement, clock tree, routing, ECO and hand-off scripts |
 | `checks/` | the project's own checks |
-| `signoff/` | the sign-off configurations of releases 2.0 (`daleth_bvh_1g1.toml`) and 1.2 (`daleth_bvh.toml`) and their locked limits; the pending list is `tb/pending` |
+| `signoff/` | the sign-off configurations of releases 2.1 (`daleth_bvh_1g1_lp.toml`), 2.0 (`daleth_bvh_1g1.toml`) and 1.2 (`daleth_bvh.toml`) and their locked limits; the pending list is `tb/pending` |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes and the review table |
 | `tools/` | everything that names the team's tools |
