@@ -508,6 +508,68 @@ which it keeps.
      - The comment says it.
      - sign-off exceptions
 
+Release 2.1 gates the clocks of the SRAM macros (*Daleth-BVH specification*,
+section Release 2.1, the 1.1 GHz grade at lower power). Its plan and its RTL
+and clock-tree changes were read before they landed, for faults at the limits,
+on errors and across mode changes (H1 to H4): scan shift and capture, each
+reset and the first access after it, the enables' paths into the gates, hold
+at the macro inputs, the clock-gating checks, equivalence and sign-off's clock
+and crossing checks. Worked through and found sound were the saving's
+arithmetic, every gate's enable (a register that also drives the macro's own
+enable), the enable timing into the gates (650 ps or more of setup slack at
+SS), the macro read paths, the cascaded bin gates, the register files' two
+ports, power-up from a random state and the wrappers' assertions.
+
+.. list-table:: Findings of the release 2.1 review
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The ICGx1 gate drives its 25 fF macro clock pin alone. Its edge is
+       about 290 to 325 ps at SS and 190 to 210 ps at TT, over the views'
+       227 ps and sign-off's 60 ps for a clock pin, at all 13 pins. The
+       flow's first trial reported a slowest clock-pin edge of 236 ps, and
+       no repair resizes a gate.
+     - high
+     - The clock-tree stage puts a BUFx12 between each gate and its pin, as
+       release 2.0 had one at each macro, and stops if any clock-pin edge is
+       slower than 60 ps at SS. The slowest edge is then 32.9 ps.
+     - sign-off clocks and electrical, the stage's own stop
+   * - H2
+     - The gate's delay is not fully taken back. The instance store banks
+       lead the registers by 16.6 ps instead of 2.0's 49 ps, because the
+       climb reaches no higher driver within 80 um, and the bins can't climb
+       above the rebuild clock gate. Hold at the macro inputs needs more
+       pads.
+     - medium
+     - The specification gives the leads that the tree reaches. The hold
+       repair pads only the ends under its margin, and the hold cells are
+       counted against release 2.0's in the run record.
+     - ``make report-hold``, the run record
+   * - H3
+     - The Modes section and a comment of the shift constraints say that
+       ``scan_en`` opens every clock gate, which no longer holds for the
+       SRAM gates. The plan said the gates close for the whole reset, but the
+       synchronized reset clears the enables only at the fifth clk edge
+       after ``rst_n`` falls.
+     - low
+     - The texts say which gates ``scan_en`` opens and when the enables
+       clear.
+     - reading
+   * - H4
+     - The plan gave new enables on 842 registers as the cost of holding the
+       macro inputs still, but the stores already load their inputs only for
+       an access.
+     - low
+     - The plan names the 210 bin merge registers that load in every cycle.
+       The measure is still not taken.
+     - reading
+
 The platform's fakeram simulation models OR a write into the old word, and the
 fakeregfile model's pins match neither its LEF nor its Liberty. This is no
 fault of the plan. The SRAM wrappers use the project's own models with the

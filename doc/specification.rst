@@ -658,8 +658,9 @@ Modes
 The modes are ``func`` and ``shift``. In shift, clk and hclk both run at
 100 MHz from the tester, in phase. Eight balanced chains are stitched by
 location across both domains, with a lockup latch wherever a chain passes from
-one clock to the other. ``scan_en`` selects shift and opens every clock gate
-through the ICG test enable. ``scan_mode`` holds both synchronized resets
+one clock to the other. ``scan_en`` selects shift and opens the refit and rebuild clock gates
+through the ICG test enable. The SRAM clock gates keep their test enables low
+(section Release 2.1). ``scan_mode`` holds both synchronized resets
 inactive. ``scan_in`` is unused in the RTL and ``scan_out`` is driven 0. Both
 are connected when the chains are stitched in the layout. In functional mode
 (``scan_en`` and ``scan_mode`` low) each ``scan_out[k]`` of the stitched layout
@@ -1104,6 +1105,129 @@ M2 of *Daleth-BVH design review*. A late idle synchronizer only delays busy, whi
 bench can't tell a copy without either half of the fix from the RTL. With the
 toggle late, the RTL passes, and a copy with either half of the fix removed
 fails, reading STATUS 0x0001002C where 0x0000000E is expected.
+
+Release 2.1, the 1.1 GHz grade at lower power
+---------------------------------------------
+
+Release 2.1 takes the power of the 1.1 GHz grade down with no change to its
+function, clocks, outline or pins. Every item of the sheet above holds, and
+the release adds one: power at the typical corner on the whole bench run
+``test=workload`` of at most 56 mW, a fifth below release 2.0. The layout is
+built anew on all layers in release 2.0's outline and pins. Release 2.0 is
+built by ``make release20`` from the frozen tree ``releases/2.0/``.
+
+*Where the power goes.* The sign-off power analysis of run
+``release20_signoff`` (TT, 37,148 ns of workload, decaps not counted) gave
+69.9 mW. ``flow/power_breakdown.py`` splits the run's per-instance table into
+the groups below, and they add up to the run's own figures (clock 4.81 mW,
+sequential 10.55 mW, combinational 2.41 mW, macros 52.12 mW).
+
+.. table:: Power of release 2.0 on the workload, run ``release20_signoff``
+
+   ==========================================  ========  ====================================
+   Group                                       mW        Note
+   ==========================================  ========  ====================================
+   SRAM macros, the sheet's figure              15.40    2.2 mW per 256x128, 1.1 mW per other
+   SRAM macros, their views                     36.72    35.40 internal, 1.29 leakage
+   registers                                    10.55    9,962 flops and latches
+   clock buffers and gates                       4.81    3.29 of it wire switching
+   other logic                                   2.41
+   leakage of all standard cells                 0.09    included in the rows above
+   ==========================================  ========  ====================================
+
+The macros' views charge 1.345 pJ on each rising and each falling edge of
+every clock pin, whatever the enable, which is 2.96 mW for a pin clocked in
+every cycle at 1.1 GHz. An enable or address pin costs 0.013 pJ an edge. In
+release 2.0 the seven stores run on the free ``clk``, and the three bin
+register files run on the rebuild clock, which is open in 82.7 % of the
+cycles, so almost all of the views' power is clock power that buys no access.
+``flow/macro_duty.py`` (``make report-duty``) runs the workload on the RTL with
+a probe at every macro clock pin and counts the clock edges and the edges with
+the pin's enable high.
+
+.. table:: Access duty of each macro clock pin on the workload, 40,861 clk cycles
+
+   =========================  =====  ===========  ===========  =================
+   Macro                      Pin    Accesses     Duty         Release 2.0 clock
+   =========================  =====  ===========  ===========  =================
+   instance store, bank 0     clk    7,308        17.9 %       100 %
+   instance store, bank 1     clk    8,460        20.7 %       100 %
+   leaf store                 clk    10,923       26.7 %       100 %
+   link store, bank 0         clk    2,488        6.1 %        100 %
+   link store, bank 1         clk    2,452        6.0 %        100 %
+   node store, bank 0         clk    1,765        4.3 %        100 %
+   node store, bank 1         clk    1,703        4.2 %        100 %
+   bins, each axis            rclk   12,394       30.3 %       82.7 %
+   bins, each axis            wclk   5,584        13.7 %       82.7 %
+   =========================  =====  ===========  ===========  =================
+
+*Measures.* Each measure was judged from these figures. Only the macro clock
+gates are taken, because they alone bring the block well under the limit, and
+each of the others would save under 1 mW for new enable paths and checks.
+
+.. table:: Measures of release 2.1
+
+   ===============================  ===========  ==============================================  ========
+   Measure                          Saving       Cost                                            Taken
+   ===============================  ===========  ==============================================  ========
+   a clock gate on each macro       28.9 mW      13 ICG cells. The gate's delay in each macro    yes
+   clock pin, enabled by that       (estimate)   clock path, which the clock-tree stage takes
+   pin's access                                  back where the tree allows, and hold cells
+                                                 where it does not. One assertion a gate. A
+                                                 mutant that only leaves a gate open survives
+                                                 the bench.
+   enables, addresses and write     under        the stores already load them only for an        no
+   data held still without an       0.1 mW       access. New enables on the 210 address and
+   access                                        data registers of the three bin merges, whose
+                                                 nets switch under 0.03 mW
+   register banks with load         under        gates and enable paths in the SAH core, which   no
+   enables behind clock gates       1 mW         holds the worst setup path; the 842 macro
+                                                 input registers draw 1.1 mW with their clocks
+   clock trees after gating         none         each gate drives a buffer at its macro pin,     no
+                                                 as release 2.0's macro clock buffer did, and
+                                                 the trees are built as in release 2.0
+   SLVT cells with slack returned   under        a Vt pass after routing                         no
+   to LVT                           0.05 mW
+   ===============================  ===========  ==============================================  ========
+
+The macro gates' saving is the views' clock power less the power of the
+accesses that stay, 35.40 mW less 6.45 mW at the duties above. It rests on the
+views' energy per edge. A compiled SRAM that gates its own clock inside with
+its enable would draw less without the gates and save less with them, so the
+saving, like every macro figure, is an estimate. With it the block is expected
+at about 41 mW.
+
+*Macro clock gates.* Each SRAM wrapper gates its macro's clock with the
+project's clock-gate wrapper, enabled by the macro's enable (``ce_in``), and
+each bin register file has one gate for its write clock, enabled by
+``wen_in``, and one for its read clock, enabled by ``ren_in``. Every enable is
+a register beside the macro (section RTL structure), so a gate passes exactly
+the edges at which the macro takes an access, and the macro's function is
+unchanged, since its model ignores an edge with its enable low. The bins' gates
+sit behind the rebuild clock gate. The gates' test enables are tied low. The
+macros hold no scan state, so in shift their clocks follow the shifted enable
+registers, as their enables did in release 2.0. The synchronized reset clears
+the enable registers at the fifth clk edge after ``rst_n`` falls, and the gates
+stay closed from then until the reset ends. An access registered before that
+edge is still taken, as in release 2.0. The first access after
+the reset ends sets its enable register at edge t, and the gate passes edge
+t+1, at which the macro takes it, as in release 2.0. ``hresetn`` alone does
+not reach the clk side. Each wrapper asserts that its gate is open in every
+cycle in which the macro is accessed.
+
+*Clock trees.* The clock-tree stage takes each gate, not the macro pin, off
+the tree and builds the trees. It then places each gate beside its macro pin
+with a BUFx12 between them, because an ICGx1 alone would drive the pin's
+25 fF with an edge of about 300 ps at SS. It hangs the gate on the branch
+above the nearest leaf and climbs that branch until the macro clock leads the
+registers' mean by 40 ps at SS, as release 2.0 did with its buffer alone. The
+gate adds about 25 ps to each macro clock path. The climb takes it back where
+a higher driver lies within the 80 um reach. It can't for the bins, whose
+feed already starts at the first branch under the rebuild clock gate, nor for
+the instance store banks. The hold repair pads the macro inputs that miss
+their margin. The stage stops if any clock-pin edge is slower than 60 ps at
+SS. The gate's enable comes from a register, so its path into the gate has
+most of the period.
 
 RTL freeze
 ==========
