@@ -243,6 +243,9 @@ check-reset: $(RESULTS)/1_synth.v $(RESULTS)/6_final.v
 check-idle: $(DESIGN_FILE)
 	python3 checks/idle_late_sync.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
+check-gates: $(DESIGN_FILE)
+	python3 checks/clock_gates.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
+
 check-slvt: $(RESULTS)/6_final.def
 	python3 checks/slvt_share.py $<
 
@@ -268,13 +271,23 @@ report-hold: $(RESULTS)/6_final.def base | $(REPORTS)
 		python3 flow/hold_cells.py $(BUILD)/daleth_bvh/$$stage.def --lef $(CELL_LEFS) | tail -1; \
 	done | tee $(REPORTS)/6_final_hold_cells.txt
 
+# Access duty of each SRAM clock pin over the workload, on the RTL
+report-duty: $(DESIGN_FILE) | $(REPORTS)
+	python3 flow/macro_duty.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" --report $(REPORTS)/macro_duty.txt
+
+# Power of a sign-off run by group, unit and macro, the release's whole run unless POWER_RUN names another
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)_1g1_lp
+
+report-power: | $(REPORTS)
+	python3 flow/power_breakdown.py $(POWER_RUN) --report $(REPORTS)/power_breakdown.txt
+
 check-selftest:
 	python3 checks/selftest.py --simulate "$(SIMULATE)"
 
-checks: check-scan check-reset check-idle check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
+checks: check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
 	check-spares check-decaps
 
-.PHONY: report-hold check-scan check-reset check-idle check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+.PHONY: report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest checks
 
 # Whole sign-off on the final layout, then the project checks

@@ -20,7 +20,8 @@ set sram_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Hold scan_en high in this mode: every scan flop takes its scan input and every clock gate is open.
+# Hold scan_en high in this mode: every scan flop takes its scan input and the two unit clock gates are open.
+# The SRAM clock gates follow their enables, since no scan flop sits behind them.
 set_case_analysis 1 [get_ports scan_en]
 
 # Hold scan_mode high in this mode: both synchronized resets stay inactive while the chains shift.

@@ -289,8 +289,8 @@ module ahb_registers
 
   // Report each release until the check is on
   bus_reset_guard: assert property (@(posedge hclk) bus_reset_n !== 1'b1 || bus_reset_edges == 3'd0 || bus_reset_edges == 3'd4)
-    else if (bus_reset_edges > 3'd4) $info("bus reset released with no hclk edge counted since a random start, check stays off");
-    else $info("bus reset held %0d of the %0d hclk edges that the check needs, check %0s", bus_reset_edges, 3, (bus_reset_edges == 3'd3) ? "on" : "stays off");
+    else if ($sampled(bus_reset_edges) > 3'd4) $info("bus reset released with no hclk edge counted since a random start, check stays off");
+    else $info("bus reset held %0d of the %0d hclk edges that the check needs, check %0s", $sampled(bus_reset_edges), 3, ($sampled(bus_reset_edges) == 3'd3) ? "on" : "stays off");
 
   // Check that hrst_n releases on the edge that registers_ready foresees
   release_foreseen: assert property (@(posedge hclk) disable iff (bus_reset_n !== 1'b1 || bus_reset_edges < 3'd3)

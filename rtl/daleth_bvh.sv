@@ -417,8 +417,8 @@ module daleth_bvh
 
   // Report each release until the checks are on
   clk_reset_guard: assert property (@(posedge clk) clk_reset_n !== 1'b1 || clk_reset_edges == 3'd0 || clk_reset_edges == 3'd6)
-    else if (clk_reset_edges == 3'd7) $info("reset released with no clk edge counted since a random start, checks stay off");
-    else $info("reset held %0d of the %0d clk edges that the checks need, checks %0s", clk_reset_edges, 5, (clk_reset_edges == 3'd5) ? "on" : "stay off");
+    else if ($sampled(clk_reset_edges) == 3'd7) $info("reset released with no clk edge counted since a random start, checks stay off");
+    else $info("reset held %0d of the %0d clk edges that the checks need, checks %0s", $sampled(clk_reset_edges), 5, ($sampled(clk_reset_edges) == 3'd5) ? "on" : "stay off");
 
   // Pass a gated edge only with its enable high, scan aside
   refit_clock_gated: assert property (@(posedge refit_clk) disable iff (clk_reset_n !== 1'b1 || clk_reset_edges < 3'd5)

@@ -732,8 +732,8 @@ module rebuild_scheduler
 
   // Report each release until the checks are on
   reset_guard: assert property (@(posedge clk) rst_n !== 1'b1 || reset_edges == 3'd0 || reset_edges == 3'd6)
-    else if (reset_edges == 3'd7) $info("reset released with no clk edge counted since a random start, checks stay off");
-    else $info("reset held %0d of the %0d clk edges that the checks need, checks %0s", reset_edges, 5, (reset_edges == 3'd5) ? "on" : "stay off");
+    else if ($sampled(reset_edges) == 3'd7) $info("reset released with no clk edge counted since a random start, checks stay off");
+    else $info("reset held %0d of the %0d clk edges that the checks need, checks %0s", $sampled(reset_edges), 5, ($sampled(reset_edges) == 3'd5) ? "on" : "stay off");
 
   // check one client a port and the stack bound
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges < 3'd5)
