@@ -80,7 +80,8 @@ proc clock_register_arrivals {clock corner} {
     return $times
 }
 
-# Write insertion delay and skew of each clock at each corner, with the macros against their registers
+# Write insertion delay and skew of each clock at each corner, with the macros against their registers, and return
+# the slowest clock-pin edge
 proc clock_report {stage} {
     set report_file $::env(REPORTS_DIR)/${stage}_clocks.txt
     set report [open $report_file w]
@@ -146,4 +147,5 @@ proc clock_report {stage} {
     }
     close $report
     puts "$stage: wrote $report_file"
+    return $slowest
 }

@@ -29,8 +29,8 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
 layout_report_slack ${output}_before
 
 # Read the items
-# One item a line: size INSTANCE CELL, buffer CELL LOAD_PIN..., reroute NET, setup with an optional margin in ps,
-# or hold. Setup repair rebuilds no logic here, so that the patched netlist stays close to the routed one. Where
+# One item a line: size INSTANCE CELL, buffer CELL LOAD_PIN..., reroute NET, design with an optional slew margin in
+# percent, setup with an optional margin in ps, or hold. Setup repair rebuilds no logic here, so that the patched netlist stays close to the routed one. Where
 # detailed routing stops on a pin without access (DRT-1231) on a net that no edit touched, list that net under
 # reroute and run the ECO again.
 set items {}
@@ -93,6 +93,10 @@ foreach item $items {
         }
         reroute {
             lappend reroute [lindex $words 1]
+        }
+        design {
+            set margin [expr {[llength $words] > 1 ? [lindex $words 1] : 0}]
+            layout_repair_design -slew_margin $margin
         }
         setup {
             set margin [expr {[llength $words] > 1 ? [lindex $words 1] : 0}]

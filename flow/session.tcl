@@ -56,6 +56,31 @@ proc layout_open {database} {
     set_dont_use $::layout_dont_use
 }
 
+# Repair slew, load and fanout with the scan controls free
+# Both modes hold scan_en and scan_mode constant, and the timer gives a net that is constant in every mode no slew,
+# so the repair would never see the scan controls' fan-out, whose slew sign-off limits too. Each mode's case
+# values are put back after the repair.
+proc layout_repair_design {args} {
+    set held {}
+    foreach mode $::layout_modes {
+        set_mode $mode
+        foreach port {scan_en scan_mode} {
+            with_output_to_variable text [list report_constant [get_ports $port]]
+            if {[regexp {case=([01])} $text -> value]} {
+                lappend held [list $mode $port $value]
+                unset_case_analysis [get_ports $port]
+            }
+        }
+    }
+    puts "session: repairing with [llength $held] case values lifted"
+    repair_design {*}$args
+    foreach entry $held {
+        lassign $entry mode port value
+        set_mode $mode
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 # Repair hold in every scene, with the kit's delay cells freed
 # The delay cells are barred with the other narrow cells, but a hold pad needs delay, not drive: at the fast corner
 # an HB4xp67 gives nearly three times the delay of a BUFx2 for 40% more width. The 10 ps margin covers the gap
