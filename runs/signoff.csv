@@ -31,3 +31,19 @@ daleth_bvh_1g1,setup_slack_ns,0.046113
 daleth_bvh_1g1,synth_cells,43973
 daleth_bvh_1g1,timed_endpoints,41575
 daleth_bvh_1g1,wire_length_um,381144
+daleth_bvh_1g1_lp,bench_build512_cycles,20120
+daleth_bvh_1g1_lp,bench_rebuild64_cycles,2007
+daleth_bvh_1g1_lp,bench_refit_cycles,1056
+daleth_bvh_1g1_lp,cell_area_um2,7781.97
+daleth_bvh_1g1_lp,core_area_um2,28889.8
+daleth_bvh_1g1_lp,die_area_um2,30407.3
+daleth_bvh_1g1_lp,excepted_endpoints,106
+daleth_bvh_1g1_lp,exceptions,12
+daleth_bvh_1g1_lp,hold_slack_ns,0.008673
+daleth_bvh_1g1_lp,max_delays_ns,0.909
+daleth_bvh_1g1_lp,period_ns,0.909
+daleth_bvh_1g1_lp,power_mw,41.1266
+daleth_bvh_1g1_lp,setup_slack_ns,0.048183
+daleth_bvh_1g1_lp,synth_cells,44152
+daleth_bvh_1g1_lp,timed_endpoints,41599
+daleth_bvh_1g1_lp,wire_length_um,393785
