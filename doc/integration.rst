@@ -16,7 +16,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the final layout if it is out of date and gathers the
-views under ``build/release20/handoff/``. ``MANIFEST.txt`` in that folder
+views under ``build/release21/handoff/``. ``MANIFEST.txt`` in that folder
 lists each file with its SHA-256 checksum, the commit and run that built it,
 and the time it was written. None of the views is committed, because each is
 rebuilt from the committed sources.
@@ -191,7 +191,9 @@ Test
 
 In the mode ``shift`` both clocks run at 100 MHz in phase from the tester.
 ``scan_mode`` high holds both internal resets inactive, and ``scan_en`` high
-selects shift and opens both clock gates. The eight chains run from
+selects shift and opens the refit and rebuild clock gates. The SRAM clock
+gates follow their enable registers in shift as in function, because no scan
+flop sits behind them. The eight chains run from
 ``scan_in[k]`` to ``scan_out[k]`` and are balanced within one flop. A chain
 that crosses from one clock to the other has a lockup latch there. Hold
 ``scan_mode`` and ``scan_en`` low in functional mode. The models do not cover
@@ -256,7 +258,7 @@ matches no register or the free rows are too few.
 Spare cells and metal-only ECOs
 ===============================
 
-Release 2.0 is a new layout and a base for metal-only ECOs, as release 1.1
+Release 2.1 is a new layout and a base for metal-only ECOs, as release 1.1
 was. ``daleth_bvh_spares.csv`` lists every spare cell with its master, its
 cluster, the clock of a spare flop, its center in um and the nearest register
 of the block. *Daleth-BVH specification*, section Spare cells, gives the
@@ -273,7 +275,7 @@ ECO script must clear that on the cells and nets it rewires and set it again.
 ``releases/1.2/flow/metal_eco.tcl`` is the script that made release 1.2's ECO
 and can serve as a start.
 
-.. table:: Spares of release 2.0, from its spare map, none used
+.. table:: Spares of release 2.1, from its spare map, none used
 
    ==========================  ======
    Kind                        Free
@@ -292,9 +294,9 @@ and can serve as a start.
    ==========================  ======
 
 Every register lies within 19.1 um of a spare flop, and every hclk register
-within 17.2 um of an hclk spare flop.
+within 15.6 um of an hclk spare flop.
 
-ID reads 0xDB7E_1203 in release 2.0, as in release 1.2, and STATUS[5] is the
+ID reads 0xDB7E_1203 in release 2.1, as in releases 1.2 and 2.0, and STATUS[5] is the
 ``large_rebuild`` bit (*Daleth-BVH interface*, section Registers). The block
 does not tell the grades apart, so the chip must. Each bit of the revision
 field, ID[15:8], comes from a tie cell
@@ -305,8 +307,8 @@ bit to its spare.
 Figures of the layout
 =====================
 
-All figures come from the views of the run ``release20_signoff`` (release
-2.0): the mean register arrivals from its final stage's clock report, the
+All figures come from the views of the run ``release21_signoff`` (release
+2.1): the mean register arrivals from its final stage's clock report, the
 slack and the drop from the sign-off command, and the sinks and reset bounds
 from ``make readback`` on its views. Figures that rest on the SRAMs'
 typical-only views are estimates, as marked.
@@ -316,16 +318,17 @@ typical-only views are estimates, as marked.
    ==============================================  ===================  ===================
    Figure                                          SS                   FF
    ==============================================  ===================  ===================
-   ``clk`` mean register arrival (spread)          268.4 ps             156.4 ps
-                                                   (260.0 to 290.1)     (151.3 to 169.3)
-   ``hclk`` mean register arrival (spread)         135.6 ps             75.5 ps
-                                                   (133.9 to 136.8)     (74.4 to 76.7)
-   ``clk`` earliest and latest sink, nominal       201 to 296 ps        119 to 172 ps
-   ``hclk`` earliest and latest sink, nominal      130 to 139 ps        71 to 78 ps
-   Top's path to ``rst_n``, at most                831 ps               867 ps
-   Top's path to ``hresetn``, at most              833 ps               865 ps
-   Internal setup slack, functional (estimate)     +46.6 ps             +281.2 ps
-   Internal hold slack, functional (estimate)      +24.8 ps             +8.6 ps
+   ``clk`` mean register arrival (spread)          279.6 ps             162.7 ps
+                                                   (268.9 to 307.2)     (154.9 to 179.7)
+   ``hclk`` mean register arrival (spread)         145.4 ps             83.7 ps
+                                                   (144.2 to 146.3)     (81.9 to 85.4)
+   ``clk`` earliest and latest sink, nominal       218 to 314 ps        125 to 183 ps
+   ``hclk`` earliest and latest sink, nominal      138 to 149 ps        78 to 87 ps
+   SRAM clock pins, latest arrival                 240 to 305 ps        136 to 178 ps
+   Top's path to ``rst_n``, at most                801 ps               851 ps
+   Top's path to ``hresetn``, at most              767 ps               831 ps
+   Internal setup slack, functional (estimate)     +48.2 ps             +274.1 ps
+   Internal hold slack, functional (estimate)      +23.8 ps             +8.7 ps
    ==============================================  ===================  ===================
 
 .. table:: Power figures
@@ -333,9 +336,9 @@ typical-only views are estimates, as marked.
    ================================================  ==================
    Figure                                            VDD, VSS
    ================================================  ==================
-   Static IR drop in the block (estimate)            1.13 %, 1.31 %
-   Chip's share left, up to the block's straps       0.87 %, 0.69 %
-   Power at TT on the workload (estimate)            69.9 mW, 52.1 mW in the SRAMs
+   Static IR drop in the block (estimate)            0.50 %, 0.60 %
+   Chip's share left, up to the block's straps       1.50 %, 1.40 %
+   Power at TT on the workload (estimate)            41.1 mW, 23.2 mW in the SRAMs
    ================================================  ==================
 
 The drop and the internal slack rest on the SRAMs' typical views, the drop
@@ -343,10 +346,17 @@ through the sheet's SRAM power figures. No port figure of the models passes
 through an SRAM, but the earliest sink of ``clk`` is an SRAM clock pin, whose
 capacitance comes from its typical view.
 
-For the chip, release 2.0 changes the clocks and what follows from them: the
-periods, the bound on the reset paths (909 ps, so the top's share above), the
-insertion delay of each tree (within 2 ps of release 1.2's for clk and about
-6 ps less for hclk at SS), the port budgets' share of the shorter cycle, and
-the power (69.9 mW against release 1.2's 63.7 mW). The footprint, the pins and
-their order, the layers, the supply straps on M9 and the ID value are release
-1.2's, so a copy of release 2.0 drops into the place of a release 1.2 copy.
+For the chip, release 2.1 changes the power and the SRAM clocks. The block
+draws 41.1 mW at TT on the sustained workload against release 2.0's 69.9 mW,
+because each SRAM clock pin now passes an edge only for an access. The SRAM
+clock pins sit behind a clock gate and a buffer each, so their latest arrival
+at SS is 240 to 305 ps against release 2.0's 218 to 267 ps, and the clk tree's
+mean register arrival is 279.6 ps against 268.4 ps. The block's IR drop is
+about half of release 2.0's, which leaves the chip's grid a larger share. The
+internal path from the ``hresetn`` pin to its first synchronizer stage is
+longer in this layout, so the top's share of that reset's 909 ps bound falls
+from 833 ps to 767 ps at SS. The footprint, the pins and their order, the
+layers, the supply straps on M9, the clocks, the port budgets and the ID value
+are release 2.0's, so a copy of release 2.1 drops into the place of a release
+2.0 copy. Re-balance the cluster's tree to the new mean arrival, and check the
+reset paths against the new shares.

@@ -1195,7 +1195,8 @@ accesses that stay, 35.40 mW less 6.45 mW at the duties above. It rests on the
 views' energy per edge. A compiled SRAM that gates its own clock inside with
 its enable would draw less without the gates and save less with them, so the
 saving, like every macro figure, is an estimate. With it the block is expected
-at about 41 mW.
+at about 41 mW, and the sign-off run ``release21_signoff`` measured 41.1 mW,
+7.8 mW of it in the macros' views.
 
 *Macro clock gates.* Each SRAM wrapper gates its macro's clock with the
 project's clock-gate wrapper, enabled by the macro's enable (``ce_in``), and
@@ -1240,4 +1241,7 @@ from tie cells, and the assertions' reset guards report whether their checks
 came on. After release 1.1 the reset guards changed once more, in simulation
 only, so that a count left by a random start is no longer reported as edges
 held; synthesis gives the same netlist as before. Release 1.2 changes the RTL
-only through its patch, as the section above describes.
+only through its patch, as the section above describes. Release 2.1 changes
+the SRAM wrappers for the power limit of its sheet, each with a clock gate and
+its assertion, and the reset guards' messages, which printed the count after
+its update (section Release 2.1).

@@ -288,3 +288,57 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - same layout, byte for byte
      - 18219d6
+   * - `trial21 placement <release21_signoff.rst>`_
+     - detailed placement with the SRAM clock gates; placed power estimate not made (sign-off power needs routes)
+     - +18.7 ps (ideal clocks)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 53.58% at start
+     - 5bceb69*
+   * - `trial21_a <release21_signoff.rst>`_
+     - final views, GDS; ICGx1 gates on the macro pins, 236 ps clock edges
+     - +39.7 ps
+     - 0
+     - +10.1 ps FF
+     - 0
+     - 0 router
+     - 56%, 2,338 hold cells
+     - 5bceb69*
+   * - `trial21_b <release21_signoff.rst>`_
+     - whole sign-off, FAIL (electrical: a scan_mode net at 398 ps; record)
+     - +41.3 ps, sign-off +48.2 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.7 ps
+     - 0
+     - 0 router, 0 deck
+     - 50,776 cells, 55%, 41.1 mW
+     - 5bceb69*
+   * - `trial21_e <release21_signoff.rst>`_
+     - whole sign-off, FAIL (record only)
+     - +41.3 ps, sign-off +48.2 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.7 ps
+     - 0
+     - 0 router, 0 deck
+     - 50,776 cells, 55%, 41.1 mW
+     - 3a2f0a3*
+   * - `release21_record <release21_signoff.rst>`_
+     - whole sign-off with ``--record``, PASS
+     - +41.3 ps, sign-off +48.2 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.7 ps
+     - 0
+     - 0 router, 0 deck
+     - 50,776 cells, 55%, cells 7,782 um2
+     - 3a2f0a3
+   * - `release21_signoff <release21_signoff.rst>`_
+     - whole sign-off with ``--release``, PASS
+     - +41.3 ps, sign-off +48.2 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.7 ps
+     - 0
+     - 0 router, 0 deck
+     - 50,776 cells, 55%, cells 7,782 um2, 41.1 mW
+     - 3a2f0a3
