@@ -210,6 +210,16 @@ gate closed for odd addresses and on one left open. ``make equiv`` proved the pl
 to the RTL in 15 s. ``make readback`` found every port group of the timing models within the project's tolerance
 of the flat block, and 0 failures.
 
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit a38757a, with an empty build folder and an empty HOME, rebuilt
+releases 1.1 and 1.2 from ``releases/1.2/`` and release 2.0 from ``releases/2.0/`` (DEF and GDS checksums OK) and
+release 2.1, whose DEF (SHA-256 da9465d6) and GDS (044fa61a) equal this run's byte for byte. Its sign-off gave
+``SIGNOFF PASS`` with all 102 figures equal but the simulator's own time, and the project checks passed, in
+1,386 s. The lock check stood N/A there, since the clone lay away from the lock. CI (``bash .ci/run``) on another
+fresh clone passed its 11 steps in 767 s at the same time.
+
 Not checked
 -----------
 

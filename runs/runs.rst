@@ -342,3 +342,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - 50,776 cells, 55%, cells 7,782 um2, 41.1 mW
      - 3a2f0a3
+   * - `release21_signoff <release21_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder, PASS, 1,386 s
+     - sign-off +48.2 ps
+     - 0
+     - sign-off +8.7 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout, byte for byte
+     - a38757a

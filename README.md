@@ -205,6 +205,15 @@ is empty, and the read-back of the hand-off views agrees with the routed
 block. `make handoff` gathers what chip integration receives under
 `build/release21/handoff/`, and *Daleth-BVH integration notes* tell what
 changes for the chip.
+`make signoff` on a fresh clone of commit a38757a with an empty build folder
+and an empty HOME rebuilt releases 1.1, 1.2 and 2.0 (their DEF and GDS matched
+the signed-off checksums) and release 2.1, whose DEF and GDS were identical
+byte for byte to those of `release21_signoff`, and passed with the same
+figures in 1,386 s (23 minutes), the project checks included. Away from the
+lock, the sign-off command's lock check had nothing to compare and stood N/A
+there; it passes in the working checkout. `bash .ci/run` on a fresh clone of
+the same commit passed its 11 steps in 767 s, run side by side with that
+`make signoff`.
 The design is one flat level, so flat timing across a hierarchy does not
 apply. `EVALUATOR_COUNT` is 3.
 
