@@ -12,10 +12,25 @@ THREADS ?= 4
 BUILD := build
 LIBRARIES := $(BUILD)/lib
 
-# Release 2.1, the 1.1 GHz grade at lower power, built from the sources at the root
-RELEASE := 2.1
+# Releases
+# Release 2.1, the 1.1 GHz grade at lower power, is built from the sources at the root by every stage. Release 2.2 is
+# that layout with a metal-only ECO: its sources are the root's with a patch applied to a copy, and its layout is the
+# release 2.1 database with spare cells rewired.
+RELEASE ?= 2.2
+BASE := $(BUILD)/release21
+ECO_PATCH := eco/release22.patch
+ECO_CHANGES := eco/release22_changes.txt
+ifeq ($(RELEASE),2.1)
+RESULTS := $(BASE)
 DESIGN_FILE := design_1g1_lp.json
-RESULTS := $(BUILD)/release21
+else ifeq ($(RELEASE),2.2)
+RELEASE_CHANGES := $(ECO_CHANGES)
+RESULTS := $(BUILD)/release22
+SOURCES := $(RESULTS)/sources
+DESIGN_FILE := $(SOURCES)/design.json
+else
+$(error RELEASE must be 2.1 or 2.2)
+endif
 STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
@@ -24,8 +39,9 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_1g1_lp.toml
 
-# Sources, as the design file lists them
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# Sources, as the design file lists them. A release's patched copy keeps the same files under its own folder.
+FROZEN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_1g1_lp.json"))["files"]))')
+RTL_FILES := $(if $(SOURCES),$(addprefix $(SOURCES)/,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
 
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -64,6 +80,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/spares.tcl flow/librar
 CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/eco_items.txt flow/session.tcl flow/slice_place.tcl
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/session.tcl flow/slice_place.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
 
 # Hand-off views of the final stage
@@ -85,12 +102,57 @@ include tools/tools.mk
 final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.png \
 	$(RESULTS)/6_final_spares.csv
 
+ifeq ($(RELEASE),2.1)
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_eco.odb
+else
+# Checksums of the layout that the run release21_signoff signed off
+RELEASE21_DEF_SHA256 := da9465d6a41d098745699a87f7291880dfc2706bfdb9248a79c34ef688725430
+RELEASE21_GDS_SHA256 := 044fa61a1bf61c0c2de37e898d505e6ef9307e782cde97bbd5480e3d88a49644
+
+# Build the release 2.1 layout, and show that it is the one signed off
+BASE_MAKE := $(MAKE) --no-print-directory RELEASE=2.1
+
+release21:
+	$(BASE_MAKE) final
+	echo "$(RELEASE21_DEF_SHA256)  $(BASE)/6_final.def" | sha256sum --check
+	echo "$(RELEASE21_GDS_SHA256)  $(BASE)/6_final.gds" | sha256sum --check
+
+# Take the layout stages before the ECO, and the checks of what the ECO can't change, from release 2.1
+floorplan place cts route check-place early check-floorplan check-utilization report-units grid-estimate:
+	$(BASE_MAKE) $@
+
+# Patch a copy of the root's sources
+sources: $(SOURCES)/design.json
+
+$(STAMPS)/sources.sha: FORCE
+	@$(stamp) $(ECO_PATCH) flow/eco_sources.py design_1g1_lp.json $(shell find rtl tb model -type f -not -name '*.pyc' | sort)
+
+$(SOURCES)/design.json: $(STAMPS)/sources.sha
+	python3 flow/eco_sources.py --patch $(ECO_PATCH) --design design_1g1_lp.json --output $(SOURCES)
+
+# Synthesize the release's RTL, as the reference that the changed layout is proved equal to
+synth: $(RESULTS)/1_synth.v
+
+$(STAMPS)/synth.sha: $(SOURCES)/design.json
+
+# Rewire the spare cells of the release 2.1 layout
+eco: $(RESULTS)/5_eco.odb
+
+# Give the release its sources and reference netlist with its views, which sign-off reads together
+final: $(SOURCES)/design.json $(RESULTS)/1_synth.v
+
+$(STAMPS)/metal_eco.sha: release21 FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt $(BASE)/2_floorplan_pins.tcl \
+		$(BASE)/2_floorplan_geometry.tcl $(ECO_CHANGES) $(METAL_ECO_SCRIPTS) \
+		$(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+.PHONY: release21 sources
+endif
 
 .PHONY: synth floorplan place cts route eco final
 
@@ -168,14 +230,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 		--gds $(CELL_GDS) --top $(DESIGN_TOP) --allow-empty 'fake*' --output $@ 2>&1 | tee $(LOGS)/6_gds.log
 
 # Spare map for metal-only ECOs
-$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py
-	python3 flow/spare_map.py --def $< --output $@
+$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py $(RELEASE_CHANGES)
+	python3 flow/spare_map.py --def $< --output $@ $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
 
 PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
 
-$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl | $(LOGS)
+$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl $(RELEASE_CHANGES) \
+		| $(LOGS)
 	@echo "pictures: log in $(LOGS)/6_pictures.log"
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
+	QT_QPA_PLATFORM=offscreen ECO_CHANGES=$(RELEASE_CHANGES) openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
 		2>&1 | tee $(LOGS)/6_pictures.log | grep --line-buffered '^pictures:'
 
 # Liberty copies
@@ -190,6 +253,7 @@ $(LIBRARIES)/%.lib: $(KIT_LIBRARIES)/%.lib
 $(LOGS) $(REPORTS):
 	mkdir -p $@
 
+ifeq ($(RELEASE),2.1)
 # Checks before routing
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -222,19 +286,24 @@ $(RESULTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl | $(LOGS)
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
 		2>&1 | tee $(LOGS)/3_place_picture.log | grep --line-buffered '^picture:'
 
+endif
+
 .PHONY: early check-floorplan report-units grid-estimate
 
 # Project checks
 CHECKS := $(BUILD)/checks
 
-SCAN_NETLIST := $(CHECKS)/scan_shift/3_place.v
+# Shift through the chains of the placed netlist, or of the final one after a metal-only ECO, against the chain
+# report of the placement
+SCAN_STAGE := $(if $(SOURCES),6_final,3_place)
+SCAN_NETLIST := $(CHECKS)/scan_shift/release$(subst .,,$(RELEASE))_$(SCAN_STAGE).v
 
-$(SCAN_NETLIST): $(RESULTS)/3_place.odb
+$(SCAN_NETLIST): $(RESULTS)/$(SCAN_STAGE).odb
 	@mkdir -p $(@D)
 	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) $(PNR_FLAGS) -log $(@D)/netlist.log flow/write_netlist.tcl
 
 check-scan: $(SCAN_NETLIST)
-	python3 checks/scan_shift.py --netlist $< --report $(REPORTS)/scan_chains.txt --simulate "$(SIMULATE)"
+	python3 checks/scan_shift.py --netlist $< --report $(BASE)/reports/scan_chains.txt --simulate "$(SIMULATE)"
 
 check-reset: $(RESULTS)/1_synth.v $(RESULTS)/6_final.v
 	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $(RESULTS)/1_synth.v --final $(RESULTS)/6_final.v \
@@ -255,21 +324,31 @@ check-slices: $(RESULTS)/6_final.def
 check-sweep-latency: $(DESIGN_FILE)
 	python3 checks/sweep_latency.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
+ifeq ($(RELEASE),2.1)
 check-utilization: $(RESULTS)/2_floorplan.odb
 	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
 
+endif
+
 check-spares: $(RESULTS)/6_final.def
-	python3 checks/spares.py $<
+	python3 checks/spares.py $< $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
 
 check-decaps: $(RESULTS)/6_final.def
 	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<
 
 # Hold cells of each stage, beside release 1.1's
+ifeq ($(RELEASE),2.1)
 report-hold: $(RESULTS)/6_final.def base | $(REPORTS)
 	for stage in 4_cts 5_route 6_final; do \
 		python3 flow/hold_cells.py $(RESULTS)/$$stage.def --lef $(CELL_LEFS) | tail -1; \
 		python3 flow/hold_cells.py $(BUILD)/daleth_bvh/$$stage.def --lef $(CELL_LEFS) | tail -1; \
 	done | tee $(REPORTS)/6_final_hold_cells.txt
+
+else
+report-hold:
+	$(BASE_MAKE) $@
+
+endif
 
 # Access duty of each SRAM clock pin over the workload, on the RTL
 report-duty: $(DESIGN_FILE) | $(REPORTS)
@@ -303,12 +382,13 @@ READBACK := $(RESULTS)/readback
 HANDOFF_COMMIT ?=
 HANDOFF_RUN ?=
 HANDOFF_SOURCES := $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds \
-	$(RESULTS)/6_final_spares.csv flow/slice_place.tcl flow/handoff.py
+	$(RESULTS)/6_final_spares.csv flow/slice_place.tcl flow/handoff.py $(RELEASE_CHANGES)
 export HANDOFF_DIR := $(HANDOFF)
 export READBACK_DIR := $(READBACK)
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_SOURCES)
 	python3 flow/handoff.py --results $(RESULTS) --output $(HANDOFF) --top $(DESIGN_TOP) \
+		$(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES)) \
 		$(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
 
 handoff: $(HANDOFF)/MANIFEST.txt

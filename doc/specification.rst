@@ -20,7 +20,11 @@ The block is hardened flat on ASAP7 at 1.1 GHz in the SS corner (0.63 V,
 cells before scan. The parameter ``EVALUATOR_COUNT`` (1 to 3, default 3) sets
 the number of cost evaluators. Releases 1.0 to 1.2 are the 1.0 GHz grade of
 the block, and release 2.0 is the 1.1 GHz grade of release 1.2's function in
-the same outline and pins (section Release 2.0, the 1.1 GHz grade).
+the same outline and pins (section Release 2.0, the 1.1 GHz grade). Release
+2.1 gates the SRAM clocks for power, and release 2.2 is release 2.1 with a
+metal-only change that keeps the command fields out of reach of ``hresetn``
+while the clk side can take them (section Release 2.2, the command fields
+under hresetn).
 
 Data flow
 ---------
@@ -567,6 +571,10 @@ idle fix below relies on.
 
 * Command: a toggle from hclk to clk. COMMAND, RATIO and COUNT stay stable in
   hclk while pending is set, because writes to them are refused while busy.
+  From release 2.2 they are cleared by the delayed register reset alone, two
+  hclk edges after the clk side is held off, and the clk side loads them on
+  every toggle edge outside ``rst_n``. Only ``command_valid`` is gated by the
+  clk copy of ``hresetn``.
 * Completion: a toggle from clk to hclk with {refused, tree_valid,
   large_rebuild, rebuilt count}, held stable until the next command.
 * Engine idle: the clk-domain idle level to hclk. The idle flop in clk is
@@ -605,7 +613,9 @@ the second hclk edge after ``hresetn`` rises. A second two-stage
 ``reset_sync``, which asserts and releases on hclk edges, delays the bus reset
 by two more edges. ``hrst_n``, which the registers and the hclk ends of the
 crossings take, is the AND of the two, so it asserts at once with ``hresetn``
-and releases on the fourth edge.
+and releases on the fourth edge. From release 2.2 the command fields take the
+delayed reset alone, so they clear on the third hclk edge after ``hresetn``
+falls (section Release 2.2, the command fields under hresetn).
 
 The slave records address phases under the bus reset and holds a data phase
 sampled in the release tail with ``hreadyout`` low until the registers are out
@@ -648,7 +658,9 @@ rebuilt count are cleared and STATUS.engine_reset is set. Command writes are ref
 clk domain is out of reset and seen idle.
 
 *hresetn alone* resets the registers (RATIO 24, COUNT 512, COMMAND 0, flags
-and pending 0). Busy reads 1 until engine idle is seen. An operation in
+and pending 0). Busy reads 1 until engine idle is seen. RATIO, COUNT and
+COMMAND keep their values for the first two hclk edges of the reset and read
+their reset values once it ends. An operation in
 progress in clk runs to its end and its records leave as usual, but its
 completion is ignored because pending is 0.
 
@@ -1230,6 +1242,66 @@ their margin. The stage stops if any clock-pin edge is slower than 60 ps at
 SS. The gate's enable comes from a register, so its path into the gate has
 most of the period.
 
+Release 2.2, the command fields under hresetn
+---------------------------------------------
+
+Release 2.2 removes the race of finding G3 of *Daleth-BVH design review*
+with a metal-only change to release 2.1, and reads revision 0x22 (ID
+0xDB7E_2203). Every item of release 2.1's sheet holds, power included, and the
+footprint, pins, timing budgets and power are release 2.1's.
+
+*The race.* Up to release 2.1 the command fields cleared on ``hrst_n``, which
+asserts with the bus reset's asynchronous clear, on the first hclk edge after
+``hresetn`` falls. The clk side was held off by the clk copy of ``hresetn``,
+whose clear also asserts at once. When ``hresetn`` fell in the clk cycle in
+which a command toggle arrived, the order of the two rested on their clear
+paths, which no timing check covers. The clk side could take reset fields for
+a command that it still started. Its field registers and ``command_valid``
+also shared one load enable, which that clear drops at any time against clk,
+so each of them could resolve on its own and the command could start with
+some fields of the previous command.
+
+*The fix.* Two rules remove both orders.
+
+- COMMAND, RATIO and COUNT in hclk are cleared by the delayed register reset
+  alone (``hclk_reset_delayed_n``, the second stage behind the bus reset).
+  The bus reset reads low at the first hclk edge e1 after ``hresetn`` falls,
+  the delayed reset at e2, and the fields clear at e3. The clk side is held
+  off from about 0.2 ns after ``hresetn`` falls, so the fields change at least
+  two hclk periods, 7.27 ns or eight clk periods, after it. The minimum reset
+  length of 16 ns reaches past e3, which comes at most three hclk periods
+  (10.9 ns) after ``hresetn`` falls, so the clk side is still held off when
+  the fields clear.
+- In clk, the field registers load on every toggle edge outside ``rst_n``,
+  and the clk copy of ``hresetn`` gates ``command_valid`` alone. A toggle edge
+  while ``hresetn`` holds the receiver, the one that the reset makes included,
+  loads the fields that hclk holds, which are still those of the last command
+  written, since that edge reaches the clk side within one hclk and three clk
+  periods of e1, about 4.5 ns ahead of e3. The clear's timing decides only the
+  single bit ``command_valid``: the command is either started with the fields
+  written or dropped.
+
+The delayed reset is the review's suggestion. Clearing the fields on a
+synchronized copy of the clk side's hold-off was weighed and not taken: it
+needs a new synchronizer, where the delayed reset already exists and gives
+more margin. A write whose data phase ends on e1 is taken into the fields but
+starts nothing, because the command toggle and pending clear on that edge,
+and the fields clear two edges later. The fields can't be read while
+``hresetn`` holds, since the slave holds a read until the registers are out
+of reset, and they read their reset values from then on. In shift,
+``scan_mode`` holds both resets inactive, as before.
+
+*The change in metal.* The release 2.1 layout is rebuilt from its committed
+files and shown to be the signed-off one by its DEF and GDS checksums
+(``make release21``). The change list ``eco/release22_changes.txt`` names each
+spare cell used and each pin moved, and ``flow/metal_eco.tcl`` applies it on
+the routed database, routes the changed nets alone, extracts and times them.
+The RTL, bench and model changes are ``eco/release22.patch``, which ``make
+sources`` applies to a copy of the root's sources, and the copy synthesized is
+the reference that sign-off proves the changed layout equal to. No base cell
+is added, removed, moved or resized. The spare flops stay unused, so the scan
+chains are release 2.1's.
+
 RTL freeze
 ==========
 
@@ -1244,4 +1316,6 @@ held; synthesis gives the same netlist as before. Release 1.2 changes the RTL
 only through its patch, as the section above describes. Release 2.1 changes
 the SRAM wrappers for the power limit of its sheet, each with a clock gate and
 its assertion, and the reset guards' messages, which printed the count after
-its update (section Release 2.1).
+its update (section Release 2.1). Release 2.2 changes the command fields'
+reset, the clk side's field load enable and the revision, only through its
+patch (section Release 2.2, the command fields under hresetn).

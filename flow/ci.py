@@ -6,6 +6,7 @@ import subprocess
 import time
 
 CONFIG = "signoff/daleth_bvh_1g1_lp.toml"
+SOURCES = "build/release22/sources"
 
 
 def main():
@@ -13,20 +14,24 @@ def main():
     parser.add_argument("--signoff-checks", default="lock,design,bench")
     arguments = parser.parse_args()
 
-    # Steps, each with the step whose result it needs
+    # Steps, each with the steps whose results it needs
+    # The release's sources are the root's with its patch applied to a copy. The layout up to global placement is
+    # release 2.1's, which the metal-only ECO then changes on the routed database. The self-test runs the race check
+    # on the release 2.1 layout, its bad input.
     steps = [
-        ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks], None),
-        ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"], None),
-        ("check self-test", ["make", "--no-print-directory", "check-selftest"], None),
+        ("release sources", ["make", "--no-print-directory", "sources"], None),
+        ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks], "release sources"),
+        ("model tests", ["python3", "-m", "pytest", "-q", f"{SOURCES}/model/test_model.py"], "release sources"),
         ("layout to global placement", ["make", "--no-print-directory", "place"], None),
         ("placement checks", ["make", "--no-print-directory", "check-place"], "layout to global placement"),
-        ("equivalence", ["make", "--no-print-directory", "equiv"], "layout to global placement"),
         ("early sign-off", ["make", "--no-print-directory", "early"], "layout to global placement"),
         ("floorplan check", ["make", "--no-print-directory", "check-floorplan"], "layout to global placement"),
-        ("release 2.0 layout", ["make", "--no-print-directory", "release20"], None),
-        ("release layout", ["make", "--no-print-directory", "final"], "layout to global placement"),
-        ("frozen footprint", ["signoff", "run", CONFIG, "--only", "frozen", "--out", "build/signoff/ci_frozen"],
-         ("release layout", "release 2.0 layout")),
+        ("release 2.1 layout", ["make", "--no-print-directory", "release21"], "layout to global placement"),
+        ("check self-test", ["make", "--no-print-directory", "check-selftest"], "release 2.1 layout"),
+        ("release layout", ["make", "--no-print-directory", "final"], ("release sources", "release 2.1 layout")),
+        ("equivalence", ["make", "--no-print-directory", "equiv"], "release layout"),
+        ("ECO sign-off", ["signoff", "run", CONFIG, "--only", "frozen,equiv", "--out", "build/signoff/ci_eco"],
+         "release layout"),
     ]
 
     results = {}

@@ -1,23 +1,23 @@
 include = "signoff/daleth_bvh_1g1_lp.limits.toml"
 name = "daleth_bvh_1g1_lp"
 
-# Release 2.1, the 1.1 GHz grade at lower power: release 2.0's function, clocks, outline and pins with clock gates
-# on the SRAM macros
-design = "design_1g1_lp.json"
+# Release 2.2: the release 2.1 layout with a metal-only ECO. Its sources are the root's with the release patch
+# applied to a copy (make sources), and its reference netlist is that copy synthesized.
+design = "build/release22/sources/design.json"
 
 # The layout that a run reads, the final one unless -D layout=3_place takes the placed one for an estimate
 [vars]
 layout = "6_final"
 
 [files]
-synth = "build/release21/1_synth.v"
-def = "build/release21/$layout.def"
-gds = "build/release21/6_final.gds"
+synth = "build/release22/1_synth.v"
+def = "build/release22/$layout.def"
+gds = "build/release22/6_final.gds"
 
-# The release drops into release 2.0's place on the chip
+# The ECO rewires spare cells and routes their nets in metal alone, on the release 2.1 layout
 [frozen]
-start = "build/release20/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/release21/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -94,7 +94,7 @@ reason = "command and completion toggles of the two handshakes, and the engine's
 scheme = "qualified"
 from = ["u_ahb_registers.command", "u_ahb_registers.ratio", "u_ahb_registers.count"]
 to = ["u_command_crossing.command", "u_command_crossing.ratio", "u_command_crossing.count"]
-reason = "held in hclk while a command is pending, and taken in clk on the synchronized request toggle"
+reason = "held in hclk while a command is pending and for two hclk edges into the bus reset, and taken in clk on the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
