@@ -51,11 +51,13 @@ def copy_rtl(design, folder, change=None, patch=None):
         shutil.copyfile(ROOT / name, target)
         copies.append(target)
 
+    # Find the mutated file by its path in the tree, which a release's patched copy keeps below its own folder
     if change:
         name, old, new = change
-        if name not in design["files"]:
+        matches = [source for source in design["files"] if source == name or source.endswith("/" + name)]
+        if len(matches) != 1:
             fail(f"{name} is not a source of the design")
-        target = folder / name
+        target = folder / matches[0]
         text = target.read_text()
         if text.count(old) != 1:
             fail(f"cannot mutate {name}: {old.strip().splitlines()[0]!r} found {text.count(old)} times")
