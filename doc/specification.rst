@@ -573,8 +573,8 @@ idle fix below relies on.
   hclk while pending is set, because writes to them are refused while busy.
   From release 2.2 they are cleared by the delayed register reset alone, two
   hclk edges after the clk side is held off, and the clk side loads them on
-  every toggle edge outside ``rst_n``. Only ``command_valid`` is gated by the
-  clk copy of ``hresetn``.
+  every toggle edge outside ``rst_n`` while the engine is idle. Only
+  ``command_valid`` is gated by the clk copy of ``hresetn``.
 * Completion: a toggle from clk to hclk with {refused, tree_valid,
   large_rebuild, rebuilt count}, held stable until the next command.
 * Engine idle: the clk-domain idle level to hclk. The idle flop in clk is
@@ -1268,18 +1268,25 @@ some fields of the previous command.
   The bus reset reads low at the first hclk edge e1 after ``hresetn`` falls,
   the delayed reset at e2, and the fields clear at e3. The clk side is held
   off from about 0.2 ns after ``hresetn`` falls, so the fields change at least
-  two hclk periods, 7.27 ns or eight clk periods, after it. The minimum reset
-  length of 16 ns reaches past e3, which comes at most three hclk periods
-  (10.9 ns) after ``hresetn`` falls, so the clk side is still held off when
-  the fields clear.
-- In clk, the field registers load on every toggle edge outside ``rst_n``,
-  and the clk copy of ``hresetn`` gates ``command_valid`` alone. A toggle edge
-  while ``hresetn`` holds the receiver, the one that the reset makes included,
-  loads the fields that hclk holds, which are still those of the last command
-  written, since that edge reaches the clk side within one hclk and three clk
-  periods of e1, about 4.5 ns ahead of e3. The clear's timing decides only the
-  single bit ``command_valid``: the command is either started with the fields
-  written or dropped.
+  two hclk periods, 7.27 ns or eight clk periods, after it, and two clk
+  periods with both clocks at 10 ns. The clk side is still held off when the
+  fields clear, because its copy of ``hresetn`` releases two clk edges after
+  ``hresetn`` rises, and the minimum length keeps ``hresetn`` low through e3:
+  16 ns reaches past e3, which comes at most three hclk periods (10.9 ns)
+  after ``hresetn`` falls, and with both clocks at 10 ns the three edges that
+  ``hresetn`` needs are e1 to e3.
+- In clk, the field registers load on every toggle edge outside ``rst_n``
+  while the engine is idle, and the clk copy of ``hresetn`` gates
+  ``command_valid`` alone. Every command is accepted while the engine is idle,
+  so it loads its fields, whether it is then started or dropped. The clear's
+  timing decides only the single bit ``command_valid``: the command is either
+  started with the fields written or dropped. The engine reads the fields
+  while it runs, and the edge that ``hresetn`` makes when it clears the
+  toggle during an operation loads nothing. Without the idle term that edge
+  would load the fields under a running engine: at the functional periods it
+  arrives about 4.5 ns ahead of e3 and loads the same values, but with both
+  clocks at 10 ns in phase it arrives three clk edges after e1, after e3, and
+  loads the reset values.
 
 The delayed reset is the review's suggestion. Clearing the fields on a
 synchronized copy of the clk side's hold-off was weighed and not taken: it

@@ -53,11 +53,14 @@ move _067314_/B2 eco_command_load_n
 move _067312_/A3 eco_fields_reset_n
 move _067314_/A3 eco_fields_reset_n
 
-# clk side: the field registers load on toggle_edge, command_valid on toggle_edge with the bus reset released
+# clk side: the field registers load on a toggle edge while the engine is idle, command_valid on a toggle edge with
+# the bus reset released
 # _056346_ gives the inverse of the field load enable. Its C term was _019503_, the clk reset or the bus reset, and
-# becomes net3344, the clk reset alone. net1829 is the inverse of toggle_edge, and command_valid takes the NOR of it
-# and _019503_.
-move _056346_/C net3344
+# becomes the clk reset or the engine not idle: _012477_ is clk_reset_n and _047433_ the engine's idle level. net1829
+# is then the inverse of the field load enable, and command_valid takes the NOR of it and _019503_, which is
+# toggle_edge with the bus reset released, since a command arrives only while the engine is idle.
+spare_g44_nand2_0       nand2     A=_012477_ B=_047433_ Y=eco_fields_hold
+move _056346_/C eco_fields_hold
 spare_c4_nor2_2         nor2      A=net1829 B=_019503_ Y=eco_command_arrival
 move u_command_crossing.command_valid$_DFF_P_/D eco_command_arrival
 
