@@ -151,7 +151,11 @@ $(STAMPS)/metal_eco.sha: release21 FORCE
 		$(BASE)/2_floorplan_geometry.tcl $(ECO_CHANGES) $(METAL_ECO_SCRIPTS) \
 		$(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
-.PHONY: release21 sources
+# Bind the command field rules into the bench, and show that each part of the fix is needed
+check-fields: $(DESIGN_FILE)
+	python3 checks/command_fields.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
+
+.PHONY: release21 sources check-fields
 endif
 
 .PHONY: synth floorplan place cts route eco final
@@ -360,11 +364,11 @@ POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)_1g1_lp
 report-power: | $(REPORTS)
 	python3 flow/power_breakdown.py $(POWER_RUN) --report $(REPORTS)/power_breakdown.txt
 
-check-selftest:
+check-selftest: $(DESIGN_FILE)
 	python3 checks/selftest.py --simulate "$(SIMULATE)"
 
 checks: check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
-	check-spares check-decaps
+	check-spares check-decaps $(if $(SOURCES),check-fields)
 
 .PHONY: report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest checks

@@ -122,15 +122,15 @@ are ignored on writes. Other addresses read 0 and ignore writes.
    Bits     Field           Value
    =======  ==============  ===============================
    [31:16]  part number     0xDB7E
-   [15:12]  major revision  1
+   [15:12]  major revision  2
    [11:8]   minor revision  2
    [7:0]    evaluators      ``EVALUATOR_COUNT``, 1 to 3
    =======  ==============  ===============================
 
-Release 1.2 reads revision 0x12, so ID reads 0xDB7E_1203 with
-``EVALUATOR_COUNT`` = 3. Release 2.0, the 1.1 GHz grade, keeps its function
-and reads the same ID. Release 1.1 read 0x11 (ID 0xDB7E_1103), and release
-1.0 read 0x01 (ID 0xDB7E_0103).
+Release 2.2 reads revision 0x22, so ID reads 0xDB7E_2203 with
+``EVALUATOR_COUNT`` = 3. Releases 1.2, 2.0 and 2.1 read 0x12 (ID
+0xDB7E_1203), release 1.1 read 0x11 (ID 0xDB7E_1103), and release 1.0 read
+0x01 (ID 0xDB7E_0103).
 
 .. table:: STATUS fields
 

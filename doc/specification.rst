@@ -1267,7 +1267,9 @@ some fields of the previous command.
   alone (``hclk_reset_delayed_n``, the second stage behind the bus reset).
   The bus reset reads low at the first hclk edge e1 after ``hresetn`` falls,
   the delayed reset at e2, and the fields clear at e3. The clk side is held
-  off from about 0.2 ns after ``hresetn`` falls, so the fields change at least
+  off within 0.4 ns after ``hresetn`` falls at the pin (0.25 ns at the reset
+  flop and 0.39 ns at the input of ``command_valid`` at SS, in the routed
+  release 2.1), so the fields change at least
   two hclk periods, 7.27 ns or eight clk periods, after it, and two clk
   periods with both clocks at 10 ns. The clk side is still held off when the
   fields clear, because its copy of ``hresetn`` releases two clk edges after
@@ -1283,17 +1285,22 @@ some fields of the previous command.
   started with the fields written or dropped. The engine reads the fields
   while it runs, and the edge that ``hresetn`` makes when it clears the
   toggle during an operation loads nothing. Without the idle term that edge
-  would load the fields under a running engine: at the functional periods it
-  arrives about 4.5 ns ahead of e3 and loads the same values, but with both
-  clocks at 10 ns in phase it arrives three clk edges after e1, after e3, and
-  loads the reset values.
+  would load the fields under a running engine. It reaches the clk side at
+  most three clk periods after the toggle clears, and the fields clear two
+  hclk edges after the delayed reset's first stage takes the bus reset. With
+  both clocks at 10 ns in phase that is after the fields clear, so it would
+  load the reset values. At the functional periods the toggle and the first
+  stage can also take the reset on different hclk edges when ``hresetn``
+  falls up to about 0.3 ns before one, which leaves only about 0.8 ns, so
+  the idle term, not a margin, keeps the running engine's fields.
 
 The delayed reset is the review's suggestion. Clearing the fields on a
 synchronized copy of the clk side's hold-off was weighed and not taken: it
 needs a new synchronizer, where the delayed reset already exists and gives
 more margin. A write whose data phase ends on e1 is taken into the fields but
 starts nothing, because the command toggle and pending clear on that edge,
-and the fields clear two edges later. The fields can't be read while
+and the fields clear two edges later, so at the ports it is dropped, as
+*Daleth-BVH interface*, section Resets, gives. The fields can't be read while
 ``hresetn`` holds, since the slave holds a read until the registers are out
 of reset, and they read their reset values from then on. In shift,
 ``scan_mode`` holds both resets inactive, as before.

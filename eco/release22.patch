@@ -80,8 +80,8 @@ diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
  
    // Hold the command fields while it runs
 +  // Clear them on the delayed register reset alone. The clk side has then
-+  // been held off by the bus reset for two hclk edges, so it never takes a
-+  // field that the reset is changing.
++  // been held off by the bus reset for two hclk edges, so it never starts a
++  // command with a field that the reset is changing.
    always_ff @(posedge hclk) begin
 -    if (!hrst_n) begin
 +    if (!fields_rst_n) begin
@@ -158,7 +158,7 @@ diff -ruN a/rtl/daleth_bvh.sv b/rtl/daleth_bvh.sv
 diff -ruN a/tb/command_field_rules.sv b/tb/command_field_rules.sv
 --- a/tb/command_field_rules.sv
 +++ b/tb/command_field_rules.sv
-@@ -0,0 +1,180 @@
+@@ -0,0 +1,184 @@
 +// Command field rules
 +
 +// Let the hclk command fields change only by a write of the new value, or to
@@ -194,6 +194,7 @@ diff -ruN a/tb/command_field_rules.sv b/tb/command_field_rules.sv
 +  realtime clk_period = 0.0;
 +  realtime bus_reset_fall_time = 0.0;
 +  bit armed = 0;
++  bit reset_seen = 0;
 +  bit write_pending = 0;
 +  logic [5:0] write_word = '0;
 +
@@ -258,7 +259,10 @@ diff -ruN a/tb/command_field_rules.sv b/tb/command_field_rules.sv
 +                           hclk_reset_delayed_n, clk_bus_reset_n, $realtime - bus_reset_fall_time, clk_period);
 +    fields_before = fields;
 +    edge_time_before = $realtime;
-+    armed |= (hclk_reset_delayed_n === 1'b0);
++    // judge from the end of the first reset on, since a random start may
++    // leave the fields anywhere before it
++    reset_seen |= (hclk_reset_delayed_n === 1'b0);
++    armed |= reset_seen && hclk_reset_delayed_n === 1'b1;
 +
 +    // follow the bus into the next data phase
 +    if (hready === 1'b1) begin
@@ -637,7 +641,7 @@ diff -ruN a/tb/daleth_bvh_tb.sv b/tb/daleth_bvh_tb.sv
      // resets at the shift clock rate
  
      // Hold the resets from a falling edge over that many rising edges, 0
-@@ -2037,6 +2302,20 @@
+@@ -2037,6 +2302,23 @@
        configure(count, 24);
        move_instances(count, count, 3000);
        run_operation(REFIT);
@@ -651,14 +655,17 @@ diff -ruN a/tb/daleth_bvh_tb.sv b/tb/daleth_bvh_tb.sv
 +          run_operation(REFIT);
 +        move_instances(count, count, 3000);
 +        start_operation(BUILD);
-+        repeat ($urandom_range(2, 20)) @(posedge clk);
++
++        // Wait for the engine to take the BUILD, four clk edges after the
++        // write at this rate, so that the reset meets it running
++        repeat ($urandom_range(6, 20)) @(posedge clk);
 +        pulse_resets(0, MINIMUM_HRESET_EDGES_IN_PHASE, 0, id);
 +        finish_after_ahb_reset(count);
 +      end
      endtask
  
      // Change the periods a quarter period after a falling edge, so that the
-@@ -2725,7 +3004,7 @@
+@@ -2725,7 +3007,7 @@
          update_gap_percent = 30;
          ahb_noise_percent = 10;
        end
@@ -667,7 +674,7 @@ diff -ruN a/tb/daleth_bvh_tb.sv b/tb/daleth_bvh_tb.sv
          ready_mode = READY_LIGHT;
        default: ;
      endcase
-@@ -2767,8 +3046,12 @@
+@@ -2767,8 +3049,12 @@
          sequences.run_case_file("tests/cases/release12/holes.txt");
        "reset_clk":
          sequences.test_reset_clk();
