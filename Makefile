@@ -364,13 +364,22 @@ POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)_1g1_lp
 report-power: | $(REPORTS)
 	python3 flow/power_breakdown.py $(POWER_RUN) --report $(REPORTS)/power_breakdown.txt
 
-check-selftest: $(DESIGN_FILE)
-	python3 checks/selftest.py --simulate "$(SIMULATE)"
+# Bus reset against the command crossing on the final layout, at gate level with the routed delays of each corner
+RACE_WORK = $(CHECKS)/reset_race/$(notdir $(RESULTS))
+
+check-race: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef \
+		$(RESULTS)/6_final_func.sdc flow/write_sdf.tcl $(LAYOUT_LIBRARIES)
+	python3 checks/reset_race.py --results $(RESULTS) --work $(RACE_WORK) --simulate "$(SIMULATE)" \
+		--router "$(PNR) $(PNR_FLAGS)"
+
+# The race check's bad input is release 2.1's final layout with a slower hold-off of command_valid
+check-selftest: $(DESIGN_FILE) $(if $(SOURCES),release21) | $(LAYOUT_LIBRARIES)
+	python3 checks/selftest.py --simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)"
 
 checks: check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
-	check-spares check-decaps $(if $(SOURCES),check-fields)
+	check-spares check-decaps check-race $(if $(SOURCES),check-fields)
 
-.PHONY: report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+.PHONY: check-race report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest checks
 
 # Whole sign-off on the final layout, then the project checks

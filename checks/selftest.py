@@ -12,7 +12,7 @@ WORK = ROOT / "build" / "checks" / "selftest"
 
 
 # Each check, its command on the bad input, and what its verdict must say
-def cases(simulate):
+def cases(simulate, router):
     return [
         ("slvt_share", ["checks/slvt_share.py", f"{CASES}/slvt_heavy.v"], "40.0% of 10 cells"),
         ("utilization", ["checks/utilization.py", f"{CASES}/utilization_crowded.def"], "73.00% of"),
@@ -33,6 +33,9 @@ def cases(simulate):
                             f"{CASES}/idle_late_sync_release11.patch",
                             "--work", f"{ROOT}/build/checks/idle_late_sync/selftest"],
          "rtl failed: bench FAIL with 4 wrong outcomes"),
+        ("command_fields", ["checks/command_fields.py", "--simulate", simulate, "--patch",
+                            f"{CASES}/command_fields_undone.patch", "--work", f"{WORK}/command_fields"],
+         "release RTL failed in 3 of 3 runs, first in test=reset_transfer by the hclk field rule"),
         ("clock_gates_closed", ["checks/clock_gates.py", "--simulate", simulate, "--bad", "close",
                                 "--work", f"{WORK}/clock_gates_closed"], "gate assertions failed"),
         ("clock_gates_open", ["checks/clock_gates.py", "--simulate", simulate, "--bad", "open",
@@ -46,19 +49,24 @@ def cases(simulate):
          "in 1 connection, no map written"),
         ("decap_fill", ["checks/decap_fill.py", "--work", f"{WORK}/decap_fill", f"{CASES}/decap_fill_gap.def"],
          "1 plain filler run of 4 sites or more"),
+        ("reset_race_late_valid", ["checks/reset_race.py", "--simulate", simulate, "--router", router or "",
+                                   "--results", f"{ROOT}/build/release21", "--work", f"{WORK}/reset_race",
+                                   "--corners", "fast", "--phases", "4", "--late-valid-gate", "300"],
+         "fast: 4 phases with failing trials"),
     ]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Run each check on its bad input, which it must fail.")
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
+    parser.add_argument("--router", default=os.environ.get("ROUTER"), help="router command (ROUTER)")
     parser.add_argument("--only", help="run only these checks, named with commas between")
     arguments = parser.parse_args()
     if not arguments.simulate:
         sys.exit("selftest: no simulator command: give --simulate or set SIMULATE")
 
     # Take the checks asked for, refusing a name that no case has
-    chosen = cases(arguments.simulate)
+    chosen = cases(arguments.simulate, arguments.router)
     if arguments.only:
         names = arguments.only.split(",")
         unknown = [name for name in names if name not in [case[0] for case in chosen]]

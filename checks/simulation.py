@@ -52,16 +52,20 @@ def delay_registers(text):
     return text, delayed
 
 
-def write_models(output_dir):
+def read_models():
     source_dir = platform_models()
-    output_dir.mkdir(parents=True, exist_ok=True)
     text = ""
     for name in MODEL_FILES:
         path = source_dir / name
         if not path.exists():
             raise SystemExit(f"simulation: no kit model {path}")
         text += path.read_text() + "\n"
-    text, delayed = delay_registers(text)
+    return text
+
+
+def write_models(output_dir):
+    output_dir.mkdir(parents=True, exist_ok=True)
+    text, delayed = delay_registers(read_models())
 
     # See that every flop and latch got its delay
     sequential = {module for module, body in re.findall(r"^module\s+(\w+)(.*?)^endmodule", text, re.M | re.S)
@@ -78,6 +82,20 @@ def write_models(output_dir):
     modules = len(MODULE.findall(text))
     print(f"simulation: {modules} cells in each of {', '.join(FLAVOURS)}, {len(delayed)} registers delayed by "
           f"{CLOCK_TO_OUTPUT} ns, in {output_dir}")
+    return paths
+
+
+# Write the kit's models as they are, with their specify blocks, for a run with annotated delays
+def write_timed_models(output_dir):
+    output_dir.mkdir(parents=True, exist_ok=True)
+    text = read_models()
+    paths = []
+    for flavour in FLAVOURS:
+        path = output_dir / f"asap7_cells_timed_{flavour}.v"
+        path.write_text(flavour_text(text, flavour))
+        paths.append(path)
+    print(f"simulation: {len(MODULE.findall(text))} cells with their timing in each of {', '.join(FLAVOURS)}, in "
+          f"{output_dir}")
     return paths
 
 
