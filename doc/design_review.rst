@@ -454,17 +454,31 @@ which it keeps.
        of one record of room.
      - sign-off slack, run ``release20_signoff``
    * - G3
-     - ``hresetn`` falls alone in the one clk cycle in which a command
-       toggle arrives. The hclk fields clear through the bus reset's clear
-       and the clk side is gated by another asynchronous clear, so the
-       order rests on about 100 ps of clear-to-output delay that no timing
-       check covers. The engine could start the command with reset fields.
+     - As first written: ``hresetn`` falls alone in the one clk cycle in
+       which a command toggle arrives, the hclk fields clear through the bus
+       reset's clear and the clk side is held off by another asynchronous
+       clear, so the order rests on clear-to-output delay that no timing
+       check covers. Corrected by run ``release22_race``: on release 2.1,
+       with ``hresetn`` falling at every offset of the transfer over 24
+       phases, no command starts with wrong fields at SS or FF. The take
+       edge comes at most 2.88 ns after the accepting edge, so no hclk edge
+       clears the fields in between. Commands are dropped for falls up to
+       99 ps (SS) and 38 ps (FF) before the take edge and taken cleanly from
+       75 and 23 ps before it, with ``command_valid`` unknown and the fields
+       as written in between. What holds release 2.1 is that every clk field
+       enable closes after ``command_valid``'s input, by 97 ps (SS) and 42 ps
+       (FF) early against late, on paths bounded only by the 909 ps reset
+       bound. With ``command_valid``'s hold-off 300 ps later, inside that
+       bound, commands start with old and unknown fields at every phase.
      - low
-     - None in release 2.0, which keeps release 1.2's function. Clearing
-       the command fields on the delayed register reset would remove the
-       race. Releases 1.0 to 1.2 have it too.
-     - open, reasoning only: zero-delay RTL and gate simulation can't show
-       it
+     - Release 2.2 clears the fields on the delayed register reset alone,
+       two hclk periods after the clk side is held off, and loads the clk
+       fields on toggle edges while the engine is idle, so ``hresetn``
+       reaches no field register's input and only ``command_valid`` decides
+       (*Daleth-BVH specification*, section Release 2.2, the command fields
+       under hresetn).
+     - closed by run ``release22_race`` and ``make check-race`` (its bad
+       input in ``make check-selftest``), ``make check-fields``
    * - G4
      - The integration notes give the top's budgets to ``rst_n`` and
        ``hresetn`` against the old 1,000 ps bound, so an integrator could
@@ -578,3 +592,57 @@ LEF's pins.
 The run ``test=workload`` gives the sustained frames and the activity for
 power, ``test=edges`` the limits of N, coordinates and ratio, and
 ``test=backpressure`` stalls ``node_ready`` in every phase.
+
+Release 2.2 changes the command crossing in metal (*Daleth-BVH specification*,
+section Release 2.2, the command fields under hresetn). The RTL change and its
+change list were read before the ECO (H5 to H7), for each reset alone and both
+together at the minimum length and from a random start, ``hresetn`` in each
+cycle of a command's and of a completion's transfer, a COMMAND and writes in
+the first hclk cycle after ``hresetn`` ends and on the first edge of the bus
+reset, scan shift and capture, and sign-off's crossing and reset checks. The
+change list was applied to the release 2.1 netlist and every register that a
+touched cell reaches (67) was compared with the RTL on 3,000 random vectors,
+with no mismatch. No new crossing entry is needed, and scan is unchanged.
+
+.. list-table:: Findings of the release 2.2 review
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H5
+     - With both clocks at 10 ns in phase, a BUILD runs with the command
+       toggle at 1 and ``hresetn`` falls alone. The toggle clears at e1, the
+       fields clear at e3 (e1 + 20 ns), and the cleared toggle reaches the
+       clk side at e1 + 30 ns, where the first version of the change loaded
+       COUNT 512 into the running BUILD. A REFIT over the same tree was then
+       refused.
+     - high
+     - The clk fields load on a toggle edge only while the engine is idle,
+       where every command arrives. One more spare NAND in the change list.
+     - bench ``test=reset_both`` (the round with the toggle at 1),
+       ``make check-fields``
+   * - H6
+     - At the functional periods, ``hresetn`` falling up to about 0.3 ns
+       before an hclk edge can reach the delayed reset's first stage on that
+       edge and the command toggle only on the next. The fields then clear
+       one hclk period after the toggle, and the edge the toggle makes
+       reaches the clk side only about 0.8 ns ahead of them, not the 4.5 ns
+       that the first text gave.
+     - low
+     - The specification rests the running engine's fields on the idle term,
+       not on a margin, and gives this case.
+     - reading
+   * - H7
+     - The new bench round of ``test=reset_both`` waited 2 to 20 clk edges
+       after the BUILD's write before ``hresetn``. At 10 ns the engine takes
+       the BUILD on the fourth, so an early reset dropped it legally and the
+       bench reported that busy cleared before the engine took the command
+       (synthesized netlist, random start 1 of sign-off's gate-level runs).
+     - low
+     - The round waits 6 to 20 edges, so the reset meets the BUILD running.
+     - bench ``test=reset_both``, 36 random-start runs
+

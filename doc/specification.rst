@@ -1252,14 +1252,38 @@ footprint, pins, timing budgets and power are release 2.1's.
 
 *The race.* Up to release 2.1 the command fields cleared on ``hrst_n``, which
 asserts with the bus reset's asynchronous clear, on the first hclk edge after
-``hresetn`` falls. The clk side was held off by the clk copy of ``hresetn``,
-whose clear also asserts at once. When ``hresetn`` fell in the clk cycle in
-which a command toggle arrived, the order of the two rested on their clear
-paths, which no timing check covers. The clk side could take reset fields for
-a command that it still started. Its field registers and ``command_valid``
-also shared one load enable, which that clear drops at any time against clk,
-so each of them could resolve on its own and the command could start with
-some fields of the previous command.
+``hresetn`` falls. The clk side is held off by the clk copy of ``hresetn``,
+whose clear also asserts at once, and its field registers and
+``command_valid`` share one load enable that this clear closes. Finding G3 of
+*Daleth-BVH design review* held that the fields could clear before the clk
+side was held off. ``make check-race`` drops ``hresetn`` alone at every offset
+of a command's transfer, over 24 phases of hclk against clk, on the final
+netlist with the routed delays of each corner, and release 2.1 passes it at SS
+and FF. G3 can't happen at the functional periods, because the clk edge that
+takes a command comes at most 2.88 ns after the hclk edge that accepts it, so
+no hclk edge can clear the fields in between. Two orders still decide the
+outcome, and both rest on asynchronous clear paths that no timing check
+bounds below the 909 ps of the reset paths.
+
+.. table:: Orders of release 2.1 under hresetn, run ``release22_race``
+
+   =====================================================  ===============  ===============
+   Order                                                  SS               FF
+   =====================================================  ===============  ===============
+   every clk field's enable closes after                  157 ps (97 ps    60 ps (42 ps
+   ``command_valid``'s input                              early vs late)   early vs late)
+   a field cleared by hclk reaches the clk side after     315 ps (129 ps)  91 ps (73 ps)
+   ``command_valid``'s input closes, where an hclk edge
+   falls between accept and take (a slower clk)
+   =====================================================  ===============  ===============
+
+Where the first order breaks, ``command_valid`` and the fields resolve apart
+and a command starts with some fields of the one before. The check's bad input
+is release 2.1 with the hold-off of ``command_valid`` 300 ps later (692 ps, inside
+the 909 ps bound), and it starts commands with old and unknown fields at every
+phase at both corners. With the clk period doubled and the clk side's clear
+400 ps later, the second order breaks too and commands start with reset fields,
+which is G3 itself. Release 2.2 removes both orders.
 
 *The fix.* Two rules remove both orders.
 
