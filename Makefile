@@ -155,7 +155,12 @@ $(STAMPS)/metal_eco.sha: release21 FORCE
 check-fields: $(DESIGN_FILE)
 	python3 checks/command_fields.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
-.PHONY: release21 sources check-fields
+# Slack of the paths through the changed nets, in every mode and corner
+report-eco: $(RESULTS)/6_final.odb $(RESULTS)/6_final_slow.spef $(ECO_CHANGES) flow/eco_paths.tcl | $(LAYOUT_LIBRARIES) $(REPORTS)
+	ECO_CHANGES=$(ECO_CHANGES) ECO_PATHS_REPORT=$(REPORTS)/6_final_eco_paths.txt \
+		$(PNR) $(PNR_FLAGS) -log $(LOGS)/6_final_eco_paths.log flow/eco_paths.tcl
+
+.PHONY: release21 sources check-fields report-eco
 endif
 
 .PHONY: synth floorplan place cts route eco final

@@ -467,9 +467,10 @@ which it keeps.
        75 and 23 ps before it, with ``command_valid`` unknown and the fields
        as written in between. What holds release 2.1 is that every clk field
        enable closes after ``command_valid``'s input, by 97 ps (SS) and 42 ps
-       (FF) early against late, on paths bounded only by the 909 ps reset
-       bound. With ``command_valid``'s hold-off 300 ps later, inside that
-       bound, commands start with old and unknown fields at every phase.
+       (FF) early against late, on clear-to-output paths that no timing
+       check covers. With ``command_valid``'s hold-off 300 ps later, which
+       no check would flag, commands start with old and unknown fields at
+       every phase.
      - low
      - Release 2.2 clears the fields on the delayed register reset alone,
        two hclk periods after the clk side is held off, and loads the clk

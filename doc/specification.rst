@@ -1262,8 +1262,10 @@ netlist with the routed delays of each corner, and release 2.1 passes it at SS
 and FF. G3 can't happen at the functional periods, because the clk edge that
 takes a command comes at most 2.88 ns after the hclk edge that accepts it, so
 no hclk edge can clear the fields in between. Two orders still decide the
-outcome, and both rest on asynchronous clear paths that no timing check
-bounds below the 909 ps of the reset paths.
+outcome, and both rest on paths that no timing check covers: the timer does
+not time a clear pin through to the flop's output, so the 909 ps bound of the
+reset pins ends at the synchronizers' clear pins (``make report-eco`` finds
+the path from ``hresetn`` to ``command_valid`` untimed in every scene).
 
 .. table:: Orders of release 2.1 under hresetn, run ``release22_race``
 
@@ -1279,9 +1281,9 @@ bounds below the 909 ps of the reset paths.
 
 Where the first order breaks, ``command_valid`` and the fields resolve apart
 and a command starts with some fields of the one before. The check's bad input
-is release 2.1 with the hold-off of ``command_valid`` 300 ps later (692 ps, inside
-the 909 ps bound), and it starts commands with old and unknown fields at every
-phase at both corners. With the clk period doubled and the clk side's clear
+is release 2.1 with the hold-off of ``command_valid`` 300 ps later (692 ps from
+the pin at SS, which no check would flag), and it starts commands with old and
+unknown fields at every phase at both corners. With the clk period doubled and the clk side's clear
 400 ps later, the second order breaks too and commands start with reset fields,
 which is G3 itself. Release 2.2 removes both orders.
 

@@ -25,15 +25,15 @@ Offsets are from the clk edge at the port that takes the command, which comes 2.
 
 .. table:: Outcomes of hresetn falling alone, by offset from the take edge
 
-   =======  =====  ======  ==============  ================================  ===============  ======
-   Release  Corner Trials  Dropped up to   ``command_valid`` unknown,        Taken from       Wrong
-                                           fields as written
-   =======  =====  ======  ==============  ================================  ===============  ======
-   2.1      SS     3,672   -99 ps          -98 to -77 ps (264 trials)        -76 ps           0
-   2.1      FF     3,600   -38 ps          -37 to -25 ps (159 trials)        -24 ps           0
-   2.2      SS     3,696   -106 ps         -105 to -84 ps (264 trials)       -83 ps           0
-   2.2      FF     3,624   -36 ps          -36 to -22 ps (169 trials)        -21 ps           0
-   =======  =====  ======  ==============  ================================  ===============  ======
+   =======  ======  ======  ==============  ================================  ==========  =====
+   Release  Corner  Trials  Dropped up to   ``command_valid`` unknown,        Taken from  Wrong
+                                            fields as written
+   =======  ======  ======  ==============  ================================  ==========  =====
+   2.1      SS      3,672   -99 ps          -98 to -77 ps (264 trials)        -76 ps      0
+   2.1      FF      3,600   -38 ps          -37 to -25 ps (159 trials)        -24 ps      0
+   2.2      SS      3,696   -106 ps         -105 to -84 ps (264 trials)       -83 ps      0
+   2.2      FF      3,624   -36 ps          -36 to -22 ps (169 trials)        -21 ps      0
+   =======  ======  ======  ==============  ================================  ==========  =====
 
 Release 2.1 does not fail at any offset or corner, so G3 as written is wrong for the routed block. The fields clear
 only on an hclk edge, and the take edge comes at most 2.88 ns after the accepting edge, so the next hclk edge, 3.64 ns
@@ -59,17 +59,19 @@ their hold window. Two orders that no timing check bounds decide the outcome ins
 - Where an hclk edge falls between accept and take, which a slower clk allows, a field cleared on it reaches the clk
   side after ``command_valid``'s input closes, by 315 and 91 ps as simulated, 129 and 73 ps early against late.
 
-Both orders rest on the asynchronous clears' paths, which the constraints bound only by the 909 ps of the reset
-paths. Three runs on release 2.1 break them, each with the delay file edited:
+Both orders rest on the asynchronous clears' paths, which no timing check covers. The timer does not time a clear
+pin through to the flop's output, so the 909 ps bound of the reset pins ends at the synchronizers' clear pins, and
+``make report-eco`` finds the path from ``hresetn`` to ``command_valid`` untimed in every scene, in release 2.2 as in
+2.1. Three runs on release 2.1 break them, each with the delay file edited:
 
 .. table:: Release 2.1 with one hold-off delayed
 
    ==================================================  =========================================================
    Run                                                 Outcome
    ==================================================  =========================================================
-   ``command_valid``'s input 300 ps later (692 ps at   fails at all 24 phases at both corners: commands start
-   SS, inside the 909 ps bound), ``--late-valid-gate`` with old and unknown fields. This is the check's bad
-   300                                                 input in ``make check-selftest`` (FF, 4 phases: 47
+   ``command_valid``'s input 300 ps later (692 ps      fails at all 24 phases at both corners: commands start
+   at SS, which no check flags),                       with old and unknown fields. This is the check's bad
+   ``--late-valid-gate 300``                           input in ``make check-selftest`` (FF, 4 phases: 47
                                                        wrong, 40 unknown)
    clk period 1.818 ns, ``--clk-period 1818``          passes
    clk period 1.818 ns and the clk side's clear 400    fails at 3 phases (SS) and 6 (FF): commands start with
