@@ -16,7 +16,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the final layout if it is out of date and gathers the
-views under ``build/release21/handoff/``. ``MANIFEST.txt`` in that folder
+views under ``build/release22/handoff/``. ``MANIFEST.txt`` in that folder
 lists each file with its SHA-256 checksum, the commit and run that built it,
 and the time it was written. None of the views is committed, because each is
 rebuilt from the committed sources.
@@ -42,6 +42,8 @@ rebuilt from the committed sources.
    ``daleth_bvh_spares.csv``          spare map: each spare cell's master, kind, cluster, clock,
                                       place and nearest register, whether the release uses it,
                                       and the nets of a used one
+   ``daleth_bvh_eco_changes.txt``     change list of the metal-only ECO: each spare used, its
+                                      function and nets, and each pin moved
    ``slice/slice_place.tcl``          slice register placement and its slot check
    ``slice/slots.txt``                slot of each slice register in this layout
    ``slice/floorplan_pins.tcl``,      pin and macro placement that fix the slot grid
@@ -259,7 +261,7 @@ Spare cells and metal-only ECOs
 ===============================
 
 Release 2.1 is a new layout and a base for metal-only ECOs, as release 1.1
-was. ``daleth_bvh_spares.csv`` lists every spare cell with its master, its
+was, and release 2.2 is the first ECO on it. ``daleth_bvh_spares.csv`` lists every spare cell with its master, its
 cluster, the clock of a spare flop, its center in um and the nearest register
 of the block. *Daleth-BVH specification*, section Spare cells, gives the
 clusters and their mix. To use a spare, you take its inputs off the cluster's
@@ -272,43 +274,45 @@ scan chains, so a flop that the ECO uses is left out of scan. The kit has no
 MUX2 cell, so a multiplexer is an AO22 with one of the cluster's inverters on
 the select. Every spare and its tie net is dont_touch in the database, so the
 ECO script must clear that on the cells and nets it rewires and set it again.
-``releases/1.2/flow/metal_eco.tcl`` is the script that made release 1.2's ECO
-and can serve as a start.
+``flow/metal_eco.tcl`` is the script that made release 2.2's ECO and can
+serve as a start. ``daleth_bvh_eco_changes.txt`` in the hand-off is release 2.2's
+change list, and the spare map marks the spares that it uses.
 
-.. table:: Spares of release 2.1, from its spare map, none used
+.. table:: Spares of release 2.2, from its spare map
 
-   ==========================  ======
-   Kind                        Free
-   ==========================  ======
-   INVx1                       130
-   NAND2x1                     130
-   NOR2x1                      130
-   AOI21x1                     65
-   OAI21x1                     65
-   AO22x1                      65
-   XOR2x1                      65
-   BUFx2                       65
-   DFFHQNx1 on ``clk``         59
-   DFFHQNx1 on ``hclk``        6
-   revision tie                8
-   ==========================  ======
+   ==========================  ======  ======
+   Kind                        Used    Free
+   ==========================  ======  ======
+   INVx1                       2       128
+   NAND2x1                     2       128
+   NOR2x1                      2       128
+   AOI21x1                     0       65
+   OAI21x1                     0       65
+   AO22x1                      0       65
+   XOR2x1                      0       65
+   BUFx2                       1       64
+   DFFHQNx1 on ``clk``         0       59
+   DFFHQNx1 on ``hclk``        0       6
+   revision tie                2       6
+   ==========================  ======  ======
 
 Every register lies within 19.1 um of a spare flop, and every hclk register
 within 15.6 um of an hclk spare flop.
 
-ID reads 0xDB7E_1203 in release 2.1, as in releases 1.2 and 2.0, and STATUS[5] is the
+ID reads 0xDB7E_2203 in release 2.2, and 0xDB7E_1203 in releases 1.2, 2.0 and
+2.1. STATUS[5] is the
 ``large_rebuild`` bit (*Daleth-BVH interface*, section Registers). The block
 does not tell the grades apart, so the chip must. Each bit of the revision
 field, ID[15:8], comes from a tie cell
 ``u_ahb_registers.g_revision[N].u_tie.g_cell.u_cell``, with a tie cell of the
 other value, ``spare_revision_N``, beside it, so a later revision can move any
-bit to its spare.
+bit to its spare. Release 2.2 moved bits 4 and 5 to theirs.
 
 Figures of the layout
 =====================
 
-All figures come from the views of the run ``release21_signoff`` (release
-2.1): the mean register arrivals from its final stage's clock report, the
+All figures come from the views of the run ``release22_signoff`` (release
+2.2): the mean register arrivals from its final stage's clock report, the
 slack and the drop from the sign-off command, and the sinks and reset bounds
 from ``make readback`` on its views. Figures that rest on the SRAMs'
 typical-only views are estimates, as marked.
@@ -360,3 +364,14 @@ layers, the supply straps on M9, the clocks, the port budgets and the ID value
 are release 2.0's, so a copy of release 2.1 drops into the place of a release
 2.0 copy. Re-balance the cluster's tree to the new mean arrival, and check the
 reset paths against the new shares.
+
+For the chip, release 2.2 changes the ID and what the command fields do
+under ``hresetn``. ID reads 0xDB7E_2203. COMMAND, RATIO and COUNT keep their
+values for the first two hclk edges of an ``hresetn`` and clear on the third.
+A command whose transfer ``hresetn`` meets is either started with the fields
+written or dropped, never started with reset or old fields, and a write that
+ends on the first edge of the reset still has no effect at the ports. The
+release is a metal-only change of release 2.1: the footprint, the pins and
+their order, the base layers, the clocks and their arrivals, the port budgets,
+the reset shares and the power are release 2.1's, so a copy of release 2.2
+drops into the place of a release 2.1 copy with nothing to re-balance.
