@@ -39,11 +39,11 @@ daleth_bvh_1g1_lp,core_area_um2,28889.8
 daleth_bvh_1g1_lp,die_area_um2,30407.3
 daleth_bvh_1g1_lp,excepted_endpoints,106
 daleth_bvh_1g1_lp,exceptions,12
-daleth_bvh_1g1_lp,hold_slack_ns,0.008673
+daleth_bvh_1g1_lp,hold_slack_ns,0.008672
 daleth_bvh_1g1_lp,max_delays_ns,0.909
 daleth_bvh_1g1_lp,period_ns,0.909
-daleth_bvh_1g1_lp,power_mw,41.1266
+daleth_bvh_1g1_lp,power_mw,41.127
 daleth_bvh_1g1_lp,setup_slack_ns,0.048183
-daleth_bvh_1g1_lp,synth_cells,44152
+daleth_bvh_1g1_lp,synth_cells,44366
 daleth_bvh_1g1_lp,timed_endpoints,41599
-daleth_bvh_1g1_lp,wire_length_um,393785
+daleth_bvh_1g1_lp,wire_length_um,394020
