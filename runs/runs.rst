@@ -351,3 +351,66 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - same layout, byte for byte
      - a38757a
+   * - `trial22_a <release22_signoff.rst>`_
+     - metal-only ECO, 8 spares; sign-off frozen, equiv and rtl, PASS
+     - +41.3 ps
+     - 0
+     - +10.1 ps FF
+     - 0
+     - 0 router
+     - 50,776 cells, none added
+     - 9650401
+   * - `trial22_b <release22_signoff.rst>`_
+     - whole sign-off, FAIL (gatesim: bench round H7)
+     - +41.3 ps, sign-off +48.2 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.7 ps
+     - 0
+     - 0 router, 0 deck
+     - 50,776 cells, 9 spares used, 41.1 mW
+     - ce3489f*
+   * - `release22_race <release22_race.rst>`_
+     - reset race at gate level on 2.1 and 2.2, PASS both
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,272 and 7,320 trials, none wrong
+     - ce3489f*
+   * - `trial22_c <release22_signoff.rst>`_
+     - whole sign-off, PASS
+     - +41.3 ps, sign-off +48.2 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.7 ps
+     - 0
+     - 0 router, 0 deck
+     - 50,776 cells, 9 spares used, 41.1 mW
+     - 40a8b23
+   * - `release22_record <release22_signoff.rst>`_
+     - whole sign-off with ``--record``, PASS
+     - +41.3 ps, sign-off +48.2 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.7 ps
+     - 0
+     - 0 router, 0 deck
+     - 50,776 cells, cells 7,782 um2
+     - 40a8b23*
+   * - `release22_signoff <release22_signoff.rst>`_
+     - whole sign-off with ``--release``, PASS
+     - +41.3 ps, sign-off +48.2 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.7 ps
+     - 0
+     - 0 router, 0 deck
+     - 50,776 cells, cells 7,782 um2, 41.1 mW
+     - 4a2d8ef*
+   * - `release22_signoff <release22_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder, PASS, 3,117 s beside two other runs
+     - sign-off +48.2 ps
+     - 0
+     - sign-off +8.7 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout, byte for byte
+     - 4a2d8ef
