@@ -276,7 +276,9 @@ d38cfa2e…) and GDS (c14ce921…) were identical byte for byte to those of
 beside two other runs), the project checks included. Away from the lock, the
 sign-off command's lock check had nothing to compare and stood N/A there; it
 passes in the working checkout. `bash .ci/run` on another fresh clone of the
-same commit passed its 12 steps in 1,567 s beside those runs. CI builds
+same commit passed its 12 steps in 1,567 s beside those runs, and on a fresh
+clone of commit ad5a31c, alone on the machine, in 1,292 s (22 minutes, of which
+the release 2.1 layout takes 6 and the early sign-off run 4). CI builds
 release 2.1 beyond placement because it is the start of release 2.2's ECO and
 of its frozen check, and release 2.2 because it is the release; it leaves
 releases 1.1, 1.2 and 2.0 to `make signoff`.
