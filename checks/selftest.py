@@ -40,6 +40,8 @@ def cases(simulate, router):
                                 "--work", f"{WORK}/clock_gates_closed"], "gate assertions failed"),
         ("clock_gates_open", ["checks/clock_gates.py", "--simulate", simulate, "--bad", "open",
                               "--work", f"{WORK}/clock_gates_open"], "4 pins with more than 16 edges without an access"),
+        ("clock_gates_refit_open", ["checks/clock_gates.py", "--simulate", simulate, "--bad", "refit_open",
+                                    "--work", f"{WORK}/clock_gates_refit_open"], "refit gate open in idle cycles"),
         ("spares", ["checks/spares.py", f"{CASES}/spares_loaded.def"], "1 of 13 rules broken: outputs unloaded"),
         ("spares_rewired", ["checks/spares.py", "--changes", f"{CASES}/spares_rewired_changes.txt",
                             f"{CASES}/spares_rewired.def"],
