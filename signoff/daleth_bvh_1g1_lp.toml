@@ -1,8 +1,8 @@
 include = "signoff/daleth_bvh_1g1_lp.limits.toml"
 name = "daleth_bvh_1g1_lp"
 
-# Release 2.2: the release 2.1 layout with a metal-only ECO. Its sources are the root's with the release patch
-# applied to a copy (make sources), and its reference netlist is that copy synthesized.
+# Release 2.2: the release 2.1 layout with a metal-only ECO. Its sources are those of the frozen tree releases/2.2
+# with the release patch applied to a copy (make release22), and its reference netlist is that copy synthesized.
 design = "build/release22/sources/design.json"
 
 # The layout that a run reads, the final one unless -D layout=3_place takes the placed one for an estimate
@@ -21,27 +21,27 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["releases/2.2/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["releases/2.2/constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
+model = ["releases/2.2/sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
+model = ["releases/2.2/sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
+model = ["releases/2.2/sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.sv"]
+model = ["releases/2.2/sim/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
