@@ -12,36 +12,21 @@ THREADS ?= 4
 BUILD := build
 LIBRARIES := $(BUILD)/lib
 
-# Releases
-# Release 2.1, the 1.1 GHz grade at lower power, is built from the sources at the root by every stage. Release 2.2 is
-# that layout with a metal-only ECO: its sources are the root's with a patch applied to a copy, and its layout is the
-# release 2.1 database with spare cells rewired.
-RELEASE ?= 2.2
-BASE := $(BUILD)/release21
-ECO_PATCH := eco/release22.patch
-ECO_CHANGES := eco/release22_changes.txt
-ifeq ($(RELEASE),2.1)
-RESULTS := $(BASE)
-DESIGN_FILE := design_1g1_lp.json
-else ifeq ($(RELEASE),2.2)
-RELEASE_CHANGES := $(ECO_CHANGES)
-RESULTS := $(BUILD)/release22
-SOURCES := $(RESULTS)/sources
-DESIGN_FILE := $(SOURCES)/design.json
-else
-$(error RELEASE must be 2.1 or 2.2)
-endif
+# Release 3.0, the compact derivative: release 2.2's function laid out anew in a smaller outline, built from the
+# sources at the root by every stage
+RELEASE := 3.0
+DESIGN_FILE := design_compact.json
+RESULTS := $(BUILD)/release30
 STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_1g1_lp.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_compact.toml
 
-# Sources, as the design file lists them. A release's patched copy keeps the same files under its own folder.
-FROZEN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_1g1_lp.json"))["files"]))')
-RTL_FILES := $(if $(SOURCES),$(addprefix $(SOURCES)/,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
+# Sources, as the design file lists them
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -80,7 +65,6 @@ PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/spares.tcl flow/librar
 CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/eco_items.txt flow/session.tcl flow/slice_place.tcl
-METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/session.tcl flow/slice_place.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
 
 # Hand-off views of the final stage
@@ -102,85 +86,40 @@ include tools/tools.mk
 final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.png \
 	$(RESULTS)/6_final_spares.csv
 
-ifeq ($(RELEASE),2.1)
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_eco.odb
-else
-# Checksums of the layout that the run release21_signoff signed off
-RELEASE21_DEF_SHA256 := da9465d6a41d098745699a87f7291880dfc2706bfdb9248a79c34ef688725430
-RELEASE21_GDS_SHA256 := 044fa61a1bf61c0c2de37e898d505e6ef9307e782cde97bbd5480e3d88a49644
-
-# Build the release 2.1 layout, and show that it is the one signed off
-BASE_MAKE := $(MAKE) --no-print-directory RELEASE=2.1
-
-release21:
-	$(BASE_MAKE) final
-	echo "$(RELEASE21_DEF_SHA256)  $(BASE)/6_final.def" | sha256sum --check
-	echo "$(RELEASE21_GDS_SHA256)  $(BASE)/6_final.gds" | sha256sum --check
-
-# Take the layout stages before the ECO, and the checks of what the ECO can't change, from release 2.1
-floorplan place cts route check-place early check-floorplan check-utilization report-units grid-estimate:
-	$(BASE_MAKE) $@
-
-# Patch a copy of the root's sources
-sources: $(SOURCES)/design.json
-
-$(STAMPS)/sources.sha: FORCE
-	@$(stamp) $(ECO_PATCH) flow/eco_sources.py design_1g1_lp.json $(shell find rtl tb model -type f -not -name '*.pyc' | sort)
-
-$(SOURCES)/design.json: $(STAMPS)/sources.sha
-	python3 flow/eco_sources.py --patch $(ECO_PATCH) --design design_1g1_lp.json --output $(SOURCES)
-
-# Synthesize the release's RTL, as the reference that the changed layout is proved equal to
-synth: $(RESULTS)/1_synth.v
-
-$(STAMPS)/synth.sha: $(SOURCES)/design.json
-
-# Rewire the spare cells of the release 2.1 layout
-eco: $(RESULTS)/5_eco.odb
-
-# Give the release its sources and reference netlist with its views, which sign-off reads together
-final: $(SOURCES)/design.json $(RESULTS)/1_synth.v
-
-$(STAMPS)/metal_eco.sha: release21 FORCE
-	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt $(BASE)/2_floorplan_pins.tcl \
-		$(BASE)/2_floorplan_geometry.tcl $(ECO_CHANGES) $(METAL_ECO_SCRIPTS) \
-		$(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
-
-# Bind the command field rules into the bench, and show that each part of the fix is needed
-check-fields: $(DESIGN_FILE)
-	python3 checks/command_fields.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
-
-# Slack of the paths through the changed nets, in every mode and corner
-report-eco: $(RESULTS)/6_final.odb $(RESULTS)/6_final_slow.spef $(ECO_CHANGES) flow/eco_paths.tcl | $(LAYOUT_LIBRARIES) $(REPORTS)
-	ECO_CHANGES=$(ECO_CHANGES) ECO_PATHS_REPORT=$(REPORTS)/6_final_eco_paths.txt \
-		$(PNR) $(PNR_FLAGS) -log $(LOGS)/6_final_eco_paths.log flow/eco_paths.tcl
-
-.PHONY: release21 sources check-fields report-eco
-endif
 
 .PHONY: synth floorplan place cts route eco final
 
 # Older releases
-# Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, and release 2.0 from its own under
-# releases/2.0, each with its own make file, tool scripts and constraints, into this build folder. Their results keep
-# the folders that their sign-off read.
+# Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, release 2.0 from its own under releases/2.0,
+# and releases 2.1 and 2.2 from theirs under releases/2.2, each with its own make file, tool scripts and
+# constraints, into this build folder. Their results keep the folders that their sign-off read.
 OLD_RELEASES := releases/1.2
 OLD_RELEASE_MAKE := $(MAKE) --no-print-directory -C $(OLD_RELEASES) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE20_TREE := releases/2.0
 RELEASE20_MAKE := $(MAKE) --no-print-directory -C $(RELEASE20_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE20 := $(BUILD)/release20
+RELEASE22_TREE := releases/2.2
+RELEASE22_MAKE := $(MAKE) --no-print-directory -C $(RELEASE22_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
+RELEASE21 := $(BUILD)/release21
+RELEASE22 := $(BUILD)/release22
 
-# Checksums of the layouts that the runs release11_signoff, release12_signoff and release20_signoff signed off
+# Checksums of the layouts that the runs release11_signoff, release12_signoff, release20_signoff, release21_signoff
+# and release22_signoff signed off
 RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
 RELEASE12_DEF_SHA256 := 84083763b6e2974ad3f8937f2462546900b9fc3f5bdce3b1d68eb4bc8bc1d05b
 RELEASE12_GDS_SHA256 := 90d7dcebbe7c7926ea969c6fdcbb0db6ddbda05ad24291d116677658042979aa
 RELEASE20_DEF_SHA256 := 974c1f378a102dbf47c3483793f70d6db4fa68c4b6b8fe522f5d3cabed327f5f
 RELEASE20_GDS_SHA256 := 3506570198c8e2d8594f98f4a2fbb6143f7bb1a56d6a9857b82e698f2772e13a
+RELEASE21_DEF_SHA256 := da9465d6a41d098745699a87f7291880dfc2706bfdb9248a79c34ef688725430
+RELEASE21_GDS_SHA256 := 044fa61a1bf61c0c2de37e898d505e6ef9307e782cde97bbd5480e3d88a49644
+RELEASE22_DEF_SHA256 := d38cfa2ea5125eaf54c5fede9a8f5d075396b91c3e59b09f5aa191fd7fb8b882
+RELEASE22_GDS_SHA256 := c14ce92141c506e1770e677cdf8a2dd6c3d27b9e006319c9e375a84917a0a790
 
 # Build release 1.1, and show that it is the layout signed off
 base:
@@ -201,7 +140,20 @@ release20:
 	echo "$(RELEASE20_GDS_SHA256)  $(RELEASE20)/6_final.gds" | sha256sum --check
 	python3 flow/tree_design.py --tree $(RELEASE20_TREE) --design design_1g1.json --output $(RELEASE20)/design.json
 
-.PHONY: base release12 release20
+# Build release 2.1 and show that its layout is the one signed off
+release21:
+	$(RELEASE22_MAKE) RELEASE=2.1 final
+	echo "$(RELEASE21_DEF_SHA256)  $(RELEASE21)/6_final.def" | sha256sum --check
+	echo "$(RELEASE21_GDS_SHA256)  $(RELEASE21)/6_final.gds" | sha256sum --check
+
+# Build release 2.2, its patched sources and reference netlist included, and show that its layout is the one signed
+# off. The tree writes the sources' design file with full paths, so that sign-off reads it from here.
+release22: release21
+	$(RELEASE22_MAKE) RELEASE=2.2 final
+	echo "$(RELEASE22_DEF_SHA256)  $(RELEASE22)/6_final.def" | sha256sum --check
+	echo "$(RELEASE22_GDS_SHA256)  $(RELEASE22)/6_final.gds" | sha256sum --check
+
+.PHONY: base release12 release20 release21 release22
 
 # Content stamps
 # A stamp is rewritten only when its inputs' content changes, so a kept build/ under a fresh checkout, whose files
@@ -239,15 +191,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 		--gds $(CELL_GDS) --top $(DESIGN_TOP) --allow-empty 'fake*' --output $@ 2>&1 | tee $(LOGS)/6_gds.log
 
 # Spare map for metal-only ECOs
-$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py $(RELEASE_CHANGES)
-	python3 flow/spare_map.py --def $< --output $@ $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
+$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py
+	python3 flow/spare_map.py --def $< --output $@
 
 PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
 
-$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl $(RELEASE_CHANGES) \
-		| $(LOGS)
+$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl | $(LOGS)
 	@echo "pictures: log in $(LOGS)/6_pictures.log"
-	QT_QPA_PLATFORM=offscreen ECO_CHANGES=$(RELEASE_CHANGES) openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
 		2>&1 | tee $(LOGS)/6_pictures.log | grep --line-buffered '^pictures:'
 
 # Liberty copies
@@ -262,7 +213,6 @@ $(LIBRARIES)/%.lib: $(KIT_LIBRARIES)/%.lib
 $(LOGS) $(REPORTS):
 	mkdir -p $@
 
-ifeq ($(RELEASE),2.1)
 # Checks before routing
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -277,13 +227,14 @@ report-units: $(RESULTS)/$(UNIT_STAGE).odb | $(LAYOUT_LIBRARIES) $(REPORTS)
 	UNIT_STAGE=$(UNIT_STAGE) UNIT_REPORT=$(REPORTS)/$(UNIT_STAGE)_units.txt \
 		$(PNR) $(PNR_FLAGS) -log $(LOGS)/$(UNIT_STAGE)_units.log flow/unit_slack.tcl
 
-# Static IR drop estimate of the placed layout, beside release 1.1's placement, whose drop sign-off measured
+# Static IR drop estimate of the placed layout, beside release 1.1's placement, whose drop sign-off measured. Each
+# layout is fed from the bumps of its own outline, release 1.1's from its sign-off configuration.
 GRID_MACRO_MW := fakeram_256x128 2.2 fakeram_256x64 1.1 fakeram7_256x32 1.1 fakeregfile_64x64 1.1
 RELEASE11_MACRO_MW := fakeram_256x128 2.0 fakeram_256x64 1.0 fakeram7_256x32 1.0 fakeregfile_64x64 1.0
 
 grid-estimate: $(RESULTS)/3_place.odb base flow/grid_estimate.tcl | $(LAYOUT_LIBRARIES) $(REPORTS)
 	GRID_DATABASE=$(BUILD)/daleth_bvh/3_place.odb GRID_SDC=$(OLD_RELEASES)/constraints/func.sdc \
-		GRID_MACRO_MW="$(RELEASE11_MACRO_MW)" GRID_SOURCES=$(SIGNOFF_CONFIG) GRID_REPORT=$(REPORTS)/3_place_grid_release11.txt \
+		GRID_MACRO_MW="$(RELEASE11_MACRO_MW)" GRID_SOURCES=signoff/$(DESIGN_TOP).toml GRID_REPORT=$(REPORTS)/3_place_grid_release11.txt \
 		$(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_grid_release11.log flow/grid_estimate.tcl
 	GRID_DATABASE=$< GRID_SDC=$(FUNC_SDC) GRID_MACRO_MW="$(GRID_MACRO_MW)" GRID_SOURCES=$(SIGNOFF_CONFIG) \
 		GRID_REPORT=$(REPORTS)/3_place_grid.txt $(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_grid.log flow/grid_estimate.tcl
@@ -295,24 +246,20 @@ $(RESULTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl | $(LOGS)
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
 		2>&1 | tee $(LOGS)/3_place_picture.log | grep --line-buffered '^picture:'
 
-endif
-
 .PHONY: early check-floorplan report-units grid-estimate
 
 # Project checks
 CHECKS := $(BUILD)/checks
 
-# Shift through the chains of the placed netlist, or of the final one after a metal-only ECO, against the chain
-# report of the placement
-SCAN_STAGE := $(if $(SOURCES),6_final,3_place)
-SCAN_NETLIST := $(CHECKS)/scan_shift/release$(subst .,,$(RELEASE))_$(SCAN_STAGE).v
+# Shift through the chains of the placed netlist, against the chain report of the placement
+SCAN_NETLIST := $(CHECKS)/scan_shift/release30_3_place.v
 
-$(SCAN_NETLIST): $(RESULTS)/$(SCAN_STAGE).odb
+$(SCAN_NETLIST): $(RESULTS)/3_place.odb
 	@mkdir -p $(@D)
 	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) $(PNR_FLAGS) -log $(@D)/netlist.log flow/write_netlist.tcl
 
 check-scan: $(SCAN_NETLIST)
-	python3 checks/scan_shift.py --netlist $< --report $(BASE)/reports/scan_chains.txt --simulate "$(SIMULATE)"
+	python3 checks/scan_shift.py --netlist $< --report $(REPORTS)/scan_chains.txt --simulate "$(SIMULATE)"
 
 check-reset: $(RESULTS)/1_synth.v $(RESULTS)/6_final.v
 	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $(RESULTS)/1_synth.v --final $(RESULTS)/6_final.v \
@@ -333,38 +280,28 @@ check-slices: $(RESULTS)/6_final.def
 check-sweep-latency: $(DESIGN_FILE)
 	python3 checks/sweep_latency.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
-ifeq ($(RELEASE),2.1)
 check-utilization: $(RESULTS)/2_floorplan.odb
 	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
 
-endif
-
 check-spares: $(RESULTS)/6_final.def
-	python3 checks/spares.py $< $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
+	python3 checks/spares.py $<
 
 check-decaps: $(RESULTS)/6_final.def
 	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<
 
 # Hold cells of each stage, beside release 1.1's
-ifeq ($(RELEASE),2.1)
 report-hold: $(RESULTS)/6_final.def base | $(REPORTS)
 	for stage in 4_cts 5_route 6_final; do \
 		python3 flow/hold_cells.py $(RESULTS)/$$stage.def --lef $(CELL_LEFS) | tail -1; \
 		python3 flow/hold_cells.py $(BUILD)/daleth_bvh/$$stage.def --lef $(CELL_LEFS) | tail -1; \
 	done | tee $(REPORTS)/6_final_hold_cells.txt
 
-else
-report-hold:
-	$(BASE_MAKE) $@
-
-endif
-
 # Access duty of each SRAM clock pin over the workload, on the RTL
 report-duty: $(DESIGN_FILE) | $(REPORTS)
 	python3 flow/macro_duty.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" --report $(REPORTS)/macro_duty.txt
 
 # Power of a sign-off run by group, unit and macro, the release's whole run unless POWER_RUN names another
-POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)_1g1_lp
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)_compact
 
 report-power: | $(REPORTS)
 	python3 flow/power_breakdown.py $(POWER_RUN) --report $(REPORTS)/power_breakdown.txt
@@ -377,20 +314,25 @@ check-race: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final_slow.
 	python3 checks/reset_race.py --results $(RESULTS) --work $(RACE_WORK) --simulate "$(SIMULATE)" \
 		--router "$(PNR) $(PNR_FLAGS)"
 
+# Bind the command field rules into the bench, and show that each part of the fix is needed
+check-fields: $(DESIGN_FILE)
+	python3 checks/command_fields.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
+
 # The race check's bad input is release 2.1's final layout with a slower hold-off of command_valid
-check-selftest: $(DESIGN_FILE) $(if $(SOURCES),release21) | $(LAYOUT_LIBRARIES)
+check-selftest: $(DESIGN_FILE) release21 | $(LAYOUT_LIBRARIES)
 	python3 checks/selftest.py --simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)"
 
 checks: check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
-	check-spares check-decaps check-race $(if $(SOURCES),check-fields)
+	check-spares check-decaps check-race check-fields
 
-.PHONY: check-race report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+.PHONY: check-race check-fields report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest checks
 
-# Whole sign-off on the final layout, then the project checks
-signoff: final release12 release20
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_1g1_lp
+# Whole sign-off on the final layout, then the project checks and each check on its bad input
+signoff: final release12 release20 release21 release22
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_compact
 	$(MAKE) checks
+	$(MAKE) check-selftest
 
 .PHONY: signoff
 
@@ -400,13 +342,12 @@ READBACK := $(RESULTS)/readback
 HANDOFF_COMMIT ?=
 HANDOFF_RUN ?=
 HANDOFF_SOURCES := $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds \
-	$(RESULTS)/6_final_spares.csv flow/slice_place.tcl flow/handoff.py $(RELEASE_CHANGES)
+	$(RESULTS)/6_final_spares.csv flow/slice_place.tcl flow/handoff.py
 export HANDOFF_DIR := $(HANDOFF)
 export READBACK_DIR := $(READBACK)
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_SOURCES)
 	python3 flow/handoff.py --results $(RESULTS) --output $(HANDOFF) --top $(DESIGN_TOP) \
-		$(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES)) \
 		$(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
 
 handoff: $(HANDOFF)/MANIFEST.txt

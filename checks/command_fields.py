@@ -168,8 +168,7 @@ def main():
                                                  "into the design. The release must pass with no rule error, and "
                                                  "each copy with one half of the field change taken out must fail.")
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
-    parser.add_argument("--design", type=Path, default=ROOT / "build" / "release22" / "sources" / "design.json",
-                        help="design file of the release")
+    parser.add_argument("--design", type=Path, default=ROOT / "design_compact.json", help="design file of the release")
     parser.add_argument("--rules", type=Path, help=f"rules file, by default {RULES_NAME} beside the bench")
     parser.add_argument("--patch", type=Path, help="apply this patch (-p1) to the design's copy before its runs; the "
                                                    "mutants are still made from the design's own sources")

@@ -111,7 +111,7 @@ def main():
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "idle_late_sync")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
-    parser.add_argument("--design", type=Path, default=ROOT / "design_1g1_lp.json", help="design file of the release")
+    parser.add_argument("--design", type=Path, default=ROOT / "design_compact.json", help="design file of the release")
     parser.add_argument("--patch", type=Path, help="apply this patch (-p1) to the design's copy before its run; the "
                                                    "mutants are still made from the design's own sources")
     parser.add_argument("--late-sync", choices=("toggle", "idle", "none"), default="toggle",

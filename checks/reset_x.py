@@ -118,7 +118,7 @@ def main():
     parser.add_argument("--rtl", nargs="+", help="sources instead of the design's own")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "reset_x")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each run")
-    parser.add_argument("--design", type=Path, default=ROOT / "design_1g1_lp.json", help="design file of the release")
+    parser.add_argument("--design", type=Path, default=ROOT / "design_compact.json", help="design file of the release")
     arguments = parser.parse_args()
     if not arguments.simulate:
         sys.exit("reset_x: no simulator command: give --simulate or set SIMULATE FAIL")

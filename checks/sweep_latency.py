@@ -85,7 +85,7 @@ def main():
                                                                     "in the sweep")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "sweep_latency")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
-    parser.add_argument("--design", type=Path, default=ROOT / "design_1g1_lp.json", help="design file of the release")
+    parser.add_argument("--design", type=Path, default=ROOT / "design_compact.json", help="design file of the release")
     arguments = parser.parse_args()
     if not arguments.simulate:
         sys.exit("sweep_latency: no simulator command: give --simulate or set SIMULATE FAIL")

@@ -10,7 +10,7 @@ import time
 
 def main():
     parser = argparse.ArgumentParser(description="Build the bench once and run each of its entries.")
-    parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design_1g1_lp.json"))
+    parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design_compact.json"))
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build/bench"))
     arguments = parser.parse_args()
     build = arguments.build

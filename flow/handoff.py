@@ -53,7 +53,7 @@ def checkout_commit():
 
 # Name the last commit that changed what the layout is built from, since each stage is redone only when the
 # content of its inputs changes
-LAYOUT_SOURCES = ["design_1g1_lp.json", "rtl", "constraints", "flow", "tools/synth.tcl", "tools/tools.mk", "Makefile",
+LAYOUT_SOURCES = ["design_compact.json", "rtl", "constraints", "flow", "tools/synth.tcl", "tools/tools.mk", "Makefile",
                   ":(exclude)flow/handoff.py", ":(exclude)flow/readback_*", ":(exclude)flow/bench.py",
                   ":(exclude)flow/ci.py", ":(exclude)flow/check_*"]
 

@@ -23,7 +23,7 @@ def main():
                                                  "and give each pin's clock edges and accesses against clk's edges.")
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
     parser.add_argument("--tree", type=Path, default=ROOT, help="release tree whose sources run")
-    parser.add_argument("--design", default="design_1g1_lp.json", help="design file inside the tree")
+    parser.add_argument("--design", default="design_compact.json", help="design file inside the tree")
     parser.add_argument("--test", default="test=workload", help="bench run")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "macro_duty")
     parser.add_argument("--report", type=Path, help="table to write")

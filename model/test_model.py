@@ -324,7 +324,7 @@ def test_register_refusals():
     device.write(0x08, 6)
     device.write(0x00, 2)
     assert device.status()[0] & 0xF == STATUS_DONE | STATUS_REFUSED | STATUS_TREE_VALID
-    assert device.read(0x10) == 0xDB7E1203
+    assert device.read(0x10) == 0xDB7E2203
 
 
 def test_cases_are_deterministic_and_replay():
@@ -392,6 +392,32 @@ def test_one_sided_resets():
     device.write(0x0C, 0x16)
     device.write(0x00, 2)
     assert device.status()[0] & 0xF == STATUS_DONE | STATUS_REFUSED
+
+
+@pytest.mark.parametrize("taken", [False, True])
+def test_hresetn_across_a_command(taken):
+    device = built_device(8)
+    device.write(0x0C, 0x6)
+    device.write(0x08, 5)
+    device.write(0x04, 40)
+
+    # hresetn alone either drops the BUILD or lets it run unseen
+    if taken:
+        device.write(0x00, 1)
+    device.reset_registers()
+    assert [device.read(address) for address in (0x00, 0x04, 0x08)] == [0, 24, 512]
+    assert device.status()[0] == 0
+
+    # a REFIT in the release tail runs at COUNT 512, which the engine refuses
+    device.write(0x00, 2)
+    assert device.status()[0] & 0xF == STATUS_DONE | STATUS_REFUSED | STATUS_TREE_VALID
+    assert device.last_outcome.records == []
+    device.write(0x0C, 0x6)
+
+    # the engine keeps the tree of the last BUILD that ran
+    device.write(0x08, 8)
+    device.write(0x00, 2)
+    assert device.status()[0] & STATUS_REFUSED == (STATUS_REFUSED if taken else 0)
 
 
 def large_bit(device):

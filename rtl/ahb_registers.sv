@@ -8,6 +8,7 @@ module ahb_registers
   input  logic        hclk,
   input  logic        bus_reset_n,
   input  logic        hrst_n,
+  input  logic        fields_rst_n,
   input  logic        engine_reset_n,
   input  logic        hsel,
   input  logic        hwrite,
@@ -41,7 +42,7 @@ module ahb_registers
   localparam logic [5:0] ADDRESS_STATUS = 6'h03;
   localparam logic [5:0] ADDRESS_ID = 6'h04;
   localparam logic [15:0] PART_NUMBER = 16'hDB7E;
-  localparam logic [7:0] REVISION = 8'h12;
+  localparam logic [7:0] REVISION = 8'h22;
 
   localparam logic [7:0] RATIO_RESET = 8'd24;
   localparam logic [9:0] COUNT_RESET = 10'd512;
@@ -157,8 +158,11 @@ module ahb_registers
                || (write_count && !count_in_range);
 
   // Hold the command fields while it runs
+  // Clear them on the delayed register reset alone. The clk side has then
+  // been held off by the bus reset for two hclk edges, so it never starts a
+  // command with a field that the reset is changing.
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
+    if (!fields_rst_n) begin
       command <= 2'd0;
       ratio <= RATIO_RESET;
       count <= COUNT_RESET;

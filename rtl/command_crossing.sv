@@ -10,6 +10,7 @@ module command_crossing (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       bus_reset_n,
+  input  logic       engine_idle,
   output logic       command_valid,
   output logic [1:0] command,
   output logic [7:0] ratio,
@@ -19,6 +20,7 @@ module command_crossing (
   logic request_toggle;
   logic toggle_synchronized;
   logic toggle_seen;
+  logic toggle_edge;
   logic arrival;
 
   // Flip the toggle for each accepted command
@@ -42,9 +44,13 @@ module command_crossing (
     toggle_seen <= toggle_synchronized;
   end
 
-  assign arrival = (toggle_synchronized != toggle_seen) && rst_n && bus_reset_n;
+  // Take a toggle edge only while the engine is idle, as every command is
+  // accepted. The engine reads the fields while it runs, so an edge that
+  // hresetn makes during an operation must load nothing.
+  assign toggle_edge = (toggle_synchronized != toggle_seen) && rst_n && engine_idle;
+  assign arrival = toggle_edge && bus_reset_n;
 
-  // Take the command and its held fields on an edge outside reset
+  // Take the command on an edge outside reset
   always_ff @(posedge clk) begin
     if (!rst_n || !bus_reset_n) begin
       command_valid <= 1'b0;
@@ -53,8 +59,11 @@ module command_crossing (
     end
   end
 
+  // Take the held fields on every toggle edge, the bus reset's too
+  // The bus reset asserts at any time against clk, so it gates command_valid
+  // alone. A field register then never takes a value that it decides.
   always_ff @(posedge clk) begin
-    if (arrival) begin
+    if (toggle_edge) begin
       command <= request_command;
       ratio <= request_ratio;
       count <= request_count;
