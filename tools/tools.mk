@@ -54,15 +54,9 @@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(STAMPS)/route.sha | $(LAYOUT_
 	@echo "routing: log in $(LOGS)/5_route.log"
 	$(call layout,route,5_route)
 
-ifeq ($(RELEASE),2.1)
 $(RESULTS)/5_eco.odb $(RESULTS)/5_eco.def &: $(STAMPS)/eco.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
 	@echo "post-route ECO: log in $(LOGS)/5_eco.log"
 	ECO_SOURCE=$(RESULTS)/5_route.odb ECO_ITEMS=flow/eco_items.txt ECO_OUTPUT=5_eco $(call layout,eco,5_eco)
-else
-$(RESULTS)/5_eco.odb $(RESULTS)/5_eco.def &: $(STAMPS)/metal_eco.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
-	@echo "metal-only ECO: log in $(LOGS)/5_eco.log"
-	ECO_SOURCE=$(BASE)/6_final.odb ECO_CHANGES=$(ECO_CHANGES) ECO_OUTPUT=5_eco $(call layout,metal_eco,5_eco)
-endif
 
 $(FINAL_VIEWS) &: $(STAMPS)/final.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
 	@echo "final views: log in $(LOGS)/6_final.log"
@@ -76,24 +70,19 @@ $(RESULTS)/6_final_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final_%.spef $(RES
 # Simulator for the project checks
 SIMULATE := bash tools/simulate.sh
 
-ifeq ($(RELEASE),2.1)
 # Placement checks, on the saved database
 check-place: $(RESULTS)/3_place.odb $(LAYOUT_LIBRARIES)
 	@echo "placement checks: log in $(LOGS)/3_place_check.log"
 	$(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_check.log flow/check_placement.tcl
 
-endif
-
-# Equivalence with the RTL, scan included, of the placed netlist, or of the final one after a metal-only ECO
-EQUIV_STAGE := $(if $(SOURCES),6_final,3_place)
-
-equiv: $(RESULTS)/$(EQUIV_STAGE).odb $(RESULTS)/1_synth.v $(SYNTH_LIBRARIES)
-	@echo "equivalence: $(RESULTS)/$(EQUIV_STAGE).odb against the RTL, in $(EQUIV_DIR)"
+# Equivalence with the RTL, scan included, of the placed netlist
+equiv: $(RESULTS)/3_place.odb $(RESULTS)/1_synth.v $(SYNTH_LIBRARIES)
+	@echo "equivalence: $(RESULTS)/3_place.odb against the RTL, in $(EQUIV_DIR)"
 	@DESIGN_TOP=$(DESIGN_TOP) \
 	RTL_FILES="$(RTL_FILES)" \
 	EVALUATOR_COUNT=$(EVALUATOR_COUNT) \
 	EQUIV_LIBRARIES="$(SYNTH_LIBRARIES)" \
-	EQUIV_DESIGN=$(RESULTS)/$(EQUIV_STAGE).odb \
+	EQUIV_DESIGN=$(RESULTS)/3_place.odb \
 	EQUIV_HINTS=$(RESULTS)/synth_stages \
 	EQUIV_DIR=$(EQUIV_DIR) \
 	EQUIV_THREADS=$(THREADS) \
