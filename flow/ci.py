@@ -5,8 +5,7 @@ import argparse
 import subprocess
 import time
 
-CONFIG = "signoff/daleth_bvh_1g1_lp.toml"
-SOURCES = "build/release22/sources"
+CONFIG = "signoff/daleth_bvh_compact.toml"
 
 
 def main():
@@ -15,23 +14,17 @@ def main():
     arguments = parser.parse_args()
 
     # Steps, each with the steps whose results it needs
-    # The release's sources are the root's with its patch applied to a copy. The layout up to global placement is
-    # release 2.1's, which the metal-only ECO then changes on the routed database. The self-test runs the race check
-    # on the release 2.1 layout, its bad input.
+    # The self-test is left to make signoff, which runs it after the project checks, because the race check's bad
+    # input is release 2.1's routed layout and would add its whole flow to every landing.
     steps = [
-        ("release sources", ["make", "--no-print-directory", "sources"], None),
-        ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks], "release sources"),
-        ("model tests", ["python3", "-m", "pytest", "-q", f"{SOURCES}/model/test_model.py"], "release sources"),
+        ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks, "--out",
+                            "build/signoff/ci_bench"], None),
+        ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"], None),
         ("layout to global placement", ["make", "--no-print-directory", "place"], None),
         ("placement checks", ["make", "--no-print-directory", "check-place"], "layout to global placement"),
         ("early sign-off", ["make", "--no-print-directory", "early"], "layout to global placement"),
         ("floorplan check", ["make", "--no-print-directory", "check-floorplan"], "layout to global placement"),
-        ("release 2.1 layout", ["make", "--no-print-directory", "release21"], "layout to global placement"),
-        ("check self-test", ["make", "--no-print-directory", "check-selftest"], "release 2.1 layout"),
-        ("release layout", ["make", "--no-print-directory", "final"], ("release sources", "release 2.1 layout")),
-        ("equivalence", ["make", "--no-print-directory", "equiv"], "release layout"),
-        ("ECO sign-off", ["signoff", "run", CONFIG, "--only", "frozen,equiv", "--out", "build/signoff/ci_eco"],
-         "release layout"),
+        ("equivalence", ["make", "--no-print-directory", "equiv"], "layout to global placement"),
     ]
 
     results = {}
