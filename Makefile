@@ -306,6 +306,19 @@ POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)_compact
 report-power: | $(REPORTS)
 	python3 flow/power_breakdown.py $(POWER_RUN) --report $(REPORTS)/power_breakdown.txt
 
+# Time left to each synchronizer's first stage and to command_valid to settle before their next stage, from the routed
+# delays of a final layout. SETTLE_RESULTS names another release's layout folder.
+SETTLE_RESULTS ?= $(RESULTS)
+
+report-settle: $(SETTLE_RESULTS)/6_final.odb $(SETTLE_RESULTS)/6_final_slow.spef $(SETTLE_RESULTS)/6_final_fast.spef \
+		$(SETTLE_RESULTS)/6_final_func.sdc | $(LAYOUT_LIBRARIES)
+	@mkdir -p $(SETTLE_RESULTS)/reports $(SETTLE_RESULTS)/logs
+	SETTLE_RESULTS=$(SETTLE_RESULTS) SETTLE_CONFIG=$(SIGNOFF_CONFIG) \
+		SETTLE_REPORT=$(SETTLE_RESULTS)/reports/6_final_settle.txt \
+		$(PNR) $(PNR_FLAGS) -log $(SETTLE_RESULTS)/logs/6_final_settle.log flow/settle_report.tcl
+
+.PHONY: report-settle
+
 # Bus reset against the command crossing on the final layout, at gate level with the routed delays of each corner
 RACE_WORK = $(CHECKS)/reset_race/$(notdir $(RESULTS))
 
