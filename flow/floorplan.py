@@ -8,12 +8,11 @@ import math
 import pins
 
 # Outline
-TARGET_UTILIZATION = 0.54
+# The derivative's die may cover at most 25,000 um2, so the core is the largest 3:2 core on the grid whose die fits,
+# and the starting utilization follows from it.
+MAX_DIE_AREA = 25000.0
 ASPECT_RATIO = 1.5
 CORE_MARGIN = 2.16
-
-# Core held at RTL freeze, width and height in um; None sizes it from the netlist
-FROZEN_CORE = (208.17, 138.78)
 
 # Two rows high by three sites wide keeps the core exactly 3:2 on whole rows and sites.
 HEIGHT_GRID = 0.54
@@ -26,6 +25,11 @@ MACRO_GRID = 2.16
 PLANNED_HOLD_BUFFERS_PER_INPUT = 4
 CHANNEL_HOLD_BUFFERS_PER_INPUT = 5
 CHANNEL_DENSITY = 0.5
+
+# West pins, stacked from the south end of the west edge at ten M4 tracks
+# The AHB slave's registers, the clock roots and the reset synchronizers follow their pins, so the pins stand
+# together in the south-west, clear of the slice columns, rather than spread over the whole edge.
+WEST_PIN_PITCH = 0.48
 
 # Keep-outs
 MACRO_HALO = 1.08
@@ -43,14 +47,17 @@ MACRO_ROLES = [
 ]
 
 # South row, west to east: role, bank (None stacks every bank in one column), side its pins face
+# Only a 42 um macro fits under the update pins, where the slice rows and the bins above them need the rest of
+# the core's height, so the 84 um stores start east of the update pins' span, from the first one below.
 SOUTH_ROW = [
-    ("instance", 0, "east"),
-    ("instance", 1, "west"),
     ("leaf", 0, "east"),
+    ("instance", 0, "west"),
+    ("instance", 1, "east"),
     ("node", 0, "west"),
     ("node", 1, "east"),
     ("link", None, "west"),
 ]
+FIRST_TALL_COLUMN = 1
 
 # Bin macros, one an axis, centred between the columns of the coordinates that they merge
 BIN_AXES = [("x", 0, 3), ("y", 1, 4), ("z", 2, 5)]
@@ -74,27 +81,22 @@ def size_core(measure):
     #              the SRAM views ask 50 ps of hold (976 inputs at full size, 4 x 976 x 0.073 = 285 um2)
     #   taps       one tap and two end caps a row, every 2 x tap distance, from the outline itself
     #   macros     the ten SRAMs
-    # The core is then sized for TARGET_UTILIZATION at ASPECT_RATIO, width over height, on HEIGHT_GRID,
-    # taking whichever of the two neighbouring heights comes nearer the target.
+    # The core is then the tallest one at ASPECT_RATIO, width over height, on HEIGHT_GRID, whose die stays within
+    # MAX_DIE_AREA.
     row_height = measure["row_height"]
     cells = measure["cell_area"]
     hold = PLANNED_HOLD_BUFFERS_PER_INPUT * measure["sram_inputs_from_flops"] * measure["hold_buffer_area"]
     macros = sum(m["width"] * m["height"] for m in measure["macros"])
     fixed = cells + hold + macros
-    taps = 0.0
-    for _ in range(5):
-        if FROZEN_CORE:
-            width, height = FROZEN_CORE
-        else:
-            ideal_height = math.sqrt((fixed + taps) / TARGET_UTILIZATION / ASPECT_RATIO)
-            candidates = []
-            for height in (snap_down(ideal_height, HEIGHT_GRID), snap_up(ideal_height, HEIGHT_GRID)):
-                width = ASPECT_RATIO * height
-                candidates.append((abs(fixed + taps - TARGET_UTILIZATION * width * height), width, height))
-            _, width, height = min(candidates)
-        rows = round(height / row_height)
-        taps_a_row = 2 + math.ceil(width / (2 * measure["tap_distance"]))
-        taps = rows * taps_a_row * measure["tap_area"]
+    margin = 2 * CORE_MARGIN
+    height = snap_down((-margin * (1 + ASPECT_RATIO) + math.sqrt((margin * (1 + ASPECT_RATIO)) ** 2
+                        - 4 * ASPECT_RATIO * (margin * margin - MAX_DIE_AREA))) / (2 * ASPECT_RATIO), HEIGHT_GRID)
+    width = ASPECT_RATIO * height
+    if (width + margin) * (height + margin) > MAX_DIE_AREA:
+        raise SystemExit(f"floorplan: die {width + margin:.3f} x {height + margin:.3f} um exceeds {MAX_DIE_AREA} um2")
+    rows = round(height / row_height)
+    taps_a_row = 2 + math.ceil(width / (2 * measure["tap_distance"]))
+    taps = rows * taps_a_row * measure["tap_area"]
     utilization = (fixed + taps) / (width * height)
     return {
         "cell_area": cells,
@@ -160,30 +162,62 @@ def arrange(measure, core):
     channels = []
 
     # Group the south row into columns
-    columns = []
-    for role, bank, side in SOUTH_ROW:
-        group = macros[role] if bank is None else [macros[role][bank]]
-        columns.append((role, group, side))
+    def columns_of(row):
+        columns = []
+        for role, bank, side in row:
+            group = macros[role] if bank is None else [macros[role][bank]]
+            columns.append((role, group, side))
+        return columns
 
-    # Place the south row, pin-facing neighbours around a channel, backs abutted
-    x = x0
-    for k, (role, group, side) in enumerate(columns):
-        width = max(m["width"] for m in group)
-        gap = stack_gap(group)
-        y = y0
-        for m in group:
-            places.append((m["name"], x, y, orientation(m, side), role))
-            y += m["height"] + gap
-        x += width
-        if k + 1 < len(columns) and side == "east" and columns[k + 1][2] == "west":
-            depth = side_depth(group, site) + side_depth(columns[k + 1][1], site)
-            width = snap_up(depth + 2 * MACRO_HALO, MACRO_GRID)
-            channels.append((columns[k][0], columns[k + 1][0], x, width, depth))
+    # Place a row from x, flush with the south edge, with a channel wherever a pin edge faces the next column
+    def place_row(columns, x):
+        for k, (role, group, side) in enumerate(columns):
+            width = max(m["width"] for m in group)
+            gap = stack_gap(group)
+            y = y0
+            for m in group:
+                places.append((m["name"], x, y, orientation(m, side), role))
+                y += m["height"] + gap
             x += width
-    row_top = y0 + max(m["height"] for m in measure["macros"] if m["master"] != "fakeregfile_64x64")
+            if k + 1 < len(columns) and (side == "east" or columns[k + 1][2] == "west"):
+                depth = (side_depth(group, site) if side == "east" else 0.0) + \
+                    (side_depth(columns[k + 1][1], site) if columns[k + 1][2] == "west" else 0.0)
+                width = snap_up(depth + 2 * MACRO_HALO, MACRO_GRID)
+                channels.append((columns[k][0], columns[k + 1][0], x, width, depth))
+                x += width
+        return x
+
+    # Place the row so that its first tall column starts just east of the update pins' span
+    north = dict(pins.north_positions(core["core_width"] + 2 * CORE_MARGIN))
+    pitch = north["update_box[1]"] - north["update_box[0]"]
+    span_end = north["update_box[95]"] + pitch / 2
+    columns = columns_of(SOUTH_ROW)
+    lead = place_row(columns[:FIRST_TALL_COLUMN + 1], 0.0) - max(m["width"] for m in columns[FIRST_TALL_COLUMN][1])
+    places.clear()
+    channels.clear()
+    row_start = snap_up(span_end + MACRO_HALO, MACRO_GRID) - lead
+    if row_start < x0:
+        raise SystemExit(f"floorplan: the south row would start at {row_start:.3f} um, west of the core")
+    row_end = place_row(columns, row_start)
+    if row_end > x0 + core["core_width"]:
+        raise SystemExit(f"floorplan: the south row ends at {row_end:.3f} um, beyond the core")
+
+    # Move the last column flush with the east core edge, since a strip of a few um behind it would take logic
+    # that its neighbours' paths then reach around the macros
+    role, group, side = columns[-1]
+    shift = x0 + core["core_width"] - row_end
+    for k, (name, x, y, orient, place_role) in enumerate(places):
+        if any(m["name"] == name for m in group):
+            places[k] = (name, x + shift, y, orient, place_role)
+    if channels and channels[-1][1] == role:
+        west, east, x, width, depth = channels[-1]
+        channels[-1] = (west, east, x, width + shift, depth)
+    row_end += shift
+    west_macros = [m for name, x, y, orient, role in places if x == x0
+                   for m in measure["macros"] if m["name"] == name]
+    row_top = y0 + max([m["height"] for m in west_macros], default=0.0)
 
     # Place the bins at the north end of the slice columns, centred between the two columns of their axis
-    north = dict(pins.north_positions(core["core_width"] + 2 * CORE_MARGIN))
     bin_macros = macros["bin"]
     if len(bin_macros) != len(BIN_AXES):
         raise SystemExit(f"floorplan: {len(bin_macros)} bin macros for {len(BIN_AXES)} axes")
@@ -208,6 +242,9 @@ def arrange(measure, core):
         "channels": channels,
         "blockages": blockages,
         "row_top": row_top,
+        "span_end": span_end,
+        "row_start": row_start,
+        "row_end": row_end,
     }
 
 
@@ -232,6 +269,8 @@ def main():
     print(f"floorplan: taps {core['tap_area']:.1f} um2, macros {core['macro_area']:.1f} um2")
     print(f"floorplan: core {core['core_width']:.3f} x {core['core_height']:.3f} um, "
           f"die {die_width:.3f} x {die_height:.3f} um, utilization {100 * core['utilization']:.2f}%")
+    print(f"floorplan: update pins end at x {layout['span_end']:.3f}, south row from {layout['row_start']:.3f} "
+          f"to {layout['row_end']:.3f}")
     for west, east, x, width, depth in layout["channels"]:
         print(f"floorplan: channel {west}-{east} at x {x:.3f}, {width:.3f} um for {depth:.2f} um of cells")
     for name, x, y, orient, role in layout["places"]:
@@ -245,6 +284,7 @@ def main():
     lines.append(f"set macro_halo {MACRO_HALO}")
     lines.append(f"set planned_hold_area {core['hold_area']:.3f}")
     lines.append(f"set west_pin_clearance {layout['row_top'] + MACRO_HALO:.3f}")
+    lines.append(f"set west_pin_pitch {WEST_PIN_PITCH}")
     lines.append("set macro_places {")
     for name, x, y, orient, role in layout["places"]:
         lines.append(f"    {{{{{name}}} {x:.3f} {y:.3f} {orient}}}")

@@ -155,7 +155,7 @@ foreach box $macro_blockages {
 set pins_file $results_dir/2_floorplan_pins.tcl
 lassign $die_area die_x0 die_y0 die_x1 die_y1
 puts [exec python3 $flow_dir/pins.py --die $die_x1 $die_y1 --west-clearance $west_pin_clearance \
-          --output $pins_file]
+          --west-pitch $west_pin_pitch --output $pins_file]
 source $pins_file
 
 # Insert taps and end caps

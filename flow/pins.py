@@ -70,10 +70,13 @@ def north_positions(die_width):
     return [(name, EDGE_MARGIN + pitch * (k + 0.5)) for k, name in enumerate(names)]
 
 
-def west_positions(die_height, south_clearance):
+def west_positions(die_height, south_clearance, pitch=None):
     names = expand(WEST_ORDER)
     top = die_height - EDGE_MARGIN
-    pitch = (top - south_clearance) / len(names)
+    if pitch is None:
+        pitch = (top - south_clearance) / len(names)
+    else:
+        top = south_clearance + pitch * len(names)
     return [(name, top - pitch * (k + 0.5)) for k, name in enumerate(names)]
 
 
@@ -91,6 +94,8 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--west-clearance", type=float, required=True, metavar="Y",
                         help="lowest west pin height, above the south macro row")
+    parser.add_argument("--west-pitch", type=float, metavar="UM",
+                        help="stack the west pins upward from the clearance at this pitch, not over the whole edge")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     width, height = args.die
@@ -110,7 +115,9 @@ def main():
                      f"-pin_size {{{PIN_WIDTH} {PIN_LENGTH}}}")
 
     # Place the west edge
-    west = west_positions(height, args.west_clearance)
+    west = west_positions(height, args.west_clearance, args.west_pitch)
+    if west[0][1] > height - EDGE_MARGIN:
+        raise SystemExit(f"pins: the west pins reach {west[0][1]:.3f} um, beyond the edge margin")
     for name, y in west:
         y = on_track(y, WEST_TRACKS)
         x = PIN_LENGTH / 2

@@ -11,18 +11,18 @@ set slice_stages {
     {merge         {u_sweep\.merge_qbox\[(\d+)\]}                                 {$m1 / 8}   {$m1 % 8}}
 }
 
-# Slot grid: register rows at least two rows apart, slots a flop and a site apart
+# Slot grid: register rows two or three rows apart, slots a flop and a site apart
+# The register rows are packed under the bins at most three rows apart, so that the band keeps clear of the
+# logic and spare clusters south of it however tall the free span is.
 set slice_row_step 2
+set slice_row_step_max 3
 set slice_slot_pitch 1.404
 set slice_tolerance 2.0
 
-# Find the registers of each stage and their slots
-proc slice_place_registers {block slots_file} {
-    global slice_stages slice_row_step slice_slot_pitch
+# Find the slice registers, the columns under their pins and the register rows that each stage needs
+proc slice_layout {block} {
+    global slice_stages slice_slot_pitch
     set dbu [$block getDbUnitsPerMicron]
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set core [$block getCoreArea]
 
     # Take each column's span from its update_box pins
     for {set column 0} {$column < 6} {incr column} {
@@ -66,9 +66,13 @@ proc slice_place_registers {block slots_file} {
         incr total_rows $rows
     }
 
-    # Take the rows that run under all six columns, between the south macros and the bins
-    set span_x0 $column_x(0)
-    set span_x1 [expr {$column_x(5) + $column_width(5)}]
+    return [list [array get column_x] [array get column_width] $per_row $registers $rows_needed $total_rows]
+}
+
+# Find the free rows under all six columns, between the south macros and the bins, and the packed band's rows
+proc slice_rows {block total_rows column_x0 column_x1} {
+    global slice_row_step slice_row_step_max
+    set core [$block getCoreArea]
     set bottom [$core yMin]
     set top [$core yMax]
     foreach inst [$block getInsts] {
@@ -78,14 +82,14 @@ proc slice_place_registers {block slots_file} {
         set box [$inst getBBox]
         if {[string match fakeregfile* [[$inst getMaster] getName]]} {
             set top [expr {min($top, [$box yMin])}]
-        } elseif {[$box yMin] == [$core yMin]} {
+        } elseif {[$box yMin] == [$core yMin] && [$box xMin] < $column_x1 && [$box xMax] > $column_x0} {
             set bottom [expr {max($bottom, [$box yMax])}]
         }
     }
     set free_rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box xMin] <= $span_x0 && [$box xMax] >= $span_x1 && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+        if {[$box xMin] <= $column_x0 && [$box xMax] >= $column_x1 && [$box yMin] >= $bottom && [$box yMax] <= $top} {
             lappend free_rows [list [$box yMin] [$row getOrient]]
         }
     }
@@ -94,7 +98,27 @@ proc slice_place_registers {block slots_file} {
     if {$total_rows * $slice_row_step > $available} {
         error "slice: $total_rows register rows need [expr {$total_rows * $slice_row_step}] rows, only $available lie free"
     }
-    set step [expr {$available / $total_rows}]
+    set step [expr {min($available / $total_rows, $slice_row_step_max)}]
+    set first [expr {$available - $total_rows * $step}]
+    return [list [lrange $free_rows $first end] $step]
+}
+
+# Find the registers of each stage and their slots
+proc slice_place_registers {block slots_file} {
+    global slice_stages slice_slot_pitch
+    set dbu [$block getDbUnitsPerMicron]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core [$block getCoreArea]
+
+    lassign [slice_layout $block] column_list width_list per_row registers rows_needed total_rows
+    array set column_x $column_list
+    array set column_width $width_list
+
+    # Take the rows under the bins, packed at most three rows apart
+    set span_x0 $column_x(0)
+    set span_x1 [expr {$column_x(5) + $column_width(5)}]
+    lassign [slice_rows $block $total_rows $span_x0 $span_x1] free_rows step
 
     # Note the fixed cells in those rows, the taps and end caps
     set fixed {}
@@ -152,26 +176,16 @@ proc slice_place_registers {block slots_file} {
     puts "slice: placed $placed registers, $per_row a row in each column, stages $step rows apart"
 }
 
-# Give the band of the slice rows: under all six columns, between the south macros and the bins
+# Give the band of the slice rows: under all six columns, the packed register rows under the bins
 proc slice_band {block} {
-    set core [$block getCoreArea]
-    set first [$block findBTerm "update_box\[0\]"]
-    set last [$block findBTerm "update_box\[95\]"]
-    set pitch [expr {([[$last getBBox] xMin] - [[$first getBBox] xMin]) / 95.0}]
-    set x0 [expr {round([[$first getBBox] xMin] - $pitch / 2)}]
-    set x1 [expr {round([[$last getBBox] xMax] + $pitch / 2)}]
-    set bottom [$core yMin]
-    set top [$core yMax]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {[string match fakeregfile* [[$inst getMaster] getName]]} {
-            set top [expr {min($top, [$box yMin])}]
-        } elseif {[$box yMin] == [$core yMin] && [$box xMin] < $x1} {
-            set bottom [expr {max($bottom, [$box yMax])}]
-        }
-    }
-    return [list $x0 $bottom $x1 $top]
+    lassign [slice_layout $block] column_list width_list per_row registers rows_needed total_rows
+    array set column_x $column_list
+    array set column_width $width_list
+    set x0 [expr {round($column_x(0))}]
+    set x1 [expr {round($column_x(5) + $column_width(5))}]
+    lassign [slice_rows $block $total_rows $x0 $x1] rows step
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    return [list $x0 [lindex $rows 0 0] $x1 [expr {[lindex $rows end 0] + $height}]]
 }
 
 # Check that every slice register is still fixed within the tolerance of its slot
