@@ -3,6 +3,7 @@
 import argparse
 import bisect
 import math
+import re
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
@@ -47,9 +48,16 @@ def core_box(design, sites):
             max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
-# Slice band as the placement keeps it clear: the update_box pin span widened by half a pitch, from the top of
-# the south-edge macros under it to the bottom of the bin macros
-def slice_band(design, core, macros):
+# Slice registers, by the stage patterns of the slice placement script
+SLICE_REGISTER = re.compile(r"^(u_instance_store\.read_box\[|u_rebuild_scheduler\.u_sah_core\.u_sweep\."
+                            r"(g_slice\[\d\]\.u_quantizer\.(offset|product_low|product_high)\[|request_qbox\[|"
+                            r"merge_qbox\[))")
+
+
+# Slice band as the placement keeps it clear: the update_box pin span widened by half a pitch, over the rows of the
+# slice registers, or from the top of the south-edge macros under it to the bottom of the bin macros where the
+# layout holds no slice register
+def slice_band(design, core, macros, height):
     ends = [design["pins"].get(f"update_box[{bit}]") for bit in (0, 95)]
     if any(pin is None or not pin["boxes"] for pin in ends):
         raise DesignFileError("update_box[0] or update_box[95] has no placed pin, so the slice band is unknown")
@@ -57,13 +65,17 @@ def slice_band(design, core, macros):
     pitch = (last[0] - first[0]) / 95
     x0 = math.floor(first[0] - pitch / 2 + 0.5)
     x1 = math.floor(last[2] + pitch / 2 + 0.5)
+    rows = [location[1] for name, (master, location) in design["components"].items()
+            if location is not None and SLICE_REGISTER.match(name.replace("\\", ""))]
+    if rows:
+        return (x0, min(rows), x1, max(rows) + height), len(rows)
     bottom, top = core[1], core[3]
     for master, box in macros.values():
         if master.startswith("fakeregfile"):
             top = min(top, box[1])
-        elif box[1] == core[1] and box[0] < x1:
+        elif box[1] == core[1] and box[0] < x1 and box[2] > x0:
             bottom = max(bottom, box[3])
-    return (x0, bottom, x1, top)
+    return (x0, bottom, x1, top), 0
 
 
 # Standard cells by the rows they stand on, for overlap searches
@@ -118,7 +130,7 @@ def main():
         macros = {name: (master, cell_box(masters, master, location, dbu))
                   for name, (master, location) in design["components"].items()
                   if "BLOCK" in masters[master]["class"] and location is not None}
-        band = slice_band(design, core, macros)
+        band, slice_registers = slice_band(design, core, macros, height)
         registers = registers_of(design, masters, dbu)
         rows = cells_by_row(design, masters, height)
         widest = max(x1 - x0 for cells in rows.values() for x0, x1, _ in cells)
@@ -217,7 +229,9 @@ def main():
             faults[rule].append(f"{name} is clocked from {spare['clock']}, not {expected[spare['type']]}")
 
     # Check the place of every spare against the slice band, the macros and the other cells
-    print(f"spares: slice band {band[0] / dbu:.3f} {band[1] / dbu:.3f} {band[2] / dbu:.3f} {band[3] / dbu:.3f} um")
+    print(f"spares: slice band {band[0] / dbu:.3f} {band[1] / dbu:.3f} {band[2] / dbu:.3f} {band[3] / dbu:.3f} um, "
+          + (f"over the rows of {slice_registers} slice registers" if slice_registers else
+             "the whole span under the update pins, since the layout holds no slice register"))
     for name, spare in spares.items():
         if overlap(spare["box"], band):
             faults["clear of the slice band"].append(f"{name} at {spare['center'][0] / dbu:.2f} "

@@ -17,10 +17,11 @@ set spare_tie_master TIELOx1_ASAP7_75t_L
 set spare_revision_masters {0 TIEHIx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L}
 
 # Grid of the base clusters, one set of gates and one flop each
-# A pitch of 26 um by 23 um gives six rows of eight clusters over the core, so that no point of the open
-# standard-cell area lies more than about 17 um from a spare flop.
-set spare_pitch_x 26.0
-set spare_pitch_y 23.0
+# Six rows of eight clusters over the core, about 23 um by 21 um apart, keep every point of the open
+# standard-cell area within about 16 um of a spare flop. A grid point on a macro or the slice rows takes the
+# nearest free spot within the search radius, or failing that within three times it.
+set spare_columns 8
+set spare_lines 6
 set spare_search_radius 13.0
 
 # Control clusters, two sets of gates and two flops each
@@ -259,24 +260,27 @@ proc spare_widths {block copies} {
 
 # Lay the base clusters on their grid, before placement
 proc spares_place_grid {block band} {
-    global spare_pitch_x spare_pitch_y spare_search_radius
+    global spare_columns spare_lines spare_search_radius
     set dbu [$block getDbUnitsPerMicron]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set core [$block getCoreArea]
     set layout [spare_occupied $block $band]
     set widths [spare_widths $block 1]
     set clock_net [$block findNet clk]
-    set columns [expr {int([$core dx] / ($spare_pitch_x * $dbu))}]
-    set lines [expr {int([$core dy] / ($spare_pitch_y * $dbu))}]
-    set margin_x [expr {([$core dx] - ($columns - 1) * $spare_pitch_x * $dbu) / 2}]
-    set margin_y [expr {([$core dy] - ($lines - 1) * $spare_pitch_y * $dbu) / 2}]
+    set columns $spare_columns
+    set lines $spare_lines
+    set pitch_x [expr {double([$core dx]) / $columns}]
+    set pitch_y [expr {double([$core dy]) / $lines}]
     set placed 0
     set dropped 0
     for {set line 0} {$line < $lines} {incr line} {
         for {set column 0} {$column < $columns} {incr column} {
-            set x [expr {[$core xMin] + $margin_x + $column * $spare_pitch_x * $dbu}]
-            set y [expr {[$core yMin] + $margin_y + $line * $spare_pitch_y * $dbu}]
+            set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
+            set y [expr {round([$core yMin] + ($line + 0.5) * $pitch_y)}]
             set spot [spare_find_spot $site_width layout $widths $x $y $spare_search_radius]
+            if {$spot eq ""} {
+                set spot [spare_find_spot $site_width layout $widths $x $y [expr {3 * $spare_search_radius}]]
+            }
             if {$spot eq ""} {
                 incr dropped
                 continue
