@@ -6,12 +6,11 @@ from pathlib import Path
 
 from design_files import DesignFileError, kit_lefs, read_def, read_lef
 
-TARGET = 0.54
+TARGET = 2 / 3
 
-# The outline grows in steps of 0.54 um in height and 0.81 um in width, which move the figure by about 0.4 points,
-# so a core sized to the nearer step lands within 0.2 points. The rest of the tolerance covers the tap count, which
-# the sizing estimates before the taps go in.
-TOLERANCE = 0.005
+# The die area bound sets the core, and the utilization follows from it. The check holds it within a point of the
+# two thirds that the area budget planned, so a netlist that grew or a core that shrank shows here.
+TOLERANCE = 0.01
 
 # Four hold buffers are planned on every SRAM input that a register drives.
 HOLD_BUFFERS_PER_INPUT = 4
@@ -125,7 +124,7 @@ def main():
     print(f"utilization: {100 * (cells + taps + macros) / core:.2f}% without the planned hold buffers")
     figure = (cells + taps + macros + hold) / core
     verdict = "PASS" if abs(figure - TARGET) <= TOLERANCE else "FAIL"
-    print(f"utilization: {100 * figure:.2f}% of {core:,.1f} um2 (target {100 * TARGET:.0f}% +- "
+    print(f"utilization: {100 * figure:.2f}% of {core:,.1f} um2 (target {100 * TARGET:.1f}% +- "
           f"{100 * TOLERANCE:.1f} points) {verdict}")
     return 0 if verdict == "PASS" else 1
 

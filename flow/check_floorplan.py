@@ -10,14 +10,15 @@ import floorplan
 import pins
 
 # Targets
-# The core grows in steps of two rows, about 0.8% of its area, so the starting utilization lands within
-# 0.5 points of the target.
-UTILIZATION_TOLERANCE = 0.005
+# The die area bound sets the core, so the starting utilization follows from it and is held near the two thirds
+# that the derivative's budget planned.
+PLANNED_UTILIZATION = 2 / 3
+UTILIZATION_TOLERANCE = 0.01
 HOLD_BUFFER_MASTER = "BUFx2_ASAP7_75t_L"
 SCAN_CHAINS = 8
 SUPPLY_LAYER = "M9"
 
-CHECKS = ("utilization", "keepouts", "pins", "macros", "chains", "layers")
+CHECKS = ("outline", "utilization", "keepouts", "pins", "macros", "chains", "layers")
 BAD_CASE = Path(__file__).resolve().parent.parent / "tests" / "cases" / "north_pins_swapped.def"
 
 # DEF orientations of R0 and MY
@@ -165,6 +166,26 @@ class Checker:
         x0, y0, x1, y1 = self.design["die"]
         return (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
 
+    def check_outline(self):
+        if not self.need("outline", "die"):
+            return
+        dbu = self.design["dbu"]
+        x0, y0, x1, y1 = self.design["die"]
+        die_width, die_height = (x1 - x0) / dbu, (y1 - y0) / dbu
+        cx0, cy0, cx1, cy1 = self.core()
+        width, height = (cx1 - cx0) / dbu, (cy1 - cy0) / dbu
+        self.report(die_width * die_height <= floorplan.MAX_DIE_AREA, "outline",
+                    f"die {die_width:.3f} x {die_height:.3f} um = {die_width * die_height:,.1f} um2, "
+                    f"at most {floorplan.MAX_DIE_AREA:,.0f}")
+        self.report(abs(width / height - floorplan.ASPECT_RATIO) < 1e-6 and width > height, "outline",
+                    f"core {width:.3f} x {height:.3f} um, {width / height:.4f} wide for 1 high, long edge north")
+
+        # The next core up on the grid must not fit, or the outline is smaller than the bound allows
+        taller = height + floorplan.HEIGHT_GRID
+        larger = (floorplan.ASPECT_RATIO * taller + 2 * floorplan.CORE_MARGIN) * (taller + 2 * floorplan.CORE_MARGIN)
+        self.report(larger > floorplan.MAX_DIE_AREA, "outline",
+                    f"the next 3:2 core on the grid would need a die of {larger:,.1f} um2")
+
     def check_utilization(self):
         if not self.need("utilization", "die", "components", "nets"):
             return
@@ -216,9 +237,9 @@ class Checker:
         x0, y0, x1, y1 = self.core()
         core_area = (x1 - x0) * (y1 - y0) / dbu / dbu
         utilization = (cells + macros + hold) / core_area
-        target = floorplan.TARGET_UTILIZATION
+        target = PLANNED_UTILIZATION
         self.report(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
-                    f"starting {100 * utilization:.2f}% of the {core_area:.0f} um2 core, target {100 * target:.0f}% "
+                    f"starting {100 * utilization:.2f}% of the {core_area:.0f} um2 core, planned {100 * target:.1f}% "
                     f"+- {100 * UTILIZATION_TOLERANCE:.1f} points (cells and taps {cells:.0f}, macros {macros:.0f}, "
                     f"hold buffers {floorplan.PLANNED_HOLD_BUFFERS_PER_INPUT} x {sram_inputs} = {hold:.0f} um2)")
         placed = (placed_cells + macros + hold) / core_area
@@ -370,7 +391,7 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
-    results = os.environ.get("RESULTS_DIR", "build/release21")
+    results = os.environ.get("RESULTS_DIR", "build/release30")
     parser.add_argument("--def", dest="def_file", default=f"{results}/3_place.def", help="placed design")
     parser.add_argument("--floorplan-def", default=f"{results}/2_floorplan.def",
                         help="floorplan, for the starting utilization")
