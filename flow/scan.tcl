@@ -200,6 +200,26 @@ proc scan_band_order {members} {
     return [concat $lower $upper]
 }
 
+# Name the clock gate that a flop's clock passes, through buffers, or free for the clock itself
+proc scan_clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [[$driver getInst] getName]
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return free
+}
+
 # Stitch balanced chains by location, from scan_in[k] to scan_out[k]
 proc scan_stitch_chains {block report_file} {
     global scan_chain_count scan_lockup_master scan_output_buffer_master
@@ -218,7 +238,7 @@ proc scan_stitch_chains {block report_file} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
         set domain [scan_clock_domain $inst]
-        lappend flops [list $inst $x $y $domain]
+        lappend flops [list $inst $x $y $domain [scan_clock_branch $inst]]
         dict incr domain_sizes $domain
     }
     set total [llength $flops]
@@ -237,16 +257,22 @@ proc scan_stitch_chains {block report_file} {
         incr start $length
 
         # Put the other clocks' flops at the start of the chain, so it changes clock once at most
+        # The main clock's flops follow in one loop for each clock gate's branch, because the tree balances the
+        # gated branches against the free one only coarsely, and every hop between branches would take hold
+        # buffers in shift.
         set other {}
-        set main {}
+        set branches [dict create]
         foreach member $members {
             if {[lindex $member 3] == $main_domain} {
-                lappend main $member
+                dict lappend branches [lindex $member 4] $member
             } else {
                 lappend other $member
             }
         }
-        set order [concat [lsort -index 3 [scan_band_order $other]] [scan_band_order $main]]
+        set order [lsort -index 3 [scan_band_order $other]]
+        foreach branch [lsort [dict keys $branches]] {
+            set order [concat $order [scan_band_order [dict get $branches $branch]]]
+        }
 
         # Take scan_in through a buffer of its own, beside the pin
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -268,7 +294,7 @@ proc scan_stitch_chains {block report_file} {
         set previous_clock_net ""
         set lockups 0
         foreach member $order {
-            lassign $member inst x y domain
+            lassign $member inst x y domain branch
             if {$previous_domain != "" && $domain != $previous_domain} {
                 # Hold the data for half a cycle of the launching clock, so the other clock's edge can't race it.
                 set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
