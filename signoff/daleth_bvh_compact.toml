@@ -106,10 +106,11 @@ reason = "held in clk until the next completion, and taken in hclk on the synchr
 # Power and drop
 
 [power]
-# bump list of the new outline follows the floorplan
 # Feed each rail as a flip-chip package would, from bumps on the M9 straps, not over every strap. Each rail's
-# bumps stand on a 50 um grid, staggered against the other rail's by 25 um both ways. A bump's 16 um pad lands
-# on every strap of its rail under it, given as three points on each over 12 um.
+# bumps stand on a 50 um grid, staggered against the other rail's by 25 um both ways, on the same grid from the
+# block's origin as in the larger outline. A bump counts only where its whole 16 um pad lies on the die, which
+# leaves VDD 12 bumps and VSS 6 in the smaller outline. A pad lands on every strap of its rail under it, given as
+# three points on each over 12 um.
 sources.VDD = [
     ["M9", 16.20, 2.78], ["M9", 16.20, 8.78], ["M9", 16.20, 14.78],
     ["M9", 22.68, 2.78], ["M9", 22.68, 8.78], ["M9", 22.68, 14.78],
@@ -146,22 +147,10 @@ sources.VSS = [
     ["M9", 97.20, 27.78], ["M9", 97.20, 33.78], ["M9", 97.20, 39.78],
     ["M9", 142.56, 27.78], ["M9", 142.56, 33.78], ["M9", 142.56, 39.78],
     ["M9", 149.04, 27.78], ["M9", 149.04, 33.78], ["M9", 149.04, 39.78],
-    ["M9", 187.92, 27.78], ["M9", 187.92, 33.78], ["M9", 187.92, 39.78],
-    ["M9", 194.40, 27.78], ["M9", 194.40, 33.78], ["M9", 194.40, 39.78],
     ["M9", 38.88, 77.78], ["M9", 38.88, 83.78], ["M9", 38.88, 89.78],
     ["M9", 45.36, 77.78], ["M9", 45.36, 83.78], ["M9", 45.36, 89.78],
     ["M9", 90.72, 77.78], ["M9", 90.72, 83.78], ["M9", 90.72, 89.78],
     ["M9", 97.20, 77.78], ["M9", 97.20, 83.78], ["M9", 97.20, 89.78],
     ["M9", 142.56, 77.78], ["M9", 142.56, 83.78], ["M9", 142.56, 89.78],
     ["M9", 149.04, 77.78], ["M9", 149.04, 83.78], ["M9", 149.04, 89.78],
-    ["M9", 187.92, 77.78], ["M9", 187.92, 83.78], ["M9", 187.92, 89.78],
-    ["M9", 194.40, 77.78], ["M9", 194.40, 83.78], ["M9", 194.40, 89.78],
-    ["M9", 38.88, 127.78], ["M9", 38.88, 133.78], ["M9", 38.88, 139.78],
-    ["M9", 45.36, 127.78], ["M9", 45.36, 133.78], ["M9", 45.36, 139.78],
-    ["M9", 90.72, 127.78], ["M9", 90.72, 133.78], ["M9", 90.72, 139.78],
-    ["M9", 97.20, 127.78], ["M9", 97.20, 133.78], ["M9", 97.20, 139.78],
-    ["M9", 142.56, 127.78], ["M9", 142.56, 133.78], ["M9", 142.56, 139.78],
-    ["M9", 149.04, 127.78], ["M9", 149.04, 133.78], ["M9", 149.04, 139.78],
-    ["M9", 187.92, 127.78], ["M9", 187.92, 133.78], ["M9", 187.92, 139.78],
-    ["M9", 194.40, 127.78], ["M9", 194.40, 133.78], ["M9", 194.40, 139.78],
 ]
