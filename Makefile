@@ -194,6 +194,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 $(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py
 	python3 flow/spare_map.py --def $< --output $@
 
+# Pin table, every pin's place beside release 2.2's, on the same edges in the same order
+$(RESULTS)/6_final_pins.csv: $(RESULTS)/6_final.def flow/pin_table.py flow/pins.py
+	$(MAKE) --no-print-directory release22
+	python3 flow/pin_table.py --def $< --earlier $(RELEASE22)/6_final.def --output $@
+
 PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
 
 $(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl | $(LOGS)
@@ -355,7 +360,7 @@ READBACK := $(RESULTS)/readback
 HANDOFF_COMMIT ?=
 HANDOFF_RUN ?=
 HANDOFF_SOURCES := $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds \
-	$(RESULTS)/6_final_spares.csv flow/slice_place.tcl flow/handoff.py
+	$(RESULTS)/6_final_spares.csv $(RESULTS)/6_final_pins.csv flow/slice_place.tcl flow/handoff.py
 export HANDOFF_DIR := $(HANDOFF)
 export READBACK_DIR := $(READBACK)
 
