@@ -1342,6 +1342,144 @@ the reference that sign-off proves the changed layout equal to. No base cell
 is added, removed, moved or resized. The spare flops stay unused, so the scan
 chains are release 2.1's.
 
+Release 3.0, the compact derivative
+-----------------------------------
+
+Release 3.0 is release 2.2's function laid out anew on all layers for a
+derivative of the ray-tracing cluster, which gives the block a smaller
+partition: a 3:2 outline, long edge north, of at most 25,000 um2 of die.
+Every other item of release 2.2 holds. The clocks, modes, port budgets, OCV,
+uncertainties, the power limit of 56 mW at TT on the whole workload, SLVT
+share, IR drop, slice slots, the edge assignments and the north order, spare
+cells, the metal-programmable revision, decap fill, ID 0xDB7E_2203,
+``EVALUATOR_COUNT`` = 3 and the cycle budgets are unchanged. The RTL, bench
+and model are release 2.2's, applied at the root, and the RTL is not changed
+again. Releases 2.1 and 2.2 build from the frozen tree ``releases/2.2/``.
+
+*Area budget.* The figures below are those that the floorplan script measured
+on release 2.2's netlist after the scan swap (layout run ``release30_signoff``).
+
+.. table:: Area budget of release 3.0
+
+   ==============================================  ==========  =========================================
+   Item                                            um2         Note
+   ==============================================  ==========  =========================================
+   macros                                          8,076       4 x 16.72 x 84, 2 x 16.72 x 42,
+                                                               1 x 8.36 x 42, 3 x 8.36 x 28
+   standard cells after the scan swap              7,205       44,366 cells, 9,878 scan flops
+   planned hold buffers                            250         4 x 856 registered SRAM inputs
+   taps and end caps                               116         3,991 cells
+   spare cells                                     91          857 cells
+   halos, 1.08 um round each macro                 948         kept free of cells
+   ==============================================  ==========  =========================================
+
+The die area bound sets the outline. The core is the tallest 3:2 core on the
+0.54 um height grid whose die, with a margin of 2.16 um on each side, stays
+within 25,000 um2: 187.92 x 125.28 um (23,543 um2) in a die of 192.24 x
+129.60 um (24,914 um2, 82 % of release 2.2's 30,407 um2). The next core up,
+188.73 x 125.82 um, needs a die of 25,124 um2. The starting utilization is
+66.9 % with taps, spares and the planned hold buffers, against 54.4 % in
+release 2.2. Outside the macros and their halos 14,519 um2 are left for
+7,663 um2 of cells, a standard-cell density of 53 % at the start, against
+38 % in release 2.2.
+
+*Macros.* At 125.28 um of core height an 84 um store, the slice rows, a 28 um
+bin macro and the 12.96 um port band above it no longer stack in one column.
+Under the update pins, which end 79.9 um from the die's west edge, only a
+42 um macro fits. So the south row starts with the leaf-order macro under the
+east end of the update pins, and its first 84 um store starts just east of
+them. The link column stands on the east core edge, because a strip of a few
+um behind it would take logic whose paths then reach round the macros.
+
+.. table:: South row of release 3.0, west to east
+
+   ==================  ==========  ==========  =================================
+   Macro               x (um)      Pins face   Next to it
+   ==================  ==========  ==========  =================================
+   leaf order          65.08       east        8.64 um channel
+   instance bank 0     82.08       west        back to back with bank 1
+   instance bank 1     98.80       east        10.8 um channel
+   node bank 0         126.32      west        back to back with bank 1
+   node bank 1         143.04      east        13.6 um channel
+   link banks 0 and 1  173.36      west        stacked, on the east core edge
+   ==================  ==========  ==========  =================================
+
+The leaf-order reads address the instance banks across the channel between
+them. The instance data runs west from the banks into the six slice columns
+under the update pins and north through the quantizer to the bin merge. The
+bins stay at the north end of the columns under their coordinates' pins
+(x 24.9 to 58.6 um), below the port band. The node banks stand under the
+node-out pins, and the link banks beside them, both read by the refit engine
+in the channels and the band above the row. The west third, 63 um wide and
+free of macros, holds the sweep, the evaluators, the partitioner and, in the
+south-west, the AHB slave. The slice registers' rows are packed under the
+bins, three rows apart, so that 24 register rows take 9.7 um and leave the rest
+of the span to logic and spare cells.
+
+*Pins.* The 237 north pins keep their order at a pitch of 0.793 um (0.878 um
+in release 2.2) on the M5 track grid. The 104 west pins keep their order and
+stand together in the south-west at 0.48 um, from 3.24 um to 53.2 um above the
+die's south edge, so that the AHB registers, the clock roots and the reset
+synchronizers follow them there, clear of the slice columns. ``clk`` enters at
+11.9 um, ``hclk`` at 12.8 um. The hand-off's pin table gives every pin's place
+beside release 2.2's.
+
+*Clock trees.* The trees are built as in release 2.2. The smaller span brings
+a higher driver within the climb's 80 um reach for every macro clock gate,
+so every macro clock pin leads the registers' mean by 29 to 87 ps at SS
+(release 2.2: the instance store banks 16.6 ps, finding H2). The scan chains
+are stitched in one loop for each clock branch (the free clock, the refit
+gate's and the rebuild gate's), after the hclk flops. Chains that hopped
+between branches at every few flops took 1,120 hold cells on those hops in
+shift, because the tree balances a gated branch against the free one only to
+some 35 ps at FF. Hold repair then placed 723 cells in all, against release
+2.0's 1,718 and release 2.2's 1,968.
+
+*Power grid.* The straps are release 2.2's. The bumps stand on the same
+50 um grid from the block's origin, and one counts only where its whole
+16 um pad lies on the die, which leaves 12 for VDD and 6 for VSS. The
+placed-layout estimate with one flat activity (``make grid-estimate``) read
+0.230 % for VDD and 0.497 % for VSS against release 2.1's 0.267 % and 0.311 %.
+Sign-off measures the drop on the routed layout, section Release 3.0 of the
+README.
+
+*Trials.* Each arrangement was judged at placement, with scan flops, clock
+gates, OCV and uncertainty in and ideal clocks, and the better ones through
+routing. Trials A to C ran on release 2.1's netlist, which differs from
+release 2.2's by the ECO's RTL change only (214 cells).
+
+.. table:: Floorplan trials of release 3.0
+
+   =====  =================================================  =========  =======================  =====
+   Trial  Arrangement                                        Placed     Routed setup, hold SS,   Hold
+                                                             WNS (ps)   hold FF (ps)             cells
+   =====  =================================================  =========  =======================  =====
+   A      links and leaf under the update pins, the 84 um    -42.0      not routed
+          stores east of them
+   B      leaf under the update pins, every other store      -41.9      not routed
+          east of them, link column 2.8 um off the east
+          edge
+   C      B with the link column on the east core edge       -35.5      +40.1, +24.6, +10.1      1,604
+   C2     C on release 2.2's netlist                         +3.4       +41.1, +20.3, +10.1      2,168
+   D      C2 with the slice rows packed, the west pins in    +8.0       +40.4, +17.4, +10.1      1,903
+          the south-west and the spare grid scaled
+   E      D with the scan chains by clock branch             +11.4      +40.9, +25.2, +10.0      723
+   =====  =================================================  =========  =======================  =====
+
+Trial A's worst path ran 100 um from the rebuild scheduler to the node area
+unit, pulled west by the link banks' write data. Trial B drew the refit area
+unit into the strip east of the link column. Trial C's refit area path crossed
+the three channels. The review of the plan (*Daleth-BVH design review*,
+section Release 3.0) found the spare reach broken in trial C, which trial D
+mends. Trial E is the release.
+
+*Older releases.* Releases 2.1 and 2.2 build from the frozen tree
+``releases/2.2/``, as releases 1.1 and 1.2 do from ``releases/1.2/``. The
+file names that the sections of releases 1.2 and 2.2 give (the patches, the
+change lists, ``flow/metal_eco.tcl`` and the targets ``make sources``,
+``make eco`` and ``make report-eco``) are those of their trees.
+
+
 RTL freeze
 ==========
 
@@ -1358,4 +1496,5 @@ the SRAM wrappers for the power limit of its sheet, each with a clock gate and
 its assertion, and the reset guards' messages, which printed the count after
 its update (section Release 2.1). Release 2.2 changes the command fields'
 reset, the clk side's field load enable and the revision, only through its
-patch (section Release 2.2, the command fields under hresetn).
+patch (section Release 2.2, the command fields under hresetn). Release 3.0
+takes release 2.2's RTL at the root and does not change it.
