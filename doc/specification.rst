@@ -1421,7 +1421,7 @@ in release 2.2) on the M5 track grid. The 104 west pins keep their order and
 stand together in the south-west at 0.48 um, from 3.24 um to 53.2 um above the
 die's south edge, so that the AHB registers, the clock roots and the reset
 synchronizers follow them there, clear of the slice columns. ``clk`` enters at
-11.9 um, ``hclk`` at 12.8 um. The hand-off's pin table gives every pin's place
+12.6 um, ``hclk`` at 13.5 um, ``rst_n`` at 12.1 um and ``hresetn`` at 13.1 um. The hand-off's pin table gives every pin's place
 beside release 2.2's.
 
 *Clock trees.* The trees are built as in release 2.2. The smaller span brings
