@@ -647,3 +647,79 @@ with no mismatch. No new crossing entry is needed, and scan is unchanged.
      - The round waits 6 to 20 edges, so the reset meets the BUILD running.
      - bench ``test=reset_both``, 36 random-start runs
 
+
+Release 3.0 lays release 2.2's function out anew in a smaller outline
+(*Daleth-BVH specification*, section Release 3.0, the compact derivative). Its
+plan was read against the area, congestion, timing, drop, clock and hold
+budgets, the pin pitch and the north ports' 400 ps, and at the limits (scan
+shift, SS and FF, both resets), with trial C's routed layout as evidence
+(J1 to J4). Worked through and found sound were the outline (exactly 3:2, and
+the next core up needs 25,124 um2), the halos and the free area, the north pins
+on M5 tracks at 0.768 or 0.816 um with the order kept, the north ports at
+placement (the update port +289 ps, the north outputs +284 ps, ``node_ready``
+into ``record_ready`` +120 ps), the eight chains of 1,234 and 1,235 flops, the
+synchronizers' first stages within 0.9 um of their second, the slice slots,
+SLVT share and decap fill. One more finding (J5) came from the hold cells of
+trial D.
+
+.. list-table:: Findings of the release 3.0 review
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Trial C's spare check fails: ``u_ahb_registers.hrdata[3]`` lies
+       35.75 um from its nearest hclk spare flop, against 30 um. The fixed
+       26 by 23 um grid gave 7 by 5 points on the smaller core, and 10 of
+       them fell on macros or on the slice band, which spread over the whole
+       42 um between the leaf-order macro and the bins. The west pins, spread
+       over the whole edge, spread the AHB registers over 79 um.
+     - high
+     - An 8 by 6 grid scaled to the core, a dropped point retried at three
+       times the search radius, the slice rows packed three rows apart under
+       the bins, and the west pins stacked in the south-west.
+     - ``make check-spares``, ``make check-selftest``
+   * - J2
+     - The drop estimate kept a VSS bump whose pad reaches past the die's
+       east edge (6 of its 42 points), and sign-off's bump list was still the
+       larger outline's, 23 of its VSS points off the die. The estimate's
+       ratio to sign-off was 4.1 in release 2.0 and 1.9 in release 2.1, so
+       scaling it is no bound.
+     - medium
+     - A bump counts only where its whole pad lies on the die (12 for VDD,
+       6 for VSS), in the estimate and in sign-off, and the drop is measured
+       on the routed layout.
+     - sign-off ``ir``, run ``release30_signoff``
+   * - J3
+     - The plan's area table and trial C were measured on release 2.1's
+       netlist (44,152 cells), not release 2.2's (44,366 cells, 30 um2 more).
+     - low
+     - The figures are taken again from release 2.2's netlist, and trial C
+       was rerouted on it (C2).
+     - the floorplan check, run ``release30_signoff``
+   * - J4
+     - The tree was said to span 125 um from the clock pins, but ``clk``
+       entered 26.5 um above the south edge and the east core edge is 190 um
+       away. The spread west pins moved ``rst_n`` 138 um from
+       ``u_update_reset.stage[0]`` and ``hresetn`` 97 um from its
+       synchronizers, which changes the hold-off delays that the release
+       2.2 section gives.
+     - low
+     - The specification gives the pins' places. The hold-offs are measured
+       again on the release layout.
+     - ``make check-race``, ``make report-settle``, run ``release30_race``
+   * - J5
+     - Trial D placed 1,903 hold cells against release 2.0's 1,718, 1,482
+       of them on scan inputs in shift. 1,120 sat on hops between a flop of
+       the refit or rebuild gate's branch and one of another branch, which
+       the tree balances only to some 35 ps at FF (a refit flop's clock at
+       156 ps and the next free flop's at 191 ps).
+     - medium
+     - The chains are stitched in one loop for each clock branch, so that a
+       chain changes branch at most three times. Hold repair then placed
+       723 cells.
+     - ``make report-hold``, ``make check-scan``
