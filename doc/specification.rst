@@ -593,6 +593,90 @@ idle fix below relies on.
   the copy of ``rst_n`` instead would race the clk domain's synchronous
   reset chain and could replay a command.
 
+Clock bounds of the command crossing
+------------------------------------
+
+The accepting hclk edge flips ``request_toggle`` and loads COMMAND, and RATIO
+and COUNT were loaded before it. The first synchronizer stage takes the toggle
+on the first clk edge after it arrives and the second stage on the next, and
+the third edge, the take edge, loads ``command_valid`` and the clk copies of
+the fields together. The take edge therefore comes two to three clk periods
+after the accepting edge, plus the toggle's path to the first stage (2.05 to
+2.92 ns at SS in release 3.0). Writes are refused while busy, so until the
+command completes nothing in hclk changes the fields but the delayed register
+reset. Release 2.1 cleared them on the first hclk edge under ``hresetn`` and
+relied on no hclk edge falling between accept and take. From release 2.2 they
+clear two edges later, and an hclk edge between accept and take changes
+nothing. The order then rests on three conditions, and none of them ties one
+clock to the other. Th and Tc are the hclk and clk periods.
+
+.. table:: Conditions of the command crossing's order
+
+   ========================================  ======================  ===============  ===============
+   Order                                     Condition               Release 3.0, SS  Release 3.0, FF
+   ========================================  ======================  ===============  ===============
+   the fields clear after ``command_valid``  2 * Th > Dv + sv + hf   Th > 174 ps      Th > 86 ps
+   decides
+   the held fields reach the clk side        2 * Tc > qf + wf + sf   Tc > 298 ps      Tc > 134 ps
+   before the take edge
+   no toggle edge that ``hresetn`` makes     Tc > Dv + sv            Tc > 342 ps      Tc > 165 ps
+   is loaded on the edge after a take
+   ========================================  ======================  ===============  ===============
+
+Dv is the delay from the ``hresetn`` pin through the clear of its clk copy to
+``command_valid``'s input, sv the setup time of ``command_valid`` and hf the
+hold time of the clk field registers. qf + wf is the clock-to-output of an hclk
+field register and its path to the clk field input, where sf is the setup
+time. Each condition leaves out delays that only help it (the hclk fields'
+clock-to-output and paths in the first, the toggle's path in the other two),
+and these are longer than the clock skews between the registers concerned.
+
+- Under ``hresetn`` the fields clear on the third hclk edge after the fall, at
+  least two hclk periods after it (section Release 2.2). A command starts only
+  if ``command_valid``'s input is still open at the take edge, so ``hresetn``
+  fell less than Dv + sv before that edge. The first condition then keeps the
+  written fields at the clk inputs through the take edge's hold time. At the
+  functional periods its margin is 6.9 ns at SS.
+- COMMAND and the toggle change on the accepting edge, and the take edge comes
+  at least two clk periods after the toggle reaches the first stage. The
+  constraints bound both paths to 0.909 ns, which meets the second condition
+  at the functional clk period in any layout.
+- When ``hresetn`` clears the toggle, the clk side sees a second edge, which
+  loads nothing while the engine runs. On the clk edge right after a take
+  ``engine_idle`` still reads 1, and that edge would load the fields again if
+  the cleared toggle had reached the first stage a clk period before the take.
+  ``hresetn`` would then have fallen more than Tc before the take, and the
+  third condition makes sure that ``command_valid``'s input was closed by then.
+
+There is therefore no slowest clk, and no ratio of the two clocks is needed.
+A slower clk lengthens only the minimum reset lengths, which count clk edges
+(*Daleth-BVH interface*, section Resets). The fastest hclk that the command
+crossing allows lies far beyond the constraints' own limit. The idle fix
+needs the 0.909 ns bound on the crossing paths to stay under one hclk period
+(section Crossings), so hclk must stay slower than 1.1 GHz. Where ``hresetn``
+falls inside ``command_valid``'s setup and hold window (about 22 ps at SS),
+the register may go metastable, and its next stages leave it 459.6 ps at SS
+to settle (``make report-settle``).
+
+.. table:: Routed figures of the conditions, in ps, from the race check's timer rows
+
+   ===================================  ===============  ===============  ===============
+   Figure                               Release 2.2, SS  Release 3.0, SS  Release 3.0, FF
+   ===================================  ===============  ===============  ===============
+   Dv                                   401.9            313.7            152.7
+   sv                                   28.6             28.0             12.5
+   hf                                   5.7              6.8              6.8
+   qf + wf + sf                         478.9            596.3            268.7
+   accept to take, clk at 0.909 ns      2,008 to 2,879   2,046 to 2,917   1,933 to 2,804
+   ===================================  ===============  ===============  ===============
+
+The release 2.2 figures come from run ``release22_race`` on its final layout,
+and those of release 3.0 from run ``release30_race`` on the final layout of
+commit 94956a2. That run also slowed clk to 1.212 ns, where an hclk edge falls
+between accept and take at 5 of the 24 phases at SS and 2 at FF, and to
+1.818 ns, where it falls there at every phase. Every command started with its
+written fields at both periods and both corners.
+
 Resets
 ------
 
