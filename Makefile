@@ -340,11 +340,15 @@ check-fields: $(DESIGN_FILE)
 check-selftest: $(DESIGN_FILE) release21 | $(LAYOUT_LIBRARIES)
 	python3 checks/selftest.py --simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)"
 
+# The self-test of every check whose bad input needs no layout, as CI runs it
+check-selftest-cases: $(DESIGN_FILE)
+	python3 checks/selftest.py --simulate "$(SIMULATE)" --skip reset_race_late_valid
+
 checks: check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
 	check-spares check-decaps check-race check-fields
 
 .PHONY: check-race check-fields report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
-	check-selftest checks
+	check-selftest check-selftest-cases checks
 
 # Whole sign-off on the final layout, then the project checks and each check on its bad input
 signoff: final release12 release20 release21 release22

@@ -51,6 +51,9 @@ def cases(simulate, router):
          "in 1 connection, no map written"),
         ("decap_fill", ["checks/decap_fill.py", "--work", f"{WORK}/decap_fill", f"{CASES}/decap_fill_gap.def"],
          "1 plain filler run of 4 sites or more"),
+        ("pin_table", ["flow/pin_table.py", "--def", f"{CASES}/north_pins_swapped.def", "--earlier",
+                       f"{CASES}/north_pins_swapped.def", "--output", f"{WORK}/pin_table/pins.csv"],
+         "no table written"),
         ("reset_race_late_valid", ["checks/reset_race.py", "--simulate", simulate, "--router", router or "",
                                    "--results", f"{ROOT}/build/release21", "--work", f"{WORK}/reset_race",
                                    "--corners", "fast", "--phases", "4", "--late-valid-gate", "300"],
@@ -63,6 +66,7 @@ def main():
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
     parser.add_argument("--router", default=os.environ.get("ROUTER"), help="router command (ROUTER)")
     parser.add_argument("--only", help="run only these checks, named with commas between")
+    parser.add_argument("--skip", help="leave out these checks, named with commas between")
     arguments = parser.parse_args()
     if not arguments.simulate:
         sys.exit("selftest: no simulator command: give --simulate or set SIMULATE")
@@ -75,6 +79,12 @@ def main():
         if unknown:
             sys.exit(f"selftest: no case for {', '.join(unknown)}")
         chosen = [case for case in chosen if case[0] in names]
+    if arguments.skip:
+        names = arguments.skip.split(",")
+        unknown = [name for name in names if name not in [case[0] for case in chosen]]
+        if unknown:
+            sys.exit(f"selftest: no case for {', '.join(unknown)}")
+        chosen = [case for case in chosen if case[0] not in names]
 
     passed = failed = 0
     for name, command, expected in chosen:

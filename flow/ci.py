@@ -14,12 +14,13 @@ def main():
     arguments = parser.parse_args()
 
     # Steps, each with the steps whose results it needs
-    # The self-test is left to make signoff, which runs it after the project checks, because the race check's bad
-    # input is release 2.1's routed layout and would add its whole flow to every landing.
+    # The self-test runs every check on its bad input but the race check, whose bad input is release 2.1's routed
+    # layout and would add that whole flow to every landing; make signoff runs it after the project checks.
     steps = [
         ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks, "--out",
                             "build/signoff/ci_bench"], None),
         ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"], None),
+        ("check self-test", ["make", "--no-print-directory", "check-selftest-cases"], None),
         ("layout to global placement", ["make", "--no-print-directory", "place"], None),
         ("placement checks", ["make", "--no-print-directory", "check-place"], "layout to global placement"),
         ("early sign-off", ["make", "--no-print-directory", "early"], "layout to global placement"),

@@ -73,7 +73,7 @@ def main():
         print(f"pin_table: {len(others)} pins on no edge's list, first {others[0]}")
         faults += 1
     if faults:
-        sys.exit(f"pin_table: {faults} faults, no table written")
+        sys.exit(f"pin_table: {faults} faults, no table written FAIL")
 
     # Write the table
     with open(arguments.output, "w", newline="") as stream:
