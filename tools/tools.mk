@@ -75,14 +75,16 @@ check-place: $(RESULTS)/3_place.odb $(LAYOUT_LIBRARIES)
 	@echo "placement checks: log in $(LOGS)/3_place_check.log"
 	$(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_check.log flow/check_placement.tcl
 
-# Equivalence with the RTL, scan included, of the placed netlist
-equiv: $(RESULTS)/3_place.odb $(RESULTS)/1_synth.v $(SYNTH_LIBRARIES)
-	@echo "equivalence: $(RESULTS)/3_place.odb against the RTL, in $(EQUIV_DIR)"
+# Equivalence with the RTL, scan included, of the final netlist, or of another stage's (CI: EQUIV_STAGE=3_place)
+EQUIV_STAGE ?= 6_final
+
+equiv: $(RESULTS)/$(EQUIV_STAGE).odb $(RESULTS)/1_synth.v $(SYNTH_LIBRARIES)
+	@echo "equivalence: $(RESULTS)/$(EQUIV_STAGE).odb against the RTL, in $(EQUIV_DIR)"
 	@DESIGN_TOP=$(DESIGN_TOP) \
 	RTL_FILES="$(RTL_FILES)" \
 	EVALUATOR_COUNT=$(EVALUATOR_COUNT) \
 	EQUIV_LIBRARIES="$(SYNTH_LIBRARIES)" \
-	EQUIV_DESIGN=$(RESULTS)/3_place.odb \
+	EQUIV_DESIGN=$(RESULTS)/$(EQUIV_STAGE).odb \
 	EQUIV_HINTS=$(RESULTS)/synth_stages \
 	EQUIV_DIR=$(EQUIV_DIR) \
 	EQUIV_THREADS=$(THREADS) \
