@@ -8,26 +8,25 @@ have grown past a programmed ratio, rebuilds every topmost flagged subtree in
 place with a binned surface-area heuristic, and streams every node it writes to
 the traversal unit's top-node store as a 128-bit record. The block is hardened
 flat on ASAP7, with about 44,000 cells before scan and ten SRAM macros. The
-release is 2.2: release 2.1, the 1.1 GHz grade at lower power (clk 1.1 GHz,
-hclk 275 MHz, SS at 0.63 V and 100 C, 41.1 mW on the sustained workload at
-the typical corner), with a metal-only change that keeps the command fields
-out of reach of `hresetn` while the clk side can take them, and revision
-0x22. The sources at the root are release 2.1's, and release 2.2 is a patch
-and a change list applied on top (section Release 2.2). Release 2.2 is signed
-off by run `release22_signoff`.
+release is 3.0, the compact derivative: release 2.2's function (clk 1.1 GHz,
+hclk 275 MHz, SS at 0.63 V and 100 C, ID 0xDB7E_2203) laid out anew in a 3:2
+outline of 24,914 um2 of die, 82% of the earlier releases' 30,407 um2, at
+40.7 mW on the sustained workload at the typical corner. The sources at the
+root are release 3.0's. Release 3.0 is signed off by run `release30_signoff`.
 
-![Floorplan](doc/images/release22_floorplan.png)
+![Floorplan](doc/images/release30_floorplan.png)
 
-The picture is the final layout of run `release22_signoff`, drawn without
-wires by `flow/pictures.tcl` in `make final`. The seven tall macros along the
-south edge are the instance, node, link and leaf stores, the three small ones
-are the bins of the SAH sweep, and the yellow rows above the stores are the
-script-placed slice registers under the `update_box` pins. The red marks are
-the spare cells, and the nine that the ECO uses are circled.
-`doc/images/release22_layout.png` shows the routed block with the used spares
-circled. The pictures of release 2.1 are `doc/images/release21_*.png`, those
-of release 2.0 `doc/images/release20_*.png`, and those of release 1.2
-`doc/images/floorplan.png`, `layout.png` and `congestion.png`.
+The picture is the final layout of run `release30_signoff`, drawn without
+wires by `flow/pictures.tcl` in `make final`. Along the south edge stand the
+leaf-order macro under the east end of the update pins, then the two instance
+and the two node banks, each pair back to back, and the stacked link banks on
+the east edge. The three small macros are the bins of the SAH sweep, and the
+yellow rows under them are the script-placed slice registers under the
+`update_box` pins. The red marks are the spare cells. The routed block is
+`doc/images/release30_layout.png` and its routing congestion
+`doc/images/release30_congestion.png`. The pictures of earlier releases are
+`doc/images/release22_*.png`, `release21_*.png`, `release20_*.png`, and for
+release 1.2 `floorplan.png`, `layout.png` and `congestion.png`.
 
 ## Releases
 
@@ -35,7 +34,8 @@ Each release is identified by the commit of its layout sources, the run that
 signed it off and the value that ID reads. The repository's history holds all
 three, on its main branch. Releases 1.2, 2.0 and 2.1 read the same ID, because
 the chip, not the block, tells its speed bins and power grades apart. Release
-2.2 changes the function and reads revision 0x22.
+2.2 changes the function and reads revision 0x22, and release 3.0, a new
+layout of the same function for a smaller partition, reads the same.
 
 | Release | Layout sources | Sign-off run | ID | Layout |
 |---|---|---|---|---|
@@ -45,6 +45,7 @@ the chip, not the block, tells its speed bins and power grades apart. Release
 | 2.0 | commit 4569a26 | `release20_signoff` | 0xDB7E_1203 | the 1.1 GHz grade: release 1.2's function on all layers, in release 1.2's outline and pins |
 | 2.1 | commit 3a2f0a3 | `release21_signoff` | 0xDB7E_1203 | the 1.1 GHz grade at lower power: release 2.0's function with gated SRAM clocks on all layers, in release 2.0's outline and pins |
 | 2.2 | commit ce3489f | `release22_signoff` | 0xDB7E_2203 | release 2.1 with a metal-only ECO: 9 spare cells rewired, no base cell changed; the command fields no longer race `hresetn` (G3) |
+| 3.0 | commit 94956a2 | `release30_signoff` | 0xDB7E_2203 | the compact derivative: release 2.2's function on all layers in a 3:2 outline of 24,914 um2, the same pins on the same edges in the same order |
 
 Release 1.2's run signed off the layout built at commit 6b507af, which the
 clean clone of commit 7642a6e rebuilt byte for byte; the hand-off manifest
@@ -58,44 +59,71 @@ names 7642a6e. Release 1.0 is built by `make final` in a checkout of commit
 | 1.1 | `releases/1.2/` | `make base` | `build/daleth_bvh/` |
 | 1.2 | `releases/1.2/`, with its patch and change list | `make release12` | `build/release12/` |
 | 2.0 | `releases/2.0/` | `make release20` | `build/release20/` |
-| 2.1 | the root | `make release21` | `build/release21/` |
-| 2.2 | the root, with `eco/release22.patch` and `eco/release22_changes.txt` | `make final` | `build/release22/` |
+| 2.1 | `releases/2.2/` | `make release21` | `build/release21/` |
+| 2.2 | `releases/2.2/`, with its patch and change list | `make release22` | `build/release22/` |
+| 3.0 | the root | `make final` | `build/release30/` |
 
-Each target checks the layout against the checksums of the DEF (and GDS) that
-its release signed off. Releases 1.1 and 1.2 are kept as one frozen tree under `releases/1.2/`: the
-make file, design file, RTL, bench, model, constraints, layout and check
-scripts, macro models and the release 1.2 patch and change list, exactly as
-commit 7642a6e built them, with their tool scripts in `tools/release12/`. The
-tree reads test inputs from the root's `tests/`, which keeps every old case.
-`make base` builds release 1.1 from it into `build/daleth_bvh/` and checks the
-DEF against the signed-off checksum, and `make release12` then builds release
-1.2 into `build/release12/` and checks its DEF and GDS the same way. The
-sign-off configuration `signoff/daleth_bvh.toml` reads release 1.2 there, with
-the tree's constraints and macro models.
+Each target checks the layout against the checksums of the DEF and GDS that
+its release signed off (release 1.1, the DEF alone). Each frozen tree holds
+the make file, design file, RTL, bench, model, constraints, layout and check
+scripts and macro models exactly as they built their releases, with their tool
+scripts under `tools/release12/`, `tools/release20/` and `tools/release22/`,
+and reads test inputs from the root's `tests/`, which keeps every old case.
+A frozen copy is kept, rather than patches at the root or a checkout of an old
+commit, because each later release changed what the old stages read: release
+2.0 the RTL, constraints and synthesis script, release 2.1 the SRAM wrappers
+and clock-tree stage, and release 3.0 the floorplan, pin, slice, spare and
+scan scripts that every stage after the floorplan reads. With a copy no change
+at the root can move an old layout, each old build reads the bytes it was
+signed off with, and the old releases build from a clean clone without its
+history. The cost is a copy of the flow scripts, which is never edited.
 
-Release 2.0 is kept the same way, as the frozen tree `releases/2.0/` with its
-tool scripts in `tools/release20/`, because release 2.1 changes the RTL and the
-clock-tree stage that every later stage reads. `make release20` builds it into
-`build/release20/` and writes the design file through which its sign-off
-configuration `signoff/daleth_bvh_1g1.toml` reads the frozen sources.
+Releases 2.1 and 2.2 share one tree, `releases/2.2/`, as 1.1 and 1.2 share
+theirs, because release 2.2 is a metal-only ECO on release 2.1's database.
+`make release21` builds release 2.1 from it (`RELEASE=2.1`), and
+`make release22` applies release 2.2's patch to a copy of the tree's sources
+and its change list to release 2.1's routed database. The sign-off
+configurations `signoff/daleth_bvh_1g1_lp.toml`, `daleth_bvh_1g1.toml` and
+`daleth_bvh.toml` read releases 2.2, 2.0 and 1.2 in their trees.
 
-Release 2.1 stays at the root, and release 2.2 is kept the way release 1.2
-was, because it is an ECO: the RTL and layout scripts that build release 2.1's
-database stay as they are, `make release21` rebuilds that database and checks
-its DEF and GDS checksums, and release 2.2 is a patch that `make sources`
-applies to a copy of the root's RTL, bench and model under
-`build/release22/sources/`, and a change list that `make eco` applies to the
-release 2.1 database. With `RELEASE=2.1` the root's make file builds release
-2.1 itself. No frozen copy of release 2.1 is needed, since nothing at the root
-that builds it changes.
+## Release 3.0
 
-A frozen copy is kept for releases 1.2 and 2.0, rather than patches or a checkout of an old commit,
-because release 2.0 changed what every old stage reads: the RTL now holds the
-release 1.2 function, and the constraints, layout scripts and synthesis script
-move to the 1.1 GHz grade. With a copy, no change at the root can move an old
-layout, each old build reads the bytes it was signed off with, and the old
-releases build from a clean clone without its history. The cost is a second
-copy of the flow scripts, which is never edited.
+Release 3.0 gives the block the smaller partition of a derivative of the
+ray-tracing cluster (*Daleth-BVH specification*, section Release 3.0, the
+compact derivative). Its locked limits are
+`signoff/daleth_bvh_compact.limits.toml`: those of releases 2.1 and 2.2 with
+the die at most 25,000 um2 in place of the old outline. Its configuration is
+`signoff/daleth_bvh_compact.toml`, with the design file `design_compact.json`.
+Nothing else is relaxed.
+
+- The root holds release 2.2's RTL, bench and model, applied from its patch,
+  and the RTL is not changed again. The bench is the locked one.
+- The floorplan script takes the tallest 3:2 core whose die fits 25,000 um2:
+  a core of 187.92 x 125.28 um in a die of 192.24 x 129.60 um (24,914 um2),
+  66.9% starting utilization on release 2.2's cells and 53% standard-cell
+  density outside the macros.
+- At that height an 84 um store no longer fits under the update pins with the
+  slice rows and the bins, so the south row starts with the leaf-order macro
+  under the east end of the update pins and the instance banks just east of
+  them, then the node banks and the stacked link banks on the east edge. Six
+  arrangements were judged at placement and five routed
+  (`runs/release30_floorplan.rst`).
+- The slice register rows are packed under the bins, the west pins stand
+  together in the south-west, the spare grid scales with the core, and the
+  scan chains are stitched by clock branch, which brought hold repair from
+  1,903 cells to 723 (release 2.0: 1,718).
+- The plan was reviewed before the release layout was built (J1 to J5 of
+  `doc/design_review.rst`). J1, the spare reach, was a failing check in the
+  first routed trial.
+- The sign-off configuration holds `[frozen]` against release 2.2's final
+  DEF with `ports` and `pin_order` kept: the same ports on the same edges in
+  the same order, at the new positions, with no `except`. The hand-off's pin
+  table gives every pin's place beside release 2.2's.
+- The bumps stay on the same 50 um grid from the block's origin, and a bump
+  counts only where its whole pad lies on the die: 12 for VDD and 6 for VSS.
+- `make check-gates` now probes the refit and rebuild clock gates too, and
+  fails on the refit gate's enable held at 1, the mutant that the sign-off
+  draw has left alive since release 2.0.
 
 ## Release 2.2
 
@@ -123,11 +151,12 @@ included, against the same locked limits `signoff/daleth_bvh_1g1_lp.limits.toml`
 - The change was read before the ECO (H5 to H7 of `doc/design_review.rst`).
   H5 found that the first version loaded reset fields into a running BUILD
   with both clocks at 10 ns, which the idle term fixed.
-- The RTL, bench and model changes are the patch `eco/release22.patch`. The
-  netlist change is the change list `eco/release22_changes.txt`: 9 spare cells
-  (2 NAND2, 2 NOR2, 2 INV, 1 BUF and the spare ties of revision bits 4 and 5)
-  and 31 pin moves, applied by `flow/metal_eco.tcl` as `make eco` on the routed
-  release 2.1 database, which then routes the changed nets alone. No flop of
+- The RTL, bench and model changes are the patch
+  `releases/2.2/eco/release22.patch`. The netlist change is the change list
+  `releases/2.2/eco/release22_changes.txt`: 9 spare cells (2 NAND2, 2 NOR2,
+  2 INV, 1 BUF and the spare ties of revision bits 4 and 5) and 31 pin moves,
+  applied by the tree's `flow/metal_eco.tcl` on the routed release 2.1
+  database, which then routes the changed nets alone. No flop of
   the ECO holds state, so the scan chains are release 2.1's.
 - The sign-off configuration holds `[frozen]` against the release 2.1 DEF
   with `base_layers`, `ports`, `pins`, `pin_order` and `outline` kept, and no
@@ -217,126 +246,109 @@ Release 1.2 metal-only ECO):
 
 ## Targets and results
 
-Every figure of 2.2 comes from run `release22_signoff`: the whole sign-off
+Every figure of 3.0 comes from run `release30_signoff`: the whole sign-off
 command with `--release` on the release layout, which ended `SIGNOFF PASS`
 with nothing open and `frozen` passing, and the project checks of
-`make checks` on the same layout. The 2.1 column comes from run
-`release21_signoff`. `runs/` records both.
+`make checks` on the same layout. The 2.2 column comes from run
+`release22_signoff`. `runs/` records both.
 
-| Target | Limit | 2.2 | 2.1 | Source |
+| Target | Limit | 3.0 | 2.2 | Source |
 |---|---|---|---|---|
-| power on the workload, TT | at most 56 mW | 41.1 mW, 23.2 mW of it in the SRAMs (estimate, decaps not counted) | 41.1 mW, 23.2 mW | sign-off power |
-| clk, setup at SS with 5% OCV and 30 ps uncertainty | 1.1 GHz, slack >= 0 | +48.2 ps | +48.2 ps | sign-off slack |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +23.8 ps SS, +8.7 ps FF | the same | sign-off slack |
-| hclk, shift mode | 275 MHz; 100 MHz | met in every mode and corner, shift setup +846 ps | met, +847 ps | sign-off slack |
-| paths that the ECO changed | slack >= 0 | at least +209 ps setup and +74 ps hold in both modes at SS and FF; hclk fields to clk fields +481 ps against the 909 ps bound | none | `make report-eco` |
-| crossings and asynchronous inputs | one clk period, 909 ps | met | met, worst +195.7 ps | sign-off sdc, exceptions, slack |
-| `hresetn` alone during a command's transfer | no command started with fields other than those written | none in 7,320 trials at SS and FF; `hresetn` reaches no field register | none in 7,272 trials, on an order of 42 to 157 ps that no check covers | `make check-race` |
-| command field rules | each part of the fix needed | the RTL passes, each of 3 mutants caught | none | `make check-fields` |
-| north-edge ports | 400 ps in and out | met, port skew 26.2 ps (at most 45.5) | met, 26.3 ps | sign-off sdc, clocks |
+| die area | at most 25,000 um2, 3:2, long edge north | 24,914 um2, 192.24 x 129.60 um | 30,407 um2, 212.49 x 143.10 um | sign-off goals, `flow/check_floorplan.py` |
+| core | the tallest 3:2 core on the grid whose die fits | 187.92 x 125.28 um, 23,543 um2; the next one up needs 25,124 um2 of die | 208.17 x 138.78 um, 28,890 um2 | `flow/check_floorplan.py` |
+| starting utilization | about two thirds, held within a point of 66.7% | 66.85% with taps, spares and planned hold buffers | 54.44% | `checks/utilization.py` |
+| standard-cell density at the start | none | 53% of the 14,519 um2 outside the macros and halos | 38% | floorplan script |
+| power on the workload, TT | at most 56 mW | 40.7 mW, 23.2 mW of it in the SRAMs (estimate, decaps not counted) | 41.1 mW, 23.2 mW | sign-off power |
+| clk, setup at SS with 5% OCV and 30 ps uncertainty | 1.1 GHz, slack >= 0 | +47.6 ps | +48.2 ps | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +21.0 ps SS, +9.2 ps FF | +23.8 ps SS, +8.7 ps FF | sign-off slack |
+| hclk, shift mode | 275 MHz; 100 MHz | met in every mode and corner, shift setup +835 ps | met, +846 ps | sign-off slack |
+| crossings and asynchronous inputs | one clk period, 909 ps | met | met | sign-off sdc, exceptions, slack |
+| `hresetn` alone during a command's transfer | no command started with fields other than those written | none in 7,296 trials at SS and FF, nor with clk slowed to 1.212 and 1.818 ns, where hclk edges fall between accept and take (8,928 and 11,592 trials) | none in 7,320 trials | `make check-race` |
+| command field rules | each part of the fix needed | the RTL passes, each of 3 mutants caught | the same | `make check-fields` |
+| north-edge ports | 400 ps in and out | met, port skew 18.0 ps (at most 45.5) | met, 26.2 ps | sign-off sdc, clocks |
 | AHB ports | 2.2 ns | met | met | sign-off sdc |
 | full refit of 512 instances | 1,100 cycles | 1,056 | 1,056 | bench `test=workload` |
 | rebuild of a 64-instance subtree | 4,000 cycles | 2,007 (1,468 lopsided scene); build512 20,120 | the same | bench `test=workload`, `test=lopsided` |
-| sweep latency, leaf-order read to bin write | 12 cycles | 12 over 87,956 instances | 12 over 86,452 | `checks/sweep_latency.py` |
-| SLVT share | at most 32% of cells | 7.9% of 50,776 | the same | `checks/slvt_share.py` |
-| utilization | given, not a target | release 2.1's: 54.44% with planned hold buffers at the floorplan | 54.44% | `checks/utilization.py` |
-| static IR drop per rail | 2%, macros at 2.2 and 1.1 mW | 0.50% VDD, 0.60% VSS (estimate) | the same | sign-off ir |
+| sweep latency, leaf-order read to bin write | 12 cycles | 12 over 87,956 instances | the same | `checks/sweep_latency.py` |
+| SLVT share | at most 32% of cells | 8.6% of 49,353 | 7.9% of 50,776 | `checks/slvt_share.py` |
+| static IR drop per rail | 2%, macros at 2.2 and 1.1 mW | 0.56% VDD, 0.71% VSS from 12 and 6 bumps (estimate) | 0.50%, 0.60% from 12 and 12 | sign-off ir |
 | slice registers at their slots | within 2 um after detailed placement | 528 registers, 0.000 um worst | the same | `checks/slice_slots.py` |
-| frozen against the start | 2.2: release 2.1's base layers, ports, pins, pin order, outline | 0 changes to each; 0 cells removed, resized or moved; 2 added (the spare revision ties, which had no pin connected in 2.1); 28 nets rerouted | 0 changes to ports, pins, pin order and outline against 2.0 | sign-off frozen |
-| scan | 8 balanced chains | 1,234 to 1,235 flops, 9,878 in all, all shift on the final netlist; no state in spare flops | the same | `checks/scan_shift.py` |
+| frozen against the start | 3.0: release 2.2's ports and pin order | 0 changes to each | 0 changes to base layers, ports, pins, pin order and outline against 2.1 | sign-off frozen |
+| scan | 8 balanced chains | 1,234 to 1,235 flops, 9,878 in all, all shift on the final netlist | the same | `checks/scan_shift.py` |
 | routing | signals M1 to M7, supplies to M9 | 0 open, 0 router violations, 0 DRC markers | the same | sign-off routing, drc |
-| equivalence with the RTL | proved | final netlist equal to the synthesized release RTL (9,931 registers); final netlist equal to the RTL in 23 s | final netlist equal; placed netlist equal in 15 s | sign-off equiv, `make equiv` |
+| equivalence with the RTL | proved | final netlist equal to the synthesized RTL (9,931 registers); final netlist, scan included, equal to the RTL in 25 s | the same, in 23 s | sign-off equiv, `make equiv` |
 | bench, coverage, mutants | every run, 90%, 85% and 70% | 16 of 16 on RTL, 24 of 24 at gate level, 98.3% lines, 97.7% branches, 29 of 30 and 20 of 20 | the same | sign-off function checks |
-| SRAM clock gates | every access clocked | 13 gates, every access clocked, none clocked idle | the same | `checks/clock_gates.py` |
+| clock gates | every access clocked, no edge while idle | 13 SRAM gates, every access clocked, none idle; refit and rebuild gates, every phase cycle clocked, none idle | 13 SRAM gates | `checks/clock_gates.py` |
 | control outputs after reset | none unknown | known on RTL, synthesized and final netlists; `scan_out` not judged on the final one | the same | `checks/reset_x.py` |
 | idle fix, both halves | each needed | the RTL passes, either half removed fails with a late toggle | the same | `checks/idle_late_sync.py` |
-| timing models against the routed block | 5 ps optimistic, 10 ps pessimistic (the project's tolerance) | every port group within, resets bounded apart | the same | `make readback` |
-| spare cells | none | 9 used, 835 free; every register within 19.1 um of a free spare flop, hclk ones within 15.6 um | 844 free | `checks/spares.py` |
-| decap fill | none | 52,099 cells, 94.5% of the free row space | the same | `checks/decap_fill.py` |
-| hold cells | none | 1,968, 143.7 um2, release 2.1's | 1,968 | `make report-hold` |
-| clock tree | none | skew 38.2 ps, mean register insertion 278 ps at SS | the same | sign-off clocks |
+| timing models against the routed block | 5 ps optimistic, 10 ps pessimistic (the project's tolerance) | every port group within but one: hold at `hwdata[9]` at SS reads 12.7 ps pessimistic | every port group within | `make readback` |
+| spare cells | none | 857 free; every register within 16.1 um of a spare flop, hclk ones within 20.0 um | 9 used, 835 free; 19.1 and 15.6 um | `checks/spares.py` |
+| decap fill | none | 34,944 decaps, 90.7% of the free row space | 52,099, 94.5% | `checks/decap_fill.py` |
+| settling time before the next stage, SS | none | synchronizer first stages 778 to 811 ps (clk) and 3,511 to 3,551 ps (hclk), `command_valid` 460 ps | 812 to 825 ps, 3,538 to 3,554 ps, 481 ps | `make report-settle` |
+| hold cells | none; release 2.0 placed 1,718 | 723, 52.1 um2 | 1,968, 143.7 um2 | `make report-hold` |
+| clock tree | none | skew 50.8 ps, mean register insertion 306 ps at SS, 178 ps at FF | 38.2 ps, 278 ps at SS | sign-off clocks |
 
 ## Status
 
-Release 2.2 is signed off: the whole run of the sign-off command with
-`--release` gave `SIGNOFF PASS` with nothing open, `frozen` among the passed
-checks, `equiv` proving the ECO netlist against the synthesized release RTL,
-`gatesim` running the bench on it and `power_mw` at 41.1 against 56. The
-project checks pass on the ECO layout, the race check and the field rules
-included, `tb/pending` is empty, and the read-back of the hand-off views
-agrees with the routed block. `make handoff` gathers what chip integration
-receives under `build/release22/handoff/`, the change list and spare map
-among the views, and *Daleth-BVH integration notes* tell what changes for the
-chip.
-`make signoff` on a fresh clone of commit 4a2d8ef with an empty build folder
-and an empty HOME rebuilt releases 1.1, 1.2, 2.0 and 2.1 (their DEF and GDS
-matched the signed-off checksums) and release 2.2, whose DEF (SHA-256
-d38cfa2e…) and GDS (c14ce921…) were identical byte for byte to those of
-`release22_signoff`, and passed with the same figures in 3,117 s (52 minutes,
-beside two other runs), the project checks included. Away from the lock, the
-sign-off command's lock check had nothing to compare and stood N/A there; it
-passes in the working checkout. `bash .ci/run` on another fresh clone of the
-same commit passed its 12 steps in 1,567 s beside those runs, and on a fresh
-clone of commit ad5a31c, alone on the machine, in 1,292 s (22 minutes, of which
-the release 2.1 layout takes 6 and the early sign-off run 4). CI builds
-release 2.1 beyond placement because it is the start of release 2.2's ECO and
-of its frozen check, and release 2.2 because it is the release; it leaves
-releases 1.1, 1.2 and 2.0 to `make signoff`.
+Release 3.0 is signed off: the whole run of the sign-off command with
+`--release` gave `SIGNOFF PASS` with nothing open, `frozen` passing against
+release 2.2's ports and pin order, `die_area_um2` at 24,914 against 25,000,
+`power_mw` at 40.7 against 56, and `equiv`, `gatesim`, `mutants` and
+`coverage` among the passed checks. `runs/signoff.csv` was recorded from the
+release layout itself (run `release30_record`). The project checks pass on it,
+the race check with clk slowed included (run `release30_race`), and
+`tb/pending` is empty. `make handoff` gathers what chip integration receives
+under `build/release30/handoff/`, the pin table among the views, and
+*Daleth-BVH integration notes* tell what changes for the chip. The read-back
+of the hand-off agrees with the routed block at every port group but one (see
+below).
+`make signoff` on a fresh clone with an empty build folder and HOME has not
+yet been run on release 3.0.
 The design is one flat level, so flat timing across a hierarchy does not
 apply. `EVALUATOR_COUNT` is 3.
 
-Releases 2.1, 2.0 and 1.2 stay signed off as the runs `release21_signoff`,
-`release20_signoff` and `release12_signoff` recorded them. Their layouts
-rebuild byte for byte (`make release21`, `make release20`, `make release12`).
-The configurations `signoff/daleth_bvh_1g1.toml` and `signoff/daleth_bvh.toml`
-read releases 2.0 and 1.2 in their frozen trees. Release 2.1's configuration
-became release 2.2's, with the same name and limits, so its sign-off is kept
-by its run record and `runs/signoff.csv`'s history. The bench of release 2.2
-is the root's `tb/` with the patch, which adds runs and checks and weakens
-none, and `tb/pending` is the one pending list of all releases.
+Releases 2.2, 2.1, 2.0 and 1.2 stay signed off as their runs recorded them,
+and their layouts rebuild byte for byte from their frozen trees. The
+configurations `signoff/daleth_bvh_1g1_lp.toml`, `daleth_bvh_1g1.toml` and
+`daleth_bvh.toml` read releases 2.2, 2.0 and 1.2 there. Release 2.1's
+sign-off is kept by its run record and the history of `runs/signoff.csv`.
 
 These are open or rest on estimates:
 
-- G3 is closed by run `release22_race` and `make check-race`. The
-  asynchronous hold-off still decides `command_valid`, and a fall in a window of about
-  22 ps (SS) or 15 ps (FF) leaves that one register unknown in simulation. In silicon it resolves to start or drop the command with the
-  written fields. Its resolution time against the engine's next stage was not
-  computed, and `hresetn` alone is rare, so no failure rate is given.
-- The race check runs hclk at exactly four clk periods with a fixed phase in
-  each simulation, takes one set of delays a corner without OCV, and keeps the
-  synchronizers' first stages from going unknown. It covers `hresetn` alone
-  and the command crossing only (`runs/release22_race.rst`).
+- The read-back fails one item of the project's own tolerance: at SS the
+  timing model reads hold at `hwdata[9]` with 30.5 ps of slack where flat
+  timing of the routed block reads 43.2 ps, 12.7 ps pessimistic against the
+  10 ps allowed. The model only costs the top slack there. Every other port
+  group is within 5 ps optimistic and 10 ps pessimistic.
+- `command_valid` still goes unknown in simulation for a fall of `hresetn` in
+  a window of about 22 ps (SS), and in silicon resolves to start or drop the
+  command with the written fields. It has 460 ps at SS to settle before its
+  next stage (`make report-settle`), but the kit gives no resolution time
+  constant, so no failure rate is given, for it or for the synchronizers.
+- The race check runs hclk at a fixed ratio to clk in each simulation, accepts
+  only clk periods that divide its trial (1.212 and 1.818 ns were run, 1.800
+  refused), takes one set of delays a corner without OCV and keeps the
+  synchronizers' first stages from going unknown (`runs/release30_race.rst`).
+  The third condition of the crossing's clock bounds can't be broken at the
+  periods simulated, so no trial exercises it.
 - The field rules of `make check-fields` are white-box and bound into a copy
-  of the bench, since the sign-off bench may not look inside the design. The
-  mutant that clears the fields on `hrst_n` again is caught by the rules, not
-  by the bench's checks at the ports, because zero-delay simulation can't show
-  the race.
-- The power was not estimated at placement. The sign-off command's power
-  check extracts parasitics from routed wires and stopped on the placed layout
-  with "extraction found no routed net", so the plan was judged on the routed
-  trial instead, which the flow reaches in about four minutes.
+  of the bench, since the sign-off bench may not look inside the design.
+- The sign-off mutant draw still leaves the refit clock gate's enable stuck at
+  1 alive, because the bench is locked and the mutants run without
+  assertions. `make check-gates` catches it (the refit gate then clocks all
+  35,565 idle cycles of the workload), and a rebuild gate held open, which
+  the draw holds no mutant of.
+- The bump grid is the same 50 um grid from the block's origin as before, an
+  assumption about the chip's package that the integration notes state. With
+  6 VSS bumps the VSS drop rose from 0.60% to 0.71%.
+- The clock skew at the registers rose from 38.2 to 50.8 ps at SS in the
+  smaller outline. Hold at FF is +9.2 ps, on a scan input of the partitioner.
+- Trials A to C of the floorplan ran on release 2.1's netlist, and their
+  placed figures come from single global placements.
 - The macro gates' saving rests on the views' 1.345 pJ per clock edge, charged
-  whether or not the macro is enabled. A compiled SRAM that gates its own clock
-  inside would draw less without the gates and save less with them.
-- The gate and its buffer add about 25 ps to each SRAM clock path, and the
-  clock-tree stage could not take it back for the instance store banks or the
-  bins, so the hold repair placed 1,968 cells against release 2.0's 1,718
-  (finding H2).
-- The idle-fix simulation makes the completion toggle, not the idle
-  synchronizer, resolve one hclk edge late. With the idle synchronizer late
-  the RTL and both halves removed pass alike, because a late idle level only
-  delays busy, so that order can't tell the halves apart.
-- Line coverage is 98.3% because the reset guards' restart branches are
-  reached only from a random start, which the sign-off runs don't use.
-- One mutant of the sign-off draw survives: the refit clock gate's enable
-  stuck at 1, which changes only power. The top's assertions catch it in every
-  RTL bench run, but the sign-off mutants run without assertions. The draw
-  holds no mutant of an SRAM gate, since the sign-off command sets aside those
-  that change only a RAM's idle pins. `make check-gates` fails on a gate left
-  open and on one that closes wrongly.
-- The SRAM macros have typical-only timing and power views, so every figure
-  that depends on them carries a 10% derate and is an estimate. The worst hold
-  path at FF is an SRAM input at +8.7 ps.
+  whether or not the macro is enabled. The SRAM macros have typical-only timing
+  and power views, so every figure that depends on them carries a 10% derate
+  and is an estimate.
 - The kit has no LVS deck or antenna rules. The sign-off command traces the
   GDS's metal to every pin and checks no devices, and the DRC deck covers a
   sample of the die's windows.
@@ -346,6 +358,11 @@ These are open or rest on estimates:
 - The read-back of the hand-off times the models in OpenSTA, reads the GDS
   only by checksum, and leaves the shift mode, which the models do not hold,
   to flat timing.
+- The idle-fix simulation makes the completion toggle, not the idle
+  synchronizer, resolve one hclk edge late, so that order can't tell the
+  halves apart.
+- Line coverage is 98.3% because the reset guards' restart branches are
+  reached only from a random start, which the sign-off runs don't use.
 - The sweep latency is checked by a probe bound into a copy of the RTL in
   `make checks`, not by the sign-off bench, which may not look inside the
   design.
@@ -353,6 +370,9 @@ These are open or rest on estimates:
   rebuild of more than 64 instances holds `update_ready` low for longer; the
   specification gives the worst case by root count, and STATUS[5] tells
   software which operations did.
+- Release 2.2's source design file, written by its tree, lists full paths, so
+  a checkout at another path synthesizes release 2.2's reference netlist again;
+  its layout and checksums don't change.
 
 ## Building and testing
 
@@ -364,48 +384,44 @@ flow in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: the release sources, the sign-off command's lock, design, bench, coverage and mutant checks, the model's tests, release 2.1 through placement with its checks, the early sign-off run and the floorplan check, the release 2.1 layout with its checksums, the project checks on their bad inputs, then the release 2.2 layout, its equivalence with the RTL and the sign-off frozen and equiv checks; releases 1.1, 1.2 and 2.0 are left to `make signoff`, because no landing at the root can change their frozen trees and CI must stay near 20 minutes |
-| `make sources` | release 2.2's RTL, bench and model: the root's with `eco/release22.patch` applied, under `build/release22/sources/` |
-| `make place` | release 2.1 through placement: synthesis, floorplan with the spare grid, scan, placement |
-| `make release21` | the release 2.1 layout: clock trees, routing with the decap fill, the post-route ECO and final views, spare map, GDS and pictures, checked against the signed-off DEF and GDS checksums |
-| `make final` | the release 2.2 layout: release 2.1, the reference synthesis of release 2.2's RTL, the metal-only ECO of `eco/release22_changes.txt` on release 2.1's database, final views, spare map, GDS and pictures |
-| `make base` | release 1.1 from the frozen tree under `releases/1.2/`, checked against the signed-off DEF checksum |
-| `make release12` | release 1.1, then release 1.2's sources, reference netlist and metal-only ECO from the same tree, checked against the signed-off DEF and GDS checksums |
-| `make release20` | release 2.0 from the frozen tree under `releases/2.0/`, checked against the signed-off DEF and GDS checksums |
-| `make bench` | every bench run of release 2.2 in Verilator |
-| `make checks` | the project's own checks: scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, floorplan and scan targets, spare cells, decap fill, the reset race at gate level and the command field rules |
+| `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, coverage and mutant checks, the model's tests, every check on its bad input but the race check, release 3.0 through placement with the placement checks, the early sign-off run and the floorplan check, and the placed netlist's equivalence with the RTL; it builds no other layout, since no landing at the root can change the frozen trees of releases 1.1 to 2.2 and CI must stay near 20 minutes |
+| `make place` | release 3.0 through placement: synthesis, floorplan with the pins and the spare grid, scan, placement and the slice registers |
+| `make final` | the release 3.0 layout: clock trees, routing with the decap fill, the post-route ECO and final views, timing models, spare map, GDS and pictures |
+| `make base`, `make release12` | releases 1.1 and 1.2 from the frozen tree under `releases/1.2/`, checked against their signed-off checksums |
+| `make release20` | release 2.0 from the frozen tree under `releases/2.0/`, checked against its signed-off DEF and GDS checksums |
+| `make release21`, `make release22` | releases 2.1 and 2.2 from the frozen tree under `releases/2.2/`, checked against their signed-off DEF and GDS checksums |
+| `make bench` | every bench run of release 3.0 in Verilator |
+| `make checks` | the project's own checks: scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level and the command field rules |
+| `make check-selftest`, `make check-selftest-cases` | every check on its bad input, the race check on release 2.1's layout included; and all but that one, as CI runs them |
 | `make check-race`, `make check-fields` | the reset race of the command crossing on the final netlist with each corner's routed delays, and the command field rules bound into the bench with the fix's parts undone |
-| `make report-eco` | the slack of every path through the change list's nets, in both modes at SS and FF |
-| `make report-units`, `make grid-estimate`, `make report-hold` | worst slack by unit at placement, the placed drop estimate beside release 1.1's, and the hold cells of each stage beside release 1.1's, all of release 2.1 |
+| `make report-settle` | the time each synchronizer's first stage and `command_valid` leave their next stage to settle, at SS and FF |
+| `make report-units`, `make grid-estimate`, `make report-hold` | worst slack by unit at placement, the placed drop estimate beside release 1.1's, and the hold cells of each stage beside release 1.1's |
 | `make report-power`, `make report-duty` | a sign-off run's power by group, unit and macro (`POWER_RUN=` names the run's folder), and each SRAM clock pin's edges and accesses over the workload on the RTL |
-| `make handoff` | the final layout if needed, and the views for chip integration gathered under `build/release22/handoff/` with a manifest, the change list and spare map among them |
+| `make handoff` | the final layout if needed, and the views for chip integration gathered under `build/release30/handoff/` with a manifest, the spare map and the pin table among them |
 | `make readback` | the hand-off read back as integration will: the abstract, the ports of every view, and the models' port timing against the routed block's |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off run and the project checks |
+| `make equiv` | equivalence of the final netlist, scan included, with the RTL (`EQUIV_STAGE=3_place`: the placed netlist) |
+| `make signoff` | everything above from a clean checkout, the older releases included, then the whole sign-off run, the project checks and the self-test |
 | `make cases` | the test cases, written by the reference model into `tests/cases/release12` |
-| `make equiv` | equivalence of the release 2.2 final netlist, scan included, with the release RTL (`RELEASE=2.1`: the placed release 2.1 netlist) |
 
-Any target takes `RELEASE=2.1` to build or check release 2.1 itself.
-
-Each stage keeps its database under `build/release22/` and
-`build/release21/` (the older releases where the table above gives) and is redone only
-when the content of its inputs changes. `build/` may be a link to a cache
-folder.
+Each stage keeps its database under `build/release30/` (the older releases
+where the table above gives) and is redone only when the content of its
+inputs changes. `build/` may be a link to a cache folder.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 2.1, one module a file; `sim/` holds the macro models |
-| `eco/` | release 2.2's patch of the RTL, bench and model, and its change list |
+| `rtl/` | the RTL of release 3.0, which is release 2.2's, one module a file; `sim/` holds the macro models |
 | `releases/1.2/` | the frozen tree of releases 1.1 and 1.2, with the release 1.2 patch and change list in `eco/` |
 | `releases/2.0/` | the frozen tree of release 2.0 |
-| `tb/` | the self-checking top-level bench of release 2.1; release 2.2's is patched |
+| `releases/2.2/` | the frozen tree of releases 2.1 and 2.2, with the release 2.2 patch and change list in `eco/` |
+| `tb/` | the self-checking top-level bench and the reference it checks against, equal to the locked copies |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | test inputs written by the project, those of release 1.2 in `release12/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, pins, grid, scan, placement, slice placement, clock tree, routing, ECO and hand-off scripts |
 | `checks/` | the project's own checks |
-| `signoff/` | the sign-off configurations of releases 2.2 (`daleth_bvh_1g1_lp.toml`), 2.0 (`daleth_bvh_1g1.toml`) and 1.2 (`daleth_bvh.toml`) and their locked limits; the pending list is `tb/pending` |
+| `signoff/` | the sign-off configurations of releases 3.0 (`daleth_bvh_compact.toml`), 2.2 (`daleth_bvh_1g1_lp.toml`), 2.0 (`daleth_bvh_1g1.toml`) and 1.2 (`daleth_bvh.toml`) and their locked limits; the pending list is `tb/pending` |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes and the review table |
 | `tools/` | everything that names the team's tools |
