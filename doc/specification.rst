@@ -1524,8 +1524,8 @@ some 35 ps at FF. Hold repair then placed 723 cells in all, against release
 16 um pad lies on the die, which leaves 12 for VDD and 6 for VSS. The
 placed-layout estimate with one flat activity (``make grid-estimate``) read
 0.230 % for VDD and 0.497 % for VSS against release 2.1's 0.267 % and 0.311 %.
-Sign-off measures the drop on the routed layout, section Release 3.0 of the
-README.
+The sign-off run ``release30_signoff`` measured 0.56 % on VDD and 0.71 % on
+VSS on the routed layout, against release 2.2's 0.50 % and 0.60 %.
 
 *Trials.* Each arrangement was judged at placement, with scan flops, clock
 gates, OCV and uncertainty in and ideal clocks, and the better ones through
