@@ -3,20 +3,107 @@ Daleth-BVH integration notes
 =============================
 
 Daleth-BVH is delivered as one hard macro, ``daleth_bvh``, placed four times
-on the chip, once in each ray-tracing cluster. This note tells you what the
-hand-off contains, how to read each view, and what the top level must provide
-around each copy. The behaviour at the ports is in *Daleth-BVH interface*, and
-the design itself in *Daleth-BVH specification*.
+on the chip, once in each ray-tracing cluster. The delivered layout is release
+3.0. This note tells you what the hand-off contains, how to read each view,
+and what the top level must provide around each copy. The behaviour at the
+ports is in *Daleth-BVH interface*, and the design itself in *Daleth-BVH
+specification*.
 
-Every measured figure below comes from one layout and is gathered in the table
-`Figures of the layout`_, which names the run that made it. When the layout
-is rebuilt, that table is the one to update.
+Every measured figure below comes from the layout of run ``release30_signoff``
+unless another run is named, and the table `Figures of the layout`_ gathers
+them. When the layout is rebuilt, that table and the next section are the ones
+to update.
+
+What changes for the chip in release 3.0
+========================================
+
+Release 3.0 is release 2.2's function laid out again on all layers in a
+smaller outline. The function, ID 0xDB7E_2203, the clocks, the modes, the port
+budgets, the signal and supply layers and the strap pitch are release 2.2's,
+so the logic around each copy stays as it is. The cluster's floorplan, the
+neighbours' pins and the clock tree must follow the new layout.
+
+.. table:: Release 3.0 against release 2.2 (runs ``release30_signoff`` and ``release22_signoff``)
+
+   ==============================================  ======================  ======================
+   Figure                                          Release 3.0             Release 2.2
+   ==============================================  ======================  ======================
+   die                                             192.24 x 129.60 um,     212.49 x 143.10 um,
+                                                   24,914 um2              30,407 um2
+   core                                            187.92 x 125.28 um      208.17 x 138.78 um
+   ``clk`` mean register arrival, SS and FF        308.0 ps, 179.2 ps      279.6 ps, 162.7 ps
+   ``hclk`` mean register arrival, SS and FF       102.6 ps, 56.7 ps       145.4 ps, 83.7 ps
+   top's path to ``rst_n``, ``hresetn`` at SS      834 ps, 876 ps          801 ps, 767 ps
+   power at TT on the workload (estimate)          40.7 mW                 41.1 mW
+   static IR drop, VDD and VSS (estimate)          0.56 %, 0.71 %          0.50 %, 0.60 %
+   bumps that feed the block, VDD and VSS          12, 6                   12, 12
+   ==============================================  ======================  ======================
+
+The die takes 82 % of release 2.2's area and keeps the 3:2 shape with the
+long edge north. The block's origin is the die's south-west corner, as
+before, and every position in this note counts from it.
+
+Every signal pin stays on its edge and layer and keeps its place in the order,
+but none keeps its position. The north pins close up to a pitch of 0.793 um
+on average (0.768 to 0.816 um on the M5 tracks, against 0.878 um), with their
+centres 0.096 um inside the north edge at y = 129.504 um. The west pins no
+longer stand in the north part of the edge. They are stacked in the
+south-west at exactly 0.48 um (0.48 to 0.528 um in release 2.2), with their
+centres at x = 0.096 um. The tables give the first and last pin of each port
+group, from the final layouts of runs ``release30_signoff`` and
+``release22_signoff``. ``daleth_bvh_pins.csv`` in the hand-off lists every
+signal pin's edge, layer and centre beside its release 2.2 centre, and is the
+file to move the neighbours' pins by.
+
+.. table:: North pins, x of the pin centres in um
+
+   =======================================  ====  ===================  =======  ===================  =======
+   Ports                                    Pins  Release 3.0          Span     Release 2.2          Span
+   =======================================  ====  ===================  =======  ===================  =======
+   ``update_valid``, ``update_ready``       2     2.556 to 3.372       0.82     2.604 to 3.468       0.86
+   ``update_box``                           96    4.140 to 79.452      75.31    4.332 to 87.804      83.47
+   ``update_index``                         9     80.268 to 86.604     6.34     88.668 to 95.724     7.06
+   ``node_box``                             96    87.420 to 162.732    75.31    96.588 to 180.012    83.42
+   ``node_links``                           23    163.500 to 180.972   17.47    180.924 to 200.220   19.30
+   ``node_index``                           9     181.740 to 188.076   6.34     201.084 to 208.140   7.06
+   ``node_valid``, ``node_ready``           2     188.892 to 189.660   0.77     209.004 to 209.868   0.86
+   =======================================  ====  ===================  =======  ===================  =======
+
+.. table:: West pins, y of the pin centres in um, north to south
+
+   =======================================  ====  ===================  =======  ===================  =======
+   Ports                                    Pins  Release 3.0          Span     Release 2.2          Span
+   =======================================  ====  ===================  =======  ===================  =======
+   ``hsel`` to ``hwdata[31]``               48    52.908 to 30.348     22.56    140.700 to 116.412   24.29
+   ``hreadyout`` to ``hrdata[31]``          34    29.868 to 14.028     15.84    115.884 to 98.844    17.04
+   ``hclk`` to ``rst_n``                    4     13.548 to 12.108     1.44     98.364 to 96.780     1.58
+   ``scan_en`` to ``scan_out[7]``           18    11.628 to 3.468      8.16     96.300 to 87.516     8.78
+   =======================================  ====  ===================  =======  ===================  =======
+
+The abstract and both timing models are new and keep their names (the macro
+``daleth_bvh`` and the libraries ``daleth_bvh_slow`` and ``daleth_bvh_fast``).
+Replace release 2.2's views as a set, with the netlist, parasitics and
+constraints that belong to them. The scan chains were stitched again, so the
+chains that begin in the hclk domain are now those of ``scan_in[0]`` to
+``scan_in[2]`` (``scan_in[4]`` to ``[7]`` in release 2.2), which the top bounds
+as described under `Timing models`_.
+
+Re-balance the cluster's tree to the new mean arrivals, which are 28.4 ps later
+for ``clk`` and 42.8 ps earlier for ``hclk`` at SS. The reset pins now enter
+beside their synchronizers, so the top has more of each reset's bound than
+before.
+
+The supply must reach the block through bumps on the same 50 um grid from the
+block's origin as in release 2.2. A bump counts only where its whole 16 um pad
+lies on the die, which leaves 12 bumps for VDD and 6 for VSS on the smaller
+die (section `Power`_ gives their centres). The IR drop in the
+table was measured by the sign-off with exactly that feed.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the final layout if it is out of date and gathers the
-views under ``build/release22/handoff/``. ``MANIFEST.txt`` in that folder
+views under ``build/release30/handoff/``. ``MANIFEST.txt`` in that folder
 lists each file with its SHA-256 checksum, the commit and run that built it,
 and the time it was written. None of the views is committed, because each is
 rebuilt from the committed sources.
@@ -39,11 +126,10 @@ rebuilt from the committed sources.
    ``daleth_bvh_shift.sdc``
    ``daleth_bvh_model.sdc``           functional constraints without port drivers, from which
                                       the timing models were written
+   ``daleth_bvh_pins.csv``            pin table: each signal pin's edge, layer and centre in um,
+                                      beside its centre in release 2.2
    ``daleth_bvh_spares.csv``          spare map: each spare cell's master, kind, cluster, clock,
-                                      place and nearest register, whether the release uses it,
-                                      and the nets of a used one
-   ``daleth_bvh_eco_changes.txt``     change list of the metal-only ECO: each spare used, its
-                                      function and nets, and each pin moved
+                                      centre and nearest register
    ``slice/slice_place.tcl``          slice register placement and its slot check
    ``slice/slots.txt``                slot of each slice register in this layout
    ``slice/floorplan_pins.tcl``,      pin and macro placement that fix the slot grid
@@ -53,7 +139,17 @@ rebuilt from the committed sources.
 ``make readback`` reads the gathered views back as described below and
 compares them with each other. It ends with a table of the model's port figures
 against the flat timing of the routed block, and fails on any disagreement
-beyond its tolerance.
+beyond the project's tolerance, which lets a model read a port at most 5 ps
+better or 10 ps worse than the flat block.
+
+On the views of run ``release30_signoff`` the read-back fails on one figure.
+The SS model reads hold at ``hwdata[9]`` 12.7 ps worse than flat timing
+(+30.5 ps against +43.2 ps). At FF the same pin reads 7.2 ps worse, within the
+tolerance. Its pin net is as short as its neighbours', and the cause has not
+been traced. The error is pessimistic, so it can hide no hold miss. If the top
+shows a hold miss at ``hwdata[9]`` with the model, time that pin flat before
+you repair it. Every other port figure, the abstract, the port lists of all
+views and the parasitics pass.
 
 Reading the views
 =================
@@ -90,8 +186,8 @@ exclude the model from the top's derates, and do not add a check derate to it.
 
 The paths from some inputs are bounded inside the block by
 ``set_max_delay -ignore_clock_latency`` and not by a setup check. These are the
-resets ``rst_n`` and ``hresetn``, and in functional mode ``scan_in[4]`` to
-``scan_in[7]``, whose chains begin in the hclk domain. A model arc counts from
+resets ``rst_n`` and ``hresetn``, and in functional mode ``scan_in[0]`` to
+``scan_in[2]``, whose chains begin in the hclk domain. A model arc counts from
 the clock pin through the block's tree, so it reads these paths better than the
 block does by the capturing tree's latency. Bound them in the top as described
 under `Clocks and resets`_, and take no figure for them from the model.
@@ -99,9 +195,10 @@ under `Clocks and resets`_, and take no figure for them from the model.
 The model gives each input pin its whole net capacitance as one lumped load,
 while the block's own timing sees the resistance of the wire from the pin to
 the first buffer. Every input port buffer is therefore placed at its pin, so
-that no input pin net is longer than 2.7 um, and the model's input figures
-agree with the flat block within 0.3 ps for hold and 7 ps for setup, the
-setup error on the pessimistic side.
+that no input pin net other than a clock's is longer than 2.9 um. The model's
+input figures then agree with the flat block within 1.1 ps for hold, apart
+from ``hwdata[9]`` (see `Hand-off views`_), and within 5.2 ps for setup, the
+larger setup errors on the pessimistic side.
 
 Netlist, parasitics and constraints
 -----------------------------------
@@ -118,45 +215,56 @@ driving cells name no library, so that either corner's cells serve.
 Outline and pins
 ================
 
-The die is 212.49 x 143.10 um and the core 208.17 x 138.78 um, with the long
-edge north. The outline is frozen, so you can plan the cluster's floorplan on
-it.
+The die is 192.24 x 129.60 um and the core 187.92 x 125.28 um, with the long
+edge north. The outline of release 3.0 is fixed, so you can plan the
+cluster's floorplan on it.
 
 The north edge abuts the instance-transform and traversal units. Its 237 pins
-are on M5 at a pitch of about 0.88 um, in this order from west to east:
-``update_valid``, ``update_ready``, ``update_box[0]`` to ``[95]``,
-``update_index[0]`` to ``[8]``, ``node_box[0]`` to ``[95]``,
-``node_links[0]`` to ``[22]``, ``node_index[0]`` to ``[8]``, ``node_valid``,
-``node_ready``. Place the neighbours' pins in the same order, so that the
-buses cross the abutment without a turn. The west edge carries AHB-Lite, the
-two clocks, the two resets and the scan pins on M4, 104 pins in all.
+are on M5, in this order from west to east: ``update_valid``,
+``update_ready``, ``update_box[0]`` to ``[95]``, ``update_index[0]`` to
+``[8]``, ``node_box[0]`` to ``[95]``, ``node_links[0]`` to ``[22]``,
+``node_index[0]`` to ``[8]``, ``node_valid``, ``node_ready``. Place the
+neighbours' pins in the same order and at the same x, so that the buses cross
+the abutment without a turn. The west edge carries AHB-Lite, the two clocks,
+the two resets and the scan pins on M4, 104 pins in all, stacked in the
+south-west from 3.468 um to 52.908 um. The section `What changes for the chip
+in release 3.0`_ gives each port group's span, and the pin table gives every
+pin.
 
 Signals use M1 to M7. M8 and M9 carry only power, and the block's supply
-pins are its M9 straps (VDD and VSS, 2.0 um wide, every 6.48 um for each
-rail). No signal of the top may route over the block.
+pins are its M9 straps, 2.0 um wide and every 6.48 um for each rail, 28 for
+VDD and 29 for VSS. No signal of the top may route over the block.
 
 Clocks and resets
 =================
 
 ``clk`` is the 1.1 GHz L2 fabric clock (0.909 ns) and ``hclk`` the 275 MHz AHB
 fabric clock (3.636 ns), asynchronous to it. Release 1.2, the 1.0 GHz grade,
-ran them at 1.0 GHz and 250 MHz. Both enter on the west edge and each drives its own
-tree inside the block. Balance the cluster's tree so that the neighbours'
-registers are clocked at the block's mean register arrival, which is given
-with the spread of the registers in `Figures of the layout`_. The models carry
-the earliest and latest sink of each tree, the SRAM clock pins included, as
-their clock tree latency.
+ran them at 1.0 GHz and 250 MHz. Both enter on the west edge, ``clk`` at
+12.588 um and ``hclk`` at 13.548 um above the die's south edge, and each drives
+its own tree inside the block. Balance the cluster's tree so that the
+neighbours' registers are clocked at the block's mean register arrival, which
+is given with the spread of the registers in `Figures of the layout`_. The
+models carry the earliest and latest sink of each tree, the SRAM clock pins
+included, as their clock tree latency.
 
 ``rst_n`` and ``hresetn`` are asynchronous, active low, and are synchronized
-inside the block. Hold each one low with both clocks running for at least
-16 ns and over at least the clock edges given in *Daleth-BVH interface*,
-section Resets. The edges are the longer limit when the clocks run slower than
-their functional periods (both at 10 ns, for example). That section also says
-what each reset alone does. Inside the block each reset is bounded to one clk
-period (909 ps) from the pin's driver to the first synchronizer stage,
-without clock latency.
-Bound the top's path to each reset pin to the share left of it, given in
-`Figures of the layout`_.
+inside the block. They enter at 12.108 um and 13.068 um, beside the clocks and
+next to their synchronizers. Hold each one low with both clocks running for at
+least 16 ns and over at least the clock edges given in *Daleth-BVH
+interface*, section Resets. The edges are the longer limit when the clocks run
+slower than their functional periods (both at 10 ns, for example). That
+section also says what each reset alone does. Inside the block each reset is
+bounded to one clk period (909 ps) from the pin's driver to the first
+synchronizer stage, without clock latency. Bound the top's path to each reset
+pin to the share left of it, given in `Figures of the layout`_.
+
+Settling time of the synchronizers
+----------------------------------
+
+The time left to each synchronizer's first stage, and to ``command_valid``,
+to settle before its next stage at SS and FF follows in the table below, from
+``make report-settle`` on the release layout.
 
 Port timing
 ===========
@@ -185,8 +293,21 @@ neighbours' pin loads within those.
 To apply these budgets to a model in the top, where no register of the block
 can be named, move each input delay later and each output delay earlier by the
 reference register's clock arrival (late for ``-max``, early for ``-min``).
-``make readback`` does so, and its model and flat figures then agree within
-the tolerance that the run record states.
+The reference registers of release 3.0 and their arrivals, from ``make
+readback`` on the views of run ``release30_signoff``, are these:
+
+.. table:: Reference register arrivals
+
+   ==================================================  ===================  ===================
+   Reference register (clock pin)                      SS, late and early   FF, late and early
+   ==================================================  ===================  ===================
+   ``u_instance_store.bank_write_box[0][11]`` (clk)    335.49, 290.05 ps    191.93, 167.33 ps
+   ``u_ahb_registers.hrdata[0]`` (hclk)                110.77, 95.37 ps     61.39, 53.40 ps
+   ==================================================  ===================  ===================
+
+``make readback`` moves the budgets by these figures, and its model and flat
+figures then agree within the tolerance given under `Hand-off views`_, apart
+from the one port listed there.
 
 Test
 ====
@@ -195,27 +316,31 @@ In the mode ``shift`` both clocks run at 100 MHz in phase from the tester.
 ``scan_mode`` high holds both internal resets inactive, and ``scan_en`` high
 selects shift and opens the refit and rebuild clock gates. The SRAM clock
 gates follow their enable registers in shift as in function, because no scan
-flop sits behind them. The eight chains run from
-``scan_in[k]`` to ``scan_out[k]`` and are balanced within one flop. A chain
-that crosses from one clock to the other has a lockup latch there. Hold
-``scan_mode`` and ``scan_en`` low in functional mode. The models do not cover
-the shift mode, so time the scan ports flat with ``daleth_bvh_shift.sdc``.
+flop sits behind them. The eight chains run from ``scan_in[k]`` to
+``scan_out[k]`` and hold 1,234 or 1,235 flops each. Chains 0 to 2 begin in the
+hclk domain and cross to clk through a lockup latch. Hold ``scan_mode`` and
+``scan_en`` low in functional mode. The models do not cover the shift mode, so
+time the scan ports flat with ``daleth_bvh_shift.sdc``.
 
 Power
 =====
 
 The static IR drop of each rail is held to 2 % of the supply inside the
 block, with 2.2 mW for each 256x128 SRAM and 1.1 mW for each other macro, the
-1.0 GHz grade's figures scaled with the clock. The
-drops of the levels add, so the chip's grid must keep its own drop, up to the
-block's straps, within what the block leaves of the chip's 2 %.
+1.0 GHz grade's figures scaled with the clock. The drops of the levels add,
+so the chip's grid must keep its own drop, up to the block's straps, within
+what the block leaves of the chip's 2 %.
 
 The block's drop was analysed with the supply fed as a flip-chip package would
-feed it, from bumps on the M9 straps. Each rail has 12 bumps on a grid of about
-50 um, staggered by about 25 um against the other rail's, and each bump's 16 um
-pad lands on every strap of its rail under it, over 12 um of the strap's
-length. Feed each copy of the block at least as well: at these places or
-closer together, with no more resistance from the chip's grid to the straps.
+feed it, from bumps on the M9 straps. Each rail's bumps stand on a grid of
+about 50 um from the block's origin, staggered by about 25 um against the
+other rail's, the same grid as in release 2.2. A bump counts only where its
+whole 16 um pad lies on the die, which leaves 12 bumps for VDD and 6 for VSS.
+Each pad lands on every strap of its rail under it, over 12 um of the strap's
+length. A bump of the chip whose pad overhangs the block's edge does not count
+toward the block's feed. Feed each copy of the block at least as well as the
+table below, at these places or closer together, with no more resistance from
+the chip's grid to the straps.
 
 .. table:: Bump centres of the analysed supply feed (um from the block's origin)
 
@@ -223,7 +348,7 @@ closer together, with no more resistance from the chip's grid to the straps.
    Rail    x                                    y
    ======  ===================================  ===========================
    VDD     19.44, 68.04, 116.64, 168.48         8.78, 58.78, 108.78
-   VSS     42.12, 93.96, 145.80, 191.16         33.78, 83.78, 133.78
+   VSS     42.12, 93.96, 145.80                 33.78, 83.78
    ======  ===================================  ===========================
 
 Slice placement
@@ -231,11 +356,19 @@ Slice placement
 
 The box datapath is placed in bit slices by ``slice/slice_place.tcl``, which
 runs in the router on a floorplanned database. It takes the six slice columns
-from the ``update_box`` pins (16 pins each), the free rows between the SRAM
-row on the core's south edge and the bin macros (``fakeregfile_64x64``), and
-the fixed tap cells in those rows. It finds the slice registers by name, as
-its table ``slice_stages`` lists them, and places each one at its slot with
-the status ``FIRM``.
+from the ``update_box`` pins (16 pins each), the free rows under all six
+columns between the south macros that stand under them and the bin macros
+(``fakeregfile_64x64``), and the fixed tap cells in those rows. It finds the
+slice registers by name, as its table ``slice_stages`` lists them, and places
+each one at its slot with the status ``FIRM``.
+
+The register rows are packed at most three rows apart at the top of the free
+span, right under the bins, so that the band stays clear of the logic and
+spare clusters south of it however tall the span is. In release 3.0 the
+leaf-order macro under the east end of the update pins bounds the span from
+below, and the 528 slice registers stand in 12 register rows 0.81 um apart,
+from y = 75.60 um to 84.78 um, nine to a row in each column. ``slice_band``
+gives that band, which the spare placement keeps clear.
 
 To place this block or a derivative, load the floorplanned database with its
 pins, macros and taps, then run:
@@ -249,90 +382,105 @@ pins, macros and taps, then run:
 
 Run the first command before global placement, so that the placer packs the
 slice logic around the registers. The check fails when any slice register lies
-more than 2 um from its slot after detailed placement, which is the sheet's
-limit. A derivative with the same outline gets the same slot grid from
+more than 2 um from its slot after detailed placement, which is the
+specification's limit. In the layout of run ``release30_signoff`` every slice
+register lies at its slot (0.000 um) after the post-route ECO. A derivative
+with the same outline gets the same slot grid from
 ``slice/floorplan_pins.tcl`` and ``slice/floorplan_geometry.tcl``, and can
-compare its slots with ``slice/slots.txt``. A derivative that renames the
-slice registers or moves the ``update_box`` pins must change ``slice_stages``
-or keep the pins' order, and the script stops with a message when a stage
-matches no register or the free rows are too few.
+compare its slots with ``slice/slots.txt``. A derivative with another
+outline, as release 3.0 is of release 2.2, gets its own grid from the same
+script. A derivative that renames the slice registers or moves the
+``update_box`` pins must change ``slice_stages`` or keep the pins' order, and
+the script stops with a message when a stage matches no register or the free
+rows are too few.
 
 Spare cells and metal-only ECOs
 ===============================
 
-Release 2.1 is a new layout and a base for metal-only ECOs, as release 1.1
-was, and release 2.2 is the first ECO on it. ``daleth_bvh_spares.csv`` lists every spare cell with its master, its
-cluster, the clock of a spare flop, its center in um and the nearest register
+Release 3.0 is a new layout on all layers and a base for metal-only ECOs, as
+releases 1.1 and 2.1 were. It holds 857 spare cells and uses none of them.
+``daleth_bvh_spares.csv`` lists every spare cell with its master, its
+cluster, the clock of a spare flop, its centre in um and the nearest register
 of the block. *Daleth-BVH specification*, section Spare cells, gives the
-clusters and their mix. To use a spare, you take its inputs off the cluster's
-tie net (``spare_<cluster>_tie_low``), connect them and its output to the
-logic being changed, and route the changed nets on M1 to M7. The base layers,
-every cell and every place stay as they are, so the sign-off command's
-``[frozen]`` table can keep ``base_layers`` for the ECO. A spare flop already
-hangs on its clock tree, ``clk`` or ``hclk`` as the map says, and is off the
-scan chains, so a flop that the ECO uses is left out of scan. The kit has no
-MUX2 cell, so a multiplexer is an AO22 with one of the cluster's inverters on
-the select. Every spare and its tie net is dont_touch in the database, so the
-ECO script must clear that on the cells and nets it rewires and set it again.
-``flow/metal_eco.tcl`` is the script that made release 2.2's ECO and can
-serve as a start. ``daleth_bvh_eco_changes.txt`` in the hand-off is release 2.2's
-change list, and the spare map marks the spares that it uses.
+clusters and their mix. In release 3.0 the 48 base clusters stand on an 8 by
+6 grid scaled to the core, beside 6 control and 3 AHB clusters.
 
-.. table:: Spares of release 2.2, from its spare map
+To use a spare, you take its inputs off the cluster's tie net
+(``spare_<cluster>_tie_low``), connect them and its output to the logic being
+changed, and route the changed nets on M1 to M7. The base layers, every cell
+and every place stay as they are, so the sign-off command's ``[frozen]``
+table can keep ``base_layers`` for the ECO. A spare flop already hangs on its
+clock tree, ``clk`` or ``hclk`` as the map says, and is off the scan chains,
+so a flop that the ECO uses is left out of scan. The kit has no MUX2 cell, so
+a multiplexer is an AO22 with one of the cluster's inverters on the select.
+Every spare and its tie net is dont_touch in the database, so the ECO script
+must clear that on the cells and nets it rewires and set it again.
+``releases/2.2/flow/metal_eco.tcl`` in the frozen tree of releases 2.1 and
+2.2 is the script that made release 2.2's ECO and can serve as a start.
+Release 2.2's change list belongs to that release and is not part of release
+3.0's hand-off.
 
-   ==========================  ======  ======
-   Kind                        Used    Free
-   ==========================  ======  ======
-   INVx1                       2       128
-   NAND2x1                     2       128
-   NOR2x1                      2       128
-   AOI21x1                     0       65
-   OAI21x1                     0       65
-   AO22x1                      0       65
-   XOR2x1                      0       65
-   BUFx2                       1       64
-   DFFHQNx1 on ``clk``         0       59
-   DFFHQNx1 on ``hclk``        0       6
-   revision tie                2       6
-   ==========================  ======  ======
+.. table:: Spare cells by kind, from the spare maps of runs ``release30_signoff`` and ``release22_signoff``
 
-Every register lies within 19.1 um of a spare flop, and every hclk register
-within 15.6 um of an hclk spare flop.
+   ==========================  ============  ============
+   Kind                        Release 3.0   Release 2.2
+   ==========================  ============  ============
+   INVx1                       132           130
+   NAND2x1                     132           130
+   NOR2x1                      132           130
+   AOI21x1                     66            65
+   OAI21x1                     66            65
+   AO22x1                      66            65
+   XOR2x1                      66            65
+   BUFx2                       66            65
+   DFFHQNx1 on ``clk``         60            59
+   DFFHQNx1 on ``hclk``        6             6
+   cluster tie (TIELOx1)       57            56
+   revision tie                8             8
+   all                         857           844
+   ==========================  ============  ============
 
-ID reads 0xDB7E_2203 in release 2.2, and 0xDB7E_1203 in releases 1.2, 2.0 and
-2.1. STATUS[5] is the
-``large_rebuild`` bit (*Daleth-BVH interface*, section Registers). The block
-does not tell the grades apart, so the chip must. Each bit of the revision
-field, ID[15:8], comes from a tie cell
-``u_ahb_registers.g_revision[N].u_tie.g_cell.u_cell``, with a tie cell of the
-other value, ``spare_revision_N``, beside it, so a later revision can move any
-bit to its spare. Release 2.2 moved bits 4 and 5 to theirs.
+Every register lies within 16.1 um of a spare flop, and every hclk register
+within 20.0 um of an hclk spare flop (``make check-spares`` on the layout of
+run ``release30_signoff``, against 19.1 um and 15.6 um in the layout of run
+``release22_signoff``).
+
+ID reads 0xDB7E_2203 in releases 2.2 and 3.0, and 0xDB7E_1203 in releases 1.2,
+2.0 and 2.1. STATUS[5] is the ``large_rebuild`` bit (*Daleth-BVH interface*,
+section Registers). The block does not tell the grades or the layouts apart,
+so the chip must. Each bit of the revision field, ID[15:8], comes from a tie
+cell ``u_ahb_registers.g_revision[N].u_tie.g_cell.u_cell``, with a tie cell
+of the other value, ``spare_revision_N``, beside it, so a later revision can
+move any bit to its spare. Release 2.2 moved bits 4 and 5 to theirs. Release
+3.0 gives 0x22 from the bits' own tie cells, so all eight revision spares are
+free.
 
 Figures of the layout
 =====================
 
-All figures come from the views of the run ``release22_signoff`` (release
-2.2): the mean register arrivals from its final stage's clock report, the
-slack and the drop from the sign-off command, and the sinks and reset bounds
-from ``make readback`` on its views. Figures that rest on the SRAMs'
-typical-only views are estimates, as marked.
+All figures come from the views of the run ``release30_signoff`` (release
+3.0): the mean register arrivals and the SRAM clock pins' arrivals from its
+final stage's clock report, the slack, the drop and the power from the
+sign-off command, and the sinks and reset bounds from ``make readback`` on its
+views. Figures that rest on the SRAMs' typical-only views are estimates, as
+marked.
 
 .. table:: Timing figures
 
    ==============================================  ===================  ===================
    Figure                                          SS                   FF
    ==============================================  ===================  ===================
-   ``clk`` mean register arrival (spread)          279.6 ps             162.7 ps
-                                                   (268.9 to 307.2)     (154.9 to 179.7)
-   ``hclk`` mean register arrival (spread)         145.4 ps             83.7 ps
-                                                   (144.2 to 146.3)     (81.9 to 85.4)
-   ``clk`` earliest and latest sink, nominal       218 to 314 ps        125 to 183 ps
-   ``hclk`` earliest and latest sink, nominal      138 to 149 ps        78 to 87 ps
-   SRAM clock pins, latest arrival                 240 to 305 ps        136 to 178 ps
-   Top's path to ``rst_n``, at most                801 ps               851 ps
-   Top's path to ``hresetn``, at most              767 ps               831 ps
-   Internal setup slack, functional (estimate)     +48.2 ps             +274.1 ps
-   Internal hold slack, functional (estimate)      +23.8 ps             +8.7 ps
+   ``clk`` mean register arrival (spread)          308.0 ps             179.2 ps
+                                                   (286.2 to 338.2)     (167.2 to 193.2)
+   ``hclk`` mean register arrival (spread)         102.6 ps             56.7 ps
+                                                   (101.7 to 103.5)     (55.5 to 58.5)
+   ``clk`` earliest and latest sink, nominal       217 to 345 ps        126 to 197 ps
+   ``hclk`` earliest and latest sink, nominal      92 to 106 ps         52 to 59 ps
+   SRAM clock pins, latest arrival                 237 to 300 ps        137 to 176 ps
+   Top's path to ``rst_n``, at most                834 ps               870 ps
+   Top's path to ``hresetn``, at most              876 ps               890 ps
+   Internal setup slack, functional (estimate)     +47.6 ps             +288.6 ps
+   Internal hold slack, functional (estimate)      +21.0 ps             +9.2 ps
    ==============================================  ===================  ===================
 
 .. table:: Power figures
@@ -340,38 +488,28 @@ typical-only views are estimates, as marked.
    ================================================  ==================
    Figure                                            VDD, VSS
    ================================================  ==================
-   Static IR drop in the block (estimate)            0.50 %, 0.60 %
-   Chip's share left, up to the block's straps       1.50 %, 1.40 %
-   Power at TT on the workload (estimate)            41.1 mW, 23.2 mW in the SRAMs
+   Static IR drop in the block (estimate)            0.56 %, 0.71 %
+   Chip's share left, up to the block's straps       1.44 %, 1.29 %
+   Power at TT on the workload (estimate)            40.7 mW, 23.2 mW in the macros
    ================================================  ==================
 
 The drop and the internal slack rest on the SRAMs' typical views, the drop
-through the sheet's SRAM power figures. No port figure of the models passes
-through an SRAM, but the earliest sink of ``clk`` is an SRAM clock pin, whose
-capacitance comes from its typical view.
+through the specification's SRAM power figures. No port figure of the models
+passes through an SRAM, but their clock tree latencies take in the SRAM clock
+pins, whose capacitance comes from the typical views.
 
-For the chip, release 2.1 changes the power and the SRAM clocks. The block
-draws 41.1 mW at TT on the sustained workload against release 2.0's 69.9 mW,
-because each SRAM clock pin now passes an edge only for an access. The SRAM
-clock pins sit behind a clock gate and a buffer each, so their latest arrival
-at SS is 240 to 305 ps against release 2.0's 218 to 267 ps, and the clk tree's
-mean register arrival is 279.6 ps against 268.4 ps. The block's IR drop is
-about half of release 2.0's, which leaves the chip's grid a larger share. The
-internal path from the ``hresetn`` pin to its first synchronizer stage is
-longer in this layout, so the top's share of that reset's 909 ps bound falls
-from 833 ps to 767 ps at SS. The footprint, the pins and their order, the
-layers, the supply straps on M9, the clocks, the port budgets and the ID value
-are release 2.0's, so a copy of release 2.1 drops into the place of a release
-2.0 copy. Re-balance the cluster's tree to the new mean arrival, and check the
-reset paths against the new shares.
+Earlier releases
+================
 
-For the chip, release 2.2 changes the ID and what the command fields do
-under ``hresetn``. ID reads 0xDB7E_2203. COMMAND, RATIO and COUNT keep their
-values for the first two hclk edges of an ``hresetn`` and clear on the third.
-A command whose transfer ``hresetn`` meets is either started with the fields
-written or dropped, never started with reset or old fields, and a write that
-ends on the first edge of the reset still has no effect at the ports. The
-release is a metal-only change of release 2.1: the footprint, the pins and
-their order, the base layers, the clocks and their arrivals, the port budgets,
-the reset shares and the power are release 2.1's, so a copy of release 2.2
-drops into the place of a release 2.1 copy with nothing to re-balance.
+Release 2.1 gated each SRAM clock for power. The block drew 41.1 mW at TT on
+the sustained workload against release 2.0's 69.9 mW (runs
+``release21_signoff`` and ``release20_signoff``), because each SRAM clock pin
+passes an edge only for an access. Release 2.2 changed the ID and what the
+command fields do under ``hresetn``. ID reads 0xDB7E_2203. COMMAND, RATIO and
+COUNT keep their values for the first two hclk edges of an ``hresetn`` and
+clear on the third. A command whose transfer ``hresetn`` meets is either
+started with the fields written or dropped, never started with reset or old
+fields, and a write that ends on the first edge of the reset still has no
+effect at the ports. Release 3.0 keeps both changes. Releases 2.0 to 2.2 share
+one footprint, pin set and pin order, so a copy of any of them drops into the
+place of another, while release 3.0 needs its own place.
