@@ -262,9 +262,33 @@ pin to the share left of it, given in `Figures of the layout`_.
 Settling time of the synchronizers
 ----------------------------------
 
-The time left to each synchronizer's first stage, and to ``command_valid``,
-to settle before its next stage at SS and FF follows in the table below, from
-``make report-settle`` on the release layout.
+Every signal that crosses between ``clk`` and ``hclk`` enters a two-stage
+synchronizer, whose first stage can go metastable when its input changes near
+its clock edge. ``command_valid`` can as well, because the clk copy of
+``hresetn`` clears its input at any time against ``clk``. The table gives the
+time that each of these registers has to settle before its next stage samples
+it, from routed timing at SS in functional mode (run ``release30_signoff``'s
+layout, ``make report-settle``): the clock period and skew less the path to the
+next stage and that stage's setup time. The setup uncertainty (30 ps on
+``clk``, 120 ps on ``hclk``) is not taken off. Use the figures with your flop
+model's resolution time constant to compute the failure rate of the
+crossings. ``build/release30/reports/6_final_settle.txt`` also gives the FF
+figures and every next stage.
+
+.. table:: Settling time at SS
+
+   ===================================================  =====  ===========================================================  =========  ==========  ===========
+   First stage                                          Clock  Next stage                                                   Path (ps)  Setup (ps)  Settle (ps)
+   ===================================================  =====  ===========================================================  =========  ==========  ===========
+   ``u_update_reset.stage[0]``                          clk    ``stage[1]``                                                 116.7      13.4        778.3
+   ``u_clk_bus_reset.stage[0]``                         clk    ``stage[1]``                                                 80.3       17.6        810.7
+   ``u_command_crossing.u_toggle_sync.first_stage``     clk    ``data_out``                                                 91.0       11.0        806.8
+   ``u_hclk_engine_reset.stage[0]``                     hclk   ``stage[1]``                                                 97.7       18.7        3,510.9
+   ``u_hclk_bus_reset.stage[0]``                        hclk   ``stage[1]``                                                 79.1       18.7        3,537.8
+   ``u_completion_crossing.u_toggle_sync.first_stage``  hclk   ``data_out``                                                 92.2       12.5        3,521.9
+   ``u_idle_sync.first_stage``                          hclk   ``data_out``                                                 72.8       12.2        3,550.8
+   ``u_command_crossing.command_valid``                 clk    23 registers, the least ``u_engine_control.built_count[6]``  427.4      16.7        459.6
+   ===================================================  =====  ===========================================================  =========  ==========  ===========
 
 Port timing
 ===========
