@@ -1497,7 +1497,7 @@ node-out pins, and the link banks beside them, both read by the refit engine
 in the channels and the band above the row. The west third, 63 um wide and
 free of macros, holds the sweep, the evaluators, the partitioner and, in the
 south-west, the AHB slave. The slice registers' rows are packed under the
-bins, three rows apart, so that 24 register rows take 9.7 um and leave the rest
+bins, three rows apart, so that the 12 register rows take 9.7 um and leave the rest
 of the span to logic and spare cells.
 
 *Pins.* The 237 north pins keep their order at a pitch of 0.793 um (0.878 um
