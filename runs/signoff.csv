@@ -47,3 +47,19 @@ daleth_bvh_1g1_lp,setup_slack_ns,0.048183
 daleth_bvh_1g1_lp,synth_cells,44366
 daleth_bvh_1g1_lp,timed_endpoints,41599
 daleth_bvh_1g1_lp,wire_length_um,394020
+daleth_bvh_compact,bench_build512_cycles,20120
+daleth_bvh_compact,bench_rebuild64_cycles,2007
+daleth_bvh_compact,bench_refit_cycles,1056
+daleth_bvh_compact,cell_area_um2,7684.58
+daleth_bvh_compact,core_area_um2,23542.6
+daleth_bvh_compact,die_area_um2,24914.3
+daleth_bvh_compact,excepted_endpoints,110
+daleth_bvh_compact,exceptions,12
+daleth_bvh_compact,hold_slack_ns,0.009198
+daleth_bvh_compact,max_delays_ns,0.909
+daleth_bvh_compact,period_ns,0.909
+daleth_bvh_compact,power_mw,40.6556
+daleth_bvh_compact,setup_slack_ns,0.047622
+daleth_bvh_compact,synth_cells,44366
+daleth_bvh_compact,timed_endpoints,41601
+daleth_bvh_compact,wire_length_um,388961
