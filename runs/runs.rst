@@ -414,3 +414,84 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - same layout, byte for byte
      - 4a2d8ef
+   * - `release30_trial_a <release30_floorplan.rst>`_
+     - detailed placement
+     - -42.0 ps (ideal clocks)
+     - -46.5 ps
+     - not timed
+     - not routed
+     - not routed
+     - core 187.92 x 125.28 um, 66.58% at start, release 2.1's netlist
+     - 888eb5c*
+   * - `release30_trial_b <release30_floorplan.rst>`_
+     - detailed placement
+     - -41.9 ps (ideal clocks)
+     - -105.8 ps
+     - not timed
+     - not routed
+     - not routed
+     - the same outline, release 2.1's netlist
+     - 888eb5c*
+   * - `release30_trial_c <release30_floorplan.rst>`_
+     - final views after the post-route ECO
+     - placed -35.5 ps, routed +40.1 ps
+     - 0 routed
+     - +10.1 ps FF
+     - 0, 7 gcell edges into the router's reserve
+     - 0 router
+     - 1,604 hold cells, release 2.1's netlist
+     - 888eb5c*
+   * - `release30_trial_c2 <release30_floorplan.rst>`_
+     - final views after the post-route ECO
+     - placed +3.4 ps, routed +41.1 ps
+     - 0
+     - +10.1 ps FF
+     - 0, 9 gcell edges into the reserve
+     - 0 router
+     - 2,168 hold cells
+     - 3bc0e4d*
+   * - `release30_trial_d <release30_floorplan.rst>`_
+     - final views after the post-route ECO
+     - placed +8.0 ps, routed +40.4 ps
+     - 0
+     - +10.1 ps FF
+     - 0
+     - 0 router
+     - 1,903 hold cells, 857 spares
+     - 888eb5c*
+   * - `release30_race <release30_race.rst>`_
+     - reset race on the final netlist at SS and FF, clk at 0.909, 1.212 and 1.818 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27,816 trials, none wrong
+     - 94956a2
+   * - `release30_signoff <release30_signoff.rst>`_ (first run)
+     - whole sign-off with ``--release``, FAIL on ``record`` alone (no row yet)
+     - +40.9 ps, sign-off +47.6 ps
+     - 0
+     - +10.0 ps FF, sign-off +9.2 ps
+     - 0, 15 gcell edges into the reserve
+     - 0 router, 0 deck
+     - 49,353 cells, cells 7,685 um2, 723 hold cells, 40.7 mW
+     - e37557a*
+   * - `release30_record <release30_signoff.rst>`_
+     - whole sign-off with ``--record``, PASS
+     - +40.9 ps, sign-off +47.6 ps
+     - 0
+     - +10.0 ps FF, sign-off +9.2 ps
+     - 0
+     - 0 router, 0 deck
+     - 49,353 cells, cells 7,685 um2
+     - 443d389*
+   * - CI on a fresh clone
+     - ``bash .ci/run``: 8 of 8 steps, 645 s beside the record run
+     - placed, ideal clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 3.0 through placement, equivalence of the placed netlist
+     - 91f696f
