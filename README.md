@@ -106,7 +106,7 @@ Nothing else is relaxed.
   slice rows and the bins, so the south row starts with the leaf-order macro
   under the east end of the update pins and the instance banks just east of
   them, then the node banks and the stacked link banks on the east edge. Six
-  arrangements were judged at placement and five routed
+  trials were judged at placement and four of them routed
   (`runs/release30_floorplan.rst`).
 - The slice register rows are packed under the bins, the west pins stand
   together in the south-west, the spare grid scales with the core, and the
