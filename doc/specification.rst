@@ -1504,9 +1504,10 @@ Release 2.2's routing congestion ran 70 to 100 % over the bins and the
 instance stores in the north-west and 40 to 60 % in the east third. In release
 3.0 it runs 80 to 100 % under the bins, over the slice rows and in the channel
 between the leaf-order macro and the instance banks, and 40 to 80 % elsewhere.
-Global routing left no overflow. Of the 10 gcell edges that it filled into the
-detailed router's reserve, 7 lie in that channel and at the instance banks'
-pins, and 3 between the bins.
+Global routing left no overflow. Its first pass filled 15 gcell edges into
+the detailed router's reserve, and after the repair's incremental routing 10
+remained, 7 of them in that channel and at the instance banks' pins and 3
+between the bins.
 
 *Pins.* The 237 north pins keep their order at a pitch of 0.793 um (0.878 um
 in release 2.2) on the M5 track grid. The 104 west pins keep their order and
