@@ -495,3 +495,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - n/a
      - release 3.0 through placement, equivalence of the placed netlist
      - 91f696f
+   * - `release30_signoff <release30_signoff.rst>`_
+     - whole sign-off with ``--release``, PASS
+     - +40.9 ps, sign-off +47.6 ps
+     - 0
+     - +10.0 ps FF, sign-off +9.2 ps
+     - 0, 15 gcell edges into the reserve
+     - 0 router, 0 deck
+     - 49,353 cells, cells 7,685 um2, 40.7 mW, die 24,914 um2
+     - 8a586a8*
