@@ -10,7 +10,7 @@ uncertainty were in. Clocks were ideal, and the figures come from placement para
 .. figure:: images/trial_1g1_placement.png
    :width: 100%
 
-   Placement of the second try. Green is the SAH core with its bin macros, cyan the refit engine and yellow the
+   Placement of the second try. Green is the SAH core with its bin macros, yellow the refit engine and cyan the
    partitioner. The pins, macros and slice rows are release 1.2's.
 
 Design and outline
