@@ -131,6 +131,16 @@ inputs. ``make handoff`` gathered the views and the pin table, and ``make readba
 every port group but ``hwdata`` at SS, whose hold the model reads 12.7 ps pessimistic at ``hwdata[9]`` (30.5 ps
 against flat timing's 43.2 ps), beyond the project's 10 ps tolerance.
 
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit 8a586a8, with an empty build folder and an empty HOME, took 3,216 s
+(54 minutes at four threads) while this run shared the machine. It rebuilt release 1.1 (DEF checksum OK), release
+1.2, release 2.0, release 2.1 and release 2.2 (DEF and GDS OK each), then release 3.0, whose DEF (e534e86d) and GDS
+(a9457fe1) are identical byte for byte to this run's. The sign-off run passed 29 checks with every figure of this
+run, and ``lock`` stood N/A, since the clone lies away from the locked limits. The project checks passed, the reset
+race (7,296 trials) and the command field rules included, and the self-test passed 18 of 18 bad inputs.
+
 Not covered
 -----------
 

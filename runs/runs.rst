@@ -504,3 +504,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - 49,353 cells, cells 7,685 um2, 40.7 mW, die 24,914 um2
      - 8a586a8*
+   * - `release30_signoff <release30_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder, PASS, 3,216 s beside the release run
+     - sign-off +47.6 ps
+     - 0
+     - sign-off +9.2 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout, byte for byte
+     - 8a586a8

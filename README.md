@@ -302,8 +302,20 @@ under `build/release30/handoff/`, the pin table among the views, and
 *Daleth-BVH integration notes* tell what changes for the chip. The read-back
 of the hand-off agrees with the routed block at every port group but one (see
 below).
-`make signoff` on a fresh clone with an empty build folder and HOME has not
-yet been run on release 3.0.
+`make signoff` on a fresh clone of commit 8a586a8 with an empty build folder
+and an empty HOME rebuilt releases 1.1, 1.2, 2.0, 2.1 and 2.2 (their DEF and
+GDS matched the signed-off checksums) and release 3.0, whose DEF (SHA-256
+e534e86d…) and GDS (a9457fe1…) were identical byte for byte to those of
+`release30_signoff`, and passed with the same figures in 3,216 s (54 minutes
+at four threads, beside the release run), the project checks and the
+self-test (18 of 18) included. Away from the lock the sign-off command's lock
+check had nothing to compare and stood N/A there; it passes in the working
+checkout. `bash .ci/run` on a fresh clone of commit 91f696f passed its 8 steps
+in 645 s (11 minutes) beside the record run. CI builds release 3.0 through
+placement, because that is what a landing at the root can change, and no
+older layout, since their frozen trees can't change and the race check's bad
+input, release 2.1's routed layout, would add its whole flow; `make signoff`
+builds them all.
 The design is one flat level, so flat timing across a hierarchy does not
 apply. `EVALUATOR_COUNT` is 3.
 
