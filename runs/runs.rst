@@ -513,3 +513,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - same layout, byte for byte
      - 8a586a8
+   * - CI on a fresh clone
+     - ``bash .ci/run``: 8 of 8 steps, 552 s alone on the machine
+     - placed, ideal clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 3.0 through placement, equivalence of the placed netlist
+     - d3dbd70

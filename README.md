@@ -310,8 +310,9 @@ e534e86d…) and GDS (a9457fe1…) were identical byte for byte to those of
 at four threads, beside the release run), the project checks and the
 self-test (18 of 18) included. Away from the lock the sign-off command's lock
 check had nothing to compare and stood N/A there; it passes in the working
-checkout. `bash .ci/run` on a fresh clone of commit 91f696f passed its 8 steps
-in 645 s (11 minutes) beside the record run. CI builds release 3.0 through
+checkout. `bash .ci/run` on a fresh clone of commit d3dbd70 passed its 8 steps
+in 552 s (9 minutes) alone on the machine, and of commit 91f696f in 645 s
+beside the record run. CI builds release 3.0 through
 placement, because that is what a landing at the root can change, and no
 older layout, since their frozen trees can't change and the race check's bad
 input, release 2.1's routed layout, would add its whole flow; `make signoff`
