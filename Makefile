@@ -97,8 +97,9 @@ eco: $(RESULTS)/5_eco.odb
 
 # Older releases
 # Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, release 2.0 from its own under releases/2.0,
-# and releases 2.1 and 2.2 from theirs under releases/2.2, each with its own make file, tool scripts and
-# constraints, into this build folder. Their results keep the folders that their sign-off read.
+# releases 2.1 and 2.2 from theirs under releases/2.2, and release 3.0 from its own under releases/3.0, each with its
+# own make file, tool scripts and constraints, into this build folder. Their results keep the folders that their
+# sign-off read.
 OLD_RELEASES := releases/1.2
 OLD_RELEASE_MAKE := $(MAKE) --no-print-directory -C $(OLD_RELEASES) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE20_TREE := releases/2.0
@@ -108,9 +109,12 @@ RELEASE22_TREE := releases/2.2
 RELEASE22_MAKE := $(MAKE) --no-print-directory -C $(RELEASE22_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE21 := $(BUILD)/release21
 RELEASE22 := $(BUILD)/release22
+RELEASE30_TREE := releases/3.0
+RELEASE30_MAKE := $(MAKE) --no-print-directory -C $(RELEASE30_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
+RELEASE30 := $(BUILD)/release30
 
-# Checksums of the layouts that the runs release11_signoff, release12_signoff, release20_signoff, release21_signoff
-# and release22_signoff signed off
+# Checksums of the layouts that the runs release11_signoff, release12_signoff, release20_signoff, release21_signoff,
+# release22_signoff and release30_signoff signed off
 RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
 RELEASE12_DEF_SHA256 := 84083763b6e2974ad3f8937f2462546900b9fc3f5bdce3b1d68eb4bc8bc1d05b
 RELEASE12_GDS_SHA256 := 90d7dcebbe7c7926ea969c6fdcbb0db6ddbda05ad24291d116677658042979aa
@@ -120,6 +124,8 @@ RELEASE21_DEF_SHA256 := da9465d6a41d098745699a87f7291880dfc2706bfdb9248a79c34ef6
 RELEASE21_GDS_SHA256 := 044fa61a1bf61c0c2de37e898d505e6ef9307e782cde97bbd5480e3d88a49644
 RELEASE22_DEF_SHA256 := d38cfa2ea5125eaf54c5fede9a8f5d075396b91c3e59b09f5aa191fd7fb8b882
 RELEASE22_GDS_SHA256 := c14ce92141c506e1770e677cdf8a2dd6c3d27b9e006319c9e375a84917a0a790
+RELEASE30_DEF_SHA256 := e534e86deba013e1ebec6e8e69d07fdc6382bb4ec569571f73388e7508ed3373
+RELEASE30_GDS_SHA256 := a9457fe1d2791fc5b729c616a09342a57165323f48a6b0b39eb9c1ad93c34409
 
 # Build release 1.1, and show that it is the layout signed off
 base:
@@ -153,7 +159,15 @@ release22: release21
 	echo "$(RELEASE22_DEF_SHA256)  $(RELEASE22)/6_final.def" | sha256sum --check
 	echo "$(RELEASE22_GDS_SHA256)  $(RELEASE22)/6_final.gds" | sha256sum --check
 
-.PHONY: base release12 release20 release21 release22
+# Build release 3.0 and show that its layout is the one signed off. Its sign-off configuration reads the frozen
+# sources through a design file whose paths lead into the tree.
+release30:
+	$(RELEASE30_MAKE) final
+	echo "$(RELEASE30_DEF_SHA256)  $(RELEASE30)/6_final.def" | sha256sum --check
+	echo "$(RELEASE30_GDS_SHA256)  $(RELEASE30)/6_final.gds" | sha256sum --check
+	python3 flow/tree_design.py --tree $(RELEASE30_TREE) --design design_compact.json --output $(RELEASE30)/design.json
+
+.PHONY: base release12 release20 release21 release22 release30
 
 # Content stamps
 # A stamp is rewritten only when its inputs' content changes, so a kept build/ under a fresh checkout, whose files
@@ -351,7 +365,7 @@ checks: check-scan check-reset check-idle check-gates check-slvt check-slices ch
 	check-selftest check-selftest-cases checks
 
 # Whole sign-off on the final layout, then the project checks and each check on its bad input
-signoff: final release12 release20 release21 release22
+signoff: final release12 release20 release21 release22 release30
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_compact
 	$(MAKE) checks
 	$(MAKE) check-selftest

@@ -1,8 +1,9 @@
 include = "signoff/daleth_bvh_compact.limits.toml"
 name = "daleth_bvh_compact"
 
-# Release 3.0, the compact derivative: release 2.2's function laid out anew on all layers in a smaller outline
-design = "design_compact.json"
+# Release 3.0, the compact derivative: release 2.2's function laid out anew on all layers in a smaller outline. Its
+# sources are the frozen ones of releases/3.0 (make release30).
+design = "build/release30/design.json"
 
 # The layout that a run reads, the final one unless -D layout=3_place takes the placed one for an estimate
 [vars]
@@ -20,27 +21,27 @@ keep = ["ports", "pin_order"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["releases/3.0/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["releases/3.0/constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
+model = ["releases/3.0/sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
+model = ["releases/3.0/sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
+model = ["releases/3.0/sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.sv"]
+model = ["releases/3.0/sim/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

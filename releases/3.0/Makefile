@@ -1,0 +1,415 @@
+# Daleth-BVH build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN_TOP := daleth_bvh
+EVALUATOR_COUNT ?= 3
+THREADS ?= 4
+
+BUILD := build
+LIBRARIES := $(BUILD)/lib
+
+# Release 3.0, the compact derivative: release 2.2's function laid out anew in a smaller outline, built from this
+# tree's sources by every stage
+RELEASE := 3.0
+DESIGN_FILE := design_compact.json
+RESULTS := $(BUILD)/release30
+STAMPS := $(RESULTS)/stamps
+LOGS := $(RESULTS)/logs
+REPORTS := $(RESULTS)/reports
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_compact.toml
+
+# Sources, as the design file lists them
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIBRARIES := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Liberty copies under build/, unpacked, for one Vt and corner
+kit_libraries = $(filter-out %_FAKE.lib,$(wildcard $(KIT_LIBRARIES)/asap7sc7p5t_*_$(1)_$(2)_nldm_*.lib*))
+copies = $(patsubst %.gz,%,$(patsubst $(KIT_LIBRARIES)/%,$(LIBRARIES)/%,$(1)))
+
+# Corner libraries: LVT first, SLVT, then the RVT buffer that models the port drivers
+corner_sources = $(call kit_libraries,LVT,$(1)) $(call kit_libraries,SLVT,$(1)) \
+	$(wildcard $(KIT_LIBRARIES)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib.gz)
+MACRO_SOURCES := $(foreach macro,$(MACROS),$(KIT_LIBRARIES)/$(macro).lib)
+SLOW_LIBRARIES := $(call copies,$(call corner_sources,SS))
+FAST_LIBRARIES := $(call copies,$(call corner_sources,FF))
+TYPICAL_LIBRARIES := $(call copies,$(call corner_sources,TT))
+MACRO_LIBRARIES := $(call copies,$(MACRO_SOURCES))
+
+# Synthesis reads the macros last, since the first library sets the units
+SYNTH_LIBRARIES := $(SLOW_LIBRARIES) $(MACRO_LIBRARIES)
+LAYOUT_LIBRARIES := $(SLOW_LIBRARIES) $(FAST_LIBRARIES) $(TYPICAL_LIBRARIES) $(MACRO_LIBRARIES)
+
+# Kit files that the layout reads
+LAYOUT_SOURCES = $(foreach corner,SS FF TT,$(call corner_sources,$(corner))) $(MACRO_SOURCES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Layout scripts of each stage
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/pdn.tcl flow/libraries.tcl flow/scan.tcl \
+	flow/slice_place.tcl flow/spares.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/spares.tcl flow/libraries.tcl flow/scan.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_items.txt flow/session.tcl flow/slice_place.tcl
+FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
+
+# Hand-off views of the final stage
+FINAL_VIEWS := $(addprefix $(RESULTS)/6_final,.odb .def .v .lef _slow.spef _fast.spef _func.sdc _shift.sdc _model.sdc)
+CELL_GDS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PYTHON_EXE ?= python3
+
+# What the layout scripts read
+export DESIGN_TOP EVALUATOR_COUNT THREADS PLATFORM_DIR FUNC_SDC SHIFT_SDC
+export RESULTS_DIR := $(RESULTS)
+export LOGS_DIR := $(LOGS)
+export REPORTS_DIR := $(REPORTS)
+export TECH_LEF CELL_LEFS MACRO_LEFS
+export SLOW_LIBRARIES FAST_LIBRARIES TYPICAL_LIBRARIES MACRO_LIBRARIES
+
+include tools/tools.mk
+
+# Stages
+final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.png \
+	$(RESULTS)/6_final_spares.csv
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_eco.odb
+
+.PHONY: synth floorplan place cts route eco final
+
+# Older releases
+# Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, release 2.0 from its own under releases/2.0,
+# and releases 2.1 and 2.2 from theirs under releases/2.2, each with its own make file, tool scripts and
+# constraints, into this build folder. Their results keep the folders that their sign-off read.
+OLD_RELEASES := releases/1.2
+OLD_RELEASE_MAKE := $(MAKE) --no-print-directory -C $(OLD_RELEASES) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
+RELEASE20_TREE := releases/2.0
+RELEASE20_MAKE := $(MAKE) --no-print-directory -C $(RELEASE20_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
+RELEASE20 := $(BUILD)/release20
+RELEASE22_TREE := releases/2.2
+RELEASE22_MAKE := $(MAKE) --no-print-directory -C $(RELEASE22_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
+RELEASE21 := $(BUILD)/release21
+RELEASE22 := $(BUILD)/release22
+
+# Checksums of the layouts that the runs release11_signoff, release12_signoff, release20_signoff, release21_signoff
+# and release22_signoff signed off
+RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
+RELEASE12_DEF_SHA256 := 84083763b6e2974ad3f8937f2462546900b9fc3f5bdce3b1d68eb4bc8bc1d05b
+RELEASE12_GDS_SHA256 := 90d7dcebbe7c7926ea969c6fdcbb0db6ddbda05ad24291d116677658042979aa
+RELEASE20_DEF_SHA256 := 974c1f378a102dbf47c3483793f70d6db4fa68c4b6b8fe522f5d3cabed327f5f
+RELEASE20_GDS_SHA256 := 3506570198c8e2d8594f98f4a2fbb6143f7bb1a56d6a9857b82e698f2772e13a
+RELEASE21_DEF_SHA256 := da9465d6a41d098745699a87f7291880dfc2706bfdb9248a79c34ef688725430
+RELEASE21_GDS_SHA256 := 044fa61a1bf61c0c2de37e898d505e6ef9307e782cde97bbd5480e3d88a49644
+RELEASE22_DEF_SHA256 := d38cfa2ea5125eaf54c5fede9a8f5d075396b91c3e59b09f5aa191fd7fb8b882
+RELEASE22_GDS_SHA256 := c14ce92141c506e1770e677cdf8a2dd6c3d27b9e006319c9e375a84917a0a790
+
+# Build release 1.1, and show that it is the layout signed off
+base:
+	$(OLD_RELEASE_MAKE) base
+	echo "$(RELEASE11_DEF_SHA256)  $(BUILD)/daleth_bvh/6_final.def" | sha256sum --check
+
+# Build release 1.2, its sources and reference netlist included, and show that its layout is the one signed off
+release12: base
+	$(OLD_RELEASE_MAKE) final
+	echo "$(RELEASE12_DEF_SHA256)  $(BUILD)/release12/6_final.def" | sha256sum --check
+	echo "$(RELEASE12_GDS_SHA256)  $(BUILD)/release12/6_final.gds" | sha256sum --check
+
+# Build release 2.0 and show that its layout is the one signed off. Its sign-off configuration reads the frozen
+# sources through a design file whose paths lead into the tree.
+release20:
+	$(RELEASE20_MAKE) final
+	echo "$(RELEASE20_DEF_SHA256)  $(RELEASE20)/6_final.def" | sha256sum --check
+	echo "$(RELEASE20_GDS_SHA256)  $(RELEASE20)/6_final.gds" | sha256sum --check
+	python3 flow/tree_design.py --tree $(RELEASE20_TREE) --design design_1g1.json --output $(RELEASE20)/design.json
+
+# Build release 2.1 and show that its layout is the one signed off
+release21:
+	$(RELEASE22_MAKE) RELEASE=2.1 final
+	echo "$(RELEASE21_DEF_SHA256)  $(RELEASE21)/6_final.def" | sha256sum --check
+	echo "$(RELEASE21_GDS_SHA256)  $(RELEASE21)/6_final.gds" | sha256sum --check
+
+# Build release 2.2, its patched sources and reference netlist included, and show that its layout is the one signed
+# off. The tree writes the sources' design file with full paths, so that sign-off reads it from here.
+release22: release21
+	$(RELEASE22_MAKE) RELEASE=2.2 final
+	echo "$(RELEASE22_DEF_SHA256)  $(RELEASE22)/6_final.def" | sha256sum --check
+	echo "$(RELEASE22_GDS_SHA256)  $(RELEASE22)/6_final.gds" | sha256sum --check
+
+.PHONY: base release12 release20 release21 release22
+
+# Content stamps
+# A stamp is rewritten only when its inputs' content changes, so a kept build/ under a fresh checkout, whose files
+# all have new dates, rebuilds nothing.
+stamp = python3 flow/stamp.py $@
+
+$(STAMPS)/synth.sha: FORCE
+	@$(stamp) --text "EVALUATOR_COUNT=$(EVALUATOR_COUNT)" --text "$(SYNTH_VERSION)" \
+		$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(call corner_sources,SS) $(MACRO_SOURCES)
+
+$(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.v FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(PLACE_SCRIPTS) $(FUNC_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(ROUTE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/final.sha: $(RESULTS)/5_eco.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+FORCE:
+
+# GDS merge and pictures
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
+	@echo "GDS merge: log in $(LOGS)/6_gds.log"
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+		--gds $(CELL_GDS) --top $(DESIGN_TOP) --allow-empty 'fake*' --output $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+# Spare map for metal-only ECOs
+$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py
+	python3 flow/spare_map.py --def $< --output $@
+
+# Pin table, every pin's place beside release 2.2's, on the same edges in the same order
+$(RESULTS)/6_final_pins.csv: $(RESULTS)/6_final.def flow/pin_table.py flow/pins.py
+	$(MAKE) --no-print-directory release22
+	python3 flow/pin_table.py --def $< --earlier $(RELEASE22)/6_final.def --output $@
+
+PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
+
+$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl | $(LOGS)
+	@echo "pictures: log in $(LOGS)/6_pictures.log"
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
+		2>&1 | tee $(LOGS)/6_pictures.log | grep --line-buffered '^pictures:'
+
+# Liberty copies
+$(LIBRARIES)/%.lib: $(KIT_LIBRARIES)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIBRARIES)/%.lib: $(KIT_LIBRARIES)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(LOGS) $(REPORTS):
+	mkdir -p $@
+
+# Checks before routing
+early: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+check-floorplan: $(RESULTS)/3_place.odb
+	python3 flow/check_floorplan.py
+
+# Worst slack of each unit at a stage, placement unless UNIT_STAGE names another
+UNIT_STAGE ?= 3_place
+
+report-units: $(RESULTS)/$(UNIT_STAGE).odb | $(LAYOUT_LIBRARIES) $(REPORTS)
+	UNIT_STAGE=$(UNIT_STAGE) UNIT_REPORT=$(REPORTS)/$(UNIT_STAGE)_units.txt \
+		$(PNR) $(PNR_FLAGS) -log $(LOGS)/$(UNIT_STAGE)_units.log flow/unit_slack.tcl
+
+# Static IR drop estimate of the placed layout, beside release 1.1's placement, whose drop sign-off measured. Each
+# layout is fed from the bumps of its own outline, release 1.1's from its sign-off configuration.
+GRID_MACRO_MW := fakeram_256x128 2.2 fakeram_256x64 1.1 fakeram7_256x32 1.1 fakeregfile_64x64 1.1
+RELEASE11_MACRO_MW := fakeram_256x128 2.0 fakeram_256x64 1.0 fakeram7_256x32 1.0 fakeregfile_64x64 1.0
+
+grid-estimate: $(RESULTS)/3_place.odb base flow/grid_estimate.tcl | $(LAYOUT_LIBRARIES) $(REPORTS)
+	GRID_DATABASE=$(BUILD)/daleth_bvh/3_place.odb GRID_SDC=$(OLD_RELEASES)/constraints/func.sdc \
+		GRID_MACRO_MW="$(RELEASE11_MACRO_MW)" GRID_SOURCES=signoff/$(DESIGN_TOP).toml GRID_REPORT=$(REPORTS)/3_place_grid_release11.txt \
+		$(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_grid_release11.log flow/grid_estimate.tcl
+	GRID_DATABASE=$< GRID_SDC=$(FUNC_SDC) GRID_MACRO_MW="$(GRID_MACRO_MW)" GRID_SOURCES=$(SIGNOFF_CONFIG) \
+		GRID_REPORT=$(REPORTS)/3_place_grid.txt $(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_grid.log flow/grid_estimate.tcl
+
+# Placement picture, with the SAH core, the refit engine and the partitioner highlighted
+$(RESULTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl | $(LOGS)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+		PICTURE_GROUPS="u_rebuild_scheduler.u_sah_core.* u_refit_engine.* u_rebuild_scheduler.u_partitioner.*" \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
+		2>&1 | tee $(LOGS)/3_place_picture.log | grep --line-buffered '^picture:'
+
+.PHONY: early check-floorplan report-units grid-estimate
+
+# Project checks
+CHECKS := $(BUILD)/checks
+
+# Shift through the chains of the placed netlist, against the chain report of the placement
+SCAN_NETLIST := $(CHECKS)/scan_shift/release30_3_place.v
+
+$(SCAN_NETLIST): $(RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) $(PNR_FLAGS) -log $(@D)/netlist.log flow/write_netlist.tcl
+
+check-scan: $(SCAN_NETLIST)
+	python3 checks/scan_shift.py --netlist $< --report $(REPORTS)/scan_chains.txt --simulate "$(SIMULATE)"
+
+check-reset: $(RESULTS)/1_synth.v $(RESULTS)/6_final.v
+	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $(RESULTS)/1_synth.v --final $(RESULTS)/6_final.v \
+		--simulate "$(SIMULATE)"
+
+check-idle: $(DESIGN_FILE)
+	python3 checks/idle_late_sync.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
+
+check-gates: $(DESIGN_FILE)
+	python3 checks/clock_gates.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
+
+check-slvt: $(RESULTS)/6_final.def
+	python3 checks/slvt_share.py $<
+
+check-slices: $(RESULTS)/6_final.def
+	python3 checks/slice_slots.py --slots $(RESULTS)/3_place_slots.txt $<
+
+check-sweep-latency: $(DESIGN_FILE)
+	python3 checks/sweep_latency.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
+
+check-utilization: $(RESULTS)/2_floorplan.odb
+	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
+
+check-spares: $(RESULTS)/6_final.def
+	python3 checks/spares.py $<
+
+check-decaps: $(RESULTS)/6_final.def
+	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<
+
+# Hold cells of each stage, beside release 1.1's
+report-hold: $(RESULTS)/6_final.def base | $(REPORTS)
+	for stage in 4_cts 5_route 6_final; do \
+		python3 flow/hold_cells.py $(RESULTS)/$$stage.def --lef $(CELL_LEFS) | tail -1; \
+		python3 flow/hold_cells.py $(BUILD)/daleth_bvh/$$stage.def --lef $(CELL_LEFS) | tail -1; \
+	done | tee $(REPORTS)/6_final_hold_cells.txt
+
+# Access duty of each SRAM clock pin over the workload, on the RTL
+report-duty: $(DESIGN_FILE) | $(REPORTS)
+	python3 flow/macro_duty.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" --report $(REPORTS)/macro_duty.txt
+
+# Power of a sign-off run by group, unit and macro, the release's whole run unless POWER_RUN names another
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)_compact
+
+report-power: | $(REPORTS)
+	python3 flow/power_breakdown.py $(POWER_RUN) --report $(REPORTS)/power_breakdown.txt
+
+# Time left to each synchronizer's first stage and to command_valid to settle before their next stage, from the routed
+# delays of a final layout. SETTLE_RESULTS names another release's layout folder.
+SETTLE_RESULTS ?= $(RESULTS)
+
+report-settle: $(SETTLE_RESULTS)/6_final.odb $(SETTLE_RESULTS)/6_final_slow.spef $(SETTLE_RESULTS)/6_final_fast.spef \
+		$(SETTLE_RESULTS)/6_final_func.sdc | $(LAYOUT_LIBRARIES)
+	@mkdir -p $(SETTLE_RESULTS)/reports $(SETTLE_RESULTS)/logs
+	SETTLE_RESULTS=$(SETTLE_RESULTS) SETTLE_CONFIG=$(SIGNOFF_CONFIG) \
+		SETTLE_REPORT=$(SETTLE_RESULTS)/reports/6_final_settle.txt \
+		$(PNR) $(PNR_FLAGS) -log $(SETTLE_RESULTS)/logs/6_final_settle.log flow/settle_report.tcl
+
+.PHONY: report-settle
+
+# Bus reset against the command crossing on the final layout, at gate level with the routed delays of each corner
+RACE_WORK = $(CHECKS)/reset_race/$(notdir $(RESULTS))
+
+check-race: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef \
+		$(RESULTS)/6_final_func.sdc flow/write_sdf.tcl $(LAYOUT_LIBRARIES)
+	python3 checks/reset_race.py --results $(RESULTS) --work $(RACE_WORK) --simulate "$(SIMULATE)" \
+		--router "$(PNR) $(PNR_FLAGS)"
+
+# Bind the command field rules into the bench, and show that each part of the fix is needed
+check-fields: $(DESIGN_FILE)
+	python3 checks/command_fields.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
+
+# The race check's bad input is release 2.1's final layout with a slower hold-off of command_valid
+check-selftest: $(DESIGN_FILE) release21 | $(LAYOUT_LIBRARIES)
+	python3 checks/selftest.py --simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)"
+
+# The self-test of every check whose bad input needs no layout, as CI runs it
+check-selftest-cases: $(DESIGN_FILE)
+	python3 checks/selftest.py --simulate "$(SIMULATE)" --skip reset_race_late_valid
+
+checks: check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
+	check-spares check-decaps check-race check-fields
+
+.PHONY: check-race check-fields report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+	check-selftest check-selftest-cases checks
+
+# Whole sign-off on the final layout, then the project checks and each check on its bad input
+signoff: final release12 release20 release21 release22
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_compact
+	$(MAKE) checks
+	$(MAKE) check-selftest
+
+.PHONY: signoff
+
+# Hand-off to chip integration
+HANDOFF := $(RESULTS)/handoff
+READBACK := $(RESULTS)/readback
+HANDOFF_COMMIT ?=
+HANDOFF_RUN ?=
+HANDOFF_SOURCES := $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds \
+	$(RESULTS)/6_final_spares.csv $(RESULTS)/6_final_pins.csv flow/slice_place.tcl flow/handoff.py
+export HANDOFF_DIR := $(HANDOFF)
+export READBACK_DIR := $(READBACK)
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_SOURCES)
+	python3 flow/handoff.py --results $(RESULTS) --output $(HANDOFF) --top $(DESIGN_TOP) \
+		$(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# Read the hand-off back as integration will: the abstract, then flat and model timing one corner a session
+$(READBACK)/lef.txt: $(HANDOFF)/MANIFEST.txt flow/readback_lef.tcl flow/pins.py
+	@mkdir -p $(@D)
+	@echo "read-back of the abstract: log in $(@D)/lef.log"
+	openroad -no_init -no_splash -exit -threads $(THREADS) flow/readback_lef.tcl \
+		2>&1 | tee $(@D)/lef.log | grep --line-buffered -E '^(readback:|Error)'
+
+$(READBACK)/flat_%.txt: $(HANDOFF)/MANIFEST.txt flow/readback_flat.tcl | $(LAYOUT_LIBRARIES)
+	@mkdir -p $(@D)
+	@echo "read-back, flat timing at the $* corner: log in $(@D)/flat_$*.log"
+	READBACK_CORNER=$* sta -no_init -no_splash -exit -threads $(THREADS) flow/readback_flat.tcl \
+		2>&1 | tee $(@D)/flat_$*.log | grep --line-buffered -E '^(readback:|Error)'
+
+$(READBACK)/model_%.txt: $(READBACK)/flat_%.txt flow/readback_model.tcl | $(LAYOUT_LIBRARIES)
+	@echo "read-back, model timing at the $* corner: log in $(@D)/model_$*.log"
+	READBACK_CORNER=$* sta -no_init -no_splash -exit -threads $(THREADS) flow/readback_model.tcl \
+		2>&1 | tee $(@D)/model_$*.log | grep --line-buffered -E '^(readback:|Error)'
+
+readback: $(READBACK)/lef.txt $(foreach corner,slow fast,$(READBACK)/flat_$(corner).txt $(READBACK)/model_$(corner).txt)
+	tclsh flow/readback_compare.tcl $(READBACK) | tee $(READBACK)/readback.txt
+
+.PHONY: handoff readback
+
+# Bench and test cases
+bench: $(DESIGN_FILE)
+	python3 flow/bench.py --design $(DESIGN_FILE) --build $(RESULTS)/bench
+
+cases: $(DESIGN_FILE)
+	python3 model/gen_cases.py tests/cases/release12
+
+.PHONY: bench cases
+
+# Continuous integration
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+
+ci: check-tools
+	python3 flow/ci.py --signoff-checks $(CI_SIGNOFF_CHECKS)
+
+.PHONY: ci

@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Continuous integration steps"""
+
+import argparse
+import subprocess
+import time
+
+CONFIG = "signoff/daleth_bvh_compact.toml"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the CI steps in order and count them.")
+    parser.add_argument("--signoff-checks", default="lock,design,bench")
+    arguments = parser.parse_args()
+
+    # Steps, each with the steps whose results it needs
+    # The self-test runs every check on its bad input but the race check, whose bad input is release 2.1's routed
+    # layout and would add that whole flow to every landing; make signoff runs it after the project checks.
+    steps = [
+        ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks, "--out",
+                            "build/signoff/ci_bench"], None),
+        ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"], None),
+        ("check self-test", ["make", "--no-print-directory", "check-selftest-cases"], None),
+        ("layout to global placement", ["make", "--no-print-directory", "place"], None),
+        ("placement checks", ["make", "--no-print-directory", "check-place"], "layout to global placement"),
+        ("early sign-off", ["make", "--no-print-directory", "early"], "layout to global placement"),
+        ("floorplan check", ["make", "--no-print-directory", "check-floorplan"], "layout to global placement"),
+        ("equivalence", ["make", "--no-print-directory", "equiv", "EQUIV_STAGE=3_place"], "layout to global placement"),
+    ]
+
+    results = {}
+    for name, command, needs in steps:
+        needs = (needs,) if isinstance(needs, str) else needs or ()
+        failed = [need for need in needs if not results[need]]
+        if failed:
+            print(f"ci: {name} FAILED, not run because {' and '.join(failed)} failed", flush=True)
+            results[name] = False
+            continue
+        print(f"ci: {name}: {' '.join(command)}", flush=True)
+        started = time.monotonic()
+        results[name] = subprocess.run(command, stdin=subprocess.DEVNULL).returncode == 0
+        seconds = time.monotonic() - started
+        print(f"ci: {name} {'passed' if results[name] else 'FAILED'} in {seconds:.0f} s", flush=True)
+
+    passed = sum(results.values())
+    print(f"{passed} passed, {len(results) - passed} failed")
+    raise SystemExit(0 if passed == len(results) else 1)
+
+
+if __name__ == "__main__":
+    main()

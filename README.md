@@ -122,7 +122,7 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 | `make report-settle`, `report-units`, `grid-estimate`, `report-hold`, `report-power`, `report-duty` | the time each synchronizer's first stage and `command_valid` leave their next stage to settle at SS and FF, worst slack by unit at placement, the placed drop estimate and the hold cells of each stage beside release 1.1's, a sign-off run's power by group, unit and macro (`POWER_RUN=` names the run's folder), and each SRAM clock pin's edges and accesses over the workload on the RTL |
 | `make handoff`, `make readback` | the final layout if needed and the views for chip integration, gathered with a manifest, the spare map and the pin table among them, then read back as integration will: the abstract, the ports of every view, and the models' port timing against the routed block's |
 | `make equiv` | equivalence of the final netlist, scan included, with the RTL (`EQUIV_STAGE=3_place`: the placed netlist) |
-| `make base`, `make release12`, `make release20`, `make release21`, `make release22` | the older releases from their frozen trees, each checked against its signed-off checksums |
+| `make base`, `make release12`, `make release20`, `make release21`, `make release22`, `make release30` | the older releases from their frozen trees, each checked against its signed-off checksums |
 | `make signoff` | everything above from a clean checkout, the older releases included, then the whole sign-off run, the project checks and the self-test |
 
 Each stage is redone only when the content of its inputs changes. `build/`
@@ -132,8 +132,8 @@ may be a link to a cache folder.
 
 | Release | Tree | Built by | Results |
 |---|---|---|---|
-| 4.0 | the root, whose sources are still release 3.0's | `make final` | `build/release30/` until release 4.0's flow lands |
-| 3.0 | `releases/3.0/`, being added; the root until then | `make final` | `build/release30/` |
+| 4.0 | the root | `make final` | `build/release40/` |
+| 3.0 | `releases/3.0/` | `make release30` | `build/release30/` |
 | 2.1, 2.2 | `releases/2.2/` | `make release21`, `make release22` | `build/release21/`, `build/release22/` |
 | 2.0 | `releases/2.0/` | `make release20` | `build/release20/` |
 | 1.1, 1.2 | `releases/1.2/` | `make base`, `make release12` | `build/daleth_bvh/`, `build/release12/` |
