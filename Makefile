@@ -12,18 +12,18 @@ THREADS ?= 4
 BUILD := build
 LIBRARIES := $(BUILD)/lib
 
-# Release 3.0, the compact derivative: release 2.2's function laid out anew in a smaller outline, built from the
-# sources at the root by every stage
-RELEASE := 3.0
+# Release 4.0, the 1.2 GHz grade of the compact derivative: release 3.0's function, outline and pins with clk at
+# 1.2 GHz and hclk at 300 MHz, built from the sources at the root by every stage
+RELEASE := 4.0
 DESIGN_FILE := design_compact.json
-RESULTS := $(BUILD)/release30
+RESULTS := $(BUILD)/release40
 STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_compact.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_compact_1g2.toml
 
 # Sources, as the design file lists them
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -208,10 +208,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 $(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py
 	python3 flow/spare_map.py --def $< --output $@
 
-# Pin table, every pin's place beside release 2.2's, on the same edges in the same order
+# Pin table, every pin's place beside release 3.0's, on the same edges in the same order
 $(RESULTS)/6_final_pins.csv: $(RESULTS)/6_final.def flow/pin_table.py flow/pins.py
-	$(MAKE) --no-print-directory release22
-	python3 flow/pin_table.py --def $< --earlier $(RELEASE22)/6_final.def --output $@
+	$(MAKE) --no-print-directory release30
+	python3 flow/pin_table.py --def $< --earlier $(RELEASE30)/6_final.def --output $@
 
 PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
 
@@ -248,7 +248,7 @@ report-units: $(RESULTS)/$(UNIT_STAGE).odb | $(LAYOUT_LIBRARIES) $(REPORTS)
 
 # Static IR drop estimate of the placed layout, beside release 1.1's placement, whose drop sign-off measured. Each
 # layout is fed from the bumps of its own outline, release 1.1's from its sign-off configuration.
-GRID_MACRO_MW := fakeram_256x128 2.2 fakeram_256x64 1.1 fakeram7_256x32 1.1 fakeregfile_64x64 1.1
+GRID_MACRO_MW := fakeram_256x128 2.4 fakeram_256x64 1.2 fakeram7_256x32 1.2 fakeregfile_64x64 1.2
 RELEASE11_MACRO_MW := fakeram_256x128 2.0 fakeram_256x64 1.0 fakeram7_256x32 1.0 fakeregfile_64x64 1.0
 
 grid-estimate: $(RESULTS)/3_place.odb base flow/grid_estimate.tcl | $(LAYOUT_LIBRARIES) $(REPORTS)
@@ -271,7 +271,7 @@ $(RESULTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl | $(LOGS)
 CHECKS := $(BUILD)/checks
 
 # Shift through the chains of the placed netlist, against the chain report of the placement
-SCAN_NETLIST := $(CHECKS)/scan_shift/release30_3_place.v
+SCAN_NETLIST := $(CHECKS)/scan_shift/release40_3_place.v
 
 $(SCAN_NETLIST): $(RESULTS)/3_place.odb
 	@mkdir -p $(@D)
@@ -320,7 +320,7 @@ report-duty: $(DESIGN_FILE) | $(REPORTS)
 	python3 flow/macro_duty.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" --report $(REPORTS)/macro_duty.txt
 
 # Power of a sign-off run by group, unit and macro, the release's whole run unless POWER_RUN names another
-POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)_compact
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)_compact_1g2
 
 report-power: | $(REPORTS)
 	python3 flow/power_breakdown.py $(POWER_RUN) --report $(REPORTS)/power_breakdown.txt
@@ -366,7 +366,7 @@ checks: check-scan check-reset check-idle check-gates check-slvt check-slices ch
 
 # Whole sign-off on the final layout, then the project checks and each check on its bad input
 signoff: final release12 release20 release21 release22 release30
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_compact
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_compact_1g2
 	$(MAKE) checks
 	$(MAKE) check-selftest
 

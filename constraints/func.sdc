@@ -3,12 +3,12 @@
 source /opt/signoff/sdc.tcl
 
 # Engine clock
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # AHB clock
-create_clock -name hclk -period 3636 [get_ports hclk]
+create_clock -name hclk -period 3333 [get_ports hclk]
 set_clock_uncertainty -setup 120 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
@@ -62,9 +62,9 @@ set_output_delay {*}$hclk_reference -max 2200 $ahb_outputs
 set_output_delay {*}$hclk_reference -min 0 $ahb_outputs
 
 # Scan budgets, 40% of the clk period
-set_input_delay {*}$clk_reference -max 363.6 $scan_inputs
+set_input_delay {*}$clk_reference -max 333.2 $scan_inputs
 set_input_delay {*}$clk_reference -min 0 $scan_inputs
-set_output_delay {*}$clk_reference -max 363.6 $scan_outputs
+set_output_delay {*}$clk_reference -max 333.2 $scan_outputs
 set_output_delay {*}$clk_reference -min 0 $scan_outputs
 
 # Resets
@@ -75,7 +75,7 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]
 
 # rst_n and hresetn are asynchronous and reach only synchronizers: bound them to one clk period of wire and logic.
-set_max_delay 909 -ignore_clock_latency -from $reset_ports
+set_max_delay 833 -ignore_clock_latency -from $reset_ports
 
 # A synchronizer resolves a reset edge that lands near a clock edge, so reset paths have no hold check.
 set_false_path -hold -from $reset_ports
@@ -85,13 +85,13 @@ set_false_path -hold -from $reset_ports
 # still: bound it to one clk period, so that held data settles before the handshake crosses. The bound also stays
 # under one hclk period, so the idle level and the completion toggle reach their first stages at most one hclk edge
 # apart, which the idle fix relies on.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 
 # Edges of asynchronous clocks have no fixed distance, so clk to hclk paths have no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # Every path from hclk to clk ends on a synchronizer or on held data: bound it to one clk period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 
 # Edges of asynchronous clocks have no fixed distance, so hclk to clk paths have no hold check.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

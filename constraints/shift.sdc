@@ -62,7 +62,7 @@ set_input_delay -clock hclk 0 [get_ports hresetn]
 
 # rst_n and hresetn are asynchronous and reach only synchronizers: bound them to one functional clk period, as in
 # functional mode.
-set_max_delay 909 -ignore_clock_latency -from $reset_ports
+set_max_delay 833 -ignore_clock_latency -from $reset_ports
 
 # A synchronizer resolves a reset edge that lands near a clock edge, so reset paths have no hold check.
 set_false_path -hold -from $reset_ports

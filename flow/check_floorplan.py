@@ -391,7 +391,7 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
-    results = os.environ.get("RESULTS_DIR", "build/release30")
+    results = os.environ.get("RESULTS_DIR", "build/release40")
     parser.add_argument("--def", dest="def_file", default=f"{results}/3_place.def", help="placed design")
     parser.add_argument("--floorplan-def", default=f"{results}/2_floorplan.def",
                         help="floorplan, for the starting utilization")

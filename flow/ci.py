@@ -5,7 +5,7 @@ import argparse
 import subprocess
 import time
 
-CONFIG = "signoff/daleth_bvh_compact.toml"
+CONFIG = "signoff/daleth_bvh_compact_1g2.toml"
 
 
 def main():
