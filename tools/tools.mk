@@ -62,10 +62,13 @@ $(FINAL_VIEWS) &: $(STAMPS)/final.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
 	@echo "final views: log in $(LOGS)/6_final.log"
 	$(call layout,final,6_final)
 
-# Timing models, one corner a session
-$(RESULTS)/6_final_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final_%.spef $(RESULTS)/6_final_model.sdc flow/timing_model.tcl | $(LOGS)
+# Timing models, one corner a session, with the router's own settings for them
+MODEL_SETTINGS := tools/model_settings.tcl
+
+$(RESULTS)/6_final_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final_%.spef $(RESULTS)/6_final_model.sdc flow/timing_model.tcl \
+		$(MODEL_SETTINGS) | $(LOGS)
 	@echo "timing model, $* corner: log in $(LOGS)/6_model_$*.log"
-	MODEL_CORNER=$* $(call layout,timing_model,6_model_$*)
+	MODEL_CORNER=$* MODEL_SETTINGS=$(MODEL_SETTINGS) $(call layout,timing_model,6_model_$*)
 
 # Simulator for the project checks
 SIMULATE := bash tools/simulate.sh
