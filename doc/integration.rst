@@ -144,12 +144,14 @@ better or 10 ps worse than the flat block.
 
 On the views of run ``release30_signoff`` the read-back fails on one figure.
 The SS model reads hold at ``hwdata[9]`` 12.7 ps worse than flat timing
-(+30.5 ps against +43.2 ps). At FF the same pin reads 7.2 ps worse, within the
-tolerance. Its pin net is as short as its neighbours', and the cause has not
-been traced. The error is pessimistic, so it can hide no hold miss. If the top
-shows a hold miss at ``hwdata[9]`` with the model, time that pin flat before
-you repair it. Every other port figure, the abstract, the port lists of all
-views and the parasitics pass.
+(+30.5 ps against +43.2 ps), and the FF model 7.2 ps worse, within the
+tolerance. The cause lies in how the models were written, as `Timing models
+against flat timing`_ describes. The frozen tree of release 3.0 still writes
+its models that way, so that its views stay those signed off, while the root
+writes release 4.0's models with the correction. The error is pessimistic, so
+it can hide no hold miss. If the top shows a hold miss at ``hwdata[9]`` with a
+release 3.0 model, time that pin flat before you repair it. Every other port
+figure, the abstract, the port lists of all views and the parasitics pass.
 
 Reading the views
 =================
@@ -195,10 +197,62 @@ under `Clocks and resets`_, and take no figure for them from the model.
 The model gives each input pin its whole net capacitance as one lumped load,
 while the block's own timing sees the resistance of the wire from the pin to
 the first buffer. Every input port buffer is therefore placed at its pin, so
-that no input pin net other than a clock's is longer than 2.9 um. The model's
-input figures then agree with the flat block within 1.1 ps for hold, apart
-from ``hwdata[9]`` (see `Hand-off views`_), and within 5.2 ps for setup, the
-larger setup errors on the pessimistic side.
+that no input pin net other than a clock's is longer than 2.9 um. With models
+written by the root's generator, the input figures of release 3.0's layout then
+agree with the flat block within 0.3 ps for setup and hold, and the
+clock-to-output figures within 0.8 ps. The models handed off by run
+``release30_signoff`` agree within 1.1 ps for hold, apart from ``hwdata[9]``,
+and within 5.2 ps for setup.
+
+Timing models against flat timing
+---------------------------------
+
+The models are written by the router from the final database, its SPEF and
+``daleth_bvh_model.sdc``, one corner a session. Unless told otherwise, the
+router's timer takes two inputs of one gate that share a net as switching
+together. For a falling edge into parallel pull-ups that is faster than the
+Liberty table of either input gives, while flat timing in OpenSTA and the
+sign-off timing read every arc alone. The root therefore writes the models
+with such inputs timed one by one, and each arc then agrees with the flat block.
+
+Before that setting, the SS model read hold at ``hwdata[9]`` 12.7 ps worse than
+flat timing, the one miss of the read-back. The pin's path to
+``u_ahb_registers.count[9]`` passes the port buffer ``input20``, the hold
+buffer ``hold5920`` and the AO332x1 ``_059095_``, whose inputs B2 and B3 are on
+one net. The router gave that gate's falling edge 14.0 ps at SS, flat timing
+26.1 ps. The model's hold check at ``hwdata[9]`` was larger by the difference
+(39.53 against 27.07 ps for a falling input at the least slews), so the model
+read the pin's hold slack as +30.5 ps where flat timing reads +43.2 ps. The
+sign-off timing of run ``release30_signoff`` reads that register's hold from
+``hwdata[9]`` as +41.3 ps at SS and +18.1 ps at FF, close to flat timing. The
+same setting removed the 5.2 ps error of ``node_ready`` setup at FF and the
+1.0 ps errors of hold at ``hready``, ``hsel`` and ``htrans`` at SS.
+
+The figures below come from release 3.0's layout (run ``release30_signoff``),
+read back with ``make readback`` once with the models handed off by that run
+and once with models that the corrected generator wrote from the same
+database, SPEF and constraints. The layout was not rebuilt, so the flat
+figures are the same in both. The sign-off command was not run again, and
+release 4.0's own models have not been written yet.
+
+.. table:: Model against flat timing, model slack less flat slack
+
+   ============================================  ==================  ==================
+   Figure                                        Models of the run   Models written
+                                                                     again
+   ============================================  ==================  ==================
+   ``hwdata[9]`` hold at SS (flat +43.21 ps)     -12.68 ps           -0.21 ps
+   ``hwdata[9]`` hold at FF (flat +19.08 ps)     -7.17 ps            -0.29 ps
+   ``node_ready`` setup at FF                    -5.18 ps            +0.05 ps
+   ``hready``, ``hsel``, ``htrans`` hold at SS   -1.01 ps at worst   -0.22 ps at worst
+   every input, setup and hold                   -12.68 to +0.21 ps  -0.29 to +0.21 ps
+   every output                                  -0.72 to +0.58 ps   -0.72 to +0.58 ps
+   figures outside the tolerance                 1                   0
+   ============================================  ==================  ==================
+
+Compare the models only with flat timing that reads every arc alone. A timer
+that takes inputs on one net as switching together reads the path from
+``hwdata[9]`` about 12 ps faster at SS than the model does.
 
 Netlist, parasitics and constraints
 -----------------------------------

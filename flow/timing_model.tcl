@@ -22,6 +22,10 @@ set ::clock_tree_built 1
 read_sdc $results_dir/6_final_model.sdc
 read_spef $results_dir/6_final_$corner.spef
 
+# Apply the router's own settings for the model
+# The make include names the file, which keeps every arc timed as flat timing and sign-off time the block.
+source $::env(MODEL_SETTINGS)
+
 # Write the model
 write_timing_model -library_name ${design}_$corner -cell_name $design $results_dir/6_final_$corner.lib
 puts "timing model: wrote $results_dir/6_final_$corner.lib"
