@@ -6,11 +6,19 @@ module reset_race_tb;
   import reset_race_settings::*;
 
   localparam int CLK_HIGH = CLK_PERIOD - CLK_PERIOD / 2;
-  localparam int HCLK_PERIOD = 3636;
-  localparam int HCLK_HALF = 1818;
+  localparam int HCLK_HIGH = HCLK_PERIOD - HCLK_PERIOD / 2;
+  localparam int HCLK_HALF = HCLK_PERIOD / 2;
   localparam int CLK_START = 1000;
   localparam int WARM_UP_HCLKS = 12;
   localparam int TRIAL_HCLKS = 32;
+
+  // Stretch one hclk cycle in each trial's reset so that every trial starts a whole number of clk periods after the
+  // one before. Each phase then holds the same clk edges against the accepting edge in every trial, whatever the
+  // ratio of the clocks, and the longer cycle falls while both domains are in reset.
+  localparam int STRETCH = (CLK_PERIOD - (TRIAL_HCLKS * HCLK_PERIOD) % CLK_PERIOD) % CLK_PERIOD;
+  localparam int STRETCH_HCLK = 2;
+  localparam int TRIAL_LENGTH = TRIAL_HCLKS * HCLK_PERIOD + STRETCH;
+
   localparam int RESET_HCLKS = 6;
   localparam int WRITE_HCLK = 16;
   localparam int ACCEPT_HCLK = WRITE_HCLK + 3;
@@ -112,7 +120,15 @@ module reset_race_tb;
   endtask
 
   function automatic longint hclk_edge(input int index);
-    return longint'(CLK_START + PHASE) + longint'(index) * HCLK_PERIOD;
+    int trial_index;
+    int cycle;
+    if (index < WARM_UP_HCLKS) begin
+      return longint'(CLK_START + PHASE) + longint'(index) * HCLK_PERIOD;
+    end
+    trial_index = (index - WARM_UP_HCLKS) / TRIAL_HCLKS;
+    cycle = (index - WARM_UP_HCLKS) % TRIAL_HCLKS;
+    return longint'(CLK_START + PHASE) + longint'(WARM_UP_HCLKS) * HCLK_PERIOD + longint'(trial_index) * TRIAL_LENGTH
+           + longint'(cycle) * HCLK_PERIOD + (cycle >= STRETCH_HCLK ? STRETCH : 0);
   endfunction
 
   // Pick the point of an hclk cycle farthest from every rising edge of both clocks
@@ -120,18 +136,20 @@ module reset_race_tb;
   // window of the synchronizers that sample them.
   function automatic longint quiet_point(input int index);
     longint start;
+    longint finish;
     longint best;
     longint best_distance;
     longint point;
     longint distance;
     start = hclk_edge(index);
-    best = start + HCLK_HALF;
+    finish = hclk_edge(index + 1);
+    best = (start + finish) / 2;
     best_distance = -1;
     for (longint edge_time = ((start - CLK_START) / CLK_PERIOD - 1) * CLK_PERIOD + CLK_START;
-         edge_time < start + HCLK_PERIOD; edge_time += CLK_PERIOD) begin
+         edge_time < finish; edge_time += CLK_PERIOD) begin
       point = edge_time + CLK_PERIOD / 2;
-      if (point > start && point < start + HCLK_PERIOD) begin
-        distance = (point - start < start + HCLK_PERIOD - point) ? point - start : start + HCLK_PERIOD - point;
+      if (point > start && point < finish) begin
+        distance = (point - start < finish - point) ? point - start : finish - point;
         if (distance > best_distance) begin
           best = point;
           best_distance = distance;
@@ -153,12 +171,14 @@ module reset_race_tb;
   end
 
   initial begin
-    #(real'(CLK_START + PHASE) / 1000.0);
+    int index;
+    index = 0;
     forever begin
+      wait_until(hclk_edge(index));
       hclk = 1'b1;
-      #(real'(HCLK_HALF) / 1000.0);
+      #(real'(HCLK_HIGH) / 1000.0);
       hclk = 1'b0;
-      #(real'(HCLK_HALF) / 1000.0);
+      index++;
     end
   end
 
@@ -195,26 +215,26 @@ module reset_race_tb;
     hclk_d_first = -1;
   endfunction
 
-  // Take the first effect of the falling hresetn on each path, up to two clk cycles after it
-  function automatic bit in_fall_window();
-    return fall_time >= 0 && now() >= fall_time && now() <= fall_time + 4 * CLK_PERIOD;
+  // Take the first effect of the falling hresetn on each path, up to four clk periods after it
+  function automatic bit in_fall_window(input longint length);
+    return fall_time >= 0 && now() >= fall_time && now() <= fall_time + length;
   endfunction
 
   always @(clk_bus_reset_n) begin
-    if (in_fall_window() && clk_bus_reset_n !== 1'b1 && clk_bus_reset_time < 0) begin
+    if (in_fall_window(4 * CLK_PERIOD) && clk_bus_reset_n !== 1'b1 && clk_bus_reset_time < 0) begin
       clk_bus_reset_time = now();
     end
   end
 
   always @(hclk_bus_reset_n) begin
-    if (in_fall_window() && hclk_bus_reset_n !== 1'b1 && hclk_bus_reset_time < 0) begin
+    if (in_fall_window(4 * CLK_PERIOD) && hclk_bus_reset_n !== 1'b1 && hclk_bus_reset_time < 0) begin
       hclk_bus_reset_time = now();
     end
   end
 
   // A closing enable turns a field input back to the register's own value, and command_valid's input to 0
   function automatic bit gated();
-    return in_fall_window() && clk_bus_reset_time >= 0;
+    return in_fall_window(4 * CLK_PERIOD) && clk_bus_reset_time >= 0;
   endfunction
 
   always @(clk_d[0]) begin
@@ -234,8 +254,9 @@ module reset_race_tb;
     end
   end
 
+  // Watch the hclk field inputs for three hclk periods, as they clear only on the delayed register reset
   always @(hclk_d) begin
-    if (in_fall_window() && hclk_bus_reset_time >= 0 && hclk_d_first < 0) begin
+    if (in_fall_window(3 * HCLK_PERIOD) && hclk_bus_reset_time >= 0 && hclk_d_first < 0) begin
       hclk_d_first = now();
     end
   end
@@ -290,7 +311,8 @@ module reset_race_tb;
   initial begin
     int first;
     logic toggle_before;
-    $display("reset_race: phase %0d trials %0d clk %0d hclk %0d", PHASE, TRIALS, CLK_PERIOD, HCLK_PERIOD);
+    $display("reset_race: phase %0d trials %0d clk %0d hclk %0d stretch %0d", PHASE, TRIALS, CLK_PERIOD, HCLK_PERIOD,
+             STRETCH);
 
     for (trial = 0; trial < TRIALS; trial++) begin
       first = WARM_UP_HCLKS + trial * TRIAL_HCLKS;
