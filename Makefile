@@ -364,11 +364,11 @@ checks: check-scan check-reset check-idle check-gates check-slvt check-slices ch
 .PHONY: check-race check-fields report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest check-selftest-cases checks
 
-# Whole sign-off on the final layout, then the project checks and each check on its bad input
+# Whole sign-off on the final layout, then the project checks and each check on its bad input. A failing project
+# check doesn't stop the others or the self-test; the target fails at the end.
 signoff: final release12 release20 release21 release22 release30
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_compact_1g2
-	$(MAKE) checks
-	$(MAKE) check-selftest
+	status=0; $(MAKE) -k checks || status=1; $(MAKE) check-selftest || status=1; exit $$status
 
 .PHONY: signoff
 
