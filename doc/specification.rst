@@ -547,12 +547,15 @@ Clocks, resets and modes
    ======  ===============================  =========================  =======================
    Clock   Period (func)                    Period (shift)             Domain
    ======  ===============================  =========================  =======================
-   clk     0.909 ns (1.1 GHz)               10 ns                      everything but the AHB
+   clk     0.833 ns (1.2 GHz)               10 ns                      everything but the AHB
                                                                        slave
-   hclk    3.636 ns (275 MHz), four clk     10 ns, in phase with clk   ``ahb_registers`` and
-           periods, asynchronous to clk                                the hclk ends of the
+   hclk    3.333 ns (300 MHz),              10 ns, in phase with clk   ``ahb_registers`` and
+           asynchronous to clk                                         the hclk ends of the
                                                                        crossings
    ======  ===============================  =========================  =======================
+
+These are release 4.0's periods. Releases 2.0 to 3.0 ran clk at 0.909 ns and
+hclk at 3.636 ns, and releases 1.0 to 1.2 at 1.0 ns and 4.0 ns.
 
 Setup uncertainty is 30 ps on clk and 120 ps on hclk, and hold uncertainty is
 8 ps. Setup is checked at SS with OCV and hold at SS and FF.
@@ -563,7 +566,7 @@ Crossings
 Four kinds of signal cross between the domains. Control bits pass two-flop
 synchronizers behind ``sync_bit`` or ``reset_sync``, and data is held stable
 while its toggle crosses. Every crossing path, the held data included, is
-bounded by ``set_max_delay`` of one clk period, 0.909 ns, in functional mode.
+bounded by ``set_max_delay`` of one clk period, 0.833 ns, in functional mode.
 The paths from the reset pins take the same bound in both modes. The bound
 stays under one hclk period, so the idle level and the completion toggle
 reach their first synchronizer stages at most one hclk edge apart, which the
@@ -601,8 +604,8 @@ and COUNT were loaded before it. The first synchronizer stage takes the toggle
 on the first clk edge after it arrives and the second stage on the next, and
 the third edge, the take edge, loads ``command_valid`` and the clk copies of
 the fields together. The take edge therefore comes two to three clk periods
-after the accepting edge, plus the toggle's path to the first stage (2.05 to
-2.92 ns at SS in release 3.0). Writes are refused while busy, so until the
+after the accepting edge, plus the toggle's path to the first stage (1.84 to
+2.64 ns at SS in release 4.0, 2.05 to 2.92 ns in release 3.0). Writes are refused while busy, so until the
 command completes nothing in hclk changes the fields but the delayed register
 reset. Release 2.1 cleared them on the first hclk edge under ``hresetn`` and
 relied on no hclk edge falling between accept and take. From release 2.2 they
@@ -612,16 +615,16 @@ clock to the other. Th and Tc are the hclk and clk periods.
 
 .. table:: Conditions of the command crossing's order
 
-   ========================================  ======================  ===============  ===============
-   Order                                     Condition               Release 3.0, SS  Release 3.0, FF
-   ========================================  ======================  ===============  ===============
-   the fields clear after ``command_valid``  2 * Th > Dv + sv + hf   Th > 174 ps      Th > 86 ps
+   ========================================  ======================  ===============  ===============  ===============
+   Order                                     Condition               Release 4.0, SS  Release 4.0, FF  Release 3.0, SS
+   ========================================  ======================  ===============  ===============  ===============
+   the fields clear after ``command_valid``  2 * Th > Dv + sv + hf   Th > 105 ps      Th > 53 ps       Th > 174 ps
    decides
-   the held fields reach the clk side        2 * Tc > qf + wf + sf   Tc > 298 ps      Tc > 134 ps
+   the held fields reach the clk side        2 * Tc > qf + wf + sf   Tc > 249 ps      Tc > 116 ps      Tc > 298 ps
    before the take edge
-   no toggle edge that ``hresetn`` makes     Tc > Dv + sv            Tc > 342 ps      Tc > 165 ps
+   no toggle edge that ``hresetn`` makes     Tc > Dv + sv            Tc > 203 ps      Tc > 99 ps       Tc > 342 ps
    is loaded on the edge after a take
-   ========================================  ======================  ===============  ===============
+   ========================================  ======================  ===============  ===============  ===============
 
 Dv is the delay from the ``hresetn`` pin through the clear of its clk copy to
 ``command_valid``'s input, sv the setup time of ``command_valid`` and hf the
@@ -636,46 +639,57 @@ and these are longer than the clock skews between the registers concerned.
   if ``command_valid``'s input is still open at the take edge, so ``hresetn``
   fell less than Dv + sv before that edge. The first condition then keeps the
   written fields at the clk inputs through the take edge's hold time. At the
-  functional periods its margin is 6.9 ns at SS.
+  functional periods its margin is 6.5 ns at SS in release 4.0 (6.9 ns in
+  release 3.0).
 - COMMAND and the toggle change on the accepting edge, and the take edge comes
   at least two clk periods after the toggle reaches the first stage. The
-  constraints bound both paths to 0.909 ns, which meets the second condition
-  at the functional clk period in any layout.
+  constraints bound both paths to one clk period, 0.833 ns, which meets the
+  second condition at the functional clk period in any layout; release 4.0
+  meets it with 1.17 ns to spare at SS.
 - When ``hresetn`` clears the toggle, the clk side sees a second edge, which
   loads nothing while the engine runs. On the clk edge right after a take
   ``engine_idle`` still reads 1, and that edge would load the fields again if
   the cleared toggle had reached the first stage a clk period before the take.
   ``hresetn`` would then have fallen more than Tc before the take, and the
   third condition makes sure that ``command_valid``'s input was closed by then.
+  Release 4.0 meets it with 630 ps to spare at SS.
 
 There is therefore no slowest clk, and no ratio of the two clocks is needed.
 A slower clk lengthens only the minimum reset lengths, which count clk edges
 (*Daleth-BVH interface*, section Resets). The fastest hclk that the command
 crossing allows lies far beyond the constraints' own limit. The idle fix
-needs the 0.909 ns bound on the crossing paths to stay under one hclk period
-(section Crossings), so hclk must stay slower than 1.1 GHz. Where ``hresetn``
-falls inside ``command_valid``'s setup and hold window (about 22 ps at SS),
-the register may go metastable, and its next stages leave it 459.6 ps at SS
-to settle (``make report-settle``).
+needs the one-clk-period bound on the crossing paths, 0.833 ns in release
+4.0, to stay under one hclk period (section Crossings), so hclk must stay
+slower than clk, at most 1.2 GHz. Where ``hresetn`` falls inside
+``command_valid``'s setup and hold window (about 21 ps at SS), the register
+may go metastable, and its next stages leave it 279.6 ps at SS to settle in
+release 4.0 (459.6 ps in release 3.0; ``make report-settle``).
 
 .. table:: Routed figures of the conditions, in ps, from the race check's timer rows
 
-   ===================================  ===============  ===============  ===============
-   Figure                               Release 2.2, SS  Release 3.0, SS  Release 3.0, FF
-   ===================================  ===============  ===============  ===============
-   Dv                                   401.9            313.7            152.7
-   sv                                   28.6             28.0             12.5
-   hf                                   5.7              6.8              6.8
-   qf + wf + sf                         478.9            596.3            268.7
-   accept to take, clk at 0.909 ns      2,008 to 2,879   2,046 to 2,917   1,933 to 2,804
-   ===================================  ===============  ===============  ===============
+   ===================================  ===============  ===============  ===============  ===============
+   Figure                               Release 2.2, SS  Release 3.0, SS  Release 4.0, SS  Release 4.0, FF
+   ===================================  ===============  ===============  ===============  ===============
+   Dv                                   401.9            313.7            177.3            86.7
+   sv                                   28.6             28.0             26.1             12.0
+   hf                                   5.7              6.8              7.2              6.8
+   qf + wf + sf                         478.9            596.3            497.7            232.2
+   accept to take, functional clk       2,008 to 2,879   2,046 to 2,917   1,842 to 2,640   1,772 to 2,570
+   ===================================  ===============  ===============  ===============  ===============
 
 The release 2.2 figures come from run ``release22_race`` on its final layout,
-and those of release 3.0 from run ``release30_race`` on the final layout of
-commit 94956a2. That run also slowed clk to 1.212 ns, where an hclk edge falls
-between accept and take at 5 of the 24 phases at SS and 2 at FF, and to
-1.818 ns, where it falls there at every phase. Every command started with its
-written fields at both periods and both corners.
+those of release 3.0 from run ``release30_race`` on the final layout of
+commit 94956a2 (release 3.0, FF: Dv 152.7, sv 12.5, hf 6.8, qf + wf + sf
+268.7), and those of release 4.0 from run ``release40_race`` on release 4.0's
+final layout, with clk at 0.909 ns for releases 2.2 and 3.0 and at 0.833 ns
+for release 4.0. Run ``release30_race`` also slowed clk to 1.212 ns, where an
+hclk edge falls between accept and take at 5 of the 24 phases at SS and 2 at
+FF, and to 1.818 ns, where it falls there at every phase. Every command
+started with its written fields at both periods and both corners.
+Run ``release40_race`` slowed clk to 1.111 ns, where an hclk edge falls
+between accept and take at 4 of the 24 phases at SS and 2 at FF, and to
+1.666 ns, where it falls there at every phase, and again every command
+started with its written fields.
 
 Resets
 ------
@@ -895,19 +909,20 @@ two clocks and two resets, and the 18 scan pins, 104 in all across 138.78 um.
    ================================  ===================================  ========================
    Ports                             Budget                               Note
    ================================  ===================================  ========================
-   ``update_*``, ``node_*``          0.4 ns input and output delay        of 0.909 ns
-   AHB-Lite                          2.2 ns input and output delay        of 3.636 ns
-   scan, resets, other               40 % of the clk period, 363.6 ps     resets enter
+   ``update_*``, ``node_*``          0.4 ns input and output delay        of 0.833 ns
+   AHB-Lite                          2.2 ns input and output delay        of 3.333 ns
+   scan, resets, other               40 % of the clk period, 333.2 ps     resets enter
                                                                           synchronizers only
    ================================  ===================================  ========================
 
-With 0.4 ns outside, each side of a north port has 0.509 ns, less the 30 ps
+With 0.4 ns outside, each side of a north port has 0.433 ns, less the 30 ps
 uncertainty, for its wire, logic and flop. Every input of the update port goes
 straight into a flop, and every output of both north ports comes straight from
 a flop. ``node_ready`` is the one north input that does not. It passes about
 0.35 ns of logic, the FIFO's pop and fill, into the ``record_ready`` flop and
 the load enables of the node port's registers, so this path must fit in the
-block's 479 ps (finding G2 of *Daleth-BVH design review*).
+block's 403 ps at 0.833 ns (479 ps at 0.909 ns; finding G2 of *Daleth-BVH
+design review*).
 
 Clock trees
 -----------
@@ -1573,6 +1588,52 @@ change lists, ``flow/metal_eco.tcl`` and the targets ``make sources``,
 ``make eco`` and ``make report-eco``) are those of their trees.
 
 
+Release 4.0, the 1.2 GHz grade
+------------------------------
+
+Release 4.0 is release 3.0's function, outline and pins with clk at 1.2 GHz
+(0.833 ns) and hclk at 300 MHz (3.333 ns), so that the chip can place either
+release in the same footprint. Every crossing path and asynchronous input is
+bounded to 0.833 ns, and the scan budgets are 40 % of it, 333.2 ps. Every
+other item of release 3.0 holds: shift at 100 MHz on eight chains, the north
+400 ps and AHB 2.2 ns budgets, 5 % OCV, the 30 ps and 120 ps setup and 8 ps
+hold uncertainties, the power limit of 56 mW at TT, SLVT share, IR drop with
+the macros' power scaled to 1.2 GHz, slice slots, cycle budgets, spare cells,
+the metal-programmable revision, decap fill, ``EVALUATOR_COUNT`` = 3 and ID
+0xDB7E_2203. Release 3.0 builds from the frozen tree ``releases/3.0/``.
+
+*RTL.* Release 3.0's netlist placed at the new periods in release 3.0's
+floorplan missed by 29.7 ps at placement, before any repair, in three units:
+an evaluator's product register driving 13 loads, the refit area unit's final
+adder in LVT, and the refit engine's child select ending on a slow wire. Each
+is a drive or threshold-voltage question for the layout, not logic depth, so
+the RTL is release 3.0's and every latency and cycle count is unchanged:
+refit 1,056 cycles, rebuild64 2,007, build512 20,120, and 12 cycles from the
+leaf-order read to the bin write. The trials are in the run record *Release
+4.0 trials*.
+
+*Synthesis and layout.* Synthesis runs at 0.833 ns and gives 44,766 cells,
+10.9 % SLVT, against 44,376 and 6.3 % at 0.909 ns. The floorplan, pins,
+power grid, spare grid, slice rows, scan stitching, clock trees and repairs are
+release 3.0's scripts unchanged. Placement with ideal clocks misses by 165 ps
+in the refit area unit before the tree stage's repair, which takes the design
+to +10 ps; global routing reads +2.5 ps with no overflow and 5 gcell edges
+into the detailed router's reserve, 3 of them left after the repair's
+incremental routing, all between the bin macros. The sign-off run
+``release40_record`` reads setup +42.9 ps at SS, hold +14.9 ps at SS and
++8.9 ps at FF, 716 hold cells (release 3.0: 723), 11.0 % SLVT (8.6 %), clk
+skew 38.0 ps (50.8 ps) and a mean register insertion of 292 ps at SS and
+170 ps at FF (306 and 178).
+
+*Timing models.* From release 4.0 the models are written with each input of a
+gate timed alone, as flat timing and sign-off time them (*Daleth-BVH
+integration notes*, section Timing models against flat timing).
+
+*Crossing.* The command crossing keeps its three conditions (section Clock
+bounds of the command crossing), and the race check now takes both periods
+from the layout's constraints.
+
+
 RTL freeze
 ==========
 
@@ -1590,4 +1651,5 @@ its assertion, and the reset guards' messages, which printed the count after
 its update (section Release 2.1). Release 2.2 changes the command fields'
 reset, the clk side's field load enable and the revision, only through its
 patch (section Release 2.2, the command fields under hresetn). Release 3.0
-takes release 2.2's RTL at the root and does not change it.
+takes release 2.2's RTL at the root and does not change it, and release 4.0
+takes release 3.0's and does not change it either.
