@@ -4,106 +4,86 @@ Daleth-BVH integration notes
 
 Daleth-BVH is delivered as one hard macro, ``daleth_bvh``, placed four times
 on the chip, once in each ray-tracing cluster. The delivered layout is release
-3.0. This note tells you what the hand-off contains, how to read each view,
+4.0. This note tells you what the hand-off contains, how to read each view,
 and what the top level must provide around each copy. The behaviour at the
 ports is in *Daleth-BVH interface*, and the design itself in *Daleth-BVH
 specification*.
 
-Every measured figure below comes from the layout of run ``release30_signoff``
+Every measured figure below comes from the layout of run ``release40_signoff``
 unless another run is named, and the table `Figures of the layout`_ gathers
 them. When the layout is rebuilt, that table and the next section are the ones
 to update.
 
-What changes for the chip in release 3.0
+What changes for the chip in release 4.0
 ========================================
 
-Release 3.0 is release 2.2's function laid out again on all layers in a
-smaller outline. The function, ID 0xDB7E_2203, the clocks, the modes, the port
-budgets, the signal and supply layers and the strap pitch are release 2.2's,
-so the logic around each copy stays as it is. The cluster's floorplan, the
-neighbours' pins and the clock tree must follow the new layout.
+Release 4.0 is the 1.2 GHz grade of release 3.0. It runs ``clk`` at 1.2 GHz
+(0.833 ns) and ``hclk`` at 300 MHz (3.333 ns). The RTL, the function and ID
+0xDB7E_2203 are release 3.0's, and so are the outline, the pins, the supply
+straps and the bumps that feed them. The sign-off's frozen check against
+release 3.0's final DEF found no change to the ports, pins, pin order or
+outline, and the abstract is the same file as release 3.0's (SHA-256
+d15c68a8). The chip can therefore place either release in the same
+footprint, with the same neighbours' pins and the same supply feed.
 
-.. table:: Release 3.0 against release 2.2 (runs ``release30_signoff`` and ``release22_signoff``)
+The block was laid out anew at the new periods from release 3.0's scripts.
+Its cells and routes differ from release 3.0's, and every view except the
+abstract and the four slice files is new. Replace release 3.0's views as a
+set. Around each copy, the top must allow for the following:
+
+* Clocks. Both clocks run faster, and every crossing path and asynchronous
+  input is bounded inside the block to one clk period, now 0.833 ns. This
+  leaves the top less of each reset's bound (section `Clocks and resets`_).
+  The port budgets keep their values in ns against the shorter periods, and
+  the scan budgets in functional mode are 333.2 ps, 40 % of the clk period.
+* Timing models. The models are new and keep their library names. They are
+  written with each input of a gate timed alone, as flat timing and the
+  sign-off time it, and every port figure reads within 0.7 ps of the flat
+  block (section `Timing models against flat timing`_). The port budgets
+  count from new reference registers (section `Port timing`_).
+* Clock trees. At SS the mean ``clk`` register arrival is 14.0 ps earlier
+  than in release 3.0 and the ``hclk`` arrival 33.6 ps later, and at FF
+  7.8 ps earlier and 22.6 ps later. Re-balance the cluster's tree to them.
+* Crossings. Each synchronizer's first stage has at least 735.6 ps at SS to
+  settle before its next stage samples it (778.3 ps in release 3.0), and
+  ``command_valid`` has 279.6 ps (459.6 ps). Compute the failure rates of the
+  crossings again with these figures (section `Settling time of the
+  synchronizers`_).
+* Power. The block draws 44.2 mW at TT on the workload, against 40.7 mW,
+  with 2.0 mW of the rise in the SRAM macros. With the same bumps the static
+  IR drop is 0.540 % on VDD and 0.765 % on VSS.
+
+.. table:: Release 4.0 against release 3.0 (runs ``release40_signoff`` and ``release30_signoff``)
 
    ==============================================  ======================  ======================
-   Figure                                          Release 3.0             Release 2.2
+   Figure                                          Release 4.0             Release 3.0
    ==============================================  ======================  ======================
-   die                                             192.24 x 129.60 um,     212.49 x 143.10 um,
-                                                   24,914 um2              30,407 um2
-   core                                            187.92 x 125.28 um      208.17 x 138.78 um
-   ``clk`` mean register arrival, SS and FF        308.0 ps, 179.2 ps      279.6 ps, 162.7 ps
-   ``hclk`` mean register arrival, SS and FF       102.6 ps, 56.7 ps       145.4 ps, 83.7 ps
-   top's path to ``rst_n``, ``hresetn`` at SS      834 ps, 876 ps          801 ps, 767 ps
-   power at TT on the workload (estimate)          40.7 mW                 41.1 mW
-   static IR drop, VDD and VSS (estimate)          0.56 %, 0.71 %          0.50 %, 0.60 %
-   bumps that feed the block, VDD and VSS          12, 6                   12, 12
+   ``clk`` and ``hclk`` periods                    0.833 ns, 3.333 ns      0.909 ns, 3.636 ns
+   bound on crossings and asynchronous inputs      0.833 ns                0.909 ns
+   ``clk`` mean register arrival, SS and FF        291.6 ps, 170.5 ps      305.6 ps, 178.3 ps
+   ``hclk`` mean register arrival, SS and FF       134.9 ps, 78.8 ps       101.3 ps, 56.2 ps
+   top's path to ``rst_n``, ``hresetn`` at SS      768 ps, 784 ps          834 ps, 876 ps
+   setup slack at SS, hold slack at SS and FF      +42.9, +14.9, +8.9 ps   +47.6, +21.0, +9.2 ps
+   power at TT on the workload (estimate)          44.2 mW                 40.7 mW
+   static IR drop, VDD and VSS (estimate)          0.540 %, 0.765 %        0.56 %, 0.71 %
+   model figures outside the read-back tolerance   0                       1
+   die, signal pins, VDD and VSS bumps             192.24 x 129.60 um,     the same
+                                                   341 pins, 12 and 6
    ==============================================  ======================  ======================
 
-The die takes 82 % of release 2.2's area and keeps the 3:2 shape with the
-long edge north. The block's origin is the die's south-west corner, as
-before, and every position in this note counts from it.
+The mean register arrivals in this table are the sign-off command's, in both
+columns. The final clock reports, from which the table `Figures of the
+layout`_ takes the spread, give a ``clk`` mean 2.4 ps later at SS in both
+releases.
 
-Every signal pin stays on its edge and layer and keeps its place in the order,
-but none keeps its position. The north pins close up to a pitch of 0.793 um
-on average (0.768 to 0.816 um on the M5 tracks, against 0.878 um), with their
-centres 0.096 um inside the north edge at y = 129.504 um. The west pins no
-longer stand in the north part of the edge. They are stacked in the
-south-west at exactly 0.48 um (0.48 to 0.528 um in release 2.2), with their
-centres at x = 0.096 um. The tables give the first and last pin of each port
-group, from the final layouts of runs ``release30_signoff`` and
-``release22_signoff``. ``daleth_bvh_pins.csv`` in the hand-off lists every
-signal pin's edge, layer and centre beside its release 2.2 centre, and is the
-file to move the neighbours' pins by.
-
-.. table:: North pins, x of the pin centres in um
-
-   =======================================  ====  ===================  =======  ===================  =======
-   Ports                                    Pins  Release 3.0          Span     Release 2.2          Span
-   =======================================  ====  ===================  =======  ===================  =======
-   ``update_valid``, ``update_ready``       2     2.556 to 3.372       0.82     2.604 to 3.468       0.86
-   ``update_box``                           96    4.140 to 79.452      75.31    4.332 to 87.804      83.47
-   ``update_index``                         9     80.268 to 86.604     6.34     88.668 to 95.724     7.06
-   ``node_box``                             96    87.420 to 162.732    75.31    96.588 to 180.012    83.42
-   ``node_links``                           23    163.500 to 180.972   17.47    180.924 to 200.220   19.30
-   ``node_index``                           9     181.740 to 188.076   6.34     201.084 to 208.140   7.06
-   ``node_valid``, ``node_ready``           2     188.892 to 189.660   0.77     209.004 to 209.868   0.86
-   =======================================  ====  ===================  =======  ===================  =======
-
-.. table:: West pins, y of the pin centres in um, north to south
-
-   =======================================  ====  ===================  =======  ===================  =======
-   Ports                                    Pins  Release 3.0          Span     Release 2.2          Span
-   =======================================  ====  ===================  =======  ===================  =======
-   ``hsel`` to ``hwdata[31]``               48    52.908 to 30.348     22.56    140.700 to 116.412   24.29
-   ``hreadyout`` to ``hrdata[31]``          34    29.868 to 14.028     15.84    115.884 to 98.844    17.04
-   ``hclk`` to ``rst_n``                    4     13.548 to 12.108     1.44     98.364 to 96.780     1.58
-   ``scan_en`` to ``scan_out[7]``           18    11.628 to 3.468      8.16     96.300 to 87.516     8.78
-   =======================================  ====  ===================  =======  ===================  =======
-
-The abstract and both timing models are new and keep their names (the macro
-``daleth_bvh`` and the libraries ``daleth_bvh_slow`` and ``daleth_bvh_fast``).
-Replace release 2.2's views as a set, with the netlist, parasitics and
-constraints that belong to them. The scan chains were stitched again, so the
-chains that begin in the hclk domain are now those of ``scan_in[0]`` to
-``scan_in[2]`` (``scan_in[4]`` to ``[7]`` in release 2.2), which the top bounds
-as described under `Timing models`_.
-
-Re-balance the cluster's tree to the new mean arrivals, which are 28.4 ps later
-for ``clk`` and 42.8 ps earlier for ``hclk`` at SS. The reset pins now enter
-beside their synchronizers, so the top has more of each reset's bound than
-before.
-
-The supply must reach the block through bumps on the same 50 um grid from the
-block's origin as in release 2.2. A bump counts only where its whole 16 um pad
-lies on the die, which leaves 12 bumps for VDD and 6 for VSS on the smaller
-die (section `Power`_ gives their centres). The IR drop in the
-table was measured by the sign-off with exactly that feed.
+*Daleth-BVH specification*, section Release 4.0, the 1.2 GHz grade, gives the
+reasons for the layout and its trials.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the final layout if it is out of date and gathers the
-views under ``build/release30/handoff/``. ``MANIFEST.txt`` in that folder
+views under ``build/release40/handoff/``. ``MANIFEST.txt`` in that folder
 lists each file with its SHA-256 checksum, the commit and run that built it,
 and the time it was written. None of the views is committed, because each is
 rebuilt from the committed sources.
@@ -127,7 +107,7 @@ rebuilt from the committed sources.
    ``daleth_bvh_model.sdc``           functional constraints without port drivers, from which
                                       the timing models were written
    ``daleth_bvh_pins.csv``            pin table: each signal pin's edge, layer and centre in um,
-                                      beside its centre in release 2.2
+                                      beside its centre in release 3.0
    ``daleth_bvh_spares.csv``          spare map: each spare cell's master, kind, cluster, clock,
                                       centre and nearest register
    ``slice/slice_place.tcl``          slice register placement and its slot check
@@ -136,22 +116,21 @@ rebuilt from the committed sources.
    ``slice/floorplan_geometry.tcl``
    =================================  ==========================================================
 
+In release 4.0 every pin in the pin table stands at its release 3.0 centre.
+The manifest describes the pin table as beside release 2.2, but its second
+pair of columns holds release 3.0's centres.
+
 ``make readback`` reads the gathered views back as described below and
 compares them with each other. It ends with a table of the model's port figures
 against the flat timing of the routed block, and fails on any disagreement
 beyond the project's tolerance, which lets a model read a port at most 5 ps
 better or 10 ps worse than the flat block.
 
-On the views of run ``release30_signoff`` the read-back fails on one figure.
-The SS model reads hold at ``hwdata[9]`` 12.7 ps worse than flat timing
-(+30.5 ps against +43.2 ps), and the FF model 7.2 ps worse, within the
-tolerance. The cause lies in how the models were written, as `Timing models
-against flat timing`_ describes. The frozen tree of release 3.0 still writes
-its models that way, so that its views stay those signed off, while the root
-writes release 4.0's models with the correction. The error is pessimistic, so
-it can hide no hold miss. If the top shows a hold miss at ``hwdata[9]`` with a
-release 3.0 model, time that pin flat before you repair it. Every other port
-figure, the abstract, the port lists of all views and the parasitics pass.
+On the views of run ``release40_signoff`` the read-back passes with no
+failure. The models read every input within 0.36 ps of flat timing for setup
+and hold, every output within 0.67 ps and the clock tree latencies within
+0.8 ps. The abstract, the port lists of all views and the parasitics pass as
+well.
 
 Reading the views
 =================
@@ -196,13 +175,10 @@ under `Clocks and resets`_, and take no figure for them from the model.
 
 The model gives each input pin its whole net capacitance as one lumped load,
 while the block's own timing sees the resistance of the wire from the pin to
-the first buffer. Every input port buffer is therefore placed at its pin, so
-that no input pin net other than a clock's is longer than 2.9 um. With models
-written by the root's generator, the input figures of release 3.0's layout then
-agree with the flat block within 0.3 ps for setup and hold, and the
-clock-to-output figures within 0.8 ps. The models handed off by run
-``release30_signoff`` agree within 1.1 ps for hold, apart from ``hwdata[9]``,
-and within 5.2 ps for setup.
+the first buffer. Every input port buffer is therefore placed at its pin. In
+the final DEF of run ``release40_signoff`` no input pin net other than a
+clock's is routed longer than 3.2 um (at ``scan_in[2]``, against 2.9 um in
+release 3.0).
 
 Timing models against flat timing
 ---------------------------------
@@ -212,47 +188,54 @@ The models are written by the router from the final database, its SPEF and
 router's timer takes two inputs of one gate that share a net as switching
 together. For a falling edge into parallel pull-ups that is faster than the
 Liberty table of either input gives, while flat timing in OpenSTA and the
-sign-off timing read every arc alone. The root therefore writes the models
-with such inputs timed one by one, and each arc then agrees with the flat block.
+sign-off timing read every arc alone. From release 4.0 the models are
+therefore written with such inputs timed one by one, and each arc then agrees
+with the flat block. On the views of run ``release40_signoff`` the models read
+hold at ``hwdata`` within 0.07 ps of flat timing at SS.
 
-Before that setting, the SS model read hold at ``hwdata[9]`` 12.7 ps worse than
-flat timing, the one miss of the read-back. The pin's path to
-``u_ahb_registers.count[9]`` passes the port buffer ``input20``, the hold
-buffer ``hold5920`` and the AO332x1 ``_059095_``, whose inputs B2 and B3 are on
-one net. The router gave that gate's falling edge 14.0 ps at SS, flat timing
-26.1 ps. The model's hold check at ``hwdata[9]`` was larger by the difference
-(39.53 against 27.07 ps for a falling input at the least slews), so the model
-read the pin's hold slack as +30.5 ps where flat timing reads +43.2 ps. The
-sign-off timing of run ``release30_signoff`` reads that register's hold from
-``hwdata[9]`` as +41.3 ps at SS and +18.1 ps at FF, close to flat timing. The
-same setting removed the 5.2 ps error of ``node_ready`` setup at FF and the
-1.0 ps errors of hold at ``hready``, ``hsel`` and ``htrans`` at SS.
+Release 3.0's models were written before that setting, and its SS model read
+hold at ``hwdata[9]`` 12.7 ps worse than flat timing, the one miss of its
+read-back. The pin's path to ``u_ahb_registers.count[9]`` passes the port
+buffer ``input20``, the hold buffer ``hold5920`` and the AO332x1
+``_059095_``, whose inputs B2 and B3 are on one net. The router gave that
+gate's falling edge 14.0 ps at SS, flat timing 26.1 ps. The model's hold
+check at ``hwdata[9]`` was larger by the difference (39.53 against 27.07 ps
+for a falling input at the least slews), so the model read the pin's hold
+slack as +30.5 ps where flat timing reads +43.2 ps. The sign-off timing of
+run ``release30_signoff`` reads that register's hold from ``hwdata[9]`` as
++41.3 ps at SS and +18.1 ps at FF, close to flat timing. The same setting
+removed the 5.2 ps error of ``node_ready`` setup at FF and the 1.0 ps errors
+of hold at ``hready``, ``hsel`` and ``htrans`` at SS.
 
-The figures below come from release 3.0's layout (run ``release30_signoff``),
-read back with ``make readback`` once with the models handed off by that run
-and once with models that the corrected generator wrote from the same
-database, SPEF and constraints. The layout was not rebuilt, so the flat
-figures are the same in both. The sign-off command was not run again, and
-release 4.0's own models have not been written yet.
+The table shows the setting on release 3.0's layout (run
+``release30_signoff``), read back with ``make readback`` once with the models
+handed off by that run and once with models that the corrected generator
+wrote from the same database, SPEF and constraints. The layout was not
+rebuilt, so the flat figures are the same in both. The last column gives
+release 4.0's own models against its layout.
 
 .. table:: Model against flat timing, model slack less flat slack
 
-   ============================================  ==================  ==================
-   Figure                                        Models of the run   Models written
+   ============================================  ==================  ==================  ==================
+   Figure                                        Release 3.0,        Release 3.0,        Release 4.0
+                                                 models of the run   models written
                                                                      again
-   ============================================  ==================  ==================
+   ============================================  ==================  ==================  ==================
    ``hwdata[9]`` hold at SS (flat +43.21 ps)     -12.68 ps           -0.21 ps
    ``hwdata[9]`` hold at FF (flat +19.08 ps)     -7.17 ps            -0.29 ps
-   ``node_ready`` setup at FF                    -5.18 ps            +0.05 ps
-   ``hready``, ``hsel``, ``htrans`` hold at SS   -1.01 ps at worst   -0.22 ps at worst
-   every input, setup and hold                   -12.68 to +0.21 ps  -0.29 to +0.21 ps
-   every output                                  -0.72 to +0.58 ps   -0.72 to +0.58 ps
-   figures outside the tolerance                 1                   0
-   ============================================  ==================  ==================
+   ``hwdata`` hold at SS and FF, worst bit                                               -0.09 ps
+   ``node_ready`` setup at FF                    -5.18 ps            +0.05 ps            +0.24 ps
+   ``hready``, ``hsel``, ``htrans`` hold at SS   -1.01 ps at worst   -0.22 ps at worst   -0.02 ps at worst
+   every input, setup and hold                   -12.68 to +0.21 ps  -0.29 to +0.21 ps   -0.36 to +0.28 ps
+   every output                                  -0.72 to +0.58 ps   -0.72 to +0.58 ps   -0.66 to +0.67 ps
+   figures outside the tolerance                 1                   0                   0
+   ============================================  ==================  ==================  ==================
 
 Compare the models only with flat timing that reads every arc alone. A timer
 that takes inputs on one net as switching together reads the path from
-``hwdata[9]`` about 12 ps faster at SS than the model does.
+``hwdata[9]`` of release 3.0 about 12 ps faster at SS than the model does.
+The frozen tree of release 3.0 still writes its models the old way, so that
+its views stay those signed off.
 
 Netlist, parasitics and constraints
 -----------------------------------
@@ -270,20 +253,51 @@ Outline and pins
 ================
 
 The die is 192.24 x 129.60 um and the core 187.92 x 125.28 um, with the long
-edge north. The outline of release 3.0 is fixed, so you can plan the
-cluster's floorplan on it.
+edge north. The block's origin is the die's south-west corner, and every
+position in this note counts from it. The outline and every pin are release
+3.0's, so you can plan the cluster's floorplan on either release.
 
 The north edge abuts the instance-transform and traversal units. Its 237 pins
 are on M5, in this order from west to east: ``update_valid``,
 ``update_ready``, ``update_box[0]`` to ``[95]``, ``update_index[0]`` to
 ``[8]``, ``node_box[0]`` to ``[95]``, ``node_links[0]`` to ``[22]``,
-``node_index[0]`` to ``[8]``, ``node_valid``, ``node_ready``. Place the
-neighbours' pins in the same order and at the same x, so that the buses cross
-the abutment without a turn. The west edge carries AHB-Lite, the two clocks,
-the two resets and the scan pins on M4, 104 pins in all, stacked in the
-south-west from 3.468 um to 52.908 um. The section `What changes for the chip
-in release 3.0`_ gives each port group's span, and the pin table gives every
-pin.
+``node_index[0]`` to ``[8]``, ``node_valid``, ``node_ready``. Their pitch is
+0.793 um on average (0.768 to 0.816 um on the M5 tracks), and their centres
+stand 0.096 um inside the north edge at y = 129.504 um. Place the neighbours'
+pins in the same order and at the same x, so that the buses cross the
+abutment without a turn.
+
+The west edge carries AHB-Lite, the two clocks, the two resets and the scan
+pins on M4, 104 pins in all. They are stacked in the south-west at 0.48 um
+from 3.468 um to 52.908 um above the die's south edge, with their centres at
+x = 0.096 um. The tables give the first and last pin of each port group
+beside release 2.2's, from the final layouts of runs ``release40_signoff``
+and ``release22_signoff``. The pin table gives every pin.
+
+.. table:: North pins, x of the pin centres in um
+
+   =======================================  ====  ===================  =======  ===================  =======
+   Ports                                    Pins  Releases 3.0, 4.0    Span     Release 2.2          Span
+   =======================================  ====  ===================  =======  ===================  =======
+   ``update_valid``, ``update_ready``       2     2.556 to 3.372       0.82     2.604 to 3.468       0.86
+   ``update_box``                           96    4.140 to 79.452      75.31    4.332 to 87.804      83.47
+   ``update_index``                         9     80.268 to 86.604     6.34     88.668 to 95.724     7.06
+   ``node_box``                             96    87.420 to 162.732    75.31    96.588 to 180.012    83.42
+   ``node_links``                           23    163.500 to 180.972   17.47    180.924 to 200.220   19.30
+   ``node_index``                           9     181.740 to 188.076   6.34     201.084 to 208.140   7.06
+   ``node_valid``, ``node_ready``           2     188.892 to 189.660   0.77     209.004 to 209.868   0.86
+   =======================================  ====  ===================  =======  ===================  =======
+
+.. table:: West pins, y of the pin centres in um, north to south
+
+   =======================================  ====  ===================  =======  ===================  =======
+   Ports                                    Pins  Releases 3.0, 4.0    Span     Release 2.2          Span
+   =======================================  ====  ===================  =======  ===================  =======
+   ``hsel`` to ``hwdata[31]``               48    52.908 to 30.348     22.56    140.700 to 116.412   24.29
+   ``hreadyout`` to ``hrdata[31]``          34    29.868 to 14.028     15.84    115.884 to 98.844    17.04
+   ``hclk`` to ``rst_n``                    4     13.548 to 12.108     1.44     98.364 to 96.780     1.58
+   ``scan_en`` to ``scan_out[7]``           18    11.628 to 3.468      8.16     96.300 to 87.516     8.78
+   =======================================  ====  ===================  =======  ===================  =======
 
 Signals use M1 to M7. M8 and M9 carry only power, and the block's supply
 pins are its M9 straps, 2.0 um wide and every 6.48 um for each rail, 28 for
@@ -292,15 +306,16 @@ VDD and 29 for VSS. No signal of the top may route over the block.
 Clocks and resets
 =================
 
-``clk`` is the 1.1 GHz L2 fabric clock (0.909 ns) and ``hclk`` the 275 MHz AHB
-fabric clock (3.636 ns), asynchronous to it. Release 1.2, the 1.0 GHz grade,
-ran them at 1.0 GHz and 250 MHz. Both enter on the west edge, ``clk`` at
-12.588 um and ``hclk`` at 13.548 um above the die's south edge, and each drives
-its own tree inside the block. Balance the cluster's tree so that the
-neighbours' registers are clocked at the block's mean register arrival, which
-is given with the spread of the registers in `Figures of the layout`_. The
-models carry the earliest and latest sink of each tree, the SRAM clock pins
-included, as their clock tree latency.
+``clk`` is the 1.2 GHz L2 fabric clock (0.833 ns) and ``hclk`` the 300 MHz AHB
+fabric clock (3.333 ns), asynchronous to it. Releases 2.0 to 3.0 ran them at
+1.1 GHz and 275 MHz, and releases 1.0 to 1.2 at 1.0 GHz and 250 MHz. Both
+enter on the west edge, ``clk`` at 12.588 um and ``hclk`` at 13.548 um above
+the die's south edge, and each drives its own tree inside the block. Balance
+the cluster's tree so that the neighbours' registers are clocked at the
+block's mean register arrival, which is given with the spread of the
+registers in `Figures of the layout`_. The models carry the earliest and
+latest sink of each tree, the SRAM clock pins included, as their clock tree
+latency.
 
 ``rst_n`` and ``hresetn`` are asynchronous, active low, and are synchronized
 inside the block. They enter at 12.108 um and 13.068 um, beside the clocks and
@@ -309,9 +324,14 @@ least 16 ns and over at least the clock edges given in *Daleth-BVH
 interface*, section Resets. The edges are the longer limit when the clocks run
 slower than their functional periods (both at 10 ns, for example). That
 section also says what each reset alone does. Inside the block each reset is
-bounded to one clk period (909 ps) from the pin's driver to the first
+bounded to one clk period (833 ps) from the pin's driver to the first
 synchronizer stage, without clock latency. Bound the top's path to each reset
-pin to the share left of it, given in `Figures of the layout`_.
+pin to the share left of it, given in `Figures of the layout`_. The share
+comes from ``make readback`` on the views of run ``release40_signoff``, whose
+flat timing reads the slack of each reset's bound with the path from the pin
+taken as zero (the rows "bound, not modelled" of its table). The sign-off's
+worst ``rst_n`` path in the shift mode, which takes the same bound, leaves
+768.6 ps at SS.
 
 Settling time of the synchronizers
 ----------------------------------
@@ -321,12 +341,12 @@ synchronizer, whose first stage can go metastable when its input changes near
 its clock edge. ``command_valid`` can as well, because the clk copy of
 ``hresetn`` clears its input at any time against ``clk``. The table gives the
 time that each of these registers has to settle before its next stage samples
-it, from routed timing at SS in functional mode (run ``release30_signoff``'s
+it, from routed timing at SS in functional mode (run ``release40_signoff``'s
 layout, ``make report-settle``): the clock period and skew less the path to the
 next stage and that stage's setup time. The setup uncertainty (30 ps on
 ``clk``, 120 ps on ``hclk``) is not taken off. Use the figures with your flop
 model's resolution time constant to compute the failure rate of the
-crossings. ``build/release30/reports/6_final_settle.txt`` also gives the FF
+crossings. ``build/release40/reports/6_final_settle.txt`` also gives the FF
 figures and every next stage.
 
 .. table:: Settling time at SS
@@ -334,14 +354,14 @@ figures and every next stage.
    ===================================================  =====  ===========================================================  =========  ==========  ===========
    First stage                                          Clock  Next stage                                                   Path (ps)  Setup (ps)  Settle (ps)
    ===================================================  =====  ===========================================================  =========  ==========  ===========
-   ``u_update_reset.stage[0]``                          clk    ``stage[1]``                                                 116.7      13.4        778.3
-   ``u_clk_bus_reset.stage[0]``                         clk    ``stage[1]``                                                 80.3       17.6        810.7
-   ``u_command_crossing.u_toggle_sync.first_stage``     clk    ``data_out``                                                 91.0       11.0        806.8
-   ``u_hclk_engine_reset.stage[0]``                     hclk   ``stage[1]``                                                 97.7       18.7        3,510.9
-   ``u_hclk_bus_reset.stage[0]``                        hclk   ``stage[1]``                                                 79.1       18.7        3,537.8
-   ``u_completion_crossing.u_toggle_sync.first_stage``  hclk   ``data_out``                                                 92.2       12.5        3,521.9
-   ``u_idle_sync.first_stage``                          hclk   ``data_out``                                                 72.8       12.2        3,550.8
-   ``u_command_crossing.command_valid``                 clk    23 registers, the least ``u_engine_control.built_count[6]``  427.4      16.7        459.6
+   ``u_update_reset.stage[0]``                          clk    ``stage[1]``                                                 85.4       10.7        736.4
+   ``u_clk_bus_reset.stage[0]``                         clk    ``stage[1]``                                                 79.0       17.8        735.6
+   ``u_command_crossing.u_toggle_sync.first_stage``     clk    ``data_out``                                                 78.6       10.1        743.9
+   ``u_hclk_engine_reset.stage[0]``                     hclk   ``stage[1]``                                                 78.3       19.3        3,235.3
+   ``u_hclk_bus_reset.stage[0]``                        hclk   ``stage[1]``                                                 77.4       19.1        3,236.4
+   ``u_completion_crossing.u_toggle_sync.first_stage``  hclk   ``data_out``                                                 71.5       11.5        3,249.8
+   ``u_idle_sync.first_stage``                          hclk   ``data_out``                                                 81.1       13.2        3,238.5
+   ``u_command_crossing.command_valid``                 clk    23 registers, the least ``u_engine_control.built_count[2]``  512.6      24.2        279.6
    ===================================================  =====  ===========================================================  =========  ==========  ===========
 
 Port timing
@@ -359,33 +379,37 @@ the cycle.
    ==============================  ======================  ======================
    Ports                           Input delay             Output delay
    ==============================  ======================  ======================
-   ``update_*``, ``node_*``        0.4 ns of 0.909 ns      0.4 ns of 0.909 ns
-   AHB-Lite                        2.2 ns of 3.636 ns      2.2 ns of 3.636 ns
+   ``update_*``, ``node_*``        0.4 ns of 0.833 ns      0.4 ns of 0.833 ns
+   AHB-Lite                        2.2 ns of 3.333 ns      2.2 ns of 3.333 ns
    scan                            40 % of the period      40 % of the period
    ==============================  ======================  ======================
 
-The minimum input and output delays are 0. The drivers are modelled as BUFx2
-cells and the loads as 4 fF on the north edge and 10 fF elsewhere. Keep the
-neighbours' pin loads within those.
+The scan budgets come to 333.2 ps in functional mode. The minimum input and
+output delays are 0. The drivers are modelled as BUFx2 cells and the loads as
+4 fF on the north edge and 10 fF elsewhere. Keep the neighbours' pin loads
+within those.
 
 To apply these budgets to a model in the top, where no register of the block
 can be named, move each input delay later and each output delay earlier by the
 reference register's clock arrival (late for ``-max``, early for ``-min``).
-The reference registers of release 3.0 and their arrivals, from ``make
-readback`` on the views of run ``release30_signoff``, are these:
+The reference registers of release 4.0 and their arrivals, from ``make
+readback`` on the views of run ``release40_signoff``, are these:
 
 .. table:: Reference register arrivals
 
    ==================================================  ===================  ===================
    Reference register (clock pin)                      SS, late and early   FF, late and early
    ==================================================  ===================  ===================
-   ``u_instance_store.bank_write_box[0][11]`` (clk)    335.49, 290.05 ps    191.93, 167.33 ps
-   ``u_ahb_registers.hrdata[0]`` (hclk)                110.77, 95.37 ps     61.39, 53.40 ps
+   ``u_rebuild_scheduler.degraded[105]`` (clk)         322.25, 274.36 ps    189.91, 163.18 ps
+   ``spare_b0_flop_0`` (hclk)                          144.43, 124.65 ps    84.03, 73.31 ps
    ==================================================  ===================  ===================
 
-``make readback`` moves the budgets by these figures, and its model and flat
-figures then agree within the tolerance given under `Hand-off views`_, apart
-from the one port listed there.
+The hclk reference is a spare flop. The constraints name its clock pin, so a
+metal-only ECO that uses the flop must keep it on the hclk tree. Release 3.0's references
+were ``u_instance_store.bank_write_box[0][11]`` and
+``u_ahb_registers.hrdata[0]``. ``make readback`` moves the budgets by these
+figures, and its model and flat figures then agree within the tolerance given
+under `Hand-off views`_.
 
 Test
 ====
@@ -404,7 +428,7 @@ Power
 =====
 
 The static IR drop of each rail is held to 2 % of the supply inside the
-block, with 2.2 mW for each 256x128 SRAM and 1.1 mW for each other macro, the
+block, with 2.4 mW for each 256x128 SRAM and 1.2 mW for each other macro, the
 1.0 GHz grade's figures scaled with the clock. The drops of the levels add,
 so the chip's grid must keep its own drop, up to the block's straps, within
 what the block leaves of the chip's 2 %.
@@ -412,13 +436,13 @@ what the block leaves of the chip's 2 %.
 The block's drop was analysed with the supply fed as a flip-chip package would
 feed it, from bumps on the M9 straps. Each rail's bumps stand on a grid of
 about 50 um from the block's origin, staggered by about 25 um against the
-other rail's, the same grid as in release 2.2. A bump counts only where its
-whole 16 um pad lies on the die, which leaves 12 bumps for VDD and 6 for VSS.
-Each pad lands on every strap of its rail under it, over 12 um of the strap's
-length. A bump of the chip whose pad overhangs the block's edge does not count
-toward the block's feed. Feed each copy of the block at least as well as the
-table below, at these places or closer together, with no more resistance from
-the chip's grid to the straps.
+other rail's, the same grid as in releases 2.2 and 3.0. A bump counts only
+where its whole 16 um pad lies on the die, which leaves 12 bumps for VDD and
+6 for VSS. Each pad lands on every strap of its rail under it, over 12 um of
+the strap's length. A bump of the chip whose pad overhangs the block's edge
+does not count toward the block's feed. Feed each copy of the block at least
+as well as the table below, at these places or closer together, with no more
+resistance from the chip's grid to the straps.
 
 .. table:: Bump centres of the analysed supply feed (um from the block's origin)
 
@@ -442,11 +466,11 @@ each one at its slot with the status ``FIRM``.
 
 The register rows are packed at most three rows apart at the top of the free
 span, right under the bins, so that the band stays clear of the logic and
-spare clusters south of it however tall the span is. In release 3.0 the
-leaf-order macro under the east end of the update pins bounds the span from
-below, and the 528 slice registers stand in 12 register rows 0.81 um apart,
-from y = 75.60 um to 84.78 um, nine to a row in each column. ``slice_band``
-gives that band, which the spare placement keeps clear.
+spare clusters south of it however tall the span is. In releases 3.0 and 4.0
+the leaf-order macro under the east end of the update pins bounds the span
+from below, and the 528 slice registers stand in 12 register rows 0.81 um
+apart, from y = 75.60 um to 84.78 um, nine to a row in each column.
+``slice_band`` gives that band, which the spare placement keeps clear.
 
 To place this block or a derivative, load the floorplanned database with its
 pins, macros and taps, then run:
@@ -461,27 +485,31 @@ pins, macros and taps, then run:
 Run the first command before global placement, so that the placer packs the
 slice logic around the registers. The check fails when any slice register lies
 more than 2 um from its slot after detailed placement, which is the
-specification's limit. In the layout of run ``release30_signoff`` every slice
+specification's limit. In the layout of run ``release40_signoff`` every slice
 register lies at its slot (0.000 um) after the post-route ECO. A derivative
 with the same outline gets the same slot grid from
 ``slice/floorplan_pins.tcl`` and ``slice/floorplan_geometry.tcl``, and can
-compare its slots with ``slice/slots.txt``. A derivative with another
-outline, as release 3.0 is of release 2.2, gets its own grid from the same
-script. A derivative that renames the slice registers or moves the
-``update_box`` pins must change ``slice_stages`` or keep the pins' order, and
-the script stops with a message when a stage matches no register or the free
-rows are too few.
+compare its slots with ``slice/slots.txt``. Release 4.0 is such a derivative
+of release 3.0, and its four slice files are release 3.0's, unchanged. A
+derivative with another outline, as release 3.0 is of release 2.2, gets its
+own grid from the same script. A derivative that renames the slice registers
+or moves the ``update_box`` pins must change ``slice_stages`` or keep the
+pins' order, and the script stops with a message when a stage matches no
+register or the free rows are too few.
 
 Spare cells and metal-only ECOs
 ===============================
 
-Release 3.0 is a new layout on all layers and a base for metal-only ECOs, as
-releases 1.1 and 2.1 were. It holds 857 spare cells and uses none of them.
-``daleth_bvh_spares.csv`` lists every spare cell with its master, its
+Release 4.0 is a new layout on all layers and a base for metal-only ECOs, as
+releases 1.1, 2.1 and 3.0 were. It holds 857 spare cells and uses none of
+them. ``daleth_bvh_spares.csv`` lists every spare cell with its master, its
 cluster, the clock of a spare flop, its centre in um and the nearest register
 of the block. *Daleth-BVH specification*, section Spare cells, gives the
-clusters and their mix. In release 3.0 the 48 base clusters stand on an 8 by
-6 grid scaled to the core, beside 6 control and 3 AHB clusters.
+clusters and their mix. As in release 3.0, the 48 base clusters stand on an 8
+by 6 grid scaled to the core, beside 6 control and 3 AHB clusters. The spares
+keep their names, but 233 of them stand elsewhere than in release 3.0
+(spare maps of runs ``release40_signoff`` and ``release30_signoff``), so take
+every place from release 4.0's map.
 
 To use a spare, you take its inputs off the cluster's tie net
 (``spare_<cluster>_tie_low``), connect them and its output to the logic being
@@ -496,81 +524,104 @@ must clear that on the cells and nets it rewires and set it again.
 ``releases/2.2/flow/metal_eco.tcl`` in the frozen tree of releases 2.1 and
 2.2 is the script that made release 2.2's ECO and can serve as a start.
 Release 2.2's change list belongs to that release and is not part of release
-3.0's hand-off.
+4.0's hand-off.
 
-.. table:: Spare cells by kind, from the spare maps of runs ``release30_signoff`` and ``release22_signoff``
+.. table:: Spare cells by kind, from the spare maps of runs ``release40_signoff``, ``release30_signoff`` and ``release22_signoff``
 
-   ==========================  ============  ============
-   Kind                        Release 3.0   Release 2.2
-   ==========================  ============  ============
-   INVx1                       132           130
-   NAND2x1                     132           130
-   NOR2x1                      132           130
-   AOI21x1                     66            65
-   OAI21x1                     66            65
-   AO22x1                      66            65
-   XOR2x1                      66            65
-   BUFx2                       66            65
-   DFFHQNx1 on ``clk``         60            59
-   DFFHQNx1 on ``hclk``        6             6
-   cluster tie (TIELOx1)       57            56
-   revision tie                8             8
-   all                         857           844
-   ==========================  ============  ============
+   ==========================  ==================  ============
+   Kind                        Releases 3.0, 4.0   Release 2.2
+   ==========================  ==================  ============
+   INVx1                       132                 130
+   NAND2x1                     132                 130
+   NOR2x1                      132                 130
+   AOI21x1                     66                  65
+   OAI21x1                     66                  65
+   AO22x1                      66                  65
+   XOR2x1                      66                  65
+   BUFx2                       66                  65
+   DFFHQNx1 on ``clk``         60                  59
+   DFFHQNx1 on ``hclk``        6                   6
+   cluster tie (TIELOx1)       57                  56
+   revision tie                8                   8
+   all                         857                 844
+   ==========================  ==================  ============
 
 Every register lies within 16.1 um of a spare flop, and every hclk register
-within 20.0 um of an hclk spare flop (``make check-spares`` on the layout of
-run ``release30_signoff``, against 19.1 um and 15.6 um in the layout of run
-``release22_signoff``).
+within 18.8 um of an hclk spare flop (``make check-spares`` on the layout of
+run ``release40_signoff``). The same check read 16.1 um and 20.0 um on the
+layout of run ``release30_signoff``, and 19.1 um and 15.6 um on that of run
+``release22_signoff``.
 
-ID reads 0xDB7E_2203 in releases 2.2 and 3.0, and 0xDB7E_1203 in releases 1.2,
-2.0 and 2.1. STATUS[5] is the ``large_rebuild`` bit (*Daleth-BVH interface*,
-section Registers). The block does not tell the grades or the layouts apart,
-so the chip must. Each bit of the revision field, ID[15:8], comes from a tie
-cell ``u_ahb_registers.g_revision[N].u_tie.g_cell.u_cell``, with a tie cell
-of the other value, ``spare_revision_N``, beside it, so a later revision can
-move any bit to its spare. Release 2.2 moved bits 4 and 5 to theirs. Release
-3.0 gives 0x22 from the bits' own tie cells, so all eight revision spares are
+ID reads 0xDB7E_2203 in releases 2.2, 3.0 and 4.0, and 0xDB7E_1203 in
+releases 1.2, 2.0 and 2.1. STATUS[5] is the ``large_rebuild`` bit
+(*Daleth-BVH interface*, section Registers). The block does not tell the
+grades or the layouts apart, so the chip must. This matters most for
+releases 3.0 and 4.0, which fit the same place. Each bit of the revision
+field, ID[15:8], comes from a tie cell
+``u_ahb_registers.g_revision[N].u_tie.g_cell.u_cell``, with a tie cell of the
+other value, ``spare_revision_N``, beside it, so a later revision can move any
+bit to its spare. Release 2.2 moved bits 4 and 5 to theirs. Releases 3.0 and
+4.0 give 0x22 from the bits' own tie cells, so all eight revision spares are
 free.
 
 Figures of the layout
 =====================
 
-All figures come from the views of the run ``release30_signoff`` (release
-3.0): the mean register arrivals and the SRAM clock pins' arrivals from its
-final stage's clock report, the slack, the drop and the power from the
-sign-off command, and the sinks and reset bounds from ``make readback`` on its
-views. Figures that rest on the SRAMs' typical-only views are estimates, as
-marked.
+All figures come from the views of the run ``release40_signoff`` (release
+4.0), and the run ``release40_record`` read the same layout with the same
+sign-off figures. The slack, the mean register arrivals, the clock skew, the
+drop and the power come from the sign-off command, the spread of the register
+arrivals and the SRAM clock pins' arrivals from the final stage's clock
+report, and the sinks and reset bounds from ``make readback`` on its views.
+Figures that rest on the SRAMs' typical-only views are estimates, as marked.
 
 .. table:: Timing figures
 
    ==============================================  ===================  ===================
    Figure                                          SS                   FF
    ==============================================  ===================  ===================
-   ``clk`` mean register arrival (spread)          308.0 ps             179.2 ps
-                                                   (286.2 to 338.2)     (167.2 to 193.2)
-   ``hclk`` mean register arrival (spread)         102.6 ps             56.7 ps
-                                                   (101.7 to 103.5)     (55.5 to 58.5)
-   ``clk`` earliest and latest sink, nominal       217 to 345 ps        126 to 197 ps
-   ``hclk`` earliest and latest sink, nominal      92 to 106 ps         52 to 59 ps
-   SRAM clock pins, latest arrival                 237 to 300 ps        137 to 176 ps
-   Top's path to ``rst_n``, at most                834 ps               870 ps
-   Top's path to ``hresetn``, at most              876 ps               890 ps
-   Internal setup slack, functional (estimate)     +47.6 ps             +288.6 ps
-   Internal hold slack, functional (estimate)      +21.0 ps             +9.2 ps
+   ``clk`` mean register arrival                   291.6 ps             170.5 ps
+   ``clk`` register arrivals, earliest to latest   275.3 to 313.3 ps    157.1 to 187.8 ps
+   ``hclk`` mean register arrival                  134.9 ps             78.8 ps
+   ``hclk`` register arrivals, earliest to latest  134.1 to 135.6 ps    78.1 to 79.3 ps
+   ``clk`` earliest and latest sink, nominal       208 to 321 ps        119 to 193 ps
+   ``hclk`` earliest and latest sink, nominal      125 to 139 ps        72 to 81 ps
+   SRAM clock pins, latest arrival                 230 to 279 ps        129 to 158 ps
+   ``clk`` port register farthest from the mean    16.1 ps              9.5 ps
+   Top's path to ``rst_n``, at most                768 ps               798 ps
+   Top's path to ``hresetn``, at most              784 ps               805 ps
+   Internal setup slack, functional (estimate)     +42.9 ps             +217.1 ps
+   Internal hold slack, functional (estimate)      +14.9 ps             +8.9 ps
    ==============================================  ===================  ===================
+
+The sign-off command holds every port register within 5 % of its clock's
+period of that clock's mean (41.65 ps for ``clk``), and reads the clock skew
+between the ``clk`` registers as 38.0 ps at SS (50.8 ps in release 3.0). The
+mean register arrival at TT, the power analysis's corner, is 214.1 ps for
+``clk`` and 99.2 ps for ``hclk``.
 
 .. table:: Power figures
 
    ================================================  ==================
    Figure                                            VDD, VSS
    ================================================  ==================
-   Static IR drop in the block (estimate)            0.56 %, 0.71 %
-   Chip's share left, up to the block's straps       1.44 %, 1.29 %
-   Power at TT on the workload (estimate)            40.7 mW, 23.2 mW in the macros
+   Static IR drop in the block (estimate)            0.540 %, 0.765 %
+   Chip's share left, up to the block's straps       1.460 %, 1.235 %
    ================================================  ==================
 
+.. table:: Power at TT on the workload by group, in mW (estimate)
+
+   ==========================  ===========  ===========
+   Group                       Release 4.0  Release 3.0
+   ==========================  ===========  ===========
+   SRAM macros                 25.18        23.19
+   clock network               4.93         4.56
+   sequential                  11.55        10.58
+   combinational               2.55         2.33
+   all                         44.22        40.66
+   ==========================  ===========  ===========
+
+The sign-off command gives the leakage as 1.39 mW (1.38 mW in release 3.0).
 The drop and the internal slack rest on the SRAMs' typical views, the drop
 through the specification's SRAM power figures. No port figure of the models
 passes through an SRAM, but their clock tree latencies take in the SRAM clock
@@ -588,6 +639,49 @@ COUNT keep their values for the first two hclk edges of an ``hresetn`` and
 clear on the third. A command whose transfer ``hresetn`` meets is either
 started with the fields written or dropped, never started with reset or old
 fields, and a write that ends on the first edge of the reset still has no
-effect at the ports. Release 3.0 keeps both changes. Releases 2.0 to 2.2 share
-one footprint, pin set and pin order, so a copy of any of them drops into the
-place of another, while release 3.0 needs its own place.
+effect at the ports. Releases 3.0 and 4.0 keep both changes.
+
+Release 3.0 laid release 2.2's function out again on all layers in a smaller
+outline. The function, ID, clocks, modes, port budgets, signal and supply
+layers and strap pitch stayed release 2.2's. The die took 82 % of release
+2.2's area, 192.24 x 129.60 um (core 187.92 x 125.28 um) against 212.49 x
+143.10 um (core 208.17 x 138.78 um), with the same 3:2 shape, the long edge
+north and the origin at the die's south-west corner. Every signal pin kept
+its edge, layer and place in the order, but none kept its position. The
+north pitch closed from 0.878 um to 0.793 um on average, and the west pins
+moved from the north part of their edge to the south-west, at 0.48 um
+instead of 0.48 to 0.528 um. The tables under `Outline and pins`_ give each
+port group's span in both releases. A chip that moves from release 2.2 takes
+the neighbours' new places from release 3.0's pin table, which lists each
+pin beside its release 2.2 centre.
+
+Every view of release 3.0 was new and replaced release 2.2's as a set. The
+scan chains were stitched again, and the chains that begin in the hclk domain
+became those of ``scan_in[0]`` to ``scan_in[2]`` (``scan_in[4]`` to ``[7]``
+in release 2.2). The reset pins moved beside their synchronizers, which left
+the top more of each reset's bound. The bumps kept release 2.2's 50 um grid,
+on which only 6 VSS bumps fit on the smaller die (12 in release 2.2), with 12
+VDD bumps in both.
+
+.. table:: Release 3.0 against release 2.2 (runs ``release30_signoff`` and ``release22_signoff``)
+
+   ==============================================  ======================  ======================
+   Figure                                          Release 3.0             Release 2.2
+   ==============================================  ======================  ======================
+   ``clk`` mean register arrival, SS and FF        308.0 ps, 179.2 ps      279.6 ps, 162.7 ps
+   ``hclk`` mean register arrival, SS and FF       102.6 ps, 56.7 ps       145.4 ps, 83.7 ps
+   top's path to ``rst_n``, ``hresetn`` at SS      834 ps, 876 ps          801 ps, 767 ps
+   power at TT on the workload (estimate)          40.7 mW                 41.1 mW
+   static IR drop, VDD and VSS (estimate)          0.56 %, 0.71 %          0.50 %, 0.60 %
+   ==============================================  ======================  ======================
+
+The arrivals in this table come from the final clock reports. On release
+3.0's views the read-back fails on one figure, the SS model's hold at
+``hwdata[9]``, which reads 12.7 ps pessimistic (section `Timing models
+against flat timing`_). The error can hide no hold miss. If the top shows a
+hold miss at ``hwdata[9]`` with a release 3.0 model, time that pin flat
+before you repair it.
+
+Releases 2.0 to 2.2 share one footprint, pin set and pin order, so a copy of
+any of them drops into the place of another. Releases 3.0 and 4.0 share
+another footprint in the same way.
