@@ -3,8 +3,9 @@ Daleth-BVH interface
 ======================
 
 Daleth-BVH has two clock domains. The box update port and the node-out port
-run on ``clk`` at 1.1 GHz on the north edge, and the AHB-Lite slave runs on
-``hclk`` at 275 MHz on the west edge. The two clocks are asynchronous. The
+run on ``clk`` at 1.2 GHz on the north edge, and the AHB-Lite slave runs on
+``hclk`` at 300 MHz on the west edge (release 4.0; releases 2.0 to 3.0 run
+them at 1.1 GHz and 275 MHz). The two clocks are asynchronous. The
 algorithm behind the records and the word formats are in *Daleth-BVH
 specification*, sections Word formats, Node-out records and Operations.
 
@@ -16,9 +17,9 @@ Ports
    ==================  ===  =====  =======  ===============  ====================================================
    Port                Dir  Width  Clock    Budget (func)    Meaning
    ==================  ===  =====  =======  ===============  ====================================================
-   ``clk``             in   1      \        0.909 ns period  engine clock
+   ``clk``             in   1      \        0.833 ns period  engine clock
    ``rst_n``           in   1      async    asynchronous     clk-domain reset, active low
-   ``hclk``            in   1      \        3.636 ns period  AHB clock
+   ``hclk``            in   1      \        3.333 ns period  AHB clock
    ``hresetn``         in   1      async    asynchronous     hclk-domain reset, active low
    ``update_valid``    in   1      clk      0.4 ns           an update is offered
    ``update_ready``    out  1      clk      0.4 ns           the port takes an update on this edge, from a flop
@@ -39,10 +40,10 @@ Ports
    ``hreadyout``       out  1      hclk     2.2 ns           slave ready, from a flop
    ``hresp``           out  1      hclk     2.2 ns           always 0 (OKAY)
    ``hrdata``          out  32     hclk     2.2 ns           read data, from a flop
-   ``scan_en``         in   1      \        363.6 ps (40 %)  shift enable, opens every clock gate
-   ``scan_mode``       in   1      \        363.6 ps (40 %)  holds both internal resets inactive
-   ``scan_in``         in   8      \        363.6 ps (40 %)  chain inputs, connected in the layout
-   ``scan_out``        out  8      \        363.6 ps (40 %)  chain outputs, 0 before stitching
+   ``scan_en``         in   1      \        333.2 ps (40 %)  shift enable, opens every clock gate
+   ``scan_mode``       in   1      \        333.2 ps (40 %)  holds both internal resets inactive
+   ``scan_in``         in   8      \        333.2 ps (40 %)  chain inputs, connected in the layout
+   ``scan_out``        out  8      \        333.2 ps (40 %)  chain outputs, 0 before stitching
    ==================  ===  =====  =======  ===============  ====================================================
 
 The budgets are input and output delays outside the block. Every input of the

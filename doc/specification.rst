@@ -734,13 +734,14 @@ change leaves the synchronizer. The copy is released two hclk edges after
 ``rst_n`` rises, so ``rst_n`` must outlast the hclk edge that first samples
 the change. When the first synchronizer flop resolves late, that is the
 second hclk edge after the fifth clk edge, which gives five clk edges and then
-two hclk edges (11.8 ns at the functional periods). ``hresetn`` clears the
+two hclk edges (10.8 ns at release 4.0's functional periods, 11.8 ns at
+release 3.0's). ``hresetn`` clears the
 command toggle on the first hclk edge after it falls, and the clk copy of
 ``hresetn`` is released two clk edges after ``hresetn`` rises, so ``hresetn``
 must outlast the second clk edge after that hclk edge, one hclk and two clk
-edges (5.5 ns). The slave's address phase and the delay stages of ``hrst_n``
+edges (5.0 ns; 5.5 ns at release 3.0's). The slave's address phase and the delay stages of ``hrst_n``
 are cleared on hclk edges alone, so each needs two hclk edges with
-``hresetn`` low (7.3 ns), and the address phase an idle bus as well. At the
+``hresetn`` low (6.7 ns; 7.3 ns), and the address phase an idle bus as well. At the
 functional periods the minimum of 16 ns covers all three with margin and
 gives four hclk edges. With both clocks at 10 ns in phase, 16 ns gives only
 one or two edges, and the edges decide:

@@ -22,7 +22,7 @@ VIEWS = [
     ("{top}_shift.sdc", "6_final_shift.sdc", "scan shift mode constraints as the layout resolved them"),
     ("{top}_model.sdc", "6_final_model.sdc", "constraints the timing models were written from"),
     ("{top}_spares.csv", "6_final_spares.csv", "spare map: cell, master, place, nearest register, used or free"),
-    ("{top}_pins.csv", "6_final_pins.csv", "every signal pin's edge, layer and centre, beside release 2.2's"),
+    ("{top}_pins.csv", "6_final_pins.csv", "every signal pin's edge, layer and centre, beside release 3.0's"),
 ]
 
 # Slice placement, with the floorplan that fixes its slot grid
