@@ -723,3 +723,125 @@ trial D.
        chain changes branch at most three times. Hold repair then placed
        723 cells.
      - ``make report-hold``, ``make check-scan``
+
+
+Release 4.0 runs release 3.0's RTL, outline and pins with clk at 0.833 ns and
+hclk at 3.333 ns (*Daleth-BVH specification*, section Release 4.0, the 1.2 GHz
+grade). Its plan was read against the timing, cycle, power, hold and
+congestion budgets and at the limits (scan shift, SS and FF, each reset alone,
+the crossing bounds and the minimum reset lengths). The evidence was the run
+record *Release 4.0 trials*, the sign-off run ``release40_record`` beside
+``release30_signoff``, run ``release40_race`` and the project checks on the
+release layout. The report of run ``release40_signoff`` was not read.
+
+Setup at SS closes with +42.9 ps, the same share of the period as release
+3.0's +47.6 ps (5.2 %). The placed miss of 165.3 ps does not reach the routed
+layout. Its path ran from ``u_refit_engine.result_box[16]`` through eleven
+full-adder carries, a majority gate and a full adder's sum output of 177.4 ps
+into ``extent_y[13]``, and after repair that endpoint reads +119.4 ps at
+sign-off. The margin is set by a broad wall of multiplier and adder paths
+instead. The five datapath units lie within 8.2 ps of each other (SAH core
++42.9, partitioner +45.5, node area +47.3, refit area unit +49.1 and refit
+engine +51.1 ps), and 152 endpoints lie within 60 ps of failing, against 28 in
+release 3.0 (299 against 126 within 80 ps). Before its repair the tree stage
+read -185.4 ps over 36 endpoints, against -19.4 ps over 7 in release 3.0, so
+the margin rests on repair, and a change to those multipliers or to their
+placement is what would move it. The flow's own timer reads 8.3 ps less than
+sign-off (6.7 ps in release 3.0).
+
+Worked through and found sound were the following. The cycle figures of
+sign-off's bench runs are release 3.0's (refit 1,056, rebuild64 2,007,
+build512 20,120), as they must be with the RTL unchanged. Power is 44.2 mW
+against 56 mW. The workload takes 1,506.1 nJ against 1,510.3 nJ in release
+3.0, so the rise is the clock ratio alone, and the 1,180 added SLVT cells
+(5,442 of 49,573, 11.0 %) add 0.012 mW of leakage. Hold at FF is +8.9 ps at
+instance bank 1's ``wd_in[31]``, where the data arrives at 211.0 ps against the
+macro clock's 152.4 ps and the typical-only view's flat 50 ps hold time, so
+the figure is an estimate as in release 3.0. The repair stops at +10.0 ps at
+FF in the flow's timer in both releases, and the faster cells needed 716 hold
+cells against release 3.0's 723. Global routing put 5 gcell edges into the
+detailed router's reserve, and 3 remained, all between the bin macros at
+x = 32.5 um, against 10 in release 3.0. Shift mode reads +768.6 ps of setup on
+the reset bound and the functional paths' hold of +14.9 and +8.9 ps, and the
+functional scan budgets leave +129.1 ps. At the north edge ``node_ready`` into
+``record_ready`` keeps +67.0 ps at SS against +139.0 ps, because the
+neighbour keeps its 400 ps and the whole cut falls inside the block. The AHB
+ports keep +671.5 ps. The crossing bound of 0.833 ns stays 2.5 ns under one
+hclk period. The command crossing needs Th > 105 ps, Tc > 249 ps and
+Tc > 203 ps at SS, and run ``release40_race`` found no wrong field in 6,960
+trials at the functional clocks and 19,128 with clk slowed. The minimum reset
+lengths count edges, so their parts shorten to 10.8, 5.0 and 6.7 ns, and 16 ns
+still spans at least four hclk edges. Sign-off's bench runs with each reset
+alone and both together pass at 0.833 ns.
+
+For K1 the review simulated ``test=reset_transfer`` on the root's RTL and
+locked bench at 0.833 and 0.909 ns with ``+seed=1`` to ``30`` and the
+simulator's own seed at 1, as ``make check-fields`` runs it. It also ran the
+same 30 seeds at 0.833 ns with the field rules bound and a copy of the bench
+whose engine rule is held off only while the REFIT of the release tail is
+outstanding. That copy is not kept.
+
+.. list-table:: Findings of the release 4.0 review
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The release run of ``make check-fields`` fails at 0.833 ns. In trial 71
+       of ``test=reset_transfer`` (seed 1, a REFIT of 3, ``hresetn`` falling
+       in clk cycle 6 for 26.3 ns) the engine takes the REFIT and finishes it
+       before the REFIT written in the release tail takes effect on hclk edge
+       5. Busy reads 0, so that write is accepted, and the engine refuses it
+       because COUNT reads 512 and holds ``update_ready`` low for two clk
+       edges, as *Daleth-BVH interface* gives for a refused REFIT. The bench's
+       engine rule has expected idle since ``update_ready`` rose, and it
+       reports ``update_ready low while the engine is idle`` twice. The run
+       fails in 9 of 30 seeds at 0.833 ns, always in trial 71, and in none at
+       0.909 ns, where no trial reached a taken command followed by an
+       accepted REFIT in the tail. With the rule held off for that write all
+       30 pass at 0.833 ns with no rule error, and the bench's own checks of
+       the accepted REFIT pass.
+     - medium
+     - No RTL change, since the design does what the interface states. The
+       locked bench needs its engine rule held off while a command written in
+       the release tail is outstanding. Until it has that, the miss stands in
+       ``tb/pending`` with its figure (the file is empty at commit 874c412)
+       and release 4.0 is not signed off. The check's run stays on seed 1.
+       Without these two errors the three mutants are still caught
+       (``fields_while_running`` by the running hold rule in
+       ``test=reset_both +seed=3``).
+     - ``make check-fields``, bench ``test=reset_transfer``
+   * - K2
+     - ``command_valid`` can go metastable when ``hresetn`` falls within about
+       21 ps of a take edge, and its next stages now leave it 279.6 ps at SS
+       to settle, against 459.6 ps in release 3.0 (``make report-settle``,
+       run ``release40_race``). The shorter period accounts for 76 ps of the
+       loss. The rest is the path to ``u_engine_control.built_count[2]``,
+       512.6 ps against 427.4 ps to ``built_count[6]`` in release 3.0,
+       because synthesis and repair hold that path only to zero slack.
+       Nothing bounds the settling time, so a layout that left only the 30 ps
+       uncertainty would pass every check. The integration notes leave the
+       failure rate to the chip, and the kit gives no resolution time
+       constant, so nothing shows that 279.6 ps is enough.
+     - medium
+     - The specification gives a minimum settling time for ``command_valid``
+       and the synchronizers' first stages. A ``set_max_delay`` from
+       ``command_valid``, with its written reason, keeps it in the layout,
+       and ``make report-settle`` fails under it. Release 3.0's 459.6 ps at
+       0.833 ns needs those paths within about 330 ps, against 512.6 ps now.
+     - not covered
+   * - K3
+     - The run record *Release 4.0 trials* says that trial B's synthesis met
+       its clock with 9 ps to spare, but synthesis reports -79.6 ps at the clk
+       registers (total -3,739.2 ps, ``u_node_area.feed[1]`` to
+       ``product_upper[23]``). It also gives trial A 400 more SLVT cells than
+       trial B, where the SLVT check counts 8,221 of 50,087 against 5,442 of
+       49,573, which is 2,779 more.
+     - low
+     - The record takes both figures from the synthesis report and the SLVT
+       check. The choice of trial B stands on the corrected figures.
+     - reading, ``make check-slvt`` on both final layouts
