@@ -8,13 +8,16 @@ branch of the repository holds all three. Releases 1.2, 2.0 and 2.1 read the
 same ID, because the chip, not the block, tells its speed bins and power
 grades apart. Release 2.2 changes the function and reads revision 0x22, and
 release 3.0, a new layout of the same function for a smaller partition, reads
-the same.
+the same, as does release 4.0, its 1.2 GHz grade.
 
 .. table:: Releases
 
    =======  ==============  =====================  ===========  =====================================================
    Release  Layout sources  Sign-off run           ID           Layout
    =======  ==============  =====================  ===========  =====================================================
+   4.0      4554206         ``release40_signoff``  0xDB7E_2203  the 1.2 GHz grade: release 3.0's function, outline and
+                                                                pins with clk at 1.2 GHz and hclk at 300 MHz, laid out
+                                                                anew from release 3.0's scripts
    3.0      94956a2         ``release30_signoff``  0xDB7E_2203  the compact derivative: release 2.2's function on all
                                                                 layers in a 3:2 outline of 24,914 um2, the same pins
                                                                 on the same edges in the same order
@@ -40,8 +43,265 @@ rebuilt is described under `Frozen trees of the older releases`_.
 Release 4.0
 ===========
 
-Release 4.0 is release 3.0's function, outline and pins with clk at 1.2 GHz
-(0.833 ns) and hclk at 300 MHz (3.333 ns).
+Release 4.0 is the 1.2 GHz grade of the compact derivative (*Daleth-BVH
+specification*, section Release 4.0, the 1.2 GHz grade): release 3.0's
+function, outline and pins with clk at 1.2 GHz (0.833 ns) and hclk at 300 MHz
+(3.333 ns), with crossings and asynchronous inputs bounded to 0.833 ns, so that
+the chip can place either release in the same footprint. It reads ID
+0xDB7E_2203, as release 3.0 does. Its locked limits are
+``signoff/daleth_bvh_compact_1g2.limits.toml``, release 3.0's with the new
+periods, the 0.833 ns bound and the macros' power scaled to 1.2 GHz, and its
+configuration is ``signoff/daleth_bvh_compact_1g2.toml``. Nothing else is
+relaxed. Release 4.0 is signed off by run ``release40_signoff``.
+
+- Release 3.0's netlist, placed at the new periods in release 3.0's floorplan
+  before any change, missed by 29.7 ps in three units, each a question of drive
+  or threshold voltage, not of logic depth. The RTL is release 3.0's, and so are
+  the function, the ID and every cycle count. Two trials were routed (run record
+  `release40_trials <../runs/release40_trials.rst>`__): release 3.0's netlist
+  (+39.2 ps, 1,021 hold cells) and release 3.0's RTL synthesized at 0.833 ns
+  (+34.6 ps, 716 hold cells), which is the release.
+- The floorplan, pins, grid, spare grid, slice rows, scan stitching and clock
+  tree scripts are release 3.0's. Sign-off's ``frozen`` check holds the ports,
+  the pin shapes, their order and the outline to release 3.0's final DEF, with
+  no ``except``, and found no change.
+- The timing models time each input of a gate alone, as flat timing and
+  sign-off do. Release 3.0's read-back miss at ``hwdata[9]`` (hold at SS
+  12.7 ps pessimistic) came from the model timing two inputs on one net as
+  switching together (*Daleth-BVH integration notes*, section Timing models
+  against flat timing), and release 4.0's read-back passes at every port group.
+- The race check takes both clocks from the layout's constraints and runs any
+  clk period (run record `release40_race <../runs/release40_race.rst>`__).
+- Release 3.0 builds from the frozen tree ``releases/3.0/`` with its tool
+  scripts under ``tools/release30/``.
+- ``make check-fields`` fails on release 4.0 in one of its three release runs,
+  a listed miss: see `Open items of release 4.0`_.
+- The release plan and results were reviewed against the budgets and at the
+  limits (findings K1 to K3 of the `Daleth-BVH design review
+  <design_review.rst>`__). K3 corrected two figures of the trial record.
+
+The pictures are the final layout of run ``release40_signoff``, drawn by
+``flow/pictures.tcl`` in ``make final``: the
+`floorplan <images/release40_floorplan.png>`__ without wires, the
+`routed block <images/release40_layout.png>`__ and its
+`routing congestion <images/release40_congestion.png>`__. They show release
+3.0's arrangement.
+
+Targets and results of release 4.0
+----------------------------------
+
+Every figure of 4.0 comes from run
+`release40_signoff <../runs/release40_signoff.rst>`__, the whole sign-off
+command with ``--release`` on the release layout, and the project checks of
+``make checks`` on the same layout. The 3.0 column comes from run
+``release30_signoff``.
+
+.. list-table:: Targets and results of release 4.0
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 4.0
+     - 3.0
+     - Source
+   * - die area
+     - at most 25,000 um2, 3:2, long edge north
+     - 24,914 um2, 192.24 x 129.60 um, release 3.0's outline
+     - the same
+     - sign-off goals, frozen
+   * - starting utilization
+     - within a point of 66.7%
+     - 67.04%
+     - 66.85%
+     - ``checks/utilization.py``
+   * - power on the workload, TT
+     - at most 56 mW
+     - 44.2 mW: 25.2 mW in the SRAMs, 4.9 mW clock, 11.6 mW registers, 2.6 mW
+       logic, 1.4 mW leakage (estimate, decaps not counted)
+     - 40.7 mW
+     - sign-off power
+   * - clk, setup at SS with 5% OCV and 30 ps uncertainty
+     - 1.2 GHz, slack >= 0
+     - +42.9 ps
+     - +47.6 ps at 1.1 GHz
+     - sign-off slack
+   * - hold at SS and FF, 8 ps uncertainty
+     - slack >= 0
+     - +14.9 ps SS, +8.9 ps FF
+     - +21.0 ps SS, +9.2 ps FF
+     - sign-off slack
+   * - hclk, shift mode
+     - 300 MHz; 100 MHz
+     - met in every mode and corner, shift setup +769 ps
+     - met at 275 MHz, +835 ps
+     - sign-off slack
+   * - crossings and asynchronous inputs
+     - one clk period, 833 ps
+     - met
+     - met at 909 ps
+     - sign-off sdc, exceptions, slack
+   * - ``hresetn`` alone during a command's transfer
+     - no command started with fields other than those written
+     - none in 6,960 trials at SS and FF, nor with clk slowed to 1.111 and
+       1.666 ns (8,232 and 10,896 trials)
+     - none in 7,296 trials
+     - ``make check-race``
+   * - command field rules
+     - each part of the fix needed
+     - each of 3 mutants caught; the release RTL fails 1 of 3 runs on the
+       locked bench's engine-rule monitor (listed miss)
+     - the RTL passes, each of 3 mutants caught
+     - ``make check-fields``
+   * - north-edge ports
+     - 400 ps in and out
+     - met, port skew 16.1 ps (at most 41.65)
+     - met, 18.0 ps (at most 45.5)
+     - sign-off sdc, clocks
+   * - AHB ports
+     - 2.2 ns
+     - met
+     - met
+     - sign-off sdc
+   * - full refit, 64-instance rebuild, build512
+     - 1,100 and 4,000 cycles
+     - 1,056, 2,007 (1,468 lopsided), 20,120
+     - the same
+     - bench ``test=workload``, ``test=lopsided``
+   * - sweep latency, leaf-order read to bin write
+     - 12 cycles
+     - 12 over 86,943 instances
+     - 12 over 87,956
+     - ``checks/sweep_latency.py``
+   * - SLVT share
+     - at most 32% of cells
+     - 11.0% of 49,573
+     - 8.6% of 49,353
+     - ``checks/slvt_share.py``
+   * - static IR drop per rail
+     - 2%, macros at 2.4 and 1.2 mW
+     - 0.54% VDD, 0.77% VSS from 12 and 6 bumps (estimate)
+     - 0.56%, 0.71%
+     - sign-off ir
+   * - slice registers at their slots
+     - within 2 um after detailed placement
+     - 528 registers, 0.000 um worst
+     - the same
+     - ``checks/slice_slots.py``
+   * - frozen against the start
+     - release 3.0's ports, pins, pin order and outline
+     - 0 changes to each
+     - 0 changes to release 2.2's ports and pin order
+     - sign-off frozen
+   * - scan
+     - 8 balanced chains
+     - 1,234 to 1,235 flops, 9,878 in all, all shift on the final netlist
+     - the same
+     - ``checks/scan_shift.py``
+   * - routing
+     - signals M1 to M7, supplies to M9
+     - 0 open, 0 router violations, 0 DRC markers
+     - the same
+     - sign-off routing, drc
+   * - equivalence with the RTL
+     - proved
+     - final netlist equal to the synthesized RTL (9,931 registers); final
+       netlist, scan included, equal to the RTL in 25 s
+     - the same
+     - sign-off equiv, ``make equiv``
+   * - bench, coverage, mutants
+     - every run, 90%, 85% and 70%
+     - 16 of 16 on RTL, 24 of 24 at gate level, 98.3% lines, 97.7% branches,
+       29 of 30 and 20 of 20
+     - the same
+     - sign-off function checks
+   * - clock gates
+     - every access clocked, no edge while idle
+     - 13 SRAM gates, refit and rebuild gates: every access and phase cycle
+       clocked, none idle
+     - the same
+     - ``checks/clock_gates.py``
+   * - control outputs after reset
+     - none unknown
+     - known on RTL, synthesized and final netlists
+     - the same
+     - ``checks/reset_x.py``
+   * - idle fix, both halves
+     - each needed
+     - the RTL passes, either half removed fails
+     - the same
+     - ``checks/idle_late_sync.py``
+   * - timing models against the routed block
+     - 5 ps optimistic, 10 ps pessimistic (the project's tolerance)
+     - every port group within; ``hwdata`` hold at SS 0.07 ps pessimistic
+     - one miss, ``hwdata[9]`` 12.7 ps
+     - ``make readback``
+   * - spare cells
+     - none
+     - 857 free; every register within 16.1 um of a spare flop, hclk ones
+       within 18.8 um
+     - 857 free; 16.1 and 20.0 um
+     - ``checks/spares.py``
+   * - decap fill
+     - none
+     - 34,847 decaps, 90.6% of the free row space
+     - 34,944, 90.7%
+     - ``checks/decap_fill.py``
+   * - settling time before the next stage, SS
+     - none
+     - synchronizer first stages 736 to 744 ps (clk) and 3,235 to 3,250 ps
+       (hclk), ``command_valid`` 280 ps
+     - 778 to 811 ps, 3,511 to 3,551 ps, 460 ps
+     - ``make report-settle``
+   * - hold cells
+     - none
+     - 716, 54.1 um2
+     - 723, 52.1 um2
+     - ``flow/hold_cells.py``
+   * - clock tree
+     - none
+     - skew 38.0 ps, mean register insertion 292 ps at SS, 170 ps at FF
+     - 50.8 ps, 306 and 178 ps
+     - sign-off clocks
+
+Skew fell from 50.8 to 38.0 ps. The register arrivals at SS by branch of the
+tree, read on both final layouts, show where: the 1,836 registers on the
+ungated branch reach 306.6 to 338.2 ps in release 3.0 and 292.4 to 313.3 ps
+in release 4.0, the 1,502 behind the refit gate 286.2 to 302.7 and 275.3 to
+287.0 ps, the 6,522 behind the rebuild gate 300.5 to 318.9 and 281.4 to
+311.6 ps. The latest ungated register came 25 ps earlier with the new
+placement, while the refit branch still leads the ungated one by about 25 ps.
+The hold cells stayed at release 3.0's count (716 against 723) with the same
+tree, scan stitching and hold margin. Trial A, release 3.0's netlist repaired
+to 0.833 ns with 16.4% SLVT, needed 1,021.
+
+Open items of release 4.0
+-------------------------
+
+- ``make check-fields``: the release RTL fails its first run,
+  ``+test=reset_transfer`` (the locked bench's test, seed 1), with two
+  samples of "update_ready low while the engine is idle" at 25,995 ns. In
+  trial 71 the trial's own REFIT ran to its end before the REFIT of the
+  release tail was sampled, so the registers accepted the tail REFIT with the
+  engine idle, as specified, and the engine took it and refused it (COUNT
+  reads 512), busy for two clk cycles. The bench's engine-rule monitor had
+  set its expectation to idle when ``update_ready`` rose and holds off for no
+  write of that tail, so it reports the two busy cycles. The bench's own
+  trial judgement accepts the outcome ("taken, REFIT on edge 2 accepted").
+  Over 30 seeds this test fails in 9 at 0.833 ns and in none at 0.909 ns,
+  and every failure follows such a trial, an outcome that no seed reached at
+  0.909 ns: the engine's cycles are 8% shorter in time against the bench's
+  fixed 16 ns minimum reset. The sign-off bench's ``test=reset_ahb +seed=2``,
+  which runs the same test, passes. The bench is locked, and the check keeps
+  its run as it is, so ``make checks`` fails on this item, and the miss
+  stands in ``tb/pending`` (finding K1 of the `Daleth-BVH design review
+  <design_review.rst>`__). Release 4.0 ends ``SIGNOFF PASS`` with
+  ``--release``, but is not signed off in full while this miss stands.
+- ``command_valid`` leaves its next stages 279.6 ps at SS to settle from
+  metastability, against 459.6 ps in release 3.0, and nothing bounds that
+  time (finding K2). The kit gives no resolution time constant.
+- The rest of release 3.0's open items stand (section Release 3.0), but for
+  the read-back miss, now traced and mended, and the race check's fixed clock
+  ratio, now gone.
 
 
 Release 3.0

@@ -56,11 +56,12 @@ clk arrivals at SS from the flow's clock report (release 3.0's layout reads 52.0
 Both trials had no overflow.
 
 *A.* Closes with +39.2 ps at SS, but the netlist was made for 0.909 ns: the layout's repair did the whole step to
-0.833 ns, with 400 more SLVT cells and 300 more hold cells than B. Its first global route filled 16 gcell edges into
-the detailed router's reserve, as many as release 3.0's.
+0.833 ns, with 8,221 SLVT cells against B's 5,442 and 1,021 hold cells against 716. Its first global route filled
+16 gcell edges into the detailed router's reserve, against release 3.0's 15.
 
-*B.* Synthesis at 0.833 ns gave 44,766 cells against 44,376, 10.9% SLVT against 6.3%, and 0.3% more area. Its own
-estimate met the clock with 9 ps to spare, yet at placement the refit area unit missed by 165.3 ps on four endpoints
+*B.* Synthesis at 0.833 ns gave 44,766 cells against 44,376, 10.9% SLVT against 6.3%, and 0.3% more area. Its layout
+estimate met the clock with 9 ps to spare, while its own timing of the netlist read -79.6 ps at the clk registers,
+and at placement the refit area unit missed by 165.3 ps on four endpoints
 (``result_box[16]`` to ``extent_y[13]``), on a structure that synthesis had chosen for its estimate of the wires,
 and the SAH core by 83.8 ps on eight. The tree stage's repair took the whole design to +9.95 ps, global routing to
 +2.49 ps, within 5% of the period, and the routed layout to +34.6 ps. Its first global route filled 5 edges into the

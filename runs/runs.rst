@@ -522,3 +522,39 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - n/a
      - release 3.0 through placement, equivalence of the placed netlist
      - d3dbd70
+   * - `release40_trial_a <release40_trials.rst>`_
+     - release 3.0's netlist at 0.833 ns: placed -29.7 ps, routed +39.2 ps
+     - +39.2 ps
+     - 0
+     - +10.1 ps FF
+     - 0, 16 gcell edges into the reserve
+     - 0 router
+     - 50,087 cells, 1,021 hold cells, 16.4% SLVT
+     - 21b707a*
+   * - `release40_trial_b <release40_trials.rst>`_
+     - release 3.0's RTL synthesized at 0.833 ns: placed -165.3 ps, routed +34.6 ps; the release layout
+     - +34.6 ps
+     - 0
+     - +10.0 ps FF
+     - 0, 5 gcell edges into the reserve, 3 after the repair
+     - 0 router
+     - 49,573 cells, 716 hold cells, 11.0% SLVT
+     - 21b707a*
+   * - `release40_record <release40_signoff.rst>`_
+     - whole sign-off with ``--record``, PASS
+     - +34.6 ps, sign-off +42.9 ps
+     - 0
+     - +10.0 ps FF, sign-off +8.9 ps
+     - 0
+     - 0 router, 0 deck
+     - 49,573 cells, cells 7,704 um2, 44.2 mW
+     - 4554206
+   * - `release40_race <release40_race.rst>`_
+     - reset race on the final netlist at SS and FF, clk at 0.833, 1.111 and 1.666 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,088 trials, none wrong
+     - 5af0aa7

@@ -10,9 +10,9 @@ writes to the traversal unit as a 128-bit record. The block is hardened flat
 on ASAP7 (SS at 0.63 V and 100 C), with about 44,000 cells before scan and ten
 SRAM macros.
 
-<img src="doc/images/release30_floorplan.png" alt="Floorplan of release 3.0" width="400">
+<img src="doc/images/release40_floorplan.png" alt="Floorplan of release 4.0" width="400">
 
-The picture is release 3.0's layout (run `release30_signoff`) without wires.
+The picture is release 4.0's layout (run `release40_signoff`) without wires.
 The SRAMs stand along the south edge, the bins of the SAH sweep near the north
 edge over the yellow slice register rows, and the red marks are spare cells.
 
@@ -20,7 +20,7 @@ edge over the yellow slice register rows, and the red marks are spare cells.
 
 | Release | What it is | clk, hclk | Die (um) | Status, sign-off run | Layout sources | DEF, GDS SHA-256 |
 |---|---|---|---|---|---|---|
-| 4.0 | release 3.0's function, outline and pins at higher clocks | 1.2 GHz, 300 MHz | 192.24 x 129.60 | open, not signed off | open | open |
+| 4.0 | the 1.2 GHz grade: release 3.0's function, outline and pins | 1.2 GHz, 300 MHz | 192.24 x 129.60 | `SIGNOFF PASS` in `release40_signoff`; one project check misses, listed in `tb/pending`, so not signed off in full | 4554206 | be603607, 0027ba72 |
 | 3.0 | the compact derivative: release 2.2's function laid out anew in a 3:2 outline | 1.1 GHz, 275 MHz | 192.24 x 129.60 | signed off, `release30_signoff` | 94956a2 | e534e86d, a9457fe1 |
 | 2.2 | release 2.1 with a metal-only ECO on the command fields under `hresetn` | 1.1 GHz, 275 MHz | 212.49 x 143.10 | signed off, `release22_signoff` | ce3489f | d38cfa2e, c14ce921 |
 | 2.1 | the 1.1 GHz grade at lower power, with gated SRAM clocks | 1.1 GHz, 275 MHz | 212.49 x 143.10 | signed off, `release21_signoff` | 3a2f0a3 | da9465d6, 044fa61a |
@@ -34,59 +34,65 @@ and open items, and the [table of runs](runs/runs.rst) links every run record.
 
 ## Targets of release 4.0
 
-Release 4.0 runs clk at 1.2 GHz (0.833 ns) and hclk at 300 MHz (3.333 ns).
-Every other target of release 3.0 holds. The limits will stand in
-`signoff/daleth_bvh_compact_1g2.limits.toml`. The 3.0 column comes from run
-`release30_signoff` and the project checks on its layout.
+Release 4.0 runs clk at 1.2 GHz (0.833 ns) and hclk at 300 MHz (3.333 ns) in
+release 3.0's outline and pins. Every other target of release 3.0 holds. The
+limits are `signoff/daleth_bvh_compact_1g2.limits.toml`. The 4.0 column comes
+from run `release40_signoff` and the project checks on its layout, the 3.0
+column from run `release30_signoff`.
 
 | Target | 4.0 limit | 4.0 | 3.0 |
 |---|---|---|---|
-| die | at most 25,000 um2, 3:2, long edge north | open | 24,914 um2 |
-| starting utilization | within a point of 66.7% | open | 66.85% |
-| power on the workload, TT | at most 56 mW | open | 40.7 mW (estimate) |
-| clk setup at SS, 5% OCV, 30 ps uncertainty | 1.2 GHz, slack >= 0 | open | +47.6 ps at 1.1 GHz |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | open | +21.0 ps SS, +9.2 ps FF |
-| hclk, shift mode | 300 MHz; 100 MHz | open | met at 275 MHz, shift +835 ps |
-| crossings and asynchronous inputs | one clk period, 0.833 ns | open | met at 0.909 ns |
-| `hresetn` alone during a command's transfer | no command started with fields other than those written | open | met, 7,296 trials (`release30_race`) |
-| command field rules, idle fix | each part needed | open | met |
-| north-edge ports, AHB ports | 400 ps in and out; 2.2 ns | open | met, port skew 18.0 ps |
-| full refit of 512 instances, 64-instance rebuild, sweep latency | 1,100, 4,000 and 12 cycles | open | 1,056, 2,007 and 12 |
-| SLVT share | at most 32% of cells | open | 8.6% |
-| static IR drop per rail | 2% | open | 0.56% VDD, 0.71% VSS (estimate) |
-| slice registers at their slots | within 2 um | open | 0.000 um worst |
-| frozen against the start | release 3.0's outline and pins | open | 0 changes to release 2.2's ports and pin order |
-| scan | 8 balanced chains | open | 1,234 to 1,235 flops each |
-| routing | signals M1 to M7, supplies to M9 | open | 0 open, 0 DRC markers |
-| equivalence with the RTL | proved | open | proved |
-| bench, coverage, mutants | every run, 90%, 85%, 70% | open | every run, 98.3%, 97.7%, 29 of 30 |
-| clock gates | every access clocked, no edge while idle | open | met |
-| control outputs after reset | none unknown | open | none |
-| timing models against the routed block | 5 ps optimistic, 10 ps pessimistic | open | one miss, see below |
+| die | at most 25,000 um2, 3:2, long edge north | 24,914 um2, release 3.0's outline | 24,914 um2 |
+| frozen against the start | release 3.0's ports, pins, pin order and outline | 0 changes | 0 changes to release 2.2's ports and pin order |
+| starting utilization | within a point of 66.7% | 67.04% | 66.85% |
+| power on the workload, TT | at most 56 mW | 44.2 mW (estimate) | 40.7 mW |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | 1.2 GHz, slack >= 0 | +42.9 ps | +47.6 ps at 1.1 GHz |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +14.9 ps SS, +8.9 ps FF | +21.0 ps SS, +9.2 ps FF |
+| hclk, shift mode | 300 MHz; 100 MHz | met, shift +769 ps | met at 275 MHz, shift +835 ps |
+| crossings and asynchronous inputs | one clk period, 0.833 ns | met | met at 0.909 ns |
+| `hresetn` alone during a command's transfer | no command started with fields other than those written | met, 6,960 trials; 8,232 and 10,896 with clk slowed (`release40_race`) | met, 7,296 trials |
+| command field rules, idle fix | each part needed | mutants caught; one release run fails on the locked bench's monitor, see below | met |
+| north-edge ports, AHB ports | 400 ps in and out; 2.2 ns | met, port skew 16.1 ps | met, 18.0 ps |
+| full refit of 512 instances, 64-instance rebuild, sweep latency | 1,100, 4,000 and 12 cycles | 1,056, 2,007 and 12 | the same |
+| SLVT share | at most 32% of cells | 11.0% | 8.6% |
+| static IR drop per rail | 2% | 0.54% VDD, 0.77% VSS (estimate) | 0.56%, 0.71% |
+| slice registers at their slots | within 2 um | 0.000 um worst | the same |
+| scan | 8 balanced chains | 1,234 to 1,235 flops each | the same |
+| routing | signals M1 to M7, supplies to M9 | 0 open, 0 DRC markers | the same |
+| equivalence with the RTL | proved | proved | proved |
+| bench, coverage, mutants | every run, 90%, 85%, 70% | every run, 98.3%, 97.7%, 29 of 30 | the same |
+| clock gates, control outputs after reset | every access clocked, none idle; none unknown | met | met |
+| timing models against the routed block | 5 ps optimistic, 10 ps pessimistic | every port group within | one miss at `hwdata[9]` |
+| clock tree, hold cells | none | skew 38.0 ps, insertion 292 ps SS; 716 cells | 50.8 ps, 306 ps; 723 |
 
 ## What stays open
 
-These stand for release 3.0's layout, as the release notes give them in full,
-and stay open for release 4.0 until its own runs replace them.
-
-- The read-back misses the 10 ps tolerance once: at SS the model reads hold at
-  `hwdata[9]` 12.7 ps pessimistic (`release30_signoff`). It times the models
-  in OpenSTA, reads the GDS only by checksum and leaves shift to flat timing.
+- `make check-fields` fails one of its three release runs on release 4.0:
+  `+test=reset_transfer`, the locked bench's test at its default seed, reports
+  `update_ready` low for two cycles while it expects the engine idle. The
+  trial's own REFIT ended before the REFIT of the reset's release tail was
+  sampled, so the tail REFIT was accepted and then refused by the engine, as
+  the specification says; the bench's engine-rule monitor has no hold-off for
+  that write. At 0.833 ns 9 of 30 seeds reach that outcome, at 0.909 ns none.
+  The bench is locked and the run stays in, so `make checks` fails on it and
+  the miss stands in `tb/pending` ([release notes](doc/release_notes.rst),
+  Open items of release 4.0; finding K1 of the
+  [design review](doc/design_review.rst)).
+- `command_valid` leaves its next stages 279.6 ps at SS to settle from
+  metastability (459.6 ps in release 3.0), and nothing bounds that time:
+  the kit gives no resolution time constant (finding K2).
 - `command_valid` can go unknown in simulation for an `hresetn` fall in a
-  window of about 22 ps at SS. The kit gives no resolution time constant, so
+  window of about 21 ps at SS. The kit gives no resolution time constant, so
   no failure rate is given for it or for the synchronizers.
-- The race check runs hclk at a fixed ratio to clk, accepts only clk periods
-  that divide its trial and takes one set of delays a corner without OCV. No
-  trial at the periods simulated can break the third condition of the
-  crossing's clock bounds.
+- The race check takes one set of delays a corner without OCV. No trial at
+  the periods simulated can break the third condition of the crossing's clock
+  bounds.
 - The field rules and the sweep latency probe are bound into copies of the
   bench and RTL, because the sign-off bench may not look inside the design.
 - The sign-off mutant draw leaves the refit gate's enable stuck at 1 alive.
   `make check-gates` catches it, and also a rebuild gate held open.
-- In the smaller outline the VSS drop rose from 0.60% to 0.71% with 6 VSS
-  bumps on the assumed 50 um grid, clock skew rose from 38.2 to 50.8 ps at
-  SS, and hold at FF is +9.2 ps.
-- Floorplan trials A to C ran on release 2.1's netlist, placed once each.
+- VSS drop is 0.77% from 6 VSS bumps on the assumed 50 um grid, and hold at
+  FF is +8.9 ps, at the repair's margin.
 - The SRAMs have typical-only views, so every figure that rests on them
   carries a 10% derate and is an estimate. The macro clock gates' saving
   rests on the views' 1.345 pJ a clock edge.
@@ -97,8 +103,10 @@ and stay open for release 4.0 until its own runs replace them.
 - Line coverage is 98.3%, as the reset guards' restarts need a random start.
 - The sheet bounds only the 64-instance rebuild. STATUS[5] tells software
   when a larger rebuild held `update_ready` low for longer.
-- Release 2.2's design file lists full paths, so another checkout path
-  synthesizes its reference netlist again, with the same layout.
+- Release 3.0's frozen tree keeps its signed-off timing models, with the
+  `hwdata[9]` read-back miss, and release 2.2's design file lists full paths,
+  so another checkout path synthesizes its reference netlist again, with the
+  same layout.
 
 ## Building and testing
 
