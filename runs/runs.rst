@@ -558,3 +558,30 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - n/a
      - 26,088 trials, none wrong
      - 5af0aa7
+   * - `release40_signoff <release40_signoff.rst>`_
+     - whole sign-off with ``--release``, PASS, 30 checks, ``frozen`` 0 changes to release 3.0's ports, pins, pin order and outline
+     - +34.6 ps, sign-off +42.9 ps
+     - 0
+     - +10.0 ps FF, sign-off +8.9 ps
+     - 0, 5 gcell edges into the reserve
+     - 0 router, 0 deck
+     - 49,573 cells, cells 7,704 um2, 44.2 mW, die 24,914 um2
+     - 5af0aa7*
+   * - `release40_signoff <release40_signoff.rst>`_ (second run)
+     - whole sign-off with ``--release`` after the ``tb/pending`` row, PASS, 30 checks
+     - sign-off +42.9 ps
+     - 0
+     - sign-off +8.9 ps
+     - 0
+     - 0 router, 0 deck
+     - same figures
+     - 4a7389d
+   * - CI on a fresh clone
+     - ``bash .ci/run``: 8 of 8 steps, 763 s beside the release run and the clean-clone build
+     - placed, ideal clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 4.0 through placement, equivalence of the placed netlist
+     - 4a7389d
