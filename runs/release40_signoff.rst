@@ -172,6 +172,17 @@ the locked bench's engine rule, the miss listed in ``tb/pending`` and in the rel
 gathered the views and the pin table (every pin at release 3.0's place), and ``make readback`` agreed with the
 routed block at every port group (0 failed; ``hwdata`` hold at SS 0.07 ps pessimistic).
 
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit b36be10, with an empty build folder and an empty HOME, took 4,830 s
+(81 minutes at four threads) beside the first release run and CI. It rebuilt release 1.1 (DEF checksum OK), release
+1.2, release 2.0, release 2.1, release 2.2 and release 3.0 (DEF and GDS OK each), then release 4.0, whose DEF
+(be603607) and GDS (0027ba72) are identical byte for byte to these runs'. Its sign-off run passed 30 checks with
+every figure of this record. The project checks passed but ``make check-fields``, which failed as on the root's
+build (the listed miss), and the self-test saw all 18 checks fail on their bad inputs. ``make signoff`` therefore
+ended with an error, as it must while that miss stands.
+
 Not covered
 -----------
 

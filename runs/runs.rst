@@ -585,3 +585,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - n/a
      - release 4.0 through placement, equivalence of the placed netlist
      - 4a7389d
+   * - `release40_signoff <release40_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder: sign-off PASS, 30 checks; project checks but ``check-fields`` (listed miss) and self-test 18 of 18 passed; 4,830 s
+     - sign-off +42.9 ps
+     - 0
+     - sign-off +8.9 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout, byte for byte
+     - b36be10

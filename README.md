@@ -136,6 +136,15 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 Each stage is redone only when the content of its inputs changes. `build/`
 may be a link to a cache folder.
 
+On a fresh clone of commit b36be10, with an empty build folder and an empty
+HOME, `make signoff` took 4,830 s (81 minutes at four threads, beside the
+release run and CI). It rebuilt releases 1.1 to 3.0, each with its DEF and
+GDS checksums OK, and release 4.0 byte for byte (DEF be603607, GDS 0027ba72).
+Sign-off passed 30 checks with the figures of `release40_signoff`, the self-test
+saw all 18 checks fail on their bad inputs, and every project check passed but
+`make check-fields`, the listed miss, so the target exits with an error. CI
+(`bash .ci/run` on a fresh clone of 4a7389d) passed its 8 steps in 763 s.
+
 ## Repository
 
 | Release | Tree | Built by | Results |
