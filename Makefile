@@ -338,6 +338,17 @@ report-settle: $(SETTLE_RESULTS)/6_final.odb $(SETTLE_RESULTS)/6_final_slow.spef
 
 .PHONY: report-settle
 
+# Metastability of the synchronizer flops at SS, TT and FF in SPICE, and the failure rate of each first stage from
+# the settling time report of report-settle, which must exist
+MTBF_WORK = $(CHECKS)/metastability
+
+report-mtbf:
+	@mkdir -p $(SETTLE_RESULTS)/reports
+	python3 checks/metastability.py --settle $(SETTLE_RESULTS)/reports/6_final_settle.txt \
+		--netlist $(SETTLE_RESULTS)/6_final.v --work $(MTBF_WORK) --report $(SETTLE_RESULTS)/reports/6_final_mtbf.txt
+
+.PHONY: report-mtbf
+
 # Bus reset against the command crossing on the final layout, at gate level with the routed delays of each corner
 RACE_WORK = $(CHECKS)/reset_race/$(notdir $(RESULTS))
 
