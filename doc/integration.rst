@@ -364,6 +364,88 @@ figures and every next stage.
    ``u_command_crossing.command_valid``                 clk    23 registers, the least ``u_engine_control.built_count[2]``  512.6      24.2        279.6
    ===================================================  =====  ===========================================================  =========  ==========  ===========
 
+Failure rate of the synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first stages use three flop masters. ``command_valid`` is an
+SDFHx1_ASAP7_75t_L, the toggle, idle and ``u_update_reset`` first stages are
+DFFHQNx1_ASAP7_75t_L, and the first stages of the three asynchronously
+asserted reset synchronizers are DFFASRHQNx1_ASAP7_75t_L. In the reset
+synchronizers D is tied high, so the edge that can make them metastable is the
+release of RESETN. ``make report-mtbf`` simulates each master from the PDK's
+extracted transistor netlist in ngspice, with an INVx1 and 1 fF on QN and
+20 ps ramps on CLK and the input. It bisects the offset of the input edge
+against CLK down to the simulator's noise (1e-21 to 1e-19 s) and records when QN
+settles within 10% of its rail. On each side of the balance point the settling
+time is fitted to t0 - tau * ln(offset) between 0.1 ps and a hundred times the
+last bisection step. The two sides resolve with different time constants, so
+each keeps its own. T0 refers to the settling time with the edge 80 ps before
+CLK, and the window for an extra settling time t is the sum of
+T0 * exp(-t / tau) over both sides. The check fails when a side has fewer than
+five points, spans less than two decades or fits with R2 under 0.995. Every
+fit below has R2 of 0.996 or more and is off by at most 2.5 ps.
+
+.. table:: Resolution time constant and window, capture side and hold side
+
+   =======================  ============  ======  ==============  ===========  ==============  ===========
+   Master                   Input edge    Corner  tau, capture    T0, capture  tau, hold       T0, hold
+   =======================  ============  ======  ==============  ===========  ==============  ===========
+   SDFHx1_ASAP7_75t_L       D falls       SS      12.47 ps        2.05 ps      15.17 ps        0.045 ps
+   DFFHQNx1_ASAP7_75t_L     D rises       SS      12.28 ps        1.19 ps      14.54 ps        0.044 ps
+   DFFHQNx1_ASAP7_75t_L     D falls       SS      12.24 ps        1.79 ps      15.32 ps        0.034 ps
+   DFFASRHQNx1_ASAP7_75t_L  RESETN rises  SS      10.00 ps        9.65 ps      18.81 ps        0.62 ps
+   SDFHx1_ASAP7_75t_L       D falls       TT      7.65 ps         1.64 ps      9.69 ps         0.018 ps
+   DFFHQNx1_ASAP7_75t_L     D rises       TT      7.49 ps         0.68 ps      9.19 ps         0.013 ps
+   DFFHQNx1_ASAP7_75t_L     D falls       TT      7.66 ps         1.31 ps      9.50 ps         0.016 ps
+   DFFASRHQNx1_ASAP7_75t_L  RESETN rises  TT      6.31 ps         7.18 ps      11.88 ps        0.30 ps
+   =======================  ============  ======  ==============  ===========  ==============  ===========
+
+The mean time between failures of a first stage is
+1 / (f_clk * f_event * W(t_r)), where W is the window above at the settling
+time t_r from the table of settling times, averaged over the input edges that
+reach the stage. The event rates are assumptions, and you should replace them
+with your own where they differ:
+
+- a command every 1,056 clk cycles (a full refit, back to back), which is one
+  edge a command on each toggle and two on the idle level,
+- 1,000 resets a second of each reset, with its release as the event for the
+  asynchronously asserted synchronizers and both edges of ``rst_n`` for
+  ``u_update_reset``,
+- 1,000 ``hresetn`` falls a second for ``command_valid``. This is pessimistic
+  because a fall changes its input only in the clk cycle in which it is high
+  for a command, at most one cycle in 1,056.
+
+.. table:: Mean time between failures at SS, per block
+
+   ===================================================  =====  ===========  ===========  ===============
+   First stage                                          Clock  Settle (ps)  Events (Hz)  MTBF (years)
+   ===================================================  =====  ===========  ===========  ===============
+   ``u_command_crossing.command_valid``                 clk    279.6        1,000        32.3
+   ``u_clk_bus_reset.stage[0]``                         clk    735.6        1,000        4.1e9
+   ``u_update_reset.stage[0]``                          clk    736.4        2,000        5.3e14
+   ``u_command_crossing.u_toggle_sync.first_stage``     clk    743.9        1.14e6       1.5e12
+   ``u_hclk_engine_reset.stage[0]``                     hclk   3,235.3      1,000        8.6e67
+   ``u_hclk_bus_reset.stage[0]``                        hclk   3,236.4      1,000        9.1e67
+   ``u_idle_sync.first_stage``                          hclk   3,238.5      2.27e6       1.8e83
+   ``u_completion_crossing.u_toggle_sync.first_stage``  hclk   3,249.8      1.14e6       7.5e83
+   ===================================================  =====  ===========  ===========  ===============
+
+``command_valid`` sets the block's figure. The block fails once in 32.3 years
+at SS and the chip's four copies once in 8.1 years. With ``hresetn`` falling
+only in the cycles in which the input of ``command_valid`` is high, both grow
+by 1,056 times (about 34,000 and 8,500 years). Near 279.6 ps both sides of its
+window count about equally, and every 10 ps less settling time halves the
+figure. These figures come from ``make report-mtbf`` on release 4.0's final
+layout with ngspice-45, in 347 s on four processes. The report is
+``build/release40/reports/6_final_mtbf.txt``.
+
+The figures leave out the real wire load and next stage, the scan path of
+SDFHx1 (SE is held low), supply noise and drop, and device mismatch, and the
+PDK's models are predictive, not fitted to silicon. The FF corner is not
+characterized. There the capture side of DFFASRHQNx1 stops growing at 97.5 ps
+below 1e-18 s of offset, so its fit fails (R2 0.964), and the target runs SS
+and TT alone.
+
 Port timing
 ===========
 
