@@ -833,7 +833,11 @@ outstanding. That copy is not kept.
        ``command_valid``, with its written reason, keeps it in the layout,
        and ``make report-settle`` fails under it. Release 3.0's 459.6 ps at
        0.833 ns needs those paths within about 330 ps, against 512.6 ps now.
-     - not covered
+     - ``make report-mtbf`` gives the failure rate from simulated resolution
+       constants (added after the review): 32.3 years per block at SS with
+       1,000 ``hresetn`` falls a second, about 34,000 years when only the
+       falls in the one cycle per command that can reach the register are
+       counted. No bound holds the settling time in the layout: not covered.
    * - K3
      - The run record *Release 4.0 trials* says that trial B's synthesis met
        its clock with 9 ps to spare, but synthesis reports -79.6 ps at the clk

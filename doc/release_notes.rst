@@ -298,7 +298,11 @@ Open items of release 4.0
   ``--release``, but is not signed off in full while this miss stands.
 - ``command_valid`` leaves its next stages 279.6 ps at SS to settle from
   metastability, against 459.6 ps in release 3.0, and nothing bounds that
-  time (finding K2). The kit gives no resolution time constant.
+  time (finding K2). ``make report-mtbf`` now gives the failure rate from
+  simulated resolution constants: 32.3 years per block at SS with a
+  pessimistic 1,000 ``hresetn`` falls a second, every other first stage above
+  1e9 years (*Daleth-BVH integration notes*, section Failure rate of the
+  synchronizers). FF is not characterized.
 - The rest of release 3.0's open items stand (section Release 3.0), but for
   the read-back miss, now traced and mended, and the race check's fixed clock
   ratio, now gone.

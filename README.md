@@ -79,11 +79,15 @@ column from run `release30_signoff`.
   Open items of release 4.0; finding K1 of the
   [design review](doc/design_review.rst)).
 - `command_valid` leaves its next stages 279.6 ps at SS to settle from
-  metastability (459.6 ps in release 3.0), and nothing bounds that time:
-  the kit gives no resolution time constant (finding K2).
-- `command_valid` can go unknown in simulation for an `hresetn` fall in a
-  window of about 21 ps at SS. The kit gives no resolution time constant, so
-  no failure rate is given for it or for the synchronizers.
+  metastability (459.6 ps in release 3.0), and nothing bounds that time
+  (finding K2). `make report-mtbf` simulates the resolution of the three
+  synchronizer flop masters from the kit's transistor netlists: at SS
+  `command_valid` fails once in 32.3 years per block at a pessimistic 1,000
+  `hresetn` falls a second (8.1 years for the chip's four copies; about
+  34,000 years per block counting only falls in the cycle that can reach it),
+  and every other first stage above 1e9 years. FF is not characterized: one
+  master's fit is not logarithmic there. See the integration notes, section
+  Failure rate of the synchronizers.
 - The race check takes one set of delays a corner without OCV. No trial at
   the periods simulated can break the third condition of the crossing's clock
   bounds.
@@ -127,6 +131,7 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 | `make checks` | the project's own checks: scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level and the command field rules |
 | `make check-race`, `make check-fields` | the reset race of the command crossing on the final netlist with each corner's routed delays, and the command field rules bound into the bench with the fix's parts undone |
 | `make check-selftest`, `make check-selftest-cases` | every check on its bad input, the race check on release 2.1's layout included, and all but that one, as CI runs them |
+| `make report-mtbf` | the resolution time constants of the synchronizer flops at SS and TT from transistor-level simulation, and each first stage's failure rate from its settling time |
 | `make report-settle`, `report-units`, `grid-estimate`, `report-hold`, `report-power`, `report-duty` | the time each synchronizer's first stage and `command_valid` leave their next stage to settle at SS and FF, worst slack by unit at placement, the placed drop estimate and the hold cells of each stage beside release 1.1's, a sign-off run's power by group, unit and macro (`POWER_RUN=` names the run's folder), and each SRAM clock pin's edges and accesses over the workload on the RTL |
 | `make handoff`, `make readback` | the final layout if needed and the views for chip integration, gathered with a manifest, the spare map and the pin table among them, then read back as integration will: the abstract, the ports of every view, and the models' port timing against the routed block's |
 | `make equiv` | equivalence of the final netlist, scan included, with the RTL (`EQUIV_STAGE=3_place`: the placed netlist) |
