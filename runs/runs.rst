@@ -594,3 +594,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - same layout, byte for byte
      - b36be10
+   * - CI on a fresh clone
+     - ``bash .ci/run``: 8 of 8 steps, 515 s, with the metastability self-test case
+     - placed, ideal clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 4.0 through placement, equivalence of the placed netlist
+     - b25ef57

@@ -147,8 +147,10 @@ release run and CI). It rebuilt releases 1.1 to 3.0, each with its DEF and
 GDS checksums OK, and release 4.0 byte for byte (DEF be603607, GDS 0027ba72).
 Sign-off passed 30 checks with the figures of `release40_signoff`, the self-test
 saw all 18 checks fail on their bad inputs, and every project check passed but
-`make check-fields`, the listed miss, so the target exits with an error. CI
-(`bash .ci/run` on a fresh clone of 4a7389d) passed its 8 steps in 763 s.
+`make check-fields`, the listed miss, so the target exits with an error.
+`make check-selftest` on the root's build now passes 19 of 19 with the
+metastability report's bad input. CI (`bash .ci/run` on a fresh clone of
+b25ef57) passed its 8 steps in 515 s.
 
 ## Repository
 
