@@ -361,6 +361,10 @@ check-race: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final_slow.
 check-fields: $(DESIGN_FILE)
 	python3 checks/command_fields.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
+# REFIT written in hresetn's release tail after a REFIT that hresetn met, at the design's clk period and at 0.909 ns
+check-tail-refit: $(DESIGN_FILE)
+	python3 checks/tail_refit.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
+
 # The race check's bad input is release 2.1's final layout with a slower hold-off of command_valid
 check-selftest: $(DESIGN_FILE) release21 | $(LAYOUT_LIBRARIES)
 	python3 checks/selftest.py --simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)"
@@ -370,9 +374,9 @@ check-selftest-cases: $(DESIGN_FILE)
 	python3 checks/selftest.py --simulate "$(SIMULATE)" --skip reset_race_late_valid
 
 checks: check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
-	check-spares check-decaps check-race check-fields
+	check-spares check-decaps check-race check-fields check-tail-refit
 
-.PHONY: check-race check-fields report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+.PHONY: check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest check-selftest-cases checks
 
 # Whole sign-off on the final layout, then the project checks and each check on its bad input. A failing project

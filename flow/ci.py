@@ -21,6 +21,7 @@ def main():
                             "build/signoff/ci_bench"], None),
         ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"], None),
         ("check self-test", ["make", "--no-print-directory", "check-selftest-cases"], None),
+        ("release tail REFIT at two clk periods", ["make", "--no-print-directory", "check-tail-refit"], None),
         ("layout to global placement", ["make", "--no-print-directory", "place"], None),
         ("placement checks", ["make", "--no-print-directory", "check-place"], "layout to global placement"),
         ("early sign-off", ["make", "--no-print-directory", "early"], "layout to global placement"),

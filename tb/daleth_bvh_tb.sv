@@ -64,6 +64,12 @@ module daleth_bvh_tb;
   localparam int PHASE_BINS = 8;
   localparam int COMMAND_START_EDGES = 4;
   localparam real EDGE_CLEARANCE_NS = 0.01;
+  // update_ready falls on the fourth or fifth clk edge after a COMMAND write
+  // ends, and a REFIT that the engine refuses holds it low for two cycles.
+  // The engine rule samples it on the eight clk edges after the write, which
+  // see it rise again at the latest.
+  localparam int REFUSAL_CYCLES = 2;
+  localparam int COMMAND_WINDOW_EDGES = COMMAND_START_EDGES + REFUSAL_CYCLES + 2;
 
   typedef enum int {EXPECT_UNKNOWN, EXPECT_IDLE, EXPECT_ACTIVE, EXPECT_ENDING} engine_expect_t;
   typedef enum int {READY_HIGH, READY_LIGHT, READY_HEAVY} ready_mode_t;
@@ -162,6 +168,22 @@ module daleth_bvh_tb;
   // expected engine behaviour
   engine_expect_t engine_expect = EXPECT_UNKNOWN;
   realtime rule_holdoff_until = 0.0;
+
+  // COMMAND write whose outcome the engine rule predicts and times. The
+  // registers' verdict is 1 or 0 once known, -1 until read back, and so is
+  // what update_ready showed until its window ends.
+  bit busy_seen_clear = 0;
+  bit command_watched = 0;
+  int command_id;
+  logic [1:0] command_code;
+  realtime command_end;
+  bit command_refusal;
+  bit command_idle_before;
+  int command_accepted;
+  int command_shown;
+  int command_edges;
+  logic [1:COMMAND_WINDOW_EDGES] command_samples;
+  int refusals_timed = 0;
   expected_record_t expected_records [$];
   bit optional_records = 0;
   int records_taken = 0;
@@ -516,6 +538,113 @@ module daleth_bvh_tb;
     endcase
   endfunction
 
+  // -------------------------------------------------------------------------
+  // outcome of a COMMAND write
+
+  // Shape of update_ready over the window for an accepted command that makes
+  // it fall on the given clk edge. Sample n shows it as edge n - 1 left it.
+  function automatic logic [1:COMMAND_WINDOW_EDGES] accepted_shape(int fall, bit refusal);
+    logic [1:COMMAND_WINDOW_EDGES] shape;
+    for (int n = 1; n <= COMMAND_WINDOW_EDGES; n++)
+      shape[n] = (n <= fall) || (refusal && n > fall + REFUSAL_CYCLES);
+    return shape;
+  endfunction
+
+  // Find the clk edge on which update_ready fell in the window, 0 for none
+  function automatic int fall_edge(logic [1:COMMAND_WINDOW_EDGES] samples);
+    for (int n = 1; n < COMMAND_WINDOW_EDGES; n++)
+      if (samples[n] && !samples[n + 1])
+        return n;
+    return 0;
+  endfunction
+
+  // Predict a COMMAND write from the hclk edge that ends it. The registers
+  // refuse it while the engine runs and for an unknown command. Otherwise
+  // they accept it only if they have seen the engine idle, which the bench
+  // learns from COMMAND read back. The engine refuses a REFIT without a tree
+  // built over COUNT.
+  function automatic void watch_command(int id, logic [1:0] code, realtime end_time, int accepted);
+    if (command_watched && command_accepted < 0)
+      fail($sformatf("COMMAND write that ended at %0t never read back", command_end));
+    command_watched = 1;
+    command_id = id;
+    command_code = code;
+    command_end = end_time;
+    command_refusal = (code == REFIT[1:0]) && (!model.tree_valid || shadow_count != model.built_count);
+    command_idle_before = (engine_expect == EXPECT_IDLE);
+    command_accepted = accepted;
+    if ((code != BUILD[1:0] && code != REFIT[1:0]) || operation_armed || expected_records.size() > 0)
+      command_accepted = 0;
+    command_shown = -1;
+    command_edges = 0;
+  endfunction
+
+  // Judge the write once the registers' verdict and update_ready's shape
+  // are both known
+  function automatic void judge_command();
+    if (command_accepted < 0 || command_shown < 0)
+      return;
+    if (command_accepted == 1 && command_shown == 0) begin
+      fail($sformatf("update_ready did not fall for the %s, whose write ended at %0t",
+                     command_refusal ? "REFIT that the engine refused" : "command that the registers accepted", command_end));
+    end else if (command_accepted == 0 && command_shown == 1) begin
+      fail($sformatf("update_ready low while the engine is idle, from clk edge %0d after a COMMAND write that the registers refused",
+                     fall_edge(command_samples)));
+    end else if (command_accepted == 1 && command_refusal) begin
+      refusals_timed++;
+      note($sformatf("REFIT refused by the engine: update_ready low for %0d clk cycles from edge %0d after its write ended at %0t",
+                     REFUSAL_CYCLES, fall_edge(command_samples), command_end));
+    end
+  endfunction
+
+  // Take the registers' verdict on the watched write
+  function automatic void settle_command(bit accepted);
+    if (command_accepted >= 0) begin
+      if (accepted != command_accepted)
+        fail($sformatf("the registers %s the COMMAND write that ended at %0t", accepted ? "accepted" : "refused", command_end));
+      return;
+    end
+    command_accepted = accepted;
+    judge_command();
+  endfunction
+
+  // Close the window of the watched write. A write that the registers refuse
+  // leaves update_ready high if the engine was idle, and otherwise lets it
+  // only rise as the running operation ends.
+  function automatic void close_window();
+    bit accepted_seen;
+    bit refused_seen;
+    int fall;
+    int low;
+    accepted_seen = (command_samples == accepted_shape(COMMAND_START_EDGES, command_refusal))
+                    || (command_samples == accepted_shape(COMMAND_START_EDGES + 1, command_refusal));
+    fall = fall_edge(command_samples);
+    refused_seen = command_idle_before ? (&command_samples) : (fall == 0);
+    if (!accepted_seen && !refused_seen) begin
+      low = 0;
+      while (fall > 0 && fall + low < COMMAND_WINDOW_EDGES && !command_samples[fall + low + 1])
+        low++;
+      if (fall == 0)
+        fail($sformatf("update_ready low while the engine is idle, before the COMMAND write that ended at %0t", command_end));
+      else if (command_refusal && low > REFUSAL_CYCLES)
+        fail($sformatf("update_ready low while the engine is idle, %0d clk cycles from edge %0d for the REFIT that the engine refused, expected %0d",
+                       low, fall, REFUSAL_CYCLES));
+      else
+        fail($sformatf("update_ready %b as clk edges 0 to %0d left it after the COMMAND write that ended at %0t, expected a fall on edge %0d or %0d",
+                       command_samples, COMMAND_WINDOW_EDGES - 1, command_end, COMMAND_START_EDGES, COMMAND_START_EDGES + 1));
+      command_shown = (fall != 0);
+      if (command_accepted < 0)
+        command_accepted = command_shown;
+      return;
+    end
+    command_shown = accepted_seen;
+    if (accepted_seen) begin
+      engine_expect = command_refusal ? EXPECT_IDLE : EXPECT_ACTIVE;
+      rule_holdoff_until = $realtime;
+    end
+    judge_command();
+  endfunction
+
   always @(posedge clk) begin : clk_monitor
     bit accepted;
 
@@ -584,9 +713,21 @@ module daleth_bvh_tb;
         fail("node_valid and update_ready high together");
 
       // engine rules
+      // A reset that meets a watched write leaves its outcome to the reset
+      // rules.
+      if (hresetn !== 1'b1)
+        busy_seen_clear = 0;
+      if (rst_n !== 1'b1 || hresetn !== 1'b1)
+        command_watched = 0;
+      if (command_watched && command_edges < COMMAND_WINDOW_EDGES && $realtime > command_end) begin
+        command_edges++;
+        command_samples[command_edges] = (update_ready === 1'b1);
+        if (command_edges == COMMAND_WINDOW_EDGES)
+          close_window();
+      end
       if (rst_n === 1'b1 && rst_high_edges > RELEASE_BOUND && $realtime >= rule_holdoff_until) begin
         if (engine_expect == EXPECT_IDLE) begin
-          if (update_ready !== 1'b1)
+          if (update_ready !== 1'b1 && !(command_watched && command_edges < COMMAND_WINDOW_EDGES))
             fail("update_ready low while the engine is idle");
           if (node_valid !== 1'b0 && !optional_records && expected_records.size() == 0)
             fail($sformatf("node_valid high while the engine is idle, record %s", record_text({node_links, node_index, node_box})));
@@ -686,6 +827,22 @@ module daleth_bvh_tb;
   // decoder ready
   assign hready = default_data_phase ? 1'b1 : (other_data_phase ? other_ready : hreadyout);
 
+  // Hand the engine rule what it reads on the bus: STATUS with busy 0, a
+  // COMMAND write sampled after hresetn rose and before that, and COMMAND
+  // read back after it
+  function automatic void follow_transfer(ahb_transfer_t transfer, logic [31:0] data);
+    bit sampled_high;
+    sampled_high = ahb_sample_edge.exists(transfer.id) && ahb_sample_edge[transfer.id] >= 1;
+    if (transfer.address[7:2] == STATUS_ADDRESS[7:2] && !transfer.write && sampled_high && data[BUSY] === 1'b0)
+      busy_seen_clear = 1;
+    if (transfer.address[7:2] != COMMAND_ADDRESS[7:2])
+      return;
+    if (!transfer.write && command_watched && command_accepted < 0 && transfer.id > command_id)
+      settle_command(data[1:0] == command_code);
+    if (transfer.write && sampled_high && !busy_seen_clear && engine_expect != EXPECT_UNKNOWN)
+      watch_command(transfer.id, transfer.data[1:0], $realtime, -1);
+  endfunction
+
   function automatic void finish_transfer(ahb_transfer_t transfer, bit lost, logic [31:0] data);
     if (transfer.id < 0)
       return;
@@ -706,6 +863,8 @@ module daleth_bvh_tb;
       root_record_seen = 0;
       rebuild_figure = -1;
     end
+    if (!lost && transfer.select)
+      follow_transfer(transfer, data);
     ahb_completions++;
   endfunction
 
@@ -1162,7 +1321,11 @@ module daleth_bvh_tb;
         operation_armed = 0;
         expected_rebuilt = 0;
         expected_large = 0;
-        engine_expect = EXPECT_UNKNOWN;
+        if (command_watched && command_end == end_time)
+          settle_command(1);
+        else
+          watch_command(-1, command[1:0], end_time, 1);
+        engine_expect = EXPECT_IDLE;
       end else begin
         operation_armed = 1;
         engine_expect = EXPECT_ACTIVE;
@@ -2109,6 +2272,10 @@ module daleth_bvh_tb;
           join
         end
       join
+      if (!taken) begin
+        engine_expect = EXPECT_IDLE;
+        rule_holdoff_until = $realtime;
+      end
 
       // the REFIT of the release tail ends on edge 5 like any held write
       ahb_wait(tail_id, value, lost);
@@ -2208,6 +2375,132 @@ module daleth_bvh_tb;
       if (tail_accepted == 0 || tail_refused == 0)
         fail("the REFIT of the release tail was not both accepted and refused");
       hclk_period = 4.0 * clk_period;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // REFIT of the release tail after a REFIT that hresetn met
+
+    // Take a REFIT and drop hresetn alone in the clk cycle after update_ready
+    // fell. A master outside the reset then writes REFIT, which the bus
+    // samples on the given hclk edge after hresetn rises. With the records
+    // stalled the engine still runs, so the registers refuse that write.
+    // Otherwise hresetn is held until the REFIT has ended, so the registers
+    // accept the write and the engine refuses it, since COUNT reads 512.
+    task tail_refit_round(input int round, input bit stalled, input int sample_edge, output bit reached);
+      int id;
+      int tail_id;
+      int cycle;
+      int timed;
+      logic [31:0] value;
+      logic [31:0] status;
+      bit lost;
+      bit accepted;
+      realtime fall_time;
+      realtime length;
+      string what;
+
+      what = $sformatf("round %0d, REFIT on hclk edge %0d of the release tail%s", round, sample_edge, stalled ? " with the records stalled" : "");
+      reached = 0;
+      move_instances(TRANSFER_INSTANCES, TRANSFER_INSTANCES, 2500);
+      wait_updates();
+      issue_command(REFIT, id);
+      ahb_wait(id, value, lost);
+      if (lost)
+        fail($sformatf("%s: REFIT write lost", what));
+      arm_operation(REFIT, shadow_count, shadow_ratio, ahb_end_time[id]);
+
+      // drop hresetn in the cycle after the engine took the REFIT
+      cycle = 0;
+      while (update_ready !== 1'b0) begin
+        @(posedge clk);
+        cycle++;
+      end
+      if (cycle > TRANSFER_LAST_CYCLE)
+        fail($sformatf("%s: update_ready fell in clk cycle %0d of the crossing, after cycle %0d", what, cycle, TRANSFER_LAST_CYCLE));
+      stall_override = stalled;
+      random_delay(clk_period);
+      fall_time = $realtime;
+      assert_ahb_reset();
+
+      // The master in the reset drops its transfers on the first edge. From
+      // there it acts as a master outside the reset.
+      @(posedge hclk);
+      @(negedge hclk);
+      master_follows_reset = 0;
+      idle_deselect = 1;
+      while ($realtime < fall_time + MINIMUM_RESET_NS)
+        @(posedge clk);
+      if (!stalled) begin
+        while (expected_records.size() > 0 || update_ready !== 1'b1)
+          @(posedge clk);
+        repeat ($urandom_range(2, 5)) @(posedge hclk);
+      end
+      if (stalled && expected_records.size() == 0)
+        fail($sformatf("%s: the REFIT sent its last record before the stall", what));
+
+      // release hresetn between two hclk edges and queue REFIT for the edge
+      timed = refusals_timed;
+      @(negedge hclk);
+      if (sample_edge == 1)
+        ahb_issue(1, COMMAND_ADDRESS, REFIT, 0, tail_id);
+      @(posedge hclk);
+      #(hclk_period / 2.0 * real'($urandom_range(100, 900)) / 1000.0);
+      release_ahb_reset();
+      length = $realtime - fall_time;
+      if (sample_edge > 1) begin
+        repeat (sample_edge - 1) @(negedge hclk);
+        ahb_issue(1, COMMAND_ADDRESS, REFIT, 0, tail_id);
+      end
+      ahb_wait(tail_id, value, lost);
+      master_follows_reset = 1;
+      idle_deselect = 0;
+      if (lost || ahb_sample_edge[tail_id] != sample_edge || ahb_end_edge[tail_id] != REGISTER_RELEASE_EDGES + 1)
+        fail($sformatf("%s: REFIT sampled on hclk edge %0d after hresetn rose, ended on edge %0d, expected %0d, lost %0d",
+                       what, ahb_sample_edge[tail_id], ahb_end_edge[tail_id], REGISTER_RELEASE_EDGES + 1, lost));
+      stall_override = 0;
+
+      // read COMMAND back, which settles the engine rule's prediction
+      read_register(COMMAND_ADDRESS, value);
+      accepted = (value == REFIT);
+      if (accepted == stalled)
+        fail($sformatf("%s: COMMAND reads %08h", what, value));
+      if (accepted) begin
+        arm_operation(REFIT, shadow_count, shadow_ratio, ahb_end_time[tail_id]);
+        finish_operation(REFIT, 1);
+        reached = (refusals_timed == timed + 1);
+        if (!reached)
+          fail($sformatf("%s: the registers accepted the REFIT, and the engine rule timed %0d refusals of it", what, refusals_timed - timed));
+      end else begin
+        wait_idle(status);
+        if (expected_records.size() != 0 || operation_armed)
+          fail($sformatf("%s: STATUS.busy cleared with %0d records missing", what, expected_records.size()));
+        if (!status[REFUSED] || status[DONE] || status[TREE_VALID] || status[ENGINE_RESET] || status[24:16] != 0)
+          fail($sformatf("%s: STATUS %08h after a REFIT refused in the release tail", what, status));
+        expect_large_cleared(status, what);
+        clear_flags();
+      end
+      engine_expect = EXPECT_IDLE;
+      rule_holdoff_until = $realtime;
+      note($sformatf("%s: hresetn fell in clk cycle %0d of the crossing for %0.3f ns, REFIT %s", what, cycle,
+                     length, accepted ? "accepted and refused by the engine" : "refused by the registers"));
+      configure(TRANSFER_INSTANCES, 24);
+    endtask
+
+    task test_refused_tail_refit();
+      int reached;
+      bit round_reached;
+      note("REFIT in the release tail of hresetn, after a REFIT that hresetn met in its crossing");
+      bring_up(TRANSFER_INSTANCES, 24, 0);
+
+      // alternate the stall, each tail edge once with and once without
+      reached = 0;
+      for (int round = 0; round < 6; round++) begin
+        tail_refit_round(round, round % 2, 1 + (round / 2) % 3, round_reached);
+        reached += round_reached;
+      end
+      note($sformatf("REFIT of the release tail accepted and refused by the engine in %0d of 3 rounds", reached));
+      if (reached != 3)
+        fail($sformatf("REFIT of the release tail accepted and refused by the engine in %0d rounds, expected 3", reached));
     endtask
 
     // -------------------------------------------------------------------------
@@ -3055,6 +3348,8 @@ module daleth_bvh_tb;
       end
       "reset_transfer":
         sequences.test_reset_transfer();
+      "refused_tail_refit":
+        sequences.test_refused_tail_refit();
       "reset_both":
         sequences.test_reset_both();
       "busy": begin
