@@ -12,17 +12,41 @@ THREADS ?= 4
 BUILD := build
 LIBRARIES := $(BUILD)/lib
 
-# Release 4.0, the 1.2 GHz grade of the compact derivative: release 3.0's function, outline and pins with clk at
-# 1.2 GHz and hclk at 300 MHz, built from the sources at the root by every stage
-RELEASE := 4.0
+# Releases
+# Release 4.0, the 1.2 GHz grade of the compact derivative, has release 3.0's function, outline and pins with clk at
+# 1.2 GHz and hclk at 300 MHz, and is built from the sources at the root by every stage. Release 4.1 is that layout
+# with an ECO on its routed database that gives command_valid the settling time of the specification, which the
+# functional mode's settling bounds then hold. Its netlist before the ECO, and every stage before it, are release
+# 4.0's.
+RELEASE ?= 4.1
 DESIGN_FILE := design_compact.json
-RESULTS := $(BUILD)/release40
+BASE := $(BUILD)/release40
+BASE_MAKE := $(MAKE) --no-print-directory RELEASE=4.0
+SHIFT_SDC := constraints/shift.sdc
+ifeq ($(RELEASE),4.0)
+RESULTS := $(BASE)
+FUNC_SDC := constraints/func.sdc
+else ifeq ($(RELEASE),4.1)
+RESULTS := $(BUILD)/release41
+FUNC_SDC := $(RESULTS)/func.sdc
+else
+$(error RELEASE must be 4.0 or 4.1)
+endif
 STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 
-FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
+# The synthesized netlist, which release 4.1 takes from release 4.0
+SYNTH_RESULTS := $(BASE)
+
+# The post-route ECO: release 4.0's on its own routes, release 4.1's on the layout its settling ECO left
+ifeq ($(RELEASE),4.0)
+ECO_SOURCE_DB := $(RESULTS)/5_route.odb
+ECO_ITEM_FILE := flow/eco_items.txt
+else
+ECO_SOURCE_DB := $(RESULTS)/5_settle.odb
+ECO_ITEM_FILE := flow/settle_repair_items.txt
+endif
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_compact_1g2.toml
 
 # Sources, as the design file lists them
@@ -64,7 +88,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/pdn.
 PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/spares.tcl flow/libraries.tcl flow/scan.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
-ECO_SCRIPTS := flow/eco.tcl flow/eco_items.txt flow/session.tcl flow/slice_place.tcl
+ECO_SCRIPTS := flow/eco.tcl $(ECO_ITEM_FILE) flow/session.tcl flow/slice_place.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
 
 # Hand-off views of the final stage
@@ -86,12 +110,47 @@ include tools/tools.mk
 final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds $(RESULTS)/6_final.png \
 	$(RESULTS)/6_final_spares.csv
 
+eco: $(RESULTS)/5_eco.odb
+
+ifeq ($(RELEASE),4.0)
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-eco: $(RESULTS)/5_eco.odb
+else
+# Checksums of the layout that the run release40_signoff signed off
+RELEASE40_DEF_SHA256 := be6036070183dd1b563709cda9038fb83926b1c2266c37eb6a4b9dd45a065c93
+RELEASE40_GDS_SHA256 := 0027ba724cee887bc40e15c7e5bf09a23dd5131fab7a51b39da1ae33d39ea82c
+
+# Build release 4.0 and show that its layout is the one signed off
+release40:
+	$(BASE_MAKE) final
+	echo "$(RELEASE40_DEF_SHA256)  $(BASE)/6_final.def" | sha256sum --check
+	echo "$(RELEASE40_GDS_SHA256)  $(BASE)/6_final.gds" | sha256sum --check
+
+# Take the stages before the ECO, and the checks of what the ECO can't change, from release 4.0
+synth floorplan place cts route check-place early check-floorplan check-utilization report-units grid-estimate:
+	$(BASE_MAKE) $@
+
+# Read release 4.0's functional constraints and the settling bounds as one file
+$(FUNC_SDC): constraints/func.sdc constraints/settle.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# Give command_valid its settling time on release 4.0's routed database
+settle: $(RESULTS)/5_settle.odb
+
+$(RESULTS)/5_settle.odb $(RESULTS)/5_settle.def &: $(STAMPS)/settle.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
+	@echo "settling ECO: log in $(LOGS)/5_settle.log"
+	ECO_SOURCE=$(BASE)/6_final.odb ECO_ITEMS=flow/settle_eco_items.txt ECO_OUTPUT=5_settle $(call layout,eco,5_settle)
+
+$(STAMPS)/settle.sha: release40 $(FUNC_SDC) FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt flow/settle_eco_items.txt \
+		$(filter-out $(ECO_ITEM_FILE),$(ECO_SCRIPTS)) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+.PHONY: release40 settle
+endif
 
 .PHONY: synth floorplan place cts route eco final
 
@@ -190,7 +249,7 @@ $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 $(STAMPS)/route.sha: $(RESULTS)/4_cts.odb FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $< $(ROUTE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
-$(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/eco.sha: $(ECO_SOURCE_DB) FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $< $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
 $(STAMPS)/final.sha: $(RESULTS)/5_eco.odb FORCE
@@ -233,6 +292,7 @@ $(LOGS) $(REPORTS):
 	mkdir -p $@
 
 # Checks before routing
+ifeq ($(RELEASE),4.0)
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
@@ -265,23 +325,27 @@ $(RESULTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl | $(LOGS)
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
 		2>&1 | tee $(LOGS)/3_place_picture.log | grep --line-buffered '^picture:'
 
+endif
+
 .PHONY: early check-floorplan report-units grid-estimate
 
 # Project checks
 CHECKS := $(BUILD)/checks
 
-# Shift through the chains of the placed netlist, against the chain report of the placement
-SCAN_NETLIST := $(CHECKS)/scan_shift/release40_3_place.v
+# Shift through the chains of the placed netlist, or of the final one after the ECO, against the chain report of the
+# placement
+SCAN_STAGE := $(if $(filter 4.0,$(RELEASE)),3_place,6_final)
+SCAN_NETLIST := $(CHECKS)/scan_shift/release$(subst .,,$(RELEASE))_$(SCAN_STAGE).v
 
-$(SCAN_NETLIST): $(RESULTS)/3_place.odb
+$(SCAN_NETLIST): $(RESULTS)/$(SCAN_STAGE).odb
 	@mkdir -p $(@D)
 	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) $(PNR_FLAGS) -log $(@D)/netlist.log flow/write_netlist.tcl
 
 check-scan: $(SCAN_NETLIST)
-	python3 checks/scan_shift.py --netlist $< --report $(REPORTS)/scan_chains.txt --simulate "$(SIMULATE)"
+	python3 checks/scan_shift.py --netlist $< --report $(BASE)/reports/scan_chains.txt --simulate "$(SIMULATE)"
 
-check-reset: $(RESULTS)/1_synth.v $(RESULTS)/6_final.v
-	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $(RESULTS)/1_synth.v --final $(RESULTS)/6_final.v \
+check-reset: $(SYNTH_RESULTS)/1_synth.v $(RESULTS)/6_final.v
+	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $(SYNTH_RESULTS)/1_synth.v --final $(RESULTS)/6_final.v \
 		--simulate "$(SIMULATE)"
 
 check-idle: $(DESIGN_FILE)
@@ -299,8 +363,10 @@ check-slices: $(RESULTS)/6_final.def
 check-sweep-latency: $(DESIGN_FILE)
 	python3 checks/sweep_latency.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
+ifeq ($(RELEASE),4.0)
 check-utilization: $(RESULTS)/2_floorplan.odb
 	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
+endif
 
 check-spares: $(RESULTS)/6_final.def
 	python3 checks/spares.py $<
@@ -330,9 +396,9 @@ report-power: | $(REPORTS)
 SETTLE_RESULTS ?= $(RESULTS)
 
 report-settle: $(SETTLE_RESULTS)/6_final.odb $(SETTLE_RESULTS)/6_final_slow.spef $(SETTLE_RESULTS)/6_final_fast.spef \
-		$(SETTLE_RESULTS)/6_final_func.sdc | $(LAYOUT_LIBRARIES)
+		$(SETTLE_RESULTS)/6_final_func.sdc constraints/settle.sdc | $(LAYOUT_LIBRARIES)
 	@mkdir -p $(SETTLE_RESULTS)/reports $(SETTLE_RESULTS)/logs
-	SETTLE_RESULTS=$(SETTLE_RESULTS) SETTLE_CONFIG=$(SIGNOFF_CONFIG) \
+	SETTLE_RESULTS=$(SETTLE_RESULTS) SETTLE_CONFIG=$(SIGNOFF_CONFIG) SETTLE_BOUNDS=constraints/settle.sdc \
 		SETTLE_REPORT=$(SETTLE_RESULTS)/reports/6_final_settle.txt \
 		$(PNR) $(PNR_FLAGS) -log $(SETTLE_RESULTS)/logs/6_final_settle.log flow/settle_report.tcl
 

@@ -65,6 +65,8 @@ def read_settle(path):
         if words[0] == "corner":
             header = True
             continue
+        if words[0] in ("minimum", "short") and header:
+            continue
         if not header or len(words) != 11 or words[0] not in REPORT_CORNERS:
             raise CheckError(f"{path}: unreadable line '{line.strip()[:80]}'")
         corner, stage, clock, period = words[0], words[1], words[2], float(words[3])
@@ -328,6 +330,8 @@ def main():
     parser.add_argument("--command-cycles", type=float, default=1056, help="clk cycles between commands")
     parser.add_argument("--reset-rate", type=float, default=1000.0, help="reset events a second")
     parser.add_argument("--copies", type=int, default=4, help="copies of the block on the chip")
+    parser.add_argument("--goal-years", type=float, default=1000.0,
+                        help="least MTBF of the chip's copies together at SS, in years")
     parser.add_argument("--timeout", type=float, default=300, help="seconds for each simulation")
     arguments = parser.parse_args()
     started = time.time()
@@ -422,6 +426,15 @@ def main():
         chip = block / arguments.copies
         lines.append(f"{corner}: MTBF {block:.3g} s ({block / 3.156e7:.3g} years) a block, {chip:.3g} s "
                      f"({chip / 3.156e7:.3g} years) for {arguments.copies} copies")
+    # Hold the chip's copies to the goal at SS
+    if "SS" not in totals:
+        lines.append("SS not characterized, so the goal can't be judged FAIL")
+        verdict = False
+    else:
+        chip_years = 1 / totals["SS"] / arguments.copies / 3.156e7
+        verdict = chip_years >= arguments.goal_years
+        lines.append(f"SS: {arguments.copies} copies {chip_years:.3g} years against the goal of "
+                     f"{arguments.goal_years:g} years {'PASS' if verdict else 'FAIL'}")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if arguments.report:
@@ -429,7 +442,7 @@ def main():
         arguments.report.write_text(text)
         print(f"metastability: wrote {arguments.report}")
     print(f"metastability: characterized {len(results)} curves in {time.time() - started:.0f} s")
-    return 0
+    return 0 if verdict else 1
 
 
 if __name__ == "__main__":

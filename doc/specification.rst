@@ -662,8 +662,9 @@ needs the one-clk-period bound on the crossing paths, 0.833 ns in release
 4.0, to stay under one hclk period (section Crossings), so hclk must stay
 slower than clk, at most 1.2 GHz. Where ``hresetn`` falls inside
 ``command_valid``'s setup and hold window (about 21 ps at SS), the register
-may go metastable, and its next stages leave it 279.6 ps at SS to settle in
-release 4.0 (459.6 ps in release 3.0; ``make report-settle``).
+may go metastable. Its next stages must then leave it the settling time of
+section Synchronizer settling time (489.9 ps at SS in release 4.1, 279.6 ps in
+release 4.0 and 459.6 ps in release 3.0; ``make report-settle``).
 
 .. table:: Routed figures of the conditions, in ps, from the race check's timer rows
 
@@ -690,6 +691,80 @@ Run ``release40_race`` slowed clk to 1.111 ns, where an hclk edge falls
 between accept and take at 4 of the 24 phases at SS and 2 at FF, and to
 1.666 ns, where it falls there at every phase, and again every command
 started with its written fields.
+
+Synchronizer settling time
+--------------------------
+
+Eight registers take an input that can change at any time against their
+clock: the first stage of each of the four reset synchronizers, of the two
+toggle synchronizers and of the idle synchronizer, and ``command_valid``,
+whose input the clk copy of ``hresetn`` closes. Each can go metastable, and
+the time that its next stages leave it to settle sets its failure rate. The
+chip holds four copies of the block, and their first stages together must
+reach an MTBF of at least 1,000 years at SS, with ``hresetn`` and ``rst_n``
+each falling 1,000 times a second and a command every 1,056 clk cycles. These
+rates are pessimistic, since a reset that falls outside the one clk cycle in
+which it can reach ``command_valid`` makes no event there.
+
+A first stage fails when its input changes within a window around its clock
+edge and has not resolved when the settling time t has passed. The failure
+rate is fc * fd * W(t), where fc is the stage's clock rate and fd its input's
+event rate, and W(t) is the sum of T0 * exp(-t / tau) over the capture and
+hold sides of the balance point. ``make report-mtbf`` fits tau and T0 for each
+side from the kit's transistor netlists at SS and TT, to a settled output
+within 10 % of the rail with an INVx1 and 1 fF as load.
+
+.. table:: Resolution constants at SS, from ``make report-mtbf`` on release 4.0
+
+   ============  =====  ===============  ===============  ===============  ===============
+   Master        Edge   tau capture, ps  T0 capture, ps   tau hold, ps     T0 hold, ps
+   ============  =====  ===============  ===============  ===============  ===============
+   SDFHx1        fall   12.47            2.051            15.17            0.0448
+   DFFHQNx1      rise   12.28            1.194            14.54            0.0442
+   DFFHQNx1      fall   12.24            1.792            15.32            0.0341
+   DFFASRHQNx1   rise   10.00            9.654            18.81            0.615
+   ============  =====  ===============  ===============  ===============  ===============
+
+The goal gives each block a failure budget of one in 4,000 years, and each of
+the eight first stages one eighth of it, an MTBF of 32,000 years. The
+settling time that meets that share is the nominal minimum. Three times the
+stage's longer tau is added to it, a factor of e^3, about 20, on its MTBF, and
+the sum is rounded up to 10 ps. This margin covers what the fit leaves out.
+FF is not characterized, because one master's fit is not logarithmic there,
+but tau falls with faster devices (about 7.5 ps at TT against 12.3 at SS) and
+the FF settling times are longer than the SS ones, so SS bounds FF. The load
+on the output changes the output stage's delay, which the timing path already
+counts, and not the latch's own tau. Supply noise, the grid's drop (0.54 % of
+VDD) and device mismatch lengthen tau. With every first stage exactly at its
+minimum, the four copies reach 32,100 years, and the goal still holds with
+every tau 12.5 % above the fit or every T0 32 times larger. Scan shift takes
+no asynchronous input, and the scan inputs are left out.
+
+.. table:: Minimum settling time of each first stage at SS
+
+   ===================================================  ======  ===========  =========  =======  =======
+   First stage                                          Clock   Events / s   Nominal,   Minimum  Bound,
+                                                                             ps         ps       ps
+   ===================================================  ======  ===========  =========  =======  =======
+   ``u_command_crossing.command_valid``                 clk     1,000        377.9      430      403
+   ``u_command_crossing.u_toggle_sync.first_stage``     clk     1,136,000    475.5      530      303
+   ``u_update_reset.stage[0]``                          clk     2,000        380.9      430      403
+   ``u_clk_bus_reset.stage[0]``                         clk     1,000        514.3      580      253
+   ``u_hclk_engine_reset.stage[0]``                     hclk    1,000        488.2      550      833
+   ``u_hclk_bus_reset.stage[0]``                        hclk    1,000        488.2      550      833
+   ``u_completion_crossing.u_toggle_sync.first_stage``  hclk    1,136,000    454.7      510      833
+   ``u_idle_sync.first_stage``                          hclk    2,272,000    465.1      520      833
+   ===================================================  ======  ===========  =========  =======  =======
+
+The functional mode holds each minimum in every layout by a ``set_max_delay``
+from the stage of the clock period less the minimum, the bound in the table
+(``constraints/settle.sdc``). No bound of the functional mode exceeds one clk
+period, so the hclk stages take 833 ps, far tighter than their minimum needs.
+The timer takes the setup uncertainty from the bound as well, so a met bound
+leaves the minimum plus 30 ps on clk, and over 2.3 ns on hclk. ``make report-settle`` reads the minima from the same file and fails
+where a stage has less, and ``make report-mtbf`` fails where the four copies
+miss the goal at SS. Release 4.0's layout fails both, with 279.6 ps for
+``command_valid`` and 8.07 years.
 
 Resets
 ------

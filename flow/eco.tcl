@@ -30,7 +30,9 @@ layout_report_slack ${output}_before
 
 # Read the items
 # One item a line: size INSTANCE CELL, buffer CELL LOAD_PIN..., reroute NET, design with an optional slew margin in
-# percent, setup with an optional margin in ps, or hold. Setup repair rebuilds no logic here, so that the patched netlist stays close to the routed one. Where
+# percent, setup with an optional margin in ps, or hold. Three items move logic: move INSTANCE BESIDE puts a cell on
+# another's place for the legalizer to settle, clock REGISTER REFERENCE hangs a register on another's clock net, and
+# isolate CELL LOAD_PIN... buffers loads from beside their driver, so that the driver sees a short wire. Setup repair rebuilds no logic here, so that the patched netlist stays close to the routed one. Where
 # detailed routing stops on a pin without access (DRT-1231) on a net that no edit touched, list that net under
 # reroute and run the ECO again.
 set items {}
@@ -93,6 +95,50 @@ foreach item $items {
         }
         reroute {
             lappend reroute [lindex $words 1]
+        }
+        move {
+            lassign $words kind name beside
+            set inst [$block findInst $name]
+            set target [$block findInst $beside]
+            if {$inst eq "NULL" || $target eq "NULL"} {
+                puts "eco: FAIL no instance $name or $beside"
+                exit 1
+            }
+            $inst setLocation {*}[$target getLocation]
+        }
+        clock {
+            lassign $words kind name reference
+            set pins {}
+            foreach owner [list $name $reference] {
+                set clock_pins {}
+                set inst [$block findInst $owner]
+                if {$inst ne "NULL"} {
+                    foreach iterm [$inst getITerms] {
+                        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                            lappend clock_pins $iterm
+                        }
+                    }
+                }
+                if {[llength $clock_pins] != 1} {
+                    puts "eco: FAIL $owner has no single clock pin"
+                    exit 1
+                }
+                lappend pins [lindex $clock_pins 0]
+            }
+            lassign $pins pin source
+            set sta_pin [get_pins [string map {[ \\[ ] \\]} "$name/[[$pin getMTerm] getName]"]]
+            disconnect_pin [[$pin getNet] getName] $sta_pin
+            connect_pin [[$source getNet] getName] $sta_pin
+        }
+        isolate {
+            set cell [lindex $words 1]
+            set loads [get_pins [lmap name [lrange $words 2 end] {string map {[ \\[ ] \\]} $name}]]
+            set net [get_nets -of_objects [lindex $loads 0]]
+            set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+            set location [[[sta::sta_to_db_pin $driver] getInst] getLocation]
+            insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name eco_buffer_$buffer_count \
+                -net_name eco_net_$buffer_count -location [lmap value $location {expr {$value / 1000.0}}]
+            incr buffer_count
         }
         design {
             set margin [expr {[llength $words] > 1 ? [lindex $words 1] : 0}]
@@ -174,6 +220,8 @@ foreach inst [$block getInsts] {
         dict lappend filler_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
 }
+# An earlier ECO's decap cells keep their names, so new ones take the next free number
+set fill_index 0
 set narrowest_decap [[[ord::get_db] findMaster DECAPx1_ASAP7_75t_L] getWidth]
 set swapped 0
 dict for {y fillers} $filler_rows {
@@ -200,7 +248,9 @@ dict for {y fillers} $filler_rows {
         foreach cell [concat [lmap size {10 6 4 2 1} {string cat DECAPx$size}] FILLER FILLERxp5] {
             set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_$flavour]
             while {$x + [$master getWidth] <= $x_end} {
-                set inst [odb::dbInst_create $block $master FILL_ECO_[incr swapped]]
+                while {[$block findInst FILL_ECO_[incr fill_index]] ne "NULL"} {}
+                set inst [odb::dbInst_create $block $master FILL_ECO_$fill_index]
+                incr swapped
                 $inst setOrient $orient
                 $inst setLocation $x $y
                 $inst setPlacementStatus PLACED

@@ -7,6 +7,19 @@ set corners {slow fast}
 set_thread_count [expr {min(4, $::env(THREADS))}]
 set start_time [clock seconds]
 
+# Read each first stage's minimum settling time from the settling bounds
+set stream [open $::env(SETTLE_BOUNDS)]
+set minima {}
+foreach line [split [read $stream] \n] {
+    if {[regexp {^settle_bound\s+(\w+)\s+\{([^\}]+)\}\s+(\d+)\s*$} $line -> clock pattern minimum]} {
+        lappend minima $pattern $minimum
+    }
+}
+close $stream
+if {![llength $minima]} {
+    error "settle: no settle_bound in $::env(SETTLE_BOUNDS)"
+}
+
 # Read both corners' cells and the final layout
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -147,9 +160,9 @@ foreach {stage role} $first_stages {
 }
 
 # Split a report of full paths into the figures of each path, in ps
-# A stage has the capture edge less the launch edge to settle, plus the clock skew with the pessimism removed,
-# less the path from its clock pin and the next stage's setup time. That is the slack with the setup uncertainty
-# added back, which is checked for each path.
+# A stage has the clock period to settle, plus the clock skew with the pessimism removed, less the path from its
+# clock pin and the next stage's setup time. That is the slack with the setup uncertainty added back, and with the
+# period less the settling bound where a bound sets the capture edge, which is checked for each path.
 proc settle_paths {text} {
     set paths {}
     foreach block [lrange [split [string map {"Startpoint: " \x01} $text] \x01] 1 end] {
@@ -189,13 +202,14 @@ proc settle_paths {text} {
             }
         }
         dict with figures {
-            set period [expr {$capture_edge - $launch_edge}]
+            set bound [expr {$capture_edge - $launch_edge}]
+            set period [get_property [get_clocks $launch_clock] period]
             set path [expr {$arrival - $launch_pin}]
             set skew [expr {$capture_pin - $capture_edge + $pessimism - ($launch_pin - $launch_edge)}]
             set settle [expr {$period + $skew - $path - $setup}]
-            if {abs($settle - $slack - $uncertainty) > 0.01} {
-                error "settle: $start to $end_pin settles in $settle ps, not the slack $slack ps and the\
-                       uncertainty $uncertainty ps"
+            if {abs($settle - ($period - $bound) - $slack - $uncertainty) > 0.01} {
+                error "settle: $start to $end_pin settles in $settle ps, not the slack $slack ps, the\
+                       uncertainty $uncertainty ps and the period $period ps less the bound $bound ps"
             }
         }
         dict set figures period $period
@@ -210,6 +224,7 @@ proc settle_paths {text} {
 }
 
 # Time every functional path from each stage at each corner
+set short {}
 set report [open $report_file w]
 puts $report "# Time in ps that each synchronizer's first stage and command_valid have to settle before their next"
 puts $report "# stage: the clock period and skew less the path and the setup time, which is the slack without the"
@@ -245,7 +260,35 @@ foreach corner $corners {
         set worst [lindex $paths 0]
         puts [format "settle: %-4s %-56s %7.1f ps, least of %d next stages (%s), %d scan inputs left out" \
                   $corner $stage [dict get $worst settle] [llength $paths] [dict get $worst end_pin] $scan_ends]
+        set minimum ""
+        foreach {pattern value} $minima {
+            if {[string match $pattern $stage]} {
+                set minimum $value
+            }
+        }
+        if {$minimum eq ""} {
+            error "settle: no settling bound names $stage"
+        }
+        if {[dict get $worst settle] < $minimum} {
+            lappend short [format "%s %s %.1f ps, under the minimum of %s ps" $corner $stage [dict get $worst settle] \
+                               $minimum]
+        }
     }
 }
+puts $report ""
+foreach {pattern value} $minima {
+    puts $report [format "minimum %-52s %5s ps" $pattern $value]
+}
+puts $report "short [llength $short]"
 close $report
 puts "settle: wrote $report_file in [expr {[clock seconds] - $start_time}] s"
+
+# Fail on any first stage that has less than its minimum to settle
+if {[llength $short]} {
+    foreach line $short {
+        puts "settle: $line"
+    }
+    puts "settle: [llength $short] first stages short of their minimum FAIL"
+    exit 1
+}
+puts "settle: every first stage has its minimum or more to settle at both corners"

@@ -1,28 +1,28 @@
 include = "signoff/daleth_bvh_compact_1g2.limits.toml"
 name = "daleth_bvh_compact_1g2"
 
-# Release 4.0, the 1.2 GHz grade of the compact derivative: release 3.0's function, outline and pins with clk at
-# 1.2 GHz and hclk at 300 MHz
+# Release 4.1, the 1.2 GHz grade of the compact derivative: release 4.0's function, clocks, outline and pins, with an
+# ECO on release 4.0's routed layout that gives command_valid the settling time of the specification
 design = "design_compact.json"
 
-# The layout that a run reads, the final one unless -D layout=3_place takes the placed one for an estimate
+# The layout that a run reads, the final one unless -D layout=5_settle takes the one before the ECO's repair
 [vars]
 layout = "6_final"
 
+# The netlist before the ECO is release 4.0's
 [files]
 synth = "build/release40/1_synth.v"
-def = "build/release40/$layout.def"
-gds = "build/release40/6_final.gds"
+def = "build/release41/$layout.def"
+gds = "build/release41/6_final.gds"
 
-# The outline, the pins and their order along the edges stay as in release 3.0, so that the chip can place either
-# release in the same footprint
+# The ECO starts from release 4.0's layout and keeps its outline, pins and their order along the edges
 [frozen]
-start = "build/release30/6_final.def"
+start = "build/release40/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/settle.sdc"]
 
 [[mode]]
 name = "shift"
