@@ -56,7 +56,7 @@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(STAMPS)/route.sha | $(LAYOUT_
 
 $(RESULTS)/5_eco.odb $(RESULTS)/5_eco.def &: $(STAMPS)/eco.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
 	@echo "post-route ECO: log in $(LOGS)/5_eco.log"
-	ECO_SOURCE=$(RESULTS)/5_route.odb ECO_ITEMS=flow/eco_items.txt ECO_OUTPUT=5_eco $(call layout,eco,5_eco)
+	ECO_SOURCE=$(ECO_SOURCE_DB) ECO_ITEMS=$(ECO_ITEM_FILE) ECO_OUTPUT=5_eco $(call layout,eco,5_eco)
 
 $(FINAL_VIEWS) &: $(STAMPS)/final.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
 	@echo "final views: log in $(LOGS)/6_final.log"
@@ -73,22 +73,24 @@ $(RESULTS)/6_final_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final_%.spef $(RES
 # Simulator for the project checks
 SIMULATE := bash tools/simulate.sh
 
-# Placement checks, on the saved database
+# Placement checks, on the saved database of a release that is placed on its own
+ifeq ($(RESULTS),$(BASE))
 check-place: $(RESULTS)/3_place.odb $(LAYOUT_LIBRARIES)
 	@echo "placement checks: log in $(LOGS)/3_place_check.log"
 	$(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_check.log flow/check_placement.tcl
+endif
 
 # Equivalence with the RTL, scan included, of the final netlist, or of another stage's (CI: EQUIV_STAGE=3_place)
 EQUIV_STAGE ?= 6_final
 
-equiv: $(RESULTS)/$(EQUIV_STAGE).odb $(RESULTS)/1_synth.v $(SYNTH_LIBRARIES)
+equiv: $(RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_RESULTS)/1_synth.v $(SYNTH_LIBRARIES)
 	@echo "equivalence: $(RESULTS)/$(EQUIV_STAGE).odb against the RTL, in $(EQUIV_DIR)"
 	@DESIGN_TOP=$(DESIGN_TOP) \
 	RTL_FILES="$(RTL_FILES)" \
 	EVALUATOR_COUNT=$(EVALUATOR_COUNT) \
 	EQUIV_LIBRARIES="$(SYNTH_LIBRARIES)" \
 	EQUIV_DESIGN=$(RESULTS)/$(EQUIV_STAGE).odb \
-	EQUIV_HINTS=$(RESULTS)/synth_stages \
+	EQUIV_HINTS=$(SYNTH_RESULTS)/synth_stages \
 	EQUIV_DIR=$(EQUIV_DIR) \
 	EQUIV_THREADS=$(THREADS) \
 	EQUIV_BUDGET=$(EQUIV_BUDGET) \
