@@ -66,16 +66,16 @@ daleth_bvh_compact,wire_length_um,388961
 daleth_bvh_compact_1g2,bench_build512_cycles,20120
 daleth_bvh_compact_1g2,bench_rebuild64_cycles,2007
 daleth_bvh_compact_1g2,bench_refit_cycles,1056
-daleth_bvh_compact_1g2,cell_area_um2,7704.28
+daleth_bvh_compact_1g2,cell_area_um2,7704.57
 daleth_bvh_compact_1g2,core_area_um2,23542.6
 daleth_bvh_compact_1g2,die_area_um2,24914.3
-daleth_bvh_compact_1g2,excepted_endpoints,110
-daleth_bvh_compact_1g2,exceptions,12
-daleth_bvh_compact_1g2,hold_slack_ns,0.008873
-daleth_bvh_compact_1g2,max_delays_ns,0.833
+daleth_bvh_compact_1g2,excepted_endpoints,141
+daleth_bvh_compact_1g2,exceptions,20
+daleth_bvh_compact_1g2,hold_slack_ns,0.008953
+daleth_bvh_compact_1g2,max_delays_ns,1.792
 daleth_bvh_compact_1g2,period_ns,0.833
-daleth_bvh_compact_1g2,power_mw,44.217
-daleth_bvh_compact_1g2,setup_slack_ns,0.042927
+daleth_bvh_compact_1g2,power_mw,44.2195
+daleth_bvh_compact_1g2,setup_slack_ns,0.033341
 daleth_bvh_compact_1g2,synth_cells,44766
 daleth_bvh_compact_1g2,timed_endpoints,41601
-daleth_bvh_compact_1g2,wire_length_um,376791
+daleth_bvh_compact_1g2,wire_length_um,377227
