@@ -36,8 +36,9 @@ fi
 case $EQUIV_DESIGN in
     *.odb)
         echo "equivalence: writing the netlist of $EQUIV_DESIGN"
+        design=$(realpath -e "$EQUIV_DESIGN")
         printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' \
-            "$repository/$EQUIV_DESIGN" "$work/full.v" > "$work/netlist.tcl"
+            "$design" "$work/full.v" > "$work/netlist.tcl"
         $PNR -no_init -no_splash -exit -threads "$EQUIV_THREADS" "$work/netlist.tcl" > "$work/netlist.log" 2>&1 \
             || { tail -20 "$work/netlist.log"; exit 1; }
         ;;
