@@ -616,13 +616,13 @@ clock to the other. Th and Tc are the hclk and clk periods.
 .. table:: Conditions of the command crossing's order
 
    ========================================  ======================  ===============  ===============  ===============
-   Order                                     Condition               Release 4.0, SS  Release 4.0, FF  Release 3.0, SS
+   Order                                     Condition               Release 4.1, SS  Release 4.1, FF  Release 4.0, SS
    ========================================  ======================  ===============  ===============  ===============
-   the fields clear after ``command_valid``  2 * Th > Dv + sv + hf   Th > 105 ps      Th > 53 ps       Th > 174 ps
+   the fields clear after ``command_valid``  2 * Th > Dv + sv + hf   Th > 160 ps      Th > 82 ps       Th > 105 ps
    decides
-   the held fields reach the clk side        2 * Tc > qf + wf + sf   Tc > 249 ps      Tc > 116 ps      Tc > 298 ps
+   the held fields reach the clk side        2 * Tc > qf + wf + sf   Tc > 249 ps      Tc > 116 ps      Tc > 249 ps
    before the take edge
-   no toggle edge that ``hresetn`` makes     Tc > Dv + sv            Tc > 203 ps      Tc > 99 ps       Tc > 342 ps
+   no toggle edge that ``hresetn`` makes     Tc > Dv + sv            Tc > 312 ps      Tc > 157 ps      Tc > 203 ps
    is loaded on the edge after a take
    ========================================  ======================  ===============  ===============  ===============
 
@@ -639,20 +639,22 @@ and these are longer than the clock skews between the registers concerned.
   if ``command_valid``'s input is still open at the take edge, so ``hresetn``
   fell less than Dv + sv before that edge. The first condition then keeps the
   written fields at the clk inputs through the take edge's hold time. At the
-  functional periods its margin is 6.5 ns at SS in release 4.0 (6.9 ns in
-  release 3.0).
+  functional periods its margin is 6.3 ns at SS in release 4.1 (6.5 ns in
+  release 4.0).
 - COMMAND and the toggle change on the accepting edge, and the take edge comes
   at least two clk periods after the toggle reaches the first stage. The
   constraints bound both paths to one clk period, 0.833 ns, which meets the
-  second condition at the functional clk period in any layout; release 4.0
-  meets it with 1.17 ns to spare at SS.
+  second condition at the functional clk period in any layout; releases 4.0
+  and 4.1 meet it with 1.17 ns to spare at SS.
 - When ``hresetn`` clears the toggle, the clk side sees a second edge, which
   loads nothing while the engine runs. On the clk edge right after a take
   ``engine_idle`` still reads 1, and that edge would load the fields again if
   the cleared toggle had reached the first stage a clk period before the take.
   ``hresetn`` would then have fallen more than Tc before the take, and the
   third condition makes sure that ``command_valid``'s input was closed by then.
-  Release 4.0 meets it with 630 ps to spare at SS.
+  Release 4.1 meets it with 521 ps to spare at SS (release 4.0 with 630 ps).
+  Its ECO moved ``command_valid`` beside the engine control, so the clk copy
+  of ``hresetn`` reaches its input 87 ps later.
 
 There is therefore no slowest clk, and no ratio of the two clocks is needed.
 A slower clk lengthens only the minimum reset lengths, which count clk edges
@@ -669,17 +671,19 @@ release 4.0 and 459.6 ps in release 3.0; ``make report-settle``).
 .. table:: Routed figures of the conditions, in ps, from the race check's timer rows
 
    ===================================  ===============  ===============  ===============  ===============
-   Figure                               Release 2.2, SS  Release 3.0, SS  Release 4.0, SS  Release 4.0, FF
+   Figure                               Release 3.0, SS  Release 4.0, SS  Release 4.1, SS  Release 4.1, FF
    ===================================  ===============  ===============  ===============  ===============
-   Dv                                   401.9            313.7            177.3            86.7
-   sv                                   28.6             28.0             26.1             12.0
-   hf                                   5.7              6.8              7.2              6.8
-   qf + wf + sf                         478.9            596.3            497.7            232.2
-   accept to take, functional clk       2,008 to 2,879   2,046 to 2,917   1,842 to 2,640   1,772 to 2,570
+   Dv                                   313.7            177.3            264.2            135.4
+   sv                                   28.0             26.1             47.2             21.1
+   hf                                   6.8              7.2              8.5              7.0
+   qf + wf + sf                         596.3            497.7            497.7            238.4
+   accept to take, functional clk       2,046 to 2,917   1,842 to 2,640   1,842 to 2,640   1,772 to 2,570
    ===================================  ===============  ===============  ===============  ===============
 
-The release 2.2 figures come from run ``release22_race`` on its final layout,
-those of release 3.0 from run ``release30_race`` on the final layout of
+The release 4.1 figures come from the race check on release 4.1's final
+layout (run ``release41_signoff``). Release 2.2's, from run
+``release22_race``, were Dv 401.9, sv 28.6, hf 5.7 and qf + wf + sf 478.9 at
+SS. Those of release 3.0 from run ``release30_race`` on the final layout of
 commit 94956a2 (release 3.0, FF: Dv 152.7, sv 12.5, hf 6.8, qf + wf + sf
 268.7), and those of release 4.0 from run ``release40_race`` on release 4.0's
 final layout, with clk at 0.909 ns for releases 2.2 and 3.0 and at 0.833 ns
