@@ -183,6 +183,9 @@ module daleth_bvh_tb;
   int command_shown;
   int command_edges;
   logic [1:COMMAND_WINDOW_EDGES] command_samples;
+  // A run without cell delays never resolves the first synchronizer flop
+  // late, so update_ready may fall on edge 5 only in a run given +late_sync.
+  bit late_sync = 0;
   int refusals_timed = 0;
   expected_record_t expected_records [$];
   bit optional_records = 0;
@@ -617,7 +620,7 @@ module daleth_bvh_tb;
     int fall;
     int low;
     accepted_seen = (command_samples == accepted_shape(COMMAND_START_EDGES, command_refusal))
-                    || (command_samples == accepted_shape(COMMAND_START_EDGES + 1, command_refusal));
+                    || (late_sync && command_samples == accepted_shape(COMMAND_START_EDGES + 1, command_refusal));
     fall = fall_edge(command_samples);
     refused_seen = command_idle_before ? (&command_samples) : (fall == 0);
     if (!accepted_seen && !refused_seen) begin
@@ -630,8 +633,9 @@ module daleth_bvh_tb;
         fail($sformatf("update_ready low while the engine is idle, %0d clk cycles from edge %0d for the REFIT that the engine refused, expected %0d",
                        low, fall, REFUSAL_CYCLES));
       else
-        fail($sformatf("update_ready %b as clk edges 0 to %0d left it after the COMMAND write that ended at %0t, expected a fall on edge %0d or %0d",
-                       command_samples, COMMAND_WINDOW_EDGES - 1, command_end, COMMAND_START_EDGES, COMMAND_START_EDGES + 1));
+        fail($sformatf("update_ready %b as clk edges 0 to %0d left it after the COMMAND write that ended at %0t, expected a fall on edge %0d%s",
+                       command_samples, COMMAND_WINDOW_EDGES - 1, command_end, COMMAND_START_EDGES,
+                       late_sync ? $sformatf(" or %0d", COMMAND_START_EDGES + 1) : ""));
       command_shown = (fall != 0);
       if (command_accepted < 0)
         command_accepted = command_shown;
@@ -3246,6 +3250,7 @@ module daleth_bvh_tb;
       seed = 1;
     if ($value$plusargs("period_ns=%f", period))
       clk_period = period;
+    late_sync = $test$plusargs("late_sync");
     hclk_period = 4.0 * clk_period;
     void'($urandom(seed));
     hclk_phase = clk_period * (real'($urandom_range(3)) + 0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0);
