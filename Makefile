@@ -138,6 +138,11 @@ $(FUNC_SDC): constraints/func.sdc constraints/settle.sdc
 	@mkdir -p $(@D)
 	cat $^ > $@
 
+# Hand the slice placement's inputs over with the release, as release 4.0 made them
+$(RESULTS)/2_floorplan_%.tcl: $(BASE)/2_floorplan_%.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Give command_valid its settling time on release 4.0's routed database
 settle: $(RESULTS)/5_settle.odb
 
@@ -374,11 +379,11 @@ check-spares: $(RESULTS)/6_final.def
 check-decaps: $(RESULTS)/6_final.def
 	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<
 
-# Hold cells of each stage, beside release 1.1's
+# Hold cells of each stage, beside release 1.1's, with release 4.0's stages before the ECO
 report-hold: $(RESULTS)/6_final.def base | $(REPORTS)
-	for stage in 4_cts 5_route 6_final; do \
-		python3 flow/hold_cells.py $(RESULTS)/$$stage.def --lef $(CELL_LEFS) | tail -1; \
-		python3 flow/hold_cells.py $(BUILD)/daleth_bvh/$$stage.def --lef $(CELL_LEFS) | tail -1; \
+	for layout in $(BASE)/4_cts.def $(BASE)/5_route.def $(RESULTS)/6_final.def; do \
+		python3 flow/hold_cells.py $$layout --lef $(CELL_LEFS) | tail -1; \
+		python3 flow/hold_cells.py $(BUILD)/daleth_bvh/$$(basename $$layout) --lef $(CELL_LEFS) | tail -1; \
 	done | tee $(REPORTS)/6_final_hold_cells.txt
 
 # Access duty of each SRAM clock pin over the workload, on the RTL
@@ -459,7 +464,8 @@ READBACK := $(RESULTS)/readback
 HANDOFF_COMMIT ?=
 HANDOFF_RUN ?=
 HANDOFF_SOURCES := $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds \
-	$(RESULTS)/6_final_spares.csv $(RESULTS)/6_final_pins.csv flow/slice_place.tcl flow/handoff.py
+	$(RESULTS)/6_final_spares.csv $(RESULTS)/6_final_pins.csv $(RESULTS)/2_floorplan_pins.tcl \
+	$(RESULTS)/2_floorplan_geometry.tcl flow/slice_place.tcl flow/handoff.py
 export HANDOFF_DIR := $(HANDOFF)
 export READBACK_DIR := $(READBACK)
 

@@ -26,7 +26,8 @@ def main():
         ("placement checks", ["make", "--no-print-directory", "check-place"], "layout to global placement"),
         ("early sign-off", ["make", "--no-print-directory", "early"], "layout to global placement"),
         ("floorplan check", ["make", "--no-print-directory", "check-floorplan"], "layout to global placement"),
-        ("equivalence", ["make", "--no-print-directory", "equiv", "EQUIV_STAGE=3_place"], "layout to global placement"),
+        ("equivalence", ["make", "--no-print-directory", "equiv", "RELEASE=4.0", "EQUIV_STAGE=3_place"],
+         "layout to global placement"),
     ]
 
     results = {}
