@@ -849,3 +849,131 @@ outstanding. That copy is not kept.
      - The record takes both figures from the synthesis report and the SLVT
        check. The choice of trial B stands on the corrected figures.
      - reading, ``make check-slvt`` on both final layouts
+
+Release 4.1
+===========
+
+Release 4.1 closes findings K1 and K2 of release 4.0 (*Daleth-BVH
+specification*, section Synchronizer settling time, and *Daleth-BVH release
+notes*, Release 4.1). The review was made by one reviewer who had no part in
+the change, at limits: each reset alone in mid-traffic, the release tail at
+0.833 and 0.909 ns, scan shift, SS and FF. The evidence was the bench's diff
+against release 2.2's bench with its directed test and bad inputs, the
+settling derivation with the SPICE curves behind it, the settling bounds, and
+release 4.1's final layout with its race check. Sign-off and the race check
+were not rerun for the review.
+
+The review simulated ``test=reset_transfer`` with ``+seed=1`` to ``30`` at both
+periods with the field rules bound (60 of 60 pass, and release 4.0's bench
+fails seed 1 at 0.833 ns with its two errors at 25,995.363 ns), the twelve
+runs of the design file and ``refused_tail_refit`` seeds 1 to 20 at both
+periods, and an instrumented copy of the bench. That copy watched 2,160
+writes at 0.833 ns: 1,209 accepted and refused by the engine, 689 refused by
+the registers with the engine running, and 262 with an open verdict settled
+by the read-back, with no watch dropped or left open. Every nominal time,
+minimum and bound of the settling derivation was recomputed within 0.1 ps,
+and a fresh SPICE run of SDFHx1 at SS reproduced tau 12.47 ps and T0
+2.05 ps. Timing probes on the final layout read, at SS and FF, setup into
+``command_valid`` of 306.7 and 548.8 ps, hold of 115.4 and 57.8 ps, setup out
+of it 29.9 and 181.9 ps under its bound, and scan shift hold of 37 ps or more.
+The new clock leaf has no gate above it.
+
+.. list-table:: Findings of the release 4.1 review
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The mended engine rule accepted ``update_ready`` falling on clk edge 5
+       for every command, which the interface allows only when the first
+       synchronizer flop resolves late, and which a run without cell delays
+       never shows (every one of 2,529 timed falls came on edge 4). A
+       command crossing with one more flop after the toggle synchronizer,
+       so that every command starts a cycle late, passed
+       ``refused_tail_refit`` and ``reset_transfer`` at both periods and the
+       twelve runs of the design file. Only the field rules fired, through
+       their own model of the toggle edge.
+     - medium
+     - The rule takes edge 5 only in a run given ``+late_sync``, which no run
+       without cell delays is. The late crossing is a bad input of the check
+       self-test.
+     - ``make check-selftest-cases``, case ``tail_refit_late_command``: 6 of
+       6 runs fail with ``expected a fall on edge 4``; ``reset_transfer``
+       seeds 1 to 30 at both periods still pass
+   * - L2
+     - For a write that the rule predicts the registers refuse (records
+       left, a command armed, or an unknown code) it checks only that
+       ``update_ready`` does not fall, and not the COMMAND read-back. Its
+       taken outcome and its unknown-code branch were never reached.
+     - low
+     - None in the bench. A design whose registers accept a release-tail
+       COMMAND while the old operation still sends records is caught by the
+       tests' own checks.
+     - ``reset_transfer`` (``accepted with N records still to send``) and
+       the stalled rounds of ``refused_tail_refit``; the rule's taken branch
+       is not covered
+   * - L3
+     - An open verdict is dropped without a message when a reset falls
+       before the read-back or the run ends, so a test that drops
+       ``hresetn`` again before reading COMMAND would lose the check. No run
+       reaches it.
+     - low
+     - None.
+     - not covered
+   * - L4
+     - ``refused_tail_refit`` fixes the registers' verdict before the release
+       tail, so it does not reproduce K1's timing, where the engine finishes
+       inside the tail. Only ``reset_transfer`` at 0.833 ns reaches that (9
+       writes in 30 seeds), and no run at 0.909 ns does.
+     - low
+     - None.
+     - ``make check-fields`` (``reset_transfer``, seed 1, trial 71) at
+       0.833 ns only
+   * - L5
+     - The settling section said that the goal holds with every tau 12.5 %
+       above the fit. With every stage at its minimum that gives 984 years.
+     - low
+     - The section now says up to 12 %.
+     - recomputed by hand
+   * - L6
+     - The event rate of one command every 1,056 clk cycles is not a worst
+       case for the toggle and idle synchronizers. A loop of REFITs that the
+       engine refuses runs about 33 times faster, and with every stage at its
+       minimum the four copies then reach 2,900 years, above the goal but
+       without the stated margin.
+     - low
+     - The settling section states it. Release 4.1's own settling times give
+       1.47e7 years.
+     - not covered by a check
+   * - L7
+     - The eight first stages are not all the registers whose input can
+       change at any time against their clock. The hclk copies of the two
+       resets assert asynchronously and reach 63 and 20 hclk registers
+       through logic, none of them bounded or reported, and the timer does
+       not time Dv. In release 4.1 their paths keep 426.2 ps of slack or
+       more under the 833 ps crossing bound.
+     - low
+     - None. Dv is measured by the race check alone.
+     - not covered
+   * - L8
+     - The specification gave ``command_valid`` a setup and hold window of
+       about 21 ps at SS, release 4.0's figure. Release 4.1's race check
+       reads 32 ps, because the data input now arrives over a long wire with
+       a 173 ps fall. The characterization, rerun with such a ramp, gives a
+       T0 1.3 to 1.7 times larger.
+     - low
+     - The specification gives both figures and the slow ramp's cost.
+     - the race check on release 4.1; the ramp's cost is not covered by a
+       check
+   * - L9
+     - The bound from ``command_valid`` also covers its path to the next scan
+       flop's SI pin, which carries no metastable value in functional mode
+       and which ``make report-settle`` leaves out. It keeps 116.0 ps of
+       slack at SS.
+     - low
+     - None.
+     - not covered

@@ -4,17 +4,32 @@ Daleth-BVH integration notes
 
 Daleth-BVH is delivered as one hard macro, ``daleth_bvh``, placed four times
 on the chip, once in each ray-tracing cluster. The delivered layout is release
-4.0. This note tells you what the hand-off contains, how to read each view,
+4.1. This note tells you what the hand-off contains, how to read each view,
 and what the top level must provide around each copy. The behaviour at the
 ports is in *Daleth-BVH interface*, and the design itself in *Daleth-BVH
 specification*.
 
 Every measured figure below comes from the layout of run ``release40_signoff``
 unless another run is named, and the table `Figures of the layout`_ gathers
-them. When the layout is rebuilt, that table and the next section are the ones
+them. Release 4.1 is that layout with one register moved, and the next section
+gives what it changes. When the layout is rebuilt, that table and the next section are the ones
 to update.
 
-What changes for the chip in release 4.0
+What changes for the chip in release 4.1
+========================================
+
+Release 4.1 is release 4.0 with an ECO on its routed layout (run
+``release41_signoff``). The footprint, pins, function, ID, clocks and power are
+release 4.0's. ``command_valid`` now stands beside the engine control and has
+489.9 ps at SS to settle (279.6 ps in release 4.0), every first stage meets
+the minimum of *Daleth-BVH specification*, section Synchronizer settling time,
+and the chip's four copies fail once in 1.47e7 years at SS (8.1 years in
+release 4.0, section `Failure rate of the synchronizers`_). Worst setup at SS
+reads +33.3 ps, on that register's settling bound, and hold +11.3 ps at SS and
++9.0 ps at FF. Take the timing models of release 4.1's hand-off. Skew,
+insertion, port timing, drop and the pin table are release 4.0's.
+
+What changed for the chip in release 4.0
 ========================================
 
 Release 4.0 is the 1.2 GHz grade of release 3.0. It runs ``clk`` at 1.2 GHz
@@ -362,6 +377,7 @@ figures and every next stage.
    ``u_completion_crossing.u_toggle_sync.first_stage``  hclk   ``data_out``                                                 71.5       11.5        3,249.8
    ``u_idle_sync.first_stage``                          hclk   ``data_out``                                                 81.1       13.2        3,238.5
    ``u_command_crossing.command_valid``                 clk    23 registers, the least ``u_engine_control.built_count[2]``  512.6      24.2        279.6
+   ``command_valid``, release 4.1                       clk    23 registers, the least ``u_engine_control.built_count[0]``  318.6      23.2        489.9
    ===================================================  =====  ===========================================================  =========  ==========  ===========
 
 Failure rate of the synchronizers
@@ -421,6 +437,7 @@ with your own where they differ:
    First stage                                          Clock  Settle (ps)  Events (Hz)  MTBF (years)
    ===================================================  =====  ===========  ===========  ===============
    ``u_command_crossing.command_valid``                 clk    279.6        1,000        32.3
+   ``command_valid``, release 4.1                       clk    489.9        1,000        6.0e7
    ``u_clk_bus_reset.stage[0]``                         clk    735.6        1,000        4.1e9
    ``u_update_reset.stage[0]``                          clk    736.4        2,000        5.3e14
    ``u_command_crossing.u_toggle_sync.first_stage``     clk    743.9        1.14e6       1.5e12
@@ -437,7 +454,10 @@ by 1,056 times (about 34,000 and 8,500 years). Near 279.6 ps both sides of its
 window count about equally, and every 10 ps less settling time halves the
 figure. These figures come from ``make report-mtbf`` on release 4.0's final
 layout with ngspice-45, in 347 s on four processes. The report is
-``build/release40/reports/6_final_mtbf.txt``.
+``build/release40/reports/6_final_mtbf.txt``. On release 4.1's layout
+``command_valid`` has 489.9 ps, the block fails once in 6.0e7 years and the
+four copies once in 1.47e7 years (``build/release41/reports/6_final_mtbf.txt``),
+above the specification's goal of 1,000 years.
 
 The figures leave out the real wire load and next stage, the scan path of
 SDFHx1 (SE is held low), supply noise and drop, and device mismatch, and the

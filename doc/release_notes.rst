@@ -8,13 +8,16 @@ branch of the repository holds all three. Releases 1.2, 2.0 and 2.1 read the
 same ID, because the chip, not the block, tells its speed bins and power
 grades apart. Release 2.2 changes the function and reads revision 0x22, and
 release 3.0, a new layout of the same function for a smaller partition, reads
-the same, as does release 4.0, its 1.2 GHz grade.
+the same, as do release 4.0, its 1.2 GHz grade, and release 4.1.
 
 .. table:: Releases
 
    =======  ==============  =====================  ===========  =====================================================
    Release  Layout sources  Sign-off run           ID           Layout
    =======  ==============  =====================  ===========  =====================================================
+   4.1      e590785         ``release41_signoff``  0xDB7E_2203  release 4.0 with an ECO on its routed layout that gives
+                                                                ``command_valid`` its settling time, and the bench's
+                                                                engine rule mended for the release tail
    4.0      4554206         ``release40_signoff``  0xDB7E_2203  the 1.2 GHz grade: release 3.0's function, outline and
                                                                 pins with clk at 1.2 GHz and hclk at 300 MHz, laid out
                                                                 anew from release 3.0's scripts
@@ -39,6 +42,181 @@ the same, as does release 4.0, its 1.2 GHz grade.
 The releases are listed below, newest first. How each older release is
 rebuilt is described under `Frozen trees of the older releases`_.
 
+
+Release 4.1
+===========
+
+Release 4.1 is release 4.0 signed off in full. Its function, clocks, outline,
+pins and ID (0xDB7E_2203) are release 4.0's, under the same locked limits
+``signoff/daleth_bvh_compact_1g2.limits.toml`` and configuration. It closes the
+two findings that kept release 4.0 from a full sign-off (*Daleth-BVH design
+review*, K1 and K2). Release 4.1 is signed off by run ``release41_signoff``
+(run record *Release 4.1 sign-off*).
+
+The bench
+---------
+
+Release 4.0's ``make check-fields`` failed ``test=reset_transfer`` at 0.833 ns,
+because the bench expected the engine idle while it refused a REFIT written in
+``hresetn``'s release tail. The design does what *Daleth-BVH interface*
+states, so the RTL is unchanged and the bench's engine rule is mended. The
+bench differs from release 2.2's in the engine rule and the new test alone.
+
+.. table:: The bench's changes against release 2.2's bench
+
+   ============================================  ==================================================================
+   Change                                        Why it is there
+   ============================================  ==================================================================
+   the refusal's two cycles and a window of      the rule samples ``update_ready`` on the clk edges after a COMMAND
+   8 clk edges after a write                     write and compares the whole shape with its prediction
+   the watched write's state and the functions   predict, sample and judge one write at a time
+   that predict, sample and judge it
+   the clk monitor's engine rules                step the window on each edge, drop the watch under a reset, whose
+                                                 own rules then apply, and keep the idle check off only on the
+                                                 window's edges, which the window checks itself
+   a hook after each finished transfer           a COMMAND write sampled after ``hresetn`` rose and before STATUS
+                                                 has read busy 0 starts a watch, and the COMMAND read-back settles
+                                                 the registers' verdict
+   the engine-refused branch of arming a REFIT   it left the rule unknown until the next STATUS poll, and now times
+                                                 the refusal
+   a trial whose command was never taken         leaves the rule idle instead of unknown, so its tail REFIT is
+                                                 watched too
+   ``+late_sync``                                a fall on clk edge 5 is taken only in runs that can resolve the
+                                                 first synchronizer flop late, which a run without cell delays
+                                                 can't (review finding L1)
+   the test ``refused_tail_refit``               reaches K1's outcome on every run
+   ============================================  ==================================================================
+
+.. table:: Outcomes that the engine rule predicts for a COMMAND write in the release tail or after it
+
+   ==================================================  ======================================  ==========================================
+   Case                                                Predicted                               Checked
+   ==================================================  ======================================  ==========================================
+   unknown code, or the engine still running           refused by the registers                no fall in the window, all 8 samples high
+                                                                                               if the engine was idle
+   engine idle, BUILD or a REFIT that matches          taken, or refused by the registers      a fall on edge 4 and low to the window's
+   tree_valid and N                                                                            end, or no fall
+   engine idle, REFIT with tree_valid 0 or COUNT       accepted and refused by the engine, or  low for exactly 2 clk cycles from edge 4,
+   other than N                                        refused by the registers                then high, or no fall
+   either of the two above, verdict unknown            both held                               the shape must match one exactly, and the
+                                                                                               COMMAND read-back must agree with it
+   ==================================================  ======================================  ==========================================
+
+``refused_tail_refit`` runs six rounds. Each takes a REFIT and drops
+``hresetn`` alone in the clk cycle after ``update_ready`` falls. A REFIT is then
+sampled on tail edge 1, 2 or 3. In three rounds ``hresetn`` holds until the
+REFIT has ended, so the registers accept the tail REFIT and the engine refuses
+it with COUNT at 512, and the test fails unless all three get there. In the
+other three the records are held, so the registers must refuse it. ``make
+check-tail-refit`` runs seeds 1 to 3 at 0.833 and 0.909 ns in about 2 s, in CI
+and in ``make checks``. The design file's list already holds the twelve runs
+that sign-off allows, so sign-off's bench, coverage and mutants don't run it.
+
+.. table:: Runs of the bench, field rules bound, simulator seed 1
+
+   =================================================  ===========  ===========
+   Run                                                0.833 ns     0.909 ns
+   =================================================  ===========  ===========
+   ``reset_transfer`` seeds 1 to 30, release 4.0's    9 fail       30 pass
+   bench
+   ``reset_transfer`` seeds 1 to 30, release 4.1's    30 pass      30 pass
+   bench
+   seeds with a tail REFIT accepted and refused by    30           30
+   the engine
+   of them after a taken trial command (K1's case)    9            0
+   ``refused_tail_refit`` seeds 1 to 3                3 pass       3 pass
+   =================================================  ===========  ===========
+
+The rule is seen to fail on three bad inputs of ``make check-selftest-cases``
+(21 of 21 pass): an engine that holds ``update_ready`` low for three cycles
+after a refusal (``update_ready low while the engine is idle, 3 clk cycles
+from edge 4``), one that doesn't lower it for a refused REFIT (``update_ready
+did not fall for the REFIT that the engine refused``), and a command crossing
+one cycle late (``expected a fall on edge 4``). Sign-off's mutants stay at 29
+of 30 and 20 of 20, with the same survivor (the refit clock gate's enable stuck
+at 1, which ``make check-gates`` catches), and coverage at 98.3 % of lines and
+97.7 % of branches (run ``release41_bench``). ``tb/pending`` is empty.
+
+The settling bound
+------------------
+
+The specification now states the failure-rate goal, four copies at 1,000
+years or more at SS with 1,000 ``hresetn`` falls a second, and derives each
+first stage's minimum settling time from the resolution constants of ``make
+report-mtbf`` (*Daleth-BVH specification*, section Synchronizer settling
+time): 430 ps for ``command_valid``. ``constraints/settle.sdc`` holds every
+minimum in every later layout, ``make report-settle`` fails under it, and
+``make report-mtbf`` fails under the goal. Both failed on release 4.0's layout
+(279.6 ps, 8.07 years) and pass on release 4.1's (489.9 ps, 1.47e7 years).
+
+The bound is closed by a scripted ECO on release 4.0's routed database
+(``make settle``, then the repair of ``make eco``), because the miss lay in one
+register's place: ``command_valid`` stood 120 um from the gates it feeds, and
+its wire took 230 ps. The ECO moves it beside them and clocks it from their
+leaf, which a new layout would have done at the price of every other cell.
+Release 4.0's RTL and scripts are unchanged, apart from three item kinds that
+the ECO script gained and release 4.0's list doesn't use, and ``make
+release40`` rebuilds release 4.0 byte for byte before the ECO starts.
+``frozen`` starts from release 4.0's final DEF and keeps its ports, pins, pin
+order and outline, with no ``except``.
+
+.. table:: Release 4.1 beside release 4.0
+
+   =========================================  ==========================  ==========================
+   Figure                                     Release 4.0                 Release 4.1
+   =========================================  ==========================  ==========================
+   setup at SS                                +42.9 ps                    +33.3 ps, on the settling
+                                                                          bound
+   hold at SS, FF                             +14.9 ps, +8.9 ps           +11.3 ps, +9.0 ps
+   shift setup at SS                          +768.6 ps                   +768.4 ps
+   ``command_valid`` settling, SS and FF      279.6 ps, 540.8 ps          489.9 ps, 641.9 ps
+   other first stages, SS                     735.6 ps or more            the same
+   four copies' MTBF at SS                    8.07 years                  1.47e7 years
+   power at TT, leakage                       44.22 mW, 1.39 mW           44.22 mW, 1.39 mW
+   IR drop VDD, VSS                           0.54 %, 0.77 %              0.54 %, 0.76 %
+   skew, mean insertion at SS and FF          38.0 ps, 292 ps, 170 ps     the same
+   hold cells, SLVT share                     716, 11.0 %                 716, 11.0 %
+   frozen changes to ports, pins, order,      0                           0
+   outline
+   cells added, removed, resized, moved       (new layout)                2, 0, 18, 8
+   overflow before detailed routing           none                        none, 9 and 71 nets rerouted
+   =========================================  ==========================  ==========================
+
+Refit takes 1,056 cycles, rebuild64 2,007 and build512 20,120, and the sweep
+latency is 12 cycles, as in release 4.0. Spares (857, none used) and decap
+fill (34,847 decaps before the ECO, no plain filler run left where a decap
+fits) pass their checks. Sign-off's equiv and ``make equiv`` prove the final
+netlist equal to the RTL (23 s), gatesim passes 24 of 24, the race check
+passes 7,056 trials at SS and FF, and ``make readback`` reads back the hand-off
+with 0 failures.
+
+Kept releases
+-------------
+
+Release 4.0 stays at the root, as the stages before release 4.1's ECO, and
+``make release40`` checks its DEF and GDS checksums. Releases 1.1 to 3.0 keep
+their frozen trees. Each tree's ``make equiv`` now runs on the root's build
+folder, after a one-line change to each equivalence job, which put the tree's
+folder in front of the absolute build path. Releases 1.1, 2.0, 2.1, 2.2 and
+3.0 prove ``EQUIVALENT`` in 21 to 24 s with their checksums unchanged, and
+release 4.0 at the root in 21 s (``make equiv RELEASE=4.0``). Release 1.2's
+ECO database gets no answer from the equivalence checker (38 registers in
+spare flops without a partner), as before, and sign-off's equiv check stays its
+proof.
+
+Open items of release 4.1
+-------------------------
+
+- Review findings L2, L3, L4, L7 and L9 are not covered (*Daleth-BVH design
+  review*, Release 4.1): the rule checks no read-back for a write that it
+  predicts refused, an open verdict can drop silently under a second reset,
+  only ``reset_transfer`` at 0.833 ns reaches K1's exact timing, registers fed
+  by the asynchronously asserted hclk reset copies are not bounded, and the
+  bound from ``command_valid`` also covers its scan path.
+- FF is not characterized for metastability, and wire load, noise and
+  mismatch rest on the margin of the settling derivation.
+- The refit gate's enable stuck at 1 survives sign-off's mutant draw, caught by
+  ``make check-gates``.
 
 Release 4.0
 ===========

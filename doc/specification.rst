@@ -663,7 +663,8 @@ crossing allows lies far beyond the constraints' own limit. The idle fix
 needs the one-clk-period bound on the crossing paths, 0.833 ns in release
 4.0, to stay under one hclk period (section Crossings), so hclk must stay
 slower than clk, at most 1.2 GHz. Where ``hresetn`` falls inside
-``command_valid``'s setup and hold window (about 21 ps at SS), the register
+``command_valid``'s setup and hold window (about 32 ps at SS in release 4.1's
+race check, 21 ps in release 4.0's), the register
 may go metastable. Its next stages must then leave it the settling time of
 section Synchronizer settling time (489.9 ps at SS in release 4.1, 279.6 ps in
 release 4.0 and 459.6 ps in release 3.0; ``make report-settle``).
@@ -741,8 +742,15 @@ on the output changes the output stage's delay, which the timing path already
 counts, and not the latch's own tau. Supply noise, the grid's drop (0.54 % of
 VDD) and device mismatch lengthen tau. With every first stage exactly at its
 minimum, the four copies reach 32,100 years, and the goal still holds with
-every tau 12.5 % above the fit or every T0 32 times larger. Scan shift takes
-no asynchronous input, and the scan inputs are left out.
+every tau up to 12 % above the fit or every T0 32 times larger. The fit takes
+a 20 ps input ramp, and ``command_valid``'s data input now arrives with a
+173 ps fall at SS. The characterization rerun with that ramp for the release
+4.1 review (*Daleth-BVH design review*, finding L8) gave a T0 1.3 to 1.7 times
+larger, well inside the margin. A loop of REFITs that the engine refuses can
+issue commands about 33 times faster than the rate above, and with every
+stage at its minimum the four copies then still reach 2,900 years (finding
+L6). Scan shift takes no
+asynchronous input, and the scan inputs are left out.
 
 .. table:: Minimum settling time of each first stage at SS
 
@@ -1714,6 +1722,27 @@ bounds of the command crossing), and the race check now takes both periods
 from the layout's constraints.
 
 
+Release 4.1, the settling bound
+-------------------------------
+
+Release 4.1 is release 4.0's function, clocks, outline and pins, with
+``command_valid`` given the settling time of section Synchronizer settling
+time. It is an ECO on release 4.0's routed database, so that release 4.0's
+RTL, scripts and layout stay as they were signed off and ``make release40``
+rebuilds them byte for byte. The ECO moves ``command_valid`` and its two
+output inverters beside the engine control gates that it feeds, clocks it
+from those gates' registers' leaf, buffers its scan output to the next chain
+flop, and then repairs on the extracted routes. A new layout in the same
+outline would have met the bound too, but it would have moved every cell of
+a signed-off layout to change one register's place. The settling bounds are
+read after the functional constraints from release 4.1 on, so that every
+later layout holds them.
+
+The ID stays 0xDB7E_2203. Its revision marks a change of function, and the
+register map, the command timing and every cycle count are release 4.0's.
+Software tells releases 4.0 and 4.1 apart by the hand-off's manifest, not by
+the register.
+
 RTL freeze
 ==========
 
@@ -1731,5 +1760,5 @@ its assertion, and the reset guards' messages, which printed the count after
 its update (section Release 2.1). Release 2.2 changes the command fields'
 reset, the clk side's field load enable and the revision, only through its
 patch (section Release 2.2, the command fields under hresetn). Release 3.0
-takes release 2.2's RTL at the root and does not change it, and release 4.0
-takes release 3.0's and does not change it either.
+takes release 2.2's RTL at the root and does not change it, and releases 4.0
+and 4.1 take release 3.0's and do not change it either.

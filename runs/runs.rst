@@ -603,3 +603,39 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - n/a
      - release 4.0 through placement, equivalence of the placed netlist
      - b25ef57
+   * - `rel41_layout, rel41_layout2 <release41_signoff.rst>`_
+     - ``--only`` layout checks on release 4.1's first layout: the first settling bounds stopped ``crossings``, ``power`` and ``ir`` (no register matched a bracketed pattern) and broke the 0.833 ns limit on ``set_max_delay`` (``sdc``); both mended, layout unchanged
+     - +33.3 ps
+     - 0
+     - +9.0 ps FF
+     - n/a
+     - 0 router, 0 deck
+     - same layout as the release
+     - e590785*
+   * - `release41_record <release41_signoff.rst>`_
+     - whole sign-off with ``--record``, PASS, 29 checks
+     - +29.9 ps, sign-off +33.3 ps
+     - 0
+     - +10.0 ps FF, sign-off +9.0 ps
+     - 0, 9 and 71 nets rerouted by the ECO rounds
+     - 0 router, 0 deck
+     - 49,575 cells, cells 7,705 um2, 44.2 mW
+     - 5da9fd9
+   * - `release41_signoff <release41_signoff.rst>`_ (first run)
+     - whole sign-off with ``--release``, PASS, 30 checks, ``frozen`` 0 changes to release 4.0's ports, pins, pin order and outline
+     - sign-off +33.3 ps
+     - 0
+     - sign-off +9.0 ps
+     - 0
+     - 0 router, 0 deck
+     - 2 cells added, 18 resized, 8 moved, die 24,914 um2
+     - 3b1fe01
+   * - `release41_bench <release41_signoff.rst>`_
+     - ``--only`` lock, design, bench, coverage, mutants, gatesim after the engine rule took edge 5 only with ``+late_sync``: PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 16 of 16, gatesim 24 of 24, mutants 29 of 30 and 20 of 20, coverage 98.3 / 97.7 %
+     - 1dd1745*
