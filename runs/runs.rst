@@ -639,3 +639,21 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - n/a
      - bench 16 of 16, gatesim 24 of 24, mutants 29 of 30 and 20 of 20, coverage 98.3 / 97.7 %
      - 1dd1745*
+   * - `release41_signoff <release41_signoff.rst>`_ (second run)
+     - whole sign-off with ``--release`` after the engine rule's edge 5 change (review L1), PASS, 30 checks
+     - sign-off +33.3 ps
+     - 0
+     - sign-off +9.0 ps
+     - 0
+     - 0 router, 0 deck
+     - same figures
+     - 678c2cf
+   * - CI on a fresh clone
+     - ``bash .ci/run``: 9 of 9 steps, 698 s beside the release run and the clean-clone build, with the release tail REFIT step
+     - placed, ideal clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 4.0 through placement, equivalence of the placed netlist
+     - 699a23b
