@@ -143,3 +143,14 @@ Not checked here
 The settling minimum rests on SS and TT characterization. FF is not characterized, and the wire's load, noise and
 mismatch are covered only by the margin that the specification derives. The race check was run at 0.833 ns
 alone, not at the slower clk periods of ``release40_race``.
+
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit 678c2cf, with an empty build folder and an empty HOME and eight threads,
+exited 0 in 4,159 s beside the second release run and CI. It built release 4.0 (DEF and GDS checksums OK) and
+release 4.1 byte for byte (DEF ``c22db84f...``, GDS ``9e147122...``), rebuilt releases 1.1 to 3.0 with their
+checksums OK, and ended sign-off ``SIGNOFF PASS`` with 29 checks. ``lock`` was not applicable there, because the
+clone has no locked files beside it. Every project check passed (``check-fields`` with 3 of 3 mutants caught,
+``check-tail-refit`` 6 of 6, the race check 7,056 trials), and the self-test saw all 22 checks fail on their bad
+inputs.

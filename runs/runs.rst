@@ -657,3 +657,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - n/a
      - release 4.0 through placement, equivalence of the placed netlist
      - 699a23b
+   * - `release41_signoff <release41_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder and HOME: exit 0 in 4,159 s; sign-off PASS, 29 checks (``lock`` not applicable without the locked files); project checks and self-test 22 of 22 passed; every release's checksums OK
+     - sign-off +33.3 ps
+     - 0
+     - sign-off +9.0 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout, byte for byte
+     - 678c2cf
