@@ -9,42 +9,49 @@ them at 1.1 GHz and 275 MHz). The two clocks are asynchronous. The
 algorithm behind the records and the word formats are in *Daleth-BVH
 specification*, sections Word formats, Node-out records and Operations.
 
+Release 5.0, ``daleth_bvh_large``, is the same block for up to 1,024
+instances. Its ports, registers and records are those of the 512-instance
+block, ``daleth_bvh``, except the widths of ``update_index``, ``node_links``
+and ``node_index``, the COUNT field and the ID, which the tables below give
+side by side. *Daleth-BVH specification*, section Release 5.0, the
+large-scene derivative, gives its word formats.
+
 Ports
 =====
 
-.. table:: Ports
+.. table:: Ports (width at 512 and at 1,024 instances)
 
-   ==================  ===  =====  =======  ===============  ====================================================
-   Port                Dir  Width  Clock    Budget (func)    Meaning
-   ==================  ===  =====  =======  ===============  ====================================================
-   ``clk``             in   1      \        0.833 ns period  engine clock
-   ``rst_n``           in   1      async    asynchronous     clk-domain reset, active low
-   ``hclk``            in   1      \        3.333 ns period  AHB clock
-   ``hresetn``         in   1      async    asynchronous     hclk-domain reset, active low
-   ``update_valid``    in   1      clk      0.4 ns           an update is offered
-   ``update_ready``    out  1      clk      0.4 ns           the port takes an update on this edge, from a flop
-   ``update_box``      in   96     clk      0.4 ns           instance box
-   ``update_index``    in   9      clk      0.4 ns           instance index, 0 to 511
-   ``node_valid``      out  1      clk      0.4 ns           a record is presented, from a flop
-   ``node_ready``      in   1      clk      0.4 ns           the traversal unit takes the record
-   ``node_box``        out  96     clk      0.4 ns           record box or leaf word, from a flop
-   ``node_links``      out  23     clk      0.4 ns           {kind, right link, left link}, from a flop
-   ``node_index``      out  9      clk      0.4 ns           slot or leaf word address, from a flop
-   ``hsel``            in   1      hclk     2.2 ns           slave select
-   ``haddr``           in   8      hclk     2.2 ns           byte address, [1:0] ignored
-   ``htrans``          in   2      hclk     2.2 ns           NONSEQ and SEQ start a transfer
-   ``hwrite``          in   1      hclk     2.2 ns           write when high
-   ``hsize``           in   3      hclk     2.2 ns           ignored, every transfer is a word
-   ``hready``          in   1      hclk     2.2 ns           bus ready
-   ``hwdata``          in   32     hclk     2.2 ns           write data
-   ``hreadyout``       out  1      hclk     2.2 ns           slave ready, from a flop
-   ``hresp``           out  1      hclk     2.2 ns           always 0 (OKAY)
-   ``hrdata``          out  32     hclk     2.2 ns           read data, from a flop
-   ``scan_en``         in   1      \        333.2 ps (40 %)  shift enable, opens every clock gate
-   ``scan_mode``       in   1      \        333.2 ps (40 %)  holds both internal resets inactive
-   ``scan_in``         in   8      \        333.2 ps (40 %)  chain inputs, connected in the layout
-   ``scan_out``        out  8      \        333.2 ps (40 %)  chain outputs, 0 before stitching
-   ==================  ===  =====  =======  ===============  ====================================================
+   ==================  ===  ===  =====  =======  ===============  ====================================================
+   Port                Dir  512  1,024  Clock    Budget (func)    Meaning
+   ==================  ===  ===  =====  =======  ===============  ====================================================
+   ``clk``             in   1    1      \        0.833 ns period  engine clock
+   ``rst_n``           in   1    1      async    asynchronous     clk-domain reset, active low
+   ``hclk``            in   1    1      \        3.333 ns period  AHB clock
+   ``hresetn``         in   1    1      async    asynchronous     hclk-domain reset, active low
+   ``update_valid``    in   1    1      clk      0.4 ns           an update is offered
+   ``update_ready``    out  1    1      clk      0.4 ns           the port takes an update on this edge, from a flop
+   ``update_box``      in   96   96     clk      0.4 ns           instance box
+   ``update_index``    in   9    10     clk      0.4 ns           instance index, 0 to 511 or 0 to 1,023
+   ``node_valid``      out  1    1      clk      0.4 ns           a record is presented, from a flop
+   ``node_ready``      in   1    1      clk      0.4 ns           the traversal unit takes the record
+   ``node_box``        out  96   96     clk      0.4 ns           record box or leaf word, from a flop
+   ``node_links``      out  23   25     clk      0.4 ns           {kind, right link, left link}, from a flop
+   ``node_index``      out  9    10     clk      0.4 ns           slot or leaf word address, from a flop
+   ``hsel``            in   1    1      hclk     2.2 ns           slave select
+   ``haddr``           in   8    8      hclk     2.2 ns           byte address, [1:0] ignored
+   ``htrans``          in   2    2      hclk     2.2 ns           NONSEQ and SEQ start a transfer
+   ``hwrite``          in   1    1      hclk     2.2 ns           write when high
+   ``hsize``           in   3    3      hclk     2.2 ns           ignored, every transfer is a word
+   ``hready``          in   1    1      hclk     2.2 ns           bus ready
+   ``hwdata``          in   32   32     hclk     2.2 ns           write data
+   ``hreadyout``       out  1    1      hclk     2.2 ns           slave ready, from a flop
+   ``hresp``           out  1    1      hclk     2.2 ns           always 0 (OKAY)
+   ``hrdata``          out  32   32     hclk     2.2 ns           read data, from a flop
+   ``scan_en``         in   1    1      \        333.2 ps (40 %)  shift enable, opens every clock gate
+   ``scan_mode``       in   1    1      \        333.2 ps (40 %)  holds both internal resets inactive
+   ``scan_in``         in   8    8      \        333.2 ps (40 %)  chain inputs, connected in the layout
+   ``scan_out``        out  8    8      \        333.2 ps (40 %)  chain outputs, 0 before stitching
+   ==================  ===  ===  =====  =======  ===============  ====================================================
 
 The budgets are input and output delays outside the block. Every input of the
 update port is registered in the first flop after the pin. ``node_ready`` is
@@ -85,7 +92,21 @@ pauses. The records of one operation leave in the order given in *Daleth-BVH
 specification*, section Record order, each exactly once.
 
 The record fields of each kind are in *Daleth-BVH specification*, section
-Node-out records.
+Node-out records. The record keeps its field order at both sizes, and only
+the links and the index widen.
+
+.. table:: Record fields at 512 and 1,024 instances
+
+   ===================================  ======================  ======================
+   Field                                512 (128 bits)          1,024 (131 bits)
+   ===================================  ======================  ======================
+   box or leaf word                     ``node_box[95:0]``      ``node_box[95:0]``
+   left link                            ``node_links[10:0]``    ``node_links[11:0]``
+   right link                           ``node_links[21:11]``   ``node_links[23:12]``
+   kind                                 ``node_links[22]``      ``node_links[24]``
+   slot (kind 0)                        0 to 510                0 to 1,022
+   leaf word address (kind 1)           0 to 255, bit 8 zero    0 to 511, bit 9 zero
+   ===================================  ======================  ======================
 
 AHB-Lite slave
 --------------
@@ -106,32 +127,37 @@ are ignored on writes. Other addresses read 0 and ignore writes.
 
 .. table:: Registers
 
-   =======  =======  ======  ==========  ===========================================================
-   Address  Name     Access  Reset       Fields
-   =======  =======  ======  ==========  ===========================================================
-   0x00     COMMAND  W, R    0           [1:0] 1 = BUILD, 2 = REFIT. Reads the last command that the
-                                         registers accepted, also one that the engine then refused
-   0x04     RATIO    RW      24          [7:0] degrade ratio in sixteenths, any value
-   0x08     COUNT    RW      512         [9:0] instance count N, 3 to 512
-   0x0C     STATUS   R, W1C  see below   see the next table
-   0x10     ID       R       \           see the ID fields table
-   =======  =======  ======  ==========  ===========================================================
+   =======  =======  ======  ==========  ==========  ===========================================================
+   Address  Name     Access  Reset, 512  Reset,      Fields
+                                         1,024
+   =======  =======  ======  ==========  ==========  ===========================================================
+   0x00     COMMAND  W, R    0           0           [1:0] 1 = BUILD, 2 = REFIT. Reads the last command that the
+                                                     registers accepted, also one that the engine then refused
+   0x04     RATIO    RW      24          24          [7:0] degrade ratio in sixteenths, any value
+   0x08     COUNT    RW      512         1,024       instance count N, [9:0] from 3 to 512 at 512 instances,
+                                                     [10:0] from 3 to 1,024 at 1,024
+   0x0C     STATUS   R, W1C  see below   see below   see the next table
+   0x10     ID       R       \           \           see the ID fields table
+   =======  =======  ======  ==========  ==========  ===========================================================
 
 .. table:: ID fields
 
-   =======  ==============  ===============================
-   Bits     Field           Value
-   =======  ==============  ===============================
-   [31:16]  part number     0xDB7E
-   [15:12]  major revision  2
-   [11:8]   minor revision  2
-   [7:0]    evaluators      ``EVALUATOR_COUNT``, 1 to 3
-   =======  ==============  ===============================
+   =======  ==============  ============================  ============================
+   Bits     Field           512                           1,024
+   =======  ==============  ============================  ============================
+   [31:16]  part number     0xDB7E                        0xDB7F
+   [15:12]  major revision  2                             5
+   [11:8]   minor revision  2                             0
+   [7:0]    evaluators      ``EVALUATOR_COUNT``, 1 to 3   ``EVALUATOR_COUNT``, 1 to 3
+   =======  ==============  ============================  ============================
 
+Release 5.0 reads 0xDB7F_5003 with ``EVALUATOR_COUNT`` = 3. Its part number
+differs from the 512-instance block's because the COUNT range and the record
+width differ, so read ID before you write COUNT or size the top-node store.
 Release 2.2 reads revision 0x22, so ID reads 0xDB7E_2203 with
-``EVALUATOR_COUNT`` = 3. Releases 1.2, 2.0 and 2.1 read 0x12 (ID
-0xDB7E_1203), release 1.1 read 0x11 (ID 0xDB7E_1103), and release 1.0 read
-0x01 (ID 0xDB7E_0103).
+``EVALUATOR_COUNT`` = 3, and releases 3.0, 4.0 and 4.1 keep it. Releases 1.2,
+2.0 and 2.1 read 0x12 (ID 0xDB7E_1203), release 1.1 read 0x11 (ID
+0xDB7E_1103), and release 1.0 read 0x01 (ID 0xDB7E_0103).
 
 .. table:: STATUS fields
 
@@ -145,7 +171,8 @@ Release 2.2 reads revision 0x22, so ID reads 0xDB7E_2203 with
    [4]      engine_reset   R, W1C      the clk domain was reset while hclk ran, sticky
    [5]      large_rebuild  R           the last operation rebuilt a subtree of more than 64 instances,
                                        from the last completion (release 1.2 on)
-   [24:16]  rebuilt        R           subtrees rebuilt by the last operation, 1 for a BUILD
+   [24:16]  rebuilt        R           subtrees rebuilt by the last operation, 1 for a BUILD, at most
+                                       170 at 512 instances and 341 at 1,024
    =======  =============  ==========  ============================================================
 
 After both resets together STATUS reads 0x1 (busy) until the engine has been
@@ -183,9 +210,14 @@ refused are:
 
 * a COMMAND, RATIO or COUNT write while busy,
 * a COMMAND write with [1:0] other than 1 or 2,
-* a COUNT write with [9:0] outside 3 to 512,
+* a COUNT write whose field, [9:0] at 512 instances or [10:0] at 1,024,
+  lies outside 3 to 512 or 3 to 1,024,
 * a COMMAND write while the hclk copy of ``rst_n`` is asserted, which also
   sets engine_reset.
+
+At 1,024 instances a COUNT write of 1,025 (0x401) or of 0 is refused, and a
+write of 0x400 sets N = 1,024, which the 512-instance block refuses because
+its field [9:0] reads 0.
 
 The engine refuses a REFIT while tree_valid is 0 or while COUNT differs from
 the N of the last completed BUILD. The command is accepted by the registers
@@ -329,8 +361,8 @@ is dropped one edge later.
 After ``rst_n`` alone, a REFIT is refused until the next BUILD, because
 tree_valid is 0. After ``hresetn`` alone, STATUS.tree_valid and
 STATUS.large_rebuild read 0 until the next completion although the engine
-keeps its tree, and COUNT reads 512. A
-REFIT is accepted once COUNT has been written back to the N of the last
+keeps its tree, and COUNT reads its reset value (512, or 1,024 in
+release 5.0). A REFIT is accepted once COUNT has been written back to the N of the last
 BUILD. A traversal unit that sees ``node_valid`` fall without a completion
 must discard the records of that operation.
 

@@ -24,7 +24,9 @@ the same outline and pins (section Release 2.0, the 1.1 GHz grade). Release
 2.1 gates the SRAM clocks for power, and release 2.2 is release 2.1 with a
 metal-only change that keeps the command fields out of reach of ``hresetn``
 while the clk side can take them (section Release 2.2, the command fields
-under hresetn).
+under hresetn). Release 5.0 is the large-scene derivative ``daleth_bvh_large``,
+the same RTL built for up to 1,024 instances with seventeen macros (section
+Release 5.0, the large-scene derivative).
 
 Data flow
 ---------
@@ -1742,6 +1744,558 @@ The ID stays 0xDB7E_2203. Its revision marks a change of function, and the
 register map, the command timing and every cycle count are release 4.0's.
 Software tells releases 4.0 and 4.1 apart by the hand-off's manifest, not by
 the register.
+
+Release 5.0, the large-scene derivative
+---------------------------------------
+
+Release 5.0 is release 4.1's function for scenes of up to 1,024 instances,
+for a larger GPU of the same family whose ray-tracing clusters keep that
+many. The instance, node and link stores grow to four banks each and the leaf
+order to two, and the block is laid out anew in a 3:2 outline of at most
+42,000 um2 of die. The hardened top and its hand-off views are named
+``daleth_bvh_large``, so that a chip can't take one block's views for the
+other's. Every item of release 4.1 that the table below does not change
+still holds: the clocks and modes, scan shift at 100 MHz on eight balanced
+chains, full scan and clock gating, the uncertainties and OCV, hold at SS and
+FF, the north 400 ps and AHB 2.2 ns budgets, SLVT at most 32 %, static IR
+drop of 2 % per rail with the sheet's macro powers scaled to 1.2 GHz, slice
+registers within 2 um of their slots, the edges and the north order, signals
+on M1 to M7, ``EVALUATOR_COUNT`` = 3, spare cells, the metal-programmable
+revision, decap fill, the reset rules and minimum lengths, and the settling
+minimums of section Synchronizer settling time. Release 4.1 and release 4.0
+build from the frozen tree ``releases/4.1/``.
+
+.. table:: Sheet of the large-scene derivative
+
+   =====================  =====================  ===========================  ================================================
+   Item                   Release 4.1            Release 5.0                  Reason
+   =====================  =====================  ===========================  ================================================
+   instances N, COUNT     3 to 512, reset 512    3 to 1,024, reset 1,024      the larger GPU keeps up to 1,024 instances a
+                                                                              cluster, and COUNT resets to the full size as
+                                                                              before
+   node slots             0 to 510               0 to 1,022                   N - 1 slots of the pre-order reservation
+   SAH depth limit L      4 to 7, depth and      4 to 8, depth and stack      the rule of section Split choice gives 8 for root
+                          stack entries 3 bits   entries 4 bits               counts 513 to 1,024, which 3 bits can't count
+   stack                  10 entries             11 entries                   ten suffice at 1,024, and ``INDEX_BITS`` + 1
+                                                                              keeps the 512 configuration's ten
+   degraded vector        511 flags              1,023 flags                  one flag a slot
+   instance boxes         2 x fakeram_256x128    4 x fakeram_256x128          one instance a word
+   node boxes             2 x fakeram_256x128    4 x fakeram_256x128          one node a word
+   node links             2 x fakeram_256x64     4 x fakeram_256x64           one node a word, build-time area kept
+   leaf order             1 x fakeram7_256x32    2 x fakeram7_256x32          512 words of two entries
+   bins                   3 x fakeregfile_64x64  the same, count 11 bits      a node holds up to 1,024 instances, and the
+                                                                              59-bit word still fits the 64-bit macro
+   ``update_index``       9 bits                 10 bits                      instance index 0 to 1,023
+   child link             11 bits                12 bits                      {leaf, pair, 10-bit index}
+   node-out record        128 bits               131 bits, same field order   a 10-bit index and two 12-bit links with the
+                                                                              kind bit need 131 bits, which the derivative's
+                                                                              traversal unit takes
+   north pins             237                    241, in the sheet's order    one more bit each of ``update_index`` and
+                                                                              ``node_index`` and two of ``node_links``
+   full refit             1,100 cycles (1,056)   2,200 cycles (estimate       the walk doubles and its overhead stays
+                                                 2,080)                       release 4.1's
+   rebuild64, sweep       4,000 and 12 cycles    the same                     neither a 64-instance subtree nor a sweep
+                                                                              depends on N
+   die                    25,000 um2, 3:2        42,000 um2, 3:2, long edge   holds the seventeen macros and the budget below
+                                                 north                        at 60.8 % starting utilization
+   starting utilization   67.0 %                 60.8 % (estimate)            follows from the area budget in the outline
+   power, workload, TT    56 mW                  69 mW                        56 mW and the sheet's 13.2 mW for the seven
+                                                                              added macros at 1.2 GHz, rounded down
+   ID                     0xDB7E_2203            0xDB7F_5003                  another part number and revision 5.0
+   =====================  =====================  ===========================  ================================================
+
+The power limit leaves room. Release 4.1 draws 44.2 mW on the workload. The
+workload at 1,024 instances takes the same accesses a cycle (one update, one
+slot every two cycles, one swept instance), and every macro clock passes
+only the edges of an access, so the macros' dynamic power stays near release
+4.1's 25.2 mW. The seven added macros' leakage (about 0.9 mW from the views),
+about 1,400 more flops with their clock tree, and longer wires add about
+5 mW. The derivative is therefore expected near 50 mW, an estimate until the
+sign-off power analysis of its workload.
+
+Parameter
+~~~~~~~~~
+
+There is one RTL, one model and one bench. Every module whose widths depend
+on the instance count takes the parameter ``INSTANCES`` (512 or 1,024,
+default 512) and derives its widths, bank counts and bounds from it, as the
+table gives. ``daleth_bvh`` keeps its name and ports at 512. The derivative's
+top, ``daleth_bvh_large``, instantiates it as ``u_bvh`` with ``INSTANCES`` =
+1,024 and the wider ports, so every flattened name of the derivative starts
+with ``u_bvh.``, and its constraints and layout scripts read those names. The
+bench overrides no parameter and reaches either top through its defines.
+Items that do not depend on the size (the box and area types, the command
+codes, ``BIN_COUNT``, ``BIN_SETS``, ``SAH_DEPTH``, ``SAH_BASE_COUNT`` and
+``READ_LATENCY``) stay in ``daleth_pkg``.
+
+.. table:: Values derived from INSTANCES
+
+   ===============  ======================  =====  =====  =====================================
+   Name             Rule                    512    1,024  Use
+   ===============  ======================  =====  =====  =====================================
+   ``INDEX_BITS``   clog2(``INSTANCES``)    9      10     instance index, slot, leaf position
+   ``COUNT_BITS``   ``INDEX_BITS`` + 1      10     11     counts 1 to N
+   ``SLOTS``        ``INSTANCES`` - 1       511    1,023  node slots, degraded flags
+   ``BANKS``        ``INSTANCES`` / 256     2      4      instance, node and link banks
+   ``BANK_BITS``    clog2(``BANKS``)        1      2      bank select
+   ``LEAF_BANKS``   ``INSTANCES`` / 512     1      2      leaf-order banks
+   ``DEPTH_BITS``   bit length of L         3      4      depth and stack entries
+   ``STACK_DEPTH``  ``INDEX_BITS`` + 1      10     11     pending slots of a subtree rebuild
+   ===============  ======================  =====  =====  =====================================
+
+At 512 the design must stay release 4.1's function cycle for cycle, since
+the equivalence checker proves the 512 configuration equal to release 4.1's
+netlist. No behaviour at 512 may change for the derivative.
+
+Memories and bank order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Stores at 512 and 1,024 instances
+
+   ==========  ===================================  ==========================================
+   Store       512 (release 4.1)                    1,024 (release 5.0)
+   ==========  ===================================  ==========================================
+   instance    2 x fakeram_256x128, instance i in   4 x fakeram_256x128, instance i in bank
+               bank i[0], address i[8:1]            i[1:0], address i[9:2]
+   node        2 x fakeram_256x128, slot s in bank  4 x fakeram_256x128, slot s in bank s[1:0],
+               s[0], address s[8:1]                 address s[9:2]
+   link        2 x fakeram_256x64, slot s in bank   4 x fakeram_256x64, slot s in bank s[1:0],
+               s[0], address s[8:1]                 address s[9:2]
+   leaf order  1 x fakeram7_256x32, word w at       2 x fakeram7_256x32, word w (0 to 511) in
+               address w                            bank w[0], address w[8:1]
+   bins        3 x fakeregfile_64x64                the same
+   ==========  ===================================  ==========================================
+
+The low bits of an index choose its bank at both sizes. With ``BANK_BITS`` =
+1 and ``LEAF_BANKS`` = 1 that is release 4.1's own order, so the 512
+configuration keeps every address and the proof holds. It also spreads any
+run of consecutive slots or instances over all four banks, so a walk or a
+sweep shares its accesses, and with them the macros' clock power, evenly
+between the banks. High bits would put slots 0 to 255 in one bank and change
+the 512 configuration's addresses. Each store still serves at most one
+access a cycle, whichever bank it goes to, so the banks add capacity and not
+ports, and no cycle count depends on the bank order.
+
+Each bank's request is registered beside its macro, as in release 4.1, and
+the store's read register takes the addressed bank's word through a 4:1
+multiplexer (2:1 for the leaf order) in the same cycle. The read latency
+stays three cycles (``READ_LATENCY``), so the sweep keeps its 12 cycles from
+leaf-order read to bin write. The macro's output delay (218 ps in its typical
+view, 240 ps with the 10 % derate), the multiplexer and the wire from the
+farthest bank must fit in the 0.833 ns cycle, which leaves about 0.49 ns
+for that wire. The floorplan below keeps it to about 100 um.
+
+Word formats and records
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The box (96 bits), the instance word and the half area (34 bits) are
+unchanged. Unused bits are written 0.
+
+.. table:: Word fields at 512 and 1,024 instances
+
+   ================  ===================  =====================  =====================
+   Word              Field                512                    1,024
+   ================  ===================  =====================  =====================
+   child link        index                [8:0]                  [9:0]
+   \                 pair, leaf           [9], [10]              [10], [11]
+   node (128)        box                  [95:0]                 [95:0]
+   \                 first position       [104:96]               [105:96]
+   \                 instance count       [114:105], 1 to 512    [116:106], 1 to 1,024
+   \                 valid                [115]                  [117]
+   link (64)         build-time area      [33:0]                 [33:0]
+   \                 left link            [44:34]                [45:34]
+   \                 right link           [55:45]                [57:46]
+   \                 valid                [56]                   [58]
+   leaf order (32)   entry 2w             [8:0]                  [9:0]
+   \                 entry 2w+1           [24:16]                [25:16]
+   bin (64)          quantized box        [47:0]                 [47:0]
+   \                 instance count       [57:48]                [58:48]
+   ================  ===================  =====================  =====================
+
+.. table:: Node-out record at 512 and 1,024 instances
+
+   ===================  ======================  ======================
+   Field                512 (128 bits)          1,024 (131 bits)
+   ===================  ======================  ======================
+   ``node_box``         [95:0]                  [95:0]
+   left link            ``node_links[10:0]``    ``node_links[11:0]``
+   right link           ``node_links[21:11]``   ``node_links[23:12]``
+   kind                 ``node_links[22]``      ``node_links[24]``
+   ``node_index``       [8:0]                   [9:0]
+   ===================  ======================  ======================
+
+The record keeps its field order, {kind, right link, left link} in
+``node_links``, and only the index and link fields widen, so the traversal
+unit reads both sizes the same way. A kind-0 record carries the slot, 0 to
+1,022, in ``node_index``. A kind-1 record carries the leaf word address w, 0
+to 511, with bit 9 zero, and leaf word w in ``node_box[31:0]``. After a BUILD
+of 1,024 the kind-1 records run from word 0 to word 511.
+
+The SAH cost stays exact in 29 bits. Each side's quantized area is at most
+3 x 255 x 255 = 195,075 and the two counts add up to at most 1,024, so the
+cost is at most 199,756,800, below 2^28.
+
+Registers and ID
+~~~~~~~~~~~~~~~~
+
+The register map, the access rules and the command timing are release
+4.1's. COUNT widens and the ID changes. *Daleth-BVH interface*, section
+Registers, gives both sizes side by side.
+
+.. table:: Registers that differ
+
+   ================  ===========================  ========================================
+   Field             512                          1,024
+   ================  ===========================  ========================================
+   COUNT             [9:0], 3 to 512, reset 512   [10:0], 3 to 1,024, reset 1,024
+   COUNT refused     [9:0] outside 3 to 512       [10:0] outside 3 to 1,024 (0 to 2 and
+                                                  1,025 to 2,047)
+   STATUS.rebuilt    [24:16], at most 170         [24:16], at most 341
+   ID                0xDB7E_2203                  0xDB7F_5003
+   ================  ===========================  ========================================
+
+STATUS.rebuilt keeps its nine bits. Every flagged slot is a valid node of at
+least three instances, and the topmost degraded subtrees share no instance,
+so an operation rebuilds at most floor(1,024 / 3) = 341 subtrees.
+
+The ID's part number is 0xDB7F. A revision counts changes of one part, and
+release 4.1 kept 0x22 for a change that left the interface as it was. The
+derivative differs at the interface itself (the COUNT range and reset, the
+record's width and its link fields), so software must tell the two blocks
+apart before it writes COUNT or sizes the top-node store, and a part number
+is what tells parts apart. The revision is 0x50 (major 5, minor 0) for
+release 5.0 and still comes from the eight tie cells with their spares, so a
+metal-only ECO can change it. ``EVALUATOR_COUNT`` reads 3. At 512 the ID
+stays 0xDB7E_2203.
+
+Refit over four banks
+~~~~~~~~~~~~~~~~~~~~~
+
+The refit schedule is release 4.1's. The walk takes two cycles a slot, holes
+included, and node box reads and writes use fixed alternate cycles. At most
+one child of a slot is read from the node store, since the child at s+1, or
+at s+2 behind a left pair's hole, is forwarded from the pipeline and a leaf
+comes from the instance store. Its read takes the slot's read cycle and the
+node's write the other cycle, each store takes one access a cycle whatever
+the bank, and so two children in one bank never meet. The link reader stays
+up to eight slots ahead, and a subtree of m instances still spans 2(m - 1)
+walk cycles with m instance reads and at most m leaf-order words, so the
+leaf fetch keeps pace at one access a cycle on each store.
+
+``update_ready`` is low from shortly after the command write until the
+operation ends, and every update taken before then is written before the
+first instance read. An update therefore never meets a refit read on any
+bank.
+
+.. table:: Refit estimate at N = 1,024
+
+   ========  ======  ==============================================================
+   Part      Cycles  Basis
+   ========  ======  ==============================================================
+   walk      2,046   slots 1,022 down to 0, 1,023 slots at two cycles a slot
+   overhead  34      pipeline, command crossing and start, search of the empty
+                     degraded vector and the drain of the last record
+   total     2,080
+   ========  ======  ==============================================================
+
+The overhead is release 4.1's measured 1,056 less its walk of 1,022
+cycles. None of its parts grows with N: the pipeline and the crossing are
+unchanged, and the search of the degraded vector takes its three or four
+cycles at either size, because its 32-slot groups (16 or 32 of them) are
+searched in one cycle. The estimate leaves 120 cycles, 5.5 %, under the
+bound of 2,200.
+
+SAH depth limit at 1,024
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule of section Split choice is unchanged, and root counts 513 to 1,024
+reach L = 8. ``DEPTH_BITS`` = 4 at 1,024, and the depth stops at L, so it
+never wraps. A subtree of 64 instances or fewer keeps L = 4, so the 64-instance
+rebuild keeps its bound and its cycles.
+
+.. table:: SAH depth limit at both sizes
+
+   ================  ===  =====================
+   Root count n0     L    Configuration
+   ================  ===  =====================
+   3 to 64           4    both
+   65 to 128         5    both
+   129 to 256        6    both
+   257 to 512        7    both
+   513 to 1,024      8    1,024 only
+   ================  ===  =====================
+
+Area budget
+~~~~~~~~~~~
+
+The budget counts what the starting utilization has always counted: the
+cells after the scan flop swap, the planned hold buffers, taps and end caps,
+spare cells and the macros. The cell figures start from release
+4.1's netlist, which is release 4.0's (44,766 cells, 9,878 scan flops,
+7,249.1 um2 after the swap in the floorplan step of release 4.0). The growth
+at 1,024 instances is an estimate from that netlist's registers and the
+kit's cell sizes, and the first synthesis replaces it.
+
+.. table:: Cell growth at 1,024 instances (estimate)
+
+   ======================  =====  ======  ==============================================================
+   Growth                  Flops  um2     Basis
+   ======================  =====  ======  ==============================================================
+   degraded vector         512    372.3   511 to 1,023 flags: a scan flop (0.3645 um2, 186.6 um2 in
+                                          all) and two gates (set and clear, 0.2041 um2, 104.5 um2) a
+                                          flag, a 32:1 group select in place of 16:1 (512 more AO22
+                                          inputs, 67.2 um2) and 16 more group ORs (14.0 um2)
+   macro edge registers    659    317.0   649 more registered SRAM inputs of the seven added macros
+                                          and the wider words, and 10 more read and bank bits, each a
+                                          scan flop and its load gate (0.4811 um2)
+   read multiplexers       0      74.3    4:1 in place of 2:1, two more AO22 (0.1312 um2) on each of
+                                          the 96 + 118 + 59 instance, node and link bits, and one on
+                                          each of the leaf store's 20
+   wider fields            235    172.1   one more bit on 61 index, 60 count and 24 link registers and
+                                          on the word registers, the 11th stack entry, the depth and
+                                          the 131-bit FIFO, each flop with release 4.1's 0.368 um2 of
+                                          logic a flop
+   total                   1,406  935.7   about 5,200 cells, 11.5 % more
+   ======================  =====  ======  ==============================================================
+
+The registered SRAM inputs go from 856 to 1,505: two more banks of the
+instance store (106 inputs a bank: enable, write, eight address bits and the
+96-bit box), of the node store (128: the 118-bit word) and of the link store
+(69: the 59-bit word), one more leaf bank (30: two 10-bit entries), two more
+bits on each node, link and leaf bank of release 4.1 and one more on each bin
+macro (856 + 212 + 256 + 138 + 30 + 10 + 3).
+
+.. table:: Area budget of release 5.0
+
+   ==============================================  ==========  ================================================
+   Item                                            um2         Basis
+   ==============================================  ==========  ================================================
+   macros                                          15,449.3    8 x 16.72 x 84, 4 x 16.72 x 42, 2 x 8.36 x 42,
+                                                               3 x 8.36 x 28
+   standard cells after the scan swap              8,184.8     7,249.1 + 935.7, about 49,900 cells and
+                                                               11,284 scan flops (estimate)
+   planned hold buffers                            438.9       4 x 1,505 registered SRAM inputs x 0.0729 um2
+   taps and end caps                               192.6       about 6,600 cells of 0.02916 um2
+   spare cells                                     135.7       1,273 cells: 80 base clusters, 9 control and
+                                                               AHB clusters, 8 revision ties
+   counted in the starting utilization             24,401.2    60.8 % of the 40,157.3 um2 core
+   halos, 1.08 um round each macro                 1,551.9     kept free of cells
+   ==============================================  ==========  ================================================
+
+The macro areas are the SIZE lines of the kit's LEF views: 16.72 x 84 um
+for fakeram_256x128 (1,404.48 um2, eight of them 11,235.84 um2), 16.72 x 42
+um for fakeram_256x64 (702.24 um2, four 2,808.96 um2), 8.36 x 42 um for
+fakeram7_256x32 (351.12 um2, two 702.24 um2) and 8.36 x 28 um for
+fakeregfile_64x64 (234.08 um2, three 702.24 um2), 15,449.28 um2 in all. The
+bins' view is ``fakeregfile_64x64.lef``, which a search for ``fakeram*``
+misses.
+
+The tap count follows the rows of the floorplan below: two end caps on each
+row segment between macro halos and a tap every 50 um give 7,100 cells, and
+the same count on release 4.0's floorplan gives 4,292 against its measured
+3,991, so about 6,600 are expected. The spare grid grows from 8 by 6 to 10
+by 8 base clusters, 24.5 by 20.5 um apart, so that open standard-cell area
+stays within the reach of release 4.0's 23.5 by 20.9 um grid (section Spare
+cells). The halo area is the union of the 1.08 um rings round the seventeen
+macros within the core, less the macros.
+
+Outside the macros and halos 23,156 um2 of rows hold 8,952 um2 of cells, a
+standard-cell density of 38.7 % at the start against 53.0 % in release 4.0.
+The channels between the south-row macros offer about 5,000 um2 of rows, of
+which the macros' edge registers and hold buffers take about 1,570 um2 by the
+floorplan script's channel rule. Decap fill takes the row space that is free
+after the last repair. Release 4.1's cells grew by 5.0 % from the start to
+the final layout, and at that growth about 14,200 um2 stay free, about
+12,900 um2 of decaps at release 4.1's 90.6 % fill (estimate).
+
+At the sheet's 54 % the budget would need a core of 24,401.2 / 0.54 =
+45,187 um2, which on the grid is 260.82 x 173.88 um in a die of 265.14 x
+178.20 um (47,248 um2), above the 42,000 um2 bound. The die bound sets the
+outline, and the starting utilization follows from it, as in release 3.0.
+The first synthesis at 0.833 ns replaces the estimate, and this section then
+records the measured figure, which the floorplan check holds within one
+point.
+
+Outline
+~~~~~~~
+
+The core is the tallest 3:2 core on the 0.54 um height grid (two rows high
+by three sites wide, so that it is exactly 3:2 on whole rows and sites) whose
+die, with the margin of 2.16 um on each side, stays within 42,000 um2:
+245.43 x 163.62 um (40,157.3 um2, 4,545 sites by 606 rows) in a die of 249.75
+x 167.94 um (41,943.0 um2). The next core up, 246.24 x 164.16 um, needs a die
+of 42,214.4 um2. The core's corner stands at (2.16, 2.16), on the 2.16 um
+grid on which rows (0.27 um) and M4 tracks (0.048 um) meet. Every macro's y
+(2.16, 46.32 or 123.12 um) is a whole number of M4 pitches, so that its M4
+pins are on track.
+
+The power grid is release 4.0's. Each strap layer starts at its offset from
+the core's corner and repeats at its pitch (2.7 um on M5 and M6, 10.8 um on
+M7, 6.48 um on M8 and M9), so the straps set no grid of their own on the
+outline. The core holds 37 pairs of M9 straps, the block's supply pins, the
+last ending 2.59 um inside the east core edge. The sheet's macro powers at
+1.2 GHz add up to 30.0 mW (8 x 2.4 + 9 x 1.2), against 16.8 mW in release
+4.1 within a core 1.71 times smaller, so the macro power density is about
+release 4.1's and the drop is expected near release 4.0's 0.54 % and
+0.77 %. The bumps
+stand on release 4.0's 50 um grid from the block's origin.
+
+Macros
+~~~~~~
+
+Fourteen macros stand in one row along the south core edge, R0 or MY only,
+flush with the edge, in pin-facing pairs around logic channels, as in the
+earlier releases. The instance banks and the leaf-order column stand under
+the update pins, the node banks under ``node_box`` and the link banks under
+``node_links`` and ``node_index``, so that the update port writes the
+instance banks below it, the instance data runs north through the slice
+columns to the bins under their coordinates' pins, and the node and link
+words reach the node-out pins above them. The two leaf-order banks and each
+pair of link banks are stacked in one column, 2.16 um apart, because the
+lowest pin of an upper bank sits 0.048 um above its edge and M4 needs 0.072
+um beside the lower bank's wide shapes. The row ends flush with the east core
+edge, and the 18.03 um left at its west end is a strip for the AHB slave
+beside the west pins.
+
+.. table:: South row, west to east (R0 puts the pins west, MY east)
+
+   ==========================  ==============  =======  ========  ===========  =============================
+   Macro                       Size (um)       x (um)   y (um)    Pins face    Next to it
+   ==========================  ==============  =======  ========  ===========  =============================
+   instance bank 0             16.72 x 84      20.19    2.16      west (R0)    west strip, 18.03 um
+   leaf banks 0 and 1          8.36 x 42       36.91    2.16,     east (MY)    back to back with bank 0,
+                                                        46.32                  then channel 1, 8.64 um
+   instance bank 1             16.72 x 84      53.91    2.16      west (R0)    channel 1
+   instance bank 2             16.72 x 84      70.63    2.16      east (MY)    channel 2, 10.80 um
+   instance bank 3             16.72 x 84      98.15    2.16      west (R0)    channel 2
+   node bank 0                 16.72 x 84      114.87   2.16      east (MY)    channel 3, 10.80 um
+   node bank 1                 16.72 x 84      142.39   2.16      west (R0)    channel 3
+   node bank 2                 16.72 x 84      159.11   2.16      east (MY)    channel 4, 10.80 um
+   node bank 3                 16.72 x 84      186.63   2.16      west (R0)    channel 4
+   link banks 0 and 1          16.72 x 42      203.35   2.16,     east (MY)    channel 5, 10.80 um
+                                                        46.32
+   link banks 2 and 3          16.72 x 42      230.87   2.16,     west (R0)    channel 5, on the east core
+                                                        46.32                  edge
+   ==========================  ==============  =======  ========  ===========  =============================
+
+Each channel is as wide as the cells that its two pin edges gather, plus a
+halo on each side, rounded up to 2.16 um, by the floorplan script's rule:
+every input a register and five hold buffers, every output a register,
+spread at half density along the edge. That gives 3.51 um for an 84 um bank,
+2.01 um for the leaf column and 3.68 um for a link column, so channel 1 is
+2.01 + 3.51 + 2.16 = 7.68, rounded to 8.64 um, and the others 9.17 or 9.52,
+rounded to 10.80 um. The row is then 175.56 um of macros (eight 16.72 um
+banks, two 16.72 um link columns and the 8.36 um leaf column) and 51.84 um
+of channels (8.64 + 4 x 10.80), 227.40 um, from x 20.19 to the east core
+edge at 247.59. The 84 um banks reach y 86.16 and the stacked columns 88.32.
+
+Each bank's read data leaves the lower half of its pin edge (y 2.2 to 38.8
+on an 84 um bank), and its write data, address, enable and clock enter the
+upper half (y 41.4 to 85.7), toward the update port and the engines above the
+row. Instance bank 0 faces the west strip, bank 1 and the leaf column face
+channel 1, banks 2 and 3 channel 2, node banks 0 and 1 channel 3, node banks 2
+and 3 channel 4, and all four link banks channel 5. The instance store's read
+register stands between its banks, and bank 0's outputs, about 50 um west of
+the group's middle, reach it over at most about 100 um of wire.
+
+The three bin macros (8.36 x 28 um, pins east, MY) stand at the north end of
+the slice columns, each centred between the columns of its axis' two
+coordinates and snapped to the site grid, at x 32.562 (x axis), 48.870 (y)
+and 65.178 (z), from y 123.12 to 151.12. Between their halos and the core's
+north edge the port band is 13.58 um deep. Halos of 1.08 um round every
+macro are blocked for cells.
+
+Pins
+~~~~
+
+The north edge carries 241 pins in the sheet's order, west to east:
+``update_valid``, ``update_ready``, ``update_box[0]`` to ``[95]``,
+``update_index[0]`` to ``[9]``, ``node_box[0]`` to ``[95]``,
+``node_links[0]`` to ``[24]``, ``node_index[0]`` to ``[9]``, ``node_valid``,
+``node_ready``. They stand on M5, which runs north and south, spread over
+the die width less 2.16 um at each corner, 245.43 um / 241 = 1.018 um apart,
+about 21 M5 tracks of 0.048 um, and snapped to the track grid (1.008 or 1.056
+um between neighbours). Release 4.0 had 0.793 um. The first pin stands at x
+2.652 and the last at 247.068.
+
+.. table:: North pin groups
+
+   =====================================  ===================
+   Group                                  x (um)
+   =====================================  ===================
+   ``update_valid``, ``update_ready``     2.65, 3.71
+   ``update_box`` xmin [15:0]             4.72 to 19.98
+   ymin [31:16]                           20.99 to 36.25
+   zmin [47:32]                           37.31 to 52.57
+   xmax [63:48]                           53.58 to 68.84
+   ymax [79:64]                           69.90 to 85.16
+   zmax [95:80]                           86.17 to 101.44
+   ``update_index[9:0]``                  102.49 to 111.66
+   ``node_box[95:0]``                     112.67 to 209.39
+   ``node_links[24:0]``                   210.40 to 234.88
+   ``node_index[9:0]``                    235.88 to 245.05
+   ``node_valid``, ``node_ready``         246.06, 247.07
+   =====================================  ===================
+
+The west edge keeps release 4.0's 104 pins on M4 at 0.48 um, from 3.24 to
+53.2 um above the die's south edge, beside the west strip.
+
+Standard-cell regions
+~~~~~~~~~~~~~~~~~~~~~
+
+The row leaves a band of 76.38 um above the stacked columns (y 89.40 to
+165.78) and 78.54 um above the 84 um banks. No region is fenced. The placer
+sees the macros, their halos and the slice slots, and a trial placement
+decides the final arrangement, but the plan puts each unit where its data
+is.
+
+.. table:: Regions
+
+   ===========================  ============================  ================================================
+   Region                       Place (um)                    Contents
+   ===========================  ============================  ================================================
+   port band                    y 152.2 to 165.8, full width  update port registers under their pins, node
+                                                              stream port registers under the node-out pins
+   slice columns                x 2.2 to 102, y 89.4 to       six columns, xmin to zmax under their pins, from
+                                122.0                         the instance read register through the
+                                                              quantizers, with the slice register rows packed
+                                                              under the bins
+   bin band                     x 2.2 to 75, y 122.0 to       the three bins and their merges, the sweep's
+                                152.2                         control and the reciprocal
+   evaluators                   x 75 to 150, y 89.4 to 152.2  the three cost evaluators beside the z bin, then
+                                                              the partitioner toward the node banks
+   refit and scheduler          x 150 to 247.6, y 87.2 to     refit engine, link reader, leaf fetch and area
+                                152.2                         unit above the node and link banks, the rebuild
+                                                              scheduler with the 1,023-flag degraded vector,
+                                                              node area unit and box pass, and the node stream
+                                                              FIFO under the node-out pins
+   channels 1 to 5              between the south-row         each bank's request registers, hold buffers, the
+                                macros                        store read multiplexers and read registers
+   west strip                   x 2.2 to 19.1, y 2.2 to 86.2  AHB slave and crossings, reset synchronizers, the
+                                                              clock roots and instance bank 0's edge registers
+   ===========================  ============================  ================================================
+
+The longest register-to-register runs in the plan are about 190 um: the
+update port's write data from a register under its pin to the farthest
+instance bank's edge registers (``update_box[0]`` to channel 2, 87 um across
+and about 100 um down), and the refit engine's leaf-fetch requests to the
+leaf and instance channels. Each is a whole cycle with the store's client
+merge and bank select, which leaves about 0.6 ns for wire and buffers at
+0.833 ns.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in release 4.0. ``clk`` drives about 11,300 flops and
+the seventeen macros through 20 SRAM clock gates (one for each store bank,
+two for each bin macro), and the refit and rebuild gates stand at the roots
+of their regions. The root enters at the west edge and must reach the link
+banks 235 um east, so the mean register insertion will grow past release
+4.0's 292 ps at SS. Each macro clock gate climbs its branch within the 80 um
+reach until the macro clock leads the registers' mean by 40 ps at SS, and the
+clock-tree stage reports the gates that can't. The scan chains keep one loop
+for each clock branch, eight chains of about 1,411 flops.
+
 
 RTL freeze
 ==========
