@@ -2,7 +2,15 @@
 
 module bin_merge
   import daleth_pkg::*;
-(
+#(
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam int COUNT_BITS = INDEX_BITS + 1,
+  localparam type bin_word_t = struct packed {
+    logic [COUNT_BITS-1:0] count;
+    qbox_t                 qbox;
+  }
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       clear,
@@ -14,7 +22,7 @@ module bin_merge
   output bin_word_t  bin
 );
 
-  localparam bin_word_t EMPTY_BIN = {10'd0, 24'h000000, 24'hFFFFFF};
+  localparam bin_word_t EMPTY_BIN = '{count: '0, qbox: {24'h000000, 24'hFFFFFF}};
 
   logic        read_request;
   logic        merge_request;
@@ -73,7 +81,7 @@ module bin_merge
     end else if (forward_written) begin
       current = written_data;
     end else if (stored_valid) begin
-      current = read_data[57:0];
+      current = read_data[$bits(bin_word_t)-1:0];
     end else begin
       current = EMPTY_BIN;
     end
@@ -81,7 +89,7 @@ module bin_merge
 
   // Merge the instance. An evaluator read comes with an empty box and no
   // count, so it passes the bin through unchanged.
-  assign merged.count = current.count + 10'(merge_write);
+  assign merged.count = current.count + COUNT_BITS'(merge_write);
   assign merged.qbox = qbox_union(current.qbox, qbox);
 
   // write stage
@@ -115,7 +123,7 @@ module bin_merge
     .clk           (clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    ({6'd0, write_data}),
+    .write_data    (64'(write_data)),
     .read_enable   (read_request),
     .read_address  (read_address),
     .read_data     (read_data)

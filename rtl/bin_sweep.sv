@@ -2,50 +2,58 @@
 
 module bin_sweep
   import daleth_pkg::*;
-(
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            load,
-  input  logic [8:0]      first,
-  input  logic [9:0]      count,
-  input  logic            launch,
-  input  logic [47:0]     node_min,
-  input  logic [15:0]     reciprocal,
-  output logic            swept,
-  input  logic [2:0]      read,
-  input  logic [3:0]      read_bin,
-  output bin_word_t [2:0] bin_words,
-  output logic            leaf_valid,
-  output logic [7:0]      leaf_word,
-  input  logic [31:0]     leaf_rdata,
-  output logic            inst_valid,
-  output logic [8:0]      inst_index,
-  input  box_t            inst_rdata
+#(
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam int COUNT_BITS = INDEX_BITS + 1,
+  localparam type bin_word_t = struct packed {
+    logic [COUNT_BITS-1:0] count;
+    qbox_t                 qbox;
+  }
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  load,
+  input  logic [INDEX_BITS-1:0] first,
+  input  logic [COUNT_BITS-1:0] count,
+  input  logic                  launch,
+  input  logic [47:0]           node_min,
+  input  logic [15:0]           reciprocal,
+  output logic                  swept,
+  input  logic [2:0]            read,
+  input  logic [3:0]            read_bin,
+  output bin_word_t [2:0]       bin_words,
+  output logic                  leaf_valid,
+  output logic [INDEX_BITS-2:0] leaf_word,
+  input  logic [31:0]           leaf_rdata,
+  output logic                  inst_valid,
+  output logic [INDEX_BITS-1:0] inst_index,
+  input  box_t                  inst_rdata
 );
 
   localparam qbox_t EMPTY_QBOX = {24'h000000, 24'hFFFFFF};
 
-  logic [1:0]       node_set;
-  logic             sweeping;
-  logic             opening;
-  logic [8:0]       position;
-  logic [9:0]       remaining;
-  logic             final_position;
-  logic             word_read;
-  logic [2:0]       leaf_pending;
-  logic [2:0]       leaf_odd;
-  logic [2:0]       leaf_fresh;
-  logic [2:0]       leaf_last;
-  logic [8:0]       held_entry;
-  logic [4:0]       instance_pending;
-  logic [4:0]       instance_last;
-  qbox_t            quantized;
-  logic             binning;
-  logic [2:0][3:0]  centroid;
-  logic [2:0]       bin_read;
-  logic [2:0][5:0]  bin_address;
-  qbox_t            request_qbox;
-  qbox_t            merge_qbox;
+  logic [1:0]            node_set;
+  logic                  sweeping;
+  logic                  opening;
+  logic [INDEX_BITS-1:0] position;
+  logic [COUNT_BITS-1:0] remaining;
+  logic                  final_position;
+  logic                  word_read;
+  logic [2:0]            leaf_pending;
+  logic [2:0]            leaf_odd;
+  logic [2:0]            leaf_fresh;
+  logic [2:0]            leaf_last;
+  logic [INDEX_BITS-1:0] held_entry;
+  logic [4:0]            instance_pending;
+  logic [4:0]            instance_last;
+  qbox_t                 quantized;
+  logic                  binning;
+  logic [2:0][3:0]       centroid;
+  logic [2:0]            bin_read;
+  logic [2:0][5:0]       bin_address;
+  qbox_t                 request_qbox;
+  qbox_t                 merge_qbox;
 
   // bin set, round robin
   always_ff @(posedge clk) begin
@@ -67,7 +75,7 @@ module bin_sweep
     end
   end
 
-  assign final_position = sweeping && remaining == 10'd1;
+  assign final_position = sweeping && remaining == COUNT_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -75,8 +83,8 @@ module bin_sweep
       remaining <= count;
       opening <= 1'b1;
     end else if (sweeping) begin
-      position <= position + 9'd1;
-      remaining <= remaining - 10'd1;
+      position <= position + INDEX_BITS'(1);
+      remaining <= remaining - COUNT_BITS'(1);
       opening <= 1'b0;
     end
   end
@@ -85,7 +93,7 @@ module bin_sweep
   // word holds two positions.
   assign word_read = sweeping && (opening || !position[0]);
   assign leaf_valid = word_read;
-  assign leaf_word = position[8:1];
+  assign leaf_word = position[INDEX_BITS-1:1];
 
   // leaf read tags
   always_ff @(posedge clk) begin
@@ -105,7 +113,7 @@ module bin_sweep
   // Keep the odd entry of each word for the position that follows.
   always_ff @(posedge clk) begin
     if (leaf_fresh[2]) begin
-      held_entry <= leaf_rdata[24:16];
+      held_entry <= leaf_rdata[16 +: INDEX_BITS];
     end
   end
 
@@ -116,9 +124,9 @@ module bin_sweep
     if (!leaf_fresh[2]) begin
       inst_index = held_entry;
     end else if (leaf_odd[2]) begin
-      inst_index = leaf_rdata[24:16];
+      inst_index = leaf_rdata[16 +: INDEX_BITS];
     end else begin
-      inst_index = leaf_rdata[8:0];
+      inst_index = leaf_rdata[INDEX_BITS-1:0];
     end
   end
 
@@ -157,7 +165,9 @@ module bin_sweep
     assign bin_read[a] = binning || read[a];
     assign bin_address[a] = {node_set, binning ? centroid[a] : read_bin};
 
-    bin_merge u_merge (
+    bin_merge #(
+      .INSTANCES (INSTANCES)
+    ) u_merge (
       .clk       (clk),
       .rst_n     (rst_n),
       .clear     (load),

@@ -2,24 +2,38 @@
 
 module cost_evaluator
   import daleth_pkg::*;
-(
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        clear,
-  input  logic        valid,
-  input  logic        descending,
-  input  logic        first,
-  input  logic        last,
-  input  logic [3:0]  split,
-  input  logic [1:0]  axis,
-  input  bin_word_t   bin,
-  output logic        finished,
-  output logic        best_valid,
-  output logic [28:0] best_cost,
-  output logic [1:0]  best_axis,
-  output logic [3:0]  best_split,
-  output logic [9:0]  best_count
+#(
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam int COUNT_BITS = INDEX_BITS + 1,
+  // 18-bit quantized area times a count, and the sum of two
+  localparam int PRODUCT_BITS = 18 + COUNT_BITS,
+  localparam int COST_BITS = PRODUCT_BITS + 1,
+  localparam type bin_word_t = struct packed {
+    logic [COUNT_BITS-1:0] count;
+    qbox_t                 qbox;
+  }
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+  input  logic                  valid,
+  input  logic                  descending,
+  input  logic                  first,
+  input  logic                  last,
+  input  logic [3:0]            split,
+  input  logic [1:0]            axis,
+  input  bin_word_t             bin,
+  output logic                  finished,
+  output logic                  best_valid,
+  output logic [COST_BITS-1:0]  best_cost,
+  output logic [1:0]            best_axis,
+  output logic [3:0]            best_split,
+  output logic [COUNT_BITS-1:0] best_count
 );
+
+  // low part of the count in the product split
+  localparam int SPLIT_BITS = COUNT_BITS / 2;
 
   typedef struct packed {
     logic       descending;
@@ -27,33 +41,33 @@ module cost_evaluator
     logic [1:0] axis;
   } tag_t;
 
-  qbox_t       union_box;
-  qbox_t       union_next;
-  logic [9:0]  union_count;
-  tag_t        union_tag;
-  logic [7:0]  extent_x;
-  logic [7:0]  extent_y;
-  logic [7:0]  extent_z;
-  logic [17:0] area;
-  logic [9:0]  area_count;
-  tag_t        area_tag;
-  logic [22:0] product_high;
-  logic [22:0] product_low;
-  logic [27:0] product;
-  logic [9:0]  product_count;
-  tag_t        product_tag;
-  logic [28:0] cost;
-  logic        cost_usable;
-  logic [9:0]  cost_count;
-  tag_t        cost_tag;
-  logic [3:0]  stage_valid;
-  logic [3:0]  stage_last;
-  logic        cost_valid;
-  logic        improves;
-  logic [15:1][27:0] suffix_product;
-  logic [15:1] suffix_filled;
-  logic [27:0] suffix_read;
-  logic        suffix_read_filled;
+  qbox_t                              union_box;
+  qbox_t                              union_next;
+  logic [COUNT_BITS-1:0]              union_count;
+  tag_t                               union_tag;
+  logic [7:0]                         extent_x;
+  logic [7:0]                         extent_y;
+  logic [7:0]                         extent_z;
+  logic [17:0]                        area;
+  logic [COUNT_BITS-1:0]              area_count;
+  tag_t                               area_tag;
+  logic [PRODUCT_BITS-SPLIT_BITS-1:0] product_high;
+  logic [17+SPLIT_BITS:0]             product_low;
+  logic [PRODUCT_BITS-1:0]            product;
+  logic [COUNT_BITS-1:0]              product_count;
+  tag_t                               product_tag;
+  logic [COST_BITS-1:0]               cost;
+  logic                               cost_usable;
+  logic [COUNT_BITS-1:0]              cost_count;
+  tag_t                               cost_tag;
+  logic [3:0]                         stage_valid;
+  logic [3:0]                         stage_last;
+  logic                               cost_valid;
+  logic                               improves;
+  logic [15:1][PRODUCT_BITS-1:0]      suffix_product;
+  logic [15:1]                        suffix_filled;
+  logic [PRODUCT_BITS-1:0]            suffix_read;
+  logic                               suffix_read_filled;
 
   // stage controls
   always_ff @(posedge clk) begin
@@ -100,13 +114,13 @@ module cost_evaluator
 
   // area times count, split at the count's midpoint to close in one cycle
   always_ff @(posedge clk) begin
-    product_high <= area * area_count[9:5];
-    product_low <= area * area_count[4:0];
+    product_high <= area * area_count[COUNT_BITS-1:SPLIT_BITS];
+    product_low <= area * area_count[SPLIT_BITS-1:0];
     product_count <= area_count;
     product_tag <= area_tag;
   end
 
-  assign product = {product_high, 5'd0} + {5'd0, product_low};
+  assign product = {product_high, SPLIT_BITS'(0)} + PRODUCT_BITS'(product_low);
 
   // Store the suffix products on the descending pass. The ascending pass
   // reads them in this same stage, so the next axis's descending pass, which
@@ -115,14 +129,14 @@ module cost_evaluator
     for (int k = 1; k < 16; k++) begin
       if (stage_valid[2] && product_tag.descending && product_tag.split == 4'(k)) begin
         suffix_product[k] <= product;
-        suffix_filled[k] <= product_count != 10'd0;
+        suffix_filled[k] <= product_count != '0;
       end
     end
   end
 
   // suffix entry of this split
   always_comb begin
-    suffix_read = 28'd0;
+    suffix_read = '0;
     suffix_read_filled = 1'b0;
     for (int k = 1; k < 16; k++) begin
       if (product_tag.split == 4'(k)) begin
@@ -135,7 +149,7 @@ module cost_evaluator
   // split cost on the ascending pass
   always_ff @(posedge clk) begin
     cost <= {1'b0, product} + {1'b0, suffix_read};
-    cost_usable <= product_count != 10'd0 && suffix_read_filled;
+    cost_usable <= product_count != '0 && suffix_read_filled;
     cost_count <= product_count;
     cost_tag <= product_tag;
   end

@@ -2,28 +2,32 @@
 
 module partitioner
   import daleth_pkg::*;
-(
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        start,
-  input  logic [8:0]  first,
-  input  logic [9:0]  count,
-  input  logic [9:0]  left_count,
-  input  logic [1:0]  axis,
-  input  logic [3:0]  split_bin,
-  input  logic [15:0] reciprocal,
-  input  logic [15:0] node_min,
-  output logic        done,
-  output box_t        left_box,
-  output box_t        right_box,
-  output logic        leaf_valid,
-  output logic        leaf_write,
-  output logic [7:0]  leaf_word,
-  output logic [31:0] leaf_wdata,
-  input  logic [31:0] leaf_rdata,
-  output logic        inst_valid,
-  output logic [8:0]  inst_index,
-  input  box_t        inst_rdata
+#(
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam int COUNT_BITS = INDEX_BITS + 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  start,
+  input  logic [INDEX_BITS-1:0] first,
+  input  logic [COUNT_BITS-1:0] count,
+  input  logic [COUNT_BITS-1:0] left_count,
+  input  logic [1:0]            axis,
+  input  logic [3:0]            split_bin,
+  input  logic [15:0]           reciprocal,
+  input  logic [15:0]           node_min,
+  output logic                  done,
+  output box_t                  left_box,
+  output box_t                  right_box,
+  output logic                  leaf_valid,
+  output logic                  leaf_write,
+  output logic [INDEX_BITS-2:0] leaf_word,
+  output logic [31:0]           leaf_wdata,
+  input  logic [31:0]           leaf_rdata,
+  output logic                  inst_valid,
+  output logic [INDEX_BITS-1:0] inst_index,
+  input  box_t                  inst_rdata
 );
 
   localparam box_t EMPTY_BOX = {{48{1'b0}}, {48{1'b1}}};
@@ -32,41 +36,41 @@ module partitioner
   localparam int CREDITS = 16;
 
   typedef struct packed {
-    logic [8:0] entry;
-    logic       left;
+    logic [INDEX_BITS-1:0] entry;
+    logic                  left;
   } class_t;
 
-  logic       running;
-  logic       read_turn;
-  logic [15:0] scale;
-  logic [8:0] left_last;
-  logic [8:0] boundary;
+  logic                  running;
+  logic                  read_turn;
+  logic [15:0]           scale;
+  logic [INDEX_BITS-1:0] left_last;
+  logic [INDEX_BITS-1:0] boundary;
 
   // scan cursors
-  logic [8:0] left_scan;
-  logic [8:0] right_scan;
-  logic       left_scan_done;
-  logic       right_scan_done;
-  logic       left_scan_started;
-  logic       right_scan_started;
-  logic [4:0] left_outstanding;
-  logic [4:0] right_outstanding;
+  logic [INDEX_BITS-1:0] left_scan;
+  logic [INDEX_BITS-1:0] right_scan;
+  logic                  left_scan_done;
+  logic                  right_scan_done;
+  logic                  left_scan_started;
+  logic                  right_scan_started;
+  logic [4:0]            left_outstanding;
+  logic [4:0]            right_outstanding;
 
-  logic [1:0] left_fetched;
-  logic [1:0] right_fetched;
-  logic       left_ok;
-  logic       right_ok;
-  logic       fetch_left;
-  logic       fetch_right;
-  logic       fetch;
-  logic       left_pair;
-  logic       right_pair;
-  logic [8:0] left_fetch_end;
-  logic [8:0] right_fetch_end;
-  logic [7:0] fetch_word;
-  logic       fetch_pair;
-  logic       fetch_upper_first;
-  logic       fetch_opening;
+  logic [1:0]            left_fetched;
+  logic [1:0]            right_fetched;
+  logic                  left_ok;
+  logic                  right_ok;
+  logic                  fetch_left;
+  logic                  fetch_right;
+  logic                  fetch;
+  logic                  left_pair;
+  logic                  right_pair;
+  logic [INDEX_BITS-1:0] left_fetch_end;
+  logic [INDEX_BITS-1:0] right_fetch_end;
+  logic [INDEX_BITS-2:0] fetch_word;
+  logic                  fetch_pair;
+  logic                  fetch_upper_first;
+  logic                  fetch_opening;
 
   // fetch tags, stage 0 beside the request and stage 3 with the data
   logic [3:0] fetch_tag_valid;
@@ -75,52 +79,52 @@ module partitioner
   logic [3:0] fetch_tag_upper_first;
   logic [3:0] fetch_tag_opening;
 
-  logic [8:0] return_first;
-  logic [8:0] return_second;
-  logic       second_pending;
-  logic [8:0] second_entry;
-  logic       second_right;
+  logic [INDEX_BITS-1:0] return_first;
+  logic [INDEX_BITS-1:0] return_second;
+  logic                  second_pending;
+  logic [INDEX_BITS-1:0] second_entry;
+  logic                  second_right;
 
   // instance tags
-  logic       request_right;
-  logic [3:1] inst_tag_valid;
-  logic [3:1] inst_tag_right;
-  logic [8:0] inst_tag_entry [1:3];
-  logic [15:0] low_coord;
-  logic [15:0] high_coord;
+  logic                  request_right;
+  logic [3:1]            inst_tag_valid;
+  logic [3:1]            inst_tag_right;
+  logic [INDEX_BITS-1:0] inst_tag_entry [1:3];
+  logic [15:0]           low_coord;
+  logic [15:0]           high_coord;
 
   // classification pipeline
-  logic        offset_valid;
-  logic        offset_right;
-  logic [8:0]  offset_entry;
-  box_t        offset_box;
-  logic [15:0] offset_low;
-  logic [15:0] offset_high;
+  logic                  offset_valid;
+  logic                  offset_right;
+  logic [INDEX_BITS-1:0] offset_entry;
+  box_t                  offset_box;
+  logic [15:0]           offset_low;
+  logic [15:0]           offset_high;
 
-  logic        product_valid;
-  logic        product_right;
-  logic [8:0]  product_entry;
-  box_t        product_box;
-  logic [23:0] product_low_upper;
-  logic [23:0] product_low_lower;
-  logic [23:0] product_high_upper;
-  logic [23:0] product_high_lower;
+  logic                  product_valid;
+  logic                  product_right;
+  logic [INDEX_BITS-1:0] product_entry;
+  box_t                  product_box;
+  logic [23:0]           product_low_upper;
+  logic [23:0]           product_low_lower;
+  logic [23:0]           product_high_upper;
+  logic [23:0]           product_high_lower;
 
-  logic [31:0] low_product;
-  logic [32:0] high_product;
-  logic        quantized_valid;
-  logic        quantized_right;
-  logic [8:0]  quantized_entry;
-  box_t        quantized_box;
-  logic [7:0]  quantized_low;
-  logic [7:0]  quantized_high;
+  logic [31:0]           low_product;
+  logic [32:0]           high_product;
+  logic                  quantized_valid;
+  logic                  quantized_right;
+  logic [INDEX_BITS-1:0] quantized_entry;
+  box_t                  quantized_box;
+  logic [7:0]            quantized_low;
+  logic [7:0]            quantized_high;
 
-  logic [8:0]  bin_sum;
-  logic        classified_valid;
-  logic        classified_right;
-  logic [8:0]  classified_entry;
-  box_t        classified_box;
-  logic        classified_left;
+  logic [8:0]            bin_sum;
+  logic                  classified_valid;
+  logic                  classified_right;
+  logic [INDEX_BITS-1:0] classified_entry;
+  box_t                  classified_box;
+  logic                  classified_left;
 
   // classified entries, one queue a side
   class_t     left_queue [CREDITS];
@@ -135,44 +139,44 @@ module partitioner
   logic       right_head_valid;
 
   // exchange state
-  logic [8:0] left_position;
-  logic [8:0] right_position;
-  logic       left_finished;
-  logic       right_finished;
-  logic [8:0] left_word_lower;
-  logic [8:0] right_word_upper;
-  logic       left_dirty;
-  logic       right_dirty;
-  logic       left_buffer_valid;
-  logic [7:0] left_buffer_word;
-  logic [31:0] left_buffer_data;
-  logic       right_buffer_valid;
-  logic [7:0] right_buffer_word;
-  logic [31:0] right_buffer_data;
+  logic [INDEX_BITS-1:0] left_position;
+  logic [INDEX_BITS-1:0] right_position;
+  logic                  left_finished;
+  logic                  right_finished;
+  logic [INDEX_BITS-1:0] left_word_lower;
+  logic [INDEX_BITS-1:0] right_word_upper;
+  logic                  left_dirty;
+  logic                  right_dirty;
+  logic                  left_buffer_valid;
+  logic [INDEX_BITS-2:0] left_buffer_word;
+  logic [31:0]           left_buffer_data;
+  logic                  right_buffer_valid;
+  logic [INDEX_BITS-2:0] right_buffer_word;
+  logic [31:0]           right_buffer_data;
 
-  logic       left_misplaced;
-  logic       right_misplaced;
-  logic       left_exit;
-  logic       right_exit;
-  logic       left_shared;
-  logic       right_shared;
-  logic       left_stall;
-  logic       right_stall;
-  logic       exchange;
-  logic       left_take;
-  logic       right_take;
-  logic [8:0] left_value;
-  logic [8:0] right_value;
-  logic       left_changed;
-  logic       right_changed;
+  logic                  left_misplaced;
+  logic                  right_misplaced;
+  logic                  left_exit;
+  logic                  right_exit;
+  logic                  left_shared;
+  logic                  right_shared;
+  logic                  left_stall;
+  logic                  right_stall;
+  logic                  exchange;
+  logic                  left_take;
+  logic                  right_take;
+  logic [INDEX_BITS-1:0] left_value;
+  logic [INDEX_BITS-1:0] right_value;
+  logic                  left_changed;
+  logic                  right_changed;
 
-  logic       merge_pending;
-  logic       write_left;
-  logic       write_right;
-  logic       write_merge;
-  logic       write_any;
-  logic [7:0] write_word;
-  logic [31:0] write_data;
+  logic                  merge_pending;
+  logic                  write_left;
+  logic                  write_right;
+  logic                  write_merge;
+  logic                  write_any;
+  logic [INDEX_BITS-2:0] write_word;
+  logic [31:0]           write_data;
 
   // run from start until every entry is taken and written back
   always_ff @(posedge clk) begin
@@ -207,8 +211,8 @@ module partitioner
   // The reciprocal is copied so that the multipliers start from a local flop.
   always_ff @(posedge clk) begin
     if (start) begin
-      left_last <= first + left_count[8:0] - 9'd1;
-      boundary <= first + left_count[8:0];
+      left_last <= first + left_count[INDEX_BITS-1:0] - INDEX_BITS'(1);
+      boundary <= first + left_count[INDEX_BITS-1:0];
       scale <= reciprocal;
     end
   end
@@ -223,9 +227,9 @@ module partitioner
   // size each cursor's next fetch
   assign left_pair = !left_scan[0] && (left_scan != left_last);
   assign right_pair = right_scan[0] && (right_scan != boundary);
-  assign left_fetch_end = left_pair ? {left_scan[8:1], 1'b1} : left_scan;
-  assign right_fetch_end = right_pair ? {right_scan[8:1], 1'b0} : right_scan;
-  assign fetch_word = fetch_left ? left_scan[8:1] : right_scan[8:1];
+  assign left_fetch_end = left_pair ? {left_scan[INDEX_BITS-1:1], 1'b1} : left_scan;
+  assign right_fetch_end = right_pair ? {right_scan[INDEX_BITS-1:1], 1'b0} : right_scan;
+  assign fetch_word = fetch_left ? left_scan[INDEX_BITS-1:1] : right_scan[INDEX_BITS-1:1];
   assign fetch_pair = fetch_left ? left_pair : right_pair;
   assign fetch_upper_first = fetch_left ? left_scan[0] : right_scan[0];
   assign fetch_opening = fetch_left ? !left_scan_started : !right_scan_started;
@@ -233,19 +237,19 @@ module partitioner
   always_ff @(posedge clk) begin
     if (start) begin
       left_scan <= first;
-      right_scan <= first + count[8:0] - 9'd1;
+      right_scan <= first + count[INDEX_BITS-1:0] - INDEX_BITS'(1);
       left_scan_done <= 1'b0;
       right_scan_done <= 1'b0;
       left_scan_started <= 1'b0;
       right_scan_started <= 1'b0;
     end else begin
       if (fetch_left) begin
-        left_scan <= left_fetch_end + 9'd1;
+        left_scan <= left_fetch_end + INDEX_BITS'(1);
         left_scan_done <= (left_fetch_end == left_last);
         left_scan_started <= 1'b1;
       end
       if (fetch_right) begin
-        right_scan <= right_fetch_end - 9'd1;
+        right_scan <= right_fetch_end - INDEX_BITS'(1);
         right_scan_done <= (right_fetch_end == boundary);
         right_scan_started <= 1'b1;
       end
@@ -281,8 +285,8 @@ module partitioner
       write_word = right_buffer_word;
       write_data = right_buffer_data;
     end else begin
-      write_word = boundary[8:1];
-      write_data = {7'd0, right_word_upper, 7'd0, left_word_lower};
+      write_word = boundary[INDEX_BITS-1:1];
+      write_data = {16'(right_word_upper), 16'(left_word_lower)};
     end
   end
 
@@ -290,12 +294,12 @@ module partitioner
     if (!rst_n) begin
       leaf_valid <= 1'b0;
       leaf_write <= 1'b0;
-      leaf_word <= 8'd0;
+      leaf_word <= '0;
       leaf_wdata <= 32'd0;
     end else begin
       leaf_valid <= fetch || write_any;
       leaf_write <= write_any;
-      leaf_word <= fetch ? fetch_word : (write_any ? write_word : 8'd0);
+      leaf_word <= fetch ? fetch_word : (write_any ? write_word : '0);
       leaf_wdata <= write_any ? write_data : 32'd0;
     end
   end
@@ -317,8 +321,8 @@ module partitioner
   end
 
   // split words into instance reads
-  assign return_first = fetch_tag_upper_first[3] ? leaf_rdata[24:16] : leaf_rdata[8:0];
-  assign return_second = fetch_tag_upper_first[3] ? leaf_rdata[8:0] : leaf_rdata[24:16];
+  assign return_first = fetch_tag_upper_first[3] ? leaf_rdata[16 +: INDEX_BITS] : leaf_rdata[INDEX_BITS-1:0];
+  assign return_second = fetch_tag_upper_first[3] ? leaf_rdata[INDEX_BITS-1:0] : leaf_rdata[16 +: INDEX_BITS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -336,7 +340,7 @@ module partitioner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inst_valid <= 1'b0;
-      inst_index <= 9'd0;
+      inst_index <= '0;
     end else begin
       inst_valid <= fetch_tag_valid[3] || second_pending;
       if (fetch_tag_valid[3]) begin
@@ -344,7 +348,7 @@ module partitioner
       end else if (second_pending) begin
         inst_index <= second_entry;
       end else begin
-        inst_index <= 9'd0;
+        inst_index <= '0;
       end
     end
   end
@@ -518,7 +522,7 @@ module partitioner
   always_ff @(posedge clk) begin
     if (start) begin
       left_position <= first;
-      right_position <= first + count[8:0] - 9'd1;
+      right_position <= first + count[INDEX_BITS-1:0] - INDEX_BITS'(1);
       left_finished <= 1'b0;
       right_finished <= 1'b0;
       left_dirty <= 1'b0;
@@ -527,7 +531,7 @@ module partitioner
       right_buffer_valid <= 1'b0;
     end else begin
       if (left_take) begin
-        left_position <= left_position + 9'd1;
+        left_position <= left_position + INDEX_BITS'(1);
         left_finished <= (left_position == left_last);
         if (left_exit && !left_shared) begin
           left_dirty <= 1'b0;
@@ -536,7 +540,7 @@ module partitioner
         end
       end
       if (right_take) begin
-        right_position <= right_position - 9'd1;
+        right_position <= right_position - INDEX_BITS'(1);
         right_finished <= (right_position == boundary);
         if (right_exit && !right_shared) begin
           right_dirty <= 1'b0;
@@ -563,24 +567,24 @@ module partitioner
 
   always_ff @(posedge clk) begin
     if (left_take && left_exit && !left_shared && left_changed) begin
-      left_buffer_word <= left_position[8:1];
-      left_buffer_data <= {7'd0, left_value, 7'd0, left_word_lower};
+      left_buffer_word <= left_position[INDEX_BITS-1:1];
+      left_buffer_data <= {16'(left_value), 16'(left_word_lower)};
     end
     if (right_take && right_exit && !right_shared && right_changed) begin
-      right_buffer_word <= right_position[8:1];
-      right_buffer_data <= {7'd0, right_word_upper, 7'd0, right_value};
+      right_buffer_word <= right_position[INDEX_BITS-1:1];
+      right_buffer_data <= {16'(right_word_upper), 16'(right_value)};
     end
   end
 
   // keep the halves outside the range
   always_ff @(posedge clk) begin
     if (fetch_tag_valid[3] && fetch_tag_opening[3] && !fetch_tag_right[3]) begin
-      left_word_lower <= leaf_rdata[8:0];
+      left_word_lower <= leaf_rdata[INDEX_BITS-1:0];
     end else if (left_take && !left_position[0]) begin
       left_word_lower <= left_value;
     end
     if (fetch_tag_valid[3] && fetch_tag_opening[3] && fetch_tag_right[3]) begin
-      right_word_upper <= leaf_rdata[24:16];
+      right_word_upper <= leaf_rdata[16 +: INDEX_BITS];
     end else if (right_take && right_position[0]) begin
       right_word_upper <= right_value;
     end

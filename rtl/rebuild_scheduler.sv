@@ -3,40 +3,71 @@
 module rebuild_scheduler
   import daleth_pkg::*;
 #(
-  parameter int EVALUATOR_COUNT = 3
+  parameter int EVALUATOR_COUNT = 3,
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam int COUNT_BITS = INDEX_BITS + 1,
+  localparam int SLOTS = INSTANCES - 1,
+  localparam int STACK_DEPTH = INDEX_BITS + 1,
+  localparam int MAX_LIMIT = SAH_DEPTH + INDEX_BITS - $clog2(SAH_BASE_COUNT),
+  localparam int DEPTH_BITS = $clog2(MAX_LIMIT + 1),
+  localparam type link_t = struct packed {
+    logic                  leaf;
+    logic                  pair;
+    logic [INDEX_BITS-1:0] index;
+  },
+  localparam type node_word_t = struct packed {
+    logic                  valid;
+    logic [COUNT_BITS-1:0] count;
+    logic [INDEX_BITS-1:0] first;
+    box_t                  box;
+  },
+  localparam type link_word_t = struct packed {
+    logic  valid;
+    link_t right;
+    link_t left;
+    area_t area;
+  },
+  localparam type record_t = struct packed {
+    logic                  kind;
+    link_t                 right;
+    link_t                 left;
+    logic [INDEX_BITS-1:0] index;
+    box_t                  box;
+  }
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        start,
-  input  logic        build,
-  input  logic [9:0]  count,
-  output logic        done,
-  output logic [8:0]  rebuilt_count,
-  output logic        large_subtree,
-  input  logic        clear_degraded,
-  input  logic        degraded_valid,
-  input  logic [8:0]  degraded_slot,
-  output logic        inst_valid,
-  output logic [8:0]  inst_index,
-  input  box_t        inst_rdata,
-  output logic        node_valid,
-  output logic        node_write,
-  output logic [8:0]  node_slot,
-  output node_word_t  node_wdata,
-  input  node_word_t  node_rdata,
-  output logic        link_valid,
-  output logic        link_write,
-  output logic [8:0]  link_slot,
-  output link_word_t  link_wdata,
-  input  link_word_t  link_rdata,
-  output logic        leaf_valid,
-  output logic        leaf_write,
-  output logic [7:0]  leaf_word,
-  output logic [31:0] leaf_wdata,
-  input  logic [31:0] leaf_rdata,
-  output logic        record_valid,
-  output record_t     record,
-  input  logic        record_ready
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  start,
+  input  logic                  build,
+  input  logic [COUNT_BITS-1:0] count,
+  output logic                  done,
+  output logic [8:0]            rebuilt_count,
+  output logic                  large_subtree,
+  input  logic                  clear_degraded,
+  input  logic                  degraded_valid,
+  input  logic [INDEX_BITS-1:0] degraded_slot,
+  output logic                  inst_valid,
+  output logic [INDEX_BITS-1:0] inst_index,
+  input  box_t                  inst_rdata,
+  output logic                  node_valid,
+  output logic                  node_write,
+  output logic [INDEX_BITS-1:0] node_slot,
+  output node_word_t            node_wdata,
+  input  node_word_t            node_rdata,
+  output logic                  link_valid,
+  output logic                  link_write,
+  output logic [INDEX_BITS-1:0] link_slot,
+  output link_word_t            link_wdata,
+  input  link_word_t            link_rdata,
+  output logic                  leaf_valid,
+  output logic                  leaf_write,
+  output logic [INDEX_BITS-2:0] leaf_word,
+  output logic [31:0]           leaf_wdata,
+  input  logic [31:0]           leaf_rdata,
+  output logic                  record_valid,
+  output record_t               record,
+  input  logic                  record_ready
 );
 
   typedef enum logic [3:0] {
@@ -60,136 +91,141 @@ module rebuild_scheduler
   state_t state;
   logic   build_mode;
 
-  // degraded flags and search
-  logic [MAX_SLOTS-1:0] degraded;
-  logic [511:0] padded;
-  logic         clear_all;
-  logic [8:0]   cursor;
-  logic [3:0]   search_group;
-  logic [15:0]  group_flags;
-  logic [15:0]  group_any;
-  logic [3:0]   group;
-  logic [31:0]  group_bits;
-  logic [3:0]   next_group;
-  logic [8:0]   found_slot;
+  // degraded flags and search, in groups of 32 slots
+  localparam int GROUP_BITS = 32;
+  localparam int GROUPS = INSTANCES / GROUP_BITS;
+  localparam int OFFSET_BITS = $clog2(GROUP_BITS);
+  localparam int GROUP_INDEX_BITS = $clog2(GROUPS);
+
+  logic [SLOTS-1:0]            degraded;
+  logic [INSTANCES-1:0]        padded;
+  logic                        clear_all;
+  logic [INDEX_BITS-1:0]       cursor;
+  logic [GROUP_INDEX_BITS-1:0] search_group;
+  logic [GROUPS-1:0]           group_flags;
+  logic [GROUPS-1:0]           group_any;
+  logic [GROUP_INDEX_BITS-1:0] group;
+  logic [GROUP_BITS-1:0]       group_bits;
+  logic [GROUP_INDEX_BITS-1:0] next_group;
+  logic [INDEX_BITS-1:0]       found_slot;
 
   // current node
-  logic [8:0] current_slot;
-  logic [8:0] current_first;
-  logic [9:0] current_count;
-  box_t       current_box;
-  logic [2:0] current_depth;
-  logic [2:0] next_depth;
-  logic [2:0] depth_limit;
-  logic       reading_root;
-  logic [7:0] root_first_word;
-  logic [7:0] root_last_word;
+  logic [INDEX_BITS-1:0] current_slot;
+  logic [INDEX_BITS-1:0] current_first;
+  logic [COUNT_BITS-1:0] current_count;
+  box_t                  current_box;
+  logic [DEPTH_BITS-1:0] current_depth;
+  logic [DEPTH_BITS-1:0] next_depth;
+  logic [DEPTH_BITS-1:0] depth_limit;
+  logic                  reading_root;
+  logic [INDEX_BITS-2:0] root_first_word;
+  logic [INDEX_BITS-2:0] root_last_word;
 
   // split choice
-  logic [9:0]  split_left;
-  logic        sah_split;
-  logic [1:0]  split_axis;
-  logic [3:0]  split_bin;
-  logic        used_partitioner;
-  logic [15:0] node_min;
+  logic [COUNT_BITS-1:0] split_left;
+  logic                  sah_split;
+  logic [1:0]            split_axis;
+  logic [3:0]            split_bin;
+  logic                  used_partitioner;
+  logic [15:0]           node_min;
 
   // children
-  logic [9:0] right_count_next;
-  logic [8:0] left_slot;
-  logic [8:0] right_slot;
-  logic [8:0] right_first;
-  logic [9:0] right_count;
-  link_t      left_link;
-  link_t      right_link;
-  box_t       child_left_box;
-  box_t       child_right_box;
-  logic       left_internal;
-  logic       right_internal;
-  logic       hole_left;
-  logic       hole_right;
-  logic       push;
-  logic       continue_left;
-  logic       continue_right;
+  logic [COUNT_BITS-1:0] right_count_next;
+  logic [INDEX_BITS-1:0] left_slot;
+  logic [INDEX_BITS-1:0] right_slot;
+  logic [INDEX_BITS-1:0] right_first;
+  logic [COUNT_BITS-1:0] right_count;
+  link_t                 left_link;
+  link_t                 right_link;
+  box_t                  child_left_box;
+  box_t                  child_right_box;
+  logic                  left_internal;
+  logic                  right_internal;
+  logic                  hole_left;
+  logic                  hole_right;
+  logic                  push;
+  logic                  continue_left;
+  logic                  continue_right;
 
   // finish steps
-  logic       finishing;
-  logic       hole_left_done;
-  logic       hole_right_done;
-  logic       push_done;
-  logic       do_hole_left;
-  logic       do_hole_right;
-  logic       do_push;
-  logic       steps_pending;
-  logic       own_turn;
-  logic       own_fire;
-  logic       read_issue;
-  logic [8:0] read_slot;
-  logic [3:0] node_read_tag;
+  logic                  finishing;
+  logic                  hole_left_done;
+  logic                  hole_right_done;
+  logic                  push_done;
+  logic                  do_hole_left;
+  logic                  do_hole_right;
+  logic                  do_push;
+  logic                  steps_pending;
+  logic                  own_turn;
+  logic                  own_fire;
+  logic                  read_issue;
+  logic [INDEX_BITS-1:0] read_slot;
+  logic [3:0]            node_read_tag;
 
   // pending subtrees
-  logic [8:0] stack_slot [STACK_DEPTH];
-  logic [2:0] stack_depth [STACK_DEPTH];
+  logic [INDEX_BITS-1:0]  stack_slot [STACK_DEPTH];
+  logic [DEPTH_BITS-1:0]  stack_depth [STACK_DEPTH];
   logic [STACK_DEPTH-1:0] stack_valid;
 
   // leaf port of the scheduler itself
-  logic        own_leaf_valid;
-  logic        own_leaf_write;
-  logic [7:0]  own_leaf_word;
-  logic [31:0] own_leaf_wdata;
-  logic [7:0]  leaf_issue;
-  logic        issue_done;
-  logic        init_write;
-  logic        record_read;
-  logic [8:0]  identity_upper;
-  logic [3:0]  record_tag_valid;
-  logic [7:0]  record_tag_word [4];
-  logic        leaf_return;
-  logic        leaf_emit;
-  logic        leaf_drop;
-  logic        leaf_last;
+  logic                  own_leaf_valid;
+  logic                  own_leaf_write;
+  logic [INDEX_BITS-2:0] own_leaf_word;
+  logic [31:0]           own_leaf_wdata;
+  logic [INDEX_BITS-2:0] leaf_issue;
+  logic                  issue_done;
+  logic                  init_write;
+  logic                  record_read;
+  logic [INDEX_BITS-1:0] identity_upper;
+  logic [3:0]            record_tag_valid;
+  logic [INDEX_BITS-2:0] record_tag_word [4];
+  logic                  leaf_return;
+  logic                  leaf_emit;
+  logic                  leaf_drop;
+  logic                  leaf_last;
 
   // units
-  logic        area_valid;
-  area_t       area;
-  logic        sah_start;
-  logic        sah_busy;
-  logic        sah_done;
-  logic        sah_split_valid;
-  logic [1:0]  sah_axis;
-  logic [3:0]  sah_split_bin;
-  logic [9:0]  sah_left_count;
-  logic [15:0] sah_reciprocal;
-  logic        sah_leaf_valid;
-  logic [7:0]  sah_leaf_word;
-  logic        sah_inst_valid;
-  logic [8:0]  sah_inst_index;
-  logic        sah_leaf_request;
-  logic        sah_inst_request;
+  logic                  area_valid;
+  area_t                 area;
+  logic                  sah_start;
+  logic                  sah_busy;
+  logic                  sah_done;
+  logic                  sah_split_valid;
+  logic [1:0]            sah_axis;
+  logic [3:0]            sah_split_bin;
+  logic [COUNT_BITS-1:0] sah_left_count;
+  logic [15:0]           sah_reciprocal;
+  logic                  sah_leaf_valid;
+  logic [INDEX_BITS-2:0] sah_leaf_word;
+  logic                  sah_inst_valid;
+  logic [INDEX_BITS-1:0] sah_inst_index;
+  logic                  sah_leaf_request;
+  logic                  sah_inst_request;
 
-  logic        pass_start;
-  logic        pass_direct;
-  logic        left_leaf;
-  logic [8:0]  pass_first;
-  logic [9:0]  pass_count;
-  logic [9:0]  pass_left_count;
-  logic        pass_done;
-  box_t        pass_left_box;
-  box_t        pass_right_box;
-  logic        pass_leaf_valid;
-  logic [7:0]  pass_leaf_word;
-  logic        pass_inst_valid;
-  logic [8:0]  pass_inst_index;
+  logic                  pass_start;
+  logic                  pass_direct;
+  logic                  left_leaf;
+  logic [INDEX_BITS-1:0] pass_first;
+  logic [COUNT_BITS-1:0] pass_count;
+  logic [COUNT_BITS-1:0] pass_left_count;
+  logic                  pass_done;
+  box_t                  pass_left_box;
+  box_t                  pass_right_box;
+  logic                  pass_leaf_valid;
+  logic [INDEX_BITS-2:0] pass_leaf_word;
+  logic                  pass_inst_valid;
+  logic [INDEX_BITS-1:0] pass_inst_index;
 
-  logic        partition_start;
-  logic        partition_done;
-  box_t        partition_left_box;
-  box_t        partition_right_box;
-  logic        partition_leaf_valid;
-  logic        partition_leaf_write;
-  logic [7:0]  partition_leaf_word;
-  logic [31:0] partition_leaf_wdata;
-  logic        partition_inst_valid;
-  logic [8:0]  partition_inst_index;
+  logic                  partition_start;
+  logic                  partition_done;
+  box_t                  partition_left_box;
+  box_t                  partition_right_box;
+  logic                  partition_leaf_valid;
+  logic                  partition_leaf_write;
+  logic [INDEX_BITS-2:0] partition_leaf_word;
+  logic [31:0]           partition_leaf_wdata;
+  logic                  partition_inst_valid;
+  logic [INDEX_BITS-1:0] partition_inst_index;
 
   // sequence the operation
   always_ff @(posedge clk) begin
@@ -211,10 +247,10 @@ module rebuild_scheduler
           state <= SEARCH_GROUP;
         end
         SEARCH_GROUP: begin
-          if (group_bits != 32'd0) begin
+          if (group_bits != '0) begin
             state <= SEARCH_SLOT;
           end else begin
-            state <= (group_any == 16'd0) ? COMPLETE : SEARCH_BIT;
+            state <= (group_any == '0) ? COMPLETE : SEARCH_BIT;
           end
         end
         SEARCH_BIT: begin
@@ -237,7 +273,7 @@ module rebuild_scheduler
           end
         end
         SPLIT: begin
-          state <= (sah_split || current_count >= 10'd5) ? PASS : FINISH;
+          state <= (sah_split || current_count >= COUNT_BITS'(5)) ? PASS : FINISH;
         end
         PASS: begin
           if (used_partitioner ? partition_done : pass_done) begin
@@ -276,7 +312,7 @@ module rebuild_scheduler
   // From SAH to LEAF_RECORDS the depth limit is the subtree's own, and only
   // there, since a REFIT's start loads the limit for N before any root is read.
   assign large_subtree = (state inside {SAH, SPLIT, PASS, FINISH, POP, LEAF_RECORDS})
-                      && (depth_limit > 3'(SAH_DEPTH));
+                      && (depth_limit > DEPTH_BITS'(SAH_DEPTH));
 
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
@@ -285,6 +321,8 @@ module rebuild_scheduler
   end
 
   // count rebuilt subtrees
+  // Nine bits hold the count at both sizes, since every rebuilt subtree holds
+  // three or more instances (at most 341 of 1,024).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rebuilt_count <= 9'd0;
@@ -299,10 +337,10 @@ module rebuild_scheduler
   assign clear_all = clear_degraded || (start && build);
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < MAX_SLOTS; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       if (clear_all) begin
         degraded[i] <= 1'b0;
-      end else if (degraded_valid && degraded_slot == 9'(i)) begin
+      end else if (degraded_valid && degraded_slot == INDEX_BITS'(i)) begin
         degraded[i] <= 1'b1;
       end
     end
@@ -311,56 +349,71 @@ module rebuild_scheduler
   // skip the slots of each rebuilt subtree
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      cursor <= 9'd0;
+      cursor <= '0;
     end else if (state == READ_NODE && node_read_tag[3] && reading_root) begin
-      cursor <= 9'(10'(current_slot) + node_rdata.count - 10'd1);
+      cursor <= INDEX_BITS'(COUNT_BITS'(current_slot) + node_rdata.count - COUNT_BITS'(1));
     end
   end
 
   // find the lowest flagged slot at or above the cursor
   assign padded = {1'b0, degraded};
-  assign search_group = (state == SEARCH_ANY) ? cursor[8:5] : group;
+  assign search_group = (state == SEARCH_ANY) ? cursor[INDEX_BITS-1:OFFSET_BITS] : group;
 
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_flags[g] = |padded[32 * g +: 32];
+    for (int g = 0; g < GROUPS; g++) begin
+      group_flags[g] = |padded[GROUP_BITS * g +: GROUP_BITS];
     end
   end
 
   always_comb begin
-    next_group = 4'd0;
-    for (int g = 15; g >= 0; g--) begin
+    next_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
       if (group_any[g]) begin
-        next_group = 4'(g);
+        next_group = GROUP_INDEX_BITS'(g);
       end
     end
   end
 
   always_comb begin
-    found_slot = {group, 5'd0};
-    for (int i = 31; i >= 0; i--) begin
+    found_slot = {group, OFFSET_BITS'(0)};
+    for (int i = GROUP_BITS - 1; i >= 0; i--) begin
       if (group_bits[i]) begin
-        found_slot = {group, 5'(i)};
+        found_slot = {group, OFFSET_BITS'(i)};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == SEARCH_ANY) begin
-      group_any <= group_flags & (16'hFFFE << cursor[8:5]);
-      group_bits <= padded[32 * search_group +: 32] & (32'hFFFF_FFFF << cursor[4:0]);
-      group <= cursor[8:5];
+      group_any <= group_flags & ({{(GROUPS - 1){1'b1}}, 1'b0} << cursor[INDEX_BITS-1:OFFSET_BITS]);
+      group_bits <= padded[GROUP_BITS * search_group +: GROUP_BITS] & ({GROUP_BITS{1'b1}} << cursor[OFFSET_BITS-1:0]);
+      group <= cursor[INDEX_BITS-1:OFFSET_BITS];
     end
-    if (state == SEARCH_GROUP && group_bits == 32'd0) begin
+    if (state == SEARCH_GROUP && group_bits == '0) begin
       group <= next_group;
     end
     if (state == SEARCH_BIT) begin
-      group_bits <= padded[32 * search_group +: 32];
+      group_bits <= padded[GROUP_BITS * search_group +: GROUP_BITS];
     end
   end
 
   // load the current node
-  assign next_depth = (current_depth == depth_limit) ? current_depth : current_depth + 3'd1;
+  assign next_depth = (current_depth == depth_limit) ? current_depth : current_depth + DEPTH_BITS'(1);
+
+  // SAH depth limit of a subtree rebuilt from a root of root_count instances
+  // The limit grows by one for each doubling of the root count past
+  // SAH_BASE_COUNT, so that a 64-instance rebuild keeps its cycle bound while
+  // BUILD splits by SAH down to ranges of about four instances.
+  function automatic logic [DEPTH_BITS-1:0] sah_limit(logic [COUNT_BITS-1:0] root_count);
+    logic [DEPTH_BITS-1:0] limit;
+    limit = DEPTH_BITS'(SAH_DEPTH);
+    for (int level = 1; level <= MAX_LIMIT - SAH_DEPTH; level++) begin
+      if (root_count > COUNT_BITS'(SAH_BASE_COUNT << (level - 1))) begin
+        limit = DEPTH_BITS'(SAH_DEPTH + level);
+      end
+    end
+    return limit;
+  endfunction
 
   // fix the SAH depth limit from the subtree root's count
   always_ff @(posedge clk) begin
@@ -374,19 +427,19 @@ module rebuild_scheduler
 
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
-      current_slot <= 9'd0;
-      current_first <= 9'd0;
+      current_slot <= '0;
+      current_first <= '0;
       current_count <= count;
-      current_depth <= 3'd0;
-      root_first_word <= 8'd0;
-      root_last_word <= 8'((count - 10'd1) >> 1);
+      current_depth <= '0;
+      root_first_word <= '0;
+      root_last_word <= (INDEX_BITS - 1)'((count - COUNT_BITS'(1)) >> 1);
     end
     if (state == BUILD_INIT && pass_done) begin
       current_box <= pass_left_box;
     end
     if (state == SEARCH_SLOT) begin
       current_slot <= found_slot;
-      current_depth <= 3'd0;
+      current_depth <= '0;
     end
     if (state == READ_NODE && node_read_tag[3]) begin
       current_first <= node_rdata.first;
@@ -394,8 +447,8 @@ module rebuild_scheduler
       current_box <= node_rdata.box;
     end
     if (state == READ_NODE && node_read_tag[3] && reading_root) begin
-      root_first_word <= node_rdata.first[8:1];
-      root_last_word <= 8'((10'(node_rdata.first) + node_rdata.count - 10'd1) >> 1);
+      root_first_word <= node_rdata.first[INDEX_BITS-1:1];
+      root_last_word <= (INDEX_BITS - 1)'((COUNT_BITS'(node_rdata.first) + node_rdata.count - COUNT_BITS'(1)) >> 1);
     end
     if (own_fire && continue_left) begin
       current_slot <= left_slot;
@@ -450,19 +503,19 @@ module rebuild_scheduler
   // start the pass
   // A middle pass covers only internal children, because a leaf child needs no box.
   assign partition_start = (state == SPLIT) && sah_split;
-  assign left_leaf = (split_left < 10'd3);
+  assign left_leaf = (split_left < COUNT_BITS'(3));
   assign pass_direct = (state == IDLE);
-  assign pass_start = (state == IDLE && start && build) || (state == SPLIT && !sah_split && current_count >= 10'd5);
+  assign pass_start = (state == IDLE && start && build) || (state == SPLIT && !sah_split && current_count >= COUNT_BITS'(5));
 
   always_comb begin
     if (pass_direct) begin
-      pass_first = 9'd0;
+      pass_first = '0;
       pass_count = count;
       pass_left_count = count;
     end else if (left_leaf) begin
-      pass_first = current_first + split_left[8:0];
+      pass_first = current_first + split_left[INDEX_BITS-1:0];
       pass_count = current_count - split_left;
-      pass_left_count = 10'd0;
+      pass_left_count = '0;
     end else begin
       pass_first = current_first;
       pass_count = current_count;
@@ -476,24 +529,34 @@ module rebuild_scheduler
     end
   end
 
+  // link of a child from its count
+  function automatic link_t child_link(logic [COUNT_BITS-1:0] child_count, logic [INDEX_BITS-1:0] child_first,
+                                       logic [INDEX_BITS-1:0] child_slot);
+    link_t link;
+    link.leaf = (child_count <= COUNT_BITS'(2));
+    link.pair = (child_count == COUNT_BITS'(2));
+    link.index = (child_count <= COUNT_BITS'(2)) ? child_first : child_slot;
+    return link;
+  endfunction
+
   // work out both children
   assign right_count_next = current_count - split_left;
 
   always_ff @(posedge clk) begin
-    left_slot <= current_slot + 9'd1;
-    right_slot <= current_slot + split_left[8:0];
-    right_first <= current_first + split_left[8:0];
+    left_slot <= current_slot + INDEX_BITS'(1);
+    right_slot <= current_slot + split_left[INDEX_BITS-1:0];
+    right_first <= current_first + split_left[INDEX_BITS-1:0];
     right_count <= right_count_next;
-    left_link <= child_link(split_left, current_first, current_slot + 9'd1);
-    right_link <= child_link(right_count_next, current_first + split_left[8:0], current_slot + split_left[8:0]);
+    left_link <= child_link(split_left, current_first, current_slot + INDEX_BITS'(1));
+    right_link <= child_link(right_count_next, current_first + split_left[INDEX_BITS-1:0], current_slot + split_left[INDEX_BITS-1:0]);
   end
 
   assign child_left_box = used_partitioner ? partition_left_box : pass_left_box;
   assign child_right_box = used_partitioner ? partition_right_box : pass_right_box;
-  assign left_internal = (split_left >= 10'd3);
-  assign right_internal = (right_count >= 10'd3);
-  assign hole_left = (split_left == 10'd2);
-  assign hole_right = (right_count == 10'd2);
+  assign left_internal = (split_left >= COUNT_BITS'(3));
+  assign right_internal = (right_count >= COUNT_BITS'(3));
+  assign hole_left = (split_left == COUNT_BITS'(2));
+  assign hole_right = (right_count == COUNT_BITS'(2));
   assign push = left_internal && right_internal;
   assign continue_left = left_internal && (!right_internal || split_left <= right_count);
   assign continue_right = right_internal && !continue_left;
@@ -537,7 +600,7 @@ module rebuild_scheduler
     if (!rst_n) begin
       node_valid <= 1'b0;
       node_write <= 1'b0;
-      node_slot <= 9'd0;
+      node_slot <= '0;
       node_wdata <= '0;
     end else begin
       node_valid <= do_hole_left || do_hole_right || do_push || own_fire || read_issue;
@@ -561,7 +624,7 @@ module rebuild_scheduler
         node_slot <= read_slot;
         node_wdata <= '0;
       end else begin
-        node_slot <= 9'd0;
+        node_slot <= '0;
         node_wdata <= '0;
       end
     end
@@ -571,7 +634,7 @@ module rebuild_scheduler
     if (!rst_n) begin
       link_valid <= 1'b0;
       link_write <= 1'b0;
-      link_slot <= 9'd0;
+      link_slot <= '0;
       link_wdata <= '0;
     end else begin
       link_valid <= do_hole_left || do_hole_right || own_fire;
@@ -586,7 +649,7 @@ module rebuild_scheduler
         link_slot <= current_slot;
         link_wdata <= '{valid: 1'b1, right: right_link, left: left_link, area: area};
       end else begin
-        link_slot <= 9'd0;
+        link_slot <= '0;
         link_wdata <= '0;
       end
     end
@@ -620,7 +683,7 @@ module rebuild_scheduler
   end
 
   // write identity order, read leaves back
-  assign identity_upper = (leaf_issue == root_last_word && current_count[0]) ? 9'd0 : {leaf_issue, 1'b1};
+  assign identity_upper = (leaf_issue == root_last_word && current_count[0]) ? '0 : {leaf_issue, 1'b1};
   assign init_write = (state == BUILD_INIT) && !issue_done;
   assign record_read = (state == LEAF_RECORDS) && !issue_done && record_ready;
 
@@ -636,13 +699,13 @@ module rebuild_scheduler
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      leaf_issue <= 8'd0;
+      leaf_issue <= '0;
     end else if (own_fire && !continue_left && !continue_right) begin
       leaf_issue <= root_first_word;
     end else if (leaf_drop) begin
       leaf_issue <= record_tag_word[3];
     end else if (init_write || record_read) begin
-      leaf_issue <= leaf_issue + 8'd1;
+      leaf_issue <= leaf_issue + (INDEX_BITS - 1)'(1);
     end
   end
 
@@ -650,13 +713,13 @@ module rebuild_scheduler
     if (!rst_n) begin
       own_leaf_valid <= 1'b0;
       own_leaf_write <= 1'b0;
-      own_leaf_word <= 8'd0;
+      own_leaf_word <= '0;
       own_leaf_wdata <= 32'd0;
     end else begin
       own_leaf_valid <= init_write || record_read;
       own_leaf_write <= init_write;
-      own_leaf_word <= (init_write || record_read) ? leaf_issue : 8'd0;
-      own_leaf_wdata <= init_write ? {7'd0, identity_upper, 7'd0, leaf_issue, 1'b0} : 32'd0;
+      own_leaf_word <= (init_write || record_read) ? leaf_issue : '0;
+      own_leaf_wdata <= init_write ? {16'(identity_upper), 16'({leaf_issue, 1'b0})} : 32'd0;
     end
   end
 
@@ -689,7 +752,7 @@ module rebuild_scheduler
       record.kind = 1'b1;
       record.right = '0;
       record.left = '0;
-      record.index = {1'b0, record_tag_word[3]};
+      record.index = INDEX_BITS'(record_tag_word[3]);
       record.box = {64'd0, leaf_rdata};
     end else begin
       record.kind = 1'b0;
@@ -707,10 +770,10 @@ module rebuild_scheduler
 
   assign leaf_valid = own_leaf_valid || pass_leaf_valid || partition_leaf_valid || sah_leaf_request;
   assign leaf_write = own_leaf_write || partition_leaf_write;
-  assign leaf_word = own_leaf_word | pass_leaf_word | partition_leaf_word | (sah_leaf_request ? sah_leaf_word : 8'd0);
+  assign leaf_word = own_leaf_word | pass_leaf_word | partition_leaf_word | (sah_leaf_request ? sah_leaf_word : '0);
   assign leaf_wdata = own_leaf_wdata | partition_leaf_wdata;
   assign inst_valid = pass_inst_valid || partition_inst_valid || sah_inst_request;
-  assign inst_index = pass_inst_index | partition_inst_index | (sah_inst_request ? sah_inst_index : 9'd0);
+  assign inst_index = pass_inst_index | partition_inst_index | (sah_inst_request ? sah_inst_index : '0);
 
   // Judge the checks only from the release of a reset held for five edges,
   // which only a reset at the pins gives. From a random start the
@@ -753,7 +816,8 @@ module rebuild_scheduler
   );
 
   sah_core #(
-    .EVALUATOR_COUNT (EVALUATOR_COUNT)
+    .EVALUATOR_COUNT (EVALUATOR_COUNT),
+    .INSTANCES       (INSTANCES)
   ) u_sah_core (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -776,7 +840,9 @@ module rebuild_scheduler
     .inst_rdata  (inst_rdata)
   );
 
-  partitioner u_partitioner (
+  partitioner #(
+    .INSTANCES (INSTANCES)
+  ) u_partitioner (
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (partition_start),
@@ -800,7 +866,9 @@ module rebuild_scheduler
     .inst_rdata  (inst_rdata)
   );
 
-  box_pass u_box_pass (
+  box_pass #(
+    .INSTANCES (INSTANCES)
+  ) u_box_pass (
     .clk        (clk),
     .rst_n      (rst_n),
     .start      (pass_start),

@@ -3,27 +3,35 @@
 module sah_core
   import daleth_pkg::*;
 #(
-  parameter int EVALUATOR_COUNT = 3
+  parameter int EVALUATOR_COUNT = 3,
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam int COUNT_BITS = INDEX_BITS + 1,
+  localparam int COST_BITS = 18 + COUNT_BITS + 1,
+  localparam type bin_word_t = struct packed {
+    logic [COUNT_BITS-1:0] count;
+    qbox_t                 qbox;
+  }
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        start,
-  input  logic [8:0]  first,
-  input  logic [9:0]  count,
-  input  box_t        box,
-  output logic        busy,
-  output logic        done,
-  output logic        split_valid,
-  output logic [1:0]  axis,
-  output logic [3:0]  split_bin,
-  output logic [9:0]  left_count,
-  output logic [15:0] reciprocal,
-  output logic        leaf_valid,
-  output logic [7:0]  leaf_word,
-  input  logic [31:0] leaf_rdata,
-  output logic        inst_valid,
-  output logic [8:0]  inst_index,
-  input  box_t        inst_rdata
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  start,
+  input  logic [INDEX_BITS-1:0] first,
+  input  logic [COUNT_BITS-1:0] count,
+  input  box_t                  box,
+  output logic                  busy,
+  output logic                  done,
+  output logic                  split_valid,
+  output logic [1:0]            axis,
+  output logic [3:0]            split_bin,
+  output logic [COUNT_BITS-1:0] left_count,
+  output logic [15:0]           reciprocal,
+  output logic                  leaf_valid,
+  output logic [INDEX_BITS-2:0] leaf_word,
+  input  logic [31:0]           leaf_rdata,
+  output logic                  inst_valid,
+  output logic [INDEX_BITS-1:0] inst_index,
+  input  box_t                  inst_rdata
 );
 
   localparam int ROUNDS = (3 + EVALUATOR_COUNT - 1) / EVALUATOR_COUNT;
@@ -40,32 +48,32 @@ module sah_core
     logic [1:0] round;
   } read_tag_t;
 
-  box_t                                 node_box;
-  logic                                 box_loaded;
-  logic [3:0]                           launch_timer;
-  logic                                 launch;
-  logic                                 swept;
-  logic                                 evaluating;
-  logic                                 descending;
-  logic [3:0]                           bin_index;
-  logic [1:0]                           round;
-  logic                                 final_read;
-  logic [2:0]                           bin_read;
-  read_tag_t                            read_tag;
-  logic [2:0]                           tag_valid;
-  logic [2:0]                           tag_last;
-  read_tag_t [2:0]                      tag;
-  bin_word_t [2:0]                      bin_words;
-  logic [EVALUATOR_COUNT-1:0]           finished;
-  logic [EVALUATOR_COUNT-1:0]           best_valid;
-  logic [EVALUATOR_COUNT-1:0][28:0]     best_cost;
-  logic [EVALUATOR_COUNT-1:0][1:0]      best_axis;
-  logic [EVALUATOR_COUNT-1:0][3:0]      best_split;
-  logic [EVALUATOR_COUNT-1:0][9:0]      best_count;
-  logic [EVALUATOR_COUNT-1:0]           winner;
-  logic [1:0]                           winning_axis;
-  logic [3:0]                           winning_split;
-  logic [9:0]                           winning_count;
+  box_t                                       node_box;
+  logic                                       box_loaded;
+  logic [3:0]                                 launch_timer;
+  logic                                       launch;
+  logic                                       swept;
+  logic                                       evaluating;
+  logic                                       descending;
+  logic [3:0]                                 bin_index;
+  logic [1:0]                                 round;
+  logic                                       final_read;
+  logic [2:0]                                 bin_read;
+  read_tag_t                                  read_tag;
+  logic [2:0]                                 tag_valid;
+  logic [2:0]                                 tag_last;
+  read_tag_t [2:0]                            tag;
+  bin_word_t [2:0]                            bin_words;
+  logic [EVALUATOR_COUNT-1:0]                 finished;
+  logic [EVALUATOR_COUNT-1:0]                 best_valid;
+  logic [EVALUATOR_COUNT-1:0][COST_BITS-1:0]  best_cost;
+  logic [EVALUATOR_COUNT-1:0][1:0]            best_axis;
+  logic [EVALUATOR_COUNT-1:0][3:0]            best_split;
+  logic [EVALUATOR_COUNT-1:0][COUNT_BITS-1:0] best_count;
+  logic [EVALUATOR_COUNT-1:0]                 winner;
+  logic [1:0]                                 winning_axis;
+  logic [3:0]                                 winning_split;
+  logic [COUNT_BITS-1:0]                      winning_count;
 
   // node capture
   always_ff @(posedge clk) begin
@@ -131,7 +139,9 @@ module sah_core
 
   assign launch = launch_timer == 4'd1;
 
-  bin_sweep u_sweep (
+  bin_sweep #(
+    .INSTANCES (INSTANCES)
+  ) u_sweep (
     .clk        (clk),
     .rst_n      (rst_n),
     .load       (start),
@@ -228,7 +238,9 @@ module sah_core
       endcase
     end
 
-    cost_evaluator u_evaluator (
+    cost_evaluator #(
+      .INSTANCES (INSTANCES)
+    ) u_evaluator (
       .clk        (clk),
       .rst_n      (rst_n),
       .clear      (start),
@@ -263,7 +275,7 @@ module sah_core
   always_comb begin
     winning_axis = 2'd0;
     winning_split = 4'd0;
-    winning_count = 10'd0;
+    winning_count = '0;
     for (int i = 0; i < EVALUATOR_COUNT; i++) begin
       if (winner[i]) begin
         winning_axis = winning_axis | best_axis[i];
