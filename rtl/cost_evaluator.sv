@@ -6,8 +6,9 @@ module cost_evaluator
   parameter int INSTANCES = 512,
   localparam int INDEX_BITS = $clog2(INSTANCES),
   localparam int COUNT_BITS = INDEX_BITS + 1,
-  // 18-bit quantized area times a count, and the sum of two
-  localparam int PRODUCT_BITS = 18 + COUNT_BITS,
+  // An 18-bit quantized area of at most 195,075 times a count of at most
+  // 1,024 stays below 2^28, so products and costs keep 28 and 29 bits.
+  localparam int PRODUCT_BITS = 28,
   localparam int COST_BITS = PRODUCT_BITS + 1,
   localparam type bin_word_t = struct packed {
     logic [COUNT_BITS-1:0] count;

@@ -7,7 +7,8 @@ module sah_core
   parameter int INSTANCES = 512,
   localparam int INDEX_BITS = $clog2(INSTANCES),
   localparam int COUNT_BITS = INDEX_BITS + 1,
-  localparam int COST_BITS = 18 + COUNT_BITS + 1,
+  // cost width of the evaluators
+  localparam int COST_BITS = 29,
   localparam type bin_word_t = struct packed {
     logic [COUNT_BITS-1:0] count;
     qbox_t                 qbox;
