@@ -4,10 +4,30 @@
 
 package bvh_reference;
 
+  // size of the top under test
+`ifdef DALETH_LARGE
+  localparam int INSTANCES = 1024;
+`else
+  localparam int INSTANCES = 512;
+`endif
+
+  // widths and bounds that follow from it
+  localparam int SLOTS = INSTANCES - 1;
+  localparam int INDEX_BITS = $clog2(INSTANCES);
+  localparam int COUNT_BITS = INDEX_BITS + 1;
+  localparam int LINK_BITS = INDEX_BITS + 2;
+  localparam int LINKS_BITS = 2 * LINK_BITS + 1;
+  localparam int LEAF_BIT = LINK_BITS - 1;
+  localparam int PAIR_BIT = INDEX_BITS;
+  localparam int KIND_BIT = LINKS_BITS - 1;
+
+  typedef logic [INDEX_BITS-1:0] index_t;
+  typedef logic [LINK_BITS-1:0] link_t;
+
   typedef struct packed {
-    logic [22:0] links;
-    logic [8:0]  index;
-    logic [95:0] box;
+    logic [LINKS_BITS-1:0] links;
+    index_t                index;
+    logic [95:0]           box;
   } expected_record_t;
 
   // box arithmetic
@@ -73,43 +93,43 @@ package bvh_reference;
     return limit;
   endfunction
 
-  function automatic logic [10:0] child_link(int count, int first, int slot);
+  function automatic link_t child_link(int count, int first, int slot);
     if (count == 1)
-      return {1'b1, 1'b0, 9'(first)};
+      return {1'b1, 1'b0, index_t'(first)};
     if (count == 2)
-      return {1'b1, 1'b1, 9'(first)};
-    return {1'b0, 1'b0, 9'(slot)};
+      return {1'b1, 1'b1, index_t'(first)};
+    return {1'b0, 1'b0, index_t'(slot)};
   endfunction
 
   class bvh_model;
 
     // stores
-    logic [95:0] instance_box [512];
-    logic [95:0] node_box [511];
-    int          node_first [511];
-    int          node_count [511];
-    bit          node_valid [511];
-    logic [33:0] link_area [511];
-    logic [10:0] link_left [511];
-    logic [10:0] link_right [511];
-    bit          link_valid [511];
-    logic [8:0]  leaf_entry [512];
+    logic [95:0] instance_box [INSTANCES];
+    logic [95:0] node_box [SLOTS];
+    int          node_first [SLOTS];
+    int          node_count [SLOTS];
+    bit          node_valid [SLOTS];
+    logic [33:0] link_area [SLOTS];
+    link_t       link_left [SLOTS];
+    link_t       link_right [SLOTS];
+    bit          link_valid [SLOTS];
+    index_t      leaf_entry [INSTANCES];
 
     // engine state
     bit tree_valid;
     int built_count;
-    bit degraded [511];
+    bit degraded [SLOTS];
     int rebuilt_count;
     bit large_rebuild;
 
     expected_record_t records [$];
 
     function new();
-      for (int i = 0; i < 512; i++) begin
+      for (int i = 0; i < INSTANCES; i++) begin
         instance_box[i] = '0;
         leaf_entry[i] = '0;
       end
-      for (int s = 0; s < 511; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         clear_slot(s);
         degraded[s] = 0;
       end
@@ -135,7 +155,11 @@ package bvh_reference;
     endfunction
 
     function logic [31:0] leaf_word(int word);
-      return {7'b0, leaf_entry[2 * word + 1], 7'b0, leaf_entry[2 * word]};
+      logic [31:0] value;
+      value = '0;
+      value[INDEX_BITS - 1:0] = leaf_entry[2 * word];
+      value[16 +: INDEX_BITS] = leaf_entry[2 * word + 1];
+      return value;
     endfunction
 
     function logic [95:0] range_box(int first, int count);
@@ -146,10 +170,10 @@ package bvh_reference;
       return box;
     endfunction
 
-    function void push_record(logic kind, logic [21:0] links, int index, logic [95:0] box);
+    function void push_record(logic kind, logic [LINKS_BITS - 2:0] links, int index, logic [95:0] box);
       expected_record_t record;
       record.links = {kind, links};
-      record.index = 9'(index);
+      record.index = index_t'(index);
       record.box = box;
       records.push_back(record);
     endfunction
@@ -295,7 +319,7 @@ package bvh_reference;
         if (centroid_bin(instance_box[leaf_entry[q]], node, best_axis, reciprocal) < best_split)
           right_left.push_back(q);
       for (int j = 0; j < left_right.size(); j++) begin
-        logic [8:0] entry;
+        index_t entry;
         entry = leaf_entry[left_right[j]];
         leaf_entry[left_right[j]] = leaf_entry[right_left[j]];
         leaf_entry[right_left[j]] = entry;
@@ -331,8 +355,8 @@ package bvh_reference;
         int right_count;
         int left_slot;
         int right_slot;
-        logic [10:0] left;
-        logic [10:0] right;
+        link_t left;
+        link_t right;
         logic [95:0] left_box;
         logic [95:0] right_box;
 
@@ -407,17 +431,17 @@ package bvh_reference;
 
       // emit the leaf order of the range
       for (int word = first >> 1; word <= (first + count - 1) >> 1; word++)
-        push_record(1'b1, 22'b0, word, {64'b0, leaf_word(word)});
+        push_record(1'b1, '0, word, {64'b0, leaf_word(word)});
     endfunction
 
     function void build(int count);
       logic [95:0] root_box;
       tree_valid = 0;
-      for (int s = 0; s < 511; s++)
+      for (int s = 0; s < SLOTS; s++)
         degraded[s] = 0;
       for (int word = 0; word < (count + 1) / 2; word++) begin
-        leaf_entry[2 * word] = 9'(2 * word);
-        leaf_entry[2 * word + 1] = (2 * word + 1 < count) ? 9'(2 * word + 1) : 9'd0;
+        leaf_entry[2 * word] = index_t'(2 * word);
+        leaf_entry[2 * word + 1] = (2 * word + 1 < count) ? index_t'(2 * word + 1) : '0;
       end
       root_box = range_box(0, count);
       rebuild_subtree(0, 0, count, root_box);
@@ -434,7 +458,7 @@ package bvh_reference;
         large_rebuild = 0;
         return 1;
       end
-      for (int s = 0; s < 511; s++)
+      for (int s = 0; s < SLOTS; s++)
         degraded[s] = 0;
       rebuilt_count = 0;
       large_rebuild = 0;
@@ -450,19 +474,21 @@ package bvh_reference;
         if (!link_valid[slot])
           continue;
         for (int side = 0; side < 2; side++) begin
-          logic [10:0] link;
+          link_t link;
+          int index;
           link = (side == 0) ? link_left[slot] : link_right[slot];
-          if (!link[10]) begin
-            child_box[side] = node_box[link[8:0]];
-            child_first[side] = node_first[link[8:0]];
-            child_count[side] = node_count[link[8:0]];
-          end else if (!link[9]) begin
-            child_box[side] = instance_box[leaf_entry[link[8:0]]];
-            child_first[side] = int'(link[8:0]);
+          index = int'(link[INDEX_BITS - 1:0]);
+          if (!link[LEAF_BIT]) begin
+            child_box[side] = node_box[index];
+            child_first[side] = node_first[index];
+            child_count[side] = node_count[index];
+          end else if (!link[PAIR_BIT]) begin
+            child_box[side] = instance_box[leaf_entry[index]];
+            child_first[side] = index;
             child_count[side] = 1;
           end else begin
-            child_box[side] = union_box(instance_box[leaf_entry[link[8:0]]], instance_box[leaf_entry[link[8:0] + 9'd1]]);
-            child_first[side] = int'(link[8:0]);
+            child_box[side] = union_box(instance_box[leaf_entry[index]], instance_box[leaf_entry[index + 1]]);
+            child_first[side] = index;
             child_count[side] = 2;
           end
         end

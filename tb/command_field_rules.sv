@@ -4,26 +4,32 @@
 // their reset values while the delayed register reset is asserted and the clk
 // side's copy of hresetn has been low for at least one clk period. Hold the
 // clk-side fields while the engine runs, since it reads them throughout.
-module command_field_rules (
-  input logic        clk,
-  input logic        clk_reset_n,
-  input logic        engine_idle,
-  input logic [1:0]  command,
-  input logic [7:0]  ratio,
-  input logic [9:0]  count,
-  input logic        hclk,
-  input logic        hsel,
-  input logic [7:0]  haddr,
-  input logic [1:0]  htrans,
-  input logic        hwrite,
-  input logic        hready,
-  input logic [31:0] hwdata,
-  input logic        clk_bus_reset_n,
-  input logic        hclk_reset_delayed_n,
-  input logic [1:0]  register_command,
-  input logic [7:0]  register_ratio,
-  input logic [9:0]  register_count
+module command_field_rules
+  import bvh_reference::*;
+(
+  input logic                  clk,
+  input logic                  clk_reset_n,
+  input logic                  engine_idle,
+  input logic [1:0]            command,
+  input logic [7:0]            ratio,
+  input logic [COUNT_BITS-1:0] count,
+  input logic                  hclk,
+  input logic                  hsel,
+  input logic [7:0]            haddr,
+  input logic [1:0]            htrans,
+  input logic                  hwrite,
+  input logic                  hready,
+  input logic [31:0]           hwdata,
+  input logic                  clk_bus_reset_n,
+  input logic                  hclk_reset_delayed_n,
+  input logic [1:0]            register_command,
+  input logic [7:0]            register_ratio,
+  input logic [COUNT_BITS-1:0] register_count
 );
+
+  // fields as one vector, COUNT in the low bits
+  localparam int FIELD_BITS = 10 + COUNT_BITS;
+  typedef logic [COUNT_BITS-1:0] value_t;
 
   localparam logic [5:0] COMMAND_WORD = 6'h00;
   localparam logic [5:0] RATIO_WORD = 6'h01;
@@ -38,8 +44,8 @@ module command_field_rules (
   logic [5:0] write_word = '0;
 
   // conditions of the last hclk edge
-  logic [19:0] fields_before;
-  logic [19:0] written_before;
+  logic [FIELD_BITS-1:0] fields_before;
+  logic [FIELD_BITS-1:0] written_before;
   bit [2:0] writes_before;
   bit clear_allowed;
   string clear_text;
@@ -47,7 +53,7 @@ module command_field_rules (
 
   // clk side of the last clk edge
   bit running_before = 0;
-  logic [19:0] taken_before;
+  logic [FIELD_BITS-1:0] taken_before;
   realtime clk_edge_time_before;
 
   // measure the clk period
@@ -59,7 +65,8 @@ module command_field_rules (
   always @(posedge clk) begin : running_rules
     if (running_before && {command, ratio, count} !== taken_before)
       $error("clk-side fields changed from %0d, %0d, %0d to %0d, %0d, %0d on the clk edge at %0.3f ns while the engine ran",
-             taken_before[19:18], taken_before[17:10], taken_before[9:0], command, ratio, count, clk_edge_time_before);
+             taken_before[FIELD_BITS-1 -: 2], taken_before[COUNT_BITS +: 8], taken_before[COUNT_BITS-1:0], command, ratio, count,
+             clk_edge_time_before);
     running_before = clk_reset_n === 1'b1 && engine_idle === 1'b0;
     taken_before = {command, ratio, count};
     clk_edge_time_before = $realtime;
@@ -69,8 +76,8 @@ module command_field_rules (
     bus_reset_fall_time = $realtime;
   end
 
-  function automatic void judge(input string name, input logic [9:0] old_value, input logic [9:0] new_value, input bit written,
-                                input logic [9:0] written_value, input logic [9:0] reset_value);
+  function automatic void judge(input string name, input value_t old_value, input value_t new_value, input bit written,
+                                input value_t written_value, input value_t reset_value);
     if (new_value === old_value || (written && new_value === written_value) || (clear_allowed && new_value === reset_value))
       return;
     $error("%s field changed from %0d to %0d on the hclk edge at %0.3f ns without a write of that value, %s",
@@ -78,21 +85,24 @@ module command_field_rules (
   endfunction
 
   always @(posedge hclk) begin : rules
-    logic [19:0] fields;
+    logic [FIELD_BITS-1:0] fields;
 
     // judge the change made on the last edge
     fields = {register_command, register_ratio, register_count};
     if (armed && !$isunknown(fields_before) && fields !== fields_before) begin
-      judge("COMMAND", 10'(fields_before[19:18]), 10'(fields[19:18]), writes_before[2], 10'(written_before[19:18]), 10'd0);
-      judge("RATIO", 10'(fields_before[17:10]), 10'(fields[17:10]), writes_before[1], 10'(written_before[17:10]), 10'd24);
-      judge("COUNT", fields_before[9:0], fields[9:0], writes_before[0], written_before[9:0], 10'd512);
+      judge("COMMAND", value_t'(fields_before[FIELD_BITS-1 -: 2]), value_t'(fields[FIELD_BITS-1 -: 2]), writes_before[2],
+            value_t'(written_before[FIELD_BITS-1 -: 2]), value_t'(0));
+      judge("RATIO", value_t'(fields_before[COUNT_BITS +: 8]), value_t'(fields[COUNT_BITS +: 8]), writes_before[1],
+            value_t'(written_before[COUNT_BITS +: 8]), value_t'(24));
+      judge("COUNT", fields_before[COUNT_BITS-1:0], fields[COUNT_BITS-1:0], writes_before[0], written_before[COUNT_BITS-1:0],
+            value_t'(INSTANCES));
     end
 
     // note what this edge may change
     writes_before[2] = write_pending && hready === 1'b1 && write_word == COMMAND_WORD;
     writes_before[1] = write_pending && hready === 1'b1 && write_word == RATIO_WORD;
     writes_before[0] = write_pending && hready === 1'b1 && write_word == COUNT_WORD;
-    written_before = {hwdata[1:0], hwdata[7:0], hwdata[9:0]};
+    written_before = {hwdata[1:0], hwdata[7:0], hwdata[COUNT_BITS-1:0]};
     clear_allowed = hclk_reset_delayed_n === 1'b0 && clk_bus_reset_n === 1'b0 && $realtime - bus_reset_fall_time >= clk_period;
     clear_text = $sformatf("with hclk_reset_delayed_n %b and clk_bus_reset_n %b, which fell %0.3f ns before, against a clk period of %0.3f ns",
                            hclk_reset_delayed_n, clk_bus_reset_n, $realtime - bus_reset_fall_time, clk_period);
@@ -114,30 +124,35 @@ endmodule
 
 // Let the clk-side fields take the held hclk fields on every toggle edge
 // outside the clk reset while the engine is idle, those of the bus reset too.
-module crossing_field_rules (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       bus_reset_n,
-  input logic       engine_idle,
-  input logic       toggle_synchronized,
-  input logic       toggle_seen,
-  input logic [1:0] request_command,
-  input logic [7:0] request_ratio,
-  input logic [9:0] request_count,
-  input logic [1:0] command,
-  input logic [7:0] ratio,
-  input logic [9:0] count
+module crossing_field_rules
+  import bvh_reference::*;
+(
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic                  bus_reset_n,
+  input logic                  engine_idle,
+  input logic                  toggle_synchronized,
+  input logic                  toggle_seen,
+  input logic [1:0]            request_command,
+  input logic [7:0]            request_ratio,
+  input logic [COUNT_BITS-1:0] request_count,
+  input logic [1:0]            command,
+  input logic [7:0]            ratio,
+  input logic [COUNT_BITS-1:0] count
 );
+
+  localparam int FIELD_BITS = 10 + COUNT_BITS;
 
   bit edge_before = 0;
   logic bus_reset_before;
-  logic [19:0] held;
+  logic [FIELD_BITS-1:0] held;
   realtime edge_time_before;
 
   always @(posedge clk) begin : rules
     if (edge_before && {command, ratio, count} !== held)
       $error("clk-side fields %0d, %0d, %0d after the toggle edge at %0.3f ns, the hclk side held %0d, %0d, %0d, clk_bus_reset_n %b",
-             command, ratio, count, edge_time_before, held[19:18], held[17:10], held[9:0], bus_reset_before);
+             command, ratio, count, edge_time_before, held[FIELD_BITS-1 -: 2], held[COUNT_BITS +: 8], held[COUNT_BITS-1:0],
+             bus_reset_before);
     edge_before = rst_n === 1'b1 && engine_idle === 1'b1 && !$isunknown({toggle_synchronized, toggle_seen})
                   && toggle_synchronized != toggle_seen;
     bus_reset_before = bus_reset_n;

@@ -15,7 +15,19 @@ module daleth_bvh_tb;
   localparam logic [31:0] BUILD = 32'd1;
   localparam logic [31:0] REFIT = 32'd2;
   localparam int EVALUATOR_COUNT = 3;
-  localparam logic [31:0] ID_VALUE = {16'hDB7E, 8'h22, 8'(EVALUATOR_COUNT)};
+
+  // The derivative of 1,024 instances is another part, since software must
+  // tell the COUNT range and the record width apart.
+  localparam logic [15:0] PART_NUMBER = (INSTANCES == 1024) ? 16'hDB7F : 16'hDB7E;
+  localparam logic [7:0] REVISION = (INSTANCES == 1024) ? 8'h50 : 8'h22;
+  localparam logic [31:0] ID_VALUE = {PART_NUMBER, REVISION, 8'(EVALUATOR_COUNT)};
+
+  // COUNT field and the instance counts that it takes
+  localparam logic [31:0] COUNT_MASK = (32'd1 << COUNT_BITS) - 32'd1;
+  localparam int COUNT_LOW = 3;
+
+  // case files written by the model for this size
+  localparam string CASE_FOLDER = (INSTANCES == 1024) ? "tests/cases/large" : "tests/cases/release12";
 
   // status bits
   localparam int BUSY = 0;
@@ -54,7 +66,7 @@ module daleth_bvh_tb;
   localparam int MINIMUM_RST_EDGES_IN_PHASE = 7;
   localparam int MINIMUM_HRESET_EDGES_IN_PHASE = 3;
   localparam int ERROR_LIMIT = 5;
-  localparam int STACK_ENTRIES = 10;
+  localparam int STACK_ENTRIES = INDEX_BITS + 1;
   // hclk runs this much slower than four clk periods while hresetn is swept
   // across command crossings, so that its phase walks across the clk period.
   localparam real HCLK_WALK_NS = 0.024;
@@ -89,12 +101,12 @@ module daleth_bvh_tb;
   logic update_valid = 1'b0;
   wire update_ready;
   logic [95:0] update_box = '0;
-  logic [8:0] update_index = '0;
+  index_t update_index = '0;
 
   // node port
   wire [95:0] node_box;
-  wire [22:0] node_links;
-  wire [8:0] node_index;
+  wire [LINKS_BITS-1:0] node_links;
+  wire [INDEX_BITS-1:0] node_index;
   wire node_valid;
   logic node_ready = 1'b1;
 
@@ -116,7 +128,11 @@ module daleth_bvh_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
+`ifdef DALETH_LARGE
+  daleth_bvh_large dut (
+`else
   daleth_bvh dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .hclk(hclk),
@@ -220,7 +236,7 @@ module daleth_bvh_tb;
 
   // register shadow
   int shadow_ratio = 24;
-  int shadow_count = 512;
+  int shadow_count = INSTANCES;
 
   // STATUS.large_rebuild changes only with a completion or a reset, so hold
   // its value from a checked completion or reset until the next command or reset.
@@ -231,7 +247,7 @@ module daleth_bvh_tb;
   bit shape_fresh = 1;
   bit shape_abandoned = 0;
   bit shape_build = 0;
-  int shape_count = 512;
+  int shape_count = INSTANCES;
 
   // failure reporting
   function automatic void fail(string message);
@@ -260,7 +276,7 @@ module daleth_bvh_tb;
   endfunction
 
   function automatic string record_text(expected_record_t record);
-    return $sformatf("kind %0d index %0d links %06h box %024h", record.links[22], record.index, record.links, record.box);
+    return $sformatf("kind %0d index %0d links %h box %h", record.links[KIND_BIT], record.index, record.links, record.box);
   endfunction
 
   // -------------------------------------------------------------------------
@@ -269,8 +285,8 @@ module daleth_bvh_tb;
   class shape_monitor;
     bit build;
     int build_count;
-    int walk_count [511];
-    bit walk_seen [511];
+    int walk_count [SLOTS];
+    bit walk_seen [SLOTS];
     bit walk_over;
     bit in_subtree;
     int root_count;
@@ -303,15 +319,15 @@ module daleth_bvh_tb;
     endfunction
 
     function void take(expected_record_t record);
-      logic [10:0] left;
-      logic [10:0] right;
+      link_t left;
+      link_t right;
       int slot;
-      left = record.links[10:0];
-      right = record.links[21:11];
+      left = record.links[LINK_BITS - 1:0];
+      right = record.links[2 * LINK_BITS - 1:LINK_BITS];
       slot = int'(record.index);
 
       // close the subtree on its leaf-order records
-      if (record.links[22]) begin
+      if (record.links[KIND_BIT]) begin
         if (!walk_over || next_valid)
           fail($sformatf("leaf-order record for word %0d before the rebuilt nodes ended", slot));
         in_subtree = 0;
@@ -322,17 +338,19 @@ module daleth_bvh_tb;
       if (!walk_over) begin
         int counts [2];
         for (int side = 0; side < 2; side++) begin
-          logic [10:0] link;
+          link_t link;
+          int index;
           link = (side == 0) ? left : right;
+          index = int'(link[INDEX_BITS - 1:0]);
           counts[side] = 0;
-          if (link[10])
-            counts[side] = link[9] ? 2 : 1;
-          else if (link[8:0] < 9'd511 && walk_seen[link[8:0]])
-            counts[side] = walk_count[link[8:0]];
+          if (link[LEAF_BIT])
+            counts[side] = link[PAIR_BIT] ? 2 : 1;
+          else if (index < SLOTS && walk_seen[index])
+            counts[side] = walk_count[index];
           else
-            fail($sformatf("walk record of slot %0d links slot %0d, which the walk has not sent", slot, link[8:0]));
+            fail($sformatf("walk record of slot %0d links slot %0d, which the walk has not sent", slot, index));
         end
-        if (slot < 511) begin
+        if (slot < SLOTS) begin
           walk_count[slot] = counts[0] + counts[1];
           walk_seen[slot] = 1;
         end
@@ -342,7 +360,7 @@ module daleth_bvh_tb;
       take_node(slot, left, right);
     endfunction
 
-    function void take_node(int slot, logic [10:0] left, logic [10:0] right);
+    function void take_node(int slot, link_t left, link_t right);
       int count;
       int depth;
       int left_count;
@@ -353,7 +371,7 @@ module daleth_bvh_tb;
       if (!in_subtree) begin
         if (build && slot != 0)
           fail($sformatf("BUILD sent slot %0d as its root", slot));
-        if (!build && !(slot < 511 && walk_seen[slot])) begin
+        if (!build && !(slot < SLOTS && walk_seen[slot])) begin
           fail($sformatf("rebuild root %0d was not sent by the walk", slot));
           return;
         end
@@ -373,16 +391,18 @@ module daleth_bvh_tb;
       end
 
       // take the split from the links
-      if (left[10])
-        left_count = left[9] ? 2 : 1;
-      else if (right[10])
-        left_count = count - (right[9] ? 2 : 1);
+      if (left[LEAF_BIT])
+        left_count = left[PAIR_BIT] ? 2 : 1;
+      else if (right[LEAF_BIT])
+        left_count = count - (right[PAIR_BIT] ? 2 : 1);
       else
-        left_count = int'(right[8:0]) - slot;
+        left_count = int'(right[INDEX_BITS - 1:0]) - slot;
       right_count = count - left_count;
       consistent = (left_count >= 1) && (right_count >= 1);
-      consistent &= left[10] ? (left_count == (left[9] ? 2 : 1)) : (left_count >= 3 && int'(left[8:0]) == slot + 1);
-      consistent &= right[10] ? (right_count == (right[9] ? 2 : 1)) : (right_count >= 3 && int'(right[8:0]) == slot + left_count);
+      consistent &= left[LEAF_BIT] ? (left_count == (left[PAIR_BIT] ? 2 : 1))
+                                   : (left_count >= 3 && int'(left[INDEX_BITS - 1:0]) == slot + 1);
+      consistent &= right[LEAF_BIT] ? (right_count == (right[PAIR_BIT] ? 2 : 1))
+                                    : (right_count >= 3 && int'(right[INDEX_BITS - 1:0]) == slot + left_count);
       if (!consistent) begin
         fail($sformatf("links %03h and %03h of slot %0d do not split its %0d instances", left, right, slot, count));
         next_valid = 0;
@@ -439,7 +459,7 @@ module daleth_bvh_tb;
   // clk side
 
   typedef struct {
-    logic [8:0] index;
+    index_t index;
     logic [95:0] box;
   } update_t;
 
@@ -499,7 +519,7 @@ module daleth_bvh_tb;
       shapes.take(seen);
 
     // start the rebuild figure
-    if (!root_record_seen && seen.links[22] == 1'b0 && seen.index == 9'd0) begin
+    if (!root_record_seen && seen.links[KIND_BIT] == 1'b0 && seen.index == '0) begin
       root_record_seen = 1;
       rebuild_counting = 1;
       rebuild_cycles_count = 0;
@@ -784,7 +804,7 @@ module daleth_bvh_tb;
       update_box <= update_queue[0].box;
     end else begin
       update_valid <= 1'b0;
-      update_index <= 9'($urandom);
+      update_index <= index_t'($urandom);
       update_box <= {$urandom, $urandom, $urandom};
     end
 
@@ -1224,7 +1244,7 @@ module daleth_bvh_tb;
 
     task queue_update(input int index, input logic [95:0] box);
       update_t update;
-      update.index = 9'(index);
+      update.index = index_t'(index);
       update.box = box;
       update_queue.push_back(update);
     endtask
@@ -1259,7 +1279,7 @@ module daleth_bvh_tb;
       hresetn = 1'b0;
       large_known = 0;
       shadow_ratio = 24;
-      shadow_count = 512;
+      shadow_count = INSTANCES;
     endtask
 
     task release_ahb_reset();
@@ -1417,7 +1437,7 @@ module daleth_bvh_tb;
       read_register(ID_ADDRESS, id_value);
       check_identity(id_value, "after reset");
       expect_register(RATIO_ADDRESS, 32'd24, 32'hFFFF_FFFF, "RATIO after reset");
-      expect_register(COUNT_ADDRESS, 32'd512, 32'hFFFF_FFFF, "COUNT after reset");
+      expect_register(COUNT_ADDRESS, 32'(INSTANCES), 32'hFFFF_FFFF, "COUNT after reset");
       expect_register(COMMAND_ADDRESS, 32'd0, 32'hFFFF_FFFF, "COMMAND after reset");
       wait_idle(status);
       if (status[REFUSED] || status[DONE] || status[TREE_VALID] || status[24:16] != 0)
@@ -1451,7 +1471,7 @@ module daleth_bvh_tb;
     // case files
 
     typedef enum int {ACTION_RESET, ACTION_UPDATE, ACTION_WRITE, ACTION_RUN, ACTION_STATUS, ACTION_FIGURE} action_kind_t;
-    typedef enum int {FIGURE_REFIT, FIGURE_REBUILD64, FIGURE_BUILD512, FIGURE_STACK_PEAK, FIGURE_SAH_DEPTH, FIGURE_TREE_DEPTH} figure_t;
+    typedef enum int {FIGURE_REFIT, FIGURE_REBUILD64, FIGURE_BUILD, FIGURE_STACK_PEAK, FIGURE_SAH_DEPTH, FIGURE_TREE_DEPTH} figure_t;
 
     typedef struct {
       action_kind_t kind;
@@ -1473,6 +1493,11 @@ module daleth_bvh_tb;
     logic [1:0] last_command = 2'd0;
     int last_command_count = 0;
 
+    // A BUILD of every instance gives the build figure
+    function string build_figure_name();
+      return $sformatf("build%0d_cycles", INSTANCES);
+    endfunction
+
     // Cycle figures take no value, shape figures the model's value.
     function int figure_code(string name, int fields);
       if (fields == 2) begin
@@ -1480,8 +1505,8 @@ module daleth_bvh_tb;
           return FIGURE_REFIT;
         if (name == "rebuild64_cycles")
           return FIGURE_REBUILD64;
-        if (name == "build512_cycles")
-          return FIGURE_BUILD512;
+        if (name == build_figure_name())
+          return FIGURE_BUILD;
       end else if (fields == 3) begin
         if (name == "stack_peak")
           return FIGURE_STACK_PEAK;
@@ -1491,6 +1516,11 @@ module daleth_bvh_tb;
           return FIGURE_TREE_DEPTH;
       end
       return -1;
+    endfunction
+
+    // COUNT takes a write whose field holds 3 to INSTANCES
+    function bit count_in_range(logic [31:0] data);
+      return (data & COUNT_MASK) >= COUNT_LOW && (data & COUNT_MASK) <= INSTANCES;
     endfunction
 
     function bit is_command(action_t action);
@@ -1539,7 +1569,7 @@ module daleth_bvh_tb;
           actions.push_back(action);
         end else if (keyword == "update") begin
           fields = $sscanf(line, "%s %h %h", keyword, first, box);
-          if (fields != 3 || first > 511)
+          if (fields != 3 || first > INSTANCES - 1)
             stop($sformatf("%s:%0d: malformed update", path, line_number));
           action.kind = ACTION_UPDATE;
           action.data = first;
@@ -1576,10 +1606,10 @@ module daleth_bvh_tb;
           actions.push_back(action);
         end else if (keyword == "record") begin
           fields = $sscanf(line, "%s %h %h %h %h", keyword, first, second, third, box);
-          if (fields != 5 || first > 1 || third[22] != first[0])
+          if (fields != 5 || first > 1 || third[KIND_BIT] != first[0] || third >= (32'd1 << LINKS_BITS) || second >= INSTANCES)
             stop($sformatf("%s:%0d: malformed record", path, line_number));
-          record.links = third[22:0];
-          record.index = second[8:0];
+          record.links = third[LINKS_BITS - 1:0];
+          record.index = second[INDEX_BITS - 1:0];
           record.box = box;
           file_records.push_back(record);
         end else begin
@@ -1623,11 +1653,11 @@ module daleth_bvh_tb;
           if (last_command != REFIT[1:0])
             fail($sformatf("line %0d: %s follows no REFIT", action.line, name));
         end
-        FIGURE_BUILD512: begin
-          name = "build512_cycles";
+        FIGURE_BUILD: begin
+          name = build_figure_name();
           value = command_figure;
-          if (last_command != BUILD[1:0] || last_command_count != 512)
-            fail($sformatf("line %0d: %s follows no BUILD of 512", action.line, name));
+          if (last_command != BUILD[1:0] || last_command_count != INSTANCES)
+            fail($sformatf("line %0d: %s follows no BUILD of %0d", action.line, name, INSTANCES));
         end
         FIGURE_REBUILD64: begin
           name = "rebuild64_cycles";
@@ -1665,13 +1695,15 @@ module daleth_bvh_tb;
         note($sformatf("%s %0d, not a figure with node_ready stalls", name, value));
     endtask
 
-    task run_case_file(input string path);
+    task run_case_file(input string name);
+      string path;
       logic [31:0] status;
       int id;
       logic [31:0] unused;
       bit lost;
       int runs;
 
+      path = {CASE_FOLDER, "/", name, ".txt"};
       read_case_file(path);
       runs = 0;
       foreach (actions[i]) begin
@@ -1682,7 +1714,7 @@ module daleth_bvh_tb;
             engine_expect = EXPECT_IDLE;
             rule_holdoff_until = $realtime;
             shadow_ratio = 24;
-            shadow_count = 512;
+            shadow_count = INSTANCES;
           end
           ACTION_UPDATE:
             queue_update(actions[i].data, actions[i].box);
@@ -1692,8 +1724,8 @@ module daleth_bvh_tb;
             ahb_wait(id, unused, lost);
             if (lost)
               fail($sformatf("line %0d: write lost", actions[i].line));
-            if (actions[i].address[7:2] == COUNT_ADDRESS[7:2] && actions[i].data[9:0] >= 10'd3 && actions[i].data[9:0] <= 10'd512)
-              shadow_count = int'(actions[i].data[9:0]);
+            if (actions[i].address[7:2] == COUNT_ADDRESS[7:2] && count_in_range(actions[i].data))
+              shadow_count = int'(actions[i].data & COUNT_MASK);
             if (is_command(actions[i])) begin
               last_command = actions[i].data[1:0];
               last_command_count = shadow_count;
@@ -1993,7 +2025,7 @@ module daleth_bvh_tb;
           fail($sformatf("first read after hresetn: RATIO %0d, expected 24", ahb_read_data[id]));
         if (round % 2 == 0 && !(value == 32'd77 && !status[REFUSED]) && !(value == 32'd24 && status[REFUSED]))
           fail($sformatf("first write after hresetn: RATIO %0d with STATUS %08h", value, status));
-        expect_register(COUNT_ADDRESS, 32'd512, 32'hFFFF_FFFF, "COUNT after hresetn");
+        expect_register(COUNT_ADDRESS, 32'(INSTANCES), 32'hFFFF_FFFF, "COUNT after hresetn");
         wait_idle(status);
         if (status[DONE] || status[TREE_VALID])
           fail($sformatf("STATUS %08h after hresetn", status));
@@ -2308,10 +2340,10 @@ module daleth_bvh_tb;
       read_register(ID_ADDRESS, value);
       check_identity(value, $sformatf("%s: after hresetn", what));
       expect_register(RATIO_ADDRESS, 32'd24, 32'hFFFF_FFFF, $sformatf("%s: RATIO after hresetn", what));
-      expect_register(COUNT_ADDRESS, 32'd512, 32'hFFFF_FFFF, $sformatf("%s: COUNT after hresetn", what));
+      expect_register(COUNT_ADDRESS, 32'(INSTANCES), 32'hFFFF_FFFF, $sformatf("%s: COUNT after hresetn", what));
 
       // The REFIT of the release tail is accepted if the engine was seen idle,
-      // and then refused by the engine, since COUNT reads 512.
+      // and then refused by the engine, since COUNT reads its reset value.
       read_register(COMMAND_ADDRESS, value);
       accepted = (value == REFIT);
       if (value !== REFIT && value !== 32'd0)
@@ -2321,7 +2353,7 @@ module daleth_bvh_tb;
       if (taken && records_left > 0 && accepted)
         fail($sformatf("%s: REFIT written on hclk edge %0d after hresetn accepted with %0d records still to send", what, sample_edge, records_left));
       if (accepted) begin
-        arm_operation(REFIT, 512, 24, ahb_end_time[tail_id]);
+        arm_operation(REFIT, INSTANCES, 24, ahb_end_time[tail_id]);
         finish_operation(REFIT, 1);
         tail_accepted++;
       end else begin
@@ -2389,7 +2421,8 @@ module daleth_bvh_tb;
     // samples on the given hclk edge after hresetn rises. With the records
     // stalled the engine still runs, so the registers refuse that write.
     // Otherwise hresetn is held until the REFIT has ended, so the registers
-    // accept the write and the engine refuses it, since COUNT reads 512.
+    // accept the write and the engine refuses it, since COUNT reads its reset
+    // value.
     task tail_refit_round(input int round, input bit stalled, input int sample_edge, output bit reached);
       int id;
       int tail_id;
@@ -2750,7 +2783,7 @@ module daleth_bvh_tb;
         stall_override = 0;
         ahb_issue(0, COUNT_ADDRESS, '0, 0, id);
         ahb_wait(id, value, lost);
-        if (value != 32'd512)
+        if (value != 32'(INSTANCES))
           fail($sformatf("COUNT %0d after both resets", value));
         wait_idle(status);
         if (status[TREE_VALID] || status[DONE] || status[REFUSED])
@@ -2846,20 +2879,20 @@ module daleth_bvh_tb;
     // -------------------------------------------------------------------------
     // bins that count past 255
 
-    // Put 320 of 512 instances in one spot, so that one bin counts past 255
-    // while the other bins still leave a valid split.
+    // Put five eighths of every instance in one spot, so that one bin counts
+    // past 255 while the other bins still leave a valid split.
     task test_large_bins();
       logic [95:0] spot;
       note("bins of more than 255 instances");
       reset_together(MINIMUM_RESET_NS);
       check_reset_values(1);
       spot = random_box(3);
-      for (int i = 0; i < 512; i++)
+      for (int i = 0; i < INSTANCES; i++)
         queue_update(i, (i % 8 < 5) ? moved_box(spot, 20) : random_box(0));
       wait_updates();
-      configure(512, 24);
+      configure(INSTANCES, 24);
       run_operation(BUILD);
-      move_instances(64, 512, 4000);
+      move_instances(64, INSTANCES, 4000);
       run_operation(REFIT);
     endtask
 
@@ -2916,7 +2949,7 @@ module daleth_bvh_tb;
       note("invalid values while idle");
       begin
         logic [31:0] values [6];
-        values = '{32'd0, 32'd3, 32'd0, 32'd2, 32'd513, 32'd1023};
+        values = '{32'd0, 32'd3, 32'd0, 32'd2, 32'(INSTANCES + 1), COUNT_MASK};
         for (int i = 0; i < 6; i++) begin
           write_register((i < 2) ? COMMAND_ADDRESS : COUNT_ADDRESS, values[i]);
           expect_status(32'h2, 32'h7, $sformatf("write of %0d refused", values[i]));
@@ -2932,7 +2965,7 @@ module daleth_bvh_tb;
         int id;
         logic [31:0] unused;
         write_register(RATIO_ADDRESS, 32'hABCD_EF00 | 32'(shadow_ratio));
-        write_register(COUNT_ADDRESS, 32'hFFFF_FC00 | 32'(count));
+        write_register(COUNT_ADDRESS, ~COUNT_MASK | 32'(count));
         expect_register(RATIO_ADDRESS, 32'(shadow_ratio), 32'hFFFF_FFFF, "RATIO written with high bits");
         expect_register(COUNT_ADDRESS, 32'(count), 32'hFFFF_FFFF, "COUNT written with high bits");
         expect_status(32'h0, 32'h7, "writes with high bits");
@@ -3077,7 +3110,7 @@ module daleth_bvh_tb;
       walk_records = 0;
       if (command == REFIT) begin
         foreach (model.records[i]) begin
-          if (model.records[i].links[22] == 1'b0 && model.records[i].index == 9'd0) begin
+          if (model.records[i].links[KIND_BIT] == 1'b0 && model.records[i].index == '0) begin
             walk_records = i + 1;
             break;
           end
@@ -3172,8 +3205,8 @@ module daleth_bvh_tb;
     task command_after_ignored_completion();
       logic [31:0] status;
       note("REFIT written back to back after hresetn alone in a REFIT");
-      load_instances(512, 0);
-      configure(512, 24);
+      load_instances(INSTANCES, 0);
+      configure(INSTANCES, 24);
       run_operation(BUILD);
       for (int round = 0; round < 16; round++) begin
         int ids [$];
@@ -3215,7 +3248,7 @@ module daleth_bvh_tb;
           if (guard > 4000)
             stop("no REFIT written after hresetn was taken");
         end
-        arm_operation(REFIT, 512, 24, $realtime);
+        arm_operation(REFIT, INSTANCES, 24, $realtime);
         ahb_flush();
         foreach (ids[i])
           ahb_wait(ids[i], unused, lost);
@@ -3228,9 +3261,200 @@ module daleth_bvh_tb;
       end
     endtask
 
+    // -------------------------------------------------------------------------
+    // update streams
+
+    task refit_after(input string stream);
+      note($sformatf("REFIT after %s", stream));
+      run_operation(REFIT);
+    endtask
+
+    // Send each kind of update stream into a tree over every instance but
+    // the last, and REFIT after it. Consecutive indices fall in different
+    // instance banks, so the streams differ in how they meet the banks.
+    task test_update_streams();
+      int count;
+      int banks;
+      int id;
+      logic [31:0] unused;
+      bit lost;
+      count = INSTANCES - 1;
+      banks = INSTANCES / 256;
+      note($sformatf("update streams into a tree of %0d instances", count));
+      bring_up(count, 24, 0);
+
+      // an index above COUNT is stored and left out
+      queue_update(INSTANCES - 1, random_box(0));
+      refit_after($sformatf("an update of index %0d, above COUNT", INSTANCES - 1));
+
+      // every instance in ascending order
+      for (int i = 0; i < count; i++)
+        queue_update(i, moved_box(model.instance_box[i], 60));
+      refit_after("every instance in ascending order, one a cycle");
+
+      // the top quarter in descending order
+      for (int i = count - 1; i >= 3 * INSTANCES / 4; i--)
+        queue_update(i, moved_box(model.instance_box[i], 2500));
+      refit_after("the top quarter of the indices in descending order");
+
+      // one instance bank
+      for (int i = $urandom_range(banks - 1); i < count; i += banks)
+        queue_update(i, moved_box(model.instance_box[i], 400));
+      refit_after($sformatf("every %0dth index, all in one instance bank", banks));
+
+      // one index several times on consecutive edges, the last update kept
+      for (int round = 0; round < 24; round++) begin
+        int index;
+        index = (round == 0) ? count - 1 : $urandom_range(count - 1);
+        for (int k = 0; k < 3; k++)
+          queue_update(index, random_box(0));
+        queue_update(index, moved_box(model.instance_box[index], 1500));
+      end
+      refit_after("one index updated four times on consecutive edges, 24 times over");
+
+      // random indices with gaps
+      update_gap_percent = 60;
+      move_instances(count / 2, count, 1500);
+      refit_after("random indices with gaps");
+      update_gap_percent = 0;
+
+      // a stream still running when the command is written, taken up to the
+      // edge on which update_ready falls, and the rest after the operation
+      move_instances(count, count, 800);
+      repeat ($urandom_range(20, 200)) @(posedge clk);
+      issue_command(REFIT, id);
+      ahb_wait(id, unused, lost);
+      if (lost)
+        fail("REFIT written into a stream lost");
+      arm_operation(REFIT, shadow_count, shadow_ratio, ahb_end_time[id]);
+      finish_operation(REFIT, 1);
+      note($sformatf("REFIT written into a stream, %0d updates left for the next operation", update_queue.size()));
+      wait_updates();
+      refit_after("the end of that stream");
+
+      // BUILD over every instance takes the one stored above COUNT
+      configure(INSTANCES, 24);
+      run_operation(BUILD);
+      move_instances(INSTANCES / 4, INSTANCES, 2000);
+      refit_after($sformatf("random updates over all %0d instances", INSTANCES));
+    endtask
+
   endclass
 
   bench_sequences sequences;
+
+  // -------------------------------------------------------------------------
+  // tests of a run
+
+  // A run takes one test or several with commas between.
+  string tests [$];
+
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i == first)
+          stop($sformatf("empty test name in %s", list));
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  function automatic void choose_traffic(string test);
+    ready_mode = READY_HIGH;
+    update_gap_percent = 0;
+    ahb_noise_percent = 0;
+    random_hsize = 0;
+    case (test)
+      "figures":
+        update_gap_percent = 20;
+      "refit_order", "holes":
+        ahb_noise_percent = 10;
+      "bins", "large_bins": begin
+        ready_mode = READY_LIGHT;
+        update_gap_percent = 10;
+      end
+      "edges", "split_corners": begin
+        ready_mode = READY_LIGHT;
+        random_hsize = 1;
+      end
+      "lopsided":
+        update_gap_percent = 40;
+      "backpressure": begin
+        ready_mode = READY_HEAVY;
+        update_gap_percent = 30;
+        ahb_noise_percent = 10;
+      end
+      "count": begin
+        ahb_noise_percent = 10;
+        random_hsize = 1;
+      end
+      "reset_clk", "reset_ahb", "reset_both", "reset_transfer", "busy", "refusals", "update_streams":
+        ready_mode = READY_LIGHT;
+      default: ;
+    endcase
+    ready_held_high = (ready_mode == READY_HIGH);
+  endfunction
+
+  task automatic run_test(string test);
+    case (test)
+      "workload":
+        sequences.run_case_file("workload");
+      "figures": begin
+        sequences.run_case_file("workload");
+        sequences.run_case_file("clustered");
+      end
+      "refit_order":
+        sequences.run_case_file("refit_order");
+      "holes":
+        sequences.run_case_file("holes");
+      "bins": begin
+        sequences.run_case_file("bins");
+        sequences.test_large_bins();
+      end
+      "large_bins":
+        sequences.test_large_bins();
+      "edges": begin
+        sequences.run_case_file("edges");
+        sequences.test_split_corners();
+      end
+      "split_corners":
+        sequences.test_split_corners();
+      "lopsided":
+        sequences.run_case_file("lopsided");
+      "backpressure":
+        sequences.run_case_file("holes");
+      "build":
+        sequences.run_case_file("build");
+      "count":
+        sequences.run_case_file("count");
+      "streams":
+        sequences.run_case_file("streams");
+      "update_streams":
+        sequences.test_update_streams();
+      "reset_clk":
+        sequences.test_reset_clk();
+      "reset_ahb": begin
+        sequences.test_reset_ahb();
+        sequences.test_reset_transfer();
+      end
+      "reset_transfer":
+        sequences.test_reset_transfer();
+      "refused_tail_refit":
+        sequences.test_refused_tail_refit();
+      "reset_both":
+        sequences.test_reset_both();
+      "busy": begin
+        sequences.run_case_file("busy");
+        sequences.test_busy();
+      end
+      "refusals":
+        sequences.test_busy();
+      default:
+        stop($sformatf("unknown test %s", test));
+    endcase
+  endtask
 
   // -------------------------------------------------------------------------
   // main
@@ -3246,6 +3470,7 @@ module daleth_bvh_tb;
     data_phase.active = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    split_tests(test_name);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if ($value$plusargs("period_ns=%f", period))
@@ -3258,7 +3483,7 @@ module daleth_bvh_tb;
     hclk_stretch = hclk_phase;
 
     // start reset_both at the shift clock rate, both clocks in phase
-    if (test_name == "reset_both") begin
+    if (tests[0] == "reset_both") begin
       clk_period = SHIFT_PERIOD_NS;
       hclk_period = SHIFT_PERIOD_NS;
       hclk_stretch = 0.0;
@@ -3284,35 +3509,9 @@ module daleth_bvh_tb;
       end
     join_none
 
-    // choose the traffic of the run
-    case (test_name)
-      "figures":
-        update_gap_percent = 20;
-      "refit_order", "holes":
-        ahb_noise_percent = 10;
-      "bins": begin
-        ready_mode = READY_LIGHT;
-        update_gap_percent = 10;
-      end
-      "edges": begin
-        ready_mode = READY_LIGHT;
-        random_hsize = 1;
-      end
-      "lopsided":
-        update_gap_percent = 40;
-      "backpressure": begin
-        ready_mode = READY_HEAVY;
-        update_gap_percent = 30;
-        ahb_noise_percent = 10;
-      end
-      "reset_clk", "reset_ahb", "reset_both", "reset_transfer", "busy":
-        ready_mode = READY_LIGHT;
-      default: ;
-    endcase
-    ready_held_high = (ready_mode == READY_HIGH);
-
-    // reset from the start
-    if (test_name != "reset_both") begin
+    // choose the traffic of the first test and reset
+    choose_traffic(tests[0]);
+    if (tests[0] != "reset_both") begin
       rst_n = 1'b0;
       hresetn = 1'b0;
       #(MINIMUM_RESET_NS + 4);
@@ -3322,48 +3521,16 @@ module daleth_bvh_tb;
       engine_expect = EXPECT_IDLE;
     end
 
-    case (test_name)
-      "workload":
-        sequences.run_case_file("tests/cases/release12/workload.txt");
-      "figures": begin
-        sequences.run_case_file("tests/cases/release12/workload.txt");
-        sequences.run_case_file("tests/cases/release12/clustered.txt");
+    // run the tests in turn, each from a reset of its own
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        if (tests[i] == "reset_both")
+          stop("reset_both starts at the shift clock rate, so it must be the first test of a run");
+        choose_traffic(tests[i]);
+        note($sformatf("test %s", tests[i]));
       end
-      "refit_order":
-        sequences.run_case_file("tests/cases/release12/refit_order.txt");
-      "holes":
-        sequences.run_case_file("tests/cases/release12/holes.txt");
-      "bins": begin
-        sequences.run_case_file("tests/cases/release12/bins.txt");
-        sequences.test_large_bins();
-      end
-      "edges": begin
-        sequences.run_case_file("tests/cases/release12/edges.txt");
-        sequences.test_split_corners();
-      end
-      "lopsided":
-        sequences.run_case_file("tests/cases/release12/lopsided.txt");
-      "backpressure":
-        sequences.run_case_file("tests/cases/release12/holes.txt");
-      "reset_clk":
-        sequences.test_reset_clk();
-      "reset_ahb": begin
-        sequences.test_reset_ahb();
-        sequences.test_reset_transfer();
-      end
-      "reset_transfer":
-        sequences.test_reset_transfer();
-      "refused_tail_refit":
-        sequences.test_refused_tail_refit();
-      "reset_both":
-        sequences.test_reset_both();
-      "busy": begin
-        sequences.run_case_file("tests/cases/release12/busy.txt");
-        sequences.test_busy();
-      end
-      default:
-        stop($sformatf("unknown test %s", test_name));
-    endcase
+      run_test(tests[i]);
+    end
 
     // close with a register sweep
     sequences.expect_register(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "ID at the end of the run");
