@@ -23,10 +23,11 @@ def main():
     # seven, and the runs stay under a second.
     models = sorted(str(path) for path in pathlib.Path("sim").glob("*.sv"))
     includes = [f"-I{folder}" for folder in design["inc"] + bench["inc"]]
+    defines = [f"+define+{name}" for name in (design.get("defines") or []) + (bench.get("defines") or [])]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
                "--output-split", "5000", "--output-split-cfuncs", "500", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0",
                "--top-module", bench["top"], "--timescale", bench.get("timescale", "1ns/1ps"),
-               "-Mdir", str(build), "-o", "bench", *includes, *models, *design["files"], *bench["files"]]
+               "-Mdir", str(build), "-o", "bench", *includes, *defines, *models, *design["files"], *bench["files"]]
     print(f"bench: building {bench['top']} in {build}", flush=True)
     build.mkdir(parents=True, exist_ok=True)
     with open(build / "build.log", "w") as log:
