@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Test case generator"""
 
+import argparse
 import copy
 import os
 import random
@@ -8,12 +9,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bvh_model import CaseWriter, Engine, make_box               # noqa: E402
+from bvh_model import INSTANCE_COUNTS, CaseWriter, Engine, make_box     # noqa: E402
 from bvh_model.device import ADDRESS_COUNT, ADDRESS_RATIO, ADDRESS_STATUS   # noqa: E402
-from bvh_model.formats import (                                 # noqa: E402
-    COMMAND_BUILD, COMMAND_REFIT, SAH_BASE_COUNT, box_fields, link_fields, link_word_fields, node_word_fields, sah_limit,
-)
-from tree_cost import clustered_scene                             # noqa: E402
+from bvh_model.formats import COMMAND_BUILD, COMMAND_REFIT, SAH_BASE_COUNT, box_fields, sah_limit   # noqa: E402
+from tree_cost import clustered_scene, workload_corners           # noqa: E402
 
 BUILD = COMMAND_BUILD
 REFIT = COMMAND_REFIT
@@ -45,11 +44,12 @@ def moved(box, dx, dy, dz):
 
 def node_slots(device, count):
     """Valid node slots with their words and link words."""
+    layout = device.layout
     nodes = []
     for slot in range(count - 1):
         link_word = device.engine.link[slot]
-        if link_word and link_word_fields(link_word)[0]:
-            nodes.append((slot, node_word_fields(device.engine.node[slot]), link_word_fields(link_word)))
+        if link_word and layout.link_word_fields(link_word)[0]:
+            nodes.append((slot, layout.node_word_fields(device.engine.node[slot]), layout.link_word_fields(link_word)))
     return nodes
 
 
@@ -60,7 +60,7 @@ def instances_under(device, first, count):
 def parent_box(device, count, child_slot):
     for slot, node, links in node_slots(device, count):
         for link in links[1:3]:
-            leaf, _, index = link_fields(link)
+            leaf, _, index = device.layout.link_fields(link)
             if not leaf and index == child_slot:
                 return node[3]
     return None
@@ -106,28 +106,33 @@ def spread_subtree(case, rng, boxes, count, slot, first, size):
 
 
 # workload
-def workload():
-    rng = random.Random(1001)
-    case = CaseWriter("workload", "sustained frames over 512 instances in eight clusters")
-    case.reset()
-    count = 512
+CLUSTER_WORDS = {8: "eight", 16: "16"}
 
-    # place eight clusters at the corners of the grid
-    corners = [(x, y, z) for z in (2000, 57000) for y in (2000, 57000) for x in (2000, 57000)]
+
+def workload(count=512):
+    rng = random.Random(1001)
+    corners = workload_corners(count)
+    clusters = len(corners)
+    words = CLUSTER_WORDS[clusters]
+    case = CaseWriter("workload", f"sustained frames over {count:,} instances in {words} clusters", count)
+    case.reset()
+
+    # place one cluster at each corner
     boxes = []
     for index in range(count):
-        x, y, z = corners[index % 8]
+        x, y, z = corners[index % clusters]
         boxes.append(random_box(rng, (x, y, z), (x + 5000, y + 5000, z + 5000), 50, 600))
     case.comment("frame 0: load every instance, BUILD")
     case.write(ADDRESS_COUNT, count)
     case.write(ADDRESS_RATIO, 24)
     load(case, boxes)
     case.command(BUILD)
-    case.figure("build512_cycles")
+    case.figure(f"build{count}_cycles")
 
     # frame 1: jitter, nothing degraded
-    case.comment("frame 1: jitter 160 instances, REFIT with nothing degraded")
-    for index in rng.sample(range(count), 160):
+    jitter = 160 * count // 512
+    case.comment(f"frame 1: jitter {jitter} instances, REFIT with nothing degraded")
+    for index in rng.sample(range(count), jitter):
         boxes[index] = moved(boxes[index], rng.randint(-12, 12), rng.randint(-12, 12), rng.randint(-12, 12))
         case.update(index, boxes[index])
     outcome = case.command(REFIT)
@@ -136,18 +141,18 @@ def workload():
 
     # frame 2: spread one 64-instance cluster across its parent's box
     case.comment("frame 2: spread one cluster, REFIT rebuilds exactly one 64-instance subtree")
-    clusters = [(slot, node) for slot, node, _ in node_slots(case.device, count) if node[1] == 64]
-    expect(len(clusters) == 8, "workload build did not give eight 64-instance subtrees")
-    slot, node = clusters[5]
+    subtrees = [(slot, node) for slot, node, _ in node_slots(case.device, count) if node[1] == 64]
+    expect(len(subtrees) == clusters, f"workload build did not give {words} 64-instance subtrees")
+    slot, node = subtrees[5]
     members = spread_subtree(case, rng, boxes, count, slot, node[2], 64)
     outcome = case.command(REFIT)
     expect(outcome.rebuilt_roots == [(slot, 64)], f"workload frame 2 rebuilt {outcome.rebuilt_roots}")
     case.figure("rebuild64_cycles")
 
     # frame 3: move single instances far inside their clusters
-    case.comment("frame 3: move eight instances inside their clusters, REFIT rebuilds small subtrees")
-    for index in range(3, count, 64)[:8]:
-        x, y, z = corners[index % 8]
+    case.comment(f"frame 3: move {words} instances inside their clusters, REFIT rebuilds small subtrees")
+    for index in range(3, count, 64)[:clusters]:
+        x, y, z = corners[index % clusters]
         boxes[index] = random_box(rng, (x, y, z), (x + 5000, y + 5000, z + 5000), 50, 600)
         case.update(index, boxes[index])
     outcome = case.command(REFIT)
@@ -155,7 +160,7 @@ def workload():
 
     # frame 4: jitter with repeated updates to one index
     case.comment("frame 4: jitter with repeated updates, the later update wins")
-    for index in rng.sample(range(count), 200):
+    for index in rng.sample(range(count), 200 * count // 512):
         first = moved(boxes[index], 3000, 3000, 3000)
         case.update(index, first)
         boxes[index] = moved(boxes[index], rng.randint(-8, 8), rng.randint(-8, 8), rng.randint(-8, 8))
@@ -224,8 +229,8 @@ def refit_order():
     expect(outcome.rebuilt_count >= 4, "refit_order gave too few rebuilds")
     left_deep = 0
     for slot, node, links in node_slots(case.device, count):
-        left_leaf = link_fields(links[1])[0]
-        right_leaf = link_fields(links[2])[0]
+        left_leaf = case.layout.link_fields(links[1])[0]
+        right_leaf = case.layout.link_fields(links[2])[0]
         left_deep += (not left_leaf) and right_leaf
     case.comment(f"the tree now has {left_deep} nodes with an internal left child and a leaf right child")
     for index in rng.sample(range(count), 200):
@@ -236,7 +241,7 @@ def refit_order():
 
 
 def hole_slots(device, count):
-    return [slot for slot in range(count - 1) if not link_word_fields(device.engine.link[slot])[0]]
+    return [slot for slot in range(count - 1) if not device.layout.link_word_fields(device.engine.link[slot])[0]]
 
 
 # holes and build-time areas
@@ -548,7 +553,7 @@ def edges():
 
 def degrade_alone(case, rng, boxes, count, slot, size):
     """Scatter one subtree over its parent and REFIT, which must rebuild that subtree alone."""
-    _, node_count, first, _ = node_word_fields(case.device.engine.node[slot])
+    _, node_count, first, _ = case.layout.node_word_fields(case.device.engine.node[slot])
     expect(node_count == size, f"slot {slot} holds {node_count} instances, not {size}")
     spread_subtree(case, rng, boxes, count, slot, first, size)
     outcome = case.command(REFIT)
@@ -589,7 +594,7 @@ def large_subtrees(case, rng):
         case.update(index, box)
     case.command(BUILD)
     case.comment("REFIT: the 65-instance subtree and then smaller ones, a large rebuild")
-    first = node_word_fields(case.device.engine.node[low_slot])[2]
+    first = case.layout.node_word_fields(case.device.engine.node[low_slot])[2]
     spread_subtree(case, rng, boxes, count, low_slot, first, SAH_BASE_COUNT + 1)
     for index in rng.sample(range(SAH_BASE_COUNT + 1, count), 3):
         boxes[index] = random_box(rng, (30000, 30000, 30000), (60000, 60000, 60000), 20, 400)
@@ -602,9 +607,9 @@ def large_subtrees(case, rng):
     return case
 
 
-def refit_records(boxes, limit):
+def refit_records(boxes, limit, instances=512):
     """Records of a REFIT at ratio 0 after a BUILD, with a fixed SAH depth limit in the REFIT alone."""
-    engine = Engine()
+    engine = Engine(instances)
     for index, box in enumerate(boxes):
         engine.update(index, box)
     engine.build(len(boxes))
@@ -612,9 +617,9 @@ def refit_records(boxes, limit):
     return engine.refit(len(boxes), 0).records
 
 
-def build_records(boxes, limit):
+def build_records(boxes, limit, instances=512):
     """Records of a BUILD under a fixed SAH depth limit."""
-    engine = Engine()
+    engine = Engine(instances)
     engine.sah_limit = lambda count: limit
     for index, box in enumerate(boxes):
         engine.update(index, box)
@@ -715,15 +720,336 @@ def clustered():
     return case
 
 
+# cases at 1,024 instances
+LARGE = 1024
+
+
+def large_workload():
+    return workload(LARGE)
+
+
+def right_chain(device):
+    """Slots of the subtrees that end at the last leaf-order position, root first."""
+    layout = device.layout
+    chain = [0]
+    while True:
+        right = layout.link_word_fields(device.engine.link[chain[-1]])[2]
+        leaf, _, index = layout.link_fields(right)
+        if leaf:
+            return chain
+        chain.append(index)
+
+
+def scatter_trial(case, rng, boxes, count, slot, text):
+    """Scatter one subtree over its parent in a copy of the case, then REFIT."""
+    trial = copy.deepcopy((case, rng, boxes))
+    _, size, first, _ = trial[0].layout.node_word_fields(trial[0].device.engine.node[slot])
+    trial[0].comment(text)
+    spread_subtree(trial[0], trial[1], trial[2], count, slot, first, size)
+    outcome = trial[0].command(REFIT)
+    return trial, outcome
+
+
+# holes at the top of the node stores
+def large_holes():
+    rng = random.Random(3434)
+    count = LARGE
+    case = CaseWriter("holes", "holes at the top slots, slot 1,021 over leaf position 1,023, holes made by rebuilds", count)
+    case.reset()
+    layout = case.layout
+    top_slots = range(count - 8, count - 1)
+
+    def top_holes(device):
+        return {slot for slot in hole_slots(device, count) if slot in top_slots}
+
+    # The last slot is always the hole of a pair, so no record carries index 1,022.
+    case.comment("N = 1,024: slot 1,022, the last slot, is the hole of the last pair")
+    boxes = [random_box(rng, (0, 0, 0), (64000, 64000, 64000), 10, 800) for _ in range(count)]
+    case.write(ADDRESS_COUNT, count)
+    load(case, boxes)
+    case.command(BUILD)
+    before = top_holes(case.device)
+    case.comment(f"holes in slots 1,016 to 1,022 after BUILD: {sorted(before)}")
+    expect(count - 2 in before, "large holes: the last slot is no hole")
+
+    # rebuild the last subtree of eight or more until the top holes move both ways
+    chain = right_chain(case.device)
+    sizes = {slot: layout.node_word_fields(case.device.engine.node[slot])[1] for slot in chain}
+    slot = [slot for slot in chain if sizes[slot] >= 8][-1]
+    for attempt in range(200):
+        rng.random()
+        trial, outcome = scatter_trial(case, rng, boxes, count, slot,
+                                       f"REFIT: scatter the {sizes[slot]} instances of slot {slot} over its parent, "
+                                       "holes at the top become nodes and nodes become holes")
+        after = top_holes(trial[0].device)
+        if outcome.rebuilt_roots == [(slot, sizes[slot])] and before - after and after - before:
+            break
+    else:
+        expect(False, "large holes found no rebuild that moves the top holes both ways")
+    case, rng, boxes = trial
+    case.comment(f"holes in slots 1,016 to 1,022 now: {sorted(after)}")
+
+    # rebuild the end until slot 1,021 splits 2 | 1 with its single leaf at position 1,023
+    target = layout.make_link(1, 0, count - 1)
+    chain = right_chain(case.device)
+    sizes = {slot: layout.node_word_fields(case.device.engine.node[slot])[1] for slot in chain}
+    slot = [slot for slot in chain if sizes[slot] >= 5][-1]
+    for attempt in range(200):
+        rng.random()
+        trial, outcome = scatter_trial(case, rng, boxes, count, slot,
+                                       f"REFIT: scatter the {sizes[slot]} instances of slot {slot}, slot 1,021 takes "
+                                       "positions 1,021 to 1,023 and its right link is the single leaf at 1,023")
+        valid, _, right, _ = layout.link_word_fields(trial[0].device.engine.link[count - 3])
+        if outcome.rebuilt_roots and valid and right == target:
+            break
+    else:
+        expect(False, "large holes found no rebuild with a single leaf at position 1,023")
+    case, rng, boxes = trial
+
+    case.comment("still frame: the walk skips slot 1,022 and sends slot 1,021 first")
+    outcome = case.command(REFIT)
+    expect(outcome.rebuilt_count == 0, "large holes still frame rebuilt a subtree")
+    expect(outcome.records[0][1] == count - 3 and outcome.records[0][2] >> layout.link_bits == target,
+           "large holes walk did not start with slot 1,021 over position 1,023")
+
+    # a degraded slot inside a rebuilt subtree becomes a hole
+    case.comment("a flagged slot inside a rebuilt subtree becomes a hole, the next REFIT skips it")
+    for attempt in range(40):
+        trial = copy.deepcopy(case.device)
+        moves = [(index, moved(boxes[index], *[rng.randint(-8000, 8000) for _ in range(3)]))
+                 for index in rng.sample(range(count), 60)]
+        for index, box in moves:
+            trial.update(index, box)
+        trial.write(ADDRESS_RATIO, 20)
+        trial.write(0, REFIT)
+        flagged = set(trial.last_outcome.degraded) - {root for root, _ in trial.last_outcome.rebuilt_roots}
+        if flagged & set(hole_slots(trial, count)) and max(size for _, size in trial.last_outcome.rebuilt_roots) <= 256:
+            break
+    else:
+        expect(False, "large holes found no flagged slot that becomes a hole")
+    for index, box in moves:
+        boxes[index] = box
+        case.update(index, box)
+    case.write(ADDRESS_RATIO, 20)
+    case.command(REFIT)
+    case.comment(f"flagged slots now holes: {sorted(flagged & set(hole_slots(case.device, count)))}")
+    outcome = case.command(REFIT)
+    expect(outcome.rebuilt_count == 0, "large holes still frame after the moves rebuilt a subtree")
+
+    # an odd count over the old tree
+    case.comment("N = 1,023 over the old tree: leaf word 511 holds entry 1,022 alone, the walk starts at slot 1,021")
+    count -= 1
+    case.write(ADDRESS_RATIO, 24)
+    case.write(ADDRESS_COUNT, count)
+    for index in rng.sample(range(count), 40):
+        boxes[index] = moved(boxes[index], 500, -500, 500)
+        case.update(index, boxes[index])
+    case.command(BUILD)
+    expect(count - 2 in hole_slots(case.device, count), "large holes: slot 1,021 is no hole at N = 1,023")
+    for index in rng.sample(range(count), 12):
+        boxes[index] = moved(boxes[index], *[rng.randint(-9000, 9000) for _ in range(3)])
+        case.update(index, boxes[index])
+    case.command(REFIT)
+    case.command(REFIT)
+    return case
+
+
+def place_inside(rng, outer):
+    """Box of edge 20 to 200 at random inside outer."""
+    spread = box_fields(outer)
+    edge = rng.randint(20, 200)
+    high = [spread[axis + 3] - edge for axis in range(3)]
+    return random_box(rng, spread[:3], high, edge, edge)
+
+
+# REFIT after every kind of update stream
+def large_streams():
+    rng = random.Random(9009)
+    count = LARGE
+    case = CaseWriter("streams", "REFIT after no update, one, the highest index, repeated indices and every instance", count)
+    case.reset()
+
+    # tight groups of four on an 8 x 8 x 4 grid give a balanced tree
+    boxes = []
+    for group in range(count // 4):
+        base = [1000 + 8000 * (group % 8), 1000 + 8000 * (group // 8 % 8), 1000 + 16000 * (group // 64)]
+        boxes += [random_box(rng, base, [value + 300 for value in base], 20, 200) for _ in range(4)]
+    rng.shuffle(boxes)
+    case.comment("BUILD: 256 tight groups of four on a grid, balanced, holes at slots 1,021 and 1,022")
+    case.write(ADDRESS_COUNT, count)
+    load(case, boxes)
+    outcome = case.command(BUILD)
+    shape_figures(case, outcome)
+    groups = [slot for slot, node, _ in node_slots(case.device, count) if node[1] == 4]
+    expect(len(groups) == count // 4, f"large streams built {len(groups)} groups of four")
+    expect(outcome.stack_peak == 8, f"large streams stack peak {outcome.stack_peak}")
+    expect([slot for slot in hole_slots(case.device, count) if slot >= count - 4] == [count - 3, count - 2],
+           "large streams holes at the top are not slots 1,021 and 1,022")
+
+    # group slot of each instance
+    group_of = {}
+    for slot in groups:
+        first = case.layout.node_word_fields(case.device.engine.node[slot])[2]
+        for index in instances_under(case.device, first, 4):
+            group_of[index] = slot
+
+    def move_in_group(index):
+        boxes[index] = place_inside(rng, parent_box(case.device, count, group_of[index]))
+        case.update(index, boxes[index])
+
+    case.comment("no update: REFIT rebuilds nothing")
+    outcome = case.command(REFIT)
+    expect(outcome.rebuilt_count == 0, "large streams still frame rebuilt a subtree")
+
+    case.comment("one instance moves inside its group's parent: REFIT rebuilds its group")
+    move_in_group(517)
+    outcome = case.command(REFIT)
+    expect(outcome.rebuilt_roots == [(group_of[517], 4)], f"large streams one update rebuilt {outcome.rebuilt_roots}")
+
+    case.comment("the highest index, 1,023, alone: REFIT rebuilds its group")
+    move_in_group(count - 1)
+    outcome = case.command(REFIT)
+    expect(outcome.rebuilt_roots == [(group_of[count - 1], 4)], f"large streams index 1,023 rebuilt {outcome.rebuilt_roots}")
+
+    # The last update to an index wins: 1,023 ends where it was, 2 ends elsewhere.
+    case.comment("repeated indices: 1,023 four times ending where it was, 2 three times ending elsewhere")
+    kept = boxes[count - 1]
+    for _ in range(3):
+        case.update(count - 1, box_at(64000, 64000, 64000, (500, 500, 500)))
+    case.update(count - 1, kept)
+    for _ in range(2):
+        case.update(2, box_at(0, 0, 0, (100, 100, 100)))
+    move_in_group(2)
+    outcome = case.command(REFIT)
+    expect(outcome.rebuilt_roots == [(group_of[2], 4)], f"large streams repeated updates rebuilt {outcome.rebuilt_roots}")
+
+    # every group scattered over its parent, whose box stays, sets STATUS bit 24
+    case.comment("every instance in index order, each inside its group's parent: more than 255 subtrees rebuilt")
+    for index in range(count):
+        move_in_group(index)
+    outcome = case.command(REFIT)
+    expect(outcome.rebuilt_count > 255, f"large streams every instance rebuilt {outcome.rebuilt_count} subtrees")
+    case.comment(f"{outcome.rebuilt_count} subtrees rebuilt")
+
+    case.comment("no update: REFIT rebuilds nothing")
+    outcome = case.command(REFIT)
+    expect(outcome.rebuilt_count == 0, "large streams last still frame rebuilt a subtree")
+    return case
+
+
+# SAH depth limit 8
+def large_build():
+    count = LARGE
+    case = CaseWriter("build", "BUILD of 512, 513 and 1,024 clustered instances and the REFIT rebuild of each root", count)
+    case.reset()
+    scene = clustered_scene(1, count)
+    loaded = 0
+    for size in (512, 513, count):
+        limit = sah_limit(size)
+        boxes = scene[:size]
+        case.comment(f"N = {size:,}, clustered: SAH depth limit {limit}")
+        for shift in (-1, 1):
+            expect(build_records(boxes, limit + shift, count) != build_records(boxes, limit, count),
+                   f"large build N = {size} builds the same tree with limit {limit + shift}")
+        case.write(ADDRESS_COUNT, size)
+        for index in range(loaded, size):
+            case.update(index, scene[index])
+        loaded = size
+        outcome = case.command(BUILD)
+        trace = outcome.traces[0]
+        expect(outcome.large_rebuild, f"large build N = {size} reports no large rebuild")
+        expect(any(node.method == "sah" and node.depth == limit - 1 for node in trace),
+               f"large build N = {size} reaches no SAH split at depth {limit - 1}")
+        expect(all(node.method == "middle" for node in trace if node.depth >= limit),
+               f"large build N = {size} splits by SAH at depth {limit}")
+        if size == count:
+            case.figure(f"build{count}_cycles")
+        shape_figures(case, outcome)
+
+        # rebuild the root through REFIT, whose limit comes from the root's node word
+        case.write(ADDRESS_RATIO, 0)
+        for shift in (-1, 1):
+            expect(refit_records(boxes, limit + shift, count) != refit_records(boxes, limit, count),
+                   f"large build N = {size} rebuilds the same tree in REFIT with limit {limit + shift}")
+        outcome = case.command(REFIT)
+        expect(outcome.rebuilt_roots == [(0, size)], f"large build N = {size} REFIT rebuilt {outcome.rebuilt_roots}")
+        shape_figures(case, outcome)
+        case.write(ADDRESS_RATIO, 24)
+    return case
+
+
+# COUNT at its bounds
+def large_count():
+    rng = random.Random(5115)
+    count = LARGE
+    case = CaseWriter("count", "COUNT reset 1,024, writes inside and outside 3 to 1,024, REFIT refused after COUNT changes", count)
+    case.reset()
+    boxes = [random_box(rng, (0, 0, 0), (60000, 60000, 60000), 10, 2000) for _ in range(count)]
+    load(case, boxes)
+
+    case.comment("BUILD at the reset value of COUNT: 1,024 instances")
+    outcome = case.command(BUILD)
+    expect(outcome.rebuilt_roots == [(0, count)], "large count BUILD after reset is not over 1,024")
+    case.command(REFIT)
+
+    case.comment("COUNT written at 1,025, 0, 2, 1, 0x7FF and 0x800: refused, REFIT at 1,024 runs")
+    for value in (1025, 0, 2, 1, 0x7FF, 0x800):
+        case.write(ADDRESS_COUNT, value)
+        case.run()
+        case.write(ADDRESS_STATUS, 0x2)
+    outcome = case.command(REFIT)
+    expect(not outcome.refused, "large count REFIT after refused writes was refused")
+
+    case.comment("COUNT written at 1,024 (0x400): taken, REFIT runs")
+    case.write(ADDRESS_COUNT, count)
+    outcome = case.command(REFIT)
+    expect(not outcome.refused, "large count REFIT at 1,024 was refused")
+
+    case.comment("COUNT written at 3, 513 and 1,023: REFIT refused, the tree stays valid")
+    for value in (3, 513, count - 1):
+        case.write(ADDRESS_COUNT, value)
+        outcome = case.command(REFIT)
+        expect(outcome.refused, f"large count REFIT at {value} was accepted")
+
+    case.comment("BUILD over 3, REFIT at 3 runs, REFIT at 1,024 refused")
+    case.write(ADDRESS_COUNT, 3)
+    for index in rng.sample(range(3), 2):
+        boxes[index] = moved(boxes[index], *[rng.randint(-3000, 3000) for _ in range(3)])
+        case.update(index, boxes[index])
+    case.command(BUILD)
+    case.update(2, moved(boxes[2], 4000, 0, 0))
+    outcome = case.command(REFIT)
+    expect(not outcome.refused, "large count REFIT at 3 was refused")
+    case.write(ADDRESS_COUNT, count)
+    outcome = case.command(REFIT)
+    expect(outcome.refused, "large count REFIT at 1,024 over a tree of 3 was accepted")
+
+    case.comment("a reset clears the tree: REFIT refused until the next BUILD")
+    case.reset()
+    case.command(REFIT)
+    case.write(ADDRESS_COUNT, 2)
+    case.run()
+    case.write(ADDRESS_STATUS, 0x2)
+    case.write(ADDRESS_COUNT, 3)
+    case.command(BUILD)
+    case.command(REFIT)
+    return case
+
+
+LARGE_CASES = [large_workload, large_build, large_holes, large_streams, large_count]
+
+
 CASES = [workload, refit_order, holes, bins, busy, edges, lopsided, clustered]
 
 
 def main():
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: gen_cases.py OUTPUT_FOLDER")
-    folder = sys.argv[1]
+    parser = argparse.ArgumentParser(description="Write the model's test cases")
+    parser.add_argument("--instances", type=int, choices=INSTANCE_COUNTS, default=512)
+    parser.add_argument("folder")
+    arguments = parser.parse_args()
+    folder = arguments.folder
     os.makedirs(folder, exist_ok=True)
-    for generate in CASES:
+    for generate in CASES if arguments.instances == 512 else LARGE_CASES:
         case = generate()
         path = os.path.join(folder, case.name + ".txt")
         with open(path, "w") as output:

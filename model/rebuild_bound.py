@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Worst-case subtree rebuild cycles from the per-node estimates"""
 
+import argparse
 import functools
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bvh_model.formats import sah_limit        # noqa: E402
+from bvh_model.formats import INSTANCE_COUNTS, sah_limit        # noqa: E402
 
 SUBTREE_FIXED = 27
 
@@ -37,7 +38,13 @@ def worst_case(root_count, evaluators, limit):
 
 
 def main():
-    counts = [64, 65, 128, 129, 256, 257, 512]
+    parser = argparse.ArgumentParser(description="Worst-case rebuild cycles by root count")
+    parser.add_argument("--instances", type=int, choices=INSTANCE_COUNTS, default=512)
+    instances = parser.parse_args().instances
+
+    # each step of the depth limit up to the instance count
+    counts = [64, 65, 128, 129, 256, 257, 512, 513, 1024]
+    counts = [count for count in counts if count <= instances]
     print(f"{'root count':>10} {'L':>3} {'3 evaluators':>14} {'1 evaluator':>13} {'L = 4, 3 evaluators':>21}")
     for count in counts:
         limit = sah_limit(count)

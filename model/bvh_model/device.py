@@ -18,8 +18,6 @@ STATUS_LARGE_REBUILD = 1 << 5
 STATUS_REBUILT_SHIFT = 16
 STATUS_MASK = 0x01FF003F
 
-ID_BASE = 0xDB7E2200
-
 
 class Device:
     """Accepted and refused commands with their outcome, one at a time.
@@ -28,9 +26,10 @@ class Device:
     reads 0 between calls.
     """
 
-    def __init__(self, evaluator_count=3):
+    def __init__(self, evaluator_count=3, instances=512):
         self.evaluator_count = evaluator_count
-        self.engine = Engine()
+        self.engine = Engine(instances)
+        self.layout = self.engine.layout
         self.records = []
         self.last_outcome = None
         self.reset()
@@ -52,7 +51,7 @@ class Device:
     def reset_registers(self):
         self.command = 0
         self.ratio = 24
-        self.count = 512
+        self.count = self.layout.instances
         self.refused = False
         self.done = False
         self.tree_valid = False
@@ -70,8 +69,8 @@ class Device:
         elif address == ADDRESS_RATIO:
             self.ratio = data & 0xFF
         elif address == ADDRESS_COUNT:
-            value = data & 0x3FF
-            if 3 <= value <= 512:
+            value = data & self.layout.count_mask
+            if 3 <= value <= self.layout.instances:
                 self.count = value
             else:
                 self.refused = True
@@ -117,7 +116,7 @@ class Device:
         if address == ADDRESS_STATUS:
             return self.status()[0]
         if address == ADDRESS_ID:
-            return ID_BASE | self.evaluator_count
+            return self.layout.identity | self.evaluator_count
         return 0
 
     def status(self):

@@ -2,11 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from .formats import (
-    MAX_INSTANCES, MAX_SLOTS, SAH_BASE_COUNT, STACK_DEPTH, sah_limit,
-    box_union, child_link, half_area, leaf_order_record, link_fields, link_word_fields,
-    make_leaf_word, make_link_word, make_node_word, node_record, node_word_fields,
-)
+from .formats import SAH_BASE_COUNT, Layout, box_union, half_area, sah_limit
 from .split import Bins, centroid_bin, evaluate, quantize, reciprocal
 
 
@@ -47,12 +43,13 @@ class Outcome:
 class Engine:
     """Stores and operations of the clk domain."""
 
-    def __init__(self):
-        self.instance = [None] * MAX_INSTANCES
-        self.node = [None] * MAX_INSTANCES
-        self.link = [None] * MAX_INSTANCES
-        self.leaf = [None] * (MAX_INSTANCES // 2)
-        self.degraded = [False] * MAX_SLOTS
+    def __init__(self, instances=512):
+        self.layout = Layout(instances)
+        self.instance = [None] * instances
+        self.node = [None] * instances
+        self.link = [None] * instances
+        self.leaf = [None] * (instances // 2)
+        self.degraded = [False] * self.layout.slots
         self.tree_valid = False
         self.built_count = 0
         self.sah_limit = sah_limit
@@ -61,7 +58,7 @@ class Engine:
     def reset(self):
         self.tree_valid = False
         self.built_count = 0
-        self.degraded = [False] * MAX_SLOTS
+        self.degraded = [False] * self.layout.slots
 
     def update(self, index, box):
         self.instance[index] = box
@@ -71,7 +68,7 @@ class Engine:
         word = self.leaf[position >> 1]
         if word is None:
             raise ModelError(f"leaf word {position >> 1} read before it was written")
-        return (word >> (16 * (position & 1))) & 0x1FF
+        return self.layout.leaf_entry(word, position & 1)
 
     def set_entry(self, position, value):
         word = self.leaf[position >> 1]
@@ -95,10 +92,10 @@ class Engine:
     # BUILD
     def build(self, count):
         self.tree_valid = False
-        self.degraded = [False] * MAX_SLOTS
+        self.degraded = [False] * self.layout.slots
         for word in range((count + 1) // 2):
             second = 2 * word + 1
-            self.leaf[word] = make_leaf_word(2 * word, second if second < count else 0)
+            self.leaf[word] = self.layout.make_leaf_word(2 * word, second if second < count else 0)
         root_box = self.range_box(0, count)
         outcome = Outcome()
         self.rebuild_subtree(0, 0, count, root_box, outcome)
@@ -111,10 +108,10 @@ class Engine:
         if not self.tree_valid or count != self.built_count:
             return Outcome(refused=True)
         outcome = Outcome()
-        self.degraded = [False] * MAX_SLOTS
+        self.degraded = [False] * self.layout.slots
         for slot in range(count - 2, -1, -1):
             self.refit_slot(slot, ratio, outcome)
-        outcome.degraded = [slot for slot in range(MAX_SLOTS) if self.degraded[slot]]
+        outcome.degraded = [slot for slot in range(self.layout.slots) if self.degraded[slot]]
 
         # rebuild topmost degraded subtrees
         cursor = 0
@@ -122,18 +119,18 @@ class Engine:
             root = next((slot for slot in range(cursor, count - 1) if self.degraded[slot]), None)
             if root is None:
                 break
-            _, size, first, box = node_word_fields(self.node[root])
+            _, size, first, box = self.layout.node_word_fields(self.node[root])
             self.rebuild_subtree(root, first, size, box, outcome)
             cursor = root + size - 1
         return outcome
 
     def child_summary(self, link):
-        leaf, pair, index = link_fields(link)
+        leaf, pair, index = self.layout.link_fields(link)
         if not leaf:
             word = self.node[index]
             if word is None:
                 raise ModelError(f"node word {index} read before it was written")
-            valid, count, first, box = node_word_fields(word)
+            valid, count, first, box = self.layout.node_word_fields(word)
             if not valid:
                 raise ModelError(f"internal link to invalid slot {index}")
             return box, first, count
@@ -145,14 +142,14 @@ class Engine:
         word = self.link[slot]
         if word is None:
             raise ModelError(f"link word {slot} read before it was written")
-        valid, left, right, area = link_word_fields(word)
+        valid, left, right, area = self.layout.link_word_fields(word)
         if not valid:
             return
         left_box, first, left_count = self.child_summary(left)
         right_box, _, right_count = self.child_summary(right)
         box = box_union(left_box, right_box)
-        self.node[slot] = make_node_word(left_count + right_count, first, box)
-        outcome.records.append(node_record(slot, left, right, box))
+        self.node[slot] = self.layout.make_node_word(left_count + right_count, first, box)
+        outcome.records.append(self.layout.node_record(slot, left, right, box))
         self.degraded[slot] = 16 * half_area(box) > ratio * area
 
     # subtree rebuild
@@ -175,7 +172,7 @@ class Engine:
                     current = left
                     stack.append(right)
                 outcome.stack_peak = max(outcome.stack_peak, len(stack))
-                if len(stack) > STACK_DEPTH:
+                if len(stack) > self.layout.stack_depth:
                     raise ModelError("rebuild stack overflow")
             elif len(internal) == 1:
                 current = internal[0]
@@ -185,7 +182,7 @@ class Engine:
 
         # leaf words of the subtree's range
         for word in range(first >> 1, ((first + count - 1) >> 1) + 1):
-            outcome.records.append(leaf_order_record(word, self.leaf[word]))
+            outcome.records.append(self.layout.leaf_order_record(word, self.leaf[word]))
 
     def choose_split(self, first, count, box):
         scale = reciprocal(box)
@@ -237,13 +234,13 @@ class Engine:
         ]
         links = []
         for child_slot, child_first, child_count, _, _ in children:
-            links.append(child_link(child_count, child_first, child_slot))
+            links.append(self.layout.child_link(child_count, child_first, child_slot))
             if child_count == 2:
                 self.node[child_slot] = 0
                 self.link[child_slot] = 0
 
         # node, link and record
-        self.node[slot] = make_node_word(count, first, box)
-        self.link[slot] = make_link_word(links[0], links[1], half_area(box))
-        outcome.records.append(node_record(slot, links[0], links[1], box))
+        self.node[slot] = self.layout.make_node_word(count, first, box)
+        self.link[slot] = self.layout.make_link_word(links[0], links[1], half_area(box))
+        outcome.records.append(self.layout.node_record(slot, links[0], links[1], box))
         return children

@@ -1,6 +1,6 @@
 """Tree quality"""
 
-from .formats import half_area, link_fields, link_word_fields, node_word_fields
+from .formats import half_area
 
 
 def tree_cost(engine, count):
@@ -18,13 +18,13 @@ def tree_cost(engine, count):
     while pending:
         slot, first, size = pending.pop()
         total += half_area(engine.range_box(first, size))
-        _, left, right, _ = link_word_fields(engine.link[slot])
+        _, left, right, _ = engine.layout.link_word_fields(engine.link[slot])
         for link in (left, right):
-            leaf, pair, index = link_fields(link)
+            leaf, pair, index = engine.layout.link_fields(link)
             if leaf:
                 leaf_count = 2 if pair else 1
                 total += leaf_count * half_area(engine.range_box(index, leaf_count))
             else:
-                _, child_count, child_first, _ = node_word_fields(engine.node[index])
+                _, child_count, child_first, _ = engine.layout.node_word_fields(engine.node[index])
                 pending.append((index, child_first, child_count))
     return total / root_area
