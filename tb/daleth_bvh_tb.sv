@@ -3262,6 +3262,75 @@ module daleth_bvh_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // resets in operations over every instance
+
+    // Start an operation and reset at the minimum length once a number of its
+    // records, drawn from the range given, has been taken, with updates
+    // waiting. hresetn alone lets the operation end unseen and REFITs after
+    // it. A reset of the clk domain loses the tree.
+    task reset_in_operation(input bit clk_reset, input bit ahb_reset, input logic [31:0] command, input int first_record,
+                            input int last_record);
+      logic [31:0] status;
+      string what;
+      int target;
+      bit complete;
+      what = $sformatf("%s in a %s of %0d instances", clk_reset ? (ahb_reset ? "both resets" : "rst_n alone") : "hresetn alone",
+                       (command == BUILD) ? "BUILD" : "REFIT", shadow_count);
+      start_operation(command);
+      while (operation_armed)
+        @(posedge clk);
+      target = $urandom_range(first_record, last_record);
+      while (operation_records < target)
+        @(posedge clk);
+      random_delay(clk_period);
+      if (expected_records.size() == 0)
+        fail({what, ": the reset came after the last record"});
+      else
+        note($sformatf("%s, %0d records into it, next %s", what, operation_records, record_text(expected_records[0])));
+      if (clk_reset)
+        assert_clk_reset();
+      if (ahb_reset)
+        assert_ahb_reset();
+      move_instances(8, shadow_count, 500);
+      #(MINIMUM_RESET_NS);
+      complete = operation_complete();
+      if (clk_reset) begin
+        abandon_operation();
+        release_clk_reset();
+      end
+      if (ahb_reset)
+        release_ahb_reset();
+      if (!clk_reset) begin
+        finish_after_ahb_reset(shadow_count);
+        return;
+      end
+      wait_idle(status);
+      if (status[TREE_VALID] || (status[DONE] && !complete) || status[ENGINE_RESET] == ahb_reset)
+        fail($sformatf("%s: STATUS %08h after the reset", what, status));
+      expect_large_cleared(status, what);
+      clear_flags();
+    endtask
+
+    // Meet the walk at the top slots and a BUILD deep in its rebuild
+    task test_reset_full();
+      note($sformatf("resets at %0d ns in operations over all %0d instances", MINIMUM_RESET_NS, INSTANCES));
+      bring_up(INSTANCES, 24, 0);
+
+      // resets in the walk
+      move_instances(INSTANCES / 4, INSTANCES, 1500);
+      reset_in_operation(0, 1, REFIT, 1, 40);
+      move_instances(INSTANCES / 4, INSTANCES, 1500);
+      reset_in_operation(1, 0, REFIT, 1, 40);
+      start_operation(REFIT);
+      finish_operation(REFIT, 1);
+
+      // resets in the rebuild of a BUILD, and in its leaf-order records
+      reset_in_operation(1, 1, BUILD, INSTANCES / 4, INSTANCES / 2);
+      reset_in_operation(1, 0, BUILD, INSTANCES / 4, INSTANCES / 2);
+      reset_in_operation(0, 1, BUILD, INSTANCES / 2, INSTANCES);
+    endtask
+
+    // -------------------------------------------------------------------------
     // update streams
 
     task refit_after(input string stream);
@@ -3390,7 +3459,7 @@ module daleth_bvh_tb;
         ahb_noise_percent = 10;
         random_hsize = 1;
       end
-      "reset_clk", "reset_ahb", "reset_both", "reset_transfer", "busy", "refusals", "update_streams":
+      "reset_clk", "reset_ahb", "reset_both", "reset_transfer", "reset_full", "busy", "refusals", "update_streams":
         ready_mode = READY_LIGHT;
       default: ;
     endcase
@@ -3441,6 +3510,8 @@ module daleth_bvh_tb;
       end
       "reset_transfer":
         sequences.test_reset_transfer();
+      "reset_full":
+        sequences.test_reset_full();
       "refused_tail_refit":
         sequences.test_refused_tail_refit();
       "reset_both":
