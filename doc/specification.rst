@@ -2025,6 +2025,52 @@ rebuild keeps its bound and its cycles.
    513 to 1,024      8    1,024 only
    ================  ===  =====================
 
+``model/tree_cost.py --instances 1024`` gives the tree cost of a BUILD of
+1,024 for the workload's 1,024 instances (16 clusters of 64) and for three
+scenes of 1,024 boxes of 200 to 3,000 units drawn round 12 random centres
+(sigma 6,000) in random index order, defined as in section Larger subtrees
+and BUILD. The cycle figures are the estimates from the per-node figures of
+section Subtree rebuild and SAH_DEPTH. Without the option the script prints
+the 512 table of section Larger subtrees and BUILD unchanged.
+
+.. table:: Tree cost of a BUILD of 1,024 instances (reference model)
+
+   ===========  ========================  ========================  ========================
+   Scene        L = 4 at every root       L from the root count     SAH at every level
+   ===========  ========================  ========================  ========================
+   workload     5.41 (24,130 cycles)      3.25 (47,223 cycles)      3.15 (74,168 cycles)
+   clustered 1  53.40 (27,123 cycles)     20.69 (47,197 cycles)     18.75 (75,616 cycles)
+   clustered 2  53.69 (26,328 cycles)     20.18 (46,204 cycles)     18.25 (75,002 cycles)
+   clustered 3  41.20 (26,275 cycles)     17.30 (46,999 cycles)     15.84 (75,922 cycles)
+   ===========  ========================  ========================  ========================
+
+With L = 8 the clustered scenes come to at most 10.6 % above a tree split by
+SAH at every level (12.1 % at 512 with L = 7), for about 1.75 times the BUILD
+time of the fixed limit and 0.62 times that of SAH at every level. The fixed
+limit would leave their cost 2.6 to 2.9 times that of SAH at every level, so
+the rule's eighth level is kept. A BUILD of 1,024 therefore holds
+``update_ready`` low for about 47,000 cycles, 39 us at 1.2 GHz, and reads
+STATUS.large_rebuild 1.
+
+``model/rebuild_bound.py --instances 1024`` gives the worst case of a
+rebuild by root count, on the rules of section Larger subtrees and BUILD. Its
+rows up to 512 are those of that section's table, unchanged.
+
+.. table:: Worst-case rebuild cycles at 1,024 instances (estimate)
+
+   ==========  =  ============  ===========  ===================
+   Root count  L  3 evaluators  1 evaluator  L = 4, 3 evaluators
+   ==========  =  ============  ===========  ===================
+   512         7  25,034        35,194       15,470
+   513         8  34,009        54,409       15,491
+   1,024       8  52,714        73,114       30,902
+   ==========  =  ============  ===========  ===================
+
+The eighth SAH level adds about 9,000 cycles from a root of 512 to one of
+513. A rebuild of 1,024 instances takes at most 52,714 cycles, 44 us at
+1.2 GHz. The sheet bounds only the 64-instance rebuild, so the chip must
+allow for stalls of the update stream that long.
+
 Area budget
 ~~~~~~~~~~~
 
