@@ -119,16 +119,6 @@ place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 else
-# Checksums of the layout that the run release40_signoff signed off
-RELEASE40_DEF_SHA256 := be6036070183dd1b563709cda9038fb83926b1c2266c37eb6a4b9dd45a065c93
-RELEASE40_GDS_SHA256 := 0027ba724cee887bc40e15c7e5bf09a23dd5131fab7a51b39da1ae33d39ea82c
-
-# Build release 4.0 and show that its layout is the one signed off
-release40:
-	$(BASE_MAKE) final
-	echo "$(RELEASE40_DEF_SHA256)  $(BASE)/6_final.def" | sha256sum --check
-	echo "$(RELEASE40_GDS_SHA256)  $(BASE)/6_final.gds" | sha256sum --check
-
 # Take the stages before the ECO, and the checks of what the ECO can't change, from release 4.0
 synth floorplan place cts route check-place early check-floorplan check-utilization report-units grid-estimate:
 	$(BASE_MAKE) $@
@@ -143,7 +133,8 @@ $(RESULTS)/2_floorplan_%.tcl: $(BASE)/2_floorplan_%.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Give command_valid its settling time on release 4.0's routed database
+# Give command_valid its settling time on release 4.0's routed database, which make release40 builds from the frozen
+# tree
 settle: $(RESULTS)/5_settle.odb
 
 $(RESULTS)/5_settle.odb $(RESULTS)/5_settle.def &: $(STAMPS)/settle.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
@@ -154,16 +145,16 @@ $(STAMPS)/settle.sha: release40 $(FUNC_SDC) FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt flow/settle_eco_items.txt \
 		$(filter-out $(ECO_ITEM_FILE),$(ECO_SCRIPTS)) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
-.PHONY: release40 settle
+.PHONY: settle
 endif
 
 .PHONY: synth floorplan place cts route eco final
 
 # Older releases
 # Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, release 2.0 from its own under releases/2.0,
-# releases 2.1 and 2.2 from theirs under releases/2.2, and release 3.0 from its own under releases/3.0, each with its
-# own make file, tool scripts and constraints, into this build folder. Their results keep the folders that their
-# sign-off read.
+# releases 2.1 and 2.2 from theirs under releases/2.2, release 3.0 from its own under releases/3.0, and releases 4.0
+# and 4.1 from theirs under releases/4.1, each with its own make file, tool scripts and constraints, into this build
+# folder. Their results keep the folders that their sign-off read.
 OLD_RELEASES := releases/1.2
 OLD_RELEASE_MAKE := $(MAKE) --no-print-directory -C $(OLD_RELEASES) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE20_TREE := releases/2.0
@@ -176,9 +167,13 @@ RELEASE22 := $(BUILD)/release22
 RELEASE30_TREE := releases/3.0
 RELEASE30_MAKE := $(MAKE) --no-print-directory -C $(RELEASE30_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE30 := $(BUILD)/release30
+RELEASE41_TREE := releases/4.1
+RELEASE41_MAKE := $(MAKE) --no-print-directory -C $(RELEASE41_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
+RELEASE40 := $(BUILD)/release40
+RELEASE41 := $(BUILD)/release41
 
 # Checksums of the layouts that the runs release11_signoff, release12_signoff, release20_signoff, release21_signoff,
-# release22_signoff and release30_signoff signed off
+# release22_signoff, release30_signoff, release40_signoff and release41_signoff signed off
 RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
 RELEASE12_DEF_SHA256 := 84083763b6e2974ad3f8937f2462546900b9fc3f5bdce3b1d68eb4bc8bc1d05b
 RELEASE12_GDS_SHA256 := 90d7dcebbe7c7926ea969c6fdcbb0db6ddbda05ad24291d116677658042979aa
@@ -190,6 +185,10 @@ RELEASE22_DEF_SHA256 := d38cfa2ea5125eaf54c5fede9a8f5d075396b91c3e59b09f5aa191fd
 RELEASE22_GDS_SHA256 := c14ce92141c506e1770e677cdf8a2dd6c3d27b9e006319c9e375a84917a0a790
 RELEASE30_DEF_SHA256 := e534e86deba013e1ebec6e8e69d07fdc6382bb4ec569571f73388e7508ed3373
 RELEASE30_GDS_SHA256 := a9457fe1d2791fc5b729c616a09342a57165323f48a6b0b39eb9c1ad93c34409
+RELEASE40_DEF_SHA256 := be6036070183dd1b563709cda9038fb83926b1c2266c37eb6a4b9dd45a065c93
+RELEASE40_GDS_SHA256 := 0027ba724cee887bc40e15c7e5bf09a23dd5131fab7a51b39da1ae33d39ea82c
+RELEASE41_DEF_SHA256 := c22db84fe2809c0281d783cb4c5939aa24e83fea32f99b576d2135ad46d33f62
+RELEASE41_GDS_SHA256 := 9e147122e395e497b1b0669504c21a9390a50ae00869b4b86774639e9e03d043
 
 # Build release 1.1, and show that it is the layout signed off
 base:
@@ -231,7 +230,40 @@ release30:
 	echo "$(RELEASE30_GDS_SHA256)  $(RELEASE30)/6_final.gds" | sha256sum --check
 	python3 flow/tree_design.py --tree $(RELEASE30_TREE) --design design_compact.json --output $(RELEASE30)/design.json
 
-.PHONY: base release12 release20 release21 release22 release30
+# Build release 4.0 and show that its layout is the one signed off
+release40:
+	$(RELEASE41_MAKE) RELEASE=4.0 final
+	echo "$(RELEASE40_DEF_SHA256)  $(RELEASE40)/6_final.def" | sha256sum --check
+	echo "$(RELEASE40_GDS_SHA256)  $(RELEASE40)/6_final.gds" | sha256sum --check
+
+# Build release 4.1, the ECO on release 4.0's layout, and show that its layout is the one signed off
+release41: release40 release41-design
+	$(RELEASE41_MAKE) RELEASE=4.1 final
+	echo "$(RELEASE41_DEF_SHA256)  $(RELEASE41)/6_final.def" | sha256sum --check
+	echo "$(RELEASE41_GDS_SHA256)  $(RELEASE41)/6_final.gds" | sha256sum --check
+
+# Release 4.1's sign-off configuration reads the frozen sources through a design file whose paths lead into the tree.
+# It needs no layout, so that CI's bench can read it first.
+release41-design:
+	python3 flow/tree_design.py --tree $(RELEASE41_TREE) --design design_compact.json --output $(RELEASE41)/design.json
+
+# Release 4.1's project checks and self-test, in the tree on its layout. The self-test's race case reads release
+# 2.1's layout.
+release41-checks: release41
+	$(RELEASE41_MAKE) RELEASE=4.1 checks
+
+release41-selftest: release41 release21
+	$(RELEASE41_MAKE) RELEASE=4.1 check-selftest
+
+# Release 4.1's hand-off and its read-back. The pin table compares the pins with release 3.0's.
+release41-handoff: release41 release30
+	$(RELEASE41_MAKE) RELEASE=4.1 handoff
+
+release41-readback: release41-handoff
+	$(RELEASE41_MAKE) RELEASE=4.1 readback
+
+.PHONY: base release12 release20 release21 release22 release30 release40 release41 release41-design release41-checks \
+	release41-selftest release41-handoff release41-readback
 
 # Content stamps
 # A stamp is rewritten only when its inputs' content changes, so a kept build/ under a fresh checkout, whose files
@@ -450,11 +482,11 @@ checks: check-scan check-reset check-idle check-gates check-slvt check-slices ch
 .PHONY: check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest check-selftest-cases checks
 
-# Whole sign-off on the final layout, then the project checks and each check on its bad input. A failing project
-# check doesn't stop the others or the self-test; the target fails at the end.
-signoff: final release12 release20 release21 release22 release30
+# Every kept release, then release 4.1's whole sign-off, its project checks and each check on its bad input. A
+# failing project check doesn't stop the others or the self-test; the target fails at the end.
+signoff: release41 release12 release20 release21 release22 release30
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_compact_1g2
-	status=0; $(MAKE) -k checks || status=1; $(MAKE) check-selftest || status=1; exit $$status
+	status=0; $(MAKE) -k release41-checks || status=1; $(MAKE) release41-selftest || status=1; exit $$status
 
 .PHONY: signoff
 

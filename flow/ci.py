@@ -17,8 +17,9 @@ def main():
     # The self-test runs every check on its bad input but the race check, whose bad input is release 2.1's routed
     # layout and would add that whole flow to every landing; make signoff runs it after the project checks.
     steps = [
+        ("release 4.1's design file", ["make", "--no-print-directory", "release41-design"], None),
         ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks, "--out",
-                            "build/signoff/ci_bench"], None),
+                            "build/signoff/ci_bench"], "release 4.1's design file"),
         ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"], None),
         ("check self-test", ["make", "--no-print-directory", "check-selftest-cases"], None),
         ("release tail REFIT at two clk periods", ["make", "--no-print-directory", "check-tail-refit"], None),

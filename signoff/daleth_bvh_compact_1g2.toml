@@ -2,8 +2,9 @@ include = "signoff/daleth_bvh_compact_1g2.limits.toml"
 name = "daleth_bvh_compact_1g2"
 
 # Release 4.1, the 1.2 GHz grade of the compact derivative: release 4.0's function, clocks, outline and pins, with an
-# ECO on release 4.0's routed layout that gives command_valid the settling time of the specification
-design = "design_compact.json"
+# ECO on release 4.0's routed layout that gives command_valid the settling time of the specification. Its sources are
+# the frozen ones of releases/4.1 (make release41).
+design = "build/release41/design.json"
 
 # The layout that a run reads, the final one unless -D layout=5_settle takes the one before the ECO's repair
 [vars]
@@ -22,27 +23,27 @@ keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "constraints/settle.sdc"]
+sdc = ["releases/4.1/constraints/func.sdc", "releases/4.1/constraints/settle.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["releases/4.1/constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
+model = ["releases/4.1/sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
+model = ["releases/4.1/sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
+model = ["releases/4.1/sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.sv"]
+model = ["releases/4.1/sim/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -121,8 +121,9 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 | `make report-settle` (fails under a stage's minimum), `report-units`, `grid-estimate`, `report-hold`, `report-power`, `report-duty` | the time each synchronizer's first stage and `command_valid` leave their next stage to settle at SS and FF, worst slack by unit at placement, the placed drop estimate and the hold cells of each stage beside release 1.1's, a sign-off run's power by group, unit and macro (`POWER_RUN=` names the run's folder), and each SRAM clock pin's edges and accesses over the workload on the RTL |
 | `make handoff`, `make readback` | the final layout if needed and the views for chip integration, gathered with a manifest, the spare map and the pin table among them, then read back as integration will: the abstract, the ports of every view, and the models' port timing against the routed block's |
 | `make equiv` | equivalence of the final netlist, scan included, with the RTL (`RELEASE=4.0 EQUIV_STAGE=3_place`: the placed netlist); each frozen tree's own `make equiv` proves its release |
-| `make base`, `make release12`, `make release20`, `make release21`, `make release22`, `make release30`, `make release40` | the older releases, from their frozen trees and release 4.0 from the root (`RELEASE=4.0` gives any target for it), each checked against its signed-off checksums |
-| `make signoff` | everything above from a clean checkout, the older releases included, then the whole sign-off run, the project checks and the self-test |
+| `make base`, `make release12`, `make release20`, `make release21`, `make release22`, `make release30`, `make release40`, `make release41` | the kept releases, each from its frozen tree and checked against its signed-off checksums |
+| `make release41-checks`, `release41-selftest`, `release41-handoff`, `release41-readback` | release 4.1's project checks, self-test, hand-off and read-back, run in its frozen tree on its layout |
+| `make signoff` | every kept release from a clean checkout, then release 4.1's whole sign-off run, its project checks and its self-test |
 
 Each stage is redone only when the content of its inputs changes. `build/`
 may be a link to a cache folder.
@@ -143,8 +144,8 @@ only.
 
 | Release | Tree | Built by | Results |
 |---|---|---|---|
-| 4.1 | the root | `make final` | `build/release41/` |
-| 4.0 | the root, `RELEASE=4.0` | `make release40` | `build/release40/` |
+| 4.1 | `releases/4.1/` | `make release41` | `build/release41/` |
+| 4.0 | `releases/4.1/` | `make release40` | `build/release40/` |
 | 3.0 | `releases/3.0/` | `make release30` | `build/release30/` |
 | 2.1, 2.2 | `releases/2.2/` | `make release21`, `make release22` | `build/release21/`, `build/release22/` |
 | 2.0 | `releases/2.0/` | `make release20` | `build/release20/` |
