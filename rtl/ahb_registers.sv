@@ -3,37 +3,39 @@
 module ahb_registers
   import daleth_pkg::*;
 #(
-  parameter int EVALUATOR_COUNT = 3
+  parameter int EVALUATOR_COUNT = 3,
+  parameter int INSTANCES = 512,
+  localparam int COUNT_BITS = $clog2(INSTANCES) + 1
 ) (
-  input  logic        hclk,
-  input  logic        bus_reset_n,
-  input  logic        hrst_n,
-  input  logic        fields_rst_n,
-  input  logic        engine_reset_n,
-  input  logic        hsel,
-  input  logic        hwrite,
-  input  logic        hready,
+  input  logic                  hclk,
+  input  logic                  bus_reset_n,
+  input  logic                  hrst_n,
+  input  logic                  fields_rst_n,
+  input  logic                  engine_reset_n,
+  input  logic                  hsel,
+  input  logic                  hwrite,
+  input  logic                  hready,
   // Every transfer is taken as a word, so the size, the byte address and the
   // sequential bit are not decoded.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]  haddr,
-  input  logic [1:0]  htrans,
-  input  logic [2:0]  hsize,
-  input  logic [31:0] hwdata,
+  input  logic [7:0]            haddr,
+  input  logic [1:0]            htrans,
+  input  logic [2:0]            hsize,
+  input  logic [31:0]           hwdata,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic        hreadyout,
-  output logic        hresp,
-  output logic [31:0] hrdata,
-  output logic        command_request,
-  output logic [1:0]  command,
-  output logic [7:0]  ratio,
-  output logic [9:0]  count,
-  input  logic        engine_idle,
-  input  logic        completion_valid,
-  input  logic        completion_refused,
-  input  logic        completion_tree_valid,
-  input  logic [8:0]  completion_rebuilt_count,
-  input  logic        completion_large_rebuild
+  output logic                  hreadyout,
+  output logic                  hresp,
+  output logic [31:0]           hrdata,
+  output logic                  command_request,
+  output logic [1:0]            command,
+  output logic [7:0]            ratio,
+  output logic [COUNT_BITS-1:0] count,
+  input  logic                  engine_idle,
+  input  logic                  completion_valid,
+  input  logic                  completion_refused,
+  input  logic                  completion_tree_valid,
+  input  logic [8:0]            completion_rebuilt_count,
+  input  logic                  completion_large_rebuild
 );
 
   localparam logic [5:0] ADDRESS_COMMAND = 6'h00;
@@ -41,13 +43,16 @@ module ahb_registers
   localparam logic [5:0] ADDRESS_COUNT = 6'h02;
   localparam logic [5:0] ADDRESS_STATUS = 6'h03;
   localparam logic [5:0] ADDRESS_ID = 6'h04;
-  localparam logic [15:0] PART_NUMBER = 16'hDB7E;
-  localparam logic [7:0] REVISION = 8'h22;
+
+  // Give the 1,024-instance part its own part number and revision, because
+  // software tells the COUNT range and the record width from the ID.
+  localparam logic [15:0] PART_NUMBER = (INSTANCES == 1024) ? 16'hDB7F : 16'hDB7E;
+  localparam logic [7:0] REVISION = (INSTANCES == 1024) ? 8'h50 : 8'h22;
 
   localparam logic [7:0] RATIO_RESET = 8'd24;
-  localparam logic [9:0] COUNT_RESET = 10'd512;
-  localparam logic [9:0] COUNT_LOWEST = 10'd3;
-  localparam logic [9:0] COUNT_HIGHEST = 10'd512;
+  localparam logic [COUNT_BITS-1:0] COUNT_RESET = COUNT_BITS'(INSTANCES);
+  localparam logic [COUNT_BITS-1:0] COUNT_LOWEST = COUNT_BITS'(3);
+  localparam logic [COUNT_BITS-1:0] COUNT_HIGHEST = COUNT_BITS'(INSTANCES);
 
   logic        transfer;
   logic        bus_reset_seen;
@@ -148,7 +153,7 @@ module ahb_registers
   assign write_status = write_phase && (word_address == ADDRESS_STATUS);
 
   assign command_known = (hwdata[1:0] == COMMAND_BUILD) || (hwdata[1:0] == COMMAND_REFIT);
-  assign count_in_range = (hwdata[9:0] >= COUNT_LOWEST) && (hwdata[9:0] <= COUNT_HIGHEST);
+  assign count_in_range = (hwdata[COUNT_BITS-1:0] >= COUNT_LOWEST) && (hwdata[COUNT_BITS-1:0] <= COUNT_HIGHEST);
 
   // Accept a command only while idle and with the engine out of reset
   assign busy = pending || !idle_seen;
@@ -174,7 +179,7 @@ module ahb_registers
         ratio <= hwdata[7:0];
       end
       if (write_count && !busy && count_in_range) begin
-        count <= hwdata[9:0];
+        count <= hwdata[COUNT_BITS-1:0];
       end
     end
   end
@@ -260,7 +265,7 @@ module ahb_registers
     case (word_address)
       ADDRESS_COMMAND: read_value = {30'd0, command};
       ADDRESS_RATIO: read_value = {24'd0, ratio};
-      ADDRESS_COUNT: read_value = {22'd0, count};
+      ADDRESS_COUNT: read_value = {(32 - COUNT_BITS)'(0), count};
       ADDRESS_STATUS: read_value = {7'd0, rebuilt_count, 10'd0, large_rebuild, engine_reset, tree_valid, done, refused, busy};
       ADDRESS_ID: read_value = {PART_NUMBER, revision, 8'(EVALUATOR_COUNT)};
       default: read_value = 32'd0;

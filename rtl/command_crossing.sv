@@ -1,20 +1,23 @@
 // Command handshake from hclk to clk
 
-module command_crossing (
-  input  logic       hclk,
-  input  logic       hrst_n,
-  input  logic       request,
-  input  logic [1:0] request_command,
-  input  logic [7:0] request_ratio,
-  input  logic [9:0] request_count,
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       bus_reset_n,
-  input  logic       engine_idle,
-  output logic       command_valid,
-  output logic [1:0] command,
-  output logic [7:0] ratio,
-  output logic [9:0] count
+module command_crossing #(
+  parameter int INSTANCES = 512,
+  localparam int COUNT_BITS = $clog2(INSTANCES) + 1
+) (
+  input  logic                  hclk,
+  input  logic                  hrst_n,
+  input  logic                  request,
+  input  logic [1:0]            request_command,
+  input  logic [7:0]            request_ratio,
+  input  logic [COUNT_BITS-1:0] request_count,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  bus_reset_n,
+  input  logic                  engine_idle,
+  output logic                  command_valid,
+  output logic [1:0]            command,
+  output logic [7:0]            ratio,
+  output logic [COUNT_BITS-1:0] count
 );
 
   logic request_toggle;

@@ -3,46 +3,59 @@
 module daleth_bvh
   import daleth_pkg::*;
 #(
-  parameter int EVALUATOR_COUNT = 3
+  parameter int EVALUATOR_COUNT = 3,
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam int COUNT_BITS = INDEX_BITS + 1,
+  localparam type link_t = struct packed {logic leaf; logic pair; logic [INDEX_BITS-1:0] index;},
+  localparam type node_word_t = struct packed {logic valid; logic [COUNT_BITS-1:0] count; logic [INDEX_BITS-1:0] first; box_t box;},
+  localparam type link_word_t = struct packed {logic valid; link_t right; link_t left; area_t area;},
+  localparam type record_t = struct packed {logic kind; link_t right; link_t left; logic [INDEX_BITS-1:0] index; box_t box;},
+  localparam int LINKS_BITS = 1 + 2 * $bits(link_t)
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        hclk,
-  input  logic        hresetn,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  hclk,
+  input  logic                  hresetn,
 
   // Box update in
-  input  logic        update_valid,
-  output logic        update_ready,
-  input  logic [95:0] update_box,
-  input  logic [8:0]  update_index,
+  input  logic                  update_valid,
+  output logic                  update_ready,
+  input  logic [95:0]           update_box,
+  input  logic [INDEX_BITS-1:0] update_index,
 
   // Node out
-  output logic [95:0] node_box,
-  output logic [22:0] node_links,
-  output logic [8:0]  node_index,
-  output logic        node_valid,
-  input  logic        node_ready,
+  output logic [95:0]           node_box,
+  output logic [LINKS_BITS-1:0] node_links,
+  output logic [INDEX_BITS-1:0] node_index,
+  output logic                  node_valid,
+  input  logic                  node_ready,
 
   // AHB-Lite
-  input  logic        hsel,
-  input  logic [7:0]  haddr,
-  input  logic [1:0]  htrans,
-  input  logic        hwrite,
-  input  logic [2:0]  hsize,
-  input  logic        hready,
-  input  logic [31:0] hwdata,
-  output logic        hreadyout,
-  output logic        hresp,
-  output logic [31:0] hrdata,
+  input  logic                  hsel,
+  input  logic [7:0]            haddr,
+  input  logic [1:0]            htrans,
+  input  logic                  hwrite,
+  input  logic [2:0]            hsize,
+  input  logic                  hready,
+  input  logic [31:0]           hwdata,
+  output logic                  hreadyout,
+  output logic                  hresp,
+  output logic [31:0]           hrdata,
 
   // Scan, stitched after placement
-  input  logic        scan_en,
-  input  logic        scan_mode,
+  input  logic                  scan_en,
+  input  logic                  scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]  scan_in,
+  input  logic [7:0]            scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]  scan_out
+  output logic [7:0]            scan_out
 );
+
+  // Refuse a size that the stores and the formats do not cover
+  if (INSTANCES != 512 && INSTANCES != 1024) begin : g_size_check
+    $error("INSTANCES must be 512 or 1024, not %0d", INSTANCES);
+  end
 
   // Resets
   logic update_reset_n;
@@ -60,89 +73,89 @@ module daleth_bvh
   logic rebuild_clock_enable;
 
   // Registers and crossings
-  logic       command_request;
-  logic [1:0] register_command;
-  logic [7:0] register_ratio;
-  logic [9:0] register_count;
-  logic       command_valid;
-  logic [1:0] command;
-  logic [7:0] ratio;
-  logic [9:0] count;
-  logic       engine_idle;
-  logic       engine_idle_next;
-  logic       engine_idle_synchronized;
-  logic       engine_idle_hclk;
-  logic       complete;
-  logic       complete_refused;
-  logic       complete_tree_valid;
-  logic [8:0] complete_rebuilt_count;
-  logic       complete_large_rebuild;
-  logic       completion_valid;
-  logic       completion_refused;
-  logic       completion_tree_valid;
-  logic [8:0] completion_rebuilt_count;
-  logic       completion_large_rebuild;
+  logic                  command_request;
+  logic [1:0]            register_command;
+  logic [7:0]            register_ratio;
+  logic [COUNT_BITS-1:0] register_count;
+  logic                  command_valid;
+  logic [1:0]            command;
+  logic [7:0]            ratio;
+  logic [COUNT_BITS-1:0] count;
+  logic                  engine_idle;
+  logic                  engine_idle_next;
+  logic                  engine_idle_synchronized;
+  logic                  engine_idle_hclk;
+  logic                  complete;
+  logic                  complete_refused;
+  logic                  complete_tree_valid;
+  logic [8:0]            complete_rebuilt_count;
+  logic                  complete_large_rebuild;
+  logic                  completion_valid;
+  logic                  completion_refused;
+  logic                  completion_tree_valid;
+  logic [8:0]            completion_rebuilt_count;
+  logic                  completion_large_rebuild;
 
   // Sequencing
-  logic       refit_start;
-  logic       refit_done;
-  logic       rebuild_start;
-  logic       rebuild_done;
-  logic       build;
-  logic       clear_degraded;
-  logic       record_from_rebuild;
-  logic [8:0] rebuilt_count;
-  logic       large_subtree;
-  logic       degraded_valid;
-  logic [8:0] degraded_slot;
+  logic                  refit_start;
+  logic                  refit_done;
+  logic                  rebuild_start;
+  logic                  rebuild_done;
+  logic                  build;
+  logic                  clear_degraded;
+  logic                  record_from_rebuild;
+  logic [8:0]            rebuilt_count;
+  logic                  large_subtree;
+  logic                  degraded_valid;
+  logic [INDEX_BITS-1:0] degraded_slot;
 
   // Update writes
-  logic       update_write_valid;
-  logic [8:0] update_write_index;
-  box_t       update_write_box;
+  logic                  update_write_valid;
+  logic [INDEX_BITS-1:0] update_write_index;
+  box_t                  update_write_box;
 
   // Store requests and read data
-  logic       refit_inst_valid;
-  logic [8:0] refit_inst_index;
-  logic       rebuild_inst_valid;
-  logic [8:0] rebuild_inst_index;
-  box_t       inst_rdata;
+  logic                  refit_inst_valid;
+  logic [INDEX_BITS-1:0] refit_inst_index;
+  logic                  rebuild_inst_valid;
+  logic [INDEX_BITS-1:0] rebuild_inst_index;
+  box_t                  inst_rdata;
 
-  logic       refit_node_valid;
-  logic       refit_node_write;
-  logic [8:0] refit_node_slot;
-  node_word_t refit_node_wdata;
-  logic       rebuild_node_valid;
-  logic       rebuild_node_write;
-  logic [8:0] rebuild_node_slot;
-  node_word_t rebuild_node_wdata;
-  node_word_t node_rdata;
+  logic                  refit_node_valid;
+  logic                  refit_node_write;
+  logic [INDEX_BITS-1:0] refit_node_slot;
+  node_word_t            refit_node_wdata;
+  logic                  rebuild_node_valid;
+  logic                  rebuild_node_write;
+  logic [INDEX_BITS-1:0] rebuild_node_slot;
+  node_word_t            rebuild_node_wdata;
+  node_word_t            node_rdata;
 
-  logic       refit_link_valid;
-  logic [8:0] refit_link_slot;
-  logic       rebuild_link_valid;
-  logic       rebuild_link_write;
-  logic [8:0] rebuild_link_slot;
-  link_word_t rebuild_link_wdata;
-  link_word_t link_rdata;
+  logic                  refit_link_valid;
+  logic [INDEX_BITS-1:0] refit_link_slot;
+  logic                  rebuild_link_valid;
+  logic                  rebuild_link_write;
+  logic [INDEX_BITS-1:0] rebuild_link_slot;
+  link_word_t            rebuild_link_wdata;
+  link_word_t            link_rdata;
 
-  logic        refit_leaf_valid;
-  logic [7:0]  refit_leaf_word;
-  logic        rebuild_leaf_valid;
-  logic        rebuild_leaf_write;
-  logic [7:0]  rebuild_leaf_word;
-  logic [31:0] rebuild_leaf_wdata;
-  logic [31:0] leaf_rdata;
+  logic                  refit_leaf_valid;
+  logic [INDEX_BITS-2:0] refit_leaf_word;
+  logic                  rebuild_leaf_valid;
+  logic                  rebuild_leaf_write;
+  logic [INDEX_BITS-2:0] rebuild_leaf_word;
+  logic [31:0]           rebuild_leaf_wdata;
+  logic [31:0]           leaf_rdata;
 
   // Records
-  logic    refit_record_valid;
-  record_t refit_record;
-  logic    rebuild_record_valid;
-  record_t rebuild_record;
-  logic    stream_record_valid;
-  record_t stream_record;
-  logic    record_ready;
-  logic    stream_empty;
+  logic                  refit_record_valid;
+  record_t               refit_record;
+  logic                  rebuild_record_valid;
+  record_t               rebuild_record;
+  logic                  stream_record_valid;
+  record_t               stream_record;
+  logic                  record_ready;
+  logic                  stream_empty;
 
   // Synchronize the clk reset in two steps. update_ready is cleared first and
   // the logic two cycles later, so an update taken on the last ready edge is
@@ -205,7 +218,8 @@ module daleth_bvh
 
   // Registers
   ahb_registers #(
-    .EVALUATOR_COUNT(EVALUATOR_COUNT)
+    .EVALUATOR_COUNT(EVALUATOR_COUNT),
+    .INSTANCES      (INSTANCES)
   ) u_ahb_registers (
     .hclk                    (hclk),
     .bus_reset_n             (hclk_bus_reset_n),
@@ -235,7 +249,9 @@ module daleth_bvh
   );
 
   // Crossings
-  command_crossing u_command_crossing (
+  command_crossing #(
+    .INSTANCES(INSTANCES)
+  ) u_command_crossing (
     .hclk           (hclk),
     .hrst_n         (hclk_reset_n),
     .request        (command_request),
@@ -285,7 +301,9 @@ module daleth_bvh
   end
 
   // Sequencer
-  engine_control u_engine_control (
+  engine_control #(
+    .INSTANCES(INSTANCES)
+  ) u_engine_control (
     .clk                   (clk),
     .rst_n                 (clk_reset_n),
     .command_valid         (command_valid),
@@ -315,7 +333,9 @@ module daleth_bvh
   );
 
   // Update port
-  update_port u_update_port (
+  update_port #(
+    .INSTANCES(INSTANCES)
+  ) u_update_port (
     .clk             (clk),
     .rst_n           (clk_reset_n),
     .ready_rst_n     (update_reset_n),
@@ -330,7 +350,9 @@ module daleth_bvh
   );
 
   // Stores
-  instance_store u_instance_store (
+  instance_store #(
+    .INSTANCES(INSTANCES)
+  ) u_instance_store (
     .clk               (clk),
     .rst_n             (clk_reset_n),
     .write_valid       (update_write_valid),
@@ -343,7 +365,9 @@ module daleth_bvh
     .read_box          (inst_rdata)
   );
 
-  node_store u_node_store (
+  node_store #(
+    .INSTANCES(INSTANCES)
+  ) u_node_store (
     .clk          (clk),
     .rst_n        (clk_reset_n),
     .refit_valid  (refit_node_valid),
@@ -358,7 +382,9 @@ module daleth_bvh
   );
 
   // The walk only reads links
-  link_store u_link_store (
+  link_store #(
+    .INSTANCES(INSTANCES)
+  ) u_link_store (
     .clk          (clk),
     .rst_n        (clk_reset_n),
     .refit_valid  (refit_link_valid),
@@ -372,7 +398,9 @@ module daleth_bvh
     .read_data    (link_rdata)
   );
 
-  leaf_store u_leaf_store (
+  leaf_store #(
+    .INSTANCES(INSTANCES)
+  ) u_leaf_store (
     .clk          (clk),
     .rst_n        (clk_reset_n),
     .refit_valid  (refit_leaf_valid),
@@ -436,7 +464,9 @@ module daleth_bvh
     |-> !refit_clock_enable && !rebuild_clock_enable);
 
   // Refit walk
-  refit_engine u_refit_engine (
+  refit_engine #(
+    .INSTANCES(INSTANCES)
+  ) u_refit_engine (
     .clk           (refit_clk),
     .rst_n         (clk_reset_n),
     .start         (refit_start),
@@ -466,7 +496,8 @@ module daleth_bvh
 
   // Rebuild
   rebuild_scheduler #(
-    .EVALUATOR_COUNT(EVALUATOR_COUNT)
+    .EVALUATOR_COUNT(EVALUATOR_COUNT),
+    .INSTANCES      (INSTANCES)
   ) u_rebuild_scheduler (
     .clk           (rebuild_clk),
     .rst_n         (clk_reset_n),
@@ -507,7 +538,8 @@ module daleth_bvh
   assign stream_record = record_from_rebuild ? rebuild_record : refit_record;
 
   node_stream #(
-    .DEPTH(4)
+    .INSTANCES(INSTANCES),
+    .DEPTH    (4)
   ) u_node_stream (
     .clk         (clk),
     .rst_n       (clk_reset_n),

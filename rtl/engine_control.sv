@@ -2,33 +2,36 @@
 
 module engine_control
   import daleth_pkg::*;
-(
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       command_valid,
-  input  logic [1:0] command,
-  input  logic [9:0] count,
-  output logic       engine_idle,
-  output logic       engine_idle_next,
-  output logic       refit_start,
-  output logic       rebuild_start,
-  output logic       build,
-  output logic       clear_degraded,
-  input  logic       refit_done,
-  input  logic       rebuild_done,
-  input  logic [8:0] rebuilt_count,
-  input  logic       large_subtree,
-  input  logic       degraded_valid,
-  input  logic       stream_empty,
-  input  logic       record_valid,
-  output logic       record_from_rebuild,
-  output logic       refit_clock_enable,
-  output logic       rebuild_clock_enable,
-  output logic       complete,
-  output logic       complete_refused,
-  output logic       complete_tree_valid,
-  output logic [8:0] complete_rebuilt_count,
-  output logic       complete_large_rebuild
+#(
+  parameter int INSTANCES = 512,
+  localparam int COUNT_BITS = $clog2(INSTANCES) + 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  command_valid,
+  input  logic [1:0]            command,
+  input  logic [COUNT_BITS-1:0] count,
+  output logic                  engine_idle,
+  output logic                  engine_idle_next,
+  output logic                  refit_start,
+  output logic                  rebuild_start,
+  output logic                  build,
+  output logic                  clear_degraded,
+  input  logic                  refit_done,
+  input  logic                  rebuild_done,
+  input  logic [8:0]            rebuilt_count,
+  input  logic                  large_subtree,
+  input  logic                  degraded_valid,
+  input  logic                  stream_empty,
+  input  logic                  record_valid,
+  output logic                  record_from_rebuild,
+  output logic                  refit_clock_enable,
+  output logic                  rebuild_clock_enable,
+  output logic                  complete,
+  output logic                  complete_refused,
+  output logic                  complete_tree_valid,
+  output logic [8:0]            complete_rebuilt_count,
+  output logic                  complete_large_rebuild
 );
 
   typedef enum logic [2:0] {
@@ -41,25 +44,25 @@ module engine_control
 
   localparam logic [1:0] TAIL_CYCLES = 2'd3;
 
-  state_t     state;
-  state_t     state_next;
-  logic       refuse;
-  logic       refused;
-  logic       tree_valid;
-  logic [9:0] built_count;
-  logic       build_accepted;
-  logic       build_ending;
-  logic       refit_leaving;
-  logic       rebuild_leaving;
-  logic [1:0] refit_tail;
-  logic [1:0] rebuild_tail;
-  logic [1:0] refit_tail_next;
-  logic [1:0] rebuild_tail_next;
-  logic       refit_starting;
-  logic       build_start;
-  logic       drained;
-  logic       rebuild_clock_phase;
-  logic       large_rebuild;
+  state_t                state;
+  state_t                state_next;
+  logic                  refuse;
+  logic                  refused;
+  logic                  tree_valid;
+  logic [COUNT_BITS-1:0] built_count;
+  logic                  build_accepted;
+  logic                  build_ending;
+  logic                  refit_leaving;
+  logic                  rebuild_leaving;
+  logic [1:0]            refit_tail;
+  logic [1:0]            rebuild_tail;
+  logic [1:0]            refit_tail_next;
+  logic [1:0]            rebuild_tail_next;
+  logic                  refit_starting;
+  logic                  build_start;
+  logic                  drained;
+  logic                  rebuild_clock_phase;
+  logic                  large_rebuild;
 
   // Count the stream drained once no record is stored, shown or being sent
   assign drained = stream_empty && !record_valid;

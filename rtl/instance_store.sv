@@ -2,40 +2,47 @@
 
 module instance_store
   import daleth_pkg::*;
-(
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       write_valid,
-  input  logic [8:0] write_index,
-  input  box_t       write_box,
-  input  logic       refit_read_valid,
-  input  logic [8:0] refit_read_index,
-  input  logic       rebuild_read_valid,
-  input  logic [8:0] rebuild_read_index,
-  output box_t       read_box
+#(
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam int BANKS = INSTANCES / 256,
+  localparam int BANK_BITS = $clog2(BANKS)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  write_valid,
+  input  logic [INDEX_BITS-1:0] write_index,
+  input  box_t                  write_box,
+  input  logic                  refit_read_valid,
+  input  logic [INDEX_BITS-1:0] refit_read_index,
+  input  logic                  rebuild_read_valid,
+  input  logic [INDEX_BITS-1:0] rebuild_read_index,
+  output box_t                  read_box
 );
 
-  logic       read_valid;
-  logic [8:0] read_index;
-  logic       request_valid;
-  logic [8:0] request_index;
+  logic                  read_valid;
+  logic [INDEX_BITS-1:0] read_index;
+  logic                  request_valid;
+  logic [INDEX_BITS-1:0] request_index;
 
-  logic       bank_enable [2];
-  logic       bank_write [2];
-  logic [7:0] bank_address [2];
-  box_t       bank_write_box [2];
+  logic       bank_enable [BANKS];
+  logic       bank_write [BANKS];
+  logic [7:0] bank_address [BANKS];
+  box_t       bank_write_box [BANKS];
 
   // Only the box bits of the word are used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [127:0] bank_read_data [2];
+  logic [127:0] bank_read_data [BANKS];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic read_pending;
-  logic read_bank;
+  logic                 read_started;
+  logic [BANK_BITS-1:0] enabled_bank;
+  logic                 read_pending;
+  logic [BANK_BITS-1:0] read_bank;
 
   // Merge the readers
   assign read_valid = refit_read_valid | rebuild_read_valid;
-  assign read_index = ({9{refit_read_valid}} & refit_read_index) | ({9{rebuild_read_valid}} & rebuild_read_index);
+  assign read_index = ({INDEX_BITS{refit_read_valid}} & refit_read_index) | ({INDEX_BITS{rebuild_read_valid}} & rebuild_read_index);
 
   // Give the update priority. After power-up the update taken on the last
   // ready edge can meet readers that their reset has not reached yet, and it
@@ -43,10 +50,10 @@ module instance_store
   assign request_valid = write_valid | read_valid;
   assign request_index = write_valid ? write_index : read_index;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic selected;
 
-    assign selected = request_valid && (request_index[0] == bank[0]);
+    assign selected = request_valid && (request_index[BANK_BITS-1:0] == BANK_BITS'(bank));
 
     // Register the request beside the macro
     always_ff @(posedge clk) begin
@@ -60,7 +67,7 @@ module instance_store
     always_ff @(posedge clk) begin
       if (selected) begin
         bank_write[bank] <= write_valid;
-        bank_address[bank] <= request_index[8:1];
+        bank_address[bank] <= request_index[INDEX_BITS-1:BANK_BITS];
       end
     end
 
@@ -80,17 +87,29 @@ module instance_store
     );
   end
 
+  // Find the bank that takes the access, at most one a cycle
+  always_comb begin
+    read_started = 1'b0;
+    enabled_bank = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_started = read_started | (bank_enable[bank] & !bank_write[bank]);
+      if (bank_enable[bank]) begin
+        enabled_bank = enabled_bank | BANK_BITS'(bank);
+      end
+    end
+  end
+
   // Track the read through the macro
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= (bank_enable[0] & !bank_write[0]) | (bank_enable[1] & !bank_write[1]);
+      read_pending <= read_started;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bank <= bank_enable[1];
+    read_bank <= enabled_bank;
   end
 
   // Register the word of the bank that was read

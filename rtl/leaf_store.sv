@@ -1,78 +1,124 @@
 // Leaf order store
 
-module leaf_store (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        refit_valid,
-  input  logic [7:0]  refit_word,
-  input  logic        rebuild_valid,
-  input  logic        rebuild_write,
-  input  logic [7:0]  rebuild_word,
-  input  logic [31:0] rebuild_wdata,
-  output logic [31:0] read_data
+module leaf_store #(
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam int LEAF_BANKS = INSTANCES / 512
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  refit_valid,
+  input  logic [INDEX_BITS-2:0] refit_word,
+  input  logic                  rebuild_valid,
+  input  logic                  rebuild_write,
+  input  logic [INDEX_BITS-2:0] rebuild_word,
+  input  logic [31:0]           rebuild_wdata,
+  output logic [31:0]           read_data
 );
 
-  logic        request_valid;
-  logic        request_write;
-  logic [7:0]  request_word;
+  logic                        request_valid;
+  logic                        request_write;
+  logic [INDEX_BITS-2:0]       request_word;
+  logic [7:0]                  request_address;
+  logic [LEAF_BANKS-1:0]       selected;
 
-  logic        macro_enable;
-  logic        macro_write;
-  logic [7:0]  macro_address;
-  logic [31:0] macro_wdata;
-  logic [31:0] macro_read_data;
+  logic [LEAF_BANKS-1:0]       macro_enable;
+  logic [LEAF_BANKS-1:0]       macro_write;
+  logic [LEAF_BANKS-1:0][7:0]  macro_address;
+  logic [LEAF_BANKS-1:0][31:0] macro_wdata;
+  logic [LEAF_BANKS-1:0][31:0] macro_read_data;
+  logic [31:0]                 read_word;
 
-  logic        read_pending;
+  logic                        read_pending;
 
   // Merge the clients
   assign request_valid = refit_valid | rebuild_valid;
   assign request_write = rebuild_valid & rebuild_write;
-  assign request_word = ({8{refit_valid}} & refit_word) | ({8{rebuild_valid}} & rebuild_word);
+  assign request_word = ({(INDEX_BITS - 1){refit_valid}} & refit_word) | ({(INDEX_BITS - 1){rebuild_valid}} & rebuild_word);
+
+  // Split the word between the banks, even words in bank 0
+  if (LEAF_BANKS == 1) begin : g_one_bank
+    assign selected = request_valid;
+    assign request_address = request_word;
+  end else begin : g_two_banks
+    assign selected = {request_valid & request_word[0], request_valid & !request_word[0]};
+    assign request_address = request_word[INDEX_BITS-2:1];
+  end
 
   // Register the request beside the macro
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      macro_enable <= 1'b0;
+      macro_enable <= '0;
     end else begin
-      macro_enable <= request_valid;
+      macro_enable <= selected;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_valid) begin
-      macro_write <= request_write;
-      macro_address <= request_word;
+    for (int bank = 0; bank < LEAF_BANKS; bank++) begin
+      if (selected[bank]) begin
+        macro_write[bank] <= request_write;
+        macro_address[bank] <= request_address;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_write) begin
-      macro_wdata <= rebuild_wdata;
+    for (int bank = 0; bank < LEAF_BANKS; bank++) begin
+      if (selected[bank] && request_write) begin
+        macro_wdata[bank] <= rebuild_wdata;
+      end
     end
   end
 
+  // Keep the first bank's macro outside the generate block, so that the
+  // one-macro store of 512 instances keeps its instance name.
   sram_256x32 u_sram (
     .clk         (clk),
-    .enable      (macro_enable),
-    .write_enable(macro_write),
-    .address     (macro_address),
-    .write_data  (macro_wdata),
-    .read_data   (macro_read_data)
+    .enable      (macro_enable[0]),
+    .write_enable(macro_write[0]),
+    .address     (macro_address[0]),
+    .write_data  (macro_wdata[0]),
+    .read_data   (macro_read_data[0])
   );
+
+  for (genvar bank = 1; bank < LEAF_BANKS; bank++) begin : g_bank
+    sram_256x32 u_sram (
+      .clk         (clk),
+      .enable      (macro_enable[bank]),
+      .write_enable(macro_write[bank]),
+      .address     (macro_address[bank]),
+      .write_data  (macro_wdata[bank]),
+      .read_data   (macro_read_data[bank])
+    );
+  end
 
   // Track the read through the macro
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= macro_enable & !macro_write;
+      read_pending <= |(macro_enable & ~macro_write);
     end
+  end
+
+  // Pick the bank that was read
+  if (LEAF_BANKS == 1) begin : g_one_read
+    assign read_word = macro_read_data[0];
+  end else begin : g_bank_read
+    logic read_bank;
+
+    always_ff @(posedge clk) begin
+      read_bank <= macro_enable[1];
+    end
+
+    assign read_word = macro_read_data[read_bank];
   end
 
   // Register the word that was read
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      read_data <= macro_read_data;
+      read_data <= read_word;
     end
   end
 

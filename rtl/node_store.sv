@@ -2,50 +2,59 @@
 
 module node_store
   import daleth_pkg::*;
-(
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       refit_valid,
-  input  logic       refit_write,
-  input  logic [8:0] refit_slot,
-  input  node_word_t refit_wdata,
-  input  logic       rebuild_valid,
-  input  logic       rebuild_write,
-  input  logic [8:0] rebuild_slot,
-  input  node_word_t rebuild_wdata,
-  output node_word_t read_data
+#(
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam int BANKS = INSTANCES / 256,
+  localparam int BANK_BITS = $clog2(BANKS),
+  localparam int COUNT_BITS = INDEX_BITS + 1,
+  localparam type node_word_t = struct packed {logic valid; logic [COUNT_BITS-1:0] count; logic [INDEX_BITS-1:0] first; box_t box;}
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  refit_valid,
+  input  logic                  refit_write,
+  input  logic [INDEX_BITS-1:0] refit_slot,
+  input  node_word_t            refit_wdata,
+  input  logic                  rebuild_valid,
+  input  logic                  rebuild_write,
+  input  logic [INDEX_BITS-1:0] rebuild_slot,
+  input  node_word_t            rebuild_wdata,
+  output node_word_t            read_data
 );
 
   localparam int WORD_BITS = $bits(node_word_t);
 
-  logic       request_valid;
-  logic       request_write;
-  logic [8:0] request_slot;
-  node_word_t request_wdata;
+  logic                  request_valid;
+  logic                  request_write;
+  logic [INDEX_BITS-1:0] request_slot;
+  node_word_t            request_wdata;
 
-  logic       bank_enable [2];
-  logic       bank_write [2];
-  logic [7:0] bank_address [2];
-  node_word_t bank_wdata [2];
+  logic       bank_enable [BANKS];
+  logic       bank_write [BANKS];
+  logic [7:0] bank_address [BANKS];
+  node_word_t bank_wdata [BANKS];
 
   // Only the node word bits are used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [127:0] bank_read_data [2];
+  logic [127:0] bank_read_data [BANKS];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic read_pending;
-  logic read_bank;
+  logic                 read_started;
+  logic [BANK_BITS-1:0] enabled_bank;
+  logic                 read_pending;
+  logic [BANK_BITS-1:0] read_bank;
 
   // Merge the clients
   assign request_valid = refit_valid | rebuild_valid;
   assign request_write = (refit_valid & refit_write) | (rebuild_valid & rebuild_write);
-  assign request_slot = ({9{refit_valid}} & refit_slot) | ({9{rebuild_valid}} & rebuild_slot);
+  assign request_slot = ({INDEX_BITS{refit_valid}} & refit_slot) | ({INDEX_BITS{rebuild_valid}} & rebuild_slot);
   assign request_wdata = ({WORD_BITS{refit_valid}} & refit_wdata) | ({WORD_BITS{rebuild_valid}} & rebuild_wdata);
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic selected;
 
-    assign selected = request_valid && (request_slot[0] == bank[0]);
+    assign selected = request_valid && (request_slot[BANK_BITS-1:0] == BANK_BITS'(bank));
 
     // Register the request beside the macro
     always_ff @(posedge clk) begin
@@ -59,7 +68,7 @@ module node_store
     always_ff @(posedge clk) begin
       if (selected) begin
         bank_write[bank] <= request_write;
-        bank_address[bank] <= request_slot[8:1];
+        bank_address[bank] <= request_slot[INDEX_BITS-1:BANK_BITS];
       end
     end
 
@@ -79,17 +88,29 @@ module node_store
     );
   end
 
+  // Find the bank that takes the access, at most one a cycle
+  always_comb begin
+    read_started = 1'b0;
+    enabled_bank = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_started = read_started | (bank_enable[bank] & !bank_write[bank]);
+      if (bank_enable[bank]) begin
+        enabled_bank = enabled_bank | BANK_BITS'(bank);
+      end
+    end
+  end
+
   // Track the read through the macro
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= (bank_enable[0] & !bank_write[0]) | (bank_enable[1] & !bank_write[1]);
+      read_pending <= read_started;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bank <= bank_enable[1];
+    read_bank <= enabled_bank;
   end
 
   // Register the word of the bank that was read

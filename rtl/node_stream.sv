@@ -3,19 +3,24 @@
 module node_stream
   import daleth_pkg::*;
 #(
-  parameter int DEPTH = 8
+  parameter int INSTANCES = 512,
+  parameter int DEPTH = 8,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam type link_t = struct packed {logic leaf; logic pair; logic [INDEX_BITS-1:0] index;},
+  localparam type record_t = struct packed {logic kind; link_t right; link_t left; logic [INDEX_BITS-1:0] index; box_t box;},
+  localparam int LINKS_BITS = 1 + 2 * $bits(link_t)
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        record_valid,
-  input  record_t     record,
-  output logic        record_ready,
-  output logic        empty,
-  output logic [95:0] node_box,
-  output logic [22:0] node_links,
-  output logic [8:0]  node_index,
-  output logic        node_valid,
-  input  logic        node_ready
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  record_valid,
+  input  record_t               record,
+  output logic                  record_ready,
+  output logic                  empty,
+  output logic [95:0]           node_box,
+  output logic [LINKS_BITS-1:0] node_links,
+  output logic [INDEX_BITS-1:0] node_index,
+  output logic                  node_valid,
+  input  logic                  node_ready
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);

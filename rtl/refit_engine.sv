@@ -2,39 +2,47 @@
 
 module refit_engine
   import daleth_pkg::*;
-(
-  input  logic        clk,
-  input  logic        rst_n,
+#(
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam int COUNT_BITS = INDEX_BITS + 1,
+  localparam type link_t = struct packed {logic leaf; logic pair; logic [INDEX_BITS-1:0] index;},
+  localparam type node_word_t = struct packed {logic valid; logic [COUNT_BITS-1:0] count; logic [INDEX_BITS-1:0] first; box_t box;},
+  localparam type link_word_t = struct packed {logic valid; link_t right; link_t left; area_t area;},
+  localparam type record_t = struct packed {logic kind; link_t right; link_t left; logic [INDEX_BITS-1:0] index; box_t box;}
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
 
-  input  logic        start,
-  input  logic [9:0]  count,
-  input  logic [7:0]  ratio,
-  output logic        done,
+  input  logic                  start,
+  input  logic [COUNT_BITS-1:0] count,
+  input  logic [7:0]            ratio,
+  output logic                  done,
 
-  output logic        link_valid,
-  output logic [8:0]  link_slot,
-  input  link_word_t  link_rdata,
+  output logic                  link_valid,
+  output logic [INDEX_BITS-1:0] link_slot,
+  input  link_word_t            link_rdata,
 
-  output logic        leaf_valid,
-  output logic [7:0]  leaf_word,
-  input  logic [31:0] leaf_rdata,
+  output logic                  leaf_valid,
+  output logic [INDEX_BITS-2:0] leaf_word,
+  input  logic [31:0]           leaf_rdata,
 
-  output logic        inst_valid,
-  output logic [8:0]  inst_index,
-  input  box_t        inst_rdata,
+  output logic                  inst_valid,
+  output logic [INDEX_BITS-1:0] inst_index,
+  input  box_t                  inst_rdata,
 
-  output logic        node_valid,
-  output logic        node_write,
-  output logic [8:0]  node_slot,
-  output node_word_t  node_wdata,
-  input  node_word_t  node_rdata,
+  output logic                  node_valid,
+  output logic                  node_write,
+  output logic [INDEX_BITS-1:0] node_slot,
+  output node_word_t            node_wdata,
+  input  node_word_t            node_rdata,
 
-  output logic        degraded_valid,
-  output logic [8:0]  degraded_slot,
+  output logic                  degraded_valid,
+  output logic [INDEX_BITS-1:0] degraded_slot,
 
-  output logic        record_valid,
-  output record_t     record,
-  input  logic        record_ready
+  output logic                  record_valid,
+  output record_t               record,
+  input  logic                  record_ready
 );
 
   localparam int LINK_DEPTH = 8;
@@ -43,91 +51,92 @@ module refit_engine
   localparam int BOX_COUNT_WIDTH = $clog2(BOX_DEPTH) + 1;
 
   // Walk control
-  logic        active;
-  logic        phase;
-  logic        go;
-  logic        advance;
-  logic        unite;
-  logic        finishing;
-  logic [7:0]  ratio_held;
-  logic [8:0]  first_slot;
-  logic        walk_open;
-  logic [8:0]  walk_slot;
-  logic        walk_take;
+  logic                  active;
+  logic                  phase;
+  logic                  go;
+  logic                  advance;
+  logic                  unite;
+  logic                  finishing;
+  logic [7:0]            ratio_held;
+  logic [INDEX_BITS-1:0] first_slot;
+  logic                  walk_open;
+  logic [INDEX_BITS-1:0] walk_slot;
+  logic                  walk_take;
 
   // Link queue, walk side
-  logic        walk_valid;
-  logic        walk_node;
-  link_t       walk_left;
-  link_t       walk_right;
-  logic [8:0]  walk_distance;
+  logic                  walk_valid;
+  logic                  walk_node;
+  link_t                 walk_left;
+  link_t                 walk_right;
+  logic [INDEX_BITS-1:0] walk_distance;
 
   // Link queue, fetch side
-  logic        fetch_valid;
-  logic        fetch_node;
-  link_t       fetch_left;
-  link_t       fetch_right;
-  logic        fetch_take;
-  logic        fetch_read;
-  logic [8:0]  fetch_slot;
+  logic                  fetch_valid;
+  logic                  fetch_node;
+  link_t                 fetch_left;
+  link_t                 fetch_right;
+  logic                  fetch_take;
+  logic                  fetch_read;
+  logic [INDEX_BITS-1:0] fetch_slot;
 
   // Leaf box queue
   logic [BOX_COUNT_WIDTH-1:0] box_count;
-  logic        box_arriving;
-  box_t        head_box;
-  logic        box_take;
+  logic                       box_arriving;
+  box_t                       head_box;
+  logic                       box_take;
 
   // Request stage
-  logic        request_node;
-  logic [8:0]  request_slot;
-  link_t       request_left;
-  link_t       request_right;
-  logic        request_near;
-  logic        request_read;
-  logic        node_read;
+  logic                  request_node;
+  logic [INDEX_BITS-1:0] request_slot;
+  link_t                 request_left;
+  link_t                 request_right;
+  logic                  request_near;
+  logic                  request_read;
+  logic                  node_read;
 
   // Gather stage
-  logic        gather_node;
-  logic [8:0]  gather_slot;
-  link_t       gather_left;
-  link_t       gather_right;
-  logic        gather_near;
-  logic        gather_leaf;
-  logic [2:0]  read_flight;
-  box_t        fetched_box;
-  logic [9:0]  fetched_count;
-  box_t        far_box;
-  logic [9:0]  far_count;
-  box_t        left_box;
-  logic [9:0]  left_count;
-  logic [8:0]  left_first;
-  box_t        right_box;
-  logic [9:0]  right_count;
+  logic                  gather_node;
+  logic [INDEX_BITS-1:0] gather_slot;
+  link_t                 gather_left;
+  link_t                 gather_right;
+  logic                  gather_near;
+  logic                  gather_leaf;
+  logic [2:0]            read_flight;
+  box_t                  fetched_box;
+  logic [COUNT_BITS-1:0] fetched_count;
+  box_t                  far_box;
+  logic [COUNT_BITS-1:0] far_count;
+  box_t                  left_box;
+  logic [COUNT_BITS-1:0] left_count;
+  logic [INDEX_BITS-1:0] left_first;
+  box_t                  right_box;
+  logic [COUNT_BITS-1:0] right_count;
 
   // Last union result
-  box_t        result_box;
-  logic [9:0]  result_count;
-  logic [8:0]  result_first;
-  logic [8:0]  result_slot;
-  link_t       result_left;
-  link_t       result_right;
-  logic        fresh;
-  logic        write_pending;
-  logic        record_pending;
+  box_t                  result_box;
+  logic [COUNT_BITS-1:0] result_count;
+  logic [INDEX_BITS-1:0] result_first;
+  logic [INDEX_BITS-1:0] result_slot;
+  link_t                 result_left;
+  link_t                 result_right;
+  logic                  fresh;
+  logic                  write_pending;
+  logic                  record_pending;
 
   // Degraded check
-  logic [1:0]  area_flight;
-  logic        area_valid;
-  area_t       half_area_value;
-  area_t       build_area;
-  logic [8:0]  written_slot;
-  logic [8:0]  landed_slot;
-  logic [41:0] threshold;
-  logic        compare;
+  logic [1:0]            area_flight;
+  logic                  area_valid;
+  area_t                 half_area_value;
+  area_t                 build_area;
+  logic [INDEX_BITS-1:0] written_slot;
+  logic [INDEX_BITS-1:0] landed_slot;
+  logic [41:0]           threshold;
+  logic                  compare;
 
-  assign first_slot = count[8:0] - 9'd2;
+  assign first_slot = count[INDEX_BITS-1:0] - INDEX_BITS'(2);
 
   refit_link_reader #(
+    .INSTANCES(INSTANCES),
     .DEPTH(LINK_DEPTH)
   ) link_reader (
     .clk(clk),
@@ -151,6 +160,7 @@ module refit_engine
   );
 
   refit_leaf_fetch #(
+    .INSTANCES(INSTANCES),
     .INDEX_DEPTH(INDEX_DEPTH),
     .BOX_DEPTH(BOX_DEPTH)
   ) leaf_fetch (
@@ -197,8 +207,8 @@ module refit_engine
           active <= 1'b0;
         end
         if (walk_take) begin
-          walk_open <= (walk_slot != 9'd0);
-          walk_slot <= walk_slot - 9'd1;
+          walk_open <= (walk_slot != '0);
+          walk_slot <= walk_slot - INDEX_BITS'(1);
         end
       end
       phase <= active & ~phase;
@@ -223,7 +233,7 @@ module refit_engine
       request_read <= 1'b0;
     end else if (advance) begin
       request_node <= walk_take & walk_node;
-      request_read <= walk_take & walk_node & ~walk_right.leaf & (walk_distance > 9'd2);
+      request_read <= walk_take & walk_node & ~walk_right.leaf & (walk_distance > INDEX_BITS'(2));
     end
   end
 
@@ -232,7 +242,7 @@ module refit_engine
       request_slot <= walk_slot;
       request_left <= walk_left;
       request_right <= walk_right;
-      request_near <= (walk_distance <= 9'd2);
+      request_near <= (walk_distance <= INDEX_BITS'(2));
     end
   end
 
@@ -285,7 +295,7 @@ module refit_engine
   always_comb begin
     if (gather_left.leaf) begin
       left_box = head_box;
-      left_count = {8'd0, gather_left.pair, ~gather_left.pair};
+      left_count = {(COUNT_BITS - 2)'(0), gather_left.pair, ~gather_left.pair};
       left_first = gather_left.index;
     end else begin
       left_box = result_box;
@@ -295,7 +305,7 @@ module refit_engine
 
     if (gather_right.leaf) begin
       right_box = head_box;
-      right_count = {8'd0, gather_right.pair, ~gather_right.pair};
+      right_count = {(COUNT_BITS - 2)'(0), gather_right.pair, ~gather_right.pair};
     end else if (gather_near) begin
       right_box = result_box;
       right_count = result_count;

@@ -3,8 +3,11 @@
 module refit_leaf_fetch
   import daleth_pkg::*;
 #(
+  parameter int INSTANCES = 512,
   parameter int INDEX_DEPTH = 4,
-  parameter int BOX_DEPTH = 4
+  parameter int BOX_DEPTH = 4,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam type link_t = struct packed {logic leaf; logic pair; logic [INDEX_BITS-1:0] index;}
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -16,11 +19,11 @@ module refit_leaf_fetch
   output logic                        link_take,
 
   output logic                        leaf_valid,
-  output logic [7:0]                  leaf_word,
+  output logic [INDEX_BITS-2:0]       leaf_word,
   input  logic [31:0]                 leaf_rdata,
 
   output logic                        inst_valid,
-  output logic [8:0]                  inst_index,
+  output logic [INDEX_BITS-1:0]       inst_index,
   input  box_t                        inst_rdata,
 
   output logic [$clog2(BOX_DEPTH):0]  box_count,
@@ -33,12 +36,12 @@ module refit_leaf_fetch
   localparam int BOX_WIDTH = $clog2(BOX_DEPTH);
 
   // Node expansion, pending bits: left, left + 1, right, right + 1
-  logic [8:0]             left_index;
-  logic [8:0]             right_index;
+  logic [INDEX_BITS-1:0]  left_index;
+  logic [INDEX_BITS-1:0]  right_index;
   logic [3:0]             pending;
   logic [3:0]             pending_after;
   logic                   opened;
-  logic [8:0]             position;
+  logic [INDEX_BITS-1:0]  position;
   logic                   emit;
 
   // Leaf-order reads
@@ -55,12 +58,12 @@ module refit_leaf_fetch
   logic [INDEX_WIDTH-1:0] index_push_pointer;
   logic [INDEX_WIDTH-1:0] index_head_pointer;
   logic [INDEX_WIDTH:0]   index_count;
-  logic [8:0]             index_entry   [INDEX_DEPTH];
+  logic [INDEX_BITS-1:0]  index_entry   [INDEX_DEPTH];
   logic                   index_opens   [INDEX_DEPTH];
   logic                   index_closes  [INDEX_DEPTH];
-  logic [8:0]             landed_index;
+  logic [INDEX_BITS-1:0]  landed_index;
   logic                   index_empty;
-  logic [8:0]             head_index;
+  logic [INDEX_BITS-1:0]  head_index;
   logic                   head_opens;
   logic                   head_closes;
   logic                   issue;
@@ -86,11 +89,11 @@ module refit_leaf_fetch
     if (pending[0]) begin
       position = left_index;
     end else if (pending[1]) begin
-      position = left_index + 9'd1;
+      position = left_index + INDEX_BITS'(1);
     end else if (pending[2]) begin
       position = right_index;
     end else if (pending[3]) begin
-      position = right_index + 9'd1;
+      position = right_index + INDEX_BITS'(1);
     end
   end
 
@@ -131,7 +134,7 @@ module refit_leaf_fetch
   end
 
   always_ff @(posedge clk) begin
-    leaf_word <= position[8:1];
+    leaf_word <= position[INDEX_BITS-1:1];
     leaf_odd <= position[0];
     leaf_opens <= ~opened;
     leaf_closes <= (pending_after == 4'd0);
@@ -153,7 +156,7 @@ module refit_leaf_fetch
   end
 
   // Queue the instance index
-  assign landed_index = leaf_flight_odd[2] ? leaf_rdata[24:16] : leaf_rdata[8:0];
+  assign landed_index = leaf_flight_odd[2] ? leaf_rdata[16 +: INDEX_BITS] : leaf_rdata[INDEX_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (leaf_flight[2]) begin

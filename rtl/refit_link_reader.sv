@@ -3,36 +3,40 @@
 module refit_link_reader
   import daleth_pkg::*;
 #(
-  parameter int DEPTH = 8
+  parameter int INSTANCES = 512,
+  parameter int DEPTH = 8,
+  localparam int INDEX_BITS = $clog2(INSTANCES),
+  localparam type link_t = struct packed {logic leaf; logic pair; logic [INDEX_BITS-1:0] index;},
+  localparam type link_word_t = struct packed {logic valid; link_t right; link_t left; area_t area;}
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
-  input  logic       start,
-  input  logic [8:0] first_slot,
+  input  logic                  start,
+  input  logic [INDEX_BITS-1:0] first_slot,
 
-  input  logic       port_busy,
-  output logic       read_valid,
-  output logic [8:0] read_slot,
-  input  link_word_t read_data,
+  input  logic                  port_busy,
+  output logic                  read_valid,
+  output logic [INDEX_BITS-1:0] read_slot,
+  input  link_word_t            read_data,
 
-  output logic       fetch_valid,
-  output logic       fetch_node,
-  output link_t      fetch_left,
-  output link_t      fetch_right,
-  input  logic       fetch_take,
+  output logic                  fetch_valid,
+  output logic                  fetch_node,
+  output link_t                 fetch_left,
+  output link_t                 fetch_right,
+  input  logic                  fetch_take,
 
-  output logic       walk_valid,
-  output logic       walk_node,
-  output link_t      walk_left,
-  output link_t      walk_right,
-  input  logic       walk_take
+  output logic                  walk_valid,
+  output logic                  walk_node,
+  output link_t                 walk_left,
+  output link_t                 walk_right,
+  input  logic                  walk_take
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
   logic                   reading;
-  logic [8:0]             next_slot;
+  logic [INDEX_BITS-1:0]  next_slot;
   logic [POINTER_WIDTH:0] held;
   logic [2:0]             in_flight;
   logic [POINTER_WIDTH:0] write_pointer;
@@ -62,8 +66,8 @@ module refit_link_reader
         reading <= 1'b1;
         next_slot <= first_slot;
       end else if (read_valid) begin
-        next_slot <= next_slot - 9'd1;
-        reading <= (next_slot != 9'd0);
+        next_slot <= next_slot - INDEX_BITS'(1);
+        reading <= (next_slot != '0);
       end
 
       held <= held + (POINTER_WIDTH + 1)'(read_valid) - (POINTER_WIDTH + 1)'(walk_take);

@@ -2,18 +2,21 @@
 
 module update_port
   import daleth_pkg::*;
-(
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       ready_rst_n,
-  input  logic       engine_idle_next,
-  input  logic       update_valid,
-  input  box_t       update_box,
-  input  logic [8:0] update_index,
-  output logic       update_ready,
-  output logic       write_valid,
-  output logic [8:0] write_index,
-  output box_t       write_box
+#(
+  parameter int INSTANCES = 512,
+  localparam int INDEX_BITS = $clog2(INSTANCES)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  ready_rst_n,
+  input  logic                  engine_idle_next,
+  input  logic                  update_valid,
+  input  box_t                  update_box,
+  input  logic [INDEX_BITS-1:0] update_index,
+  output logic                  update_ready,
+  output logic                  write_valid,
+  output logic [INDEX_BITS-1:0] write_index,
+  output box_t                  write_box
 );
 
   logic valid_sampled;
