@@ -33,27 +33,27 @@ module bin_sweep
 
   localparam qbox_t EMPTY_QBOX = {24'h000000, 24'hFFFFFF};
 
-  logic [1:0]            node_set;
-  logic                  sweeping;
-  logic                  opening;
+  logic [1:0]       node_set;
+  logic             sweeping;
+  logic             opening;
   logic [INDEX_BITS-1:0] position;
   logic [COUNT_BITS-1:0] remaining;
-  logic                  final_position;
-  logic                  word_read;
-  logic [2:0]            leaf_pending;
-  logic [2:0]            leaf_odd;
-  logic [2:0]            leaf_fresh;
-  logic [2:0]            leaf_last;
+  logic             final_position;
+  logic             word_read;
+  logic [2:0]       leaf_pending;
+  logic [2:0]       leaf_odd;
+  logic [2:0]       leaf_fresh;
+  logic [2:0]       leaf_last;
   logic [INDEX_BITS-1:0] held_entry;
-  logic [4:0]            instance_pending;
-  logic [4:0]            instance_last;
-  qbox_t                 quantized;
-  logic                  binning;
-  logic [2:0][3:0]       centroid;
-  logic [2:0]            bin_read;
-  logic [2:0][5:0]       bin_address;
-  qbox_t                 request_qbox;
-  qbox_t                 merge_qbox;
+  logic [4:0]       instance_pending;
+  logic [4:0]       instance_last;
+  qbox_t            quantized;
+  logic             binning;
+  logic [2:0][3:0]  centroid;
+  logic [2:0]       bin_read;
+  logic [2:0][5:0]  bin_address;
+  qbox_t            request_qbox;
+  qbox_t            merge_qbox;
 
   // bin set, round robin
   always_ff @(posedge clk) begin
