@@ -50,6 +50,11 @@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def &: $(STAMPS)/cts.sha | $(LAYOUT_LIBRAR
 	@echo "clock trees: log in $(LOGS)/4_cts.log"
 	$(call layout,cts,4_cts)
 
+$(RESULTS)/5_1_global_route.odb $(RESULTS)/5_1_global_route.def &: $(STAMPS)/global_route.sha | $(LAYOUT_LIBRARIES) \
+		$(LOGS) $(REPORTS)
+	@echo "global routing: log in $(LOGS)/5_1_global_route.log"
+	$(call layout,global_route,5_1_global_route)
+
 $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(STAMPS)/route.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
 	@echo "routing: log in $(LOGS)/5_route.log"
 	$(call layout,route,5_route)
@@ -73,12 +78,10 @@ $(RESULTS)/6_final_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final_%.spef $(RES
 # Simulator for the project checks
 SIMULATE := bash tools/simulate.sh
 
-# Placement checks, on the saved database of a release that is placed on its own
-ifeq ($(RESULTS),$(BASE))
+# Placement checks, on the saved database
 check-place: $(RESULTS)/3_place.odb $(LAYOUT_LIBRARIES)
 	@echo "placement checks: log in $(LOGS)/3_place_check.log"
 	$(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_check.log flow/check_placement.tcl
-endif
 
 # Equivalence with the RTL, scan included, of the final netlist, or of another stage's (CI: EQUIV_STAGE=3_place)
 EQUIV_STAGE ?= 6_final
