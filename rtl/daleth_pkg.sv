@@ -2,14 +2,11 @@
 
 package daleth_pkg;
 
-  // tree and store sizes
-  localparam int MAX_INSTANCES = 512;
-  localparam int MAX_SLOTS = 511;
+  // bins and split depth
   localparam int BIN_COUNT = 16;
   localparam int BIN_SETS = 4;
   localparam int SAH_DEPTH = 4;
   localparam int SAH_BASE_COUNT = 64;
-  localparam int STACK_DEPTH = 10;
   localparam int READ_LATENCY = 3;
 
   // command codes
@@ -20,39 +17,6 @@ package daleth_pkg;
   typedef logic [95:0] box_t;
   typedef logic [47:0] qbox_t;
   typedef logic [33:0] area_t;
-
-  typedef struct packed {
-    logic       leaf;
-    logic       pair;
-    logic [8:0] index;
-  } link_t;
-
-  typedef struct packed {
-    logic       valid;
-    logic [9:0] count;
-    logic [8:0] first;
-    box_t       box;
-  } node_word_t;
-
-  typedef struct packed {
-    logic  valid;
-    link_t right;
-    link_t left;
-    area_t area;
-  } link_word_t;
-
-  typedef struct packed {
-    logic [9:0] count;
-    qbox_t      qbox;
-  } bin_word_t;
-
-  typedef struct packed {
-    logic       kind;
-    link_t      right;
-    link_t      left;
-    logic [8:0] index;
-    box_t       box;
-  } record_t;
 
   // coordinate access, axis 0..2, upper selects the maximum
   function automatic logic [15:0] box_coord(box_t box, int axis, bit upper);
@@ -94,23 +58,6 @@ package daleth_pkg;
     return 18'(16'(dx) * 16'(dy)) + 18'(16'(dy) * 16'(dz)) + 18'(16'(dz) * 16'(dx));
   endfunction
 
-  // SAH depth limit of a subtree rebuilt from a root of root_count instances
-  // The limit grows by one for each doubling of the root count past
-  // SAH_BASE_COUNT, so that a 64-instance rebuild keeps its cycle bound while
-  // BUILD splits by SAH down to ranges of about four instances.
-  function automatic logic [2:0] sah_limit(logic [9:0] root_count);
-    if (root_count > 10'(4 * SAH_BASE_COUNT)) begin
-      return 3'(SAH_DEPTH + 3);
-    end
-    if (root_count > 10'(2 * SAH_BASE_COUNT)) begin
-      return 3'(SAH_DEPTH + 2);
-    end
-    if (root_count > 10'(SAH_BASE_COUNT)) begin
-      return 3'(SAH_DEPTH + 1);
-    end
-    return 3'(SAH_DEPTH);
-  endfunction
-
   // reciprocal of the largest extent: min(65535, floor(2^24 / (extent + 1)))
   function automatic logic [15:0] largest_extent(box_t box);
     logic [15:0] dx, dy, dz, largest;
@@ -140,14 +87,6 @@ package daleth_pkg;
     logic [8:0] sum;
     sum = 9'(low) + 9'(high);
     return sum[8:5];
-  endfunction
-
-  function automatic link_t child_link(logic [9:0] count, logic [8:0] first, logic [8:0] slot);
-    link_t link;
-    link.leaf = (count <= 10'd2);
-    link.pair = (count == 10'd2);
-    link.index = (count <= 10'd2) ? first : slot;
-    return link;
   endfunction
 
 endpackage
