@@ -977,3 +977,202 @@ The new clock leaf has no gate above it.
      - low
      - None.
      - not covered
+
+Release 5.0
+===========
+
+Release 5.0 is release 4.1's function for up to 1,024 instances in a new
+layout (*Daleth-BVH specification*, section Release 5.0, the large-scene
+derivative). A first reading of its plan against the requirements and release
+4.1's specification found N1 to N3, which were fixed before the
+specification's section was written. One reviewer who had no part in the plan
+then read that section and *Daleth-BVH interface* against the requirements
+(N4 to N11). The cases worked through were N = 3, 512, 513 and 1,024, BUILD at
+513 and 1,024 with the SAH depth limit at 8, the top slots and their holes,
+COUNT written at 1,025 and 0, the highest index and leaf position in a record,
+the refit over four banks with two children in one bank, the update stream
+against the refit, area and pins against the outline, the longer wires at
+0.833 ns and the drop with seventeen macros. N12 was found while the model's
+cases at 1,024 were written.
+
+Found sound were N = 3, 512, 513 and 1,024, BUILD at 513 and 1,024 with
+L = 8, the bank and address of slot 1,022, COUNT's field [10:0], the links
+and the kind-1 index, the word widths, the refit over four banks and the
+update stream against it, the refit estimate of 2,080 cycles, the macro area
+of 15,449.28 um2, the cell budget, the halos and free rows, the outline, the
+channels, the bins, 241 pins at 1.018 um, the 4:1 read multiplexer (about
+373 ps), the long register runs, the IR drop, STATUS.rebuilt, the ID, the
+refusal rules, the reset lengths and the crossing bounds. Bench runs are named
+by their ``test=`` plusarg and run at 1,024 instances unless the row says
+512. A run marked open has not yet been made on release 5.0's RTL or layout,
+and the row names the run that will judge the finding.
+
+.. list-table:: Findings of the release 5.0 review
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A BUILD of 513 to 1,024 instances takes the SAH depth limit to
+       L = 8, but release 4.1 counts the depth and the stack entries' depth
+       in 3 bits, and its specification bounds L at 7.
+     - high
+     - The depth and the stack entries take ``DEPTH_BITS`` bits, 3 at 512
+       and 4 at 1,024, and L reaches 8 for root counts 513 to 1,024
+       (sections Split choice and SAH depth limit at 1,024).
+     - ``test=build`` (BUILD of 513 and 1,024, SAH splits down to depth 7 and
+       none deeper), ``model/tree_cost.py --instances 1024``, model test
+       ``test_build_at_1024_splits_by_sah_down_to_the_limit``, the proof
+       of the 512 configuration against release 4.1 (open)
+   * - N2
+     - The sheet's starting utilization of 54 % needs about 45,800 um2 of
+       die for seventeen macros, and the plan's own area budget gives a
+       core of 24,401.2 / 0.54 = 45,187 um2 in a die of 47,248 um2. Both
+       exceed the bound of 42,000 um2.
+     - medium
+     - The die bound sets the outline, 249.75 x 167.94 um (41,943.0 um2),
+       and the starting utilization follows from the area budget, 60.8 %
+       (estimate), as in release 3.0. The first synthesis replaces the
+       estimate.
+     - ``make check-utilization`` on release 5.0's floorplan, which holds
+       the specification's figure within one point (open), and the
+       sign-off goal on die area
+   * - N3
+     - A bar on the unrepaired placed slack fails release 4.0's own flow.
+       Its trial B read -165.3 ps at placement and +2.49 ps at global
+       route (run record *Release 4.0 trials*), so the bar would force
+       needless changes of the RTL.
+     - medium
+     - Setup at SS is judged after the tree stage's repair and at global
+       route, within about 5 % of the period (-42 ps). The unrepaired
+       placed figure is kept as a trial figure.
+     - WNS at SS after the tree stage's repair and at global route of
+       release 5.0, in its trial table (open)
+   * - N4
+     - The power estimate leaves out the sheet's figures of the seven added
+       macros. The project's figure counts every macro at the sheet's fixed
+       power on top of its view's power (release 2.0: 15.40 mW from the
+       sheet and 36.72 mW from the views), and release 4.1's 25.2 mW of
+       macro power is 16.8 mW from the sheet and about 8.4 mW from the
+       views. At 1,024 the sheet gives 30.0 mW, so the block comes to about
+       44.2 + 13.2 + 0.9 + 5 = 63 mW, not near 50 mW, and it keeps about
+       6 mW (9 %) under 69 mW.
+     - medium
+     - The section gives the sum from release 4.1's 44.22 mW and states
+       that the limit is 56 + 13.2 mW for this reason.
+     - sign-off power on ``test=workload`` of release 5.0 (open)
+   * - N5
+     - ``command_valid`` keeps 29.9 ps of slack under its settling bound of
+       403 ps in release 4.1's final layout (318.6 ps to
+       ``u_engine_control.built_count[0]``, settling 489.9 ps against the
+       430 ps minimum). Its path to ``u_update_port.update_ready`` (265.8
+       ps, 48.7 ps of slack) met only after release 4.1's ECO moved the
+       register. The plan put the crossings in the west strip (y up to
+       86 um) and gave engine_control no region, while ``update_ready``
+       stands under its pin at about (3.7, 160). With the engine control in
+       the refit region its registers lie about 186 um from
+       ``update_ready``, and about 90 um more wire on either side costs 30
+       to 45 ps at SS.
+     - medium
+     - The engine control's state, start and built_count registers and the
+       clk end of the command crossing are placed in the north-west near
+       ``update_ready``, and ``command_valid`` is moved to the centroid of
+       its loads after global placement (section Standard-cell regions of
+       release 5.0). The engine control's inputs from the refit and rebuild
+       regions then run about 200 um, and ``refit_done`` returns to the
+       scheduler through ``rebuild_start`` in the same cycle, so the section
+       lists those paths among the longer wires.
+     - ``make report-settle`` at placement and global route of release 5.0
+       (open), ``make report-settle`` and ``make report-mtbf`` on its final
+       layout (open)
+   * - N6
+     - ``node_ready`` is the one north input that does not go straight into
+       a flop. It passes about 0.35 ns of the FIFO's pop and fill logic
+       within the block's 403 ps. Its pin at x 247.07 lies 134.4 um from
+       the farthest load, the load enable of ``node_box[0]`` under x
+       112.67, against 102.3 um in release 4.1, which adds about 16 ps of
+       wire and 7 ps of drive. The plan did not list the path.
+     - medium
+     - The section lists the path and its budget among the longer wires.
+       The RTL is not changed now, since a change alters the 512 netlist.
+       Should the timing at placement show the path short, the FIFO
+       computes its pop and fill for both values of ``node_ready``, so that
+       ``node_ready`` drives only the last 2:1 select.
+     - timing of ``node_ready`` to ``record_ready`` and the node port's
+       load enables at placement and global route of release 5.0 (open),
+       the proof of the 512 configuration if the RTL changes
+   * - N7
+     - Between the channels the south row has stretches of 35.6 um without
+       rows (x 52.83 to 88.43, 97.07 to 132.67, 141.31 to 176.91 and 185.55
+       to 221.15). On the centred 10 by 8 spare grid the columns at x 112.6
+       and 161.7 fall there in the four grid rows over the south row, 15.5
+       and 15.2 um from the nearest channel and beyond the 13 um search
+       radius (eight points). The plan did not say whether they are dropped
+       or moved.
+     - low
+     - The section states the flow's rule, kept from release 3.0. A point
+       with no free spot within 13 um takes the nearest one within three
+       times that radius (39 um), and only a point with none there is
+       dropped and counted. These eight points move to the nearest free
+       rows.
+     - the spare placement's count of dropped points and
+       ``checks/spares.py`` (count and reach) on release 5.0's placed
+       layout (open)
+   * - N8
+     - The outline was said to step by two rows in height and three sites
+       in width. Two rows are 0.54 um, and 3:2 then needs a width step of
+       0.81 um, which is 15 sites.
+     - low
+     - The section gives 15 sites. The outline's figures (4,545 sites by
+       606 rows, 303 steps each way) were already on that grid.
+     - reading
+   * - N9
+     - The plan gave no tree cost or rebuild bound for root counts 513 to
+       1,024.
+     - low
+     - No change. The section's tables of the tree cost of a BUILD of 1,024
+       and of the worst-case rebuild cycles carry rows for 513 and 1,024
+       (commit 778a910), and both scripts, run again, print the same
+       figures.
+     - ``model/rebuild_bound.py --instances 1024``,
+       ``model/tree_cost.py --instances 1024``, the model's cases at 1,024,
+       ``build1024_cycles`` of ``test=workload`` and ``test=build``
+   * - N10
+     - Release 4.1's text is false at 1,024. Split choice says that the
+       depth is counted in 3 bits and that L is at most 7, and Subtree
+       rebuild that nine entries suffice. The stack holds at most
+       floor(log2(n0 / 3)) entries, 7 at 512 and 8 at 1,024, so 10 and 11
+       entries are safe.
+     - low
+     - Both sections give their rules for both sizes through
+       ``DEPTH_BITS`` and ``STACK_DEPTH``, with the stack bound.
+     - ``test=build`` (L = 8 at 513 and 1,024), ``test=streams`` (balanced
+       BUILD of 1,024, stack 8 deep), ``test=lopsided`` at 512 (stack 7
+       deep), model tests ``test_balanced_build_of_1024_fills_the_stack_to_8``
+       and ``test_lopsided_build_of_512_fills_the_stack``
+   * - N11
+     - The plan gave a kind-1 record's index and leaf word at 1,024 but not
+       its other fields, so a bench written from it could take any value
+       in ``node_links[23:0]`` and ``node_box[95:32]``.
+     - low
+     - The section and *Daleth-BVH interface* state that both read 0, as
+       ``node_links[21:0]`` and ``node_box[95:32]`` do at 512.
+     - every record compare at 1,024 (``test=build``, ``test=holes``,
+       ``test=workload``), which checks each kind-1 record in full against
+       the reference model's zeros, model test ``test_words_at_1024``
+   * - N12
+     - The review's case of a record at index 1,022 can't occur. In every
+       tree of N instances slot N - 2 is the hole of the last pair, so at
+       N = 1,024 slot 1,022 is always a hole and no record carries index
+       1,022.
+     - low
+     - The case is slot 1,021 over leaf position 1,023
+       (``tests/cases/large/holes.txt``), and the section gives kind-0
+       slots up to N - 3.
+     - ``test=holes``, model tests ``test_build_at_1024_is_consistent``
+       (slot N - 2 a hole at N = 3, 4, 513 and 1,024) and
+       ``test_large_cases_replay`` (no record names slot 1,022)

@@ -104,8 +104,11 @@ the links and the index widen.
    left link                            ``node_links[10:0]``    ``node_links[11:0]``
    right link                           ``node_links[21:11]``   ``node_links[23:12]``
    kind                                 ``node_links[22]``      ``node_links[24]``
-   slot (kind 0)                        0 to 510                0 to 1,022
+   slot (kind 0)                        0 to N - 3, at most     0 to N - 3, at most
+                                        509                     1,021
    leaf word address (kind 1)           0 to 255, bit 8 zero    0 to 511, bit 9 zero
+   fields that read 0 (kind 1)          ``node_links[21:0]``,   ``node_links[23:0]``,
+                                        ``node_box[95:32]``     ``node_box[95:32]``
    ===================================  ======================  ======================
 
 AHB-Lite slave

@@ -269,10 +269,14 @@ a node finishes with two internal children it continues with the one of fewer
 instances (the left one on a tie) and pushes the other onto a stack. With one
 internal child it continues with that child, and with none it pops the stack.
 The subtree is done when the stack is empty. Because the smaller child is
-taken first, nine entries suffice for 512 instances, and the stack has 10
-(``STACK_DEPTH``). An entry holds a slot and a depth. The first position,
-count and box of a pushed child come from its node word, which is written
-when its parent finishes.
+taken first, the node that pushes the k-th entry continues with a child of
+at most n0 / 2^k instances, and that child is internal, so it holds at least
+three. A subtree of n0 instances therefore never holds more than
+floor(log2(n0 / 3)) entries, 7 at 512 instances and 8 at 1,024. The stack
+has ``STACK_DEPTH`` = ``INDEX_BITS`` + 1 entries, 10 at 512 and 11 at 1,024.
+An entry holds a slot and a depth of ``DEPTH_BITS`` bits. The first
+position, count and box of a pushed child come from its node word, which is
+written when its parent finishes.
 
 When the last node is done, the subtree sends kind-1 records for leaf words
 p >> 1 to (p+n-1) >> 1 in ascending order, read back from the leaf store. The
@@ -294,19 +298,21 @@ of its root when the subtree starts and kept for every node of it:
 
 .. table:: SAH depth limit
 
-   ================  ===
+   ================  ==========================
    Root count n0     L
-   ================  ===
+   ================  ==========================
    3 to 64           4
    65 to 128         5
    129 to 256        6
    257 to 512        7
-   ================  ===
+   513 to 1,024      8, at 1,024 instances only
+   ================  ==========================
 
 A subtree of 64 instances or fewer keeps the limit that sets its cycle bound,
 while a balanced BUILD of 512 splits by SAH down to ranges of about four
-instances. The depth is counted in 3 bits and stops at L, so it never wraps.
-``SAH_DEPTH`` is fixed at 4, so L is at most 7, and a larger value would
+instances. The depth is counted in ``DEPTH_BITS`` bits and stops at L, so it
+never wraps. ``SAH_DEPTH`` is fixed at 4, so L is at most 7 at 512 instances
+and 8 at 1,024, which 3 and 4 bits hold, and a larger ``SAH_DEPTH`` would
 need a wider depth in the scheduler and its stack entries. Note that
 ceil(log2 n0) is the bit length of n0 - 1, so n0 = 64 gives L = 4.
 
@@ -1776,8 +1782,9 @@ build from the frozen tree ``releases/4.1/``.
    node slots             0 to 510               0 to 1,022                   N - 1 slots of the pre-order reservation
    SAH depth limit L      4 to 7, depth and      4 to 8, depth and stack      the rule of section Split choice gives 8 for root
                           stack entries 3 bits   entries 4 bits               counts 513 to 1,024, which 3 bits can't count
-   stack                  10 entries             11 entries                   ten suffice at 1,024, and ``INDEX_BITS`` + 1
-                                                                              keeps the 512 configuration's ten
+   stack                  10 entries             11 entries                   eight suffice at 1,024 (section Subtree
+                                                                              rebuild), and ``INDEX_BITS`` + 1 keeps the 512
+                                                                              configuration's ten
    degraded vector        511 flags              1,023 flags                  one flag a slot
    instance boxes         2 x fakeram_256x128    4 x fakeram_256x128          one instance a word
    node boxes             2 x fakeram_256x128    4 x fakeram_256x128          one node a word
@@ -1804,14 +1811,34 @@ build from the frozen tree ``releases/4.1/``.
    ID                     0xDB7E_2203            0xDB7F_5003                  another part number and revision 5.0
    =====================  =====================  ===========================  ================================================
 
-The power limit leaves room. Release 4.1 draws 44.2 mW on the workload. The
-workload at 1,024 instances takes the same accesses a cycle (one update, one
-slot every two cycles, one swept instance), and every macro clock passes
-only the edges of an access, so the macros' dynamic power stays near release
-4.1's 25.2 mW. The seven added macros' leakage (about 0.9 mW from the views),
-about 1,400 more flops with their clock tree, and longer wires add about
-5 mW. The derivative is therefore expected near 50 mW, an estimate until the
-sign-off power analysis of its workload.
+The power figure counts every macro at the sheet's fixed power, scaled to
+1.2 GHz, on top of the power of its library view, as in every release since
+2.0 (section Release 2.1, table Power of release 2.0 on the workload). Release
+4.1's 25.2 mW of macro power is 16.8 mW from the sheet (4 x 2.4 + 6 x 1.2)
+and about 8.4 mW from the views. The workload at 1,024 instances takes the
+same accesses a cycle (one update, one slot every two cycles, one swept
+instance), and every macro clock passes only the edges of an access, so the
+views' dynamic power stays near release 4.1's. The sheet's figures, though,
+grow with the macro count to 30.0 mW (section Outline). The limit is release
+4.1's 56 mW plus the 13.2 mW of the seven added macros, rounded down, for this
+reason.
+
+.. table:: Power on the workload at TT, release 5.0 (estimate)
+
+   =============================================  ========  ==========================================
+   Item                                           mW        Basis
+   =============================================  ========  ==========================================
+   release 4.1                                    44.22     sign-off power analysis, 25.18 of it in
+                                                            the macros
+   sheet's figures of the seven added macros      13.2      4 x 2.4 + 3 x 1.2 at 1.2 GHz
+   leakage of the added macros' views             0.9       about 0.13 mW a macro
+   more flops, clock tree and longer wires        about 5   about 1,400 flops (section Area budget)
+   release 5.0                                    about 63  against the limit of 69 mW
+   =============================================  ========  ==========================================
+
+The derivative is therefore expected near 63 mW, about 6 mW (9 %) under the
+limit, an estimate until the sign-off power analysis of ``test=workload`` at
+1,024 instances.
 
 Parameter
 ~~~~~~~~~
@@ -1922,14 +1949,19 @@ unchanged. Unused bits are written 0.
    right link           ``node_links[21:11]``   ``node_links[23:12]``
    kind                 ``node_links[22]``      ``node_links[24]``
    ``node_index``       [8:0]                   [9:0]
+   zero in kind 1       ``node_links[21:0]``,   ``node_links[23:0]``,
+                        ``node_box[95:32]``     ``node_box[95:32]``
    ===================  ======================  ======================
 
 The record keeps its field order, {kind, right link, left link} in
 ``node_links``, and only the index and link fields widen, so the traversal
-unit reads both sizes the same way. A kind-0 record carries the slot, 0 to
-1,022, in ``node_index``. A kind-1 record carries the leaf word address w, 0
-to 511, with bit 9 zero, and leaf word w in ``node_box[31:0]``. After a BUILD
-of 1,024 the kind-1 records run from word 0 to word 511.
+unit reads both sizes the same way. A kind-0 record carries the slot in
+``node_index``. Slot N - 2, the last slot that a tree reserves, is always the
+hole of its last pair, so a kind-0 record carries slot 0 to N - 3, at most
+1,021. A kind-1 record carries the leaf word address w, 0 to 511, with bit 9
+zero, and leaf word w in ``node_box[31:0]``, and its ``node_links[23:0]``
+and ``node_box[95:32]`` read 0. After a BUILD of 1,024 the kind-1 records
+run from word 0 to word 511.
 
 The SAH cost stays exact in 29 bits. Each side's quantized area is at most
 3 x 255 x 255 = 195,075 and the two counts add up to at most 1,024, so the
@@ -2142,8 +2174,16 @@ the same count on release 4.0's floorplan gives 4,292 against its measured
 3,991, so about 6,600 are expected. The spare grid grows from 8 by 6 to 10
 by 8 base clusters, 24.5 by 20.5 um apart, so that open standard-cell area
 stays within the reach of release 4.0's 23.5 by 20.9 um grid (section Spare
-cells). The halo area is the union of the 1.08 um rings round the seventeen
-macros within the core, less the macros.
+cells). Eight points of that grid, in the columns at x 112.6 and 161.7 and in
+the four grid rows over the south row, fall on the macro pairs between
+channels 2 and 3 and between channels 3 and 4, 15.5 and 15.2 um from the
+nearest channel and so beyond the 13 um search radius. The flow keeps the rule
+of release 3.0 for such points. A point with no free spot within 13 um takes
+the nearest one within three times that radius (39 um), and only a point with
+none there is dropped and counted. These eight points therefore move to the
+nearest free rows, and the spare check judges the count of base clusters and
+their reach on the first placement. The halo area is the union of the 1.08 um
+rings round the seventeen macros within the core, less the macros.
 
 Outside the macros and halos 23,156 um2 of rows hold 8,952 um2 of cells, a
 standard-cell density of 38.7 % at the start against 53.0 % in release 4.0.
@@ -2165,13 +2205,14 @@ point.
 Outline
 ~~~~~~~
 
-The core is the tallest 3:2 core on the 0.54 um height grid (two rows high
-by three sites wide, so that it is exactly 3:2 on whole rows and sites) whose
-die, with the margin of 2.16 um on each side, stays within 42,000 um2:
-245.43 x 163.62 um (40,157.3 um2, 4,545 sites by 606 rows) in a die of 249.75
-x 167.94 um (41,943.0 um2). The next core up, 246.24 x 164.16 um, needs a die
-of 42,214.4 um2. The core's corner stands at (2.16, 2.16), on the 2.16 um
-grid on which rows (0.27 um) and M4 tracks (0.048 um) meet. Every macro's y
+The core's height steps by 0.54 um (two rows) and its width by 0.81 um (15
+sites), so that it is exactly 3:2 on whole rows and sites. It is the tallest
+such core whose die, with the margin of 2.16 um on each side, stays within
+42,000 um2: 245.43 x 163.62 um (40,157.3 um2, 4,545 sites by 606 rows) in a
+die of 249.75 x 167.94 um (41,943.0 um2). The next core up, 246.24 x
+164.16 um, needs a die of 42,214.4 um2. The core's corner stands at (2.16,
+2.16), on the 2.16 um grid on which rows (0.27 um) and M4 tracks (0.048 um)
+meet. Every macro's y
 (2.16, 46.32 or 123.12 um) is a whole number of M4 pitches, so that its M4
 pins are on track.
 
@@ -2317,17 +2358,60 @@ is.
                                                               FIFO under the node-out pins
    channels 1 to 5              between the south-row         each bank's request registers, hold buffers, the
                                 macros                        store read multiplexers and read registers
-   west strip                   x 2.2 to 19.1, y 2.2 to 86.2  AHB slave and crossings, reset synchronizers, the
-                                                              clock roots and instance bank 0's edge registers
+   engine control               north-west, under             engine control with its state, start and
+                                ``update_ready`` (x 3.7)      built_count registers, and the clk end of the
+                                                              command crossing with ``command_valid``
+   west strip                   x 2.2 to 19.1, y 2.2 to 86.2  AHB slave and the hclk end of the crossings,
+                                                              reset synchronizers, the clock roots and
+                                                              instance bank 0's edge registers
    ===========================  ============================  ================================================
 
-The longest register-to-register runs in the plan are about 190 um: the
-update port's write data from a register under its pin to the farthest
-instance bank's edge registers (``update_box[0]`` to channel 2, 87 um across
-and about 100 um down), and the refit engine's leaf-fetch requests to the
-leaf and instance channels. Each is a whole cycle with the store's client
-merge and bank select, which leaves about 0.6 ns for wire and buffers at
-0.833 ns.
+The engine control stands in the north-west because ``command_valid`` has
+the tightest settling bound of the block, 403 ps (section Synchronizer
+settling time), and its loads are the engine control's state, start and
+built_count registers and ``update_ready``, which stands under its pin at
+about (3.7, 160). Release 4.1 kept 29.9 ps of slack under that bound, and
+only after its ECO had moved ``command_valid`` beside the engine control. In
+the refit region the engine control's registers would lie about 186 um from
+``update_ready``, and about 90 um more wire on either side would cost 30 to
+45 ps at SS. ``command_valid`` is moved to the centroid of its loads after
+global placement, and ``make report-settle`` at placement judges the result.
+The hclk end of the command crossing stays with the AHB slave in the west
+strip, and the constraints hold the paths between the two ends to one clk
+period, as in section Crossings.
+
+.. table:: Longer wires at 0.833 ns
+
+   ======================  =====================================  ==========  ========================================
+   Path                    From and to                            Length, um  Budget
+   ======================  =====================================  ==========  ========================================
+   update write data       a register under ``update_box[0]``'s   about 190   a whole cycle with the store's client
+                           pin to channel 2's edge registers                  merge and bank select, about 0.6 ns of
+                           (87 across, about 100 down)                        wire and buffers
+   leaf-fetch requests     refit engine to the leaf and           about 190   the same
+                           instance channels
+   engine control inputs   ``refit_done``, ``rebuild_done`` and   about 200   a whole cycle into the engine control's
+                           the node stream's empty and valid                  registers
+                           from the refit region
+   rebuild start           ``refit_done`` through the engine      about 400   a whole cycle, with no register on the
+                           control's ``rebuild_start`` back to                way
+                           the rebuild scheduler
+   ``node_ready``          pin at x 247.07 to the load enable of  134.4       the block's 403 ps, about 0.35 ns of it
+                           ``node_box[0]`` under x 112.67                     the FIFO's pop and fill (section Pins)
+   ======================  =====================================  ==========  ========================================
+
+The ``node_ready`` path grows from release 4.1's 102.3 um, which adds about
+16 ps of wire and 7 ps of drive to a path that kept +67.0 ps at SS in release
+4.0's routed layout. The RTL stays as it is, since a change would alter the 512
+configuration's netlist. Should the timing at placement show the path short,
+the FIFO computes its pop and fill for both values of ``node_ready``, so that
+``node_ready`` drives only the last 2:1 select.
+
+A trial placement is judged on its setup slack at SS after the tree stage's
+repair and at global route, which must lie within about 5 % of the period
+(-42 ps), as release 4.0's trial B was judged (-165.3 ps at placement,
++9.95 ps after the tree stage's repair and +2.49 ps at global route). The
+unrepaired placed figure is kept as a trial figure.
 
 Clock trees
 ~~~~~~~~~~~
