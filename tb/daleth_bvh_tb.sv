@@ -728,10 +728,10 @@ module daleth_bvh_tb;
       if (node_valid === 1'b1 && $isunknown({node_links, node_index, node_box}))
         fail("record fields unknown while node_valid is high");
 
-      // reset rules
-      if (rst_n === 1'b0 && rst_low_edges >= RESET_READY_EDGES && update_ready !== 1'b0)
+      // reset rules, where scan_mode does not hold the reset off
+      if (rst_n === 1'b0 && scan_mode !== 1'b1 && rst_low_edges >= RESET_READY_EDGES && update_ready !== 1'b0)
         fail($sformatf("update_ready high %0d clk edges into rst_n", rst_low_edges));
-      if (rst_n === 1'b0 && rst_low_edges >= RESET_NODE_EDGES && node_valid !== 1'b0)
+      if (rst_n === 1'b0 && scan_mode !== 1'b1 && rst_low_edges >= RESET_NODE_EDGES && node_valid !== 1'b0)
         fail($sformatf("node_valid high %0d clk edges into rst_n", rst_low_edges));
       if (node_valid === 1'b1 && update_ready === 1'b1)
         fail("node_valid and update_ready high together");
@@ -2827,6 +2827,92 @@ module daleth_bvh_tb;
       // both resets with large_rebuild set
       reset_in_large_operation(1, 1, BUILD);
       reset_in_large_operation(1, 1, REFIT);
+
+      sticky_flags_and_scan_mode(count);
+    endtask
+
+    // Clear the sticky flags with one write each, naming one flag, and see
+    // that the others keep their value
+    task clear_flags_alone(input logic [31:0] expected);
+      logic [31:0] status;
+      logic [31:0] flags;
+      read_status(status);
+      flags = status & STATUS_FLAGS;
+      if (flags !== expected)
+        fail($sformatf("STATUS %08h before the flags are cleared one at a time, expected flags %08h", status, expected));
+      for (int flag = 0; flag < 32; flag++)
+        if (STATUS_FLAGS[flag]) begin
+          write_register(STATUS_ADDRESS, 32'h1 << flag);
+          flags[flag] = 1'b0;
+          expect_status(flags, STATUS_FLAGS, $sformatf("STATUS after a write of bit %0d alone", flag));
+        end
+    endtask
+
+    // See that resets under scan_mode leave the tree, the registers and the
+    // flags as they were
+    task expect_nothing_reset(input string what);
+      logic [31:0] status;
+      read_status(status);
+      if (status[BUSY] || !status[TREE_VALID] || (status & STATUS_FLAGS) != 0)
+        fail($sformatf("STATUS %08h after %s, expected the tree valid and no flag", status, what));
+      expect_register(RATIO_ADDRESS, 32'd40, 32'hFFFF_FFFF, {"RATIO after ", what});
+      expect_register(COUNT_ADDRESS, 32'(shadow_count), 32'hFFFF_FFFF, {"COUNT after ", what});
+    endtask
+
+    // Set every sticky flag and clear them one at a time. Then apply resets
+    // under scan_mode, which holds the internal resets inactive, so that the
+    // tree, the registers and the update stream stay as they were.
+    task sticky_flags_and_scan_mode(input int count);
+      logic [31:0] status;
+      note("every sticky flag set, then cleared one at a time");
+      load_instances(count, 0);
+      configure(count, 40);
+      run_operation(BUILD);
+
+      // set engine_reset, refused and done
+      wait_updates();
+      assert_clk_reset();
+      #(MINIMUM_RESET_NS);
+      abandon_operation();
+      release_clk_reset();
+      wait_idle(status);
+      write_register(COMMAND_ADDRESS, 32'd3);
+      start_operation(REFIT);
+      finish_operation(REFIT, 0, 1);
+      clear_flags_alone(32'h16);
+      run_operation(BUILD);
+
+      // both resets under scan_mode, with updates flowing
+      note($sformatf("both resets for %0d ns under scan_mode", MINIMUM_RESET_NS + 8));
+      move_instances(count, count, 2000);
+      wait_updates();
+      scan_mode = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      move_instances(6, count, 500);
+      #(MINIMUM_RESET_NS + 8);
+      rst_n = 1'b1;
+      hresetn = 1'b1;
+      repeat (REGISTER_RELEASE_EDGES + 2) @(posedge hclk);
+      scan_mode = 1'b0;
+      wait_updates();
+      expect_nothing_reset("both resets under scan_mode");
+      run_operation(REFIT);
+
+      // The asynchronous clears of hresetn's synchronizers stay blocked under
+      // scan_mode, so scan_mode may fall as soon as hresetn has risen.
+      note("hresetn under scan_mode, which falls as hresetn rises");
+      scan_mode = 1'b1;
+      random_delay(hclk_period);
+      hresetn = 1'b0;
+      #(MINIMUM_RESET_NS + 8);
+      hresetn = 1'b1;
+      #(EDGE_CLEARANCE_NS);
+      scan_mode = 1'b0;
+      repeat (REGISTER_RELEASE_EDGES + 2) @(posedge hclk);
+      expect_nothing_reset("hresetn under scan_mode");
+      run_operation(REFIT);
     endtask
 
     // -------------------------------------------------------------------------
@@ -2874,6 +2960,31 @@ module daleth_bvh_tb;
         run_operation(REFIT);
         run_operation(REFIT);
       end
+
+      reversed_row();
+    endtask
+
+    // Place a row along x in descending index order, so that the root's
+    // partition exchanges nearly every entry and writes leaf words back to
+    // back from both ends
+    task reversed_row();
+      int count;
+      int pitch;
+      count = $urandom_range(INSTANCES / 4, INSTANCES / 2);
+      pitch = 60000 / count;
+      note($sformatf("row of %0d instances along x in descending index order", count));
+      for (int i = 0; i < count; i++) begin
+        logic [95:0] box;
+        box = random_box(3);
+        box[15:0] = 16'(2000 + pitch * (count - 1 - i));
+        box[63:48] = box[15:0] + 16'($urandom_range(pitch / 2));
+        queue_update(i, box);
+      end
+      wait_updates();
+      configure(count, 24);
+      run_operation(BUILD);
+      configure(count, 0);
+      run_operation(REFIT);
     endtask
 
     // -------------------------------------------------------------------------
