@@ -82,8 +82,9 @@ leaf at position 3.
 Word formats
 ============
 
-The package ``daleth_pkg`` holds the normative SystemVerilog types of these words.
-Unused bits are written 0.
+The tables give the words at 512 instances. Each module that uses a word declares
+its SystemVerilog type from ``INSTANCES`` (section Release 5.0, the large-scene
+derivative, gives the widths at 1,024). Unused bits are written 0.
 
 .. table:: Box (96 bits), six unsigned 16-bit scene-grid coordinates
 
@@ -1853,7 +1854,8 @@ with ``u_bvh.``, and its constraints and layout scripts read those names. The
 bench overrides no parameter and reaches either top through its defines.
 Items that do not depend on the size (the box and area types, the command
 codes, ``BIN_COUNT``, ``BIN_SETS``, ``SAH_DEPTH``, ``SAH_BASE_COUNT`` and
-``READ_LATENCY``) stay in ``daleth_pkg``.
+``READ_LATENCY``) stay in ``daleth_pkg``. The store words, the child link and
+the record are declared in each module that uses them, from ``INSTANCES``.
 
 .. table:: Values derived from INSTANCES
 
