@@ -9,7 +9,8 @@
 # Bound the paths from one first stage
 # The pattern is matched against register names without the escapes that a DEF puts before brackets, and one that
 # matches no register, or more than one, stops the read, so that a renamed stage is never left free. Synthesis names
-# a register's tie cells after it, so only registers count.
+# a register's tie cells after it, so only registers count. Each pattern starts with a wildcard, so that it finds the
+# stage under daleth_bvh and under daleth_bvh_large, whose names start with u_bvh.
 proc settle_bound {clock pattern minimum} {
     set cells {}
     foreach cell [all_registers -cells] {
@@ -25,13 +26,13 @@ proc settle_bound {clock pattern minimum} {
 }
 
 # First stages on clk
-settle_bound clk {u_command_crossing.command_valid*} 430
-settle_bound clk {u_command_crossing.u_toggle_sync.first_stage*} 530
-settle_bound clk {u_update_reset.stage\[0\]*} 430
-settle_bound clk {u_clk_bus_reset.stage\[0\]*} 580
+settle_bound clk {*u_command_crossing.command_valid*} 430
+settle_bound clk {*u_command_crossing.u_toggle_sync.first_stage*} 530
+settle_bound clk {*u_update_reset.stage\[0\]*} 430
+settle_bound clk {*u_clk_bus_reset.stage\[0\]*} 580
 
 # First stages on hclk
-settle_bound hclk {u_hclk_engine_reset.stage\[0\]*} 550
-settle_bound hclk {u_hclk_bus_reset.stage\[0\]*} 550
-settle_bound hclk {u_completion_crossing.u_toggle_sync.first_stage*} 510
-settle_bound hclk {u_idle_sync.first_stage*} 520
+settle_bound hclk {*u_hclk_engine_reset.stage\[0\]*} 550
+settle_bound hclk {*u_hclk_bus_reset.stage\[0\]*} 550
+settle_bound hclk {*u_completion_crossing.u_toggle_sync.first_stage*} 510
+settle_bound hclk {*u_idle_sync.first_stage*} 520
