@@ -12,10 +12,16 @@ WORK = ROOT / "build" / "checks" / "selftest"
 
 
 # Each check, its command on the bad input, and what its verdict must say
-def cases(simulate, router):
+def cases(simulate, router, utilization):
     return [
         ("slvt_share", ["checks/slvt_share.py", f"{CASES}/slvt_heavy.v"], "40.0% of 10 cells"),
-        ("utilization", ["checks/utilization.py", f"{CASES}/utilization_crowded.def"], "73.00% of"),
+        ("utilization", ["checks/utilization.py", f"{CASES}/utilization_crowded.def", "--target", utilization],
+         "73.00% of"),
+        ("floorplan_pin_order", ["flow/check_floorplan.py", "--def", f"{CASES}/north_pins_swapped.def",
+                                 "--only", "pins"], "north order breaks at position 2"),
+        ("floorplan_north_pins", ["flow/check_floorplan.py", "--def", f"{CASES}/north_pins_swapped.def",
+                                  "--only", "pins", "--north-pins", "241"],
+         "237 north pins from the design's ports, 241 on the sheet"),
         ("slice_slots", ["checks/slice_slots.py", "--slots", f"{CASES}/slice_slots_moved.txt",
                          f"{CASES}/slice_slots_moved.def"], "1 beyond 2.0 um"),
         ("reset_x", ["checks/reset_x.py", "--simulate", simulate, "--rtl", f"{CASES}/reset_x_unreset.sv",
@@ -79,6 +85,8 @@ def main():
     parser = argparse.ArgumentParser(description="Run each check on its bad input, which it must fail.")
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
     parser.add_argument("--router", default=os.environ.get("ROUTER"), help="router command (ROUTER)")
+    parser.add_argument("--utilization", default=os.environ.get("STARTING_UTILIZATION", ""),
+                        help="planned starting utilization in percent (STARTING_UTILIZATION)")
     parser.add_argument("--only", help="run only these checks, named with commas between")
     parser.add_argument("--skip", help="leave out these checks, named with commas between")
     arguments = parser.parse_args()
@@ -86,7 +94,7 @@ def main():
         sys.exit("selftest: no simulator command: give --simulate or set SIMULATE")
 
     # Take the checks asked for, refusing a name that no case has
-    chosen = cases(arguments.simulate, arguments.router)
+    chosen = cases(arguments.simulate, arguments.router, arguments.utilization)
     if arguments.only:
         names = arguments.only.split(",")
         unknown = [name for name in names if name not in [case[0] for case in chosen]]

@@ -6,10 +6,8 @@ from pathlib import Path
 
 from design_files import DesignFileError, kit_lefs, read_def, read_lef
 
-TARGET = 2 / 3
-
 # The die area bound sets the core, and the utilization follows from it. The check holds it within a point of the
-# two thirds that the area budget planned, so a netlist that grew or a core that shrank shows here.
+# figure that the area budget derived, so a netlist that grew or a core that shrank shows here.
 TOLERANCE = 0.01
 
 # Four hold buffers are planned on every SRAM input that a register drives.
@@ -76,6 +74,7 @@ def registered_sram_inputs(design, masters):
 def main():
     parser = argparse.ArgumentParser(description="Measure the starting utilization against its target.")
     parser.add_argument("design", type=Path, help="floorplan DEF, after the scan swap")
+    parser.add_argument("--target", type=float, required=True, help="planned starting utilization in percent")
     parser.add_argument("--lef", nargs="+", help="cell and macro LEFs (default: CELL_LEFS and MACRO_LEFS)")
     arguments = parser.parse_args()
 
@@ -123,8 +122,9 @@ def main():
           f"{hold:,.1f} um2")
     print(f"utilization: {100 * (cells + taps + macros) / core:.2f}% without the planned hold buffers")
     figure = (cells + taps + macros + hold) / core
-    verdict = "PASS" if abs(figure - TARGET) <= TOLERANCE else "FAIL"
-    print(f"utilization: {100 * figure:.2f}% of {core:,.1f} um2 (target {100 * TARGET:.1f}% +- "
+    target = arguments.target / 100
+    verdict = "PASS" if abs(figure - target) <= TOLERANCE else "FAIL"
+    print(f"utilization: {100 * figure:.2f}% of {core:,.1f} um2 (target {100 * target:.1f}% +- "
           f"{100 * TOLERANCE:.1f} points) {verdict}")
     return 0 if verdict == "PASS" else 1
 

@@ -10,9 +10,8 @@ import floorplan
 import pins
 
 # Targets
-# The die area bound sets the core, so the starting utilization follows from it and is held near the two thirds
-# that the derivative's budget planned.
-PLANNED_UTILIZATION = 2 / 3
+# The die area bound sets the core, so the starting utilization follows from it and is held within a point of the
+# figure that the area budget derived, which the make file passes.
 UTILIZATION_TOLERANCE = 0.01
 HOLD_BUFFER_MASTER = "BUFx2_ASAP7_75t_L"
 SCAN_CHAINS = 8
@@ -139,18 +138,22 @@ def overlaps(a, b):
 
 
 class Checker:
-    def __init__(self, design, starting, sizes, blocks, directions):
+    def __init__(self, design, starting, sizes, blocks, directions, utilization=None, north_pins=None):
         self.design = design
         self.starting = starting
+        self.planned_utilization = utilization
+        self.north_pins = north_pins
         self.sizes = sizes
         self.blocks = blocks
         self.directions = directions
         self.failures = 0
+        self.first_failure = None
 
     def report(self, passed, check, text):
         print(f"check: {'PASS' if passed else 'FAIL'} {check}: {text}")
         if not passed:
             self.failures += 1
+            self.first_failure = self.first_failure or f"{check}: {text}"
 
     def need(self, check, *parts):
         missing = [part for part in parts if not self.design.get(part)]
@@ -189,8 +192,8 @@ class Checker:
     def check_utilization(self):
         if not self.need("utilization", "die", "components", "nets"):
             return
-        if not self.starting:
-            self.report(False, "utilization", "no floorplan DEF, so this check can't run")
+        if not self.starting or self.planned_utilization is None:
+            self.report(False, "utilization", "no floorplan DEF or no planned figure, so this check can't run")
             return
         dbu = self.design["dbu"]
         placed_cells = sum(self.sizes[master][0] * self.sizes[master][1]
@@ -237,7 +240,7 @@ class Checker:
         x0, y0, x1, y1 = self.core()
         core_area = (x1 - x0) * (y1 - y0) / dbu / dbu
         utilization = (cells + macros + hold) / core_area
-        target = PLANNED_UTILIZATION
+        target = self.planned_utilization
         self.report(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
                     f"starting {100 * utilization:.2f}% of the {core_area:.0f} um2 core, planned {100 * target:.1f}% "
                     f"+- {100 * UTILIZATION_TOLERANCE:.1f} points (cells and taps {cells:.0f}, macros {macros:.0f}, "
@@ -280,13 +283,24 @@ class Checker:
             px, py = pin["location"]
             return {"north": py + sy1 == y1, "west": px + sx0 == x0}[edge]
 
-        for edge, groups in (("north", pins.NORTH_ORDER), ("west", pins.WEST_ORDER)):
-            names = pins.expand(groups)
+        # Take the bus widths from the design's own ports
+        widths = pins.port_widths(signal)
+        listed = []
+        for edge, order in (("north", pins.NORTH_ORDER), ("west", pins.WEST_ORDER)):
+            absent = [base for base in order if base not in widths]
+            if absent:
+                self.report(False, "pins", f"the design has no port {', '.join(absent)} of the {edge} edge")
+                continue
+            names = pins.expand(order, widths)
+            listed += names
             missing = [name for name in names if name not in signal]
             astray = [name for name in names if name in signal and not on_edge(signal[name], edge)]
             self.report(not missing and not astray, "pins",
                         f"{len(names)} on the {edge} edge" + (f", missing {missing[:3]}" if missing else "")
                         + (f", off the edge {astray[:3]}" if astray else ""))
+            if edge == "north" and self.north_pins is not None:
+                self.report(len(names) == self.north_pins, "pins",
+                            f"{len(names)} north pins from the design's ports, {self.north_pins} on the sheet")
             if edge == "north" and not missing:
                 placed = sorted(names, key=lambda name: centre(signal[name])[0])
                 wrong = [(k, want, got) for k, (want, got) in enumerate(zip(names, placed)) if want != got]
@@ -294,7 +308,7 @@ class Checker:
                             "north order west to east as the neighbours' sheet" if not wrong else
                             f"north order breaks at position {wrong[0][0]}: {wrong[0][2]} stands where "
                             f"{wrong[0][1]} belongs ({len(wrong)} positions wrong)")
-        others = sorted(set(signal) - set(pins.expand(pins.NORTH_ORDER)) - set(pins.expand(pins.WEST_ORDER)))
+        others = sorted(set(signal) - set(listed))
         self.report(not others, "pins", f"no signal pins beyond the two edges' lists" if not others
                     else f"pins on no edge's list: {others[:5]}")
 
@@ -317,8 +331,9 @@ class Checker:
         stacked = sum(1 for box in boxes.values()
                       if any(0 <= box[1] - other[3] <= step and other[0] == box[0] and other[1] == core[1]
                              for other in boxes.values()))
-        self.report(flush + stacked == len(boxes) == 7, "macros",
-                    f"{flush + stacked} of 7 south-row macros in the row, {flush} on the core's south edge "
+        planned = sum(len(banks) for role, banks, side in floorplan.SOUTH_ROW)
+        self.report(flush + stacked == len(boxes) == planned, "macros",
+                    f"{flush + stacked} of {planned} south-row macros in the row, {flush} on the core's south edge "
                     f"and {stacked} stacked on one of them")
 
     def check_chains(self):
@@ -346,7 +361,7 @@ class Checker:
                 step = [(inst, pin) for inst, pin in members
                         if (pin == "SI" and components.get(inst, ("",))[0].startswith("SDF"))
                         or (pin == "D" and components.get(inst, ("",))[0].startswith("DLL"))
-                        or (pin == "A" and inst == f"scan_in_buffer_{chain}")
+                        or (pin == "A" and inst in (f"scan_in_buffer_{chain}", f"scan_out_source_{chain}"))
                         or (pin == "A" and pin_nets.get((inst, "Y")) is not None
                             and ("PIN", f"scan_out[{chain}]") in net_members[pin_nets[(inst, "Y")]])]
                 if len(step) != 1:
@@ -391,11 +406,13 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
-    results = os.environ.get("RESULTS_DIR", "build/release40")
+    results = os.environ.get("RESULTS_DIR", "build/release50")
     parser.add_argument("--def", dest="def_file", default=f"{results}/3_place.def", help="placed design")
     parser.add_argument("--floorplan-def", default=f"{results}/2_floorplan.def",
                         help="floorplan, for the starting utilization")
     parser.add_argument("--lef", nargs="*", help="cell and macro LEFs (default: CELL_LEFS and MACRO_LEFS)")
+    parser.add_argument("--utilization", type=float, help="planned starting utilization in percent")
+    parser.add_argument("--north-pins", type=int, help="north pin count of the sheet")
     parser.add_argument("--only", help="comma-separated checks: " + ", ".join(CHECKS))
     parser.add_argument("--bad-case", action="store_true",
                         help=f"run the pin check on {BAD_CASE.name}, which must fail")
@@ -415,7 +432,8 @@ def main():
     if "utilization" in only and Path(args.floorplan_def).exists():
         print(f"check: reading {args.floorplan_def}")
         starting = read_def(args.floorplan_def)
-    checker = Checker(read_def(args.def_file), starting, sizes, blocks, directions)
+    utilization = args.utilization / 100 if args.utilization is not None else None
+    checker = Checker(read_def(args.def_file), starting, sizes, blocks, directions, utilization, args.north_pins)
     for check in only:
         getattr(checker, f"check_{check}")()
 
@@ -424,8 +442,9 @@ def main():
             print(f"check: the bad case failed as it must, {checker.failures} failures")
             return
         sys.exit("check: the bad case passed")
-    print(f"check: {checker.failures} failures")
-    sys.exit(1 if checker.failures else 0)
+    if checker.failures:
+        sys.exit(f"check_floorplan: {checker.failures} failures, the first {checker.first_failure} FAIL")
+    print("check_floorplan: 0 failures PASS")
 
 
 if __name__ == "__main__":

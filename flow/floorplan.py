@@ -4,13 +4,14 @@ import argparse
 import fnmatch
 import json
 import math
+import re
 
 import pins
 
 # Outline
-# The derivative's die may cover at most 25,000 um2, so the core is the largest 3:2 core on the grid whose die fits,
-# and the starting utilization follows from it.
-MAX_DIE_AREA = 25000.0
+# The die may cover at most 42,000 um2, so the core is the largest 3:2 core on the grid whose die fits, and the
+# starting utilization follows from it.
+MAX_DIE_AREA = 42000.0
 ASPECT_RATIO = 1.5
 CORE_MARGIN = 2.16
 
@@ -37,7 +38,7 @@ MACRO_HALO = 1.08
 # North band over the bins, for the port registers under the pins
 PORT_BAND_DEPTH = 12.96
 
-# Macros by role, found by master and instance name
+# Macros by role, found by master and instance name, each role's banks ordered by their bank number
 MACRO_ROLES = [
     ("instance", "fakeram_256x128", "*instance*"),
     ("node", "fakeram_256x128", "*node*"),
@@ -46,18 +47,22 @@ MACRO_ROLES = [
     ("bin", "fakeregfile_64x64", "*"),
 ]
 
-# South row, west to east: role, bank (None stacks every bank in one column), side its pins face
-# Only a 42 um macro fits under the update pins, where the slice rows and the bins above them need the rest of
-# the core's height, so the 84 um stores start east of the update pins' span, from the first one below.
+# South row, west to east: role, banks stacked in the column from the south, side its pins face
+# The instance banks and the leaf-order column stand under the update pins, the node banks under node_box and the
+# link banks under node_links and node_index, each pair of pin edges facing one channel.
 SOUTH_ROW = [
-    ("leaf", 0, "east"),
-    ("instance", 0, "west"),
-    ("instance", 1, "east"),
-    ("node", 0, "west"),
-    ("node", 1, "east"),
-    ("link", None, "west"),
+    ("instance", (0,), "west"),
+    ("leaf", (0, 1), "east"),
+    ("instance", (1,), "west"),
+    ("instance", (2,), "east"),
+    ("instance", (3,), "west"),
+    ("node", (0,), "east"),
+    ("node", (1,), "west"),
+    ("node", (2,), "east"),
+    ("node", (3,), "west"),
+    ("link", (0, 1), "east"),
+    ("link", (2, 3), "west"),
 ]
-FIRST_TALL_COLUMN = 1
 
 # Bin macros, one an axis, centred between the columns of the coordinates that they merge
 BIN_AXES = [("x", 0, 3), ("y", 1, 4), ("z", 2, 5)]
@@ -109,14 +114,21 @@ def size_core(measure):
     }
 
 
+def bank_of(name):
+    # A store's first bank can stand outside its generate block, so a name without a bank number is bank 0.
+    match = re.search(r"g_bank\\?\[(\d+)\\?\]", name)
+    return int(match.group(1)) if match else 0
+
+
 def find_macros(measure):
     found = {}
     taken = set()
     for role, master, pattern in MACRO_ROLES:
-        names = sorted(m["name"] for m in measure["macros"]
-                       if m["master"] == master and fnmatch.fnmatch(m["name"], pattern) and m["name"] not in taken)
-        taken.update(names)
-        found[role] = [next(m for m in measure["macros"] if m["name"] == name) for name in names]
+        group = [m for m in measure["macros"]
+                 if m["master"] == master and fnmatch.fnmatch(m["name"], pattern) and m["name"] not in taken]
+        group.sort(key=lambda m: (bank_of(m["name"]), m["name"]))
+        taken.update(m["name"] for m in group)
+        found[role] = group
     missing = [m["name"] for m in measure["macros"] if m["name"] not in taken]
     if missing:
         raise SystemExit(f"floorplan: macros without a role: {missing}")
@@ -162,15 +174,19 @@ def arrange(measure, core):
     channels = []
 
     # Group the south row into columns
-    def columns_of(row):
-        columns = []
-        for role, bank, side in row:
-            group = macros[role] if bank is None else [macros[role][bank]]
-            columns.append((role, group, side))
-        return columns
+    columns = []
+    for role, banks, side in SOUTH_ROW:
+        if max(banks) >= len(macros[role]):
+            raise SystemExit(f"floorplan: the south row asks for {role} bank {max(banks)}, the design has "
+                             f"{len(macros[role])}")
+        columns.append((role, [macros[role][bank] for bank in banks], side))
+    placed = [m["name"] for role, group, side in columns for m in group]
+    unplaced = [m["name"] for role in macros if role != "bin" for m in macros[role] if m["name"] not in placed]
+    if unplaced:
+        raise SystemExit(f"floorplan: macros in no column of the south row: {unplaced}")
 
-    # Place a row from x, flush with the south edge, with a channel wherever a pin edge faces the next column
-    def place_row(columns, x):
+    # Place the row from x, flush with the south edge, with a channel wherever a pin edge faces the next column
+    def place_row(x):
         for k, (role, group, side) in enumerate(columns):
             width = max(m["width"] for m in group)
             gap = stack_gap(group)
@@ -187,35 +203,19 @@ def arrange(measure, core):
                 x += width
         return x
 
-    # Place the row so that its first tall column starts just east of the update pins' span
-    north = dict(pins.north_positions(core["core_width"] + 2 * CORE_MARGIN))
-    pitch = north["update_box[1]"] - north["update_box[0]"]
-    span_end = north["update_box[95]"] + pitch / 2
-    columns = columns_of(SOUTH_ROW)
-    lead = place_row(columns[:FIRST_TALL_COLUMN + 1], 0.0) - max(m["width"] for m in columns[FIRST_TALL_COLUMN][1])
+    # End the row on the east core edge, since a strip of a few um behind it would take logic that its
+    # neighbours' paths then reach around the macros. The rest of the core's width is a strip west of the row.
+    row_width = place_row(0.0)
     places.clear()
     channels.clear()
-    row_start = snap_up(span_end + MACRO_HALO, MACRO_GRID) - lead
+    row_start = x0 + core["core_width"] - row_width
     if row_start < x0:
-        raise SystemExit(f"floorplan: the south row would start at {row_start:.3f} um, west of the core")
-    row_end = place_row(columns, row_start)
-    if row_end > x0 + core["core_width"]:
-        raise SystemExit(f"floorplan: the south row ends at {row_end:.3f} um, beyond the core")
-
-    # Move the last column flush with the east core edge, since a strip of a few um behind it would take logic
-    # that its neighbours' paths then reach around the macros
-    role, group, side = columns[-1]
-    shift = x0 + core["core_width"] - row_end
-    for k, (name, x, y, orient, place_role) in enumerate(places):
-        if any(m["name"] == name for m in group):
-            places[k] = (name, x + shift, y, orient, place_role)
-    if channels and channels[-1][1] == role:
-        west, east, x, width, depth = channels[-1]
-        channels[-1] = (west, east, x, width + shift, depth)
-    row_end += shift
+        raise SystemExit(f"floorplan: the south row is {row_width:.3f} um wide, more than the core")
+    row_end = place_row(row_start)
     west_macros = [m for name, x, y, orient, role in places if x == x0
                    for m in measure["macros"] if m["name"] == name]
     row_top = y0 + max([m["height"] for m in west_macros], default=0.0)
+    north = dict(pins.north_positions(core["core_width"] + 2 * CORE_MARGIN, pins.port_widths(measure["ports"])))
 
     # Place the bins at the north end of the slice columns, centred between the two columns of their axis
     bin_macros = macros["bin"]
@@ -242,7 +242,6 @@ def arrange(measure, core):
         "channels": channels,
         "blockages": blockages,
         "row_top": row_top,
-        "span_end": span_end,
         "row_start": row_start,
         "row_end": row_end,
     }
@@ -269,8 +268,7 @@ def main():
     print(f"floorplan: taps {core['tap_area']:.1f} um2, macros {core['macro_area']:.1f} um2")
     print(f"floorplan: core {core['core_width']:.3f} x {core['core_height']:.3f} um, "
           f"die {die_width:.3f} x {die_height:.3f} um, utilization {100 * core['utilization']:.2f}%")
-    print(f"floorplan: update pins end at x {layout['span_end']:.3f}, south row from {layout['row_start']:.3f} "
-          f"to {layout['row_end']:.3f}")
+    print(f"floorplan: south row from {layout['row_start']:.3f} to {layout['row_end']:.3f}")
     for west, east, x, width, depth in layout["channels"]:
         print(f"floorplan: channel {west}-{east} at x {x:.3f}, {width:.3f} um for {depth:.2f} um of cells")
     for name, x, y, orient, role in layout["places"]:

@@ -125,7 +125,12 @@ puts $measure [format {  "hold_buffer_area": %.5f, "hold_buffer_width": %.3f, "s
     [expr {double([$hold_buffer getWidth]) / $dbu}] [expr {double([$scan_flop getWidth]) / $dbu}]]
 puts $measure [format {  "tap_area": %.5f, "tap_distance": %.1f,} \
     [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}] $tap_distance]
-puts $measure "  \"macros\": \[\n    [join $macro_records ",\n    "]\n  \]"
+puts $measure "  \"macros\": \[\n    [join $macro_records ",\n    "]\n  \],"
+set port_names {}
+foreach bterm [$block getBTerms] {
+    lappend port_names "\"[$bterm getName]\""
+}
+puts $measure "  \"ports\": \[[join [lsort -dictionary $port_names] ", "]\]"
 puts $measure "}"
 close $measure
 
@@ -155,7 +160,7 @@ foreach box $macro_blockages {
 set pins_file $results_dir/2_floorplan_pins.tcl
 lassign $die_area die_x0 die_y0 die_x1 die_y1
 puts [exec python3 $flow_dir/pins.py --die $die_x1 $die_y1 --west-clearance $west_pin_clearance \
-          --west-pitch $west_pin_pitch --output $pins_file]
+          --west-pitch $west_pin_pitch --measure $measure_file --output $pins_file]
 source $pins_file
 
 # Insert taps and end caps

@@ -12,6 +12,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 puts "picture: reading $::env(PICTURE_DEF)"
 read_def $::env(PICTURE_DEF)
 
+# Route globally for a congestion map, with the flow's own layers and derating
+set congestion [expr {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION)}]
+if {$congestion} {
+    source [file dirname [file normalize [info script]]]/routing_layers.tcl
+    global_route -allow_congestion
+}
+
 # Draw in the layout viewer, which renders only from within its own event loop
 set drawing {
     # Show cells, macros, pins and blockages, without the supply nets
@@ -31,6 +38,13 @@ set drawing {
     foreach pattern $groups {
         select -type Inst -name $pattern -highlight $group
         incr group
+    }
+
+    # Lay the congestion heat map over the cells
+    if {$congestion} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+        gui::set_heatmap Routing ShowLegend 1
     }
 
     save_image -width $width $picture

@@ -115,7 +115,10 @@ foreach inst [$block getInsts] {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        if {[regexp {^u_(\w+)_store\.(?:g_bank\[(\d)\]\.)?} $name -> role bank]} {
+        if {[regexp {^(?:u_bvh\.)?u_(\w+)_store\.(?:g_bank\[(\d)\]\.)?} $name -> role bank]} {
+            if {$bank eq ""} {
+                set bank 0
+            }
             lappend macro_labels [list $x $y $role store $bank]
         } elseif {[regexp {g_axis\[(\d)\]\..*u_bins} $name -> axis]} {
             lappend macro_labels [list $x $y bins [lindex {x y z} $axis]]

@@ -49,25 +49,28 @@ def main():
     rows = []
     faults = 0
     for edge, order in (("north", pins.NORTH_ORDER), ("west", pins.WEST_ORDER)):
-        names = pins.expand(order)
+        names = pins.expand(order, pins.port_widths(now))
         for layout, placed in (("new", now), ("earlier", before)):
-            missing = [name for name in names if name not in placed]
+            # Each layout's buses have its own design's widths
+            wanted = pins.expand(order, pins.port_widths(placed))
+            missing = [name for name in wanted if name not in placed]
             if missing:
                 print(f"pin_table: {len(missing)} {edge} pins missing in the {layout} layout, first {missing[0]}")
                 faults += 1
                 continue
             axis = 1 if edge == "north" else 2
-            positions = [placed[name][axis] for name in names]
+            positions = [placed[name][axis] for name in wanted]
             if edge == "north" and positions != sorted(positions):
                 print(f"pin_table: the {layout} layout's north pins are out of order")
                 faults += 1
             if edge == "west" and positions != sorted(positions, reverse=True):
                 print(f"pin_table: the {layout} layout's west pins are out of order")
                 faults += 1
+        # List every pin of this layout, with the earlier place where the earlier layout has the pin
         for name in names:
-            if name in now and name in before:
-                rows.append([name, edge, now[name][0], f"{now[name][1]:.3f}", f"{now[name][2]:.3f}",
-                             f"{before[name][1]:.3f}", f"{before[name][2]:.3f}"])
+            if name in now:
+                earlier = [f"{before[name][1]:.3f}", f"{before[name][2]:.3f}"] if name in before else ["", ""]
+                rows.append([name, edge, now[name][0], f"{now[name][1]:.3f}", f"{now[name][2]:.3f}"] + earlier)
     others = sorted(set(now) - {row[0] for row in rows})
     if others:
         print(f"pin_table: {len(others)} pins on no edge's list, first {others[0]}")

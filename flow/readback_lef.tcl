@@ -19,15 +19,20 @@ set height [$master getHeight]
 puts [format "readback: %s.lef, %s is %.3f x %.3f um" $design $design [expr {double($width) / $dbu}] \
           [expr {double($height) / $dbu}]]
 
-# Take the pin order and layers from the pin placement
+# Take the pin order and layers from the pin placement, with the bus widths of the abstract's own pins
+set pin_names {}
+foreach mterm [$master getMTerms] {
+    lappend pin_names [$mterm getName]
+}
 set sheet [exec python3 -c "
 import sys
 sys.path.insert(0, '$flow_dir')
 import pins
-print(' '.join(pins.expand(pins.NORTH_ORDER)))
-print(' '.join(pins.expand(pins.WEST_ORDER)))
+widths = pins.port_widths(sys.argv\[1:\])
+print(' '.join(pins.expand(pins.NORTH_ORDER, widths)))
+print(' '.join(pins.expand(pins.WEST_ORDER, widths)))
 print(pins.NORTH_LAYER, pins.WEST_LAYER, pins.TOP_SIGNAL_LAYER)
-"]
+" {*}$pin_names]
 lassign [split $sheet \n] north_order west_order layers
 lassign $layers north_layer west_layer top_signal_layer
 

@@ -10,48 +10,13 @@ set_thread_count [expr {min(4, $::env(THREADS))}]
 source $flow_dir/session.tcl
 source $flow_dir/slice_place.tcl
 
-# Read the clock tree stage
+# Read the global route stage
 set ::clock_tree_built 1
-layout_open $results_dir/4_cts.odb
+layout_open $results_dir/5_1_global_route.odb
 set block [ord::get_db_block]
 
 # Set the routing layers
 source $flow_dir/routing_layers.tcl
-
-# Route globally
-# The router fails on any gcell edge beyond its tracks; the stage then writes the database out with the congestion
-# report and stops. Edges that only eat into the fifth held back are counted and left to the detailed router.
-set step_time [clock seconds]
-set congestion_file $reports_dir/5_route_congestion.rpt
-file delete $congestion_file
-if {[catch {global_route -congestion_report_file $congestion_file -verbose} message]} {
-    write_db $results_dir/5_route_congested.odb
-    write_def $results_dir/5_route_congested.def
-    puts "route: FAIL overflow ($message), listed in $congestion_file"
-    exit 1
-}
-puts "route: global route in [expr {[clock seconds] - $step_time}] s, no overflow,\
-      [layout_count_markers $congestion_file] gcell edges into the detailed router's reserve"
-
-# Time the global routes
-estimate_parasitics -global_routing
-layout_report_slack 5_route_global
-
-# Repair what the routes cost
-global_route -start_incremental
-repair_design
-repair_timing -setup
-layout_repair_hold
-detailed_placement
-global_route -end_incremental
-
-# Check antennas
-# The kit's technology LEF states no antenna rules and it has no diode cell, so the check is expected to find
-# nothing; bridges on metal need no diode.
-set antennas [check_antennas -report_file $reports_dir/5_route_antennas.txt]
-if {$antennas > 0} {
-    repair_antennas -jumper_only
-}
 
 # Fill the free row space with decap cells, and the gaps too narrow for one with plain fillers
 # The filler placer takes the widest cell that fits first, so plain fillers go only where no decap fits.

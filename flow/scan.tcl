@@ -318,7 +318,10 @@ proc scan_stitch_chains {block report_file} {
             puts $report "chain $chain: [$inst getName] $domain"
         }
 
-        # Drive scan_out from the last flop through a buffer of its own
+        # Drive scan_out from the last flop through a buffer beside the flop and one beside the pin
+        # The port net and its buffer are kept from repair, so a single buffer at the last flop would leave the whole
+        # run to the west edge, up to 230 um, unbuffered. With two, the run lies between them, where repair buffers
+        # it, and the flop's own output sees one small load.
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         set out_net [$scan_out getNet]
         foreach iterm [$out_net getITerms] {
@@ -336,9 +339,16 @@ proc scan_stitch_chains {block report_file} {
                 }
             }
         }
-        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        set source [odb::dbInst_create $block $buffer_master "scan_out_source_$chain"]
         lassign [lindex $order end] last_inst last_x last_y
-        $buffer setLocation [expr {int($last_x)}] [expr {int($last_y)}]
+        $source setLocation [expr {int($last_x)}] [expr {int($last_y)}]
+        $source setPlacementStatus PLACED
+        [$source findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_out_run_$chain"]
+        [$source findITerm Y] connect $net
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        set pin_box [$scan_out getBBox]
+        $buffer setLocation [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}] [$pin_box yMin]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $out_net

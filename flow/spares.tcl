@@ -17,11 +17,11 @@ set spare_tie_master TIELOx1_ASAP7_75t_L
 set spare_revision_masters {0 TIEHIx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L}
 
 # Grid of the base clusters, one set of gates and one flop each
-# Six rows of eight clusters over the core, about 23 um by 21 um apart, keep every point of the open
+# Eight rows of ten clusters over the core, about 24.5 um by 20.5 um apart, keep every point of the open
 # standard-cell area within about 16 um of a spare flop. A grid point on a macro or the slice rows takes the
 # nearest free spot within the search radius, or failing that within three times it.
-set spare_columns 8
-set spare_lines 6
+set spare_columns 10
+set spare_lines 8
 set spare_search_radius 13.0
 
 # Control clusters, two sets of gates and two flops each
@@ -30,7 +30,7 @@ set spare_search_radius 13.0
 set spare_control_clusters 6
 set spare_bus_clusters 3
 set spare_control_widest 12
-set spare_bus_pattern {u_ahb_registers.*}
+set spare_bus_pattern {*u_ahb_registers.*}
 
 # Widest row of a cluster, in um
 set spare_row_width 2.8

@@ -18,9 +18,13 @@ if {[string match 3_* $stage]} {
     estimate_parasitics -global_routing
 }
 
-# Name the unit of a register by its first two levels, or one outside the two engines
+# Name the unit of a register by its first two levels, or one outside the two engines, below the wrapper's own
+# instance of the block
 proc unit_of {pin_name} {
     set levels [split [regsub -all {\\\.} $pin_name @] .]
+    if {[lindex $levels 0] eq "u_bvh"} {
+        set levels [lrange $levels 1 end]
+    }
     set first [lindex $levels 0]
     if {[llength $levels] < 3 || $first ni {u_rebuild_scheduler u_refit_engine}} {
         return [regsub {\[.*} $first {}]
