@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-DESIGN_TOP := daleth_bvh
+DESIGN_TOP := daleth_bvh_large
 EVALUATOR_COUNT ?= 3
 THREADS ?= 4
 
@@ -13,41 +13,33 @@ BUILD := build
 LIBRARIES := $(BUILD)/lib
 
 # Releases
-# Release 4.0, the 1.2 GHz grade of the compact derivative, has release 3.0's function, outline and pins with clk at
-# 1.2 GHz and hclk at 300 MHz, and is built from the sources at the root by every stage. Release 4.1 is that layout
-# with an ECO on its routed database that gives command_valid the settling time of the specification, which the
-# functional mode's settling bounds then hold. Its netlist before the ECO, and every stage before it, are release
-# 4.0's.
-RELEASE ?= 4.1
-DESIGN_FILE := design_compact.json
-BASE := $(BUILD)/release40
-BASE_MAKE := $(MAKE) --no-print-directory RELEASE=4.0
-SHIFT_SDC := constraints/shift.sdc
-ifeq ($(RELEASE),4.0)
-RESULTS := $(BASE)
-FUNC_SDC := constraints/func.sdc
-else ifeq ($(RELEASE),4.1)
-RESULTS := $(BUILD)/release41
-FUNC_SDC := $(RESULTS)/func.sdc
-else
-$(error RELEASE must be 4.0 or 4.1)
+# Release 5.0, the large-scene derivative, has release 4.1's function for scenes of up to 1,024 instances, with
+# seventeen macros in a new 3:2 outline, and is built from the sources at the root by every stage. Its top wraps
+# daleth_bvh as u_bvh. Releases 4.0 and 4.1 build from their frozen tree under releases/4.1.
+RELEASE ?= 5.0
+ifneq ($(RELEASE),5.0)
+$(error RELEASE must be 5.0; make release40 and make release41 build the earlier releases from releases/4.1)
 endif
+DESIGN_FILE := design_large.json
+RESULTS := $(BUILD)/release50
 STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
+SYNTH_RESULTS := $(RESULTS)
 
-# The synthesized netlist, which release 4.1 takes from release 4.0
-SYNTH_RESULTS := $(BASE)
+# Functional constraints and the settling bounds, read as one file
+FUNC_SDC := $(RESULTS)/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 
-# The post-route ECO: release 4.0's on its own routes, release 4.1's on the layout its settling ECO left
-ifeq ($(RELEASE),4.0)
+# The post-route ECO on the release's own routes
 ECO_SOURCE_DB := $(RESULTS)/5_route.odb
 ECO_ITEM_FILE := flow/eco_items.txt
-else
-ECO_SOURCE_DB := $(RESULTS)/5_settle.odb
-ECO_ITEM_FILE := flow/settle_repair_items.txt
-endif
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_compact_1g2.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+
+# Floorplan targets of the specification (section Release 5.0, the large-scene derivative): the sheet's north pin
+# count and the starting utilization that the area budget derives, which the checks hold within a point
+NORTH_PINS := 241
+STARTING_UTILIZATION := 60.8
 
 # Sources, as the design file lists them
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -87,6 +79,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/pdn.
 	flow/slice_place.tcl flow/spares.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/spares.tcl flow/libraries.tcl flow/scan.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
+GLOBAL_ROUTE_SCRIPTS := flow/global_route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
 ECO_SCRIPTS := flow/eco.tcl $(ECO_ITEM_FILE) flow/session.tcl flow/slice_place.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
@@ -112,43 +105,19 @@ final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(
 
 eco: $(RESULTS)/5_eco.odb
 
-ifeq ($(RELEASE),4.0)
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.odb
+groute: $(RESULTS)/5_1_global_route.odb
 route: $(RESULTS)/5_route.odb
-else
-# Take the stages before the ECO, and the checks of what the ECO can't change, from release 4.0
-synth floorplan place cts route check-place early check-floorplan check-utilization report-units grid-estimate:
-	$(BASE_MAKE) $@
 
-# Read release 4.0's functional constraints and the settling bounds as one file
+# Read the functional constraints and the settling bounds as one file
 $(FUNC_SDC): constraints/func.sdc constraints/settle.sdc
 	@mkdir -p $(@D)
 	cat $^ > $@
 
-# Hand the slice placement's inputs over with the release, as release 4.0 made them
-$(RESULTS)/2_floorplan_%.tcl: $(BASE)/2_floorplan_%.tcl
-	@mkdir -p $(@D)
-	cp $< $@
-
-# Give command_valid its settling time on release 4.0's routed database, which make release40 builds from the frozen
-# tree
-settle: $(RESULTS)/5_settle.odb
-
-$(RESULTS)/5_settle.odb $(RESULTS)/5_settle.def &: $(STAMPS)/settle.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
-	@echo "settling ECO: log in $(LOGS)/5_settle.log"
-	ECO_SOURCE=$(BASE)/6_final.odb ECO_ITEMS=flow/settle_eco_items.txt ECO_OUTPUT=5_settle $(call layout,eco,5_settle)
-
-$(STAMPS)/settle.sha: release40 $(FUNC_SDC) FORCE
-	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt flow/settle_eco_items.txt \
-		$(filter-out $(ECO_ITEM_FILE),$(ECO_SCRIPTS)) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
-
-.PHONY: settle
-endif
-
-.PHONY: synth floorplan place cts route eco final
+.PHONY: synth floorplan place cts groute route eco final
 
 # Older releases
 # Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, release 2.0 from its own under releases/2.0,
@@ -270,7 +239,7 @@ release41-readback: release41-handoff
 # all have new dates, rebuilds nothing.
 stamp = python3 flow/stamp.py $@
 
-$(STAMPS)/synth.sha: FORCE
+$(STAMPS)/synth.sha: $(FUNC_SDC) FORCE
 	@$(stamp) --text "EVALUATOR_COUNT=$(EVALUATOR_COUNT)" --text "$(SYNTH_VERSION)" \
 		$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(call corner_sources,SS) $(MACRO_SOURCES)
 
@@ -283,7 +252,11 @@ $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $< $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
-$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb FORCE
+$(STAMPS)/global_route.sha: $(RESULTS)/4_cts.odb FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $< $(GLOBAL_ROUTE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl \
+		$(LAYOUT_SOURCES)
+
+$(STAMPS)/route.sha: $(RESULTS)/5_1_global_route.odb FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $< $(ROUTE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
 $(STAMPS)/eco.sha: $(ECO_SOURCE_DB) FORCE
@@ -304,10 +277,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 $(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py
 	python3 flow/spare_map.py --def $< --output $@
 
-# Pin table, every pin's place beside release 3.0's, on the same edges in the same order
+# Pin table, every pin's place beside release 4.1's, on the same edges in the same order
 $(RESULTS)/6_final_pins.csv: $(RESULTS)/6_final.def flow/pin_table.py flow/pins.py
-	$(MAKE) --no-print-directory release30
-	python3 flow/pin_table.py --def $< --earlier $(RELEASE30)/6_final.def --output $@
+	$(MAKE) --no-print-directory release41
+	python3 flow/pin_table.py --def $< --earlier $(RELEASE41)/6_final.def --output $@
 
 PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
 
@@ -329,12 +302,13 @@ $(LOGS) $(REPORTS):
 	mkdir -p $@
 
 # Checks before routing
-ifeq ($(RELEASE),4.0)
+check-place: $(FUNC_SDC)
+
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 check-floorplan: $(RESULTS)/3_place.odb
-	python3 flow/check_floorplan.py
+	python3 flow/check_floorplan.py --utilization $(STARTING_UTILIZATION) --north-pins $(NORTH_PINS)
 
 # Worst slack of each unit at a stage, placement unless UNIT_STAGE names another
 UNIT_STAGE ?= 3_place
@@ -350,7 +324,7 @@ RELEASE11_MACRO_MW := fakeram_256x128 2.0 fakeram_256x64 1.0 fakeram7_256x32 1.0
 
 grid-estimate: $(RESULTS)/3_place.odb base flow/grid_estimate.tcl | $(LAYOUT_LIBRARIES) $(REPORTS)
 	GRID_DATABASE=$(BUILD)/daleth_bvh/3_place.odb GRID_SDC=$(OLD_RELEASES)/constraints/func.sdc \
-		GRID_MACRO_MW="$(RELEASE11_MACRO_MW)" GRID_SOURCES=signoff/$(DESIGN_TOP).toml GRID_REPORT=$(REPORTS)/3_place_grid_release11.txt \
+		GRID_MACRO_MW="$(RELEASE11_MACRO_MW)" GRID_SOURCES=signoff/daleth_bvh.toml GRID_REPORT=$(REPORTS)/3_place_grid_release11.txt \
 		$(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_grid_release11.log flow/grid_estimate.tcl
 	GRID_DATABASE=$< GRID_SDC=$(FUNC_SDC) GRID_MACRO_MW="$(GRID_MACRO_MW)" GRID_SOURCES=$(SIGNOFF_CONFIG) \
 		GRID_REPORT=$(REPORTS)/3_place_grid.txt $(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_grid.log flow/grid_estimate.tcl
@@ -358,20 +332,33 @@ grid-estimate: $(RESULTS)/3_place.odb base flow/grid_estimate.tcl | $(LAYOUT_LIB
 # Placement picture, with the SAH core, the refit engine and the partitioner highlighted
 $(RESULTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl | $(LOGS)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
-		PICTURE_GROUPS="u_rebuild_scheduler.u_sah_core.* u_refit_engine.* u_rebuild_scheduler.u_partitioner.*" \
+		PICTURE_GROUPS="u_bvh.u_rebuild_scheduler.u_sah_core.* u_bvh.u_refit_engine.* \
+		u_bvh.u_rebuild_scheduler.u_partitioner.*" \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
 		2>&1 | tee $(LOGS)/3_place_picture.log | grep --line-buffered '^picture:'
 
-endif
+# Layout picture and routing congestion map of the global route stage
+$(RESULTS)/5_1_global_route.png: $(RESULTS)/5_1_global_route.def flow/picture.tcl | $(LOGS)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
+		2>&1 | tee $(LOGS)/5_1_global_route_picture.log | grep --line-buffered '^picture:'
 
-.PHONY: early check-floorplan report-units grid-estimate
+$(RESULTS)/5_1_global_route_congestion.png: $(RESULTS)/5_1_global_route.def flow/picture.tcl flow/routing_layers.tcl \
+		| $(LOGS)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 PICTURE_CONGESTION=1 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
+		2>&1 | tee $(LOGS)/5_1_global_route_congestion.log | grep --line-buffered '^picture:'
+
+pictures-groute: $(RESULTS)/3_place.png $(RESULTS)/5_1_global_route.png $(RESULTS)/5_1_global_route_congestion.png
+
+.PHONY: early check-floorplan report-units grid-estimate pictures-groute
 
 # Project checks
 CHECKS := $(BUILD)/checks
 
 # Shift through the chains of the placed netlist, or of the final one after the ECO, against the chain report of the
 # placement
-SCAN_STAGE := $(if $(filter 4.0,$(RELEASE)),3_place,6_final)
+SCAN_STAGE := 6_final
 SCAN_NETLIST := $(CHECKS)/scan_shift/release$(subst .,,$(RELEASE))_$(SCAN_STAGE).v
 
 $(SCAN_NETLIST): $(RESULTS)/$(SCAN_STAGE).odb
@@ -379,7 +366,7 @@ $(SCAN_NETLIST): $(RESULTS)/$(SCAN_STAGE).odb
 	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) $(PNR_FLAGS) -log $(@D)/netlist.log flow/write_netlist.tcl
 
 check-scan: $(SCAN_NETLIST)
-	python3 checks/scan_shift.py --netlist $< --report $(BASE)/reports/scan_chains.txt --simulate "$(SIMULATE)"
+	python3 checks/scan_shift.py --netlist $< --report $(REPORTS)/scan_chains.txt --simulate "$(SIMULATE)"
 
 check-reset: $(SYNTH_RESULTS)/1_synth.v $(RESULTS)/6_final.v
 	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $(SYNTH_RESULTS)/1_synth.v --final $(RESULTS)/6_final.v \
@@ -400,10 +387,8 @@ check-slices: $(RESULTS)/6_final.def
 check-sweep-latency: $(DESIGN_FILE)
 	python3 checks/sweep_latency.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
-ifeq ($(RELEASE),4.0)
 check-utilization: $(RESULTS)/2_floorplan.odb
-	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
-endif
+	python3 checks/utilization.py $(RESULTS)/2_floorplan.def --target $(STARTING_UTILIZATION)
 
 check-spares: $(RESULTS)/6_final.def
 	python3 checks/spares.py $<
@@ -411,9 +396,9 @@ check-spares: $(RESULTS)/6_final.def
 check-decaps: $(RESULTS)/6_final.def
 	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<
 
-# Hold cells of each stage, beside release 1.1's, with release 4.0's stages before the ECO
+# Hold cells of each stage, beside release 1.1's
 report-hold: $(RESULTS)/6_final.def base | $(REPORTS)
-	for layout in $(BASE)/4_cts.def $(BASE)/5_route.def $(RESULTS)/6_final.def; do \
+	for layout in $(RESULTS)/4_cts.def $(RESULTS)/5_route.def $(RESULTS)/6_final.def; do \
 		python3 flow/hold_cells.py $$layout --lef $(CELL_LEFS) | tail -1; \
 		python3 flow/hold_cells.py $(BUILD)/daleth_bvh/$$(basename $$layout) --lef $(CELL_LEFS) | tail -1; \
 	done | tee $(REPORTS)/6_final_hold_cells.txt
@@ -423,7 +408,7 @@ report-duty: $(DESIGN_FILE) | $(REPORTS)
 	python3 flow/macro_duty.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" --report $(REPORTS)/macro_duty.txt
 
 # Power of a sign-off run by group, unit and macro, the release's whole run unless POWER_RUN names another
-POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)_compact_1g2
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)
 
 report-power: | $(REPORTS)
 	python3 flow/power_breakdown.py $(POWER_RUN) --report $(REPORTS)/power_breakdown.txt
@@ -470,11 +455,13 @@ check-tail-refit: $(DESIGN_FILE)
 
 # The race check's bad input is release 2.1's final layout with a slower hold-off of command_valid
 check-selftest: $(DESIGN_FILE) release21 | $(LAYOUT_LIBRARIES)
-	python3 checks/selftest.py --simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)"
+	python3 checks/selftest.py --simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)" \
+		--utilization $(STARTING_UTILIZATION)
 
 # The self-test of every check whose bad input needs no layout, as CI runs it
 check-selftest-cases: $(DESIGN_FILE)
-	python3 checks/selftest.py --simulate "$(SIMULATE)" --skip reset_race_late_valid
+	python3 checks/selftest.py --simulate "$(SIMULATE)" --skip reset_race_late_valid \
+		--utilization $(STARTING_UTILIZATION)
 
 checks: check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
 	check-spares check-decaps check-race check-fields check-tail-refit
@@ -485,7 +472,7 @@ checks: check-scan check-reset check-idle check-gates check-slvt check-slices ch
 # Every kept release, then release 4.1's whole sign-off, its project checks and each check on its bad input. A
 # failing project check doesn't stop the others or the self-test; the target fails at the end.
 signoff: release41 release12 release20 release21 release22 release30
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)_compact_1g2
+	signoff run signoff/daleth_bvh_compact_1g2.toml --out $(BUILD)/signoff/daleth_bvh_compact_1g2
 	status=0; $(MAKE) -k release41-checks || status=1; $(MAKE) release41-selftest || status=1; exit $$status
 
 .PHONY: signoff

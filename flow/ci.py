@@ -5,7 +5,8 @@ import argparse
 import subprocess
 import time
 
-CONFIG = "signoff/daleth_bvh_compact_1g2.toml"
+CONFIG = "signoff/daleth_bvh_large.toml"
+RELEASE41_CONFIG = "signoff/daleth_bvh_compact_1g2.toml"
 
 
 def main():
@@ -14,12 +15,16 @@ def main():
     arguments = parser.parse_args()
 
     # Steps, each with the steps whose results it needs
-    # The self-test runs every check on its bad input but the race check, whose bad input is release 2.1's routed
-    # layout and would add that whole flow to every landing; make signoff runs it after the project checks.
+    # Release 5.0 is laid out through global placement, its placed netlist proved equal to the RTL, and release
+    # 4.1's bench still runs on its frozen sources at 512 instances. The self-test runs every check on its bad input
+    # but the race check, whose bad input is release 2.1's routed layout and would add that whole flow to every
+    # landing; make signoff runs it after the project checks.
     steps = [
-        ("release 4.1's design file", ["make", "--no-print-directory", "release41-design"], None),
         ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks, "--out",
-                            "build/signoff/ci_bench"], "release 4.1's design file"),
+                            "build/signoff/ci_bench"], None),
+        ("release 4.1's design file", ["make", "--no-print-directory", "release41-design"], None),
+        ("release 4.1's sign-off bench", ["signoff", "run", RELEASE41_CONFIG, "--only", "lock,design,bench", "--out",
+                                          "build/signoff/ci_bench_release41"], "release 4.1's design file"),
         ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"], None),
         ("check self-test", ["make", "--no-print-directory", "check-selftest-cases"], None),
         ("release tail REFIT at two clk periods", ["make", "--no-print-directory", "check-tail-refit"], None),
@@ -27,8 +32,8 @@ def main():
         ("placement checks", ["make", "--no-print-directory", "check-place"], "layout to global placement"),
         ("early sign-off", ["make", "--no-print-directory", "early"], "layout to global placement"),
         ("floorplan check", ["make", "--no-print-directory", "check-floorplan"], "layout to global placement"),
-        ("equivalence", ["make", "--no-print-directory", "equiv", "RELEASE=4.0", "EQUIV_STAGE=3_place"],
-         "layout to global placement"),
+        ("utilization check", ["make", "--no-print-directory", "check-utilization"], "layout to global placement"),
+        ("equivalence", ["make", "--no-print-directory", "equiv", "EQUIV_STAGE=3_place"], "layout to global placement"),
     ]
 
     results = {}
