@@ -666,3 +666,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - same layout, byte for byte
      - 678c2cf
+   * - `release50_trials <release50_trials.rst>`_ (trial C)
+     - global route of release 5.0; placed -69.9 ps before repair (trial A -44.4 ps after the tree stage's repair)
+     - +18.9 ps after the tree stage, +23.6 ps at global route
+     - 0
+     - +10.0 ps
+     - 0, 3 gcell edges into the detailed router's reserve
+     - not routed
+     - die 249.75 x 167.94 um (41,943.0 um2), 60.82% at start
+     - 14cc4ed*
