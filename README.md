@@ -20,6 +20,7 @@ edge over the yellow slice register rows, and the red marks are spare cells.
 
 | Release | What it is | clk, hclk | Die (um) | Status, sign-off run | Layout sources | DEF, GDS SHA-256 |
 |---|---|---|---|---|---|---|
+| 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | laid out through global route, `release50_trials`: +18.9 ps after the tree stage, +23.6 ps at global route, no overflow; detailed routing and sign-off open | c83aab2 | not routed |
 | 4.1 | release 4.0 with an ECO that gives `command_valid` its settling time, and the bench mended for the release tail | 1.2 GHz, 300 MHz | 192.24 x 129.60 | signed off, `release41_signoff`, and `make signoff` exits 0 on a fresh clone | e590785 | c22db84f, 9e147122 |
 | 4.0 | the 1.2 GHz grade: release 3.0's function, outline and pins | 1.2 GHz, 300 MHz | 192.24 x 129.60 | `SIGNOFF PASS` in `release40_signoff`; one project check missed on the bench of its time, so not signed off in full | 4554206 | be603607, 0027ba72 |
 | 3.0 | the compact derivative: release 2.2's function laid out anew in a 3:2 outline | 1.1 GHz, 275 MHz | 192.24 x 129.60 | signed off, `release30_signoff` | 94956a2 | e534e86d, a9457fe1 |
@@ -66,6 +67,12 @@ run `release40_signoff`.
 
 ## What stays open
 
+- Release 5.0 is laid out through global routing only (run
+  `release50_trials`). Detailed routing, the post-route ECO, the final views
+  and its sign-off, drop and power are still to run. Four of its seventeen
+  macro clocks lead the registers' mean by less than 40 ps at SS (instance
+  bank 2 lags by 25.5 ps), so their inputs take hold cells, 1,353 at global
+  route against release 4.0's 716 at the end.
 - The release 4.1 review left five low findings uncovered: the engine rule
   checks no read-back for a write that it predicts the registers refuse, an
   open verdict can drop silently under a second reset, only `reset_transfer`
@@ -111,8 +118,8 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks, the model's tests, every check on its bad input but the race check, the release tail REFIT at both clk periods, release 4.0's layout through placement with the placement checks, the early sign-off run and the floorplan check, and the placed netlist's equivalence with the RTL |
-| `make place`, `make final` | release 4.0's layout through placement (synthesis, floorplan with the pins and the spare grid, scan, placement and the slice registers), and release 4.1 whole: release 4.0 (clock trees, routing with the decap fill, the post-route ECO), checked against its checksums, then the settling ECO, its repair, final views, timing models, spare map, GDS and pictures |
+| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.0 and its lock, design and bench checks on release 4.1's frozen sources at 512 instances, the model's tests, every check on its bad input but the race check, the release tail REFIT at both clk periods, release 5.0's layout through placement with the placement checks, the early sign-off run, the floorplan and utilization checks, and the placed netlist's equivalence with the RTL (12 steps in 594 s on a kept build folder, about 12 minutes from an empty one) |
+| `make place`, `make groute`, `make pictures-groute` | release 5.0's layout through placement (synthesis, floorplan with the pins, the power grid and the spare grid, scan, placement and the slice registers), then through the clock trees and global routing with their repairs, and the pictures of placement, global route and its congestion; `make route`, `make eco` and `make final` follow for the detailed routing, the post-route ECO and the views |
 | `make bench`, `make cases` | every bench run in Verilator, and the test cases written by the reference model into `tests/cases/release12` |
 | `make checks` | the project's own checks: scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level, the command field rules and the release tail REFIT |
 | `make check-race`, `make check-fields`, `make check-tail-refit` | the reset race of the command crossing on the final netlist with each corner's routed delays, the command field rules bound into the bench with the fix's parts undone, and the REFIT of the release tail at 0.833 and 0.909 ns |
@@ -120,7 +127,7 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 | `make report-mtbf` | the resolution time constants of the synchronizer flops at SS and TT from transistor-level simulation, and each first stage's failure rate from its settling time, failing under the goal |
 | `make report-settle` (fails under a stage's minimum), `report-units`, `grid-estimate`, `report-hold`, `report-power`, `report-duty` | the time each synchronizer's first stage and `command_valid` leave their next stage to settle at SS and FF, worst slack by unit at placement, the placed drop estimate and the hold cells of each stage beside release 1.1's, a sign-off run's power by group, unit and macro (`POWER_RUN=` names the run's folder), and each SRAM clock pin's edges and accesses over the workload on the RTL |
 | `make handoff`, `make readback` | the final layout if needed and the views for chip integration, gathered with a manifest, the spare map and the pin table among them, then read back as integration will: the abstract, the ports of every view, and the models' port timing against the routed block's |
-| `make equiv` | equivalence of the final netlist, scan included, with the RTL (`RELEASE=4.0 EQUIV_STAGE=3_place`: the placed netlist); each frozen tree's own `make equiv` proves its release |
+| `make equiv` | equivalence of the final netlist, scan included, with the RTL (`EQUIV_STAGE=3_place`: the placed netlist); each frozen tree's own `make equiv` proves its release |
 | `make base`, `make release12`, `make release20`, `make release21`, `make release22`, `make release30`, `make release40`, `make release41` | the kept releases, each from its frozen tree and checked against its signed-off checksums |
 | `make release41-checks`, `release41-selftest`, `release41-handoff`, `release41-readback` | release 4.1's project checks, self-test, hand-off and read-back, run in its frozen tree on its layout |
 | `make signoff` | every kept release from a clean checkout, then release 4.1's whole sign-off run, its project checks and its self-test |
