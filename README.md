@@ -20,7 +20,7 @@ edge over the yellow slice register rows, and the red marks are spare cells.
 
 | Release | What it is | clk, hclk | Die (um) | Status, sign-off run | Layout sources | DEF, GDS SHA-256 |
 |---|---|---|---|---|---|---|
-| 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | laid out through global route, `release50_trials`: +18.9 ps after the tree stage, +23.6 ps at global route, no overflow; detailed routing and sign-off open | c83aab2 | not routed |
+| 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | laid out through global route, `release50_trials`: +18.9 ps after the tree stage, +23.6 ps at global route, no overflow; detailed routing and sign-off open | 3ab481c | not routed |
 | 4.1 | release 4.0 with an ECO that gives `command_valid` its settling time, and the bench mended for the release tail | 1.2 GHz, 300 MHz | 192.24 x 129.60 | signed off, `release41_signoff`, and `make signoff` exits 0 on a fresh clone | e590785 | c22db84f, 9e147122 |
 | 4.0 | the 1.2 GHz grade: release 3.0's function, outline and pins | 1.2 GHz, 300 MHz | 192.24 x 129.60 | `SIGNOFF PASS` in `release40_signoff`; one project check missed on the bench of its time, so not signed off in full | 4554206 | be603607, 0027ba72 |
 | 3.0 | the compact derivative: release 2.2's function laid out anew in a 3:2 outline | 1.1 GHz, 275 MHz | 192.24 x 129.60 | signed off, `release30_signoff` | 94956a2 | e534e86d, a9457fe1 |
