@@ -1005,7 +1005,8 @@ channels, the bins, 241 pins at 1.018 um, the 4:1 read multiplexer (about
 refusal rules, the reset lengths and the crossing bounds. Bench runs are named
 by their ``test=`` plusarg and run at 1,024 instances unless the row says
 512. A run marked open has not yet been made on release 5.0's RTL or layout,
-and the row names the run that will judge the finding.
+and the row names the run that will judge the finding. Release 5.0's layout
+runs so far reach global route.
 
 .. list-table:: Findings of the release 5.0 review
    :header-rows: 1
@@ -1026,8 +1027,9 @@ and the row names the run that will judge the finding.
        (sections Split choice and SAH depth limit at 1,024).
      - ``test=build`` (BUILD of 513 and 1,024, SAH splits down to depth 7 and
        none deeper), ``model/tree_cost.py --instances 1024``, model test
-       ``test_build_at_1024_splits_by_sah_down_to_the_limit``, the proof
-       of the 512 configuration against release 4.1 (open)
+       ``test_build_at_1024_splits_by_sah_down_to_the_limit``, and
+       ``make equiv-release41``, which proves the RTL at 512 instances
+       equal to release 4.1's final netlist (EQUIVALENT, RTL of 091883b)
    * - N2
      - The sheet's starting utilization of 54 % needs about 45,800 um2 of
        die for seventeen macros, and the plan's own area budget gives a
@@ -1038,9 +1040,9 @@ and the row names the run that will judge the finding.
        and the starting utilization follows from the area budget, 60.8 %
        (estimate), as in release 3.0. The first synthesis replaces the
        estimate.
-     - ``make check-utilization`` on release 5.0's floorplan, which holds
-       the specification's figure within one point (open), and the
-       sign-off goal on die area
+     - ``make check-utilization`` on release 5.0's placement, 60.82 %
+       against 60.8 % (run record *Release 5.0 trials*, trial C), and the
+       sign-off goal on die area (open)
    * - N3
      - A bar on the unrepaired placed slack fails release 4.0's own flow.
        Its trial B read -165.3 ps at placement and +2.49 ps at global
@@ -1050,8 +1052,9 @@ and the row names the run that will judge the finding.
      - Setup at SS is judged after the tree stage's repair and at global
        route, within about 5 % of the period (-42 ps). The unrepaired
        placed figure is kept as a trial figure.
-     - WNS at SS after the tree stage's repair and at global route of
-       release 5.0, in its trial table (open)
+     - WNS at SS after the tree stage's repair, +18.9 ps, and at global
+       route, +23.6 ps, with -69.9 ps placed before repair (run record
+       *Release 5.0 trials*, trial C)
    * - N4
      - The power estimate leaves out the sheet's figures of the seven added
        macros. The project's figure counts every macro at the sheet's fixed
@@ -1078,17 +1081,21 @@ and the row names the run that will judge the finding.
        ``update_ready``, and about 90 um more wire on either side costs 30
        to 45 ps at SS.
      - medium
-     - The engine control's state, start and built_count registers and the
-       clk end of the command crossing are placed in the north-west near
-       ``update_ready``, and ``command_valid`` is moved to the centroid of
+     - The plan places the engine control's state, start and built_count
+       registers and the clk end of the command crossing in the north-west
+       near
+       ``update_ready``, and moves ``command_valid`` to the centroid of
        its loads after global placement (section Standard-cell regions of
-       release 5.0). The engine control's inputs from the refit and rebuild
+       release 5.0). Trial C kept the bound without either, so neither was
+       applied. The engine control's inputs from the refit and rebuild
        regions then run about 200 um, and ``refit_done`` returns to the
        scheduler through ``rebuild_start`` in the same cycle, so the section
        lists those paths among the longer wires.
-     - ``make report-settle`` at placement and global route of release 5.0
-       (open), ``make report-settle`` and ``make report-mtbf`` on its final
-       layout (open)
+     - the settling bound of ``command_valid`` at global route of trial C,
+       +55.0 ps to ``built_count[3]`` with the placer's own placement, so
+       the north-west region and the move were not needed (run record
+       *Release 5.0 trials*); ``make report-settle`` and ``make
+       report-mtbf`` on the final layout (open)
    * - N6
      - ``node_ready`` is the one north input that does not go straight into
        a flop. It passes about 0.35 ns of the FIFO's pop and fill logic
@@ -1102,9 +1109,10 @@ and the row names the run that will judge the finding.
        Should the timing at placement show the path short, the FIFO
        computes its pop and fill for both values of ``node_ready``, so that
        ``node_ready`` drives only the last 2:1 select.
-     - timing of ``node_ready`` to ``record_ready`` and the node port's
-       load enables at placement and global route of release 5.0 (open),
-       the proof of the 512 configuration if the RTL changes
+     - timing of ``node_ready`` in trial C: +32.9 ps to ``record_ready``
+       at placement before repair, and every endpoint +23.6 ps or more at
+       global route, so the RTL is unchanged (run record *Release 5.0
+       trials*)
    * - N7
      - Between the channels the south row has stretches of 35.6 um without
        rows (x 52.83 to 88.43, 97.07 to 132.67, 141.31 to 176.91 and 185.55
@@ -1119,9 +1127,9 @@ and the row names the run that will judge the finding.
        times that radius (39 um), and only a point with none there is
        dropped and counted. These eight points move to the nearest free
        rows.
-     - the spare placement's count of dropped points and
-       ``checks/spares.py`` (count and reach) on release 5.0's placed
-       layout (open)
+     - the floorplan stage of trial C placed all 80 base clusters (1,273
+       spare cells, no point dropped); ``checks/spares.py`` (count and
+       reach) on release 5.0's final layout (open)
    * - N8
      - The outline was said to step by two rows in height and three sites
        in width. Two rows are 0.54 um, and 3:2 then needs a width step of

@@ -1801,12 +1801,12 @@ build from the frozen tree ``releases/4.1/``.
    north pins             237                    241, in the sheet's order    one more bit each of ``update_index`` and
                                                                               ``node_index`` and two of ``node_links``
    full refit             1,100 cycles (1,056)   2,200 cycles (estimate       the walk doubles and its overhead stays
-                                                 2,080)                       release 4.1's
+                                                 2,080, bench 2,086)          release 4.1's
    rebuild64, sweep       4,000 and 12 cycles    the same                     neither a 64-instance subtree nor a sweep
                                                                               depends on N
    die                    25,000 um2, 3:2        42,000 um2, 3:2, long edge   holds the seventeen macros and the budget below
                                                  north                        at 60.8 % starting utilization
-   starting utilization   67.0 %                 60.8 % (estimate)            follows from the area budget in the outline
+   starting utilization   67.0 %                 60.8 % (60.82 % placed)      follows from the area budget in the outline
    power, workload, TT    56 mW                  69 mW                        56 mW and the sheet's 13.2 mW for the seven
                                                                               added macros at 1.2 GHz, rounded down
    ID                     0xDB7E_2203            0xDB7F_5003                  another part number and revision 5.0
@@ -2037,7 +2037,8 @@ cycles. None of its parts grows with N: the pipeline and the crossing are
 unchanged, and the search of the degraded vector takes its three or four
 cycles at either size, because its 32-slot groups (16 or 32 of them) are
 searched in one cycle. The estimate leaves 120 cycles, 5.5 %, under the
-bound of 2,200.
+bound of 2,200. The bench's ``test=workload`` at 1,024 instances measures
+``refit_cycles`` at 2,086.
 
 SAH depth limit at 1,024
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2200,9 +2201,11 @@ At the sheet's 54 % the budget would need a core of 24,401.2 / 0.54 =
 45,187 um2, which on the grid is 260.82 x 173.88 um in a die of 265.14 x
 178.20 um (47,248 um2), above the 42,000 um2 bound. The die bound sets the
 outline, and the starting utilization follows from it, as in release 3.0.
-The first synthesis at 0.833 ns replaces the estimate, and this section then
-records the measured figure, which the floorplan check holds within one
-point.
+The first synthesis at 0.833 ns (run record *Release 5.0 trials*) gave
+51,037 standard cells (release 4.1: 44,766) with 11,292 flops, and 8,214.5
+um2 after the scan swap against the estimate's 8,184.8 um2. The measured
+starting utilization is 60.82 %, which ``make check-utilization`` holds
+against this section's 60.8 % within one point.
 
 Outline
 ~~~~~~~
@@ -2378,6 +2381,15 @@ the refit region the engine control's registers would lie about 186 um from
 ``update_ready``, and about 90 um more wire on either side would cost 30 to
 45 ps at SS. ``command_valid`` is moved to the centroid of its loads after
 global placement, and ``make report-settle`` at placement judges the result.
+
+The trials of the layout (run record *Release 5.0 trials*) fenced no region
+and moved no register. The placer put ``command_valid`` at (128.1, 110.7) um,
+beside the engine control's state registers (about 139, 113), with
+built_count at about (48, 106) and the ``update_ready`` register at (34.8,
+108.8). At global route of trial C the settling bound of ``command_valid``
+held with +55.0 ps (to ``built_count[3]``), against 29.9 ps in release 4.1's
+final layout, so the north-west region was not needed. The final layout's
+``make report-settle`` and ``make report-mtbf`` judge it again.
 The hclk end of the command crossing stays with the AHB slave in the west
 strip, and the constraints hold the paths between the two ends to one clk
 period, as in section Crossings.
@@ -2407,7 +2419,9 @@ The ``node_ready`` path grows from release 4.1's 102.3 um, which adds about
 4.0's routed layout. The RTL stays as it is, since a change would alter the 512
 configuration's netlist. Should the timing at placement show the path short,
 the FIFO computes its pop and fill for both values of ``node_ready``, so that
-``node_ready`` drives only the last 2:1 select.
+``node_ready`` drives only the last 2:1 select. In trial C the path to
+``record_ready`` kept +32.9 ps at placement before any repair, and every
+endpoint kept +23.6 ps or more at global route, so the RTL stays as it is.
 
 A trial placement is judged on its setup slack at SS after the tree stage's
 repair and at global route, which must lie within about 5 % of the period
