@@ -109,6 +109,27 @@ leaf bank 0 (11.9 ps) and link bank 2 (3.1 ps) lead by less, and instance bank 2
 the root stops at the 80 um reach before it gains the 40 ps, because the root enters on the west edge and reaches
 the link banks 235 um east. Their inputs take hold cells instead, which is part of the 1,353.
 
+Settling bounds at global route
+-------------------------------
+
+The settling bounds of the functional constraints (``constraints/settle.sdc``) are timed with the rest at every
+stage, so trial C's +23.6 ps covers them. Each first stage's own slack was read once more in a session on
+``build/release50/5_1_global_route.odb`` with propagated clocks and the global routes' parasitics
+(``report_checks -from`` each register, SS)::
+
+    u_command_crossing.command_valid       -> u_engine_control.built_count[3]   max 752.9  actual 698.0  slack  55.0
+    u_command_crossing.u_toggle_sync       -> data_out                          max 690.2  actual 505.0  slack 185.2
+    u_update_reset.stage[0]                -> stage[1]                          max 792.7  actual 508.6  slack 284.0
+    u_clk_bus_reset.stage[0]               -> stage[1]                          max 636.7  actual 511.2  slack 125.5
+    u_hclk_engine_reset.stage[0]           -> stage[1]                          max 818.7  actual 201.6  slack 617.2
+    u_hclk_bus_reset.stage[0]              -> stage[1]                          max 818.8  actual 202.4  slack 616.5
+    u_completion_crossing.u_toggle_sync    -> data_out                          max 825.8  actual 197.0  slack 628.9
+    u_idle_sync.first_stage                -> data_out                          max 823.3  actual 191.8  slack 631.5
+
+``command_valid`` keeps 55.0 ps against release 4.1's 29.9 ps on its final layout. The placer put it at (128.1,
+110.7) um beside the engine control's state registers, so the north-west region and the move that the specification
+planned for it were not applied. ``make report-settle`` and ``make report-mtbf`` judge the final layout.
+
 Checks
 ------
 
