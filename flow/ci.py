@@ -15,13 +15,15 @@ def main():
     arguments = parser.parse_args()
 
     # Steps, each with the steps whose results it needs
-    # Release 5.0 is laid out through global placement, its placed netlist proved equal to the RTL, and release
-    # 4.1's bench still runs on its frozen sources at 512 instances. The self-test runs every check on its bad input
+    # Release 5.0 is laid out through global placement, its placed netlist proved equal to the RTL, the bench
+    # runs on the RTL at 512 instances as well, and release 4.1's bench still runs on its frozen sources. The self-test runs every check on its bad input
     # but the race check, whose bad input is release 2.1's routed layout and would add that whole flow to every
     # landing; make signoff runs it after the project checks.
     steps = [
         ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks, "--out",
                             "build/signoff/ci_bench"], None),
+        ("bench at 512 instances", ["python3", "flow/bench.py", "--design", "design_compact.json", "--build",
+                                    "build/ci_bench512"], None),
         ("release 4.1's design file", ["make", "--no-print-directory", "release41-design"], None),
         ("release 4.1's sign-off bench", ["signoff", "run", RELEASE41_CONFIG, "--only", "lock,design,bench", "--out",
                                           "build/signoff/ci_bench_release41"], "release 4.1's design file"),
