@@ -71,6 +71,7 @@ module daleth_bvh_tb;
   // across command crossings, so that its phase walks across the clk period.
   localparam real HCLK_WALK_NS = 0.024;
   localparam int TRANSFER_INSTANCES = 16;
+  localparam int SWEEP_COUNT = 18;
   localparam int TRANSFER_FIRST_CYCLE = -2;
   localparam int TRANSFER_LAST_CYCLE = 6;
   localparam int PHASE_BINS = 8;
@@ -301,6 +302,7 @@ module daleth_bvh_tb;
     int stack_peak;
     int sah_depth;
     int tree_depth;
+    int root_left_count;
 
     function void start(bit is_build, int count);
       build = is_build;
@@ -314,6 +316,7 @@ module daleth_bvh_tb;
       stack_peak = 0;
       sah_depth = -1;
       tree_depth = -1;
+      root_left_count = -1;
       foreach (walk_seen[s])
         walk_seen[s] = 0;
     endfunction
@@ -411,6 +414,8 @@ module daleth_bvh_tb;
       if (depth >= limit && left_count != count >> 1)
         fail($sformatf("slot %0d at depth %0d splits %0d instances %0d | %0d, but a subtree of %0d splits by SAH only at depths below %0d",
                        slot, depth, count, left_count, right_count, root_count, limit));
+      if (depth == 0)
+        root_left_count = left_count;
       if (depth > tree_depth)
         tree_depth = depth;
       if (left_count != count >> 1 && depth > sah_depth)
@@ -2962,7 +2967,57 @@ module daleth_bvh_tb;
       end
 
       reversed_row();
+      split_sweep();
     endtask
+
+    // Make the root split once at every bin of every axis, so that each
+    // evaluator's prefix and suffix entry of every split decides a BUILD.
+    // Two wide boxes lie left of the split and sixteen thin ones right of
+    // it, along an axis that spans the grid. Every box has the same centre
+    // on the other axes, which leaves them no split, and the wide boxes make
+    // any other split of this axis dearer.
+    task split_sweep();
+      int role [SWEEP_COUNT];
+      note("root split at every bin of every axis");
+      configure(SWEEP_COUNT, 24);
+      for (int axis = 0; axis < 3; axis++) begin
+        for (int split = 1; split < 16; split++) begin
+
+          // shuffle the roles over the indices
+          for (int i = 0; i < SWEEP_COUNT; i++)
+            role[i] = i;
+          role.shuffle();
+
+          for (int i = 0; i < SWEEP_COUNT; i++)
+            queue_update(i, sweep_box(axis, split, role[i]));
+          wait_updates();
+          run_operation(BUILD);
+          if (shapes.root_left_count != 2)
+            fail($sformatf("axis %0d split %0d: the root split its %0d instances %0d | %0d, not 2 | %0d",
+                           axis, split, SWEEP_COUNT, shapes.root_left_count, SWEEP_COUNT - shapes.root_left_count,
+                           SWEEP_COUNT - 2));
+        end
+      end
+    endtask
+
+    // Roles 0 and 1 are the wide boxes in bins 0 and split - 1, roles 2 to 9
+    // thin boxes in bin split and the rest thin boxes in bin 15.
+    function logic [95:0] sweep_box(int axis, int split, int role);
+      logic [95:0] box;
+      int bin;
+      int position;
+      int half;
+      half = (role < 2) ? 4096 : 128;
+      for (int other = 0; other < 3; other++) begin
+        box[16 * other +: 16] = 16'(20000 - half);
+        box[16 * other + 48 +: 16] = 16'(20000 + half);
+      end
+      bin = (role == 0) ? 0 : (role == 1) ? split - 1 : (role < 10) ? split : 15;
+      position = (bin == 0) ? 0 : (bin == 15) ? 65535 : 4096 * bin + 2048;
+      box[16 * axis +: 16] = 16'(position);
+      box[16 * axis + 48 +: 16] = 16'(position);
+      return box;
+    endfunction
 
     // Place a row along x in descending index order, so that the root's
     // partition exchanges nearly every entry and writes leaf words back to
