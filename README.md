@@ -8,7 +8,10 @@ that have grown past a programmed ratio, rebuilds every topmost flagged
 subtree in place with a binned surface-area heuristic, and sends each node it
 writes to the traversal unit as a 128-bit record. The block is hardened flat
 on ASAP7 (SS at 0.63 V and 100 C), with about 44,000 cells before scan and ten
-SRAM macros.
+SRAM macros. Release 5.0, the large-scene derivative `daleth_bvh_large`, is the
+same RTL with the instance count set to 1,024: about 51,000 cells, seventeen
+macros, a 131-bit record and a larger outline. It is laid out through global
+routing so far.
 
 <img src="doc/images/release41_floorplan.png" alt="Floorplan of release 4.1" width="400">
 
@@ -33,6 +36,33 @@ edge over the yellow slice register rows, and the red marks are spare cells.
 
 The [release notes](doc/release_notes.rst) give each release's ID, figures
 and open items, and the [table of runs](runs/runs.rst) links every run record.
+
+## Release 5.0 so far
+
+Release 5.0 keeps release 4.1's clocks, modes, constraints and every target
+of the sheet at 1,024 instances. Its limits are
+`signoff/daleth_bvh_large.limits.toml`. The layout column comes from run
+`release50_trials` (trial C, the layout that `make groute` builds), the
+function column from the sign-off bench, coverage and mutants on the RTL. No
+sign-off run has judged the layout yet, so every layout figure is the flow's
+own, on the SRAMs' typical views.
+
+| Target | Limit | 5.0 | 4.1 |
+|---|---|---|---|
+| die, core | at most 42,000 um2, 3:2, long edge north | 249.75 x 167.94 um (41,943.0 um2), core 245.43 x 163.62 um | 192.24 x 129.60 um (24,914 um2) |
+| starting utilization | the specification's, 60.8% | 60.82% placed | 67.0% |
+| cells, macros | about 50,000; seventeen | 51,037 after synthesis; 17 | 44,766; 10 |
+| north pins | 241 in the sheet's order | 241 in order, 1.018 um apart on M5 | 237 |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | within -42 ps after the tree stage's repair and at global route | +18.9 ps and +23.6 ps, TNS 0 (-69.9 ps placed before repair) | +33.3 ps final |
+| hold at SS and FF | slack >= 0 | +21.9 ps, +10.0 ps at global route, 1,353 hold cells | +11.3 ps, +9.0 ps final, 716 cells |
+| overflow at global route | none | none | none |
+| settling of `command_valid` | 430 ps, bound at 403 ps | +55.0 ps on the bound at global route | +29.9 ps final |
+| full refit, 64-instance rebuild | 2,200 and 4,000 cycles | 2,086 and 2,021 (`test=workload` at 1,024) | 1,056 and 2,007 at 512 |
+| BUILD of 1,024 | none | 42,318 cycles | 20,120 for 512 |
+| SLVT share | at most 32% | 12.6% at global route | 11.0% |
+| equivalence | proved | placed netlist EQUIVALENT to the RTL; RTL at 512 EQUIVALENT to release 4.1's final netlist (`make equiv-release41`) | proved |
+| bench, coverage, mutants | every run; 90%, 90%; 26 of 30 and 14 of 20 | 12 of 12 runs at each size; 98.3%, 97.7%; 27 of 30 and 18 of 20 | every run; 98.3%, 97.7%; 29 of 30 |
+| power on the workload at TT, IR drop, routing, DRC, LVS, timing models | 69 mW; 2%; M1 to M7 | not run (detailed routing is the next step) | 44.2 mW; 0.54%, 0.76% |
 
 ## Targets of release 4.1
 
@@ -73,6 +103,18 @@ run `release40_signoff`.
   macro clocks lead the registers' mean by less than 40 ps at SS (instance
   bank 2 lags by 25.5 ps), so their inputs take hold cells, 1,353 at global
   route against release 4.0's 716 at the end.
+- Release 5.0's mutant draw leaves five survivors. Four change no output
+  (the SAH core's `busy` held high, the z bin macro's read enable held high at
+  its pin, and two changes of the link store's read register in cycles where
+  nothing reads it), and the partitioner's `left_stall` held low only ends a
+  partition a cycle early, which no check of the specification's cycle
+  estimates can see.
+- The project's own checks that compile the bench in the simulator (scan
+  shift, four-state reset, idle fix, clock gates, race, field rules, sweep
+  latency) don't yet pass the design file's defines, so they judge the
+  512-instance top only. The release 5.0 bench runs in 18 s of sign-off's
+  build but about 100 s in `flow/bench.py`, which compiles without
+  optimization.
 - The release 4.1 review left five low findings uncovered: the engine rule
   checks no read-back for a write that it predicts the registers refuse, an
   open verdict can drop silently under a second reset, only `reset_transfer`
@@ -118,7 +160,7 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.0 and its lock, design and bench checks on release 4.1's frozen sources at 512 instances, the model's tests, every check on its bad input but the race check, the release tail REFIT at both clk periods, release 5.0's layout through placement with the placement checks, the early sign-off run, the floorplan and utilization checks, and the placed netlist's equivalence with the RTL (12 steps in 594 s on a kept build folder, about 12 minutes from an empty one) |
+| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.0 and its lock, design and bench checks on release 4.1's frozen sources at 512 instances, the model's tests, every check on its bad input but the race check, the release tail REFIT at both clk periods, release 5.0's layout through placement with the placement checks, the early sign-off run, the floorplan and utilization checks, and the placed netlist's equivalence with the RTL (13 steps; 767 s on a fresh clone of 33a2530 with an empty build folder and HOME) |
 | `make place`, `make groute`, `make pictures-groute` | release 5.0's layout through placement (synthesis, floorplan with the pins, the power grid and the spare grid, scan, placement and the slice registers), then through the clock trees and global routing with their repairs, and the pictures of placement, global route and its congestion; `make route`, `make eco` and `make final` follow for the detailed routing, the post-route ECO and the views |
 | `make bench`, `make cases` | every bench run in Verilator, and the test cases written by the reference model into `tests/cases/release12` |
 | `make checks` | the project's own checks: scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level, the command field rules and the release tail REFIT |
@@ -144,8 +186,14 @@ c22db84f, GDS 9e147122). Sign-off passed 29 checks with the figures of
 applicable there), every project check passed, and the self-test saw all 22
 checks fail on their bad inputs. Release 4.1 is signed off on that run and on
 `release41_signoff`. CI (`bash .ci/run` on a fresh clone of 699a23b) passed its
-9 steps in 698 s. The commits after 678c2cf change documents and run records
-only.
+9 steps in 698 s then, and on a fresh clone of 33a2530, with release 5.0's
+steps, 13 of 13 in 767 s.
+
+Releases 4.0 and 4.1 have since moved into the frozen tree `releases/4.1`
+(commit 072d115). From that tree, an empty build folder rebuilt release 3.0,
+4.0 and 4.1 with every checksum OK (release 4.1 byte for byte), and release
+4.1's read-back, project checks and self-test (22 of 22) passed. `make
+signoff` as a whole has not been run on a fresh clone since 678c2cf.
 
 ## Repository
 
