@@ -160,7 +160,7 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.0 and its lock, design and bench checks on release 4.1's frozen sources at 512 instances, the model's tests, every check on its bad input but the race check, the release tail REFIT at both clk periods, release 5.0's layout through placement with the placement checks, the early sign-off run, the floorplan and utilization checks, and the placed netlist's equivalence with the RTL (13 steps; 767 s on a fresh clone of 33a2530 with an empty build folder and HOME) |
+| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.0 and its lock, design and bench checks on release 4.1's frozen sources at 512 instances, the model's tests, every check on its bad input but the race check, the release tail REFIT at both clk periods, release 5.0's layout through placement with the placement checks, the early sign-off run, the floorplan and utilization checks, and the placed netlist's equivalence with the RTL (13 steps; 752 s on a fresh clone of faf1c21 with an empty build folder and HOME) |
 | `make place`, `make groute`, `make pictures-groute` | release 5.0's layout through placement (synthesis, floorplan with the pins, the power grid and the spare grid, scan, placement and the slice registers), then through the clock trees and global routing with their repairs, and the pictures of placement, global route and its congestion; `make route`, `make eco` and `make final` follow for the detailed routing, the post-route ECO and the views |
 | `make bench`, `make cases` | every bench run in Verilator, and the test cases written by the reference model into `tests/cases/release12` |
 | `make checks` | the project's own checks: scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level, the command field rules and the release tail REFIT |
@@ -186,8 +186,8 @@ c22db84f, GDS 9e147122). Sign-off passed 29 checks with the figures of
 applicable there), every project check passed, and the self-test saw all 22
 checks fail on their bad inputs. Release 4.1 is signed off on that run and on
 `release41_signoff`. CI (`bash .ci/run` on a fresh clone of 699a23b) passed its
-9 steps in 698 s then, and on a fresh clone of 33a2530, with release 5.0's
-steps, 13 of 13 in 767 s.
+9 steps in 698 s then, and on a fresh clone of faf1c21, with release 5.0's
+steps, 13 of 13 in 752 s.
 
 Releases 4.0 and 4.1 have since moved into the frozen tree `releases/4.1`
 (commit 072d115). From that tree, an empty build folder rebuilt release 3.0,
