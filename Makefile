@@ -366,7 +366,8 @@ $(SCAN_NETLIST): $(RESULTS)/$(SCAN_STAGE).odb
 	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) $(PNR_FLAGS) -log $(@D)/netlist.log flow/write_netlist.tcl
 
 check-scan: $(SCAN_NETLIST)
-	python3 checks/scan_shift.py --netlist $< --report $(REPORTS)/scan_chains.txt --simulate "$(SIMULATE)"
+	python3 checks/scan_shift.py --design $(DESIGN_FILE) --netlist $< --report $(REPORTS)/scan_chains.txt \
+		--simulate "$(SIMULATE)"
 
 check-reset: $(SYNTH_RESULTS)/1_synth.v $(RESULTS)/6_final.v
 	python3 checks/reset_x.py --design $(DESIGN_FILE) --netlist $(SYNTH_RESULTS)/1_synth.v --final $(RESULTS)/6_final.v \

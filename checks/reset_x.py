@@ -1,14 +1,16 @@
 # Control outputs after reset from an unknown start
 
 import argparse
-import json
 import os
 import re
 import shlex
+import shutil
+import subprocess
 import sys
 from pathlib import Path
 
 from design_files import DesignFileError, kit_lefs, read_lef
+from design_size import Design, DesignError
 from scan_shift import ChainError, trace_chains
 from simulation import run_simulator, write_models
 
@@ -24,11 +26,30 @@ TEST_REASON = ("with scan_en and scan_mode held 0 each bit follows the last flop
 JUDGED_UNKNOWN = re.compile(r"reset_x: (\w+) unknown at \d+ of \d+ samples, first at")
 
 
-def rtl_files(sources, design_file):
+def rtl_files(sources, design):
     if sources:
         return [Path(source) for source in sources]
-    design = json.loads((ROOT / design_file).read_text())
-    return [ROOT / name for name in design["files"]] + sorted((ROOT / "sim").glob("*.sv"))
+    return [design.source(name) for name in design.data["files"]] + sorted((ROOT / "sim").glob("*.sv"))
+
+
+# Copy the design's sources into the work folder and apply a patch there
+def patched_files(design, patch, work):
+    folder = work / "patched"
+    shutil.rmtree(folder, ignore_errors=True)
+    copies = []
+    for name in design.data["files"]:
+        if Path(name).is_absolute():
+            raise DesignError(f"{name} is not inside the project, so it cannot be patched")
+        target = folder / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(design.source(name), target)
+        copies.append(target)
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-F", "0", "-d",
+                             str(folder), "-i", str(patch.resolve())], capture_output=True, text=True,
+                            stdin=subprocess.DEVNULL)
+    if result.returncode != 0 or list(folder.rglob("*.rej")):
+        raise DesignError(f"patch {patch} does not apply: {(result.stdout + result.stderr).strip().splitlines()[-1:]}")
+    return copies + sorted((ROOT / "sim").glob("*.sv"))
 
 
 def netlist_files(netlist, work):
@@ -47,10 +68,12 @@ def write_settings(work, name, test_outputs):
     return path
 
 
-# Describe the stitched chains, or refuse a netlist without them
-def describe_chains(netlist):
+# Describe the stitched chains, or refuse a netlist without them or of another top
+def describe_chains(netlist, design):
     masters, _ = read_lef(kit_lefs())
-    _, _, chains, scan_flops = trace_chains(netlist, masters)
+    top, _, chains, scan_flops = trace_chains(netlist, masters)
+    if top != design.top:
+        raise ChainError(f"the netlist's top is {top}, the design's {design.top}")
     lengths = [len(flops) for flops, _, _ in chains]
     latches = sum(len(latches) for _, latches, _ in chains)
     return (f"{len(chains)} chains from scan_in to scan_out, {min(lengths):,} to {max(lengths):,} flops and "
@@ -58,11 +81,13 @@ def describe_chains(netlist):
 
 
 # Run the bench on one view and read its verdict
-def run(name, files, gates, simulate, work, timeout, test_outputs):
+def run(name, files, gates, simulate, work, timeout, test_outputs, design):
     work.mkdir(parents=True, exist_ok=True)
     settings = write_settings(work, name, test_outputs)
+    package = design.write_package(work / f"{name}_design.sv")
     file_list = work / f"{name}.f"
-    file_list.write_text("".join(f"{path.resolve()}\n" for path in files + [settings, BENCH]))
+    file_list.write_text("".join(f"{path.resolve()}\n" for path in files + [package, settings, BENCH])
+                         + "".join(f"{option}\n" for option in design.defines_for()))
     log_path = work / f"{name}.log"
     command = shlex.split(simulate) + (["--gates"] if gates else []) + [TOP, str(file_list)]
     print(f"reset_x: {name}: simulating {len(files)} files, log in {log_path}", flush=True)
@@ -116,6 +141,8 @@ def main():
     parser.add_argument("--test-outputs", default="scan_out",
                         help="control outputs of the final netlist that are not judged, with commas between")
     parser.add_argument("--rtl", nargs="+", help="sources instead of the design's own")
+    parser.add_argument("--patch", type=Path, help="apply this patch (-p1) to a copy of the design's sources for the "
+                                                   "RTL run")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "reset_x")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each run")
     parser.add_argument("--design", type=Path, default=ROOT / "design_compact.json", help="design file of the release")
@@ -123,11 +150,23 @@ def main():
     if not arguments.simulate:
         sys.exit("reset_x: no simulator command: give --simulate or set SIMULATE FAIL")
     test_outputs = [output for output in arguments.test_outputs.split(",") if output]
+    try:
+        design = Design(arguments.design)
+    except DesignError as error:
+        sys.exit(f"reset_x: {error} FAIL")
+    print(f"reset_x: design {design.describe()}", flush=True)
 
     # Simulate the RTL
     outcomes = []
-    outcome, passed = run("rtl", rtl_files(arguments.rtl, arguments.design), False, arguments.simulate, arguments.work,
-                          arguments.timeout, [])
+    try:
+        if arguments.patch:
+            sources = patched_files(design, arguments.patch, arguments.work)
+            print(f"reset_x: rtl: the design's sources copied with {arguments.patch} applied", flush=True)
+        else:
+            sources = rtl_files(arguments.rtl, design)
+    except (OSError, DesignError) as error:
+        sys.exit(f"reset_x: {error} FAIL")
+    outcome, passed = run("rtl", sources, False, arguments.simulate, arguments.work, arguments.timeout, [], design)
     outcomes.append(("rtl", outcome, passed))
 
     # Simulate the synthesized netlist
@@ -136,14 +175,14 @@ def main():
             outcomes.append(("netlist", f"no netlist {arguments.netlist}", False))
         else:
             outcome, passed = run("netlist", netlist_files(arguments.netlist, arguments.work), True,
-                                  arguments.simulate, arguments.work, arguments.timeout, [])
+                                  arguments.simulate, arguments.work, arguments.timeout, [], design)
             outcomes.append(("netlist", outcome, passed))
 
     # Simulate the final netlist once its chains are seen stitched
     if arguments.final:
         print(f"reset_x: final: tracing the scan chains of {arguments.final}", flush=True)
         try:
-            print(f"reset_x: final: {describe_chains(arguments.final)}", flush=True)
+            print(f"reset_x: final: {describe_chains(arguments.final, design)}", flush=True)
         except (OSError, DesignFileError, ChainError) as error:
             outcomes.append(("final", f"no stitched chains: {error}", False))
         else:
@@ -151,7 +190,7 @@ def main():
                 print(f"reset_x: final: {' and '.join(test_outputs)} not judged, because {TEST_REASON}. The other "
                       f"control outputs are judged.", flush=True)
             outcome, passed = run("final", netlist_files(arguments.final, arguments.work), True, arguments.simulate,
-                                  arguments.work, arguments.timeout, test_outputs)
+                                  arguments.work, arguments.timeout, test_outputs, design)
             outcomes.append(("final", outcome, passed))
 
     # Judge every view

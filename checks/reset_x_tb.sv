@@ -3,6 +3,7 @@
 `timescale 1ns / 1ps
 
 module reset_x_tb;
+  import design_settings::*;
 
   localparam realtime CLK_HALF = 0.4545ns;
   localparam realtime HCLK_HALF = 1.818ns;
@@ -11,6 +12,7 @@ module reset_x_tb;
   localparam int TAIL_CYCLES = 100;
   localparam int READ_TIMEOUT = 64;
   localparam int OUTPUTS = 5;
+  localparam logic [7:0] ID_ADDRESS = 8'h10;
 
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
@@ -18,7 +20,7 @@ module reset_x_tb;
   logic        hresetn = 1'b0;
   logic        update_valid = 1'b0;
   logic [95:0] update_box = '0;
-  logic [8:0]  update_index = '0;
+  logic [INDEX_BITS-1:0] update_index = '0;
   logic        node_ready = 1'b1;
   logic        hsel = 1'b0;
   logic [7:0]  haddr = '0;
@@ -32,8 +34,8 @@ module reset_x_tb;
 
   wire         update_ready;
   wire  [95:0] node_box;
-  wire  [22:0] node_links;
-  wire  [8:0]  node_index;
+  wire  [LINKS_BITS-1:0] node_links;
+  wire  [INDEX_BITS-1:0] node_index;
   wire         node_valid;
   wire         hready;
   wire         hreadyout;
@@ -44,7 +46,7 @@ module reset_x_tb;
   // The only slave on its bus sees its own ready
   assign hready = hreadyout;
 
-  daleth_bvh dut (
+  `DESIGN_TOP dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .hclk        (hclk),
@@ -157,6 +159,10 @@ module reset_x_tb;
     end else if ($isunknown(hrdata)) begin
       $display("reset_x: read of %s at 0x%02h returned %h, which is unknown", name, address, hrdata);
       read_failures++;
+    end else if (address == ID_ADDRESS && hrdata !== ID_VALUE) begin
+      $display("reset_x: read of %s at 0x%02h returned 0x%08h, not the design's 0x%08h", name, address, hrdata,
+               ID_VALUE);
+      read_failures++;
     end else begin
       $display("reset_x: read of %s at 0x%02h returned 0x%08h after %0d hclk cycles", name, address, hrdata, waited);
     end
@@ -185,7 +191,7 @@ module reset_x_tb;
     repeat (IDLE_CYCLES) @(posedge clk);
     $display("reset_x: %0d idle clk cycles, reading registers", IDLE_CYCLES);
     ahb_read(8'h04, "RATIO");
-    ahb_read(8'h10, "ID");
+    ahb_read(ID_ADDRESS, "ID");
     ahb_read(8'h0c, "STATUS");
     repeat (TAIL_CYCLES) @(posedge clk);
 

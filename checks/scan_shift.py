@@ -9,6 +9,7 @@ from pathlib import Path
 
 from simulation import run_simulator, write_models
 from design_files import DesignFileError, kit_lefs, leaf_instances, netlist_top, read_lef, read_netlist
+from design_size import Design, DesignError
 
 CHECKS = Path(__file__).resolve().parent
 ROOT = CHECKS.parent
@@ -215,6 +216,7 @@ def main():
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "scan_shift")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
+    parser.add_argument("--design", type=Path, default=ROOT / "design_compact.json", help="design file of the release")
     arguments = parser.parse_args()
     if not arguments.simulate:
         sys.exit("scan_shift: no simulator command: give --simulate or set SIMULATE FAIL")
@@ -223,9 +225,13 @@ def main():
 
     try:
         # Trace the chains and hold them to the stitching report
+        design = Design(arguments.design)
+        print(f"scan_shift: design {design.describe()}", flush=True)
         print(f"scan_shift: tracing {CHAINS} chains in {arguments.netlist}", flush=True)
         masters, _ = read_lef(kit_lefs())
         top, ports, chains, scan_flops = trace_chains(arguments.netlist, masters)
+        if top != design.top:
+            raise ChainError(f"the netlist's top is {top}, the design's {design.top}")
         reported = read_report(arguments.report)
         for chain, (flops, latches, inverted) in enumerate(chains):
             agrees = reported.get(chain) == flops
@@ -238,6 +244,13 @@ def main():
         chained = sum(len(flops) for flops, _, _ in chains)
         print(f"scan_shift: {chained:,} of {scan_flops:,} scan flops on the chains", flush=True)
 
+        # See that every chained flop belongs to the core that the top wraps
+        if design.core:
+            outside = [flop for flops, _, _ in chains for flop in flops if not flop.startswith(design.prefix)]
+            if outside:
+                raise ChainError(f"{len(outside)} chained flops outside {design.core}, first {outside[0]}")
+            print(f"scan_shift: every chained flop is below {design.core}", flush=True)
+
         # Simulate the shift
         lengths = [len(flops) for flops, _, _ in chains]
         cycles = max(lengths) + PATTERN_BITS
@@ -249,7 +262,7 @@ def main():
                            arguments.timeout)
         if sorted(outputs) != list(range(cycles)):
             raise ChainError(f"the bench printed {len(outputs)} of {cycles} cycles")
-    except (OSError, DesignFileError, ChainError) as error:
+    except (OSError, DesignFileError, DesignError, ChainError) as error:
         sys.exit(f"scan_shift: can't run: {error} FAIL")
 
     # Judge every chain
