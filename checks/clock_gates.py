@@ -1,7 +1,6 @@
 # Clock gates over the workload
 
 import argparse
-import json
 import os
 import re
 import shlex
@@ -9,12 +8,12 @@ import shutil
 import sys
 from pathlib import Path
 
+from design_size import Design, DesignError
 from simulation import run_simulator
 
 CHECKS = Path(__file__).resolve().parent
 ROOT = CHECKS.parent
 PROBES = [CHECKS / "macro_duty_probe.sv", CHECKS / "engine_clock_probe.sv"]
-PINS = 13
 ENGINE_GATES = ("refit", "rebuild")
 
 LINE = re.compile(r"^macro duty: \w+\.\w+\.(\S+)\.u_\w*duty (\w+): (\d+) clock edges, (\d+) accesses, (\d+) clk edges")
@@ -72,7 +71,12 @@ def main():
 
     # Gather the models, sources, bench and probe
     os.chdir(ROOT)
-    design = json.loads((ROOT / arguments.design).read_text())
+    try:
+        size = Design(arguments.design)
+    except DesignError as error:
+        sys.exit(f"clock_gates: {error} FAIL")
+    design = size.data
+    print(f"clock_gates: design {size.describe()}", flush=True)
     work = arguments.work.resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
@@ -80,7 +84,12 @@ def main():
     files += [ROOT / name for name in design["bench"]["files"]] + PROBES
     period = design["clocks"][0]["period_ns"]
     file_list = work / "workload.f"
-    file_list.write_text("".join(f"{entry}\n" for entry in files + ["+test=workload", f"+period_ns={period}"]))
+    file_list.write_text("".join(f"{entry}\n" for entry in files + ["+test=workload", f"+period_ns={period}"]
+                                 + size.defines_for()))
+
+    # Count the clock pins: one for each bank of the instance, node and link stores, one for each leaf-order
+    # macro, and a write and a read clock for each axis's bin macro
+    pins_expected = 3 * (size.instances // 256) + size.instances // 512 + 3 * 2
 
     # Run the workload and read the probe, the gates' assertions and the bench
     print("clock_gates: test=workload on the RTL", flush=True)
@@ -142,8 +151,8 @@ def main():
         problems.append(f"timed out after {seconds:.0f} s")
     if found["bench"] != "BENCH PASS":
         problems.append(f"bench {found['bench'] or 'gave no verdict'}")
-    if len(pins) != PINS:
-        problems.append(f"{len(pins)} of {PINS} clock pins read")
+    if len(pins) != pins_expected:
+        problems.append(f"{len(pins)} of {pins_expected} clock pins read")
     if closed:
         problems.append(f"{len(closed)} gate assertions failed, first: {closed[0]}")
     if missed:

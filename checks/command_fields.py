@@ -1,7 +1,6 @@
 # Command fields across hresetn
 
 import argparse
-import json
 import os
 import re
 import shlex
@@ -11,6 +10,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from design_size import Design, DesignError
 from simulation import run_simulator
 
 CHECKS = Path(__file__).resolve().parent
@@ -113,11 +113,11 @@ def check_of(line):
 
 
 # Run the bench with the rules bound on one tree and read what fired
-def run(name, entry, top, files, simulate, work, timeout, period):
+def run(name, entry, top, files, simulate, work, timeout, period, defines):
     label = f"{name} {','.join(word.lstrip('+') for word in entry.split())}"
     stem = f"{name}_{entry.replace('+', '').replace('=', '_').replace(' ', '_')}"
     file_list = work / f"{stem}.f"
-    file_list.write_text("".join(f"{item}\n" for item in files + entry.split() + [f"+period_ns={period}"]))
+    file_list.write_text("".join(f"{item}\n" for item in files + entry.split() + [f"+period_ns={period}"] + defines))
     log_path = work / f"{stem}.log"
     command = shlex.split(simulate) + [top, str(file_list)]
     print(f"command_fields: {label}: simulating, log in {log_path}", flush=True)
@@ -187,7 +187,12 @@ def main():
     design_file = arguments.design.resolve()
     if not design_file.is_file():
         fail(f"no design file {arguments.design}")
-    design = json.loads(design_file.read_text())
+    try:
+        size = Design(design_file)
+    except DesignError as error:
+        fail(str(error))
+    design = size.data
+    print(f"command_fields: design {size.describe()}", flush=True)
     base = design_file.parent
     sources = [design_path(name) for name in design["files"]]
     bench = [design_path(name) for name in design["bench"]["files"]]
@@ -246,8 +251,8 @@ def main():
         for entry in RUNS:
             jobs.append((name, entry, files))
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        futures = [pool.submit(run, name, entry, top, files, arguments.simulate, work, arguments.timeout, period)
-                   for name, entry, files in jobs]
+        futures = [pool.submit(run, name, entry, top, files, arguments.simulate, work, arguments.timeout, period,
+                               size.defines_for()) for name, entry, files in jobs]
         results = [future.result() for future in futures]
 
     # Judge each run

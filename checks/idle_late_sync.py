@@ -1,7 +1,6 @@
 # Command after hresetn with a late completion toggle
 
 import argparse
-import json
 import os
 import re
 import shlex
@@ -10,12 +9,14 @@ import subprocess
 import sys
 from pathlib import Path
 
+from design_size import Design, DesignError
 from simulation import run_simulator
 
 CHECKS = Path(__file__).resolve().parent
 ROOT = CHECKS.parent
 BENCH = CHECKS / "idle_late_sync_tb.sv"
 TOP = "idle_late_sync_tb"
+PACKAGE = "design_settings.sv"
 
 SUMMARY = re.compile(r"^idle_late_sync: (\d+) trials, (\d+) REFIT writes taken, (\d+) wrong outcomes")
 RESULT = re.compile(r"^idle_late_sync: RESULT (\w+)")
@@ -77,7 +78,7 @@ def copy_rtl(design, folder, change=None, patch=None):
 def run(name, sources, plusargs, simulate, work, timeout):
     models = sorted((ROOT / "sim").glob("*.sv"))
     file_list = work / f"{name}.f"
-    file_list.write_text("".join(f"{path}\n" for path in models + sources + [BENCH] + plusargs))
+    file_list.write_text("".join(f"{path}\n" for path in models + sources + [work / PACKAGE, BENCH] + plusargs))
     log_path = work / f"{name}.log"
     command = shlex.split(simulate) + [TOP, str(file_list)]
     print(f"idle_late_sync: {name}: simulating, log in {log_path}", flush=True)
@@ -121,17 +122,23 @@ def main():
         fail("no simulator command: give --simulate or set SIMULATE")
 
     # Gather the design and the work folder
-    design = json.loads((ROOT / arguments.design).read_text())
+    try:
+        size = Design(arguments.design)
+    except DesignError as error:
+        fail(str(error))
+    design = size.data
+    print(f"idle_late_sync: design {size.describe()}", flush=True)
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
-    plusargs = [f"+late_sync={arguments.late_sync}"]
+    size.write_package(work / PACKAGE)
+    plusargs = [f"+late_sync={arguments.late_sync}"] + size.defines_for()
 
     # Write every copy before the first run, so that a change that no longer applies stops the check at once
     if arguments.patch:
         runs = [("rtl", copy_rtl(design, work / "rtl", patch=arguments.patch))]
         print(f"idle_late_sync: rtl: the design's sources copied with {arguments.patch} applied", flush=True)
     else:
-        runs = [("rtl", [ROOT / name for name in design["files"]])]
+        runs = [("rtl", [size.source(name) for name in design["files"]])]
         print(f"idle_late_sync: rtl: the design's sources from {arguments.design}", flush=True)
     for name, path, old, new, what in MUTANTS:
         runs.append((name, copy_rtl(design, work / name, change=(path, old, new))))

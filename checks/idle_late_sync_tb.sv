@@ -9,6 +9,8 @@ module idle_late_sync_tb;
   localparam realtime HCLK_OFFSET = 0.25ns;
   localparam realtime RESET_LENGTH = 16ns;
   localparam int INSTANCES = 65;
+  localparam int INDEX_BITS = design_settings::INDEX_BITS;
+  localparam int LINKS_BITS = design_settings::LINKS_BITS;
   localparam int SLOTS = 4;
   localparam int FIRST_OFFSET = 1;
   localparam int LAST_OFFSET = 6;
@@ -23,8 +25,8 @@ module idle_late_sync_tb;
   localparam logic [31:0] REFIT = 32'd2;
   localparam logic [31:0] STATUS_CLEAR = 32'h0000_0016;
 
-  // A REFIT taken after hresetn meets COUNT at its reset value of 512, so the
-  // engine refuses it and its own completion shows done, refused and the tree
+  // A REFIT taken after hresetn meets COUNT at its reset value, the design's
+  // full instance count, so the engine refuses it and its own completion shows done, refused and the tree
   // that the BUILD left. A REFIT write refused for busy only sets refused.
   localparam logic [31:0] STATUS_OWN_COMPLETION = 32'h0000_000E;
   localparam logic [31:0] STATUS_WRITE_REFUSED = 32'h0000_0002;
@@ -35,7 +37,7 @@ module idle_late_sync_tb;
   logic        hresetn = 1'b0;
   logic        update_valid = 1'b0;
   logic [95:0] update_box = '0;
-  logic [8:0]  update_index = '0;
+  logic [INDEX_BITS-1:0] update_index = '0;
   logic        node_ready = 1'b1;
   logic        hsel = 1'b0;
   logic [7:0]  haddr = '0;
@@ -49,8 +51,8 @@ module idle_late_sync_tb;
 
   wire         update_ready;
   wire  [95:0] node_box;
-  wire  [22:0] node_links;
-  wire  [8:0]  node_index;
+  wire  [LINKS_BITS-1:0] node_links;
+  wire  [INDEX_BITS-1:0] node_index;
   wire         node_valid;
   wire         hready;
   wire         hreadyout;
@@ -61,7 +63,7 @@ module idle_late_sync_tb;
   // The only slave on its bus sees its own ready
   assign hready = hreadyout;
 
-  daleth_bvh dut (
+  `DESIGN_TOP dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .hclk        (hclk),
@@ -148,25 +150,25 @@ module idle_late_sync_tb;
 
   always @(posedge hclk) begin
     if (late_sync == "toggle") begin
-      if (toggle_released && dut.u_completion_crossing.u_toggle_sync.first_stage !== toggle_taken) begin
-        model_error("toggle", dut.u_completion_crossing.u_toggle_sync.first_stage, toggle_taken);
+      if (toggle_released && `DESIGN_CORE.u_completion_crossing.u_toggle_sync.first_stage !== toggle_taken) begin
+        model_error("toggle", `DESIGN_CORE.u_completion_crossing.u_toggle_sync.first_stage, toggle_taken);
       end
       toggle_released = 1'b0;
       if (toggle_held) begin
-        if (dut.u_completion_crossing.u_toggle_sync.first_stage !== toggle_forced) begin
-          model_error("toggle", dut.u_completion_crossing.u_toggle_sync.first_stage, toggle_forced);
+        if (`DESIGN_CORE.u_completion_crossing.u_toggle_sync.first_stage !== toggle_forced) begin
+          model_error("toggle", `DESIGN_CORE.u_completion_crossing.u_toggle_sync.first_stage, toggle_forced);
         end
-        release dut.u_completion_crossing.u_toggle_sync.first_stage;
+        release `DESIGN_CORE.u_completion_crossing.u_toggle_sync.first_stage;
         toggle_held = 1'b0;
         toggle_released = 1'b1;
-        toggle_taken = dut.u_completion_crossing.u_toggle_sync.data_in;
-      end else if (!$isunknown({dut.u_completion_crossing.u_toggle_sync.data_in, dut.u_completion_crossing.u_toggle_sync.first_stage})
-                   && dut.u_completion_crossing.u_toggle_sync.data_in != dut.u_completion_crossing.u_toggle_sync.first_stage) begin
-        toggle_forced = dut.u_completion_crossing.u_toggle_sync.first_stage;
+        toggle_taken = `DESIGN_CORE.u_completion_crossing.u_toggle_sync.data_in;
+      end else if (!$isunknown({`DESIGN_CORE.u_completion_crossing.u_toggle_sync.data_in, `DESIGN_CORE.u_completion_crossing.u_toggle_sync.first_stage})
+                   && `DESIGN_CORE.u_completion_crossing.u_toggle_sync.data_in != `DESIGN_CORE.u_completion_crossing.u_toggle_sync.first_stage) begin
+        toggle_forced = `DESIGN_CORE.u_completion_crossing.u_toggle_sync.first_stage;
         if (toggle_forced) begin
-          force dut.u_completion_crossing.u_toggle_sync.first_stage = 1'b1;
+          force `DESIGN_CORE.u_completion_crossing.u_toggle_sync.first_stage = 1'b1;
         end else begin
-          force dut.u_completion_crossing.u_toggle_sync.first_stage = 1'b0;
+          force `DESIGN_CORE.u_completion_crossing.u_toggle_sync.first_stage = 1'b0;
         end
         toggle_held = 1'b1;
         late_edges++;
@@ -176,25 +178,25 @@ module idle_late_sync_tb;
 
   always @(posedge hclk) begin
     if (late_sync == "idle") begin
-      if (idle_released && dut.u_idle_sync.first_stage !== idle_taken) begin
-        model_error("idle", dut.u_idle_sync.first_stage, idle_taken);
+      if (idle_released && `DESIGN_CORE.u_idle_sync.first_stage !== idle_taken) begin
+        model_error("idle", `DESIGN_CORE.u_idle_sync.first_stage, idle_taken);
       end
       idle_released = 1'b0;
       if (idle_held) begin
-        if (dut.u_idle_sync.first_stage !== idle_forced) begin
-          model_error("idle", dut.u_idle_sync.first_stage, idle_forced);
+        if (`DESIGN_CORE.u_idle_sync.first_stage !== idle_forced) begin
+          model_error("idle", `DESIGN_CORE.u_idle_sync.first_stage, idle_forced);
         end
-        release dut.u_idle_sync.first_stage;
+        release `DESIGN_CORE.u_idle_sync.first_stage;
         idle_held = 1'b0;
         idle_released = 1'b1;
-        idle_taken = dut.u_idle_sync.data_in;
-      end else if (!$isunknown({dut.u_idle_sync.data_in, dut.u_idle_sync.first_stage})
-                   && dut.u_idle_sync.data_in != dut.u_idle_sync.first_stage) begin
-        idle_forced = dut.u_idle_sync.first_stage;
+        idle_taken = `DESIGN_CORE.u_idle_sync.data_in;
+      end else if (!$isunknown({`DESIGN_CORE.u_idle_sync.data_in, `DESIGN_CORE.u_idle_sync.first_stage})
+                   && `DESIGN_CORE.u_idle_sync.data_in != `DESIGN_CORE.u_idle_sync.first_stage) begin
+        idle_forced = `DESIGN_CORE.u_idle_sync.first_stage;
         if (idle_forced) begin
-          force dut.u_idle_sync.first_stage = 1'b1;
+          force `DESIGN_CORE.u_idle_sync.first_stage = 1'b1;
         end else begin
-          force dut.u_idle_sync.first_stage = 1'b0;
+          force `DESIGN_CORE.u_idle_sync.first_stage = 1'b0;
         end
         idle_held = 1'b1;
         late_edges++;
@@ -282,7 +284,7 @@ module idle_late_sync_tb;
     for (int index = 0; index < INSTANCES; index++) begin
       @(negedge clk);
       update_valid = 1'b1;
-      update_index = 9'(index);
+      update_index = INDEX_BITS'(index);
       update_box = instance_box(index);
       do begin
         @(posedge clk);

@@ -1,7 +1,6 @@
 # Refused REFIT of the release tail
 
 import argparse
-import json
 import os
 import re
 import shlex
@@ -10,6 +9,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+from design_size import Design, DesignError
 from simulation import run_simulator
 
 CHECKS = Path(__file__).resolve().parent
@@ -59,11 +59,12 @@ def copy_design(files, base, folder, patch):
 
 
 # Run the directed test once and read its verdict and first error
-def run(files, top, simulate, work, period, seed, timeout):
+def run(files, top, simulate, work, period, seed, timeout, defines):
     label = f"{period} ns seed {seed}"
     stem = f"refused_tail_refit_{period}_{seed}"
     file_list = work / f"{stem}.f"
-    file_list.write_text("".join(f"{item}\n" for item in files + [TEST, f"+seed={seed}", f"+period_ns={period}"]))
+    file_list.write_text("".join(f"{item}\n" for item in files + [TEST, f"+seed={seed}", f"+period_ns={period}"]
+                                 + defines))
     log_path = work / f"{stem}.log"
     found = {"verdict": None, "errors": [], "reached": None}
 
@@ -118,7 +119,12 @@ def main():
     design_file = arguments.design.resolve()
     if not design_file.is_file():
         fail(f"no design file {arguments.design}")
-    design = json.loads(design_file.read_text())
+    try:
+        size = Design(design_file)
+    except DesignError as error:
+        fail(str(error))
+    design = size.data
+    print(f"tail_refit: design {size.describe()}, clk at {design['clocks'][0]['period_ns']} ns", flush=True)
     sources = [design_path(name) for name in design["files"]]
     bench = [design_path(name) for name in design["bench"]["files"]]
     missing = [str(path) for path in sources + bench if not path.is_file()]
@@ -148,7 +154,7 @@ def main():
     for period in periods:
         for seed in range(1, arguments.seeds + 1):
             label, passed, outcome, found = run(files, design["bench"]["top"], arguments.simulate, work, period, seed,
-                                                arguments.timeout)
+                                                arguments.timeout, size.defines_for())
             print(f"tail_refit: {label}: {outcome}", flush=True)
             results.append((label, passed, outcome, found))
 
