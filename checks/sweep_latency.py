@@ -1,7 +1,6 @@
 # Sweep latency over the bench runs
 
 import argparse
-import json
 import os
 import re
 import shlex
@@ -9,6 +8,7 @@ import shutil
 import sys
 from pathlib import Path
 
+from design_size import Design, DesignError
 from simulation import run_simulator
 
 CHECKS = Path(__file__).resolve().parent
@@ -92,8 +92,13 @@ def main():
 
     # Gather the sources, the bench and the probe
     os.chdir(ROOT)
-    design = json.loads((ROOT / arguments.design).read_text())
+    try:
+        size = Design(arguments.design)
+    except DesignError as error:
+        sys.exit(f"sweep_latency: {error} FAIL")
+    design = size.data
     bench = design["bench"]
+    print(f"sweep_latency: design {size.describe()}", flush=True)
     work = arguments.work.resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
@@ -108,7 +113,7 @@ def main():
     broken = []
     for entry in bench["plusargs"]:
         name = ",".join(word.lstrip("+") for word in entry.split())
-        plusargs = entry.split() + [f"+period_ns={period}"]
+        plusargs = entry.split() + [f"+period_ns={period}"] + size.defines_for()
         status, seconds, found = run(name, files, plusargs, arguments.simulate, work, arguments.timeout)
         if found["summary"] is None:
             broken.append(name)

@@ -25,14 +25,16 @@ module sweep_latency_clock (
 endmodule
 
 // Latency from each position's leaf-order read to its bin writes
-module sweep_latency_probe (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       load,
-  input logic [9:0] count,
-  input logic       sweeping,
-  input logic       leaf_read,
-  input logic [2:0] bin_write
+module sweep_latency_probe #(
+  parameter int COUNT_BITS = 10
+) (
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic                  load,
+  input logic [COUNT_BITS-1:0] count,
+  input logic                  sweeping,
+  input logic                  leaf_read,
+  input logic [2:0]            bin_write
 );
 
   import sweep_latency_state::*;
@@ -126,7 +128,8 @@ bind daleth_bvh sweep_latency_clock u_sweep_latency_clock (
   .clk(clk)
 );
 
-bind bin_sweep sweep_latency_probe u_sweep_latency_probe (
+// Take the count's width from the sweep, 11 bits at 1,024 instances
+bind bin_sweep sweep_latency_probe #(.COUNT_BITS(COUNT_BITS)) u_sweep_latency_probe (
   .clk      (clk),
   .rst_n    (rst_n),
   .load     (load),
