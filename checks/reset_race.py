@@ -11,6 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 from types import SimpleNamespace
 
+from design_size import Design, DesignError
 from simulation import run_simulator, write_timed_models
 
 CHECKS = Path(__file__).resolve().parent
@@ -31,11 +32,17 @@ GATE_WINDOW = (-700, -120)
 # Each corner's delay file and which of its values the simulator takes
 CORNERS = {"slow": ("SS", "max"), "fast": ("FF", "min")}
 
-# Field registers and their reset values
+# Field registers: COUNT is as wide as the design's count and resets to its full instance count
 COMMANDS = (1, 2)
-RESET_FIELDS = (0, 24, 512)
 FIELD_NAMES = ("command", "ratio", "count")
-FIELD_WIDTHS = (2, 8, 10)
+
+
+def field_widths(design):
+    return (2, 8, design.count_bits)
+
+
+def reset_fields(design):
+    return (0, 24, design.instances)
 
 # Cells that have no timing arc, so that no delay file names them
 UNTIMED_CELLS = {"TIEHIx1_ASAP7_75t_L": "tie cell, no timing arc", "TIELOx1_ASAP7_75t_L": "tie cell, no timing arc",
@@ -69,27 +76,38 @@ def say(message):
     print(f"reset_race: {message}", flush=True)
 
 
-# Registers under watch, by their names in the netlist
-def find_registers(cells):
+# Registers under watch, by their names in the netlist, below the design's core
+def find_registers(cells, design):
+    core = re.escape(design.prefix)
+
     def one(pattern):
-        found = [name for name, cell in cells.items() if re.fullmatch(pattern, name) and re.match(r"S?DFF?", cell)]
+        found = [name for name, cell in cells.items() if re.fullmatch(core + pattern, name)
+                 and re.match(r"S?DFF?", cell)]
         if len(found) != 1:
-            raise CheckError(f"{len(found)} registers match {pattern} in the netlist")
+            raise CheckError(f"{len(found)} registers match {design.prefix}{pattern} in the netlist")
         return found[0]
 
     clk_side = [one(r"u_command_crossing\.command_valid\$\S*")]
     hclk_side = []
-    for field, width in zip(FIELD_NAMES, FIELD_WIDTHS):
+    for field, width in zip(FIELD_NAMES, field_widths(design)):
         for bit in range(width):
             clk_side.append(one(rf"u_command_crossing\.{field}\[{bit}\]\$\S*"))
             hclk_side.append(one(rf"u_ahb_registers\.{field}\[{bit}\]\$\S*"))
+
+        # Refuse a netlist of a larger design
+        wider = re.compile(rf"{core}u_(command_crossing|ahb_registers)\.{field}\[{width}\]\$\S*")
+        extra = [name for name in cells if wider.fullmatch(name)]
+        if extra:
+            raise CheckError(f"{extra[0]} is wider than the design's {width}-bit {field} field")
+
     others = {
         "clk_bus_reset_n": one(r"u_clk_bus_reset\.stage\[1\]\$\S*"),
         "hclk_bus_reset_n": one(r"u_hclk_bus_reset\.stage\[1\]\$\S*"),
         "request_toggle": one(r"u_command_crossing\.request_toggle\$\S*"),
     }
     first_stages = sorted(name for name, cell in cells.items() if re.match(r"S?DFF?", cell) and (
-        re.fullmatch(r"\S*\.first_stage\$\S*", name) or re.fullmatch(r"u_\w+_reset\.stage\[0\]\$\S*", name)))
+        re.fullmatch(rf"{core}\S*\.first_stage\$\S*", name) or re.fullmatch(rf"{core}u_\w+_reset\.stage\[0\]\$\S*",
+                                                                              name)))
     if not first_stages:
         raise CheckError("no synchronizer first stage in the netlist")
     return clk_side, hclk_side, others, first_stages
@@ -97,10 +115,13 @@ def find_registers(cells):
 
 def read_netlist(path):
     cells = {}
+    modules = []
     for match in INSTANCE.finditer(path.read_text()):
         if match.group(1) != "module":
             cells[match.group(2).lstrip("\\")] = match.group(1)
-    return cells
+        else:
+            modules.append(match.group(2))
+    return cells, modules
 
 
 # Clock periods of the layout's functional constraints, in whole ps
@@ -363,6 +384,7 @@ def read_run(context, job, lines, status, seconds):
         if not trial or not all(key in trial for key in ("before", "offset", "events")):
             raise CheckError(f"{job.name}: trial {index} is incomplete in the log")
         trial["expected"] = trial_values(index)
+        trial["resets"] = context.reset_fields
 
 
 # Judge one trial from the cycles in which command_valid was 1 or X
@@ -378,7 +400,7 @@ def judge(trial):
             kinds.add("taken, valid X" if valid != "1" else "taken")
             continue
         described = []
-        for name, value, expected, reset, before, raw in zip(FIELD_NAMES, fields, trial["expected"], RESET_FIELDS,
+        for name, value, expected, reset, before, raw in zip(FIELD_NAMES, fields, trial["expected"], trial["resets"],
                                                               trial["before"], bits):
             if value == expected:
                 continue
@@ -421,8 +443,9 @@ def run_job(context, job):
     settings = folder / "settings.sv"
     write_settings(settings, job.phase, job.offsets, context.clk_period, context.hclk_period)
     file_list = folder / "files.f"
-    files = context.models + context.macros + [context.netlist, context.probes, settings, BENCH]
-    file_list.write_text("".join(f"{path.resolve()}\n" for path in files))
+    files = context.models + context.macros + [context.netlist, context.probes, context.package, settings, BENCH]
+    file_list.write_text("".join(f"{path.resolve()}\n" for path in files)
+                         + "".join(f"{option}\n" for option in context.design.defines_for()))
     command = shlex.split(context.simulate) + [
         "--gates", "--timing", "--sdf", str(context.sdf[job.corner].resolve()), "--sdf-scope", f"{TOP}.dut",
         "--sdf-delay", CORNERS[job.corner][1], TOP, str(file_list.resolve())]
@@ -746,8 +769,8 @@ def report_corner(context, corner, data, stream, limit):
           f"{figures['field_setup']:.1f} and {figures['field_hold']:.1f}, hclk fields {figures['hclk_setup']:.1f} "
           f"and {figures['hclk_hold']:.1f} (largest rows)", file=stream)
     print(f"  clock arrival from the pin, simulated: clk {figures['clk_latency'][0]} to {figures['clk_latency'][1]} at "
-          f"the 21 clk registers, hclk {figures['hclk_latency'][0]} to {figures['hclk_latency'][1]} at the 20 hclk "
-          f"fields", file=stream)
+          f"the {len(context.clk_side)} clk registers, hclk {figures['hclk_latency'][0]} to "
+          f"{figures['hclk_latency'][1]} at the {len(context.hclk_side)} hclk fields", file=stream)
     names = {"clk_bus_reset": "clk_bus_reset_n at its synchronizer", "hclk_bus_reset": "hclk_bus_reset_n at its "
              "synchronizer", "valid_d": "command_valid input closed", "field_first": "first clk field input closed",
              "field_last": "last clk field input settled", "hclk_d": "first hclk field input cleared"}
@@ -779,6 +802,7 @@ def main():
                                                  "netlist with its delays and look at what the engine starts with.")
     parser.add_argument("--results", type=Path, required=True, help="layout folder with the 6_final views")
     parser.add_argument("--work", type=Path, required=True, help="work folder under build/checks")
+    parser.add_argument("--design", type=Path, default=ROOT / "design_compact.json", help="design file of the release")
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
     parser.add_argument("--router", default=os.environ.get("ROUTER"), help="router command that writes the delay "
                                                                            "files where they are missing (ROUTER)")
@@ -817,6 +841,9 @@ def main():
     try:
         if not context.simulate:
             raise CheckError("no simulator command: give --simulate or set SIMULATE")
+        context.design = Design(arguments.design)
+        context.reset_fields = reset_fields(context.design)
+        say(f"design {context.design.describe()}")
         unknown = [corner for corner in context.corners if corner not in CORNERS]
         if unknown or not context.corners:
             raise CheckError(f"no corner {', '.join(unknown)}")
@@ -851,10 +878,13 @@ def main():
         # Find the registers and write the probes and models
         netlist = results / "6_final.v"
         say(f"reading {netlist}")
-        cells = read_netlist(netlist)
-        context.clk_side, context.hclk_side, others, first_stages = find_registers(cells)
+        cells, modules = read_netlist(netlist)
+        if context.design.top not in modules:
+            raise CheckError(f"{netlist} has no module {context.design.top}, the design's top")
+        context.clk_side, context.hclk_side, others, first_stages = find_registers(cells, context.design)
         context.netlist = netlist.resolve()
         context.probes = context.work / "reset_race_probes.sv"
+        context.package = context.design.write_package(context.work / "design_settings.sv")
         write_probes(context.probes, context.clk_side, context.hclk_side, others, first_stages)
         say(f"{len(first_stages)} synchronizer first stages keep their notifiers at rest: "
             f"{', '.join(name.split('$')[0] for name in first_stages)}")
@@ -922,7 +952,7 @@ def main():
         print(f"reset_race: {trials} trials in {seconds:.0f} s at {', '.join(context.corners)} with clk at "
               f"{context.clk_period} ps and hclk at {context.hclk_period} ps, every start with its written fields PASS")
         return 0
-    except (CheckError, OSError, subprocess.SubprocessError) as error:
+    except (CheckError, DesignError, OSError, subprocess.SubprocessError) as error:
         print(f"reset_race: {error} FAIL")
         return 1
 

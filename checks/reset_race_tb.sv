@@ -4,6 +4,9 @@
 
 module reset_race_tb;
   import reset_race_settings::*;
+  import design_settings::COUNT_BITS;
+  import design_settings::INDEX_BITS;
+  import design_settings::LINKS_BITS;
 
   localparam int CLK_HIGH = CLK_PERIOD - CLK_PERIOD / 2;
   localparam int HCLK_HIGH = HCLK_PERIOD - HCLK_PERIOD / 2;
@@ -23,8 +26,8 @@ module reset_race_tb;
   localparam int WRITE_HCLK = 16;
   localparam int ACCEPT_HCLK = WRITE_HCLK + 3;
   localparam int RELEASE_HCLK = 26;
-  localparam int FLOPS = 21;
-  localparam int FIELDS = 20;
+  localparam int FIELDS = 2 + 8 + COUNT_BITS;
+  localparam int FLOPS = FIELDS + 1;
   localparam int NO_FALL = 32'h7fffffff;
 
   localparam logic [7:0] ADDRESS_COMMAND = 8'h00;
@@ -43,8 +46,8 @@ module reset_race_tb;
 
   wire         update_ready;
   wire  [95:0] node_box;
-  wire  [22:0] node_links;
-  wire  [8:0]  node_index;
+  wire  [LINKS_BITS-1:0] node_links;
+  wire  [INDEX_BITS-1:0] node_index;
   wire         node_valid;
   wire         hready;
   wire         hreadyout;
@@ -55,7 +58,7 @@ module reset_race_tb;
   // The only slave on its bus sees its own ready
   assign hready = hreadyout;
 
-  daleth_bvh dut (
+  `DESIGN_TOP dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .hclk        (hclk),
@@ -63,7 +66,7 @@ module reset_race_tb;
     .update_valid(1'b0),
     .update_ready(update_ready),
     .update_box  (96'd0),
-    .update_index(9'd0),
+    .update_index('0),
     .node_box    (node_box),
     .node_links  (node_links),
     .node_index  (node_index),
@@ -265,7 +268,7 @@ module reset_race_tb;
   always @(posedge clk) begin
     if (observing && clk_q[0] !== 1'b0) begin
       $display("reset_race: start %0d at %0d valid %b command %b ratio %b count %b", trial, now(), clk_q[0],
-               clk_q[2:1], clk_q[10:3], clk_q[20:11]);
+               clk_q[2:1], clk_q[10:3], clk_q[FLOPS-1:11]);
     end
   end
 
@@ -333,7 +336,7 @@ module reset_race_tb;
       bus_cycle(first + WRITE_HCLK + 1, 1'b1, ADDRESS_COUNT, 32'(RATIO_VALUE[trial]));
       bus_cycle(first + WRITE_HCLK + 2, 1'b1, ADDRESS_COMMAND, 32'(COUNT_VALUE[trial]));
       $display("reset_race: before %0d valid %b command %b ratio %b count %b hready %b", trial, clk_q[0], clk_q[2:1],
-               clk_q[10:3], clk_q[20:11], hreadyout);
+               clk_q[10:3], clk_q[FLOPS-1:11], hreadyout);
       accept_time = hclk_edge(first + ACCEPT_HCLK);
       if (OFFSET[trial] != NO_FALL) begin
         fall_time = accept_time + OFFSET[trial];
@@ -356,7 +359,7 @@ module reset_race_tb;
       hwdata = 32'd0;
       $display("reset_race: trial %0d offset %0d fall %0d accept %0d toggle %b %b fields %b %b %b", trial,
                OFFSET[trial] == NO_FALL ? -1 : OFFSET[trial], fall_time, accept_time, toggle_before, request_toggle,
-               hclk_q[1:0], hclk_q[9:2], hclk_q[19:10]);
+               hclk_q[1:0], hclk_q[9:2], hclk_q[FIELDS-1:10]);
 
       // Release hresetn alone and watch for a late start
       wait_until(quiet_point(first + RELEASE_HCLK));
