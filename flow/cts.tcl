@@ -50,11 +50,13 @@ puts "cts: trees built in [expr {[clock seconds] - $step_time}] s"
 # is placed beside its macro clock pin (a macro clock pin is 25 fF) and fed first from the net above the leaf nearest
 # the macro. The feed then climbs that branch until the macro leads the registers' mean by the advance below at the
 # slow corner, but never to a driver farther than the reach below, whose long wire would slow the registers under
-# it, and never above the unit's own clock gate, which would otherwise stop the macro's clock.
+# it, and never above the unit's own clock gate, which would otherwise stop the macro's clock. The macro row lies
+# along the south edge, 100 to 200 um from the tree's third level, so a shorter reach left four macros within 12 ps
+# of the registers, or behind them, and their write data took 300 hold cells.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sram_clock_advance 40
-set sram_clock_reach 80
+set sram_clock_reach 200
 set dbu [$block getDbUnitsPerMicron]
 set register_times [clock_register_arrivals clk slow]
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
