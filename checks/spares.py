@@ -22,6 +22,7 @@ CONTROL_GATES = 60
 CLUSTER_REACH = 20.0
 REVISION_REACH = 2.0
 CONTROL_REGISTERS = ("u_ahb_registers.", "u_engine_control.")
+WRAPPER = re.compile(r"^u_bvh\.")
 SHOWN = 8
 
 RULES = ["spares fixed", "inputs tied", "outputs unloaded", "flop clocks", "clear of the slice band",
@@ -49,7 +50,7 @@ def core_box(design, sites):
 
 
 # Slice registers, by the stage patterns of the slice placement script
-SLICE_REGISTER = re.compile(r"^(u_instance_store\.read_box\[|u_rebuild_scheduler\.u_sah_core\.u_sweep\."
+SLICE_REGISTER = re.compile(r"^(u_bvh\.)?(u_instance_store\.read_box\[|u_rebuild_scheduler\.u_sah_core\.u_sweep\."
                             r"(g_slice\[\d\]\.u_quantizer\.(offset|product_low|product_high)\[|request_qbox\[|"
                             r"merge_qbox\[))")
 
@@ -315,7 +316,7 @@ def main():
 
     # Count the spares near the control and AHB registers
     rule = "spares near the control registers"
-    control = [(name, x, y) for name, x, y in registers if name.startswith(CONTROL_REGISTERS)]
+    control = [(name, x, y) for name, x, y in registers if WRAPPER.sub("", name).startswith(CONTROL_REGISTERS)]
     near = Counter()
     if control:
         nearest = Nearest(control, 10 * dbu)

@@ -26,9 +26,11 @@ set spare_search_radius 13.0
 
 # Control clusters, two sets of gates and two flops each
 # Six follow the narrow clk registers (states, counts, slots and flags) and three the AHB slave, whose flops are
-# clocked by hclk.
+# clocked by hclk. A fourth hclk cluster goes to the hclk register farthest from those three, since the
+# synchronizers of the engine's idle level and the completion sit with the engine, away from the slave.
 set spare_control_clusters 6
-set spare_bus_clusters 3
+set spare_bus_clusters 4
+set spare_bus_centers 3
 set spare_control_widest 12
 set spare_bus_pattern {*u_ahb_registers.*}
 
@@ -367,9 +369,27 @@ proc spare_centers {points count} {
     return $centers
 }
 
+# Trace a clock pin's net through buffers and clock gates to its port
+proc spare_clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # Place the control clusters at the centers of the registers they serve, after global placement
 proc spares_place_control {block band} {
-    global spare_control_clusters spare_bus_clusters spare_control_widest spare_bus_pattern spare_search_radius
+    global spare_control_clusters spare_bus_clusters spare_bus_centers spare_control_widest spare_bus_pattern \
+        spare_search_radius
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
     # Measure each register bus, to tell narrow control registers from the datapath
@@ -385,6 +405,7 @@ proc spares_place_control {block band} {
     }
     set control {}
     set bus_points {}
+    set hclk_points {}
     foreach register $registers {
         lassign $register inst bus name
         lassign [$inst getLocation] x y
@@ -394,15 +415,48 @@ proc spares_place_control {block band} {
             lappend control [list $x $y]
         }
     }
-    puts "spares: [llength $control] narrow clk registers and [llength $bus_points] AHB slave registers to serve"
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        if {[spare_clock_port [$inst findITerm CLK]] eq "hclk"} {
+            lappend hclk_points [$inst getLocation]
+        }
+    }
+    puts "spares: [llength $control] narrow clk registers, [llength $bus_points] AHB slave registers and\
+          [llength $hclk_points] hclk registers to serve"
+
+    if {![llength $hclk_points]} {
+        error "spares: no register traced to hclk"
+    }
+
+    # Centre the AHB clusters on the slave, and the last hclk cluster on the hclk register farthest from them
+    set bus_centers [spare_centers [lsort -real -index 0 $bus_points] $spare_bus_centers]
+    set farthest ""
+    set farthest_distance -1
+    foreach point $hclk_points {
+        lassign $point px py
+        set nearest inf
+        foreach center $bus_centers {
+            lassign $center cx cy
+            set nearest [expr {min($nearest, hypot($px - $cx, $py - $cy))}]
+        }
+        if {$nearest > $farthest_distance} {
+            set farthest $point
+            set farthest_distance $nearest
+        }
+    }
+    for {set index $spare_bus_centers} {$index < $spare_bus_clusters} {incr index} {
+        lappend bus_centers $farthest
+    }
+    puts [format "spares: farthest hclk register %.1f um from the AHB clusters" \
+              [expr {$farthest_distance / [$block getDbUnitsPerMicron]}]]
 
     # Place each cluster at the nearest free spot to its center
     set layout [spare_occupied $block $band]
     set widths [spare_widths $block 2]
-    set groups [list spare_c $control $spare_control_clusters spare_b $bus_points $spare_bus_clusters]
-    foreach {prefix points count} $groups {
+    set groups [list spare_c [spare_centers [lsort -real -index 0 $control] $spare_control_clusters] spare_b $bus_centers]
+    foreach {prefix centers} $groups {
         set index 0
-        foreach center [spare_centers [lsort -real -index 0 $points] $count] {
+        foreach center $centers {
             lassign $center x y
             set spot [spare_find_spot $site_width layout $widths $x $y [expr {3 * $spare_search_radius}]]
             if {$spot eq ""} {
