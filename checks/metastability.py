@@ -106,7 +106,7 @@ def events(stage, clk_hz, command_cycles, reset_hz):
         (r"u_(hclk_engine|hclk_bus|clk_bus)_reset\.stage\[0\]", ("rise",), reset_hz, "reset releases"),
     ]
     for pattern, edges, rate, reason in table:
-        if re.match(pattern, stage):
+        if re.match(r"(\w+\.)?" + pattern, stage):
             return edges, rate, reason
     raise CheckError(f"no event rate for the first stage {stage}")
 

@@ -9,7 +9,8 @@ set items_file $::env(ECO_ITEMS)
 set output $::env(ECO_OUTPUT)
 file mkdir $results_dir $reports_dir
 set start_time [clock seconds]
-set_thread_count [expr {min(4, $::env(THREADS))}]
+# Detailed routing is most of this stage: eight threads, pinned, whatever THREADS the other stages take
+set_thread_count 8
 source $flow_dir/session.tcl
 source $flow_dir/slice_place.tcl
 

@@ -6,7 +6,8 @@ set reports_dir $::env(REPORTS_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 file mkdir $reports_dir
 set start_time [clock seconds]
-set_thread_count [expr {min(4, $::env(THREADS))}]
+# Detailed routing is most of this stage: eight threads, pinned, whatever THREADS the other stages take
+set_thread_count 8
 source $flow_dir/session.tcl
 source $flow_dir/slice_place.tcl
 

@@ -35,17 +35,17 @@ set_timing_derate -late 1.0
 unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_ports hresetn]
 
-set clk_bus_reset [get_pins {u_clk_bus_reset.stage\[1\]*/QN}]
-set hclk_bus_reset [get_pins {u_hclk_bus_reset.stage\[1\]*/QN}]
-set valid_d [get_pins {u_command_crossing.command_valid*/D}]
+set clk_bus_reset [get_pins {*u_clk_bus_reset.stage\[1\]*/QN}]
+set hclk_bus_reset [get_pins {*u_hclk_bus_reset.stage\[1\]*/QN}]
+set valid_d [get_pins {*u_command_crossing.command_valid*/D}]
 set field_names {command ratio count}
 set clk_field_d {}
 set hclk_field_d {}
 set hclk_field_clk {}
 foreach name $field_names {
-    lappend clk_field_d {*}[get_pins "u_command_crossing.$name\\\[*/D"]
-    lappend hclk_field_d {*}[get_pins "u_ahb_registers.$name\\\[*/D"]
-    lappend hclk_field_clk {*}[get_pins "u_ahb_registers.$name\\\[*/CLK"]
+    lappend clk_field_d {*}[get_pins "*u_command_crossing.$name\\\[*/D"]
+    lappend hclk_field_d {*}[get_pins "*u_ahb_registers.$name\\\[*/D"]
+    lappend hclk_field_clk {*}[get_pins "*u_ahb_registers.$name\\\[*/CLK"]
 }
 puts "sdf: [llength $clk_field_d] field registers in clk and [llength $hclk_field_d] in hclk"
 
