@@ -443,8 +443,8 @@ RACE_WORK = $(CHECKS)/reset_race/$(notdir $(RESULTS))
 
 check-race: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef \
 		$(RESULTS)/6_final_func.sdc flow/write_sdf.tcl $(LAYOUT_LIBRARIES)
-	python3 checks/reset_race.py --results $(RESULTS) --work $(RACE_WORK) --simulate "$(SIMULATE)" \
-		--router "$(PNR) $(PNR_FLAGS)"
+	python3 checks/reset_race.py --design $(DESIGN_FILE) --results $(RESULTS) --work $(RACE_WORK) \
+		--simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)"
 
 # Bind the command field rules into the bench, and show that each part of the fix is needed
 check-fields: $(DESIGN_FILE)
@@ -456,12 +456,12 @@ check-tail-refit: $(DESIGN_FILE)
 
 # The race check's bad input is release 2.1's final layout with a slower hold-off of command_valid
 check-selftest: $(DESIGN_FILE) release21 | $(LAYOUT_LIBRARIES)
-	python3 checks/selftest.py --simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)" \
+	python3 checks/selftest.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)" \
 		--utilization $(STARTING_UTILIZATION)
 
 # The self-test of every check whose bad input needs no layout, as CI runs it
 check-selftest-cases: $(DESIGN_FILE)
-	python3 checks/selftest.py --simulate "$(SIMULATE)" --skip reset_race_late_valid \
+	python3 checks/selftest.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" --skip reset_race_late_valid \
 		--utilization $(STARTING_UTILIZATION)
 
 checks: check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \

@@ -6,13 +6,38 @@ import subprocess
 import sys
 from pathlib import Path
 
+from design_size import Design, DesignError
+
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 WORK = ROOT / "build" / "checks" / "selftest"
 
+# Bad netlists of each top
+NETLISTS = {
+    "daleth_bvh": {"unreset_ready": "reset_x_unreset_ready.v", "broken_chain": "scan_shift_broken.v",
+                   "broken_chain_report": "scan_shift_broken_chains.txt"},
+    "daleth_bvh_large": {"unreset_ready": "reset_x_unreset_ready_large.v", "broken_chain": "scan_shift_broken_large.v",
+                         "broken_chain_report": "scan_shift_broken_large_chains.txt"},
+}
+
 
 # Each check, its command on the bad input, and what its verdict must say
-def cases(simulate, router, utilization):
+# The simulation cases run on the design file's top. The race case stays on release 2.1's layout at 512 instances.
+def cases(simulate, router, utilization, design):
+    given = ["--design", str(design.path)]
+    netlists = {name: f"{CASES}/{file}" for name, file in NETLISTS[design.top].items()}
+    period = design.data["clocks"][0]["period_ns"]
+
+    # Use the stand-in top at 512, and at other sizes the design's own RTL without the stream's fill reset
+    if design.top == "daleth_bvh":
+        unreset_rtl = ["--rtl", f"{CASES}/reset_x_unreset.sv"]
+        unreset_verdict = "rtl bench FAIL"
+    else:
+        unreset_rtl = ["--patch", f"{CASES}/reset_x_unreset_fill.patch"]
+        unreset_verdict = "rtl bench FAIL, node_valid unknown"
+
+    # Count the clock pins that the open gate leaves running, those of the 256x128 banks of two stores
+    open_pins = 2 * (design.instances // 256)
     return [
         ("slvt_share", ["checks/slvt_share.py", f"{CASES}/slvt_heavy.v"], "40.0% of 10 cells"),
         ("utilization", ["checks/utilization.py", f"{CASES}/utilization_crowded.def", "--target", utilization],
@@ -24,39 +49,41 @@ def cases(simulate, router, utilization):
          "237 north pins from the design's ports, 241 on the sheet"),
         ("slice_slots", ["checks/slice_slots.py", "--slots", f"{CASES}/slice_slots_moved.txt",
                          f"{CASES}/slice_slots_moved.def"], "1 beyond 2.0 um"),
-        ("reset_x", ["checks/reset_x.py", "--simulate", simulate, "--rtl", f"{CASES}/reset_x_unreset.sv",
-                     "--work", f"{WORK}/reset_x"], "rtl bench FAIL"),
-        ("reset_x_final", ["checks/reset_x.py", "--simulate", simulate, "--final", f"{CASES}/reset_x_unreset_ready.v",
+        ("reset_x", ["checks/reset_x.py", "--simulate", simulate, *given, *unreset_rtl, "--work", f"{WORK}/reset_x"],
+         unreset_verdict),
+        ("reset_x_final", ["checks/reset_x.py", "--simulate", simulate, *given, "--final", netlists["unreset_ready"],
                            "--work", f"{WORK}/reset_x_final"],
          "final bench FAIL, update_ready unknown, scan_out not judged"),
-        ("scan_shift", ["checks/scan_shift.py", "--simulate", simulate, "--netlist", f"{CASES}/scan_shift_broken.v",
-                        "--report", f"{CASES}/scan_shift_broken_chains.txt", "--work", f"{WORK}/scan_shift"],
+        ("scan_shift", ["checks/scan_shift.py", "--simulate", simulate, *given, "--netlist", netlists["broken_chain"],
+                        "--report", netlists["broken_chain_report"], "--work", f"{WORK}/scan_shift"],
          "7 of 8 chains"),
-        ("sweep_latency", ["checks/sweep_latency.py", "--simulate", simulate, "--delay-sweep",
+        ("sweep_latency", ["checks/sweep_latency.py", "--simulate", simulate, *given, "--delay-sweep",
                            "--work", f"{WORK}/sweep_latency"],
          "worst 13 cycles against the bound of 12 with 0 other failures"),
-        ("idle_late_sync", ["checks/idle_late_sync.py", "--simulate", simulate, "--patch",
+        ("idle_late_sync", ["checks/idle_late_sync.py", "--simulate", simulate, *given, "--patch",
                             f"{CASES}/idle_late_sync_release11.patch",
                             "--work", f"{ROOT}/build/checks/idle_late_sync/selftest"],
          "rtl failed: bench FAIL with 4 wrong outcomes"),
-        ("command_fields", ["checks/command_fields.py", "--simulate", simulate, "--patch",
+        ("command_fields", ["checks/command_fields.py", "--simulate", simulate, *given, "--patch",
                             f"{CASES}/command_fields_undone.patch", "--work", f"{WORK}/command_fields"],
          "release RTL failed in 3 of 3 runs, first in test=reset_transfer by the hclk field rule"),
-        ("tail_refit_long_refusal", ["checks/tail_refit.py", "--simulate", simulate, "--patch",
+        ("tail_refit_long_refusal", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
                                      f"{CASES}/tail_refit_long_refusal.patch", "--work", f"{WORK}/tail_refit_long_refusal"],
-         "6 of 6 runs failed, first at 0.833 ns seed 1: update_ready low while the engine is idle, 3 clk cycles"),
-        ("tail_refit_no_refusal", ["checks/tail_refit.py", "--simulate", simulate, "--patch",
+         f"6 of 6 runs failed, first at {period} ns seed 1: update_ready low while the engine is idle, 3 clk cycles"),
+        ("tail_refit_no_refusal", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
                                    f"{CASES}/tail_refit_no_refusal.patch", "--work", f"{WORK}/tail_refit_no_refusal"],
-         "6 of 6 runs failed, first at 0.833 ns seed 1: update_ready did not fall for the REFIT that the engine refused"),
-        ("tail_refit_late_command", ["checks/tail_refit.py", "--simulate", simulate, "--patch",
+         f"6 of 6 runs failed, first at {period} ns seed 1: update_ready did not fall for the REFIT that the engine "
+         "refused"),
+        ("tail_refit_late_command", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
                                      f"{CASES}/tail_refit_late_command.patch", "--work",
                                      f"{WORK}/tail_refit_late_command"],
-         "6 of 6 runs failed, first at 0.833 ns seed 1: update_ready 11111001"),
-        ("clock_gates_closed", ["checks/clock_gates.py", "--simulate", simulate, "--bad", "close",
+         f"6 of 6 runs failed, first at {period} ns seed 1: update_ready 11111001"),
+        ("clock_gates_closed", ["checks/clock_gates.py", "--simulate", simulate, *given, "--bad", "close",
                                 "--work", f"{WORK}/clock_gates_closed"], "gate assertions failed"),
-        ("clock_gates_open", ["checks/clock_gates.py", "--simulate", simulate, "--bad", "open",
-                              "--work", f"{WORK}/clock_gates_open"], "4 pins with more than 16 edges without an access"),
-        ("clock_gates_refit_open", ["checks/clock_gates.py", "--simulate", simulate, "--bad", "refit_open",
+        ("clock_gates_open", ["checks/clock_gates.py", "--simulate", simulate, *given, "--bad", "open",
+                              "--work", f"{WORK}/clock_gates_open"],
+         f"{open_pins} pins with more than 16 edges without an access"),
+        ("clock_gates_refit_open", ["checks/clock_gates.py", "--simulate", simulate, *given, "--bad", "refit_open",
                                     "--work", f"{WORK}/clock_gates_refit_open"], "refit gate open in idle cycles"),
         ("spares", ["checks/spares.py", f"{CASES}/spares_loaded.def"], "1 of 13 rules broken: outputs unloaded"),
         ("spares_rewired", ["checks/spares.py", "--changes", f"{CASES}/spares_rewired_changes.txt",
@@ -89,12 +116,21 @@ def main():
                         help="planned starting utilization in percent (STARTING_UTILIZATION)")
     parser.add_argument("--only", help="run only these checks, named with commas between")
     parser.add_argument("--skip", help="leave out these checks, named with commas between")
+    parser.add_argument("--design", type=Path, default=ROOT / "design_compact.json",
+                        help="design file whose top the simulation cases run on")
     arguments = parser.parse_args()
     if not arguments.simulate:
         sys.exit("selftest: no simulator command: give --simulate or set SIMULATE")
+    try:
+        design = Design(arguments.design)
+    except DesignError as error:
+        sys.exit(f"selftest: {error}")
+    if design.top not in NETLISTS:
+        sys.exit(f"selftest: no bad netlists of {design.top}")
+    print(f"selftest: design {design.describe()}", flush=True)
 
     # Take the checks asked for, refusing a name that no case has
-    chosen = cases(arguments.simulate, arguments.router, arguments.utilization)
+    chosen = cases(arguments.simulate, arguments.router, arguments.utilization, design)
     if arguments.only:
         names = arguments.only.split(",")
         unknown = [name for name in names if name not in [case[0] for case in chosen]]
