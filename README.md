@@ -109,12 +109,13 @@ run `release40_signoff`.
   nothing reads it), and the partitioner's `left_stall` held low only ends a
   partition a cycle early, which no check of the specification's cycle
   estimates can see.
-- The project's own checks that compile the bench in the simulator (scan
-  shift, four-state reset, idle fix, clock gates, race, field rules, sweep
-  latency) don't yet pass the design file's defines, so they judge the
-  512-instance top only. The release 5.0 bench runs in 18 s of sign-off's
-  build but about 100 s in `flow/bench.py`, which compiles without
-  optimization.
+- The project's simulator checks take the top, defines and widths from the
+  design file. At 1,024 instances they pass on the RTL, the synthesized
+  netlist and release 5.0's global-route netlist (8 chains of 11,276 scan
+  flops), and each fails its bad input. The race check (`make check-race`)
+  needs the final layout and has not yet run on release 5.0.
+- The release 5.0 bench runs in 18 s of sign-off's build but about 100 s in
+  `flow/bench.py`, which compiles without optimization.
 - The release 4.1 review left five low findings uncovered: the engine rule
   checks no read-back for a write that it predicts the registers refuse, an
   open verdict can drop silently under a second reset, only `reset_transfer`
