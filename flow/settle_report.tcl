@@ -150,8 +150,8 @@ foreach source $crossing_sources {
 }
 
 # Add command_valid, whose input the clk copy of hresetn closes at any time against clk
-# A wrapper top puts the block's instance name in front of it.
-set command_valid [lsearch -all -inline -regexp $register_names {(^|\.)u_command_crossing\.command_valid(\[\d+\])?$}]
+# A wrapper top puts the block's instance name in front of it, and synthesis a type suffix after it.
+set command_valid [lsearch -all -inline -regexp $register_names {(^|\.)u_command_crossing\.command_valid(\[\d+\])?\$}]
 if {[llength $command_valid] != 1} {
     error "settle: u_command_crossing.command_valid matches [llength $command_valid] registers"
 }
