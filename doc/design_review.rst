@@ -1184,3 +1184,183 @@ runs so far reach global route.
      - ``test=holes``, model tests ``test_build_at_1024_is_consistent``
        (slot N - 2 a hole at N = 3, 4, 513 and 1,024) and
        ``test_large_cases_replay`` (no record names slot 1,022)
+
+The final layout of release 5.0 (``build/release50``, as the root's flow
+builds it) was then reviewed by one reviewer who had no part in it, against
+the budgets of the specification's section Release 5.0 and at the limits:
+scan shift, SS and FF in both modes, and each reset alone in mid-traffic
+(L50-1 to L50-11).
+The review read the derivative's section of the specification with the
+interface's timing of a command, the run record *Release 5.0 trials*, the
+README, the three constraint files, the floorplan, pin and grid scripts with
+the floorplan log and the bump feed points, the clock-tree script, its
+reports and the final pictures, the stage logs from placement to the final
+views, the ECO script and its items, and the sign-off run's report and its
+bench, gate-level, timing, power and drop logs. That run ended ``FAIL`` on
+``record`` alone. The review ran timing probes on ``6_final.odb`` with its
+extracted parasitics in all four scenes, the recipe of ``make check-race``
+with four simulator runs at a time (6,960 trials in 329 s, ``PASS``), the
+scan shift check on a netlist written from ``6_final.odb`` (8 of 8 chains,
+11,276 flops, ``PASS``), the reset check (3 of 3 views, ``PASS``), ``make
+check-floorplan`` (0 failures), the checks of SLVT share (9.6 %), slice
+registers (528 at 0.000 um), spare cells (0 of 13 rules broken) and decap
+fill (94.3 % of the free rows), the failure-rate report (3.57e8 years for four
+copies at SS), and ``test=reset_clk`` (seeds 11 and 12), ``test=reset_ahb``
+(13 and 14), ``test=reset_both`` (15) and ``test=reset_full`` (16) at 1,024
+instances on the RTL, 6 of 6 passing. It did not run any layout stage or
+sign-off, and did not review DRC and LVS beyond sign-off's verdicts, the
+equivalence, coverage and mutant checks, the hand-off views and timing
+models, or the 512 configuration. It did not compare the crossing's hold
+cells with release 4.1's layout, and no run record of release 5.0's
+sign-off existed when the review was made.
+
+Found sound were the outline and the macro places and orientations of the
+specification's tables, the 241 north pins in order, the channels, the grid
+with 20 VDD and 12 VSS bumps (sign-off drop 0.51 % and 0.56 %, worst at the z
+bin macro), power on the workload (62.50 mW against 69 mW), setup at SS
+(+47.6 ps in sign-off, +40.6 ps in the flow's timer), every SRAM and unit
+clock gate enable (+290 ps or more at SS), ``node_ready`` (+55.4 ps to
+``node_box[11]``), the north port registers' clock skew (29.7 ps against
+41.65 ps), the settling bounds (``command_valid`` 544.0 ps against 430 ps),
+``scan_en`` with its case value lifted in shift mode (+5,134 ps, about 560 ps
+from the pin to the farthest scan enable), the detailed route (no violation
+left) and the ECO, which resized 44 cells and added 23 hold cells.
+
+.. list-table:: Findings of the release 5.0 layout review
+   :header-rows: 1
+   :widths: 6 24 26 7 19 18
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L50-1
+     - Shift mode times hold between clk and hclk as one clock, also into
+       functional D inputs that carry no shift data. The tree stage read
+       -268.8 ps of hold in shift mode at SS before repair (141 endpoints),
+       and the repair put four to six delay cells on each of the 21 paths
+       from the command fields and six on the request toggle's path into
+       the clk end of the command crossing. At SS these paths take 527.7 to
+       670.6 ps of the crossing bound of 833 ps (``ratio[0]`` +145.5 ps, the
+       toggle 594.8 ps and +236.6 ps).
+     - At SS the toggle reaches its first stage after a clk edge that comes
+       35 to 174 ps after the accepting hclk edge (the race check's phases
+       659 to 798), so the command is taken one clk edge later and
+       ``update_ready`` falls on the fifth clk edge, which *Daleth-BVH
+       interface* allows only when the first synchronizer flop resolves
+       late. The take edge is 1,876 ps after the accepting edge at phase
+       625 and 2,675 ps at phase 659, and at FF it moves one edge later
+       from phase 764. Without the delay cells the toggle's path is about
+       100 ps, and clk's insertion, 240 ps more than hclk's at SS, would let
+       the first clk edge after the hclk edge take it.
+     - medium
+     - Needed: shift mode keeps its hold check between the clocks only on
+       the scan path (the SI pins and the lockup latch), with a written
+       reason, and the layout is repaired again. Otherwise the interface
+       must state the later edge.
+     - ``make check-race`` (run) shows the take edges per phase. No check
+       fails on the later edge, since no bench run uses the layout's
+       delays, so it is not covered
+   * - L50-2
+     - The stage reports of the flow and the table of runs read only the
+       path groups ``clk`` and ``hclk``. The crossing and reset bounds
+       (``set_max_delay -ignore_clock_latency``) fall in the timer's
+       ``path delay`` group and the asynchronous reset checks in
+       ``asynchronous``, so no stage report shows them.
+     - On the final layout the ``path delay`` group keeps +102.6 ps at SS
+       (``scan_in[0]`` to ``hrdata[29]``'s scan input) and +145.5 ps on
+       ``ratio[0]``, and ``asynchronous`` +774.5 ps. A layout that broke the
+       crossing bound would still read clean in every stage report.
+     - low
+     - Needed: the stage report lists every path group.
+     - sign-off ``slack`` and ``exceptions`` (pass in the run reviewed,
+       read), timing probes (run). The flow's reports: not covered
+   * - L50-3
+     - Hold at FF is +8.6 ps in sign-off, below the flow's 10 ps repair
+       margin (+10.15 ps in the flow's timer), at instance bank 3's
+       ``wd_in[32]``. That macro's clock leads its write-data register by
+       only 4.2 ps at FF. On the final clock report the instance and leaf
+       banks lead the registers' mean by 23.5 to 28.7 ps at SS, against the
+       40 ps that the tree stage aims for at placement.
+     - None fails. The figure rests on the typical-only view's flat 50 ps
+       hold time, so it is an estimate, and a hold time 8.6 ps longer at FF
+       would fail.
+     - low
+     - None now. The README should give the figure as an estimate.
+     - sign-off ``slack`` (hold at FF, pass, read)
+   * - L50-4
+     - The documents describe the superseded tree. The specification's
+       Clock trees and the run record give the macro gates' climb an 80 um
+       reach, where the tree stage climbs 200 um. The README still says four
+       macro clocks lead by less than 40 ps, instance bank 2 lags, and 1,353
+       hold cells, and that release 5.0 is laid out through global routing.
+     - The final layout has 875 hold cells, and every macro clock leads the
+       registers' mean at both corners.
+     - low
+     - Needed: the documents take the final layout's figures.
+     - reading
+   * - L50-5
+     - Sign-off of the final layout ends ``FAIL`` because ``record`` finds
+       no row for ``daleth_bvh_large`` in ``runs/signoff.csv``. Every other
+       check passes or does not apply (``antenna``, ``frozen``,
+       ``rebuilt``, ``levels``, ``faults``).
+     - The run reviewed was made without ``--record``.
+     - medium
+     - Needed: a recorded run, with its row committed.
+     - sign-off ``record`` (read)
+   * - L50-6
+     - Scan shift.
+     - None found. Eight chains of 1,409 and 1,410 flops shift on the final
+       netlist, chain 0 with one lockup latch. Shift hold in sign-off is
+       +8.6 ps at FF, on the macro input of L50-3, and the worst scan input
+       keeps +10.06 ps in the flow's timer. Shift setup keeps +4,790 ps or
+       more.
+     - none
+     - None.
+     - ``make check-scan`` recipe and timing probes (run), sign-off
+       ``slack`` (read)
+   * - L50-7
+     - Setup and hold at SS and FF in both modes.
+     - None found beyond L50-3. Setup +47.6 ps at SS and +175.1 ps at FF,
+       hold +25.8 ps at SS and +8.6 ps at FF in sign-off. The flow's timer
+       reads setup at SS 7.0 ps lower and hold at FF 1.5 ps higher.
+     - none
+     - None.
+     - timing probes (run), sign-off ``slack`` and ``corners`` (read)
+   * - L50-8
+     - ``rst_n`` alone in mid-traffic.
+     - None found. ``rst_n`` falls in the update stream and in a BUILD in
+       ``test=reset_clk`` (seeds 11 and 12), and its first stage leaves
+       746.0 ps to settle at SS against 430 ps.
+     - none
+     - None.
+     - bench ``test=reset_clk`` and ``test=reset_full`` (run), sign-off
+       ``gatesim`` on the final netlist and the final stage's settling
+       report (read)
+   * - L50-9
+     - ``hresetn`` alone in mid-traffic.
+     - None found. The race check gave every start its written fields over
+       3,528 trials at SS and 3,432 at FF, with ``command_valid`` unknown
+       for falls 61 to 84 ps after the take edge at SS. ``test=reset_ahb``
+       passes seeds 13 and 14, and the asynchronous reset checks keep
+       +774.5 ps.
+     - none
+     - None.
+     - ``make check-race`` and bench ``test=reset_ahb`` (run), sign-off
+       ``gatesim`` on the final netlist (read)
+   * - L50-10
+     - Power grid and drop.
+     - None found. The M5 to M6 vias removed at the x bin macro's edges
+       (six arrays) leave the drop at 0.51 % on VDD and 0.56 % on VSS.
+     - none
+     - None.
+     - sign-off ``grid`` and ``ir`` (read)
+   * - L50-11
+     - Four-state reset of the final netlist.
+     - None found. Every control output is known after reset on the RTL,
+       the synthesized netlist and the final netlist.
+     - none
+     - None.
+     - ``make check-reset`` recipe (run)
