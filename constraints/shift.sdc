@@ -66,3 +66,13 @@ set_max_delay 833 -ignore_clock_latency -from $reset_ports
 
 # A synchronizer resolves a reset edge that lands near a clock edge, so reset paths have no hold check.
 set_false_path -hold -from $reset_ports
+
+# Crossings between clk and hclk
+# Shift data passes between the clocks only from a lockup latch into a scan input, which keeps its hold check. Every
+# other crossing ends on a register's D pin: a scan flop's, which scan_en deselects, or a synchronizer's first stage.
+# Give those no hold check, as in functional mode, so that hold repair puts no delay into the crossings that the
+# functional mode bounds to one clk period.
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set hclk_data_pins [get_pins -of_objects [all_registers -clock hclk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks hclk] -to $clk_data_pins
+set_false_path -hold -from [get_clocks clk] -to $hclk_data_pins
