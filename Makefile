@@ -142,7 +142,7 @@ RELEASE40 := $(BUILD)/release40
 RELEASE41 := $(BUILD)/release41
 
 # Checksums of the layouts that the runs release11_signoff, release12_signoff, release20_signoff, release21_signoff,
-# release22_signoff, release30_signoff, release40_signoff and release41_signoff signed off
+# release22_signoff, release30_signoff, release40_signoff, release41_signoff and release50_signoff signed off
 RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
 RELEASE12_DEF_SHA256 := 84083763b6e2974ad3f8937f2462546900b9fc3f5bdce3b1d68eb4bc8bc1d05b
 RELEASE12_GDS_SHA256 := 90d7dcebbe7c7926ea969c6fdcbb0db6ddbda05ad24291d116677658042979aa
@@ -158,6 +158,8 @@ RELEASE40_DEF_SHA256 := be6036070183dd1b563709cda9038fb83926b1c2266c37eb6a4b9dd4
 RELEASE40_GDS_SHA256 := 0027ba724cee887bc40e15c7e5bf09a23dd5131fab7a51b39da1ae33d39ea82c
 RELEASE41_DEF_SHA256 := c22db84fe2809c0281d783cb4c5939aa24e83fea32f99b576d2135ad46d33f62
 RELEASE41_GDS_SHA256 := 9e147122e395e497b1b0669504c21a9390a50ae00869b4b86774639e9e03d043
+RELEASE50_DEF_SHA256 := 396589c5d05e2c944e650854f07faadd7a233b9919aed624e8bc6f3d23436d5c
+RELEASE50_GDS_SHA256 := 67ce6dc82f60e7e5cbea1e1662ab3c3e80cca38eaa818277a6b40ea9c3215881
 
 # Build release 1.1, and show that it is the layout signed off
 base:
@@ -211,6 +213,12 @@ release41: release40 release41-design
 	echo "$(RELEASE41_DEF_SHA256)  $(RELEASE41)/6_final.def" | sha256sum --check
 	echo "$(RELEASE41_GDS_SHA256)  $(RELEASE41)/6_final.gds" | sha256sum --check
 
+# Build release 5.0, the large-scene derivative, from the sources at the root, and show that its layout is the one
+# signed off
+release50: final
+	echo "$(RELEASE50_DEF_SHA256)  $(RESULTS)/6_final.def" | sha256sum --check
+	echo "$(RELEASE50_GDS_SHA256)  $(RESULTS)/6_final.gds" | sha256sum --check
+
 # Release 4.1's sign-off configuration reads the frozen sources through a design file whose paths lead into the tree.
 # It needs no layout, so that CI's bench can read it first.
 release41-design:
@@ -231,7 +239,7 @@ release41-handoff: release41 release30
 release41-readback: release41-handoff
 	$(RELEASE41_MAKE) RELEASE=4.1 readback
 
-.PHONY: base release12 release20 release21 release22 release30 release40 release41 release41-design release41-checks \
+.PHONY: base release12 release20 release21 release22 release30 release40 release41 release50 release41-design release41-checks \
 	release41-selftest release41-handoff release41-readback
 
 # Content stamps
@@ -464,17 +472,31 @@ check-selftest-cases: $(DESIGN_FILE)
 	python3 checks/selftest.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" --skip reset_race_late_valid \
 		--utilization $(STARTING_UTILIZATION)
 
-checks: check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
+# Every D pin that shift mode leaves without a hold check between the clocks: each must be a scan flop's, which scan_en
+# deselects, or a synchronizer's first stage
+SHIFT_FIRST_STAGES := u_bvh.u_command_crossing.u_toggle_sync.first_stage u_bvh.u_completion_crossing.u_toggle_sync.first_stage \
+	u_bvh.u_idle_sync.first_stage
+
+check-shift-crossings: $(RESULTS)/6_final.odb | $(LAYOUT_LIBRARIES) $(REPORTS)
+	CROSSING_REPORT=$(REPORTS)/6_final_shift_crossings.txt CROSSING_FIRST_STAGES="$(SHIFT_FIRST_STAGES)" \
+		$(PNR) $(PNR_FLAGS) -log $(LOGS)/6_final_shift_crossings.log flow/shift_crossings.tcl \
+		| grep --line-buffered '^shift_crossings:'
+
+checks: check-shift-crossings check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
 	check-spares check-decaps check-race check-fields check-tail-refit
 
-.PHONY: check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+.PHONY: check-shift-crossings check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest check-selftest-cases checks
 
-# Every kept release, then release 4.1's whole sign-off, its project checks and each check on its bad input. A
-# failing project check doesn't stop the others or the self-test; the target fails at the end.
-signoff: release41 release12 release20 release21 release22 release30
+# Every kept release, release 5.0 among them, then the whole sign-off of releases 4.1 and 5.0, their project checks,
+# the settling and failure-rate reports, the final netlist's equivalence, the hand-off's read-back and each check on
+# its bad input. A failing check doesn't stop the others; the target fails at the end.
+signoff: release41 release12 release20 release21 release22 release30 release50
 	signoff run signoff/daleth_bvh_compact_1g2.toml --out $(BUILD)/signoff/daleth_bvh_compact_1g2
-	status=0; $(MAKE) -k release41-checks || status=1; $(MAKE) release41-selftest || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)
+	status=0; $(MAKE) -k release41-checks || status=1; $(MAKE) release41-selftest || status=1; \
+	$(MAKE) -k checks || status=1; $(MAKE) report-settle || status=1; $(MAKE) report-mtbf || status=1; \
+	$(MAKE) equiv || status=1; $(MAKE) readback || status=1; $(MAKE) check-selftest || status=1; exit $$status
 
 .PHONY: signoff
 
