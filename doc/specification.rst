@@ -2188,6 +2188,13 @@ nearest free rows, and the spare check judges the count of base clusters and
 their reach on the first placement. The halo area is the union of the 1.08 um
 rings round the seventeen macros within the core, less the macros.
 
+The final layout adds a fourth hclk cluster to the three of the AHB slave. It
+stands at the hclk register farthest from them, because the idle and
+completion synchronizers sit with the engine and the idle synchronizer lay
+32 um from the nearest hclk spare flop, beyond the 30 um reach. The layout
+holds 1,298 spare cells: 90 clusters (80 base, 6 control, 4 hclk) with 100
+flops among them, and 8 revision spares.
+
 Outside the macros and halos 23,156 um2 of rows hold 8,952 um2 of cells, a
 standard-cell density of 38.7 % at the start against 53.0 % in release 4.0.
 The channels between the south-row macros offer about 5,000 um2 of rows, of
@@ -2436,11 +2443,23 @@ The trees are built as in release 4.0. ``clk`` drives about 11,300 flops and
 the seventeen macros through 20 SRAM clock gates (one for each store bank,
 two for each bin macro), and the refit and rebuild gates stand at the roots
 of their regions. The root enters at the west edge and must reach the link
-banks 235 um east, so the mean register insertion will grow past release
-4.0's 292 ps at SS. Each macro clock gate climbs its branch within the 80 um
-reach until the macro clock leads the registers' mean by 40 ps at SS, and the
-clock-tree stage reports the gates that can't. The scan chains keep one loop
-for each clock branch, eight chains of about 1,411 flops.
+banks 235 um east, so the mean register insertion grows past release 4.0's
+292 ps at SS (323 ps in the final layout, 49.6 ps of skew). Each macro clock
+gate climbs its branch until the macro clock leads the registers' mean by
+40 ps at SS, and the clock-tree stage reports the gates that can't. The
+south macro row lies 100 to 200 um from the tree's upper drivers, so the
+climb's reach is 200 um here. With release 4.0's 80 um, four macros stayed
+within 12 ps of the registers or behind them, and their write data took
+about 300 hold cells. The scan chains keep one loop for each clock branch,
+eight chains of 1,409 and 1,410 flops.
+
+Shift mode times the scan paths between clk and hclk through the lockup
+latches, as before. The crossings' functional D pins get no hold check
+between the clocks in shift mode, as in functional mode, because hclk's tree
+is about 240 ps shorter than clk's and the repair would otherwise put delay
+cells into the command crossing. ``make check-shift-crossings`` shows that
+each such pin is a scan flop's, which ``scan_en`` deselects, or a
+synchronizer's first stage.
 
 
 RTL freeze
@@ -2461,4 +2480,8 @@ its update (section Release 2.1). Release 2.2 changes the command fields'
 reset, the clk side's field load enable and the revision, only through its
 patch (section Release 2.2, the command fields under hresetn). Release 3.0
 takes release 2.2's RTL at the root and does not change it, and releases 4.0
-and 4.1 take release 3.0's and do not change it either.
+and 4.1 take release 3.0's and do not change it either. Release 5.0 gives
+the RTL the parameter ``INSTANCES`` and the top ``daleth_bvh_large``, and
+froze it at commit 091883b together with the outline of section Release 5.0,
+the large-scene derivative. Its layout, sign-off and review asked for no RTL
+change.
