@@ -1364,3 +1364,20 @@ left) and the ECO, which resized 44 cells and added 23 hold cells.
      - none
      - None.
      - ``make check-reset`` recipe (run)
+
+After the review, L50-1 was fixed at its cause. Shift mode now gives the D
+pins of the other clock's registers no hold check between clk and hclk, as
+functional mode does, while the scan inputs and the lockup latch keep theirs
+(``constraints/shift.sdc``). ``make check-shift-crossings`` lists those pins
+on the final layout, 33 scan flops' D pins and three synchronizer first
+stages, and fails when a first stage is left off its list. The layout was
+rebuilt from the tree stage: the crossing paths carry no delay cells, the
+hold cells fell from 875 to 765, and the race check passed 7,008 trials at SS
+and FF. L50-5 was closed by run ``release50_record``, whose row is in
+``runs/signoff.csv``, and L50-4 by the specification, the run record
+*Release 5.0 sign-off* and the README, which now give the release layout's
+figures. L50-2 stays open: the stage reports still read only the ``clk`` and
+``hclk`` groups, and sign-off's ``slack`` and ``exceptions`` judge the
+crossing and reset bounds. L50-3 stands as an estimate: hold at FF is +8.9 ps
+in ``release50_record``, on instance bank 0's ``wd_in[37]``, on the SRAM's
+typical view.
