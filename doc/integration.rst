@@ -4,16 +4,183 @@ Daleth-BVH integration notes
 
 Daleth-BVH is delivered as one hard macro, ``daleth_bvh``, placed four times
 on the chip, once in each ray-tracing cluster. The delivered layout is release
-4.1. This note tells you what the hand-off contains, how to read each view,
-and what the top level must provide around each copy. The behaviour at the
-ports is in *Daleth-BVH interface*, and the design itself in *Daleth-BVH
-specification*.
+4.1. A larger GPU of the same family takes the large-scene derivative
+``daleth_bvh_large`` of release 5.0 instead, and section `Release 5.0, the
+large-scene derivative`_ gives what changes for its chip. This note tells you
+what the hand-off contains, how to read each view, and what the top level
+must provide around each copy. The behaviour at the ports is in *Daleth-BVH
+interface*, and the design itself in *Daleth-BVH specification*.
 
 Every measured figure below comes from the layout of run ``release40_signoff``
 unless another run is named, and the table `Figures of the layout`_ gathers
 them. Release 4.1 is that layout with one register moved, and the next section
 gives what it changes. When the layout is rebuilt, that table and the next section are the ones
 to update.
+
+Release 5.0, the large-scene derivative
+=======================================
+
+Release 5.0 is a second hard macro, ``daleth_bvh_large``, for a larger GPU of
+the same family whose clusters keep up to 1,024 instances. Its function,
+clocks, modes, port budgets, reset rules and signal layers are release 4.1's,
+and its top wraps ``daleth_bvh`` as ``u_bvh``, so every internal name in its
+views starts with ``u_bvh.``. The design is in *Daleth-BVH specification*,
+section Release 5.0, the large-scene derivative. Layout figures below come
+from the final views of release 5.0 (commit 955518d), and sign-off figures
+from run ``release50_record``, which read that layout and ended with SIGNOFF
+PASS. Release 4.1's come from its own final views and run
+``release41_record``.
+
+Ports, record and ID
+--------------------
+
+.. table:: Ports and fields that change
+
+   ====================  ============================  ==================================
+   Port or field         Release 4.1                   Release 5.0
+   ====================  ============================  ==================================
+   ``update_index``      [8:0]                         [9:0]
+   ``node_links``        [22:0]                        [24:0]
+   ``node_index``        [8:0]                         [9:0]
+   left link             ``node_links[10:0]``          ``node_links[11:0]``
+   right link            ``node_links[21:11]``         ``node_links[23:12]``
+   kind                  ``node_links[22]``            ``node_links[24]``
+   node-out record       128 bits                      131 bits
+   COUNT                 [9:0], 3 to 512, reset 512    [10:0], 3 to 1,024, reset 1,024
+   ID                    0xDB7E_2203                   0xDB7F_5003
+   signal pins           341                           345
+   ====================  ============================  ==================================
+
+The record keeps its field order, ``node_box``, ``node_links`` = {kind, right
+link, left link} and ``node_index``, and only the links and the index widen.
+Note that ``node_links[22]`` is the kind bit in release 4.1 but a bit of the
+right link in release 5.0, so a traversal unit that connects by bit name must
+take the kind from bit 24. ID reads part number 0xDB7F, revision 0x50 and
+``EVALUATOR_COUNT`` 3. Software should read it before it writes COUNT or sizes
+the top-node store. The other ports and registers are release 4.1's
+(*Daleth-BVH interface*).
+
+Footprint and pins
+------------------
+
+The die is 249.75 x 167.94 um (41,943.0 um2, 1.68 times release 4.1's area),
+as both the final DEF's DIEAREA and the abstract's SIZE give. The core is
+245.43 x 163.62 um at (2.16, 2.16) and exactly 3:2, with the long edge north
+and the origin at the die's south-west corner. The two releases share no
+footprint.
+
+The north edge carries 241 pins on M5 in the sheet's order, centred at
+y = 167.844 um and 1.008 or 1.056 um apart (1.018 um on average, against
+0.793 um). No north pin keeps its release 4.1 place, so the neighbours' pins
+must move with them. The west edge keeps release 4.1's 104 pins on M4, each
+at its release 4.1 centre. ``daleth_bvh_large_pins.csv`` lists each pin
+beside its earlier centre, which its header calls release 3.0's, the same
+places as release 4.1's. The four new pins, ``update_index[9]``,
+``node_links[23]``, ``node_links[24]`` and ``node_index[9]``, have none. The
+supply pins are M9 straps, 2.0 um wide at 6.48 um, 37 for VDD and 38 for VSS
+(28 and 29 in release 4.1).
+
+.. table:: North pins, x of the pin centres in um (final views of both releases)
+
+   ==================================  ============  ===================  ===================
+   Ports                               Pins (4.1)    Release 5.0          Release 4.1
+   ==================================  ============  ===================  ===================
+   ``update_valid``, ``update_ready``  2             2.652 to 3.708       2.556 to 3.372
+   ``update_box``                      96            4.716 to 101.436     4.140 to 79.452
+   ``update_index``                    10 (9)        102.492 to 111.660   80.268 to 86.604
+   ``node_box``                        96            112.668 to 209.388   87.420 to 162.732
+   ``node_links``                      25 (23)       210.396 to 234.876   163.500 to 180.972
+   ``node_index``                      10 (9)        235.884 to 245.052   181.740 to 188.076
+   ``node_valid``, ``node_ready``      2             246.060 to 247.068   188.892 to 189.660
+   ==================================  ============  ===================  ===================
+
+Hand-off views and timing models
+--------------------------------
+
+``make handoff`` at the root gathers release 5.0's views under
+``build/release50/handoff/`` with their ``MANIFEST.txt``. The set is that of
+table `Hand-off views`_ with ``daleth_bvh_large`` in place of ``daleth_bvh``
+in every name. The timing models are the libraries ``daleth_bvh_large_slow``
+(SS, 0.63 V, 100 C) and ``daleth_bvh_large_fast`` (FF). Each was written in
+a session that loaded only its own corner's cell libraries, with the inputs
+of a gate on one net timed one by one, and you load them as section `Timing
+models`_ describes. The slice files give release 5.0's own slot grid for its
+528 slice registers, and the spare map lists its 1,298 spare cells.
+
+``make readback`` on these views ends with 0 failures. The abstract, the 345
+ports of the abstract, both models and the netlist, and both parasitics files
+pass. The port budgets now count from the clock pins of
+``u_bvh.u_rebuild_scheduler.split_axis[0]`` (clk) and
+``u_bvh.u_ahb_registers.bus_reset_seen`` (hclk), so move them by these
+registers' arrivals when you time a model (section `Port timing`_).
+
+.. table:: Read-back of release 5.0 (final views of release 5.0)
+
+   ================================================  =====================  =====================
+   Figure                                            SS                     FF
+   ================================================  =====================  =====================
+   inputs, model slack less flat slack               -0.18 to +0.10 ps      -0.28 to +0.21 ps
+   outputs, model slack less flat slack              -0.71 to +0.18 ps      -0.47 to +0.28 ps
+   clock latencies, model against flat, at most      0.93 ps                0.63 ps
+   clk reference register, late and early            351.22, 300.77 ps      204.75, 176.78 ps
+   hclk reference register, late and early           86.06, 72.86 ps        47.00, 40.32 ps
+   top's path to ``rst_n``, at most                  770.7 ps               799.8 ps
+   top's path to ``hresetn``, at most                797.5 ps               812.3 ps
+   ================================================  =====================  =====================
+
+Clocks
+------
+
+The clk root enters at the west edge and must reach the link banks about
+235 um east, so the clk registers are clocked later and spread wider than in
+release 4.1, while the hclk registers are clocked earlier. Re-balance the
+cluster's trees to the means below. The first four rows come from the final
+clock reports. The latency rows are the read-back's flat figures, which the
+models carry as their clock latency.
+
+.. table:: Clock insertion, SS and FF (final views of both releases)
+
+   ================================================  ======================  ======================
+   Figure                                            Release 5.0             Release 4.1
+   ================================================  ======================  ======================
+   ``clk`` mean register arrival                     325.6, 191.0 ps         294.1, 171.2 ps
+   ``clk`` skew, latest less earliest register       50.4, 34.8 ps           38.0, 30.6 ps
+   ``hclk`` mean register arrival                    79.5, 43.6 ps           134.8, 78.7 ps
+   ``hclk`` skew, latest less earliest register      2.0, 1.5 ps             1.5, 1.3 ps
+   ``clk`` latency, earliest to latest sink          234.8 to 364.4 ps,      208.5 to 321.1 ps,
+                                                     141.1 to 214.1 ps       119.0 to 192.7 ps
+   ``hclk`` latency, earliest to latest sink         75.7 to 82.8 ps,        124.5 to 138.8 ps,
+                                                     41.7 to 45.5 ps         72.3 to 80.7 ps
+   ================================================  ======================  ======================
+
+The sign-off command (run ``release50_record``) reads the mean arrivals as
+322.9 and 190.0 ps for ``clk`` and 81.0 and 44.2 ps for ``hclk``, and holds
+every port register within 29.6 ps of its clock's mean (limit 41.65 ps).
+
+Power and drop
+--------------
+
+The drop was analysed on the bump grid of the earlier releases, 16 um pads
+every 50 um from the block's origin that lie wholly on the die, which gives
+20 VDD bumps (x 18.78 to 218.78 um, y 8.78 to 158.78 um) and 12 VSS bumps
+(x 43.78 to 193.78 um, y 33.78 to 133.78 um). Feed each copy at least as well.
+
+.. table:: Power and drop at TT on the workload (runs ``release50_record`` and ``release41_record``)
+
+   ==============================================  ======================  ======================
+   Figure                                          Release 5.0             Release 4.1
+   ==============================================  ======================  ======================
+   power (estimate)                                62.50 mW                44.22 mW
+   leakage                                         2.31 mW                 1.39 mW
+   static IR drop, VDD and VSS (estimate)          0.510 %, 0.565 %        0.540 %, 0.765 %
+   chip's share left, VDD and VSS                  1.490 %, 1.435 %        1.460 %, 1.235 %
+   bumps of the analysed feed, VDD and VSS         20, 12                  12, 6
+   ==============================================  ======================  ======================
+
+The power is within the specification's 69 mW, with 39.68 mW of it in the
+seventeen SRAM macros. The sign-off command's single drop figure is that of
+the worse rail, VSS. The power and the drop rest on the SRAMs' typical views,
+as in release 4.1.
 
 What changes for the chip in release 4.1
 ========================================
@@ -97,10 +264,12 @@ reasons for the layout and its trials.
 Hand-off views
 ==============
 
-``make handoff`` builds the final layout if it is out of date and gathers the
-views under ``build/release40/handoff/``. ``MANIFEST.txt`` in that folder
-lists each file with its SHA-256 checksum, the commit and run that built it,
-and the time it was written. None of the views is committed, because each is
+In the frozen tree ``releases/4.1/``, ``make handoff`` builds the final layout
+if it is out of date and gathers the views under ``build/release41/handoff/``,
+or under ``build/release40/handoff/`` with ``RELEASE=4.0``. At the root,
+``make release41-handoff`` runs it for release 4.1. ``MANIFEST.txt`` in that
+folder lists each file with its SHA-256 checksum, the commit and run that
+built it, and the time it was written. None of the views is committed, because each is
 rebuilt from the committed sources.
 
 .. table:: Hand-off views
