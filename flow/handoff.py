@@ -21,8 +21,8 @@ VIEWS = [
     ("{top}_func.sdc", "6_final_func.sdc", "functional mode constraints as the layout resolved them"),
     ("{top}_shift.sdc", "6_final_shift.sdc", "scan shift mode constraints as the layout resolved them"),
     ("{top}_model.sdc", "6_final_model.sdc", "constraints the timing models were written from"),
-    ("{top}_spares.csv", "6_final_spares.csv", "spare map: cell, master, place, nearest register, used or free"),
-    ("{top}_pins.csv", "6_final_pins.csv", "every signal pin's edge, layer and centre, beside release 3.0's"),
+    ("{top}_spares.csv", "6_final_spares.csv", "spare map: cell, master, kind, cluster, clock, place, nearest register and its distance"),
+    ("{top}_pins.csv", "6_final_pins.csv", "every signal pin's edge, layer and centre, beside the earlier release's"),
 ]
 
 # Slice placement, with the floorplan that fixes its slot grid
