@@ -8,13 +8,17 @@ branch of the repository holds all three. Releases 1.2, 2.0 and 2.1 read the
 same ID, because the chip, not the block, tells its speed bins and power
 grades apart. Release 2.2 changes the function and reads revision 0x22, and
 release 3.0, a new layout of the same function for a smaller partition, reads
-the same, as do release 4.0, its 1.2 GHz grade, and release 4.1.
+the same, as do release 4.0, its 1.2 GHz grade, and release 4.1. Release 5.0,
+the large-scene derivative, is another part and reads 0xDB7F_5003.
 
 .. table:: Releases
 
    =======  ==============  =====================  ===========  =====================================================
    Release  Layout sources  Sign-off run           ID           Layout
    =======  ==============  =====================  ===========  =====================================================
+   5.0      50b9e93         ``release50_signoff``  0xDB7F_5003  the large-scene derivative: release 4.1's function
+                                                                for 1,024 instances with seventeen macros, laid out
+                                                                anew in a 3:2 outline of 41,943 um2
    4.1      e590785         ``release41_signoff``  0xDB7E_2203  release 4.0 with an ECO on its routed layout that gives
                                                                 ``command_valid`` its settling time, and the bench's
                                                                 engine rule mended for the release tail
@@ -42,6 +46,83 @@ the same, as do release 4.0, its 1.2 GHz grade, and release 4.1.
 The releases are listed below, newest first. How each older release is
 rebuilt is described under `Frozen trees of the older releases`_.
 
+
+Release 5.0
+===========
+
+Release 5.0 is the large-scene derivative ``daleth_bvh_large``: release 4.1's
+function, units, interfaces, registers, clocks and modes for scenes of up to
+1,024 instances. The RTL takes the instance count as the parameter
+``INSTANCES``, and ``daleth_bvh_large`` instantiates ``daleth_bvh`` at 1,024
+as ``u_bvh``. At 512 the same RTL is proved equal to release 4.1's final
+netlist (``make equiv-release41``). Release 5.0 reads ID 0xDB7F_5003, a new
+part number, because software must tell the COUNT range and the record's
+width apart. Its limits are ``signoff/daleth_bvh_large.limits.toml``, and run
+``release50_signoff`` signs it off (run record *Release 5.0 sign-off*).
+
+What changes
+------------
+
+.. table:: Release 5.0 against release 4.1
+
+   ==============================  ==========================  ==========================
+   Item                            Release 4.1                 Release 5.0
+   ==============================  ==========================  ==========================
+   instances, COUNT                512, [9:0], reset 512       1,024, [10:0], reset 1,024
+   ``update_index``,               9, 9 and 23 bits            10, 10 and 25 bits
+   ``node_index``, ``node_links``
+   record                          128 bits                    131 bits, same field order
+   macros                          10                          17 (four banks of instance
+                                                               boxes, node boxes and node
+                                                               links, two leaf-order banks)
+   SAH depth limit                 4 to 7                      4 to 8
+   die                             192.24 x 129.60 um          249.75 x 167.94 um
+   north pins                      237                         241
+   ID                              0xDB7E_2203                 0xDB7F_5003
+   ==============================  ==========================  ==========================
+
+The refit keeps release 4.1's schedule of two cycles a slot, so a full refit
+of 1,024 instances takes 2,086 cycles against the limit of 2,200. A
+64-instance rebuild takes 2,021 cycles and a BUILD of 1,024 instances 42,318.
+The sweep latency stays 12 cycles.
+
+The layout
+----------
+
+The block is laid out anew in a 3:2 outline of 41,943.0 um2, with the
+fourteen store macros along the south edge and the three bin macros at the
+north under their coordinates' pins. It starts at 60.83 % utilization. Three
+changes to the scripts came out of the first routed layout, and one to the
+constraints out of the layout review (*Daleth-BVH design review*, L50-1):
+
+- the SRAM clock gates' feed may climb the tree to a driver 200 um away, so
+  that every macro clock leads its registers, which cut the hold chains into
+  SRAM inputs from 266 at global route to 10 in the final layout;
+- a fourth hclk spare cluster serves the hclk registers away from the AHB
+  slave;
+- shift mode gives the crossings' functional D pins no hold check between the
+  clocks, so the command crossing carries no delay cells, and ``make
+  check-shift-crossings`` lists those pins;
+- the settling report and the race check find their registers under the
+  wrapper's instance name.
+
+The post-route ECO (``flow/eco_items.txt``) resized 53 cells and added 28 hold
+buffers on the routed database. No RTL change was needed after the freeze at
+commit 091883b. The README gives release 5.0's targets beside release 4.1's,
+and *Daleth-BVH integration notes* what changes for the chip.
+
+Open items of release 5.0
+-------------------------
+
+- 765 hold cells, 49 more than release 4.1's 716, mostly on scan-shift paths
+  between chain neighbours on different clock leaves; the chains are not
+  reordered after the tree stage.
+- The flow's stage reports don't list the crossing and reset bounds
+  (review L50-2), and hold at FF (+8.9 ps) rests on the SRAMs' typical views
+  (L50-3).
+- Five mutants survive sign-off's draw, four of which change no output
+  (*Daleth-BVH design review*, Release 5.0).
+- ``make report-duty`` runs the 512-instance top only.
 
 Release 4.1
 ===========
