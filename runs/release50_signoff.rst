@@ -12,7 +12,31 @@ at eight, pinned.
   passed and ``record`` alone failed, since ``runs/signoff.csv`` had no row for the derivative. It took 29 minutes.
 - ``release50_record``: ``--record`` on the release layout at commit 955518d ended ``SIGNOFF PASS`` with 28 checks
   and wrote the 16 figures of ``runs/signoff.csv`` (commit 0765530), in 24 minutes beside the project checks.
-- ``release50_signoff``: ``--release`` on the same layout at commit 0765530. Its result is in the table of runs.
+- ``release50_signoff``: ``--release`` on the same layout at commit 0765530 ended ``SIGNOFF PASS`` with nothing
+  open, 29 checks passed and ``record`` 18 of 18, in 21 minutes beside the clean-clone build. Its summary::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  placement    4 of 4 items passed, 52 s
+      PASS  bench        16 of 16 items passed, 115 s
+      PASS  coverage     3 of 3 items passed, 196 s
+      PASS  equiv        6 of 6 items passed, 388 s
+      PASS  slack        39 of 39 items passed, 430 s
+      PASS  lvs          7 of 7 items passed, 567 s
+      PASS  power        4 of 4 items passed, 850 s
+      PASS  gatesim      24 of 24 items passed, 909 s
+      PASS  routing      6 of 6 items passed, 1039 s
+      PASS  ir           2 of 2 items passed, 1131 s
+      PASS  drc          3 of 3 items passed, 1268 s
+      PASS  mutants      2 of 2 items passed, 1281 s
+      PASS  goals        4 of 4 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      figures: bench_build1024_cycles=42318 bench_refit_cycles=2086 bench_rebuild64_cycles=2021 synth_cells=51037
+      die_area_um2=41943 core_area_um2=40157 cell_area_um2=8795.3 wire_length_um=4.6202e+05 power_mw=62.497
+      period_ns=0.833 setup_slack_ns=0.046029 hold_slack_ns=0.008883
+      SIGNOFF PASS daleth_bvh_large: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  The lines of size, structure, design, grid, crossings, macros, electrical, parasitics, corners, constrained,
+  exceptions, clocks, sdc and rtl, all ``PASS``, are left out above.
 
 Classes burned down
 -------------------

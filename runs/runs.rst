@@ -675,3 +675,30 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - not routed
      - die 249.75 x 167.94 um (41,943.0 um2), 60.82% at start
      - 14cc4ed*
+   * - `release50_signoff <release50_signoff.rst>`_ (first)
+     - release 5.0's first routed layout, whole sign-off: FAIL on ``record`` alone (no row yet), 28 checks passed
+     - +40.6 ps, sign-off +47.6 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.6 ps
+     - 0, 10 gcell edges into the reserve
+     - 0 router, 0 deck
+     - 875 hold cells, 60.83% at start
+     - c9223ff*
+   * - `release50_signoff <release50_signoff.rst>`_ (record)
+     - release layout after the shift-mode crossing fix, ``--record``: PASS, 28 checks, 16 figures written
+     - +40.7 ps, sign-off +46.0 ps
+     - 0
+     - +10.1 ps FF, sign-off +8.9 ps
+     - 0, 10 gcell edges into the reserve
+     - 0 router, 0 deck
+     - 765 hold cells, die 41,943.0 um2, 62.50 mW
+     - 955518d
+   * - `release50_signoff <release50_signoff.rst>`_ (release)
+     - whole sign-off with ``--release`` on the release layout: PASS, 29 checks, ``record`` 18 of 18
+     - sign-off +46.0 ps
+     - 0
+     - sign-off +8.9 ps
+     - 0
+     - 0 router, 0 deck
+     - same figures
+     - 0765530

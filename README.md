@@ -10,20 +10,20 @@ writes to the traversal unit as a 128-bit record. The block is hardened flat
 on ASAP7 (SS at 0.63 V and 100 C), with about 44,000 cells before scan and ten
 SRAM macros. Release 5.0, the large-scene derivative `daleth_bvh_large`, is the
 same RTL with the instance count set to 1,024: about 51,000 cells, seventeen
-macros, a 131-bit record and a larger outline. It is laid out through global
-routing so far.
+macros, a 131-bit record and a larger outline.
 
-<img src="doc/images/release41_floorplan.png" alt="Floorplan of release 4.1" width="400">
+<img src="doc/images/release50_floorplan.png" alt="Floorplan of release 5.0" width="500">
 
-The picture is release 4.1's layout (run `release41_signoff`) without wires.
-The SRAMs stand along the south edge, the bins of the SAH sweep near the north
-edge over the yellow slice register rows, and the red marks are spare cells.
+The picture is release 5.0's layout (run `release50_record`) without wires.
+The fourteen store SRAMs stand along the south edge, the bins of the SAH sweep
+near the north edge over the yellow slice register rows, and the red marks are
+spare cells.
 
 ## Releases
 
 | Release | What it is | clk, hclk | Die (um) | Status, sign-off run | Layout sources | DEF, GDS SHA-256 |
 |---|---|---|---|---|---|---|
-| 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | laid out through global route, `release50_trials`: +18.9 ps after the tree stage, +23.6 ps at global route, no overflow; detailed routing and sign-off open | 3ab481c | not routed |
+| 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | `SIGNOFF PASS` in `release50_signoff` (`--release`, 29 checks) and every project check; `make signoff` on a fresh clone still running | 50b9e93 | 396589c5, 67ce6dc8 |
 | 4.1 | release 4.0 with an ECO that gives `command_valid` its settling time, and the bench mended for the release tail | 1.2 GHz, 300 MHz | 192.24 x 129.60 | signed off, `release41_signoff`, and `make signoff` exits 0 on a fresh clone | e590785 | c22db84f, 9e147122 |
 | 4.0 | the 1.2 GHz grade: release 3.0's function, outline and pins | 1.2 GHz, 300 MHz | 192.24 x 129.60 | `SIGNOFF PASS` in `release40_signoff`; one project check missed on the bench of its time, so not signed off in full | 4554206 | be603607, 0027ba72 |
 | 3.0 | the compact derivative: release 2.2's function laid out anew in a 3:2 outline | 1.1 GHz, 275 MHz | 192.24 x 129.60 | signed off, `release30_signoff` | 94956a2 | e534e86d, a9457fe1 |
@@ -37,83 +37,58 @@ edge over the yellow slice register rows, and the red marks are spare cells.
 The [release notes](doc/release_notes.rst) give each release's ID, figures
 and open items, and the [table of runs](runs/runs.rst) links every run record.
 
-## Release 5.0 so far
+## Targets of release 5.0
 
-Release 5.0 keeps release 4.1's clocks, modes, constraints and every target
-of the sheet at 1,024 instances. Its limits are
-`signoff/daleth_bvh_large.limits.toml`. The layout column comes from run
-`release50_trials` (trial C, the layout that `make groute` builds), the
-function column from the sign-off bench, coverage and mutants on the RTL. No
-sign-off run has judged the layout yet, so every layout figure is the flow's
-own, on the SRAMs' typical views.
+Release 5.0 keeps release 4.1's clocks, modes and constraints, and holds
+every target of the sheet at 1,024 instances under the limits
+`signoff/daleth_bvh_large.limits.toml`. The 5.0 column comes from run
+`release50_record` and the project checks on its layout, the 4.1 column from
+run `release41_signoff`. Figures that rest on the SRAMs' typical-only views
+(power, and hold and setup on SRAM pins) are estimates.
 
 | Target | Limit | 5.0 | 4.1 |
 |---|---|---|---|
-| die, core | at most 42,000 um2, 3:2, long edge north | 249.75 x 167.94 um (41,943.0 um2), core 245.43 x 163.62 um | 192.24 x 129.60 um (24,914 um2) |
-| starting utilization | the specification's, 60.8% | 60.82% placed | 67.0% |
-| cells, macros | about 50,000; seventeen | 51,037 after synthesis; 17 | 44,766; 10 |
-| north pins | 241 in the sheet's order | 241 in order, 1.018 um apart on M5 | 237 |
-| clk setup at SS, 5% OCV, 30 ps uncertainty | within -42 ps after the tree stage's repair and at global route | +18.9 ps and +23.6 ps, TNS 0 (-69.9 ps placed before repair) | +33.3 ps final |
-| hold at SS and FF | slack >= 0 | +21.9 ps, +10.0 ps at global route, 1,353 hold cells | +11.3 ps, +9.0 ps final, 716 cells |
-| overflow at global route | none | none | none |
-| settling of `command_valid` | 430 ps, bound at 403 ps | +55.0 ps on the bound at global route | +29.9 ps final |
-| full refit, 64-instance rebuild | 2,200 and 4,000 cycles | 2,086 and 2,021 (`test=workload` at 1,024) | 1,056 and 2,007 at 512 |
-| BUILD of 1,024 | none | 42,318 cycles | 20,120 for 512 |
-| SLVT share | at most 32% | 12.6% at global route | 11.0% |
-| equivalence | proved | placed netlist EQUIVALENT to the RTL; RTL at 512 EQUIVALENT to release 4.1's final netlist (`make equiv-release41`) | proved |
-| bench, coverage, mutants | every run; 90%, 90%; 26 of 30 and 14 of 20 | 12 of 12 runs at each size; 98.3%, 97.7%; 27 of 30 and 18 of 20 | every run; 98.3%, 97.7%; 29 of 30 |
-| power on the workload at TT, IR drop, routing, DRC, LVS, timing models | 69 mW; 2%; M1 to M7 | not run (detailed routing is the next step) | 44.2 mW; 0.54%, 0.76% |
-
-## Targets of release 4.1
-
-Release 4.1 runs clk at 1.2 GHz (0.833 ns) and hclk at 300 MHz (3.333 ns) in
-release 3.0's outline and pins, as release 4.0 does. The limits are
-`signoff/daleth_bvh_compact_1g2.limits.toml`. The 4.1 column comes from run
-`release41_signoff` and the project checks on its layout, the 4.0 column from
-run `release40_signoff`.
-
-| Target | Limit | 4.1 | 4.0 |
-|---|---|---|---|
-| die | at most 25,000 um2, 3:2, long edge north | 24,914 um2, release 3.0's outline | 24,914 um2 |
-| frozen against the start | release 4.0's ports, pins, pin order and outline | 0 changes; 2 cells added, 18 resized, 8 moved | 0 changes to release 3.0's |
-| power on the workload, TT | at most 56 mW | 44.2 mW (estimate) | 44.2 mW |
-| clk setup at SS, 5% OCV, 30 ps uncertainty | 1.2 GHz, slack >= 0 | +33.3 ps, on the settling bound | +42.9 ps |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.3 ps SS, +9.0 ps FF | +14.9 ps, +8.9 ps |
-| hclk, shift mode | 300 MHz; 100 MHz | met, shift +768 ps | met, +769 ps |
+| die, core | 5.0: at most 42,000 um2; 4.1: 25,000 um2; 3:2, long edge north | 249.75 x 167.94 um (41,943.0 um2), core 245.43 x 163.62 um | 192.24 x 129.60 um (24,914 um2) |
+| starting utilization, standard-cell density | 60.8% (5.0) | 60.83%; 38.7% of the rows outside macros and halos | 67.0%; 53.0% |
+| cells, macros | about 50,000 (5.0) | 51,037 after synthesis, 56,772 placed; 17 | 44,766; 10 |
+| pins | the sheet's edges and north order | 241 north pins in order, 1.018 um apart on M5 | 237 |
+| power on the workload at TT, leakage | 5.0: at most 69 mW; 4.1: 56 mW | 62.50 mW, 2.31 mW | 44.22 mW, 1.39 mW |
+| clk setup at SS, 5% OCV, 30 ps uncertainty | 1.2 GHz, slack >= 0 | +46.0 ps | +33.3 ps |
+| hold at SS and FF, shift setup at SS | slack >= 0; 100 MHz | +22.6 ps, +8.9 ps; +771 ps | +11.3 ps, +9.0 ps; +768 ps |
 | crossings and asynchronous inputs | one clk period, 0.833 ns | met | met |
-| synchronizer settling at SS | each first stage's minimum, 430 ps for `command_valid` | 489.9 ps for `command_valid`, 735.6 ps or more elsewhere | 279.6 ps, not bounded |
-| synchronizer failure rate at SS | four copies at 1,000 years or more | 1.47e7 years | 8.07 years |
-| `hresetn` alone during a command's transfer | no command started with fields other than those written | met, 7,056 trials | met, 6,960 trials |
-| command field rules, release tail REFIT | each part needed; engine rule met at 0.833 and 0.909 ns | met, mutants caught | one release run failed |
-| north-edge ports, AHB ports | 400 ps in and out; 2.2 ns | met, port skew 16.2 ps | met, 16.1 ps |
-| full refit of 512 instances, 64-instance rebuild, sweep latency | 1,100, 4,000 and 12 cycles | 1,056, 2,007 and 12 | the same |
-| SLVT share | at most 32% of cells | 11.0% | 11.0% |
-| static IR drop per rail | 2% | 0.54% VDD, 0.76% VSS (estimate) | 0.54%, 0.77% |
-| slice registers, scan | within 2 um; 8 balanced chains | 0.000 um; 1,234 to 1,235 flops | the same |
-| routing | signals M1 to M7, supplies to M9 | 0 open, 0 DRC markers | the same |
-| equivalence, bench, coverage, mutants | proved; every run, 90%, 85%, 70% | proved; every run, 98.3%, 97.7%, 29 of 30 | the same |
+| synchronizer settling at SS, failure rate | each first stage's minimum, 430 ps for `command_valid`; four copies at 1,000 years | 569.4 ps for `command_valid`, 735.9 ps or more elsewhere; 7.7e8 years | 489.9 ps, 735.6 ps; 1.47e7 years |
+| `hresetn` alone during a command's transfer | no command started with other fields | met, 7,008 trials | met, 7,056 trials |
+| command field rules, release tail REFIT | each part needed; 0.833 and 0.909 ns | met, 3 of 3 mutants caught; 6 of 6 | the same |
+| north-edge ports, AHB ports | 400 ps in and out; 2.2 ns | met, port skew 29.6 ps | met, 16.2 ps |
+| full refit, 64-instance rebuild, full BUILD, sweep latency | 2,200 (5.0) or 1,100 (4.1), 4,000 and 12 cycles | 2,086, 2,021, 42,318 for 1,024, and 12 | 1,056, 2,007, 20,120 for 512, and 12 |
+| SLVT share | at most 32% of cells | 10.1% | 11.0% |
+| static IR drop per rail | 2% | 0.51% VDD, 0.56% VSS | 0.54%, 0.76% |
+| slice registers, scan | within 2 um; 8 balanced chains | 0.000 um; 1,409 to 1,410 flops | 0.000 um; 1,234 to 1,235 |
+| spares, decap fill | the reach rules; no plain filler run where a decap fits | 1,298 cells, 13 of 13 rules; 62,350 decaps | 857 cells; 34,847 decaps |
+| routing | signals M1 to M7, supplies to M9 | 0 open, 0 DRC markers, no overflow before detailed routing | the same |
+| equivalence, bench, coverage, mutants | proved; every run, 90%, 85%, 70% | proved; 12 of 12, 98.3%, 97.7%, 27 of 30 and 18 of 20 | proved; every run, 98.3%, 97.7%, 29 of 30 |
 | timing models against the routed block | 5 ps optimistic, 10 ps pessimistic | every port group within | the same |
-| clock tree, hold cells | none | skew 38.0 ps, insertion 292 ps SS; 716 cells | the same |
+| clock tree, hold cells | none | skew 49.6 ps, insertion 323 ps SS, 190 ps FF; 765 cells | 38.0 ps, 292 ps; 716 cells |
 
 ## What stays open
 
-- Release 5.0 is laid out through global routing only (run
-  `release50_trials`). Detailed routing, the post-route ECO, the final views
-  and its sign-off, drop and power are still to run. Four of its seventeen
-  macro clocks lead the registers' mean by less than 40 ps at SS (instance
-  bank 2 lags by 25.5 ps), so their inputs take hold cells, 1,353 at global
-  route against release 4.0's 716 at the end.
+- Release 5.0 has 765 hold cells, 49 more than release 4.1's 716. Their
+  chains end on 496 scan inputs, because the chains are stitched by place
+  before the tree and the tree's skew is 49.6 ps over the larger die (38.0 ps
+  in release 4.1). Reordering the chains by clock leaf after the tree stage
+  was not tried (run record *Release 5.0 sign-off*).
+- The flow's stage reports list only the `clk` and `hclk` path groups, so the
+  crossing and reset bounds show only in sign-off (review finding L50-2).
+- Hold at FF is +8.9 ps on instance bank 0's `wd_in[37]`, under the repair's
+  10 ps margin, and rests on the SRAM's typical view (L50-3).
 - Release 5.0's mutant draw leaves five survivors. Four change no output
   (the SAH core's `busy` held high, the z bin macro's read enable held high at
   its pin, and two changes of the link store's read register in cycles where
   nothing reads it), and the partitioner's `left_stall` held low only ends a
   partition a cycle early, which no check of the specification's cycle
   estimates can see.
-- The project's simulator checks take the top, defines and widths from the
-  design file. At 1,024 instances they pass on the RTL, the synthesized
-  netlist and release 5.0's global-route netlist (8 chains of 11,276 scan
-  flops), and each fails its bad input. The race check (`make check-race`)
-  needs the final layout and has not yet run on release 5.0.
+- `make report-duty` still runs the 512-instance top, since its probe
+  ignores the design file's defines.
 - The release 5.0 bench runs in 18 s of sign-off's build but about 100 s in
   `flow/bench.py`, which compiles without optimization.
 - The release 4.1 review left five low findings uncovered: the engine rule
@@ -134,8 +109,8 @@ run `release40_signoff`.
   bench, whose list already holds its twelve runs.
 - The sign-off mutant draw leaves the refit gate's enable stuck at 1 alive.
   `make check-gates` catches it, and also a rebuild gate held open.
-- VSS drop is 0.76% from 6 VSS bumps on the assumed 50 um grid, and hold at
-  FF is +9.0 ps, at the repair's margin.
+- Release 4.1's VSS drop is 0.76% from 6 VSS bumps on the assumed 50 um
+  grid, and its hold at FF +9.0 ps, at the repair's margin.
 - The SRAMs have typical-only views, so every figure that rests on them
   carries a 10% derate and is an estimate.
 - The kit has no LVS deck, antenna rules or decap Liberty view. The DRC deck
@@ -162,18 +137,18 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.0 and its lock, design and bench checks on release 4.1's frozen sources at 512 instances, the model's tests, every check on its bad input but the race check, the release tail REFIT at both clk periods, release 5.0's layout through placement with the placement checks, the early sign-off run, the floorplan and utilization checks, and the placed netlist's equivalence with the RTL (13 steps; 752 s on a fresh clone of faf1c21 with an empty build folder and HOME) |
-| `make place`, `make groute`, `make pictures-groute` | release 5.0's layout through placement (synthesis, floorplan with the pins, the power grid and the spare grid, scan, placement and the slice registers), then through the clock trees and global routing with their repairs, and the pictures of placement, global route and its congestion; `make route`, `make eco` and `make final` follow for the detailed routing, the post-route ECO and the views |
+| `make place`, `make groute`, `make final` | release 5.0's layout through placement (synthesis, floorplan with the pins, the power grid and the spare grid, scan, placement and the slice registers), then through the clock trees and global routing with their repairs, then detailed routing, the scripted post-route ECO (`flow/eco_items.txt`), the final views, timing models one corner a session, GDS and pictures; `make pictures-groute` draws placement, global route and its congestion |
 | `make bench`, `make cases` | every bench run in Verilator, and the test cases written by the reference model into `tests/cases/release12` |
-| `make checks` | the project's own checks: scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level, the command field rules and the release tail REFIT |
+| `make checks` | the project's own checks: the shift-mode crossing ends without a hold check (each a scan flop's D pin or a synchronizer's first stage), scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level, the command field rules and the release tail REFIT |
 | `make check-race`, `make check-fields`, `make check-tail-refit` | the reset race of the command crossing on the final netlist with each corner's routed delays, the command field rules bound into the bench with the fix's parts undone, and the REFIT of the release tail at 0.833 and 0.909 ns |
 | `make check-selftest`, `make check-selftest-cases` | every check on its bad input, the race check on release 2.1's layout included, and all but that one, as CI runs them |
 | `make report-mtbf` | the resolution time constants of the synchronizer flops at SS and TT from transistor-level simulation, and each first stage's failure rate from its settling time, failing under the goal |
 | `make report-settle` (fails under a stage's minimum), `report-units`, `grid-estimate`, `report-hold`, `report-power`, `report-duty` | the time each synchronizer's first stage and `command_valid` leave their next stage to settle at SS and FF, worst slack by unit at placement, the placed drop estimate and the hold cells of each stage beside release 1.1's, a sign-off run's power by group, unit and macro (`POWER_RUN=` names the run's folder), and each SRAM clock pin's edges and accesses over the workload on the RTL |
 | `make handoff`, `make readback` | the final layout if needed and the views for chip integration, gathered with a manifest, the spare map and the pin table among them, then read back as integration will: the abstract, the ports of every view, and the models' port timing against the routed block's |
 | `make equiv` | equivalence of the final netlist, scan included, with the RTL (`EQUIV_STAGE=3_place`: the placed netlist); each frozen tree's own `make equiv` proves its release |
-| `make base`, `make release12`, `make release20`, `make release21`, `make release22`, `make release30`, `make release40`, `make release41` | the kept releases, each from its frozen tree and checked against its signed-off checksums |
+| `make base`, `make release12`, `make release20`, `make release21`, `make release22`, `make release30`, `make release40`, `make release41`, `make release50` | the kept releases, each from its frozen tree (release 5.0 from the root) and checked against its signed-off checksums |
 | `make release41-checks`, `release41-selftest`, `release41-handoff`, `release41-readback` | release 4.1's project checks, self-test, hand-off and read-back, run in its frozen tree on its layout |
-| `make signoff` | every kept release from a clean checkout, then release 4.1's whole sign-off run, its project checks and its self-test |
+| `make signoff` | every kept release from a clean checkout, then the whole sign-off run of releases 4.1 and 5.0, their project checks, release 5.0's settling and failure-rate reports, equivalence and read-back, and both self-tests |
 
 Each stage is redone only when the content of its inputs changes. `build/`
 may be a link to a cache folder.
@@ -200,6 +175,7 @@ signoff` as a whole has not been run on a fresh clone since 678c2cf.
 
 | Release | Tree | Built by | Results |
 |---|---|---|---|
+| 5.0 | the root | `make release50` | `build/release50/` |
 | 4.1 | `releases/4.1/` | `make release41` | `build/release41/` |
 | 4.0 | `releases/4.1/` | `make release40` | `build/release40/` |
 | 3.0 | `releases/3.0/` | `make release30` | `build/release30/` |
