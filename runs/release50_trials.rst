@@ -107,7 +107,9 @@ timed any of these layouts, so every figure here is the flow's own and rests on 
 Fourteen of the seventeen macro clocks lead the registers' mean by 41 to 63 ps at SS. Instance bank 0 (10.0 ps),
 leaf bank 0 (11.9 ps) and link bank 2 (3.1 ps) lead by less, and instance bank 2 lags by 25.5 ps: the climb toward
 the root stops at the 80 um reach before it gains the 40 ps, because the root enters on the west edge and reaches
-the link banks 235 um east. Their inputs take hold cells instead, which is part of the 1,353.
+the link banks 235 um east. Their inputs take hold cells instead, which is part of the 1,353. The layout that was
+signed off climbs 200 um instead and adds a fourth hclk spare cluster (run record *Release 5.0 sign-off*), so its
+placement, tree and figures differ from trial C's.
 
 Settling bounds at global route
 -------------------------------
