@@ -74,8 +74,7 @@ y = 167.844 um and 1.008 or 1.056 um apart (1.018 um on average, against
 0.793 um). No north pin keeps its release 4.1 place, so the neighbours' pins
 must move with them. The west edge keeps release 4.1's 104 pins on M4, each
 at its release 4.1 centre. ``daleth_bvh_large_pins.csv`` lists each pin
-beside its earlier centre, which its header calls release 3.0's, the same
-places as release 4.1's. The four new pins, ``update_index[9]``,
+beside its centre in release 4.1. The four new pins, ``update_index[9]``,
 ``node_links[23]``, ``node_links[24]`` and ``node_index[9]``, have none. The
 supply pins are M9 straps, 2.0 um wide at 6.48 um, 37 for VDD and 38 for VSS
 (28 and 29 in release 4.1).
