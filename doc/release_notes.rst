@@ -122,7 +122,6 @@ Open items of release 5.0
   (L50-3).
 - Five mutants survive sign-off's draw, four of which change no output
   (*Daleth-BVH design review*, Release 5.0).
-- ``make report-duty`` runs the 512-instance top only.
 
 Release 4.1
 ===========

@@ -13,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "checks"))
 from simulation import run_simulator  # noqa: E402
+from design_size import Design, DesignError  # noqa: E402
 
 PROBE = ROOT / "checks" / "macro_duty_probe.sv"
 LINE = re.compile(r"^macro duty: \w+\.\w+\.(\S+)\.u_\w*duty (\w+): (\d+) clock edges, (\d+) accesses, (\d+) clk edges")
@@ -42,6 +43,18 @@ def main():
     files += [tree / name for name in design["bench"]["files"]] + [PROBE]
     period = design["clocks"][0]["period_ns"]
     plusargs = [f"+{arguments.test}", f"+period_ns={period}"]
+
+    # Take the root's defines and clock pin count from its design file: a clock pin for each bank of the instance,
+    # node and link stores, one for each leaf-order macro, and a write and a read clock for each bin macro. A frozen
+    # tree has no instance count and thirteen pins.
+    pins_expected = 13
+    if tree == ROOT:
+        try:
+            size = Design(tree / arguments.design)
+        except DesignError as error:
+            sys.exit(f"macro_duty: {error}")
+        plusargs += size.defines_for()
+        pins_expected = 3 * (size.instances // 256) + size.instances // 512 + 3 * 2
     file_list = work / "run.f"
     file_list.write_text("".join(f"{entry}\n" for entry in files + plusargs))
 
@@ -62,8 +75,8 @@ def main():
 
     command = shlex.split(arguments.simulate) + ["daleth_bvh_tb", str(file_list)]
     status, seconds = run_simulator(command, work / "run.log", arguments.timeout, read_line)
-    if status != 0 or verdict["bench"] != "BENCH PASS" or len(rows) != 13:
-        sys.exit(f"macro_duty: run ended {status}, {verdict['bench']}, {len(rows)} of 13 clock pins read, "
+    if status != 0 or verdict["bench"] != "BENCH PASS" or len(rows) != pins_expected:
+        sys.exit(f"macro_duty: run ended {status}, {verdict['bench']}, {len(rows)} of {pins_expected} clock pins read, "
                  f"log in {work / 'run.log'}")
 
     # Tabulate each pin against clk

@@ -87,8 +87,6 @@ run `release41_signoff`. Figures that rest on the SRAMs' typical-only views
   nothing reads it), and the partitioner's `left_stall` held low only ends a
   partition a cycle early, which no check of the specification's cycle
   estimates can see.
-- `make report-duty` still runs the 512-instance top, since its probe
-  ignores the design file's defines.
 - The release 5.0 bench runs in 18 s of sign-off's build but about 100 s in
   `flow/bench.py`, which compiles without optimization.
 - The release 4.1 review left five low findings uncovered: the engine rule
