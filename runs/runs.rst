@@ -702,3 +702,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - same figures
      - 0765530
+   * - CI on a fresh clone
+     - ``bash .ci/run``: 13 of 13 steps, 828 s beside the clean-clone build, with the simulator checks' bad inputs at 1,024 instances
+     - placed, ideal clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 5.0 through placement, equivalence of the placed netlist
+     - a157dee

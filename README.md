@@ -99,13 +99,13 @@ run `release41_signoff`. Figures that rest on the SRAMs' typical-only views
 - FF is not characterized for metastability (one master's fit is not
   logarithmic there), and wire load, noise and mismatch rest on the margin of
   the settling derivation.
-- The race check takes one set of delays a corner without OCV, and release 4.1
-  ran it at 0.833 ns only.
+- The race check takes one set of delays a corner without OCV, and releases 4.1
+  and 5.0 ran it at 0.833 ns only.
 - The field rules and the sweep latency probe are bound into copies of the
   bench and RTL, because the sign-off bench may not look inside the design.
   `refused_tail_refit` runs in `make check-tail-refit`, not in sign-off's
   bench, whose list already holds its twelve runs.
-- The sign-off mutant draw leaves the refit gate's enable stuck at 1 alive.
+- Release 4.1's mutant draw leaves the refit gate's enable stuck at 1 alive.
   `make check-gates` catches it, and also a rebuild gate held open.
 - Release 4.1's VSS drop is 0.76% from 6 VSS bumps on the assumed 50 um
   grid, and its hold at FF +9.0 ps, at the repair's margin.
@@ -134,7 +134,7 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.0 and its lock, design and bench checks on release 4.1's frozen sources at 512 instances, the model's tests, every check on its bad input but the race check, the release tail REFIT at both clk periods, release 5.0's layout through placement with the placement checks, the early sign-off run, the floorplan and utilization checks, and the placed netlist's equivalence with the RTL (13 steps; 752 s on a fresh clone of faf1c21 with an empty build folder and HOME) |
+| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.0 and its lock, design and bench checks on release 4.1's frozen sources at 512 instances, the model's tests, every check on its bad input but the race check, the release tail REFIT at both clk periods, release 5.0's layout through placement with the placement checks, the early sign-off run, the floorplan and utilization checks, and the placed netlist's equivalence with the RTL (13 steps; 828 s on a fresh clone of a157dee with an empty build folder and HOME) |
 | `make place`, `make groute`, `make final` | release 5.0's layout through placement (synthesis, floorplan with the pins, the power grid and the spare grid, scan, placement and the slice registers), then through the clock trees and global routing with their repairs, then detailed routing, the scripted post-route ECO (`flow/eco_items.txt`), the final views, timing models one corner a session, GDS and pictures; `make pictures-groute` draws placement, global route and its congestion |
 | `make bench`, `make cases` | every bench run in Verilator, and the test cases written by the reference model into `tests/cases/release12` |
 | `make checks` | the project's own checks: the shift-mode crossing ends without a hold check (each a scan flop's D pin or a synchronizer's first stage), scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level, the command field rules and the release tail REFIT |
