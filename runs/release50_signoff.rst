@@ -154,3 +154,15 @@ Not checked here
 Leakage at SS and the SRAMs' delays rest on their typical views with the margins of the constraints. FF is not
 characterized for metastability. The race check ran at 0.833 ns only. Five mutants survive sign-off's draw, as in
 the RTL runs before (*Daleth-BVH design review*, Release 5.0).
+
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit 0765530, with an empty build folder, an empty HOME and eight threads,
+exited 0 in 7,461 s beside the release run and CI. It rebuilt releases 1.1 to 4.0 with their checksums OK, release
+4.1 byte for byte and release 5.0 byte for byte (DEF ``396589c5...``, GDS ``67ce6dc8...``). Sign-off ended
+``SIGNOFF PASS`` with 29 checks for release 4.1 and 28 for release 5.0 (``lock`` was not applicable, since the clone
+has no locked files beside it). Every project check of both releases passed, among them the race checks (7,056 and
+7,008 trials) and ``make check-shift-crossings``. Release 5.0's settling report, failure rate (7.7e8 years for four
+copies), equivalence (24 s) and read-back (0 failed) passed, and the self-tests saw 22 and 24 checks fail on their
+bad inputs.

@@ -711,3 +711,12 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - n/a
      - release 5.0 through placement, equivalence of the placed netlist
      - a157dee
+   * - `release50_signoff <release50_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder and HOME: exit 0 in 7,461 s; sign-off PASS for releases 4.1 (29 checks) and 5.0 (28, ``lock`` not applicable without the locked files); project checks of both and self-tests 22 and 24 passed; every release's checksums OK
+     - sign-off +46.0 ps
+     - 0
+     - sign-off +8.9 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout, byte for byte
+     - 0765530

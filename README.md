@@ -23,7 +23,7 @@ spare cells.
 
 | Release | What it is | clk, hclk | Die (um) | Status, sign-off run | Layout sources | DEF, GDS SHA-256 |
 |---|---|---|---|---|---|---|
-| 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | `SIGNOFF PASS` in `release50_signoff` (`--release`, 29 checks) and every project check; `make signoff` on a fresh clone still running | 50b9e93 | 396589c5, 67ce6dc8 |
+| 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release50_signoff`, and `make signoff` exits 0 on a fresh clone | 50b9e93 | 396589c5, 67ce6dc8 |
 | 4.1 | release 4.0 with an ECO that gives `command_valid` its settling time, and the bench mended for the release tail | 1.2 GHz, 300 MHz | 192.24 x 129.60 | signed off, `release41_signoff`, and `make signoff` exits 0 on a fresh clone | e590785 | c22db84f, 9e147122 |
 | 4.0 | the 1.2 GHz grade: release 3.0's function, outline and pins | 1.2 GHz, 300 MHz | 192.24 x 129.60 | `SIGNOFF PASS` in `release40_signoff`; one project check missed on the bench of its time, so not signed off in full | 4554206 | be603607, 0027ba72 |
 | 3.0 | the compact derivative: release 2.2's function laid out anew in a 3:2 outline | 1.1 GHz, 275 MHz | 192.24 x 129.60 | signed off, `release30_signoff` | 94956a2 | e534e86d, a9457fe1 |
@@ -151,23 +151,19 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 Each stage is redone only when the content of its inputs changes. `build/`
 may be a link to a cache folder.
 
-On a fresh clone of commit 678c2cf, with an empty build folder and an empty
-HOME, `make signoff` exited 0 in 4,159 s (69 minutes at eight threads, beside
-the release run and CI). It rebuilt release 4.0 and releases 1.1 to 3.0, each
-with its DEF and GDS checksums OK, and release 4.1 byte for byte (DEF
-c22db84f, GDS 9e147122). Sign-off passed 29 checks with the figures of
-`release41_signoff` (the clone has no locked files beside it, so `lock` was not
-applicable there), every project check passed, and the self-test saw all 22
-checks fail on their bad inputs. Release 4.1 is signed off on that run and on
-`release41_signoff`. CI (`bash .ci/run` on a fresh clone of 699a23b) passed its
-9 steps in 698 s then, and on a fresh clone of faf1c21, with release 5.0's
-steps, 13 of 13 in 752 s.
-
-Releases 4.0 and 4.1 have since moved into the frozen tree `releases/4.1`
-(commit 072d115). From that tree, an empty build folder rebuilt release 3.0,
-4.0 and 4.1 with every checksum OK (release 4.1 byte for byte), and release
-4.1's read-back, project checks and self-test (22 of 22) passed. `make
-signoff` as a whole has not been run on a fresh clone since 678c2cf.
+On a fresh clone of commit 0765530, with an empty build folder and an empty
+HOME, `make signoff` exited 0 in 7,461 s (124 minutes at eight threads, beside
+the release run and CI). It rebuilt releases 1.1 to 4.0, each with its DEF and
+GDS checksums OK, release 4.1 byte for byte (DEF c22db84f, GDS 9e147122) and
+release 5.0 byte for byte (DEF 396589c5, GDS 67ce6dc8). Sign-off passed 29
+checks for release 4.1 and 28 for release 5.0, with the figures of their
+records (the clone has no locked files beside it, so `lock` was not applicable
+there). Every project check of both releases passed, release 5.0's settling
+report, failure rate (7.7e8 years), equivalence and read-back passed, and the
+self-tests saw 22 and 24 checks fail on their bad inputs. Release 5.0 is
+signed off on that run and on `release50_signoff`, release 4.1 on it and on
+`release41_signoff`. Releases 4.0 and 4.1 build from the frozen tree
+`releases/4.1`, release 5.0 from the root.
 
 ## Repository
 
