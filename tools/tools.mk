@@ -78,10 +78,12 @@ $(RESULTS)/6_final_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final_%.spef $(RES
 # Simulator for the project checks
 SIMULATE := bash tools/simulate.sh
 
-# Placement checks, on the saved database
+# Placement checks, on the saved database of a release placed here rather than taken from an earlier one
+ifeq ($(BASE),)
 check-place: $(RESULTS)/3_place.odb $(LAYOUT_LIBRARIES)
 	@echo "placement checks: log in $(LOGS)/3_place_check.log"
 	$(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_check.log flow/check_placement.tcl
+endif
 
 # Equivalence with the RTL, scan included, of the final netlist, or of another stage's (CI: EQUIV_STAGE=3_place)
 EQUIV_STAGE ?= 6_final
