@@ -13,27 +13,30 @@ BUILD := build
 LIBRARIES := $(BUILD)/lib
 
 # Releases
-# Release 5.0, the large-scene derivative, has release 4.1's function for scenes of up to 1,024 instances, with
-# seventeen macros in a new 3:2 outline, and is built from the sources at the root by every stage. Its top wraps
-# daleth_bvh as u_bvh. Releases 4.0 and 4.1 build from their frozen tree under releases/4.1.
-RELEASE ?= 5.0
-ifneq ($(RELEASE),5.0)
-$(error RELEASE must be 5.0; make release40 and make release41 build the earlier releases from releases/4.1)
+# Release 5.1 is release 5.0, the large-scene derivative (release 4.1's function for scenes of up to 1,024 instances,
+# with seventeen macros in a 3:2 outline, its top wrapping daleth_bvh as u_bvh), with an ECO on its final layout that
+# clocks seven SRAMs earlier and repairs hold at the SRAM inputs as sign-off times them. Release 5.0 builds from its
+# frozen tree under releases/5.0, and every stage before the ECO, with the netlist, is its own. Releases 4.0 and 4.1
+# build from their frozen tree under releases/4.1.
+RELEASE ?= 5.1
+ifneq ($(RELEASE),5.1)
+$(error RELEASE must be 5.1; make release50, release40 and release41 build the earlier releases from releases/)
 endif
 DESIGN_FILE := design_large.json
-RESULTS := $(BUILD)/release50
+RESULTS := $(BUILD)/release51
+BASE := $(BUILD)/release50
 STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
-SYNTH_RESULTS := $(RESULTS)
+SYNTH_RESULTS := $(BASE)
 
 # Functional constraints and the settling bounds, read as one file
 FUNC_SDC := $(RESULTS)/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-# The post-route ECO on the release's own routes
-ECO_SOURCE_DB := $(RESULTS)/5_route.odb
-ECO_ITEM_FILE := flow/eco_items.txt
+# The ECO on release 5.0's final layout
+ECO_SOURCE_DB := $(BASE)/6_final.odb
+ECO_ITEM_FILE := flow/lead_eco_items.txt
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
 # Floorplan targets of the specification (section Release 5.0, the large-scene derivative): the sheet's north pin
@@ -75,12 +78,6 @@ LAYOUT_LIBRARIES := $(SLOW_LIBRARIES) $(FAST_LIBRARIES) $(TYPICAL_LIBRARIES) $(M
 LAYOUT_SOURCES = $(foreach corner,SS FF TT,$(call corner_sources,$(corner))) $(MACRO_SOURCES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Layout scripts of each stage
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan.py flow/pins.py flow/pdn.tcl flow/libraries.tcl flow/scan.tcl \
-	flow/slice_place.tcl flow/spares.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/spares.tcl flow/libraries.tcl flow/scan.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
-GLOBAL_ROUTE_SCRIPTS := flow/global_route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
-ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
 ECO_SCRIPTS := flow/eco.tcl $(ECO_ITEM_FILE) flow/session.tcl flow/slice_place.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
 
@@ -105,12 +102,18 @@ final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(
 
 eco: $(RESULTS)/5_eco.odb
 
-synth: $(RESULTS)/1_synth.v
-floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def
-cts: $(RESULTS)/4_cts.odb
-groute: $(RESULTS)/5_1_global_route.odb
-route: $(RESULTS)/5_route.odb
+# Take the stages before the ECO, and the checks of what the ECO can't change, from release 5.0
+synth floorplan place cts groute route check-place early check-floorplan check-utilization report-units grid-estimate \
+		pictures-groute:
+	$(RELEASE50_MAKE) $@
+
+$(BASE)/1_synth.v $(BASE)/3_place_slots.txt $(BASE)/4_cts.def $(BASE)/5_route.def $(BASE)/6_final.odb $(BASE)/6_final.def:
+	$(MAKE) --no-print-directory release50
+
+# Hand the slice placement's inputs over with the release, as release 5.0 made them
+$(RESULTS)/2_floorplan_%.tcl: $(BASE)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BASE)/2_floorplan_$*.tcl $@
 
 # Read the functional constraints and the settling bounds as one file
 $(FUNC_SDC): constraints/func.sdc constraints/settle.sdc
@@ -136,6 +139,8 @@ RELEASE22 := $(BUILD)/release22
 RELEASE30_TREE := releases/3.0
 RELEASE30_MAKE := $(MAKE) --no-print-directory -C $(RELEASE30_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE30 := $(BUILD)/release30
+RELEASE50_TREE := releases/5.0
+RELEASE50_MAKE := $(MAKE) --no-print-directory -C $(RELEASE50_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE41_TREE := releases/4.1
 RELEASE41_MAKE := $(MAKE) --no-print-directory -C $(RELEASE41_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE40 := $(BUILD)/release40
@@ -213,11 +218,11 @@ release41: release40 release41-design
 	echo "$(RELEASE41_DEF_SHA256)  $(RELEASE41)/6_final.def" | sha256sum --check
 	echo "$(RELEASE41_GDS_SHA256)  $(RELEASE41)/6_final.gds" | sha256sum --check
 
-# Build release 5.0, the large-scene derivative, from the sources at the root, and show that its layout is the one
-# signed off
-release50: final
-	echo "$(RELEASE50_DEF_SHA256)  $(RESULTS)/6_final.def" | sha256sum --check
-	echo "$(RELEASE50_GDS_SHA256)  $(RESULTS)/6_final.gds" | sha256sum --check
+# Build release 5.0, the large-scene derivative, and show that its layout is the one signed off
+release50:
+	$(RELEASE50_MAKE) final
+	echo "$(RELEASE50_DEF_SHA256)  $(BASE)/6_final.def" | sha256sum --check
+	echo "$(RELEASE50_GDS_SHA256)  $(BASE)/6_final.gds" | sha256sum --check
 
 # Release 4.1's sign-off configuration reads the frozen sources through a design file whose paths lead into the tree.
 # It needs no layout, so that CI's bench can read it first.
@@ -247,28 +252,8 @@ release41-readback: release41-handoff
 # all have new dates, rebuilds nothing.
 stamp = python3 flow/stamp.py $@
 
-$(STAMPS)/synth.sha: $(FUNC_SDC) FORCE
-	@$(stamp) --text "EVALUATOR_COUNT=$(EVALUATOR_COUNT)" --text "$(SYNTH_VERSION)" \
-		$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(call corner_sources,SS) $(MACRO_SOURCES)
-
-$(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.v FORCE
-	@$(stamp) --text "$(PNR_VERSION)" $< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
-
-$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
-	@$(stamp) --text "$(PNR_VERSION)" $< $(PLACE_SCRIPTS) $(FUNC_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
-
-$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
-	@$(stamp) --text "$(PNR_VERSION)" $< $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
-
-$(STAMPS)/global_route.sha: $(RESULTS)/4_cts.odb FORCE
-	@$(stamp) --text "$(PNR_VERSION)" $< $(GLOBAL_ROUTE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl \
-		$(LAYOUT_SOURCES)
-
-$(STAMPS)/route.sha: $(RESULTS)/5_1_global_route.odb FORCE
-	@$(stamp) --text "$(PNR_VERSION)" $< $(ROUTE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
-
-$(STAMPS)/eco.sha: $(ECO_SOURCE_DB) FORCE
-	@$(stamp) --text "$(PNR_VERSION)" $< $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+$(STAMPS)/eco.sha: $(ECO_SOURCE_DB) $(BASE)/3_place_slots.txt $(FUNC_SDC) FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $(ECO_SOURCE_DB) $(BASE)/3_place_slots.txt $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
 $(STAMPS)/final.sha: $(RESULTS)/5_eco.odb FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $< $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
@@ -285,10 +270,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 $(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py
 	python3 flow/spare_map.py --def $< --output $@
 
-# Pin table, every pin's place beside release 4.1's, on the same edges in the same order
-$(RESULTS)/6_final_pins.csv: $(RESULTS)/6_final.def flow/pin_table.py flow/pins.py
-	$(MAKE) --no-print-directory release41
-	python3 flow/pin_table.py --def $< --earlier $(RELEASE41)/6_final.def --output $@
+# Pin table, every pin's place beside release 5.0's, on the same edges in the same order
+$(RESULTS)/6_final_pins.csv: $(RESULTS)/6_final.def $(BASE)/6_final.def flow/pin_table.py flow/pins.py
+	python3 flow/pin_table.py --def $< --earlier $(BASE)/6_final.def --output $@
 
 PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
 
@@ -309,57 +293,7 @@ $(LIBRARIES)/%.lib: $(KIT_LIBRARIES)/%.lib
 $(LOGS) $(REPORTS):
 	mkdir -p $@
 
-# Checks before routing
-check-place: $(FUNC_SDC)
 
-early: $(RESULTS)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $<
-
-check-floorplan: $(RESULTS)/3_place.odb
-	python3 flow/check_floorplan.py --utilization $(STARTING_UTILIZATION) --north-pins $(NORTH_PINS)
-
-# Worst slack of each unit at a stage, placement unless UNIT_STAGE names another
-UNIT_STAGE ?= 3_place
-
-report-units: $(RESULTS)/$(UNIT_STAGE).odb | $(LAYOUT_LIBRARIES) $(REPORTS)
-	UNIT_STAGE=$(UNIT_STAGE) UNIT_REPORT=$(REPORTS)/$(UNIT_STAGE)_units.txt \
-		$(PNR) $(PNR_FLAGS) -log $(LOGS)/$(UNIT_STAGE)_units.log flow/unit_slack.tcl
-
-# Static IR drop estimate of the placed layout, beside release 1.1's placement, whose drop sign-off measured. Each
-# layout is fed from the bumps of its own outline, release 1.1's from its sign-off configuration.
-GRID_MACRO_MW := fakeram_256x128 2.4 fakeram_256x64 1.2 fakeram7_256x32 1.2 fakeregfile_64x64 1.2
-RELEASE11_MACRO_MW := fakeram_256x128 2.0 fakeram_256x64 1.0 fakeram7_256x32 1.0 fakeregfile_64x64 1.0
-
-grid-estimate: $(RESULTS)/3_place.odb base flow/grid_estimate.tcl | $(LAYOUT_LIBRARIES) $(REPORTS)
-	GRID_DATABASE=$(BUILD)/daleth_bvh/3_place.odb GRID_SDC=$(OLD_RELEASES)/constraints/func.sdc \
-		GRID_MACRO_MW="$(RELEASE11_MACRO_MW)" GRID_SOURCES=signoff/daleth_bvh.toml GRID_REPORT=$(REPORTS)/3_place_grid_release11.txt \
-		$(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_grid_release11.log flow/grid_estimate.tcl
-	GRID_DATABASE=$< GRID_SDC=$(FUNC_SDC) GRID_MACRO_MW="$(GRID_MACRO_MW)" GRID_SOURCES=$(SIGNOFF_CONFIG) \
-		GRID_REPORT=$(REPORTS)/3_place_grid.txt $(PNR) $(PNR_FLAGS) -log $(LOGS)/3_place_grid.log flow/grid_estimate.tcl
-
-# Placement picture, with the SAH core, the refit engine and the partitioner highlighted
-$(RESULTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl | $(LOGS)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
-		PICTURE_GROUPS="u_bvh.u_rebuild_scheduler.u_sah_core.* u_bvh.u_refit_engine.* \
-		u_bvh.u_rebuild_scheduler.u_partitioner.*" \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
-		2>&1 | tee $(LOGS)/3_place_picture.log | grep --line-buffered '^picture:'
-
-# Layout picture and routing congestion map of the global route stage
-$(RESULTS)/5_1_global_route.png: $(RESULTS)/5_1_global_route.def flow/picture.tcl | $(LOGS)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
-		2>&1 | tee $(LOGS)/5_1_global_route_picture.log | grep --line-buffered '^picture:'
-
-$(RESULTS)/5_1_global_route_congestion.png: $(RESULTS)/5_1_global_route.def flow/picture.tcl flow/routing_layers.tcl \
-		| $(LOGS)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 PICTURE_CONGESTION=1 \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
-		2>&1 | tee $(LOGS)/5_1_global_route_congestion.log | grep --line-buffered '^picture:'
-
-pictures-groute: $(RESULTS)/3_place.png $(RESULTS)/5_1_global_route.png $(RESULTS)/5_1_global_route_congestion.png
-
-.PHONY: early check-floorplan report-units grid-estimate pictures-groute
 
 # Project checks
 CHECKS := $(BUILD)/checks
@@ -396,9 +330,6 @@ check-slices: $(RESULTS)/6_final.def
 check-sweep-latency: $(DESIGN_FILE)
 	python3 checks/sweep_latency.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
-check-utilization: $(RESULTS)/2_floorplan.odb
-	python3 checks/utilization.py $(RESULTS)/2_floorplan.def --target $(STARTING_UTILIZATION)
-
 check-spares: $(RESULTS)/6_final.def
 	python3 checks/spares.py $<
 
@@ -406,8 +337,8 @@ check-decaps: $(RESULTS)/6_final.def
 	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<
 
 # Hold cells of each stage, beside release 1.1's
-report-hold: $(RESULTS)/6_final.def base | $(REPORTS)
-	for layout in $(RESULTS)/4_cts.def $(RESULTS)/5_route.def $(RESULTS)/6_final.def; do \
+report-hold: $(RESULTS)/6_final.def $(BASE)/4_cts.def $(BASE)/5_route.def base | $(REPORTS)
+	for layout in $(BASE)/4_cts.def $(BASE)/5_route.def $(RESULTS)/6_final.def; do \
 		python3 flow/hold_cells.py $$layout --lef $(CELL_LEFS) | tail -1; \
 		python3 flow/hold_cells.py $(BUILD)/daleth_bvh/$$(basename $$layout) --lef $(CELL_LEFS) | tail -1; \
 	done | tee $(REPORTS)/6_final_hold_cells.txt
@@ -488,10 +419,10 @@ checks: check-shift-crossings check-scan check-reset check-idle check-gates chec
 .PHONY: check-shift-crossings check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest check-selftest-cases checks
 
-# Every kept release, release 5.0 among them, then the whole sign-off of releases 4.1 and 5.0, their project checks,
-# the settling and failure-rate reports, the final netlist's equivalence, the hand-off's read-back and each check on
+# Every kept release, releases 5.0 and 5.1 among them, then the whole sign-off of releases 4.1 and 5.1, their project
+# checks, the settling and failure-rate reports, the final netlist's equivalence, the hand-off's read-back and each check on
 # its bad input. A failing check doesn't stop the others; the target fails at the end.
-signoff: release41 release12 release20 release21 release22 release30 release50
+signoff: release41 release12 release20 release21 release22 release30 release50 final
 	signoff run signoff/daleth_bvh_compact_1g2.toml --out $(BUILD)/signoff/daleth_bvh_compact_1g2
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)
 	status=0; $(MAKE) -k release41-checks || status=1; $(MAKE) release41-selftest || status=1; \

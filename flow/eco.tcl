@@ -31,7 +31,8 @@ layout_report_slack ${output}_before
 
 # Read the items
 # One item a line: size INSTANCE CELL, buffer CELL LOAD_PIN..., reroute NET, design with an optional slew margin in
-# percent, setup with an optional margin in ps, or hold. Three items move logic: move INSTANCE BESIDE puts a cell on
+# percent, setup with an optional margin in ps, drive BUFFER CELL to take a macro clock buffer out and size its gate
+# to CELL, or hold. Three items move logic: move INSTANCE BESIDE puts a cell on
 # another's place for the legalizer to settle, clock REGISTER REFERENCE hangs a register on another's clock net, and
 # isolate CELL LOAD_PIN... buffers loads from beside their driver, so that the driver sees a short wire. Setup repair rebuilds no logic here, so that the patched netlist stays close to the routed one. Where
 # detailed routing stops on a pin without access (DRT-1231) on a net that no edit touched, list that net under
@@ -151,6 +152,47 @@ foreach item $items {
         }
         hold {
             layout_repair_hold
+        }
+        drive {
+            # Take out the buffer between a macro's clock gate and its clock pin, and size the gate to drive the pin
+            lassign $words kind name cell
+            set buffer [$block findInst $name]
+            set master [[ord::get_db] findMaster $cell]
+            if {$buffer eq "NULL" || $master eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+                puts "eco: FAIL no buffer $name or no cell $cell"
+                exit 1
+            }
+            set feed [[$buffer findITerm A] getNet]
+            set clock_net [[$buffer findITerm Y] getNet]
+            set gate {}
+            foreach iterm [$feed getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set gate [$iterm getInst]
+                }
+            }
+            if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+                puts "eco: FAIL $name is not driven by a clock gate"
+                exit 1
+            }
+            foreach object [list $buffer $gate $feed $clock_net] {
+                $object setDoNotTouch 0
+            }
+            set loads {}
+            foreach iterm [$clock_net getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    lappend loads $iterm
+                }
+            }
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $feed
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $clock_net
+            $gate swapMaster $master
+            $gate setDoNotTouch 1
+            $feed setDoNotTouch 1
+            puts "eco: [$gate getName] now a $cell, driving [llength $loads] pin(s) on [$feed getName]"
         }
         default {
             puts "eco: FAIL unknown item '$item'"
