@@ -108,42 +108,75 @@ proc layout_count_markers {report_file} {
     return $count
 }
 
-# Read the slack of each ending path from a report in end format
-proc layout_end_slacks {arguments} {
-    with_output_to_variable ends [concat report_checks $arguments -endpoint_path_count 1 -format end]
+# Read the slack of each end of one path group, worst first
+# A group name is passed as a one-element list, since the timer splits "path delay" at the space and reads an unknown
+# name as every group, with only a warning. Each path is checked against the group asked for.
+proc layout_group_slacks {scene side group count {slack_max ""}} {
+    set arguments [list -scenes $scene -path_delay $side -path_group [list $group] -group_path_count $count \
+                       -endpoint_path_count 1 -sort_by_slack]
+    if {$slack_max ne ""} {
+        lappend arguments -slack_max $slack_max
+    }
     set slacks {}
-    foreach line [split $ends \n] {
-        if {[regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)\s*$} $line -> slack]} {
-            lappend slacks $slack
+    foreach path [find_timing_paths {*}$arguments] {
+        if {[$path path_group_name] ne $group} {
+            error "session: asked for path group $group in $scene, got [$path path_group_name]"
         }
+        lappend slacks [get_property $path slack]
     }
     return $slacks
 }
 
-# Write the worst setup and hold slack, failing endpoints and TNS of each clock in each scene
+# Write the worst setup and hold slack, failing ends and their total of every path group in each scene
+# The groups are the timer's own, so the crossing and reset bounds (path delay) and the recovery checks
+# (asynchronous) are read beside the clocks. Unconstrained paths have no slack and are left out.
 proc layout_report_slack {stage} {
+    set groups [lsearch -all -inline -exact -not [sta::path_group_names] unconstrained]
+
+    # Stop on a group that ends paths but is not in the list
+    foreach mode $::layout_modes {
+        foreach corner $::layout_corners {
+            foreach side {max min} {
+                foreach path [find_timing_paths -scenes ${mode}_$corner -path_delay $side -group_path_count 1 \
+                                  -endpoint_path_count 1] {
+                    if {[$path path_group_name] ni $groups} {
+                        error "session: path group [$path path_group_name] ends paths in ${mode}_$corner but is\
+                               not among the groups $groups"
+                    }
+                }
+            }
+        }
+    }
+
     set report [open $::env(REPORTS_DIR)/${stage}_slack.txt w]
-    set header [format "%-11s %-5s %9s %7s %10s %9s %7s %10s" \
-                    scene clock setup_ws fails setup_tns hold_ws fails hold_tns]
+    set header [format "%-11s %-13s %9s %7s %10s %9s %7s %10s" \
+                    scene group setup_ws fails setup_tns hold_ws fails hold_tns]
     puts $report $header
     puts "$stage: $header"
     foreach mode $::layout_modes {
         foreach corner $::layout_corners {
             set scene ${mode}_$corner
-            foreach clock {clk hclk} {
+            foreach group $groups {
                 set figures {}
                 foreach side {max min} {
-                    set worst [lindex [layout_end_slacks [list -scenes $scene -path_delay $side -path_group $clock \
-                                                              -group_path_count 1]] 0]
+                    set worst [lindex [layout_group_slacks $scene $side $group 1] 0]
                     set failing {}
                     if {$worst ne "" && $worst < 0} {
-                        set failing [layout_end_slacks [list -scenes $scene -path_delay $side -path_group $clock \
-                                                            -group_path_count 100000 -slack_max 0]]
+                        foreach slack [layout_group_slacks $scene $side $group 100000 0] {
+                            if {$slack < 0} {
+                                lappend failing $slack
+                            }
+                        }
                     }
                     set total [expr {[llength $failing] ? [tcl::mathop::+ {*}$failing] : 0.0}]
-                    lappend figures [expr {$worst eq "" ? "-" : $worst}] [llength $failing] $total
+                    if {$worst ne ""} {
+                        set worst [format %.2f $worst]
+                    } else {
+                        set worst -
+                    }
+                    lappend figures $worst [llength $failing] $total
                 }
-                set line [format "%-11s %-5s %9s %7d %10.1f %9s %7d %10.1f" $scene $clock {*}$figures]
+                set line [format "%-11s %-13s %9s %7d %10.1f %9s %7d %10.1f" $scene $group {*}$figures]
                 puts $report $line
                 puts "$stage: $line"
             }
