@@ -11,6 +11,7 @@ from design_size import Design, DesignError
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 WORK = ROOT / "build" / "checks" / "selftest"
+RELEASE50 = ROOT / "build" / "release50"
 
 # Bad netlists of each top
 NETLISTS = {
@@ -22,7 +23,8 @@ NETLISTS = {
 
 
 # Each check, its command on the bad input, and what its verdict must say
-# The simulation cases run on the design file's top. The race case stays on release 2.1's layout at 512 instances.
+# The simulation cases run on the design file's top. The race case stays on release 2.1's layout at 512 instances,
+# and the stage slack case times release 5.0's final layout under a crossing bound tightened below its paths.
 def cases(simulate, router, utilization, design):
     given = ["--design", str(design.path)]
     netlists = {name: f"{CASES}/{file}" for name, file in NETLISTS[design.top].items()}
@@ -101,6 +103,13 @@ def cases(simulate, router, utilization, design):
         ("pin_table", ["flow/pin_table.py", "--def", f"{CASES}/north_pins_swapped.def", "--earlier",
                        f"{CASES}/north_pins_swapped.def", "--output", f"{WORK}/pin_table/pins.csv"],
          "no table written"),
+        ("stage_slack", ["checks/stage_slack.py", f"{CASES}/stage_slack_tight_crossing.txt"],
+         "path delay setup -23.40 ps in func_slow, 3 ends"),
+        ("stage_slack_tight_crossing", ["checks/stage_slack.py", "--database", f"{RELEASE50}/6_final.odb", "--func-sdc",
+                                        f"{RELEASE50}/func.sdc", "--append-sdc",
+                                        f"{CASES}/stage_slack_tight_crossing.sdc", "--router", router or "",
+                                        "--work", f"{WORK}/stage_slack"],
+         "6_final path delay setup -"),
         ("reset_race_late_valid", ["checks/reset_race.py", "--simulate", simulate, "--router", router or "",
                                    "--results", f"{ROOT}/build/release21", "--work", f"{WORK}/reset_race",
                                    "--corners", "fast", "--phases", "4", "--late-valid-gate", "300"],
