@@ -462,15 +462,23 @@ check-fields: $(DESIGN_FILE)
 check-tail-refit: $(DESIGN_FILE)
 	python3 checks/tail_refit.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
-# The race check's bad input is release 2.1's final layout with a slower hold-off of command_valid
+# The race check's bad input is release 2.1's final layout with a slower hold-off of command_valid, and the stage
+# slack check's is release 5.0's final layout with a crossing bound tightened below its paths
 check-selftest: $(DESIGN_FILE) release21 | $(LAYOUT_LIBRARIES)
 	python3 checks/selftest.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)" \
 		--utilization $(STARTING_UTILIZATION)
 
 # The self-test of every check whose bad input needs no layout, as CI runs it
 check-selftest-cases: $(DESIGN_FILE)
-	python3 checks/selftest.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" --skip reset_race_late_valid \
+	python3 checks/selftest.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" \
+		--skip reset_race_late_valid,stage_slack_tight_crossing \
 		--utilization $(STARTING_UTILIZATION)
+
+# Worst slack of every path group at each stage after its repair, none of them negative
+SLACK_STAGES := 4_cts 5_1_global_route 5_route 5_eco 6_final
+
+check-slack: $(RESULTS)/6_final.odb
+	python3 checks/stage_slack.py $(foreach stage,$(SLACK_STAGES),$(REPORTS)/$(stage)_slack.txt)
 
 # Every D pin that shift mode leaves without a hold check between the clocks: each must be a scan flop's, which scan_en
 # deselects, or a synchronizer's first stage
@@ -482,10 +490,10 @@ check-shift-crossings: $(RESULTS)/6_final.odb | $(LAYOUT_LIBRARIES) $(REPORTS)
 		$(PNR) $(PNR_FLAGS) -log $(LOGS)/6_final_shift_crossings.log flow/shift_crossings.tcl \
 		| grep --line-buffered '^shift_crossings:'
 
-checks: check-shift-crossings check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
+checks: check-slack check-shift-crossings check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
 	check-spares check-decaps check-race check-fields check-tail-refit
 
-.PHONY: check-shift-crossings check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+.PHONY: check-slack check-shift-crossings check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest check-selftest-cases checks
 
 # Every kept release, release 5.0 among them, then the whole sign-off of releases 4.1 and 5.0, their project checks,
