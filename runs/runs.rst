@@ -6,6 +6,12 @@ slack of clk at the slow corner in functional mode, hold the worst of any clock,
 come from the flow's own timing with extracted parasitics, sign-off figures from the sign-off command. A commit
 marked with an asterisk is the work tree on top of that commit, before its changes landed.
 
+Rows before release 5.1 read the groups ``clk`` and ``hclk`` alone. From release 5.1 on, the setup cell of a
+layout run also gives the worst setup slack of the groups ``path delay`` (the crossing and reset bounds) and
+``asynchronous`` (recovery at the reset synchronizers), and its hold cell is the worst of every group, both from
+the final stage's slack report as ``make check-slack`` prints it. The table *Path groups by stage* below gives every
+group at each stage.
+
 .. list-table::
    :header-rows: 1
 
@@ -720,3 +726,30 @@ marked with an asterisk is the work tree on top of that commit, before its chang
      - 0 router, 0 deck
      - same layout, byte for byte
      - 0765530
+   * - `release51_reports <release51_reports.rst>`_
+     - release 5.0's stage databases timed again with every path group, no stage run; final layout with the hclk to clk bound tightened to 250 ps: ``path delay`` -23.40 ps at SS, 3 ends, ``make check-slack`` FAIL as it must
+     - +40.7 ps, path delay +103.9 ps, asynchronous +775.3 ps
+     - 0
+     - +10.1 ps FF
+     - n/a
+     - n/a
+     - same layout
+     - 99b943e*
+
+Path groups by stage
+--------------------
+
+Worst slack in ps of each path group over the four scenes, from each stage's slack report after its repair. Hold
+is the worst of every group, and a group with no paths at any stage (``gated clock``) has no column. Release 5.0's
+figures come from its stage databases timed again by run ``release51_reports``, whose setup figures are all at SS
+in functional mode and hold figures at FF.
+
+=======  ================  ========  ========  ==========  ============  ========  ============
+Release  Stage             clk       hclk      path delay  asynchronous  Hold      Ends below 0
+=======  ================  ========  ========  ==========  ============  ========  ============
+5.0      4_cts             +17.56    +615.71   +60.80      +768.55       +10.01    0
+5.0      5_1_global_route  +17.01    +615.37   +83.34      +772.44       +9.99     0
+5.0      5_route           +22.82    +615.61   +103.95     +775.27       +7.59     0
+5.0      5_eco             +40.72    +615.61   +103.94     +775.27       +10.05    0
+5.0      6_final           +40.72    +615.61   +103.94     +775.27       +10.05    0
+=======  ================  ========  ========  ==========  ============  ========  ============
