@@ -405,8 +405,9 @@ check-selftest-cases: $(DESIGN_FILE)
 		--skip reset_race_late_valid,stage_slack_tight_crossing \
 		--utilization $(STARTING_UTILIZATION)
 
-# Worst slack of every path group at each stage after its repair, none of them negative
-SLACK_STAGES := 4_cts 5_1_global_route 5_route 5_eco 6_final
+# Worst slack of every path group at each stage after its repair, none of them negative. Release 5.1 makes only the
+# ECO and the final views; the stages before them are release 5.0's, whose tree wrote their reports.
+SLACK_STAGES := 5_eco 6_final
 
 check-slack: $(RESULTS)/6_final.odb
 	python3 checks/stage_slack.py $(foreach stage,$(SLACK_STAGES),$(REPORTS)/$(stage)_slack.txt)
