@@ -1,0 +1,175 @@
+# Each check on its bad input
+
+import argparse
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+from design_size import Design, DesignError
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+# Bad netlists of each top
+NETLISTS = {
+    "daleth_bvh": {"unreset_ready": "reset_x_unreset_ready.v", "broken_chain": "scan_shift_broken.v",
+                   "broken_chain_report": "scan_shift_broken_chains.txt"},
+    "daleth_bvh_large": {"unreset_ready": "reset_x_unreset_ready_large.v", "broken_chain": "scan_shift_broken_large.v",
+                         "broken_chain_report": "scan_shift_broken_large_chains.txt"},
+}
+
+
+# Each check, its command on the bad input, and what its verdict must say
+# The simulation cases run on the design file's top. The race case stays on release 2.1's layout at 512 instances.
+def cases(simulate, router, utilization, design, work, race_results):
+    given = ["--design", str(design.path)]
+    netlists = {name: f"{CASES}/{file}" for name, file in NETLISTS[design.top].items()}
+    period = design.data["clocks"][0]["period_ns"]
+
+    # Use the stand-in top at 512, and at other sizes the design's own RTL without the stream's fill reset
+    if design.top == "daleth_bvh":
+        unreset_rtl = ["--rtl", f"{CASES}/reset_x_unreset.sv"]
+        unreset_verdict = "rtl bench FAIL"
+    else:
+        unreset_rtl = ["--patch", f"{CASES}/reset_x_unreset_fill.patch"]
+        unreset_verdict = "rtl bench FAIL, node_valid unknown"
+
+    # Count the clock pins that the open gate leaves running, those of the 256x128 banks of two stores
+    open_pins = 2 * (design.instances // 256)
+    return [
+        ("slvt_share", ["checks/slvt_share.py", f"{CASES}/slvt_heavy.v"], "40.0% of 10 cells"),
+        ("utilization", ["checks/utilization.py", f"{CASES}/utilization_crowded.def", "--target", utilization],
+         "73.00% of"),
+        ("floorplan_pin_order", ["flow/check_floorplan.py", "--def", f"{CASES}/north_pins_swapped.def",
+                                 "--only", "pins"], "north order breaks at position 2"),
+        ("floorplan_north_pins", ["flow/check_floorplan.py", "--def", f"{CASES}/north_pins_swapped.def",
+                                  "--only", "pins", "--north-pins", "241"],
+         "237 north pins from the design's ports, 241 on the sheet"),
+        ("slice_slots", ["checks/slice_slots.py", "--slots", f"{CASES}/slice_slots_moved.txt",
+                         f"{CASES}/slice_slots_moved.def"], "1 beyond 2.0 um"),
+        ("reset_x", ["checks/reset_x.py", "--simulate", simulate, *given, *unreset_rtl, "--work", f"{work}/reset_x"],
+         unreset_verdict),
+        ("reset_x_final", ["checks/reset_x.py", "--simulate", simulate, *given, "--final", netlists["unreset_ready"],
+                           "--work", f"{work}/reset_x_final"],
+         "final bench FAIL, update_ready unknown, scan_out not judged"),
+        ("scan_shift", ["checks/scan_shift.py", "--simulate", simulate, *given, "--netlist", netlists["broken_chain"],
+                        "--report", netlists["broken_chain_report"], "--work", f"{work}/scan_shift"],
+         "7 of 8 chains"),
+        ("sweep_latency", ["checks/sweep_latency.py", "--simulate", simulate, *given, "--delay-sweep",
+                           "--work", f"{work}/sweep_latency"],
+         "worst 13 cycles against the bound of 12 with 0 other failures"),
+        ("idle_late_sync", ["checks/idle_late_sync.py", "--simulate", simulate, *given, "--patch",
+                            f"{CASES}/idle_late_sync_release11.patch",
+                            "--work", f"{work}/idle_late_sync"],
+         "rtl failed: bench FAIL with 4 wrong outcomes"),
+        ("command_fields", ["checks/command_fields.py", "--simulate", simulate, *given, "--patch",
+                            f"{CASES}/command_fields_undone.patch", "--work", f"{work}/command_fields"],
+         "release RTL failed in 3 of 3 runs, first in test=reset_transfer by the hclk field rule"),
+        ("tail_refit_long_refusal", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
+                                     f"{CASES}/tail_refit_long_refusal.patch", "--work", f"{work}/tail_refit_long_refusal"],
+         f"6 of 6 runs failed, first at {period} ns seed 1: update_ready low while the engine is idle, 3 clk cycles"),
+        ("tail_refit_no_refusal", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
+                                   f"{CASES}/tail_refit_no_refusal.patch", "--work", f"{work}/tail_refit_no_refusal"],
+         f"6 of 6 runs failed, first at {period} ns seed 1: update_ready did not fall for the REFIT that the engine "
+         "refused"),
+        ("tail_refit_late_command", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
+                                     f"{CASES}/tail_refit_late_command.patch", "--work",
+                                     f"{work}/tail_refit_late_command"],
+         f"6 of 6 runs failed, first at {period} ns seed 1: update_ready 11111001"),
+        ("clock_gates_closed", ["checks/clock_gates.py", "--simulate", simulate, *given, "--bad", "close",
+                                "--work", f"{work}/clock_gates_closed"], "gate assertions failed"),
+        ("clock_gates_open", ["checks/clock_gates.py", "--simulate", simulate, *given, "--bad", "open",
+                              "--work", f"{work}/clock_gates_open"],
+         f"{open_pins} pins with more than 16 edges without an access"),
+        ("clock_gates_refit_open", ["checks/clock_gates.py", "--simulate", simulate, *given, "--bad", "refit_open",
+                                    "--work", f"{work}/clock_gates_refit_open"], "refit gate open in idle cycles"),
+        ("spares", ["checks/spares.py", f"{CASES}/spares_loaded.def"], "1 of 13 rules broken: outputs unloaded"),
+        ("spares_rewired", ["checks/spares.py", "--changes", f"{CASES}/spares_rewired_changes.txt",
+                            f"{CASES}/spares_rewired.def"],
+         "1 of 14 rules broken: used spares on their change-list nets"),
+        ("spare_map", ["flow/spare_map.py", "--def", f"{CASES}/spares_rewired.def", "--changes",
+                       f"{CASES}/spares_rewired_changes.txt", "--output", f"{work}/spare_map/spares.csv"],
+         "in 1 connection, no map written"),
+        ("decap_fill", ["checks/decap_fill.py", "--work", f"{work}/decap_fill", f"{CASES}/decap_fill_gap.def"],
+         "1 plain filler run of 4 sites or more"),
+        ("metastability", ["checks/metastability.py", "--settle", f"{CASES}/metastability_settle.txt", "--netlist",
+                           f"{CASES}/metastability_netlist.v", "--pin", "SDFHx1_ASAP7_75t_L:SI", "--corners", "SS",
+                           "--work", f"{work}/metastability"],
+         "no metastable region, QN ends the same with SI fall"),
+        ("pin_table", ["flow/pin_table.py", "--def", f"{CASES}/north_pins_swapped.def", "--earlier",
+                       f"{CASES}/north_pins_swapped.def", "--output", f"{work}/pin_table/pins.csv"],
+         "no table written"),
+        ("reset_race_late_valid", ["checks/reset_race.py", "--simulate", simulate, "--router", router or "",
+                                   "--results", str(race_results), "--work", f"{work}/reset_race",
+                                   "--corners", "fast", "--phases", "4", "--late-valid-gate", "300"],
+         "fast: 4 phases with failing trials"),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run each check on its bad input, which it must fail.")
+    parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
+    parser.add_argument("--router", default=os.environ.get("ROUTER"), help="router command (ROUTER)")
+    parser.add_argument("--utilization", default=os.environ.get("STARTING_UTILIZATION", ""),
+                        help="planned starting utilization in percent (STARTING_UTILIZATION)")
+    parser.add_argument("--only", help="run only these checks, named with commas between")
+    parser.add_argument("--skip", help="leave out these checks, named with commas between")
+    parser.add_argument("--design", type=Path, default=ROOT / "design_compact.json",
+                        help="design file whose top the simulation cases run on")
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "selftest")
+    parser.add_argument("--race-results", type=Path, default=ROOT / "build" / "release21",
+                        help="release 2.1's results, the race check's bad input")
+    arguments = parser.parse_args()
+    if not arguments.simulate:
+        sys.exit("selftest: no simulator command: give --simulate or set SIMULATE")
+    try:
+        design = Design(arguments.design)
+    except DesignError as error:
+        sys.exit(f"selftest: {error}")
+    if design.top not in NETLISTS:
+        sys.exit(f"selftest: no bad netlists of {design.top}")
+    print(f"selftest: design {design.describe()}", flush=True)
+
+    # Take the checks asked for, refusing a name that no case has
+    chosen = cases(arguments.simulate, arguments.router, arguments.utilization, design, arguments.work.absolute(),
+                   arguments.race_results.absolute())
+    if arguments.only:
+        names = arguments.only.split(",")
+        unknown = [name for name in names if name not in [case[0] for case in chosen]]
+        if unknown:
+            sys.exit(f"selftest: no case for {', '.join(unknown)}")
+        chosen = [case for case in chosen if case[0] in names]
+    if arguments.skip:
+        names = arguments.skip.split(",")
+        unknown = [name for name in names if name not in [case[0] for case in chosen]]
+        if unknown:
+            sys.exit(f"selftest: no case for {', '.join(unknown)}")
+        chosen = [case for case in chosen if case[0] not in names]
+
+    passed = failed = 0
+    for name, command, expected in chosen:
+        print(f"selftest: {name} on its bad input", flush=True)
+        result = subprocess.run([sys.executable] + command, cwd=ROOT, capture_output=True, text=True,
+                                stdin=subprocess.DEVNULL, timeout=900)
+        lines = (result.stdout + result.stderr).strip().splitlines()
+        for line in lines:
+            print(f"  {line}")
+
+        # Take only the expected verdict with a non-zero exit, so that a crash or a check that can't run counts
+        # against it. A verdict line begins with the name of the check's script, which several cases can share.
+        prefix = Path(command[0]).stem
+        verdict = [line for line in lines
+                   if line.startswith(f"{prefix}: ") and expected in line and line.endswith(" FAIL")]
+        if result.returncode != 0 and verdict:
+            print(f"selftest: {name} failed its bad input as it must", flush=True)
+            passed += 1
+        else:
+            print(f"selftest: {name} did not fail its bad input properly (exit {result.returncode})", flush=True)
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

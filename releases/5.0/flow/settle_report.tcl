@@ -1,0 +1,295 @@
+# Daleth-BVH synchronizer settling time
+
+set results_dir $::env(SETTLE_RESULTS)
+set config_file $::env(SETTLE_CONFIG)
+set report_file $::env(SETTLE_REPORT)
+set corners {slow fast}
+set_thread_count [expr {min(4, $::env(THREADS))}]
+set start_time [clock seconds]
+
+# Read each first stage's minimum settling time from the settling bounds
+set stream [open $::env(SETTLE_BOUNDS)]
+set minima {}
+foreach line [split [read $stream] \n] {
+    if {[regexp {^settle_bound\s+(\w+)\s+\{([^\}]+)\}\s+(\d+)\s*$} $line -> clock pattern minimum]} {
+        lappend minima $pattern $minimum
+    }
+}
+close $stream
+if {![llength $minima]} {
+    error "settle: no settle_bound in $::env(SETTLE_BOUNDS)"
+}
+
+# Read both corners' cells and the final layout
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach library [concat $::env(SLOW_LIBRARIES) $::env(FAST_LIBRARIES) $::env(MACRO_LIBRARIES)] {
+    read_liberty $library
+}
+puts "settle: reading $results_dir/6_final.odb with 6_final_func.sdc"
+read_db $results_dir/6_final.odb
+read_sdc -mode func $results_dir/6_final_func.sdc
+
+# Time the functional mode at each corner with that corner's parasitics
+foreach corner $corners {
+    set libraries [concat $::env([string toupper $corner]_LIBRARIES) $::env(MACRO_LIBRARIES)]
+    define_scene $corner -mode func -liberty $libraries
+}
+foreach corner $corners {
+    read_spef -corner $corner $results_dir/6_final_$corner.spef
+}
+
+# Check that every driver with a load has parasitics
+# Tie cells and outputs that nothing reads have none, and need none.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins $name]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {![string match TIE* $cell] && [llength $loads]} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated]} {
+    error "settle: [llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
+}
+puts "settle: every loaded driver has parasitics"
+
+# Read the crossings of the sign-off configuration
+# A reset entry names the stage vectors of its synchronizers and a synchronizer entry the registers that cross, so
+# the data synchronizers' first stages are found from their sources below.
+set stream [open $config_file]
+set config [read $stream]
+close $stream
+set reset_vectors {}
+set crossing_sources {}
+foreach entry [lrange [split [string map {"\[\[crossing\]\]" \x01} $config] \x01] 1 end] {
+    set entry [lindex [split [string map {"\n\[" \x02} $entry] \x02] 0]
+    if {![regexp {scheme\s*=\s*"(\w+)"} $entry -> scheme]} {
+        error "settle: a crossing without a scheme in $config_file"
+    }
+    if {$scheme eq "reset" && [regexp {\nto\s*=\s*\[([^\]]*)\]} $entry -> names]} {
+        lappend reset_vectors {*}[regsub -all {"} [regexp -all -inline {"[^"]+"} $names] ""]
+    } elseif {$scheme eq "synchroniser" && [regexp {\nfrom\s*=\s*\[([^\]]*)\]} $entry -> names]} {
+        lappend crossing_sources {*}[regsub -all {"} [regexp -all -inline {"[^"]+"} $names] ""]
+    }
+}
+if {![llength $reset_vectors] || ![llength $crossing_sources]} {
+    error "settle: no reset or synchronizer crossings in $config_file"
+}
+puts "settle: [llength $reset_vectors] reset synchronizers and [llength $crossing_sources] crossing registers in\
+      $config_file"
+
+# Find the registers of an RTL name, which synthesis gives a type suffix
+set register_names {}
+foreach cell [all_registers -cells] {
+    lappend register_names [get_full_name $cell]
+}
+
+proc settle_registers {name} {
+    set pattern "^[string map {. \\. [ \\[ ] \\] $ \\$} $name](\\\[\\d+\\\])?\\$"
+    return [lsort [lsearch -all -inline -regexp $::register_names $pattern]]
+}
+
+# Quote the brackets of a name for the object finders
+proc settle_cells {names} {
+    return [get_cells [lmap name $names {string map {[ \\[ ] \\]} $name}]]
+}
+
+# Leave out the scan inputs, which functional mode never takes
+proc settle_functional_end {pin} {
+    return [expr {[get_property $pin lib_pin_name] ne "SI"}]
+}
+
+# Take the stage of each reset synchronizer whose data input no other stage drives
+set first_stages {}
+foreach vector $reset_vectors {
+    set stages [settle_registers $vector]
+    if {[llength $stages] < 2} {
+        error "settle: $vector matches [llength $stages] registers, a synchronizer needs two stages or more"
+    }
+    set firsts {}
+    foreach stage $stages {
+        set others [settle_cells [lsearch -all -inline -exact -not $stages $stage]]
+        if {![llength [find_timing_paths -path_delay max -from $others -to [settle_cells $stage]]]} {
+            lappend firsts $stage
+        }
+    }
+    if {[llength $firsts] != 1} {
+        error "settle: $vector has [llength $firsts] stages that no other stage drives"
+    }
+    lappend first_stages [lindex $firsts 0] $vector
+}
+
+# Take the register in the other clock that each crossing register reaches
+foreach source $crossing_sources {
+    set registers [settle_registers $source]
+    if {[llength $registers] != 1} {
+        error "settle: $source matches [llength $registers] registers"
+    }
+    set firsts {}
+    foreach path [find_timing_paths -path_delay max -from [settle_cells $registers] -group_path_count 10000 \
+                      -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        set launch [get_name [get_property $path startpoint_clock]]
+        set capture [get_name [get_property $path endpoint_clock]]
+        if {$launch ne $capture && [settle_functional_end $end]} {
+            lappend firsts [get_full_name [get_cells -of_objects $end]]
+        }
+    }
+    set firsts [lsort -unique $firsts]
+    if {[llength $firsts] != 1} {
+        error "settle: $source reaches [llength $firsts] registers in the other clock: $firsts"
+    }
+    lappend first_stages [lindex $firsts 0] "synchronizer of $source"
+}
+
+# Add command_valid, whose input the clk copy of hresetn closes at any time against clk
+# A wrapper top puts the block's instance name in front of it, and synthesis a type suffix after it.
+set command_valid [lsearch -all -inline -regexp $register_names {(^|\.)u_command_crossing\.command_valid(\[\d+\])?\$}]
+if {[llength $command_valid] != 1} {
+    error "settle: u_command_crossing.command_valid matches [llength $command_valid] registers"
+}
+lappend first_stages [lindex $command_valid 0] "held off by the clk copy of hresetn"
+foreach {stage role} $first_stages {
+    puts "settle: $stage ($role)"
+}
+
+# Split a report of full paths into the figures of each path, in ps
+# A stage has the clock period to settle, plus the clock skew with the pessimism removed, less the path from its
+# clock pin and the next stage's setup time. That is the slack with the setup uncertainty added back, and with the
+# period less the settling bound where a bound sets the capture edge, which is checked for each path.
+proc settle_paths {text} {
+    set paths {}
+    foreach block [lrange [split [string map {"Startpoint: " \x01} $text] \x01] 1 end] {
+        if {![regexp {^(\S+)} $block -> start] || ![regexp {Endpoint: (\S+)} $block -> end]} {
+            error "settle: unreadable path: [string range $block 0 200]"
+        }
+        set figures [dict create start $start end $end pessimism 0.0]
+        set side launch
+        set last_pin ""
+        foreach line [split $block \n] {
+            if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock (\S+) \((rise|fall) edge\)} $line -> delay time clock]} {
+                dict set figures ${side}_edge $time
+                dict set figures ${side}_clock $clock
+            } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)} $line -> delay time pin]} {
+                set owner [expr {$side eq "launch" ? $start : $end}]
+                if {[string first "$owner/" $pin] == 0 && ![dict exists $figures ${side}_pin]} {
+                    dict set figures ${side}_pin $time
+                }
+                set last_pin $pin
+            } elseif {$side eq "launch" && [regexp {^\s*(-?[\d.]+)\s+data arrival time} $line -> time]} {
+                dict set figures arrival $time
+                dict set figures end_pin $last_pin
+                set side capture
+            } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock uncertainty} $line -> delay]} {
+                dict set figures uncertainty [expr {-$delay}]
+            } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock reconvergence pessimism} $line -> delay]} {
+                dict set figures pessimism $delay
+            } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+library setup time} $line -> delay]} {
+                dict set figures setup [expr {-$delay}]
+            } elseif {[regexp {^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+                dict set figures slack $slack
+            }
+        }
+        foreach key {launch_edge launch_pin arrival end_pin capture_edge capture_pin uncertainty setup slack} {
+            if {![dict exists $figures $key]} {
+                error "settle: no $key in the path from $start to $end"
+            }
+        }
+        dict with figures {
+            set bound [expr {$capture_edge - $launch_edge}]
+            set period [get_property [get_clocks $launch_clock] period]
+            set path [expr {$arrival - $launch_pin}]
+            set skew [expr {$capture_pin - $capture_edge + $pessimism - ($launch_pin - $launch_edge)}]
+            set settle [expr {$period + $skew - $path - $setup}]
+            if {abs($settle - ($period - $bound) - $slack - $uncertainty) > 0.01} {
+                error "settle: $start to $end_pin settles in $settle ps, not the slack $slack ps, the\
+                       uncertainty $uncertainty ps and the period $period ps less the bound $bound ps"
+            }
+        }
+        dict set figures period $period
+        dict set figures path $path
+        dict set figures skew $skew
+        dict set figures settle $settle
+        lappend paths $figures
+    }
+    return [lsort -command {apply {{first second} {
+        expr {[dict get $first settle] - [dict get $second settle] < 0 ? -1 : 1}
+    }}} $paths]
+}
+
+# Time every functional path from each stage at each corner
+set short {}
+set report [open $report_file w]
+puts $report "# Time in ps that each synchronizer's first stage and command_valid have to settle before their next"
+puts $report "# stage: the clock period and skew less the path and the setup time, which is the slack without the"
+puts $report "# setup uncertainty. Functional mode, $results_dir/6_final.odb with each corner's parasitics."
+set row_format "%-6s %-56s %-5s %7s  %-54s %6s %6s %6s %5s %8s %8s"
+foreach corner $corners {
+    puts $report ""
+    puts $report [format $row_format corner "first stage" clock period "next stage" path setup skew unc slack settle]
+    foreach {stage role} $first_stages {
+        with_output_to_variable text {
+            report_checks -scenes $corner -path_delay max -from [settle_cells $stage] -group_path_count 10000 \
+                -endpoint_path_count 1 -format full_clock -digits 3
+        }
+        set paths {}
+        set scan_ends 0
+        foreach figures [settle_paths $text] {
+            if {[settle_functional_end [get_pins [string map {[ \\[ ] \\]} [dict get $figures end_pin]]]]} {
+                lappend paths $figures
+            } else {
+                incr scan_ends
+            }
+        }
+        if {![llength $paths]} {
+            error "settle: $stage reaches no register at the $corner corner"
+        }
+        foreach figures $paths {
+            dict with figures {
+                puts $report [format $row_format $corner $stage $launch_clock [format %.1f $period] $end_pin \
+                                  [format %.1f $path] [format %.1f $setup] [format %.1f $skew] \
+                                  [format %.0f $uncertainty] [format %.1f $slack] [format %.1f $settle]]
+            }
+        }
+        set worst [lindex $paths 0]
+        puts [format "settle: %-4s %-56s %7.1f ps, least of %d next stages (%s), %d scan inputs left out" \
+                  $corner $stage [dict get $worst settle] [llength $paths] [dict get $worst end_pin] $scan_ends]
+        set minimum ""
+        foreach {pattern value} $minima {
+            if {[string match $pattern $stage]} {
+                set minimum $value
+            }
+        }
+        if {$minimum eq ""} {
+            error "settle: no settling bound names $stage"
+        }
+        if {[dict get $worst settle] < $minimum} {
+            lappend short [format "%s %s %.1f ps, under the minimum of %s ps" $corner $stage [dict get $worst settle] \
+                               $minimum]
+        }
+    }
+}
+puts $report ""
+foreach {pattern value} $minima {
+    puts $report [format "minimum %-52s %5s ps" $pattern $value]
+}
+puts $report "short [llength $short]"
+close $report
+puts "settle: wrote $report_file in [expr {[clock seconds] - $start_time}] s"
+
+# Fail on any first stage that has less than its minimum to settle
+if {[llength $short]} {
+    foreach line $short {
+        puts "settle: $line"
+    }
+    puts "settle: [llength $short] first stages short of their minimum FAIL"
+    exit 1
+}
+puts "settle: every first stage has its minimum or more to settle at both corners"
