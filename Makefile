@@ -121,9 +121,9 @@ $(FUNC_SDC): constraints/func.sdc constraints/settle.sdc
 
 # Older releases
 # Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, release 2.0 from its own under releases/2.0,
-# releases 2.1 and 2.2 from theirs under releases/2.2, release 3.0 from its own under releases/3.0, and releases 4.0
-# and 4.1 from theirs under releases/4.1, each with its own make file, tool scripts and constraints, into this build
-# folder. Their results keep the folders that their sign-off read.
+# releases 2.1 and 2.2 from theirs under releases/2.2, release 3.0 from its own under releases/3.0, releases 4.0 and
+# 4.1 from theirs under releases/4.1, and release 5.0 from its own under releases/5.0, each with its own make file,
+# tool scripts and constraints, into this build folder. Their results keep the folders that their sign-off read.
 OLD_RELEASES := releases/1.2
 OLD_RELEASE_MAKE := $(MAKE) --no-print-directory -C $(OLD_RELEASES) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE20_TREE := releases/2.0
@@ -140,6 +140,9 @@ RELEASE41_TREE := releases/4.1
 RELEASE41_MAKE := $(MAKE) --no-print-directory -C $(RELEASE41_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE40 := $(BUILD)/release40
 RELEASE41 := $(BUILD)/release41
+RELEASE50_TREE := releases/5.0
+RELEASE50_MAKE := $(MAKE) --no-print-directory -C $(RELEASE50_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
+RELEASE50 := $(BUILD)/release50
 
 # Checksums of the layouts that the runs release11_signoff, release12_signoff, release20_signoff, release21_signoff,
 # release22_signoff, release30_signoff, release40_signoff, release41_signoff and release50_signoff signed off
@@ -213,11 +216,11 @@ release41: release40 release41-design
 	echo "$(RELEASE41_DEF_SHA256)  $(RELEASE41)/6_final.def" | sha256sum --check
 	echo "$(RELEASE41_GDS_SHA256)  $(RELEASE41)/6_final.gds" | sha256sum --check
 
-# Build release 5.0, the large-scene derivative, from the sources at the root, and show that its layout is the one
-# signed off
-release50: final
-	echo "$(RELEASE50_DEF_SHA256)  $(RESULTS)/6_final.def" | sha256sum --check
-	echo "$(RELEASE50_GDS_SHA256)  $(RESULTS)/6_final.gds" | sha256sum --check
+# Build release 5.0, the large-scene derivative, and show that its layout is the one signed off
+release50: release50-design
+	$(RELEASE50_MAKE) final
+	echo "$(RELEASE50_DEF_SHA256)  $(RELEASE50)/6_final.def" | sha256sum --check
+	echo "$(RELEASE50_GDS_SHA256)  $(RELEASE50)/6_final.gds" | sha256sum --check
 
 # Release 4.1's sign-off configuration reads the frozen sources through a design file whose paths lead into the tree.
 # It needs no layout, so that CI's bench can read it first.
@@ -239,8 +242,16 @@ release41-handoff: release41 release30
 release41-readback: release41-handoff
 	$(RELEASE41_MAKE) RELEASE=4.1 readback
 
+# Release 5.0's design file with its paths led into the tree, for a sign-off configuration that reads the frozen
+# sources, and its project checks in the tree on its layout
+release50-design:
+	python3 flow/tree_design.py --tree $(RELEASE50_TREE) --design design_large.json --output $(RELEASE50)/design.json
+
+release50-checks: release50
+	$(RELEASE50_MAKE) checks
+
 .PHONY: base release12 release20 release21 release22 release30 release40 release41 release50 release41-design release41-checks \
-	release41-selftest release41-handoff release41-readback
+	release41-selftest release41-handoff release41-readback release50-design release50-checks
 
 # Content stamps
 # A stamp is rewritten only when its inputs' content changes, so a kept build/ under a fresh checkout, whose files
