@@ -104,8 +104,12 @@ eco: $(RESULTS)/5_eco.odb
 
 # Take the stages before the ECO, and the checks of what the ECO can't change, from release 5.0
 synth floorplan place cts groute route check-place early check-floorplan check-utilization report-units grid-estimate \
-		pictures-groute:
+		pictures-groute: release50-design
 	$(RELEASE50_MAKE) $@
+
+# Prove release 5.0's placed netlist equal to the RTL, as CI does before routing
+equiv-place:
+	$(RELEASE50_MAKE) equiv EQUIV_STAGE=3_place
 
 $(BASE)/1_synth.v $(BASE)/3_place_slots.txt $(BASE)/4_cts.def $(BASE)/5_route.def $(BASE)/6_final.odb $(BASE)/6_final.def:
 	$(MAKE) --no-print-directory release50
@@ -120,7 +124,7 @@ $(FUNC_SDC): constraints/func.sdc constraints/settle.sdc
 	@mkdir -p $(@D)
 	cat $^ > $@
 
-.PHONY: synth floorplan place cts groute route eco final
+.PHONY: synth floorplan place cts groute route eco final equiv-place
 
 # Older releases
 # Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, release 2.0 from its own under releases/2.0,

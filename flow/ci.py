@@ -15,10 +15,11 @@ def main():
     arguments = parser.parse_args()
 
     # Steps, each with the steps whose results it needs
-    # Release 5.0 is laid out through global placement, its placed netlist proved equal to the RTL, the bench
-    # runs on the RTL at 512 instances as well, and release 4.1's bench still runs on its frozen sources. The self-test runs every check on its bad input
-    # but the race check, whose bad input is release 2.1's routed layout and would add that whole flow to every
-    # landing; make signoff runs it after the project checks.
+    # Release 5.1's placement is release 5.0's, laid out through global placement in release 5.0's tree, and its
+    # placed netlist is proved equal to the RTL. The bench runs on the RTL at 512 instances as well, and release 4.1's
+    # bench still runs on its frozen sources. The self-test runs every check on its bad input but the race check,
+    # whose bad input is release 2.1's routed layout and would add that whole flow to every landing, and the stage
+    # slack case, which times release 5.0's final layout; make signoff runs both after the project checks.
     steps = [
         ("sign-off bench", ["signoff", "run", CONFIG, "--only", arguments.signoff_checks, "--out",
                             "build/signoff/ci_bench"], None),
@@ -35,7 +36,7 @@ def main():
         ("early sign-off", ["make", "--no-print-directory", "early"], "layout to global placement"),
         ("floorplan check", ["make", "--no-print-directory", "check-floorplan"], "layout to global placement"),
         ("utilization check", ["make", "--no-print-directory", "check-utilization"], "layout to global placement"),
-        ("equivalence", ["make", "--no-print-directory", "equiv", "EQUIV_STAGE=3_place"], "layout to global placement"),
+        ("equivalence", ["make", "--no-print-directory", "equiv-place"], "layout to global placement"),
     ]
 
     results = {}
