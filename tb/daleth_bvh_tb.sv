@@ -200,6 +200,17 @@ module daleth_bvh_tb;
   int command_shown;
   int command_edges;
   logic [1:COMMAND_WINDOW_EDGES] command_samples;
+  // COMMAND reads the last command that the registers accepted, so a read
+  // back tells the verdict only against the value that the write found.
+  // hresetn clears the register, and the bench learns an accepted command
+  // when it arms it or reads it back.
+  logic [1:0] command_register = 2'd0;
+  realtime command_cleared_time = 0.0;
+  logic [1:0] command_before;
+  string command_reason;
+  bit command_read;
+  bit command_window_cut;
+  int rule_counts [string];
   // A run without cell delays never resolves the first synchronizer flop
   // late, so update_ready may fall on edge 5 only in a run given +late_sync.
   bit late_sync = 0;
@@ -586,14 +597,55 @@ module daleth_bvh_tb;
     return 0;
   endfunction
 
+  // Branches of the engine rule, in the order that the run reports them
+  localparam int RULE_BRANCHES = 17;
+
+  function automatic string rule_branch(int n);
+    case (n)
+      0: return "predicted refused for an unknown code";
+      1: return "predicted refused with a command armed";
+      2: return "predicted refused with records left";
+      3: return "predicted open, a command that the engine takes";
+      4: return "predicted open, a REFIT that the engine refuses";
+      5: return "known accepted, a REFIT that the engine refuses";
+      6: return "seen taken";
+      7: return "seen accepted and refused by the engine";
+      8: return "seen refused by the registers, engine idle";
+      9: return "seen refused by the registers, engine running";
+      10: return "read back as accepted";
+      11: return "read back as refused";
+      12: return "read back unable to tell";
+      13: return "window cut by rst_n";
+      14: return "read back after rst_n cut the window";
+      15: return "predicted verdict left to the next write's read back";
+      default: return "predicted verdict not read back before hresetn";
+    endcase
+  endfunction
+
+  function automatic int rule_count(int n);
+    return rule_counts.exists(rule_branch(n)) ? rule_counts[rule_branch(n)] : 0;
+  endfunction
+
+  function automatic void count_rule(int n);
+    string name;
+    name = rule_branch(n);
+    if (!rule_counts.exists(name))
+      rule_counts[name] = 0;
+    rule_counts[name]++;
+  endfunction
+
   // Predict a COMMAND write from the hclk edge that ends it. The registers
   // refuse it while the engine runs and for an unknown command. Otherwise
   // they accept it only if they have seen the engine idle, which the bench
   // learns from COMMAND read back. The engine refuses a REFIT without a tree
   // built over COUNT.
+  // A verdict that the rule predicted stays in command_register, so the read
+  // back of a later write checks it too.
   function automatic void watch_command(int id, logic [1:0] code, realtime end_time, int accepted);
-    if (command_watched && command_accepted < 0)
+    if (command_watched && !command_read && command_accepted < 0)
       fail($sformatf("COMMAND write that ended at %0t never read back", command_end));
+    else if (command_watched && !command_read)
+      count_rule(15);
     command_watched = 1;
     command_id = id;
     command_code = code;
@@ -601,8 +653,28 @@ module daleth_bvh_tb;
     command_refusal = (code == REFIT[1:0]) && (!model.tree_valid || shadow_count != model.built_count);
     command_idle_before = (engine_expect == EXPECT_IDLE);
     command_accepted = accepted;
-    if ((code != BUILD[1:0] && code != REFIT[1:0]) || operation_armed || expected_records.size() > 0)
+    command_before = command_register;
+    command_read = (id < 0);
+    command_window_cut = 0;
+    command_reason = "";
+    if (code != BUILD[1:0] && code != REFIT[1:0])
+      command_reason = "an unknown code";
+    else if (operation_armed)
+      command_reason = "a command armed";
+    else if (expected_records.size() > 0)
+      command_reason = $sformatf("%0d records left", expected_records.size());
+    if (command_reason != "")
       command_accepted = 0;
+    if (code != BUILD[1:0] && code != REFIT[1:0])
+      count_rule(0);
+    else if (operation_armed)
+      count_rule(1);
+    else if (expected_records.size() > 0)
+      count_rule(2);
+    else if (accepted == 1)
+      count_rule(5);
+    else
+      count_rule(command_refusal ? 4 : 3);
     command_shown = -1;
     command_edges = 0;
   endfunction
@@ -620,20 +692,78 @@ module daleth_bvh_tb;
                      fall_edge(command_samples)));
     end else if (command_accepted == 1 && command_refusal) begin
       refusals_timed++;
+      count_rule(7);
       note($sformatf("REFIT refused by the engine: update_ready low for %0d clk cycles from edge %0d after its write ended at %0t",
                      REFUSAL_CYCLES, fall_edge(command_samples), command_end));
+    end else if (command_accepted == 1) begin
+      count_rule(6);
+    end else begin
+      count_rule(command_idle_before ? 8 : 9);
     end
   endfunction
 
   // Take the registers' verdict on the watched write
   function automatic void settle_command(bit accepted);
+    if (accepted)
+      command_register = command_code;
     if (command_accepted >= 0) begin
-      if (accepted != command_accepted)
+      if (accepted != command_accepted && command_reason != "")
+        fail($sformatf("COMMAND reads %0d after a write that the registers must refuse for %s, which ended at %0t",
+                       command_code, command_reason, command_end));
+      else if (accepted != command_accepted)
         fail($sformatf("the registers %s the COMMAND write that ended at %0t", accepted ? "accepted" : "refused", command_end));
       return;
     end
     command_accepted = accepted;
     judge_command();
+  endfunction
+
+  // Read the verdict from COMMAND, which holds either the write or the
+  // value that it found. A write of the value already there leaves the
+  // verdict to update_ready's shape.
+  function automatic void read_back_command(logic [1:0] value);
+    command_read = 1;
+    if (command_window_cut)
+      count_rule(14);
+    if (command_code === command_before) begin
+      count_rule(12);
+      if (value !== command_code)
+        fail($sformatf("COMMAND reads %0d after a write of %0d that ended at %0t, which it already held",
+                       value, command_code, command_end));
+      else if (command_accepted < 0 && command_shown >= 0) begin
+        command_accepted = command_shown;
+        judge_command();
+      end
+      return;
+    end
+    if (value === command_code) begin
+      count_rule(10);
+      settle_command(1);
+    end else if (value === command_before) begin
+      count_rule(11);
+      settle_command(0);
+    end else begin
+      fail($sformatf("COMMAND reads %0d after the write of %0d that ended at %0t, expected that or %0d",
+                     value, command_code, command_end, command_before));
+    end
+  endfunction
+
+  // Drop the watch under a reset. rst_n only cuts the window, since COMMAND
+  // keeps its value, but hresetn clears COMMAND, so an open verdict not yet
+  // read back would be lost.
+  function automatic void reset_watch();
+    if (!command_watched)
+      return;
+    if (hresetn !== 1'b1) begin
+      if (!command_read && command_accepted < 0)
+        fail($sformatf("COMMAND not read back before hresetn fell at %0t, after the write that ended at %0t", $realtime, command_end));
+      else if (!command_read)
+        count_rule(16);
+      command_watched = 0;
+    end else if (command_edges < COMMAND_WINDOW_EDGES && !command_window_cut) begin
+      command_window_cut = 1;
+      count_rule(13);
+    end
   endfunction
 
   // Close the window of the watched write. A write that the registers refuse
@@ -667,6 +797,8 @@ module daleth_bvh_tb;
       return;
     end
     command_shown = accepted_seen;
+    if (command_read && command_accepted < 0)
+      command_accepted = command_shown;
     if (accepted_seen) begin
       engine_expect = command_refusal ? EXPECT_IDLE : EXPECT_ACTIVE;
       rule_holdoff_until = $realtime;
@@ -747,8 +879,8 @@ module daleth_bvh_tb;
       if (hresetn !== 1'b1)
         busy_seen_clear = 0;
       if (rst_n !== 1'b1 || hresetn !== 1'b1)
-        command_watched = 0;
-      if (command_watched && command_edges < COMMAND_WINDOW_EDGES && $realtime > command_end) begin
+        reset_watch();
+      if (command_watched && !command_window_cut && command_edges < COMMAND_WINDOW_EDGES && $realtime > command_end) begin
         command_edges++;
         command_samples[command_edges] = (update_ready === 1'b1);
         if (command_edges == COMMAND_WINDOW_EDGES)
@@ -756,7 +888,7 @@ module daleth_bvh_tb;
       end
       if (rst_n === 1'b1 && rst_high_edges > RELEASE_BOUND && $realtime >= rule_holdoff_until) begin
         if (engine_expect == EXPECT_IDLE) begin
-          if (update_ready !== 1'b1 && !(command_watched && command_edges < COMMAND_WINDOW_EDGES))
+          if (update_ready !== 1'b1 && !(command_watched && !command_window_cut && command_edges < COMMAND_WINDOW_EDGES))
             fail("update_ready low while the engine is idle");
           if (node_valid !== 1'b0 && !optional_records && expected_records.size() == 0)
             fail($sformatf("node_valid high while the engine is idle, record %s", record_text({node_links, node_index, node_box})));
@@ -866,8 +998,8 @@ module daleth_bvh_tb;
       busy_seen_clear = 1;
     if (transfer.address[7:2] != COMMAND_ADDRESS[7:2])
       return;
-    if (!transfer.write && command_watched && command_accepted < 0 && transfer.id > command_id)
-      settle_command(data[1:0] == command_code);
+    if (!transfer.write && command_watched && !command_read && transfer.id > command_id)
+      read_back_command(data[1:0]);
     if (transfer.write && sampled_high && !busy_seen_clear && engine_expect != EXPECT_UNKNOWN)
       watch_command(transfer.id, transfer.data[1:0], $realtime, -1);
   endfunction
@@ -1283,6 +1415,8 @@ module daleth_bvh_tb;
     task assert_ahb_reset();
       hresetn = 1'b0;
       large_known = 0;
+      command_register = 2'd0;
+      command_cleared_time = $realtime;
       shadow_ratio = 24;
       shadow_count = INSTANCES;
     endtask
@@ -1345,6 +1479,9 @@ module daleth_bvh_tb;
       armed_time = end_time;
       shape_build = (command == BUILD);
       shape_count = count;
+      // A trial can arm its command after hresetn has cleared it
+      if (end_time > command_cleared_time)
+        command_register = command[1:0];
       engine_refused = (command == REFIT && (!model.tree_valid || count != model.built_count));
       if (engine_refused) begin
         operation_armed = 0;
@@ -3776,6 +3913,12 @@ module daleth_bvh_tb;
     sequences.expect_register(8'hFC, 32'h0, 32'hFFFF_FFFF, "unmapped address");
     sequences.watch_idle(20);
     note($sformatf("longest wait for update_ready: %0d cycles to fall after a command, %0d to rise after the last record", longest_start, longest_ending));
+
+    // report the engine rule's branches, and fail a verdict still open
+    if (command_watched && !command_read && command_accepted < 0)
+      fail($sformatf("COMMAND not read back when the run ended, after the write that ended at %0t", command_end));
+    for (int n = 0; n < RULE_BRANCHES; n++)
+      note($sformatf("engine rule: %0d %s", rule_count(n), rule_branch(n)));
     if (error_count == 0)
       $display("BENCH PASS");
     else
