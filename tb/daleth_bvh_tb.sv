@@ -83,6 +83,10 @@ module daleth_bvh_tb;
   // see it rise again at the latest.
   localparam int REFUSAL_CYCLES = 2;
   localparam int COMMAND_WINDOW_EDGES = COMMAND_START_EDGES + REFUSAL_CYCLES + 2;
+  // The REFIT's last record goes from this many clk cycles before the rise of
+  // hresetn, one cycle later each round.
+  localparam int FINISH_FIRST_CYCLE = -6;
+  localparam int FINISH_ROUNDS = 12;
 
   typedef enum int {EXPECT_UNKNOWN, EXPECT_IDLE, EXPECT_ACTIVE, EXPECT_ENDING} engine_expect_t;
   typedef enum int {READY_HIGH, READY_LIGHT, READY_HEAVY} ready_mode_t;
@@ -211,6 +215,7 @@ module daleth_bvh_tb;
   bit command_read;
   bit command_window_cut;
   int rule_counts [string];
+  realtime ready_rise_time = 0.0;
   // A run without cell delays never resolves the first synchronizer flop
   // late, so update_ready may fall on edge 5 only in a run given +late_sync.
   bit late_sync = 0;
@@ -234,6 +239,7 @@ module daleth_bvh_tb;
   int longest_start = 0;
   int operations_drained = 0;
   bit stall_override = 0;
+  bit hold_last_record = 0;
 
   // figures
   bit command_counting = 0;
@@ -551,7 +557,7 @@ module daleth_bvh_tb;
   endfunction
 
   function automatic bit next_node_ready();
-    if (stall_override)
+    if (stall_override || (hold_last_record && expected_records.size() == 1))
       return 0;
     case (ready_mode)
       READY_HIGH:
@@ -904,6 +910,7 @@ module daleth_bvh_tb;
         if (update_ready === 1'b1) begin
           engine_expect = EXPECT_IDLE;
           rule_holdoff_until = $realtime;
+          ready_rise_time = $realtime;
           if (ending_cycles > longest_ending)
             longest_ending = ending_cycles;
         end else if (ending_cycles > END_BOUND && rst_n === 1'b1) begin
@@ -2665,9 +2672,277 @@ module daleth_bvh_tb;
       configure(TRANSFER_INSTANCES, 24);
     endtask
 
+    // -------------------------------------------------------------------------
+    // REFIT of the release tail with the engine finishing in the tail
+
+    // Take a REFIT, drop hresetn alone in the clk cycle after update_ready
+    // fell, and hold the REFIT's last record at the port. Release hresetn
+    // early in an hclk period and let the record go the given number of clk
+    // cycles from the rise, so that the engine finishes before, inside or
+    // after the release tail. A master outside the reset writes REFIT on the
+    // given tail edge. The registers accept it only if they saw the engine
+    // idle on the edge that releases them, and the engine then refuses it,
+    // since COUNT reads its reset value.
+    task finish_in_tail_round(input int round, input int release_cycles, input int sample_edge, output bit accepted, output bit in_tail);
+      int id;
+      int tail_id;
+      int waited;
+      logic [31:0] value;
+      logic [31:0] status;
+      bit lost;
+      realtime fall_time;
+      realtime rise_time;
+      realtime release_time;
+      string what;
+
+      what = $sformatf("round %0d, last record %0d clk cycles from the rise, REFIT on hclk edge %0d of the release tail", round, release_cycles, sample_edge);
+      move_instances(TRANSFER_INSTANCES, TRANSFER_INSTANCES, 2500);
+      wait_updates();
+      issue_command(REFIT, id);
+      ahb_wait(id, value, lost);
+      if (lost)
+        fail($sformatf("%s: REFIT write lost", what));
+      arm_operation(REFIT, shadow_count, shadow_ratio, ahb_end_time[id]);
+      hold_last_record = 1;
+
+      // drop hresetn in the cycle after the engine took the REFIT
+      while (update_ready !== 1'b0)
+        @(posedge clk);
+      random_delay(clk_period);
+      fall_time = $realtime;
+      assert_ahb_reset();
+
+      // The master in the reset drops its transfers on the first edge. From
+      // there it acts as a master outside the reset.
+      @(posedge hclk);
+      @(negedge hclk);
+      master_follows_reset = 0;
+      idle_deselect = 1;
+
+      // wait for the last record, held at the port
+      waited = 0;
+      while ($realtime < fall_time + MINIMUM_RESET_NS || expected_records.size() != 1 || node_valid !== 1'b1) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 4000)
+          stop($sformatf("%s: the REFIT's last record never came", what));
+      end
+
+      // Plan the rise a little after an hclk edge two periods ahead, which
+      // leaves room to let the record go before it.
+      @(negedge hclk);
+      rise_time = on_picoseconds(hclk_rise_time + 3.0 * hclk_rise_period + hclk_period * (0.05 + 0.1 * real'($urandom_range(1000)) / 1000.0));
+      release_time = rise_time + real'(release_cycles) * clk_period;
+      fork
+        begin
+          #(rise_time - $realtime);
+          release_ahb_reset();
+        end
+        begin
+          if (release_time > $realtime)
+            #(release_time - $realtime);
+          hold_last_record = 0;
+        end
+        begin
+          while (edge_after_rise(hclk_rise_time + hclk_rise_period, rise_time) < sample_edge - 1)
+            @(negedge hclk);
+          ahb_issue(1, COMMAND_ADDRESS, REFIT, 0, tail_id);
+        end
+      join
+      ahb_wait(tail_id, value, lost);
+      master_follows_reset = 1;
+      idle_deselect = 0;
+      if (lost || ahb_sample_edge[tail_id] != sample_edge || ahb_end_edge[tail_id] != REGISTER_RELEASE_EDGES + 1)
+        fail($sformatf("%s: REFIT sampled on hclk edge %0d after hresetn rose, ended on edge %0d, expected %0d, lost %0d",
+                       what, ahb_sample_edge[tail_id], ahb_end_edge[tail_id], REGISTER_RELEASE_EDGES + 1, lost));
+
+      // see where the engine finished, then read COMMAND back
+      waited = 0;
+      while (engine_expect == EXPECT_ACTIVE || engine_expect == EXPECT_ENDING) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 4000)
+          stop($sformatf("%s: the REFIT never ended", what));
+      end
+      in_tail = (ready_rise_time > rise_time && ready_rise_time < ahb_end_time[tail_id]);
+      read_register(COMMAND_ADDRESS, value);
+      accepted = (value == REFIT);
+      if (value !== REFIT && value !== 32'd0)
+        fail($sformatf("%s: COMMAND reads %08h after a REFIT in the release tail", what, value));
+      if (accepted && ready_rise_time > ahb_end_time[tail_id])
+        fail($sformatf("%s: REFIT accepted before update_ready rose at %0t", what, ready_rise_time));
+      if (accepted) begin
+        arm_operation(REFIT, shadow_count, shadow_ratio, ahb_end_time[tail_id]);
+        finish_operation(REFIT, 1);
+      end else begin
+        wait_idle(status);
+        if (expected_records.size() != 0 || operation_armed)
+          fail($sformatf("%s: STATUS.busy cleared with %0d records missing", what, expected_records.size()));
+        if (!status[REFUSED] || status[DONE] || status[TREE_VALID] || status[ENGINE_RESET] || status[24:16] != 0)
+          fail($sformatf("%s: STATUS %08h after a REFIT refused in the release tail", what, status));
+        expect_large_cleared(status, what);
+        clear_flags();
+      end
+      engine_expect = EXPECT_IDLE;
+      rule_holdoff_until = $realtime;
+      note($sformatf("%s: update_ready rose %0.3f ns from the rise of hresetn, the write ended %0.3f ns from it, REFIT %s", what,
+                     ready_rise_time - rise_time, ahb_end_time[tail_id] - rise_time,
+                     accepted ? "accepted and refused by the engine" : "refused by the registers"));
+      configure(TRANSFER_INSTANCES, 24);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // commands behind a COUNT write of the release tail
+
+    // Drop hresetn alone with the engine idle. A master outside the reset
+    // writes COUNT on the given tail edge, and COMMAND once COUNT reads back,
+    // before anything reads STATUS, so that the engine rule watches it. A
+    // BUILD or a REFIT over the tree is taken, an unknown code is refused,
+    // and a REFIT right behind a BUILD is refused with the BUILD armed. A
+    // REFIT after a REFIT finds COMMAND at its own value, and a REFIT that
+    // rst_n meets in its window is judged by the read back alone.
+    task tail_command_round(input int round, input int kind, input int sample_edge);
+      int count_id;
+      int build_id;
+      int id;
+      int branch;
+      int reached_before;
+      logic [31:0] command;
+      logic [31:0] expected;
+      logic [31:0] value;
+      logic [31:0] status;
+      bit lost;
+      realtime rise_time;
+      string what;
+
+      case (kind)
+        0: command = BUILD;
+        2: command = 32'd3;
+        default: command = REFIT;
+      endcase
+      case (kind)
+        3: what = " right behind a BUILD";
+        4: what = " after a REFIT";
+        5: what = " with rst_n in its window";
+        default: what = "";
+      endcase
+      what = $sformatf("round %0d, COUNT on hclk edge %0d of the release tail, then COMMAND %0d%s", round, sample_edge, command, what);
+      case (kind)
+        0, 1: branch = 6;
+        2: branch = 0;
+        3: branch = 1;
+        4: branch = 12;
+        default: branch = 14;
+      endcase
+      reached_before = rule_count(branch);
+      wait_updates();
+
+      // reset with the bus idle
+      idle_deselect = 1;
+      master_follows_reset = 0;
+      @(negedge hclk);
+      assert_ahb_reset();
+      #(MINIMUM_RESET_NS);
+      @(negedge hclk);
+      rise_time = on_picoseconds(hclk_rise_time + hclk_rise_period + hclk_period / 2.0 * real'($urandom_range(100, 900)) / 1000.0);
+      fork
+        begin
+          #(rise_time - $realtime);
+          release_ahb_reset();
+        end
+        begin
+          while (edge_after_rise(hclk_rise_time + hclk_rise_period, rise_time) < sample_edge - 1)
+            @(negedge hclk);
+          ahb_issue(1, COUNT_ADDRESS, 32'(TRANSFER_INSTANCES), 0, count_id);
+        end
+      join
+      ahb_wait(count_id, value, lost);
+      master_follows_reset = 1;
+      idle_deselect = 0;
+      if (lost || ahb_sample_edge[count_id] != sample_edge || ahb_end_edge[count_id] != REGISTER_RELEASE_EDGES + 1)
+        fail($sformatf("%s: COUNT sampled on hclk edge %0d after hresetn rose, ended on edge %0d, expected %0d, lost %0d",
+                       what, ahb_sample_edge[count_id], ahb_end_edge[count_id], REGISTER_RELEASE_EDGES + 1, lost));
+      expect_register(COUNT_ADDRESS, 32'(TRANSFER_INSTANCES), 32'hFFFF_FFFF, $sformatf("%s: COUNT", what));
+      shadow_count = TRANSFER_INSTANCES;
+
+      // write COMMAND
+      // The BUILD ahead of the REFIT is left unwatched, as a trial leaves its
+      // command, so that the REFIT ends with the BUILD armed.
+      if (kind == 4) begin
+        ahb_issue(1, COMMAND_ADDRESS, REFIT, 0, id);
+        ahb_wait(id, value, lost);
+        if (lost)
+          fail($sformatf("%s: first REFIT write lost", what));
+        arm_operation(REFIT, shadow_count, shadow_ratio, ahb_end_time[id]);
+        expect_register(COMMAND_ADDRESS, REFIT, 32'hFFFF_FFFF, $sformatf("%s: COMMAND after the first REFIT", what));
+
+        // wait for the completion without reading STATUS
+        while (operation_armed || expected_records.size() > 0 || engine_expect != EXPECT_IDLE)
+          @(posedge clk);
+        repeat (REGISTER_RELEASE_EDGES + 4) @(posedge hclk);
+      end
+      if (kind == 3) begin
+        engine_expect = EXPECT_UNKNOWN;
+        ahb_issue(1, COMMAND_ADDRESS, BUILD, 0, build_id);
+        ahb_issue(1, COMMAND_ADDRESS, REFIT, 1, id);
+        ahb_wait(build_id, value, lost);
+        if (lost)
+          fail($sformatf("%s: BUILD write lost", what));
+        arm_operation(BUILD, shadow_count, shadow_ratio, ahb_end_time[build_id]);
+      end else begin
+        ahb_issue(1, COMMAND_ADDRESS, command, 0, id);
+      end
+      ahb_wait(id, value, lost);
+      if (lost)
+        fail($sformatf("%s: COMMAND write lost", what));
+      if (kind != 2 && kind != 3)
+        arm_operation(command, shadow_count, shadow_ratio, ahb_end_time[id]);
+
+      // rst_n in the window, two clk edges after the write
+      if (kind == 5) begin
+        repeat (2) @(posedge clk);
+        random_delay(clk_period);
+        assert_clk_reset();
+        #(MINIMUM_RESET_NS);
+        abandon_operation();
+        release_clk_reset();
+      end
+
+      // read COMMAND back, which settles the engine rule's verdict
+      read_register(COMMAND_ADDRESS, value);
+      expected = (kind == 2) ? 32'd0 : (kind == 3) ? BUILD : command;
+      if (value !== expected)
+        fail($sformatf("%s: COMMAND reads %08h, expected %08h", what, value, expected));
+      if (kind == 2) begin
+        read_status(status);
+        if (status[4:0] !== 5'b00010)
+          fail($sformatf("%s: STATUS %08h after an unknown command", what, status));
+        clear_flags();
+      end else if (kind == 5) begin
+        wait_idle(status);
+        if (!status[ENGINE_RESET] || status[TREE_VALID])
+          fail($sformatf("%s: STATUS %08h after rst_n", what, status));
+        expect_large_cleared(status, what);
+        clear_flags();
+        run_operation(BUILD);
+      end else begin
+        finish_operation((kind == 3) ? BUILD : command, 1, kind == 3);
+      end
+      if (rule_count(branch) == reached_before)
+        fail($sformatf("%s: the engine rule did not reach the branch %s", what, rule_branch(branch)));
+      engine_expect = EXPECT_IDLE;
+      rule_holdoff_until = $realtime;
+      note($sformatf("%s: COMMAND reads %0d, engine rule %s", what, value, rule_branch(branch)));
+      configure(TRANSFER_INSTANCES, 24);
+    endtask
+
     task test_refused_tail_refit();
       int reached;
       bit round_reached;
+      int inside_accepted;
+      int inside_refused;
+      bit round_accepted;
+      bit round_inside;
       note("REFIT in the release tail of hresetn, after a REFIT that hresetn met in its crossing");
       bring_up(TRANSFER_INSTANCES, 24, 0);
 
@@ -2680,6 +2955,25 @@ module daleth_bvh_tb;
       note($sformatf("REFIT of the release tail accepted and refused by the engine in %0d of 3 rounds", reached));
       if (reached != 3)
         fail($sformatf("REFIT of the release tail accepted and refused by the engine in %0d rounds, expected 3", reached));
+
+      // let the engine finish around the release tail
+      inside_accepted = 0;
+      inside_refused = 0;
+      for (int round = 0; round < FINISH_ROUNDS; round++) begin
+        finish_in_tail_round(round, FINISH_FIRST_CYCLE + round, 1 + round % 3, round_accepted, round_inside);
+        if (round_inside && round_accepted)
+          inside_accepted++;
+        if (round_inside && !round_accepted)
+          inside_refused++;
+      end
+      note($sformatf("REFIT of the release tail accepted with the engine finishing inside the tail in %0d of %0d rounds, refused by the registers in %0d",
+                     inside_accepted, FINISH_ROUNDS, inside_refused));
+      if (inside_accepted == 0)
+        fail("no REFIT of the release tail accepted with the engine finishing inside the tail");
+
+      // commands behind a COUNT write of the release tail
+      for (int kind = 0; kind < 6; kind++)
+        tail_command_round(kind, kind, 1 + kind % 3);
     endtask
 
     // -------------------------------------------------------------------------
