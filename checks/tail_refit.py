@@ -22,6 +22,7 @@ OTHER_PERIOD = 0.909
 
 ERROR = re.compile(r"^ERROR at -?[0-9.]+ ns: (.*)")
 REACHED = re.compile(r"accepted and refused by the engine in (\d+) of (\d+) rounds")
+INSIDE = re.compile(r"accepted with the engine finishing inside the tail in (\d+) of (\d+) rounds")
 
 
 def fail(message):
@@ -66,7 +67,7 @@ def run(files, top, simulate, work, period, seed, timeout, defines):
     file_list.write_text("".join(f"{item}\n" for item in files + [TEST, f"+seed={seed}", f"+period_ns={period}"]
                                  + defines))
     log_path = work / f"{stem}.log"
-    found = {"verdict": None, "errors": [], "reached": None}
+    found = {"verdict": None, "errors": [], "reached": None, "inside": None}
 
     def read_line(line):
         line = line.rstrip()
@@ -80,6 +81,9 @@ def run(files, top, simulate, work, period, seed, timeout, defines):
         reached = REACHED.search(line)
         if reached:
             found["reached"] = (int(reached.group(1)), int(reached.group(2)))
+        inside = INSIDE.search(line)
+        if inside:
+            found["inside"] = (int(inside.group(1)), int(inside.group(2)))
 
     command = shlex.split(simulate) + [top, str(file_list)]
     status, seconds = run_simulator(command, log_path, timeout, read_line)
@@ -89,6 +93,8 @@ def run(files, top, simulate, work, period, seed, timeout, defines):
         return label, None, f"no bench verdict, the simulator exited {status}, log in {log_path}", found
     passed = status == 0 and found["verdict"] == "PASS" and not found["errors"]
     rounds = f"{found['reached'][0]} of {found['reached'][1]} rounds reached" if found["reached"] else "no round count"
+    if found["inside"]:
+        rounds += f", {found['inside'][0]} of {found['inside'][1]} with the engine finishing inside the tail"
     first = f", first: {found['errors'][0]}" if found["errors"] else ""
     outcome = f"bench {found['verdict']}, {len(found['errors'])} errors, {rounds}{first}, in {seconds:.1f} s"
     return label, passed, outcome, found
@@ -99,7 +105,8 @@ def main():
                                                  "release tail, after a REFIT that hresetn met in its crossing, at "
                                                  "the design's clk period and at 0.909 ns with a few seeds. Every "
                                                  "run must pass and reach a REFIT accepted by the registers and "
-                                                 "refused by the engine.")
+                                                 "refused by the engine, also with the engine finishing inside the "
+                                                 "tail.")
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
     parser.add_argument("--design", type=Path, default=ROOT / "design_compact.json", help="design file")
     parser.add_argument("--patch", type=Path, help="apply this patch (-p1) to a copy of the design's sources and "
@@ -173,8 +180,14 @@ def main():
     if unreached:
         fail(f"{len(unreached)} of {total} runs passed without the engine refusing the REFIT of the release tail in "
              f"every round, first at {unreached[0]}")
+    outside = [label for label, passed, _, found in results if passed and not (found["inside"] and found["inside"][0] > 0)]
+    if outside:
+        fail(f"{len(outside)} of {total} runs passed without a REFIT of the release tail accepted with the engine "
+             f"finishing inside the tail, first at {outside[0]}")
+    inside = [found["inside"][0] for _, _, _, found in results]
     print(f"tail_refit: {total} of {total} runs passed at {' and '.join(f'{period} ns' for period in periods)}, each "
-          f"with the REFIT of the release tail accepted and refused by the engine in every round PASS", flush=True)
+          f"with the REFIT of the release tail accepted and refused by the engine in every round, and with the engine "
+          f"finishing inside the tail in {min(inside)} to {max(inside)} rounds PASS", flush=True)
     return 0
 
 
