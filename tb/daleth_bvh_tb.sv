@@ -731,26 +731,21 @@ module daleth_bvh_tb;
     command_read = 1;
     if (command_window_cut)
       count_rule(14);
-    if (command_code === command_before) begin
+    if (value !== command_code && value !== command_before) begin
+      fail($sformatf("COMMAND reads %0d after the write of %0d that ended at %0t, expected that or %0d",
+                     value, command_code, command_end, command_before));
+    end else if (command_code === command_before) begin
       count_rule(12);
-      if (value !== command_code)
-        fail($sformatf("COMMAND reads %0d after a write of %0d that ended at %0t, which it already held",
-                       value, command_code, command_end));
-      else if (command_accepted < 0 && command_shown >= 0) begin
+      if (command_accepted < 0 && command_shown >= 0) begin
         command_accepted = command_shown;
         judge_command();
       end
-      return;
-    end
-    if (value === command_code) begin
+    end else if (value === command_code) begin
       count_rule(10);
       settle_command(1);
-    end else if (value === command_before) begin
+    end else begin
       count_rule(11);
       settle_command(0);
-    end else begin
-      fail($sformatf("COMMAND reads %0d after the write of %0d that ended at %0t, expected that or %0d",
-                     value, command_code, command_end, command_before));
     end
   endfunction
 
