@@ -83,6 +83,10 @@ def cases(simulate, router, utilization, design):
                                        f"{WORK}/tail_refit_loaded_command"],
          f"6 of 6 runs failed, first at {period} ns seed 1: COMMAND reads 3 after a write that the registers must "
          "refuse for an unknown code"),
+        ("tail_refit_command_swapped", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
+                                        f"{CASES}/tail_refit_command_swapped.patch", "--work",
+                                        f"{WORK}/tail_refit_command_swapped"],
+         f"6 of 6 runs failed, first at {period} ns seed 1: COMMAND reads 1 after the write of 2"),
         ("tail_refit_reset_before_read", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
                                           f"{CASES}/tail_refit_reset_before_read.patch", "--work",
                                           f"{WORK}/tail_refit_reset_before_read"],
@@ -95,6 +99,10 @@ def cases(simulate, router, utilization, design):
                                   f"{CASES}/tail_refit_late_idle.patch", "--work", f"{WORK}/tail_refit_late_idle"],
          f"6 of 6 runs failed, first at {period} ns seed 1: no REFIT of the release tail accepted with the engine "
          "finishing inside the tail"),
+        ("tail_refit_late_idle_unchecked", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
+                                            f"{CASES}/tail_refit_late_idle_unchecked.patch", "--work",
+                                            f"{WORK}/tail_refit_late_idle_unchecked"],
+         "6 of 6 runs passed without a REFIT of the release tail accepted with the engine finishing inside the tail"),
         ("clock_gates_closed", ["checks/clock_gates.py", "--simulate", simulate, *given, "--bad", "close",
                                 "--work", f"{WORK}/clock_gates_closed"], "gate assertions failed"),
         ("clock_gates_open", ["checks/clock_gates.py", "--simulate", simulate, *given, "--bad", "open",
