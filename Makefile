@@ -458,7 +458,8 @@ check-race: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final_slow.
 check-fields: $(DESIGN_FILE)
 	python3 checks/command_fields.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
-# REFIT written in hresetn's release tail after a REFIT that hresetn met, at the design's clk period and at 0.909 ns
+# REFIT written in hresetn's release tail after a REFIT that hresetn met, also with the engine finishing inside the
+# tail, and COMMAND writes behind a COUNT write of the tail, at the design's clk period and at 0.909 ns
 check-tail-refit: $(DESIGN_FILE)
 	python3 checks/tail_refit.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 

@@ -644,9 +644,8 @@ module daleth_bvh_tb;
   // refuse it while the engine runs and for an unknown command. Otherwise
   // they accept it only if they have seen the engine idle, which the bench
   // learns from COMMAND read back. The engine refuses a REFIT without a tree
-  // built over COUNT.
-  // A verdict that the rule predicted stays in command_register, so the read
-  // back of a later write checks it too.
+  // built over COUNT. A verdict that the rule predicted stays in
+  // command_register, so the read back of a later write checks it too.
   function automatic void watch_command(int id, logic [1:0] code, realtime end_time, int accepted);
     if (command_watched && !command_read && command_accepted < 0)
       fail($sformatf("COMMAND write that ended at %0t never read back", command_end));
