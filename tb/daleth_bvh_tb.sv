@@ -83,6 +83,10 @@ module daleth_bvh_tb;
   // see it rise again at the latest.
   localparam int REFUSAL_CYCLES = 2;
   localparam int COMMAND_WINDOW_EDGES = COMMAND_START_EDGES + REFUSAL_CYCLES + 2;
+  // The REFIT's last record goes from this many clk cycles before the rise of
+  // hresetn, one cycle later each round.
+  localparam int FINISH_FIRST_CYCLE = -6;
+  localparam int FINISH_ROUNDS = 12;
 
   typedef enum int {EXPECT_UNKNOWN, EXPECT_IDLE, EXPECT_ACTIVE, EXPECT_ENDING} engine_expect_t;
   typedef enum int {READY_HIGH, READY_LIGHT, READY_HEAVY} ready_mode_t;
@@ -200,6 +204,18 @@ module daleth_bvh_tb;
   int command_shown;
   int command_edges;
   logic [1:COMMAND_WINDOW_EDGES] command_samples;
+  // COMMAND reads the last command that the registers accepted, so a read
+  // back tells the verdict only against the value that the write found.
+  // hresetn clears the register, and the bench learns an accepted command
+  // when it arms it or reads it back.
+  logic [1:0] command_register = 2'd0;
+  realtime command_cleared_time = 0.0;
+  logic [1:0] command_before;
+  string command_reason;
+  bit command_read;
+  bit command_window_cut;
+  int rule_counts [string];
+  realtime ready_rise_time = 0.0;
   // A run without cell delays never resolves the first synchronizer flop
   // late, so update_ready may fall on edge 5 only in a run given +late_sync.
   bit late_sync = 0;
@@ -223,6 +239,7 @@ module daleth_bvh_tb;
   int longest_start = 0;
   int operations_drained = 0;
   bit stall_override = 0;
+  bit hold_last_record = 0;
 
   // figures
   bit command_counting = 0;
@@ -540,7 +557,7 @@ module daleth_bvh_tb;
   endfunction
 
   function automatic bit next_node_ready();
-    if (stall_override)
+    if (stall_override || (hold_last_record && expected_records.size() == 1))
       return 0;
     case (ready_mode)
       READY_HIGH:
@@ -586,14 +603,54 @@ module daleth_bvh_tb;
     return 0;
   endfunction
 
+  // Branches of the engine rule, in the order that the run reports them
+  localparam int RULE_BRANCHES = 17;
+
+  function automatic string rule_branch(int n);
+    case (n)
+      0: return "predicted refused for an unknown code";
+      1: return "predicted refused with a command armed";
+      2: return "predicted refused with records left";
+      3: return "predicted open, a command that the engine takes";
+      4: return "predicted open, a REFIT that the engine refuses";
+      5: return "known accepted, a REFIT that the engine refuses";
+      6: return "seen taken";
+      7: return "seen accepted and refused by the engine";
+      8: return "seen refused by the registers, engine idle";
+      9: return "seen refused by the registers, engine running";
+      10: return "read back as accepted";
+      11: return "read back as refused";
+      12: return "read back unable to tell";
+      13: return "window cut by rst_n";
+      14: return "read back after rst_n cut the window";
+      15: return "predicted verdict left to the next write's read back";
+      default: return "predicted verdict not read back before hresetn";
+    endcase
+  endfunction
+
+  function automatic int rule_count(int n);
+    return rule_counts.exists(rule_branch(n)) ? rule_counts[rule_branch(n)] : 0;
+  endfunction
+
+  function automatic void count_rule(int n);
+    string name;
+    name = rule_branch(n);
+    if (!rule_counts.exists(name))
+      rule_counts[name] = 0;
+    rule_counts[name]++;
+  endfunction
+
   // Predict a COMMAND write from the hclk edge that ends it. The registers
   // refuse it while the engine runs and for an unknown command. Otherwise
   // they accept it only if they have seen the engine idle, which the bench
   // learns from COMMAND read back. The engine refuses a REFIT without a tree
-  // built over COUNT.
+  // built over COUNT. A verdict that the rule predicted stays in
+  // command_register, so the read back of a later write checks it too.
   function automatic void watch_command(int id, logic [1:0] code, realtime end_time, int accepted);
-    if (command_watched && command_accepted < 0)
+    if (command_watched && !command_read && command_accepted < 0)
       fail($sformatf("COMMAND write that ended at %0t never read back", command_end));
+    else if (command_watched && !command_read)
+      count_rule(15);
     command_watched = 1;
     command_id = id;
     command_code = code;
@@ -601,8 +658,28 @@ module daleth_bvh_tb;
     command_refusal = (code == REFIT[1:0]) && (!model.tree_valid || shadow_count != model.built_count);
     command_idle_before = (engine_expect == EXPECT_IDLE);
     command_accepted = accepted;
-    if ((code != BUILD[1:0] && code != REFIT[1:0]) || operation_armed || expected_records.size() > 0)
+    command_before = command_register;
+    command_read = (id < 0);
+    command_window_cut = 0;
+    command_reason = "";
+    if (code != BUILD[1:0] && code != REFIT[1:0])
+      command_reason = "an unknown code";
+    else if (operation_armed)
+      command_reason = "a command armed";
+    else if (expected_records.size() > 0)
+      command_reason = $sformatf("%0d records left", expected_records.size());
+    if (command_reason != "")
       command_accepted = 0;
+    if (code != BUILD[1:0] && code != REFIT[1:0])
+      count_rule(0);
+    else if (operation_armed)
+      count_rule(1);
+    else if (expected_records.size() > 0)
+      count_rule(2);
+    else if (accepted == 1)
+      count_rule(5);
+    else
+      count_rule(command_refusal ? 4 : 3);
     command_shown = -1;
     command_edges = 0;
   endfunction
@@ -620,20 +697,73 @@ module daleth_bvh_tb;
                      fall_edge(command_samples)));
     end else if (command_accepted == 1 && command_refusal) begin
       refusals_timed++;
+      count_rule(7);
       note($sformatf("REFIT refused by the engine: update_ready low for %0d clk cycles from edge %0d after its write ended at %0t",
                      REFUSAL_CYCLES, fall_edge(command_samples), command_end));
+    end else if (command_accepted == 1) begin
+      count_rule(6);
+    end else begin
+      count_rule(command_idle_before ? 8 : 9);
     end
   endfunction
 
   // Take the registers' verdict on the watched write
   function automatic void settle_command(bit accepted);
+    if (accepted)
+      command_register = command_code;
     if (command_accepted >= 0) begin
-      if (accepted != command_accepted)
+      if (accepted != command_accepted && command_reason != "")
+        fail($sformatf("COMMAND reads %0d after a write that the registers must refuse for %s, which ended at %0t",
+                       command_code, command_reason, command_end));
+      else if (accepted != command_accepted)
         fail($sformatf("the registers %s the COMMAND write that ended at %0t", accepted ? "accepted" : "refused", command_end));
       return;
     end
     command_accepted = accepted;
     judge_command();
+  endfunction
+
+  // Read the verdict from COMMAND, which holds either the write or the
+  // value that it found. A write of the value already there leaves the
+  // verdict to update_ready's shape.
+  function automatic void read_back_command(logic [1:0] value);
+    command_read = 1;
+    if (command_window_cut)
+      count_rule(14);
+    if (value !== command_code && value !== command_before) begin
+      fail($sformatf("COMMAND reads %0d after the write of %0d that ended at %0t, expected that or %0d",
+                     value, command_code, command_end, command_before));
+    end else if (command_code === command_before) begin
+      count_rule(12);
+      if (command_accepted < 0 && command_shown >= 0) begin
+        command_accepted = command_shown;
+        judge_command();
+      end
+    end else if (value === command_code) begin
+      count_rule(10);
+      settle_command(1);
+    end else begin
+      count_rule(11);
+      settle_command(0);
+    end
+  endfunction
+
+  // Drop the watch under a reset. rst_n only cuts the window, since COMMAND
+  // keeps its value, but hresetn clears COMMAND, so an open verdict not yet
+  // read back would be lost.
+  function automatic void reset_watch();
+    if (!command_watched)
+      return;
+    if (hresetn !== 1'b1) begin
+      if (!command_read && command_accepted < 0)
+        fail($sformatf("COMMAND not read back before hresetn fell at %0t, after the write that ended at %0t", $realtime, command_end));
+      else if (!command_read)
+        count_rule(16);
+      command_watched = 0;
+    end else if (command_edges < COMMAND_WINDOW_EDGES && !command_window_cut) begin
+      command_window_cut = 1;
+      count_rule(13);
+    end
   endfunction
 
   // Close the window of the watched write. A write that the registers refuse
@@ -667,6 +797,8 @@ module daleth_bvh_tb;
       return;
     end
     command_shown = accepted_seen;
+    if (command_read && command_accepted < 0)
+      command_accepted = command_shown;
     if (accepted_seen) begin
       engine_expect = command_refusal ? EXPECT_IDLE : EXPECT_ACTIVE;
       rule_holdoff_until = $realtime;
@@ -747,8 +879,8 @@ module daleth_bvh_tb;
       if (hresetn !== 1'b1)
         busy_seen_clear = 0;
       if (rst_n !== 1'b1 || hresetn !== 1'b1)
-        command_watched = 0;
-      if (command_watched && command_edges < COMMAND_WINDOW_EDGES && $realtime > command_end) begin
+        reset_watch();
+      if (command_watched && !command_window_cut && command_edges < COMMAND_WINDOW_EDGES && $realtime > command_end) begin
         command_edges++;
         command_samples[command_edges] = (update_ready === 1'b1);
         if (command_edges == COMMAND_WINDOW_EDGES)
@@ -756,7 +888,7 @@ module daleth_bvh_tb;
       end
       if (rst_n === 1'b1 && rst_high_edges > RELEASE_BOUND && $realtime >= rule_holdoff_until) begin
         if (engine_expect == EXPECT_IDLE) begin
-          if (update_ready !== 1'b1 && !(command_watched && command_edges < COMMAND_WINDOW_EDGES))
+          if (update_ready !== 1'b1 && !(command_watched && !command_window_cut && command_edges < COMMAND_WINDOW_EDGES))
             fail("update_ready low while the engine is idle");
           if (node_valid !== 1'b0 && !optional_records && expected_records.size() == 0)
             fail($sformatf("node_valid high while the engine is idle, record %s", record_text({node_links, node_index, node_box})));
@@ -772,6 +904,7 @@ module daleth_bvh_tb;
         if (update_ready === 1'b1) begin
           engine_expect = EXPECT_IDLE;
           rule_holdoff_until = $realtime;
+          ready_rise_time = $realtime;
           if (ending_cycles > longest_ending)
             longest_ending = ending_cycles;
         end else if (ending_cycles > END_BOUND && rst_n === 1'b1) begin
@@ -866,8 +999,8 @@ module daleth_bvh_tb;
       busy_seen_clear = 1;
     if (transfer.address[7:2] != COMMAND_ADDRESS[7:2])
       return;
-    if (!transfer.write && command_watched && command_accepted < 0 && transfer.id > command_id)
-      settle_command(data[1:0] == command_code);
+    if (!transfer.write && command_watched && !command_read && transfer.id > command_id)
+      read_back_command(data[1:0]);
     if (transfer.write && sampled_high && !busy_seen_clear && engine_expect != EXPECT_UNKNOWN)
       watch_command(transfer.id, transfer.data[1:0], $realtime, -1);
   endfunction
@@ -1283,6 +1416,8 @@ module daleth_bvh_tb;
     task assert_ahb_reset();
       hresetn = 1'b0;
       large_known = 0;
+      command_register = 2'd0;
+      command_cleared_time = $realtime;
       shadow_ratio = 24;
       shadow_count = INSTANCES;
     endtask
@@ -1345,6 +1480,9 @@ module daleth_bvh_tb;
       armed_time = end_time;
       shape_build = (command == BUILD);
       shape_count = count;
+      // A trial can arm its command after hresetn has cleared it
+      if (end_time > command_cleared_time)
+        command_register = command[1:0];
       engine_refused = (command == REFIT && (!model.tree_valid || count != model.built_count));
       if (engine_refused) begin
         operation_armed = 0;
@@ -2528,9 +2666,277 @@ module daleth_bvh_tb;
       configure(TRANSFER_INSTANCES, 24);
     endtask
 
+    // -------------------------------------------------------------------------
+    // REFIT of the release tail with the engine finishing in the tail
+
+    // Take a REFIT, drop hresetn alone in the clk cycle after update_ready
+    // fell, and hold the REFIT's last record at the port. Release hresetn
+    // early in an hclk period and let the record go the given number of clk
+    // cycles from the rise, so that the engine finishes before, inside or
+    // after the release tail. A master outside the reset writes REFIT on the
+    // given tail edge. The registers accept it only if they saw the engine
+    // idle on the edge that releases them, and the engine then refuses it,
+    // since COUNT reads its reset value.
+    task finish_in_tail_round(input int round, input int release_cycles, input int sample_edge, output bit accepted, output bit in_tail);
+      int id;
+      int tail_id;
+      int waited;
+      logic [31:0] value;
+      logic [31:0] status;
+      bit lost;
+      realtime fall_time;
+      realtime rise_time;
+      realtime release_time;
+      string what;
+
+      what = $sformatf("round %0d, last record %0d clk cycles from the rise, REFIT on hclk edge %0d of the release tail", round, release_cycles, sample_edge);
+      move_instances(TRANSFER_INSTANCES, TRANSFER_INSTANCES, 2500);
+      wait_updates();
+      issue_command(REFIT, id);
+      ahb_wait(id, value, lost);
+      if (lost)
+        fail($sformatf("%s: REFIT write lost", what));
+      arm_operation(REFIT, shadow_count, shadow_ratio, ahb_end_time[id]);
+      hold_last_record = 1;
+
+      // drop hresetn in the cycle after the engine took the REFIT
+      while (update_ready !== 1'b0)
+        @(posedge clk);
+      random_delay(clk_period);
+      fall_time = $realtime;
+      assert_ahb_reset();
+
+      // The master in the reset drops its transfers on the first edge. From
+      // there it acts as a master outside the reset.
+      @(posedge hclk);
+      @(negedge hclk);
+      master_follows_reset = 0;
+      idle_deselect = 1;
+
+      // wait for the last record, held at the port
+      waited = 0;
+      while ($realtime < fall_time + MINIMUM_RESET_NS || expected_records.size() != 1 || node_valid !== 1'b1) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 4000)
+          stop($sformatf("%s: the REFIT's last record never came", what));
+      end
+
+      // Plan the rise a little after an hclk edge two periods ahead, which
+      // leaves room to let the record go before it.
+      @(negedge hclk);
+      rise_time = on_picoseconds(hclk_rise_time + 3.0 * hclk_rise_period + hclk_period * (0.05 + 0.1 * real'($urandom_range(1000)) / 1000.0));
+      release_time = rise_time + real'(release_cycles) * clk_period;
+      fork
+        begin
+          #(rise_time - $realtime);
+          release_ahb_reset();
+        end
+        begin
+          if (release_time > $realtime)
+            #(release_time - $realtime);
+          hold_last_record = 0;
+        end
+        begin
+          while (edge_after_rise(hclk_rise_time + hclk_rise_period, rise_time) < sample_edge - 1)
+            @(negedge hclk);
+          ahb_issue(1, COMMAND_ADDRESS, REFIT, 0, tail_id);
+        end
+      join
+      ahb_wait(tail_id, value, lost);
+      master_follows_reset = 1;
+      idle_deselect = 0;
+      if (lost || ahb_sample_edge[tail_id] != sample_edge || ahb_end_edge[tail_id] != REGISTER_RELEASE_EDGES + 1)
+        fail($sformatf("%s: REFIT sampled on hclk edge %0d after hresetn rose, ended on edge %0d, expected %0d, lost %0d",
+                       what, ahb_sample_edge[tail_id], ahb_end_edge[tail_id], REGISTER_RELEASE_EDGES + 1, lost));
+
+      // see where the engine finished, then read COMMAND back
+      waited = 0;
+      while (engine_expect == EXPECT_ACTIVE || engine_expect == EXPECT_ENDING) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 4000)
+          stop($sformatf("%s: the REFIT never ended", what));
+      end
+      in_tail = (ready_rise_time > rise_time && ready_rise_time < ahb_end_time[tail_id]);
+      read_register(COMMAND_ADDRESS, value);
+      accepted = (value == REFIT);
+      if (value !== REFIT && value !== 32'd0)
+        fail($sformatf("%s: COMMAND reads %08h after a REFIT in the release tail", what, value));
+      if (accepted && ready_rise_time > ahb_end_time[tail_id])
+        fail($sformatf("%s: REFIT accepted before update_ready rose at %0t", what, ready_rise_time));
+      if (accepted) begin
+        arm_operation(REFIT, shadow_count, shadow_ratio, ahb_end_time[tail_id]);
+        finish_operation(REFIT, 1);
+      end else begin
+        wait_idle(status);
+        if (expected_records.size() != 0 || operation_armed)
+          fail($sformatf("%s: STATUS.busy cleared with %0d records missing", what, expected_records.size()));
+        if (!status[REFUSED] || status[DONE] || status[TREE_VALID] || status[ENGINE_RESET] || status[24:16] != 0)
+          fail($sformatf("%s: STATUS %08h after a REFIT refused in the release tail", what, status));
+        expect_large_cleared(status, what);
+        clear_flags();
+      end
+      engine_expect = EXPECT_IDLE;
+      rule_holdoff_until = $realtime;
+      note($sformatf("%s: update_ready rose %0.3f ns from the rise of hresetn, the write ended %0.3f ns from it, REFIT %s", what,
+                     ready_rise_time - rise_time, ahb_end_time[tail_id] - rise_time,
+                     accepted ? "accepted and refused by the engine" : "refused by the registers"));
+      configure(TRANSFER_INSTANCES, 24);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // commands behind a COUNT write of the release tail
+
+    // Drop hresetn alone with the engine idle. A master outside the reset
+    // writes COUNT on the given tail edge, and COMMAND once COUNT reads back,
+    // before anything reads STATUS, so that the engine rule watches it. A
+    // BUILD or a REFIT over the tree is taken, an unknown code is refused,
+    // and a REFIT right behind a BUILD is refused with the BUILD armed. A
+    // REFIT after a REFIT finds COMMAND at its own value, and a REFIT that
+    // rst_n meets in its window is judged by the read back alone.
+    task tail_command_round(input int round, input int kind, input int sample_edge);
+      int count_id;
+      int build_id;
+      int id;
+      int branch;
+      int reached_before;
+      logic [31:0] command;
+      logic [31:0] expected;
+      logic [31:0] value;
+      logic [31:0] status;
+      bit lost;
+      realtime rise_time;
+      string what;
+
+      case (kind)
+        0: command = BUILD;
+        2: command = 32'd3;
+        default: command = REFIT;
+      endcase
+      case (kind)
+        3: what = " right behind a BUILD";
+        4: what = " after a REFIT";
+        5: what = " with rst_n in its window";
+        default: what = "";
+      endcase
+      what = $sformatf("round %0d, COUNT on hclk edge %0d of the release tail, then COMMAND %0d%s", round, sample_edge, command, what);
+      case (kind)
+        0, 1: branch = 6;
+        2: branch = 0;
+        3: branch = 1;
+        4: branch = 12;
+        default: branch = 14;
+      endcase
+      reached_before = rule_count(branch);
+      wait_updates();
+
+      // reset with the bus idle
+      idle_deselect = 1;
+      master_follows_reset = 0;
+      @(negedge hclk);
+      assert_ahb_reset();
+      #(MINIMUM_RESET_NS);
+      @(negedge hclk);
+      rise_time = on_picoseconds(hclk_rise_time + hclk_rise_period + hclk_period / 2.0 * real'($urandom_range(100, 900)) / 1000.0);
+      fork
+        begin
+          #(rise_time - $realtime);
+          release_ahb_reset();
+        end
+        begin
+          while (edge_after_rise(hclk_rise_time + hclk_rise_period, rise_time) < sample_edge - 1)
+            @(negedge hclk);
+          ahb_issue(1, COUNT_ADDRESS, 32'(TRANSFER_INSTANCES), 0, count_id);
+        end
+      join
+      ahb_wait(count_id, value, lost);
+      master_follows_reset = 1;
+      idle_deselect = 0;
+      if (lost || ahb_sample_edge[count_id] != sample_edge || ahb_end_edge[count_id] != REGISTER_RELEASE_EDGES + 1)
+        fail($sformatf("%s: COUNT sampled on hclk edge %0d after hresetn rose, ended on edge %0d, expected %0d, lost %0d",
+                       what, ahb_sample_edge[count_id], ahb_end_edge[count_id], REGISTER_RELEASE_EDGES + 1, lost));
+      expect_register(COUNT_ADDRESS, 32'(TRANSFER_INSTANCES), 32'hFFFF_FFFF, $sformatf("%s: COUNT", what));
+      shadow_count = TRANSFER_INSTANCES;
+
+      // write COMMAND
+      // The BUILD ahead of the REFIT is left unwatched, as a trial leaves its
+      // command, so that the REFIT ends with the BUILD armed.
+      if (kind == 4) begin
+        ahb_issue(1, COMMAND_ADDRESS, REFIT, 0, id);
+        ahb_wait(id, value, lost);
+        if (lost)
+          fail($sformatf("%s: first REFIT write lost", what));
+        arm_operation(REFIT, shadow_count, shadow_ratio, ahb_end_time[id]);
+        expect_register(COMMAND_ADDRESS, REFIT, 32'hFFFF_FFFF, $sformatf("%s: COMMAND after the first REFIT", what));
+
+        // wait for the completion without reading STATUS
+        while (operation_armed || expected_records.size() > 0 || engine_expect != EXPECT_IDLE)
+          @(posedge clk);
+        repeat (REGISTER_RELEASE_EDGES + 4) @(posedge hclk);
+      end
+      if (kind == 3) begin
+        engine_expect = EXPECT_UNKNOWN;
+        ahb_issue(1, COMMAND_ADDRESS, BUILD, 0, build_id);
+        ahb_issue(1, COMMAND_ADDRESS, REFIT, 1, id);
+        ahb_wait(build_id, value, lost);
+        if (lost)
+          fail($sformatf("%s: BUILD write lost", what));
+        arm_operation(BUILD, shadow_count, shadow_ratio, ahb_end_time[build_id]);
+      end else begin
+        ahb_issue(1, COMMAND_ADDRESS, command, 0, id);
+      end
+      ahb_wait(id, value, lost);
+      if (lost)
+        fail($sformatf("%s: COMMAND write lost", what));
+      if (kind != 2 && kind != 3)
+        arm_operation(command, shadow_count, shadow_ratio, ahb_end_time[id]);
+
+      // rst_n in the window, two clk edges after the write
+      if (kind == 5) begin
+        repeat (2) @(posedge clk);
+        random_delay(clk_period);
+        assert_clk_reset();
+        #(MINIMUM_RESET_NS);
+        abandon_operation();
+        release_clk_reset();
+      end
+
+      // read COMMAND back, which settles the engine rule's verdict
+      read_register(COMMAND_ADDRESS, value);
+      expected = (kind == 2) ? 32'd0 : (kind == 3) ? BUILD : command;
+      if (value !== expected)
+        fail($sformatf("%s: COMMAND reads %08h, expected %08h", what, value, expected));
+      if (kind == 2) begin
+        read_status(status);
+        if (status[4:0] !== 5'b00010)
+          fail($sformatf("%s: STATUS %08h after an unknown command", what, status));
+        clear_flags();
+      end else if (kind == 5) begin
+        wait_idle(status);
+        if (!status[ENGINE_RESET] || status[TREE_VALID])
+          fail($sformatf("%s: STATUS %08h after rst_n", what, status));
+        expect_large_cleared(status, what);
+        clear_flags();
+        run_operation(BUILD);
+      end else begin
+        finish_operation((kind == 3) ? BUILD : command, 1, kind == 3);
+      end
+      if (rule_count(branch) == reached_before)
+        fail($sformatf("%s: the engine rule did not reach the branch %s", what, rule_branch(branch)));
+      engine_expect = EXPECT_IDLE;
+      rule_holdoff_until = $realtime;
+      note($sformatf("%s: COMMAND reads %0d, engine rule %s", what, value, rule_branch(branch)));
+      configure(TRANSFER_INSTANCES, 24);
+    endtask
+
     task test_refused_tail_refit();
       int reached;
       bit round_reached;
+      int inside_accepted;
+      int inside_refused;
+      bit round_accepted;
+      bit round_inside;
       note("REFIT in the release tail of hresetn, after a REFIT that hresetn met in its crossing");
       bring_up(TRANSFER_INSTANCES, 24, 0);
 
@@ -2543,6 +2949,25 @@ module daleth_bvh_tb;
       note($sformatf("REFIT of the release tail accepted and refused by the engine in %0d of 3 rounds", reached));
       if (reached != 3)
         fail($sformatf("REFIT of the release tail accepted and refused by the engine in %0d rounds, expected 3", reached));
+
+      // let the engine finish around the release tail
+      inside_accepted = 0;
+      inside_refused = 0;
+      for (int round = 0; round < FINISH_ROUNDS; round++) begin
+        finish_in_tail_round(round, FINISH_FIRST_CYCLE + round, 1 + round % 3, round_accepted, round_inside);
+        if (round_inside && round_accepted)
+          inside_accepted++;
+        if (round_inside && !round_accepted)
+          inside_refused++;
+      end
+      note($sformatf("REFIT of the release tail accepted with the engine finishing inside the tail in %0d of %0d rounds, refused by the registers in %0d",
+                     inside_accepted, FINISH_ROUNDS, inside_refused));
+      if (inside_accepted == 0)
+        fail("no REFIT of the release tail accepted with the engine finishing inside the tail");
+
+      // commands behind a COUNT write of the release tail
+      for (int kind = 0; kind < 6; kind++)
+        tail_command_round(kind, kind, 1 + kind % 3);
     endtask
 
     // -------------------------------------------------------------------------
@@ -3776,6 +4201,12 @@ module daleth_bvh_tb;
     sequences.expect_register(8'hFC, 32'h0, 32'hFFFF_FFFF, "unmapped address");
     sequences.watch_idle(20);
     note($sformatf("longest wait for update_ready: %0d cycles to fall after a command, %0d to rise after the last record", longest_start, longest_ending));
+
+    // report the engine rule's branches, and fail a verdict still open
+    if (command_watched && !command_read && command_accepted < 0)
+      fail($sformatf("COMMAND not read back when the run ended, after the write that ended at %0t", command_end));
+    for (int n = 0; n < RULE_BRANCHES; n++)
+      note($sformatf("engine rule: %0d %s", rule_count(n), rule_branch(n)));
     if (error_count == 0)
       $display("BENCH PASS");
     else
