@@ -65,7 +65,7 @@ def read_settle(path):
         if words[0] == "corner":
             header = True
             continue
-        if words[0] in ("minimum", "short") and header:
+        if words[0] in ("minimum", "short", "uncovered") and header:
             continue
         if not header or len(words) != 11 or words[0] not in REPORT_CORNERS:
             raise CheckError(f"{path}: unreadable line '{line.strip()[:80]}'")
@@ -104,6 +104,9 @@ def events(stage, clk_hz, command_cycles, reset_hz):
         (r"u_idle_sync\.first_stage", ("rise", "fall"), 2 * command_hz, "two idle edges a command"),
         (r"u_update_reset\.stage\[0\]", ("rise", "fall"), 2 * reset_hz, "rst_n falls and rises"),
         (r"u_(hclk_engine|hclk_bus|clk_bus)_reset\.stage\[0\]", ("rise",), reset_hz, "reset releases"),
+        (r"u_hclk_reset\.stage\[0\]", ("fall",), reset_hz, "hresetn falls"),
+        (r"u_(ahb_registers|command_crossing|completion_crossing)\.", ("rise", "fall"), 2 * reset_hz,
+         "either reset falls"),
     ]
     for pattern, edges, rate, reason in table:
         if re.match(r"(\w+\.)?" + pattern, stage):

@@ -10,9 +10,11 @@ set start_time [clock seconds]
 # Read each first stage's minimum settling time from the settling bounds
 set stream [open $::env(SETTLE_BOUNDS)]
 set minima {}
+set bound_clocks {}
 foreach line [split [read $stream] \n] {
     if {[regexp {^settle_bound\s+(\w+)\s+\{([^\}]+)\}\s+(\d+)\s*$} $line -> clock pattern minimum]} {
         lappend minima $pattern $minimum
+        dict set bound_clocks $pattern $clock
     }
 }
 close $stream
@@ -101,9 +103,10 @@ proc settle_cells {names} {
     return [get_cells [lmap name $names {string map {[ \\[ ] \\]} $name}]]
 }
 
-# Leave out the scan inputs, which functional mode never takes
+# Leave out the scan inputs, which functional mode never takes, and the lockup latch that leads to one
 proc settle_functional_end {pin} {
-    return [expr {[get_property $pin lib_pin_name] ne "SI"}]
+    set cell [get_cells -of_objects $pin]
+    return [expr {[get_property $pin lib_pin_name] ne "SI" && ![string match {DLL*} [get_property $cell ref_name]]}]
 }
 
 # Take the stage of each reset synchronizer whose data input no other stage drives
@@ -156,6 +159,17 @@ if {[llength $command_valid] != 1} {
     error "settle: u_command_crossing.command_valid matches [llength $command_valid] registers"
 }
 lappend first_stages [lindex $command_valid 0] "held off by the clk copy of hresetn"
+
+# Add every other register that the settling bounds name, those behind the reset copies
+foreach {pattern minimum} $minima {
+    set matches [lsearch -all -inline -glob [lmap name $register_names {string map {\\ {}} $name}] $pattern]
+    if {[llength $matches] != 1} {
+        error "settle: $pattern matches [llength $matches] registers, one expected"
+    }
+    if {[lsearch -exact $first_stages [lindex $matches 0]] < 0} {
+        lappend first_stages [lindex $matches 0] "behind a reset copy"
+    }
+}
 foreach {stage role} $first_stages {
     puts "settle: $stage ($role)"
 }
@@ -169,6 +183,10 @@ proc settle_paths {text} {
     foreach block [lrange [split [string map {"Startpoint: " \x01} $text] \x01] 1 end] {
         if {![regexp {^(\S+)} $block -> start] || ![regexp {Endpoint: (\S+)} $block -> end]} {
             error "settle: unreadable path: [string range $block 0 200]"
+        }
+        if {[regexp {output external delay} $block]} {
+            lappend ::settle_port_ends $end
+            continue
         }
         set figures [dict create start $start end $end pessimism 0.0]
         set side launch
@@ -226,6 +244,7 @@ proc settle_paths {text} {
 
 # Time every functional path from each stage at each corner
 set short {}
+set uncovered {}
 set report [open $report_file w]
 puts $report "# Time in ps that each synchronizer's first stage and command_valid have to settle before their next"
 puts $report "# stage: the clock period and skew less the path and the setup time, which is the slack without the"
@@ -241,6 +260,7 @@ foreach corner $corners {
         }
         set paths {}
         set scan_ends 0
+        set ::settle_port_ends {}
         foreach figures [settle_paths $text] {
             if {[settle_functional_end [get_pins [string map {[ \\[ ] \\]} [dict get $figures end_pin]]]]} {
                 lappend paths $figures
@@ -259,17 +279,37 @@ foreach corner $corners {
             }
         }
         set worst [lindex $paths 0]
-        puts [format "settle: %-4s %-56s %7.1f ps, least of %d next stages (%s), %d scan inputs left out" \
-                  $corner $stage [dict get $worst settle] [llength $paths] [dict get $worst end_pin] $scan_ends]
+        puts [format "settle: %-4s %-56s %7.1f ps, least of %d next stages (%s), %d scan inputs and %d ports or\
+                      internal ends left out" $corner $stage [dict get $worst settle] [llength $paths] \
+                  [dict get $worst end_pin] $scan_ends [llength $::settle_port_ends]]
+        if {[llength $::settle_port_ends]} {
+            puts "settle: $corner $stage reaches the ports or internal ends [lsort -unique $::settle_port_ends]"
+        }
         set minimum ""
         foreach {pattern value} $minima {
-            if {[string match $pattern $stage]} {
+            if {[string match $pattern [string map {\\ {}} $stage]]} {
                 set minimum $value
+                set bound_clock [dict get $bound_clocks $pattern]
             }
         }
         if {$minimum eq ""} {
             error "settle: no settling bound names $stage"
         }
+
+        # Check that the bound sets the capture edge of every functional path
+        set bound [expr {min([get_property [get_clocks $bound_clock] period] - $minimum, \
+                             [get_property [get_clocks clk] period])}]
+        set free 0
+        foreach figures $paths {
+            set edges [expr {[dict get $figures capture_edge] - [dict get $figures launch_edge]}]
+            if {abs($edges - $bound) > 0.5} {
+                incr free
+                lappend uncovered [format "%s %s to %s has %.1f ps between its edges, not the bound of %.1f ps" \
+                                       $corner $stage [dict get $figures end_pin] $edges $bound]
+            }
+        }
+        puts [format "settle: %-4s %-56s bound %.1f ps covers %d of %d functional paths" $corner $stage $bound \
+                  [expr {[llength $paths] - $free}] [llength $paths]]
         if {[dict get $worst settle] < $minimum} {
             lappend short [format "%s %s %.1f ps, under the minimum of %s ps" $corner $stage [dict get $worst settle] \
                                $minimum]
@@ -281,8 +321,18 @@ foreach {pattern value} $minima {
     puts $report [format "minimum %-52s %5s ps" $pattern $value]
 }
 puts $report "short [llength $short]"
+puts $report "uncovered [llength $uncovered]"
 close $report
 puts "settle: wrote $report_file in [expr {[clock seconds] - $start_time}] s"
+
+# Fail on any functional path that the bound of its stage does not cover
+if {[llength $uncovered]} {
+    foreach line $uncovered {
+        puts "settle: $line"
+    }
+    puts "settle: [llength $uncovered] functional paths outside their settling bound FAIL"
+    exit 1
+}
 
 # Fail on any first stage that has less than its minimum to settle
 if {[llength $short]} {
