@@ -482,10 +482,16 @@ check-shift-crossings: $(RESULTS)/6_final.odb | $(LAYOUT_LIBRARIES) $(REPORTS)
 		$(PNR) $(PNR_FLAGS) -log $(LOGS)/6_final_shift_crossings.log flow/shift_crossings.tcl \
 		| grep --line-buffered '^shift_crossings:'
 
-checks: check-shift-crossings check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
+# Every register whose input an asynchronously asserted reset copy reaches through logic, in the final netlist: each
+# must be cleared with the copy, held in reset with its loads, or bounded in constraints/settle.sdc
+check-reset-copies: $(RESULTS)/6_final.v constraints/settle.sdc | $(LAYOUT_LIBRARIES) $(REPORTS)
+	python3 checks/reset_copies.py $< --bounds constraints/settle.sdc --liberty $(SLOW_LIBRARIES) $(MACRO_LIBRARIES) \
+		--report $(REPORTS)/6_final_reset_copies.txt
+
+checks: check-reset-copies check-shift-crossings check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-floorplan \
 	check-spares check-decaps check-race check-fields check-tail-refit
 
-.PHONY: check-shift-crossings check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+.PHONY: check-reset-copies check-shift-crossings check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest check-selftest-cases checks
 
 # Every kept release, release 5.0 among them, then the whole sign-off of releases 4.1 and 5.0, their project checks,

@@ -94,6 +94,10 @@ def cases(simulate, router, utilization, design):
          "in 1 connection, no map written"),
         ("decap_fill", ["checks/decap_fill.py", "--work", f"{WORK}/decap_fill", f"{CASES}/decap_fill_gap.def"],
          "1 plain filler run of 4 sites or more"),
+        ("reset_copies", ["checks/reset_copies.py", f"{CASES}/reset_copies_unbounded.v", "--bounds",
+                          f"{CASES}/reset_copies_bounds.sdc"],
+         "1 of 3 registers behind a reset copy neither cleared with it, held in reset with their loads nor bounded, "
+         "first u_bvh.u_ahb_registers.bus_reset_seen$_SDFF_PP0_"),
         ("metastability", ["checks/metastability.py", "--settle", f"{CASES}/metastability_settle.txt", "--netlist",
                            f"{CASES}/metastability_netlist.v", "--pin", "SDFHx1_ASAP7_75t_L:SI", "--corners", "SS",
                            "--work", f"{WORK}/metastability"],
