@@ -8,7 +8,7 @@
 # measure. No bound exceeds one clk period, like every other bound of the functional mode, so the hclk registers take
 # that tighter one.
 
-# Bound the paths from one first stage
+# Find the one register of a pattern
 # The pattern is matched against register names without the escapes that a DEF puts before brackets, and one that
 # matches no register, or more than one, stops the read, so that a renamed stage is never left free. Synthesis names
 # a register's tie cells after it, so only registers count. Each pattern starts with a wildcard, so that it finds the
@@ -26,32 +26,39 @@ proc settle_register {pattern} {
     return $cells
 }
 
-proc settle_bound {clock pattern minimum} {
-    set cells [settle_register $pattern]
-    set period [get_property [get_clocks $clock] period]
-    set_max_delay [expr {min($period - $minimum, [get_property [get_clocks clk] period])}] -from $cells
-
-    # Leave out the scan path to the next scan flop's SI, or to the lockup latch that leads to one, through the
-    # buffers, inverters and hold cells that the layout puts on it. Functional mode holds scan_en low, so that path
-    # never takes the stage's value, and shift mode times it.
+# Find the functional inputs that a register drives
+# Walk through the buffers, inverters and hold cells on its output to the first other cells. A scan flop's SI and the
+# lockup latch that leads to one are left out: functional mode holds scan_en low, so they never take the register's
+# value, and shift mode times that path. So is a path that reaches an output port through buffers alone, which the
+# port's own budget times.
+proc settle_loads {cells} {
     set nets [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
-    set scan_ends {}
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set loads {}
+    while {[llength $nets]} {
         set next_nets {}
         foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
-            set cell [get_cells -of_objects $pin]
-            set master [get_property $cell ref_name]
-            if {[get_property $pin lib_pin_name] eq "SI" || [string match {DLL*} $master]} {
-                lappend scan_ends $pin
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-                lappend next_nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend next_nets {*}[get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] \
+                                                                -filter "direction == output"]]
+            } elseif {[get_property $pin lib_pin_name] ne "SI" && ![string match {DLL*} $master]} {
+                lappend loads $pin
             }
         }
         set nets $next_nets
     }
-    if {[llength $scan_ends]} {
-        set_false_path -setup -from $cells -to $scan_ends
+    if {![llength $loads]} {
+        error "settle.sdc: [get_full_name $cells] drives no functional input"
     }
+    return $loads
+}
+
+# Bound the functional paths from one register
+proc settle_bound {clock pattern minimum} {
+    set cells [settle_register $pattern]
+    set period [get_property [get_clocks $clock] period]
+    set_max_delay [expr {min($period - $minimum, [get_property [get_clocks clk] period])}] -from $cells \
+        -through [settle_loads $cells] -comment "settling time of a register whose input can change at any time"
 }
 
 # First stages on clk
@@ -81,10 +88,6 @@ settle_bound hclk {*u_ahb_registers.word_address\[2\]*} 550
 settle_bound hclk {*u_ahb_registers.word_address\[3\]*} 550
 settle_bound hclk {*u_ahb_registers.word_address\[4\]*} 550
 settle_bound hclk {*u_ahb_registers.word_address\[5\]*} 550
-
-# hreadyout also drives its port, whose budget belongs to the bus master: give that path back its own period.
-set_max_delay [get_property [get_clocks hclk] period] -from [settle_register {*u_ahb_registers.hreadyout$*}] \
-    -to [get_ports hreadyout]
 
 # Registers behind either hclk reset copy
 settle_bound hclk {*u_ahb_registers.pending$*} 550

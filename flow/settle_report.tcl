@@ -188,6 +188,12 @@ proc settle_paths {text} {
             lappend ::settle_port_ends $end
             continue
         }
+
+        # Count a lockup latch as a scan end, bounded where a maximum delay sets its required time
+        if {[string match {DLL*} [get_property [get_cells [string map {[ \\[ ] \\]} $end]] ref_name]]} {
+            lappend ::settle_latch_ends $end [regexp -line {^\s*-?[\d.]+\s+-?[\d.]+\s+max_delay\s*$} $block]
+            continue
+        }
         set figures [dict create start $start end $end pessimism 0.0]
         set side launch
         set last_pin ""
@@ -245,6 +251,7 @@ proc settle_paths {text} {
 # Time every functional path from each stage at each corner
 set short {}
 set uncovered {}
+set bounded_scan {}
 set report [open $report_file w]
 puts $report "# Time in ps that each synchronizer's first stage and command_valid have to settle before their next"
 puts $report "# stage: the clock period and skew less the path and the setup time, which is the slack without the"
@@ -258,14 +265,42 @@ foreach corner $corners {
             report_checks -scenes $corner -path_delay max -from [settle_cells $stage] -group_path_count 10000 \
                 -endpoint_path_count 1 -format full_clock -digits 3
         }
+        set minimum ""
+        foreach {pattern value} $minima {
+            if {[string match $pattern [string map {\\ {}} $stage]]} {
+                set minimum $value
+                set bound_clock [dict get $bound_clocks $pattern]
+            }
+        }
+        if {$minimum eq ""} {
+            error "settle: no settling bound names $stage"
+        }
+        set bound [expr {min([get_property [get_clocks $bound_clock] period] - $minimum, \
+                             [get_property [get_clocks clk] period])}]
+
+        # Split the paths into functional ones and scan ones, which the bound must leave out
         set paths {}
         set scan_ends 0
+        set scan_bounded 0
         set ::settle_port_ends {}
+        set ::settle_latch_ends {}
         foreach figures [settle_paths $text] {
             if {[settle_functional_end [get_pins [string map {[ \\[ ] \\]} [dict get $figures end_pin]]]]} {
                 lappend paths $figures
             } else {
                 incr scan_ends
+                if {abs([dict get $figures capture_edge] - [dict get $figures launch_edge] - $bound) <= 0.5} {
+                    incr scan_bounded
+                    lappend bounded_scan [format "%s %s to %s is held to the settling bound" $corner $stage \
+                                              [dict get $figures end_pin]]
+                }
+            }
+        }
+        foreach {end held} $::settle_latch_ends {
+            incr scan_ends
+            if {$held} {
+                incr scan_bounded
+                lappend bounded_scan [format "%s %s to %s is held to the settling bound" $corner $stage $end]
             }
         }
         if {![llength $paths]} {
@@ -279,26 +314,14 @@ foreach corner $corners {
             }
         }
         set worst [lindex $paths 0]
-        puts [format "settle: %-4s %-56s %7.1f ps, least of %d next stages (%s), %d scan inputs and %d ports or\
-                      internal ends left out" $corner $stage [dict get $worst settle] [llength $paths] \
-                  [dict get $worst end_pin] $scan_ends [llength $::settle_port_ends]]
+        puts [format "settle: %-4s %-56s %7.1f ps, least of %d next stages (%s), %d scan inputs (%d bounded) and\
+                      %d ports or internal ends left out" $corner $stage [dict get $worst settle] [llength $paths] \
+                  [dict get $worst end_pin] $scan_ends $scan_bounded [llength $::settle_port_ends]]
         if {[llength $::settle_port_ends]} {
             puts "settle: $corner $stage reaches the ports or internal ends [lsort -unique $::settle_port_ends]"
         }
-        set minimum ""
-        foreach {pattern value} $minima {
-            if {[string match $pattern [string map {\\ {}} $stage]]} {
-                set minimum $value
-                set bound_clock [dict get $bound_clocks $pattern]
-            }
-        }
-        if {$minimum eq ""} {
-            error "settle: no settling bound names $stage"
-        }
 
         # Check that the bound sets the capture edge of every functional path
-        set bound [expr {min([get_property [get_clocks $bound_clock] period] - $minimum, \
-                             [get_property [get_clocks clk] period])}]
         set free 0
         foreach figures $paths {
             set edges [expr {[dict get $figures capture_edge] - [dict get $figures launch_edge]}]
@@ -322,8 +345,18 @@ foreach {pattern value} $minima {
 }
 puts $report "short [llength $short]"
 puts $report "uncovered [llength $uncovered]"
+puts $report "scan bounded [llength $bounded_scan]"
 close $report
 puts "settle: wrote $report_file in [expr {[clock seconds] - $start_time}] s"
+
+# Fail on any scan path that a bound still holds, since functional mode never takes it
+if {[llength $bounded_scan]} {
+    foreach line $bounded_scan {
+        puts "settle: $line"
+    }
+    puts "settle: [llength $bounded_scan] scan paths held to a settling bound FAIL"
+    exit 1
+}
 
 # Fail on any functional path that the bound of its stage does not cover
 if {[llength $uncovered]} {
