@@ -450,7 +450,7 @@ def main():
     parser.add_argument("--clocks", default="clk,hclk", help="clock ports, with commas between")
     parser.add_argument("--held", default="scan_mode=0,scan_en=0", help="ports held in functional mode")
     # The AHB master is reset by hresetn as well, so it samples none of the slave's outputs while hresetn is low.
-    parser.add_argument("--quiet-ports", default="hresetn=hrdata*,hreadyout,hresp",
+    parser.add_argument("--quiet-ports", default="hresetn=hrdata*:hreadyout:hresp",
                         help="outputs that no neighbor samples while a reset is asserted, as RESET=PORT:PORT, with "
                              "commas between resets and wildcards allowed")
     parser.add_argument("--report", type=Path, help="register list to write")
@@ -536,9 +536,10 @@ def main():
                 rows.append(row)
 
         # A held or kept register may take an unsettled value on the first edge after the reset reaches it, so each
-        # of its loads must ignore it for as long as the reset lasts, or be cleared or bounded
+        # of its loads must ignore it for as long as the reset lasts, or be cleared or bounded. A settling bound
+        # leaves out the output ports, so no register may reach one that a neighbor samples under the reset.
         for row in rows:
-            if row["reset"] != reset or row["class"] not in ("held", "kept"):
+            if row["reset"] != reset or row["class"] not in ("held", "kept", "bounded"):
                 continue
             _, loads, _ = design.cone(design.outputs(row["register"]))
             unsettled = []
@@ -546,6 +547,8 @@ def main():
                 if instance == "port":
                     if pin not in quiet.get(reset, ()):
                         unsettled.append(pin)
+                elif row["class"] == "bounded":
+                    continue
                 elif design.role(instance, pin) == "scan" or instance in bounded or instance in cleared:
                     continue
                 elif not design.ignores(instance, pin, under):
