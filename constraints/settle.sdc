@@ -26,26 +26,36 @@ proc settle_register {pattern} {
     return $cells
 }
 
-# Find the functional inputs that a register drives
+# Find the functional inputs that a register drives, where it also drives a scan path or a port
 # Walk through the buffers, inverters and hold cells on its output to the first other cells. A scan flop's SI and the
 # lockup latch that leads to one are left out: functional mode holds scan_en low, so they never take the register's
-# value, and shift mode times that path. So is a path that reaches an output port through buffers alone, which the
-# port's own budget times.
+# value, and shift mode times that path. So is a port reached through buffers alone, which the port's own budget
+# times. Where nothing is left out, as before the chains are stitched, the list is empty and the bound takes every
+# path from the register.
 proc settle_loads {cells} {
     set nets [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
     set loads {}
+    set left_out 0
     while {[llength $nets]} {
+        if {[llength [get_ports -quiet -of_objects $nets]]} {
+            set left_out 1
+        }
         set next_nets {}
         foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
             set master [get_property [get_cells -of_objects $pin] ref_name]
             if {[regexp {^(BUF|INV|HB)} $master]} {
                 lappend next_nets {*}[get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] \
                                                                 -filter "direction == output"]]
-            } elseif {[get_property $pin lib_pin_name] ne "SI" && ![string match {DLL*} $master]} {
+            } elseif {[get_property $pin lib_pin_name] eq "SI" || [string match {DLL*} $master]} {
+                set left_out 1
+            } else {
                 lappend loads $pin
             }
         }
         set nets $next_nets
+    }
+    if {!$left_out} {
+        return {}
     }
     if {![llength $loads]} {
         error "settle.sdc: [get_full_name $cells] drives no functional input"
@@ -57,8 +67,14 @@ proc settle_loads {cells} {
 proc settle_bound {clock pattern minimum} {
     set cells [settle_register $pattern]
     set period [get_property [get_clocks $clock] period]
-    set_max_delay [expr {min($period - $minimum, [get_property [get_clocks clk] period])}] -from $cells \
-        -through [settle_loads $cells] -comment "settling time of a register whose input can change at any time"
+    set bound [expr {min($period - $minimum, [get_property [get_clocks clk] period])}]
+    set reason "settling time of a register whose input can change at any time"
+    set loads [settle_loads $cells]
+    if {[llength $loads]} {
+        set_max_delay $bound -from $cells -through $loads -comment $reason
+    } else {
+        set_max_delay $bound -from $cells -comment $reason
+    }
 }
 
 # First stages on clk
