@@ -1381,3 +1381,92 @@ figures. L50-2 stays open: the stage reports still read only the ``clk`` and
 crossing and reset bounds. L50-3 stands as an estimate: hold at FF is +8.9 ps
 in ``release50_record``, on instance bank 0's ``wd_in[37]``, on the SRAM's
 typical view.
+
+Release 5.1
+===========
+
+Release 5.1 closes the findings that the reviews of releases 4.1 and 5.0 left
+open (*Daleth-BVH specification*, section Release 5.1, the review findings
+closed). Each was closed at its cause, as the table below gives.
+
+.. list-table:: Findings of earlier reviews closed in release 5.1
+   :header-rows: 1
+   :widths: 8 30 34 28
+
+   * - ID
+     - Cause
+     - Fix
+     - Covered by
+   * - L2
+     - The engine rule judged a write that it predicts the registers refuse
+       only by ``update_ready`` staying high, and no run wrote a command that
+       the engine takes, or an unknown code, in the release tail.
+     - The rule reads COMMAND back after every watched write, and the read
+       must hold the write's code or the value that the write found.
+       ``refused_tail_refit`` writes COUNT in the tail and then a BUILD and
+       a REFIT that are taken, an unknown code, and a REFIT behind an armed
+       BUILD.
+     - ``make check-tail-refit`` and sign-off's run ``refused_tail_refit``
+       (taken 4, unknown code 1, armed 1, records left 3); self-test cases
+       ``tail_refit_loaded_command`` and ``tail_refit_command_swapped``
+   * - L3
+     - A verdict still open when ``hresetn`` fell or the run ended was
+       dropped without a message.
+     - Either now fails (``COMMAND not read back before hresetn fell``,
+       ``COMMAND not read back when the run ended``). ``rst_n`` cuts only the
+       sampling window, since COMMAND keeps its value, and the read back then
+       judges the write.
+     - self-test cases ``tail_refit_reset_before_read`` and
+       ``tail_refit_unread_command``; ``refused_tail_refit`` reaches the cut
+       window, ``reset_ahb`` the unread predicted verdict 16 times
+   * - L4
+     - ``refused_tail_refit`` fixed the registers' verdict before the
+       release tail, so only ``reset_transfer`` at 0.833 ns reached K1's
+       timing, in 9 of 30 seeds.
+     - Twelve rounds hold a REFIT's last record through ``hresetn`` and let
+       it go from 6 clk cycles before the rise to 5 after. A run without a
+       tail REFIT accepted with the engine finishing inside the tail fails,
+       and ``make check-tail-refit`` requires one in every run.
+     - ``make check-tail-refit`` (3 or 4 of 12 rounds in each of 6 runs at
+       0.833 and 0.909 ns, at 1,024 and 512 instances); self-test cases
+       ``tail_refit_late_idle`` and ``tail_refit_late_idle_unchecked``
+   * - L7
+     - The fall of the hclk copies of ``hresetn`` and ``rst_n`` reaches
+       synchronously reset AHB registers and the delayed reset's first stage
+       through logic at any time against hclk. They could go metastable while
+       the bus reads them under ``rst_n`` alone, or while the field registers
+       still take them, and no bound, report or failure rate covered them.
+     - ``make check-reset-copies`` lists every register behind an
+       asynchronously asserted copy from the final netlist (70). Three are
+       cleared by the same fall, ``done`` is held and ``hrdata[31:0]`` kept in
+       reset, as the specification now states, and the 32 others are bounded
+       like first stages (550 ps minimum, 833 ps bound) with their own rows
+       in the failure rate. No RTL change.
+     - ``make check-reset-copies`` (self-test case ``reset_copies``),
+       ``make report-settle``, ``make report-mtbf``
+   * - L9
+     - ``command_valid``'s bound was set from the register alone, so it also
+       held the path to the next scan flop's SI, which functional mode never
+       selects.
+     - Where a register also drives a scan input, a lockup latch or a port,
+       its bound runs through its functional loads only, with the reason in
+       ``constraints/settle.sdc``.
+     - ``make report-settle`` (``bound 403.0 ps covers 19 of 19 functional
+       paths``, no scan path bounded)
+   * - L50-2
+     - The stage report read the groups ``clk`` and ``hclk`` by name.
+     - It lists every path group that the timer has, in every scene, and
+       stops on a group that ends paths but would go unreported. ``make
+       check-slack`` judges the reports after each stage's repair and fails
+       on negative slack in any group.
+     - run record *Release 5.1 stage reports*: release 5.0's final layout
+       with the hclk to clk bound tightened to 250 ps reads ``path delay``
+       -23.40 ps over 3 ends, where the old report read clean; self-test
+       cases ``stage_slack`` and ``stage_slack_tight_crossing``
+   * - L50-3
+     - Seven SRAM clocks led their registers by only 14 to 21 ps at FF once
+       routed, and instance bank 0 its write data register by 3.5 ps.
+     - The ECO takes the buffer out behind their clock gates and sizes each
+       gate to ICGx4, so they lead by 2 to 3 ps more at FF, with no hold
+       cell added.
+     - sign-off ``slack`` on release 5.1 (hold at FF)

@@ -709,14 +709,17 @@ started with its written fields.
 Synchronizer settling time
 --------------------------
 
-Eight registers take an input that can change at any time against their
+Forty registers take an input that can change at any time against their
 clock: the first stage of each of the four reset synchronizers, of the two
-toggle synchronizers and of the idle synchronizer, and ``command_valid``,
-whose input the clk copy of ``hresetn`` closes. Each can go metastable, and
-the time that its next stages leave it to settle sets its failure rate. The
-chip holds four copies of the block, and their first stages together must
-reach an MTBF of at least 1,000 years at SS, with ``hresetn`` and ``rst_n``
-each falling 1,000 times a second and a command every 1,056 clk cycles. These
+toggle synchronizers and of the idle synchronizer, ``command_valid``, whose
+input the clk copy of ``hresetn`` closes, and from release 5.1 on 32 hclk
+registers that an asynchronously asserted reset copy reaches through logic
+(section Resets). Each can go metastable, and the time that its next stages
+leave it to settle sets its failure rate. The chip holds four copies of the
+block, and their registers together must reach an MTBF of at least 1,000
+years at SS, with ``hresetn`` and ``rst_n`` each falling 1,000 times a second
+and a command every 1,056 clk cycles. The 32 hclk registers are counted at
+2,000 events a second, as if the fall of either reset reached each of them. These
 rates are pessimistic, since a reset that falls outside the one clk cycle in
 which it can reach ``command_valid`` makes no event there.
 
@@ -775,7 +778,16 @@ asynchronous input, and the scan inputs are left out.
    ``u_hclk_bus_reset.stage[0]``                        hclk    1,000        488.2      550      833
    ``u_completion_crossing.u_toggle_sync.first_stage``  hclk    1,136,000    454.7      510      833
    ``u_idle_sync.first_stage``                          hclk    2,272,000    465.1      520      833
+   ``u_hclk_reset.stage[0]``                            hclk    1,000        381.1      550      833
+   31 AHB, request and completion registers behind      hclk    2,000        396.9      550      833
+   the hclk reset copies
    ===================================================  ======  ===========  =========  =======  =======
+
+The last two rows were added in release 5.1. Their nominal minima come from
+the SDFHx1 fits of ``make report-mtbf`` with a fortieth of the block's budget,
+and the registers take the 550 ps of the hclk reset stages. With every one of
+the forty registers at its minimum, the four copies reach 32,065 years, against
+32,100 for the first eight alone.
 
 The functional mode holds each minimum in every layout by a ``set_max_delay``
 from the stage of the clock period less the minimum, the bound in the table
@@ -787,6 +799,17 @@ where a stage has less, and ``make report-mtbf`` fails where the four copies
 miss the goal at SS. Release 4.0's layout fails both, with 279.6 ps for
 ``command_valid`` and 8.07 years.
 
+A bound covers the functional paths from its register and no others. Where a
+register also drives the next scan flop's SI, a lockup latch or an output
+port, its bound runs through its functional loads alone. Functional mode holds
+``scan_en`` low, so the scan path never takes the register's value, and shift
+mode times it. A port keeps its own budget, which for ``hreadyout`` is the bus
+master's. Until release 5.0 the bound of ``command_valid`` also held its path
+to the SI pin of ``u_engine_control.rebuild_tail[1]`` to 403 ps.
+``make report-settle`` shows for each register and corner that the bound sets
+the capture edge of every functional path and of no scan path, and fails
+otherwise.
+
 Resets
 ------
 
@@ -795,6 +818,36 @@ active low and asynchronous at the pins, and clocks run during reset. Apart
 from the three synchronizers that assert asynchronously (``hresetn`` in hclk
 and each reset's copy in the other domain), every flop has a synchronous
 reset or none, because the ASAP7 scan flop has no asynchronous reset.
+
+The fall of each of those three copies (``hclk_bus_reset_n``, and with it
+``hrst_n``, ``hclk_engine_reset_n`` and ``clk_bus_reset_n``) therefore
+reaches the data inputs of the registers that it resets, and of some that take
+it through logic, at any time against their clock. ``make check-reset-copies``
+lists every such register from the final netlist and fails unless each is
+covered in one of the ways below (70 registers in release 5.1).
+
+.. table:: Registers behind an asynchronously asserted reset copy
+
+   =====================  ======================================  ===================================================
+   Class                  Registers                               Why it cannot fail
+   =====================  ======================================  ===================================================
+   cleared with the copy  the three copies' second stages         the same fall clears them asynchronously
+   held in reset          ``done``                                its input is its reset value while ``hresetn`` is
+                                                                  low, and every load ignores it until the reset
+                                                                  ends
+   kept in reset          ``hrdata[31:0]``                        the load enable is closed while ``hresetn`` is low,
+                                                                  and its only load is the ``hrdata`` port
+   bounded                ``command_valid``,                      its next stages leave it the minimum settling time
+                          ``u_update_reset.stage[0]`` and the 32  of section Synchronizer settling time
+                          hclk registers of that section
+   =====================  ======================================  ===================================================
+
+While ``hresetn`` is low, ``hreadyout``, ``hresp`` and ``hrdata`` have no
+meaning, since the AHB master is held in reset by the same signal, and
+``hrdata`` has none after the reset until the first read completes, because
+the fall of ``hresetn`` can meet a load of the read data register. The bus
+stays live under ``rst_n`` alone, so the registers that the hclk copy of
+``rst_n`` resets and that the bus can read are bounded, not argued away.
 
 ``rst_n`` passes through two synchronizers in series whose assertion is
 synchronous as well. The first resets the ``update_ready`` flop and the second,
@@ -2462,6 +2515,68 @@ each such pin is a scan flop's, which ``scan_en`` deselects, or a
 synchronizer's first stage.
 
 
+Release 5.1, the review findings closed
+---------------------------------------
+
+Release 5.1 is release 5.0's function, clocks, outline and pins with the open
+findings of *Daleth-BVH design review* closed at their cause. It is an ECO on
+release 5.0's final layout, so that release 5.0's RTL, netlist, scripts and
+layout stay as they were signed off, and ``make release50`` rebuilds them
+byte for byte from the frozen tree ``releases/5.0``. None of the fixes needed
+a new placement: the new settling bounds hold on release 5.0's routes with
+168 ps of slack or more, and the SRAM clocks change only behind their gates.
+
+The SRAMs' clock gates each drove a BUFx12 beside the macro's clock pin, and
+the tree stage climbs a gate's feed until the macro leads the registers' mean
+by 40 ps at the slow corner on placement's estimates. Routed, the four
+instance banks, the second leaf bank and the first two link banks led by only
+14 to 21 ps at FF, and instance bank 0 led its write data register by 3.5 ps,
+so their write inputs kept 8.9 to 13 ps of hold in sign-off, under the
+repair's 10 ps. The ECO takes the buffer out behind those seven gates and
+sizes each gate to an ICGx4, which drives the pin faster than the ICGx1 and
+the buffer together. Their clocks arrive 2 to 3 ps earlier at FF, and every
+SRAM input keeps at least 12.1 ps of hold at FF by the flow's timer on
+sign-off's own parasitics. Climbing the tree one level instead gained about
+20 ps, but the gates' long wires moved the registers under the two tree
+buffers and cost 13 ps of setup and 143 hold cells elsewhere.
+
+.. table:: Lead of each SRAM clock pin over the mean of the clk registers, in ps, from the final clock reports
+
+   ==============================  ===========  ===========  ===========  ===========
+   Macro                           5.0, SS      5.1, SS      5.0, FF      5.1, FF
+   ==============================  ===========  ===========  ===========  ===========
+   instance bank 0                 25.4         25.1         18.1         20.0
+   instance bank 1                 27.8         28.6         20.9         23.6
+   instance bank 2                 23.9         23.9         16.9         18.9
+   instance bank 3                 23.3         24.1         16.7         18.9
+   leaf bank 0                     29.1         28.0         22.4         21.6
+   leaf bank 1                     25.6         26.8         19.3         22.1
+   link bank 0                     34.1         34.6         14.8         17.2
+   link bank 1                     32.3         34.5         14.1         17.2
+   link bank 2                     77.0         77.1         37.9         38.0
+   link bank 3                     79.4         79.5         40.3         40.3
+   node bank 0                     66.2         66.3         37.1         37.1
+   node bank 1                     68.4         68.5         38.2         38.2
+   node bank 2                     85.7         85.7         47.1         47.1
+   node bank 3                     86.2         86.3         46.9         46.9
+   x, y, z bins (write, read)      64.1 to      64.1 to      33.3 to      33.4 to
+                                   68.2         68.2         36.9         36.9
+   ==============================  ===========  ===========  ===========  ===========
+
+The registers behind the asynchronously asserted reset copies get settling
+bounds where the netlist can't show them harmless (section Resets and section
+Synchronizer settling time), and every settling bound covers the functional
+paths alone. Both change only constraints, which the ECO and sign-off read.
+The flow's stage reports list every path group of the timer, so a crossing,
+reset or settling bound that a stage breaks shows in that stage's report, and
+``make check-slack`` fails on it.
+
+The ID stays 0xDB7F_5003. Its revision marks a change of function, and the
+register map, the command timing and every cycle count are release 5.0's.
+Software tells releases 5.0 and 5.1 apart by the hand-off's manifest, not by
+the register.
+
+
 RTL freeze
 ==========
 
@@ -2484,4 +2599,4 @@ and 4.1 take release 3.0's and do not change it either. Release 5.0 gives
 the RTL the parameter ``INSTANCES`` and the top ``daleth_bvh_large``, and
 froze it at commit 091883b together with the outline of section Release 5.0,
 the large-scene derivative. Its layout, sign-off and review asked for no RTL
-change.
+change, and release 5.1 changes none either.
