@@ -34,6 +34,12 @@ puts "settle: reading $results_dir/6_final.odb with 6_final_func.sdc"
 read_db $results_dir/6_final.odb
 read_sdc -mode func $results_dir/6_final_func.sdc
 
+# Read a bad input's constraints after the release's own, where one is given
+if {[info exists ::env(SETTLE_APPEND_SDC)] && $::env(SETTLE_APPEND_SDC) ne ""} {
+    puts "settle: reading $::env(SETTLE_APPEND_SDC) after 6_final_func.sdc"
+    read_sdc -mode func $::env(SETTLE_APPEND_SDC)
+}
+
 # Time the functional mode at each corner with that corner's parasitics
 foreach corner $corners {
     set libraries [concat $::env([string toupper $corner]_LIBRARIES) $::env(MACRO_LIBRARIES)]
