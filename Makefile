@@ -407,8 +407,9 @@ check-fields: $(DESIGN_FILE)
 check-tail-refit: $(DESIGN_FILE)
 	python3 checks/tail_refit.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
-# The race check's bad input is release 2.1's final layout with a slower hold-off of command_valid, and the stage
-# slack check's is release 5.0's final layout with a crossing bound tightened below its paths
+# The race check's bad input is release 2.1's final layout with a slower hold-off of command_valid, the stage slack
+# check's is release 5.0's final layout with a crossing bound tightened below its paths, and the settling report's
+# are release 5.1's final layout with a bound that holds a scan path or leaves a functional path out
 check-selftest: $(DESIGN_FILE) release21 | $(LAYOUT_LIBRARIES)
 	python3 checks/selftest.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" --router "$(PNR) $(PNR_FLAGS)" \
 		--utilization $(STARTING_UTILIZATION)
@@ -416,7 +417,7 @@ check-selftest: $(DESIGN_FILE) release21 | $(LAYOUT_LIBRARIES)
 # The self-test of every check whose bad input needs no layout, as CI runs it
 check-selftest-cases: $(DESIGN_FILE)
 	python3 checks/selftest.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" \
-		--skip reset_race_late_valid,stage_slack_tight_crossing \
+		--skip reset_race_late_valid,stage_slack_tight_crossing,settle_scan_bounded,settle_uncovered \
 		--utilization $(STARTING_UTILIZATION)
 
 # Worst slack of every path group at each stage after its repair, none of them negative. Release 5.1 makes only the

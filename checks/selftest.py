@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -12,6 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 WORK = ROOT / "build" / "checks" / "selftest"
 RELEASE50 = ROOT / "build" / "release50"
+RELEASE51 = ROOT / "build" / "release51"
 
 # Bad netlists of each top
 NETLISTS = {
@@ -22,9 +24,22 @@ NETLISTS = {
 }
 
 
+# Run the settling report under the router on release 5.1's final layout, with a bad input read after its own SDC
+# The report is a flow script, so the case gives its environment and the name its verdicts begin with.
+def settle_report(router, name, sdc):
+    work = WORK / name
+    environment = {"SETTLE_RESULTS": str(RELEASE51), "SETTLE_CONFIG": str(ROOT / "signoff" / "daleth_bvh_large.toml"),
+                   "SETTLE_BOUNDS": str(ROOT / "constraints" / "settle.sdc"), "SETTLE_APPEND_SDC": str(sdc),
+                   "SETTLE_REPORT": str(work / "6_final_settle.txt")}
+    return {"router": router, "script": "flow/settle_report.tcl", "environment": environment, "work": work,
+            "prefix": "settle"}
+
+
 # Each check, its command on the bad input, and what its verdict must say
 # The simulation cases run on the design file's top. The race case stays on release 2.1's layout at 512 instances,
-# and the stage slack case times release 5.0's final layout under a crossing bound tightened below its paths.
+# the stage slack case times release 5.0's final layout under a crossing bound tightened below its paths, and the
+# settling cases time release 5.1's final layout with one bound widened to a scan path or one functional path taken
+# out of its bound.
 def cases(simulate, router, utilization, design):
     given = ["--design", str(design.path)]
     netlists = {name: f"{CASES}/{file}" for name, file in NETLISTS[design.top].items()}
@@ -139,6 +154,10 @@ def cases(simulate, router, utilization, design):
                                         f"{CASES}/stage_slack_tight_crossing.sdc", "--router", router or "",
                                         "--work", f"{WORK}/stage_slack"],
          "6_final path delay setup -"),
+        ("settle_scan_bounded", settle_report(router, "settle_scan_bounded", CASES / "settle_scan_bounded.sdc"),
+         "2 scan paths held to a settling bound"),
+        ("settle_uncovered", settle_report(router, "settle_uncovered", CASES / "settle_uncovered.sdc"),
+         "2 functional paths outside their settling bound"),
         ("reset_race_late_valid", ["checks/reset_race.py", "--simulate", simulate, "--router", router or "",
                                    "--results", f"{ROOT}/build/release21", "--work", f"{WORK}/reset_race",
                                    "--corners", "fast", "--phases", "4", "--late-valid-gate", "300"],
@@ -185,15 +204,34 @@ def main():
     passed = failed = 0
     for name, command, expected in chosen:
         print(f"selftest: {name} on its bad input", flush=True)
-        result = subprocess.run([sys.executable] + command, cwd=ROOT, capture_output=True, text=True,
-                                stdin=subprocess.DEVNULL, timeout=900)
-        lines = (result.stdout + result.stderr).strip().splitlines()
+
+        # Run a check script under Python, or a flow script under the router, whose own lines alone are shown
+        if isinstance(command, dict):
+            if not command["router"]:
+                print(f"selftest: {name} needs the router command (--router or ROUTER)", flush=True)
+                failed += 1
+                continue
+            command["work"].mkdir(parents=True, exist_ok=True)
+            log = command["work"] / f"{Path(command['script']).stem}.log"
+            print(f"  router log in {log}", flush=True)
+            result = subprocess.run(shlex.split(command["router"]) + ["-log", str(log), command["script"]], cwd=ROOT,
+                                    env=dict(os.environ, **command["environment"]), capture_output=True, text=True,
+                                    stdin=subprocess.DEVNULL, timeout=900)
+            prefix = command["prefix"]
+            lines = [line for line in (result.stdout + result.stderr).strip().splitlines()
+                     if line.startswith(f"{prefix}: ") or "error" in line.lower()]
+        else:
+            result = subprocess.run([sys.executable] + command, cwd=ROOT, capture_output=True, text=True,
+                                    stdin=subprocess.DEVNULL, timeout=900)
+            lines = (result.stdout + result.stderr).strip().splitlines()
+
+            # A verdict line begins with the name of the check's script, which several cases can share
+            prefix = Path(command[0]).stem
         for line in lines:
             print(f"  {line}")
 
         # Take only the expected verdict with a non-zero exit, so that a crash or a check that can't run counts
-        # against it. A verdict line begins with the name of the check's script, which several cases can share.
-        prefix = Path(command[0]).stem
+        # against it
         verdict = [line for line in lines
                    if line.startswith(f"{prefix}: ") and expected in line and line.endswith(" FAIL")]
         if result.returncode != 0 and verdict:
