@@ -311,8 +311,7 @@ $(LOGS) $(REPORTS):
 # Project checks
 CHECKS := $(BUILD)/checks
 
-# Shift through the chains of the placed netlist, or of the final one after the ECO, against the chain report of the
-# placement
+# Shift through the chains of the final netlist, against the chain report of release 5.0's placement
 SCAN_STAGE := 6_final
 SCAN_NETLIST := $(CHECKS)/scan_shift/release$(subst .,,$(RELEASE))_$(SCAN_STAGE).v
 
@@ -321,7 +320,7 @@ $(SCAN_NETLIST): $(RESULTS)/$(SCAN_STAGE).odb
 	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(PNR) $(PNR_FLAGS) -log $(@D)/netlist.log flow/write_netlist.tcl
 
 check-scan: $(SCAN_NETLIST)
-	python3 checks/scan_shift.py --design $(DESIGN_FILE) --netlist $< --report $(REPORTS)/scan_chains.txt \
+	python3 checks/scan_shift.py --design $(DESIGN_FILE) --netlist $< --report $(BASE)/reports/scan_chains.txt \
 		--simulate "$(SIMULATE)"
 
 check-reset: $(SYNTH_RESULTS)/1_synth.v $(RESULTS)/6_final.v
