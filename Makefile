@@ -152,7 +152,8 @@ RELEASE50_MAKE := $(MAKE) --no-print-directory -C $(RELEASE50_TREE) BUILD=$(absp
 RELEASE50 := $(BUILD)/release50
 
 # Checksums of the layouts that the runs release11_signoff, release12_signoff, release20_signoff, release21_signoff,
-# release22_signoff, release30_signoff, release40_signoff, release41_signoff and release50_signoff signed off
+# release22_signoff, release30_signoff, release40_signoff, release41_signoff, release50_signoff and release51_signoff
+# signed off
 RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
 RELEASE12_DEF_SHA256 := 84083763b6e2974ad3f8937f2462546900b9fc3f5bdce3b1d68eb4bc8bc1d05b
 RELEASE12_GDS_SHA256 := 90d7dcebbe7c7926ea969c6fdcbb0db6ddbda05ad24291d116677658042979aa
@@ -170,6 +171,8 @@ RELEASE41_DEF_SHA256 := c22db84fe2809c0281d783cb4c5939aa24e83fea32f99b576d2135ad
 RELEASE41_GDS_SHA256 := 9e147122e395e497b1b0669504c21a9390a50ae00869b4b86774639e9e03d043
 RELEASE50_DEF_SHA256 := 396589c5d05e2c944e650854f07faadd7a233b9919aed624e8bc6f3d23436d5c
 RELEASE50_GDS_SHA256 := 67ce6dc82f60e7e5cbea1e1662ab3c3e80cca38eaa818277a6b40ea9c3215881
+RELEASE51_DEF_SHA256 := 7091154d1f3bcff5d902a0afe4818e33d4f70afee1ba2db29d9f19f023c6aaf0
+RELEASE51_GDS_SHA256 := 0c2c0cbebd80f72b47e0f79e56e0fee164cfafd6bc9cb0e152d5958cca60c8dd
 
 # Build release 1.1, and show that it is the layout signed off
 base:
@@ -229,6 +232,11 @@ release50: release50-design
 	echo "$(RELEASE50_DEF_SHA256)  $(RELEASE50)/6_final.def" | sha256sum --check
 	echo "$(RELEASE50_GDS_SHA256)  $(RELEASE50)/6_final.gds" | sha256sum --check
 
+# Build release 5.1, the ECO on release 5.0's final layout, at the root, and show that its layout is the one signed off
+release51: release50 final
+	echo "$(RELEASE51_DEF_SHA256)  $(RESULTS)/6_final.def" | sha256sum --check
+	echo "$(RELEASE51_GDS_SHA256)  $(RESULTS)/6_final.gds" | sha256sum --check
+
 # Release 4.1's sign-off configuration reads the frozen sources through a design file whose paths lead into the tree.
 # It needs no layout, so that CI's bench can read it first.
 release41-design:
@@ -257,7 +265,7 @@ release50-design:
 release50-checks: release50
 	$(RELEASE50_MAKE) checks
 
-.PHONY: base release12 release20 release21 release22 release30 release40 release41 release50 release41-design release41-checks \
+.PHONY: base release12 release20 release21 release22 release30 release40 release41 release50 release51 release41-design release41-checks \
 	release41-selftest release41-handoff release41-readback release50-design release50-checks
 
 # Content stamps
@@ -451,7 +459,7 @@ checks: check-slack check-reset-copies check-shift-crossings check-scan check-re
 # Every kept release, releases 5.0 and 5.1 among them, then the whole sign-off of releases 4.1 and 5.1, their project
 # checks, the settling and failure-rate reports, the final netlist's equivalence, the hand-off's read-back and each check on
 # its bad input. A failing check doesn't stop the others; the target fails at the end.
-signoff: release41 release12 release20 release21 release22 release30 release50 final
+signoff: release41 release12 release20 release21 release22 release30 release50 release51
 	signoff run signoff/daleth_bvh_compact_1g2.toml --out $(BUILD)/signoff/daleth_bvh_compact_1g2
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)
 	status=0; $(MAKE) -k release41-checks || status=1; $(MAKE) release41-selftest || status=1; \
