@@ -9,13 +9,18 @@ same ID, because the chip, not the block, tells its speed bins and power
 grades apart. Release 2.2 changes the function and reads revision 0x22, and
 release 3.0, a new layout of the same function for a smaller partition, reads
 the same, as do release 4.0, its 1.2 GHz grade, and release 4.1. Release 5.0,
-the large-scene derivative, is another part and reads 0xDB7F_5003.
+the large-scene derivative, is another part and reads 0xDB7F_5003, as does
+release 5.1.
 
 .. table:: Releases
 
    =======  ==============  =====================  ===========  =====================================================
    Release  Layout sources  Sign-off run           ID           Layout
    =======  ==============  =====================  ===========  =====================================================
+   5.1      6f9cd4b         ``release51_signoff``  0xDB7F_5003  release 5.0 with an ECO on its final layout that
+                                                                clocks seven SRAMs earlier, settling bounds behind the
+                                                                reset copies, full stage reports and the bench's
+                                                                engine rule mended
    5.0      50b9e93         ``release50_signoff``  0xDB7F_5003  the large-scene derivative: release 4.1's function
                                                                 for 1,024 instances with seventeen macros, laid out
                                                                 anew in a 3:2 outline of 41,943 um2
@@ -46,6 +51,124 @@ the large-scene derivative, is another part and reads 0xDB7F_5003.
 The releases are listed below, newest first. How each older release is
 rebuilt is described under `Frozen trees of the older releases`_.
 
+
+Release 5.1
+===========
+
+Release 5.1 is release 5.0's function, clocks, outline and pins with the
+findings that the reviews of releases 4.1 and 5.0 left open closed at their
+cause (*Daleth-BVH design review*, Release 5.1). Its layout is an ECO on
+release 5.0's final layout (``flow/lead_eco_items.txt``), and release 5.0
+builds byte for byte from its frozen tree ``releases/5.0``. The RTL is
+release 5.0's, and the ID stays 0xDB7F_5003. Run ``release51_signoff``
+signs it off (run record *Release 5.1 sign-off*).
+
+What changes
+------------
+
+- The SRAM clocks of the four instance banks, the second leaf bank and the
+  first two link banks lead by 2 to 3 ps more at FF. The ECO takes out the
+  BUFx12 behind each of their clock gates and sizes the gate to an ICGx4.
+  Every SRAM input keeps about 11.5 ps of hold at FF by sign-off's measure,
+  against +8.9 ps in release 5.0, with no hold cell added.
+- Thirty-two hclk registers behind the asynchronously asserted reset copies
+  get settling bounds and rows in the failure rate, and ``make
+  check-reset-copies`` lists every register behind such a copy from the
+  final netlist (70). ``hrdata`` has no meaning while ``hresetn`` is low and
+  until the first read after it (*Daleth-BVH specification*, section
+  Resets).
+- Each settling bound covers its register's functional paths alone, so
+  ``command_valid``'s no longer holds its path to the next scan input, and
+  ``make report-settle`` shows that every functional path, and no scan path,
+  is bounded.
+- The flow's stage reports list every path group of the timer, ``path
+  delay`` and ``asynchronous`` beside ``clk`` and ``hclk``, and ``make
+  check-slack`` fails on negative slack in any group.
+- The bench's engine rule reads COMMAND back after every watched write,
+  fails a verdict that a reset or the run's end leaves open, and
+  ``refused_tail_refit`` reaches K1's timing in every run at both clk
+  periods.
+
+The bench
+---------
+
+The bench's diff against release 5.0 adds 441 lines and changes 10, and
+removes no check, run or default. Each changed line keeps its check and
+widens it.
+
+.. table:: The bench's changes against release 5.0
+
+   ================================================  ==========================================================
+   Change                                            Why
+   ================================================  ==========================================================
+   the kept COMMAND value, the value that each       the read back of every watched write, also one that the
+   watched write found, the reason of a predicted    rule predicts the registers refuse (L2)
+   refusal, and ``read_back_command``, one rule for
+   every read back: COMMAND holds the write's code
+   or the value that it found
+   ``reset_watch``: ``hresetn`` fails an open        an open verdict was dropped without a message (L3)
+   verdict, ``rst_n`` cuts only the window; an open
+   verdict at the run's end fails
+   counters of the rule's 17 branches, printed at    which run reaches which branch can be read from the log
+   the end of each run
+   ``hold_last_record``, and ``node_ready`` low       holds a REFIT's last record at the port through
+   while it holds the last record                    ``hresetn`` (L4)
+   ``finish_in_tail_round``, 12 rounds from 6 clk    the engine finishes before, inside or after the release
+   cycles before ``hresetn`` rises to 5 after        tail, which reaches K1's timing on every run (L4)
+   ``tail_command_round``, 6 rounds that write       the rule's taken, unknown-code and armed branches, a write
+   COUNT in the tail and COMMAND behind it           of the value held and a window cut by ``rst_n`` (L2, L3)
+   ``refused_tail_refit`` runs its 6 rounds of       sign-off's bench reaches the new cases through its existing
+   release 4.1, then the 12 and the 6, and fails     run, so the design file keeps its twelve runs
+   with no tail REFIT accepted with the engine
+   finishing inside the tail
+   ``arm_operation`` keeps the armed command unless  a trial of ``reset_transfer`` arms its command after
+   ``hresetn`` cleared it since the write            ``hresetn`` has cleared COMMAND
+   ================================================  ==========================================================
+
+.. table:: Outcomes that the engine rule predicts for a watched COMMAND write
+
+   ===========================================  ================================  ===========================================
+   Case                                         Predicted                         Checked
+   ===========================================  ================================  ===========================================
+   unknown code, a command armed, or records    refused by the registers          no fall of ``update_ready`` in the window,
+   left                                                                           and COMMAND reads the value that the write
+                                                                                  found
+   engine idle, BUILD or a REFIT that matches   taken, or refused by the          a fall on edge 4 and low to the window's
+   ``tree_valid`` and N                         registers                         end, or no fall, and the read back agrees
+   engine idle, REFIT with ``tree_valid`` 0 or  accepted and refused by the       low for exactly 2 clk cycles from edge 4,
+   COUNT other than N                           engine, or refused by the         or no fall, and the read back agrees
+                                                registers
+   a write of the value that COMMAND holds      as above                          the shape alone
+   ``rst_n`` inside the window                  as above                          the read back alone
+   ``hresetn`` or the run's end before the      none                              fails
+   read back of an open verdict
+   ===========================================  ================================  ===========================================
+
+``make check-tail-refit`` also requires a tail REFIT accepted with the engine
+finishing inside the tail in every run, 3 or 4 of 12 rounds at 0.833 and
+0.909 ns, at 1,024 and at 512 instances. Six new bad inputs of the self-test
+fail the new checks, each in 6 of 6 runs (*Daleth-BVH design review*,
+Release 5.1). Sign-off's bench, coverage (98.3 % of lines, 97.7 % of
+branches) and mutants (27 of 30 and 18 of 20, the same five survivors as
+release 5.0) are unchanged.
+
+The layout
+----------
+
+The ECO starts from release 5.0's final database, takes the seven buffers out,
+repairs hold on the extracted routes (no end needed a cell) and routes 23 nets
+again. Setup stays +46.0 ps at SS in sign-off. The stages before it, and the
+netlist, are release 5.0's, and their reports are in release 5.0's build
+folder. ``make release51`` checks DEF 7091154d and GDS 0c2c0cbe.
+
+Open items of release 5.1
+-------------------------
+
+- The hold cells stay release 5.0's 765, with their chains on scan inputs
+  between neighbours on different clock leaves.
+- Five mutants survive sign-off's draw, as in release 5.0.
+- Hold at SRAM inputs rests on the SRAMs' typical views, so it is an
+  estimate.
 
 Release 5.0
 ===========
@@ -1125,7 +1248,22 @@ scripts that built them.
    2.1      ``releases/2.2/``                       ``make release21``   ``build/release21/``
    2.2      ``releases/2.2/``, with its patch and   ``make release22``   ``build/release22/``
             change list
+   5.0      ``releases/5.0/``                       ``make release50``   ``build/release50/``
    =======  ======================================  ===================  ======================
+
+Release 5.0 builds from the frozen tree ``releases/5.0/``, taken from
+commit 99b943e, whose layout inputs are those of the signed-off commit
+0765530, with its tool scripts under ``tools/release50/``. Only paths were
+changed, as for release 4.1's tree: the stamps name build files from the
+folder that holds them, so a kept build folder still counts as built when the
+root passes its full path, check work folders lie under
+``build/checks/release50/``, and the early run, drop estimate and settling
+report read release 5.0's own sign-off configuration,
+``signoff/daleth_bvh_large_release50.toml``, from the root. On the kept build
+folder ``make release50`` rebuilt no stage, and from an empty one it rebuilt
+every stage from synthesis in 509 s at four threads, DEF 396589c5 and GDS
+67ce6dc8 byte for byte. ``make release50-checks`` runs the tree's project
+checks on that layout (15 of 15 passed in 344 s).
 
 Each target checks the layout against the checksums of the DEF and GDS that
 its release signed off (release 1.1, the DEF alone). Each frozen tree holds
