@@ -214,6 +214,7 @@ module daleth_bvh_tb;
   string command_reason;
   bit command_read;
   bit command_window_cut;
+  bit command_undecided;
   int rule_counts [string];
   realtime ready_rise_time = 0.0;
   // A run without cell delays never resolves the first synchronizer flop
@@ -604,7 +605,7 @@ module daleth_bvh_tb;
   endfunction
 
   // Branches of the engine rule, in the order that the run reports them
-  localparam int RULE_BRANCHES = 17;
+  localparam int RULE_BRANCHES = 18;
 
   function automatic string rule_branch(int n);
     case (n)
@@ -624,7 +625,8 @@ module daleth_bvh_tb;
       13: return "window cut by rst_n";
       14: return "read back after rst_n cut the window";
       15: return "predicted verdict left to the next write's read back";
-      default: return "predicted verdict not read back before hresetn";
+      16: return "predicted verdict not read back before hresetn";
+      default: return "undecidable, write of the held value with its window cut";
     endcase
   endfunction
 
@@ -651,6 +653,8 @@ module daleth_bvh_tb;
       fail($sformatf("COMMAND write that ended at %0t never read back", command_end));
     else if (command_watched && !command_read)
       count_rule(15);
+    else if (command_watched && command_accepted < 0 && !command_undecided)
+      fail($sformatf("no verdict when the next COMMAND write came, on the write that ended at %0t", command_end));
     command_watched = 1;
     command_id = id;
     command_code = code;
@@ -661,6 +665,7 @@ module daleth_bvh_tb;
     command_before = command_register;
     command_read = (id < 0);
     command_window_cut = 0;
+    command_undecided = 0;
     command_reason = "";
     if (code != BUILD[1:0] && code != REFIT[1:0])
       command_reason = "an unknown code";
@@ -723,6 +728,17 @@ module daleth_bvh_tb;
     judge_command();
   endfunction
 
+  // Report a write of the value that COMMAND held, read back, whose window
+  // rst_n cut. Accepted and refused read the same and rst_n ends the shape
+  // that would tell them apart, so the write is counted as undecidable
+  // instead of being dropped with its verdict open.
+  function automatic void leave_undecided();
+    command_undecided = 1;
+    count_rule(17);
+    note($sformatf("COMMAND write of %0d, the value that it found, ended at %0t with its window cut by rst_n: undecidable",
+                   command_code, command_end));
+  endfunction
+
   // Read the verdict from COMMAND, which holds either the write or the
   // value that it found. A write of the value already there leaves the
   // verdict to update_ready's shape.
@@ -738,6 +754,8 @@ module daleth_bvh_tb;
       if (command_accepted < 0 && command_shown >= 0) begin
         command_accepted = command_shown;
         judge_command();
+      end else if (command_accepted < 0 && command_window_cut) begin
+        leave_undecided();
       end
     end else if (value === command_code) begin
       count_rule(10);
@@ -759,10 +777,14 @@ module daleth_bvh_tb;
         fail($sformatf("COMMAND not read back before hresetn fell at %0t, after the write that ended at %0t", $realtime, command_end));
       else if (!command_read)
         count_rule(16);
+      else if (command_accepted < 0 && !command_undecided)
+        fail($sformatf("no verdict when hresetn fell at %0t, on the COMMAND write that ended at %0t", $realtime, command_end));
       command_watched = 0;
     end else if (command_edges < COMMAND_WINDOW_EDGES && !command_window_cut) begin
       command_window_cut = 1;
       count_rule(13);
+      if (command_read && command_accepted < 0)
+        leave_undecided();
     end
   endfunction
 
@@ -2794,7 +2816,8 @@ module daleth_bvh_tb;
     // BUILD or a REFIT over the tree is taken, an unknown code is refused,
     // and a REFIT right behind a BUILD is refused with the BUILD armed. A
     // REFIT after a REFIT finds COMMAND at its own value, and a REFIT that
-    // rst_n meets in its window is judged by the read back alone.
+    // rst_n meets in its window is judged by the read back alone. A REFIT
+    // after a REFIT with rst_n in its window can be judged by neither.
     task tail_command_round(input int round, input int kind, input int sample_edge);
       int count_id;
       int build_id;
@@ -2818,6 +2841,7 @@ module daleth_bvh_tb;
         3: what = " right behind a BUILD";
         4: what = " after a REFIT";
         5: what = " with rst_n in its window";
+        6: what = " after a REFIT, with rst_n in its window";
         default: what = "";
       endcase
       what = $sformatf("round %0d, COUNT on hclk edge %0d of the release tail, then COMMAND %0d%s", round, sample_edge, command, what);
@@ -2826,7 +2850,8 @@ module daleth_bvh_tb;
         2: branch = 0;
         3: branch = 1;
         4: branch = 12;
-        default: branch = 14;
+        5: branch = 14;
+        default: branch = 17;
       endcase
       reached_before = rule_count(branch);
       wait_updates();
@@ -2862,7 +2887,7 @@ module daleth_bvh_tb;
       // write COMMAND
       // The BUILD ahead of the REFIT is left unwatched, as a trial leaves its
       // command, so that the REFIT ends with the BUILD armed.
-      if (kind == 4) begin
+      if (kind == 4 || kind == 6) begin
         ahb_issue(1, COMMAND_ADDRESS, REFIT, 0, id);
         ahb_wait(id, value, lost);
         if (lost)
@@ -2893,7 +2918,7 @@ module daleth_bvh_tb;
         arm_operation(command, shadow_count, shadow_ratio, ahb_end_time[id]);
 
       // rst_n in the window, two clk edges after the write
-      if (kind == 5) begin
+      if (kind == 5 || kind == 6) begin
         repeat (2) @(posedge clk);
         random_delay(clk_period);
         assert_clk_reset();
@@ -2912,7 +2937,7 @@ module daleth_bvh_tb;
         if (status[4:0] !== 5'b00010)
           fail($sformatf("%s: STATUS %08h after an unknown command", what, status));
         clear_flags();
-      end else if (kind == 5) begin
+      end else if (kind == 5 || kind == 6) begin
         wait_idle(status);
         if (!status[ENGINE_RESET] || status[TREE_VALID])
           fail($sformatf("%s: STATUS %08h after rst_n", what, status));
@@ -2966,7 +2991,7 @@ module daleth_bvh_tb;
         fail("no REFIT of the release tail accepted with the engine finishing inside the tail");
 
       // commands behind a COUNT write of the release tail
-      for (int kind = 0; kind < 6; kind++)
+      for (int kind = 0; kind < 7; kind++)
         tail_command_round(kind, kind, 1 + kind % 3);
     endtask
 
@@ -4205,6 +4230,8 @@ module daleth_bvh_tb;
     // report the engine rule's branches, and fail a verdict still open
     if (command_watched && !command_read && command_accepted < 0)
       fail($sformatf("COMMAND not read back when the run ended, after the write that ended at %0t", command_end));
+    if (command_watched && command_read && command_accepted < 0 && !command_undecided)
+      fail($sformatf("no verdict when the run ended, on the COMMAND write that ended at %0t", command_end));
     for (int n = 0; n < RULE_BRANCHES; n++)
       note($sformatf("engine rule: %0d %s", rule_count(n), rule_branch(n)));
     if (error_count == 0)
