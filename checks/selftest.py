@@ -129,6 +129,15 @@ def cases(simulate, router, utilization, design):
                                              f"{CASES}/tail_refit_undecided_next_write.patch", "--work",
                                              f"{WORK}/tail_refit_undecided_next_write"],
          f"6 of 6 runs failed, first at {period} ns seed 1: no verdict when the next COMMAND write came"),
+        ("tail_refit_late_rise", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
+                                  f"{CASES}/tail_refit_late_rise.patch", "--work", f"{WORK}/tail_refit_late_rise"],
+         f"6 of 6 runs failed, first at {period} ns seed 1: round 0, last record -6 clk cycles from the rise, REFIT on "
+         "hclk edge 1 of the release tail: REFIT accepted before update_ready rose at"),
+        ("tail_refit_unknown_unflagged", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
+                                          f"{CASES}/tail_refit_unknown_unflagged.patch", "--work",
+                                          f"{WORK}/tail_refit_unknown_unflagged"],
+         f"6 of 6 runs failed, first at {period} ns seed 1: round 2, COUNT on hclk edge 3 of the release tail, then "
+         "COMMAND 3: STATUS 00000000 after an unknown command"),
         ("tail_refit_late_idle", ["checks/tail_refit.py", "--simulate", simulate, *given, "--patch",
                                   f"{CASES}/tail_refit_late_idle.patch", "--work", f"{WORK}/tail_refit_late_idle"],
          f"6 of 6 runs failed, first at {period} ns seed 1: no REFIT of the release tail accepted with the engine "
