@@ -424,7 +424,7 @@ check-selftest: $(DESIGN_FILE) release21 | $(LAYOUT_LIBRARIES)
 # The self-test of every check whose bad input needs no layout, as CI runs it
 check-selftest-cases: $(DESIGN_FILE)
 	python3 checks/selftest.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)" \
-		--skip reset_race_late_valid,stage_slack_tight_crossing,settle_scan_bounded,settle_uncovered \
+		--skip reset_race_late_valid,stage_slack_tight_crossing,settle_scan_bounded,settle_uncovered,settle_crossing_bounded,settle_port_budget \
 		--utilization $(STARTING_UTILIZATION)
 
 # Worst slack of every path group at each stage after its repair, none of them negative. Release 5.1 makes only the

@@ -65,7 +65,7 @@ def read_settle(path):
         if words[0] == "corner":
             header = True
             continue
-        if words[0] in ("minimum", "short", "uncovered", "scan") and header:
+        if words[0] in ("minimum", "short", "uncovered", "scan", "crossings", "ports") and header:
             continue
         if not header or len(words) != 11 or words[0] not in REPORT_CORNERS:
             raise CheckError(f"{path}: unreadable line '{line.strip()[:80]}'")

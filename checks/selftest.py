@@ -38,8 +38,8 @@ def settle_report(router, name, sdc):
 # Each check, its command on the bad input, and what its verdict must say
 # The simulation cases run on the design file's top. The race case stays on release 2.1's layout at 512 instances,
 # the stage slack case times release 5.0's final layout under a crossing bound tightened below its paths, and the
-# settling cases time release 5.1's final layout with one bound widened to a scan path or one functional path taken
-# out of its bound.
+# settling cases time release 5.1's final layout with one bound widened to a scan path or a crossing, one functional
+# path taken out of its bound, or one settled port given back its plain budget.
 def cases(simulate, router, utilization, design):
     given = ["--design", str(design.path)]
     netlists = {name: f"{CASES}/{file}" for name, file in NETLISTS[design.top].items()}
@@ -158,6 +158,11 @@ def cases(simulate, router, utilization, design):
          "2 scan paths held to a settling bound"),
         ("settle_uncovered", settle_report(router, "settle_uncovered", CASES / "settle_uncovered.sdc"),
          "2 functional paths outside their settling bound"),
+        ("settle_crossing_bounded", settle_report(router, "settle_crossing_bounded",
+                                                  CASES / "settle_crossing_bounded.sdc"),
+         "2 crossing paths outside the crossing bound"),
+        ("settle_port_budget", settle_report(router, "settle_port_budget", CASES / "settle_port_budget.sdc"),
+         "2 port paths without their settling time"),
         ("reset_race_late_valid", ["checks/reset_race.py", "--simulate", simulate, "--router", router or "",
                                    "--results", f"{ROOT}/build/release21", "--work", f"{WORK}/reset_race",
                                    "--corners", "fast", "--phases", "4", "--late-valid-gate", "300"],

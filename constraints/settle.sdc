@@ -64,6 +64,9 @@ proc settle_loads {cells} {
 }
 
 # Bound the functional paths from one register
+# The bound ends at the register's own clock. A bound from a cell outranks the crossing bounds of func.sdc, which
+# are from a clock, so without -to it would take the register's paths into the other clock away from the crossing
+# budget and time them with the clock latencies. Those paths end on a synchronizer or on data that a handshake holds.
 proc settle_bound {clock pattern minimum} {
     set cells [settle_register $pattern]
     set period [get_property [get_clocks $clock] period]
@@ -71,10 +74,17 @@ proc settle_bound {clock pattern minimum} {
     set reason "settling time of a register whose input can change at any time"
     set loads [settle_loads $cells]
     if {[llength $loads]} {
-        set_max_delay $bound -from $cells -through $loads -comment $reason
+        set_max_delay $bound -from $cells -through $loads -to [get_clocks $clock] -comment $reason
     } else {
-        set_max_delay $bound -from $cells -comment $reason
+        set_max_delay $bound -from $cells -to [get_clocks $clock] -comment $reason
     }
+}
+
+# Give the outputs of registers behind a reset copy the same settling time before the neighbor samples them
+# A master outside the reset can sample these ports while the reset is low, so the register that drives one can be
+# metastable. Its output budget grows by the minimum, which the neighbor's own capture then leaves to the register.
+proc settle_ports {clock ports budget minimum} {
+    set_output_delay {*}[at_mean_arrival $clock] -max [expr {$budget + $minimum}] [get_ports $ports]
 }
 
 # First stages on clk
@@ -104,6 +114,11 @@ settle_bound hclk {*u_ahb_registers.word_address\[2\]*} 550
 settle_bound hclk {*u_ahb_registers.word_address\[3\]*} 550
 settle_bound hclk {*u_ahb_registers.word_address\[4\]*} 550
 settle_bound hclk {*u_ahb_registers.word_address\[5\]*} 550
+
+# AHB outputs behind the hclk copy of hresetn
+# hreadyout and hrdata can go metastable when hresetn falls, and a master outside hresetn may read them then. hresp
+# is tied low and needs no settling time.
+settle_ports hclk {hreadyout hrdata*} 2200 550
 
 # Registers behind either hclk reset copy
 settle_bound hclk {*u_ahb_registers.pending$*} 550

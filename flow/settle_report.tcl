@@ -11,10 +11,14 @@ set start_time [clock seconds]
 set stream [open $::env(SETTLE_BOUNDS)]
 set minima {}
 set bound_clocks {}
+set port_budgets {}
 foreach line [split [read $stream] \n] {
     if {[regexp {^settle_bound\s+(\w+)\s+\{([^\}]+)\}\s+(\d+)\s*$} $line -> clock pattern minimum]} {
         lappend minima $pattern $minimum
         dict set bound_clocks $pattern $clock
+    } elseif {[regexp {^settle_ports\s+(\w+)\s+\{([^\}]+)\}\s+(\d+)\s+(\d+)\s*$} $line -> clock ports budget \
+                   minimum]} {
+        lappend port_budgets $clock $ports $budget $minimum
     }
 }
 close $stream
@@ -184,7 +188,7 @@ foreach {stage role} $first_stages {
 # A stage has the clock period to settle, plus the clock skew with the pessimism removed, less the path from its
 # clock pin and the next stage's setup time. That is the slack with the setup uncertainty added back, and with the
 # period less the settling bound where a bound sets the capture edge, which is checked for each path.
-proc settle_paths {text} {
+proc settle_paths {text clock} {
     set paths {}
     foreach block [lrange [split [string map {"Startpoint: " \x01} $text] \x01] 1 end] {
         if {![regexp {^(\S+)} $block -> start] || ![regexp {Endpoint: (\S+)} $block -> end]} {
@@ -192,6 +196,16 @@ proc settle_paths {text} {
         }
         if {[regexp {output external delay} $block]} {
             lappend ::settle_port_ends $end
+            continue
+        }
+
+        # Leave out the ends that the other clock captures, which the crossing bounds time without clock edges
+        if {![regexp {Endpoint: \S+\s+\([^)]*clocked by (\S+)\)} $block -> end_clock]} {
+            error "settle: no capture clock in the path from $start to $end"
+        }
+        if {$end_clock ne $clock} {
+            lappend ::settle_other_clock_ends $end \
+                [regexp -line {^\s*-?[\d.]+\s+-?[\d.]+\s+clock \S+ \((rise|fall) edge\)} $block]
             continue
         }
 
@@ -254,10 +268,66 @@ proc settle_paths {text} {
     }}} $paths]
 }
 
+# Split a report of one path to a settled port into its figures, in ps
+# The neighbor takes the port one clock period after the launch, and needs its own budget before that edge. The rest
+# is the register's to settle: the slack with the setup uncertainty and the minimum that raised the budget added back.
+proc settle_port_path {text clock budget minimum} {
+    if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> port]} {
+        error "settle: unreadable port path: [string range $text 0 200]"
+    }
+    set figures [dict create start $start port $port pessimism 0.0]
+    set side launch
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock (\S+) \((rise|fall) edge\)} $line -> delay time]} {
+            dict set figures ${side}_edge $time
+        } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)} $line -> delay time pin]} {
+            if {$side eq "launch" && [string first "$start/" $pin] == 0 && ![dict exists $figures launch_pin]} {
+                dict set figures launch_pin $time
+            } elseif {$side eq "capture"} {
+                dict set figures capture_pin $time
+            }
+        } elseif {$side eq "launch" && [regexp {^\s*(-?[\d.]+)\s+data arrival time} $line -> time]} {
+            dict set figures arrival $time
+            set side capture
+        } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock uncertainty} $line -> delay]} {
+            dict set figures uncertainty [expr {-$delay}]
+        } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock reconvergence pessimism} $line -> delay]} {
+            dict set figures pessimism $delay
+        } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+output external delay} $line -> delay]} {
+            dict set figures external [expr {-$delay}]
+        } elseif {[regexp {^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+            dict set figures slack $slack
+        }
+    }
+    foreach key {launch_edge launch_pin arrival capture_edge capture_pin uncertainty external slack} {
+        if {![dict exists $figures $key]} {
+            error "settle: no $key in the path from $start to $port"
+        }
+    }
+    dict with figures {
+        set period [get_property [get_clocks $clock] period]
+        set path [expr {$arrival - $launch_pin}]
+        set skew [expr {$capture_pin - $capture_edge + $pessimism - ($launch_pin - $launch_edge)}]
+        set settle [expr {$period + $skew - $path - $budget}]
+        set expected [expr {$slack + $uncertainty + $external - $budget + $period - ($capture_edge - $launch_edge)}]
+        if {abs($settle - $expected) > 0.01} {
+            error "settle: $start to $port settles in $settle ps, not the slack $slack ps with the uncertainty\
+                   $uncertainty ps and the output delay $external ps less the budget $budget ps"
+        }
+    }
+    dict set figures period $period
+    dict set figures path $path
+    dict set figures skew $skew
+    dict set figures settle $settle
+    return $figures
+}
+
 # Time every functional path from each stage at each corner
 set short {}
 set uncovered {}
 set bounded_scan {}
+set bounded_crossings {}
+set ports_unsettled {}
 set report [open $report_file w]
 puts $report "# Time in ps that each synchronizer's first stage and command_valid have to settle before their next"
 puts $report "# stage: the clock period and skew less the path and the setup time, which is the slack without the"
@@ -289,8 +359,9 @@ foreach corner $corners {
         set scan_ends 0
         set scan_bounded 0
         set ::settle_port_ends {}
+        set ::settle_other_clock_ends {}
         set ::settle_latch_ends {}
-        foreach figures [settle_paths $text] {
+        foreach figures [settle_paths $text $bound_clock] {
             if {[settle_functional_end [get_pins [string map {[ \\[ ] \\]} [dict get $figures end_pin]]]]} {
                 lappend paths $figures
             } else {
@@ -320,11 +391,18 @@ foreach corner $corners {
             }
         }
         set worst [lindex $paths 0]
-        puts [format "settle: %-4s %-56s %7.1f ps, least of %d next stages (%s), %d scan inputs (%d bounded) and\
-                      %d ports or internal ends left out" $corner $stage [dict get $worst settle] [llength $paths] \
-                  [dict get $worst end_pin] $scan_ends $scan_bounded [llength $::settle_port_ends]]
+        puts [format "settle: %-4s %-56s %7.1f ps, least of %d next stages (%s), %d scan inputs (%d bounded),\
+                      %d ports or internal ends and %d ends in the other clock left out" $corner $stage \
+                  [dict get $worst settle] [llength $paths] [dict get $worst end_pin] $scan_ends $scan_bounded \
+                  [llength $::settle_port_ends] [expr {[llength $::settle_other_clock_ends] / 2}]]
         if {[llength $::settle_port_ends]} {
             puts "settle: $corner $stage reaches the ports or internal ends [lsort -unique $::settle_port_ends]"
+        }
+        foreach {end edges} $::settle_other_clock_ends {
+            puts "settle: $corner $stage reaches $end in the other clock"
+            if {$edges} {
+                lappend bounded_crossings "$corner $stage to $end is timed from clock edges, not by the crossing bound"
+            }
         }
 
         # Check that the bound sets the capture edge of every functional path
@@ -344,6 +422,71 @@ foreach corner $corners {
                                $minimum]
         }
     }
+
+    # Time every register that drives a settled port, against the neighbor's own budget
+    foreach {clock ports budget minimum} $port_budgets {
+        set port_objects [get_ports -quiet $ports]
+        if {![llength $port_objects]} {
+            error "settle: $ports names no port"
+        }
+        set port_paths {}
+        foreach port $port_objects {
+            set starts {}
+            foreach path [find_timing_paths -scenes $corner -path_delay max -to $port -group_path_count 1000 \
+                              -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+                set start [get_property $path startpoint]
+                if {[get_property $start is_port] || ![get_property [get_cells -of_objects $start] is_sequential]} {
+                    error "settle: [get_full_name $port] is reached from [get_full_name $start], not a register"
+                }
+                lappend starts [get_full_name [get_cells -of_objects $start]]
+            }
+            if {![llength $starts]} {
+                error "settle: no path reaches [get_full_name $port] at the $corner corner"
+            }
+            foreach start [lsort -unique $starts] {
+                with_output_to_variable text {
+                    report_checks -scenes $corner -path_delay max -from [settle_cells $start] -to $port \
+                        -format full_clock -digits 3
+                }
+                dict lappend port_paths $start [settle_port_path $text $clock $budget $minimum]
+            }
+        }
+        foreach start [lsort -dictionary [dict keys $port_paths]] {
+            set paths [dict get $port_paths $start]
+            set paths [lsort -real -index end [lmap figures $paths {list $figures [dict get $figures settle]}]]
+            set paths [lmap item $paths {lindex $item 0}]
+            foreach figures $paths {
+                dict with figures {
+                    puts $report [format $row_format $corner $start $clock [format %.1f $period] $port \
+                                      [format %.1f $path] [format %.1f $budget] [format %.1f $skew] \
+                                      [format %.0f $uncertainty] [format %.1f $slack] [format %.1f $settle]]
+                }
+            }
+            set worst [lindex $paths 0]
+            puts [format "settle: %-4s %-56s %7.1f ps, least of %d ports (%s)" $corner $start [dict get $worst settle] \
+                      [llength $paths] [dict get $worst port]]
+
+            # Check that the raised budget sets the required time of every port path
+            set free 0
+            foreach figures $paths {
+                if {abs([dict get $figures external] - $budget - $minimum) > 0.5 || \
+                        abs([dict get $figures capture_edge] - [dict get $figures launch_edge] - \
+                            [dict get $figures period]) > 0.5} {
+                    incr free
+                    lappend ports_unsettled [format "%s %s to %s has %.1f ps of output delay, not the budget of %d\
+                                                     ps and the minimum of %d ps" $corner $start \
+                                                 [dict get $figures port] [dict get $figures external] $budget \
+                                                 $minimum]
+                }
+            }
+            puts [format "settle: %-4s %-56s output delay %d ps covers %d of %d port paths" $corner $start \
+                      [expr {$budget + $minimum}] [expr {[llength $paths] - $free}] [llength $paths]]
+            if {[dict get $worst settle] < $minimum} {
+                lappend short [format "%s %s to %s %.1f ps, under the minimum of %s ps" $corner $start \
+                                   [dict get $worst port] [dict get $worst settle] $minimum]
+            }
+        }
+    }
 }
 puts $report ""
 foreach {pattern value} $minima {
@@ -352,6 +495,8 @@ foreach {pattern value} $minima {
 puts $report "short [llength $short]"
 puts $report "uncovered [llength $uncovered]"
 puts $report "scan bounded [llength $bounded_scan]"
+puts $report "crossings bounded [llength $bounded_crossings]"
+puts $report "ports unsettled [llength $ports_unsettled]"
 close $report
 puts "settle: wrote $report_file in [expr {[clock seconds] - $start_time}] s"
 
@@ -364,12 +509,30 @@ if {[llength $bounded_scan]} {
     exit 1
 }
 
+# Fail on any path into the other clock that a settling bound takes from the crossing bound
+if {[llength $bounded_crossings]} {
+    foreach line $bounded_crossings {
+        puts "settle: $line"
+    }
+    puts "settle: [llength $bounded_crossings] crossing paths outside the crossing bound FAIL"
+    exit 1
+}
+
 # Fail on any functional path that the bound of its stage does not cover
 if {[llength $uncovered]} {
     foreach line $uncovered {
         puts "settle: $line"
     }
     puts "settle: [llength $uncovered] functional paths outside their settling bound FAIL"
+    exit 1
+}
+
+# Fail on any port path whose output delay leaves its register no settling time
+if {[llength $ports_unsettled]} {
+    foreach line $ports_unsettled {
+        puts "settle: $line"
+    }
+    puts "settle: [llength $ports_unsettled] port paths without their settling time FAIL"
     exit 1
 }
 
@@ -381,4 +544,5 @@ if {[llength $short]} {
     puts "settle: [llength $short] first stages short of their minimum FAIL"
     exit 1
 }
-puts "settle: every first stage has its minimum or more to settle at both corners"
+puts "settle: every first stage and every register at a settled port has its minimum or more to settle at both\
+      corners"
