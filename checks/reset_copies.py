@@ -403,11 +403,15 @@ class Design:
 
 def read_bounds(path):
     bounds = []
+    ports = []
     for line in open(path):
         match = re.match(r"^settle_bound\s+(\w+)\s+\{([^}]+)\}\s+(\d+)\s*$", line)
         if match:
             bounds.append((match[1], match[2], int(match[3])))
-    return bounds
+        match = re.match(r"^settle_ports\s+(\w+)\s+\{([^}]+)\}\s+(\d+)\s+(\d+)\s*$", line)
+        if match:
+            ports += match[2].split()
+    return bounds, ports
 
 
 # Match a Tcl string match pattern against a register name with its escapes removed
@@ -449,8 +453,7 @@ def main():
     parser.add_argument("--resets", default="rst_n,hresetn", help="reset ports, active low, with commas between")
     parser.add_argument("--clocks", default="clk,hclk", help="clock ports, with commas between")
     parser.add_argument("--held", default="scan_mode=0,scan_en=0", help="ports held in functional mode")
-    # The AHB master is reset by hresetn as well, so it samples none of the slave's outputs while hresetn is low.
-    parser.add_argument("--quiet-ports", default="hresetn=hrdata*:hreadyout:hresp",
+    parser.add_argument("--quiet-ports", default="",
                         help="outputs that no neighbor samples while a reset is asserted, as RESET=PORT:PORT, with "
                              "commas between resets and wildcards allowed")
     parser.add_argument("--report", type=Path, help="register list to write")
@@ -468,9 +471,16 @@ def main():
         cells = read_liberty(liberty)
         print(f"reset_copies: reading {arguments.netlist}", flush=True)
         design = Design(arguments.netlist, cells)
-        bounds = read_bounds(arguments.bounds)
+        bounds, port_patterns = read_bounds(arguments.bounds)
         if not bounds:
             raise CheckError(f"no settle_bound in {arguments.bounds}")
+        settled_ports = set()
+        for pattern in port_patterns:
+            matches = {port for port, direction in design.ports.items() if direction == "output" and
+                       tcl_match(pattern, port)}
+            if not matches:
+                raise CheckError(f"settle_ports {pattern} in {arguments.bounds} names no output")
+            settled_ports |= matches
         resets = arguments.resets.split(",")
         clocks = set(arguments.clocks.split(","))
         held = {}
@@ -487,7 +497,8 @@ def main():
                 raise CheckError(f"{design.top} has no input {port}")
     except (OSError, CheckError, DesignFileError) as error:
         sys.exit(f"reset_copies: can't read the design: {error} FAIL")
-    print(f"reset_copies: {design.top}, {len(design.instances):,} cells, {len(bounds)} settling bounds", flush=True)
+    print(f"reset_copies: {design.top}, {len(design.instances):,} cells, {len(bounds)} settling bounds, "
+          f"{len(settled_ports)} outputs with settling time", flush=True)
 
     # Match each bound to exactly one register
     registers = sorted(name for name, (master, _) in design.instances.items() if cells[master]["sequential"])
@@ -537,7 +548,8 @@ def main():
 
         # A held or kept register may take an unsettled value on the first edge after the reset reaches it, so each
         # of its loads must ignore it for as long as the reset lasts, or be cleared or bounded. A settling bound
-        # leaves out the output ports, so no register may reach one that a neighbor samples under the reset.
+        # leaves out the output ports, so a port that a register reaches needs a settling time of its own in the
+        # bounds (settle_ports), unless no neighbor samples it under the reset.
         for row in rows:
             if row["reset"] != reset or row["class"] not in ("held", "kept", "bounded"):
                 continue
@@ -545,7 +557,9 @@ def main():
             unsettled = []
             for instance, pin in sorted(set(loads)):
                 if instance == "port":
-                    if pin not in quiet.get(reset, ()):
+                    if pin in settled_ports:
+                        row.setdefault("ports", []).append(pin)
+                    elif pin not in quiet.get(reset, ()):
                         unsettled.append(pin)
                 elif row["class"] == "bounded":
                     continue
@@ -567,6 +581,8 @@ def main():
         lines.append(f"{row['reset']:<8} {row['source']:<32} {row['clock']:<5} {row['class']:<10} {where}")
         for load in row.get("loads", [])[:4]:
             lines.append(f"{'':<58} unheld load {load}")
+        for port in row.get("ports", []):
+            lines.append(f"{'':<58} settled port {port}")
     counts = defaultdict(int)
     for row in rows:
         counts[(row["clock"], row["source"], row["class"])] += 1
