@@ -1441,7 +1441,8 @@ closed). Each was closed at its cause, as the table below gives.
        cleared by the same fall, ``done`` is held and ``hrdata[31:0]`` kept in
        reset, as the specification now states, and the 32 others are bounded
        like first stages (550 ps minimum, 833 ps bound) with their own rows
-       in the failure rate. No RTL change.
+       in the failure rate. ``hrdata`` and ``hreadyout`` get the settling
+       time at their ports as well (finding L51-1). No RTL change.
      - ``make check-reset-copies`` (self-test case ``reset_copies``),
        ``make report-settle``, ``make report-mtbf``
    * - L9
@@ -1470,3 +1471,134 @@ closed). Each was closed at its cause, as the table below gives.
        gate to ICGx4, so they lead by 2 to 3 ps more at FF, with no hold
        cell added.
      - sign-off ``slack`` on release 5.1 (hold at FF)
+
+Review of release 5.1
+---------------------
+
+One reviewer who had no part in the changes read the diffs of release 5.1
+against release 5.0 (constraints, flow, checks and bench), the RTL of the AHB
+slave, section Resets of *Daleth-BVH specification* and sections AHB-Lite
+slave and Resets of *Daleth-BVH interface*, on copies of release 5.1's and
+release 5.0's final layouts. The reviewer ran the reset copy check and an
+independent list from the timer's fanout of every reset copy and both reset
+ports, the settling report with two bad inputs of its own, timing probes at
+SS, TT and FF, ``make check-tail-refit``, 48 reset and tail runs with seeds 11
+to 14 at 0.833 and 0.909 ns, eight self-test cases and two bench patches of
+their own, and read the report of run ``release51_first``. The cases worked
+through were each reset alone and both together in mid-traffic, the release
+tail at both clk periods, scan shift, SS and FF, and the check's list against
+the netlist.
+
+.. list-table:: Findings of the release 5.1 review
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L51-1
+     - The reset copy check called ``hrdata[31:0]`` and ``hreadyout``'s
+       port path harmless only by declaring those ports unsampled while
+       ``hresetn`` is low. *Daleth-BVH interface* lets a master outside
+       ``hresetn`` present transfers then. A read address phase sampled on
+       the edge that the fall of ``hresetn`` meets can leave ``hreadyout``
+       metastable, and a read in its wait state can return a partly loaded
+       ``hrdata`` as OKAY data. No bound held their port paths to a settling
+       time.
+     - medium
+     - The maximum output delay of ``hreadyout`` and ``hrdata*`` is the
+       master's 2.2 ns plus the hclk minimum of 550 ps, so the master's
+       capture leaves their registers 985.6 ps or more at SS. The reset copy
+       check takes no port as unsampled, and the failure rate has rows for
+       the 33 registers. The interface gives the second edge and the
+       undefined read value. No functional change.
+     - ``make report-settle`` (self-test case ``settle_port_budget``),
+       ``make check-reset-copies`` (33 registers open without the port
+       budget), ``make report-mtbf``
+   * - L51-2
+     - The settling bounds of ``command[1:0]`` and ``request_toggle`` were
+       set from the register, which outranks the hclk to clk crossing bound
+       set from the clock, so their paths into clk were timed with clock
+       latency and the toggle's could take about 1,031 ps of datapath where
+       the crossing allows 820.
+     - medium
+     - Every settling bound ends at its register's own clock, and all 23
+       hclk to clk paths are under the crossing bound again (571.5, 609.5 and
+       718.0 ps of slack at SS). The settling report leaves paths into the
+       other clock out, and fails where a settling bound takes one.
+     - ``make report-settle`` (self-test case
+       ``settle_crossing_bounded``), sign-off ``crossings`` and ``slack``
+   * - L51-3
+     - A watched write of the value that COMMAND already holds, whose window
+       ``rst_n`` then cut, was left without a verdict and without a message.
+     - low
+     - The rule reports it as its own outcome, undecidable, since accepted
+       and refused read the same, and a read-back write left with no verdict
+       fails at the next watched write, at ``hresetn`` and at the run's end.
+       ``refused_tail_refit`` gains a round that reaches it in every run.
+     - ``make check-tail-refit``; self-test cases
+       ``tail_refit_undecided_dropped``, ``_unchecked``, ``_before_reset``
+       and ``_next_write``
+   * - L51-4
+     - The checks ``REFIT accepted before update_ready rose`` and the
+       STATUS check after an unknown command were never seen to fail.
+     - low
+     - Each has a bad input that reaches it first: a bench that notes
+       ``update_ready``'s rise late, and registers that leave
+       STATUS.refused unset for an unknown code.
+     - self-test cases ``tail_refit_late_rise`` and
+       ``tail_refit_unknown_unflagged``
+   * - L51-5
+     - The seven SRAM clock pins driven from an ICGx4 switch in 41 to 42 ps
+       at TT (19 to 20 ps before) and 62 to 64 ps at SS. The SRAM views'
+       setup and hold tables are flat, so a real macro whose hold grows with
+       the clock slew could lose part of the 2 to 3 ps that the ECO won.
+     - low
+     - None in the block. *Daleth-BVH integration notes* asks the chip to
+       recheck those inputs against the real macros' views.
+     - not covered
+   * - L51-6
+     - Sign-off's least hold at FF is +9.3 ps at
+       ``u_refit_engine.result_box[25]``'s scan input, under the repair's
+       10 ps, where the flow's timer reads 10.05 ps, as in release 5.0.
+     - low
+     - None in the layout. The documents give hold at FF as +9.3 ps at a
+       scan input and +12.0 ps or more on the SRAM inputs.
+     - sign-off ``slack`` (read)
+   * - L51-7
+     - The three AO32 ends that the settling report leaves out are not a
+       loop break. Each has an input tied by a revision-bit tie cell, whose
+       constant disables the arcs that the bounded paths would take. A
+       metal-only change of that bit makes them live, and the same bounds
+       then time them.
+     - none
+     - The explanation stood in no document. None needed.
+     - the settling report's list of ends left out
+   * - L51-8
+     - Run ``release51_first`` failed ``record`` alone, since
+       ``runs/signoff.csv`` held release 5.0's counts of exceptions and
+       excepted endpoints.
+     - low
+     - The figures are recorded from the release layout by run
+       ``release51_record``, and the release notes give the new counts with
+       their reason.
+     - sign-off ``record``
+
+Found sound were the reset copy check's list, which the timer's own fanout
+from all three copies and both reset ports matched register for register, the
+held register ``done``, the bounds behind the hclk copy of ``rst_n``, the new
+bounds on release 5.1 (2,788 ps or more at SS), L9 in both directions with
+``constraints/shift.sdc`` unchanged, the ECO's hold on the SRAM inputs (12.04
+ps or more in sign-off, against +8.9 ps in release 5.0), the release tail at
+both periods, the stage reports and the eight self-test cases. Not checked
+were metastability itself at gate level, ``make checks``, ``make
+check-selftest`` with its race case, ``make report-mtbf``, ``make equiv``,
+the 512 configuration and release 5.0's rebuild byte for byte; the release
+runs below cover all but the first.
+
+After the review, L51-1 to L51-4 were fixed at their cause and L51-8 by the
+record run. L51-5 and L51-6 stay open as written in the README, and L51-7
+needed no change. The constraints of L51-1 and L51-2 change no cell or wire,
+and the ECO rebuilt the same layout (DEF 7091154d, GDS 0c2c0cbe).

@@ -5,8 +5,9 @@ Daleth-BVH integration notes
 Daleth-BVH is delivered as one hard macro, ``daleth_bvh``, placed four times
 on the chip, once in each ray-tracing cluster. The delivered layout is release
 4.1. A larger GPU of the same family takes the large-scene derivative
-``daleth_bvh_large`` of release 5.0 instead, and section `Release 5.0, the
-large-scene derivative`_ gives what changes for its chip. This note tells you
+``daleth_bvh_large`` of release 5.1 instead. Section `Release 5.0, the
+large-scene derivative`_ gives what changes for its chip, and section `What
+changes for the chip in release 5.1`_ what release 5.1 changes in it. This note tells you
 what the hand-off contains, how to read each view, and what the top level
 must provide around each copy. The behaviour at the ports is in *Daleth-BVH
 interface*, and the design itself in *Daleth-BVH specification*.
@@ -180,6 +181,34 @@ The power is within the specification's 69 mW, with 39.68 mW of it in the
 seventeen SRAM macros. The sign-off command's single drop figure is that of
 the worse rail, VSS. The power and the drop rest on the SRAMs' typical views,
 as in release 4.1.
+
+What changes for the chip in release 5.1
+========================================
+
+Release 5.1 is release 5.0 with an ECO on its final layout (run
+``release51_signoff``). The footprint, pins, function, ID, port budgets at the
+sheet's figures, skew, insertion, power and drop are release 5.0's, and the pin
+table of its hand-off compares every pin with release 5.0's, not release
+4.1's. Take the views of release 5.1's hand-off (``make handoff`` gathers them
+under ``build/release51/handoff/``). Three things change for the chip.
+
+- The seven SRAMs of the four instance banks, the second leaf bank and the
+  first two link banks are clocked 2 to 3 ps earlier at FF from an ICGx4
+  without a buffer, so their clock pins switch in 41 to 42 ps at TT and 62 to
+  64 ps at SS, about twice as slowly as before (limit 60 ps at TT). The
+  macros' views have flat setup and hold tables, so neither timer charges the
+  slower edge. Recheck those SRAMs' inputs against the real macros' views: the
+  least hold at FF on them is +12.0 ps in sign-off.
+- The constraints give ``hreadyout`` and ``hrdata`` 2,750 ps of maximum output
+  delay, the master's 2.2 ns plus the 550 ps that their registers need to
+  settle when the fall of ``hresetn`` meets them. The timing models carry the
+  ports' own delays, so the top still budgets 2.2 ns. A master outside
+  ``hresetn`` can see ``hreadyout`` rise one edge late, and a read caught in
+  its wait state return an undefined value (*Daleth-BVH interface*, section
+  Resets).
+- The settling bounds of the registers behind the reset copies and the
+  crossings' bounds are as *Daleth-BVH specification* gives them; they change
+  no cell.
 
 What changes for the chip in release 4.1
 ========================================

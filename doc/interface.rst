@@ -304,8 +304,9 @@ phase, and ``scan_en`` high shifts the eight chains.
                    that edge is still written. ``node_valid`` falls on the fifth, whether or not
                    its record was taken, and the whole clk domain is then in reset
    rst_n rises     ``update_ready`` rises on the fifth clk edge after
-   hresetn falls   ``hreadyout`` is high from the first hclk edge after, which drops a data phase
-                   of this slave in progress. The registers are in reset from that edge
+   hresetn falls   ``hreadyout`` is high from the first hclk edge after, or from the second where
+                   ``hresetn`` falls within the first edge's setup and hold window, which drops a
+                   data phase of this slave in progress. The registers are in reset from that edge
    hresetn rises   The bus side of the slave leaves reset on the second hclk edge after and the
                    registers on the fourth, so the fifth is the first edge on which a write takes
                    effect. ``hreadyout`` stays high on an idle bus
@@ -344,9 +345,13 @@ synchronizer flop can resolve late, and every edge then comes one later.
    ===============================================  ===========================================================
    Address phase sampled                            Outcome
    ===============================================  ===========================================================
-   on the first hclk edge after ``hresetn`` falls   dropped, and ``hreadyout`` is high from that edge
+   on the first hclk edge after ``hresetn`` falls   dropped, and ``hreadyout`` is high from that edge, or from
+                                                    the next where ``hresetn`` falls within its setup and hold
+                                                    window
    on a later edge while ``hresetn`` is low         ends OKAY after at most two wait states, without effect. A
-                                                    write is lost and a read returns the previous ``hrdata``
+                                                    write is lost, and a read returns the previous ``hrdata``,
+                                                    or an undefined value where ``hresetn`` fell during its
+                                                    wait state
    on edge 1, 2 or 3 after ``hresetn`` rises        held with ``hreadyout`` low, then ends as if it had been
                                                     sampled on edge 4. A write ends on edge 5 and takes effect
                                                     there, and a read ends on edge 6 with the register as it

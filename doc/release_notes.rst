@@ -74,18 +74,22 @@ What changes
 - Thirty-two hclk registers behind the asynchronously asserted reset copies
   get settling bounds and rows in the failure rate, and ``make
   check-reset-copies`` lists every register behind such a copy from the
-  final netlist (70). ``hrdata`` has no meaning while ``hresetn`` is low and
-  until the first read after it (*Daleth-BVH specification*, section
-  Resets).
-- Each settling bound covers its register's functional paths alone, so
-  ``command_valid``'s no longer holds its path to the next scan input, and
-  ``make report-settle`` shows that every functional path, and no scan path,
-  is bounded.
+  final netlist (70). ``hreadyout`` and ``hrdata``, which a master outside
+  ``hresetn`` may sample while it is low, get the settling time at their
+  ports: their maximum output delay is 2.2 ns plus 550 ps (*Daleth-BVH
+  specification*, section Resets).
+- Each settling bound covers its register's functional paths in its own
+  clock alone, so ``command_valid``'s no longer holds its path to the next
+  scan input and the crossings keep their own bound, and ``make
+  report-settle`` shows that every such path, and no scan path, is bounded.
+  The sign-off record counts 54 exceptions (22 in release 5.0), the settling
+  bounds' by register.
 - The flow's stage reports list every path group of the timer, ``path
   delay`` and ``asynchronous`` beside ``clk`` and ``hclk``, and ``make
   check-slack`` fails on negative slack in any group.
 - The bench's engine rule reads COMMAND back after every watched write,
-  fails a verdict that a reset or the run's end leaves open, and
+  fails a verdict that a reset or the run's end leaves open, reports a write
+  of the held value whose window ``rst_n`` cut as undecidable, and
   ``refused_tail_refit`` reaches K1's timing in every run at both clk
   periods.
 
@@ -123,6 +127,10 @@ widens it.
    finishing inside the tail
    ``arm_operation`` keeps the armed command unless  a trial of ``reset_transfer`` arms its command after
    ``hresetn`` cleared it since the write            ``hresetn`` has cleared COMMAND
+   the outcome undecidable for a write of the held   that write was left without a verdict (review finding
+   value whose window ``rst_n`` cut, a seventh       L51-3)
+   command round that reaches it, and a failure for
+   any read-back write left without a verdict
    ================================================  ==========================================================
 
 .. table:: Outcomes that the engine rule predicts for a watched COMMAND write
@@ -146,8 +154,8 @@ widens it.
 
 ``make check-tail-refit`` also requires a tail REFIT accepted with the engine
 finishing inside the tail in every run, 3 or 4 of 12 rounds at 0.833 and
-0.909 ns, at 1,024 and at 512 instances. Six new bad inputs of the self-test
-fail the new checks, each in 6 of 6 runs (*Daleth-BVH design review*,
+0.909 ns, at 1,024 and at 512 instances. Twelve new bad inputs of the
+self-test fail the new checks of the bench, each in 6 of 6 runs (*Daleth-BVH design review*,
 Release 5.1). Sign-off's bench, coverage (98.3 % of lines, 97.7 % of
 branches) and mutants (27 of 30 and 18 of 20, the same five survivors as
 release 5.0) are unchanged.
@@ -168,7 +176,11 @@ Open items of release 5.1
   between neighbours on different clock leaves.
 - Five mutants survive sign-off's draw, as in release 5.0.
 - Hold at SRAM inputs rests on the SRAMs' typical views, so it is an
-  estimate.
+  estimate, and the seven SRAM clock pins that the ECO drives from an ICGx4
+  switch in 41 to 42 ps at TT, which the views' flat tables can't charge
+  (review finding L51-5).
+- Sign-off's least hold at FF is +9.3 ps, at a scan input under the repair's
+  10 ps, as in release 5.0 (L51-6).
 
 Release 5.0
 ===========

@@ -781,9 +781,11 @@ asynchronous input, and the scan inputs are left out.
    ``u_hclk_reset.stage[0]``                            hclk    1,000        381.1      550      833
    31 AHB, request and completion registers behind      hclk    2,000        396.9      550      833
    the hclk reset copies
+   ``hrdata[31:0]`` and ``hreadyout``, at their ports   hclk    2,000        396.9      550      port,
+                                                                                                  2,750
    ===================================================  ======  ===========  =========  =======  =======
 
-The last two rows were added in release 5.1. Their nominal minima come from
+The last three rows were added in release 5.1. Their nominal minima come from
 the SDFHx1 fits of ``make report-mtbf`` with a fortieth of the block's budget,
 and the registers take the 550 ps of the hclk reset stages. With every one of
 the forty registers at its minimum, the four copies reach 32,065 years, against
@@ -799,16 +801,28 @@ where a stage has less, and ``make report-mtbf`` fails where the four copies
 miss the goal at SS. Release 4.0's layout fails both, with 279.6 ps for
 ``command_valid`` and 8.07 years.
 
-A bound covers the functional paths from its register and no others. Where a
+A bound covers the functional paths from its register in the register's own
+clock and no others. It ends at that clock, because a bound from a register
+outranks the crossing bounds, which are set from a clock. The paths of
+``command[1:0]`` and ``request_toggle`` into clk are therefore held by the
+hclk to clk crossing bound, as are all 23 paths of that crossing. Where a
 register also drives the next scan flop's SI, a lockup latch or an output
 port, its bound runs through its functional loads alone. Functional mode holds
 ``scan_en`` low, so the scan path never takes the register's value, and shift
-mode times it. A port keeps its own budget, which for ``hreadyout`` is the bus
-master's. Until release 5.0 the bound of ``command_valid`` also held its path
-to the SI pin of ``u_engine_control.rebuild_tail[1]`` to 403 ps.
-``make report-settle`` shows for each register and corner that the bound sets
-the capture edge of every functional path and of no scan path, and fails
-otherwise.
+mode times it. Until release 5.0 the bound of ``command_valid`` also held its
+path to the SI pin of ``u_engine_control.rebuild_tail[1]`` to 403 ps.
+
+The registers that drive ``hreadyout`` and ``hrdata[31:0]`` get their settling
+time at the ports. The maximum output delay of these ports is the bus master's
+2.2 ns plus the hclk minimum of 550 ps, so the master's capture leaves each
+register 550 ps or more to settle (985.6 ps or more at SS on release 5.1's
+layout). ``make report-settle`` shows for each register and corner that the
+bound sets the capture edge of every functional path in its clock and of no
+scan path, that no path into the other clock is taken from the crossing bound,
+and that every port path has the raised budget, and it fails otherwise. The 33
+port registers count at 2,000 events a second like the other hclk registers
+behind the copies, and with all 72 registers at their minimum the four copies
+reach about 32,030 years.
 
 Resets
 ------
@@ -836,18 +850,22 @@ covered in one of the ways below (70 registers in release 5.1).
                                                                   low, and every load ignores it until the reset
                                                                   ends
    kept in reset          ``hrdata[31:0]``                        the load enable is closed while ``hresetn`` is low,
-                                                                  and its only load is the ``hrdata`` port
+                                                                  and its only load is the ``hrdata`` port, whose
+                                                                  output delay leaves it the minimum settling time
    bounded                ``command_valid``,                      its next stages leave it the minimum settling time
                           ``u_update_reset.stage[0]`` and the 32  of section Synchronizer settling time
                           hclk registers of that section
    =====================  ======================================  ===================================================
 
-While ``hresetn`` is low, ``hreadyout``, ``hresp`` and ``hrdata`` have no
-meaning, since the AHB master is held in reset by the same signal, and
-``hrdata`` has none after the reset until the first read completes, because
-the fall of ``hresetn`` can meet a load of the read data register. The bus
-stays live under ``rst_n`` alone, so the registers that the hclk copy of
-``rst_n`` resets and that the bus can read are bounded, not argued away.
+A master outside ``hresetn`` can present a transfer while ``hresetn`` is low
+and sample ``hreadyout`` and ``hrdata``. The fall of ``hresetn`` can meet the
+first hclk edge after it, so ``hreadyout`` can rise on that edge or on the
+next, and a read whose data phase is in its wait state can then return a value
+that is neither the old nor the new read data. Both registers have the minimum
+settling time before the master's capture edge, so the value that the master
+samples is settled, and they count in the failure rate. ``hresp`` is tied low.
+The bus stays live under ``rst_n`` alone, so the registers that the hclk copy
+of ``rst_n`` resets and that the bus can read are bounded, not argued away.
 
 ``rst_n`` passes through two synchronizers in series whose assertion is
 synchronous as well. The first resets the ``update_ready`` flop and the second,
