@@ -17,7 +17,7 @@ release 5.1.
    =======  ==============  =====================  ===========  =====================================================
    Release  Layout sources  Sign-off run           ID           Layout
    =======  ==============  =====================  ===========  =====================================================
-   5.1      6f9cd4b         ``release51_signoff``  0xDB7F_5003  release 5.0 with an ECO on its final layout that
+   5.1      8275b94         ``release51_signoff``  0xDB7F_5003  release 5.0 with an ECO on its final layout that
                                                                 clocks seven SRAMs earlier, settling bounds behind the
                                                                 reset copies, full stage reports and the bench's
                                                                 engine rule mended

@@ -82,16 +82,16 @@ daleth_bvh_compact_1g2,wire_length_um,377227
 daleth_bvh_large,bench_build1024_cycles,42318
 daleth_bvh_large,bench_rebuild64_cycles,2021
 daleth_bvh_large,bench_refit_cycles,2086
-daleth_bvh_large,cell_area_um2,8795.3
+daleth_bvh_large,cell_area_um2,8793.97
 daleth_bvh_large,core_area_um2,40157.3
 daleth_bvh_large,die_area_um2,41943
-daleth_bvh_large,excepted_endpoints,167
-daleth_bvh_large,exceptions,22
-daleth_bvh_large,hold_slack_ns,0.008883
+daleth_bvh_large,excepted_endpoints,812
+daleth_bvh_large,exceptions,54
+daleth_bvh_large,hold_slack_ns,0.009302
 daleth_bvh_large,max_delays_ns,1.792
 daleth_bvh_large,period_ns,0.833
-daleth_bvh_large,power_mw,62.4966
-daleth_bvh_large,setup_slack_ns,0.046029
+daleth_bvh_large,power_mw,62.4934
+daleth_bvh_large,setup_slack_ns,0.046027
 daleth_bvh_large,synth_cells,51037
 daleth_bvh_large,timed_endpoints,48531
-daleth_bvh_large,wire_length_um,462020
+daleth_bvh_large,wire_length_um,462015
