@@ -735,6 +735,60 @@ group at each stage.
      - n/a
      - same layout
      - 99b943e*
+   * - `release51_signoff <release51_signoff.rst>`_ (trials)
+     - ECOs on release 5.0's final layout: A, the seven SRAM gates one tree level up; B, SRAM clock pins repaired with 6 ps more hold uncertainty; C, the buffer behind the seven gates taken out and each gate an ICGx4
+     - A +27.3 ps, B and C +40.7 ps
+     - 0
+     - A +8.1 ps, B and C +10.1 ps FF; SRAM inputs C +12.8 ps
+     - n/a
+     - 0 router
+     - hold cells A 908, B 1,073, C 765
+     - c2cd22a*
+   * - `release50 frozen tree <release51_signoff.rst>`_
+     - ``make release50`` from ``releases/5.0``: no stage rebuilt on the kept build folder; every stage from an empty one in 509 s at four threads; 15 of 15 of the tree's project checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DEF 396589c5, GDS 67ce6dc8, byte for byte
+     - 7d3d33f
+   * - `release51_signoff <release51_signoff.rst>`_ (first)
+     - release 5.1's ECO layout, whole sign-off: FAIL on ``record`` alone (release 5.0's counts of exceptions), 29 checks passed
+     - +40.7 ps (path delay +104.0 ps, asynchronous +775.3 ps), sign-off +46.0 ps
+     - 0
+     - +10.1 ps FF, sign-off +9.3 ps; SRAM inputs +12.0 ps
+     - n/a
+     - 0 router, 0 deck
+     - 765 hold cells, 62.49 mW
+     - 2d7ef50
+   * - `release51_signoff <release51_signoff.rst>`_ (record)
+     - release layout after the review's constraint fixes, ``--record``: PASS, 29 checks, 16 figures written
+     - +40.7 ps (path delay +104.0 ps, asynchronous +775.3 ps), sign-off +46.0 ps
+     - 0
+     - +10.1 ps FF, sign-off +9.3 ps
+     - n/a
+     - 0 router, 0 deck
+     - DEF 7091154d, 54 exceptions
+     - 8275b94
+   * - `release51_signoff <release51_signoff.rst>`_ (release)
+     - whole sign-off with ``--release`` on the release layout: PASS, 30 checks, ``frozen`` 4 of 4, ``record`` 18 of 18
+     - sign-off +46.0 ps
+     - 0
+     - sign-off +9.3 ps
+     - n/a
+     - 0 router, 0 deck
+     - same figures
+     - 8b93587
+   * - CI on a fresh clone
+     - ``bash .ci/run``: 13 of 13 steps, 747 s beside the clean-clone build
+     - placed, ideal clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 5.0's tree through placement, equivalence of the placed netlist
+     - 8b93587
 
 Path groups by stage
 --------------------
@@ -752,4 +806,6 @@ Release  Stage             clk       hclk      path delay  asynchronous  Hold   
 5.0      5_route           +22.82    +615.61   +103.95     +775.27       +7.59     0
 5.0      5_eco             +40.72    +615.61   +103.94     +775.27       +10.05    0
 5.0      6_final           +40.72    +615.61   +103.94     +775.27       +10.05    0
+5.1      5_eco             +40.72    +167.95   +103.98     +775.27       +10.05    0
+5.1      6_final           +40.72    +167.95   +103.98     +775.27       +10.05    0
 =======  ================  ========  ========  ==========  ============  ========  ============

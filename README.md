@@ -24,7 +24,8 @@ spare cells.
 
 | Release | What it is | clk, hclk | Die (um) | Status, sign-off run | Layout sources | DEF, GDS SHA-256 |
 |---|---|---|---|---|---|---|
-| 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release50_signoff`, and `make signoff` exits 0 on a fresh clone | 50b9e93 | 396589c5, 67ce6dc8 |
+| 5.1 | release 5.0 with an ECO on its final layout: seven SRAMs clocked earlier, the registers behind the reset copies and the AHB read outputs given their settling time, full stage reports and the bench's engine rule mended | 1.2 GHz, 300 MHz | 249.75 x 167.94 | `SIGNOFF PASS` in `release51_signoff`; `make signoff` on a fresh clone not yet ended | 8275b94 | 7091154d, 0c2c0cbe |
+| 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release50_signoff`, and `make signoff` exits 0 on a fresh clone of 0765530 | 50b9e93 | 396589c5, 67ce6dc8 |
 | 4.1 | release 4.0 with an ECO that gives `command_valid` its settling time, and the bench mended for the release tail | 1.2 GHz, 300 MHz | 192.24 x 129.60 | signed off, `release41_signoff`, and `make signoff` exits 0 on a fresh clone | e590785 | c22db84f, 9e147122 |
 | 4.0 | the 1.2 GHz grade: release 3.0's function, outline and pins | 1.2 GHz, 300 MHz | 192.24 x 129.60 | `SIGNOFF PASS` in `release40_signoff`; one project check missed on the bench of its time, so not signed off in full | 4554206 | be603607, 0027ba72 |
 | 3.0 | the compact derivative: release 2.2's function laid out anew in a 3:2 outline | 1.1 GHz, 275 MHz | 192.24 x 129.60 | signed off, `release30_signoff` | 94956a2 | e534e86d, a9457fe1 |
