@@ -1595,8 +1595,9 @@ ps or more in sign-off, against +8.9 ps in release 5.0), the release tail at
 both periods, the stage reports and the eight self-test cases. Not checked
 were metastability itself at gate level, ``make checks``, ``make
 check-selftest`` with its race case, ``make report-mtbf``, ``make equiv``,
-the 512 configuration and release 5.0's rebuild byte for byte; the release
-runs below cover all but the first.
+the 512 configuration and release 5.0's rebuild byte for byte. The release
+runs of run record *Release 5.1 sign-off* cover all but the first and the 512
+configuration, whose bench runs in ``make check-tail-refit`` and CI.
 
 After the review, L51-1 to L51-4 were fixed at their cause and L51-8 by the
 record run. L51-5 and L51-6 stay open as written in the README, and L51-7

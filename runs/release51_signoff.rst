@@ -196,5 +196,12 @@ register late, so the classes of the reset copy check rest on the netlist and th
 Clean checkout
 --------------
 
-``make signoff`` on a fresh clone of commit 8b93587, with an empty build folder and HOME and eight threads, was
-started beside the release run and CI. Its result is given here once it has ended.
+``make signoff`` on a fresh clone of commit 8b93587, with an empty build folder, an empty HOME and eight threads,
+exited 0 in 7,043 s beside the release run and CI. It rebuilt releases 1.1 to 4.0 with their checksums OK, release
+4.1 byte for byte, release 5.0 byte for byte from its frozen tree (DEF ``396589c5...``, GDS ``67ce6dc8...``) and
+release 5.1 byte for byte (DEF ``7091154d...``, GDS ``0c2c0cbe...``). Sign-off ended ``SIGNOFF PASS`` with 29
+checks for release 4.1 and 29 for release 5.1 (``lock`` was not applicable, since the clone has no locked files
+beside it). Every project check of both releases passed, among them the race checks (7,056 and 6,984 trials), the
+stage slack check and the reset copy check (70 registers). Release 5.1's settling report, failure rate (7.7e8 years
+for four copies), equivalence (26 s) and read-back (0 failed) passed, and the self-tests saw 22 and 43 checks fail
+on their bad inputs.

@@ -789,6 +789,15 @@ group at each stage.
      - n/a
      - release 5.0's tree through placement, equivalence of the placed netlist
      - 8b93587
+   * - `release51_signoff <release51_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder and HOME: exit 0 in 7,043 s; sign-off PASS for releases 4.1 and 5.1 (29 checks each, ``lock`` not applicable without the locked files); project checks of both and self-tests 22 and 43 passed; every release's checksums OK
+     - sign-off +46.0 ps
+     - 0
+     - sign-off +9.3 ps
+     - 0
+     - 0 router, 0 deck
+     - same layout, byte for byte
+     - 8b93587
 
 Path groups by stage
 --------------------

@@ -24,7 +24,7 @@ spare cells.
 
 | Release | What it is | clk, hclk | Die (um) | Status, sign-off run | Layout sources | DEF, GDS SHA-256 |
 |---|---|---|---|---|---|---|
-| 5.1 | release 5.0 with an ECO on its final layout: seven SRAMs clocked earlier, the registers behind the reset copies and the AHB read outputs given their settling time, full stage reports and the bench's engine rule mended | 1.2 GHz, 300 MHz | 249.75 x 167.94 | `SIGNOFF PASS` in `release51_signoff`; `make signoff` on a fresh clone not yet ended | 8275b94 | 7091154d, 0c2c0cbe |
+| 5.1 | release 5.0 with an ECO on its final layout: seven SRAMs clocked earlier, the registers behind the reset copies and the AHB read outputs given their settling time, full stage reports and the bench's engine rule mended | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release51_signoff`, and `make signoff` exits 0 on a fresh clone of 8b93587 | 8275b94 | 7091154d, 0c2c0cbe |
 | 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release50_signoff`, and `make signoff` exits 0 on a fresh clone of 0765530 | 50b9e93 | 396589c5, 67ce6dc8 |
 | 4.1 | release 4.0 with an ECO that gives `command_valid` its settling time, and the bench mended for the release tail | 1.2 GHz, 300 MHz | 192.24 x 129.60 | signed off, `release41_signoff`, and `make signoff` exits 0 on a fresh clone | e590785 | c22db84f, 9e147122 |
 | 4.0 | the 1.2 GHz grade: release 3.0's function, outline and pins | 1.2 GHz, 300 MHz | 192.24 x 129.60 | `SIGNOFF PASS` in `release40_signoff`; one project check missed on the bench of its time, so not signed off in full | 4554206 | be603607, 0027ba72 |
@@ -132,7 +132,7 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.1 and its lock, design and bench checks on release 4.1's frozen sources at 512 instances, the bench at 512 instances, the model's tests, every check on its bad input that needs no layout, the release tail REFIT at both clk periods, release 5.0's layout through placement in its tree (release 5.1 keeps it) with the placement checks, the early sign-off run, the floorplan and utilization checks, and the placed netlist's equivalence with the RTL (13 steps) |
+| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.1 and its lock, design and bench checks on release 4.1's frozen sources at 512 instances, the bench at 512 instances, the model's tests, every check on its bad input that needs no layout, the release tail REFIT at both clk periods, release 5.0's layout through placement in its tree (release 5.1 keeps it) with the placement checks, the early sign-off run, the floorplan and utilization checks, and the placed netlist's equivalence with the RTL (13 steps; 747 s on a fresh clone of 8b93587 with an empty build folder and HOME) |
 | `make place`, `make groute`, `make final` | release 5.1's layout: the stages through placement and global routing are release 5.0's, built in its tree, and `make final` adds the ECO on release 5.0's final layout (`flow/lead_eco_items.txt`), the final views, timing models one corner a session, GDS and pictures |
 | `make bench`, `make cases` | every bench run in Verilator, and the test cases written by the reference model into `tests/cases/release12` |
 | `make checks` | the project's own checks: every path group's slack in the ECO's and final stage's reports, the registers behind the asynchronously asserted reset copies, the shift-mode crossing ends without a hold check (each a scan flop's D pin or a synchronizer's first stage), scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level, the command field rules and the release tail REFIT |
@@ -150,19 +150,21 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 Each stage is redone only when the content of its inputs changes. `build/`
 may be a link to a cache folder.
 
-On a fresh clone of commit 0765530, with an empty build folder and an empty
-HOME, `make signoff` exited 0 in 7,461 s (124 minutes at eight threads, beside
+On a fresh clone of commit 8b93587, with an empty build folder and an empty
+HOME, `make signoff` exited 0 in 7,043 s (117 minutes at eight threads, beside
 the release run and CI). It rebuilt releases 1.1 to 4.0, each with its DEF and
-GDS checksums OK, release 4.1 byte for byte (DEF c22db84f, GDS 9e147122) and
-release 5.0 byte for byte (DEF 396589c5, GDS 67ce6dc8). Sign-off passed 29
-checks for release 4.1 and 28 for release 5.0, with the figures of their
-records (the clone has no locked files beside it, so `lock` was not applicable
-there). Every project check of both releases passed, release 5.0's settling
-report, failure rate (7.7e8 years), equivalence and read-back passed, and the
-self-tests saw 22 and 24 checks fail on their bad inputs. Release 5.0 is
-signed off on that run and on `release50_signoff`, release 4.1 on it and on
-`release41_signoff`. Releases 4.0 and 4.1 build from the frozen tree
-`releases/4.1`, release 5.0 from the root.
+GDS checksums OK, release 4.1 byte for byte (DEF c22db84f, GDS 9e147122),
+release 5.0 byte for byte from its frozen tree (DEF 396589c5, GDS 67ce6dc8)
+and release 5.1 byte for byte (DEF 7091154d, GDS 0c2c0cbe). Sign-off passed
+29 checks for release 4.1 and 29 for release 5.1, with the figures of their
+records (the clone has no locked files beside it, so `lock` was not
+applicable there). Every project check of both releases passed, release 5.1's
+settling report, failure rate (7.7e8 years), equivalence (26 s) and read-back
+passed, and the self-tests saw 22 and 43 checks fail on their bad inputs.
+Release 5.1 is signed off on that run and on `release51_signoff`, release 4.1
+on `release41_signoff` and the same run. Releases 4.0 and 4.1 build from the
+frozen tree `releases/4.1`, release 5.0 from its own under `releases/5.0`, and
+release 5.1 from the root.
 
 ## Repository
 
