@@ -216,12 +216,10 @@ module ahb_registers
   // Flag an engine reset that starts while this side runs
   assign engine_in_reset = !engine_reset_n;
 
+  // Follow the engine's reset through the bus reset too. An rst_n that falls
+  // after the edge on which this side leaves reset must still set the flag.
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      engine_was_in_reset <= 1'b1;
-    end else begin
-      engine_was_in_reset <= engine_in_reset;
-    end
+    engine_was_in_reset <= engine_in_reset;
   end
 
   // Keep the sticky flags, with a new event winning over its clear
