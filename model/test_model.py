@@ -328,7 +328,7 @@ def test_register_refusals():
     device.write(0x08, 6)
     device.write(0x00, 2)
     assert device.status()[0] & 0xF == STATUS_DONE | STATUS_REFUSED | STATUS_TREE_VALID
-    assert device.read(0x10) == 0xDB7E2203
+    assert device.read(0x10) == 0xDB7E4203
 
 
 # The committed cases are the generator's output, byte for byte.
@@ -490,9 +490,9 @@ def test_large_rebuild_is_read_only_and_cleared_by_refusals_and_resets():
 
 @pytest.mark.parametrize("instances, fields", [
     (512, dict(index_bits=9, count_bits=10, link_bits=11, stack_depth=10, depth_bits=3, slots=511,
-               node_count=105, node_valid=115, link_right=45, link_valid=56, kind_bit=22, identity=0xDB7E2200)),
+               node_count=105, node_valid=115, link_right=45, link_valid=56, kind_bit=22, identity=0xDB7E4200)),
     (1024, dict(index_bits=10, count_bits=11, link_bits=12, stack_depth=11, depth_bits=4, slots=1023,
-                node_count=106, node_valid=117, link_right=46, link_valid=58, kind_bit=24, identity=0xDB7F5000)),
+                node_count=106, node_valid=117, link_right=46, link_valid=58, kind_bit=24, identity=0xDB7F5200)),
 ])
 def test_layout_follows_the_instance_count(instances, fields):
     layout = Layout(instances)
@@ -527,7 +527,7 @@ def test_words_at_1024():
 def test_count_register_at_1024():
     device = Device(instances=1024)
     assert device.read(0x08) == 1024
-    assert device.read(0x10) == 0xDB7F5003
+    assert device.read(0x10) == 0xDB7F5203
     for value in (1025, 0, 2, 0x7FF, 0x800):
         device.write(0x08, value)
         assert device.read(0x08) == 1024 and device.status()[0] & STATUS_REFUSED

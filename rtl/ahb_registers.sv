@@ -47,7 +47,7 @@ module ahb_registers
   // Give the 1,024-instance part its own part number and revision, because
   // software tells the COUNT range and the record width from the ID.
   localparam logic [15:0] PART_NUMBER = (INSTANCES == 1024) ? 16'hDB7F : 16'hDB7E;
-  localparam logic [7:0] REVISION = (INSTANCES == 1024) ? 8'h50 : 8'h22;
+  localparam logic [7:0] REVISION = (INSTANCES == 1024) ? 8'h52 : 8'h42;
 
   localparam logic [7:0] RATIO_RESET = 8'd24;
   localparam logic [COUNT_BITS-1:0] COUNT_RESET = COUNT_BITS'(INSTANCES);

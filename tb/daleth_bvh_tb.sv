@@ -19,7 +19,7 @@ module daleth_bvh_tb;
   // The derivative of 1,024 instances is another part, since software must
   // tell the COUNT range and the record width apart.
   localparam logic [15:0] PART_NUMBER = (INSTANCES == 1024) ? 16'hDB7F : 16'hDB7E;
-  localparam logic [7:0] REVISION = (INSTANCES == 1024) ? 8'h50 : 8'h22;
+  localparam logic [7:0] REVISION = (INSTANCES == 1024) ? 8'h52 : 8'h42;
   localparam logic [31:0] ID_VALUE = {PART_NUMBER, REVISION, 8'(EVALUATOR_COUNT)};
 
   // COUNT field and the instance counts that it takes

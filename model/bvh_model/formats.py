@@ -13,7 +13,7 @@ KIND_NODE = 0
 KIND_LEAF_ORDER = 1
 
 # part number and revision by instance count, EVALUATOR_COUNT in the low byte
-IDENTITY = {512: 0xDB7E2200, 1024: 0xDB7F5000}
+IDENTITY = {512: 0xDB7E4200, 1024: 0xDB7F5200}
 
 NODE_FIRST = 96
 LINK_LEFT = 34
