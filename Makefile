@@ -13,31 +13,43 @@ BUILD := build
 LIBRARIES := $(BUILD)/lib
 
 # Releases
-# Release 5.1 is release 5.0, the large-scene derivative (release 4.1's function for scenes of up to 1,024 instances,
-# with seventeen macros in a 3:2 outline, its top wrapping daleth_bvh as u_bvh), with an ECO on its final layout that
-# clocks seven SRAMs earlier and repairs hold at the SRAM inputs as sign-off times them. Release 5.0 builds from its
-# frozen tree under releases/5.0, and every stage before the ECO, with the netlist, is its own. Releases 4.0 and 4.1
-# build from their frozen tree under releases/4.1.
-RELEASE ?= 5.1
-ifneq ($(RELEASE),5.1)
-$(error RELEASE must be 5.1; make release50, release40 and release41 build the earlier releases from releases/)
-endif
+# Release 5.2 is release 5.1 with a metal-only ECO on its final layout that feeds engine_was_in_reset the hclk copy of
+# rst_n on every edge, so that it follows the root's RTL. Release 5.1 is release 5.0, the large-scene derivative
+# (release 4.1's function for scenes of up to 1,024 instances, with seventeen macros, its top wrapping daleth_bvh as
+# u_bvh), with an ECO on its final layout that clocks seven SRAMs earlier and repairs hold at the SRAM inputs as
+# sign-off times them. Both ECOs run here; release 5.1 is built only as the layout that release 5.2 starts from, and
+# its checks and sign-off ran at commit a9ace06. Release 5.0 builds from its frozen tree under releases/5.0, and every
+# stage before the ECOs is its own. Releases 4.0, 4.1 and 4.2 build from the compact derivative's tree under
+# releases/4.1.
+RELEASE ?= 5.2
 DESIGN_FILE := design_large.json
-RESULTS := $(BUILD)/release51
 BASE := $(BUILD)/release50
+ifeq ($(RELEASE),5.1)
+RESULTS := $(BUILD)/release51
+ECO_START := $(BASE)
+SYNTH_RESULTS := $(BASE)
+SIGNOFF_CONFIG :=
+else ifeq ($(RELEASE),5.2)
+RESULTS := $(BUILD)/release52
+ECO_START := $(BUILD)/release51
+ECO_CHANGES := eco/release52_changes.txt
+SYNTH_RESULTS := $(RESULTS)
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+else
+$(error RELEASE must be 5.1 or 5.2; make release50, release40, release41 and release42 build the earlier releases)
+endif
 STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
-SYNTH_RESULTS := $(BASE)
 
 # Functional constraints and the settling bounds, read as one file
 FUNC_SDC := $(RESULTS)/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-# The ECO on release 5.0's final layout
-ECO_SOURCE_DB := $(BASE)/6_final.odb
+# The ECO on the final layout that each release starts from: release 5.1's items on release 5.0's, release 5.2's
+# metal changes on release 5.1's
+ECO_SOURCE_DB := $(ECO_START)/6_final.odb
 ECO_ITEM_FILE := flow/lead_eco_items.txt
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
 # Floorplan targets of the specification (section Release 5.0, the large-scene derivative): the sheet's north pin
 # count and the starting utilization that the area budget derives, which the checks hold within a point
@@ -79,6 +91,7 @@ LAYOUT_SOURCES = $(foreach corner,SS FF TT,$(call corner_sources,$(corner))) $(M
 
 # Layout scripts of each stage
 ECO_SCRIPTS := flow/eco.tcl $(ECO_ITEM_FILE) flow/session.tcl flow/slice_place.tcl
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/session.tcl flow/slice_place.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
 
 # Hand-off views of the final stage
@@ -102,10 +115,13 @@ final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(
 
 eco: $(RESULTS)/5_eco.odb
 
-# Take the stages before the ECO, and the checks of what the ECO can't change, from release 5.0
-synth floorplan place cts groute route check-place early check-floorplan check-utilization report-units grid-estimate \
+# Take the stages before the ECOs, and the checks of what the ECOs can't change, from release 5.0
+floorplan place cts groute route check-place early check-floorplan check-utilization report-units grid-estimate \
 		pictures-groute: release50-design
 	$(RELEASE50_MAKE) $@
+
+# Release 5.2's synthesis is the reference that its changed layout is proved equal to; release 5.1 has release 5.0's
+synth: $(SYNTH_RESULTS)/1_synth.v
 
 # Prove release 5.0's placed netlist equal to the RTL, as CI does before routing
 equiv-place:
@@ -113,6 +129,11 @@ equiv-place:
 
 $(BASE)/1_synth.v $(BASE)/3_place_slots.txt $(BASE)/4_cts.def $(BASE)/5_route.def $(BASE)/6_final.odb $(BASE)/6_final.def:
 	$(MAKE) --no-print-directory release50
+
+ifeq ($(RELEASE),5.2)
+$(ECO_START)/6_final.odb $(ECO_START)/3_place_slots.txt:
+	$(MAKE) --no-print-directory release51
+endif
 
 # Hand the slice placement's inputs over with the release, as release 5.0 made them
 $(RESULTS)/2_floorplan_%.tcl: $(BASE)/6_final.odb
@@ -150,6 +171,8 @@ RELEASE41 := $(BUILD)/release41
 RELEASE50_TREE := releases/5.0
 RELEASE50_MAKE := $(MAKE) --no-print-directory -C $(RELEASE50_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE50 := $(BUILD)/release50
+RELEASE51 := $(BUILD)/release51
+RELEASE52 := $(BUILD)/release52
 
 # Checksums of the layouts that the runs release11_signoff, release12_signoff, release20_signoff, release21_signoff,
 # release22_signoff, release30_signoff, release40_signoff, release41_signoff, release50_signoff and release51_signoff
@@ -173,6 +196,8 @@ RELEASE50_DEF_SHA256 := 396589c5d05e2c944e650854f07faadd7a233b9919aed624e8bc6f3d
 RELEASE50_GDS_SHA256 := 67ce6dc82f60e7e5cbea1e1662ab3c3e80cca38eaa818277a6b40ea9c3215881
 RELEASE51_DEF_SHA256 := 7091154d1f3bcff5d902a0afe4818e33d4f70afee1ba2db29d9f19f023c6aaf0
 RELEASE51_GDS_SHA256 := 0c2c0cbebd80f72b47e0f79e56e0fee164cfafd6bc9cb0e152d5958cca60c8dd
+RELEASE52_DEF_SHA256 := 0000000000000000000000000000000000000000000000000000000000000000
+RELEASE52_GDS_SHA256 := 0000000000000000000000000000000000000000000000000000000000000000
 
 # Build release 1.1, and show that it is the layout signed off
 base:
@@ -233,9 +258,17 @@ release50: release50-design
 	echo "$(RELEASE50_GDS_SHA256)  $(RELEASE50)/6_final.gds" | sha256sum --check
 
 # Build release 5.1, the ECO on release 5.0's final layout, at the root, and show that its layout is the one signed off
-release51: release50 final
-	echo "$(RELEASE51_DEF_SHA256)  $(RESULTS)/6_final.def" | sha256sum --check
-	echo "$(RELEASE51_GDS_SHA256)  $(RESULTS)/6_final.gds" | sha256sum --check
+release51: release50
+	$(MAKE) --no-print-directory RELEASE=5.1 final
+	echo "$(RELEASE51_DEF_SHA256)  $(RELEASE51)/6_final.def" | sha256sum --check
+	echo "$(RELEASE51_GDS_SHA256)  $(RELEASE51)/6_final.gds" | sha256sum --check
+
+# Build release 5.2, the metal-only ECO on release 5.1's final layout, with its reference netlist, and show that its
+# layout is the one signed off
+release52: release51
+	$(MAKE) --no-print-directory RELEASE=5.2 final synth
+	echo "$(RELEASE52_DEF_SHA256)  $(RELEASE52)/6_final.def" | sha256sum --check
+	echo "$(RELEASE52_GDS_SHA256)  $(RELEASE52)/6_final.gds" | sha256sum --check
 
 # Release 4.1's sign-off configuration reads the frozen sources through a design file whose paths lead into the tree.
 # It needs no layout, so that CI's bench can read it first.
@@ -265,7 +298,7 @@ release50-design:
 release50-checks: release50
 	$(RELEASE50_MAKE) checks
 
-.PHONY: base release12 release20 release21 release22 release30 release40 release41 release50 release51 release41-design release41-checks \
+.PHONY: base release12 release20 release21 release22 release30 release40 release41 release50 release51 release52 release41-design release41-checks \
 	release41-selftest release41-handoff release41-readback release50-design release50-checks
 
 # Content stamps
@@ -273,8 +306,16 @@ release50-checks: release50
 # all have new dates, rebuilds nothing.
 stamp = python3 flow/stamp.py $@
 
+$(STAMPS)/synth.sha: $(FUNC_SDC) FORCE
+	@$(stamp) --text "EVALUATOR_COUNT=$(EVALUATOR_COUNT)" --text "$(SYNTH_VERSION)" \
+		$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(call corner_sources,SS) $(MACRO_SOURCES)
+
 $(STAMPS)/eco.sha: $(ECO_SOURCE_DB) $(BASE)/3_place_slots.txt $(FUNC_SDC) FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $(ECO_SOURCE_DB) $(BASE)/3_place_slots.txt $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+$(STAMPS)/metal_eco.sha: $(ECO_SOURCE_DB) $(ECO_START)/3_place_slots.txt $(FUNC_SDC) FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $(ECO_SOURCE_DB) $(ECO_START)/3_place_slots.txt $(ECO_CHANGES) $(METAL_ECO_SCRIPTS) \
+		$(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
 $(STAMPS)/final.sha: $(RESULTS)/5_eco.odb FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $< $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)

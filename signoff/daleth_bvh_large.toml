@@ -1,24 +1,26 @@
 include = "signoff/daleth_bvh_large.limits.toml"
 name = "daleth_bvh_large"
 
-# Release 5.1 of the large-scene derivative: release 5.0's function for up to 1,024 instances, its clocks, outline and
-# pins, with an ECO on release 5.0's final layout that clocks seven SRAMs earlier and repairs hold at the SRAM inputs
-# as sign-off times them. Its top wraps daleth_bvh as u_bvh, so every flattened name below starts with u_bvh.
+# Release 5.2 of the large-scene derivative: release 5.1 with a metal-only ECO on its final layout that feeds
+# engine_was_in_reset the hclk copy of rst_n on every edge, as the RTL now has it. Release 5.1 is release 5.0's
+# function for up to 1,024 instances, its clocks, outline and pins, with an ECO that clocks seven SRAMs earlier. The
+# top wraps daleth_bvh as u_bvh, so every flattened name below starts with u_bvh.
 design = "design_large.json"
 
 # The layout that a run reads, the final one unless -D layout names an earlier stage
 [vars]
 layout = "6_final"
 
-# The netlist before the ECO is release 5.0's
+# The netlist before the ECO is the synthesis of release 5.2's RTL, as the reference the changed layout is proved
+# equal to
 [files]
-synth = "build/release50/1_synth.v"
-def = "build/release51/$layout.def"
-gds = "build/release51/6_final.gds"
+synth = "build/release52/1_synth.v"
+def = "build/release52/$layout.def"
+gds = "build/release52/6_final.gds"
 
-# The ECO starts from release 5.0's layout and keeps its outline, pins and their order along the edges
+# The ECO starts from release 5.1's layout and keeps its outline, pins and their order along the edges
 [frozen]
-start = "build/release50/6_final.def"
+start = "build/release51/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
