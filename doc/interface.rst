@@ -149,18 +149,22 @@ are ignored on writes. Other addresses read 0 and ignore writes.
    Bits     Field           512                           1,024
    =======  ==============  ============================  ============================
    [31:16]  part number     0xDB7E                        0xDB7F
-   [15:12]  major revision  2                             5
-   [11:8]   minor revision  2                             0
+   [15:12]  major revision  4                             5
+   [11:8]   minor revision  2                             2
    [7:0]    evaluators      ``EVALUATOR_COUNT``, 1 to 3   ``EVALUATOR_COUNT``, 1 to 3
    =======  ==============  ============================  ============================
 
-Release 5.0 reads 0xDB7F_5003 with ``EVALUATOR_COUNT`` = 3. Its part number
-differs from the 512-instance block's because the COUNT range and the record
-width differ, so read ID before you write COUNT or size the top-node store.
-Release 2.2 reads revision 0x22, so ID reads 0xDB7E_2203 with
-``EVALUATOR_COUNT`` = 3, and releases 3.0, 4.0 and 4.1 keep it. Releases 1.2,
-2.0 and 2.1 read 0x12 (ID 0xDB7E_1203), release 1.1 read 0x11 (ID
-0xDB7E_1103), and release 1.0 read 0x01 (ID 0xDB7E_0103).
+Release 5.2 reads 0xDB7F_5203 and release 4.2 reads 0xDB7E_4203 with
+``EVALUATOR_COUNT`` = 3. The 1,024-instance part number differs from the
+512-instance block's because the COUNT range and the record width differ, so
+read ID before you write COUNT or size the top-node store. A part that reads
+an earlier revision misses engine_reset for an ``rst_n`` that falls just after
+the edge on which the registers leave ``hresetn`` (table "One reset alone"),
+and its engine then refuses the next REFIT, as STATUS.refused shows. Releases
+5.0 and 5.1 read revision 0x50 (ID 0xDB7F_5003). Release 2.2 reads 0x22 (ID
+0xDB7E_2203), and releases 3.0, 4.0 and 4.1 keep it. Releases 1.2, 2.0 and 2.1
+read 0x12 (ID 0xDB7E_1203), release 1.1 read 0x11 (ID 0xDB7E_1103), and
+release 1.0 read 0x01 (ID 0xDB7E_0103).
 
 .. table:: STATUS fields
 
@@ -171,7 +175,9 @@ Release 2.2 reads revision 0x22, so ID reads 0xDB7E_2203 with
    [1]      refused        R, W1C      a write or command was refused, sticky
    [2]      done           R, W1C      an accepted command completed, sticky
    [3]      tree_valid     R           the tree is built and valid, from the last completion
-   [4]      engine_reset   R, W1C      the clk domain was reset while hclk ran, sticky
+   [4]      engine_reset   R, W1C      the clk domain was reset while hclk ran, sticky. It sets when
+                                       ``rst_n`` falls and on a COMMAND write refused under it. A W1C
+                                       while the reset lasts clears it
    [5]      large_rebuild  R           the last operation rebuilt a subtree of more than 64 instances,
                                        from the last completion (release 1.2 on)
    [24:16]  rebuilt        R           subtrees rebuilt by the last operation, 1 for a BUILD, at most
@@ -194,16 +200,18 @@ completion, so idle is never seen before the completion of the operation that
 made the engine idle. A COMMAND accepted once busy reads 0 is therefore never
 taken as complete by an older operation's completion, also after ``hresetn``
 alone (release 1.2 on).
+busy clears on the fourth hclk edge after the clk edge that follows the rise of
+``update_ready``, or on the fifth when a first synchronizer flop resolves late.
 tree_valid, large_rebuild and the rebuilt count change only with a completion
 and are cleared by either reset.
 
 large_rebuild reads 1 when the last completed operation rebuilt at least one
 subtree of more than 64 instances: a BUILD with N above 64, or a REFIT whose
-rebuild phase took a topmost degraded subtree of more than 64 instances. These
-are the operations that can hold ``update_ready`` low past the 4,000 cycles
-that the specification allows a 64-instance rebuild, so software can tell
-which frames stalled the update stream. A REFIT whose topmost degraded
-subtrees all hold 64 instances or fewer reads 0, whatever N is.
+rebuild phase took a topmost degraded subtree of more than 64 instances. A
+REFIT holds ``update_ready`` low through its walk and all its rebuilds in turn,
+so several rebuilds of 64 instances or fewer can also hold it past 4,000 cycles
+with large_rebuild 0. A REFIT whose topmost degraded subtrees all hold 64
+instances or fewer reads 0, whatever N is.
 
 Refusals
 --------
@@ -225,7 +233,7 @@ its field [9:0] reads 0.
 The engine refuses a REFIT while tree_valid is 0 or while COUNT differs from
 the N of the last completed BUILD. The command is accepted by the registers
 (pending sets), the engine changes nothing and completes at once, and STATUS
-then shows done and refused, tree_valid unchanged, large_rebuild 0 and a
+then shows done and refused, tree_valid as the engine holds it, large_rebuild 0 and a
 rebuilt count of 0.
 
 Normal sequence
@@ -306,7 +314,9 @@ phase, and ``scan_en`` high shifts the eight chains.
    rst_n rises     ``update_ready`` rises on the fifth clk edge after
    hresetn falls   ``hreadyout`` is high from the first hclk edge after, or from the second where
                    ``hresetn`` falls within the first edge's setup and hold window, which drops a
-                   data phase of this slave in progress. The registers are in reset from that edge
+                   data phase of this slave in progress. The registers are in reset from that edge.
+                   At the first reset after power-up, from an unknown state, ``hreadyout`` can
+                   rise one hclk edge later
    hresetn rises   The bus side of the slave leaves reset on the second hclk edge after and the
                    registers on the fourth, so the fifth is the first edge on which a write takes
                    effect. ``hreadyout`` stays high on an idle bus
@@ -329,8 +339,11 @@ phase, and ``scan_en`` high shifts the eight chains.
                  its records leave as usual, but its
                  completion is ignored
    both          Both of the above. STATUS reads 0 once       as for each reset alone
-                 busy has cleared, with engine_reset 0
-                 when both were asserted together
+                 busy has cleared. engine_reset reads 0
+                 when the hclk copy of ``rst_n`` is asserted
+                 on the edge on which the registers leave
+                 reset, and sets for an ``rst_n`` that falls
+                 after that edge
    ============  ===========================================  ===================================================
 
 An address phase that the bus takes after ``hresetn`` rises is never lost,
@@ -371,8 +384,9 @@ tree_valid is 0. After ``hresetn`` alone, STATUS.tree_valid and
 STATUS.large_rebuild read 0 until the next completion although the engine
 keeps its tree, and COUNT reads its reset value (512, or 1,024 in
 release 5.0). A REFIT is accepted once COUNT has been written back to the N of the last
-BUILD. A traversal unit that sees ``node_valid`` fall without a completion
-must discard the records of that operation.
+BUILD. The node-out port carries no end mark, so software, which sees
+engine_reset set and no done, tells the traversal unit to discard the records
+of the abandoned operation.
 
 Neither reset alone can start, replay or complete a command. Each reset is
 synchronized into the other domain. Each toggle is reset in its own domain,

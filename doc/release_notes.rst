@@ -1194,10 +1194,8 @@ Release 1.2 metal-only ECO). It is signed off by run
 `release12_signoff <../runs/release12_signoff.rst>`__.
 
 - STATUS[5], ``large_rebuild``, reads 1 when the last completed operation
-  rebuilt a subtree of more than 64 instances, which is when ``update_ready``
-  can stay low past the 4,000-cycle bound of a 64-instance rebuild. It
-  changes only with a completion and crosses to hclk in the completion's held
-  bundle.
+  rebuilt a subtree of more than 64 instances. It changes only with a
+  completion and crosses to hclk in the completion's held bundle.
 - The engine's idle level rises with the completion and passes one more hclk
   flop, so that after ``hresetn`` alone a new COMMAND can't take the
   completion of the operation that was still running (finding M2 of the
