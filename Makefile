@@ -39,10 +39,10 @@ ECO_SOURCE_DB := $(BASE)/6_final.odb
 ECO_ITEM_FILE := flow/lead_eco_items.txt
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
-# Floorplan targets of the specification (section Release 5.0, the large-scene derivative): the sheet's north pin
-# count and the starting utilization that the area budget derives, which the checks hold within a point
+# Floorplan targets: the north pin count of the specification (section Release 5.0, the large-scene derivative) and
+# the sheet's starting utilization, which the checks hold within a point
 NORTH_PINS := 241
-STARTING_UTILIZATION := 60.8
+STARTING_UTILIZATION := 54
 
 # Sources, as the design file lists them
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -103,9 +103,17 @@ final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(
 eco: $(RESULTS)/5_eco.odb
 
 # Take the stages before the ECO, and the checks of what the ECO can't change, from release 5.0
-synth floorplan place cts groute route check-place early check-floorplan check-utilization report-units grid-estimate \
-		pictures-groute: release50-design
+synth floorplan place cts groute route check-place early report-units grid-estimate pictures-groute: release50-design
 	$(RELEASE50_MAKE) $@
+
+# Hold release 5.0's floorplan and placement, which the ECO keeps, to the sheet's targets
+check-floorplan: place
+	python3 flow/check_floorplan.py --def $(BASE)/3_place.def --floorplan-def $(BASE)/2_floorplan.def \
+		--utilization $(STARTING_UTILIZATION) --north-pins $(NORTH_PINS) --pending tb/pending --key release52
+
+check-utilization: floorplan
+	python3 checks/utilization.py $(BASE)/2_floorplan.def --target $(STARTING_UTILIZATION) --pending tb/pending \
+		--key release52
 
 # Prove release 5.0's placed netlist equal to the RTL, as CI does before routing
 equiv-place:

@@ -64,6 +64,20 @@ def cases(simulate, router, utilization, design):
         ("floorplan_north_pins", ["flow/check_floorplan.py", "--def", f"{CASES}/north_pins_swapped.def",
                                   "--only", "pins", "--north-pins", "241"],
          "237 north pins from the design's ports, 241 on the sheet"),
+
+        # Pending rows: a listed item that passes, and a failure listed under another item
+        ("utilization_listed_pass", ["checks/utilization.py", f"{CASES}/utilization_on_target.def", "--target",
+                                     utilization, "--pending", f"{CASES}/pending_rows.txt", "--key", "listed"],
+         "listed:check-utilization is listed, but the figure passes"),
+        ("utilization_unlisted", ["checks/utilization.py", f"{CASES}/utilization_crowded.def", "--target", utilization,
+                                  "--pending", f"{CASES}/pending_rows.txt", "--key", "unlisted"], "73.00% of"),
+        ("floorplan_listed_pass", ["flow/check_floorplan.py", "--def", f"{CASES}/outline_three_to_two.def", "--only",
+                                   "outline", "--pending", f"{CASES}/pending_rows.txt", "--key", "listed"],
+         "listed:check-floorplan:outline is listed, but nothing under it failed"),
+        ("floorplan_outline_unlisted", ["flow/check_floorplan.py", "--def", f"{CASES}/outline_release50.def", "--only",
+                                        "outline", "--pending", f"{CASES}/pending_rows.txt", "--key", "unlisted"],
+         "1.4871 wide for 1 high"),
+
         ("slice_slots", ["checks/slice_slots.py", "--slots", f"{CASES}/slice_slots_moved.txt",
                          f"{CASES}/slice_slots_moved.def"], "1 beyond 2.0 um"),
         ("reset_x", ["checks/reset_x.py", "--simulate", simulate, *given, *unreset_rtl, "--work", f"{WORK}/reset_x"],
@@ -201,7 +215,7 @@ def main():
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command (SIMULATE)")
     parser.add_argument("--router", default=os.environ.get("ROUTER"), help="router command (ROUTER)")
     parser.add_argument("--utilization", default=os.environ.get("STARTING_UTILIZATION", ""),
-                        help="planned starting utilization in percent (STARTING_UTILIZATION)")
+                        help="starting utilization of the sheet in percent (STARTING_UTILIZATION)")
     parser.add_argument("--only", help="run only these checks, named with commas between")
     parser.add_argument("--skip", help="leave out these checks, named with commas between")
     parser.add_argument("--design", type=Path, default=ROOT / "design_compact.json",

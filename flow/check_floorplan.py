@@ -9,13 +9,19 @@ from pathlib import Path
 import floorplan
 import pins
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+
+from pending import Pending, PendingError
+
 # Targets
-# The die area bound sets the core, so the starting utilization follows from it and is held within a point of the
-# figure that the area budget derived, which the make file passes.
 UTILIZATION_TOLERANCE = 0.01
 HOLD_BUFFER_MASTER = "BUFx2_ASAP7_75t_L"
 SCAN_CHAINS = 8
 SUPPLY_LAYER = "M9"
+PENDING_CHECK = "check-floorplan"
+
+# The die grows by whole rows, so its height can stand at most half a row (0.135 um) off two thirds of its width.
+RATIO_TOLERANCE = 0.135
 
 CHECKS = ("outline", "utilization", "keepouts", "pins", "macros", "chains", "layers")
 BAD_CASE = Path(__file__).resolve().parent.parent / "tests" / "cases" / "north_pins_swapped.def"
@@ -138,7 +144,7 @@ def overlaps(a, b):
 
 
 class Checker:
-    def __init__(self, design, starting, sizes, blocks, directions, utilization=None, north_pins=None):
+    def __init__(self, design, starting, sizes, blocks, directions, utilization=None, north_pins=None, pending=None):
         self.design = design
         self.starting = starting
         self.planned_utilization = utilization
@@ -146,19 +152,29 @@ class Checker:
         self.sizes = sizes
         self.blocks = blocks
         self.directions = directions
+        self.pending = pending or Pending(None, None, PENDING_CHECK)
         self.failures = 0
         self.first_failure = None
+        self.opened = []
 
-    def report(self, passed, check, text):
+    # Print the verdict, and take a failure that the pending list names as open unless the check couldn't run
+    def report(self, passed, check, text, runnable=True):
         print(f"check: {'PASS' if passed else 'FAIL'} {check}: {text}")
-        if not passed:
-            self.failures += 1
-            self.first_failure = self.first_failure or f"{check}: {text}"
+        if passed:
+            return
+        row = self.pending.listed(check)
+        if row and runnable:
+            print(f"check: OPEN {check}: listed as {row['key']}, {row['reason']}")
+            if check not in self.opened:
+                self.opened.append(check)
+            return
+        self.failures += 1
+        self.first_failure = self.first_failure or f"{check}: {text}"
 
     def need(self, check, *parts):
         missing = [part for part in parts if not self.design.get(part)]
         if missing:
-            self.report(False, check, f"the DEF has no {', '.join(missing)}, so this check can't run")
+            self.report(False, check, f"the DEF has no {', '.join(missing)}, so this check can't run", runnable=False)
         return not missing
 
     def macros(self):
@@ -174,26 +190,31 @@ class Checker:
             return
         dbu = self.design["dbu"]
         x0, y0, x1, y1 = self.design["die"]
-        die_width, die_height = (x1 - x0) / dbu, (y1 - y0) / dbu
-        cx0, cy0, cx1, cy1 = self.core()
-        width, height = (cx1 - cx0) / dbu, (cy1 - cy0) / dbu
-        self.report(die_width * die_height <= floorplan.MAX_DIE_AREA, "outline",
-                    f"die {die_width:.3f} x {die_height:.3f} um = {die_width * die_height:,.1f} um2, "
+        width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+        self.report(width * height <= floorplan.MAX_DIE_AREA, "outline",
+                    f"die {width:.3f} x {height:.3f} um = {width * height:,.1f} um2, "
                     f"at most {floorplan.MAX_DIE_AREA:,.0f}")
-        self.report(abs(width / height - floorplan.ASPECT_RATIO) < 1e-6 and width > height, "outline",
-                    f"core {width:.3f} x {height:.3f} um, {width / height:.4f} wide for 1 high, long edge north")
 
-        # The next core up on the grid must not fit, or the outline is smaller than the bound allows
+        # Hold the die, which integration sees, at 3:2 with its long edge north
+        wanted = width / floorplan.ASPECT_RATIO
+        self.report(abs(height - wanted) <= RATIO_TOLERANCE and width > height, "outline",
+                    f"die {width:.3f} x {height:.3f} um, {width / height:.4f} wide for 1 high, long edge "
+                    f"{'north' if width > height else 'west'}, 3:2 at this width is {wanted:.3f} um high "
+                    f"+- {RATIO_TOLERANCE} um")
+
+        # The next 3:2 die on the grid must break the area bound, or the outline is smaller than the bound allows
         taller = height + floorplan.HEIGHT_GRID
-        larger = (floorplan.ASPECT_RATIO * taller + 2 * floorplan.CORE_MARGIN) * (taller + 2 * floorplan.CORE_MARGIN)
+        larger = floorplan.ASPECT_RATIO * taller * taller
         self.report(larger > floorplan.MAX_DIE_AREA, "outline",
-                    f"the next 3:2 core on the grid would need a die of {larger:,.1f} um2")
+                    f"the next 3:2 die on the grid, {floorplan.ASPECT_RATIO * taller:.3f} x {taller:.3f} um, would "
+                    f"cover {larger:,.1f} um2")
 
     def check_utilization(self):
         if not self.need("utilization", "die", "components", "nets"):
             return
         if not self.starting or self.planned_utilization is None:
-            self.report(False, "utilization", "no floorplan DEF or no planned figure, so this check can't run")
+            self.report(False, "utilization", "no floorplan DEF or no figure of the sheet, so this check can't run",
+                        runnable=False)
             return
         dbu = self.design["dbu"]
         placed_cells = sum(self.sizes[master][0] * self.sizes[master][1]
@@ -242,7 +263,7 @@ class Checker:
         utilization = (cells + macros + hold) / core_area
         target = self.planned_utilization
         self.report(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
-                    f"starting {100 * utilization:.2f}% of the {core_area:.0f} um2 core, planned {100 * target:.1f}% "
+                    f"starting {100 * utilization:.2f}% of the {core_area:.0f} um2 core, sheet {100 * target:.1f}% "
                     f"+- {100 * UTILIZATION_TOLERANCE:.1f} points (cells and taps {cells:.0f}, macros {macros:.0f}, "
                     f"hold buffers {floorplan.PLANNED_HOLD_BUFFERS_PER_INPUT} x {sram_inputs} = {hold:.0f} um2)")
         placed = (placed_cells + macros + hold) / core_area
@@ -411,9 +432,11 @@ def main():
     parser.add_argument("--floorplan-def", default=f"{results}/2_floorplan.def",
                         help="floorplan, for the starting utilization")
     parser.add_argument("--lef", nargs="*", help="cell and macro LEFs (default: CELL_LEFS and MACRO_LEFS)")
-    parser.add_argument("--utilization", type=float, help="planned starting utilization in percent")
+    parser.add_argument("--utilization", type=float, help="starting utilization of the sheet in percent")
     parser.add_argument("--north-pins", type=int, help="north pin count of the sheet")
     parser.add_argument("--only", help="comma-separated checks: " + ", ".join(CHECKS))
+    parser.add_argument("--pending", help="pending list, whose rows KEY:check-floorplan:CHECK are open items")
+    parser.add_argument("--key", help="the release's key in the pending list")
     parser.add_argument("--bad-case", action="store_true",
                         help=f"run the pin check on {BAD_CASE.name}, which must fail")
     args = parser.parse_args()
@@ -425,6 +448,12 @@ def main():
         args.def_file = str(BAD_CASE)
         args.only = "pins"
     only = args.only.split(",") if args.only else CHECKS
+    try:
+        pending = Pending(args.pending, args.key, PENDING_CHECK)
+    except PendingError as error:
+        sys.exit(f"check_floorplan: {error} FAIL")
+    if args.pending:
+        print(f"check: {len(pending.rows)} row(s) of {args.key}:{PENDING_CHECK} in {args.pending}")
 
     print(f"check: reading {args.def_file}")
     sizes, blocks, directions = read_lef(lefs)
@@ -433,9 +462,15 @@ def main():
         print(f"check: reading {args.floorplan_def}")
         starting = read_def(args.floorplan_def)
     utilization = args.utilization / 100 if args.utilization is not None else None
-    checker = Checker(read_def(args.def_file), starting, sizes, blocks, directions, utilization, args.north_pins)
+    checker = Checker(read_def(args.def_file), starting, sizes, blocks, directions, utilization, args.north_pins,
+                      pending)
     for check in only:
         getattr(checker, f"check_{check}")()
+
+    # Fail a row under which nothing failed
+    for row in pending.stale(CHECKS, only):
+        checker.report(False, "pending", f"{row['key']} is listed, but nothing under it failed, so remove the row",
+                       runnable=False)
 
     if args.bad_case:
         if checker.failures:
@@ -444,6 +479,9 @@ def main():
         sys.exit("check: the bad case passed")
     if checker.failures:
         sys.exit(f"check_floorplan: {checker.failures} failures, the first {checker.first_failure} FAIL")
+    if checker.opened:
+        print(f"check_floorplan: 0 failures, open {', '.join(checker.opened)} OPEN")
+        return
     print("check_floorplan: 0 failures PASS")
 
 

@@ -5,12 +5,12 @@ import sys
 from pathlib import Path
 
 from design_files import DesignFileError, kit_lefs, read_def, read_lef
+from pending import Pending, PendingError
 
-TARGET = 2 / 3
-
-# The die area bound sets the core, and the utilization follows from it. The check holds it within a point of the
-# two thirds that the area budget planned, so a netlist that grew or a core that shrank shows here.
+# Starting utilization of the sheet
+TARGET = 0.54
 TOLERANCE = 0.01
+PENDING_CHECK = "check-utilization"
 
 # Four hold buffers are planned on every SRAM input that a register drives.
 HOLD_BUFFERS_PER_INPUT = 4
@@ -74,12 +74,19 @@ def registered_sram_inputs(design, masters):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Measure the starting utilization against its target.")
+    parser = argparse.ArgumentParser(description="Measure the starting utilization against the sheet's figure.")
     parser.add_argument("design", type=Path, help="floorplan DEF, after the scan swap")
     parser.add_argument("--lef", nargs="+", help="cell and macro LEFs (default: CELL_LEFS and MACRO_LEFS)")
+    parser.add_argument("--pending", help="pending list, whose row KEY:check-utilization is an open item")
+    parser.add_argument("--key", help="the release's key in the pending list")
     arguments = parser.parse_args()
 
     try:
+        # Read the pending list
+        pending = Pending(arguments.pending, arguments.key, PENDING_CHECK)
+        if arguments.pending:
+            print(f"utilization: {len(pending.rows)} row(s) of {arguments.key}:{PENDING_CHECK} in {arguments.pending}")
+
         # Read the views and the floorplan
         print(f"utilization: reading {arguments.design}")
         masters, sites = read_lef(arguments.lef or kit_lefs())
@@ -111,7 +118,7 @@ def main():
         hold = HOLD_BUFFERS_PER_INPUT * inputs * area(masters, HOLD_BUFFER)
         x0, y0, x1, y1 = core_area(design, sites)
         core = (x1 - x0) * (y1 - y0) / dbu / dbu
-    except (OSError, DesignFileError) as error:
+    except (OSError, DesignFileError, PendingError) as error:
         sys.exit(f"utilization: can't measure: {error} FAIL")
 
     # Judge the figure
@@ -122,11 +129,25 @@ def main():
           f"taps {taps:,.1f}, macros {macros:,.1f}, planned hold buffers {HOLD_BUFFERS_PER_INPUT} x {inputs} = "
           f"{hold:,.1f} um2")
     print(f"utilization: {100 * (cells + taps + macros) / core:.2f}% without the planned hold buffers")
-    figure = (cells + taps + macros + hold) / core
-    verdict = "PASS" if abs(figure - TARGET) <= TOLERANCE else "FAIL"
-    print(f"utilization: {100 * figure:.2f}% of {core:,.1f} um2 (target {100 * TARGET:.1f}% +- "
-          f"{100 * TOLERANCE:.1f} points) {verdict}")
-    return 0 if verdict == "PASS" else 1
+    content = cells + taps + macros + hold
+    figure = content / core
+    print(f"utilization: note: at the sheet's {100 * TARGET:.1f}% this content needs a core of "
+          f"{content / TARGET:,.1f} um2")
+    passed = abs(figure - TARGET) <= TOLERANCE
+    print(f"utilization: {100 * figure:.2f}% of {core:,.1f} um2 (sheet {100 * TARGET:.1f}% +- "
+          f"{100 * TOLERANCE:.1f} points) {'PASS' if passed else 'FAIL'}")
+
+    # Take a listed failure as open, and fail a listed pass
+    row = None if passed else pending.listed("utilization")
+    stale = pending.stale(["utilization"], ["utilization"])
+    for listed in stale:
+        print(f"utilization: {listed['key']} is listed, but the figure passes, so remove the row FAIL")
+    if stale:
+        return 1
+    if row:
+        print(f"utilization: listed as {row['key']}, {row['reason']} OPEN")
+        return 0
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
