@@ -51,10 +51,10 @@ SHIFT_SDC := constraints/shift.sdc
 ECO_SOURCE_DB := $(ECO_START)/6_final.odb
 ECO_ITEM_FILE := flow/lead_eco_items.txt
 
-# Floorplan targets of the specification (section Release 5.0, the large-scene derivative): the sheet's north pin
-# count and the starting utilization that the area budget derives, which the checks hold within a point
+# Floorplan targets: the north pin count of the specification (section Release 5.0, the large-scene derivative) and
+# the sheet's starting utilization, which the checks hold within a point
 NORTH_PINS := 241
-STARTING_UTILIZATION := 60.8
+STARTING_UTILIZATION := 54
 
 # Sources, as the design file lists them
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -116,12 +116,20 @@ final: $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(
 eco: $(RESULTS)/5_eco.odb
 
 # Take the stages before the ECOs, and the checks of what the ECOs can't change, from release 5.0
-floorplan place cts groute route check-place early check-floorplan check-utilization report-units grid-estimate \
-		pictures-groute: release50-design
+floorplan place cts groute route check-place early report-units grid-estimate pictures-groute: release50-design
 	$(RELEASE50_MAKE) $@
 
 # Release 5.2's synthesis is the reference that its changed layout is proved equal to; release 5.1 has release 5.0's
 synth: $(SYNTH_RESULTS)/1_synth.v
+
+# Hold release 5.0's floorplan and placement, which the ECOs keep, to the sheet's targets
+check-floorplan: place
+	python3 flow/check_floorplan.py --def $(BASE)/3_place.def --floorplan-def $(BASE)/2_floorplan.def \
+		--utilization $(STARTING_UTILIZATION) --north-pins $(NORTH_PINS) --pending tb/pending --key release52
+
+check-utilization: floorplan
+	python3 checks/utilization.py $(BASE)/2_floorplan.def --target $(STARTING_UTILIZATION) --pending tb/pending \
+		--key release52
 
 # Prove release 5.0's placed netlist equal to the RTL, as CI does before routing
 equiv-place:
@@ -494,7 +502,7 @@ check-reset-copies: $(RESULTS)/6_final.v constraints/settle.sdc | $(LAYOUT_LIBRA
 checks: check-slack check-reset-copies check-shift-crossings check-scan check-reset check-idle check-gates check-slvt check-slices \
 	check-sweep-latency check-utilization check-floorplan check-spares check-decaps check-race check-fields check-tail-refit
 
-.PHONY: check-slack check-reset-copies check-shift-crossings check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+.PHONY: check-floorplan check-slack check-reset-copies check-shift-crossings check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest check-selftest-cases checks
 
 # Every kept release, releases 5.0 and 5.1 among them, then the whole sign-off of releases 4.1 and 5.1, their project
