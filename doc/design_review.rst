@@ -1040,9 +1040,9 @@ runs so far reach global route.
        and the starting utilization follows from the area budget, 60.8 %
        (estimate), as in release 3.0. The first synthesis replaces the
        estimate.
-     - ``make check-utilization`` on release 5.0's placement, 60.82 %
-       against 60.8 % (run record *Release 5.0 trials*, trial C), and the
-       sign-off goal on die area (open)
+     - ``make check-utilization`` on release 5.0's placement, 60.83 %
+       against the sheet's 54 %, a miss listed in ``tb/pending``, and the
+       sign-off goal on die area
    * - N3
      - A bar on the unrepaired placed slack fails release 4.0's own flow.
        Its trial B read -165.3 ps at placement and +2.49 ps at global

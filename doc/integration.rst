@@ -65,9 +65,11 @@ Footprint and pins
 ------------------
 
 The die is 249.75 x 167.94 um (41,943.0 um2, 1.68 times release 4.1's area),
-as both the final DEF's DIEAREA and the abstract's SIZE give. The core is
-245.43 x 163.62 um at (2.16, 2.16) and exactly 3:2, with the long edge north
-and the origin at the die's south-west corner. The two releases share no
+1.487 wide for 1 high, as both the final DEF's DIEAREA and the abstract's SIZE
+give. It is not the sheet's 3:2: the core is 245.43 x 163.62 um at (2.16,
+2.16) and exactly 3:2, and the 2.16 um margin round it makes the die shorter
+in ratio. The long edge is north and the origin at the die's south-west
+corner. The two releases share no
 footprint.
 
 The north edge carries 241 pins on M5 in the sheet's order, centred at
@@ -944,8 +946,9 @@ Release 3.0 laid release 2.2's function out again on all layers in a smaller
 outline. The function, ID, clocks, modes, port budgets, signal and supply
 layers and strap pitch stayed release 2.2's. The die took 82 % of release
 2.2's area, 192.24 x 129.60 um (core 187.92 x 125.28 um) against 212.49 x
-143.10 um (core 208.17 x 138.78 um), with the same 3:2 shape, the long edge
-north and the origin at the die's south-west corner. Every signal pin kept
+143.10 um (core 208.17 x 138.78 um), with the same shape (a 3:2 core, a die
+1.483 wide for 1 high), the long edge north and the origin at the die's
+south-west corner. Every signal pin kept
 its edge, layer and place in the order, but none kept its position. The
 north pitch closed from 0.878 um to 0.793 um on average, and the west pins
 moved from the north part of their edge to the south-west, at 0.48 um

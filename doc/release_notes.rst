@@ -23,7 +23,7 @@ release 5.1.
                                                                 engine rule mended
    5.0      50b9e93         ``release50_signoff``  0xDB7F_5003  the large-scene derivative: release 4.1's function
                                                                 for 1,024 instances with seventeen macros, laid out
-                                                                anew in a 3:2 outline of 41,943 um2
+                                                                anew in an outline of 41,943 um2 with a 3:2 core
    4.1      e590785         ``release41_signoff``  0xDB7E_2203  release 4.0 with an ECO on its routed layout that gives
                                                                 ``command_valid`` its settling time, and the bench's
                                                                 engine rule mended for the release tail
@@ -31,7 +31,7 @@ release 5.1.
                                                                 pins with clk at 1.2 GHz and hclk at 300 MHz, laid out
                                                                 anew from release 3.0's scripts
    3.0      94956a2         ``release30_signoff``  0xDB7E_2203  the compact derivative: release 2.2's function on all
-                                                                layers in a 3:2 outline of 24,914 um2, the same pins
+                                                                layers in 24,914 um2 with a 3:2 core, the same pins
                                                                 on the same edges in the same order
    2.2      ce3489f         ``release22_signoff``  0xDB7E_2203  release 2.1 with a metal-only ECO: 9 spare cells
                                                                 rewired, no base cell changed, and the command fields
@@ -224,7 +224,8 @@ The sweep latency stays 12 cycles.
 The layout
 ----------
 
-The block is laid out anew in a 3:2 outline of 41,943.0 um2, with the
+The block is laid out anew in an outline of 41,943.0 um2 with a 3:2 core
+(the die is 1.487 wide for 1 high), with the
 fourteen store macros along the south edge and the three bin macros at the
 north under their coordinates' pins. It starts at 60.83 % utilization. Three
 changes to the scripts came out of the first routed layout, and one to the
@@ -499,7 +500,8 @@ command with ``--release`` on the release layout, and the project checks of
      - Source
    * - die area
      - at most 25,000 um2, 3:2, long edge north
-     - 24,914 um2, 192.24 x 129.60 um, release 3.0's outline
+     - 24,914 um2, 192.24 x 129.60 um (1.483 wide for 1 high, a miss of
+       the sheet's 3:2), release 3.0's outline
      - the same
      - sign-off goals, frozen
    * - starting utilization
@@ -707,8 +709,8 @@ Release 3.0
 Release 3.0 gives the block the smaller partition of a derivative of the
 ray-tracing cluster (*Daleth-BVH specification*, section Release 3.0, the
 compact derivative). It is release 2.2's function (clk 1.1 GHz, hclk 275 MHz,
-SS at 0.63 V and 100 C, ID 0xDB7E_2203) laid out anew in a 3:2 outline of
-24,914 um2 of die, 82% of the earlier releases' 30,407 um2, at 40.7 mW on the
+SS at 0.63 V and 100 C, ID 0xDB7E_2203) laid out anew in an outline of
+24,914 um2 of die with a 3:2 core, 82% of the earlier releases' 30,407 um2, at 40.7 mW on the
 sustained workload at the typical corner. The block has about 44,000 cells
 before scan and ten SRAM macros. Its locked limits are
 ``signoff/daleth_bvh_compact.limits.toml``, which are those of releases 2.1
@@ -778,8 +780,8 @@ with nothing open and ``frozen`` passing, and the project checks of
      - Source
    * - die area
      - at most 25,000 um2, 3:2, long edge north
-     - 24,914 um2, 192.24 x 129.60 um
-     - 30,407 um2, 212.49 x 143.10 um
+     - 24,914 um2, 192.24 x 129.60 um (1.483 wide for 1 high)
+     - 30,407 um2, 212.49 x 143.10 um (1.485 wide for 1 high)
      - sign-off goals, ``flow/check_floorplan.py``
    * - core
      - the tallest 3:2 core on the grid whose die fits

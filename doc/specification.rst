@@ -1006,7 +1006,7 @@ Floorplan and clocking
 Outline
 -------
 
-The outline is a 3:2 rectangle with the long edge north, sized for 54 %
+The core is a 3:2 rectangle with the long edge north, sized for 54 %
 starting utilization measured after the scan flop swap, with tap cells and
 the planned hold buffers counted. The floorplan script computes it from the
 synthesized netlist, and the outline is frozen at RTL freeze.
@@ -1614,7 +1614,8 @@ Release 3.0, the compact derivative
 
 Release 3.0 is release 2.2's function laid out anew on all layers for a
 derivative of the ray-tracing cluster, which gives the block a smaller
-partition: a 3:2 outline, long edge north, of at most 25,000 um2 of die.
+partition: an outline with the long edge north and at most 25,000 um2 of
+die, 3:2 in the sheet.
 Every other item of release 2.2 holds. The clocks, modes, port budgets, OCV,
 uncertainties, the power limit of 56 mW at TT on the whole workload, SLVT
 share, IR drop, slice slots, the edge assignments and the north order, spare
@@ -1643,7 +1644,8 @@ on release 2.2's netlist after the scan swap (layout run ``release30_signoff``).
 The die area bound sets the outline. The core is the tallest 3:2 core on the
 0.54 um height grid whose die, with a margin of 2.16 um on each side, stays
 within 25,000 um2: 187.92 x 125.28 um (23,543 um2) in a die of 192.24 x
-129.60 um (24,914 um2, 82 % of release 2.2's 30,407 um2). The next core up,
+129.60 um (24,914 um2, 82 % of release 2.2's 30,407 um2), which the margin
+makes 1.483 wide for 1 high rather than the sheet's 3:2. The next core up,
 188.73 x 125.82 um, needs a die of 25,124 um2. The starting utilization is
 66.9 % with taps, spares and the planned hold buffers, against 54.4 % in
 release 2.2. Outside the macros and their halos 14,519 um2 are left for
@@ -1829,8 +1831,8 @@ Release 5.0, the large-scene derivative
 Release 5.0 is release 4.1's function for scenes of up to 1,024 instances,
 for a larger GPU of the same family whose ray-tracing clusters keep that
 many. The instance, node and link stores grow to four banks each and the leaf
-order to two, and the block is laid out anew in a 3:2 outline of at most
-42,000 um2 of die. The hardened top and its hand-off views are named
+order to two, and the block is laid out anew in an outline of at most
+42,000 um2 of die, whose core is 3:2. The hardened top and its hand-off views are named
 ``daleth_bvh_large``, so that a chip can't take one block's views for the
 other's. Every item of release 4.1 that the table below does not change
 still holds: the clocks and modes, scan shift at 100 MHz on eight balanced
@@ -1875,9 +1877,13 @@ build from the frozen tree ``releases/4.1/``.
                                                  2,080, bench 2,086)          release 4.1's
    rebuild64, sweep       4,000 and 12 cycles    the same                     neither a 64-instance subtree nor a sweep
                                                                               depends on N
-   die                    25,000 um2, 3:2        42,000 um2, 3:2, long edge   holds the seventeen macros and the budget below
-                                                 north                        at 60.8 % starting utilization
-   starting utilization   67.0 %                 60.8 % (60.82 % placed)      follows from the area budget in the outline
+   die                    at most 25,000 um2;    at most 42,000 um2;          holds the seventeen macros and the budget below
+                          192.24 x 129.60 um,    249.75 x 167.94 um, 1.487    at 60.8 % starting utilization. The core is
+                          1.483 wide for 1 high  wide for 1 high, long edge   3:2 and the die adds a 2.16 um margin, so it
+                                                 north                        misses the sheet's 3:2
+   starting utilization   67.0 %                 60.8 % (60.82 % placed)      follows from the area budget in the outline,
+                                                                              and misses the sheet's 54 %, which needs a die
+                                                                              of about 47,248 um2
    power, workload, TT    56 mW                  69 mW                        56 mW and the sheet's 13.2 mW for the seven
                                                                               added macros at 1.2 GHz, rounded down
    ID                     0xDB7E_2203            0xDB7F_5003                  another part number and revision 5.0
@@ -2282,8 +2288,9 @@ outline, and the starting utilization follows from it, as in release 3.0.
 The first synthesis at 0.833 ns (run record *Release 5.0 trials*) gave
 51,037 standard cells (release 4.1: 44,766) with 11,292 flops, and 8,214.5
 um2 after the scan swap against the estimate's 8,184.8 um2. The measured
-starting utilization is 60.82 %, which ``make check-utilization`` holds
-against this section's 60.8 % within one point.
+starting utilization is 60.82 %. ``make check-utilization`` measures it
+against the sheet's 54 % and fails, and the miss stands in the pending list
+``tb/pending`` with its figure.
 
 Outline
 ~~~~~~~
@@ -2293,7 +2300,10 @@ sites), so that it is exactly 3:2 on whole rows and sites. It is the tallest
 such core whose die, with the margin of 2.16 um on each side, stays within
 42,000 um2: 245.43 x 163.62 um (40,157.3 um2, 4,545 sites by 606 rows) in a
 die of 249.75 x 167.94 um (41,943.0 um2). The next core up, 246.24 x
-164.16 um, needs a die of 42,214.4 um2. The core's corner stands at (2.16,
+164.16 um, needs a die of 42,214.4 um2. The margin makes the die 1.487 wide
+for 1 high, so the die misses the sheet's 3:2, which at this width needs a
+height of 166.50 um. ``make check-floorplan`` tests the die and lists the
+miss in ``tb/pending``. The core's corner stands at (2.16,
 2.16), on the 2.16 um grid on which rows (0.27 um) and M4 tracks (0.048 um)
 meet. Every macro's y
 (2.16, 46.32 or 123.12 um) is a whole number of M4 pitches, so that its M4
@@ -2595,6 +2605,50 @@ Software tells releases 5.0 and 5.1 apart by the hand-off's manifest, not by
 the register.
 
 
+Releases 5.2 and 4.2, engine_reset after hresetn
+------------------------------------------------
+
+Release 5.2 is release 5.1, and release 4.2 is release 4.1, with
+engine_reset set for every ``rst_n`` that falls after the edge on which the
+registers leave ``hresetn`` (*Daleth-BVH interface*, table "One reset
+alone"). The flag sets on the first hclk edge on which the hclk copy of
+``rst_n`` is asserted and the flop ``engine_was_in_reset`` still holds it
+released. That flop took 1 while the registers were in reset, so on the
+first edge out of reset it read 1 whatever the copy had done, and an
+``rst_n`` falling between that edge and the next was missed. It now takes
+the copy on every edge, the reset's included. Both resets asserted together
+still read engine_reset 0, because the flop then holds the copy asserted
+when the registers leave reset.
+
+The ID's revision changes, to 0x52 for release 5.2 (ID 0xDB7F_5203) and to
+0x42 for release 4.2 (ID 0xDB7E_4203), because the change is one of
+function at the interface, and software that finds an older revision can
+take a refused REFIT after ``hresetn`` for a lost tree.
+
+*Netlist change.* Each release is a metal-only ECO on the final layout of the
+release before it, as release 2.2 was, so that the signed-off placement,
+clock trees, pins and outline stay as they are and the stages before stay
+rebuildable byte for byte. The mend needs no new cell: in release 5.1's
+netlist the flop's D comes from an inverter that drives nothing else, fed by
+an AND2 of engine_reset_n and the registers' reset term, and the inverter
+takes engine_reset_n alone. In release 4.1's netlist the D comes from an OR2
+of the reset term and engine_in_reset, and the D takes engine_in_reset
+itself. The revision bits that change move to the spare tie cells beside
+them. ``eco/release52_changes.txt`` at the root and
+``releases/4.1/eco/release42_changes.txt`` list the changes, which
+``flow/metal_eco.tcl`` applies. Release 5.2's RTL is the root's. Release 4.2's
+RTL, bench and design file are release 4.1's with
+``releases/4.1/eco/release42.patch`` applied to a copy, and the root's RTL at
+512 instances is proved equal to its final netlist too.
+
+A new layout was not taken. It would have given the chip new pins and a new
+outline for a change of one register's input, and each macro would have had
+to close timing, hold and the settling bounds again. The outline and the
+starting utilization therefore stay those of releases 5.0 and 4.0, which miss
+the sheet's 3:2 die and 54 % (sections Outline and Area budget), and both
+misses stand in ``tb/pending``.
+
+
 RTL freeze
 ==========
 
@@ -2617,4 +2671,7 @@ and 4.1 take release 3.0's and do not change it either. Release 5.0 gives
 the RTL the parameter ``INSTANCES`` and the top ``daleth_bvh_large``, and
 froze it at commit 091883b together with the outline of section Release 5.0,
 the large-scene derivative. Its layout, sign-off and review asked for no RTL
-change, and release 5.1 changes none either.
+change, and release 5.1 changes none either. Release 5.2 changes the RTL at
+the root for a failing bench test, the flop ``engine_was_in_reset`` and the
+revision (section Releases 5.2 and 4.2, engine_reset after hresetn), and
+release 4.2 makes the same change through its patch.
