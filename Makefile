@@ -414,6 +414,11 @@ check-fields: $(DESIGN_FILE)
 check-tail-refit: $(DESIGN_FILE)
 	python3 checks/tail_refit.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
+# rst_n falling in half hclk periods around the edge on which hresetn releases the registers, and both resets
+# released apart
+check-engine-reset: $(DESIGN_FILE)
+	python3 checks/engine_reset_edges.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
+
 # The race check's bad input is release 2.1's final layout with a slower hold-off of command_valid, the stage slack
 # check's is release 5.0's final layout with a crossing bound tightened below its paths, and the settling report's
 # are release 5.1's final layout with a bound that holds a scan path or leaves a functional path out
@@ -451,9 +456,10 @@ check-reset-copies: $(RESULTS)/6_final.v constraints/settle.sdc | $(LAYOUT_LIBRA
 		--report $(REPORTS)/6_final_reset_copies.txt
 
 checks: check-slack check-reset-copies check-shift-crossings check-scan check-reset check-idle check-gates check-slvt check-slices \
-	check-sweep-latency check-utilization check-floorplan check-spares check-decaps check-race check-fields check-tail-refit
+	check-sweep-latency check-utilization check-floorplan check-spares check-decaps check-race check-fields check-tail-refit \
+	check-engine-reset
 
-.PHONY: check-slack check-reset-copies check-shift-crossings check-race check-fields check-tail-refit report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
+.PHONY: check-slack check-reset-copies check-shift-crossings check-race check-fields check-tail-refit check-engine-reset report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest check-selftest-cases checks
 
 # Every kept release, releases 5.0 and 5.1 among them, then the whole sign-off of releases 4.1 and 5.1, their project

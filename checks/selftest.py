@@ -36,7 +36,8 @@ def settle_report(router, name, sdc):
 
 
 # Each check, its command on the bad input, and what its verdict must say
-# The simulation cases run on the design file's top. The race case stays on release 2.1's layout at 512 instances,
+# The simulation cases run on the design file's top, the engine_reset case with release 5.0's registers, which held
+# the engine_reset edge detector through the bus reset. The race case stays on release 2.1's layout at 512 instances,
 # the stage slack case times release 5.0's final layout under a crossing bound tightened below its paths, and the
 # settling cases time release 5.1's final layout with one bound widened to a scan path or a crossing, one functional
 # path taken out of its bound, or one settled port given back its plain budget.
@@ -146,6 +147,10 @@ def cases(simulate, router, utilization, design):
                                             f"{CASES}/tail_refit_late_idle_unchecked.patch", "--work",
                                             f"{WORK}/tail_refit_late_idle_unchecked"],
          "6 of 6 runs passed without a REFIT of the release tail accepted with the engine finishing inside the tail"),
+        ("engine_reset_edges", ["checks/engine_reset_edges.py", "--simulate", simulate, *given, "--replace",
+                                f"{ROOT}/releases/5.0/rtl/ahb_registers.sv", "--work", f"{WORK}/engine_reset_edges"],
+         "2 of 20 rounds failed, first: rst_n falling a quarter hclk period after edge 4 from the rise of hresetn: "
+         "STATUS reads 00000000 once busy cleared, expected 00000010"),
         ("clock_gates_closed", ["checks/clock_gates.py", "--simulate", simulate, *given, "--bad", "close",
                                 "--work", f"{WORK}/clock_gates_closed"], "gate assertions failed"),
         ("clock_gates_open", ["checks/clock_gates.py", "--simulate", simulate, *given, "--bad", "open",

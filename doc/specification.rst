@@ -922,6 +922,12 @@ SRAM contents are kept, but tree_valid is cleared, so a REFIT is refused
 until the next BUILD. In hclk, pending, tree_valid, large_rebuild and the
 rebuilt count are cleared and STATUS.engine_reset is set. Command writes are refused until the
 clk domain is out of reset and seen idle.
+The registers sample the hclk copy of ``rst_n`` on every hclk edge, the
+register reset included, and set engine_reset on an edge out of reset on which
+the copy is asserted and was not on the edge before. The bench test
+``engine_reset_edges``, in the run ``test=reset_clk,engine_reset_edges``,
+sweeps the fall of ``rst_n`` across the release of ``hresetn`` in half hclk
+periods.
 
 *hresetn alone* resets the registers (RATIO 24, COUNT 512, COMMAND 0, flags
 and pending 0). Busy reads 1 until engine idle is seen. RATIO, COUNT and

@@ -2080,6 +2080,129 @@ module daleth_bvh_tb;
       configure(count, 24);
     endtask
 
+    // -------------------------------------------------------------------------
+    // rst_n around the release of hresetn
+
+    // Hold a reset for whole hclk periods, at least 16 ns and three periods.
+    // Three cover the edges that either reset needs with hclk at four clk
+    // periods.
+    function int reset_periods();
+      int periods;
+      periods = $rtoi($ceil(MINIMUM_RESET_NS / hclk_period));
+      return (periods < 3) ? 3 : periods;
+    endfunction
+
+    // Every reset edge of these rounds comes a quarter or three quarters of an
+    // hclk period after an hclk edge, so that none meets a clock edge.
+    task past_hclk_edges(input int edges, input bit late);
+      repeat (edges) @(posedge hclk);
+      #((late ? 0.75 : 0.25) * hclk_period);
+    endtask
+
+    // Drop both resets together and release them skew hclk periods apart, rst_n
+    // first for a negative skew. engine_reset must read 0 however they end.
+    task both_resets_apart(input int skew);
+      logic [31:0] status;
+      int apart;
+      string periods;
+      string what;
+      apart = (skew < 0) ? -skew : skew;
+      if (apart == 1)
+        periods = "1 hclk period";
+      else
+        periods = $sformatf("%0d hclk periods", apart);
+      if (skew < 0)
+        what = {"both resets falling together, hresetn rising ", periods, " after rst_n"};
+      else if (skew > 0)
+        what = {"both resets falling together, rst_n rising ", periods, " after hresetn"};
+      else
+        what = "both resets falling and rising together";
+
+      // fall together
+      past_hclk_edges(1, 0);
+      assert_clk_reset();
+      assert_ahb_reset();
+      past_hclk_edges(reset_periods(), 0);
+
+      // rise in the order asked
+      if (skew <= 0) begin
+        abandon_operation();
+        release_clk_reset();
+      end
+      if (skew >= 0)
+        release_ahb_reset();
+      if (skew != 0)
+        past_hclk_edges(apart, 0);
+      if (skew < 0)
+        release_ahb_reset();
+      if (skew > 0) begin
+        abandon_operation();
+        release_clk_reset();
+      end
+
+      // read STATUS once busy clears
+      wait_idle(status);
+      if (status !== 32'h0)
+        fail($sformatf("%s: STATUS reads %08h once busy cleared, expected 00000000 with engine_reset 0", what, status));
+      else if (skew != 0)
+        note($sformatf("%s: STATUS %08h", what, status));
+      expect_large_cleared(status, what);
+    endtask
+
+    // Drop rst_n alone a quarter hclk period after hclk edge edge_number of
+    // the release of hresetn alone, or a quarter period before the next edge
+    // if late. The registers leave reset on edge 4, so engine_reset must read
+    // 1 for a fall after that edge and 0 for one before it.
+    task rst_n_in_release(input int edge_number, input bit late);
+      logic [31:0] status;
+      logic [31:0] expected;
+      string what;
+      if (late)
+        what = $sformatf("rst_n falling a quarter hclk period before edge %0d from the rise of hresetn", edge_number + 1);
+      else
+        what = $sformatf("rst_n falling a quarter hclk period after edge %0d from the rise of hresetn", edge_number);
+      expected = (edge_number >= REGISTER_RELEASE_EDGES) ? (32'h1 << ENGINE_RESET) : 32'h0;
+
+      // start from both resets
+      both_resets_apart(0);
+
+      // drop hresetn alone
+      past_hclk_edges(1, 0);
+      assert_ahb_reset();
+      past_hclk_edges(reset_periods(), 0);
+      release_ahb_reset();
+
+      // drop rst_n alone at the chosen point
+      past_hclk_edges(edge_number, late);
+      assert_clk_reset();
+      past_hclk_edges(reset_periods(), late);
+      abandon_operation();
+      release_clk_reset();
+
+      // read engine_reset once busy clears
+      wait_idle(status);
+      if (status !== expected)
+        fail($sformatf("%s: STATUS reads %08h once busy cleared, expected %08h with engine_reset %0d", what, status, expected,
+                       expected[ENGINE_RESET]));
+      else
+        note($sformatf("%s: STATUS %08h", what, status));
+      expect_large_cleared(status, what);
+      if (status[ENGINE_RESET])
+        clear_flags();
+    endtask
+
+    // Sweep the fall of rst_n in half hclk periods from before edge 3 to
+    // after edge 6 of the release of hresetn, then release both resets apart
+    task test_engine_reset_edges();
+      note($sformatf("rst_n alone across the release of hresetn, each reset held %0d hclk periods", reset_periods()));
+      for (int half = 5; half <= 12; half++)
+        rst_n_in_release(half / 2, half % 2);
+      note("both resets together, released apart");
+      for (int skew = -6; skew <= 6; skew++)
+        if (skew != 0)
+          both_resets_apart(skew);
+    endtask
+
     // Present an access behind another slave's data phase, so that the bus
     // takes its address phase on hclk edge sample_edge after hresetn rises
     // whatever hreadyout shows. The master and the other slaves are outside
@@ -4120,6 +4243,8 @@ module daleth_bvh_tb;
         sequences.test_update_streams();
       "reset_clk":
         sequences.test_reset_clk();
+      "engine_reset_edges":
+        sequences.test_engine_reset_edges();
       "reset_ahb": begin
         sequences.test_reset_ahb();
         sequences.test_reset_transfer();

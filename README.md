@@ -135,8 +135,8 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 | `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.1 and its lock, design and bench checks on release 4.1's frozen sources at 512 instances, the bench at 512 instances, the model's tests, every check on its bad input that needs no layout, the release tail REFIT at both clk periods, release 5.0's layout through placement in its tree (release 5.1 keeps it) with the placement checks, the early sign-off run, the floorplan and utilization checks, and the placed netlist's equivalence with the RTL (13 steps; 747 s on a fresh clone of 8b93587 with an empty build folder and HOME) |
 | `make place`, `make groute`, `make final` | release 5.1's layout: the stages through placement and global routing are release 5.0's, built in its tree, and `make final` adds the ECO on release 5.0's final layout (`flow/lead_eco_items.txt`), the final views, timing models one corner a session, GDS and pictures |
 | `make bench`, `make cases` | every bench run in Verilator, and the test cases written by the reference model into `tests/cases/release12` |
-| `make checks` | the project's own checks: every path group's slack in the ECO's and final stage's reports, the registers behind the asynchronously asserted reset copies, the shift-mode crossing ends without a hold check (each a scan flop's D pin or a synchronizer's first stage), scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level, the command field rules and the release tail REFIT |
-| `make check-race`, `make check-fields`, `make check-tail-refit` | the reset race of the command crossing on the final netlist with each corner's routed delays, the command field rules bound into the bench with the fix's parts undone, and the REFIT of the release tail at 0.833 and 0.909 ns |
+| `make checks` | the project's own checks: every path group's slack in the ECO's and final stage's reports, the registers behind the asynchronously asserted reset copies, the shift-mode crossing ends without a hold check (each a scan flop's D pin or a synchronizer's first stage), scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level, the command field rules, the release tail REFIT and the engine_reset flag across the release of `hresetn` |
+| `make check-race`, `make check-fields`, `make check-tail-refit`, `make check-engine-reset` | the reset race of the command crossing on the final netlist with each corner's routed delays, the command field rules bound into the bench with the fix's parts undone, the REFIT of the release tail at 0.833 and 0.909 ns, and `rst_n` alone falling around the hclk edge on which `hresetn` releases the registers |
 | `make check-selftest`, `make check-selftest-cases` | every check on its bad input, those that time a layout included (the race check on release 2.1's layout, the stage slack check on release 5.0's, the settling report on release 5.1's), and all but those, as CI runs them |
 | `make report-mtbf` | the resolution time constants of the synchronizer flops at SS and TT from transistor-level simulation, and each first stage's failure rate from its settling time, failing under the goal |
 | `make report-settle` (fails under a stage's minimum), `report-units`, `grid-estimate`, `report-hold`, `report-power`, `report-duty` | the time each of the forty registers that can go metastable leaves its next stage to settle at SS and FF, with the check that each settling bound covers every functional path and no scan path, worst slack by unit at placement, the placed drop estimate and the hold cells of each stage beside release 1.1's, a sign-off run's power by group, unit and macro (`POWER_RUN=` names the run's folder), and each SRAM clock pin's edges and accesses over the workload on the RTL |
