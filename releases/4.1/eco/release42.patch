@@ -10,9 +10,42 @@ diff -ruN a/design.json b/design.json
        "+test=reset_ahb +seed=2",
        "+test=reset_both +seed=3",
        "+test=busy",
+diff -ruN a/model/bvh_model/device.py b/model/bvh_model/device.py
+--- a/model/bvh_model/device.py
++++ b/model/bvh_model/device.py
+@@ -18,7 +18,7 @@
+ STATUS_REBUILT_SHIFT = 16
+ STATUS_MASK = 0x01FF003F
+ 
+-ID_BASE = 0xDB7E2200
++ID_BASE = 0xDB7E4200
+ 
+ 
+ class Device:
+diff -ruN a/model/test_model.py b/model/test_model.py
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -324,7 +324,7 @@
+     device.write(0x08, 6)
+     device.write(0x00, 2)
+     assert device.status()[0] & 0xF == STATUS_DONE | STATUS_REFUSED | STATUS_TREE_VALID
+-    assert device.read(0x10) == 0xDB7E2203
++    assert device.read(0x10) == 0xDB7E4203
+ 
+ 
+ def test_cases_are_deterministic_and_replay():
 diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
 --- a/rtl/ahb_registers.sv
 +++ b/rtl/ahb_registers.sv
+@@ -42,7 +42,7 @@
+   localparam logic [5:0] ADDRESS_STATUS = 6'h03;
+   localparam logic [5:0] ADDRESS_ID = 6'h04;
+   localparam logic [15:0] PART_NUMBER = 16'hDB7E;
+-  localparam logic [7:0] REVISION = 8'h22;
++  localparam logic [7:0] REVISION = 8'h42;
+ 
+   localparam logic [7:0] RATIO_RESET = 8'd24;
+   localparam logic [9:0] COUNT_RESET = 10'd512;
 @@ -211,12 +211,10 @@
    // Flag an engine reset that starts while this side runs
    assign engine_in_reset = !engine_reset_n;
@@ -32,6 +65,15 @@ diff -ruN a/rtl/ahb_registers.sv b/rtl/ahb_registers.sv
 diff -ruN a/tb/daleth_bvh_tb.sv b/tb/daleth_bvh_tb.sv
 --- a/tb/daleth_bvh_tb.sv
 +++ b/tb/daleth_bvh_tb.sv
+@@ -15,7 +15,7 @@
+   localparam logic [31:0] BUILD = 32'd1;
+   localparam logic [31:0] REFIT = 32'd2;
+   localparam int EVALUATOR_COUNT = 3;
+-  localparam logic [31:0] ID_VALUE = {16'hDB7E, 8'h22, 8'(EVALUATOR_COUNT)};
++  localparam logic [31:0] ID_VALUE = {16'hDB7E, 8'h42, 8'(EVALUATOR_COUNT)};
+ 
+   // status bits
+   localparam int BUSY = 0;
 @@ -1883,6 +1883,129 @@
        configure(count, 24);
      endtask
