@@ -400,7 +400,7 @@ check-sweep-latency: $(DESIGN_FILE)
 	python3 checks/sweep_latency.py --design $(DESIGN_FILE) --simulate "$(SIMULATE)"
 
 check-spares: $(RESULTS)/6_final.def
-	python3 checks/spares.py $<
+	python3 checks/spares.py $< $(if $(ECO_CHANGES),--changes $(ECO_CHANGES))
 
 check-decaps: $(RESULTS)/6_final.def
 	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<

@@ -7,7 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Part number and revision that the ID register shows at each size, and the evaluator count of both tops
-IDENTITIES = {512: (0xDB7E, 0x22), 1024: (0xDB7F, 0x50)}
+IDENTITIES = {512: (0xDB7E, 0x42), 1024: (0xDB7F, 0x52)}
 EVALUATOR_COUNT = 3
 
 PARAMETER = re.compile(r"\bparameter\s+int\s+INSTANCES\s*=\s*(\d+)")
