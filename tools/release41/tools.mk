@@ -54,9 +54,15 @@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(STAMPS)/route.sha | $(LAYOUT_
 	@echo "routing: log in $(LOGS)/5_route.log"
 	$(call layout,route,5_route)
 
+ifeq ($(RELEASE),4.2)
+$(RESULTS)/5_eco.odb $(RESULTS)/5_eco.def &: $(STAMPS)/metal_eco.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
+	@echo "metal-only ECO: log in $(LOGS)/5_eco.log"
+	ECO_SOURCE=$(ECO_SOURCE_DB) ECO_CHANGES=$(ECO_CHANGES) ECO_OUTPUT=5_eco $(call layout,metal_eco,5_eco)
+else
 $(RESULTS)/5_eco.odb $(RESULTS)/5_eco.def &: $(STAMPS)/eco.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
 	@echo "post-route ECO: log in $(LOGS)/5_eco.log"
 	ECO_SOURCE=$(ECO_SOURCE_DB) ECO_ITEMS=$(ECO_ITEM_FILE) ECO_OUTPUT=5_eco $(call layout,eco,5_eco)
+endif
 
 $(FINAL_VIEWS) &: $(STAMPS)/final.sha | $(LAYOUT_LIBRARIES) $(LOGS) $(REPORTS)
 	@echo "final views: log in $(LOGS)/6_final.log"
