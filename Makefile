@@ -128,8 +128,8 @@ $(FUNC_SDC): constraints/func.sdc constraints/settle.sdc
 
 # Older releases
 # Releases 1.1 and 1.2 build from their frozen tree under releases/1.2, release 2.0 from its own under releases/2.0,
-# releases 2.1 and 2.2 from theirs under releases/2.2, release 3.0 from its own under releases/3.0, releases 4.0 and
-# 4.1 from theirs under releases/4.1, and release 5.0 from its own under releases/5.0, each with its own make file,
+# releases 2.1 and 2.2 from theirs under releases/2.2, release 3.0 from its own under releases/3.0, releases 4.0, 4.1
+# and 4.2 from theirs under releases/4.1, and release 5.0 from its own under releases/5.0, each with its own make file,
 # tool scripts and constraints, into this build folder. Their results keep the folders that their sign-off read.
 OLD_RELEASES := releases/1.2
 OLD_RELEASE_MAKE := $(MAKE) --no-print-directory -C $(OLD_RELEASES) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
@@ -147,6 +147,7 @@ RELEASE41_TREE := releases/4.1
 RELEASE41_MAKE := $(MAKE) --no-print-directory -C $(RELEASE41_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE40 := $(BUILD)/release40
 RELEASE41 := $(BUILD)/release41
+RELEASE42 := $(BUILD)/release42
 RELEASE50_TREE := releases/5.0
 RELEASE50_MAKE := $(MAKE) --no-print-directory -C $(RELEASE50_TREE) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS)
 RELEASE50 := $(BUILD)/release50
@@ -257,6 +258,33 @@ release41-handoff: release41 release30
 release41-readback: release41-handoff
 	$(RELEASE41_MAKE) RELEASE=4.1 readback
 
+# Build release 4.2, the metal-only ECO on release 4.1's layout, with its patched sources and reference netlist, and
+# print its layout's checksums
+release42: release41
+	$(RELEASE41_MAKE) RELEASE=4.2 final
+	sha256sum $(RELEASE42)/6_final.def $(RELEASE42)/6_final.gds
+
+# Release 4.2's patched sources, whose design file its sign-off configuration reads. They need no layout, so that
+# CI's bench can read them first.
+release42-sources:
+	$(RELEASE41_MAKE) RELEASE=4.2 sources
+
+# Release 4.2's project checks in the tree on its layout, the slack through its moved pins, its settling and
+# failure-rate reports, and the equivalence of its final netlist with its patched RTL. The self-test's race case
+# reads release 2.1's layout.
+release42-checks: release42
+	$(RELEASE41_MAKE) RELEASE=4.2 checks report-eco report-settle report-mtbf equiv
+
+release42-selftest: release42 release21
+	$(RELEASE41_MAKE) RELEASE=4.2 check-selftest
+
+# Release 4.2's hand-off and its read-back
+release42-handoff: release42 release30
+	$(RELEASE41_MAKE) RELEASE=4.2 handoff
+
+release42-readback: release42-handoff
+	$(RELEASE41_MAKE) RELEASE=4.2 readback
+
 # Release 5.0's design file with its paths led into the tree, for a sign-off configuration that reads the frozen
 # sources, and its project checks in the tree on its layout
 release50-design:
@@ -266,7 +294,8 @@ release50-checks: release50
 	$(RELEASE50_MAKE) checks
 
 .PHONY: base release12 release20 release21 release22 release30 release40 release41 release50 release51 release41-design release41-checks \
-	release41-selftest release41-handoff release41-readback release50-design release50-checks
+	release41-selftest release41-handoff release41-readback release42 release42-sources release42-checks release42-selftest \
+	release42-handoff release42-readback release50-design release50-checks
 
 # Content stamps
 # A stamp is rewritten only when its inputs' content changes, so a kept build/ under a fresh checkout, whose files

@@ -6,7 +6,7 @@ import subprocess
 import time
 
 CONFIG = "signoff/daleth_bvh_large.toml"
-RELEASE41_CONFIG = "signoff/daleth_bvh_compact_1g2.toml"
+RELEASE42_CONFIG = "signoff/daleth_bvh_compact_1g2.toml"
 
 
 def main():
@@ -16,8 +16,8 @@ def main():
 
     # Steps, each with the steps whose results it needs
     # Release 5.1's placement is release 5.0's, laid out through global placement in release 5.0's tree, and its
-    # placed netlist is proved equal to the RTL. The bench runs on the RTL at 512 instances as well, and release 4.1's
-    # bench still runs on its frozen sources. The self-test runs every check on its bad input but the race check,
+    # placed netlist is proved equal to the RTL. The bench runs on the RTL at 512 instances as well, and release 4.2's
+    # bench runs on its patched sources. The self-test runs every check on its bad input but the race check,
     # whose bad input is release 2.1's routed layout and would add that whole flow to every landing, and the stage
     # slack case, which times release 5.0's final layout; make signoff runs both after the project checks.
     steps = [
@@ -25,9 +25,9 @@ def main():
                             "build/signoff/ci_bench"], None),
         ("bench at 512 instances", ["python3", "flow/bench.py", "--design", "design_compact.json", "--build",
                                     "build/ci_bench512"], None),
-        ("release 4.1's design file", ["make", "--no-print-directory", "release41-design"], None),
-        ("release 4.1's sign-off bench", ["signoff", "run", RELEASE41_CONFIG, "--only", "lock,design,bench", "--out",
-                                          "build/signoff/ci_bench_release41"], "release 4.1's design file"),
+        ("release 4.2's sources", ["make", "--no-print-directory", "release42-sources"], None),
+        ("release 4.2's sign-off bench", ["signoff", "run", RELEASE42_CONFIG, "--only", "lock,design,bench", "--out",
+                                          "build/signoff/ci_bench_release42"], "release 4.2's sources"),
         ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"], None),
         ("check self-test", ["make", "--no-print-directory", "check-selftest-cases"], None),
         ("release tail REFIT at two clk periods", ["make", "--no-print-directory", "check-tail-refit"], None),

@@ -1,25 +1,25 @@
 include = "signoff/daleth_bvh_compact_1g2.limits.toml"
 name = "daleth_bvh_compact_1g2"
 
-# Release 4.1, the 1.2 GHz grade of the compact derivative: release 4.0's function, clocks, outline and pins, with an
-# ECO on release 4.0's routed layout that gives command_valid the settling time of the specification. Its sources are
-# the frozen ones of releases/4.1 (make release41).
-design = "build/release41/design.json"
+# Release 4.2: release 4.1's layout with a metal-only ECO that makes engine_was_in_reset take engine_in_reset on every
+# hclk edge. Its sources are those of the frozen tree releases/4.1 with the release patch applied to a copy (make
+# release42), its reference netlist is that copy synthesized, and its constraints are release 4.1's.
+design = "build/release42/sources/design.json"
 
-# The layout that a run reads, the final one unless -D layout=5_settle takes the one before the ECO's repair
+# The layout that a run reads, the final one unless -D layout=5_eco takes the ECO's own stage
 [vars]
 layout = "6_final"
 
-# The netlist before the ECO is release 4.0's
 [files]
-synth = "build/release40/1_synth.v"
-def = "build/release41/$layout.def"
-gds = "build/release41/6_final.gds"
+synth = "build/release42/1_synth.v"
+def = "build/release42/$layout.def"
+gds = "build/release42/6_final.gds"
 
-# The ECO starts from release 4.0's layout and keeps its outline, pins and their order along the edges
+# The ECO moves one pin and routes its nets in metal alone on release 4.1's final layout, keeping its cells, fill,
+# outline, pins and their order along the edges
 [frozen]
-start = "build/release40/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/release41/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

@@ -17,43 +17,60 @@ LIBRARIES := $(BUILD)/lib
 # 1.2 GHz and hclk at 300 MHz, and is built from this tree's sources by every stage. Release 4.1 is that layout
 # with an ECO on its routed database that gives command_valid the settling time of the specification, which the
 # functional mode's settling bounds then hold. Its netlist before the ECO, and every stage before it, are release
-# 4.0's.
+# 4.0's. Release 4.2 is release 4.1's final layout with a metal-only ECO: its sources are this tree's with a patch
+# applied to a copy, its reference netlist is that copy synthesized, and its constraints are release 4.1's.
 RELEASE ?= 4.1
 DESIGN_FILE := design_compact.json
 BASE := $(BUILD)/release40
 BASE_MAKE := $(MAKE) --no-print-directory RELEASE=4.0
+RELEASE41 := $(BUILD)/release41
+RELEASE41_MAKE := $(MAKE) --no-print-directory RELEASE=4.1
 SHIFT_SDC := constraints/shift.sdc
 ifeq ($(RELEASE),4.0)
 RESULTS := $(BASE)
 FUNC_SDC := constraints/func.sdc
 else ifeq ($(RELEASE),4.1)
-RESULTS := $(BUILD)/release41
+RESULTS := $(RELEASE41)
 FUNC_SDC := $(RESULTS)/func.sdc
+else ifeq ($(RELEASE),4.2)
+RESULTS := $(BUILD)/release42
+FUNC_SDC := $(RESULTS)/func.sdc
+SOURCES := $(RESULTS)/sources
+DESIGN_FILE := $(SOURCES)/design.json
+ECO_PATCH := eco/release42.patch
+ECO_CHANGES := eco/release42_changes.txt
+RELEASE_CHANGES := $(ECO_CHANGES)
 else
-$(error RELEASE must be 4.0 or 4.1)
+$(error RELEASE must be 4.0, 4.1 or 4.2)
 endif
 STAMPS := $(RESULTS)/stamps
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 
-# The synthesized netlist, which release 4.1 takes from release 4.0
-SYNTH_RESULTS := $(BASE)
+# The synthesized netlist, which release 4.1 takes from release 4.0 and release 4.2 makes from its patched sources
+SYNTH_RESULTS := $(if $(SOURCES),$(RESULTS),$(BASE))
 
-# The post-route ECO: release 4.0's on its own routes, release 4.1's on the layout its settling ECO left
+# The post-route ECO: release 4.0's on its own routes, release 4.1's on the layout its settling ECO left, release
+# 4.2's on release 4.1's final layout
 ifeq ($(RELEASE),4.0)
 ECO_SOURCE_DB := $(RESULTS)/5_route.odb
 ECO_ITEM_FILE := flow/eco_items.txt
-else
+else ifeq ($(RELEASE),4.1)
 ECO_SOURCE_DB := $(RESULTS)/5_settle.odb
 ECO_ITEM_FILE := flow/settle_repair_items.txt
+else
+ECO_SOURCE_DB := $(RELEASE41)/6_final.odb
 endif
 
-# The sign-off configuration stays in the project's root, where the sign-off command runs
+# The sign-off configurations stay in the project's root, where the sign-off command runs. Releases 4.0 and 4.1 read
+# release 4.1's.
 PROJECT := ../..
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_compact_1g2.toml
+SIGNOFF_NAME := $(DESIGN_TOP)_compact_1g2$(if $(SOURCES),,_release41)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
-# Sources, as the design file lists them
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# Sources, as the design file lists them. A release's patched copy keeps the same files under its own folder.
+FROZEN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_compact.json"))["files"]))')
+RTL_FILES := $(if $(SOURCES),$(addprefix $(SOURCES)/,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
 
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -92,6 +109,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/slice_place.tcl flow/spares.tcl flow/librar
 CTS_SCRIPTS := flow/cts.tcl flow/session.tcl flow/clock_report.tcl flow/slice_place.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/session.tcl flow/routing_layers.tcl flow/slice_place.tcl
 ECO_SCRIPTS := flow/eco.tcl $(ECO_ITEM_FILE) flow/session.tcl flow/slice_place.tcl
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/session.tcl flow/slice_place.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/session.tcl flow/clock_report.tcl
 
 # Hand-off views of the final stage
@@ -132,10 +150,6 @@ release40:
 	echo "$(RELEASE40_DEF_SHA256)  $(BASE)/6_final.def" | sha256sum --check
 	echo "$(RELEASE40_GDS_SHA256)  $(BASE)/6_final.gds" | sha256sum --check
 
-# Take the stages before the ECO, and the checks of what the ECO can't change, from release 4.0
-synth floorplan place cts route check-place early check-floorplan check-utilization report-units grid-estimate:
-	$(BASE_MAKE) $@
-
 # Read release 4.0's functional constraints and the settling bounds as one file
 $(FUNC_SDC): constraints/func.sdc constraints/settle.sdc
 	@mkdir -p $(@D)
@@ -145,6 +159,14 @@ $(FUNC_SDC): constraints/func.sdc constraints/settle.sdc
 $(RESULTS)/2_floorplan_%.tcl: $(BASE)/2_floorplan_%.tcl
 	@mkdir -p $(@D)
 	cp $< $@
+
+.PHONY: release40
+endif
+
+ifeq ($(RELEASE),4.1)
+# Take the stages before the ECO, and the checks of what the ECO can't change, from release 4.0
+synth floorplan place cts route check-place early check-floorplan check-utilization report-units grid-estimate:
+	$(BASE_MAKE) $@
 
 # Give command_valid its settling time on release 4.0's routed database
 settle: $(RESULTS)/5_settle.odb
@@ -157,7 +179,55 @@ $(STAMPS)/settle.sha: release40 $(FUNC_SDC) FORCE
 	@$(stamp) --text "$(PNR_VERSION)" $(BASE)/6_final.odb $(BASE)/3_place_slots.txt flow/settle_eco_items.txt \
 		$(filter-out $(ECO_ITEM_FILE),$(ECO_SCRIPTS)) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
 
-.PHONY: release40 settle
+.PHONY: settle
+endif
+
+ifeq ($(RELEASE),4.2)
+# Checksums of the layout that the run release41_signoff signed off
+RELEASE41_DEF_SHA256 := c22db84fe2809c0281d783cb4c5939aa24e83fea32f99b576d2135ad46d33f62
+RELEASE41_GDS_SHA256 := 9e147122e395e497b1b0669504c21a9390a50ae00869b4b86774639e9e03d043
+
+# Build release 4.1 and show that its layout is the one signed off
+release41:
+	$(RELEASE41_MAKE) final
+	echo "$(RELEASE41_DEF_SHA256)  $(RELEASE41)/6_final.def" | sha256sum --check
+	echo "$(RELEASE41_GDS_SHA256)  $(RELEASE41)/6_final.gds" | sha256sum --check
+
+# Take the layout stages before the ECO, and the checks of what the ECO can't change, from release 4.0
+floorplan place cts route check-place early check-floorplan check-utilization report-units grid-estimate:
+	$(BASE_MAKE) $@
+
+# Patch a copy of the tree's sources
+# The copy's design file names its sources by full paths, so the stamp holds those paths too.
+sources: $(SOURCES)/design.json
+
+$(STAMPS)/sources.sha: FORCE
+	@$(stamp) --text "$(abspath $(SOURCES)) $(CURDIR)" $(ECO_PATCH) flow/eco_sources.py design_compact.json \
+		$(shell find rtl tb model -type f -not -name '*.pyc' | sort)
+
+$(SOURCES)/design.json: $(STAMPS)/sources.sha
+	python3 flow/eco_sources.py --patch $(ECO_PATCH) --design design_compact.json --output $(SOURCES)
+
+# Synthesize the release's RTL, as the reference that the changed layout is proved equal to
+synth: $(RESULTS)/1_synth.v
+
+$(STAMPS)/synth.sha: $(SOURCES)/design.json $(FUNC_SDC)
+
+# Move the pins of release 4.1's final layout that the change list names
+$(STAMPS)/metal_eco.sha: release41 $(FUNC_SDC) FORCE
+	@$(stamp) --text "$(PNR_VERSION)" $(RELEASE41)/6_final.odb $(RELEASE41)/3_place_slots.txt $(ECO_CHANGES) \
+		$(METAL_ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_SOURCES)
+
+# Give the release its sources and reference netlist with its views, which sign-off reads together
+final: $(SOURCES)/design.json $(RESULTS)/1_synth.v
+
+# Slack of the paths through the changed nets and into the moved pins, in every mode and corner
+report-eco: $(RESULTS)/6_final.odb $(RESULTS)/6_final_slow.spef $(ECO_CHANGES) flow/eco_paths.tcl \
+		| $(LAYOUT_LIBRARIES) $(REPORTS)
+	ECO_CHANGES=$(ECO_CHANGES) ECO_PATHS_REPORT=$(REPORTS)/6_final_eco_paths.txt \
+		$(PNR) $(PNR_FLAGS) -log $(LOGS)/6_final_eco_paths.log flow/eco_paths.tcl
+
+.PHONY: release41 sources report-eco
 endif
 
 .PHONY: synth floorplan place cts route eco final
@@ -207,8 +277,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py | $(LOGS)
 		--gds $(CELL_GDS) --top $(DESIGN_TOP) --allow-empty 'fake*' --output $@ 2>&1 | tee $(LOGS)/6_gds.log
 
 # Spare map for metal-only ECOs
-$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py
-	python3 flow/spare_map.py --def $< --output $@
+$(RESULTS)/6_final_spares.csv: $(RESULTS)/6_final.def flow/spare_map.py checks/design_files.py $(RELEASE_CHANGES)
+	python3 flow/spare_map.py --def $< --output $@ $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
 
 # Pin table, every pin's place beside release 3.0's, on the same edges in the same order
 $(RESULTS)/6_final_pins.csv: $(RESULTS)/6_final.def $(RELEASE30)/6_final.def flow/pin_table.py flow/pins.py
@@ -216,9 +286,10 @@ $(RESULTS)/6_final_pins.csv: $(RESULTS)/6_final.def $(RELEASE30)/6_final.def flo
 
 PICTURES := $(addprefix $(RESULTS)/6_final,.png _small.png _congestion.png _congestion_small.png _floorplan.png)
 
-$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl | $(LOGS)
+$(PICTURES) &: $(RESULTS)/6_final.def flow/pictures.tcl flow/routing_layers.tcl flow/slice_place.tcl $(RELEASE_CHANGES) \
+		| $(LOGS)
 	@echo "pictures: log in $(LOGS)/6_pictures.log"
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
+	QT_QPA_PLATFORM=offscreen ECO_CHANGES=$(RELEASE_CHANGES) openroad -no_init -no_splash -exit -threads $(THREADS) flow/pictures.tcl \
 		2>&1 | tee $(LOGS)/6_pictures.log | grep --line-buffered '^pictures:'
 
 # Liberty copies
@@ -272,8 +343,8 @@ endif
 .PHONY: early check-floorplan report-units grid-estimate
 
 # Project checks
-# Work folders of the checks, apart from those of the root's sources
-CHECKS := $(BUILD)/checks/release41
+# Work folders of the checks, apart from those of the root's sources, and release 4.2's apart from the others
+CHECKS := $(BUILD)/checks/$(if $(SOURCES),release42,release41)
 
 # Shift through the chains of the placed netlist, or of the final one after the ECO, against the chain report of the
 # placement
@@ -313,7 +384,7 @@ check-utilization: $(RESULTS)/2_floorplan.odb
 endif
 
 check-spares: $(RESULTS)/6_final.def
-	python3 checks/spares.py $<
+	python3 checks/spares.py $< $(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES))
 
 check-decaps: $(RESULTS)/6_final.def
 	python3 checks/decap_fill.py --work $(CHECKS)/decap_fill $<
@@ -331,7 +402,7 @@ report-duty: $(DESIGN_FILE) | $(REPORTS)
 		--work $(CHECKS)/macro_duty
 
 # Power of a sign-off run by group, unit and macro, the release's whole run unless POWER_RUN names another
-POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)_compact_1g2
+POWER_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 
 report-power: | $(REPORTS)
 	python3 flow/power_breakdown.py $(POWER_RUN) --report $(REPORTS)/power_breakdown.txt
@@ -398,12 +469,13 @@ HANDOFF_COMMIT ?=
 HANDOFF_RUN ?=
 HANDOFF_SOURCES := $(FINAL_VIEWS) $(RESULTS)/6_final_slow.lib $(RESULTS)/6_final_fast.lib $(RESULTS)/6_final.gds \
 	$(RESULTS)/6_final_spares.csv $(RESULTS)/6_final_pins.csv $(RESULTS)/2_floorplan_pins.tcl \
-	$(RESULTS)/2_floorplan_geometry.tcl flow/slice_place.tcl flow/handoff.py
+	$(RESULTS)/2_floorplan_geometry.tcl flow/slice_place.tcl flow/handoff.py $(RELEASE_CHANGES)
 export HANDOFF_DIR := $(HANDOFF)
 export READBACK_DIR := $(READBACK)
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_SOURCES)
 	python3 flow/handoff.py --results $(RESULTS) --output $(HANDOFF) --top $(DESIGN_TOP) \
+		$(if $(RELEASE_CHANGES),--changes $(RELEASE_CHANGES)) \
 		$(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
 
 handoff: $(HANDOFF)/MANIFEST.txt

@@ -40,24 +40,27 @@ def fail(message):
 
 
 # Copy the design's sources into a folder of the run, with one change or a patch
-def copy_rtl(design, folder, change=None, patch=None):
+# The copy keeps each file's path below the design file's own folder, so that rtl/engine_control.sv names the same
+# file in the tree's design, in a release's patched copy and in a patch.
+def copy_rtl(design, base, folder, change=None, patch=None):
     shutil.rmtree(folder, ignore_errors=True)
     copies = []
     for name in design["files"]:
-        if Path(name).is_absolute():
-            fail(f"{name} is not inside the project, so it cannot be copied")
-        target = folder / name
+        source = (ROOT / name).resolve()
+        try:
+            relative = source.relative_to(base)
+        except ValueError:
+            fail(f"{name} is not below the design file's folder {base}, so it cannot be copied")
+        target = folder / relative
         target.parent.mkdir(parents=True, exist_ok=True)
-        shutil.copyfile(ROOT / name, target)
+        shutil.copyfile(source, target)
         copies.append(target)
 
-    # Find the mutated file by its path in the tree, which a release's patched copy keeps below its own folder
     if change:
         name, old, new = change
-        matches = [source for source in design["files"] if source == name or source.endswith("/" + name)]
-        if len(matches) != 1:
+        target = folder / name
+        if target not in copies:
             fail(f"{name} is not a source of the design")
-        target = folder / matches[0]
         text = target.read_text()
         if text.count(old) != 1:
             fail(f"cannot mutate {name}: {old.strip().splitlines()[0]!r} found {text.count(old)} times")
@@ -122,19 +125,20 @@ def main():
 
     # Gather the design and the work folder
     design = json.loads((ROOT / arguments.design).read_text())
+    base = (ROOT / arguments.design).resolve().parent
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     plusargs = [f"+late_sync={arguments.late_sync}"]
 
     # Write every copy before the first run, so that a change that no longer applies stops the check at once
     if arguments.patch:
-        runs = [("rtl", copy_rtl(design, work / "rtl", patch=arguments.patch))]
+        runs = [("rtl", copy_rtl(design, base, work / "rtl", patch=arguments.patch))]
         print(f"idle_late_sync: rtl: the design's sources copied with {arguments.patch} applied", flush=True)
     else:
         runs = [("rtl", [ROOT / name for name in design["files"]])]
         print(f"idle_late_sync: rtl: the design's sources from {arguments.design}", flush=True)
     for name, path, old, new, what in MUTANTS:
-        runs.append((name, copy_rtl(design, work / name, change=(path, old, new))))
+        runs.append((name, copy_rtl(design, base, work / name, change=(path, old, new))))
         print(f"idle_late_sync: {name}: {path} copied with {what}", flush=True)
 
     # Run the design, then each mutant

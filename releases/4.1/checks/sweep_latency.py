@@ -36,12 +36,19 @@ DELAY_SWEEP = [
 
 
 # Copy the RTL into the work folder, with the sweep delayed if asked
-def copy_rtl(design, work, delay_sweep):
+# The copy keeps each file's path below the design file's own folder, which a release's patched copy names in full.
+def copy_rtl(design, base, work, delay_sweep):
     copies = []
     for name in design["files"]:
-        target = work / "rtl" / name
+        source = (ROOT / name).resolve()
+        try:
+            relative = source.relative_to(base)
+        except ValueError:
+            sys.exit(f"sweep_latency: {name} is not below the design file's folder {base}, so it cannot be copied "
+                     "FAIL")
+        target = work / "rtl" / relative
         target.parent.mkdir(parents=True, exist_ok=True)
-        text = (ROOT / name).read_text()
+        text = source.read_text()
         if delay_sweep and Path(name).name == "bin_sweep.sv":
             for old, new in DELAY_SWEEP:
                 if text.count(old) != 1:
@@ -93,12 +100,14 @@ def main():
     # Gather the sources, the bench and the probe
     os.chdir(ROOT)
     design = json.loads((ROOT / arguments.design).read_text())
+    base = (ROOT / arguments.design).resolve().parent
     bench = design["bench"]
     work = arguments.work.resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     models = sorted((ROOT / "sim").glob("*.sv"))
-    files = models + copy_rtl(design, work, arguments.delay_sweep) + [ROOT / name for name in bench["files"]] + [PROBE]
+    files = (models + copy_rtl(design, base, work, arguments.delay_sweep) + [ROOT / name for name in bench["files"]]
+             + [PROBE])
     period = design["clocks"][0]["period_ns"]
 
     # Run each entry of the bench

@@ -257,8 +257,8 @@ def read_changes(path):
                     raise DesignFileError(f"{where}: '{word}' is no PIN=NET of its own")
                 pins[pin] = net
             changes["spares"][name] = {"function": function, "pins": pins}
-    if not changes["spares"]:
-        raise DesignFileError(f"{path} uses no spare cell")
+    if not any(changes.values()):
+        raise DesignFileError(f"{path} holds no change")
     return changes
 
 
