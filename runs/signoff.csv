@@ -92,6 +92,6 @@ daleth_bvh_large,max_delays_ns,1.792
 daleth_bvh_large,period_ns,0.833
 daleth_bvh_large,power_mw,62.4934
 daleth_bvh_large,setup_slack_ns,0.046027
-daleth_bvh_large,synth_cells,51037
+daleth_bvh_large,synth_cells,50994
 daleth_bvh_large,timed_endpoints,48531
-daleth_bvh_large,wire_length_um,462015
+daleth_bvh_large,wire_length_um,462014
