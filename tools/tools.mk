@@ -110,22 +110,22 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_RESULTS)/1_synth.v $(SYNTH_LIBRARIE
 
 .PHONY: check-tools check-place equiv
 
-# Equivalence of the RTL at 512 instances (design_compact.json) with release 4.1's final netlist, scan included
+# Equivalence of the RTL at 512 instances (design_compact.json) with release 4.2's final netlist, scan included
 COMPACT_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_compact.json"))["files"]))')
-RELEASE41_EQUIV_DIR ?= /var/cache/daleth_bvh/equiv_release41
+RELEASE42_EQUIV_DIR ?= /var/cache/daleth_bvh/equiv_release42
 
-equiv-release41: release41 $(SYNTH_LIBRARIES)
-	@echo "equivalence: the RTL at 512 instances against release 4.1's final netlist, in $(RELEASE41_EQUIV_DIR)"
+equiv-release42: release42 $(SYNTH_LIBRARIES)
+	@echo "equivalence: the RTL at 512 instances against release 4.2's final netlist, in $(RELEASE42_EQUIV_DIR)"
 	@DESIGN_TOP=daleth_bvh \
 	RTL_FILES="$(COMPACT_RTL_FILES)" \
 	EVALUATOR_COUNT=$(EVALUATOR_COUNT) \
 	EQUIV_LIBRARIES="$(SYNTH_LIBRARIES)" \
-	EQUIV_DESIGN=$(BUILD)/release41/6_final.odb \
-	EQUIV_HINTS=$(BUILD)/release40/synth_stages \
-	EQUIV_DIR=$(RELEASE41_EQUIV_DIR) \
+	EQUIV_DESIGN=$(BUILD)/release42/6_final.odb \
+	EQUIV_HINTS=$(BUILD)/release42/synth_stages \
+	EQUIV_DIR=$(RELEASE42_EQUIV_DIR) \
 	EQUIV_THREADS=$(THREADS) \
 	EQUIV_BUDGET=$(EQUIV_BUDGET) \
 	SYNTH=$(SYNTH) PNR=$(PNR) EQUIV=$(EQUIV) \
 	bash tools/eqcheck/run.sh
 
-.PHONY: equiv-release41
+.PHONY: equiv-release42
