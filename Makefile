@@ -184,8 +184,8 @@ RELEASE51 := $(BUILD)/release51
 RELEASE52 := $(BUILD)/release52
 
 # Checksums of the layouts that the runs release11_signoff, release12_signoff, release20_signoff, release21_signoff,
-# release22_signoff, release30_signoff, release40_signoff, release41_signoff, release50_signoff and release51_signoff
-# signed off
+# release22_signoff, release30_signoff, release40_signoff, release41_signoff, release42_signoff, release50_signoff,
+# release51_signoff and release52_signoff signed off
 RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
 RELEASE12_DEF_SHA256 := 84083763b6e2974ad3f8937f2462546900b9fc3f5bdce3b1d68eb4bc8bc1d05b
 RELEASE12_GDS_SHA256 := 90d7dcebbe7c7926ea969c6fdcbb0db6ddbda05ad24291d116677658042979aa
@@ -201,14 +201,14 @@ RELEASE40_DEF_SHA256 := be6036070183dd1b563709cda9038fb83926b1c2266c37eb6a4b9dd4
 RELEASE40_GDS_SHA256 := 0027ba724cee887bc40e15c7e5bf09a23dd5131fab7a51b39da1ae33d39ea82c
 RELEASE41_DEF_SHA256 := c22db84fe2809c0281d783cb4c5939aa24e83fea32f99b576d2135ad46d33f62
 RELEASE41_GDS_SHA256 := 9e147122e395e497b1b0669504c21a9390a50ae00869b4b86774639e9e03d043
-RELEASE42_DEF_SHA256 := 0000000000000000000000000000000000000000000000000000000000000000
-RELEASE42_GDS_SHA256 := 0000000000000000000000000000000000000000000000000000000000000000
+RELEASE42_DEF_SHA256 := e18b8d372843bd54c3d023d63c8fcef2d3f2c82e66af042183587c13b101e44a
+RELEASE42_GDS_SHA256 := ab95f3c6ed24a3b172304662ac38d64105ad99b43853e19a2eb7493c31eeec89
 RELEASE50_DEF_SHA256 := 396589c5d05e2c944e650854f07faadd7a233b9919aed624e8bc6f3d23436d5c
 RELEASE50_GDS_SHA256 := 67ce6dc82f60e7e5cbea1e1662ab3c3e80cca38eaa818277a6b40ea9c3215881
 RELEASE51_DEF_SHA256 := 7091154d1f3bcff5d902a0afe4818e33d4f70afee1ba2db29d9f19f023c6aaf0
 RELEASE51_GDS_SHA256 := 0c2c0cbebd80f72b47e0f79e56e0fee164cfafd6bc9cb0e152d5958cca60c8dd
-RELEASE52_DEF_SHA256 := 0000000000000000000000000000000000000000000000000000000000000000
-RELEASE52_GDS_SHA256 := 0000000000000000000000000000000000000000000000000000000000000000
+RELEASE52_DEF_SHA256 := 43a07ae098e6c2afc8281f5fadb1903de2984a53f299a1bdd124655cbb91732c
+RELEASE52_GDS_SHA256 := 914b9766cf42eb387ad84e61e6b30c2e172390ee29f404cce59c723c24c774fe
 
 # Build release 1.1, and show that it is the layout signed off
 base:
@@ -543,15 +543,17 @@ checks: check-slack check-reset-copies check-shift-crossings check-scan check-re
 .PHONY: check-floorplan check-slack check-reset-copies check-shift-crossings check-race check-fields check-tail-refit check-engine-reset report-hold report-duty report-power check-scan check-reset check-idle check-gates check-slvt check-slices check-sweep-latency check-utilization check-spares check-decaps \
 	check-selftest check-selftest-cases checks
 
-# Every kept release, releases 5.0 and 5.1 among them, then the whole sign-off of releases 4.1 and 5.1, their project
-# checks, the settling and failure-rate reports, the final netlist's equivalence, the hand-off's read-back and each check on
-# its bad input. A failing check doesn't stop the others; the target fails at the end.
-signoff: release41 release12 release20 release21 release22 release30 release50 release51
+# Every kept release, releases 4.1, 5.0 and 5.1 among them, then the whole sign-off of releases 4.2 and 5.2, their
+# project checks, settling and failure-rate reports, their final netlists' equivalence (release 4.2's also with the
+# root's RTL at 512 instances), release 5.2's hand-off read-back and each check on its bad input. A failing check
+# doesn't stop the others; the target fails at the end.
+signoff: release42 release12 release20 release21 release22 release30 release52
 	signoff run signoff/daleth_bvh_compact_1g2.toml --out $(BUILD)/signoff/daleth_bvh_compact_1g2
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_TOP)
-	status=0; $(MAKE) -k release41-checks || status=1; $(MAKE) release41-selftest || status=1; \
+	status=0; $(MAKE) -k release42-checks || status=1; $(MAKE) release42-selftest || status=1; \
 	$(MAKE) -k checks || status=1; $(MAKE) report-settle || status=1; $(MAKE) report-mtbf || status=1; \
-	$(MAKE) equiv || status=1; $(MAKE) readback || status=1; $(MAKE) check-selftest || status=1; exit $$status
+	$(MAKE) equiv || status=1; $(MAKE) equiv-release42 || status=1; $(MAKE) readback || status=1; \
+	$(MAKE) check-selftest || status=1; exit $$status
 
 .PHONY: signoff
 
