@@ -309,8 +309,9 @@ ifeq ($(RELEASE),4.0)
 early: $(RESULTS)/3_place.def
 	cd $(PROJECT) && signoff run $(SIGNOFF_CONFIG) --early $(abspath $<)
 
+# Hold release 4.0's floorplan and placement, which releases 4.1 and 4.2 keep, to the sheet's targets
 check-floorplan: $(RESULTS)/3_place.odb
-	python3 flow/check_floorplan.py
+	python3 flow/check_floorplan.py --pending $(PROJECT)/tb/pending --key release42
 
 # Worst slack of each unit at a stage, placement unless UNIT_STAGE names another
 UNIT_STAGE ?= 3_place
@@ -380,7 +381,7 @@ check-sweep-latency: $(DESIGN_FILE)
 
 ifeq ($(RELEASE),4.0)
 check-utilization: $(RESULTS)/2_floorplan.odb
-	python3 checks/utilization.py $(RESULTS)/2_floorplan.def
+	python3 checks/utilization.py $(RESULTS)/2_floorplan.def --pending $(PROJECT)/tb/pending --key release42
 endif
 
 check-spares: $(RESULTS)/6_final.def
