@@ -15,8 +15,8 @@ def main():
     arguments = parser.parse_args()
 
     # Steps, each with the steps whose results it needs
-    # Release 5.1's placement is release 5.0's, laid out through global placement in release 5.0's tree, and its
-    # placed netlist is proved equal to the RTL. The bench runs on the RTL at 512 instances as well, and release 4.2's
+    # Release 5.2's placement is release 5.0's, laid out through global placement in release 5.0's tree, and that
+    # placed netlist is proved equal to the tree's RTL. The bench runs on the RTL at 512 instances as well, and release 4.2's
     # bench runs on its patched sources. The self-test runs every check on its bad input but the race check,
     # whose bad input is release 2.1's routed layout and would add that whole flow to every landing, and the stage
     # slack case, which times release 5.0's final layout; make signoff runs both after the project checks.
