@@ -74,11 +74,11 @@ daleth_bvh_compact_1g2,exceptions,20
 daleth_bvh_compact_1g2,hold_slack_ns,0.008953
 daleth_bvh_compact_1g2,max_delays_ns,1.792
 daleth_bvh_compact_1g2,period_ns,0.833
-daleth_bvh_compact_1g2,power_mw,44.2195
+daleth_bvh_compact_1g2,power_mw,44.2196
 daleth_bvh_compact_1g2,setup_slack_ns,0.033341
-daleth_bvh_compact_1g2,synth_cells,44766
+daleth_bvh_compact_1g2,synth_cells,44916
 daleth_bvh_compact_1g2,timed_endpoints,41601
-daleth_bvh_compact_1g2,wire_length_um,377227
+daleth_bvh_compact_1g2,wire_length_um,377228
 daleth_bvh_large,bench_build1024_cycles,42318
 daleth_bvh_large,bench_rebuild64_cycles,2021
 daleth_bvh_large,bench_refit_cycles,2086
