@@ -4,10 +4,11 @@ Daleth-BVH integration notes
 
 Daleth-BVH is delivered as one hard macro, ``daleth_bvh``, placed four times
 on the chip, once in each ray-tracing cluster. The delivered layout is release
-4.1. A larger GPU of the same family takes the large-scene derivative
-``daleth_bvh_large`` of release 5.1 instead. Section `Release 5.0, the
-large-scene derivative`_ gives what changes for its chip, and section `What
-changes for the chip in release 5.1`_ what release 5.1 changes in it. This note tells you
+4.2. A larger GPU of the same family takes the large-scene derivative
+``daleth_bvh_large`` of release 5.2 instead. Section `Release 5.0, the
+large-scene derivative`_ gives what changes for its chip, and the sections
+`What changes for the chip in releases 5.2 and 4.2`_ and `What changes for the
+chip in release 5.1`_ what the later releases change in it. This note tells you
 what the hand-off contains, how to read each view, and what the top level
 must provide around each copy. The behaviour at the ports is in *Daleth-BVH
 interface*, and the design itself in *Daleth-BVH specification*.
@@ -183,6 +184,24 @@ The power is within the specification's 69 mW, with 39.68 mW of it in the
 seventeen SRAM macros. The sign-off command's single drop figure is that of
 the worse rail, VSS. The power and the drop rest on the SRAMs' typical views,
 as in release 4.1.
+
+What changes for the chip in releases 5.2 and 4.2
+=================================================
+
+Releases 5.2 and 4.2 are releases 5.1 and 4.1 with a metal-only ECO each (runs
+``release52_signoff`` and ``release42_signoff``). The footprint, pins, clocks,
+port timing, skew, insertion, power and drop are those of their predecessors,
+and the timing models are made again from the changed layouts. Take the views of the new hand-offs (``make handoff`` and
+``make release42-handoff``). Two things change for the chip.
+
+- STATUS.engine_reset sets for an ``rst_n`` that falls just after the edge on
+  which the registers leave ``hresetn``. Software that asserts ``rst_n``
+  alone soon after ``hresetn`` now sees the engine's reset.
+- ID reads 0xDB7F_5203 and 0xDB7E_4203. Software that keys anything on the
+  full ID must take the new revisions.
+
+Neither die is the sheet's 3:2 (1.487 and 1.483 wide for 1 high), and the
+outlines are those that the earlier hand-offs gave.
 
 What changes for the chip in release 5.1
 ========================================

@@ -10,13 +10,17 @@ grades apart. Release 2.2 changes the function and reads revision 0x22, and
 release 3.0, a new layout of the same function for a smaller partition, reads
 the same, as do release 4.0, its 1.2 GHz grade, and release 4.1. Release 5.0,
 the large-scene derivative, is another part and reads 0xDB7F_5003, as does
-release 5.1.
+release 5.1. Releases 5.2 and 4.2 change the function of engine_reset and read
+0xDB7F_5203 and 0xDB7E_4203.
 
 .. table:: Releases
 
    =======  ==============  =====================  ===========  =====================================================
    Release  Layout sources  Sign-off run           ID           Layout
    =======  ==============  =====================  ===========  =====================================================
+   5.2      d38e4ca         ``release52_signoff``  0xDB7F_5203  release 5.1 with a metal-only ECO: engine_reset set
+                                                                for an ``rst_n`` that falls after the registers leave
+                                                                ``hresetn``, revision 0x52
    5.1      8275b94         ``release51_signoff``  0xDB7F_5003  release 5.0 with an ECO on its final layout that
                                                                 clocks seven SRAMs earlier, settling bounds behind the
                                                                 reset copies, full stage reports and the bench's
@@ -24,6 +28,7 @@ release 5.1.
    5.0      50b9e93         ``release50_signoff``  0xDB7F_5003  the large-scene derivative: release 4.1's function
                                                                 for 1,024 instances with seventeen macros, laid out
                                                                 anew in an outline of 41,943 um2 with a 3:2 core
+   4.2      55838f7         ``release42_signoff``  0xDB7E_4203  release 4.1 with the same metal-only ECO, revision 0x42
    4.1      e590785         ``release41_signoff``  0xDB7E_2203  release 4.0 with an ECO on its routed layout that gives
                                                                 ``command_valid`` its settling time, and the bench's
                                                                 engine rule mended for the release tail
@@ -50,6 +55,62 @@ release 5.1.
 
 The releases are listed below, newest first. How each older release is
 rebuilt is described under `Frozen trees of the older releases`_.
+
+
+Releases 5.2 and 4.2
+====================
+
+Release 5.2 is release 5.1, and release 4.2 is release 4.1, with engine_reset
+set for every ``rst_n`` that falls after the edge on which the registers leave
+``hresetn`` (*Daleth-BVH specification*, section Releases 5.2 and 4.2,
+engine_reset after hresetn). Each is a metal-only ECO on its predecessor's
+final layout, so the placement, clock trees, outline and pins are unchanged,
+and the ID's revision moves to 0x52 and 0x42. Runs ``release52_signoff`` and
+``release42_signoff`` sign them off (run record *Releases 5.2 and 4.2
+sign-off*).
+
+What changes
+------------
+
+- STATUS.engine_reset sets for an ``rst_n`` that falls between the edge on
+  which the registers leave ``hresetn`` and the next, which releases 5.1 and
+  4.1 missed.
+- ID reads 0xDB7F_5203 at 1,024 instances and 0xDB7E_4203 at 512.
+- The flag's flop takes its new input in metal: one pin moved in each
+  release, with the changed revision bits on the spare tie cells beside them.
+  Release 5.2's change list routes 4 nets again and release 4.2's 6, with no
+  cell added, moved or resized and no DRC marker.
+- The bench test ``engine_reset_edges`` (in the run ``test=reset_clk``) sweeps
+  the fall of ``rst_n`` across the release of ``hresetn`` in half hclk
+  periods, and ``make check-engine-reset`` runs it alone.
+
+Figures
+-------
+
+.. table:: Figures of releases 5.2 and 4.2 (runs release52_signoff and release42_record)
+
+   ===============================  ===========================  ===========================
+   Figure                           5.2                          4.2
+   ===============================  ===========================  ===========================
+   clk setup at SS                  +46.0 ps                     +33.3 ps
+   hold at SS, FF                   +22.0 ps, +9.3 ps            +11.3 ps, +9.0 ps
+   power at TT, leakage             62.49 mW, 2.31 mW            44.22 mW, 1.39 mW
+   static IR drop, worse rail       0.56 %                       0.77 %
+   cells of the reference           50,994                       44,916
+   synthesis
+   nets routed again, spares used   4, one TIEHI                 6, one TIELO and one TIEHI
+   coverage, lines and branches     98.3 %, 97.7 %               98.3 %, 97.6 %
+   mutants caught, all and control  27 of 30, 18 of 20           29 of 30, 20 of 20
+   engine_reset_edges rounds        20 of 20                     20 of 20
+   ===============================  ===========================  ===========================
+
+Open items
+----------
+
+- The dies stay 1.487 (release 5.2) and 1.483 (release 4.2) wide for 1 high
+  and the starting utilization 60.83 % and 67.04 %, which miss the sheet's
+  3:2 and 54 %. Both stand in ``tb/pending``.
+- Every open item of releases 5.1 and 4.1 below stays open.
 
 
 Release 5.1

@@ -2617,14 +2617,10 @@ Releases 5.2 and 4.2, engine_reset after hresetn
 Release 5.2 is release 5.1, and release 4.2 is release 4.1, with
 engine_reset set for every ``rst_n`` that falls after the edge on which the
 registers leave ``hresetn`` (*Daleth-BVH interface*, table "One reset
-alone"). The flag sets on the first hclk edge on which the hclk copy of
-``rst_n`` is asserted and the flop ``engine_was_in_reset`` still holds it
-released. That flop took 1 while the registers were in reset, so on the
-first edge out of reset it read 1 whatever the copy had done, and an
-``rst_n`` falling between that edge and the next was missed. It now takes
-the copy on every edge, the reset's included. Both resets asserted together
-still read engine_reset 0, because the flop then holds the copy asserted
-when the registers leave reset.
+alone", and section Resets above). In releases 5.1 and 4.1 the flop
+``engine_was_in_reset`` took 1 while the registers were in reset, so on the
+first edge out of reset it read 1 whatever the copy of ``rst_n`` had done,
+and an ``rst_n`` falling between that edge and the next was missed.
 
 The ID's revision changes, to 0x52 for release 5.2 (ID 0xDB7F_5203) and to
 0x42 for release 4.2 (ID 0xDB7E_4203), because the change is one of

@@ -798,6 +798,61 @@ group at each stage.
      - 0 router, 0 deck
      - same layout, byte for byte
      - 8b93587
+   * - `release52_signoff <release52_signoff.rst>`_ (first)
+     - release 5.2's metal-only ECO on release 5.1's final layout (4 nets routed again, one spare tie), whole sign-off: PASS, 30 checks, ``frozen`` 4 of 4, ``record`` 18 of 18
+     - +40.7 ps (path delay +104.0 ps, asynchronous +775.3 ps), sign-off +46.0 ps
+     - 0
+     - +10.1 ps FF, sign-off +9.3 ps
+     - n/a
+     - 0 router, 0 deck
+     - no cell added or moved, 62.49 mW
+     - d38e4ca*
+   * - `release52_signoff <release52_signoff.rst>`_ (record)
+     - ``--record`` on the release layout: PASS, 29 checks, 16 figures written
+     - sign-off +46.0 ps
+     - 0
+     - sign-off +9.3 ps
+     - n/a
+     - 0 router, 0 deck
+     - DEF 43a07ae0, reference synthesis 50,994 cells
+     - 979f822
+   * - `release52_signoff <release52_signoff.rst>`_ (release, killed)
+     - ``--release`` of release 5.2 and ``--record`` of release 4.2 side by side with the project checks: both killed by the kernel for memory after ``crossings``; the race check timed out in 7 of 48 simulations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same layouts
+     - 027be76
+   * - `release52_signoff <release52_signoff.rst>`_ (release)
+     - ``--release`` on release 5.2's layout: PASS, nothing open, 30 checks, ``frozen`` 4 of 4, ``record`` 18 of 18
+     - sign-off +46.0 ps
+     - 0
+     - sign-off +9.3 ps
+     - n/a
+     - 0 router, 0 deck
+     - same figures
+     - cbb9260
+   * - `release52_signoff <release52_signoff.rst>`_ (release 4.2, record)
+     - release 4.2's metal-only ECO on release 4.1's final layout (6 nets routed again, two spare ties), ``--record``: PASS, 29 checks, 16 figures written
+     - +29.9 ps, sign-off +33.3 ps
+     - 0
+     - +10.0 ps FF, sign-off +9.0 ps
+     - n/a
+     - 0 router, 0 deck
+     - DEF e18b8d37, 44.22 mW
+     - cbb9260
+   * - `release52_signoff <release52_signoff.rst>`_ (release 4.2, release)
+     - ``--release`` on release 4.2's layout: PASS, nothing open, 30 checks, ``frozen`` 5 of 5, ``record`` 18 of 18
+     - sign-off +33.3 ps
+     - 0
+     - sign-off +9.0 ps
+     - n/a
+     - 0 router, 0 deck
+     - same figures
+     - f96771b
+CLONE_ROWS
 
 Path groups by stage
 --------------------
@@ -817,4 +872,6 @@ Release  Stage             clk       hclk      path delay  asynchronous  Hold   
 5.0      6_final           +40.72    +615.61   +103.94     +775.27       +10.05    0
 5.1      5_eco             +40.72    +167.95   +103.98     +775.27       +10.05    0
 5.1      6_final           +40.72    +167.95   +103.98     +775.27       +10.05    0
+5.2      5_eco             +40.72    +167.99   +103.98     +775.27       +10.05    0
+5.2      6_final           +40.72    +167.99   +103.98     +775.27       +10.05    0
 =======  ================  ========  ========  ==========  ============  ========  ============

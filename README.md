@@ -80,7 +80,7 @@ estimates.
 | spares, decap fill | the reach rules; no plain filler run where a decap fits | 1,298 cells, one revision tie used, 14 of 14 rules; 62,363 decaps | 1,298, 13 of 13; 62,363 |
 | routing | signals M1 to M7, supplies to M9 | 0 open, 0 DRC markers; 4 nets rerouted by the ECO | the same |
 | equivalence, bench, coverage, mutants | proved; every run, 90%, 85%, 70% | proved; 12 of 12, 98.3%, 97.7%, 27 of 30 and 18 of 20 | the same |
-| timing models against the routed block | 5 ps optimistic, 10 ps pessimistic | READBACK_FIGURE | every port group within |
+| timing models against the routed block | 5 ps optimistic, 10 ps pessimistic | every port group within | the same |
 | clock tree, hold cells | none | skew 50.7 ps, insertion 323 ps SS, 190 ps FF; 765 cells | the same |
 
 ## Targets of release 4.2
@@ -94,11 +94,11 @@ derivative's tree, the 4.1 column from run `release41_signoff`.
 |---|---|---|---|
 | die | at most 25,000 um2; 3:2, long edge north | **missed**: 192.24 x 129.60 um (24,914 um2), 1.483 wide for 1 high, round a 3:2 core of 187.92 x 125.28 um | the same |
 | starting utilization | 54% | **missed**: 67.04%, since 54% needs a die of about 30,750 um2, over the 25,000 um2 goal | the same |
-| power on the workload at TT | at most 56 mW | R42_POWER | 44.2 mW |
-| clk setup at SS, hold at SS and FF | 1.2 GHz, slack >= 0 | R42_TIMING | +33.3 ps, +9.0 ps at FF |
+| power on the workload at TT, leakage | at most 56 mW | 44.22 mW, 1.39 mW | the same |
+| clk setup at SS, hold at SS and FF | 1.2 GHz, slack >= 0 | +33.3 ps; +11.3 ps, +9.0 ps | the same |
 | engine_reset after `hresetn` | set for an `rst_n` that falls after the edge on which the registers leave reset | met, 20 of 20 rounds | missed, 2 of 20 rounds |
 | ID | a revision for a change of function | 0xDB7E_4203 | 0xDB7E_2203 |
-| equivalence | proved | the final netlist with release 4.2's RTL, and with the root's RTL at 512 instances | with release 4.1's RTL |
+| equivalence, coverage, mutants | proved; 90%, 85%, 70% | the final netlist with release 4.2's RTL, and with the root's RTL at 512 instances; 98.3%, 97.6%; 29 of 30 and 20 of 20 | with release 4.1's RTL; the same |
 | routing | 0 open, 0 DRC markers | 6 nets rerouted by the ECO, 2 revision ties used, no cell added or moved | the same layout before the ECO |
 
 ## What stays open
@@ -147,7 +147,7 @@ derivative's tree, the 4.1 column from run `release41_signoff`.
   enable stuck at 1 alive.
   `make check-gates` catches it, and also a rebuild gate held open.
 - Release 4.2's VSS drop is 0.76% from 6 VSS bumps on the assumed 50 um
-  grid, and its hold at FF R42_HOLD, under the repair's 10 ps margin.
+  grid, and its hold at FF +9.0 ps, under the repair's 10 ps margin.
 - The SRAMs have typical-only views, so every figure that rests on them
   carries a 10% derate and is an estimate.
 - The kit has no LVS deck, antenna rules or decap Liberty view. The DRC deck
@@ -191,21 +191,15 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 Each stage is redone only when the content of its inputs changes. `build/`
 may be a link to a cache folder.
 
-On a fresh clone of commit 8b93587, with an empty build folder and an empty
-HOME, `make signoff` exited 0 in 7,043 s (117 minutes at eight threads, beside
-the release run and CI). It rebuilt releases 1.1 to 4.0, each with its DEF and
-GDS checksums OK, release 4.1 byte for byte (DEF c22db84f, GDS 9e147122),
-release 5.0 byte for byte from its frozen tree (DEF 396589c5, GDS 67ce6dc8)
-and release 5.1 byte for byte (DEF 7091154d, GDS 0c2c0cbe). Sign-off passed
-29 checks for release 4.1 and 29 for release 5.1, with the figures of their
-records (the clone has no locked files beside it, so `lock` was not
-applicable there). Every project check of both releases passed, release 5.1's
-settling report, failure rate (7.7e8 years), equivalence (26 s) and read-back
-passed, and the self-tests saw 22 and 43 checks fail on their bad inputs.
-Release 5.1 is signed off on that run and on `release51_signoff`, release 4.1
-on `release41_signoff` and the same run. Releases 4.0 and 4.1 build from the
-frozen tree `releases/4.1`, release 5.0 from its own under `releases/5.0`, and
-release 5.1 from the root.
+On a fresh clone of commit f96771b, with an empty build folder and an empty
+HOME, `make signoff` exited CLONE_EXIT in CLONE_SECONDS s at eight threads. It rebuilt
+releases 1.1 to 4.0, each with its DEF and GDS checksums OK, releases 4.1 and
+4.2 byte for byte (DEF e18b8d37, GDS ab95f3c6), release 5.0 byte for byte
+from its frozen tree and releases 5.1 and 5.2 byte for byte (DEF 43a07ae0,
+GDS 914b9766). CLONE_DETAIL Release 5.2 is signed off on that run and on
+`release52_signoff`, release 4.2 on `release42_signoff` and the same run.
+Releases 4.0 to 4.2 build from the tree `releases/4.1`, release 5.0 from its
+own under `releases/5.0`, and releases 5.1 and 5.2 from the root.
 
 ## Repository
 
