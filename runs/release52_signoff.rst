@@ -142,7 +142,20 @@ netlist equal to the RTL in 17 s, ``make equiv-release42`` proves the root's RTL
 within 5 ps optimistic and 10 ps pessimistic of flat timing. ``make release42-checks`` passed in the tree (release
 4.2's race check 7,056 trials, failure rate 1.47e7 years), and ``make release42-selftest`` saw 22 of 22 checks fail
 on their bad inputs.
-CLONE_TAIL
+
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit f96771b, with an empty build folder, an empty HOME and eight threads,
+exited 0 in 4,061 s, with CI's run on another fresh clone beside it for its first 436 s (13 of 13 steps). It
+rebuilt releases 1.1 to 4.0 with their checksums OK, releases 4.1 and 4.2 byte for byte, release 5.0 from its
+frozen tree and releases 5.1 and 5.2 byte for byte. Sign-off ended ``SIGNOFF PASS`` with 29 checks for each of
+releases 4.2 and 5.2 (``lock`` was not applicable, since the clone has no locked files beside it). Release 4.2's
+project checks passed in the tree (race check 7,056 trials, 1.47e7 years for four copies, equivalence 14 s), with
+its floorplan and utilization checks ``OPEN`` on their rows. Release 5.2's checks passed likewise (race check 6,984
+trials, ``engine_reset_edges`` 20 of 20 rounds, 7.7e8 years), its equivalence and the root's RTL at 512 instances
+against release 4.2 were proved in 14 and 13 s, its read-back failed nothing, and the self-tests saw 48 and 22
+checks fail on their bad inputs.
 
 Not checked here
 ----------------

@@ -852,7 +852,24 @@ group at each stage.
      - 0 router, 0 deck
      - same figures
      - f96771b
-CLONE_ROWS
+   * - CI on a fresh clone
+     - ``bash .ci/run``: 13 of 13 steps, 436 s beside the clean-clone build
+     - placed, ideal clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 5.0's tree through placement, equivalence of the placed netlist
+     - f96771b
+   * - `release52_signoff <release52_signoff.rst>`_ (clean checkout)
+     - ``make signoff`` from an empty build folder and HOME: exit 0 in 4,061 s; sign-off PASS for releases 4.2 and 5.2 (29 checks each, ``lock`` not applicable without the locked files); project checks of both passed or OPEN on ``tb/pending``; self-tests 48 and 22 passed; every release's checksums OK
+     - sign-off +46.0 ps and +33.3 ps
+     - 0
+     - sign-off +9.3 ps and +9.0 ps
+     - 0
+     - 0 router, 0 deck
+     - same layouts, byte for byte
+     - f96771b
 
 Path groups by stage
 --------------------

@@ -28,8 +28,8 @@ spare cells.
 
 | Release | What it is | clk, hclk | Die (um) | Status, sign-off run | Layout sources | DEF, GDS SHA-256 |
 |---|---|---|---|---|---|---|
-| 5.2 | release 5.1 with a metal-only ECO: engine_reset set for an `rst_n` that falls after the registers leave `hresetn`, revision 0x52 | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release52_signoff`, and `make signoff` exits 0 on a fresh clone of CLONE_COMMIT | d38e4ca | 43a07ae0, 914b9766 |
-| 4.2 | release 4.1 with the same metal-only ECO, revision 0x42 | 1.2 GHz, 300 MHz | 192.24 x 129.60 | signed off, `release42_signoff`, and the same clean-clone run | 55838f7 | e18b8d37, ab95f3c6 |
+| 5.2 | release 5.1 with a metal-only ECO: engine_reset set for an `rst_n` that falls after the registers leave `hresetn`, revision 0x52 | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release52_signoff`, and `make signoff` exits 0 on a fresh clone of f96771b; the die's 3:2 and the 54% start missed and listed | d38e4ca | 43a07ae0, 914b9766 |
+| 4.2 | release 4.1 with the same metal-only ECO, revision 0x42 | 1.2 GHz, 300 MHz | 192.24 x 129.60 | signed off, `release42_signoff`, and the same clean-clone run; the die's 3:2 and the 54% start missed and listed | 55838f7 | e18b8d37, ab95f3c6 |
 | 5.1 | release 5.0 with an ECO on its final layout: seven SRAMs clocked earlier, the registers behind the reset copies and the AHB read outputs given their settling time, full stage reports and the bench's engine rule mended | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release51_signoff`, and `make signoff` exits 0 on a fresh clone of 8b93587 | 8275b94 | 7091154d, 0c2c0cbe |
 | 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release50_signoff`, and `make signoff` exits 0 on a fresh clone of 0765530 | 50b9e93 | 396589c5, 67ce6dc8 |
 | 4.1 | release 4.0 with an ECO that gives `command_valid` its settling time, and the bench mended for the release tail | 1.2 GHz, 300 MHz | 192.24 x 129.60 | signed off, `release41_signoff`, and `make signoff` exits 0 on a fresh clone | e590785 | c22db84f, 9e147122 |
@@ -173,7 +173,7 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.2 and its lock, design and bench checks on release 4.2's patched sources at 512 instances, the bench at 512 instances, the model's tests, every check on its bad input that needs no layout, the release tail REFIT at both clk periods, release 5.0's layout through placement in its tree (release 5.2 keeps it) with the placement checks, the early sign-off run, the floorplan and utilization checks against the sheet, and the placed netlist's equivalence with release 5.0's RTL (CI_STEPS steps; CI_SECONDS s on a fresh clone of CLONE_COMMIT with an empty build folder and HOME) |
+| `make ci` | the test command that CI runs through `.ci/run`: the sign-off command's lock, design, bench, coverage and mutant checks on release 5.2 and its lock, design and bench checks on release 4.2's patched sources at 512 instances, the bench at 512 instances, the model's tests, every check on its bad input that needs no layout, the release tail REFIT at both clk periods, release 5.0's layout through placement in its tree (release 5.2 keeps it) with the placement checks, the early sign-off run, the floorplan and utilization checks against the sheet, and the placed netlist's equivalence with release 5.0's RTL (13 steps; 436 s on a fresh clone of f96771b with an empty build folder and HOME) |
 | `make place`, `make groute`, `make final` | release 5.2's layout: the stages through placement and global routing are release 5.0's, built in its tree, release 5.1's ECO on release 5.0's final layout (`flow/lead_eco_items.txt`) runs at the root with `RELEASE=5.1`, and `make final` adds release 5.2's metal-only ECO (`eco/release52_changes.txt`), the final views, timing models one corner a session, GDS and pictures; `make synth` synthesizes release 5.2's RTL as the reference netlist |
 | `make bench`, `make cases` | every bench run in Verilator, and the test cases written by the reference model into `tests/cases/release12` |
 | `make checks` | the project's own checks: every path group's slack in the ECO's and final stage's reports, the registers behind the asynchronously asserted reset copies, the shift-mode crossing ends without a hold check (each a scan flop's D pin or a synchronizer's first stage), scan shift on the final netlist, four-state reset on the RTL, synthesized and final netlists, the idle fix with a late-resolving synchronizer, the SRAM, refit and rebuild clock gates over the workload, SLVT share, slice registers on the final layout, sweep latency, starting utilization, outline, floorplan and scan targets, spare cells, decap fill, the reset race at gate level, the command field rules, the release tail REFIT and the engine_reset flag across the release of `hresetn` |
@@ -192,11 +192,17 @@ Each stage is redone only when the content of its inputs changes. `build/`
 may be a link to a cache folder.
 
 On a fresh clone of commit f96771b, with an empty build folder and an empty
-HOME, `make signoff` exited CLONE_EXIT in CLONE_SECONDS s at eight threads. It rebuilt
+HOME, `make signoff` exited 0 in 4,061 s at eight threads. It rebuilt
 releases 1.1 to 4.0, each with its DEF and GDS checksums OK, releases 4.1 and
 4.2 byte for byte (DEF e18b8d37, GDS ab95f3c6), release 5.0 byte for byte
 from its frozen tree and releases 5.1 and 5.2 byte for byte (DEF 43a07ae0,
-GDS 914b9766). CLONE_DETAIL Release 5.2 is signed off on that run and on
+GDS 914b9766). Sign-off passed 29 checks for each of releases 4.2 and 5.2,
+with the figures of their records (the clone has no locked files beside it,
+so `lock` was not applicable there). Every project check of both releases
+passed or ended `OPEN` on its rows of `tb/pending`, the settling reports,
+failure rates (7.7e8 and 1.47e7 years), the three equivalence proofs and
+release 5.2's read-back passed, and the self-tests saw 48 and 22 checks fail
+on their bad inputs. Release 5.2 is signed off on that run and on
 `release52_signoff`, release 4.2 on `release42_signoff` and the same run.
 Releases 4.0 to 4.2 build from the tree `releases/4.1`, release 5.0 from its
 own under `releases/5.0`, and releases 5.1 and 5.2 from the root.
