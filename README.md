@@ -111,9 +111,12 @@ derivative's tree, the 4.1 column from run `release41_signoff`.
   the locked goals of 42,000 and 25,000 um2. Meeting the ratio needs a new
   layout with new pins, which this round's ECOs did not take.
 - The sign-off bench allows twelve runs, so `engine_reset_edges` runs inside
-  the run `test=reset_clk`. The bench keeps hclk at four clk periods, so the
-  2 ns and 2 ns clock pair was not simulated; 0.5, 0.833, 1.0 and 5.0 ns clk
-  periods were, with seeds 1 to 8.
+  the run `test=reset_clk`. The bench keeps hclk at four clk periods, so clk
+  and hclk both at 2 ns were not simulated; clk periods of 0.5, 0.833, 1.0 and
+  5.0 ns were, with seeds 1 to 8.
+- `make release50-checks` still holds release 5.0's layout to the derived
+  60.8% and the core's ratio, as that release was signed off. The root's
+  checks hold the same layout, which release 5.2 keeps, to the sheet.
 - Releases 5.0 to 5.2 have 765 hold cells, 49 more than release 4.2's 716.
   Their chains end on 496 scan inputs, because the chains are stitched by
   place before the tree and the tree's skew is 49.6 ps over the larger die
@@ -128,7 +131,7 @@ derivative's tree, the 4.1 column from run `release41_signoff`.
   42 ps at TT, against 19 to 20 ps before (limit 60 ps). The SRAM views' flat
   setup and hold tables can't charge the slower edge, so the chip must recheck
   those inputs against the real macros' views (L51-5).
-- The mutant draw leaves five survivors, as in release 5.0. Four change no output
+- Release 5.2's mutant draw leaves five survivors, as in releases 5.0 and 5.1. Four change no output
   (the SAH core's `busy` held high, the z bin macro's read enable held high at
   its pin, and two changes of the link store's read register in cycles where
   nothing reads it), and the partitioner's `left_stall` held low only ends a
@@ -144,8 +147,8 @@ derivative's tree, the 4.1 column from run `release41_signoff`.
 - The field rules and the sweep latency probe are bound into copies of the
   bench and RTL, because the sign-off bench may not look inside the design.
 - Release 4.2's mutant draw, like release 4.1's, leaves the refit gate's
-  enable stuck at 1 alive.
-  `make check-gates` catches it, and also a rebuild gate held open.
+  enable stuck at 1 alive. `make check-gates` catches it, and also a rebuild
+  gate held open.
 - Release 4.2's VSS drop is 0.76% from 6 VSS bumps on the assumed 50 um
   grid, and its hold at FF +9.0 ps, under the repair's 10 ps margin.
 - The SRAMs have typical-only views, so every figure that rests on them
