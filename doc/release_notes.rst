@@ -1306,8 +1306,8 @@ run `release_signoff <../runs/release_signoff.rst>`__. It is built by
 Frozen trees of the older releases
 ==================================
 
-Releases 1.1 to 2.2 are rebuilt from frozen trees, copies of the sources and
-scripts that built them.
+Releases 1.1 to 2.2, 4.0 to 4.2 and 5.0 are rebuilt from frozen trees, copies
+of the sources and scripts that built them.
 
 .. table:: Frozen trees
 
@@ -1321,8 +1321,19 @@ scripts that built them.
    2.1      ``releases/2.2/``                       ``make release21``   ``build/release21/``
    2.2      ``releases/2.2/``, with its patch and   ``make release22``   ``build/release22/``
             change list
+   4.0      ``releases/4.1/``                       ``make release40``   ``build/release40/``
+   4.1      ``releases/4.1/``                       ``make release41``   ``build/release41/``
+   4.2      ``releases/4.1/``, with its patch and   ``make release42``   ``build/release42/``
+            change list
    5.0      ``releases/5.0/``                       ``make release50``   ``build/release50/``
    =======  ======================================  ===================  ======================
+
+Release 4.2 is built in the compact derivative's tree with ``RELEASE=4.2``:
+``flow/eco_sources.py`` copies the tree's sources and applies
+``eco/release42.patch`` to the copy under ``build/release42/sources``, the
+copy is synthesized as the reference netlist, and ``flow/metal_eco.tcl``
+applies ``eco/release42_changes.txt`` to release 4.1's final database.
+Releases 4.0 and 4.1 still rebuild byte for byte from the same tree.
 
 Release 5.0 builds from the frozen tree ``releases/5.0/``, taken from
 commit 99b943e, whose layout inputs are those of the signed-off commit
