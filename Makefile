@@ -183,9 +183,9 @@ RELEASE50 := $(BUILD)/release50
 RELEASE51 := $(BUILD)/release51
 RELEASE52 := $(BUILD)/release52
 
-# Checksums of the layouts that the runs release11_signoff, release12_signoff, release20_signoff, release21_signoff,
-# release22_signoff, release30_signoff, release40_signoff, release41_signoff, release42_signoff, release50_signoff,
-# release51_signoff and release52_signoff signed off
+# Checksums of the layouts on which the runs release11_signoff, release12_signoff, release20_signoff,
+# release21_signoff, release22_signoff, release30_signoff, release40_signoff, release41_signoff, release42_signoff,
+# release50_signoff, release51_signoff and release52_signoff ended SIGNOFF PASS
 RELEASE11_DEF_SHA256 := e7ca0133b2d906d9778fa2563ddf2b09f2646df03b7f87f923bceae05abbb33d
 RELEASE12_DEF_SHA256 := 84083763b6e2974ad3f8937f2462546900b9fc3f5bdce3b1d68eb4bc8bc1d05b
 RELEASE12_GDS_SHA256 := 90d7dcebbe7c7926ea969c6fdcbb0db6ddbda05ad24291d116677658042979aa
@@ -275,7 +275,7 @@ release51: release50
 	echo "$(RELEASE51_GDS_SHA256)  $(RELEASE51)/6_final.gds" | sha256sum --check
 
 # Build release 5.2, the metal-only ECO on release 5.1's final layout, with its reference netlist, and show that its
-# layout is the one signed off
+# layout is the one that passed release52_signoff
 release52: release51
 	$(MAKE) --no-print-directory RELEASE=5.2 final synth
 	echo "$(RELEASE52_DEF_SHA256)  $(RELEASE52)/6_final.def" | sha256sum --check
@@ -302,7 +302,7 @@ release41-readback: release41-handoff
 	$(RELEASE41_MAKE) RELEASE=4.1 readback
 
 # Build release 4.2, the metal-only ECO on release 4.1's layout, with its patched sources and reference netlist, and
-# show that its layout is the one signed off
+# show that its layout is the one that passed release42_signoff
 release42: release41
 	$(RELEASE41_MAKE) RELEASE=4.2 final
 	echo "$(RELEASE42_DEF_SHA256)  $(RELEASE42)/6_final.def" | sha256sum --check

@@ -3,9 +3,9 @@ Daleth-BVH release notes
 ==========================
 
 Each release of Daleth-BVH is identified by the commit of its layout sources,
-the run that signed it off and the value that the ID register reads. The main
-branch of the repository holds all three. Releases 1.2, 2.0 and 2.1 read the
-same ID, because the chip, not the block, tells its speed bins and power
+its run of the sign-off command and the value that the ID register reads. The
+main branch of the repository holds all three. Releases 1.2, 2.0 and 2.1 read
+the same ID, because the chip, not the block, tells its speed bins and power
 grades apart. Release 2.2 changes the function and reads revision 0x22, and
 release 3.0, a new layout of the same function for a smaller partition, reads
 the same, as do release 4.0, its 1.2 GHz grade, and release 4.1. Release 5.0,
@@ -66,8 +66,9 @@ set for every ``rst_n`` that falls after the edge on which the registers leave
 engine_reset after hresetn). Each is a metal-only ECO on its predecessor's
 final layout, so the placement, clock trees, outline and pins are unchanged,
 and the ID's revision moves to 0x52 and 0x42. Runs ``release52_signoff`` and
-``release42_signoff`` sign them off (run record *Releases 5.2 and 4.2
-sign-off*).
+``release42_signoff`` pass the sign-off command (run record *Releases 5.2 and
+4.2 sign-off*). The releases are not signed off while the misses in
+``tb/pending`` stand (`Open items`_ below).
 
 What changes
 ------------

@@ -1,13 +1,13 @@
 Releases 5.2 and 4.2 sign-off
 =============================
 
-These runs took releases 5.2 and 4.2 from the final layouts of releases 5.1 and 4.1 to sign-off. Each is a
-metal-only ECO: ``flow/metal_eco.tcl`` moves load pins onto other nets and connects spare tie cells, routes the
+These runs took releases 5.2 and 4.2 from the final layouts of releases 5.1 and 4.1 through the sign-off command. Each
+is a metal-only ECO: ``flow/metal_eco.tcl`` moves load pins onto other nets and connects spare tie cells, routes the
 touched nets again on the unchanged placement and refuses any added, moved or resized cell. Release 5.2 is ``make
-release52`` at the root (change list ``eco/release52_changes.txt``, layout sources d38e4ca, DEF ``43a07ae0...``,
-GDS ``914b9766...``). Release 4.2 is ``make release42``, built in the compact derivative's tree ``releases/4.1``
-from a copy of its sources with ``eco/release42.patch`` applied (change list ``eco/release42_changes.txt``, layout
-sources 55838f7, DEF ``e18b8d37...``, GDS ``ab95f3c6...``).
+release52`` at the root (change list ``eco/release52_changes.txt``, layout sources d38e4ca, DEF ``43a07ae0...``, GDS
+``914b9766...``). Release 4.2 is ``make release42``, built in the compact derivative's tree ``releases/4.1`` from a
+copy of its sources with ``eco/release42.patch`` applied (change list ``eco/release42_changes.txt``, layout sources
+55838f7, DEF ``e18b8d37...``, GDS ``ab95f3c6...``).
 
 The cause
 ---------
@@ -160,7 +160,8 @@ checks fail on their bad inputs.
 Not checked here
 ----------------
 
-The outline and the starting utilization stay those of releases 5.0 and 4.0, and both miss the sheet: the dies
-are 1.487 and 1.483 wide for 1 high, and the starts 60.83 % and 67.04 % against 54 %. ``make check-floorplan`` and
-``make check-utilization`` end ``OPEN`` on the four rows of ``tb/pending``. The bench runs hclk at four clk periods,
-so the clock pair of 2 ns and 2 ns was not simulated.
+The outline and the starting utilization stay those of releases 5.0 and 4.0, and both miss the sheet: the dies are
+1.487 and 1.483 wide for 1 high, and the starts 60.83 % and 67.04 % against 54 %. ``make check-floorplan`` and
+``make check-utilization`` end ``OPEN`` on the four rows of ``tb/pending``, so neither release is signed off, though
+both passed the sign-off command. The bench runs hclk at four clk periods, so the clock pair of 2 ns and 2 ns was
+not simulated.

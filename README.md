@@ -28,8 +28,8 @@ spare cells.
 
 | Release | What it is | clk, hclk | Die (um) | Status, sign-off run | Layout sources | DEF, GDS SHA-256 |
 |---|---|---|---|---|---|---|
-| 5.2 | release 5.1 with a metal-only ECO: engine_reset set for an `rst_n` that falls after the registers leave `hresetn`, revision 0x52 | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release52_signoff`, and `make signoff` exits 0 on a fresh clone of f96771b; the die's 3:2 and the 54% start missed and listed | d38e4ca | 43a07ae0, 914b9766 |
-| 4.2 | release 4.1 with the same metal-only ECO, revision 0x42 | 1.2 GHz, 300 MHz | 192.24 x 129.60 | signed off, `release42_signoff`, and the same clean-clone run; the die's 3:2 and the 54% start missed and listed | 55838f7 | e18b8d37, ab95f3c6 |
+| 5.2 | release 5.1 with a metal-only ECO: engine_reset set for an `rst_n` that falls after the registers leave `hresetn`, revision 0x52 | 1.2 GHz, 300 MHz | 249.75 x 167.94 | not signed off: `SIGNOFF PASS` in `release52_signoff` and `make signoff` exits 0 on a fresh clone of f96771b, but the sheet's 3:2 die and 54% start are missed and listed | d38e4ca | 43a07ae0, 914b9766 |
+| 4.2 | release 4.1 with the same metal-only ECO, revision 0x42 | 1.2 GHz, 300 MHz | 192.24 x 129.60 | not signed off: `SIGNOFF PASS` in `release42_signoff` and the same clean-clone run, but the sheet's 3:2 die and 54% start are missed and listed | 55838f7 | e18b8d37, ab95f3c6 |
 | 5.1 | release 5.0 with an ECO on its final layout: seven SRAMs clocked earlier, the registers behind the reset copies and the AHB read outputs given their settling time, full stage reports and the bench's engine rule mended | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release51_signoff`, and `make signoff` exits 0 on a fresh clone of 8b93587 | 8275b94 | 7091154d, 0c2c0cbe |
 | 5.0 | the large-scene derivative `daleth_bvh_large`: release 4.1's function for up to 1,024 instances, seventeen macros, laid out anew | 1.2 GHz, 300 MHz | 249.75 x 167.94 | signed off, `release50_signoff`, and `make signoff` exits 0 on a fresh clone of 0765530 | 50b9e93 | 396589c5, 67ce6dc8 |
 | 4.1 | release 4.0 with an ECO that gives `command_valid` its settling time, and the bench mended for the release tail | 1.2 GHz, 300 MHz | 192.24 x 129.60 | signed off, `release41_signoff`, and `make signoff` exits 0 on a fresh clone | e590785 | c22db84f, 9e147122 |
@@ -41,6 +41,12 @@ spare cells.
 | 1.2 | release 1.1 with a metal-only ECO: STATUS[5] and the idle fix | 1.0 GHz, 250 MHz | 212.49 x 143.10 | signed off, `release12_signoff` | 7642a6e | 84083763, 90d7dceb |
 | 1.1 | all layers: spare cells, decap fill, post-route hold ECO | 1.0 GHz, 250 MHz | 212.49 x 143.10 | signed off, `release11_signoff` | 7e86952 | e7ca0133, not recorded |
 | 1.0 | first release | 1.0 GHz, 250 MHz | 212.49 x 143.10 | signed off, `release_signoff` | 0e5c53a | not recorded |
+
+No release's die is 3:2 (each is a 3:2 core inside a 2.16 um margin, 1.483 to
+1.487 wide for 1 high), and from release 3.0 on the starting utilization
+follows from the die-area goal, not the sheet's 54%: "signed off" for releases
+1.0 to 5.1 means that the checks of their time passed, and none tested the
+die's ratio.
 
 The [release notes](doc/release_notes.rst) give each release's ID, figures
 and open items, and the [table of runs](runs/runs.rst) links every run record.
@@ -186,7 +192,7 @@ checks pass. Until then each miss stands in `tb/pending` with its figure.
 | `make report-settle` (fails under a stage's minimum), `report-units`, `grid-estimate`, `report-hold`, `report-power`, `report-duty` | the time each of the forty registers that can go metastable leaves its next stage to settle at SS and FF, with the check that each settling bound covers every functional path and no scan path, worst slack by unit at placement, the placed drop estimate and the hold cells of each stage beside release 1.1's, a sign-off run's power by group, unit and macro (`POWER_RUN=` names the run's folder), and each SRAM clock pin's edges and accesses over the workload on the RTL |
 | `make handoff`, `make readback` | the final layout if needed and the views for chip integration, gathered with a manifest, the spare map and the pin table among them, then read back as integration will: the abstract, the ports of every view, and the models' port timing against the routed block's |
 | `make equiv`, `make equiv-release42`, `make equiv-place` | equivalence of release 5.2's final netlist, scan included, with the RTL, of release 4.2's final netlist with the RTL at 512 instances, and of release 5.0's placed netlist in its tree; each frozen tree's own `make equiv` proves its release |
-| `make base`, `make release12`, `make release20`, `make release21`, `make release22`, `make release30`, `make release40`, `make release41`, `make release42`, `make release50`, `make release51`, `make release52` | the kept releases, each from its frozen tree (releases 5.1 and 5.2 from the root, as ECOs on release 5.0 and 5.1, release 4.2 from the compact derivative's tree with `releases/4.1/eco/release42.patch` applied to a copy of its sources) and checked against its signed-off checksums |
+| `make base`, `make release12`, `make release20`, `make release21`, `make release22`, `make release30`, `make release40`, `make release41`, `make release42`, `make release50`, `make release51`, `make release52` | the kept releases, each from its frozen tree (releases 5.1 and 5.2 from the root, as ECOs on release 5.0 and 5.1, release 4.2 from the compact derivative's tree with `releases/4.1/eco/release42.patch` applied to a copy of its sources) and checked against the checksums of its sign-off run |
 | `make release42-checks`, `release42-selftest`, `release42-handoff`, `release42-readback` (and the same for 4.1) | release 4.2's project checks with the slack through its changed pins, settling, failure rate and equivalence, its self-test, hand-off and read-back, run in the compact derivative's tree on its layout |
 | `make release50-checks` | release 5.0's project checks, in its frozen tree on its layout |
 | `make signoff` | every kept release from a clean checkout, then the whole sign-off run of releases 4.2 and 5.2, their project checks, settling and failure-rate reports and equivalence, release 5.2's read-back, and both self-tests |
@@ -205,8 +211,10 @@ so `lock` was not applicable there). Every project check of both releases
 passed or ended `OPEN` on its rows of `tb/pending`, the settling reports,
 failure rates (7.7e8 and 1.47e7 years), the three equivalence proofs and
 release 5.2's read-back passed, and the self-tests saw 48 and 22 checks fail
-on their bad inputs. Release 5.2 is signed off on that run and on
-`release52_signoff`, release 4.2 on `release42_signoff` and the same run.
+on their bad inputs. Releases 5.2 and 4.2 passed the sign-off command on
+that run and in `release52_signoff` and `release42_signoff`, but are not
+signed off, because their floorplan and utilization checks end `OPEN` on the
+listed misses.
 Releases 4.0 to 4.2 build from the tree `releases/4.1`, release 5.0 from its
 own under `releases/5.0`, and releases 5.1 and 5.2 from the root.
 
